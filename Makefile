@@ -1,0 +1,34 @@
+SEEDS ?= 1 2 3 4
+PYTEST ?= python3 -m pytest
+
+.PHONY: test lint unit synth pack-check pnr ooc model model-accuracy release clean
+
+test:
+	$(PYTEST) -p no:cacheprovider tests
+
+lint:
+	bash flow/lint.sh
+
+synth:
+	bash flow/synth.sh 12
+
+pack-check: synth
+	bash flow/pnr.sh 0 --pack-only
+
+pnr: synth
+	bash flow/pnr_all.sh $(SEEDS)
+
+ooc:
+	bash flow/ooc_all.sh
+
+model:
+	$(MAKE) -C murphi
+
+model-accuracy:
+	PYTHONPATH=model python3 model/accuracy.py
+
+release:
+	$(MAKE) lint test model ooc pnr model-accuracy
+
+clean:
+	rm -rf build/synth build/pnr

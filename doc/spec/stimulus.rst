@@ -1,0 +1,386 @@
+Jitter stimulus and edge-grid reference
+=======================================
+
+The image generates its own applied jitter and evaluates it again on every channel's ideal edge grid. The
+generator (``stimulus_gen``) runs in clk_proc and writes 50 MS/s DAC samples into the DAC FIFO. The edge-grid
+reference (``edge_reference``, one per channel) gives, for every edge of its channel, the stimulus at the ideal
+edge time. Both are deterministic from the stimulus registers, so each half of the device has its own copy of
+the generator and computes the references of its lane beside the lane. Only the copy near the DAC drives it.
+
+The generator and the references share one timebase. A fixed delay between them (DAC FIFO, DAC, front end and
+modulator) is common to both channels of a lane and cancels in the lane transfer. It must not change during an
+accumulation, so the generator never stops its sample cadence, and every event that could move the delay
+restarts the accumulation.
+
+Generator
+---------
+
+A free-running cadence counter ``c`` of 3 bits advances by 5 every cycle (modulo 8). A sample is emitted in
+every cycle with c < 5, which gives exactly 5 samples in every 8 cycles (50 MS/s from the 80 MHz clock). clk_dac
+comes from the same PLL, so the DAC FIFO neither fills nor drains. The cadence is cleared only by rst_proc.
+
+In sinusoidal mode the sample phase is a 32-bit NCO that advances by the FREQUENCY register once per sample
+(50 MHz / 2^32 = 0.0116 Hz steps). The phase addresses a quarter-wave table of 1024 entries:
+
+* bits [31:30] select the quadrant, bits [29:20] the entry, inverted in quadrants 1 and 3
+* entry i holds round(32767 sin(π/2 (i + 0.5) / 1024)), so the mirror is exact and the table needs no
+  extra entry
+* the value is negated in quadrants 2 and 3
+
+The waveform w is then scaled by the AMPLITUDE register A (unsigned 16 bits, 0x8000 is unity):
+
+.. math::
+
+   v = \mathrm{sat}_{16}\left((A \cdot w + 2^{14}) \gg 15\right)
+
+Values of A above 0x8000 overdrive and saturate. The top converts v to the 14-bit offset-binary DAC code,
+(v >>> 2) + 8192. In off mode, and in a mode that the RTL refuses, v is 0 and the cadence continues.
+
+The output ``dac_valid`` follows the emitting cycle by 4 cycles.
+
+Restart
+~~~~~~~
+
+Every write to words 0x00 to 0x05 of the stimulus region arms a restart, whether or not the value changes. The
+restart is applied at the clock edge that ends the next cycle with c = 3, so the first cycle of the new setting
+has c = 0 and emits its first sample. In that cycle the generator asserts ``stim_changed`` for one cycle, and
+the lanes restart their accumulation. A restart loads every setting at once, sets the sample phase to the PHASE
+register, restarts the random generator from SEED and clears the shaping filter. Two copies that receive the
+same writes therefore stay identical. Writes closer together than 8 cycles may be merged into one restart.
+
+Continuous phase
+~~~~~~~~~~~~~~~~
+
+Besides the sample phase, the generator keeps the phase at every clk_proc cycle, ``stim_phase`` (Q32.3, 35 bits).
+It is loaded with 8 P at a restart and advances by ``stim_step`` = 5 F every cycle, because one cycle is 5/8 of
+a DAC sample. Sample m after a restart belongs to the time 8m/5 cycles after the restart cycle, that is 16m/5
+ADC samples. In random mode the phase counts DAC samples instead, with F = 2^16 and P = 0, so its integer
+part [31:16] is the sample number modulo 2^16.
+
+.. list-table:: Generator ports besides the register port
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - dac_valid, dac_value
+     - 1, 16
+     - stimulus value v, 5 in every 8 cycles
+   * - stim_changed
+     - 1
+     - pulse in the first cycle of a new setting
+   * - stim_phase
+     - 35
+     - Q32.3 phase at this cycle
+   * - stim_step
+     - 35
+     - Q32.3 phase step per cycle (5 F, or 5 · 2^16 in random mode)
+   * - stim_mode
+     - 2
+     - mode in force
+   * - stim_refused
+     - 1
+     - the mode in force is not built (random or reserved)
+
+Random mode
+-----------
+
+The random generator is a 32-bit xorshift (x ^= x << 13, x ^= x >> 17, x ^= x << 5, modulo 2^32) loaded from
+SEED at the restart, or from 0x6A09E667 when SEED is 0. Each sample steps it once and takes the white value
+u = x[31:16] as a signed number. Two first-order low-pass sections with the shift k = SHAPE[3:0] shape it, with
+24-bit states in Q16.8 that start at 0:
+
+.. math::
+
+   y_1 \mathrel{+}= ((u \ll 8) - y_1) \ggg k, \qquad y_2 \mathrel{+}= (y_1 - y_2) \ggg k, \qquad
+   w = \mathrm{sat}_{16}((y_2 \ll g) \ggg 8)
+
+with the gain shift g = SHAPE[7:4]. The waveform w is scaled by A as in sinusoidal mode. The host chooses k from
+the range and g so that w stays below full scale. The values below keep w near 8,000 LSB rms
+(``PYTHONPATH=model python3 -m jta.stimulus shaping``, 400,000 samples).
+
+.. list-table:: Shaping settings
+   :header-rows: 1
+
+   * - Range
+     - SHAPE
+     - Corner of one section
+     - rms of w
+     - Samples at full scale
+   * - full (to f_e/4)
+     - 0x01
+     - 5.5 MHz
+     - 8,161 LSB
+     - 0
+   * - decimated (to 100 kHz)
+     - 0x36
+     - 125 kHz
+     - 9,780 LSB
+     - 0.12 %
+
+The RTL of the random mode is not built. The generator refuses mode 2 and the reserved mode 3. It raises
+``stim_refused`` and sends 0, and the references mark their output invalid. The register, the mode encoding,
+the restart and the continuous phase are in place.
+
+Edge-grid reference
+-------------------
+
+ADC sample n (sample index n of the capture stream) lies at time n in the ADC timebase, and clk_proc cycle c
+covers samples 2c and 2c + 1. An anchor ties the two timebases together. In the anchor cycle the lane gives
+the reference the sample index S of that cycle (smp_index[15:0] of the capture word in that cycle) and the
+generator's ``stim_phase``, ``stim_step`` and ``stim_mode`` of the same cycle. Two anchors agree with each other
+only while the capture stream delivers one word every cycle between them, which holds within an epoch because
+clk_adc and clk_proc run at one frequency. The lane sends an anchor in two cases:
+
+* the cycle of ``smp_epoch`` (S = 0), so the epoch phase is known to the lane and readable by the host
+* the cycle of ``stim_changed``, with the sample index of that cycle
+
+For an ideal edge time t the reference needs the phase
+
+.. math::
+
+   \varphi(t) = \frac{\Phi_a}{8} + \frac{5F}{16}\,(t - S)
+
+with Φ_a the anchor phase in Q32.3. The reference computes it exactly and without drift. The ideal time is
+truncated to 2^-13 sample, T_k = ideal_time[39:11] (29 bits, modulo 2^16 samples), and each edge adds the
+step d_k = T_k - T_{k-1}, read as a signed 29-bit number, with T_0 = S · 2^13 at the anchor. With d_k split
+into a low part l_k = d_k[16:0] and a signed chunk count h_k = d_k[28:17]:
+
+* a fine accumulator W of 49 bits (Q32.17) is loaded with Φ_a · 2^14 at the anchor and adds 5F · l_k
+  for every edge
+* h_k is added to a signed 16-bit count ``pending``, and one chunk is drained per cycle by adding or
+  subtracting 5F to a coarse 32-bit phase C, which is cleared at the anchor
+* the edge phase is (W >> 17) + C modulo 2^32
+
+The sum telescopes, so φ is exact up to the truncation of t after any number of edges, as long as each true
+step is shorter than 2^15 samples. A normal edge step (4 to 8 samples) never reaches the chunk path, which
+only serves an ideal time that jumps by 16 samples or more, for example after a loss of tone. An edge whose
+chunks are still pending is not exact and is marked invalid. If ``pending`` leaves its 16-bit range the
+reference is lost until the next anchor.
+
+The phase goes through the same quarter-wave table as the generator, so the reference is the full-scale
+waveform w at the ideal edge time, without the amplitude A. A scales both channels of a lane alike and
+cancels in the transfer, and the FFT keeps its full input range at small amplitudes. In off mode the reference
+is 0.
+
+The reference also forms the raw TIE word from tie (Q8.16), tie[19:4], saturated to 16 bits when tie[23:19]
+is not a sign extension. A saturated edge sets the sticky flag ``tie_saturated``, which ``sticky_clear``
+clears. A saturation in the same cycle as a clear wins. ``z_time`` is ideal_time[39:24].
+
+z_ok is chan_ok of the edge, and it is forced low while the reference is not ready or the mode is refused.
+The reference is ready after its first anchor while ``pending`` is 0 and it is not lost. The level
+``ref_ready`` shows this state.
+
+An anchor and an edge in the same cycle are taken in that order. Every edge gives exactly one output record,
+``REFERENCE_LATENCY`` = 8 cycles later. The levels follow their inputs by 2 cycles (``tie_saturated``) and
+6 cycles (``ref_ready``).
+
+.. list-table:: Reference ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - tie_valid, tie, ideal_time, chan_ok
+     - 1, 24, 40, 1
+     - stream 3 from the recovery loop (period is not used)
+   * - anchor
+     - 1
+     - anchor pulse from the lane
+   * - anchor_index
+     - 16
+     - sample index S of the anchor cycle, modulo 2^16
+   * - anchor_phase, anchor_step, anchor_mode
+     - 35, 35, 2
+     - stim_phase, stim_step and stim_mode of the anchor cycle
+   * - sticky_clear
+     - 1
+     - clears tie_saturated
+   * - z_valid, z_tie, z_ref, z_ok, z_time
+     - 1, 16, 16, 1, 16
+     - stream 4 to the framer
+   * - tie_saturated, ref_ready
+     - 1, 1
+     - levels for the lane status
+
+Random reference
+~~~~~~~~~~~~~~~~
+
+In random mode the same phase machinery gives the position of the ideal edge in DAC samples, m = φ[31:16] and
+the fraction f = φ[15:0]. The reference reads w[m] and w[m + 1] from a history RAM that the generator of its
+half writes, and interpolates linearly:
+
+.. math::
+
+   r = w_m + \left(((w_{m+1} - w_m) \cdot f + 2^{15}) \gg 16\right)
+
+The history holds the last 256 samples of the sequence, which covers the latency of the capture, timestamper
+and loop with a wide margin. The model (``reference.EdgeReference`` with a sequence) follows the sample number
+from the anchor on and covers records that start within 2^16 DAC samples of the restart. In random mode the
+step 5 · 2^16 is a constant, so the fine accumulation needs no multiplier and one of the two phase multipliers
+serves the interpolation.
+
+Accuracy
+--------
+
+The figures come from ``PYTHONPATH=model python3 -m jta.reference``, which compares the model with floating
+point. The sinusoidal reference is checked at the exact phase of the Q16.24 ideal time over 200,000 edges per
+offset, and the error shows no growth over the record (the last 1,000 edges have the same peak).
+
+.. list-table:: Sinusoidal reference against floating point
+   :header-rows: 1
+
+   * - Offset
+     - rms error
+     - Peak error
+     - Tone gain
+     - Tone phase
+   * - 10 kHz
+     - 10.27 LSB
+     - 25.6 LSB
+     - +0.00001 dB
+     - 0.0000 degree
+   * - 1 MHz
+     - 10.25 LSB
+     - 25.7 LSB
+     - +0.00001 dB
+     - 0.0001 degree
+   * - 8.333 MHz
+     - 10.26 LSB
+     - 26.5 LSB
+     - +0.00001 dB
+     - 0.0011 degree
+   * - 10 MHz
+     - 10.27 LSB
+     - 26.9 LSB
+     - +0.00001 dB
+     - 0.0015 degree
+
+The error is the phase step of the 4096-point table (peak 2π/8192 of full scale), so it lies at harmonics of
+the phase pattern and not at the offset.
+
+The random reference is compared with band-limited interpolation of the same sequence. Its in-band response is
+the droop of linear interpolation, which is common to both channels. The uncorrelated part adds noise to the
+cross-spectra but no bias.
+
+.. list-table:: Random reference against band-limited interpolation
+   :header-rows: 1
+
+   * - Case
+     - rms error
+     - Response in band
+     - Uncorrelated in band
+   * - full range, f_e = 40 MHz, SHAPE 0x01
+     - -19.3 dB
+     - -1.36 to +0.04 dB
+     - -24.5 dB
+   * - full range, f_e = 20 MHz, SHAPE 0x01
+     - -19.3 dB
+     - -1.18 to +0.20 dB
+     - -20.1 dB
+   * - decimated range, f_e = 20 MHz, SHAPE 0x36
+     - -66.3 dB
+     - 0.00 dB
+     - -85.5 dB
+
+DAC images and the front-end filter
+-----------------------------------
+
+The 50 MS/s hold leaves images of an offset f at k · 50 MHz ± f. Relative to the offset itself an image at
+f_i has the amplitude f / f_i before any filter. On the edge grid an image folds onto f when f_i modulo f_e,
+folded into 0 to f_e/2, lies within two bins of f. The input channel sees a folded image and the output
+channel sees it only through the retimer, which removes it at 40 MHz and above, so it does not cancel. The
+error of the lane transfer is at most ε, the sum of all folding images relative to f, which gives
+20 log10(1 + ε) dB and atan(ε) in phase.
+
+At f_e = 25 MHz every image folds for every offset, and at f_e = 33.33 MHz and f = 8.33 MHz (f_e/4) the
+images at 41.67, 58.33, 91.67 and 108.33 MHz all fold. A flat figure above 90 MHz does not bound the sum,
+which grows with every image pair, so the figure covers the first eight pairs (to 410 MHz) and the filter
+must keep falling beyond that. We give the image error a quarter of the accuracy limits, ε ≤ 0.0029
+(0.025 dB, 0.17 degree), which leads to the assumed board figure:
+
+* at least 44 dB of attenuation beyond the hold from 40 to 90 MHz
+* at least 60 dB beyond the hold above 90 MHz
+
+``PYTHONPATH=model python3 -m jta.stimulus`` searches f_e = 20 to 40 MHz (10 kHz steps and every rate
+k · 50 MHz / j in that span) and every offset of both ranges at which an image folds exactly, with N = 4096.
+
+.. list-table:: Worst image error over both ranges
+   :header-rows: 1
+
+   * - Front end
+     - Worst ε
+     - Case
+     - Error of the transfer
+   * - hold only
+     - 0.917
+     - f_e = 33.333 MHz, f = 8.333 MHz
+     - 5.65 dB, 42.5 degrees
+   * - 22 dB from 40 to 50 MHz only
+     - 0.733
+     - same
+     - 4.78 dB, 36.3 degrees
+   * - 32 dB from 40 to 90 MHz, 45 dB above
+     - 0.0118
+     - same
+     - 0.102 dB, 0.68 degree
+   * - board figure, 44 and 60 dB
+     - 0.00274
+     - same
+     - 0.024 dB, 0.16 degree
+   * - model filter
+     - 0.00068
+     - same
+     - 0.006 dB, 0.04 degree
+
+The model front end (``stimulus.front_end_response``) is a fifth-order Butterworth low-pass with its corner at
+13 MHz. The same command shows that it exceeds the board figure by at least 4.8 dB from 40 to 400 MHz, and that
+its droop at 10 MHz is 0.30 dB, which is common to both channels. ``stimulus.dac_image_filter`` gives its magnitude for the scenario
+generator.
+
+Sweep flag
+~~~~~~~~~~
+
+The sweep sequencer flags an offset f when one of the images k · 50 MHz ± f, k = 1 or 2, folds within two
+bins of f on the edge grid of the range in use (bin f_e / N in the full range and f_e / (16 N) in the
+decimated range). The rule is ``stimulus.image_flag``. A flagged offset is still measured, and with the board
+figure met its error stays within the bound above. The RTL of the flag is not built.
+
+Resources and timing
+--------------------
+
+Both units were placed and routed out of context at 107 MHz with ``flow/ooc.sh`` (seed 1).
+
+.. list-table:: Out-of-context results
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - FF
+     - EBR
+     - MULT18X18D
+     - fmax
+   * - stimulus_gen
+     - 480
+     - 416
+     - 1
+     - 1
+     - 156.8 MHz
+   * - edge_reference
+     - 569
+     - 963
+     - 1
+     - 2
+     - 146.2 MHz
+
+Two generators and four references take about 3,240 LUT4, 6 EBR and 10 multipliers. The random mode will add
+one history RAM per half (2 EBR). It can share the table EBR of the two references of a lane, which read it on
+its two ports.
+
+Reset
+-----
+
+rst_proc clears the registers, the cadence and the active setting (off), and clears the references, which stay
+not ready until their next anchor. The DAC FIFO restarts with clk_proc, which moves the delay from the
+generator to the modulator, so a clk_proc reset restarts the accumulation of every lane. A reset of clk_dac alone
+moves the delay in the same way and restarts every lane too.

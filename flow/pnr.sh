@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# usage: flow/pnr.sh SEED [--pack-only]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+seed=$1
+mode=${2:-}
+netlist=build/synth/latest/jta_top.json
+[ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
+key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh; echo "$seed $mode"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
+out=build/pnr/$key
+if [ -f "$out/done" ]; then
+  echo "pnr: inputs unchanged, reusing $out"
+  ln -sfn "$key" "build/pnr/seed$seed$mode"
+  exit "$(cat "$out/done")"
+fi
+mkdir -p "$out"
+
+if [ "$mode" = "--pack-only" ]; then
+  status=0
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" --lpf constraints/jta.lpf \
+    --pack-only -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
+else
+  status=0
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" --lpf constraints/jta.lpf \
+    --placer static --seed "$seed" \
+    --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
+    --textcfg "$out/jta_top.config" -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
+  if [ "$status" = 0 ]; then
+    ecppack --compress "$out/jta_top.config" "$out/jta_top.bit" || status=$?
+  fi
+fi
+echo "$status" > "$out/done"
+ln -sfn "$key" "build/pnr/seed$seed$mode"
+echo "pnr seed $seed$mode: exit $status, log $out/pnr.log"
+exit "$status"

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# usage: flow/synth.sh [FFT_LOG2N]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+log2n=${1:-12}
+sources=$(find rtl -name '*.sv' | sort)
+key=$( (cat flow/synth.sh $sources; echo "$log2n"; yosys -V) | sha256sum | cut -c1-16)
+out=build/synth/$key
+if [ -f "$out/done" ]; then
+  echo "synth: inputs unchanged, reusing $out"
+else
+  mkdir -p "$out"
+  yosys -l "$out/synth.log" -q -p "
+    read_slang --top jta_top -G FFT_LOG2N=$log2n $sources
+    synth_ecp5 -top jta_top -nowidelut -json $out/jta_top.json
+    tee -q -o $out/utilization.txt stat"
+  touch "$out/done"
+fi
+ln -sfn "$key" build/synth/latest
+grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL|IDDRX2F" "$out/utilization.txt" | sort | uniq

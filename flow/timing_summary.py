@@ -1,0 +1,79 @@
+import json
+import re
+import sys
+
+CLOCKS = {
+    "clk_proc": 80.0, "clk_adc0": 80.0, "clk_adc1": 80.0, "eclk_adc0": 160.0, "eclk_adc1": 160.0,
+    "clk_dac": 50.0, "clk_sdram": 100.0, "clk_usb": 100.0,
+}
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "IDDRX2F",
+             "DELAYF", "ECLKSYNCB", "CLKDIVF", "DCCA"]
+
+
+def clock_name(net):
+    for name in CLOCKS:
+        if re.search(r"(^|[._$])%s($|[._$\[])" % name, net):
+            return name
+    return None
+
+
+def main():
+    report_path, log_path = sys.argv[1], sys.argv[2]
+    report = json.load(open(report_path))
+    log = open(log_path).read()
+    problems = []
+
+    for key in ("fmax", "utilization", "critical_paths"):
+        if key not in report:
+            problems.append("report has no %s section" % key)
+    if problems:
+        print("\n".join(problems))
+        sys.exit(1)
+
+    print("| clock net | target MHz | achieved MHz | result |")
+    print("|---|---|---|---|")
+    seen = set()
+    for net, entry in sorted(report["fmax"].items()):
+        name = clock_name(net)
+        seen.add(name)
+        result = "met" if entry["achieved"] >= entry["constraint"] else "MISSED"
+        print("| %s | %.2f | %.2f | %s |" % (net, entry["constraint"], entry["achieved"], result))
+        if result != "met":
+            problems.append("clock %s misses %.2f MHz (%.2f MHz)" % (net, entry["constraint"], entry["achieved"]))
+        if name and abs(entry["constraint"] - CLOCKS[name]) > 0.01:
+            problems.append("clock %s constrained at %.2f MHz, expected %.2f" % (net, entry["constraint"], CLOCKS[name]))
+    for name in CLOCKS:
+        if name not in seen:
+            problems.append("clock %s not reported" % name)
+
+    for line in log.splitlines():
+        if re.search(r"no clock constraint|unconstrained|Warning: .*clock", line, re.IGNORECASE):
+            problems.append("log: " + line.strip())
+
+    print()
+    print("| resource | used | available |")
+    print("|---|---|---|")
+    for name in RESOURCES:
+        entry = report["utilization"].get(name)
+        if entry is None:
+            problems.append("utilization has no %s" % name)
+            continue
+        print("| %s | %d | %d |" % (name, entry["used"], entry["available"]))
+
+    print()
+    for path in report["critical_paths"]:
+        total = sum(step["delay"] for step in path["path"])
+        logic = sum(step["delay"] for step in path["path"] if step["type"] == "logic")
+        first, last = path["path"][0]["from"], path["path"][-1]["to"]
+        print("%s -> %s: %.2f ns (%.2f ns logic, %d steps)" % (path["from"], path["to"], total, logic, len(path["path"])))
+        print("  from %s at %s" % (first["cell"], first["loc"]))
+        print("  to   %s at %s" % (last["cell"], last["loc"]))
+
+    if problems:
+        print()
+        print("\n".join("FAIL: " + problem for problem in problems))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,283 @@
+// Stimulus value at the ideal edge times of one channel, and the raw TIE word.
+module edge_reference (
+  input  logic               clk_proc,
+  input  logic               rst_proc,
+
+  input  logic               tie_valid,
+  // The stream keeps its full width, and the bits below the resolution used
+  // here are dropped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic signed [23:0] tie,            // Q8.16
+  input  logic [39:0]        ideal_time,     // Q16.24
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               chan_ok,
+
+  input  logic               anchor,
+  input  logic [15:0]        anchor_index,   // sample index of the anchor cycle
+  input  logic [34:0]        anchor_phase,   // Q32.3
+  input  logic [34:0]        anchor_step,    // Q32.3 per cycle
+  input  logic [1:0]         anchor_mode,
+  input  logic               sticky_clear,
+
+  output logic               z_valid,
+  output logic signed [15:0] z_tie,
+  output logic signed [15:0] z_ref,
+  output logic               z_ok,
+  output logic [15:0]        z_time,
+
+  output logic               tie_saturated,
+  output logic               ref_ready
+);
+
+  localparam logic [1:0] MODE_OFF = 2'd0;
+  localparam logic [1:0] MODE_SINE = 2'd1;
+
+  // INPUT REGISTERS
+  logic               s0_valid, s0_anchor, s0_clear, s0_ok;
+  logic signed [19:0] s0_tie;              // tie[23:4]
+  logic [28:0]        s0_time;             // ideal_time[39:11]
+  logic [15:0]        s0_anchor_index;
+  logic [34:0]        s0_anchor_phase, s0_anchor_step;
+  logic [1:0]         s0_anchor_mode;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      s0_valid <= 1'b0;
+      s0_anchor <= 1'b0;
+      s0_clear <= 1'b0;
+    end else begin
+      s0_valid <= tie_valid;
+      s0_anchor <= anchor;
+      s0_clear <= sticky_clear;
+    end
+    s0_ok <= chan_ok;
+    s0_tie <= tie[23:4];
+    s0_time <= ideal_time[39:11];
+    s0_anchor_index <= anchor_index;
+    s0_anchor_phase <= anchor_phase;
+    s0_anchor_step <= anchor_step;
+    s0_anchor_mode <= anchor_mode;
+  end
+
+  // TIME STEP AND TIE WORD
+  // The ideal time is cut to 2^-13 sample. Each step is split so that only
+  // 17 bits go through the multipliers, and the coarse part of a long step is
+  // added later in whole chunks of 16 samples.
+  logic [28:0]        previous;
+  logic [34:0]        step_now;
+  logic [1:0]         mode_now;
+  logic [28:0]        time_fine, time_base, delta;
+  logic               tie_overflow;
+  logic signed [15:0] tie_word;
+
+  assign time_fine = s0_time;
+  assign time_base = s0_anchor ? {s0_anchor_index, 13'd0} : previous;
+  assign delta = time_fine - time_base;
+  assign tie_overflow = s0_tie[19:15] != {5{s0_tie[19]}};
+  assign tie_word = !tie_overflow ? s0_tie[15:0] : s0_tie[19] ? 16'sh8000 : 16'sh7FFF;
+
+  logic               s1_valid, s1_token, s1_ok;
+  logic [16:0]        s1_delta_low;
+  logic signed [11:0] s1_delta_high;
+  logic [34:0]        s1_token_phase, s1_step;
+  logic [1:0]         s1_mode;
+  logic signed [15:0] s1_tie;
+  logic [15:0]        s1_time;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      previous <= '0;
+      step_now <= '0;
+      mode_now <= MODE_OFF;
+      s1_valid <= 1'b0;
+      s1_token <= 1'b0;
+      tie_saturated <= 1'b0;
+    end else begin
+      if (s0_valid) previous <= time_fine;
+      else if (s0_anchor) previous <= time_base;
+      if (s0_anchor) begin
+        step_now <= s0_anchor_step;
+        mode_now <= s0_anchor_mode;
+      end
+      s1_valid <= s0_valid;
+      s1_token <= s0_anchor;
+      tie_saturated <= (tie_saturated && !s0_clear) || (s0_valid && tie_overflow);
+    end
+    s1_delta_low <= s0_valid ? delta[16:0] : '0;
+    s1_delta_high <= s0_valid ? delta[28:17] : '0;
+    s1_token_phase <= s0_anchor_phase;
+    s1_step <= s0_anchor ? s0_anchor_step : step_now;
+    s1_mode <= s0_anchor ? s0_anchor_mode : mode_now;
+    s1_ok <= s0_ok;
+    s1_tie <= tie_word;
+    s1_time <= s0_time[28:13];
+  end
+
+  // PHASE INCREMENT
+  logic               s2_valid, s2_token, s2_ok;
+  logic [34:0]        s2_product_low;
+  logic [30:0]        s2_product_high;
+  logic signed [11:0] s2_delta_high;
+  logic [34:0]        s2_token_phase;
+  logic [31:0]        s2_step;
+  logic [1:0]         s2_mode;
+  logic signed [15:0] s2_tie;
+  logic [15:0]        s2_time;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      s2_valid <= 1'b0;
+      s2_token <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_token <= s1_token;
+    end
+    s2_product_low <= s1_step[17:0] * s1_delta_low;
+    s2_product_high <= 31'(s1_step[34:18] * s1_delta_low);
+    s2_delta_high <= s1_delta_high;
+    s2_token_phase <= s1_token_phase;
+    s2_step <= s1_step[31:0];
+    s2_mode <= s1_mode;
+    s2_ok <= s1_ok;
+    s2_tie <= s1_tie;
+    s2_time <= s1_time;
+  end
+
+  logic               s3_valid, s3_token, s3_ok;
+  logic [48:0]        s3_increment;
+  logic signed [11:0] s3_delta_high;
+  logic [34:0]        s3_token_phase;
+  logic [31:0]        s3_step;
+  logic [1:0]         s3_mode;
+  logic signed [15:0] s3_tie;
+  logic [15:0]        s3_time;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      s3_valid <= 1'b0;
+      s3_token <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_token <= s2_token;
+    end
+    s3_increment <= 49'(s2_product_low) + {s2_product_high, 18'd0};
+    s3_delta_high <= s2_delta_high;
+    s3_token_phase <= s2_token_phase;
+    s3_step <= s2_step;
+    s3_mode <= s2_mode;
+    s3_ok <= s2_ok;
+    s3_tie <= s2_tie;
+    s3_time <= s2_time;
+  end
+
+  // PHASE ACCUMULATION
+  // The fine accumulator is Q32.17 and wraps with the phase. Coarse chunks wait
+  // in pending and are drained one per cycle, and the reference is exact again
+  // once pending is back to zero.
+  logic [48:0]        accumulator;
+  logic [31:0]        coarse;
+  logic signed [15:0] pending;
+  logic               lost, anchored;
+  logic signed [15:0] pending_drained;
+  logic signed [16:0] pending_next;
+  logic [31:0]        coarse_step;
+
+  always_comb begin
+    pending_drained = pending;
+    coarse_step = '0;
+    if (pending > 16'sd0) begin
+      pending_drained = pending - 16'sd1;
+      coarse_step = s3_step;
+    end else if (pending < 16'sd0) begin
+      pending_drained = pending + 16'sd1;
+      coarse_step = -s3_step;
+    end
+    if (s3_token) pending_drained = '0;
+    pending_next = 17'(pending_drained) + 17'(s3_delta_high);
+  end
+
+  logic               s4_valid, s4_ok;
+  logic [1:0]         s4_mode;
+  logic signed [15:0] s4_tie;
+  logic [15:0]        s4_time;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      accumulator <= '0;
+      coarse <= '0;
+      pending <= '0;
+      lost <= 1'b0;
+      anchored <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      accumulator <= (s3_token ? {s3_token_phase, 14'd0} : accumulator) + s3_increment;
+      coarse <= s3_token ? '0 : coarse + coarse_step;
+      pending <= pending_next[15:0];
+      lost <= (lost && !s3_token) || (pending_next[16] != pending_next[15]);
+      anchored <= anchored || s3_token;
+      s4_valid <= s3_valid;
+    end
+    s4_mode <= s3_mode;
+    s4_ok <= s3_ok;
+    s4_tie <= s3_tie;
+    s4_time <= s3_time;
+  end
+
+  logic               s5_valid, s5_ok;
+  logic [31:20]       s5_phase;
+  logic [1:0]         s5_mode;
+  logic signed [15:0] s5_tie;
+  logic [15:0]        s5_time;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      s5_valid <= 1'b0;
+      ref_ready <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+      ref_ready <= anchored && !lost && pending == 16'sd0;
+    end
+    s5_phase <= 12'((accumulator[48:17] + coarse) >> 20);
+    s5_mode <= s4_mode;
+    s5_ok <= s4_ok;
+    s5_tie <= s4_tie;
+    s5_time <= s4_time;
+  end
+
+  // TABLE LOOKUP
+  logic signed [15:0] table_data;
+  logic               s6_valid, s6_ok, s6_ready, s6_negate;
+  logic [1:0]         s6_mode;
+  logic signed [15:0] s6_tie;
+  logic [15:0]        s6_time;
+
+  quarter_sine_rom sine_table_rom (
+    .clk(clk_proc),
+    .address(s5_phase[29:20] ^ {10{s5_phase[30]}}),
+    .data(table_data)
+  );
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) s6_valid <= 1'b0;
+    else s6_valid <= s5_valid;
+    s6_negate <= s5_phase[31];
+    s6_ready <= ref_ready;
+    s6_mode <= s5_mode;
+    s6_ok <= s5_ok;
+    s6_tie <= s5_tie;
+    s6_time <= s5_time;
+  end
+
+  // OUTPUT
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) z_valid <= 1'b0;
+    else z_valid <= s6_valid;
+    if (s6_mode != MODE_SINE) z_ref <= '0;
+    else if (s6_negate) z_ref <= -table_data;
+    else z_ref <= table_data;
+    z_ok <= s6_ok && s6_ready && !s6_mode[1];
+    z_tie <= s6_tie;
+    z_time <= s6_time;
+  end
+
+endmodule

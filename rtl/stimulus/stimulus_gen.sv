@@ -1,0 +1,180 @@
+// Jitter stimulus generator, five DAC samples every eight clk_proc cycles.
+module stimulus_gen (
+  input  logic               clk_proc,
+  input  logic               rst_proc,
+
+  input  logic               reg_sel,
+  input  logic               reg_we,
+  input  logic [5:0]         reg_addr,
+  input  logic [31:0]        reg_wdata,
+  output logic [31:0]        reg_rdata,
+
+  output logic               dac_valid,
+  output logic signed [15:0] dac_value,
+
+  output logic               stim_changed,
+  output logic [34:0]        stim_phase,     // Q32.3, phase at this cycle
+  output logic [34:0]        stim_step,      // phase step per cycle, Q32.3
+  output logic [1:0]         stim_mode,
+  output logic               stim_refused
+);
+
+  localparam logic [1:0] MODE_SINE = 2'd1;
+
+  // REGISTERS
+  logic [1:0]  control;
+  logic [31:0] frequency_setting;
+  logic [15:0] amplitude_setting;
+  logic [31:0] phase_setting;
+  logic [31:0] seed_setting;
+  logic [7:0]  shape_setting;
+  logic        restart_pending;
+  logic [15:0] restarts;
+  logic [2:0]  cadence;
+
+  logic write;
+  logic emit;
+  logic load;
+
+  assign write = reg_sel && reg_we;
+  assign emit = cadence < 3'd5;
+  assign load = restart_pending && cadence == 3'd3;
+
+  // The random mode is not built yet, so it is refused and sends zeros.
+  assign stim_refused = stim_mode[1];
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      control <= '0;
+      frequency_setting <= '0;
+      amplitude_setting <= '0;
+      phase_setting <= '0;
+      seed_setting <= '0;
+      shape_setting <= '0;
+      restart_pending <= 1'b0;
+    end else begin
+      if (load) restart_pending <= 1'b0;
+      if (write && reg_addr <= 6'h05) restart_pending <= 1'b1;
+      if (write)
+        case (reg_addr)
+          6'h00: control <= reg_wdata[1:0];
+          6'h01: frequency_setting <= reg_wdata;
+          6'h02: amplitude_setting <= reg_wdata[15:0];
+          6'h03: phase_setting <= reg_wdata;
+          6'h04: seed_setting <= reg_wdata;
+          6'h05: shape_setting <= reg_wdata[7:0];
+          default: ;
+        endcase
+    end
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) reg_rdata <= '0;
+    else begin
+      reg_rdata <= '0;
+      if (reg_sel && !reg_we)
+        case (reg_addr)
+          6'h00: reg_rdata <= {30'd0, control};
+          6'h01: reg_rdata <= frequency_setting;
+          6'h02: reg_rdata <= {16'd0, amplitude_setting};
+          6'h03: reg_rdata <= phase_setting;
+          6'h04: reg_rdata <= seed_setting;
+          6'h05: reg_rdata <= {24'd0, shape_setting};
+          6'h06: reg_rdata <= {28'd0, stim_mode, restart_pending, stim_refused};
+          6'h07: reg_rdata <= {16'd0, restarts};
+          default: ;
+        endcase
+    end
+  end
+
+  // NCO AND RESTART
+  // A restart is applied only ahead of cadence 0, so that stim_phase divided by
+  // eight is the phase of the sample emitted in the cycle of stim_changed.
+  logic [31:0] frequency;
+  logic [15:0] amplitude;
+  logic [31:0] sample_phase;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      cadence <= '0;
+      stim_mode <= '0;
+      frequency <= '0;
+      amplitude <= '0;
+      sample_phase <= '0;
+      stim_phase <= '0;
+      stim_step <= '0;
+      stim_changed <= 1'b0;
+      restarts <= '0;
+    end else begin
+      cadence <= cadence + 3'd5;
+      stim_changed <= load;
+      if (load) begin
+        stim_mode <= control;
+        frequency <= frequency_setting;
+        amplitude <= amplitude_setting;
+        restarts <= restarts + 16'd1;
+        if (control[1]) begin
+          sample_phase <= '0;
+          stim_phase <= '0;
+          stim_step <= 35'd5 << 16;
+        end else begin
+          sample_phase <= phase_setting;
+          stim_phase <= {phase_setting, 3'b000};
+          stim_step <= {3'b000, frequency_setting} + {1'b0, frequency_setting, 2'b00};
+        end
+      end else begin
+        stim_phase <= stim_phase + stim_step;
+        if (emit) sample_phase <= sample_phase + frequency;
+      end
+    end
+  end
+
+  // SAMPLE PIPELINE
+  logic signed [15:0] table_data;
+  logic        valid_table, valid_wave, valid_product;
+  logic        sine_table, negate_table;
+  logic [15:0] amplitude_table, amplitude_wave;
+  logic signed [15:0] wave;
+  logic signed [33:0] product;
+  logic signed [33:0] rounded;
+
+  quarter_sine_rom sine_table_rom (
+    .clk(clk_proc),
+    .address(sample_phase[29:20] ^ {10{sample_phase[30]}}),
+    .data(table_data)
+  );
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      valid_table <= 1'b0;
+      valid_wave <= 1'b0;
+      valid_product <= 1'b0;
+      dac_valid <= 1'b0;
+    end else begin
+      valid_table <= emit;
+      valid_wave <= valid_table;
+      valid_product <= valid_wave;
+      dac_valid <= valid_product;
+    end
+  end
+
+  assign rounded = (product + 34'sd16384) >>> 15;
+
+  always_ff @(posedge clk_proc) begin
+    sine_table <= emit && stim_mode == MODE_SINE;
+    negate_table <= sample_phase[31];
+    amplitude_table <= amplitude;
+
+    if (!sine_table) wave <= '0;
+    else if (negate_table) wave <= -table_data;
+    else wave <= table_data;
+    amplitude_wave <= amplitude_table;
+
+    product <= $signed({1'b0, amplitude_wave}) * wave;
+
+    if (rounded > 34'sd32767) dac_value <= 16'sh7FFF;
+    else if (rounded < -34'sd32768) dac_value <= 16'sh8000;
+    else dac_value <= rounded[15:0];
+  end
+
+endmodule
