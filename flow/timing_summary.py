@@ -47,7 +47,7 @@ def main():
             problems.append("clock %s not reported" % name)
 
     for line in log.splitlines():
-        if re.search(r"no clock constraint|unconstrained|Warning: .*clock", line, re.IGNORECASE):
+        if re.search(r"no clock constraint|unconstrained|Warning: .*clock|Hold/min time violation", line, re.IGNORECASE):
             problems.append("log: " + line.strip())
 
     print()

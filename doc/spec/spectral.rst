@@ -1,0 +1,271 @@
+Cross-spectral accumulation and lane transfer
+=============================================
+
+Every channel has one cross_accumulator. For each kept frame it adds X·conj(J) and \|X\|^2 of bins 1 to N/4
+into three 36-bit fields per bin, and after ``avg_frames`` kept frames it swaps its two buffers so that the
+finished average becomes the readable result. The two accumulators of a lane receive the same keep decisions
+and restarts in the same cycle and therefore close every average on the same frames. One lane_transfer unit
+serves both lanes. On a request (lane, bin) it reads S_in and S_out of that bin from one result of the lane
+and returns H = S_out / S_in as magnitude in dB and phase.
+
+=================== =================================================================================
+Module              Contents
+=================== =================================================================================
+cross_accumulator   decision queue, average planner, product pipeline, two result buffers, read ports
+accumulator_ram     one buffer of N/4 words of 108 bits, one read-write and one read port
+accumulator_regs    lane registers at offsets 0x20-0x3F, average length and restart
+lane_transfer       pairing of the two reads, normalization, CORDIC, log2 table, dB scaling
+=================== =================================================================================
+
+Accumulator
+-----------
+
+A buffer word holds three fields for one bin. Bin k is stored at address k mod N/4, so bin N/4 sits at
+address 0, which is also how bin_index carries it.
+
+=========== ====== ==========================================
+Field       Bits   Sum over the frames of one average
+=========== ====== ==========================================
+cross_re    35:0   Re X·conj(J) = x_re·j_re + x_im·j_im
+cross_im    71:36  Im X·conj(J) = x_im·j_re − x_re·j_im
+power       107:72 \|X\|^2 = x_re^2 + x_im^2
+=========== ====== ==========================================
+
+Planning an average
+~~~~~~~~~~~~~~~~~~~
+
+Every decision about an average is taken when the keep decision arrives, not when the bins arrive. The two
+channels of a lane see each keep decision and each restart in the same cycle, while their bins arrive at
+different times. A decision taken at the bins would let a restart fall between the two channels of one
+frame, and the model found exactly that (see below).
+
+The planner counts the kept frames planned into the open average. For each keep = 1 it either drops the frame
+or pushes an entry (tag, first, last, shift) into a four-deep queue:
+
+- first is set when the frame opens an average. Its bins are written without reading the old word, so the
+  buffer needs no clearing.
+- last is set when the frame completes the average (planned count reaches ``avg_frames``). The buffers swap
+  after its last bin is written.
+- shift is the product scaling of the average, fixed at its first frame.
+
+A frame whose first bin carries the tag at the head of the queue takes that entry. A frame with no matching
+entry is ignored. This covers keep = 0 (never queued) and a missing decision. When the head holds an older
+tag than the arriving frame (tag distance 1 to 127), the head is dropped and counted, so a lost frame cannot
+block the queue. A decision that finds the queue full is dropped, counted and flagged (queue_overflow). The
+queue depth must exceed the number of kept frames between a decision and the first bin of its frame. Frames
+are at least 2N cycles apart, so four entries cover an FFT latency of up to 6N cycles.
+
+The swap toggles the write buffer, increments result_seq and copies the frame count and shift of the
+finished average into result_frames and result_shift. A restart (acc_restart, or a write of AVG_FRAMES or
+RESTART) makes the next kept frame open a new average. Frames already planned finish under the old plan, and
+the old partial sums are simply overwritten by the next first frame. The readable result is kept.
+
+Product scaling
+~~~~~~~~~~~~~~~
+
+Each 18x18 product has a magnitude of at most 2^34, so every per-frame sum above is at most 2^35 in
+magnitude. The largest value is reached only when all four inputs are −2^17. An average of M frames is
+accumulated from terms rounded to ``(sum + 2^(s-1)) >> s``, with the shift s equal to the bit length of M
+(M = 1 gives s = 1, M = 65535 gives s = 16). Each term is then at most 2^(35−s), and M ≤ 2^s − 1 terms add to
+at most 2^35 − 2^(35−s), which fits a signed 36-bit field. Every average that the 16-bit AVG_FRAMES register
+allows is therefore safe. The power field never goes negative. The shift belongs to the result and is
+readable as SCALING, so the host can bring results of different lengths to one scale. The transfer is a ratio
+of two fields with the same shift and does not need it.
+
+The terms are rounded to nearest because truncation would add a bias of half a field LSB per frame, which
+a long average of a weak bin would show.
+
+Pipeline and buffers
+~~~~~~~~~~~~~~~~~~~~
+
+The bin stream has no back pressure, so the accumulator takes one bin every cycle. A bin that enters in cycle
+t is written at the end of cycle t+5:
+
+===== ==========================================================================
+Stage Work
+===== ==========================================================================
+s0    bin on the input ports, frame control decided from the queue head
+s1    input registers
+s2    six 18x18 products
+s3    three sums of 37 bits, and port B of the write buffer reads the old word
+s4    arithmetic shift by s and the rounding bit
+s5    term = shifted + round, then old word (0 on a first frame) + term written on port A
+===== ==========================================================================
+
+The old word is read two cycles before the write of the same address. The same address returns only after
+N/4 bins, so no bypass is needed. A frame that follows a completing frame is always a first frame, so its
+bins ignore the old word even when the swap falls between their read and their write.
+
+Each buffer is an accumulator_ram. While a buffer is written, port A writes and port B reads the old word.
+While it holds the result, port A serves the transfer reads and port B the host reads. Both clients are
+therefore served in every cycle and there is no arbitration between them. A read issued in cycle t uses the
+roles of cycle t and returns two cycles later with the result_seq of cycle t (rd_seq). A read in the cycle of
+a swap still gets the old result, because the first write into that buffer comes at least one cycle later.
+The memory carries ``no_rw_check``, because port B never reads the address that port A writes in the same
+cycle. Without it yosys doubles the blocks to emulate that case.
+
+Hold for host bursts
+~~~~~~~~~~~~~~~~~~~~
+
+A host spectrum read takes many cycles, and a swap inside it would mix two averages. The bridge therefore
+raises spectrum_hold for the lane and reads only after spectrum_hold_ack of the accumulator it reads. While
+spectrum_hold is high and a result has been planned since reset, the planner drops every frame that would
+complete an average (counted in dropped_frames). Frames that do not complete it are still added, so the
+average waits one frame short of its end. The acknowledge is registered and is high when the hold is high, a
+result exists, and no completing frame is queued, in progress or in the pipeline. A completing frame planned
+just before the hold therefore still swaps, and the host waits for it.
+
+The hold is a lane signal. If it reached only the accumulator being read, the two channels would drop
+different frames and later results with equal result_seq would no longer pair. The hold holds back only an
+existing result. Until a completing frame has been planned it drops nothing, and the acknowledge comes after
+the first swap.
+
+Swap model
+----------
+
+We checked the swap against the transfer reads and a host burst in Murphi before writing the RTL
+(``murphi/accumulator_swap.m``). The model has both accumulators of one lane at the smallest size at which
+the requests collide: 2 bins, 2 frames per average, a decision queue of 2, 4 frame tags, one transfer read
+and one host burst in flight. The framer issues keep decisions (0 or 1) and restarts to both channels at
+once. Each channel delivers its frames bin by bin on its own timing. The transfer reads one bin of both
+channels in one step, as the RTL does in one cycle. The host raises the hold for the lane, waits for the
+acknowledge of one channel, and reads its two bins in separate steps. A word of the model records the set
+of frame tags summed into it, so data errors show as sets that differ. Idle fields (empty queue slots, the
+current frame of an idle channel, the host fields when idle) are undefined.
+
+The model checks these properties:
+
+- ownership: no bin write reaches the buffer that a host burst is reading, and no swap happens inside a burst
+- data: every word read belongs to the newest complete result, both bins of a burst are equal, and equal
+  result_seq on the two channels means equal frame sets
+- order: a read never returns a result older than the newest complete one, and no average takes more
+  frames than its length
+- deadlock and progress: liveness properties that a host burst can always finish and that the two channels
+  can always reach a common result
+
+The chosen design has no error: 2,424,688 states and 15,000,744 rules in 41 s (rumur with 2 threads).
+Each design choice can be undone by a constant in the model, and each counterexample became a harness case:
+
+============================== ====================================================== =========================================
+Variant                        Counterexample                                         Harness case
+============================== ====================================================== =========================================
+decisions taken at the bins    A restart arrives after channel A started frame 2 and  test_restart_between_channel_starts
+                               before B did. Both channels reach result_seq 1, A over
+                               frames 3 and 0, B over frames 2 and 3 (27 steps).
+no hold                        A swap falls between the two bins of a host burst (36  test_hold_with_completing_frame_in_flight
+                               steps).
+acknowledge ignores a          The hold rises while the completing frame is in        test_hold_with_completing_frame_in_flight
+completing frame               flight, and its swap lands inside the burst (31
+                               steps).
+hold before the first result   The host holds before any result, so the first average test_hold_before_first_result
+                               can never complete (both liveness properties).
+============================== ====================================================== =========================================
+
+The model leaves out the cycle timing of the pipeline. It reads a word in one atomic step, while the RTL reads
+the RAM on the clock edge after the request. The RTL argument is given in the pipeline section, and the
+harness issues transfer reads in up to 90% of all cycles, including the swap cycles. The model also leaves
+out the queue overflow and stale-entry paths, the average length register and reset. The harness covers
+those paths against the Python model.
+
+The model runs outside CI with::
+
+  rumur --threads 2 --output build/spectral/murphi/accumulator_swap.c murphi/accumulator_swap.m
+  cc -O2 -mcx16 -o build/spectral/murphi/accumulator_swap build/spectral/murphi/accumulator_swap.c -lpthread
+  build/spectral/murphi/accumulator_swap
+
+The verifier exits with 1 on any error. With the hold disabled in the model it stops after 12,320 states.
+
+Lane transfer
+-------------
+
+A request reads bin k of both accumulators of the lane in one cycle. The pair is used only when both report
+a result and their rd_seq values agree. Otherwise the unit reads again, because the output channel's frames
+may reach its accumulator a little later than the input channel's. After 1024 reads without agreement it
+gives up and reports the pair as unpaired.
+
+The rest of the request is sequential and shares one datapath between the four operands (S_in, S_out, P_in,
+P_out):
+
+#. Normalization. Both parts of S shift left together, eight bits at a time and then one, until one of them
+   has no redundant sign bit left. The top 24 bits go to the CORDIC and the shift e is kept.
+#. CORDIC. A vectoring CORDIC of 20 iterations on 27-bit x and y, with the angle in turns on 24 bits, gives
+   the angle of S and a magnitude scaled by the CORDIC gain. A vector with negative x is first turned by half
+   a turn.
+#. log2. The value is shifted until its leading one reaches bit 35. The next 8 bits index a 257-entry table
+   of log2(1 + i/256) with 16 fraction bits (one EBR), and the following 10 bits interpolate linearly between
+   two entries. For S the shift e is subtracted again. The CORDIC gain and the 12 dropped bits are common to
+   S_in and S_out and cancel.
+#. Scaling. The magnitude is (L_out − L_in)·98642 / 2^22 rounded, where 98642 = 20·log10(2)·256·2^6. The
+   power ratio uses the same constant with one more bit of shift, 10·log10(P_out/P_in). Both saturate to 16
+   bits. The phase is the difference of the two angles, rounded to 16 bits.
+
+A request takes 106 to 164 cycles, including retries, as measured in test_lane_transfer_of_accumulated_results.
+The magnitude is not valid when either S is zero, and the power ratio is not valid when either power is zero.
+Invalid fields read as 0.
+
+In test_transfer_accuracy, 5,000 random pairs of magnitudes from 1 to 2^35 give 4,224 ratios inside the
+16-bit range. On these the model differs from the exact ratio by at most 0.0025 dB in magnitude, 0.0029
+degree in phase and 0.0024 dB in power ratio. Most of it is the output rounding of half an LSB (0.0020 dB and
+0.0027 degree). The test asserts 0.004 dB and 0.01 degree.
+
+Resources and timing
+--------------------
+
+Out-of-context runs at 107 MHz with ``flow/ooc.sh`` (FFT_LOG2N = 12, seed 1), for example
+``flow/ooc.sh cross_accumulator build/spectral/final_cross_accumulator 107 rtl/spectral/accumulator_ram.sv
+rtl/spectral/cross_accumulator.sv``. TRELLIS_COMB is the logic cell count of nextpnr, which includes two
+cells per CCU2C.
+
+================== ========== ===== ===== ============ ===== ==== =====
+Module             Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
+================== ========== ===== ===== ============ ===== ==== =====
+cross_accumulator  109.4 MHz  1,365 213   1,857        1,278 12   6
+lane_transfer      119.7 MHz  1,599 231   2,169        909   1    3
+accumulator_regs   479.2 MHz  151   0     152          49    0    0
+================== ========== ===== ===== ============ ===== ==== =====
+
+The accumulator needs 6 multipliers, one more than planned, because the two squares of \|X\|^2 have no product
+to share. The four accumulators take 24 multipliers, 48 EBR and 7,428 TRELLIS_COMB cells, about 2,400 over
+the plan. The three variable shifters of stage s4 take 542 LUT4 of each accumulator (a synthesis with the
+shift fixed at 1 has 823 LUT4). The critical path of the accumulator runs from the planned count through the
+last-frame compare into the dropped-frame counter, with 2% margin, and that of lane_transfer through one
+CORDIC iteration.
+
+Verification
+------------
+
+``tests/unit/spectral/test_spectral.py`` drives the RTL in Icarus with traces built by the Python model and
+compares every output in every cycle (read data when valid). The lane cases instantiate both accumulators of
+a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 14 cases pass in
+26 s.
+
+============================================ ======================================================================
+Case                                         Covers
+============================================ ======================================================================
+test_model_matches_frame_reference           cycle model against a frame-level average
+test_overflow_bound                          worst-case term times the longest average, for six lengths
+test_random_frames                           random gaps, lag between channels, keep = 0, a few extreme samples
+test_back_to_back_frames_single_average      no gap between frames, a swap after every frame, reads in 90% of cycles
+test_extreme_inputs                          every sample at −2^17
+test_restart_between_channel_starts          restarts between the two channels' first bins of a frame
+test_hold_before_first_result                hold raised before any result, burst after the first swap
+test_hold_with_completing_frame_in_flight    hold raised one cycle before the last bin of a completing frame,
+                                             dropped frames
+test_change_of_average_length                new AVG_FRAMES without restart, then a restart
+test_reset_in_mid_traffic                    rst_proc inside a frame and with a swap in the pipeline, reads in the
+                                             first cycle after each reset
+test_missing_decisions_and_overflow          frames without decision, stale entries, queue overflow
+test_transfer_accuracy                       model accuracy against the exact ratio
+test_transfer_matches_model                  814 requests: random, zero S and P, extreme fields, saturation,
+                                             1023 and 1024 unpaired reads, no result, both request sources,
+                                             rst_proc inside two requests with a status read in the first
+                                             cycle after it
+test_lane_transfer_of_accumulated_results    accumulators, registers and transfer together, restarts, register reads
+============================================ ======================================================================
+
+Open items
+----------
+
+- The host bridge does not drive spectrum_hold yet. Until it does, a host burst can span a swap.
+- The plan gives 5 multipliers and about 1,250 LUT per accumulator. We use 6 and about 1,850.
+- The model and the harness run at N = 256. The full size is only synthesized.

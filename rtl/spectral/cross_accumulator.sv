@@ -1,0 +1,378 @@
+// Double-buffered sums of X*conj(J) and |X|^2 per bin for one channel.
+module cross_accumulator #(
+  parameter int FFT_LOG2N = 12
+) (
+  input  logic                     clk_proc,
+  input  logic                     rst_proc,
+
+  input  logic [15:0]              avg_frames,       // 0 acts as 1
+
+  input  logic                     bin_valid,
+  input  logic                     bin_first,
+  input  logic                     bin_last,
+  input  logic [7:0]               bin_tag,
+  input  logic [FFT_LOG2N-3:0]     bin_index,        // bin N/4 arrives as 0
+  input  logic signed [17:0]       x_re,
+  input  logic signed [17:0]       x_im,
+  input  logic signed [17:0]       j_re,
+  input  logic signed [17:0]       j_im,
+
+  input  logic                     keep_valid,
+  input  logic [7:0]               keep_tag,
+  input  logic                     keep,
+  input  logic                     acc_restart,
+
+  input  logic                     spectrum_hold,    // same level to both channels of the lane
+  output logic                     spectrum_hold_ack,
+
+  input  logic                     xfer_rd_en,
+  input  logic [FFT_LOG2N-3:0]     xfer_rd_bin,
+  output logic                     xfer_rd_valid,
+  output logic signed [35:0]       xfer_rd_cross_re,
+  output logic signed [35:0]       xfer_rd_cross_im,
+  output logic signed [35:0]       xfer_rd_power,
+  output logic [15:0]              xfer_rd_seq,
+
+  input  logic                     host_rd_en,
+  input  logic [FFT_LOG2N-3:0]     host_rd_bin,
+  output logic                     host_rd_valid,
+  output logic signed [35:0]       host_rd_cross_re,
+  output logic signed [35:0]       host_rd_cross_im,
+  output logic signed [35:0]       host_rd_power,
+  output logic [15:0]              host_rd_seq,
+
+  output logic                     result_valid,
+  output logic [15:0]              result_seq,
+  output logic [15:0]              result_frames,
+  output logic [4:0]               result_shift,
+  output logic [15:0]              open_frames,
+  output logic [15:0]              dropped_frames,
+  output logic                     queue_overflow
+);
+
+  localparam int BIN_BITS = FFT_LOG2N - 2;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int WORD_WIDTH = 108;
+
+  function automatic logic [4:0] bit_length(input logic [15:0] value);
+    bit_length = 0;
+    for (int i = 0; i < 16; i++)
+      if (value[i])
+        bit_length = 5'(i + 1);
+  endfunction
+
+  // DECISION QUEUE
+
+  logic [7:0]             queue_tag [QUEUE_DEPTH];
+  logic [4:0]             queue_shift [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_first;
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic [2:0]             queue_fill;
+  logic                   push;
+  logic                   pop;
+  logic                   push_first;
+  logic                   push_last;
+  logic [4:0]             push_shift;
+  logic [1:0]             push_slot;
+
+  // push is refused when full, so the slot stays below the depth
+  assign push_slot = 2'(queue_fill - 3'(pop));
+
+  always_ff @(posedge clk_proc) begin
+    if (pop) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        queue_tag[i] <= queue_tag[i + 1];
+        queue_shift[i] <= queue_shift[i + 1];
+        queue_first[i] <= queue_first[i + 1];
+        queue_last[i] <= queue_last[i + 1];
+      end
+    end
+    if (push) begin
+      queue_tag[push_slot] <= keep_tag;
+      queue_shift[push_slot] <= push_shift;
+      queue_first[push_slot] <= push_first;
+      queue_last[push_slot] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc)
+      queue_fill <= 0;
+    else
+      queue_fill <= queue_fill + 3'(push) - 3'(pop);
+  end
+
+  // PLANNER
+  // Every decision about an average is taken here, when the keep decision arrives, because
+  // both channels of the lane see that cycle together while their bins arrive apart.
+
+  logic [15:0] planned;
+  logic [15:0] target;
+  logic [4:0]  planner_shift;
+  logic        result_planned;
+  logic [15:0] avg_effective;
+  logic [15:0] base;
+  logic [15:0] target_now;
+  logic        kept;
+  logic        drop_hold;
+  logic        drop_full;
+
+  assign avg_effective = (avg_frames == 0) ? 16'd1 : avg_frames;
+  assign base = acc_restart ? 16'd0 : planned;
+  assign push_first = base == 0;
+  assign target_now = push_first ? avg_effective : target;
+  assign push_shift = push_first ? bit_length(avg_effective) : planner_shift;
+  assign push_last = {1'b0, base} + 17'd1 >= {1'b0, target_now};
+
+  assign kept = keep_valid && keep;
+  assign drop_hold = kept && spectrum_hold && result_planned && push_last;
+  assign drop_full = kept && !drop_hold && queue_fill == 3'(QUEUE_DEPTH);
+  assign push = kept && !drop_hold && !drop_full;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      planned <= 0;
+      result_planned <= 0;
+    end else begin
+      planned <= base;
+      if (push) begin
+        planned <= push_last ? 16'd0 : base + 16'd1;
+        if (push_last)
+          result_planned <= 1;
+      end
+    end
+    if (push && push_first) begin
+      target <= target_now;
+      planner_shift <= push_shift;
+    end
+  end
+
+  // FRAME CONTROL
+
+  logic       frame_active;
+  logic       frame_first;
+  logic       frame_last;
+  logic [4:0] frame_shift;
+  logic       start;
+  logic       head_match;
+  logic       head_stale;
+  logic [7:0] tag_distance;
+  logic       bin_active;
+  logic       bin_swap;
+  logic       current_first;
+  logic       current_last;
+  logic [4:0] current_shift;
+  logic [15:0] closing_frames;
+  logic [4:0]  closing_shift;
+
+  assign start = bin_valid && bin_first;
+  assign tag_distance = bin_tag - queue_tag[0];
+  assign head_match = queue_fill != 0 && tag_distance == 0;
+  assign head_stale = queue_fill != 0 && tag_distance != 0 && !tag_distance[7];
+  assign pop = start && (head_match || head_stale);
+
+  assign current_first = start ? queue_first[0] : frame_first;
+  assign current_last = start ? queue_last[0] : frame_last;
+  assign current_shift = start ? queue_shift[0] : frame_shift;
+  assign bin_active = bin_valid && (start ? head_match : frame_active);
+  assign bin_swap = bin_active && bin_last && current_last;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      frame_active <= 0;
+    end else begin
+      if (start)
+        frame_active <= head_match;
+      if (bin_valid && bin_last)
+        frame_active <= 0;
+    end
+    if (start && head_match) begin
+      frame_first <= queue_first[0];
+      frame_last <= queue_last[0];
+      frame_shift <= queue_shift[0];
+    end
+    if (bin_swap) begin
+      closing_frames <= open_frames;
+      closing_shift <= current_shift;
+    end
+  end
+
+  // PRODUCT PIPELINE
+
+  logic [4:0]          stage_valid;
+  logic [4:0]          stage_first;
+  logic [4:0]          stage_swap;
+  logic [BIN_BITS-1:0] stage_address [5];
+  logic [4:0]          stage_shift [1:3];
+
+  logic signed [17:0]  s1_x_re, s1_x_im, s1_j_re, s1_j_im;
+  logic signed [35:0]  s2_rr, s2_ii, s2_ir, s2_ri, s2_xr, s2_xi;
+  logic signed [36:0]  s3_cross_re, s3_cross_im, s3_power;
+  logic signed [35:0]  s4_cross_re, s4_cross_im, s4_power;
+  logic [2:0]          s4_round;
+  logic signed [35:0]  s5_cross_re, s5_cross_im, s5_power;
+  logic [5:0]          round_bit;
+
+  assign round_bit = 6'(stage_shift[3]) - 6'd1;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      stage_valid <= 0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], bin_active};
+    end
+    stage_first <= {stage_first[3:0], current_first};
+    stage_swap <= {stage_swap[3:0], bin_swap};
+    stage_address[0] <= bin_index;
+    for (int i = 1; i < 5; i++)
+      stage_address[i] <= stage_address[i - 1];
+    stage_shift[1] <= current_shift;
+    stage_shift[2] <= stage_shift[1];
+    stage_shift[3] <= stage_shift[2];
+
+    s1_x_re <= x_re;
+    s1_x_im <= x_im;
+    s1_j_re <= j_re;
+    s1_j_im <= j_im;
+
+    s2_rr <= s1_x_re * s1_j_re;
+    s2_ii <= s1_x_im * s1_j_im;
+    s2_ir <= s1_x_im * s1_j_re;
+    s2_ri <= s1_x_re * s1_j_im;
+    s2_xr <= s1_x_re * s1_x_re;
+    s2_xi <= s1_x_im * s1_x_im;
+
+    s3_cross_re <= 37'(s2_rr) + 37'(s2_ii);
+    s3_cross_im <= 37'(s2_ir) - 37'(s2_ri);
+    s3_power <= 37'(s2_xr) + 37'(s2_xi);
+
+    // shift is 1 .. 16, so the rounding bit always exists
+    s4_cross_re <= 36'(s3_cross_re >>> stage_shift[3]);
+    s4_cross_im <= 36'(s3_cross_im >>> stage_shift[3]);
+    s4_power <= 36'(s3_power >>> stage_shift[3]);
+    s4_round <= {s3_power[round_bit], s3_cross_im[round_bit], s3_cross_re[round_bit]};
+
+    s5_cross_re <= s4_cross_re + 36'(s4_round[0]);
+    s5_cross_im <= s4_cross_im + 36'(s4_round[1]);
+    s5_power <= s4_power + 36'(s4_round[2]);
+  end
+
+  // BUFFERS
+  // The write buffer uses port A to write and port B for the read half of the update.
+  // The result buffer serves the transfer reads on port A and the host reads on port B.
+
+  logic                  write_buffer;
+  logic                  old_select;
+  logic [WORD_WIDTH-1:0] a_rdata [2];
+  logic [WORD_WIDTH-1:0] b_rdata [2];
+  logic [WORD_WIDTH-1:0] old_word;
+  logic [WORD_WIDTH-1:0] new_word;
+  logic signed [35:0]    old_cross_re, old_cross_im, old_power;
+
+  assign old_cross_re = stage_first[4] ? 36'sd0 : old_word[35:0];
+  assign old_cross_im = stage_first[4] ? 36'sd0 : old_word[71:36];
+  assign old_power = stage_first[4] ? 36'sd0 : old_word[107:72];
+  assign new_word = {old_power + s5_power, old_cross_im + s5_cross_im, old_cross_re + s5_cross_re};
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_buffer
+    logic writing;
+
+    assign writing = write_buffer == 1'(buffer);
+
+    accumulator_ram #(
+      .ADDRESS_BITS(BIN_BITS),
+      .WIDTH(WORD_WIDTH)
+    ) ram (
+      .clk(clk_proc),
+      .a_address(writing ? stage_address[4] : xfer_rd_bin),
+      .a_write(writing && stage_valid[4]),
+      .a_wdata(new_word),
+      .a_rdata(a_rdata[buffer]),
+      .b_address(writing ? stage_address[2] : host_rd_bin),
+      .b_rdata(b_rdata[buffer])
+    );
+  end
+
+  always_ff @(posedge clk_proc) begin
+    old_select <= write_buffer;
+    old_word <= b_rdata[old_select];
+  end
+
+  // SWAP
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      write_buffer <= 0;
+      result_valid <= 0;
+      result_seq <= 0;
+      result_frames <= 0;
+      result_shift <= 0;
+      open_frames <= 0;
+    end else begin
+      if (start && head_match)
+        open_frames <= queue_first[0] ? 16'd1 : open_frames + 16'd1;
+      else if (stage_valid[4] && stage_swap[4])
+        open_frames <= 0;
+      if (stage_valid[4] && stage_swap[4]) begin
+        write_buffer <= !write_buffer;
+        result_valid <= 1;
+        result_seq <= result_seq + 16'd1;
+        result_frames <= closing_frames;
+        result_shift <= closing_shift;
+      end
+    end
+  end
+
+  // HOLD AND COUNTERS
+
+  logic last_in_flight;
+
+  always_comb begin
+    last_in_flight = (frame_active && frame_last) || |(stage_valid & stage_swap);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (3'(i) < queue_fill && queue_last[i])
+        last_in_flight = 1;
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      spectrum_hold_ack <= 0;
+      dropped_frames <= 0;
+      queue_overflow <= 0;
+    end else begin
+      spectrum_hold_ack <= spectrum_hold && result_valid && !last_in_flight;
+      dropped_frames <= dropped_frames + 16'(drop_hold || drop_full) + 16'(start && head_stale);
+      if (drop_full)
+        queue_overflow <= 1;
+    end
+  end
+
+  // READ PORTS
+
+  logic        xfer_pending, host_pending;
+  logic        xfer_buffer, host_buffer;
+  logic [15:0] xfer_seq, host_seq;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      xfer_pending <= 0;
+      host_pending <= 0;
+      xfer_rd_valid <= 0;
+      host_rd_valid <= 0;
+    end else begin
+      xfer_pending <= xfer_rd_en;
+      host_pending <= host_rd_en;
+      xfer_rd_valid <= xfer_pending;
+      host_rd_valid <= host_pending;
+    end
+    xfer_buffer <= !write_buffer;
+    host_buffer <= !write_buffer;
+    xfer_seq <= result_seq;
+    host_seq <= result_seq;
+    {xfer_rd_power, xfer_rd_cross_im, xfer_rd_cross_re} <= a_rdata[xfer_buffer];
+    {host_rd_power, host_rd_cross_im, host_rd_cross_re} <= b_rdata[host_buffer];
+    xfer_rd_seq <= xfer_seq;
+    host_rd_seq <= host_seq;
+  end
+
+endmodule
