@@ -1,0 +1,46 @@
+Timestamper registers
+=====================
+
+Every channel region (word address 0x0100 + 0x40 c) holds the timestamper registers at offsets 0x00 to 0x1F.
+Offsets 0x09 to 0x1F read 0 and ignore writes. A write takes effect in the cycle after the strobe, and every
+register returns to its reset value with rst_proc.
+
+====== ================ ====== =========== =========================================================================
+Offset Name             Access Reset       Contents
+====== ================ ====== =========== =========================================================================
+0x00   CONTROL          RW     0x000000E1  [0] enable, [7:4] dc_shift
+0x01   HYSTERESIS       RW     0x00000020  [9:0] arming level below the midpoint, in ADC codes
+0x02   AMPLITUDE_MIN    RW     0x00000040  [9:0] peak below which the tone is lost, in ADC codes
+0x03   DEFAULT_PERIOD   RW     0x00500000  [23:0] period used while the loop gives zero, Q4.20 samples
+0x04   LOSS             RW     0x00001010  [5:0] loss_limit in samples, [15:8] restore_edges
+0x05   STATUS           R      0x00000002  [0] tone_ok, [1] amplitude low, [2] edge timeout
+0x06   EDGE_COUNT       R      0x00000000  [31:0] edges passed to the interpolator, wraps
+0x07   AMPLITUDE        R      0x00000000  [13:0] peak of abs(sample - dc), LSB 1/16 code
+0x08   DC               R      0x00000000  [31:0] dc estimate, signed, LSB 1/16 code
+====== ================ ====== =========== =========================================================================
+
+Enable low stops the reporting of edges and holds tone_ok low. The trigger, dc and peak keep running, so
+a channel can be enabled again without waiting for them to settle. The dc estimate is updated per word by
+2^-dc_shift of the difference between the word's mean and dc, so its time constant is 2^dc_shift words. A
+dc_shift of 0 sets dc to the mean of each word.
+
+STATUS, AMPLITUDE and DC follow the last word that the unit took. The three flags of STATUS are those with
+which that word decided tone_ok, and the amplitude-low flag compares the peak before that word.
+
+Outputs
+-------
+
+``edge_valid`` marks an edge for one cycle, 28 cycles after the clock edge that takes the word completing its
+window. That is the second word after the one in which the edge is detected. Edges leave in order, at most one
+per cycle. ``tone_ok`` changes 2 cycles after the clock edge that takes the word deciding it. A reset drops the
+edges inside the pipeline, and an epoch drops the edges whose window has not completed.
+
+The ``period`` input must be zero until the loop has a period. The timestamper then uses DEFAULT_PERIOD for
+the loss time and for the sine correction.
+
+Input purity
+------------
+
+The interpolator reconstructs the tone from a band of 15 to 50 MHz. Harmonics of the tone fold back into that
+band and move the crossings. The front end must therefore hold the second and third harmonics at the ADC to
+about -60 dBc, where the specification gives their effect.

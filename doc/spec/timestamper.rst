@@ -1,0 +1,305 @@
+Edge timestamper
+================
+
+Each channel has one timestamper (``edge_timestamper``). It takes the channel's two samples per clk_proc cycle,
+tracks the tone's midpoint, detects rising edges with hysteresis and gives every edge a time in Q16.16 samples.
+The crossing is located on a band-limited reconstruction of the signal at quarter-sample points, and the last
+quarter sample is resolved by a sine fit. The unit also keeps a peak estimate of the tone and the ``tone_ok``
+level that the recovery loop and the lane framer use.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - clk, rst
+     - in
+     - 1
+     - clk_proc and rst_proc
+   * - smp_valid
+     - in
+     - 1
+     - a word is present
+   * - smp0, smp1
+     - in
+     - 10, signed
+     - earlier and later sample of the word
+   * - smp_index
+     - in
+     - 32
+     - sample index of smp0, even
+   * - smp_epoch
+     - in
+     - 1
+     - first word of a capture epoch
+   * - period
+     - in
+     - 24
+     - loop period, Q4.20 samples, zero while the loop has none
+   * - reg_sel, reg_we, reg_addr, reg_wdata
+     - in
+     - 1, 1, 6, 32
+     - register port of the channel region
+   * - reg_rdata
+     - out
+     - 32
+     - read data, one cycle after reg_sel, zero otherwise
+   * - edge_valid, edge_time
+     - out
+     - 1, 32
+     - one edge, Q16.16 samples modulo 2^16
+   * - tone_ok
+     - out
+     - 1
+     - the tone is present and above the amplitude threshold
+
+Sample n has the time (n mod 2^16) << 16. The unit takes a word in every cycle in which smp_valid is high and
+never stalls. Its state advances per word, including the loss timer, so its outputs do not depend on gaps in
+smp_valid. The registers are listed in the interface document.
+
+Signal formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Format
+     - Meaning
+   * - dc
+     - 26 bits signed, LSB 2^-16 code
+     - running estimate of the tone's midpoint
+   * - offset
+     - 14 bits signed, LSB 2^-4 code
+     - dc >>> 12, the value taken off the samples
+   * - x
+     - 15 bits signed, LSB 2^-4 code
+     - (sample << 4) - offset, used by the trigger and the peak
+   * - y
+     - 19 bits signed, LSB 2^-6 code
+     - reconstructed signal minus offset at n0, n0 + 1/4, n0 + 1/2, n0 + 3/4 and n0 + 1
+   * - ratio
+     - 15 bits unsigned, Q1.14
+     - linear crossing fraction inside the quarter sample
+   * - fraction
+     - 16 bits signed, Q1.14
+     - ratio after the sine correction, 0 to 2^14
+   * - peak
+     - 22 bits unsigned, LSB 2^-12 code
+     - decaying peak of abs(x)
+
+Midpoint and trigger
+--------------------
+
+With k = dc_shift, every word updates dc by (((smp0 + smp1) << 15) - dc) >>> k. The word itself is taken off
+with the offset before that update. At the reset value k = 14 the time constant is 16,384 words (205 us). A
+shorter time constant lets more of the tone into dc, where it reappears as a timing error at the beat of the tone
+with the sample clock.
+
+The two samples of a word pass a Schmitt trigger in time order. A sample with x below -(hysteresis << 4) arms
+it. The first sample with x at or above zero while armed is an edge and disarms the trigger. Call that sample
+n0 + 1. Sample n0 is then negative, so the crossing lies between n0 and n0 + 1, also when n0 is the second
+sample of the previous word. Two rising edges in one word are impossible. An edge is reported only while the
+unit is enabled and from the fourth word of an epoch on, so that its window lies inside the epoch.
+
+Crossing time
+-------------
+
+The window of an edge holds the codes s[n0 - 4] to s[n0 + 5], so it completes two words after the word that
+detected the edge. Three 10-tap fractional-delay filters give the signal at n0 + 1/4, n0 + 1/2 and n0 + 3/4. They
+are least-squares designs over 15 to 50 MHz at 160 Msps, which covers f_e plus or minus f_e/4 for every tone of 20
+to 40 MHz. The half-point filter is symmetric and the two quarter-point filters are mirror images of each other,
+so all three work on the five pair sums S_j = s[n0 + 1 - j] + s[n0 + j] and the five pair differences
+D_j = s[n0 + j] - s[n0 + 1 - j]. The filters run on the raw codes. The offset of the word that detected the edge
+is taken off afterwards, with the gain of each filter at DC (G_h = 4132 and G_e = 4120 in units of 2^-12).
+
+.. math::
+
+   y_{1/2} = (16 \sum h_j S_j - G_h d + 2^9) \gg 10, \quad
+   E = (16 \sum e_j S_j - G_e d + 2^9) \gg 10, \quad
+   O = (16 \sum o_j D_j + 2^9) \gg 10
+
+Here d is the offset, y_{1/4} = E + O, y_{3/4} = E - O, and the ends are y_0 = 4 (16 s[n0] - d) and
+y_1 = 4 (16 s[n0 + 1] - d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - h_j
+     - e_j
+     - o_j
+   * - 1
+     - 2546
+     - 2415
+     - -1204
+   * - 2
+     - -685
+     - -502
+     - 82
+   * - 3
+     - 271
+     - 194
+     - -18
+   * - 4
+     - -90
+     - -64
+     - 4
+   * - 5
+     - 24
+     - 17
+     - -1
+
+The weights are in units of 2^-12. Their largest response error over 15 to 50 MHz is 1.76e-3 of the tone
+amplitude (``test_filter_response``).
+
+The quarter q (0 to 3) is chosen so that point q + 1 is the first point after n0 at or above zero. With lo and
+hi the points q and q + 1, the unit divides ratio = floor(-lo · 2^14 / (hi - lo)) in a 15-step restoring
+divider. The ratio is 2^14 only when hi is zero. For any 10-bit codes and any dc, adjacent points differ by at
+most 26,130 (``test_bracket_fits_divider``), so 15 bits hold the divisor. Note that n0 can belong to the previous
+word, whose offset differed by a fraction of a code, so lo can be zero or positive in rare cases. The unit then
+sets ratio to 0.
+
+A sine over a quarter sample is not straight. With φ = π / (2 P) the angle of a quarter sample at the period P,
+the sine fit atan2(-lo sin φ, hi - lo cos φ) / φ equals ratio - (φ² / 6) ratio (1 - ratio)(1 - 2 ratio) to
+within 6.4e-6 sample for P of 4 or more (``test_curvature_correction``). Both factors of the correction come from
+one dual-port table.
+
+* shape[a] = round(a (512 - a)(512 - 2 a) / 128), Q0.20, with a = ((ratio + 16) >> 5) mod 512
+* curvature[p] = round(round(π² · 2^33 / 24) / (2 max(p, 96) + 1)²), Q0.21, with p = period[23:15]
+
+The correction is (curvature · shape + 2^26) >>> 27, and fraction = ratio - correction. Index 0 of the shape table
+serves both ends of the quarter, because the shape is zero at 0 and at 1. The curvature uses the period input of
+the word that completes the window, or DEFAULT_PERIOD when that input is zero. Periods below 3 samples use the
+entry for 3.
+
+The edge time is ((n0 mod 2^16) << 16) + (q << 14) + fraction, modulo 2^32.
+
+Why not a two-sample fit
+------------------------
+
+A sine fit over the two samples around the crossing is exact for a clean tone but wrong for a jittered one. The
+jitter phase moves between the two samples (22.5 degrees at 10 MHz), and the fit weights the two sample times by
+cos² and sin² of the crossing angle instead of linearly. A tone locked to the sample clock keeps its edges at one
+fraction, so the error does not average out, and the two channels of a lane see different errors.
+Interpolating to a quarter sample first leaves a step short enough that the fit is very nearly a linear
+interpolation of the phase.
+
+``tests/unit/timestamper/test_timestamper_accuracy.py`` (run with ``pytest -s``) measures both methods on the
+same samples. A record has 40,000 words of a tone at 450 codes with 3 codes of DC, 0.5 code rms noise and
+0.1 sample of sinusoidal jitter. The jitter in the edge times is fitted by least squares and compared with the
+jitter at the true crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tone, jitter
+     - Edge fraction
+     - Two-sample fit
+     - Quarter-sample interpolation
+   * - 40 MHz locked, 10 MHz
+     - 0
+     - -0.007 dB, -0.010 deg
+     - -0.006 dB, -0.014 deg
+   * - 40 MHz locked, 10 MHz
+     - 0.5
+     - -0.157 dB, -0.023 deg
+     - -0.014 dB, -0.013 deg
+   * - 40 MHz locked, 10 MHz
+     - 0.25
+     - -0.084 dB, -2.401 deg
+     - -0.006 dB, -0.029 deg
+   * - 40 MHz locked, 10 MHz
+     - 0.75
+     - -0.066 dB, +2.297 deg
+     - -0.002 dB, +0.005 deg
+
+Between fractions 0 and 0.5 the two-sample fit leaves 0.150 dB, and between 0.25 and 0.75 it leaves
+4.70 degrees. The specification's limits for a whole lane are 0.1 dB and 1 degree. The interpolator leaves
+0.008 dB and 0.033 degree for the same pairs. It stays within 0.02 dB and 0.2 degree in every case of the test,
+which also covers 5 MHz jitter on 40 MHz, fraction 0.125, locked 20.000 and 30.000 MHz tones and an unlocked
+31.25 MHz tone. Ten taps are needed to stay inside 0.02 dB at 40 MHz with 10 MHz jitter, where the jitter
+sideband at 50 MHz sits on the edge of the filter band.
+
+Harmonics of the tone fold back onto the filter band and are not reconstructed. With a second or third harmonic
+at -60 dBc the error on a 40 MHz tone reaches 0.025 and 0.039 dB (``test_harmonic_sensitivity``). The tone purity
+that the front end must deliver follows from these figures and is stated in the interface document.
+
+Tone state
+----------
+
+Each word updates the peak of abs(x). A larger sample replaces it, and otherwise it decays by peak >> 8, which is
+a time constant of 256 words. The peak is that of the samples, so it reads low by up to a factor of cos(π / P)
+on a locked tone.
+
+A word marks the tone lost when the unit is disabled, when the peak before that word is below the amplitude
+threshold, or when no edge has been detected for min(floor(2 P), loss_limit) samples or more. That time is
+counted as twice the number of words since the last edge word. At 20 MHz with the reset limit of 16 samples the
+loss is flagged 100 ns after the last edge. A lost tone clears tone_ok and the count of good edges. Every edge
+detected while the tone is not lost counts one good edge, and tone_ok rises at the word whose edge brings the
+count to restore_edges.
+
+An epoch (smp_epoch) disarms the trigger, drops the edges whose window has not completed, clears tone_ok, the
+good-edge count and the time since the last edge, and starts the three words in which edges are not reported.
+The dc and peak estimates are kept, because they describe the analog tone and not the sample stream.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the word is taken
+     - Work
+   * - 1
+     - offset taken off, trigger levels and word peak
+   * - 2
+     - trigger, tone state, peak, window
+   * - 3 to 8
+     - pair sums, products, partial sums, rounded sums, quarter points, bracket
+   * - 9 to 23
+     - division, one quotient bit per cycle
+   * - 24 to 28
+     - table read, product, fraction, edge time
+
+edge_valid rises 28 cycles after the cycle that takes the word completing the window, and tone_ok changes
+2 cycles after the word that decides it. Every edge takes one pass, so the unit accepts an edge in every cycle.
+The harness runs a stretch with an edge in every word.
+
+Implementation
+--------------
+
+The unit uses one DP16KD for both tables and one MULT18X18D for the correction. The filters are constant
+shift-and-add networks. Timed out of context (``flow/ooc.sh edge_timestamper build/timestamper/ooc 107`` with the
+package and the three unit files) it reaches 119.1 MHz after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Plan per channel
+   * - LUT4 (1,484 logic and 1,464 in 732 CCU2C)
+     - 2,948
+     - about 2,000
+   * - TRELLIS_COMB cells placed
+     - 3,286
+     -
+   * - TRELLIS_FF
+     - 2,845
+     -
+   * - DP16KD
+     - 1
+     - 1
+   * - MULT18X18D
+     - 1
+     - 2
+
+The logic is over the plan's budget, which assumed the two-sample fit. Synthesized alone with the same yosys
+script, the interpolator takes 1,587 LUT4 (779 logic and 404 CCU2C) and the divider with the correction 549
+(213 logic and 168 CCU2C). The rest is the trigger, the trackers, the window and the registers.
