@@ -1,0 +1,204 @@
+Host bridge
+===========
+
+The host reaches the image through a 32-bit synchronous FIFO bridge chip of the FT601 kind, run in its
+245 mode at 100 MHz on usb_clk. Commands and responses are streams of 32-bit words. The bridge takes one
+command at a time, so responses return in command order and at most one access is outstanding in any clock
+domain. Registers of the global region live in clk_usb and answer even while clk_proc is stopped. Every
+other register and the accumulator read ports live in clk_proc and are reached through a tagged crossing.
+
+Pins
+----
+
+Every pin is registered in its I/O cell by the top level, in both directions. The bridge itself drives the
+output-side flops and takes the input-side flops, so each pin adds one usb_clk cycle of latency each way and
+the bridge accounts for both.
+
+============== ===== ===========================================================================
+Pin            Dir   Use
+============== ===== ===========================================================================
+usb_clk        in    100 MHz bridge clock, clk_usb
+usb_data[31:0] inout words, little-endian bytes, driven by the image only in a write burst
+usb_be[3:0]    inout byte enables, 1111 for every word in both directions
+usb_rxf_n      in    low while the chip holds host data for the image
+usb_txe_n      in    low while the chip can take a word from the image
+usb_oe_n       out   low to let the chip drive usb_data and usb_be
+usb_rd_n       out   low to take a word at each rising edge of usb_clk
+usb_wr_n       out   low to give a word at each rising edge of usb_clk
+usb_siwu_n     out   held high (no send-immediate)
+usb_reset_n    out   held high (the image never resets the chip)
+usb_wakeup_n   inout not used, left as an input
+============== ===== ===========================================================================
+
+Handshake
+~~~~~~~~~
+
+A word moves from the chip to the image at a rising edge at which usb_rxf_n and usb_rd_n are both low at
+the pins, and the other way at a rising edge at which usb_txe_n and usb_wr_n are both low. usb_oe_n goes low
+one cycle before usb_rd_n and rises with it. The image stops driving usb_data one cycle before usb_oe_n falls
+and starts driving again no sooner than two cycles after it rises, so the bus never has two drivers.
+
+With one I/O register each way, the bridge learns whether a word moved three cycles after it decided to move
+it. It therefore keeps reading into a 16-word command buffer only while at least 5 words are free, and it keeps
+the response words that it has put on the bus until they are known to have been taken. A word refused by a
+high usb_txe_n is sent again, and so are the words that followed it.
+
+We assume the chip timing below. The figures are not taken from its data sheet and must be checked against
+the board part.
+
+======================================================== ===========
+Figure                                                   Assumed
+======================================================== ===========
+usb_clk to usb_data, usb_be, usb_rxf_n, usb_txe_n valid  7.0 ns max
+setup of usb_data, usb_be, usb_wr_n, usb_rd_n, usb_oe_n  1.0 ns min
+hold of the same                                         0.0 ns min
+usb_oe_n low to usb_data driven by the chip              1 cycle
+usb_txe_n high, once risen                               3 cycles min
+======================================================== ===========
+
+The last line matters because two more words are already on their way when a refused word is seen. If the
+chip took one of them after refusing the word before it, the host would see words out of order.
+
+Commands
+--------
+
+A command is a header word followed by at most one argument word.
+
+====== ================ ======================================== ====================
+Opcode Command          Header bits [23:0]                       Argument word
+====== ================ ======================================== ====================
+0      sync             0x53594E (the whole word is 0x0053594E)  none
+1      register write   [15:0] word address, [23:16] zero        data
+2      register read    [15:0] word address, [23:16] zero        none
+3      SDRAM read       [23:0] word count minus one              start word address
+4      spectrum read    [23:20] source, [19:0] bin count         first bin
+====== ================ ======================================== ====================
+
+Header bits [31:28] hold the opcode and [27:24] the tag, which the host chooses and the bridge echoes. The
+bridge does not interpret the tag, so a host can reuse it. A spectrum read returns bins first_bin to
+first_bin + count - 1 of the accumulator of channel source (0 to 3), three words per bin in the order
+cross_re, cross_im and power. Each word is the top 32 bits of its signed 36-bit field (bits [35:4]). A
+spectrum read with source above 3, a count of 0, a first bin of 0, or a last bin above N/4 is refused with
+status 2.
+
+An SDRAM read reads at most 32,768 words. A larger count could not be announced in the 16-bit length field of
+the response and is refused with status 2. The SDRAM capture is not built yet, so the bridge treats the SDRAM as
+owned by the capture and answers every valid SDRAM read with status 3 and no data.
+
+Responses
+---------
+
+Every command except sync gets exactly one response. Its header word holds the opcode and tag of the command
+in [31:28] and [27:24], the status in [23:16] and the number of data words that follow in [15:0].
+
+====== ====================================================================================
+Status Meaning
+====== ====================================================================================
+0      ok
+1      refused, because the domain was down or in reset when the access would have entered it
+2      bad address, opcode, argument or count
+3      resource busy (SDRAM owned by the capture)
+4      aborted, because the domain stopped or was reset while the access was in it
+5      timeout, because the domain stopped answering while it looked alive
+6      bridge reset notice (opcode 0, tag 0, no data)
+====== ====================================================================================
+
+========= ==================================== ================
+Command   Status 0                             Any other status
+========= ==================================== ================
+write     no data, sent after the write        no data
+read      one data word                        no data
+SDRAM     count data words, then a trailer     no data
+spectrum  3 x count data words, then a trailer no data
+========= ==================================== ================
+
+A register response is sent only when its access has finished, so its status is final. A write answered with
+status 4 or 5 may or may not have taken effect. A streamed read (SDRAM or spectrum) announces its length at the
+start, when only the acceptance is known, so its data are followed by a trailer word. The trailer repeats the
+opcode and tag, carries the final status in [23:16] (0, 4 or 5) and the number of data words that are real in
+[15:0]. When the domain stops or resets in the middle, the bridge pads the data with zero words up to the
+announced length, sends the trailer with status 4 and goes on with the next command.
+
+Order and collisions
+--------------------
+
+Commands are executed and answered strictly in the order received. A write followed by a read of the same
+address returns the written value. The global region is served in clk_usb, so its accesses never wait for
+clk_proc. A command addressed to clk_proc while that domain is down or in reset is refused with status 1
+before anything enters the crossing, and the next command is handled as usual. The bridge numbers its own
+accesses into clk_proc and drops any answer whose number is not the outstanding one, so a late answer is never
+taken for a later command. After an abort or a timeout the bridge treats clk_proc as down until that domain
+has been through a reset. If clk_proc went down without a reset (its heartbeat stopped while the PLL stayed
+locked), the bridge asks for that reset itself through the proc bit of its soft-reset output.
+
+The clk_proc domain counts as up when all of these hold, as seen in clk_usb:
+
+- the PLL is locked,
+- rst_proc is released,
+- the clk_proc heartbeat has changed within the last 64 clk_usb cycles,
+- the domain has been reset since it was last declared down.
+
+Bridge reset and sync
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of clk_usb clears the command buffer, the response buffer and any access in progress. When it ends,
+the bridge sends the notice word 0x00060000 and then discards every received word until it has seen two sync
+words in a row. Two sync words in a row cannot occur inside a command stream, because only an argument word
+can hold the value of a sync word and it is always followed by a header. The host therefore starts a session
+with two sync words. When it reads a notice, it counts every command without a complete response as lost
+(a write among them may or may not have taken effect), sends two sync words and resends what it needs. A sync
+word on its own in a synchronized stream is ignored. Any other word with opcode 0, and every opcode from 5 to
+15, is answered with status 2 and no data.
+
+A word received with a byte enable clear is dropped and counted in the global event register.
+
+Ports of the host bridge
+------------------------
+
+host_bridge contains the clk_usb side, the clk_proc side and the register bus decoder. The clk_proc side
+drives the register ports of the units and one accumulator read port per channel.
+
+================================== ====== ======== ============================================================
+Port                               Dir    Clock    Use
+================================== ====== ======== ============================================================
+usb_data_in, usb_be_in             in     clk_usb  from the input I/O registers
+usb_rxf_n, usb_txe_n               in     clk_usb  from the input I/O registers
+usb_data_out, usb_be_out           out    clk_usb  to the output I/O registers
+usb_data_oe                        out    clk_usb  1 = the image drives usb_data and usb_be
+usb_oe_n, usb_rd_n, usb_wr_n       out    clk_usb  to the output I/O registers
+usb_siwu_n, usb_reset_n            out    clk_usb  constant 1
+pll_lock, dco_present[1:0]         in     async    synchronized in clk_usb
+adc_up[1:0]                        in     clk_proc synchronized in clk_usb
+rst_proc                           in     async    also seen in clk_usb through its own synchronizer
+soft_reset[4:0]                    out    clk_usb  levels: proc, adc0, adc1, dac, sdram
+reg_sel[12:0]                      out    clk_proc one-cycle strobe per region (table below)
+reg_we, reg_addr[5:0], reg_wdata   out    clk_proc shared by every region
+reg_rdata[12:0][31:0]              in     clk_proc registered one cycle after the strobe
+spectrum_rd_en[3:0], spectrum_bin  out    clk_proc one accumulator read port per channel
+spectrum_valid[3:0]                in     clk_proc rd_valid of each accumulator read port
+spectrum_cross_re[3:0][35:0]       in     clk_proc rd_cross_re of each read port
+spectrum_cross_im[3:0][35:0]       in     clk_proc rd_cross_im of each read port
+spectrum_power[3:0][35:0]          in     clk_proc rd_power of each read port
+================================== ====== ======== ============================================================
+
+The bridge does not assume a fixed read latency. It issues one read at a time and waits for rd_valid, so an
+accumulator can delay the host while its own transfer unit uses the port. spectrum_bin is FFT_LOG2N - 2 bits
+wide, so bin N/4 appears on it as 0.
+
+===== ========== ============== ======
+Index Region     Word base      Status
+===== ========== ============== ======
+0     ADC0       0x0040         built
+1     ADC1       0x0080         built
+2-5   channel c  0x0100 + 0x40c built
+6-7   lane l     0x0200 + 0x40l built
+8     stimulus   0x0300         built
+9     transfer   0x0340         built
+10    sweep      0x0380         later
+11    capture    0x0400         later
+12    range      0x0440         later
+===== ========== ============== ======
+
+A region marked later answers status 2 until its unit is built (the REGIONS_BUILT parameter of reg_bus).
+The sweep offset table (0x1000 to 0x13FF) and the mask table (0x2000 to 0x20FF) are not decoded yet and answer
+status 2. Any address outside the map answers status 2 as well.

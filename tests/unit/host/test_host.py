@@ -1,0 +1,427 @@
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from jta import host  # noqa: E402
+
+BUILD = ROOT / "build" / "host" / "unit"
+FFT_LOG2N = 8
+BINS = 1 << (FFT_LOG2N - 2)
+SOURCES = [
+    ROOT / "rtl/common/reset_sync.sv",
+    ROOT / "rtl/common/sync_level.sv",
+    ROOT / "rtl/common/async_fifo.sv",
+    *sorted((ROOT / "rtl/host").glob("*.sv")),
+    Path(__file__).with_name("tb_host_bridge.sv"),
+]
+COUNTER = 0x037F                  # testbench register that counts executed writes
+STATUS_UP = 0xBF                  # PLL locked, DCO and ADC up, heartbeat, clk_proc up
+STATUS_PLL_LOST = 0x5E            # DCO and ADC up, clk_proc in reset
+
+
+def pattern(address):
+    region = {0x0040: 0, 0x0080: 1, 0x0100: 2, 0x0140: 3, 0x0180: 4, 0x01C0: 5,
+              0x0200: 6, 0x0240: 7, 0x0300: 8, 0x0340: 9}[address & ~0x3F]
+    return 0xA5000000 ^ (region << 8) ^ (address & 0x3F)
+
+
+def field(value):
+    return value & ((1 << 36) - 1)
+
+
+def spectrum(source, first_bin, count):
+    bins = range(first_bin, first_bin + count)
+    return host.spectrum_words(
+        [field(source * 1000000007 + b * 977 - (1 << 34)) for b in bins],
+        [field(source * 3 - b * 123457) for b in bins],
+        [field(b * b * 1000 + source) for b in bins])
+
+
+class Session:
+    """Script for the testbench, with the expected response of every command."""
+
+    def __init__(self):
+        self.lines = []
+        self.expected = []              # per bridge session, list of checks
+        self.sessions = [self.expected]
+        self.tag = 0
+        self.model = host.HostProtocol(fft_log2n=FFT_LOG2N)
+        self.values = {}                # address -> set of values a read may return
+        self.ok_writes = 0
+        self.uncertain_writes = 0
+
+    def line(self, text):
+        self.lines.append(text)
+
+    def next_tag(self):
+        self.tag = (self.tag + 1) % 16
+        return self.tag
+
+    def send(self, words):
+        for word in words:
+            self.line(f"cmd {word:08x}")
+
+    def possible(self, address):
+        return self.values.setdefault(address, {pattern(address)})
+
+    # COMMANDS WITH A KNOWN ANSWER
+    def write(self, address, data, statuses=(host.OK,)):
+        tag = self.next_tag()
+        self.send(host.register_write(tag, address, data))
+
+        def check(response, address=address, data=data, statuses=statuses):
+            assert (response.opcode, response.tag) == (host.REGISTER_WRITE, tag)
+            assert response.status in statuses, f"write {address:04x}: status {response.status}"
+            assert not response.data
+            if address < 0x40:
+                return
+            if response.status == host.OK:
+                self.values[address] = {data}
+                self.ok_writes += 1
+            elif response.status in (host.ABORTED, host.TIMEOUT):
+                self.possible(address).add(data)
+                self.uncertain_writes += 1
+        self.expected.append(check)
+
+    def read(self, address, statuses=(host.OK,), value=None):
+        tag = self.next_tag()
+        self.send(host.register_read(tag, address))
+
+        def check(response, address=address, statuses=statuses, value=value):
+            assert (response.opcode, response.tag) == (host.REGISTER_READ, tag)
+            assert response.status in statuses, f"read {address:04x}: status {response.status}"
+            if response.status != host.OK:
+                assert not response.data
+                return
+            assert len(response.data) == 1
+            if value is not None:
+                assert response.data[0] == value, f"read {address:04x}: {response.data[0]:08x}"
+            elif address >= 0x40 and address != COUNTER:
+                assert response.data[0] in self.possible(address), \
+                    f"read {address:04x}: {response.data[0]:08x} not in {sorted(map(hex, self.possible(address)))}"
+                self.values[address] = {response.data[0]}
+        self.expected.append(check)
+
+    def spectrum_read(self, source, first_bin, count, aborted=False):
+        tag = self.next_tag()
+        self.send(host.spectrum_read(tag, source, first_bin, count))
+        words = [int(w) for w in spectrum(source, first_bin, count)]
+
+        def check(response, aborted=aborted):
+            assert (response.opcode, response.tag, response.status) == (host.SPECTRUM_READ, tag, host.OK)
+            assert len(response.data) == 3 * count
+            if aborted:
+                assert response.final_status in (host.ABORTED, host.OK)
+            else:
+                assert response.final_status == host.OK, f"spectrum trailer {response.final_status}"
+            real = response.valid_words
+            assert response.data[:real] == words[:real], "spectrum words differ from the model"
+            assert all(w == 0 for w in response.data[real:]), "padding is not zero"
+            if response.final_status == host.OK:
+                assert real == 3 * count
+        self.expected.append(check)
+
+    def model_commands(self, words, status_word=STATUS_UP):
+        """Commands whose responses the protocol model predicts exactly."""
+        self.send(words)
+        for response in self.model.execute(words, spectrum=spectrum, status_word=status_word):
+            self.expected.append(lambda got, want=response: self._same(got, want))
+
+    @staticmethod
+    def _same(got, want):
+        assert got.words == want.words, f"got {[hex(w) for w in got.words][:8]}, want {[hex(w) for w in want.words][:8]}"
+
+    def new_session(self):
+        self.expected = []
+        self.sessions.append(self.expected)
+
+
+def build_script():
+    s = Session()
+
+    # START AND SYNC
+    s.line("mark start")
+    s.line("wait_words 1")
+    s.send(host.sync())
+
+    # ORDINARY TRAFFIC
+    s.line("mark basic")
+    tag = 0
+    words = []
+
+    def tagged(builder, *arguments):
+        nonlocal tag
+        tag = (tag + 1) % 16
+        return builder(tag, *arguments)
+
+    words += tagged(host.register_read, 0) + tagged(host.register_read, 1)
+    words += tagged(host.register_write, 4, 0x12345678) + tagged(host.register_read, 4)
+    words += tagged(host.register_read, 2)
+    for index, base in enumerate([0x0040, 0x0080, 0x0100, 0x0140, 0x0180, 0x01C0, 0x0200, 0x0240, 0x0300, 0x0340]):
+        address = base + (index * 7) % 63
+        s.model.registers[address] = pattern(address)
+        s.model.registers[address + 1] = pattern(address + 1)
+        words += tagged(host.register_write, address, 0x1000 * index + 0xBEEF)
+        words += tagged(host.register_read, address) + tagged(host.register_read, address + 1)
+    words += tagged(host.register_read, 0x0380) + tagged(host.register_read, 0x0500)
+    words += tagged(host.register_write, 0x1000, 1)
+    words += [host.header(host.REGISTER_READ, 3, 0x010040)]
+    words += [host.header(7, 4, 0)] + [host.header(0, 5, 0x123)]
+    words += tagged(host.spectrum_read, 1, 1, 5) + tagged(host.spectrum_read, 3, BINS - 4, 5)
+    words += tagged(host.spectrum_read, 0, 1, BINS)
+    words += tagged(host.spectrum_read, 0, 0, 1) + tagged(host.spectrum_read, 0, 1, 0)
+    words += tagged(host.spectrum_read, 4, 1, 1) + tagged(host.spectrum_read, 2, BINS - 4, 6)
+    words += tagged(host.sdram_read, 0, 100) + tagged(host.sdram_read, 0, 40000)
+    s.model_commands(words)
+    s.tag = tag
+    for address, value in s.model.registers.items():
+        s.values[address] = {value}
+    s.ok_writes += 10
+    s.line("wait_usb 6000")
+
+    # SPECTRUM READ BEHIND A FULL RESPONSE BUFFER
+    # Its first words reach clk_usb while its header still waits.
+    s.line("mark full_buffer")
+    s.line("stalls 0 100")
+    for index in range(16):
+        s.read(0x0100 + index)
+    s.spectrum_read(3, 1, 8)
+    s.read(1, value=0x00010000)
+    s.line("wait_usb 1500")
+    s.line("stalls 10 10")
+    s.line("wait_usb 3000")
+
+    # R6: ACCESS WHILE THE SAMPLE CLOCK IS LOST
+    s.line("mark pll_lost")
+    a, b = 0x0105, 0x0243
+    s.read(a)
+    s.line("wait_usb 300")
+    s.line("do pll_lose")
+    s.line("wait_usb 300")
+    s.read(a, statuses=(host.REFUSED,))
+    s.write(b, 0x0B0B0B0B, statuses=(host.REFUSED,))
+    s.read(2, value=STATUS_PLL_LOST)
+    s.line("wait_usb 500")
+    s.line("do pll_lock")
+    s.line("wait_usb 400")
+    s.read(a)
+    s.read(b)
+    s.write(b, 0x600D0001)
+    s.read(b)
+    s.line("wait_usb 2000")
+
+    # CLOCK STOPPED WITHOUT A RESET
+    s.line("mark proc_stop")
+    s.line("do proc_stop")
+    s.line("wait_usb 300")
+    s.read(a, statuses=(host.REFUSED,))
+    s.line("wait_usb 300")
+    s.line("do proc_start")
+    s.line("wait_usb 400")
+    s.read(a)
+    s.read(b)
+    s.line("wait_usb 2000")
+
+    # CLOCK STOPS WHILE A REQUEST IS IN ITS SYNCHRONIZER
+    # The write must never land, even after the clock returns.
+    s.line("mark stop_on_request")
+    c = 0x0311
+    s.read(c)
+    s.line("wait_usb 500")
+    s.line("stop_on_request")
+    s.write(c, 0xDEAD0001, statuses=(host.ABORTED,))
+    s.line("wait_usb 600")
+    s.line("do proc_start")
+    s.line("wait_usb 400")
+    s.read(c, value=pattern(c))
+    s.line("wait_usb 2000")
+
+    # RESET WHEN THE ANSWER IS RAISED
+    s.line("mark reset_on_answer")
+    d = 0x0222
+    s.line("reset_on_answer")
+    s.write(d, 0x0D0D0D0D, statuses=(host.OK, host.ABORTED))
+    s.line("wait_usb 600")
+    s.read(d)
+    s.line("wait_usb 2000")
+
+    # SPECTRUM READ CUT BY A LOST PLL
+    # The global reads queued behind it must still be answered.
+    s.line("mark spectrum_abort")
+    s.line("stalls 10 25")
+    s.line("after_stream_words 60 pll_lose")
+    s.spectrum_read(2, 1, BINS, aborted=True)
+    s.read(2)
+    s.read(0, value=0x4A544131)
+    s.line("wait_usb 3000")
+    s.line("do pll_lock")
+    s.line("wait_usb 400")
+    s.spectrum_read(2, 1, BINS)
+    s.line("wait_usb 6000")
+
+    # SPECTRUM READ CUT BY RST_PROC ALONE
+    s.line("mark spectrum_reset")
+    s.line("after_stream_words 30 proc_pulse")
+    s.spectrum_read(1, 2, BINS - 1, aborted=True)
+    s.read(0, value=0x4A544131)
+    s.line("wait_usb 3000")
+    s.spectrum_read(1, 2, 3)
+    s.line("wait_usb 3000")
+
+    # RST_PROC IN MID-TRAFFIC, ACCESSES AROUND THE RELEASE
+    s.line("mark proc_reset_traffic")
+    s.line("stalls 30 30")
+    addresses = [0x0044, 0x0090, 0x0150, 0x01E1, 0x0255, 0x0301, 0x0345]
+    for round_index in range(60):
+        address = addresses[round_index % len(addresses)]
+        if round_index % 3 == 0:
+            s.write(address, 0x70000000 + round_index, statuses=(host.OK, host.REFUSED, host.ABORTED))
+        else:
+            s.read(address, statuses=(host.OK, host.REFUSED, host.ABORTED))
+        if round_index == 10:
+            s.line("do proc_pulse")
+    s.line("wait_usb 3000")
+    for address in addresses:
+        s.read(address)
+    s.line("wait_usb 2000")
+
+    # access queued in the first clk_proc cycle after the release
+    s.line("do proc_reset")
+    s.line("wait_usb 20")
+    s.line("do proc_release")
+    s.line("wait_proc_release")
+    s.read(addresses[0], statuses=(host.OK, host.REFUSED))
+    s.write(addresses[1], 0x7100000F, statuses=(host.OK, host.REFUSED))
+    s.line("wait_usb 400")
+    s.read(addresses[0])
+    s.read(addresses[1])
+    s.line("wait_usb 1000")
+
+    # RST_USB IN MID-TRAFFIC
+    # Words queued in the chip when the reset ends are discarded until sync.
+    s.line("mark usb_reset")
+    e = 0x0207
+    s.line("stalls 10 40")
+    s.read(e)
+    s.write(4, 0x5C5C5C5C)
+    s.line("after_stream_words 60 usb_reset")
+    s.spectrum_read(0, 1, BINS, aborted=True)
+    s.line("wait_reset")
+    s.send(host.register_write(9, e, 0x0BAD0BAD) + host.register_write(9, 4, 0x0BAD0BAD))
+    s.new_session()
+    s.send(host.sync())
+    s.read(e)
+    s.read(4, value=0)
+    s.line("wait_usb 20")
+    s.line("do usb_release")
+    s.line("wait_release")
+    s.line("wait_usb 3000")
+    s.read(2, value=STATUS_UP)
+    s.spectrum_read(3, 1, BINS)
+    s.line("wait_usb 6000")
+
+    # EVERY WRITE RAN AT MOST ONCE
+    s.line("mark count")
+    tag = s.next_tag()
+    s.send(host.register_read(tag, COUNTER))
+
+    def count_check(response):
+        assert response.status == host.OK
+        low, high = s.ok_writes, s.ok_writes + s.uncertain_writes
+        assert low <= response.data[0] <= high, f"{response.data[0]} writes ran, expected {low} to {high}"
+    s.expected.append(count_check)
+    s.line("wait_usb 500")
+    return s
+
+
+def run_bench(script_lines, name, seed):
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} not found")
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / "tb_host_bridge.vvp"
+    subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_host_bridge", *map(str, SOURCES)],
+                   check=True, capture_output=True, text=True)
+    script = BUILD / f"{name}.script"
+    output = BUILD / f"{name}.out"
+    script.write_text("\n".join(script_lines) + "\n")
+    result = subprocess.run(["vvp", "-n", str(binary), f"+script={script}", f"+out={output}", f"+seed={seed}"],
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ERROR" not in result.stdout + result.stderr, (result.stdout + result.stderr)[-3000:]
+    return output.read_text().splitlines()
+
+
+def split_sessions(lines):
+    """Response words per bridge session; every session begins with a notice word."""
+    sessions = []
+    for line in lines:
+        if line.startswith("W "):
+            word = int(line[2:], 16)
+            if word == host.NOTICE_WORD:
+                sessions.append([])
+            else:
+                assert sessions, "response before the first notice"
+                sessions[-1].append(word)
+    return sessions
+
+
+def decode_prefix(words):
+    """Responses of a session cut by a reset; the last one may be incomplete."""
+    responses = []
+    while words:
+        try:
+            responses = host.decode_responses(words)
+            break
+        except ValueError:
+            words = words[:-1]
+    return responses
+
+
+def check_session(responses, checks, complete):
+    if complete:
+        assert len(responses) == len(checks), f"{len(responses)} responses to {len(checks)} commands"
+    else:
+        assert len(responses) <= len(checks)
+    for index, (response, check) in enumerate(zip(responses, checks)):
+        try:
+            check(response)
+        except AssertionError as error:
+            raise AssertionError(f"response {index} ({[hex(w) for w in response.words][:4]}): {error}") from None
+
+
+@pytest.mark.parametrize("seed", [1, 2])
+def test_bridge(seed):
+    session = build_script()
+    lines = run_bench(session.lines, f"bridge_{seed}", seed)
+    faults = [line for line in lines if line.startswith("X ")]
+    assert not faults, "\n".join(faults[:10])
+    refused = [int(line.split()[2]) for line in lines if line.startswith("C refused")]
+    assert refused and refused[0] > 0, "no word was refused by usb_txe_n, so the resend path went untested"
+    sessions = split_sessions(lines)
+    assert len(sessions) == 2, f"{len(sessions)} bridge sessions, expected 2"
+
+    # the first session is cut by rst_usb inside its last three commands
+    first = decode_prefix(sessions[0])
+    assert len(first) >= len(session.sessions[0]) - 3, "responses lost before rst_usb"
+    check_session(first, session.sessions[0], complete=False)
+    check_session(host.decode_responses(sessions[1]), session.sessions[1], complete=True)
+
+
+def test_protocol_round_trip():
+    model = host.HostProtocol(fft_log2n=FFT_LOG2N)
+    words = host.sync() + host.register_write(1, 0x0104, 7) + host.register_read(2, 0x0104) \
+        + host.spectrum_read(3, 0, 1, 2) + host.sdram_read(4, 0, 8) + [host.header(9, 5, 0)]
+    responses = model.execute(words, spectrum=spectrum)
+    stream = [w for r in responses for w in r.words]
+    assert host.decode_responses(stream) == responses
+    assert [r.status for r in responses] == [host.OK, host.OK, host.OK, host.BUSY, host.BAD_REQUEST]
+    assert responses[1].data == [7]
+    cut = host.aborted(responses[2], 4)
+    assert cut.words[-1] == host.response_header(host.SPECTRUM_READ, 3, host.ABORTED, 4)
