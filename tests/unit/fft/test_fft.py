@@ -1,0 +1,415 @@
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+HERE = pathlib.Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "fft"
+sys.path.insert(0, str(ROOT / "model"))
+
+from jta.fft import FftEngine, bit_reverse, hann_window, output_scale  # noqa: E402
+
+# A copy of the RTL (a planted fault, for example) can be tested in place of the real one.
+RTL = pathlib.Path(os.environ.get("JTA_FFT_RTL", ROOT / "rtl" / "fft"))
+SOURCES = sorted(RTL.glob("*.sv"))
+
+def frame_latency(log2n):
+    """Cycles from the last input sample of a frame to its last bin, whatever follows: N + N/4 + L + R + 7."""
+    size = 1 << log2n
+    rotation = {0: 1, 1: 6, 2: 1, 3: 7}
+    # Rank 1 is followed by the multiplier rotator, one cycle longer than the shift-add W16.
+    total = sum(rotation[rank % 4] for rank in range(log2n - 1)) + 1
+    return size + size // 4 + log2n + total + 7
+
+
+# SIMULATOR BUILD
+
+def build(log2n):
+    verilator = shutil.which("verilator")
+    assert verilator, "verilator is not installed"
+    assert SOURCES, f"no RTL in {RTL}"
+    folder = BUILD / (f"obj_{log2n}" if RTL == ROOT / "rtl" / "fft" else f"obj_{log2n}_{RTL.name}")
+    binary = folder / "tb_fft"
+    inputs = SOURCES + [HERE / "tb_fft.sv"]
+    if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
+        return binary
+    folder.mkdir(parents=True, exist_ok=True)
+    subprocess.run([verilator, "--binary", "-j", "2", "-O2", "--top-module", "tb_fft", f"-GFFT_LOG2N={log2n}",
+                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(folder), "-o", "tb_fft",
+                    "-CFLAGS", "-O1"] + [str(path) for path in inputs],
+                   check=True, capture_output=True, text=True)
+    return binary
+
+
+def build_icarus(log2n):
+    iverilog, vvp = shutil.which("iverilog"), shutil.which("vvp")
+    assert iverilog and vvp, "Icarus Verilog (iverilog, vvp) is not installed"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    image = BUILD / f"icarus_{log2n}.vvp"
+    subprocess.run([iverilog, "-g2012", "-o", str(image), f"-Ptb_fft.FFT_LOG2N={log2n}", "-s", "tb_fft"]
+                   + [str(path) for path in SOURCES + [HERE / "tb_fft.sv"]], check=True)
+    return [vvp, "-n", str(image)]
+
+
+# STIMULUS
+
+def frame_samples(rng, size, kind):
+    n = np.arange(size)
+    if kind == "tone":
+        margin = min(5, size / 16)
+        bin_tie = rng.uniform(margin, size / 4 - margin)
+        bin_ref = bin_tie if rng.random() < 0.5 else rng.uniform(margin, size / 4 - margin)
+        amplitude = rng.choice([32767, 20000, 300, 3])
+        tie = np.floor(amplitude * np.cos(2 * np.pi * bin_tie * n / size + rng.uniform(0, 6.3)) + 0.5)
+        ref = np.floor(32767 * np.sin(2 * np.pi * bin_ref * n / size + rng.uniform(0, 6.3)) + 0.5)
+        tie = tie + rng.integers(-2, 3, size)
+    elif kind == "extreme":
+        tie = rng.choice([-32768, 32767], size)
+        ref = rng.choice([-32768, 32767], size)
+    elif kind == "zero":
+        tie = np.zeros(size)
+        ref = np.zeros(size)
+    else:
+        tie = rng.integers(-32768, 32768, size)
+        ref = rng.integers(-32768, 32768, size)
+    return np.clip(tie, -32768, 32767).astype(np.int64), np.clip(ref, -32768, 32767).astype(np.int64)
+
+
+class Schedule:
+    """Cycle-by-cycle stimulus and the frames it should produce."""
+
+    def __init__(self, log2n, seed):
+        self.log2n = log2n
+        self.size = 1 << log2n
+        self.rng = np.random.default_rng(seed)
+        self.lines = []
+        self.segments = [[]]        # frames between resets
+        self.tag = 0
+
+    def idle(self, cycles):
+        self.lines.extend([(0, 0, 0, 0, 0, 0)] * cycles)
+
+    def reset(self, cycles):
+        self.lines.extend([(0, 0, 0, 0, 0, 1)] * cycles)
+        self.segments.append([])
+
+    def frames(self, count, spacing, kind="mixed", cut=None):
+        for _ in range(count):
+            frame_kind = kind if kind != "mixed" else self.rng.choice(["tone", "noise", "extreme", "zero"],
+                                                                      p=[0.5, 0.3, 0.1, 0.1])
+            tie, ref = frame_samples(self.rng, self.size, frame_kind)
+            last = None
+            for index in range(self.size):
+                if cut is not None and index == cut:
+                    self.reset(3)
+                    return
+                self.idle(int(spacing(self.rng)))
+                self.lines.append((1, int(index == 0), self.tag, int(tie[index]), int(ref[index]), 0))
+                last = len(self.lines) - 1
+            self.segments[-1].append({"tag": self.tag, "tie": tie, "ref": ref, "last": last})
+            self.tag = (self.tag + 1) % 256
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            for line in self.lines:
+                handle.write("%d %d %d %d %d %d\n" % line)
+
+
+def dense(rng):
+    return 0
+
+
+def edge_rate(rng):
+    return rng.integers(1, 4)
+
+
+def sparse(rng):
+    return rng.integers(20, 40)
+
+
+def bursty(rng):
+    return 0 if rng.random() < 0.8 else rng.integers(1, 30)
+
+
+# RUN AND COMPARE
+
+def simulate(binary, schedule, name):
+    command = binary if isinstance(binary, list) else [str(binary)]
+    stimulus = BUILD / f"{name}.stim"
+    records = BUILD / f"{name}.out"
+    schedule.write(stimulus)
+    result = subprocess.run(command + [f"+stimulus={stimulus}", f"+records={records}"],
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    bins, errors, unknown = [], [], []
+    for line in records.read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "B":
+            bins.append([int(value) for value in fields[1:]])
+        elif fields[0] == "E":
+            errors.append(int(fields[1]))
+        else:
+            unknown.append(int(fields[1]))
+    assert not unknown, f"unknown control output after reset from cycle {unknown[0]}"
+    return np.array(bins, dtype=np.int64).reshape(-1, 9), errors
+
+
+def expected_frames(schedule):
+    engine = FftEngine(schedule.log2n)
+    frames = []
+    for segment in schedule.segments:
+        for frame in segment:
+            out = engine.process(frame["tie"], frame["ref"], np.full(schedule.size, frame["tag"]))
+            frames.append((frame, out))
+    return frames
+
+
+def check_frame(frame, out, block):
+    assert np.all(block[:, 3] == frame["tag"]), "tag mismatch"
+    for column, key in enumerate(["bin_first", "bin_last", "bin_tag", "bin_index",
+                                  "x_re", "x_im", "j_re", "j_im"], start=1):
+        mismatch = np.flatnonzero(block[:, column] != out[key])
+        assert mismatch.size == 0, (f"tag {frame['tag']}: {key} differs at bin {mismatch[0] + 1}: "
+                                    f"RTL {block[mismatch[0], column]} model {out[key][mismatch[0]]}")
+
+
+def compare(schedule, bins, reset_lines=()):
+    size = schedule.size
+    quarter = size // 4
+    bound = frame_latency(schedule.log2n)
+    frames = expected_frames(schedule)
+
+    # Split the records into frames; bins of one frame leave on consecutive cycles. Only a reset may cut one.
+    produced = []
+    start = 0
+    while start < len(bins):
+        assert bins[start, 1] == 1, "bins outside a frame"
+        end = start + 1
+        while end < len(bins) and end - start < quarter and bins[end, 0] == bins[end - 1, 0] + 1:
+            end += 1
+        block = bins[start:end]
+        complete = len(block) == quarter and block[-1, 2] == 1
+        if not complete:
+            following = bins[end, 0] if end < len(bins) else np.inf
+            assert any(block[-1, 0] <= line + 1 and line < following for line in reset_lines), "frame cut short"
+        produced.append((block, complete))
+        start = end
+
+    worst = 0
+    position = 0
+    for frame, out in frames:
+        # A frame still in the pipeline at a reset may be lost or cut.
+        if any(frame["last"] < line <= frame["last"] + bound for line in reset_lines):
+            if position < len(produced) and produced[position][0][0, 3] == frame["tag"]:
+                block, complete = produced[position]
+                position += 1
+                if complete:
+                    check_frame(frame, out, block)
+            continue
+        assert position < len(produced), f"frame with tag {frame['tag']} missing"
+        block, complete = produced[position]
+        position += 1
+        assert complete, f"frame with tag {frame['tag']} cut short"
+        check_frame(frame, out, block)
+        latency = block[-1, 0] - frame["last"]
+        worst = max(worst, latency)
+        assert latency <= bound, f"tag {frame['tag']}: last bin {latency} cycles after the last sample"
+    assert position == len(produced), "more frames than expected"
+    return worst
+
+
+@pytest.fixture(scope="module")
+def binary_256():
+    return build(8)
+
+
+def test_frames_at_every_spacing(binary_256):
+    schedule = Schedule(8, seed=1)
+    schedule.idle(5)
+    schedule.frames(3, dense, "noise")
+    schedule.frames(4, edge_rate)
+    schedule.idle(700)
+    schedule.frames(3, sparse)
+    schedule.frames(4, bursty, "tone")
+    schedule.frames(2, dense, "extreme")
+    schedule.idle(frame_latency(8) + 10)
+    bins, errors = simulate(binary_256, schedule, "spacing_256")
+    worst = compare(schedule, bins)
+    assert not errors
+    print(f"N = 256: {len(bins) // 64} frames equal to the model, worst latency {worst} of {frame_latency(8)} cycles")
+
+
+def test_self_flush_single_frame(binary_256):
+    schedule = Schedule(8, seed=2)
+    schedule.idle(3)
+    schedule.frames(1, edge_rate, "tone")
+    schedule.idle(frame_latency(8) + 1)
+    bins, errors = simulate(binary_256, schedule, "flush_256")
+    worst = compare(schedule, bins)
+    assert len(bins) == 64 and not errors
+    print(f"single frame flushed after {worst} cycles")
+
+
+def reset_schedule():
+    schedule = Schedule(8, seed=3)
+    schedule.idle(2)
+    schedule.frames(2, dense)
+    schedule.frames(1, edge_rate, cut=100)
+    schedule.frames(2, edge_rate)
+    schedule.idle(150)
+    schedule.reset(1)
+    # A sample in the first cycle after the reset ends starts a frame.
+    schedule.frames(2, dense)
+    # The last of those frames is being read out 320 cycles after its last sample.
+    schedule.idle(320)
+    schedule.reset(2)
+    schedule.frames(1, dense)
+    schedule.idle(frame_latency(8) + 10)
+    return schedule
+
+
+def test_reset_mid_traffic(binary_256):
+    schedule = reset_schedule()
+    reset_lines = [index for index, line in enumerate(schedule.lines) if line[5]]
+    bins, errors = simulate(binary_256, schedule, "reset_256")
+    compare(schedule, bins, reset_lines)
+    assert not errors
+
+
+def test_four_state_icarus():
+    # The same resets in a four-state simulator: no unknown control output, and the same bins.
+    schedule = reset_schedule()
+    reset_lines = [index for index, line in enumerate(schedule.lines) if line[5]]
+    bins, errors = simulate(build_icarus(8), schedule, "reset_256_icarus")
+    compare(schedule, bins, reset_lines)
+    assert not errors
+
+
+def test_frame_marker_error(binary_256):
+    schedule = Schedule(8, seed=4)
+    schedule.idle(2)
+    schedule.frames(1, dense, "noise")
+    schedule.lines[10] = schedule.lines[10][:1] + (1,) + schedule.lines[10][2:]
+    schedule.idle(frame_latency(8) + 10)
+    bins, errors = simulate(binary_256, schedule, "marker_256")
+    first = np.array([line[1] for line in schedule.lines if line[0]])
+    marked = FftEngine(8).process(np.zeros(256), np.zeros(256), np.zeros(256), first)["frame_error"]
+    assert list(marked) == [8] and errors == [11]
+    compare(schedule, bins)
+
+
+def test_full_size_frames():
+    binary = build(12)
+    schedule = Schedule(12, seed=5)
+    schedule.idle(3)
+    schedule.frames(2, dense, "tone")
+    schedule.frames(1, edge_rate, "noise")
+    schedule.idle(frame_latency(12) + 10)
+    bins, errors = simulate(binary, schedule, "full_4096")
+    worst = compare(schedule, bins)
+    assert not errors
+    print(f"N = 4096: 3 frames equal to the model, worst latency {worst} of {frame_latency(12)} cycles")
+
+
+# MODEL PROPERTIES
+
+@pytest.mark.parametrize("log2n", range(4, 17))
+def test_reorder_margin(log2n):
+    size = 1 << log2n
+    bins = np.arange(1, size // 4)
+    reverse = bit_reverse(bins, log2n - 2)
+    for position in (bit_reverse(bins, log2n), bit_reverse(size - bins, log2n)):
+        assert (position - reverse).min() >= 3
+
+
+@pytest.mark.parametrize("log2n", [5, 6, 7, 8, 10, 12])
+def test_model_against_float(log2n):
+    rng = np.random.default_rng(log2n)
+    engine = FftEngine(log2n)
+    size = engine.size
+    tie = rng.integers(-32768, 32768, (2, size))
+    ref = rng.integers(-32768, 32768, (2, size))
+    out = engine.process(tie.reshape(-1), ref.reshape(-1), np.zeros(2 * size, dtype=np.int64))
+    window = hann_window(log2n)
+    scale = output_scale(log2n)
+    x = np.fft.fft(tie * window, axis=1)[:, 1:size // 4 + 1].reshape(-1) / scale
+    j = np.fft.fft(ref * window, axis=1)[:, 1:size // 4 + 1].reshape(-1) / scale
+    error = np.concatenate([out["x_re"] + 1j * out["x_im"] - x, out["j_re"] + 1j * out["j_im"] - j])
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 3
+    assert np.abs(error).max() < 12
+
+
+def noise_floor(log2n, frames=64, seed=7):
+    """Fixed-point error per bin against a float FFT, in dB below a full-scale TIE tone."""
+    rng = np.random.default_rng(seed)
+    engine = FftEngine(log2n)
+    size = engine.size
+    n = np.arange(size)
+    scale = output_scale(log2n)
+    window = hann_window(log2n)
+    errors = []
+    for _ in range(frames):
+        tone = rng.uniform(10, size / 4 - 10)
+        tie = np.floor(32767 * np.cos(2 * np.pi * tone * n / size + rng.uniform(0, 6.3)) + 0.5).astype(np.int64)
+        ref = np.floor(32767 * np.sin(2 * np.pi * tone * n / size + rng.uniform(0, 6.3)) + 0.5).astype(np.int64)
+        out = engine.process(tie, ref, np.zeros(size, dtype=np.int64))
+        x = np.fft.fft(tie * window)[1:size // 4 + 1] / scale
+        j = np.fft.fft(ref * window)[1:size // 4 + 1] / scale
+        errors.append(out["x_re"] + 1j * out["x_im"] - x)
+        errors.append(out["j_re"] + 1j * out["j_im"] - j)
+    errors = np.concatenate(errors)
+    rms = np.sqrt(np.mean(np.abs(errors) ** 2))
+    return 20 * np.log10(rms / 32767), abs(errors.mean())
+
+
+@pytest.mark.parametrize("log2n", [8, 12])
+def test_noise_floor(log2n):
+    floor, bias = noise_floor(log2n)
+    print(f"N = {1 << log2n}: error {floor:.1f} dB per bin below a full-scale tone, mean {bias:.3f} LSB")
+    assert floor < -80
+    assert bias < 0.1
+
+
+@pytest.mark.parametrize("log2n", [5, 6, 7])
+def test_short_tail_groups(log2n):
+    # Lengths that are not a multiple of four end with a group of one, two or three ranks.
+    binary = build(log2n)
+    schedule = Schedule(log2n, seed=10 + log2n)
+    schedule.idle(2)
+    schedule.frames(3, edge_rate)
+    schedule.frames(2, dense)
+    schedule.idle(frame_latency(log2n) + 10)
+    bins, errors = simulate(binary, schedule, f"tail_{1 << log2n}")
+    compare(schedule, bins)
+    assert not errors
+
+
+def test_rounding_uncorrelated():
+    # The rounding errors of X and J must average out of the cross-spectrum like independent noise.
+    log2n, frames = 8, 400
+    rng = np.random.default_rng(11)
+    engine = FftEngine(log2n)
+    size = engine.size
+    n = np.arange(size)
+    window = hann_window(log2n)
+    scale = output_scale(log2n)
+    cross, power = [], []
+    for _ in range(frames):
+        tie = np.floor(20000 * np.cos(2 * np.pi * rng.uniform(10, 54) * n / size + rng.uniform(0, 6.3))
+                       + rng.normal(0, 3, size) + 0.5).astype(np.int64)
+        ref = np.floor(30000 * np.sin(2 * np.pi * rng.uniform(10, 54) * n / size + rng.uniform(0, 6.3))
+                       + 0.5).astype(np.int64)
+        out = engine.process(tie, ref, np.zeros(size, dtype=np.int64))
+        error_x = out["x_re"] + 1j * out["x_im"] - np.fft.fft(tie * window)[1:size // 4 + 1] / scale
+        error_j = out["j_re"] + 1j * out["j_im"] - np.fft.fft(ref * window)[1:size // 4 + 1] / scale
+        cross.append(error_x * np.conj(error_j))
+        power.append(np.abs(error_x) ** 2)
+    residual = np.abs(np.mean(cross, axis=0)).mean()
+    independent = np.mean(power) / np.sqrt(frames)
+    print(f"cross term {residual:.3f} LSB^2 per bin after {frames} frames, {independent:.3f} for independent noise")
+    assert residual < 2 * independent
