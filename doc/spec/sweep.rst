@@ -1,0 +1,280 @@
+Sweep sequencer and mask check
+==============================
+
+The sweep sequencer measures both lanes at a list of sinusoidal offsets without the host. For every entry
+of the offset table it programs the stimulus and the range, waits for the front end to settle, restarts the
+accumulation of both lanes, waits for a fresh result of every enabled lane, computes H at the offset's bin
+through lane_transfer and checks the magnitude against the mask. Every point leaves one result record per
+lane in the result memory. Both lanes share the stimulus and the sequencer, but each lane finishes a point on
+its own, so a lane that produces no result delays the other lane by at most the point time limit and never
+changes its verdict.
+
+========== ======================================================================================
+Module     Contents
+========== ======================================================================================
+sweep_unit registers, offset and mask tables, result memory, point sequencer, bin and image
+           arithmetic, mask interpolation
+========== ======================================================================================
+
+Point sequence
+--------------
+
+A sweep starts with a write of COMMAND bit 0 and runs the points 0 to POINT_COUNT − 1 in order. Each point
+takes these steps:
+
+#. Read the offset entry (frequency word F, amplitude A, range r).
+#. Write the stimulus FREQUENCY (F), AMPLITUDE (A) and CONTROL (1, sinusoidal), then the range CONTROL
+   ({TIE shift, r} from the sweep CONTROL register). The stimulus restarts and raises stim_changed.
+#. Wait SETTLE cycles.
+#. Write LANE_CONTROL = 0x3 (framing enabled, restart) to every enabled lane. The point timer starts.
+#. For each enabled lane, wait for its acc_restart, then for a swap of both accumulators of the lane.
+#. When every enabled lane has its result, or when the point timer reaches TIMEOUT, compute the mask limits
+   at F and then the record of lane 0 and of lane 1.
+
+The lane restart in step 4 makes the average start after the settling time. The stimulus change of step 2
+already restarts the lanes, but its first pairs may start while the modulator still settles.
+
+Lane wait
+~~~~~~~~~
+
+The sequencer listens to acc_restart of a lane from the fourth cycle after the restart write, so a keep
+decision of a pair armed before the restart is never taken. Eight cycles after each acc_restart it samples
+result_seq of both accumulators of the lane as the base. The lane guarantees that pairs decided before a
+restart have left the FFT when acc_restart is issued, and their last swap follows the last bin by six cycles,
+so the sample after eight cycles already includes it. The new average cannot swap that early because its
+first frame alone takes N/4 bins. Every later acc_restart during the point (a retrain or a dropped tone)
+samples a new base.
+
+The lane has its result when both result_seq values differ from their bases. When AVERAGE is not 0, both
+result_frames must equal it, or the lane is reported with the frames flag and invalid. A lane that has no
+result when the point timer reaches TIMEOUT is reported with the timeout flag and invalid, with magnitude,
+phase and margin 0. Its transfer is not requested, because the only result it has belongs to an earlier
+point. Lanes not enabled in CONTROL are not waited for and are reported disabled.
+
+TIMEOUT must cover the lane restart, the gap after a restart (LANE_GAP_ABORT), AVERAGE frames and the FFT
+latency, about AVERAGE + 2 frames of N edges. At N = 4096 and a 20 MHz tone a frame takes 204.8 us (16,384
+cycles), so 16 frames need about 0.3 M cycles. The reset value of 2^20 cycles (13.1 ms) covers 64 frames at
+20 MHz.
+
+Bin of an offset
+----------------
+
+The offset is f = F · 50 MHz / 2^32 and the edge rate of the lane is f_e = 160 MHz / P, with P the loop
+period of the lane's input channel (period, Q4.20 samples, sampled when the record is computed). The bin
+index is f · M / f_e with M = N in the full range and M = 16 N in the decimated range. The sequencer keeps the
+offset in bins with 16 fraction bits,
+
+.. math::
+
+   b = \left\lfloor \frac{5 \cdot F \cdot \mathrm{period} \cdot M}{2^{40}} \right\rfloor,
+   \qquad k = \left\lfloor \frac{b + 2^{15}}{2^{16}} \right\rfloor
+
+so k is round(f / f_e · M) with halves rounded up. A bin k outside 1 to N/4 sets the bin flag, and the
+lane's record is invalid. The transfer is requested at k modulo N/4, which is how lane_transfer addresses it.
+
+DAC image flag
+~~~~~~~~~~~~~~
+
+The images of f at 50 MHz ± f and 100 MHz ± f are folded onto the edge grid and compared with f, the rule of
+``stimulus.image_flag`` in integer form. In the same units as b, 50 MHz is D = 5 · period · M / 2^8, and the
+edge rate is E = M · 2^16, both exact because M is at least 2^8. For x in {D − b, D + b, 2D − b, 2D + b},
+
+.. math::
+
+   r = x \bmod E, \qquad \mathrm{fold}(x) = \min(r, E - r)
+
+and the flag is set when \|fold(x) − fold(b)\| ≤ 2^17 (two bins) for any of the four. The flag is set
+whether the record is valid or not. It only warns, and the verdict does not depend on it. The model
+test compares the integer rule with ``stimulus.image_flag`` on random offsets and edge rates.
+
+Mask
+----
+
+The mask holds MASK_COUNT breakpoints (1 to 64), each with an offset (a frequency word in the units of F),
+an upper and a lower limit (signed, 1/256 dB). The offsets must ascend. Breakpoints with equal offsets make a
+step. The sequencer scans the offsets from breakpoint 0 and stops at the first offset above F. The last
+breakpoint i before the stop gives the segment:
+
+- With no breakpoint at or below F, or with F above the last offset, the offset is not checked.
+- When F equals the offset of the last breakpoint, its limits apply.
+- Otherwise the limits are interpolated between i and i + 1.
+
+For each limit, with ΔL = L(i+1) − L(i), t = F − f(i) and d = f(i+1) − f(i) > 0,
+
+.. math::
+
+   L = L(i) + \mathrm{sign}(\Delta L) \left\lfloor \frac{2 \lvert\Delta L\rvert t + d}{2 d} \right\rfloor
+
+which rounds to the nearest 1/256 dB with halves away from zero. L lies between L(i) and L(i+1), so it
+needs no saturation. With MASK_COUNT = 0 no offset is checked.
+
+Verdict and margin
+~~~~~~~~~~~~~~~~~~
+
+A record is valid when the lane had its result with the expected frames, the bin is in range, and the
+transfer returned a valid magnitude with a pair of equal result_seq (h_valid set, h_unpaired and h_no_result
+clear). A valid record at a checked offset gets
+
+.. math::
+
+   \mathrm{margin} = \mathrm{sat}_{16}(\min(U - m, m - L_{low}))
+
+with m the magnitude, and passes when the margin is 0 or more. A record that is invalid or not checked
+never passes and has margin 0. An upper limit below the lower one fails every magnitude.
+
+Result record
+~~~~~~~~~~~~~
+
+Each point has two words per lane. The status bits are listed with the result window in the register
+section.
+
+====== ======= ====================================================
+Word   Bits    Contents
+====== ======= ====================================================
+0      [15:0]  magnitude, 1/256 dB (0 when no transfer was done)
+0      [31:16] phase, 2^-16 turn
+1      [15:0]  margin, 1/256 dB, signed
+1      [31:16] status flags
+====== ======= ====================================================
+
+Random mode
+-----------
+
+In random mode the host programs the stimulus (mode 2) and the range itself, and gives the sequencer the
+range in CONTROL bit 3. The sequencer writes no stimulus register. It waits SETTLE cycles, restarts the lanes
+and waits for the results as for one point, and then checks every bin from BIN_FIRST to BIN_LAST of that one
+result of each lane against the mask. Bin k of a lane is checked at the offset word
+
+.. math::
+
+   F_k = \left\lfloor \frac{1}{2} \left( \left\lfloor \frac{k \cdot 2^{57}}{5 \cdot \mathrm{period} \cdot M}
+   \right\rfloor + 1 \right) \right\rfloor
+
+which is the inverse of the bin rule, rounded to nearest. The bin rule maps F_k back to k for every bin
+(test_random_mode_model). Record j of the result memory holds bin BIN_FIRST + j, so at most 256 bins are
+kept. The verdict, margin and flags follow the sinusoidal rules, and the image flag is 0 because no single
+offset is applied. The model implements random mode (``sweep.SweepSequencer`` with ``random_mode``). The RTL
+refuses it, so a start with CONTROL bit 2 set only sets the refused bit.
+
+Interfaces to the rest of the image
+-----------------------------------
+
+The sequencer writes other units' registers through its own write port, merged into the register bus at the
+units. It asserts one select per target for one cycle, together with wr_addr and wr_data, and only in a cycle
+in which the bus selects no unit (bus_active low). The top ORs each select into the reg_sel of its unit and
+drives reg_we = 1, reg_addr = wr_addr and reg_wdata = wr_data in that cycle. A read by the bus always reads
+its data one cycle after its own strobe, so a sweep write in the next cycle cannot change it.
+
+===================================== ====== =====================================================
+Port                                  Dir    Meaning
+===================================== ====== =====================================================
+clk_proc, rst_proc                    in     processing clock and reset
+reg_sel, reg_we, reg_addr, reg_wdata  in     register region 0x0380
+reg_rdata                             out    read data, one cycle after the strobe
+offset_sel, mask_sel                  in     strobes of the table regions 0x1000 and 0x2000
+table_addr[9:0]                       in     word offset in the table region (bus_address[9:0])
+table_rdata                           out    table read data, one cycle after the strobe
+bus_active                            in     reg_bus selects a unit in this cycle (OR of reg_sel)
+wr_stimulus, wr_range, wr_lane[1:0]   out    one-cycle write selects of regions 0x0300, 0x0440,
+                                             0x0200 and 0x0240
+wr_addr[5:0], wr_data[31:0]           out    word offset and data of the write
+acc_restart[1:0]                      in     acc_restart of each lane (stream 7)
+period[1:0][23:0]                     in     loop period of each lane's input channel (channel 2l)
+in_result_seq, out_result_seq         in     [1:0][15:0], result_seq of each lane's accumulators
+in_result_frames, out_result_frames   in     [1:0][15:0], result_frames of the same
+req_valid, req_lane, req_bin          out    request to lane_transfer
+req_ready, done, h_valid, h_magnitude in     answer of lane_transfer (its sweep port)
+h_phase, h_unpaired, h_no_result
+busy                                  out    a sweep is running
+===================================== ====== =====================================================
+
+Arithmetic
+----------
+
+The products 5 · F · period and \|ΔL\| · t use one shift-and-add multiplier of 24 steps, and the
+interpolation one restoring divider of 16 steps, both in LUTs. The multiplier shifts its product right, so
+its adder is 37 bits wide. The arithmetic of a point is short against an average. It takes 3 cycles per
+breakpoint scanned, about 90 cycles for the two limits, and per lane about 40 cycles besides the transfer
+request (106 to 164 cycles in lane_transfer). The unit uses no multiplier block.
+
+The image flag runs through four register stages (sum, fold, difference and compare), and the mask scan
+compares each offset one cycle after the block RAM output. The first out-of-context run reached 69 MHz
+through the image flag computed in one cycle, and the second 98 MHz through the 4.1 ns block RAM output
+followed by the 32-bit compare.
+
+The tables and the result memory are block RAMs with one write and one read port. The bus writes the
+tables, and its table reads and the sequencer share the read port, the bus first. The sequencer writes the
+results and the bus reads them through the window.
+
+Reset
+-----
+
+rst_proc stops a sweep at once, clears the registers and the write port, and leaves the tables and the
+result memory as they were. A request already given to lane_transfer is ended by the same reset there.
+
+A COMMAND stop is taken while the sequencer waits (settling, lane wait) or between points, so a transfer
+request in flight always finishes first. The points already finished keep their records, and STATUS shows
+the stop.
+
+Verification
+------------
+
+``tests/unit/sweep/test_sweep.py`` runs sweep_unit together with lane_transfer in Icarus at N = 256. The
+testbench stands in for the lanes. After each lane restart write it answers with acc_restart and a swap after
+delays chosen per lane and point, or never, and it can add an older swap before acc_restart and a second
+acc_restart. Until the fresh swap of a point its accumulator reads return zeros, so a record taken from an
+older result shows up as a transfer error. It raises bus_active in 30% of the cycles at random. The model
+(``model/jta/sweep.py``) gives the writes, the transfer requests and every record, and the test compares
+them bit for bit, with the counters and the tables read back through the bus.
+
+=================================== ============================================================
+Case                                Covers
+=================================== ============================================================
+test_sweep_matches_model            12 points on both lanes, both ranges, offsets below, on, and
+                                    above the mask, a step, an image, a bin beyond N/4, a zero
+                                    S_in, table read-back
+test_dead_lane                      lane 1 never completes an average (no acc_restart, or one
+                                    and no swap). Its 12 records time out and are invalid, and
+                                    lane 0 passes and fails as the model says.
+test_late_swap_and_frames           an old swap before acc_restart, a second acc_restart, wrong
+                                    frame counts, a lane that restarts but never swaps, f_e = 25 MHz
+test_single_lane_and_random_refused lane 0 disabled, then a refused start in random mode
+test_reset_and_stop                 rst_proc inside a sweep with register reads in the first cycle
+                                    after it, then a stop inside a sweep
+test_image_flag                     the integer rule against ``stimulus.image_flag`` at 20,000
+                                    random offsets and edge rates, and known folding cases
+test_mask_interpolation             rounding against exact rationals at 20,000 segments, and the
+                                    segment rule at steps and ends
+test_random_mode_model              random mode in the model, F_k against the bin rule
+=================================== ============================================================
+
+All 8 cases pass in 16 s (``python3 -m pytest tests/unit/sweep``). Three planted faults in copies of the
+RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``): a timed-out lane reported
+without the timeout flag (2 cases fail), the bin truncated instead of rounded (5 cases fail), and a lane wait
+without the time limit (2 cases fail, the testbench stops at its watchdog). Without iverilog on the path the
+harness fails with an error.
+
+Resources and timing
+--------------------
+
+Out of context at 107 MHz with ``flow/ooc.sh sweep_unit build/sweep/ooc 107 rtl/sweep/sweep_unit.sv``
+(FFT_LOG2N = 12, seed 1):
+
+========== ========== ===== ===== ============ ===== ==== =====
+Module     Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
+========== ========== ===== ===== ============ ===== ==== =====
+sweep_unit 144.5 MHz  1,698 435   2,726        1,465 4    0
+========== ========== ===== ===== ============ ===== ==== =====
+
+The offset table takes one EBR (512 words of 32 bits, because words 2 and 3 of an entry are not stored), the
+mask one and the result memory two. Together with lane_transfer (1,599 LUT4, 1 EBR, 3 multipliers) the
+transfer and mask check take 3,297 LUT4, 5 EBR and 3 multipliers against a budget of about 3,000 LUT, 6 EBR
+and 6 multipliers, so the LUT figure is about 10% over.
+
+Open items
+----------
+
+- The RTL does not implement random mode. It refuses it, and only the model checks every bin.
+- reg_bus does not decode 0x0380, 0x1000 and 0x2000 yet, and the top must merge the write port.
+- jta_lane does not bring out acc_restart and the input channel's loop period yet.
+- The harness runs at N = 256 only. The full size is only synthesized.

@@ -1,0 +1,716 @@
+// Sweep sequencer: steps the stimulus through the offset table and checks each lane against the mask.
+module sweep_unit #(
+  parameter int FFT_LOG2N = 12
+) (
+  input  logic                      clk_proc,
+  input  logic                      rst_proc,
+
+  // REGISTER REGION 0x0380 AND TABLES
+  input  logic                      reg_sel,
+  input  logic                      reg_we,
+  input  logic [5:0]                reg_addr,
+  input  logic [31:0]               reg_wdata,
+  output logic [31:0]               reg_rdata,
+  input  logic                      offset_sel,      // 0x1000-0x13FF
+  input  logic                      mask_sel,        // 0x2000-0x20FF
+  input  logic [9:0]                table_addr,
+  output logic [31:0]               table_rdata,
+
+  // WRITES TO OTHER UNITS
+  input  logic                      bus_active,
+  output logic                      wr_stimulus,
+  output logic                      wr_range,
+  output logic [1:0]                wr_lane,
+  output logic [5:0]                wr_addr,
+  output logic [31:0]               wr_data,
+
+  // LANES
+  input  logic [1:0]                acc_restart,
+  input  logic [1:0][23:0]          period,          // input channel loop period, Q4.20
+  input  logic [1:0][15:0]          in_result_seq,
+  input  logic [1:0][15:0]          out_result_seq,
+  input  logic [1:0][15:0]          in_result_frames,
+  input  logic [1:0][15:0]          out_result_frames,
+
+  // LANE TRANSFER
+  output logic                      req_valid,
+  input  logic                      req_ready,
+  output logic                      req_lane,
+  output logic [FFT_LOG2N-3:0]      req_bin,
+  input  logic                      done,
+  input  logic                      h_valid,
+  input  logic signed [15:0]        h_magnitude,
+  input  logic signed [15:0]        h_phase,
+  input  logic                      h_unpaired,
+  input  logic                      h_no_result,
+
+  output logic                      busy
+);
+
+  localparam int BIN_BITS = FFT_LOG2N - 2;
+  localparam int IMAGE_BITS = FFT_LOG2N + 21;   // one edge period in bins of the decimated range, and a sign
+  localparam logic [2:0] BASE_LAST = 3'd7;  // result_seq is sampled in the eighth cycle after acc_restart
+
+  // record status bits
+  localparam int VALID = 0, PASS = 1, CHECKED = 2, IMAGE = 3, TIMEOUT = 4, FRAMES = 5,
+                 BIN_RANGE = 6, TRANSFER = 7, DISABLED = 8, DECIMATED = 9;
+
+  typedef enum logic [4:0] {
+    IDLE, ENTRY_ADDR, ENTRY_DATA, PROGRAM, SETTLE, RESTART, WAIT,
+    SCAN_ADDR, SCAN_LATCH, SCAN_DATA, LIMIT_ADDR, LIMIT_DATA, INTERPOLATE, MULTIPLY, DIVIDE, LIMIT_DONE,
+    LANE_START, BIN_MULTIPLY, BIN_ROUND, IMAGE_CHECK, REQUEST, ANSWER, VERDICT, RECORD, NEXT
+  } state_t;
+
+  state_t state;
+
+  // REGISTERS
+
+  logic [1:0]  lanes_enabled;
+  logic        random_mode;
+  logic        random_decimated;
+  logic [1:0]  tie_shift;
+  logic [8:0]  point_count;
+  logic [6:0]  mask_count;
+  logic [31:0] settle_cycles;
+  logic [31:0] timeout_cycles;
+  logic [15:0] average;
+  logic [10:0] bin_first, bin_last;
+  logic [7:0]  result_point;
+  logic        start_request, stop_request;
+  logic        sweep_done, sweep_stopped, sweep_refused;
+  logic [8:0]  point;
+  logic [8:0]  points_done;
+  logic [1:0][15:0] fails, invalids, last_bin;
+
+  logic register_write;
+  assign register_write = reg_sel && reg_we;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      lanes_enabled <= 2'b11;
+      random_mode <= 1'b0;
+      random_decimated <= 1'b0;
+      tie_shift <= '0;
+      point_count <= '0;
+      mask_count <= '0;
+      settle_cycles <= '0;
+      timeout_cycles <= 32'h0010_0000;
+      average <= '0;
+      bin_first <= 11'd1;
+      bin_last <= 11'd1;
+      result_point <= '0;
+      start_request <= 1'b0;
+      stop_request <= 1'b0;
+    end else begin
+      start_request <= register_write && reg_addr == 6'h01 && reg_wdata[0];
+      if (register_write && reg_addr == 6'h01 && reg_wdata[1]) stop_request <= 1'b1;
+      else if (state == IDLE) stop_request <= 1'b0;
+      if (register_write)
+        case (reg_addr)
+          6'h00: begin
+            lanes_enabled <= reg_wdata[1:0];
+            random_mode <= reg_wdata[2];
+            random_decimated <= reg_wdata[3];
+            tie_shift <= reg_wdata[5:4];
+          end
+          6'h03: point_count <= reg_wdata[8:0];
+          6'h04: mask_count <= reg_wdata[6:0];
+          6'h05: settle_cycles <= reg_wdata;
+          6'h06: timeout_cycles <= reg_wdata;
+          6'h07: average <= reg_wdata[15:0];
+          6'h08: begin
+            bin_first <= reg_wdata[10:0];
+            bin_last <= reg_wdata[26:16];
+          end
+          6'h10: result_point <= reg_wdata[7:0];
+          default: ;
+        endcase
+    end
+  end
+
+  logic [8:0] points_in_sweep;
+  logic [6:0] breakpoints;
+  assign points_in_sweep = point_count > 9'd256 ? 9'd256 : point_count;
+  assign breakpoints = mask_count > 7'd64 ? 7'd64 : mask_count;
+
+  // TABLES
+  // The bus has the read ports first, so the sequencer issues a table read only in a cycle
+  // without a table strobe.
+
+  logic [31:0] offset_ram [512];
+  logic [31:0] mask_ram [256];
+  logic [31:0] offset_q, mask_q;
+  logic [31:0] mask_word;                // mask_q one cycle later, off the block RAM output path
+  logic [8:0]  offset_raddr;
+  logic [7:0]  mask_raddr;
+  logic [8:0]  sweep_offset_addr;
+  logic [7:0]  sweep_mask_addr;
+  logic        table_busy;
+  logic        offset_read, mask_read, table_word_ok;
+
+  assign table_busy = offset_sel || mask_sel;
+  assign offset_raddr = offset_sel ? {table_addr[9:2], table_addr[0]} : sweep_offset_addr;
+  assign mask_raddr = mask_sel ? table_addr[7:0] : sweep_mask_addr;
+
+  always_ff @(posedge clk_proc) begin
+    if (offset_sel && reg_we && !table_addr[1]) offset_ram[{table_addr[9:2], table_addr[0]}] <= reg_wdata;
+    offset_q <= offset_ram[offset_raddr];
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (mask_sel && reg_we && table_addr[1:0] != 2'd3 && table_addr[9:8] == 2'd0)
+      mask_ram[table_addr[7:0]] <= reg_wdata;
+    mask_q <= mask_ram[mask_raddr];
+    mask_word <= mask_q;
+  end
+
+  always_ff @(posedge clk_proc) begin
+    offset_read <= offset_sel && !reg_we;
+    mask_read <= mask_sel && !reg_we;
+    table_word_ok <= offset_sel ? !table_addr[1] : table_addr[1:0] != 2'd3 && table_addr[9:8] == 2'd0;
+  end
+
+  always_comb begin
+    table_rdata = '0;
+    if (offset_read && table_word_ok) table_rdata = offset_q;
+    if (mask_read && table_word_ok) table_rdata = mask_q;
+  end
+
+  // RESULT MEMORY
+
+  logic [31:0] result_ram [1024];
+  logic        result_we;
+  logic [9:0]  result_waddr;
+  logic [31:0] result_wdata;
+  logic [31:0] result_q;
+  logic        window_read;
+  logic [1:0]  window_offset;
+
+  assign window_offset = 2'(reg_addr - 6'h11);
+
+  always_ff @(posedge clk_proc) begin
+    if (result_we) result_ram[result_waddr] <= result_wdata;
+    result_q <= result_ram[{result_point, window_offset}];
+  end
+
+  // REGISTER READS
+
+  logic [31:0] register_value;
+
+  always_ff @(posedge clk_proc) begin
+    window_read <= reg_sel && !reg_we && reg_addr >= 6'h11 && reg_addr <= 6'h14;
+    register_value <= '0;
+    if (reg_sel && !reg_we)
+      case (reg_addr)
+        6'h00: register_value <= {26'd0, tie_shift, random_decimated, random_mode, lanes_enabled};
+        6'h02: register_value <= {7'd0, point, 12'd0, sweep_refused, sweep_stopped, sweep_done, busy};
+        6'h03: register_value <= {23'd0, point_count};
+        6'h04: register_value <= {25'd0, mask_count};
+        6'h05: register_value <= settle_cycles;
+        6'h06: register_value <= timeout_cycles;
+        6'h07: register_value <= {16'd0, average};
+        6'h08: register_value <= {5'd0, bin_last, 5'd0, bin_first};
+        6'h09: register_value <= {23'd0, points_done};
+        6'h0A: register_value <= {fails[1], fails[0]};
+        6'h0B: register_value <= {invalids[1], invalids[0]};
+        6'h0C: register_value <= {last_bin[1], last_bin[0]};
+        6'h10: register_value <= {24'd0, result_point};
+        default: ;
+      endcase
+  end
+
+  assign reg_rdata = window_read ? result_q : register_value;
+
+  // WRITE PORT
+
+  logic       write_request;
+  logic [3:0] write_target;              // stimulus, range, lane 0, lane 1
+  logic       write_issued;
+
+  assign write_issued = write_request && !bus_active;
+  assign wr_stimulus = write_issued && write_target[0];
+  assign wr_range = write_issued && write_target[1];
+  assign wr_lane = write_issued ? write_target[3:2] : 2'b00;
+
+  // POINT TIMER AND LANE WAIT
+
+  logic [31:0]      timer;                // counts down the settling time, then the lane wait
+  logic [1:0]       listen_count;
+  logic             listening;
+  logic [1:0]       lane_based, lane_finished, lane_frames_ok, base_pending;
+  logic [1:0][2:0]  base_count;
+  logic [1:0][15:0] base_in, base_out;
+  logic             wait_over;
+
+  // acc_restart counts from the fourth cycle after the restart write
+  assign listening = state == WAIT && listen_count == 2'd3;
+  assign wait_over = ((lane_finished | ~lanes_enabled) == 2'b11) || timer == 32'd0;
+
+  always_ff @(posedge clk_proc) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst_proc || state == RESTART) begin
+        lane_based[lane] <= 1'b0;
+        lane_finished[lane] <= 1'b0;
+        lane_frames_ok[lane] <= 1'b0;
+        base_pending[lane] <= 1'b0;
+        base_count[lane] <= '0;
+      end else if (listening && lanes_enabled[lane] && !lane_finished[lane]) begin
+        if (acc_restart[lane]) begin
+          base_pending[lane] <= 1'b1;
+          base_count[lane] <= '0;
+          lane_based[lane] <= 1'b0;
+        end else if (base_pending[lane]) begin
+          base_count[lane] <= base_count[lane] + 3'd1;
+          if (base_count[lane] == BASE_LAST) begin
+            base_pending[lane] <= 1'b0;
+            lane_based[lane] <= 1'b1;
+            base_in[lane] <= in_result_seq[lane];
+            base_out[lane] <= out_result_seq[lane];
+          end
+        end else if (lane_based[lane] && in_result_seq[lane] != base_in[lane]
+                     && out_result_seq[lane] != base_out[lane]) begin
+          lane_finished[lane] <= 1'b1;
+          lane_frames_ok[lane] <= average == 16'd0
+                                  || (in_result_frames[lane] == average && out_result_frames[lane] == average);
+        end
+      end
+    end
+  end
+
+  // ARITHMETIC
+  // One shift-and-add multiplier serves 5 F period and |dL| t, and one restoring divider the
+  // interpolation. Both run a fixed number of steps.
+
+  logic [34:0] multiplicand;
+  logic [23:0] multiplier;
+  logic [59:0] product;
+  logic [36:0] partial;
+  logic [4:0]  step;
+  logic [49:0] remainder;
+  logic [47:0] divisor;
+  logic [15:0] quotient;
+
+  // product bits leave at the bottom, so the adder is only as wide as the multiplicand
+  assign partial = {1'b0, product[59:24]} + (multiplier[0] ? {2'b00, multiplicand} : 37'd0);
+
+  // POINT DATA
+
+  logic [31:0]        frequency;
+  logic               entry_second;      // word 1 of the entry is next
+  logic [15:0]        amplitude;
+  logic               decimated;
+  logic [2:0]         write_index;
+  logic [6:0]         scan_index;
+  logic               found_low, found_high;
+  logic [31:0]        low_offset, high_offset;
+  logic [1:0]         limit_index;
+  logic signed [15:0] limit_word [4];    // upper i, lower i, upper i+1, lower i+1
+  logic               limit_is_lower;
+  logic               checked;
+  logic signed [15:0] upper_limit, lower_limit;
+  logic signed [16:0] limit_step;
+  logic               step_negative;
+
+  // LANE DATA
+
+  logic               lane;
+  logic [23:0]        lane_period;
+  logic [39:0]        position;
+  logic [23:0]        bin;
+  logic [38:0]        dac_rate;
+  logic [IMAGE_BITS-1:0] image;
+  logic [2:0]         image_step;
+  logic               image_seen;
+  logic [9:0]         status;
+  logic signed [15:0] magnitude, phase, margin;
+  logic               record_word;
+
+  // IMAGE PIPELINE
+  // Sum, fold, difference and compare each take one register stage, so the flag of image j is
+  // ready at image_step j + 4.
+
+  logic [IMAGE_BITS-1:0]        edge_mask;
+  logic [IMAGE_BITS-1:0]        image_sum, image_folded, position_folded;
+  logic signed [IMAGE_BITS:0]   fold_distance;
+  logic               image_near;
+
+  function automatic logic [IMAGE_BITS-1:0] fold(input logic [IMAGE_BITS-1:0] value, input logic is_decimated);
+    logic [IMAGE_BITS-1:0] edge_rate;
+    edge_rate = is_decimated ? IMAGE_BITS'(1) << (FFT_LOG2N + 20) : IMAGE_BITS'(1) << (FFT_LOG2N + 16);
+    fold = value > (edge_rate >> 1) ? edge_rate - value : value;
+  endfunction
+
+  assign edge_mask = decimated ? (IMAGE_BITS'(1) << (FFT_LOG2N + 20)) - IMAGE_BITS'(1)
+                               : (IMAGE_BITS'(1) << (FFT_LOG2N + 16)) - IMAGE_BITS'(1);
+
+  // images D - b, D + b, 2D - b, 2D + b
+  always_comb
+    case (image_step[1:0])
+      2'd0: image = IMAGE_BITS'(dac_rate) - IMAGE_BITS'(position);
+      2'd1: image = IMAGE_BITS'(dac_rate) + IMAGE_BITS'(position);
+      2'd2: image = IMAGE_BITS'({dac_rate, 1'b0}) - IMAGE_BITS'(position);
+      default: image = IMAGE_BITS'({dac_rate, 1'b0}) + IMAGE_BITS'(position);
+    endcase
+
+  always_ff @(posedge clk_proc) begin
+    image_sum <= image;
+    image_folded <= fold(image_sum & edge_mask, decimated);
+    position_folded <= fold(IMAGE_BITS'(position) & edge_mask, decimated);
+    fold_distance <= $signed({1'b0, image_folded}) - $signed({1'b0, position_folded});
+    image_near <= fold_distance <= (IMAGE_BITS+1)'(131072) && fold_distance >= -(IMAGE_BITS+1)'(131072);
+  end
+
+  // margin against both limits
+  logic signed [16:0] upper_room, lower_room, room;
+  assign upper_room = 17'(upper_limit) - 17'(magnitude);
+  assign lower_room = 17'(magnitude) - 17'(lower_limit);
+  assign room = upper_room < lower_room ? upper_room : lower_room;
+
+  // SEQUENCER
+
+  assign busy = state != IDLE;
+  assign sweep_offset_addr = {point[7:0], entry_second};
+  assign sweep_mask_addr = state == SCAN_ADDR ? {scan_index[5:0], 2'd0}
+                           : {limit_index[1] ? 6'(scan_index + 7'd1) : scan_index[5:0],
+                              limit_index[0] ? 2'd2 : 2'd1};
+
+  logic transfer_ok;
+  assign transfer_ok = h_valid && !h_unpaired && !h_no_result;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      state <= IDLE;
+      write_request <= 1'b0;
+      write_target <= '0;
+      req_valid <= 1'b0;
+      result_we <= 1'b0;
+      sweep_done <= 1'b0;
+      sweep_stopped <= 1'b0;
+      sweep_refused <= 1'b0;
+      point <= '0;
+      points_done <= '0;
+      fails <= '0;
+      invalids <= '0;
+      last_bin <= '0;
+      entry_second <= 1'b0;
+      lane <= 1'b0;
+    end else begin
+      result_we <= 1'b0;
+      case (state)
+        IDLE:
+          if (start_request) begin
+            sweep_done <= 1'b0;
+            sweep_stopped <= 1'b0;
+            sweep_refused <= random_mode;
+            points_done <= '0;
+            fails <= '0;
+            invalids <= '0;
+            point <= '0;
+            entry_second <= 1'b0;
+            lane <= 1'b0;
+            if (!random_mode && points_in_sweep == 9'd0) sweep_done <= 1'b1;
+            if (!random_mode && points_in_sweep != 9'd0) state <= ENTRY_ADDR;
+          end
+
+        ENTRY_ADDR:
+          if (!table_busy) state <= ENTRY_DATA;
+
+        ENTRY_DATA:
+          if (!entry_second) begin
+            frequency <= offset_q;
+            entry_second <= 1'b1;
+            state <= ENTRY_ADDR;
+          end else begin
+            amplitude <= offset_q[15:0];
+            decimated <= offset_q[16];
+            entry_second <= 1'b0;
+            write_index <= '0;
+            state <= PROGRAM;
+          end
+
+        // stimulus and range writes, one at a time
+        PROGRAM:
+          if (!write_request) begin
+            write_request <= 1'b1;
+            case (write_index)
+              3'd0: {write_target, wr_addr, wr_data} <= {4'b0001, 6'h01, frequency};
+              3'd1: {write_target, wr_addr, wr_data} <= {4'b0001, 6'h02, 16'd0, amplitude};
+              3'd2: {write_target, wr_addr, wr_data} <= {4'b0001, 6'h00, 32'd1};
+              default: {write_target, wr_addr, wr_data} <= {4'b0010, 6'h00, 26'd0, tie_shift, 3'd0, decimated};
+            endcase
+          end else if (write_issued) begin
+            write_request <= 1'b0;
+            write_index <= write_index + 3'd1;
+            if (write_index == 3'd3) begin
+              timer <= settle_cycles;
+              state <= SETTLE;
+            end
+          end
+
+        SETTLE:
+          if (stop_request) begin
+            sweep_stopped <= 1'b1;
+            state <= IDLE;
+          end else if (timer == 32'd0) begin
+            state <= RESTART;
+            write_request <= lanes_enabled != 2'b00;
+            {write_target, wr_addr, wr_data} <= {lanes_enabled, 2'b00, 6'h00, 32'd3};
+          end else begin
+            timer <= timer - 32'd1;
+          end
+
+        RESTART:
+          if (write_issued || !write_request) begin
+            write_request <= 1'b0;
+            timer <= timeout_cycles;
+            listen_count <= '0;
+            state <= WAIT;
+          end
+
+        WAIT:
+          if (stop_request) begin
+            sweep_stopped <= 1'b1;
+            state <= IDLE;
+          end else if (wait_over) begin
+            scan_index <= '0;
+            found_low <= 1'b0;
+            found_high <= 1'b0;
+            checked <= 1'b0;
+            upper_limit <= '0;
+            lower_limit <= '0;
+            if (breakpoints == 7'd0) state <= LANE_START;
+            else state <= SCAN_ADDR;
+          end else begin
+            timer <= timer - 32'd1;
+            if (listen_count != 2'd3) listen_count <= listen_count + 2'd1;
+          end
+
+        // mask scan: stop at the first offset above F
+        SCAN_ADDR:
+          if (!table_busy) state <= SCAN_LATCH;
+
+        SCAN_LATCH: state <= SCAN_DATA;
+
+        SCAN_DATA:
+          if (mask_word > frequency) begin
+            found_high <= 1'b1;
+            high_offset <= mask_word;
+            limit_index <= '0;
+            scan_index <= scan_index - 7'd1;
+            if (found_low) state <= LIMIT_ADDR;
+            else state <= LANE_START;
+          end else begin
+            found_low <= 1'b1;
+            low_offset <= mask_word;
+            if (scan_index + 7'd1 == breakpoints) begin
+              limit_index <= '0;
+              if (mask_word == frequency) state <= LIMIT_ADDR;
+              else state <= LANE_START;
+            end else begin
+              scan_index <= scan_index + 7'd1;
+              state <= SCAN_ADDR;
+            end
+          end
+
+        // limit words of the segment
+        LIMIT_ADDR:
+          if (!table_busy) state <= LIMIT_DATA;
+
+        LIMIT_DATA: begin
+          limit_word[limit_index] <= mask_q[15:0];
+          limit_index <= limit_index + 2'd1;
+          if (limit_index == 2'd3 || (!found_high && limit_index == 2'd1)) begin
+            limit_is_lower <= 1'b0;
+            checked <= 1'b1;
+            if (found_high) state <= INTERPOLATE;
+            else state <= LIMIT_DONE;
+          end else begin
+            state <= LIMIT_ADDR;
+          end
+        end
+
+        INTERPOLATE: begin
+          limit_step <= limit_is_lower ? 17'(limit_word[3]) - 17'(limit_word[1])
+                                       : 17'(limit_word[2]) - 17'(limit_word[0]);
+          state <= MULTIPLY;
+          step <= '0;
+          product <= '0;
+          multiplicand <= 35'(frequency - low_offset);
+          multiplier <= '0;
+        end
+
+        MULTIPLY: begin
+          if (step == 5'd0) begin
+            step_negative <= limit_step[16];
+            multiplier <= {8'd0, limit_step[16] ? 16'(-limit_step) : limit_step[15:0]};
+            step <= 5'd1;
+          end else begin
+            product <= {partial, product[23:1]};
+            multiplier <= multiplier >> 1;
+            step <= step + 5'd1;
+            if (step == 5'd24) begin
+              state <= DIVIDE;
+              step <= '0;
+            end
+          end
+        end
+
+        DIVIDE: begin
+          if (step == 5'd0) begin
+            remainder <= {product[48:0], 1'b0} + 50'(high_offset - low_offset);
+            divisor <= {15'd0, high_offset - low_offset, 1'b0} << 15;
+            quotient <= '0;
+            step <= 5'd1;
+          end else begin
+            if ({2'b00, divisor} <= remainder) begin
+              remainder <= remainder - {2'b00, divisor};
+              quotient <= {quotient[14:0], 1'b1};
+            end else begin
+              quotient <= {quotient[14:0], 1'b0};
+            end
+            divisor <= divisor >> 1;
+            step <= step + 5'd1;
+            if (step == 5'd16) state <= LIMIT_DONE;
+          end
+        end
+
+        LIMIT_DONE:
+          if (!found_high) begin
+            upper_limit <= limit_word[0];
+            lower_limit <= limit_word[1];
+            state <= LANE_START;
+          end else if (!limit_is_lower) begin
+            upper_limit <= limit_word[0] + (step_negative ? -quotient : quotient);
+            limit_is_lower <= 1'b1;
+            state <= INTERPOLATE;
+          end else begin
+            lower_limit <= limit_word[1] + (step_negative ? -quotient : quotient);
+            state <= LANE_START;
+          end
+
+        // per lane: bin, image flag, transfer, verdict, record
+        LANE_START: begin
+          status <= '0;
+          magnitude <= '0;
+          phase <= '0;
+          margin <= '0;
+          record_word <= 1'b0;
+          lane_period <= period[lane];
+          if (!lanes_enabled[lane]) begin
+            status[DISABLED] <= 1'b1;
+            state <= RECORD;
+          end else begin
+            status[DECIMATED] <= decimated;
+            status[TIMEOUT] <= !lane_finished[lane];
+            status[FRAMES] <= lane_finished[lane] && !lane_frames_ok[lane];
+            multiplicand <= 35'({frequency, 2'b00}) + 35'(frequency);
+            multiplier <= period[lane];
+            product <= '0;
+            step <= '0;
+            state <= BIN_MULTIPLY;
+          end
+        end
+
+        BIN_MULTIPLY: begin
+          product <= {partial, product[23:1]};
+          multiplier <= multiplier >> 1;
+          step <= step + 5'd1;
+          if (step == 5'd23) state <= BIN_ROUND;
+        end
+
+        BIN_ROUND: begin
+          position <= decimated ? 40'(product >> (36 - FFT_LOG2N)) : 40'(product >> (40 - FFT_LOG2N));
+          dac_rate <= (39'({lane_period, 2'b00}) + 39'(lane_period)) << (decimated ? FFT_LOG2N - 4 : FFT_LOG2N - 8);
+          image_step <= '0;
+          image_seen <= 1'b0;
+          state <= IMAGE_CHECK;
+        end
+
+        IMAGE_CHECK: begin
+          if (image_step == 3'd0) bin <= 24'((position + 40'd32768) >> 16);
+          if (image_step[2] && image_near) image_seen <= 1'b1;
+          image_step <= image_step + 3'd1;
+          if (image_step == 3'd7) begin
+            status[IMAGE] <= image_seen || image_near;
+            last_bin[lane] <= bin[15:0];
+            if (bin == 24'd0 || bin > 24'(1 << BIN_BITS)) begin
+              status[BIN_RANGE] <= 1'b1;
+              state <= RECORD;
+            end else if (status[TIMEOUT] || status[FRAMES]) begin
+              state <= RECORD;
+            end else begin
+              req_valid <= 1'b1;
+              state <= REQUEST;
+            end
+          end
+        end
+
+        REQUEST:
+          if (req_ready) begin
+            req_valid <= 1'b0;
+            state <= ANSWER;
+          end
+
+        ANSWER:
+          if (done) begin
+            magnitude <= h_magnitude;
+            phase <= h_phase;
+            if (!transfer_ok) begin
+              status[TRANSFER] <= 1'b1;
+              state <= RECORD;
+            end else begin
+              status[VALID] <= 1'b1;
+              state <= VERDICT;
+            end
+          end
+
+        VERDICT: begin
+          if (checked) begin
+            status[CHECKED] <= 1'b1;
+            margin <= room > 17'sd32767 ? 16'sd32767 : room < -17'sd32768 ? -16'sd32768 : room[15:0];
+            status[PASS] <= !room[16];
+          end
+          state <= RECORD;
+        end
+
+        RECORD: begin
+          result_we <= 1'b1;
+          result_waddr <= {point[7:0], lane, record_word};
+          result_wdata <= record_word ? {6'd0, status, margin} : {phase, magnitude};
+          record_word <= !record_word;
+          if (record_word) begin
+            if (!status[DISABLED] && !status[VALID]) invalids[lane] <= invalids[lane] + 16'd1;
+            if (status[VALID] && status[CHECKED] && !status[PASS]) fails[lane] <= fails[lane] + 16'd1;
+            if (lane) begin
+              lane <= 1'b0;
+              state <= NEXT;
+            end else begin
+              lane <= 1'b1;
+              state <= LANE_START;
+            end
+          end
+        end
+
+        NEXT: begin
+          points_done <= points_done + 9'd1;
+          if (point + 9'd1 == points_in_sweep) begin
+            sweep_done <= 1'b1;
+            state <= IDLE;
+          end else if (stop_request) begin
+            sweep_stopped <= 1'b1;
+            state <= IDLE;
+          end else begin
+            point <= point + 9'd1;
+            state <= ENTRY_ADDR;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign req_lane = lane;
+  assign req_bin = bin[BIN_BITS-1:0];
+
+endmodule

@@ -1,0 +1,448 @@
+import cmath
+import math
+import os
+import random
+import shutil
+import subprocess
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from jta import stimulus, sweep  # noqa: E402
+from jta.sweep import LaneOutcome, SweepSequencer  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "sweep" / "unit"
+RTL = Path(os.environ.get("SWEEP_RTL", ROOT / "rtl" / "sweep" / "sweep_unit.sv"))
+FFT_LOG2N = 8
+BINS = 1 << (FFT_LOG2N - 2)
+SWEEP_REGION = 0x0380
+OFFSET_REGION = 0x1000
+MASK_REGION = 0x2000
+TIMEOUT = 4000
+TARGETS = {"stimulus": 1, "range": 2}
+
+
+def word_of(frequency_hz):
+    return stimulus.frequency_word(frequency_hz)
+
+
+def period_of(edge_rate_hz):
+    return round(160e6 / edge_rate_hz * 2 ** 20)
+
+
+# SIMULATOR
+
+@pytest.fixture(scope="module")
+def simulator():
+    iverilog, vvp = shutil.which("iverilog"), shutil.which("vvp")
+    assert iverilog and vvp, "Icarus Verilog (iverilog, vvp) is required"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / "tb_sweep.vvp"
+    sources = [RTL, ROOT / "rtl/spectral/lane_transfer.sv", HERE / "tb_sweep.sv"]
+    subprocess.run([iverilog, "-g2012", "-o", str(binary), "-s", "tb_sweep"] + [str(s) for s in sources],
+                   check=True)
+    return vvp, binary
+
+
+# CASE
+
+class Case:
+    """One testbench run: tables, lane behaviour and accumulator fields per point, and a bus script."""
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.behavior = [0] * (2 * sweep.POINTS)
+        self.fields = [((0, 0), (0, 0), 0, 0)] * (2 * sweep.POINTS)
+        self.ops = []
+
+    # lane behaviour
+    def lane(self, point, lane, period, restart=None, swap=None, stale=0, second=0, frames=(0, 0),
+             fields=None):
+        restart = self.rng.randint(40, 900) if restart is None else restart
+        swap = self.rng.randint(20, 1500) if swap is None else swap
+        word = ((restart & 0xFFFF) | (swap & 0xFFFF) << 16 | (stale & 0xFFFF) << 32
+                | (second & 0xFFFF) << 48 | (frames[0] & 0xFFFF) << 64 | (frames[1] & 0xFFFF) << 80
+                | (period & 0xFFFFFF) << 96)
+        self.behavior[2 * point + lane] = word
+        if fields is None:
+            fields = self.random_fields()
+        self.fields[2 * point + lane] = fields
+        finished = restart != 0 and swap != 0 and restart + second + swap + 50 < TIMEOUT
+        return LaneOutcome(result=finished, frames=frames, period=period, fields=fields)
+
+    def random_fields(self, gain_db=None, zero=False):
+        gain_db = self.rng.uniform(-4.0, 2.0) if gain_db is None else gain_db
+        size = 2 ** self.rng.uniform(20, 33)
+        s_in = size * cmath.exp(1j * self.rng.uniform(-math.pi, math.pi))
+        s_out = s_in * 10 ** (gain_db / 20) * cmath.exp(1j * self.rng.uniform(-0.5, 0.5))
+        pair_in = (0, 0) if zero else (round(s_in.real), round(s_in.imag))
+        pair_out = (round(s_out.real), round(s_out.imag))
+        return pair_in, pair_out, round(abs(s_in) * 3), round(abs(s_out) * 3)
+
+    # bus script
+    def write(self, address, data):
+        self.ops.append((1 << 60) | (address << 44) | (data & 0xFFFFFFFF))
+
+    def read(self, address):
+        self.ops.append((2 << 60) | (address << 44))
+
+    def wait(self, cycles):
+        self.ops.append((3 << 60) | (cycles << 44))
+
+    def wait_idle(self):
+        self.ops.append(4 << 60)
+
+    def reset(self, cycles):
+        self.ops.append((5 << 60) | (cycles << 44))
+
+    def load_tables(self, offsets, mask):
+        for entry, (frequency, amplitude, decimated) in enumerate(offsets):
+            self.write(OFFSET_REGION + 4 * entry, frequency)
+            self.write(OFFSET_REGION + 4 * entry + 1, amplitude | int(decimated) << 16)
+        for index, (offset, upper, lower) in enumerate(mask):
+            self.write(MASK_REGION + 4 * index, offset)
+            self.write(MASK_REGION + 4 * index + 1, upper & 0xFFFF)
+            self.write(MASK_REGION + 4 * index + 2, lower & 0xFFFF)
+
+    def configure(self, model, settle=25):
+        self.write(SWEEP_REGION + 0x00, model.lanes | int(model.random_mode) << 2
+                   | int(model.random_decimated) << 3 | model.tie_shift << 4)
+        self.write(SWEEP_REGION + 0x03, model.point_count)
+        self.write(SWEEP_REGION + 0x04, model.mask_count)
+        self.write(SWEEP_REGION + 0x05, settle)
+        self.write(SWEEP_REGION + 0x06, TIMEOUT)
+        self.write(SWEEP_REGION + 0x07, model.average)
+
+    def read_results(self, points):
+        for register in (0x02, 0x09, 0x0A, 0x0B):
+            self.read(SWEEP_REGION + register)
+        for point in range(points):
+            self.write(SWEEP_REGION + 0x10, point)
+            for word in range(4):
+                self.read(SWEEP_REGION + 0x11 + word)
+
+    def run(self, simulator, noise=30):
+        vvp, binary = simulator
+        folder = BUILD / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "behavior.hex").write_text("".join(f"{w:032x}\n" for w in self.behavior))
+        rows = []
+        for (s_in, s_out, p_in, p_out) in self.fields:
+            row = 0
+            for value in reversed((s_in[0], s_in[1], s_out[0], s_out[1], p_in, p_out)):
+                row = (row << 36) | (value & ((1 << 36) - 1))
+            rows.append(f"{row:054x}\n")
+        (folder / "fields.hex").write_text("".join(rows))
+        (folder / "ops.hex").write_text("".join(f"{op:016x}\n" for op in self.ops + [0]))
+        log = folder / "sweep.log"
+        log.unlink(missing_ok=True)
+        subprocess.run([vvp, str(binary), f"+noise={noise}"], cwd=folder, check=True,
+                       stdout=subprocess.DEVNULL)
+        lines = log.read_text().split("\n")
+        assert "END" in lines, "testbench did not finish its script"
+        assert not [line for line in lines if line.startswith("BUS")], "write during a bus access"
+        writes = [tuple(int(v) for v in line.split()[1:]) for line in lines if line.startswith("W")]
+        requests = [tuple(int(v) for v in line.split()[1:]) for line in lines if line.startswith("Q")]
+        reads = [tuple(int(v) if v.isdigit() else -1 for v in line.split()[1:]) for line in lines if line.startswith("R")]
+        return writes, requests, reads
+
+
+def expected_writes(model, offsets):
+    writes = []
+    for point in range(model.point_count):
+        for target, address, data in model.point_writes(offsets[point]):
+            if target == "lane":
+                if model.lanes:
+                    writes.append((model.lanes << 2, address, data))
+            else:
+                writes.append((TARGETS[target], address, data))
+    return writes
+
+
+def check_results(expected, reads, points, status):
+    registers = [value for _, value in reads[:4]]
+    assert registers[0] & 0xF == status, f"STATUS {registers[0]:#x}"
+    assert registers[1] == expected["points"]
+    assert registers[2] == expected["fails"][0] | expected["fails"][1] << 16
+    assert registers[3] == expected["invalids"][0] | expected["invalids"][1] << 16
+    window = [value for _, value in reads[4:4 + 4 * points]]
+    for point in range(points):
+        for lane in range(2):
+            got = window[4 * point + 2 * lane: 4 * point + 2 * lane + 2]
+            want = [int(w) for w in expected["words"][point, lane]]
+            assert got == want, (f"point {point} lane {lane}: got {[hex(g) for g in got]}, "
+                                 f"model {[hex(w) for w in want]}, status {expected['status'][point, lane]:#x}")
+
+
+# SINUSOIDAL SWEEP
+
+def standard_case(case, lanes_dead=()):
+    """Twelve points over both ranges, two edge rates, a mask with a step and points outside it."""
+    periods = (period_of(40e6), period_of(31.25e6))
+    offsets = [
+        (word_of(100e3), 0x8000, False),     # below the mask
+        (word_of(400e3), 0x4000, False),     # on breakpoint 0
+        (word_of(1.3e6), 0x8000, False),
+        (word_of(2.0e6), 0x6000, False),     # at the step
+        (word_of(3.1e6), 0x8000, False),
+        (word_of(5.0e6), 0x8000, False),     # image folds at f_e = 40 MHz
+        (word_of(6.2e6), 0x2000, False),
+        (word_of(8.9e6), 0x8000, False),     # above the mask
+        (word_of(15e6), 0x8000, False),      # beyond N/4 on lane 0
+        (word_of(120e3), 0x8000, True),
+        (word_of(300e3), 0x7000, True),
+        (word_of(470e3), 0x8000, True),
+    ]
+    mask = [
+        (word_of(400e3), 256, -512),
+        (word_of(2.0e6), 128, -900),
+        (word_of(2.0e6), 300, -300),
+        (word_of(4.0e6), 0, -1024),
+        (word_of(8.5e6), -200, -1300),
+    ]
+    outcomes = []
+    for point in range(len(offsets)):
+        row = []
+        for lane in range(2):
+            if lane in lanes_dead and point % 2:
+                row.append(case.lane(point, lane, periods[lane], restart=0))
+            elif lane in lanes_dead:
+                row.append(case.lane(point, lane, periods[lane], swap=0))
+            elif point == 4 and lane == 1:
+                row.append(case.lane(point, lane, periods[lane], fields=case.random_fields(zero=True)))
+            else:
+                row.append(case.lane(point, lane, periods[lane]))
+        outcomes.append(row)
+    return offsets, mask, outcomes
+
+
+def test_sweep_matches_model(simulator):
+    case = Case("matches_model", seed=3)
+    offsets, mask, outcomes = standard_case(case)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, tie_shift=2, point_count=len(offsets),
+                           mask_count=len(mask))
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(len(offsets))
+    for address in (OFFSET_REGION + 4, OFFSET_REGION + 5, OFFSET_REGION + 6, OFFSET_REGION + 45,
+                    MASK_REGION + 9, MASK_REGION + 10, MASK_REGION + 11):
+        case.read(address)
+    writes, requests, reads = case.run(simulator)
+
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, len(offsets), status=0b0010)
+    tables = [value for _, value in reads[-7:]]
+    assert tables == [offsets[1][0], offsets[1][1], 0, offsets[11][1] | 1 << 16, mask[2][1] & 0xFFFF,
+                      mask[2][2] & 0xFFFF, 0]
+
+    status = expected["status"]
+    assert status[0, 0] & sweep.VALID and not status[0, 0] & sweep.CHECKED
+    assert status[5, 0] & sweep.IMAGE
+    assert status[8, 0] & sweep.BIN_RANGE
+    assert status[4, 1] & sweep.TRANSFER
+    assert any(status[p, 0] & sweep.PASS for p in range(12))
+    assert any(status[p, l] & sweep.CHECKED and not status[p, l] & sweep.PASS for p in range(12) for l in range(2))
+
+
+def test_dead_lane(simulator):
+    """Lane 1 never completes an average (no restart, or a restart and no swap): its points time out,
+    and lane 0 keeps its own verdicts."""
+    case = Case("dead_lane", seed=5)
+    offsets, mask, outcomes = standard_case(case, lanes_dead=(1,))
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets), mask_count=len(mask))
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(len(offsets))
+    writes, requests, reads = case.run(simulator)
+
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, len(offsets), status=0b0010)
+    status = expected["status"]
+    assert all(status[p, 1] & sweep.TIMEOUT and not status[p, 1] & (sweep.VALID | sweep.PASS)
+               for p in range(len(offsets)))
+    assert expected["invalids"][1] == len(offsets)
+    assert sum(bool(status[p, 0] & sweep.PASS) for p in range(len(offsets))) >= 3
+    assert all(lane == 0 for lane, _ in requests)
+
+
+def test_late_swap_and_frames(simulator):
+    """A swap of the old average before acc_restart, a second restart, a wrong frame count, and a lane
+    that restarts but never swaps."""
+    case = Case("late_swap", seed=7)
+    period = period_of(25e6)
+    offsets = [(word_of(f), 0x8000, False) for f in (1.1e6, 2.3e6, 3.7e6, 4.4e6, 5.9e6)]
+    mask = [(word_of(1e6), 200, -400), (word_of(6e6), 100, -200)]
+    outcomes = [
+        [case.lane(0, 0, period, restart=300, swap=400, stale=100, frames=(4, 4)),
+         case.lane(0, 1, period, restart=200, swap=300, second=250, frames=(4, 4))],
+        [case.lane(1, 0, period, frames=(4, 4)), case.lane(1, 1, period, frames=(4, 3))],
+        [case.lane(2, 0, period, restart=100, swap=0, frames=(4, 4)),
+         case.lane(2, 1, period, frames=(4, 4))],
+        [case.lane(3, 0, period, stale=10, frames=(4, 4)),
+         case.lane(3, 1, period, restart=900, second=900, swap=900, stale=500, frames=(4, 4))],
+        [case.lane(4, 0, period, frames=(5, 4)), case.lane(4, 1, period, frames=(4, 4))],
+    ]
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets), mask_count=len(mask),
+                           average=4)
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(len(offsets))
+    writes, requests, reads = case.run(simulator)
+
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, len(offsets), status=0b0010)
+    status = expected["status"]
+    assert status[1, 1] & sweep.FRAMES and status[4, 0] & sweep.FRAMES
+    assert status[2, 0] & sweep.TIMEOUT
+    assert all(status[p, 0] & sweep.IMAGE for p in range(len(offsets)))
+
+
+def test_single_lane_and_random_refused(simulator):
+    """Lane 0 disabled, then a start in random mode that is refused."""
+    case = Case("single_lane", seed=9)
+    offsets, mask, outcomes = standard_case(case)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=2, point_count=4, mask_count=len(mask))
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(4)
+    case.write(SWEEP_REGION + 0x00, 0x7)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait(20)
+    case.read(SWEEP_REGION + 0x02)
+    writes, requests, reads = case.run(simulator)
+
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, 4, status=0b0010)
+    assert reads[-1][1] & 0xF == 0b1000
+    assert all(expected["status"][p, 0] == sweep.DISABLED for p in range(4))
+
+
+def test_reset_and_stop(simulator):
+    """rst_proc inside a sweep with a start in the first cycle after it, then a stop inside a sweep."""
+    case = Case("reset_stop", seed=11)
+    offsets, mask, outcomes = standard_case(case)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=6, mask_count=len(mask))
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait(1500)
+    case.reset(3)
+    case.read(SWEEP_REGION + 0x02)
+    case.read(SWEEP_REGION + 0x06)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(6)
+    case.write(SWEEP_REGION + 0x03, 12)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait(7000)
+    case.write(SWEEP_REGION + 0x01, 2)
+    case.wait_idle()
+    case.read(SWEEP_REGION + 0x02)
+    case.read(SWEEP_REGION + 0x09)
+    case.read_results(12)
+    writes, requests, reads = case.run(simulator)
+
+    assert reads[0][1] == 0 and reads[1][1] == 0x0010_0000
+    check_results(expected, reads[2:], 6, status=0b0010)
+    stopped, done_points = reads[-54][1], reads[-53][1]
+    assert stopped & 0xF == 0b0100 and 0 < done_points < 12
+    full = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=done_points, mask_count=len(mask))
+    partial = full.run(offsets, mask, outcomes)
+    window = reads[-48:]
+    for point in range(done_points):
+        for lane in range(2):
+            got = [value for _, value in window[4 * point + 2 * lane: 4 * point + 2 * lane + 2]]
+            assert got == [int(w) for w in partial["words"][point, lane]]
+    assert writes[-5 * (done_points + 1):-5] == expected_writes(full, offsets)
+
+
+# MODEL RULES
+
+def test_image_flag():
+    rng = random.Random(13)
+    flagged = 0
+    for _ in range(20000):
+        period = rng.randint(4 << 20, 8 << 20)
+        frequency = rng.randint(1, 1 << 32) >> rng.choice((0, 2, 4, 6, 8))
+        decimated = rng.random() < 0.3
+        flag = sweep.image_flag(frequency, period, 12, decimated)
+        flagged += flag
+        assert flag == sweep.reference_image_flag(frequency, period, 12, decimated)
+    assert flagged > 0
+    assert sweep.image_flag(word_of(5e6), period_of(40e6), 12)
+    assert sweep.image_flag(word_of(5e6), period_of(20e6), 12)
+    assert not sweep.image_flag(word_of(3e6), period_of(40e6), 12)
+    assert all(sweep.image_flag(word_of(f), period_of(25e6), 12) for f in (0.1e6, 1.7e6, 6.2e6))
+
+
+def test_mask_interpolation():
+    rng = random.Random(17)
+    for _ in range(20000):
+        low, high = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+        span = rng.randint(1, (1 << 32) - 1)
+        distance = rng.randint(0, span)
+        value = sweep.interpolate(low, high, distance, span)
+        exact = sweep.exact_limit(low, high, distance, span)
+        assert abs(value - exact) <= Fraction(1, 2)
+        if abs(value - exact) == Fraction(1, 2):
+            assert abs(value - low) > abs(exact - low)
+        assert min(low, high) <= value <= max(low, high)
+    mask = [(100, 10, -10), (200, 30, -30), (200, 50, -5), (300, 0, 0)]
+    assert sweep.mask_limits(mask, 4, 99) is None
+    assert sweep.mask_limits(mask, 4, 100) == (10, -10)
+    assert sweep.mask_limits(mask, 4, 150) == (20, -20)
+    assert sweep.mask_limits(mask, 4, 200) == (50, -5)
+    assert sweep.mask_limits(mask, 4, 300) == (0, 0)
+    assert sweep.mask_limits(mask, 4, 301) is None
+    assert sweep.mask_limits(mask, 0, 150) is None
+
+
+def test_random_mode_model():
+    """Random mode in the model: every bin from BIN_FIRST to BIN_LAST against the mask."""
+    period = period_of(40e6)
+    case = Case("random_model", seed=19)
+    fields = {k: case.random_fields() for k in range(1, BINS + 1)}
+    outcome = LaneOutcome(result=True, frames=(0, 0), period=period, fields=fields)
+    dead = LaneOutcome(result=False, period=period)
+    mask = [(word_of(0), 300, -300), (word_of(10e6), 300, -300)]
+    model = SweepSequencer(log2n=FFT_LOG2N, random_mode=True, mask_count=2, bin_first=1, bin_last=BINS)
+    result = model.run([], mask, [[outcome, dead]])
+    assert result["points"] == BINS
+    for index in range(BINS):
+        bin_index = index + 1
+        assert sweep.bin_of_offset(result["frequency"][index, 0], period, FFT_LOG2N) == bin_index
+        assert result["status"][index, 1] & sweep.TIMEOUT
+    assert result["invalids"] == [0, BINS]
+    passes = sum(bool(s & sweep.PASS) for s in result["status"][:, 0])
+    assert 0 < passes < BINS
+
+    decimated = SweepSequencer(log2n=FFT_LOG2N, random_mode=True, random_decimated=True, mask_count=2,
+                               bin_first=1, bin_last=BINS).run([], mask, [[outcome, dead]])
+    for index in range(BINS):
+        assert sweep.bin_of_offset(decimated["frequency"][index, 0], period, FFT_LOG2N, True) == index + 1
+        assert decimated["status"][index, 0] & sweep.DECIMATED
