@@ -21,8 +21,7 @@ Word   Name      Access Contents
 A write to words 0x0300 to 0x0305 changes the register in the next cycle and arms a restart, which takes
 effect at most 8 cycles later and raises ``stim_changed``. The settings in force change only at the restart,
 all together. A write of the value already held restarts the generator as well. STATUS bit 0 (refused) is set
-while mode 2 or 3 is in force, because this image does not build the random mode. The generator then sends 0
-and every reference marks its edges invalid.
+while the reserved mode 3 is in force. The generator then sends 0 and every reference marks its edges invalid.
 
 Offsets are set as F = round(f · 2^32 / 50 MHz). A sinusoidal stimulus of amplitude A swings the DAC code by
 A · 8191 / 32768 around 8192.
@@ -34,7 +33,9 @@ Each lane keeps the anchor of its two references. It samples ``stim_phase`` (35 
 the cycle of ``smp_epoch`` and holds it as the epoch phase, which the host reads to give the model of the
 reference its starting point. The lane sends an anchor to both references of the lane, with the same values, in
 the cycle of ``smp_epoch`` (index 0) and in the cycle of ``stim_changed`` (the index of the capture word in that
-cycle).
+cycle). It also passes the history stream of its half's generator to both references, without a register,
+as it passes ``stim_phase``. In random mode a reference marks an edge invalid when its samples are outside the
+history window, and then sends z_ref = 0.
 
 =============== ====== =================================================================
 Signal          Width  Meaning
@@ -44,6 +45,9 @@ stim_phase      35     Q32.3 phase of this cycle, the epoch phase when sampled a
 stim_step       35     phase step per cycle, 5 F (5 · 2^16 in random mode)
 stim_mode       2      mode in force
 stim_refused    1      the mode in force is refused
+history_valid   1      a shaped random sample goes to the history RAMs of the references of this half
+history_first   1      with history_valid, sample 0 of a random setting
+history_value   16     the shaped sample w, ahead of the amplitude
 ref_ready       1      per reference: anchored, exact and not lost
 tie_saturated   1      per reference: sticky TIE saturation, cleared by sticky_clear
 =============== ====== =================================================================

@@ -34,7 +34,8 @@ The waveform w is then scaled by the AMPLITUDE register A (unsigned 16 bits, 0x8
    v = \mathrm{sat}_{16}\left((A \cdot w + 2^{14}) \gg 15\right)
 
 Values of A above 0x8000 overdrive and saturate. The top converts v to the 14-bit offset-binary DAC code,
-(v >>> 2) + 8192. In off mode, and in a mode that the RTL refuses, v is 0 and the cadence continues.
+(v >>> 2) + 8192. In off mode, and in the reserved mode 3, which the RTL refuses, v is 0 and the cadence
+continues.
 
 The output ``dac_valid`` follows the emitting cycle by 4 cycles.
 
@@ -80,7 +81,10 @@ part [31:16] is the sample number modulo 2^16.
      - mode in force
    * - stim_refused
      - 1
-     - the mode in force is not built (random or reserved)
+     - the mode in force is the reserved mode 3
+   * - history_valid, history_first, history_value
+     - 1, 1, 16
+     - shaped random sample w ahead of the amplitude, and the flag of sample 0 of a setting
 
 Random mode
 -----------
@@ -118,9 +122,23 @@ the range and g so that w stays below full scale. The values below keep w near 8
      - 9,780 LSB
      - 0.12 %
 
-The RTL of the random mode is not built. The generator refuses mode 2 and the reserved mode 3. It raises
-``stim_refused`` and sends 0, and the references mark their output invalid. The register, the mode encoding,
-the restart and the continuous phase are in place.
+We kept this filter in the RTL. Its cost is mostly the three variable shifts (k twice, g once), and it more
+than doubles the generator (see Resources and timing). A cheaper filter would change the stimulus spectrum
+that the model and the host settings assume, for a saving that is small against the references.
+
+Two samples can be emitted in consecutive cycles, so an update of y1 (a subtract, a shift and an add) must
+finish in one cycle. The RTL runs the filter one sample ahead of the emission. Before sample n goes out, the
+xorshift state holds x(n+2) and y1 holds y1(n), so the emitting cycle only finishes y2(n), and w(n) is formed
+from it in the next cycle, in step with the sine table. A restart loads the first two steps at once. They need
+the seed after two xorshift steps, which the generator computes when SEED is written, because a restart can
+follow that write by one cycle.
+
+History stream
+~~~~~~~~~~~~~~
+
+Every random sample also goes out unscaled on ``history_value``, with ``history_valid``, 2 cycles after its
+emitting cycle (``dac_valid`` follows 2 cycles later still). ``history_first`` marks sample 0 of each setting.
+The references of the generator's half write it into their history RAMs. In other modes the stream is idle.
 
 Edge-grid reference
 -------------------
@@ -196,6 +214,9 @@ An anchor and an edge in the same cycle are taken in that order. Every edge give
    * - sticky_clear
      - 1
      - clears tie_saturated
+   * - history_valid, history_first, history_value
+     - 1, 1, 16
+     - history stream of the generator of this half, wired without delay (the inputs default to 0)
    * - z_valid, z_tie, z_ref, z_ok, z_time
      - 1, 16, 16, 1, 16
      - stream 4 to the framer
@@ -206,19 +227,44 @@ An anchor and an edge in the same cycle are taken in that order. Every edge give
 Random reference
 ~~~~~~~~~~~~~~~~
 
-In random mode the same phase machinery gives the position of the ideal edge in DAC samples, m = φ[31:16] and
-the fraction f = φ[15:0]. The reference reads w[m] and w[m + 1] from a history RAM that the generator of its
-half writes, and interpolates linearly:
+In random mode the step is the constant 5 · 2^16, so the reference does not use the chunk path for the
+position. A second accumulator P (Q16.19 DAC samples, 35 bits) is loaded with Φ_a at the anchor and adds
+20 d_k for every edge, the whole step scaled by shifts. It equals the sinusoidal phase of the same edge once
+its chunks are drained, but it is exact at once. The edge lies at sample m = P[34:19] with the fraction
+f = P[18:3]. The reference reads w_m and w_(m+1) from its history RAM and interpolates linearly:
 
 .. math::
 
    r = w_m + \left(((w_{m+1} - w_m) \cdot f + 2^{15}) \gg 16\right)
 
-The history holds the last 256 samples of the sequence, which covers the latency of the capture, timestamper
-and loop with a wide margin. The model (``reference.EdgeReference`` with a sequence) follows the sample number
-from the anchor on and covers records that start within 2^16 DAC samples of the restart. In random mode the
-step 5 · 2^16 is a constant, so the fine accumulation needs no multiplier and one of the two phase multipliers
-serves the interpolation.
+The history RAM holds 256 words, and word k holds the pair (w_k, w_(k+1)), so one read serves an edge. A
+history sample is written as the word of the sample before it, at address (k - 1) mod 256. The sample number k
+is 0 at ``history_first`` and counts up from there, modulo 2^16, like the integer part of the random phase.
+
+An edge is usable when both of its samples are in the RAM and belong to the setting in force. With ``newest``
+the number of the latest written sample and ``reach`` the samples written since sample 0, less one, saturated
+at 255, the lag ``newest - m`` (modulo 2^16) must lie between 1 and ``reach``. This is the history window:
+
+* a lag of 0 or less means that w_(m+1) is not written yet (the ideal edge is too recent)
+* a lag above 255 means that the word has been written over
+* a lag above ``reach`` means that m lies before sample 0 of the setting
+
+An edge is checked against the history as it stands 3 cycles after its input cycle, which holds every history
+sample that entered up to 1 cycle after the edge. In the lane the lag is about 25 samples, because an edge
+reaches the reference about 40 cycles after the sample that completes it. rst_proc clears ``newest``, ``reach``
+and the flag that lets ``reach`` grow, so the random reference stays unusable until the next sample 0.
+
+The upper of the two phase multipliers also computes (w_(m+1) - w_m) · f, 5 cycles after the input cycle. A
+sinusoidal edge needs it 2 cycles after its input cycle, so the two meet only for a random edge followed
+3 cycles later by a sinusoidal edge, which happens within a few cycles of a change from random to sinusoidal
+mode. The sinusoidal edge keeps the multiplier and the random edge is unusable. That edge belongs to the
+setting before the change, whose frame the lane discards anyway.
+
+An unusable random edge has z_ref = 0 and z_ok = 0. Otherwise z_ok is chan_ok and ``ref_ready`` as in the
+other modes.
+
+The model (``reference.EdgeReference``) takes the history stream as inputs, or makes it up from a
+``sequence`` of shaped samples as the generator would emit it from its restart on.
 
 Accuracy
 --------
@@ -260,8 +306,8 @@ The error is the phase step of the 4096-point table (peak 2π/8192 of full scale
 the phase pattern and not at the offset.
 
 The random reference is compared with band-limited interpolation of the same sequence. Its in-band response is
-the droop of linear interpolation, which is common to both channels. The uncorrelated part adds noise to the
-cross-spectra but no bias.
+the droop of linear interpolation, which is common to both channels of a lane when their edges share one grid
+phase. The uncorrelated part adds noise to the cross-spectra but no bias.
 
 .. list-table:: Random reference against band-limited interpolation
    :header-rows: 1
@@ -282,6 +328,45 @@ cross-spectra but no bias.
      - -66.3 dB
      - 0.00 dB
      - -85.5 dB
+
+Random mode at frame level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both channels of a lane start their frames at one common sample index, so both average the same stimulus
+segment. We check this with an ideal retimer (H = 1) and no noise. Both channels carry the applied jitter,
+which is the shaped sequence with an ideal reconstruction, at their own edges, and each frame is Hann-windowed
+and transformed in floating point. H = S_out / S_in is taken over 16 frames of 4096 edges at 40 MHz, in
+bins 1 to 1024 (``PYTHONPATH=model python3 -m jta.reference transfer``, SHAPE 0x01).
+
+.. list-table:: Random-mode transfer with an ideal retimer
+   :header-rows: 1
+
+   * - Edge grids
+     - Frame starts
+     - Worst bin
+     - rms over the bins
+   * - same grid
+     - common index
+     - 0.0000 dB
+     - 0.0000 dB
+   * - same grid
+     - output half a frame later
+     - 10.95 dB
+     - 3.01 dB
+   * - output 0.4 sample later
+     - common index
+     - 0.49 dB
+     - 0.075 dB
+   * - output 3.2 samples (one DAC sample) later
+     - common index
+     - 0.57 dB
+     - 0.114 dB
+
+The common start gives H = 1 within 0.01 dB in every bin when the two channels sample the stimulus on the
+same grid. When their grids differ, the two channels sample the stimulus at different instants and their
+references carry different interpolation errors, so the stimulus power per bin no longer cancels frame by
+frame. H then carries an error that falls with the number of frames (0.046 dB rms and 0.30 dB worst after
+64 frames at an offset of 0.4 sample), as noise does. The mask check of a random-mode sweep must allow for it.
 
 DAC images and the front-end filter
 -----------------------------------
@@ -349,7 +434,8 @@ figure met its error stays within the bound above. The RTL of the flag is not bu
 Resources and timing
 --------------------
 
-Both units were placed and routed out of context at 107 MHz with ``flow/ooc.sh`` (seed 1).
+Both units were placed and routed out of context at 107 MHz with ``flow/ooc.sh`` (seed 1). LUT4 is the count
+of TRELLIS_COMB cells in the nextpnr report.
 
 .. list-table:: Out-of-context results
    :header-rows: 1
@@ -361,26 +447,42 @@ Both units were placed and routed out of context at 107 MHz with ``flow/ooc.sh``
      - MULT18X18D
      - fmax
    * - stimulus_gen
-     - 480
-     - 416
+     - 1,235
+     - 585
      - 1
      - 1
-     - 156.8 MHz
+     - 111.2 MHz
    * - edge_reference
-     - 569
-     - 963
-     - 1
+     - 982
+     - 1,234
      - 2
-     - 146.2 MHz
+     - 2
+     - 127.5 MHz
 
-Two generators and four references take about 3,240 LUT4, 6 EBR and 10 multipliers. The random mode will add
-one history RAM per half (2 EBR). It can share the table EBR of the two references of a lane, which read it on
-its two ports.
+Two generators and four references take 6,398 LUT4, 10 EBR and 10 multipliers, against a budget of about
+3,500 LUT4 and 6 EBR. Without the random mode they took 3,240 LUT4 and 6 EBR. The increase comes from three
+places:
+
+* The shaping filter costs about 750 LUT4 per generator. Both copies run it, because the references of each
+  half are written by the copy of that half. The window check makes the references tolerant of a delayed
+  history stream, so the far half could take the stream of the copy near the DAC through pipeline registers
+  and drop its own filter.
+* Each reference adds about 410 LUT4 for the position accumulator, the window check, the interpolation and
+  the multiplier sharing.
+* The history RAM is one EBR per reference. A reference must serve one edge per cycle, and one read of a
+  36-bit word gives it both samples, so a read port and a write port are taken. Two references of a lane
+  cannot share one EBR because they would need two reads and a write in one cycle. Sharing the table EBR of
+  the two references of a lane between their two ports would bring the count to 8.
+
+The interpolation takes no multiplier of its own, because it shares the upper phase multiplier as described
+above. The critical path of the generator is the y1 update (subtract, shift, add), which the emission cadence
+does not allow to pipeline. It has little margin, and an earlier run of the same logic reached only 108.0 MHz.
 
 Reset
 -----
 
 rst_proc clears the registers, the cadence and the active setting (off), and clears the references, which stay
-not ready until their next anchor. The DAC FIFO restarts with clk_proc, which moves the delay from the
+not ready until their next anchor. The history RAM keeps its words, but a reference uses none of them until
+the next sample 0 of a random setting. The DAC FIFO restarts with clk_proc, which moves the delay from the
 generator to the modulator, so a clk_proc reset restarts the accumulation of every lane. A reset of clk_dac alone
 moves the delay in the same way and restarts every lane too.

@@ -10,8 +10,12 @@ STICKY_LATENCY = 2             # input cycle to the tie_saturated level
 TIME_SHIFT = 11                # ideal time Q16.24 truncated to 2^-13 sample
 STEP_SPLIT = 17                # low part of a time step that goes through the multiplier
 PENDING_BITS = 16
+HISTORY_DEPTH = 256            # words of the history RAM, one sample pair each
+RANDOM_SCALE = 20              # DAC samples per 2^-13 ADC sample, in units of 2^-19 (5/16 sample per sample)
+COLLISION_DISTANCE = 3         # a sinusoidal edge this many cycles after a random edge takes its multiplier
 MASK29 = (1 << 29) - 1
 MASK32 = (1 << 32) - 1
+MASK35 = (1 << 35) - 1
 MASK49 = (1 << 49) - 1
 
 
@@ -29,10 +33,37 @@ def _tie_word(tie):
 
 
 @njit(cache=False)
+def _history_write(first, value, newest, reach, primed, last_value, history_low, history_high):
+    sample = 0 if first else (newest + 1) & 0xFFFF
+    word = (sample - 1) & (HISTORY_DEPTH - 1)
+    history_low[word] = last_value
+    history_high[word] = value
+    if first:
+        primed = 1
+        reach = 0
+    elif primed and reach < HISTORY_DEPTH - 1:
+        reach += 1
+    return sample, reach, primed, value
+
+
+@njit(cache=False)
 def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, anchor_phase, anchor_step,
-                    anchor_mode, sticky_clear, table, sequence, random_enabled,
+                    anchor_mode, sticky_clear, reset, history_valid, history_first, history_value,
+                    table, history_low, history_high, history_state,
                     z_valid, z_tie, z_ref, z_ok, z_time, tie_saturated, ref_ready):
     cycles = valid.shape[0]
+    pending_limit = 1 << (PENDING_BITS - 1)
+
+    # mode of an edge in each cycle, for the multiplier collision
+    edge_mode = np.zeros(cycles, dtype=np.int64)
+    mode = 0
+    for cycle in range(cycles):
+        if reset[cycle]:
+            mode = 0
+        elif anchor[cycle]:
+            mode = anchor_mode[cycle]
+        edge_mode[cycle] = mode
+
     previous = 0
     step = 0
     mode = 0
@@ -42,9 +73,30 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
     pending = 0
     lost = 0
     sticky = 0
-    sample_previous = 0
-    pending_limit = 1 << (PENDING_BITS - 1)
+    position = 0
+    newest, reach, primed, last_value = history_state[0], history_state[1], history_state[2], history_state[3]
     for cycle in range(cycles):
+        if reset[cycle]:
+            previous = step = mode = anchored = accumulator = coarse = pending = lost = sticky = position = 0
+            newest = reach = primed = 0
+            for later in range(cycle + 1, min(cycle + REFERENCE_LATENCY + 1, cycles)):
+                z_valid[later] = 0
+            for later in range(cycle + 1, min(cycle + READY_LATENCY + 1, cycles)):
+                ref_ready[later] = 0
+            for later in range(cycle + 1, min(cycle + STICKY_LATENCY + 1, cycles)):
+                tie_saturated[later] = 0
+
+        # history write, seen by the edges of the cycle before
+        if cycle == 0 and history_valid[0] and not reset[0]:
+            newest, reach, primed, last_value = _history_write(history_first[0], history_value[0], newest, reach,
+                                                               primed, last_value, history_low, history_high)
+        ahead = cycle + 1
+        if ahead < cycles and history_valid[ahead] and not reset[ahead]:
+            newest, reach, primed, last_value = _history_write(history_first[ahead], history_value[ahead], newest,
+                                                               reach, primed, last_value, history_low, history_high)
+        if reset[cycle]:
+            continue
+
         # time step since the previous edge
         token = anchor[cycle]
         if token:
@@ -74,7 +126,7 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             pending = 0
             lost = 0
             anchored = 1
-            sample_previous = anchor_phase[cycle] >> 19
+            position = anchor_phase[cycle]
         elif pending > 0:
             coarse = (coarse + step) & MASK32
             pending -= 1
@@ -83,6 +135,7 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             pending += 1
         if valid[cycle]:
             accumulator = (accumulator + step * low) & MASK49
+            position = (position + RANDOM_SCALE * delta) & MASK35
             pending += high
             if pending >= pending_limit or pending < -pending_limit:
                 lost = 1
@@ -98,16 +151,19 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             usable = 1
             if mode == MODE_SINE:
                 value = _sine_lookup(phase, table)
-            elif mode == MODE_RANDOM and random_enabled:
-                sample = phase >> 16
-                change = ((sample - (sample_previous & 0xFFFF) + 32768) & 0xFFFF) - 32768
-                sample_previous += change
-                if 0 <= sample_previous < sequence.shape[0] - 1:
-                    first = sequence[sample_previous]
-                    second = sequence[sample_previous + 1]
-                    value = first + (((second - first) * (phase & 0xFFFF) + 32768) >> 16)
-                else:
-                    usable = 0
+            elif mode == MODE_RANDOM:
+                sample = position >> 19
+                lag = (newest - sample) & 0xFFFF
+                collided = 0
+                later = cycle + COLLISION_DISTANCE
+                if later < cycles and valid[later] and not reset[later] and edge_mode[later] == MODE_SINE:
+                    collided = 1
+                usable = 1 if 1 <= lag <= reach and not collided else 0
+                if usable:
+                    first = history_low[sample & (HISTORY_DEPTH - 1)]
+                    second = history_high[sample & (HISTORY_DEPTH - 1)]
+                    fraction = (position >> 3) & 0xFFFF
+                    value = first + (((second - first) * fraction + 32768) >> 16)
             elif mode != MODE_OFF:
                 usable = 0
             out = cycle + REFERENCE_LATENCY
@@ -118,30 +174,98 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             z_time[out] = (ideal_time[cycle] >> 24) & 0xFFFF
 
 
-class EdgeReference:
-    """Cycle model of edge_reference. random_enabled=False follows the present RTL, which refuses random mode."""
+@njit(cache=False)
+def _history_from_sequence(anchor, anchor_phase, reset, sequence, history_valid, history_first, history_value,
+                           history_low, history_high, history_state):
+    # The generator emits a sample in every cycle in which the integer part of its random phase moves on, and
+    # its history stream follows by two cycles. An anchor that does not continue the running phase starts the
+    # count at its own sample number. At the first anchor, the samples whose stream entries would fall before
+    # cycle 0 are preloaded, as if the generator had been running since sample 0.
+    cycles = anchor.shape[0]
+    increment = 5 << 16
+    running = -1
+    sample = 0
+    started = 0
+    for cycle in range(cycles):
+        if reset[cycle]:
+            running = -1
+            continue
+        following = (running + increment) & MASK35 if running >= 0 else -1
+        if anchor[cycle] and anchor_phase[cycle] != following:
+            running = anchor_phase[cycle]
+            sample = running >> 19
+            oldest = max(0, sample - HISTORY_DEPTH - 8)
+            if not started and oldest > 0 and oldest - 1 < sequence.shape[0]:
+                history_state[0] = (oldest - 1) & 0xFFFF
+                history_state[1] = min(oldest - 1, HISTORY_DEPTH - 1)
+                history_state[2] = 1
+                history_state[3] = sequence[oldest - 1]
+            for index in range(oldest, min(sample + 1, sequence.shape[0])):
+                slot = cycle - (running - (index << 19)) // increment + 2
+                if slot >= 0:
+                    history_valid[slot] = 1
+                    history_first[slot] = 1 if index == 0 else 0
+                    history_value[slot] = sequence[index]
+                elif not started:
+                    state = _history_write(1 if index == 0 else 0, sequence[index], history_state[0],
+                                           history_state[1], history_state[2], history_state[3], history_low,
+                                           history_high)
+                    history_state[0], history_state[1], history_state[2], history_state[3] = state
+            started = 1
+            continue
+        if running < 0:
+            continue
+        if (following >> 19) != (running >> 19):
+            sample += 1
+            slot = cycle + 2
+            if slot < cycles and sample < sequence.shape[0]:
+                history_valid[slot] = 1
+                history_first[slot] = 0
+                history_value[slot] = sequence[sample]
+        running = following
 
-    def __init__(self, random_enabled=True, sequence=None):
-        self.random_enabled = random_enabled
-        self.sequence = np.zeros(2, dtype=np.int64) if sequence is None else np.asarray(sequence, dtype=np.int64)
+
+class EdgeReference:
+    """Cycle model of edge_reference. In random mode the history stream of the generator is taken from the
+    inputs (history_valid, history_first, history_value), or made up from `sequence`, the generator's shaped
+    samples from its restart on."""
+
+    def __init__(self, sequence=None):
+        self.sequence = None if sequence is None else np.asarray(sequence, dtype=np.int64)
 
     def run(self, inputs):
-        """inputs: per-cycle arrays named like the ports; missing ones are taken as zero."""
+        """inputs: per-cycle arrays named like the ports, and `rst` for rst_proc; missing ones are taken as
+        zero."""
         cycles = len(inputs["tie_valid"])
         names = ("tie_valid", "tie", "ideal_time", "chan_ok", "anchor", "anchor_index", "anchor_phase",
-                 "anchor_step", "anchor_mode", "sticky_clear")
-        arrays = [np.asarray(inputs.get(name, np.zeros(cycles)), dtype=np.int64) for name in names]
+                 "anchor_step", "anchor_mode", "sticky_clear", "rst", "history_valid", "history_first",
+                 "history_value")
+        arrays = {name: np.asarray(inputs.get(name, np.zeros(cycles)), dtype=np.int64).copy() for name in names}
+        history_low = np.zeros(HISTORY_DEPTH, dtype=np.int64)
+        history_high = np.zeros(HISTORY_DEPTH, dtype=np.int64)
+        history_state = np.zeros(4, dtype=np.int64)
+        if self.sequence is not None and "history_valid" not in inputs:
+            _history_from_sequence(arrays["anchor"], arrays["anchor_phase"], arrays["rst"], self.sequence,
+                                   arrays["history_valid"], arrays["history_first"], arrays["history_value"],
+                                   history_low, history_high, history_state)
         out = {name: np.zeros(cycles, dtype=np.int64) for name in
                ("z_valid", "z_tie", "z_ref", "z_ok", "z_time", "tie_saturated", "ref_ready")}
-        _reference_core(*arrays, TABLE, self.sequence, int(self.random_enabled),
+        _reference_core(*(arrays[name] for name in names), TABLE, history_low, history_high, history_state,
                         out["z_valid"], out["z_tie"], out["z_ref"], out["z_ok"], out["z_time"],
                         out["tie_saturated"], out["ref_ready"])
         return out
 
-    def evaluate(self, ideal_time, tie, chan_ok, epoch_phase, step, mode=MODE_SINE, epoch_index=0, spacing=2):
-        """Stream 4 records for a list of edges that follow one anchor, one edge every `spacing` cycles."""
+    def evaluate(self, ideal_time, tie, chan_ok, epoch_phase, step, mode=MODE_SINE, epoch_index=0, spacing=2,
+                 delay=40):
+        """Stream 4 records for a list of edges that follow one anchor. Edges come at least `spacing` cycles
+        apart and `delay` cycles after the cycle of their ideal time, as they would behind the timestamper and
+        the loop."""
         count = len(ideal_time)
-        cycles = 1 + spacing * count + REFERENCE_LATENCY
+        ideal_time = np.asarray(ideal_time, dtype=np.int64)
+        since = np.cumsum(np.diff(ideal_time >> 24, prepend=epoch_index) & 0xFFFF)
+        slots = np.maximum(1 + spacing * np.arange(count), 1 + delay + since // 2)
+        slots = np.maximum.accumulate(slots - np.arange(count)) + np.arange(count)
+        cycles = int(slots[-1]) + REFERENCE_LATENCY + 1 if count else 1 + REFERENCE_LATENCY
         inputs = {name: np.zeros(cycles, dtype=np.int64) for name in
                   ("tie_valid", "tie", "ideal_time", "chan_ok", "anchor", "anchor_index", "anchor_phase",
                    "anchor_step", "anchor_mode")}
@@ -150,10 +274,9 @@ class EdgeReference:
         inputs["anchor_phase"][0] = epoch_phase
         inputs["anchor_step"][0] = step
         inputs["anchor_mode"][0] = mode
-        slots = 1 + spacing * np.arange(count)
         inputs["tie_valid"][slots] = 1
         inputs["tie"][slots] = np.asarray(tie, dtype=np.int64) & 0xFFFFFF
-        inputs["ideal_time"][slots] = np.asarray(ideal_time, dtype=np.int64)
+        inputs["ideal_time"][slots] = ideal_time
         inputs["chan_ok"][slots] = np.asarray(chan_ok, dtype=np.int64)
         out = self.run(inputs)
         keep = out["z_valid"] == 1
@@ -237,5 +360,53 @@ def _band_limited(spectrum, length, position, factor=64):
     return fine[below % len(fine)] * (1 - fraction) + fine[(below + 1) % len(fine)] * fraction
 
 
+# RANDOM-MODE TRANSFER AT FRAME LEVEL
+
+def random_transfer(offset=0.0, start_shift=0.0, size=4096, frames=16, period=4.0, shape=0x01, seed=2024):
+    """Gain in dB of H = S_out / S_in per bin 1 .. size/4 for an ideal retimer without noise. Both channels
+    carry the applied jitter (the shaped sequence, ideally reconstructed) at their own edges, and the output
+    edges lie `offset` samples after the input edges. Frame f of each channel starts at its first edge at or
+    after a common sample index, which the output channel takes `start_shift` samples later."""
+    from jta import stimulus
+    edges = (frames + 2) * size + size // 2
+    sequence = stimulus.random_sequence(seed, shape, int(edges * period * 5 / 16) + 2 * HISTORY_DEPTH)
+    spectrum = np.fft.rfft(sequence.astype(float))
+    window = np.hanning(size)
+    starts = 64.0 + size * period * np.arange(frames)
+    sums = []
+    for phase, shift in ((0.3, 0.0), (0.3 + offset, start_shift)):
+        times = phase + period * np.arange(edges) + 8.0
+        out = EdgeReference(sequence=sequence).evaluate(np.round(times * (1 << 24)).astype(np.int64),
+                                                        np.zeros(edges), np.ones(edges), 0,
+                                                        5 * stimulus.RANDOM_STEP, mode=MODE_RANDOM)
+        assert np.all(out["z_ok"][1:] == 1)
+        jitter = _band_limited(spectrum, len(sequence), times * 5.0 / 16.0)
+        cross = np.zeros(size // 4, dtype=complex)
+        for start in starts + shift:
+            first = int(np.searchsorted(times, start))
+            tie = np.fft.fft(window * jitter[first:first + size])[1:size // 4 + 1]
+            ref = np.fft.fft(window * out["z_ref"][first:first + size])[1:size // 4 + 1]
+            cross += tie * np.conj(ref)
+        sums.append(cross)
+    return 20 * np.log10(np.abs(sums[1] / sums[0]))
+
+
+def transfer_report():
+    print("random mode, ideal retimer, 16 frames of 4096 edges at 40 MHz, bins 1 .. 1024")
+    for name, offset, shift in (("same edge grid, common start", 0.0, 0.0),
+                                ("same edge grid, output frames half a frame later", 0.0, 8192.0),
+                                ("output edges 0.4 sample later, common start", 0.4, 0.0),
+                                ("output edges 3.2 samples later, common start", 3.2, 0.0)):
+        gain = random_transfer(offset, shift)
+        print(f"  {name}: worst {np.max(np.abs(gain)):.4f} dB, rms {np.sqrt(np.mean(gain ** 2)):.4f} dB")
+    gain = random_transfer(0.4, 0.0, frames=64)
+    print(f"  output edges 0.4 sample later, common start, 64 frames: worst {np.max(np.abs(gain)):.4f} dB, "
+          f"rms {np.sqrt(np.mean(gain ** 2)):.4f} dB")
+
+
 if __name__ == "__main__":
-    accuracy_report()
+    import sys
+    if len(sys.argv) > 1 and sys.argv[1] == "transfer":
+        transfer_report()
+    else:
+        accuracy_report()

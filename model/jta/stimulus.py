@@ -34,6 +34,7 @@ REG_RESTARTS = 0x07
 RANDOM_STEP = 1 << 16          # phase step per DAC sample in random mode
 SEED_DEFAULT = 0x6A09E667      # replaces a zero seed, which would lock the xorshift
 GENERATOR_LATENCY = 4          # emission cycle to dac_valid
+HISTORY_LATENCY = 2            # emission cycle to history_valid
 MASK32 = (1 << 32) - 1
 MASK35 = (1 << 35) - 1
 
@@ -169,44 +170,47 @@ def frequency_word(offset_hz):
 # CYCLE MODEL OF THE GENERATOR
 
 class StimulusGenerator:
-    """Cycle model of stimulus_gen. random_enabled=False follows the present RTL, which refuses random mode."""
+    """Cycle model of stimulus_gen."""
 
-    def __init__(self, random_enabled=True):
-        self.random_enabled = random_enabled
-
-    def run(self, cycles, writes=(), reads=()):
+    def run(self, cycles, writes=(), reads=(), resets=()):
+        """writes holds (cycle, address, data), reads (cycle, address), resets the cycles in which rst_proc is
+        high. Returns the outputs per cycle, named like the ports."""
         writes = {cycle: (address, data) for cycle, address, data in writes}
         reads = {cycle: address for cycle, address in reads}
-        registers = {REG_CONTROL: 0, REG_FREQUENCY: 0, REG_AMPLITUDE: 0, REG_PHASE: 0, REG_SEED: 0,
-                     REG_SHAPE: 0}
+        resets = set(resets)
         widths = {REG_CONTROL: 0x3, REG_FREQUENCY: MASK32, REG_AMPLITUDE: 0xFFFF, REG_PHASE: MASK32,
                   REG_SEED: MASK32, REG_SHAPE: 0xFF}
-        cadence = 0
-        pending = 0
-        restarts = 0
-        mode = MODE_OFF
-        frequency = amplitude = shape = 0
-        sample_phase = 0
-        phase8 = 0
-        step = 0
         state = SEED_DEFAULT
         first = second = 0
-        changed = 0
-        read_data = 0
-        delay = [(0, 0)] * GENERATOR_LATENCY
-
-        out = {name: np.zeros(cycles, dtype=np.int64) for name in
-               ("dac_valid", "dac_value", "stim_changed", "stim_phase", "stim_step", "stim_mode", "reg_rdata",
-                "refused")}
+        names = ("dac_valid", "dac_value", "stim_changed", "stim_phase", "stim_step", "stim_mode", "reg_rdata",
+                 "refused", "history_valid", "history_first", "history_value")
+        out = {name: np.zeros(cycles, dtype=np.int64) for name in names}
+        reset = True
         for cycle in range(cycles):
-            refused = int(mode == 3 or (mode == MODE_RANDOM and not self.random_enabled))
+            if reset:
+                registers = {address: 0 for address in widths}
+                cadence = pending = restarts = 0
+                mode = MODE_OFF
+                frequency = amplitude = shape = 0
+                sample_phase = phase8 = step = 0
+                changed = read_data = 0
+                first_pending = 0
+                delay = [(0, 0)] * GENERATOR_LATENCY
+                history = [(0, 0, 0)] * HISTORY_LATENCY
+                reset = False
+
+            refused = int(mode == 3)
             out["dac_valid"][cycle], out["dac_value"][cycle] = delay[0]
+            out["history_valid"][cycle], out["history_first"][cycle], out["history_value"][cycle] = history[0]
             out["stim_changed"][cycle] = changed
             out["stim_phase"][cycle] = phase8
             out["stim_step"][cycle] = step
             out["stim_mode"][cycle] = mode
             out["reg_rdata"][cycle] = read_data
             out["refused"][cycle] = refused
+            if cycle in resets:
+                reset = True
+                continue
 
             # register read
             read_data = 0
@@ -222,10 +226,11 @@ class StimulusGenerator:
             # emission
             emit = cadence < 5
             value = 0
+            sample = (0, 0, 0)
             if emit:
                 if mode == MODE_SINE:
                     value = scale_amplitude(amplitude, _sine_lookup(sample_phase, TABLE))
-                elif mode == MODE_RANDOM and not refused:
+                elif mode == MODE_RANDOM:
                     state = xorshift32(state)
                     white = state >> 16
                     white -= 65536 if white >= 32768 else 0
@@ -233,8 +238,11 @@ class StimulusGenerator:
                     second += (first - second) >> (shape & 15)
                     shaped = saturate16((second << ((shape >> 4) & 15)) >> 8)
                     value = scale_amplitude(amplitude, shaped)
+                    sample = (1, first_pending, shaped)
+                    first_pending = 0
                 sample_phase = (sample_phase + (frequency if mode == MODE_SINE else 0)) & MASK32
             delay = delay[1:] + [(int(emit), value)]
+            history = history[1:] + [sample]
 
             # restart at the cycle ahead of cadence 0
             load = pending and cadence == 3
@@ -247,6 +255,7 @@ class StimulusGenerator:
                 seed = registers[REG_SEED]
                 state = seed if seed else SEED_DEFAULT
                 first = second = 0
+                first_pending = 1
                 if mode & 2:
                     step = 5 * RANDOM_STEP
                     sample_phase = 0

@@ -19,6 +19,12 @@ module edge_reference (
   input  logic [1:0]         anchor_mode,
   input  logic               sticky_clear,
 
+  // The history stream has defaults so that an instance without it still
+  // builds, and its random mode then stays unusable.
+  input  logic               history_valid = 1'b0,
+  input  logic               history_first = 1'b0,
+  input  logic signed [15:0] history_value = '0,
+
   output logic               z_valid,
   output logic signed [15:0] z_tie,
   output logic signed [15:0] z_ref,
@@ -31,6 +37,7 @@ module edge_reference (
 
   localparam logic [1:0] MODE_OFF = 2'd0;
   localparam logic [1:0] MODE_SINE = 2'd1;
+  localparam logic [1:0] MODE_RANDOM = 2'd2;
 
   // INPUT REGISTERS
   logic               s0_valid, s0_anchor, s0_clear, s0_ok;
@@ -40,16 +47,23 @@ module edge_reference (
   logic [34:0]        s0_anchor_phase, s0_anchor_step;
   logic [1:0]         s0_anchor_mode;
 
+  logic               history_write, history_start;
+  logic signed [15:0] history_sample;
+
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       s0_valid <= 1'b0;
       s0_anchor <= 1'b0;
       s0_clear <= 1'b0;
+      history_write <= 1'b0;
     end else begin
       s0_valid <= tie_valid;
       s0_anchor <= anchor;
       s0_clear <= sticky_clear;
+      history_write <= history_valid;
     end
+    history_start <= history_first;
+    history_sample <= history_value;
     s0_ok <= chan_ok;
     s0_tie <= tie[23:4];
     s0_time <= ideal_time[39:11];
@@ -57,6 +71,39 @@ module edge_reference (
     s0_anchor_phase <= anchor_phase;
     s0_anchor_step <= anchor_step;
     s0_anchor_mode <= anchor_mode;
+  end
+
+  // HISTORY RAM
+  // Word k holds the samples k and k + 1, so one read serves an edge. The
+  // newest sample number and the reach (how many words back are valid) move
+  // with the writes, and reach only grows after sample 0 of a setting.
+  logic [31:0]        history_ram [256];
+  logic [15:0]        newest;
+  logic [7:0]         reach;
+  logic               primed;
+  logic signed [15:0] history_last;
+
+  always_ff @(posedge clk_proc) begin
+    if (history_write) begin
+      history_ram[history_start ? 8'hFF : newest[7:0]] <= {history_last, history_sample};
+      history_last <= history_sample;
+    end
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      newest <= '0;
+      reach <= '0;
+      primed <= 1'b0;
+    end else if (history_write) begin
+      newest <= history_start ? '0 : newest + 16'd1;
+      if (history_start) begin
+        reach <= '0;
+        primed <= 1'b1;
+      end else if (primed && reach != 8'hFF) begin
+        reach <= reach + 8'd1;
+      end
+    end
   end
 
   // TIME STEP AND TIE WORD
@@ -113,10 +160,39 @@ module edge_reference (
     s1_time <= s0_time[28:13];
   end
 
+  // RANDOM POSITION
+  // In random mode the step is fixed at 5/16 DAC sample per ADC sample, so the
+  // whole time step is scaled by shifts and the position is exact at once.
+  logic [34:0]        position;
+  logic signed [28:0] s1_delta;
+
+  assign s1_delta = {s1_delta_high, s1_delta_low};
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) position <= '0;
+    else position <= (s1_token ? s1_token_phase : position) + 35'(s1_delta <<< 4) + 35'(s1_delta <<< 2);
+  end
+
   // PHASE INCREMENT
-  logic               s2_valid, s2_token, s2_ok;
+  // The upper phase multiplier also serves the interpolation of random edges.
+  // A sinusoidal edge three cycles behind a random one keeps it, and the
+  // random edge is then marked unusable.
+  logic               s2_valid, s2_token, s2_ok, s2_lent;
   logic [34:0]        s2_product_low;
-  logic [30:0]        s2_product_high;
+  logic signed [35:0] s2_product_high;
+  logic               lend, collide;
+  logic signed [17:0] factor_a, factor_b;
+  logic               s4_valid, s4_ok, s4_usable;
+  logic [1:0]         s4_mode;
+  logic signed [15:0] s4_tie, s4_base;
+  logic [15:0]        s4_time, s4_fraction;
+  logic signed [16:0] s4_difference;
+
+  assign collide = s4_valid && s4_mode == MODE_RANDOM && s1_valid && s1_mode == MODE_SINE;
+  assign lend = s4_valid && s4_mode == MODE_RANDOM && !collide;
+  assign factor_a = lend ? 18'(s4_difference) : {1'b0, s1_step[34:18]};
+  assign factor_b = lend ? {2'b00, s4_fraction} : {1'b0, s1_delta_low};
+
   logic signed [11:0] s2_delta_high;
   logic [34:0]        s2_token_phase;
   logic [31:0]        s2_step;
@@ -133,7 +209,8 @@ module edge_reference (
       s2_token <= s1_token;
     end
     s2_product_low <= s1_step[17:0] * s1_delta_low;
-    s2_product_high <= 31'(s1_step[34:18] * s1_delta_low);
+    s2_product_high <= factor_a * factor_b;
+    s2_lent <= lend;
     s2_delta_high <= s1_delta_high;
     s2_token_phase <= s1_token_phase;
     s2_step <= s1_step[31:0];
@@ -160,7 +237,7 @@ module edge_reference (
       s3_valid <= s2_valid;
       s3_token <= s2_token;
     end
-    s3_increment <= 49'(s2_product_low) + {s2_product_high, 18'd0};
+    s3_increment <= 49'(s2_product_low) + {s2_lent ? 31'd0 : s2_product_high[30:0], 18'd0};
     s3_delta_high <= s2_delta_high;
     s3_token_phase <= s2_token_phase;
     s3_step <= s2_step;
@@ -168,6 +245,23 @@ module edge_reference (
     s3_ok <= s2_ok;
     s3_tie <= s2_tie;
     s3_time <= s2_time;
+  end
+
+  // HISTORY LOOKUP
+  // An edge is usable when both of its samples are in the RAM and belong to
+  // the setting in force, which is a distance from 1 to reach behind the
+  // newest sample.
+  logic [15:0]        lag;
+  logic [31:0]        history_word;
+  logic               s3_usable;
+  logic [15:0]        s3_fraction;
+
+  assign lag = newest - position[34:19];
+
+  always_ff @(posedge clk_proc) begin
+    history_word <= history_ram[position[26:19]];
+    s3_usable <= lag[15:8] == '0 && lag[7:0] != '0 && lag[7:0] <= reach;
+    s3_fraction <= position[18:3];
   end
 
   // PHASE ACCUMULATION
@@ -196,11 +290,6 @@ module edge_reference (
     pending_next = 17'(pending_drained) + 17'(s3_delta_high);
   end
 
-  logic               s4_valid, s4_ok;
-  logic [1:0]         s4_mode;
-  logic signed [15:0] s4_tie;
-  logic [15:0]        s4_time;
-
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       accumulator <= '0;
@@ -221,12 +310,16 @@ module edge_reference (
     s4_ok <= s3_ok;
     s4_tie <= s3_tie;
     s4_time <= s3_time;
+    s4_difference <= 17'($signed(history_word[15:0])) - 17'($signed(history_word[31:16]));
+    s4_base <= history_word[31:16];
+    s4_fraction <= s3_fraction;
+    s4_usable <= s3_usable;
   end
 
-  logic               s5_valid, s5_ok;
+  logic               s5_valid, s5_ok, s5_usable;
   logic [31:20]       s5_phase;
   logic [1:0]         s5_mode;
-  logic signed [15:0] s5_tie;
+  logic signed [15:0] s5_tie, s5_base;
   logic [15:0]        s5_time;
 
   always_ff @(posedge clk_proc) begin
@@ -242,6 +335,17 @@ module edge_reference (
     s5_ok <= s4_ok;
     s5_tie <= s4_tie;
     s5_time <= s4_time;
+    s5_base <= s4_base;
+    s5_usable <= s4_usable && !collide;
+  end
+
+  // INTERPOLATION
+  logic signed [15:0] s6_random;
+  logic               s6_usable;
+
+  always_ff @(posedge clk_proc) begin
+    s6_random <= 16'((36'($signed({s5_base, 16'h8000})) + s2_product_high) >>> 16);
+    s6_usable <= s5_usable;
   end
 
   // TABLE LOOKUP
@@ -272,10 +376,11 @@ module edge_reference (
   always_ff @(posedge clk_proc) begin
     if (rst_proc) z_valid <= 1'b0;
     else z_valid <= s6_valid;
-    if (s6_mode != MODE_SINE) z_ref <= '0;
+    if (s6_mode == MODE_RANDOM) z_ref <= s6_usable ? s6_random : '0;
+    else if (s6_mode != MODE_SINE) z_ref <= '0;
     else if (s6_negate) z_ref <= -table_data;
     else z_ref <= table_data;
-    z_ok <= s6_ok && s6_ready && !s6_mode[1];
+    z_ok <= s6_ok && s6_ready && (s6_mode == MODE_RANDOM ? s6_usable : !s6_mode[1]);
     z_tie <= s6_tie;
     z_time <= s6_time;
   end

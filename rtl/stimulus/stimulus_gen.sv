@@ -16,10 +16,24 @@ module stimulus_gen (
   output logic [34:0]        stim_phase,     // Q32.3, phase at this cycle
   output logic [34:0]        stim_step,      // phase step per cycle, Q32.3
   output logic [1:0]         stim_mode,
-  output logic               stim_refused
+  output logic               stim_refused,
+
+  output logic               history_valid,  // shaped random sample, ahead of the amplitude
+  output logic               history_first,  // sample 0 of a setting
+  output logic signed [15:0] history_value
 );
 
   localparam logic [1:0] MODE_SINE = 2'd1;
+  localparam logic [1:0] MODE_RANDOM = 2'd2;
+  localparam logic [1:0] MODE_RESERVED = 2'd3;
+  localparam logic [31:0] SEED_DEFAULT = 32'h6A09_E667;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] step;
+    step = value ^ (value << 13);
+    step = step ^ (step >> 17);
+    return step ^ (step << 5);
+  endfunction
 
   // REGISTERS
   logic [1:0]  control;
@@ -31,6 +45,12 @@ module stimulus_gen (
   logic        restart_pending;
   logic [15:0] restarts;
   logic [2:0]  cadence;
+  logic [15:0] seed_white;             // white value of sample 0
+  logic [31:0] seed_next;              // state after the second step
+  logic [31:0] seed_word, seed_state;
+
+  assign seed_word = reg_wdata != '0 ? reg_wdata : SEED_DEFAULT;
+  assign seed_state = xorshift(seed_word);
 
   logic write;
   logic emit;
@@ -40,8 +60,7 @@ module stimulus_gen (
   assign emit = cadence < 3'd5;
   assign load = restart_pending && cadence == 3'd3;
 
-  // The random mode is not built yet, so it is refused and sends zeros.
-  assign stim_refused = stim_mode[1];
+  assign stim_refused = stim_mode == MODE_RESERVED;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -52,6 +71,8 @@ module stimulus_gen (
       seed_setting <= '0;
       shape_setting <= '0;
       restart_pending <= 1'b0;
+      seed_white <= 16'(xorshift(SEED_DEFAULT) >> 16);
+      seed_next <= xorshift(xorshift(SEED_DEFAULT));
     end else begin
       if (load) restart_pending <= 1'b0;
       if (write && reg_addr <= 6'h05) restart_pending <= 1'b1;
@@ -61,7 +82,11 @@ module stimulus_gen (
           6'h01: frequency_setting <= reg_wdata;
           6'h02: amplitude_setting <= reg_wdata[15:0];
           6'h03: phase_setting <= reg_wdata;
-          6'h04: seed_setting <= reg_wdata;
+          6'h04: begin
+            seed_setting <= reg_wdata;
+            seed_white <= seed_state[31:16];
+            seed_next <= xorshift(seed_state);
+          end
           6'h05: shape_setting <= reg_wdata[7:0];
           default: ;
         endcase
@@ -129,10 +154,59 @@ module stimulus_gen (
     end
   end
 
+  // RANDOM SOURCE
+  // The filter runs one sample ahead of the emission. Before sample n goes
+  // out, random_state holds x(n+2) and first_section holds y1(n), so the
+  // emitting cycle only finishes y2(n). The first two xorshift steps are
+  // taken when SEED is written, because a restart can follow by one cycle.
+  logic [31:0]        random_state;
+  logic signed [23:0] first_section, second_section, second_output;
+  logic [3:0]         shift, gain_output;
+  logic [3:0]         gain;
+  logic               first_pending;
+
+  logic signed [24:0] first_difference, second_difference;
+  logic signed [23:0] first_seed, first_next, second_next;
+
+  assign first_seed = $signed({seed_white, 8'd0}) >>> shape_setting[3:0];
+  assign first_difference = 25'($signed({random_state[31:16], 8'd0})) - 25'(first_section);
+  assign second_difference = 25'(first_section) - 25'(second_section);
+  assign first_next = first_section + 24'(first_difference >>> shift);
+  assign second_next = second_section + 24'(second_difference >>> shift);
+
+  always_ff @(posedge clk_proc) begin
+    if (load) begin
+      random_state <= seed_next;
+      first_section <= first_seed;
+      second_section <= '0;
+      shift <= shape_setting[3:0];
+      gain <= shape_setting[7:4];
+      first_pending <= 1'b1;
+    end else if (emit && stim_mode == MODE_RANDOM) begin
+      random_state <= xorshift(random_state);
+      first_section <= first_next;
+      second_section <= second_next;
+      first_pending <= 1'b0;
+    end
+    if (emit) begin
+      second_output <= second_next;
+      gain_output <= gain;
+    end
+  end
+
+  logic signed [39:0] boosted;
+  logic signed [31:0] scaled;
+  logic signed [15:0] shaped;
+
+  assign boosted = 40'(second_output) <<< gain_output;
+  assign scaled = 32'(boosted >>> 8);
+  assign shaped = scaled > 32'sd32767 ? 16'sh7FFF : scaled < -32'sd32768 ? 16'sh8000 : scaled[15:0];
+
   // SAMPLE PIPELINE
   logic signed [15:0] table_data;
   logic        valid_table, valid_wave, valid_product;
-  logic        sine_table, negate_table;
+  logic        sine_table, negate_table, random_table, first_table;
+  logic        random_wave, first_wave;
   logic [15:0] amplitude_table, amplitude_wave;
   logic signed [15:0] wave;
   logic signed [33:0] product;
@@ -162,12 +236,17 @@ module stimulus_gen (
 
   always_ff @(posedge clk_proc) begin
     sine_table <= emit && stim_mode == MODE_SINE;
+    random_table <= emit && stim_mode == MODE_RANDOM;
+    first_table <= first_pending;
     negate_table <= sample_phase[31];
     amplitude_table <= amplitude;
 
-    if (!sine_table) wave <= '0;
+    if (random_table) wave <= shaped;
+    else if (!sine_table) wave <= '0;
     else if (negate_table) wave <= -table_data;
     else wave <= table_data;
+    random_wave <= random_table;
+    first_wave <= first_table;
     amplitude_wave <= amplitude_table;
 
     product <= $signed({1'b0, amplitude_wave}) * wave;
@@ -176,5 +255,9 @@ module stimulus_gen (
     else if (rounded < -34'sd32768) dac_value <= 16'sh8000;
     else dac_value <= rounded[15:0];
   end
+
+  assign history_valid = valid_wave && random_wave;
+  assign history_first = history_valid && first_wave;
+  assign history_value = wave;
 
 endmodule

@@ -9,19 +9,21 @@ module tb_edge_reference;
   logic [15:0] anchor_index = '0;
   logic [34:0] anchor_phase = '0, anchor_step = '0;
   logic [1:0] anchor_mode = '0;
+  logic history_valid = 1'b0, history_first = 1'b0;
+  logic signed [15:0] history_value = '0;
   logic z_valid, z_ok, tie_saturated, ref_ready;
   logic signed [15:0] z_tie, z_ref;
   logic [15:0] z_time;
 
   edge_reference dut (
     .clk_proc(clk), .rst_proc, .tie_valid, .tie, .ideal_time, .chan_ok, .anchor, .anchor_index,
-    .anchor_phase, .anchor_step, .anchor_mode, .sticky_clear, .z_valid, .z_tie, .z_ref, .z_ok, .z_time,
-    .tie_saturated, .ref_ready
+    .anchor_phase, .anchor_step, .anchor_mode, .sticky_clear, .history_valid, .history_first, .history_value,
+    .z_valid, .z_tie, .z_ref, .z_ok, .z_time, .tie_saturated, .ref_ready
   );
 
   always #5 clk = ~clk;
 
-  integer vectors, log, cycles, cycle, valid, ok, mark, clear, mode;
+  integer vectors, log, cycles, cycle, valid, ok, mark, clear, mode, reset, written, first, sample;
   logic [63:0] tie_in, time_in, index_in, phase_in, step_in;
   string vector_path, log_path;
 
@@ -36,8 +38,13 @@ module tb_edge_reference;
     repeat (3) @(posedge clk);
     #1 rst_proc = 1'b0;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-      if ($fscanf(vectors, "%d %h %h %d %d %h %h %h %d %d\n", valid, tie_in, time_in, ok, mark, index_in,
-                  phase_in, step_in, mode, clear) != 10) $fatal(1, "bad vector line");
+      if ($fscanf(vectors, "%d %h %h %d %d %h %h %h %d %d %d %d %d %d\n", valid, tie_in, time_in, ok, mark,
+                  index_in, phase_in, step_in, mode, clear, reset, written, first, sample) != 14)
+        $fatal(1, "bad vector line");
+      rst_proc = reset[0];
+      history_valid = written[0];
+      history_first = first[0];
+      history_value = sample[15:0];
       tie_valid = valid[0];
       tie = tie_in[23:0];
       ideal_time = time_in[39:0];

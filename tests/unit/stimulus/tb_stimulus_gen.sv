@@ -11,15 +11,18 @@ module tb_stimulus_gen;
   logic signed [15:0] dac_value;
   logic [34:0] stim_phase, stim_step;
   logic [1:0] stim_mode;
+  logic history_valid, history_first;
+  logic signed [15:0] history_value;
 
   stimulus_gen dut (
     .clk_proc(clk), .rst_proc, .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
-    .dac_valid, .dac_value, .stim_changed, .stim_phase, .stim_step, .stim_mode, .stim_refused
+    .dac_valid, .dac_value, .stim_changed, .stim_phase, .stim_step, .stim_mode, .stim_refused,
+    .history_valid, .history_first, .history_value
   );
 
   always #5 clk = ~clk;
 
-  integer vectors, log, cycles, cycle, sel, we, address, data;
+  integer vectors, log, cycles, cycle, sel, we, address, data, reset;
   string vector_path, log_path;
 
   initial begin
@@ -33,13 +36,15 @@ module tb_stimulus_gen;
     repeat (3) @(posedge clk);
     #1 rst_proc = 1'b0;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-      if ($fscanf(vectors, "%d %d %h %h\n", sel, we, address, data) != 4) $fatal(1, "bad vector line");
+      if ($fscanf(vectors, "%d %d %h %h %d\n", sel, we, address, data, reset) != 5) $fatal(1, "bad vector line");
+      rst_proc = reset[0];
       reg_sel = sel[0];
       reg_we = we[0];
       reg_addr = address[5:0];
       reg_wdata = data;
-      #3 $fwrite(log, "%0d %0d %0d %h %h %0d %0d %h\n", dac_valid, dac_value, stim_changed, stim_phase,
-                 stim_step, stim_mode, stim_refused, reg_rdata);
+      #3 $fwrite(log, "%0d %0d %0d %h %h %0d %0d %h %0d %0d %0d\n", dac_valid, dac_value, stim_changed,
+                 stim_phase, stim_step, stim_mode, stim_refused, reg_rdata, history_valid, history_first,
+                 history_value);
       @(posedge clk);
       #1;
     end

@@ -14,6 +14,8 @@ module tb_stimulus_pair;
   logic signed [15:0] dac_value;
   logic [34:0] stim_phase, stim_step;
   logic [1:0] stim_mode;
+  logic history_valid, history_first;
+  logic signed [15:0] history_value;
 
   logic tie_valid = 1'b0, anchor;
   logic [39:0] ideal_time = '0;
@@ -24,13 +26,14 @@ module tb_stimulus_pair;
 
   stimulus_gen generator (
     .clk_proc(clk), .rst_proc, .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
-    .dac_valid, .dac_value, .stim_changed, .stim_phase, .stim_step, .stim_mode, .stim_refused
+    .dac_valid, .dac_value, .stim_changed, .stim_phase, .stim_step, .stim_mode, .stim_refused,
+    .history_valid, .history_first, .history_value
   );
 
   edge_reference reference (
     .clk_proc(clk), .rst_proc, .tie_valid, .tie(24'd0), .ideal_time, .chan_ok(1'b1), .anchor, .anchor_index,
     .anchor_phase(stim_phase), .anchor_step(stim_step), .anchor_mode(stim_mode), .sticky_clear(1'b0),
-    .z_valid, .z_tie, .z_ref, .z_ok, .z_time, .tie_saturated, .ref_ready
+    .history_valid, .history_first, .history_value, .z_valid, .z_tie, .z_ref, .z_ok, .z_time, .tie_saturated, .ref_ready
   );
 
   always #5 clk = ~clk;
