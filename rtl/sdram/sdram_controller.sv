@@ -1,0 +1,468 @@
+// SDR SDRAM controller for the capture writer and the host read port.
+module sdram_controller #(
+  parameter int INIT_CYCLES = 20000,            // 200 us of NOP after reset
+  parameter int REFRESH_INTERVAL = 750,         // REFRESH to refresh request
+  parameter int READ_LATENCY = 6,               // READ register to dq_in, set by sdram_io
+  parameter int READ_DEPTH = 32,                // words of the read FIFO
+  parameter int T_RCD = 2,
+  parameter int T_RP = 2,
+  parameter int T_RAS = 5,
+  parameter int T_RC = 7,
+  parameter int T_RRD = 2,
+  parameter int T_WR = 2,
+  parameter int T_RFC = 7,
+  parameter int T_MRD = 2
+) (
+  input  logic clk,
+  input  logic rst,
+  output logic init_done,
+
+  // capture ownership and words
+  input  logic arm_request,                     // synchronized
+  output logic grant,
+  input  logic write_valid,
+  input  logic [31:0] write_data,
+  output logic write_pop,
+
+  // host read request, fields stable while read_request is high
+  input  logic read_request,                    // synchronized
+  input  logic [3:0] read_tag,
+  input  logic [23:0] read_address,
+  input  logic [23:0] read_count,               // words minus 1
+
+  // read FIFO toward clk_usb: [36] end, [35:32] tag, [31:0] word or status
+  output logic read_push,
+  output logic [36:0] read_entry,
+  input  logic read_ready,
+  input  logic [$clog2(READ_DEPTH):0] read_level,
+
+  // toward the I/O cells
+  output logic sdram_cke,
+  output logic [3:0] sdram_command,             // cs_n, ras_n, cas_n, we_n
+  output logic [1:0] sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0] sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in
+);
+
+  localparam logic [3:0] CMD_NOP = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE = 4'b0011;
+  localparam logic [3:0] CMD_READ = 4'b0101;
+  localparam logic [3:0] CMD_WRITE = 4'b0100;
+  localparam logic [3:0] CMD_STOP = 4'b0110;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH = 4'b0001;
+  localparam logic [3:0] CMD_MODE = 4'b0000;
+
+  // CAS latency 3, sequential full-page bursts for reads and writes
+  localparam logic [12:0] MODE_WORD = 13'h0037;
+  localparam int INIT_REFRESHES = 8;
+
+  localparam logic [1:0] NOBODY = 2'd0;
+  localparam logic [1:0] CAPTURE = 2'd1;
+  localparam logic [1:0] HOST = 2'd2;
+
+  localparam logic [7:0] STATUS_OK = 8'd0;
+  localparam logic [7:0] STATUS_BUSY = 8'd3;
+
+  // INITIALIZATION
+  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, RUN} init_t;
+  init_t init_state;
+  logic [$clog2(INIT_CYCLES+1)-1:0] init_count;
+  logic [3:0] init_refreshes;
+
+  // BANK TIMERS
+  logic [3:0] bank_open;
+  logic [3:0][12:0] bank_row;
+  logic [3:0][2:0] act_wait;
+  logic [3:0][2:0] rw_wait;
+  logic [3:0][2:0] pre_wait;
+  logic [1:0] rrd_wait;
+  logic [2:0] global_wait;
+
+  // REFRESH
+  logic [$clog2(REFRESH_INTERVAL+1)-1:0] refresh_count;
+  logic refresh_due;
+
+  // OWNERSHIP AND TRANSFERS
+  logic [1:0] owner;
+  logic [23:0] pointer;
+  logic bursting;
+  logic [24:0] remaining;
+  logic [3:0] host_tag;
+  logic request_live;                           // request seen low since the last answer
+  logic [READ_LATENCY:0] flight_valid;
+  logic [READ_LATENCY:0][3:0] flight_tag;
+  logic [3:0] in_flight;
+
+  logic [1:0] current_bank;
+  logic [12:0] current_row;
+  logic [1:0] next_bank;
+  logic [12:0] next_row;
+
+  logic [14:0] page_next;                       // page after the pointer's, kept ahead of use
+
+  assign current_bank = pointer[10:9];
+  assign current_row = pointer[23:11];
+  assign {next_row, next_bank} = page_next;
+
+  logic host_stop;
+  logic want;
+  logic wrapped;
+  logic credit;
+
+  logic room;
+
+  assign host_stop = owner == HOST && (arm_request || !read_request);
+
+  // Registered, so it may be one word late. One place is kept for that word
+  // and one for the end entry.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) credit <= 1'b0;
+    else credit <= read_ready && 32'(read_level) + 32'(in_flight) < READ_DEPTH - 2;
+
+  assign room = read_ready && 32'(read_level) < READ_DEPTH && !flight_valid[READ_LATENCY];
+  assign want = !refresh_due && init_state == RUN
+                && (owner == CAPTURE ? write_valid && in_flight == 0
+                    : owner == HOST && remaining != 0 && !host_stop && credit);
+  assign wrapped = pointer[8:0] == 9'd0;
+
+  // COMMAND CHOICE
+  typedef enum logic [2:0] {SEND_NONE, SEND_START, SEND_CONTINUE, SEND_STOP, SEND_SIDE} choice_t;
+  choice_t choice;
+  logic side_precharge;
+  logic side_activate;
+  logic [1:0] side_bank;
+  logic [12:0] side_row;
+  logic any_open;
+  logic all_closable;
+  logic all_rested;
+
+  always_comb begin
+    any_open = bank_open != 0;
+    all_closable = 1'b1;
+    all_rested = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && pre_wait[b] != 0) all_closable = 1'b0;
+      if (act_wait[b] != 0) all_rested = 1'b0;
+    end
+
+    // Only the current and the next page stay open, so the row change at a
+    // page end costs no cycle.
+    side_precharge = 1'b0;
+    side_activate = 1'b0;
+    side_bank = '0;
+    side_row = '0;
+    for (int b = 3; b >= 0; b--)
+      if (bank_open[b] && pre_wait[b] == 0
+          && !(owner != NOBODY && b == int'(current_bank) && bank_row[b] == current_row)
+          && !(owner != NOBODY && b == int'(next_bank) && bank_row[b] == next_row)) begin
+        side_precharge = 1'b1;
+        side_bank = 2'(b);
+      end
+    if (!side_precharge && owner != NOBODY && rrd_wait == 0) begin
+      if (!bank_open[current_bank] && act_wait[current_bank] == 0) begin
+        side_activate = 1'b1;
+        side_bank = current_bank;
+        side_row = current_row;
+      end else if (!bank_open[next_bank] && act_wait[next_bank] == 0) begin
+        side_activate = 1'b1;
+        side_bank = next_bank;
+        side_row = next_row;
+      end
+    end
+
+  end
+
+  // LOOKAHEAD
+  // The side command and the readiness of the current and next page are
+  // worked out one cycle ahead, to keep the row compares out of the command
+  // choice. A bank command, a pointer load or a page change in the last cycle
+  // can make them stale, so they are not used in the cycle after one.
+  logic side_precharge_ahead;
+  logic side_activate_ahead;
+  logic [1:0] side_bank_ahead;
+  logic [12:0] side_row_ahead;
+  logic current_ready_ahead;
+  logic next_ready_ahead;
+  logic bank_command_last;
+  logic load_last;
+  logic page_moved;
+  logic side_usable;
+  logic side_wanted;
+  logic ready;
+
+  always_ff @(posedge clk) begin
+    side_precharge_ahead <= side_precharge;
+    side_activate_ahead <= side_activate;
+    side_bank_ahead <= side_bank;
+    side_row_ahead <= side_row;
+    current_ready_ahead <= bank_open[current_bank] && bank_row[current_bank] == current_row
+                           && rw_wait[current_bank] <= 3'd1;
+    next_ready_ahead <= bank_open[next_bank] && bank_row[next_bank] == next_row && rw_wait[next_bank] <= 3'd1;
+  end
+
+  assign side_usable = !bank_command_last && !load_last && !page_moved;
+  assign side_wanted = side_usable && !refresh_due && (side_precharge_ahead || side_activate_ahead);
+  assign ready = !bank_command_last && !load_last && (page_moved ? next_ready_ahead : current_ready_ahead);
+
+  always_comb
+    if (bursting && want && !wrapped)
+      choice = SEND_CONTINUE;
+    else if (bursting && !(want && ready))
+      choice = SEND_STOP;
+    else if (want && ready)
+      choice = SEND_START;
+    else if (side_wanted)
+      choice = SEND_SIDE;
+    else
+      choice = SEND_NONE;
+
+  logic transfer;
+  assign transfer = (choice == SEND_START || choice == SEND_CONTINUE) && global_wait == 0;
+  assign write_pop = owner == CAPTURE && transfer;
+
+  // TIMER UPDATES
+  task automatic note_activate(input logic [1:0] bank, input logic [12:0] row);
+    bank_open[bank] <= 1'b1;
+    bank_row[bank] <= row;
+    act_wait[bank] <= 3'(T_RC - 1);
+    rw_wait[bank] <= 3'(T_RCD - 1);
+    pre_wait[bank] <= 3'(T_RAS - 1);
+    rrd_wait <= 2'(T_RRD - 1);
+  endtask
+
+  task automatic note_precharge(input logic [1:0] bank);
+    bank_open[bank] <= 1'b0;
+    act_wait[bank] <= act_wait[bank] > 3'(T_RP - 1) ? act_wait[bank] - 1'b1 : 3'(T_RP - 1);
+  endtask
+
+  // The word is loaded every cycle and driven only with dq_oe, so these 32
+  // flops need neither reset nor enable.
+  always_ff @(posedge clk) sdram_dq_out <= write_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      init_state <= POWER_UP;
+      init_count <= '0;
+      init_refreshes <= '0;
+      init_done <= 1'b0;
+      bank_open <= '0;
+      bank_row <= '0;
+      act_wait <= '0;
+      rw_wait <= '0;
+      pre_wait <= '0;
+      rrd_wait <= '0;
+      global_wait <= '0;
+      refresh_count <= '0;
+      refresh_due <= 1'b0;
+      owner <= NOBODY;
+      grant <= 1'b0;
+      bank_command_last <= 1'b1;
+      load_last <= 1'b0;
+      page_moved <= 1'b0;
+      pointer <= '0;
+      page_next <= 15'd1;
+      bursting <= 1'b0;
+      remaining <= '0;
+      host_tag <= '0;
+      request_live <= 1'b0;
+      flight_valid <= '0;
+      flight_tag <= '0;
+      in_flight <= '0;
+      read_push <= 1'b0;
+      read_entry <= '0;
+      sdram_cke <= 1'b0;
+      sdram_command <= CMD_NOP;
+      sdram_ba <= '0;
+      sdram_a <= '0;
+      sdram_dqm <= '1;
+      sdram_dq_oe <= 1'b0;
+    end else begin
+      // default countdowns
+      for (int b = 0; b < 4; b++) begin
+        if (act_wait[b] != 0) act_wait[b] <= act_wait[b] - 1'b1;
+        if (rw_wait[b] != 0) rw_wait[b] <= rw_wait[b] - 1'b1;
+        if (pre_wait[b] != 0) pre_wait[b] <= pre_wait[b] - 1'b1;
+      end
+      if (rrd_wait != 0) rrd_wait <= rrd_wait - 1'b1;
+      if (global_wait != 0) global_wait <= global_wait - 1'b1;
+
+      sdram_cke <= 1'b1;
+      sdram_command <= CMD_NOP;
+      bank_command_last <= 1'b0;
+      load_last <= 1'b0;
+      page_moved <= 1'b0;
+      sdram_dq_oe <= 1'b0;
+      read_push <= 1'b0;
+
+      if (refresh_count != 0) refresh_count <= refresh_count - 1'b1;
+      else if (init_state == RUN) refresh_due <= 1'b1;
+
+      // read data coming back
+      flight_valid <= {flight_valid[READ_LATENCY-1:0], 1'b0};
+      flight_tag <= {flight_tag[READ_LATENCY-1:0], host_tag};
+      if (flight_valid[READ_LATENCY]) begin
+        read_push <= 1'b1;
+        read_entry <= {1'b0, flight_tag[READ_LATENCY], sdram_dq_in};
+      end
+      // a word leaves the count when it enters the FIFO, so the FIFO level never misses it
+      in_flight <= in_flight + 4'(owner == HOST && transfer) - 4'(read_push && !read_entry[36]);
+
+      if (!read_request) request_live <= 1'b1;
+
+      case (init_state)
+        POWER_UP: begin
+          init_count <= init_count + 1'b1;
+          if (init_count == ($clog2(INIT_CYCLES+1))'(INIT_CYCLES)) begin
+            init_state <= INIT_PRECHARGE;
+          end
+        end
+
+        INIT_PRECHARGE: begin
+          sdram_command <= CMD_PRECHARGE;
+          sdram_a[10] <= 1'b1;
+          sdram_dqm <= '0;
+          global_wait <= 3'(T_RP - 1);
+          init_state <= INIT_REFRESH;
+        end
+
+        INIT_REFRESH:
+          if (global_wait == 0) begin
+            if (init_refreshes == 4'(INIT_REFRESHES)) begin
+              sdram_command <= CMD_MODE;
+              sdram_ba <= '0;
+              sdram_a <= MODE_WORD;
+              global_wait <= 3'(T_MRD - 1);
+              init_state <= INIT_MODE;
+            end else begin
+              sdram_command <= CMD_REFRESH;
+              global_wait <= 3'(T_RFC - 1);
+              init_refreshes <= init_refreshes + 1'b1;
+            end
+          end
+
+        INIT_MODE:
+          if (global_wait == 0) begin
+            init_state <= RUN;
+            init_done <= 1'b1;
+            refresh_count <= ($clog2(REFRESH_INTERVAL+1))'(REFRESH_INTERVAL);
+          end
+
+        default: begin
+          // REFRESH SEQUENCE
+          if (refresh_due && global_wait == 0 && !bursting) begin
+            if (any_open) begin
+              if (all_closable) begin
+                sdram_command <= CMD_PRECHARGE;
+                sdram_a[10] <= 1'b1;
+                bank_command_last <= 1'b1;
+                for (int b = 0; b < 4; b++) note_precharge(2'(b));
+              end
+            end else if (all_rested) begin
+              sdram_command <= CMD_REFRESH;
+              global_wait <= 3'(T_RFC - 1);
+              bank_command_last <= 1'b1;
+              refresh_due <= 1'b0;
+              refresh_count <= ($clog2(REFRESH_INTERVAL+1))'(REFRESH_INTERVAL);
+            end
+          end else if (global_wait == 0) begin
+            case (choice)
+              SEND_START, SEND_CONTINUE: begin
+                if (choice == SEND_START) begin
+                  sdram_command <= owner == CAPTURE ? CMD_WRITE : CMD_READ;
+                  sdram_ba <= current_bank;
+                  sdram_a <= {4'd0, pointer[8:0]};
+                end
+                bursting <= 1'b1;
+                pointer <= pointer + 1'b1;
+                if (pointer[8:0] == 9'h1FF) begin
+                  page_next <= page_next + 1'b1;
+                  page_moved <= 1'b1;
+                end
+                if (owner == CAPTURE) begin
+                  sdram_dq_oe <= 1'b1;
+                  pre_wait[current_bank] <= 3'(T_WR - 1) > pre_wait[current_bank] ? 3'(T_WR - 1)
+                                            : pre_wait[current_bank] - 1'b1;
+                end else begin
+                  remaining <= remaining - 1'b1;
+                  flight_valid[0] <= 1'b1;
+                end
+              end
+
+              SEND_STOP: begin
+                sdram_command <= CMD_STOP;
+                bursting <= 1'b0;
+              end
+
+              default: ;
+            endcase
+
+            // side command, alone or beside a continuing burst
+            if (choice == SEND_SIDE || (choice == SEND_CONTINUE && side_wanted)) begin
+              if (side_precharge_ahead) begin
+                sdram_command <= CMD_PRECHARGE;
+                sdram_ba <= side_bank_ahead;
+                sdram_a[10] <= 1'b0;
+                note_precharge(side_bank_ahead);
+              end else begin
+                sdram_command <= CMD_ACTIVE;
+                sdram_ba <= side_bank_ahead;
+                sdram_a <= side_row_ahead;
+                note_activate(side_bank_ahead, side_row_ahead);
+              end
+              bank_command_last <= 1'b1;
+            end
+          end
+
+          // OWNERSHIP
+          if (read_request && request_live && owner != HOST && (owner == CAPTURE || arm_request) && room) begin
+            read_push <= 1'b1;
+            read_entry <= {1'b1, read_tag, 24'd0, STATUS_BUSY};
+            request_live <= 1'b0;
+          end
+
+          case (owner)
+            NOBODY:
+              if (arm_request) begin
+                owner <= CAPTURE;
+                grant <= 1'b1;
+                pointer <= '0;
+                page_next <= 15'd1;
+                load_last <= 1'b1;
+              end else if (read_request && request_live && room) begin
+                owner <= HOST;
+                pointer <= read_address;
+                page_next <= read_address[23:9] + 1'b1;
+                load_last <= 1'b1;
+                remaining <= {1'b0, read_count} + 25'd1;
+                host_tag <= read_tag;
+              end
+
+            CAPTURE:
+              if (!arm_request && !bursting && !transfer) begin
+                owner <= NOBODY;
+                grant <= 1'b0;
+                load_last <= 1'b1;
+              end
+
+            default:
+              // An arm request ends a host read early with status 3. A read
+              // whose request fell was abandoned by the bridge and gets no end.
+              if ((remaining == 0 || host_stop) && !bursting && !transfer && in_flight == 0 && room) begin
+                owner <= NOBODY;
+                load_last <= 1'b1;
+                if (read_request && read_tag == host_tag) begin
+                  read_push <= 1'b1;
+                  read_entry <= {1'b1, host_tag, 24'd0, remaining == 0 ? STATUS_OK : STATUS_BUSY};
+                  request_live <= 1'b0;
+                end
+              end
+          endcase
+        end
+      endcase
+    end
+
+endmodule
