@@ -1,0 +1,239 @@
+Lane framing and monitor
+========================
+
+A lane is the channel pair on one ADC. Channel A carries the lane input tone and channel B the lane output
+tone. The lane framer cuts both record streams into frames of exactly N = 2^FFT_LOG2N records for the two FFT
+engines, keeps or drops the two frames of a pair together, and tells both accumulators the decision before the
+first bin of the frame arrives. The lane monitor checks, once per pair, that the output tone still runs at the
+frequency of the input tone.
+
+Ports
+-----
+
+The framer and the monitor sit between the two edge references and the two FFT engines of the lane. Index 0 of
+every two-wide port is channel A and index 1 channel B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Dir
+     - Meaning
+   * - lane_framer
+     - z_valid, z_tie, z_ref, z_ok, z_time
+     - in
+     - records of both channels (stream 4)
+   * - lane_framer
+     - restart_event
+     - in
+     - any restart source of the lane
+   * - lane_framer
+     - fft_in_valid, fft_in_first, fft_in_tag, fft_in_re, fft_in_im
+     - out
+     - frames to both FFT engines (stream 5)
+   * - lane_framer
+     - keep_valid, keep_tag, keep, acc_restart
+     - out
+     - decisions to both accumulators (stream 7)
+   * - lane_framer
+     - monitor_arm, monitor_disarm, monitor_start, monitor_limit
+     - out
+     - arm and limit of the monitor
+   * - lane_monitor
+     - rec_valid, rec_ideal
+     - in
+     - tie_valid and ideal_time of both loops (stream 3)
+   * - lane_monitor
+     - result_valid, result_flag, result_difference
+     - out
+     - result of the armed pair, held until the next arm
+
+Frames
+------
+
+Frames are made in pairs. Pair k has one tag (8 bits, counting from 0 after reset) and one start index S, a
+16-bit sample index compared with the integer part of the ideal edge time (z_time).
+
+#. Each channel waits until it is ready. A channel is ready after it finished its frame of the previous pair
+   normally, or, after an abort, a restart or reset, as soon as it delivers a record with z_ok high. A ready
+   channel that delivers a record with z_ok low is no longer ready.
+#. When both channels are ready, the pair is armed with its tag. The start index S is formed in the next
+   cycle and is in use from the cycle after that.
+#. Each channel starts its frame at its first record whose z_time is at or after S, which means
+   (z_time - S) mod 2^16 < 2^15.
+#. The frame takes the next records of that channel until it holds N. The FFT input is the raw TIE word
+   (real part) and the reference (imaginary part), and the first sample carries fft_in_first and the tag.
+#. The pair is kept when both frames completed with z_ok high on every record and the monitor did not flag
+   it.
+
+A record with z_ok low aborts the frame of its channel, whether the frame is running or still waiting for S.
+The channel then pads its frame with zeros up to N samples, so that every started frame has exactly N samples
+and the tags of both FFT engines stay in step. An abort decides the pair at once (keep low), which is long
+before the padded frame leaves the FFT. The other channel runs its own frame to its end, so the decision never
+depends on the order in which the two streams arrive.
+
+The decisions of the framer depend only on the records of each channel and on the order in which records of
+the two channels and restarts arrive. The model (``model/jta/lane.py``) therefore processes them in their
+order of arrival, cycle by cycle, with channel A before channel B in a cycle, and gives the same frames and
+decisions as the RTL for the same schedule (``tests/unit/loop/test_lane.py``). The content of a padded frame
+is defined, so frames are compared in full, dropped ones included.
+
+Start index
+-----------
+
+The start index of the next pair is derived from the ready times R_A and R_B, the z_time of the record at
+which each channel became ready.
+
+* If R_A and R_B lie within 2^14 samples of each other, the base is the later of the two.
+* Otherwise the base is the ready time of the channel that became ready last in time (channel B if both became
+  ready in the same cycle). Such a distance only arises after a long loss, when the modular comparison can no
+  longer tell which time is later.
+* S = base + gap, with gap_abort instead of gap when the previous pair had an abort or a restart.
+
+The gap must cover the skew between the two channels, the two cycles from the arm to the valid start index
+and the lead of the loop records over the framer records, because the monitor looks for the same start in the
+loop records. The default of 128 samples is 64 cycles against a need of about 12. A padded frame takes N
+cycles at one sample per cycle, and records arrive at no more than two samples of index per cycle, so
+gap_abort must exceed 2N samples, otherwise the next frame could start before the padding ends. The
+default 2N + 256 keeps that margin. If it happens anyway, the new frame is padded too and the collision bit
+is set.
+
+Keep decisions and restart
+--------------------------
+
+Exactly one keep decision is issued per pair, on stream 7 to both accumulators of the lane. An aborted pair is
+decided at the abort. A completed pair is decided at the completion, with the monitor result of the same pair.
+The FFT engine needs at least N cycles to deliver the first bin of a frame after its last sample, and the two
+frames of a pair end within the channel skew of each other, so the decision arrives in time.
+
+A restart input (an ADC epoch of this lane, a capture FIFO fault or ADC reset, a stimulus change, a clk_dac or
+clk_proc reset, a PLL relock, or the host restart bit) drops the pair in progress. If it was not decided, keep
+low is issued for it at once, running and waiting frames are padded, and both channels must be ready again.
+acc_restart is issued with the next keep decision, which is that of the first pair armed after the change, and
+the accumulators start a new accumulation with that pair. The frames of pairs decided before the change have
+left the FFT by then, so no frame straddling the change is accumulated. Records that arrive in the cycle of a
+restart are dropped.
+
+Lane monitor
+------------
+
+A retimer that loses lock keeps its output tone, and the output loop follows it. The monitor measures, for
+every pair, how far the output ideal clock has moved against the input ideal clock during the frame. It takes
+the ideal time of the loop records (Q16.24) at the first and at the last of the N edges that the framer takes
+on each channel, and forms
+
+.. math::
+
+   D = (t_{B,last} - t_{B,first}) - (t_{A,last} - t_{A,first})
+
+in units of 2^-24 sample. The pair is flagged when abs(D) exceeds monitor_limit. Both ideal clocks follow the
+applied jitter through the same loop, so the jitter cancels in D except for the small part that the retimer
+itself changes, and that part is low-passed by the loop. A frequency offset x of the output adds up over the
+whole frame.
+
+The monitor reads the loop records, which run ahead of the framer records by the reference latency
+(8 cycles). It is armed in the cycle in which the start index of the pair becomes valid, and it looks for the
+first record at or after S as the framer does. Its result is ready 4 cycles after its last record, before the
+framer completes the pair. The framer waits for the result if it is late, and the model assumes that it never
+is, which holds for a lead of 4 cycles or more.
+
+Detection floor
+~~~~~~~~~~~~~~~
+
+An offset x that lasts the whole frame gives D = x N P, with P the period in samples. For a step at
+mid-frame the ideal clock follows a frequency ramp with the error e(t) = Δ t e^(-ω_n t) of a type-2 loop with
+ζ = 1, so D = x (N/2) P (1 - e^(-ω_n T)) with T the half frame. In the full range at 40 MHz (kp_shift = 10,
+ω_n = 2π · 3.1 kHz, T = 51 us) this is x · 0.0052 samples, or 87,000 LSB per ppm.
+
+The default monitor_limit is 24,000 LSB (0.0014 samples, 8.9 ps). The floor is therefore
+
+* for an offset over the whole frame, 24,000 / (2^24 N P) = 0.087 ppm at 40 MHz and 0.044 ppm at 20 MHz
+* for a step at mid-frame, 0.28 ppm at 40 MHz and 0.10 ppm at 20 MHz
+
+A fixed limit of 1 ns on the phase difference of the two ideal clocks would let a retimer free-run 5 ppm off
+(0.51 ns in a frame at 40 MHz), and about ten frames in a row at 1 ppm. We use the drift over the frame
+instead.
+
+Model results
+~~~~~~~~~~~~~
+
+The cases below run both loops and the lane model on edges with the retimer of the scenario model (4 MHz,
+0.8 dB of peaking, 3.2 ns latency), full-scale sinusoidal jitter (205 ps) and 3 ps rms of timing noise per edge,
+with N = 4096 (``tests/unit/loop/test_monitor_model.py``). The loop settings are those of the recovery
+specification, with lock_count = 2^(kp_shift + 3).
+
+.. list-table:: Locked retimer, largest abs(D) over all pairs
+   :header-rows: 1
+
+   * - f_e
+     - Jitter
+     - Full range loop
+     - 10 kHz range loop
+   * - 40 MHz
+     - 10 kHz
+     - 921
+     - 251
+   * - 40 MHz
+     - f_e / 4
+     - 1,541
+     - 4,587
+   * - 20 MHz
+     - 10 kHz
+     - 1,426
+     - 453
+   * - 20 MHz
+     - f_e / 4
+     - 2,275
+     - 4,226
+
+No pair of these runs is flagged. The largest value is a fifth of the limit.
+
+.. list-table:: Output frequency step at mid-frame, full range loop, jitter at f_e / 4
+   :header-rows: 1
+
+   * - Step
+     - D at 40 MHz
+     - D at 20 MHz
+     - Result
+   * - 20 ppm
+     - -1,733,081
+     - -4,750,768
+     - flagged in that frame
+   * - 5 ppm
+     - -432,588
+     - -1,186,786
+     - flagged in that frame
+   * - 1 ppm
+     - -85,791
+     - -236,392
+     - flagged in that frame
+
+Every pair before the step is kept. The 1 ppm step at 40 MHz clears the limit by a factor of 3.6, and the
+locked cases stay below it by a factor of 5.
+
+The decimated range is not covered yet. Its frames hold N decimated samples, 16 N edges, so the monitor must
+then span the edges of the whole decimated frame.
+
+Out-of-context results
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax (107 MHz target)
+     - Logic cells
+     - FF
+   * - lane_framer (N = 4096)
+     - 125.8 MHz
+     - 1,021
+     - 528
+   * - lane_monitor (N = 4096)
+     - 231.1 MHz
+     - 445
+     - 372
+
+Figures from ``flow/ooc.sh lane_framer build/loop/ooc_framer 107 rtl/lane/lane_framer.sv`` and the same for
+lane_monitor (seed 1). Neither unit uses EBR or multipliers. The critical path of the framer runs from the
+start index through the comparison with the record time to the frame counter.

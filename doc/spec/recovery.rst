@@ -1,0 +1,283 @@
+Ideal-clock recovery
+====================
+
+Each channel has one recovery loop (``recovery_loop``). It takes the edge times of the timestamper, predicts
+the time of every next edge with a type-2 loop, and gives for every edge the TIE, the ideal edge time and the
+loop period. The loop accepts one edge per clk_proc cycle without a stall.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk_proc, rst_proc
+     - in
+     - 1
+     - processing clock and reset
+   * - edge_valid, edge_time, tone_ok
+     - in
+     - 1, 32, 1
+     - edges from the timestamper, edge_time in Q16.16 samples
+   * - tie_valid, tie, ideal_time, chan_ok, period
+     - out
+     - 1, 24, 40, 1, 24
+     - one record per edge, 3 cycles after it: TIE (Q8.16, saturating), ideal edge time (Q16.24), channel
+       valid, loop period (Q4.20, also read by the timestamper)
+   * - reg_sel, reg_we, reg_addr, reg_wdata, reg_rdata
+     - in/out
+     - 1, 1, 6, 32, 32
+     - register port, offsets 0x20 to 0x3F of the channel region
+
+Loop
+----
+
+The loop holds three registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Format
+     - Meaning
+   * - phase
+     - 48
+     - Q16.32, modulo 2^16 samples
+     - predicted time of the next edge
+   * - period
+     - 48
+     - Q4.44, unsigned
+     - integral state, the loop period
+   * - step
+     - 48
+     - Q16.32
+     - period plus the proportional and slip terms, added to phase at every edge
+
+At every edge the phase detector forms the raw error e = (edge_time << 16) - phase, modulo 2^48 and read as
+signed. The error is folded by whole periods: with P the period in Q4.32, k = +1 when e is at least P/2, k = -1
+when e is below -P/2, and k = 0 otherwise. The folded error e_f = e - k P gives the TIE and phase + k P the
+ideal edge time. The record carries tie = e_f >>> 16 saturated to 24 bits, ideal_time = (phase + k P) >> 8 and
+period = P >> 24 as it was when the edge arrived.
+
+The folded error is clamped to plus or minus 8 samples, which fits 36 bits, and drives the filter.
+
+* proportional term: e_f >>> kp_shift (Q16.32)
+* integral term: (e_f << 12) >>> ki_shift (Q4.44), added to period
+
+A ki_shift below 12 acts as 12, so the integral term is e_f >>> (ki_shift - 12) and both shifters work on 36
+bits.
+
+Both shifts are arithmetic and truncate. The truncation bias is half an LSB of Q4.44 per edge in the integral
+path, which leaves a static phase offset of 2^-45 / Ki samples (0.05 ps at ki_shift = 28). It is harmless
+because TIE at DC is never used.
+
+Every register of the loop, including the pipeline between the error and the filter, advances only when an
+edge arrives. The loop is therefore defined per edge and its result does not depend on the spacing of the
+edges. The correction computed from the error of edge n reaches the phase used for edge n + 7, which is a loop
+delay of L = 6 edges more than the one edge that any digital loop has.
+
+.. math::
+
+   p_{n+1} = p_n + P + K_p e_{n-6} + j_{n-6} P, \qquad P \leftarrow P + K_i e_{n-6}
+
+The model (``model/jta/recovery.py``) is written as the same register transfer per edge, so it is bit-exact
+with the RTL and needs no cycle timing.
+
+Gains
+-----
+
+With K_p = 2^-kp_shift and K_i = 2^-ki_shift per edge, the loop has a natural frequency
+ω_n = f_e √K_i and a damping ζ = K_p / (2 √K_i) = 2^(ki_shift/2 - kp_shift - 1). We use
+ki_shift = 2 kp_shift + 2, which gives ζ = 1. The 3 dB bandwidth of the jitter transfer of the ideal clock
+is then 2.48 ω_n / 2π = 0.198 K_p f_e.
+
+The narrow bandwidth must be at most a tenth of the lowest offset in use. The host chooses kp_shift from the
+edge rate and the range. The last column of the table below gives the bandwidth that the model achieves, from
+the TIE left by sinusoidal jitter (``tests/unit/loop/test_loop_model.py``, test_bandwidth_matches_setting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Limit
+     - f_e
+     - kp_shift
+     - ki_shift
+     - Bandwidth
+     - Latency cost
+     - Model
+   * - 10 kHz range
+     - 1 kHz
+     - 20 MHz
+     - 12
+     - 26
+     - 967 Hz
+     - 0.10 degree
+     - 966 Hz
+   * - 10 kHz range
+     - 1 kHz
+     - 40 MHz
+     - 13
+     - 28
+     - 967 Hz
+     - 0.05 degree
+     - 965 Hz
+   * - 100 kHz full range
+     - 10 kHz
+     - 20 MHz
+     - 9
+     - 20
+     - 7.7 kHz
+     - 0.83 degree
+     - 7.81 kHz
+   * - 100 kHz full range
+     - 10 kHz
+     - 40 MHz
+     - 10
+     - 22
+     - 7.7 kHz
+     - 0.42 degree
+     - 7.76 kHz
+   * - wide gear
+     - none
+     - 20 MHz
+     - 6
+     - 14
+     - 62 kHz
+     - 6.7 degrees
+     -
+
+The loop closes through L = 6 edges more than a loop without a pipeline. At the bandwidth this delay costs
+360 f_bw L / f_e degrees of phase margin, listed in the last column. At 1 kHz and 20 MHz it is 0.10 degree,
+which is negligible. The wide gear at 62 kHz loses 6.7 degrees and still has more than 60 degrees left. The
+error transfer of the loop is the same for both channels of a lane, because they see the same edge rate and
+run the same gains, so it cancels in the lane transfer. With ζ = 1 the jitter transfer of the ideal clock
+peaks by 1.25 dB at about 0.3 of the bandwidth, which the model reproduces.
+
+Tests set wider gains through the registers (kp_shift = 7 and ki_shift = 16 in the narrow gear) so that
+a loop settles within a few thousand edges.
+
+Acquisition
+-----------
+
+The loop runs a small state machine, advanced by edges.
+
+#. Idle. The first edge that arrives with tone_ok high starts the seed.
+#. Seed. The loop counts 64 edges after the first one. The initial period is the time between the first
+   and the last of them divided by 64. It is checked against the period limits at the next edge, and if it
+   lies outside them the loop flags out of range and returns to idle. Otherwise phase is set at the edge after
+   that to its time plus the period, the pipeline is cleared and the wide gear starts. The seed thus takes
+   67 edges, none of which gives a record. The two extra edges keep the comparison out of the cycle that
+   loads phase. With a full-scale stimulus (0.033 samples) the seed period is within 0.001 samples, which the
+   wide gear removes in a few hundred edges.
+#. Wide gear. The loop runs with the wide shifts for wide_edges edges and then changes to the narrow shifts.
+   The integral state carries over, so the change has no transient.
+#. Narrow gear. Lock is declared when the folded error stays under lock_limit for lock_count consecutive
+   edges. Lock is kept until the tone is lost, the period leaves its limits or the host restarts the loop.
+
+lock_count also sets how long the narrow gear may settle before the channel counts as valid. The period
+that the wide gear leaves decays with the time constant 2^(kp_shift + 1) edges of the narrow loop, and a
+residue of it reads as a frequency offset in the lane monitor. We therefore set lock_count to
+2^(kp_shift + 3) edges, four time constants. With much shorter settings the monitor flags the first frames
+after a lock when the applied jitter lies near f_e / 4, because the wide gear leaves more of that jitter in the
+period.
+
+The channel is valid (chan_ok) only when the loop is locked in the narrow gear, the period is in range and
+tone_ok is high. An edge produces a record in the wide and the narrow gear. Records of the seed are not
+produced, because phase is not defined yet.
+
+With the default settings the first valid record is edge 67 + 4,096 + 32,768 = 36,931 of a clean tone,
+0.92 ms at 40 MHz and 1.85 ms at 20 MHz (test_default_settings_lock).
+
+Period limits
+-------------
+
+The period is compared with period_min and period_max at every edge of the wide and the narrow gear, and
+once for the seed. A period outside them sets out of range and restarts the acquisition, so a tone of
+45 MHz (3.56 samples) or of 15 MHz (10.7 samples) never becomes valid. The defaults are 3.9375 and 8.0625
+samples. The margin of 1/16 sample covers the slope of the applied jitter, which the period follows only
+through the loop low-pass. A full-scale stimulus (205 ps, 0.033 samples) at 1 MHz in a 20 MHz edge grid
+moves the edge spacing by 2π · 1 MHz · 0.033 / 20 MHz = 0.010 samples, and the loop passes only a fraction
+of it to the period.
+
+Slips
+-----
+
+A missing edge gives e close to +P and an extra edge gives e close to -P. The fold absorbs the whole period at
+once, so neither TIE nor the loop filter sees the step. The phase register is then moved by the same number of
+periods through the step register. The loop keeps two 4-bit counters, the periods decided and the periods
+already added to phase, and carries the second with each error. The jump for edge n is
+j = k - (decided - applied_n), clamped to plus or minus 2, so a slip is moved into phase exactly once although
+six more edges are folded before the jump lands. Every edge with j not zero adds one to the slip count.
+
+Tone loss
+---------
+
+When tone_ok falls, the loop returns to idle in the same cycle and chan_ok falls with it. A host restart
+does the same one cycle after its register write, and an edge that arrives in that cycle is dropped. If the
+loop was in the wide or the narrow gear, it emits one marker record with chan_ok low, TIE zero and the ideal
+time set to the phase register. The marker carries the loss in band to the lane framer, in order with the records of the
+channel. Edges that arrive while tone_ok is low are dropped. The loop acquires again without the host as soon
+as tone_ok rises.
+
+Pipeline and timing
+-------------------
+
+Only the phase register and its add of step, and the period register and its add of the integral term, close
+in one cycle. Every other part of the loop is a stage that advances with the edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - raw error, snapshot of the period and of the applied count
+   * - 1
+     - fold decision k
+   * - 2
+     - folded error, clamp, jump decision j
+   * - 3
+     - gain shifts, lock test
+   * - 4
+     - proportional term plus jump
+   * - 5
+     - period update and new step
+
+The records leave through a separate pipeline of three cycles that runs on every cycle, so an edge never
+waits for the next one. It repeats the fold of stage 1 and 2 from its own copies of the stage 0 registers.
+The two pipelines cannot share later registers. A register written every cycle holds the value of a
+different edge depending on the spacing of the edges, and the loop would then no longer be defined per edge.
+
+Each add of plus or minus a period uses one carry chain, with the subtraction formed by inversion and a carry
+in, and the fold compares 36 bits after a sign-extension test of the raw error. The comparisons with the lock
+limit use bounds that are formed one cycle after a write of LOOP_LOCK_LIMIT, so that limit takes effect two
+cycles after its strobe.
+
+Out-of-context results
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax (107 MHz target)
+     - Logic cells
+     - FF
+     - EBR, MULT18
+   * - recovery_loop
+     - 119.6 MHz
+     - 2,176
+     - 1,336
+     - 0, 0
+
+Figures from ``flow/ooc.sh recovery_loop build/loop/ooc_loop 107 rtl/channel/recovery_loop.sv`` (seed 1). The
+same netlist placed with seeds 2 and 3 reaches 118.8 and 123.7 MHz. The critical path runs from the period
+limits through the range comparison to the enable of the step and period registers, which is the decision
+whether an edge advances the loop. The device budget gives each loop 2,000 LUT and two multipliers. The loop
+uses no multiplier and about a tenth more logic than its share.

@@ -1,0 +1,358 @@
+// One lane: both channels of an ADC from edge timestamps to accumulated cross-spectra.
+module jta_lane #(
+  parameter int FFT_LOG2N = 12
+) (
+  input  logic                      clk_proc,
+  input  logic                      rst_proc,
+
+  // CAPTURE STREAM
+  input  logic                      smp_valid,
+  input  logic signed [9:0]         smp_a0,
+  input  logic signed [9:0]         smp_a1,
+  input  logic signed [9:0]         smp_b0,
+  input  logic signed [9:0]         smp_b1,
+  input  logic [31:0]               smp_index,
+  input  logic                      smp_epoch,
+  input  logic                      adc_up,
+
+  // STIMULUS OF THIS HALF
+  input  logic                      stim_changed,
+  input  logic [34:0]               stim_phase,
+  input  logic [34:0]               stim_step,
+  input  logic [1:0]                stim_mode,
+  input  logic                      restart_all,     // clk_dac reset or PLL relock
+
+  // REGISTERS
+  input  logic [1:0]                reg_sel_channel, // channel regions, index 0 = A
+  input  logic                      reg_sel_lane,
+  input  logic                      reg_we,
+  input  logic [5:0]                reg_addr,
+  input  logic [31:0]               reg_wdata,
+  output logic [31:0]               reg_rdata,
+
+  // TRANSFER READ PORT, BOTH ACCUMULATORS AT ONCE
+  input  logic                      xfer_rd_en,
+  input  logic [FFT_LOG2N-3:0]      xfer_rd_bin,
+  output logic [1:0]                xfer_rd_valid,
+  output logic [1:0][35:0]          xfer_rd_cross_re,
+  output logic [1:0][35:0]          xfer_rd_cross_im,
+  output logic [1:0][35:0]          xfer_rd_power,
+  output logic [1:0][15:0]          xfer_rd_seq,
+
+  // HOST READ PORT
+  input  logic [1:0]                host_rd_en,
+  input  logic [FFT_LOG2N-3:0]      host_rd_bin,
+  output logic [1:0]                host_rd_valid,
+  output logic [1:0][35:0]          host_rd_cross_re,
+  output logic [1:0][35:0]          host_rd_cross_im,
+  output logic [1:0][35:0]          host_rd_power,
+  output logic [1:0][15:0]          host_rd_seq,
+
+  // ACCUMULATOR STATUS
+  input  logic                      spectrum_hold,
+  output logic [1:0]                spectrum_hold_ack,
+  output logic [1:0]                result_valid,
+  output logic [1:0][15:0]          result_seq,
+  output logic [1:0][15:0]          result_frames,
+
+  // RAW TIE AND FRAME START, FOR THE CAPTURE
+  output logic [1:0]                z_valid,
+  output logic [1:0][15:0]          z_tie,
+  output logic [1:0][15:0]          z_time,
+  output logic                      frame_arm,
+  output logic [15:0]               frame_start
+);
+
+  // CHANNEL STREAMS
+  logic [1:0]             edge_valid, tone_ok;
+  logic [1:0][31:0]       edge_time;
+  logic [1:0]             tie_valid, chan_ok;
+  logic signed [23:0]     tie [2];
+  logic [1:0][39:0]       ideal_time;
+  logic [1:0][23:0]       loop_period;
+  logic [1:0][15:0]       z_ref;
+  logic [1:0]             z_ok;
+  logic [1:0]             tie_saturated, ref_ready;
+  logic [1:0][31:0]       timestamper_rdata, loop_rdata;
+
+  // FRAMER TO FFT AND ACCUMULATORS
+  logic [1:0]             fft_in_valid, fft_in_first;
+  logic [1:0][7:0]        fft_in_tag;
+  logic [1:0][15:0]       fft_in_re, fft_in_im;
+  logic                   keep_valid, keep, framer_restart, acc_restart;
+  logic [7:0]             keep_tag;
+  logic [15:0]            avg_frames;
+  logic [1:0]             frame_error;
+
+  // FFT OUTPUT
+  logic [1:0]                   bin_valid, bin_first, bin_last;
+  logic [1:0][7:0]              bin_tag;
+  logic [1:0][FFT_LOG2N-3:0]    bin_index;
+  logic signed [17:0]           x_re [2], x_im [2], j_re [2], j_im [2];
+
+  // ACCUMULATOR STATUS
+  logic [15:0]            result_seq_list [2], result_frames_list [2], open_frames [2], dropped_frames [2];
+  logic [4:0]             result_shift [2];
+  logic [1:0]             queue_overflow;
+
+  // ANCHOR AND RESTART
+  logic [31:0] index_last, index_now;
+  logic        anchor, adc_was_up, restart_event, sticky_clear;
+  logic [34:0] epoch_phase;
+
+  assign index_now = smp_valid ? smp_index : index_last + 32'd2;
+  assign anchor = (smp_valid && smp_epoch) || stim_changed;
+  assign restart_event = (smp_valid && smp_epoch) || (adc_was_up && !adc_up) || stim_changed || restart_all;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      index_last <= '0;
+      adc_was_up <= 1'b0;
+      epoch_phase <= '0;
+    end else begin
+      index_last <= index_now;
+      adc_was_up <= adc_up;
+      if (smp_valid && smp_epoch) epoch_phase <= stim_phase;
+    end
+  end
+
+  // CHANNELS
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    edge_timestamper timestamper (
+      .clk(clk_proc),
+      .rst(rst_proc),
+      .smp_valid,
+      .smp0(c == 0 ? smp_a0 : smp_b0),
+      .smp1(c == 0 ? smp_a1 : smp_b1),
+      .smp_index,
+      .smp_epoch,
+      .period(loop_period[c]),
+      .reg_sel(reg_sel_channel[c] && !reg_addr[5]),
+      .reg_we,
+      .reg_addr,
+      .reg_wdata,
+      .reg_rdata(timestamper_rdata[c]),
+      .edge_valid(edge_valid[c]),
+      .edge_time(edge_time[c]),
+      .tone_ok(tone_ok[c])
+    );
+
+    recovery_loop loop (
+      .clk_proc,
+      .rst_proc,
+      .edge_valid(edge_valid[c]),
+      .edge_time(edge_time[c]),
+      .tone_ok(tone_ok[c]),
+      .tie_valid(tie_valid[c]),
+      .tie(tie[c]),
+      .ideal_time(ideal_time[c]),
+      .chan_ok(chan_ok[c]),
+      .period(loop_period[c]),
+      .reg_sel(reg_sel_channel[c] && reg_addr[5]),
+      .reg_we,
+      .reg_addr,
+      .reg_wdata,
+      .reg_rdata(loop_rdata[c])
+    );
+
+    edge_reference reference (
+      .clk_proc,
+      .rst_proc,
+      .tie_valid(tie_valid[c]),
+      .tie(tie[c]),
+      .ideal_time(ideal_time[c]),
+      .chan_ok(chan_ok[c]),
+      .anchor,
+      .anchor_index(smp_epoch ? 16'd0 : index_now[15:0]),
+      .anchor_phase(stim_phase),
+      .anchor_step(stim_step),
+      .anchor_mode(stim_mode),
+      .sticky_clear,
+      .z_valid(z_valid[c]),
+      .z_tie(z_tie[c]),
+      .z_ref(z_ref[c]),
+      .z_ok(z_ok[c]),
+      .z_time(z_time[c]),
+      .tie_saturated(tie_saturated[c]),
+      .ref_ready(ref_ready[c])
+    );
+
+    fft_engine #(.FFT_LOG2N(FFT_LOG2N)) fft (
+      .clk_proc,
+      .rst_proc,
+      .fft_in_valid(fft_in_valid[c]),
+      .fft_in_first(fft_in_first[c]),
+      .fft_in_tag(fft_in_tag[c]),
+      .fft_in_re(fft_in_re[c]),
+      .fft_in_im(fft_in_im[c]),
+      .bin_valid(bin_valid[c]),
+      .bin_first(bin_first[c]),
+      .bin_last(bin_last[c]),
+      .bin_tag(bin_tag[c]),
+      .bin_index(bin_index[c]),
+      .x_re(x_re[c]),
+      .x_im(x_im[c]),
+      .j_re(j_re[c]),
+      .j_im(j_im[c]),
+      .frame_error(frame_error[c])
+    );
+
+    cross_accumulator #(.FFT_LOG2N(FFT_LOG2N)) accumulator (
+      .clk_proc,
+      .rst_proc,
+      .avg_frames,
+      .bin_valid(bin_valid[c]),
+      .bin_first(bin_first[c]),
+      .bin_last(bin_last[c]),
+      .bin_tag(bin_tag[c]),
+      .bin_index(bin_index[c]),
+      .x_re(x_re[c]),
+      .x_im(x_im[c]),
+      .j_re(j_re[c]),
+      .j_im(j_im[c]),
+      .keep_valid,
+      .keep_tag,
+      .keep,
+      .acc_restart,
+      .spectrum_hold,
+      .spectrum_hold_ack(spectrum_hold_ack[c]),
+      .xfer_rd_en,
+      .xfer_rd_bin,
+      .xfer_rd_valid(xfer_rd_valid[c]),
+      .xfer_rd_cross_re(xfer_rd_cross_re[c]),
+      .xfer_rd_cross_im(xfer_rd_cross_im[c]),
+      .xfer_rd_power(xfer_rd_power[c]),
+      .xfer_rd_seq(xfer_rd_seq[c]),
+      .host_rd_en(host_rd_en[c]),
+      .host_rd_bin,
+      .host_rd_valid(host_rd_valid[c]),
+      .host_rd_cross_re(host_rd_cross_re[c]),
+      .host_rd_cross_im(host_rd_cross_im[c]),
+      .host_rd_power(host_rd_power[c]),
+      .host_rd_seq(host_rd_seq[c]),
+      .result_valid(result_valid[c]),
+      .result_seq(result_seq_list[c]),
+      .result_frames(result_frames_list[c]),
+      .result_shift(result_shift[c]),
+      .open_frames(open_frames[c]),
+      .dropped_frames(dropped_frames[c]),
+      .queue_overflow(queue_overflow[c])
+    );
+
+    assign result_seq[c] = result_seq_list[c];
+    assign result_frames[c] = result_frames_list[c];
+  end
+
+  // FRAMER AND MONITOR
+  logic        monitor_arm, monitor_disarm, monitor_valid, monitor_flag;
+  logic [15:0] monitor_start;
+  logic [31:0] monitor_limit, monitor_difference, framer_rdata;
+
+  lane_framer #(.FFT_LOG2N(FFT_LOG2N)) framer (
+    .clk_proc,
+    .rst_proc,
+    .z_valid,
+    .z_tie,
+    .z_ref,
+    .z_ok,
+    .z_time,
+    .restart_event,
+    .monitor_arm,
+    .monitor_disarm,
+    .monitor_start,
+    .monitor_limit,
+    .monitor_valid,
+    .monitor_flag,
+    .monitor_difference,
+    .fft_in_valid,
+    .fft_in_first,
+    .fft_in_tag,
+    .fft_in_re,
+    .fft_in_im,
+    .keep_valid,
+    .keep_tag,
+    .keep,
+    .acc_restart(framer_restart),
+    .reg_sel(reg_sel_lane && reg_addr[5:4] == 2'b00),
+    .reg_we,
+    .reg_addr,
+    .reg_wdata,
+    .reg_rdata(framer_rdata)
+  );
+
+  lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
+    .clk_proc,
+    .rst_proc,
+    .rec_valid(tie_valid),
+    .rec_ideal(ideal_time),
+    .arm(monitor_arm),
+    .disarm(monitor_disarm),
+    .arm_start(monitor_start),
+    .limit(monitor_limit),
+    .result_valid(monitor_valid),
+    .result_flag(monitor_flag),
+    .result_difference(monitor_difference)
+  );
+
+  assign frame_arm = monitor_arm;
+  assign frame_start = monitor_start;
+
+  // ACCUMULATOR REGISTERS
+  logic [31:0] accumulator_rdata;
+
+  accumulator_regs accumulator_registers (
+    .clk_proc,
+    .rst_proc,
+    .reg_sel(reg_sel_lane),
+    .reg_we,
+    .reg_addr,
+    .reg_wdata,
+    .reg_rdata(accumulator_rdata),
+    .framer_restart,
+    .acc_restart,
+    .avg_frames,
+    .spectrum_hold,
+    .spectrum_hold_ack,
+    .result_valid,
+    .queue_overflow,
+    .result_seq(result_seq_list),
+    .result_frames(result_frames_list),
+    .result_shift,
+    .open_frames,
+    .dropped_frames
+  );
+
+  // LANE REGISTERS 0x10-0x1F
+  logic [1:0]  frame_error_seen;
+  logic [31:0] local_rdata;
+  logic        local_sel;
+
+  assign local_sel = reg_sel_lane && reg_addr[5:4] == 2'b01;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      sticky_clear <= 1'b0;
+      frame_error_seen <= '0;
+    end else begin
+      sticky_clear <= local_sel && reg_we && reg_addr == 6'h13 && reg_wdata[0];
+      if (sticky_clear) frame_error_seen <= '0;
+      else frame_error_seen <= frame_error_seen | frame_error;
+    end
+  end
+
+  always_ff @(posedge clk_proc) begin
+    local_rdata <= '0;
+    if (local_sel && !reg_we) begin
+      case (reg_addr)
+        6'h10: local_rdata <= epoch_phase[31:0];
+        6'h11: local_rdata <= {29'd0, epoch_phase[34:32]};
+        6'h12: local_rdata <= {21'd0, adc_up, tone_ok, 2'd0, frame_error_seen, tie_saturated, ref_ready};
+        default: ;
+      endcase
+    end
+  end
+
+  assign reg_rdata = timestamper_rdata[0] | timestamper_rdata[1] | loop_rdata[0] | loop_rdata[1]
+                     | framer_rdata | accumulator_rdata | local_rdata;
+
+endmodule

@@ -1,0 +1,111 @@
+// Measures how far the output ideal clock of a lane drifts from the input ideal clock over each frame pair.
+module lane_monitor #(
+  parameter int FFT_LOG2N = 12
+) (
+  input  logic               clk_proc,
+  input  logic               rst_proc,
+
+  // LOOP RECORDS, INDEX 0 = CHANNEL A, 1 = CHANNEL B
+  input  logic [1:0]         rec_valid,
+  input  logic [1:0][39:0]   rec_ideal,     // Q16.24
+
+  // FRAMER
+  input  logic               arm,
+  input  logic               disarm,
+  input  logic [15:0]        arm_start,
+  input  logic [31:0]        limit,         // LSB 2^-24 sample
+  output logic               result_valid,
+  output logic               result_flag,
+  output logic [31:0]        result_difference
+);
+
+  localparam int SIZE = 1 << FFT_LOG2N;
+
+  typedef enum logic [1:0] {
+    IDLE = 2'd0,
+    WAITING = 2'd1,
+    SUMMING = 2'd2,
+    DONE = 2'd3
+  } window_t;
+
+  window_t [1:0]             state;
+  logic [1:0][FFT_LOG2N:0]   count;
+  logic [1:0][39:0]          first, last;
+  logic [15:0]               start;
+  logic [1:0][15:0]          rec_time;
+  logic                      span_step, difference_step, compare_step;
+  logic signed [39:0]        span_a, span_b;
+  logic signed [40:0]        difference;
+  logic [40:0]               magnitude;
+
+  // WINDOWS
+  assign rec_time[0] = rec_ideal[0][39:24];
+  assign rec_time[1] = rec_ideal[1][39:24];
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc || disarm) begin
+      state <= '{IDLE, IDLE};
+    end else if (arm) begin
+      state <= '{WAITING, WAITING};
+      start <= arm_start;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (rec_valid[c]) begin
+          case (state[c])
+            WAITING: begin
+              if (rec_time[c] - start < 16'h8000) begin
+                first[c] <= rec_ideal[c];
+                last[c] <= rec_ideal[c];
+                count[c] <= 1;
+                state[c] <= (SIZE == 1) ? DONE : SUMMING;
+              end
+            end
+            SUMMING: begin
+              last[c] <= rec_ideal[c];
+              count[c] <= count[c] + 1'b1;
+              if (count[c] == (FFT_LOG2N + 1)'(SIZE - 1)) state[c] <= DONE;
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // RESULT
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc || disarm || arm) begin
+      span_step <= 1'b0;
+      difference_step <= 1'b0;
+      compare_step <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      span_step <= state[0] == DONE && state[1] == DONE && !span_step && !difference_step && !compare_step
+                   && !result_valid;
+      difference_step <= span_step;
+      compare_step <= difference_step;
+      if (compare_step) result_valid <= 1'b1;
+    end
+  end
+
+  // The result registers are reset because the host reads the difference before the first pair.
+  always_ff @(posedge clk_proc) begin
+    span_a <= $signed(last[0] - first[0]);
+    span_b <= $signed(last[1] - first[1]);
+    if (rst_proc) begin
+      difference <= '0;
+      magnitude <= '0;
+    end else begin
+      if (span_step) difference <= 41'(span_b) - 41'(span_a);
+      if (difference_step) magnitude <= difference[40] ? $unsigned(-difference) : $unsigned(difference);
+    end
+  end
+
+  // A flag needs the magnitude strictly above the limit.
+  always_comb begin
+    result_flag = magnitude > {9'd0, limit};
+    if (&difference[40:31] || ~|difference[40:31]) result_difference = difference[31:0];
+    else result_difference = difference[40] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+import pathlib
+import shutil
+import subprocess
+
+import numpy as np
+import pytest
+
+from jta import lane
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+HERE = pathlib.Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "loop"
+FFT_LOG2N = 8
+SIZE = 1 << FFT_LOG2N
+GAP = 128
+GAP_ABORT = 768
+LIMIT = 24000
+
+
+def tool(name):
+    path = shutil.which(name)
+    assert path, f"{name} is not installed"
+    return path
+
+
+@pytest.fixture(scope="module")
+def image():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    target = BUILD / "tb_lane.vvp"
+    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"),
+                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(ROOT / "rtl" / "lane" / "lane_monitor.sv")],
+                   check=True)
+    return target
+
+
+def channel_records(count, period, delay, seed, first_cycle=10):
+    """Loop records of one channel: ideal times, arrival cycles at two samples per cycle, random words."""
+    rng = np.random.default_rng(seed)
+    time = 40.0 + delay + period * np.arange(count)
+    cycle = first_cycle + np.floor(time / 2).astype(np.int64) + rng.integers(0, 2, count)
+    cycle = np.maximum.accumulate(cycle + np.arange(count)) - np.arange(count)
+    cycle = np.maximum(cycle, np.concatenate([[cycle[0]], cycle[:-1] + 1]))
+    for index in range(1, count):
+        cycle[index] = max(cycle[index], cycle[index - 1] + 1)
+    stream = {
+        "time": time,
+        "cycle": cycle,
+        "z_tie": rng.integers(-32768, 32768, count),
+        "z_ref": rng.integers(-32768, 32768, count),
+        "z_ok": np.ones(count, dtype=np.int64),
+        "ideal_time": np.round(time * 2 ** 24).astype(np.int64) & ((1 << 40) - 1),
+    }
+    stream["z_time"] = stream["ideal_time"] >> 24
+    return stream
+
+
+def remove(stream, mask):
+    return {name: values[~mask] for name, values in stream.items()}
+
+
+def schedule(streams, restarts):
+    last = max(int(stream["cycle"][-1]) for stream in streams) + 1
+    rows = np.zeros((last + 1, 13), dtype=np.int64)
+    for channel, stream in enumerate(streams):
+        base = 6 * channel
+        rows[stream["cycle"], base] = 1
+        rows[stream["cycle"], base + 1] = stream["z_tie"] & 0xFFFF
+        rows[stream["cycle"], base + 2] = stream["z_ref"] & 0xFFFF
+        rows[stream["cycle"], base + 3] = stream["z_ok"]
+        rows[stream["cycle"], base + 5] = stream["ideal_time"]
+    rows[list(restarts), 12] = 1
+    return "\n".join(" ".join(f"{value:x}" for value in row) for row in rows) + "\n"
+
+
+def simulate(image, name, streams, restarts):
+    stimulus = BUILD / f"lane_{name}.stim"
+    output = BUILD / f"lane_{name}.out"
+    stimulus.write_text(schedule(streams, restarts))
+    result = subprocess.run([tool("vvp"), "-n", str(image), f"+stimulus={stimulus}", f"+output={output}",
+                             f"+gap={GAP:x}", f"+gap_abort={GAP_ABORT:x}", f"+limit={LIMIT:x}"],
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0 and "DONE" in result.stdout, result.stdout + result.stderr
+    frames = [[], []]
+    keeps = []
+    for line in output.read_text().split("\n"):
+        parts = line.split()
+        if parts and parts[0] == "F":
+            frames[int(parts[1])].append([int(item, 16) for item in parts[2:]])
+        elif parts and parts[0] == "K":
+            keeps.append([int(item, 16) for item in parts[1:]])
+    status = {int(address, 16): int(data, 16) for _, address, data in
+              (line.split() for line in result.stdout.split("\n") if line.startswith("STATUS"))}
+    return frames, keeps, status
+
+
+def signed16(values):
+    values = np.asarray(values, dtype=np.int64) & 0xFFFF
+    return np.where(values >= 0x8000, values - 0x10000, values)
+
+
+def compare(image, name, streams, restarts=()):
+    merged = lane.merge(streams, restarts=restarts)
+    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
+    expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
+                                                 merged["z_ref"], merged["z_ok"], merged["z_time"],
+                                                 merged["ideal_time"])
+    frames, keeps, status = simulate(image, name, streams, restarts)
+    for channel in range(2):
+        actual = np.array(frames[channel], dtype=np.int64).reshape(-1, 4)
+        model = expected_frames[channel]
+        assert len(actual) == len(model["fft_in_first"]), (channel, len(actual), len(model["fft_in_first"]))
+        assert np.array_equal(actual[:, 0], model["fft_in_first"])
+        assert np.array_equal(actual[:, 1], model["fft_in_tag"])
+        assert np.array_equal(signed16(actual[:, 2]), model["fft_in_re"])
+        assert np.array_equal(signed16(actual[:, 3]), model["fft_in_im"])
+    actual_keeps = np.array(keeps, dtype=np.int64).reshape(-1, 3)
+    model_keeps = np.stack([expected_keeps["keep_tag"], expected_keeps["keep"], expected_keeps["acc_restart"]],
+                           axis=1) if len(expected_keeps["keep"]) else np.zeros((0, 3), dtype=np.int64)
+    assert np.array_equal(actual_keeps, model_keeps), (actual_keeps.tolist(), model_keeps.tolist())
+    counters = framer.counters
+    assert [status[address] for address in range(9, 14)] == [counters[name] for name in
+                                                             ("armed", "kept", "lost", "flagged", "restarted")]
+    return framer, keeps
+
+
+def test_pairs_kept(image):
+    streams = [channel_records(2400, 5.0, 0.0, 1), channel_records(2400, 5.0, 3.3, 2)]
+    framer, keeps = compare(image, "kept", streams)
+    assert framer.counters["kept"] >= 6 and framer.counters["lost"] == 0
+
+
+def test_monitor_flags_frequency_step(image):
+    streams = [channel_records(2400, 5.0, 0.0, 3), channel_records(2400, 5.0, 1.7, 4)]
+    drift = (np.arange(2400) - 1200).clip(0) * int(1e-4 * 2 ** 24)
+    streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
+    streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
+    framer, keeps = compare(image, "flag", streams)
+    assert framer.counters["flagged"] >= 2 and framer.counters["kept"] >= 2
+
+
+def test_loss_and_recovery(image):
+    streams = [channel_records(3000, 6.0, 0.0, 5), channel_records(3000, 6.0, 2.1, 6)]
+    streams[1]["z_ok"][900:1100] = 0
+    streams[1] = remove(streams[1], (np.arange(3000) > 950) & (np.arange(3000) < 1050))
+    streams[0]["z_ok"][2000] = 0
+    framer, keeps = compare(image, "loss", streams)
+    assert framer.counters["lost"] == 2 and framer.counters["kept"] >= 3
+
+
+def test_restart_mid_frame(image):
+    streams = [channel_records(2600, 4.0, 0.0, 7), channel_records(2600, 4.0, 0.9, 8)]
+    restarts = [int(streams[0]["cycle"][700]), int(streams[0]["cycle"][1500]) + 1]
+    framer, keeps = compare(image, "restart", streams, restarts)
+    assert framer.counters["restarted"] >= 1 and keeps[-1][1] == 1
+    assert sum(row[2] for row in keeps) == 2
+
+
+def test_long_outage(image):
+    streams = [channel_records(9000, 8.0, 0.0, 9), channel_records(9000, 8.0, 1.2, 10)]
+    streams[1]["z_ok"][1000] = 0
+    streams[1] = remove(streams[1], (np.arange(9000) > 1000) & (np.arange(9000) < 6000))
+    streams[1]["z_ok"][6000:6300] = 0
+    framer, keeps = compare(image, "outage", streams)
+    assert framer.counters["lost"] >= 1 and keeps[-1][1] == 1
