@@ -81,7 +81,7 @@ Signal formats
      - 15 bits signed, LSB 2^-4 code
      - (sample << 4) - offset, used by the trigger and the peak
    * - y
-     - 19 bits signed, LSB 2^-6 code
+     - 18 bits signed, LSB 2^-6 code
      - reconstructed signal minus offset at n0, n0 + 1/4, n0 + 1/2, n0 + 3/4 and n0 + 1
    * - ratio
      - 15 bits unsigned, Q1.14
@@ -159,9 +159,10 @@ The weights are in units of 2^-12. Their largest response error over 15 to 50 MH
 amplitude (``test_filter_response``).
 
 The quarter q (0 to 3) is chosen so that point q + 1 is the first point after n0 at or above zero. With lo and
-hi the points q and q + 1, the unit divides ratio = floor(-lo · 2^14 / (hi - lo)) in a 15-step restoring
-divider. The ratio is 2^14 only when hi is zero. For any 10-bit codes and any dc, adjacent points differ by at
-most 26,130 (``test_bracket_fits_divider``), so 15 bits hold the divisor. Note that n0 can belong to the previous
+hi the points q and q + 1, the unit forms ratio = floor(-lo · 2^14 / (hi - lo)). The ratio is 2^14 only when hi
+is zero. The unit flags that case as it picks the bracket, and a 14-step restoring divider gives the fraction
+bits of every other ratio. For any 10-bit codes and any dc, adjacent points differ by at most 26,130
+(``test_bracket_fits_divider``), so 15 bits hold the divisor. Note that n0 can belong to the previous
 word, whose offset differed by a fraction of a code, so lo can be zero or positive in rare cases. The unit then
 sets ratio to 0.
 
@@ -260,46 +261,107 @@ Pipeline
      - offset taken off, trigger levels and word peak
    * - 2
      - trigger, tone state, peak, window
-   * - 3 to 8
-     - pair sums, products, partial sums, rounded sums, quarter points, bracket
-   * - 9 to 23
-     - division, one quotient bit per cycle
-   * - 24 to 28
+   * - 3
+     - pair sums and differences
+   * - 4 to 7
+     - filter terms and sums, one adder level per cycle
+   * - 8
+     - half point and even part, odd part
+   * - 9
+     - quarter points
+   * - 10
+     - bracket
+   * - 11 to 24
+     - division, one fraction bit per cycle
+   * - 25 to 29
      - table read, product, fraction, edge time
 
-edge_valid rises 28 cycles after the cycle that takes the word completing the window, and tone_ok changes
+edge_valid rises 29 cycles after the cycle that takes the word completing the window, and tone_ok changes
 2 cycles after the word that decides it. Every edge takes one pass, so the unit accepts an edge in every cycle.
 The harness runs a stretch with an edge in every word.
 
 Implementation
 --------------
 
-The unit uses one DP16KD for both tables and one MULT18X18D for the correction. The filters are constant
-shift-and-add networks. Timed out of context (``flow/ooc.sh edge_timestamper build/timestamper/ooc 107`` with the
-package and the three unit files) it reaches 119.1 MHz after routing.
+The half point and the even part share one common filter, and each adds a small filter of its own. With the
+rounding constants and the dc terms gathered into them, the RTL evaluates
+
+.. math::
+
+   F &= 2544 S_1 - 502 S_2 + 256 S_3 - 64 S_4 + 16 S_5 - 256 d + 32 \\
+   G_h &= 4 (2 S_1 - 183 S_2 + 15 S_3 - 26 S_4 + 8 S_5) - 9 d \\
+   G_e &= 2 (-129 S_1 - 62 S_3 + S_5) - 3 d \\
+   A &= -1204 D_1 + 82 D_2 - 18 D_3 + 4 D_4 - D_5 + 32
+
+and then y_{1/2} = (4 F + G_h) >> 8, E = (2 F + G_e) >> 7 and O = A >> 6. These are the same integers as the
+sums above, so the points are bit-exact with the model. F carries the large weights of both the half point and
+the even part, and their differences need few signed digits. Every constant product is a shift-and-add network
+of two-input adders, and every adder is followed by a register. Without the registers yosys merges chained
+additions into one multi-operand adder made of full adders in logic, which costs about half as many LUTs again.
+The weight -1204 of the odd part takes one MULT18X18D and the correction the other. One DP16KD holds both
+tables. ``test_filter_arrangement`` checks these sums against the model for random and extreme windows.
+
+The points fit 18 bits for any 10-bit codes and any dc (the quarter points reach at most 104,934). The divider
+works on 15-bit numerators and divisors. Because the numerator is below the divisor, twice the remainder minus
+the divisor fits a 16-bit signed difference, so each step is one 16-bit subtraction and a 15-bit multiplexer.
+
+We evaluated three other changes and left them out:
+
+* A binary search (half point first, then one quarter point on a mirrored window) does not give the model's
+  quarter in every case. The model takes the first point at or above zero, and the filters can give
+  y_{1/4} ≥ 0 > y_{1/2} on an irregular window (for example the codes 457, 300, 428, -76, -4, 51, 453, 102, 14,
+  322 with zero dc). Because E and O are rounded separately, the odd part of the mirrored window also differs
+  from -O when the odd sum lies exactly halfway between two steps of the points.
+* A non-restoring divider needs an adder whose subtract control comes from the previous step. Yosys maps that
+  control to an exclusive-or in front of the carry chain, which costs what the restoring multiplexer costs.
+* A reciprocal table with a multiplier and a correction step needs a second DP16KD and two more MULT18X18D,
+  beyond the plan.
+
+Resources
+---------
+
+Both columns come from ``flow/ooc.sh`` with the top edge_timestamper at 107 MHz and the files
+rtl/common/jta_pkg.sv, rtl/channel/edge_timestamper.sv and rtl/channel/timestamper_*.sv. The first column was
+made with the first version of the unit, which had three separate 5-product filters and a 15-step divider. LUT4
+counts the logic LUTs and the two LUTs of every CCU2C.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Used
+     - First version
+     - Now
      - Plan per channel
-   * - LUT4 (1,484 logic and 1,464 in 732 CCU2C)
+   * - LUT4
      - 2,948
+     - 2,202
      - about 2,000
+   * - of which in CCU2C
+     - 1,464 (732 CCU2C)
+     - 1,394 (697 CCU2C)
+     -
    * - TRELLIS_COMB cells placed
      - 3,286
+     - 2,568
      -
    * - TRELLIS_FF
      - 2,845
+     - 3,156
      -
    * - DP16KD
+     - 1
      - 1
      - 1
    * - MULT18X18D
      - 1
      - 2
+     - 2
+   * - fmax after routing
+     - 119.1 MHz
+     - 132.6 MHz
+     - 107 MHz
 
-The logic is over the plan's budget, which assumed the two-sample fit. Synthesized alone with the same yosys
-script, the interpolator takes 1,587 LUT4 (779 logic and 404 CCU2C) and the divider with the correction 549
-(213 logic and 168 CCU2C). The rest is the trigger, the trackers, the window and the registers.
+Synthesized alone with the same yosys script, the interpolator now takes 926 LUT4 (122 logic and 402 CCU2C)
+and the divider with the correction 475 (197 logic and 139 CCU2C). The rest (801 LUT4) is the trigger, the
+trackers, the window multiplexer and the register file. The unit is still about 200 LUT4 over the plan, which
+assumed the two-sample fit. The flip-flops grew because every adder of the filters is registered.

@@ -99,6 +99,7 @@ module edge_timestamper
   logic                           word_a;
   logic signed [SAMPLE_WIDTH-1:0] first_a;
   logic signed [SAMPLE_WIDTH-1:0] second_a;
+  logic signed [SAMPLE_WIDTH:0]   pair_a;               // sum of the two samples, for dc
   logic [15:0]                    index_a;
   logic                           epoch_a;
   logic [8:0]                     period_a;             // effective period[23:15]
@@ -107,6 +108,7 @@ module edge_timestamper
     word_a <= smp_valid && !rst;
     first_a <= smp0;
     second_a <= smp1;
+    pair_a <= (SAMPLE_WIDTH + 1)'(smp0) + (SAMPLE_WIDTH + 1)'(smp1);
     index_a <= smp_index[15:0];
     epoch_a <= smp_epoch;
     period_a <= (period != '0) ? period[23:15] : default_period[23:15];
@@ -133,7 +135,7 @@ module edge_timestamper
   logic signed [X_WIDTH-1:0]         x1_a;
   logic [X_WIDTH-2:0]                magnitude0, magnitude1;
 
-  assign dc_error = (((ACCUMULATOR_WIDTH + 1)'(first_a) + (ACCUMULATOR_WIDTH + 1)'(second_a)) <<< 15) - dc;
+  assign dc_error = ((ACCUMULATOR_WIDTH + 1)'(pair_a) <<< 15) - dc;
   assign dc_offset = dc[ACCUMULATOR_WIDTH-1:12];
   assign x0_a = (X_WIDTH'(first_a) <<< 4) - X_WIDTH'(dc_offset);
   assign x1_a = (X_WIDTH'(second_a) <<< 4) - X_WIDTH'(dc_offset);
@@ -254,7 +256,8 @@ module edge_timestamper
       good <= good_next;
       tone_ok <= tone_next;
       status <= {timeout, amplitude_low, tone_next};
-      peak <= ({magnitude_b, 8'd0} > peak) ? {magnitude_b, 8'd0} : peak - (peak >> PEAK_SHIFT);
+      // The word magnitude has eight zero fractional bits, so it is compared with the peak's upper bits.
+      peak <= (magnitude_b > peak[PEAK_WIDTH-1:8]) ? {magnitude_b, 8'd0} : peak - (peak >> PEAK_SHIFT);
       if (launch) edge_count <= edge_count + 32'd1;
     end
   end
@@ -301,6 +304,7 @@ module edge_timestamper
   // CROSSING AND FRACTION
   logic        bracket_valid;
   logic [1:0]  bracket_quarter;
+  logic        bracket_whole;
   logic [14:0] bracket_numerator;
   logic [14:0] bracket_denominator;
   logic [15:0] bracket_base;
@@ -316,6 +320,7 @@ module edge_timestamper
     .window_address,
     .bracket_valid,
     .bracket_quarter,
+    .bracket_whole,
     .bracket_numerator,
     .bracket_denominator,
     .bracket_base,
@@ -327,6 +332,7 @@ module edge_timestamper
     .rst,
     .bracket_valid,
     .bracket_quarter,
+    .bracket_whole,
     .bracket_numerator,
     .bracket_denominator,
     .bracket_base,

@@ -5,6 +5,7 @@ module timestamper_fraction (
 
   input  logic        bracket_valid,
   input  logic [1:0]  bracket_quarter,
+  input  logic        bracket_whole,
   input  logic [14:0] bracket_numerator,
   input  logic [14:0] bracket_denominator,
   input  logic [15:0] bracket_base,
@@ -14,17 +15,19 @@ module timestamper_fraction (
   output logic [31:0] edge_time
 );
 
-  localparam int STEPS = 15;               // integer bit and 14 fraction bits
+  localparam int STEPS = 14;               // fraction bits
   localparam int WIDTH = 15;
   localparam longint CURVATURE_SCALE = 64'd3532469011;   // round(pi^2 2^33 / 24)
   localparam longint CLAMP_INDEX = 96;     // period of 3 samples
   localparam logic signed [35:0] PRODUCT_HALF = 36'sd1 <<< 26;   // product in Q0.41, correction in Q0.14
 
   // DIVIDER
+  // Restoring division. The bracket flags the one ratio of 1 and hands over a numerator below the
+  // divisor, so twice the remainder minus the divisor always fits a 16-bit signed difference.
   logic [STEPS-1:0] step_valid;
   logic [WIDTH-1:0] remainder [STEPS];
   logic [WIDTH-1:0] divisor [STEPS];
-  logic [STEPS-1:0] quotient [STEPS];
+  logic [STEPS:0]   quotient [STEPS];
   logic [1:0]       quarter [STEPS];
   logic [15:0]      base [STEPS];
   logic [8:0]       address [STEPS];
@@ -38,24 +41,24 @@ module timestamper_fraction (
   end
 
   for (genvar s = 0; s < STEPS; s++) begin : step
-    logic [WIDTH:0]   trial;
+    logic [WIDTH-1:0] partial;
     logic [WIDTH-1:0] trial_divisor;
-    logic [WIDTH+1:0] difference;
-    logic [STEPS-2:0] trial_quotient;
+    logic [STEPS-1:0] trial_quotient;
+    logic [WIDTH:0]   difference;
 
     if (s == 0) begin : first
-      assign trial = {1'b0, bracket_numerator};
+      assign partial = bracket_numerator;
       assign trial_divisor = bracket_denominator;
-      assign trial_quotient = '0;
+      assign trial_quotient = STEPS'(bracket_whole);
       always_ff @(posedge clk) begin
         quarter[s] <= bracket_quarter;
         base[s] <= bracket_base;
         address[s] <= bracket_address;
       end
     end else begin : next
-      assign trial = {remainder[s - 1], 1'b0};
+      assign partial = remainder[s - 1];
       assign trial_divisor = divisor[s - 1];
-      assign trial_quotient = quotient[s - 1][STEPS-2:0];
+      assign trial_quotient = quotient[s - 1][STEPS-1:0];
       always_ff @(posedge clk) begin
         quarter[s] <= quarter[s - 1];
         base[s] <= base[s - 1];
@@ -63,11 +66,11 @@ module timestamper_fraction (
       end
     end
 
-    assign difference = {1'b0, trial} - {2'b00, trial_divisor};
+    assign difference = {partial, 1'b0} - {1'b0, trial_divisor};
 
     always_ff @(posedge clk) begin
-      remainder[s] <= difference[WIDTH+1] ? trial[WIDTH-1:0] : difference[WIDTH-1:0];
-      quotient[s] <= {trial_quotient, !difference[WIDTH+1]};
+      remainder[s] <= difference[WIDTH] ? {partial[WIDTH-2:0], 1'b0} : difference[WIDTH-1:0];
+      quotient[s] <= {trial_quotient, !difference[WIDTH]};
       divisor[s] <= trial_divisor;
     end
   end
@@ -96,7 +99,7 @@ module timestamper_fraction (
   logic [17:0] curvature_read;
 
   // A ratio of 1 rounds to address 512 and wraps to 0. Both ends of the shape are zero.
-  assign shape_address = 9'((quotient[STEPS-1] + STEPS'(16)) >> 5);
+  assign shape_address = 9'((quotient[STEPS-1] + 15'(16)) >> 5);
 
   always_ff @(posedge clk) begin
     shape_read <= correction_table[{1'b0, shape_address}];
@@ -105,7 +108,7 @@ module timestamper_fraction (
 
   // PRODUCT AND EDGE TIME
   logic [3:0]          valid;
-  logic [STEPS-1:0]    ratio [3];
+  logic [STEPS:0]      ratio [3];
   logic [1:0]          quarter_late [3];
   logic [15:0]         base_late [3];
   logic signed [17:0]  shape;
@@ -144,7 +147,7 @@ module timestamper_fraction (
 
   always_ff @(posedge clk) begin
     edge_valid <= valid[3] && !rst;
-    edge_time <= {fraction_base, 16'd0} + {16'd0, fraction_quarter, 14'd0} + 32'(unsigned'(fraction));
+    edge_time <= {fraction_base, fraction_quarter, 14'd0} + 32'(unsigned'(fraction));
   end
 
 endmodule

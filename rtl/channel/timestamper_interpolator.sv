@@ -11,6 +11,7 @@ module timestamper_interpolator (
 
   output logic               bracket_valid,
   output logic [1:0]         bracket_quarter,
+  output logic               bracket_whole,
   output logic [14:0]        bracket_numerator,
   output logic [14:0]        bracket_denominator,
   output logic [15:0]        bracket_base,
@@ -18,74 +19,11 @@ module timestamper_interpolator (
 );
 
   localparam int PAIR_WIDTH = 11;
-  localparam int PRODUCT_WIDTH = 24;
-  localparam int TOTAL_WIDTH = 28;
-  localparam int POINT_WIDTH = 19;
-  localparam int SHIFT = 10;               // weights 2^-12, dc 2^-4, points 2^-6
-  localparam int STAGES = 5;
-  localparam int HALF_GAIN = 4132;         // twice the sum of the weights
-  localparam int EVEN_GAIN = 4120;
-  localparam logic signed [TOTAL_WIDTH-1:0] ROUNDING = TOTAL_WIDTH'(2 ** (SHIFT - 1));
-
-  // WEIGHTS
-  // Pair j + 1 of the half point, and of the even and odd parts of the quarter points.
-  function automatic int half_weight(input int j);
-    case (j)
-      0: return 2546;
-      1: return -685;
-      2: return 271;
-      3: return -90;
-      default: return 24;
-    endcase
-  endfunction
-
-  function automatic int even_weight(input int j);
-    case (j)
-      0: return 2415;
-      1: return -502;
-      2: return 194;
-      3: return -64;
-      default: return 17;
-    endcase
-  endfunction
-
-  function automatic int odd_weight(input int j);
-    case (j)
-      0: return -1204;
-      1: return 82;
-      2: return -18;
-      3: return 4;
-      default: return -1;
-    endcase
-  endfunction
-
-  // Constant products are built from signed digits. A plain multiply would be mapped to a MULT18X18D.
-  function automatic logic signed [TOTAL_WIDTH-1:0] weighted(
-      input logic signed [13:0] value, input int weight);
-    logic signed [TOTAL_WIDTH-1:0] total;
-    int remaining;
-    total = '0;
-    remaining = weight;
-    for (int position = 0; position < 13; position++) begin
-      if (remaining[0]) begin
-        if (remaining[1]) begin
-          total = total - (TOTAL_WIDTH'(value) <<< position);
-          remaining = remaining + 1;
-        end else begin
-          total = total + (TOTAL_WIDTH'(value) <<< position);
-          remaining = remaining - 1;
-        end
-      end
-      remaining = remaining >>> 1;
-    end
-    return total;
-  endfunction
-
-  // The pair sums are in codes and the offset in 2^-4 code, so the sums are scaled by 16.
-  function automatic logic signed [TOTAL_WIDTH-1:0] pair_total(
-      input logic signed [PRODUCT_WIDTH-1:0] first, input logic signed [PRODUCT_WIDTH-1:0] second);
-    return (TOTAL_WIDTH'(first) + TOTAL_WIDTH'(second)) <<< 4;
-  endfunction
+  localparam int END_WIDTH = 15;           // 16 s - d, LSB 2^-4 code
+  localparam int SUM_WIDTH = 26;
+  localparam int POINT_WIDTH = 18;         // LSB 2^-6 code
+  localparam int STAGES = 7;
+  localparam int ENDS = 6;                 // end points wait for the filters
 
   // SIDE FIELDS
   logic [STAGES-1:0] valid;
@@ -110,74 +48,139 @@ module timestamper_interpolator (
   end
 
   // PAIRS
-  logic signed [PAIR_WIDTH-1:0] pair_sum [5];
-  logic signed [PAIR_WIDTH-1:0] pair_difference [5];
-  logic signed [14:0]           end_first [4];
-  logic signed [14:0]           end_last [4];
-  logic signed [13:0]           offset [2];
+  // Sums S_j and differences D_j of the codes j - 1 samples before n0 and j samples after it.
+  logic signed [PAIR_WIDTH-1:0] s1, s2, s3, s4, s5;
+  logic signed [PAIR_WIDTH-1:0] d1, d2, d3, d4, d5;
+  logic signed [13:0]           offset;
+  logic signed [END_WIDTH-1:0]  end_first [ENDS];
+  logic signed [END_WIDTH-1:0]  end_last [ENDS];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 5; j++) begin
-      pair_sum[j] <= PAIR_WIDTH'(window[4 - j]) + PAIR_WIDTH'(window[5 + j]);
-      pair_difference[j] <= PAIR_WIDTH'(window[5 + j]) - PAIR_WIDTH'(window[4 - j]);
-    end
-    end_first[0] <= (15'(window[4]) <<< 4) - 15'(window_offset);
-    end_last[0] <= (15'(window[5]) <<< 4) - 15'(window_offset);
-    offset[0] <= window_offset;
-    offset[1] <= offset[0];
-    for (int s = 1; s < 4; s++) begin
+    s1 <= PAIR_WIDTH'(window[4]) + PAIR_WIDTH'(window[5]);
+    s2 <= PAIR_WIDTH'(window[3]) + PAIR_WIDTH'(window[6]);
+    s3 <= PAIR_WIDTH'(window[2]) + PAIR_WIDTH'(window[7]);
+    s4 <= PAIR_WIDTH'(window[1]) + PAIR_WIDTH'(window[8]);
+    s5 <= PAIR_WIDTH'(window[0]) + PAIR_WIDTH'(window[9]);
+    d1 <= PAIR_WIDTH'(window[5]) - PAIR_WIDTH'(window[4]);
+    d2 <= PAIR_WIDTH'(window[6]) - PAIR_WIDTH'(window[3]);
+    d3 <= PAIR_WIDTH'(window[7]) - PAIR_WIDTH'(window[2]);
+    d4 <= PAIR_WIDTH'(window[8]) - PAIR_WIDTH'(window[1]);
+    d5 <= PAIR_WIDTH'(window[9]) - PAIR_WIDTH'(window[0]);
+    offset <= window_offset;
+    end_first[0] <= (END_WIDTH'(window[4]) <<< 4) - END_WIDTH'(window_offset);
+    end_last[0] <= (END_WIDTH'(window[5]) <<< 4) - END_WIDTH'(window_offset);
+    for (int s = 1; s < ENDS; s++) begin
       end_first[s] <= end_first[s - 1];
       end_last[s] <= end_last[s - 1];
     end
   end
 
-  // PRODUCTS
-  logic signed [PRODUCT_WIDTH-1:0] half_product [5];
-  logic signed [PRODUCT_WIDTH-1:0] even_product [5];
-  logic signed [PRODUCT_WIDTH-1:0] odd_product [5];
+  // FILTER TERMS
+  // The half point and the even part of the quarter points share a common filter F, which holds
+  // the dc term and the rounding constant of both:
+  //   F  = 2544 S1 - 502 S2 + 256 S3 - 64 S4 + 16 S5 - 256 d + 32
+  //   Gh = 4 (2 S1 - 183 S2 + 15 S3 - 26 S4 + 8 S5) - 9 d
+  //   Ge = 2 (-129 S1 - 62 S3 + S5) - 3 d
+  //   A  = -1204 D1 + 82 D2 - 18 D3 + 4 D4 - D5 + 32
+  // Every adder is followed by a register. Two chained adders without one are merged by yosys into
+  // a multi-operand adder built from full adders in logic, which takes half as many LUTs again.
+  // The largest odd weight takes the channel's second multiplier, which saves about 40 LUTs.
+  localparam int W = SUM_WIDTH;
 
+  logic signed [W-1:0] common_s1x5, common_s2x5, common_s3s2, common_s5s1, common_s4d;
+  logic signed [W-1:0] half_s1s5, half_s2x3, half_s2x9, half_s3x15, half_s4x3, half_dx9;
+  logic signed [W-1:0] even_s1x129, even_s3x62, even_dx3;
+  logic signed [W-1:0] odd_d2x5, odd_d3x9, odd_d4d5;
+  logic signed [PAIR_WIDTH-1:0] s4_late, s5_late, d1_late, d2_late;
+
+  // Rounding constants are set in bits that a shifted term leaves at zero.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 5; j++) begin
-      half_product[j] <= PRODUCT_WIDTH'(weighted(14'(pair_sum[j]), half_weight(j)));
-      even_product[j] <= PRODUCT_WIDTH'(weighted(14'(pair_sum[j]), even_weight(j)));
-      odd_product[j] <= PRODUCT_WIDTH'(weighted(14'(pair_difference[j]), odd_weight(j)));
-    end
+    common_s1x5 <= W'(s1) + (W'(s1) <<< 2);
+    common_s2x5 <= W'(s2) + (W'(s2) <<< 2);
+    common_s3s2 <= W'(s3) - (W'(s2) <<< 1);
+    common_s5s1 <= W'(s5) - W'(s1);
+    common_s4d <= W'(s4) + (W'(offset) <<< 2);
+
+    half_s1s5 <= W'(s1) + (W'(s5) <<< 2);
+    half_s2x3 <= W'(s2) + (W'(s2) <<< 1);
+    half_s2x9 <= W'(s2) + (W'(s2) <<< 3);
+    half_s3x15 <= (W'(s3) <<< 4) - W'(s3);
+    half_s4x3 <= W'(s4) + (W'(s4) <<< 1);
+    half_dx9 <= W'(offset) + (W'(offset) <<< 3);
+
+    even_s1x129 <= W'(s1) + (W'(s1) <<< 7);
+    even_s3x62 <= (W'(s3) <<< 6) - (W'(s3) <<< 1);
+    even_dx3 <= W'(offset) + (W'(offset) <<< 1);
+
+    odd_d2x5 <= ((W'(d2) <<< 2) | W'(2)) + W'(d2);
+    odd_d3x9 <= W'(d3) + (W'(d3) <<< 3);
+    odd_d4d5 <= (W'(d4) <<< 2) - W'(d5);
+
+    s4_late <= s4;
+    s5_late <= s5;
+    d1_late <= d1;
+    d2_late <= d2;
   end
 
-  // SUMS
-  logic signed [PRODUCT_WIDTH-1:0] half_partial [2];
-  logic signed [PRODUCT_WIDTH-1:0] even_partial [2];
-  logic signed [PRODUCT_WIDTH-1:0] odd_partial [2];
-  logic signed [TOTAL_WIDTH-1:0]   half_offset;
-  logic signed [TOTAL_WIDTH-1:0]   even_offset;
-  logic signed [POINT_WIDTH-1:0]   half_point;
-  logic signed [POINT_WIDTH-1:0]   even_part;
-  logic signed [POINT_WIDTH-1:0]   odd_part;
+  logic signed [W-1:0] common_upper, common_lower, common_rest;
+  logic signed [W-1:0] half_s2, half_s1s3s5, half_s4x13, half_dc;
+  logic signed [W-1:0] even_s1s3, even_s5dc;
+  logic signed [W-1:0] odd_d1, odd_d2, odd_d3d4d5;
 
   always_ff @(posedge clk) begin
-    half_partial[0] <= half_product[0] + half_product[1];
-    half_partial[1] <= half_product[2] + half_product[3] + half_product[4];
-    even_partial[0] <= even_product[0] + even_product[1];
-    even_partial[1] <= even_product[2] + even_product[3] + even_product[4];
-    odd_partial[0] <= odd_product[0] + odd_product[1];
-    odd_partial[1] <= odd_product[2] + odd_product[3] + odd_product[4];
-    half_offset <= weighted(offset[1], HALF_GAIN) - ROUNDING;
-    even_offset <= weighted(offset[1], EVEN_GAIN) - ROUNDING;
+    common_upper <= ((common_s1x5 <<< 9) | W'(32)) + (common_s3s2 <<< 8);
+    common_lower <= (common_s5s1 <<< 4) + (common_s2x5 <<< 1);
+    common_rest <= common_s4d;
 
-    half_point <= POINT_WIDTH'((pair_total(half_partial[0], half_partial[1]) - half_offset) >>> SHIFT);
-    even_part <= POINT_WIDTH'((pair_total(even_partial[0], even_partial[1]) - even_offset) >>> SHIFT);
-    odd_part <= POINT_WIDTH'((pair_total(odd_partial[0], odd_partial[1]) + ROUNDING) >>> SHIFT);
+    half_s2 <= half_s2x9 - (half_s2x3 <<< 6);
+    half_s1s3s5 <= (half_s1s5 <<< 1) + half_s3x15;
+    half_s4x13 <= (W'(s4_late) <<< 4) - half_s4x3;
+    half_dc <= half_dx9;
+
+    even_s1s3 <= even_s1x129 + even_s3x62;
+    even_s5dc <= (W'(s5_late) <<< 1) - even_dx3;
+
+    odd_d1 <= W'(d1_late) * W'(-1204);
+    odd_d2 <= (odd_d2x5 <<< 4) + (W'(d2_late) <<< 1);
+    odd_d3d4d5 <= odd_d4d5 - (odd_d3x9 <<< 1);
+  end
+
+  // FILTER SUMS
+  logic signed [W-1:0] common_partial, common_offset, half_partial, half_partial_rest, even_sum;
+  logic signed [W-1:0] odd_partial, odd_partial_rest;
+  logic signed [W-1:0] common_sum, half_sum, even_sum_late, odd_sum;
+
+  always_ff @(posedge clk) begin
+    common_partial <= common_upper + common_lower;
+    common_offset <= common_rest;
+    half_partial <= half_s2 + half_s1s3s5;
+    half_partial_rest <= (half_s4x13 <<< 3) + half_dc;
+    even_sum <= even_s5dc - (even_s1s3 <<< 1);
+    odd_partial <= odd_d1 + odd_d2;
+    odd_partial_rest <= odd_d3d4d5;
+
+    common_sum <= common_partial - (common_offset <<< 6);
+    half_sum <= (half_partial <<< 2) - half_partial_rest;
+    even_sum_late <= even_sum;
+    odd_sum <= odd_partial + odd_partial_rest;
   end
 
   // QUARTER POINTS
+  // half = (4 F + Gh) >> 8, even = (2 F + Ge) >> 7, odd = A >> 6, rounded by the constants above
+  logic signed [W-1:0]           half_total, even_total;
+  logic signed [POINT_WIDTH-1:0] odd_point;
   logic signed [POINT_WIDTH-1:0] point [5];
 
   always_ff @(posedge clk) begin
-    point[0] <= POINT_WIDTH'(end_first[3]) <<< 2;
-    point[1] <= even_part + odd_part;
-    point[2] <= half_point;
-    point[3] <= even_part - odd_part;
-    point[4] <= POINT_WIDTH'(end_last[3]) <<< 2;
+    half_total <= (common_sum <<< 2) + half_sum;
+    even_total <= (common_sum <<< 1) + even_sum_late;
+    odd_point <= POINT_WIDTH'(odd_sum >>> 6);
+
+    point[0] <= POINT_WIDTH'(end_first[ENDS-1]) <<< 2;
+    point[1] <= POINT_WIDTH'(even_total >>> 7) + odd_point;
+    point[2] <= POINT_WIDTH'(half_total >>> 8);
+    point[3] <= POINT_WIDTH'(even_total >>> 7) - odd_point;
+    point[4] <= POINT_WIDTH'(end_last[ENDS-1]) <<< 2;
   end
 
   // BRACKET
@@ -198,8 +201,10 @@ module timestamper_interpolator (
     bracket_valid <= valid[STAGES-1] && !rst;
     bracket_quarter <= quarter;
     // n0 may belong to the previous word, whose dc differed, so the low point can be positive.
+    // A ratio of 1, with the high point exactly zero, is flagged here and never divided.
     // Codes of 10 bits keep every bracket below 26,300, so 15 bits hold it.
-    bracket_numerator <= low[POINT_WIDTH-1] ? 15'(-low) : 15'd0;
+    bracket_whole <= low[POINT_WIDTH-1] && high == '0;
+    bracket_numerator <= (low[POINT_WIDTH-1] && high != '0) ? 15'(-low) : 15'd0;
     bracket_denominator <= low[POINT_WIDTH-1] ? 15'(high - low) : 15'd1;
     bracket_base <= base[STAGES-1];
     bracket_address <= address[STAGES-1];

@@ -18,7 +18,7 @@ from jta.timestamper import EdgeTimestamper, Registers  # noqa: E402
 from timestamper_tones import jittered_tone, period_word  # noqa: E402
 
 CONTROL, HYSTERESIS, THRESHOLD, DEFAULT_PERIOD, LOSS, STATUS, EDGE_COUNT, AMPLITUDE, DC = range(9)
-EDGE_LATENCY = 30          # lines from the word that completes a window to its edge record
+EDGE_LATENCY = 31          # lines from the word that completes a window to its edge record
 TONE_LATENCY = 4           # lines from a word to its tone_ok record
 
 

@@ -123,6 +123,30 @@ def test_bracket_fits_divider():
     assert bound < 2 ** 15
 
 
+def test_filter_arrangement():
+    # the RTL sums of the common filter F, Gh, Ge and A against the model's points
+    random = np.random.default_rng(17)
+    window = random.integers(-512, 512, size=(100000, 10))
+    window[:2000] = random.choice([-512, 511], size=(2000, 10))
+    offset = random.integers(-8192, 8192, size=window.shape[0])
+    offset[:1000] = random.choice([-8192, 8191], size=1000)
+    s = [None] + [window[:, 5 - j] + window[:, 4 + j] for j in range(1, 6)]
+    d = [None] + [window[:, 4 + j] - window[:, 5 - j] for j in range(1, 6)]
+    common = 2544 * s[1] - 502 * s[2] + 256 * s[3] - 64 * s[4] + 16 * s[5] - 256 * offset + 32
+    half = 4 * (2 * s[1] - 183 * s[2] + 15 * s[3] - 26 * s[4] + 8 * s[5]) - 9 * offset
+    even = 2 * (-129 * s[1] - 62 * s[3] + s[5]) - 3 * offset
+    odd = -1204 * d[1] + 82 * d[2] - 18 * d[3] + 4 * d[4] - d[5] + 32
+    total_half = 4 * common + half
+    total_even = 2 * common + even
+    points = timestamper.crossing_points(window, offset)
+    assert np.array_equal(points[:, 2], total_half >> 8)
+    assert np.array_equal(points[:, 1], (total_even >> 7) + (odd >> 6))
+    assert np.array_equal(points[:, 3], (total_even >> 7) - (odd >> 6))
+    # 26-bit sums and 18-bit points in the RTL
+    assert max(np.abs(total_half).max(), np.abs(total_even).max()) < 2 ** 25
+    assert np.abs(points).max() < 2 ** 17
+
+
 def test_curvature_correction():
     worst = 0.0
     for period in (4.0, 5.0, 8.0):
