@@ -29,7 +29,8 @@ else
     ecppack --compress "$out/jta_top.config" "$out/jta_top.bit" || status=$?
   fi
 fi
-echo "$status" > "$out/done"
+# a run ended by a signal is not kept for reuse
+[ "$status" -lt 128 ] && echo "$status" > "$out/done"
 ln -sfn "$key" "build/pnr/seed$seed$mode"
 echo "pnr seed $seed$mode: exit $status, log $out/pnr.log"
 exit "$status"

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 log2n=${1:-12}
-sources=$(find rtl -name '*.sv' | sort)
+sources=$(find rtl -name '*.sv' | sort | tr '\n' ' ')
 key=$( (cat flow/synth.sh $sources; echo "$log2n"; yosys -V) | sha256sum | cut -c1-16)
 out=build/synth/$key
 if [ -f "$out/done" ]; then
@@ -11,7 +11,7 @@ if [ -f "$out/done" ]; then
 else
   mkdir -p "$out"
   yosys -l "$out/synth.log" -q -p "
-    read_slang --top jta_top -G FFT_LOG2N=$log2n $sources
+    read_verilog -lib -specify $(yosys-config --datdir)/lattice/cells_sim_ecp5.v; read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N=$log2n $sources
     synth_ecp5 -top jta_top -nowidelut -json $out/jta_top.json
     tee -q -o $out/utilization.txt stat"
   touch "$out/done"

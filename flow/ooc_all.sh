@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# usage: flow/ooc_all.sh [UNIT...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+sources=$(find rtl -name '*.sv' | sort)
+
+# unit, target MHz
+units=${*:-"edge_timestamper:107 recovery_loop:107 edge_reference:107 stimulus_gen:107 decimator_pair:107
+fft_engine:107 cross_accumulator:107 lane_transfer:107 host_proc:107 host_usb:133"}
+
+for entry in $units; do
+  top=${entry%%:*}
+  freq=${entry##*:}
+  bash flow/ooc.sh "$top" "build/ooc/$top" "$freq" $sources > "build/ooc/$top.out" 2>&1 &
+done
+wait
+
+status=0
+printf "| unit | target MHz | achieved MHz | LUT4 incl. carry | FF | EBR | MULT |\n|---|---|---|---|---|---|---|\n"
+for entry in $units; do
+  top=${entry%%:*}
+  freq=${entry##*:}
+  achieved=$(grep -oP "Max frequency for clock.*?: \K[0-9.]+" "build/ooc/$top/pnr.log" | tail -1)
+  cells() { local count; count=$(grep -oP "^\s+\K[0-9]+(?=\s+$1$)" "build/ooc/$top/utilization.txt" | tail -1); echo "${count:-0}"; }
+  luts=$(( $(cells LUT4) + 2 * $(cells CCU2C) ))
+  printf "| %s | %s | %s | %s | %s | %s | %s |\n" "$top" "$freq" "${achieved:-none}" "$luts" \
+    "$(cells TRELLIS_FF)" "$(cells DP16KD)" "$(cells MULT18X18D)"
+  if [ -z "$achieved" ] || awk "BEGIN {exit !($achieved < $freq)}"; then
+    status=1
+  fi
+done
+exit $status

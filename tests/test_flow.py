@@ -1,0 +1,44 @@
+import csv
+import pathlib
+import subprocess
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+
+def run(command, timeout):
+    return subprocess.run(command, cwd=ROOT, shell=True, capture_output=True, text=True, timeout=timeout)
+
+
+def fault_ids():
+    with open(ROOT / "tests" / "mutants.tsv") as handle:
+        return [row["id"] for row in csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE, escapechar="\\")]
+
+
+def test_pin_plan():
+    result = run("python3 flow/check_pins.py", 120)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("fault", fault_ids())
+def test_planted_fault_is_caught(fault):
+    result = run("python3 flow/mutants.py run --only %s" % fault, 1200)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "caught" in result.stdout or "listed as equivalent" in result.stdout, result.stdout
+
+
+def test_synthesis_and_pack():
+    result = run("bash flow/synth.sh 12", 3000)
+    assert result.returncode == 0, result.stdout + result.stderr
+    counts = {}
+    for line in (ROOT / "build" / "synth" / "latest" / "utilization.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0].isdigit():
+            counts[fields[1]] = int(fields[0])
+    for cell, expected in (("IDDRX2F", 22), ("EHXPLLL", 2), ("ECLKSYNCB", 2), ("CLKDIVF", 2)):
+        assert counts.get(cell) == expected, (cell, counts.get(cell))
+    assert counts.get("DP16KD", 0) > 0 and counts.get("MULT18X18D", 0) > 0
+
+    result = run("bash flow/pnr.sh 0 --pack-only", 1200)
+    assert result.returncode == 0, result.stdout + result.stderr
