@@ -1,0 +1,22 @@
+// Reset synchronizer, asserted asynchronously and released on the clock.
+module reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  // Starting in reset covers the cycles after configuration, before any
+  // source has had a chance to assert.
+  /* verilator lint_off PROCASSINIT */
+  logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= '1;
+    else chain <= {chain[STAGES-2:0], 1'b0};
+
+  assign rst_out = chain[STAGES-1];
+
+endmodule

@@ -1,0 +1,518 @@
+// Top level of the jitter transfer analyzer image.
+module jta_top #(
+  parameter int FFT_LOG2N = 12
+) (
+  // SAMPLE CLOCK
+  input  logic clk_sample,
+
+  // ADC0, LANE 0
+  input  logic adc0_dco,
+  input  logic adc0_fco,
+  input  logic [9:0] adc0_d,
+  output logic adc0_spi_sclk,
+  output logic adc0_spi_csn,
+  output logic adc0_spi_mosi,
+  input  logic adc0_spi_miso,
+
+  // ADC1, LANE 1
+  input  logic adc1_dco,
+  input  logic adc1_fco,
+  input  logic [9:0] adc1_d,
+  output logic adc1_spi_sclk,
+  output logic adc1_spi_csn,
+  output logic adc1_spi_mosi,
+  input  logic adc1_spi_miso,
+
+  // DAC AND FRONT END
+  output logic [13:0] dac_d,
+  output logic dac_clk,
+  output logic dac_sleep,
+  output logic [5:0] fe_ctrl,
+  output logic [3:0] led,
+
+  // SDRAM
+  output logic sdram_clk,
+  output logic sdram_cke,
+  output logic sdram_csn,
+  output logic sdram_rasn,
+  output logic sdram_casn,
+  output logic sdram_wen,
+  output logic [1:0] sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0] sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  // USB FIFO BRIDGE
+  input  logic usb_clk,
+  inout  wire  [31:0] usb_data,
+  inout  wire  [3:0] usb_be,
+  input  logic usb_txe_n,
+  input  logic usb_rxf_n,
+  output logic usb_wr_n,
+  output logic usb_rd_n,
+  output logic usb_oe_n,
+  output logic usb_siwu_n,
+  output logic usb_reset_n,
+  inout  wire  usb_wakeup_n,
+
+  // BOARD
+  input  logic ext_rst_n,
+  output logic [4:0] status_led
+);
+
+  // CLOCKS AND RESETS
+  logic clk_proc, clk_dac, clk_sdram, clk_usb;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic clk_sdram_rd;                           // for the SDRAM controller, not built yet
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic eclk_adc0, clk_adc0, eclk_adc1, clk_adc1;
+  // rst_proc and the lock levels are also data inputs of synchronizers in
+  // other domains, which is their purpose there.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_proc, rst_dac, rst_sdram, rst_usb;
+  logic pll_lock, usb_pll_lock;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [4:0] soft_reset;
+  logic [1:0] adc_soft_hold;
+  logic [1:0] eclk_stop, ddr_rst;
+
+  jta_clocks clocks (
+    .clk_sample(clk_sample),
+    .adc0_dco(adc0_dco),
+    .adc1_dco(adc1_dco),
+    .usb_clk(usb_clk),
+    .ext_rst_n(ext_rst_n),
+    .soft_reset(soft_reset),
+    .adc0_eclk_stop(eclk_stop[0]),
+    .adc0_ddr_rst(ddr_rst[0]),
+    .adc1_eclk_stop(eclk_stop[1]),
+    .adc1_ddr_rst(ddr_rst[1]),
+    .clk_proc(clk_proc),
+    .clk_dac(clk_dac),
+    .clk_sdram(clk_sdram),
+    .clk_sdram_rd(clk_sdram_rd),
+    .clk_usb(clk_usb),
+    .eclk_adc0(eclk_adc0),
+    .clk_adc0(clk_adc0),
+    .eclk_adc1(eclk_adc1),
+    .clk_adc1(clk_adc1),
+    .rst_proc(rst_proc),
+    .rst_dac(rst_dac),
+    .rst_sdram(rst_sdram),
+    .rst_usb(rst_usb),
+    .pll_lock(pll_lock),
+    .usb_pll_lock(usb_pll_lock),
+    .adc_soft_hold(adc_soft_hold)
+  );
+
+  // REGISTER BUS
+  // Region index: 0, 1 ADC; 2 to 5 channel; 6, 7 lane; 8 stimulus; 9 transfer;
+  // 10 to 12 not built.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] reg_sel;                         // regions 10 to 12 not built yet
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic reg_we;
+  logic [5:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [12:0][31:0] reg_rdata;
+
+  // ADC CAPTURE
+  logic [1:0] smp_valid, smp_epoch, adc_up, dco_present;
+  logic signed [1:0][9:0] smp_a0, smp_a1, smp_b0, smp_b1;
+  logic [1:0][31:0] smp_index;
+  logic [1:0][31:0] adc_rdata;
+
+  adc_capture adc0 (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .soft_hold(adc_soft_hold[0]),
+    .eclk_adc(eclk_adc0),
+    .clk_adc(clk_adc0),
+    .eclk_stop(eclk_stop[0]),
+    .ddr_rst(ddr_rst[0]),
+    .fco(adc0_fco),
+    .d(adc0_d),
+    .spi_sclk(adc0_spi_sclk),
+    .spi_csn(adc0_spi_csn),
+    .spi_mosi(adc0_spi_mosi),
+    .spi_miso(adc0_spi_miso),
+    .reg_sel(reg_sel[0]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(adc_rdata[0]),
+    .smp_valid(smp_valid[0]),
+    .smp_a0(smp_a0[0]),
+    .smp_a1(smp_a1[0]),
+    .smp_b0(smp_b0[0]),
+    .smp_b1(smp_b1[0]),
+    .smp_index(smp_index[0]),
+    .smp_epoch(smp_epoch[0]),
+    .adc_up(adc_up[0]),
+    .dco_present(dco_present[0])
+  );
+
+  adc_capture adc1 (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .soft_hold(adc_soft_hold[1]),
+    .eclk_adc(eclk_adc1),
+    .clk_adc(clk_adc1),
+    .eclk_stop(eclk_stop[1]),
+    .ddr_rst(ddr_rst[1]),
+    .fco(adc1_fco),
+    .d(adc1_d),
+    .spi_sclk(adc1_spi_sclk),
+    .spi_csn(adc1_spi_csn),
+    .spi_mosi(adc1_spi_mosi),
+    .spi_miso(adc1_spi_miso),
+    .reg_sel(reg_sel[1]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(adc_rdata[1]),
+    .smp_valid(smp_valid[1]),
+    .smp_a0(smp_a0[1]),
+    .smp_a1(smp_a1[1]),
+    .smp_b0(smp_b0[1]),
+    .smp_b1(smp_b1[1]),
+    .smp_index(smp_index[1]),
+    .smp_epoch(smp_epoch[1]),
+    .adc_up(adc_up[1]),
+    .dco_present(dco_present[1])
+  );
+
+  // FRONT END CONTROL
+  // FRONT_END sits at offset 0x20 of the ADC0 region, which adc_capture leaves free.
+  logic [5:0] front_end;
+  logic [31:0] front_end_rdata;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      front_end <= '0;
+      front_end_rdata <= '0;
+    end else begin
+      if (reg_sel[0] && reg_we && reg_addr == 6'h20) front_end <= reg_wdata[5:0];
+      front_end_rdata <= (reg_sel[0] && reg_addr == 6'h20) ? {26'd0, front_end} : 32'd0;
+    end
+
+  assign reg_rdata[0] = adc_rdata[0] | front_end_rdata;
+  assign reg_rdata[1] = adc_rdata[1];
+  assign fe_ctrl = front_end;
+
+  // STIMULUS, ONE COPY PER HALF
+  // Both copies take every stimulus register write and stay identical. The
+  // copy beside lane 0 drives the DAC and answers register reads.
+  logic [1:0] stim_changed;
+  logic [1:0][34:0] stim_phase;
+  logic [1:0][34:0] stim_step;
+  logic [1:0][1:0] stim_mode;
+  // The second copy's DAC samples and read data are not used, and the refusal
+  // reaches the lanes through their references.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] stim_refused;
+  logic [1:0] dac_valid;
+  logic signed [1:0][15:0] dac_value;
+  logic [1:0][31:0] stimulus_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The history stream goes to the references of each half once jta_lane has
+  // the inputs for it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] history_valid;
+  logic [1:0] history_first;
+  logic signed [1:0][15:0] history_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar half = 0; half < 2; half++) begin : gen_stimulus
+    stimulus_gen stimulus (
+      .clk_proc(clk_proc),
+      .rst_proc(rst_proc),
+      .reg_sel(reg_sel[8]),
+      .reg_we(reg_we),
+      .reg_addr(reg_addr),
+      .reg_wdata(reg_wdata),
+      .reg_rdata(stimulus_rdata[half]),
+      .dac_valid(dac_valid[half]),
+      .dac_value(dac_value[half]),
+      .stim_changed(stim_changed[half]),
+      .stim_phase(stim_phase[half]),
+      .stim_step(stim_step[half]),
+      .stim_mode(stim_mode[half]),
+      .stim_refused(stim_refused[half]),
+      .history_valid(history_valid[half]),
+      .history_first(history_first[half]),
+      .history_value(history_value[half])
+    );
+  end
+
+  assign reg_rdata[8] = stimulus_rdata[0];
+
+  // DAC
+  logic dac_restart;
+  logic dac_running;
+
+  dac_output dac (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .dac_valid(dac_valid[0]),
+    .dac_value(dac_value[0]),
+    .restart(dac_restart),
+    .running(dac_running),
+    .clk_dac(clk_dac),
+    .rst_dac(rst_dac),
+    .dac_d(dac_d),
+    .dac_clk(dac_clk),
+    .dac_sleep(dac_sleep)
+  );
+
+  // LANES
+  logic [1:0] xfer_rd_en;
+  logic [FFT_LOG2N-3:0] xfer_rd_bin;
+  logic [1:0][1:0] xfer_rd_valid;
+  logic [1:0][1:0][35:0] xfer_rd_cross_re, xfer_rd_cross_im, xfer_rd_power;
+  logic [1:0][1:0][15:0] xfer_rd_seq;
+  logic [3:0] spectrum_rd_en;
+  logic [FFT_LOG2N-3:0] spectrum_bin;
+  logic [3:0] spectrum_valid;
+  logic [3:0][35:0] spectrum_cross_re, spectrum_cross_im, spectrum_power;
+  logic [1:0][1:0] result_valid;
+  logic [1:0] spectrum_hold;
+  logic [3:0] spectrum_hold_ack;
+  logic [1:0][31:0] lane_rdata;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    /* verilator lint_off PINCONNECTEMPTY */
+    jta_lane #(.FFT_LOG2N(FFT_LOG2N)) lane_unit (
+      .clk_proc(clk_proc),
+      .rst_proc(rst_proc),
+      .smp_valid(smp_valid[lane]),
+      .smp_a0(smp_a0[lane]),
+      .smp_a1(smp_a1[lane]),
+      .smp_b0(smp_b0[lane]),
+      .smp_b1(smp_b1[lane]),
+      .smp_index(smp_index[lane]),
+      .smp_epoch(smp_epoch[lane]),
+      .adc_up(adc_up[lane]),
+      .stim_changed(stim_changed[lane]),
+      .stim_phase(stim_phase[lane]),
+      .stim_step(stim_step[lane]),
+      .stim_mode(stim_mode[lane]),
+      .restart_all(dac_restart),
+      .reg_sel_channel(reg_sel[2 + 2 * lane +: 2]),
+      .reg_sel_lane(reg_sel[6 + lane]),
+      .reg_we(reg_we),
+      .reg_addr(reg_addr),
+      .reg_wdata(reg_wdata),
+      .reg_rdata(lane_rdata[lane]),
+      .xfer_rd_en(xfer_rd_en[lane]),
+      .xfer_rd_bin(xfer_rd_bin),
+      .xfer_rd_valid(xfer_rd_valid[lane]),
+      .xfer_rd_cross_re(xfer_rd_cross_re[lane]),
+      .xfer_rd_cross_im(xfer_rd_cross_im[lane]),
+      .xfer_rd_power(xfer_rd_power[lane]),
+      .xfer_rd_seq(xfer_rd_seq[lane]),
+      .host_rd_en(spectrum_rd_en[2 * lane +: 2]),
+      .host_rd_bin(spectrum_bin),
+      .host_rd_valid(spectrum_valid[2 * lane +: 2]),
+      .host_rd_cross_re(spectrum_cross_re[2 * lane +: 2]),
+      .host_rd_cross_im(spectrum_cross_im[2 * lane +: 2]),
+      .host_rd_power(spectrum_power[2 * lane +: 2]),
+      .host_rd_seq(),
+      .spectrum_hold(spectrum_hold[lane]),
+      .spectrum_hold_ack(spectrum_hold_ack[2 * lane +: 2]),
+      .result_valid(result_valid[lane]),
+      .result_seq(),
+      .result_frames(),
+      .z_valid(),
+      .z_tie(),
+      .z_time(),
+      .frame_arm(),
+      .frame_start()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // one read port serves both channel regions and the lane region
+    assign reg_rdata[2 + 2 * lane] = lane_rdata[lane];
+    assign reg_rdata[3 + 2 * lane] = lane_rdata[lane];
+    assign reg_rdata[6 + lane] = lane_rdata[lane];
+  end
+
+  // TRANSFER
+  logic [1:0][35:0] in_cross_re, in_cross_im, in_power, out_cross_re, out_cross_im, out_power;
+  logic [1:0][15:0] in_seq, out_seq;
+  logic [1:0] in_valid, out_valid, in_result, out_result;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_transfer_port
+    assign in_valid[lane] = xfer_rd_valid[lane][0];
+    assign out_valid[lane] = xfer_rd_valid[lane][1];
+    assign in_result[lane] = result_valid[lane][0];
+    assign out_result[lane] = result_valid[lane][1];
+    assign in_cross_re[lane] = xfer_rd_cross_re[lane][0];
+    assign in_cross_im[lane] = xfer_rd_cross_im[lane][0];
+    assign in_power[lane] = xfer_rd_power[lane][0];
+    assign in_seq[lane] = xfer_rd_seq[lane][0];
+    assign out_cross_re[lane] = xfer_rd_cross_re[lane][1];
+    assign out_cross_im[lane] = xfer_rd_cross_im[lane][1];
+    assign out_power[lane] = xfer_rd_power[lane][1];
+    assign out_seq[lane] = xfer_rd_seq[lane][1];
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  lane_transfer #(.FFT_LOG2N(FFT_LOG2N)) transfer (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .reg_sel(reg_sel[9]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata[9]),
+    .req_valid(1'b0),
+    .req_ready(),
+    .req_lane(1'b0),
+    .req_bin('0),
+    .done(),
+    .h_valid(),
+    .h_power_valid(),
+    .h_magnitude(),
+    .h_phase(),
+    .h_power_ratio(),
+    .h_seq(),
+    .h_unpaired(),
+    .h_no_result(),
+    .xfer_rd_en(xfer_rd_en),
+    .xfer_rd_bin(xfer_rd_bin),
+    .in_result_valid(in_result),
+    .out_result_valid(out_result),
+    .in_rd_valid(in_valid),
+    .out_rd_valid(out_valid),
+    .in_rd_cross_re(in_cross_re),
+    .in_rd_cross_im(in_cross_im),
+    .in_rd_power(in_power),
+    .in_rd_seq(in_seq),
+    .out_rd_cross_re(out_cross_re),
+    .out_rd_cross_im(out_cross_im),
+    .out_rd_power(out_power),
+    .out_rd_seq(out_seq)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign reg_rdata[12:10] = '0;
+
+  // HOST BRIDGE
+  logic [31:0] usb_data_in, usb_data_out;
+  logic [3:0] usb_be_in, usb_be_out;
+  logic usb_txe_in, usb_rxf_in;
+  logic usb_data_oe, usb_wr_out, usb_rd_out, usb_oe_out, usb_siwu_out, usb_reset_out;
+
+  usb_pins usb (
+    .clk_usb(clk_usb),
+    .rst_usb(rst_usb),
+    .usb_data(usb_data),
+    .usb_be(usb_be),
+    .usb_txe_n(usb_txe_n),
+    .usb_rxf_n(usb_rxf_n),
+    .usb_wr_n(usb_wr_n),
+    .usb_rd_n(usb_rd_n),
+    .usb_oe_n(usb_oe_n),
+    .usb_siwu_n(usb_siwu_n),
+    .usb_reset_n(usb_reset_n),
+    .usb_wakeup_n(usb_wakeup_n),
+    .data_in(usb_data_in),
+    .be_in(usb_be_in),
+    .txe_n(usb_txe_in),
+    .rxf_n(usb_rxf_in),
+    .data_out(usb_data_out),
+    .be_out(usb_be_out),
+    .data_oe(usb_data_oe),
+    .wr_n(usb_wr_out),
+    .rd_n(usb_rd_out),
+    .oe_n(usb_oe_out),
+    .siwu_n(usb_siwu_out),
+    .reset_n(usb_reset_out)
+  );
+
+  // The SDRAM capture and the sweep tables are not wired yet, so the SDRAM
+  // read port reports the SDRAM as not ready and the tables read 0.
+  /* verilator lint_off PINCONNECTEMPTY */
+  host_bridge #(.FFT_LOG2N(FFT_LOG2N)) host (
+    .clk_usb(clk_usb),
+    .rst_usb(rst_usb),
+    .usb_data_in(usb_data_in),
+    .usb_be_in(usb_be_in),
+    .usb_rxf_n(usb_rxf_in),
+    .usb_txe_n(usb_txe_in),
+    .usb_data_out(usb_data_out),
+    .usb_be_out(usb_be_out),
+    .usb_data_oe(usb_data_oe),
+    .usb_oe_n(usb_oe_out),
+    .usb_rd_n(usb_rd_out),
+    .usb_wr_n(usb_wr_out),
+    .usb_siwu_n(usb_siwu_out),
+    .usb_reset_n(usb_reset_out),
+    .soft_reset(soft_reset),
+    .sdram_ready(1'b0),
+    .read_request(),
+    .read_tag(),
+    .read_address(),
+    .read_count(),
+    .read_word_valid(1'b0),
+    .read_word_end(1'b0),
+    .read_word_tag(4'd0),
+    .read_word_data(32'd0),
+    .read_word_pop(),
+    .pll_lock(pll_lock),
+    .dco_present(dco_present),
+    .adc_up(adc_up),
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .reg_sel(reg_sel),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .offset_sel(),
+    .mask_sel(),
+    .table_addr(),
+    .table_rdata(32'd0),
+    .bus_active(),
+    .spectrum_rd_en(spectrum_rd_en),
+    .spectrum_bin(spectrum_bin),
+    .spectrum_valid(spectrum_valid),
+    .spectrum_cross_re(spectrum_cross_re),
+    .spectrum_cross_im(spectrum_cross_im),
+    .spectrum_power(spectrum_power),
+    .spectrum_hold(spectrum_hold),
+    .spectrum_hold_ack(spectrum_hold_ack)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // SDRAM
+  sdram_pins sdram (
+    .clk_sdram(clk_sdram),
+    .rst_sdram(rst_sdram),
+    .sdram_clk(sdram_clk),
+    .sdram_cke(sdram_cke),
+    .sdram_csn(sdram_csn),
+    .sdram_rasn(sdram_rasn),
+    .sdram_casn(sdram_casn),
+    .sdram_wen(sdram_wen),
+    .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm),
+    .sdram_dq(sdram_dq)
+  );
+
+  // LEDS
+  // A slow count of clk_proc blinks led[3], so a stopped processing clock is
+  // visible on the board.
+  logic [24:0] blink;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) blink <= '0;
+    else blink <= blink + 1'b1;
+
+  assign led = {blink[24], dac_running, adc_up[1], adc_up[0]};
+  assign status_led = {usb_pll_lock, !rst_proc, dco_present[1], dco_present[0], pll_lock};
+
+endmodule
