@@ -175,6 +175,14 @@ def run(arguments):
         for name in files:
             os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
             shutil.copy2(name, os.path.join(root, name))
+
+        # the check must pass on the clean copy, or a failure would prove nothing
+        baseline = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True)
+        if baseline.returncode != 0:
+            print(baseline.stdout[-2000:] + baseline.stderr[-2000:])
+            sys.exit("mutants: the check of fault %s fails on the clean design" % row["id"])
+        shutil.rmtree(os.path.join(root, "build"), ignore_errors=True)
+
         faulty = apply(root, row)
         result = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True)
         caught = result.returncode != 0

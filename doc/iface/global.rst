@@ -8,11 +8,12 @@ while clk_proc is stopped and can reset the other domains. Words 0x0007 to 0x003
 Word   Name      Access Contents
 ====== ========= ====== ==========================================================================
 0x0000 ID        R      0x4A544131
-0x0001 VERSION   R      [31:16] major, [15:0] minor, now 0x00010000
+0x0001 VERSION   R      [31:16] major, [15:0] minor, now 0x00010001
 0x0002 STATUS    R      domain and clock status, table below
 0x0003 CONTROL   RW     [4:0] soft reset levels: proc, adc0, adc1, dac, sdram (reset value 0)
 0x0004 SCRATCH   RW     any value (reset value 0)
-0x0005 EVENTS0   R, W0  [7:0] refused, [15:8] aborted, [23:16] timeouts, [31:24] late answers dropped
+0x0005 EVENTS0   R, W0  [7:0] refused, [15:8] aborted, [23:16] timeouts,
+                        [31:24] late answers and words dropped
 0x0006 EVENTS1   R, W0  [7:0] clk_proc losses, [15:8] words dropped for a byte enable,
                         [23:16] bad requests
 ====== ========= ====== ==========================================================================
@@ -31,7 +32,7 @@ Bit   STATUS field Meaning
 5     heartbeat    the clk_proc heartbeat changed within the last 64 clk_usb cycles
 6     proc_reset   rst_proc is asserted
 7     proc_up      clk_proc accepts accesses (see the host bridge)
-8     capture      the SDRAM capture is built (0 in this image)
+8     sdram_ready  the SDRAM is initialized and out of reset, so SDRAM reads are taken
 ===== ============ ==================================================================
 
 Every field is synchronized into clk_usb with two flops and may lag its source by three clk_usb cycles.

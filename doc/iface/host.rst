@@ -75,15 +75,21 @@ Opcode Command          Header bits [23:0]                       Argument word
 ====== ================ ======================================== ====================
 
 Header bits [31:28] hold the opcode and [27:24] the tag, which the host chooses and the bridge echoes. The
-bridge does not interpret the tag, so a host can reuse it. A spectrum read returns bins first_bin to
-first_bin + count - 1 of the accumulator of channel source (0 to 3), three words per bin in the order
-cross_re, cross_im and power. Each word is the top 32 bits of its signed 36-bit field (bits [35:4]). A
-spectrum read with source above 3, a count of 0, a first bin of 0, or a last bin above N/4 is refused with
-status 2.
+bridge does not interpret the tag, so a host can reuse it.
 
-An SDRAM read reads at most 32,768 words. A larger count could not be announced in the 16-bit length field of
-the response and is refused with status 2. The SDRAM capture is not built yet, so the bridge treats the SDRAM as
-owned by the capture and answers every valid SDRAM read with status 3 and no data.
+An SDRAM read returns count words from the start word address upward, wrapping from 0xFFFFFF to 0. Word k of
+a capture record is at word address k (capture registers). A read has at most 32,768 words, because a larger
+count could not be announced in the 16-bit length field of the response. A larger count, or a start address
+above 0xFFFFFF, is refused with status 2.
+
+A spectrum read returns bins first_bin to first_bin + count - 1 of the accumulator of channel source (0 to 3),
+three words per bin in the order cross_re, cross_im and power. A source above 3, a count of 0, a first bin of
+0, or a last bin above N/4 is refused with status 2. Each word is bits [35:4] of its signed 36-bit field,
+that is the field divided by 16 and rounded toward minus infinity. We checked this choice against the scaling
+of the accumulator. A field of an average of M frames with shift s stays within 2^35 - 2^(35-s) in magnitude,
+so bits [35:4] keep its sign and all of its upper bits, and only the lowest four are lost. A word times
+16 · 2^s (SCALING of the lane region) equals the sum of the unscaled products to within
+M · 2^(s-1) + 15 · 2^s. The power word is never negative.
 
 Responses
 ---------
@@ -91,17 +97,17 @@ Responses
 Every command except sync gets exactly one response. Its header word holds the opcode and tag of the command
 in [31:28] and [27:24], the status in [23:16] and the number of data words that follow in [15:0].
 
-====== ====================================================================================
+====== ====================================================================================================
 Status Meaning
-====== ====================================================================================
+====== ====================================================================================================
 0      ok
 1      refused, because the domain was down or in reset when the access would have entered it
 2      bad address, opcode, argument or count
-3      resource busy (SDRAM owned by the capture)
+3      resource busy: the SDRAM is held or requested by a capture, or the accumulator had no result to hold
 4      aborted, because the domain stopped or was reset while the access was in it
 5      timeout, because the domain stopped answering while it looked alive
 6      bridge reset notice (opcode 0, tag 0, no data)
-====== ====================================================================================
+====== ====================================================================================================
 
 ========= ==================================== ================
 Command   Status 0                             Any other status
@@ -113,23 +119,33 @@ spectrum  3 x count data words, then a trailer no data
 ========= ==================================== ================
 
 A register response is sent only when its access has finished, so its status is final. A write answered with
-status 4 or 5 may or may not have taken effect. A streamed read (SDRAM or spectrum) announces its length at the
-start, when only the acceptance is known, so its data are followed by a trailer word. The trailer repeats the
-opcode and tag, carries the final status in [23:16] (0, 4 or 5) and the number of data words that are real in
-[15:0]. When the domain stops or resets in the middle, the bridge pads the data with zero words up to the
-announced length, sends the trailer with status 4 and goes on with the next command.
+status 4 or 5 may or may not have taken effect.
+
+A streamed read (SDRAM or spectrum) sends its header when its first data word has reached the bridge. Until
+then the read can still be refused with status 3, or end with status 4 or 5, and such a response carries no
+data. After the header only the end of the read is open, so the data are followed by a trailer word. The
+trailer repeats the opcode and tag, carries the final status in [23:16] and the number of real data words in
+[15:0]. When a read ends early, the bridge pads the data with zero words up to the announced length before
+the trailer and goes on with the next command.
+
+============== ==================================================================================
+Trailer status Meaning
+============== ==================================================================================
+0              every announced word is real
+3              an SDRAM read was ended by a capture armed during the read
+4              the domain stopped or was reset during the read
+5              no word of the read arrived for 4,096 clk_usb cycles while the domain looked up
+============== ==================================================================================
 
 Order and collisions
 --------------------
 
 Commands are executed and answered strictly in the order received. A write followed by a read of the same
 address returns the written value. The global region is served in clk_usb, so its accesses never wait for
-clk_proc. A command addressed to clk_proc while that domain is down or in reset is refused with status 1
-before anything enters the crossing, and the next command is handled as usual. The bridge numbers its own
-accesses into clk_proc and drops any answer whose number is not the outstanding one, so a late answer is never
-taken for a later command. After an abort or a timeout the bridge treats clk_proc as down until that domain
-has been through a reset. If clk_proc went down without a reset (its heartbeat stopped while the PLL stayed
-locked), the bridge asks for that reset itself through the proc bit of its soft-reset output.
+clk_proc. A command addressed to a domain that is down or in reset is refused with status 1 before anything
+enters the crossing, and the next command is handled as usual. The bridge numbers its own accesses into each
+domain and drops any answer or word whose number is not the outstanding one, so a late answer is never taken
+for a later command.
 
 The clk_proc domain counts as up when all of these hold, as seen in clk_usb:
 
@@ -137,6 +153,38 @@ The clk_proc domain counts as up when all of these hold, as seen in clk_usb:
 - rst_proc is released,
 - the clk_proc heartbeat has changed within the last 64 clk_usb cycles,
 - the domain has been reset since it was last declared down.
+
+After an abort or a timeout of a clk_proc access the bridge treats clk_proc as down until that domain has been
+through a reset. If clk_proc went down without a reset (its heartbeat stopped while the PLL stayed locked),
+the bridge asks for that reset itself through the proc bit of its soft-reset output.
+
+The SDRAM counts as up while sdram_ready is high, that is from the end of its initialization until rst_sdram
+is asserted. A lost sample clock asserts rst_sdram, so it also takes the SDRAM down. A read that sees
+sdram_ready fall ends with status 4. A read is never repeated by the controller, and a word of an ended read
+carries an old tag, so the bridge forces no SDRAM reset after a timeout.
+
+SDRAM and capture
+~~~~~~~~~~~~~~~~~
+
+The SDRAM belongs to the capture from its arm until it has ended. An SDRAM read that finds a capture holding
+or requesting the SDRAM is answered with status 3 and no data. A capture armed during a read takes the SDRAM
+at once. The read then ends after the words already sent, with padding and a trailer of status 3. When an
+arm and a read reach the SDRAM controller in the same cycle, the arm wins. An arm written by the host through
+this bridge always lands between two reads, because the bridge takes one command at a time.
+
+Spectrum reads and accumulator swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it reads, the bridge raises spectrum_hold of the lane of the source and waits for spectrum_hold_ack of
+the accumulator to be read. That accumulator does not swap its buffers until the hold falls, so every word of
+one spectrum read belongs to one result. The hold falls after the last bin, when the read is cut short, and on
+rst_proc. While it is high, both accumulators of the lane drop any frame that would complete an average, so a
+spectrum read delays the next result of that lane by one frame (counted in DROPPED_FRAMES).
+
+The acknowledge comes once a result exists and any completing frame already on its way has been swapped in.
+If it has not come after 16 · N clk_proc cycles (65,536 cycles, 0.82 ms at N = 4096), the accumulator has no
+result and the read is answered with status 3 and no data. The clk_usb side allows 64 · N clk_usb cycles
+(2.6 ms) for the first word before it answers status 5.
 
 Bridge reset and sync
 ~~~~~~~~~~~~~~~~~~~~~
@@ -155,8 +203,9 @@ A word received with a byte enable clear is dropped and counted in the global ev
 Ports of the host bridge
 ------------------------
 
-host_bridge contains the clk_usb side, the clk_proc side and the register bus decoder. The clk_proc side
-drives the register ports of the units and one accumulator read port per channel.
+host_bridge contains the clk_usb side, the clk_proc side and the register bus decoder. The clk_usb side also
+drives the host read port of the SDRAM capture, and the clk_proc side the register ports of the units, the
+sweep tables and one accumulator read port per channel.
 
 ================================== ====== ======== ============================================================
 Port                               Dir    Clock    Use
@@ -167,38 +216,57 @@ usb_data_out, usb_be_out           out    clk_usb  to the output I/O registers
 usb_data_oe                        out    clk_usb  1 = the image drives usb_data and usb_be
 usb_oe_n, usb_rd_n, usb_wr_n       out    clk_usb  to the output I/O registers
 usb_siwu_n, usb_reset_n            out    clk_usb  constant 1
+soft_reset[4:0]                    out    clk_usb  levels: proc, adc0, adc1, dac, sdram
+sdram_ready                        in     clk_usb  from sdram_capture
+read_request                       out    clk_usb  held until the end entry of the read is taken
+read_tag[3:0], read_address[23:0], out    clk_usb  stable while read_request is high, count is words minus 1
+read_count[23:0]
+read_word_valid, read_word_end,    in     clk_usb  head of the read FIFO of sdram_capture
+read_word_tag[3:0],
+read_word_data[31:0]
+read_word_pop                      out    clk_usb  takes the head entry
 pll_lock, dco_present[1:0]         in     async    synchronized in clk_usb
 adc_up[1:0]                        in     clk_proc synchronized in clk_usb
 rst_proc                           in     async    also seen in clk_usb through its own synchronizer
-soft_reset[4:0]                    out    clk_usb  levels: proc, adc0, adc1, dac, sdram
 reg_sel[12:0]                      out    clk_proc one-cycle strobe per region (table below)
-reg_we, reg_addr[5:0], reg_wdata   out    clk_proc shared by every region
+reg_we, reg_addr[5:0], reg_wdata   out    clk_proc shared by every region and both tables
 reg_rdata[12:0][31:0]              in     clk_proc registered one cycle after the strobe
+offset_sel, mask_sel               out    clk_proc one-cycle strobe of the offset and the mask table
+table_addr[9:0]                    out    clk_proc word offset in the table, valid with either strobe
+table_rdata[31:0]                  in     clk_proc table read data, one cycle after the strobe
+bus_active                         out    clk_proc high in every cycle with any strobe of this bus
 spectrum_rd_en[3:0], spectrum_bin  out    clk_proc one accumulator read port per channel
 spectrum_valid[3:0]                in     clk_proc rd_valid of each accumulator read port
 spectrum_cross_re[3:0][35:0]       in     clk_proc rd_cross_re of each read port
 spectrum_cross_im[3:0][35:0]       in     clk_proc rd_cross_im of each read port
 spectrum_power[3:0][35:0]          in     clk_proc rd_power of each read port
+spectrum_hold[1:0]                 out    clk_proc hold of lane 0 and lane 1, registered
+spectrum_hold_ack[3:0]             in     clk_proc acknowledge of the accumulator of channel c
 ================================== ====== ======== ============================================================
 
 The bridge does not assume a fixed read latency. It issues one read at a time and waits for rd_valid, so an
 accumulator can delay the host while its own transfer unit uses the port. spectrum_bin is FFT_LOG2N - 2 bits
 wide, so bin N/4 appears on it as 0.
 
-===== ========== ============== ======
-Index Region     Word base      Status
-===== ========== ============== ======
-0     ADC0       0x0040         built
-1     ADC1       0x0080         built
-2-5   channel c  0x0100 + 0x40c built
-6-7   lane l     0x0200 + 0x40l built
-8     stimulus   0x0300         built
-9     transfer   0x0340         built
-10    sweep      0x0380         later
-11    capture    0x0400         later
-12    range      0x0440         later
-===== ========== ============== ======
+===== ========== ============== ====================================
+Index Region     Word base      Unit
+===== ========== ============== ====================================
+0     ADC0       0x0040         ADC capture 0
+1     ADC1       0x0080         ADC capture 1
+2-5   channel c  0x0100 + 0x40c timestamper and loop of channel c
+6-7   lane l     0x0200 + 0x40l framer, monitor and accumulators
+8     stimulus   0x0300         both stimulus generators
+9     transfer   0x0340         lane_transfer
+10    sweep      0x0380         sweep_unit registers
+11    capture    0x0400         sdram_capture
+12    range      0x0440         decimator_regs
+===== ========== ============== ====================================
 
-A region marked later answers status 2 until its unit is built (the REGIONS_BUILT parameter of reg_bus).
-The sweep offset table (0x1000 to 0x13FF) and the mask table (0x2000 to 0x20FF) are not decoded yet and answer
-status 2. Any address outside the map answers status 2 as well.
+The offset table (0x1000 to 0x13FF) is strobed with offset_sel and the mask table (0x2000 to 0x20FF) with
+mask_sel, both with table_addr = address[9:0]. Any address outside the map answers status 2.
+
+bus_active is the OR of all strobes of the bus (reg_sel, offset_sel and mask_sel), taken from one flop. The
+sweep unit writes the stimulus, range and lane regions through its own port only in a cycle in which
+bus_active is low, and the top then replaces reg_we, reg_addr and reg_wdata for that cycle. A bus read is
+not disturbed by such a write, because the unit has registered its read data in the cycle of the strobe and
+the bus takes it in the next one.

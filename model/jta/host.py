@@ -22,7 +22,12 @@ SYNC_WORD = 0x0053594E
 NOTICE_WORD = BRIDGE_RESET << 16
 GLOBAL_WORDS = 0x40
 SDRAM_READ_LIMIT = 32768
+SDRAM_WORDS = 1 << 24
 SPECTRUM_SHIFT = 4
+REGION_BASES = (0x0040, 0x0080, 0x0100, 0x0140, 0x0180, 0x01C0, 0x0200, 0x0240, 0x0300, 0x0340, 0x0380, 0x0400,
+                0x0440)
+OFFSET_TABLE = range(0x1000, 0x1400)
+MASK_TABLE = range(0x2000, 0x2100)
 
 
 def header(opcode, tag, low):
@@ -62,7 +67,7 @@ def has_trailer(opcode, status):
 
 
 def spectrum_field(value):
-    # top 32 bits of a signed 36-bit accumulator field
+    # top 32 bits of a signed 36-bit accumulator field, rounded toward minus infinity
     value = int(value) & ((1 << 36) - 1)
     return value >> SPECTRUM_SHIFT
 
@@ -124,7 +129,7 @@ def decode_responses(words):
 
 @dataclass
 class Domain:
-    up: bool = True           # clocked, out of reset and heartbeat seen
+    up: bool = True           # clocked, out of reset and heartbeat seen (clk_proc) or sdram_ready (SDRAM)
 
 
 class HostProtocol:
@@ -133,24 +138,28 @@ class HostProtocol:
     The constructor takes the build options. Registers of clk_proc units are a
     dictionary of word address to value (a missing mapped address reads 0), and
     `mapped` tells whether an address is decoded. The global region is served in
-    clk_usb and stays readable while clk_proc is down.
+    clk_usb and stays readable while clk_proc is down. `capture_owns` stands for
+    a capture that holds or requests the SDRAM, and `no_result` for the sources
+    whose accumulator has no result to hold.
     """
 
-    def __init__(self, fft_log2n=12, version=0x00010000):
+    def __init__(self, fft_log2n=12, version=0x00010001):
         self.bins = 1 << (fft_log2n - 2)
         self.version = version
         self.registers = {}
         self.proc = Domain()
+        self.sdram = Domain()
+        self.capture_owns = False
+        self.no_result = set()
         self.scratch = 0
         self.control = 0
 
     # REGION MAP
     @staticmethod
     def mapped(address):
-        if address < GLOBAL_WORDS:
+        if address < GLOBAL_WORDS or address in OFFSET_TABLE or address in MASK_TABLE:
             return True
-        base = address & ~0x3F
-        return base in (0x0040, 0x0080, 0x0100, 0x0140, 0x0180, 0x01C0, 0x0200, 0x0240, 0x0300, 0x0340)
+        return (address & ~0x3F) in REGION_BASES
 
     def global_read(self, address, status_word=0):
         return {0: 0x4A544131, 1: self.version, 2: status_word, 3: self.control, 4: self.scratch}.get(address, 0)
@@ -161,11 +170,12 @@ class HostProtocol:
         elif address == 4:
             self.scratch = data
 
-    def execute(self, words, spectrum=None, status_word=0):
+    def execute(self, words, spectrum=None, sdram=None, status_word=0):
         """Responses to a list of command words, with the domains as they stand.
 
         spectrum(source, first_bin, count) returns the data words of a spectrum
-        read (see spectrum_words).
+        read (see spectrum_words), and sdram(start, count) the words of an SDRAM
+        read in address order, wrapping at the end of the device.
         """
         responses = []
         position = 0
@@ -184,7 +194,7 @@ class HostProtocol:
             elif opcode == REGISTER_READ:
                 responses.append(self._read(tag, word & 0xFFFF, word >> 16 & 0xFF, status_word))
             elif opcode == SDRAM_READ:
-                responses.append(self._sdram(tag, argument, (word & 0xFFFFFF) + 1))
+                responses.append(self._sdram(tag, argument, (word & 0xFFFFFF) + 1, sdram))
             elif opcode == SPECTRUM_READ:
                 source, count = (word >> 20) & 0xF, word & 0xFFFFF
                 responses.append(self._spectrum(tag, source, argument, count, spectrum))
@@ -212,22 +222,28 @@ class HostProtocol:
             return Response(REGISTER_READ, tag, REFUSED)
         return Response(REGISTER_READ, tag, OK, [self.registers.get(address, 0)])
 
-    def _sdram(self, tag, start, count):
-        # the capture is not built, so the SDRAM always counts as owned by it
-        if count > SDRAM_READ_LIMIT:
+    def _sdram(self, tag, start, count, sdram):
+        if count > SDRAM_READ_LIMIT or start >= SDRAM_WORDS:
             return Response(SDRAM_READ, tag, BAD_REQUEST)
-        return Response(SDRAM_READ, tag, BUSY)
+        if not self.sdram.up:
+            return Response(SDRAM_READ, tag, REFUSED)
+        if self.capture_owns:
+            return Response(SDRAM_READ, tag, BUSY)
+        data = [int(w) for w in sdram(start, count)]
+        return Response(SDRAM_READ, tag, OK, data, OK, len(data))
 
     def _spectrum(self, tag, source, first_bin, count, spectrum):
         if source > 3 or count == 0 or first_bin < 1 or first_bin + count - 1 > self.bins:
             return Response(SPECTRUM_READ, tag, BAD_REQUEST)
         if not self.proc.up:
             return Response(SPECTRUM_READ, tag, REFUSED)
+        if source in self.no_result:
+            return Response(SPECTRUM_READ, tag, BUSY)
         data = [int(w) for w in spectrum(source, first_bin, count)]
         return Response(SPECTRUM_READ, tag, OK, data, OK, len(data))
 
 
-def aborted(response, delivered):
-    """The same streamed response cut off after `delivered` words by a domain stop."""
+def aborted(response, delivered, status=ABORTED):
+    """The same streamed response cut off after `delivered` words, padded and closed with `status`."""
     data = list(response.data[:delivered]) + [0] * (len(response.data) - delivered)
-    return Response(response.opcode, response.tag, response.status, data, ABORTED, delivered)
+    return Response(response.opcode, response.tag, response.status, data, status, delivered)

@@ -1,6 +1,6 @@
 // Global register region, served in clk_usb.
 module global_regs #(
-  parameter logic [31:0] VERSION = 32'h0001_0000
+  parameter logic [31:0] VERSION = 32'h0001_0001
 ) (
   input  logic clk,
   input  logic rst,
@@ -18,6 +18,7 @@ module global_regs #(
   input  logic heartbeat_alive,                 // clk_usb
   input  logic proc_reset,                      // clk_usb
   input  logic proc_up,                         // clk_usb
+  input  logic sdram_ready,                     // clk_usb
 
   // event pulses in clk_usb
   input  logic event_refused,
@@ -45,7 +46,7 @@ module global_regs #(
   );
 
   logic [31:0] status;
-  assign status = {23'd0, 1'b0, proc_up, proc_reset, heartbeat_alive, adc_sync, dco_sync, pll_lock_sync};
+  assign status = {23'd0, sdram_ready, proc_up, proc_reset, heartbeat_alive, adc_sync, dco_sync, pll_lock_sync};
 
   // EVENT COUNTERS
   logic [7:0] refused_count, aborted_count, timeout_count, late_count;

@@ -1,7 +1,6 @@
 // Host bridge: FT601-style FIFO bridge in clk_usb, register bus and spectrum reads in clk_proc.
 module host_bridge #(
-  parameter int FFT_LOG2N = 12,
-  parameter logic [12:0] REGIONS_BUILT = 13'h03FF
+  parameter int FFT_LOG2N = 12
 ) (
   // CLK_USB
   input  logic clk_usb,
@@ -20,6 +19,18 @@ module host_bridge #(
   output logic usb_reset_n,
   output logic [4:0] soft_reset,                // proc, adc0, adc1, dac, sdram
 
+  // SDRAM READ PORT, CLK_USB
+  input  logic sdram_ready,
+  output logic read_request,
+  output logic [3:0] read_tag,
+  output logic [23:0] read_address,
+  output logic [23:0] read_count,               // words minus 1
+  input  logic read_word_valid,
+  input  logic read_word_end,
+  input  logic [3:0] read_word_tag,
+  input  logic [31:0] read_word_data,
+  output logic read_word_pop,
+
   // STATUS, ANY CLOCK
   input  logic pll_lock,
   input  logic [1:0] dco_present,
@@ -33,12 +44,19 @@ module host_bridge #(
   output logic [5:0] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic [12:0][31:0] reg_rdata,
+  output logic offset_sel,
+  output logic mask_sel,
+  output logic [9:0] table_addr,
+  input  logic [31:0] table_rdata,
+  output logic bus_active,
   output logic [3:0] spectrum_rd_en,
   output logic [FFT_LOG2N-3:0] spectrum_bin,
   input  logic [3:0] spectrum_valid,
   input  logic [3:0][35:0] spectrum_cross_re,
   input  logic [3:0][35:0] spectrum_cross_im,
-  input  logic [3:0][35:0] spectrum_power
+  input  logic [3:0][35:0] spectrum_power,
+  output logic [1:0] spectrum_hold,
+  input  logic [3:0] spectrum_hold_ack
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -77,7 +95,9 @@ module host_bridge #(
     .request_valid, .request_tag, .request_kind, .request_address, .request_data,
     .request_source, .request_first, .request_count,
     .answer_valid, .answer_tag, .answer_error, .answer_data,
-    .word_valid(!word_empty), .word_data, .word_pop
+    .word_valid(!word_empty), .word_data, .word_pop,
+    .sdram_ready, .read_request, .read_tag, .read_address, .read_count,
+    .read_word_valid, .read_word_end, .read_word_tag, .read_word_data, .read_word_pop
   );
 
   // The writer checks the level before each bin and the reader pops only what
@@ -91,7 +111,7 @@ module host_bridge #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  host_proc #(.FFT_LOG2N(FFT_LOG2N), .REGIONS_BUILT(REGIONS_BUILT), .FIFO_DEPTH(FIFO_DEPTH)) proc (
+  host_proc #(.FFT_LOG2N(FFT_LOG2N), .FIFO_DEPTH(FIFO_DEPTH)) proc (
     .clk(clk_proc), .rst(rst_proc),
     .request_valid, .request_tag, .request_kind, .request_address, .request_data,
     .request_source, .request_first, .request_count,
@@ -99,8 +119,10 @@ module host_bridge #(
     .heartbeat,
     .word_write, .word_data(word_write_data), .word_ready, .word_level,
     .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
+    .offset_sel, .mask_sel, .table_addr, .table_rdata, .bus_active,
     .spectrum_rd_en, .spectrum_bin, .spectrum_valid,
-    .spectrum_cross_re, .spectrum_cross_im, .spectrum_power
+    .spectrum_cross_re, .spectrum_cross_im, .spectrum_power,
+    .spectrum_hold, .spectrum_hold_ack
   );
 
 endmodule

@@ -3,6 +3,7 @@ module host_engine #(
   parameter int FFT_LOG2N = 12,
   parameter int HEARTBEAT_LIMIT = 64,           // clk_usb cycles without a heartbeat change
   parameter int ANSWER_LIMIT = 4096,            // clk_usb cycles without progress
+  parameter int FIRST_LIMIT = 64 << FFT_LOG2N,  // clk_usb cycles to the first spectrum word
   parameter int RESET_PULSE = 16
 ) (
   input  logic clk,
@@ -44,7 +45,19 @@ module host_engine #(
   // spectrum words from clk_proc
   input  logic word_valid,
   input  logic [35:0] word_data,
-  output logic word_pop
+  output logic word_pop,
+
+  // SDRAM read port, fields stable while read_request is high
+  input  logic sdram_ready,
+  output logic read_request,
+  output logic [3:0] read_tag,
+  output logic [23:0] read_address,
+  output logic [23:0] read_count,
+  input  logic read_word_valid,
+  input  logic read_word_end,
+  input  logic [3:0] read_word_tag,
+  input  logic [31:0] read_word_data,
+  output logic read_word_pop
 );
 
   localparam int BINS = 1 << (FFT_LOG2N - 2);
@@ -70,7 +83,7 @@ module host_engine #(
 
   // ENGINE STATE
   typedef enum logic [3:0] {
-    NOTICE, HUNT, IDLE, ARGUMENT, CHECK, DECIDE, WAIT_ANSWER, HEADER, DATA, STREAM, PAD, TRAILER
+    NOTICE, HUNT, IDLE, ARGUMENT, CHECK, DECIDE, WAIT_ANSWER, FIRST, HEADER, DATA, STREAM, PAD, TRAILER
   } state_t;
 
   state_t state;
@@ -83,9 +96,12 @@ module host_engine #(
   logic reply_streams;
   logic [15:0] words_left;
   logic [15:0] words_real;
-  logic [$clog2(ANSWER_LIMIT)-1:0] wait_count;
-  logic cut_short;
+  logic [$clog2(FIRST_LIMIT)-1:0] wait_count;
+  logic long_wait;
   logic timed_out;
+  logic proc_cut;
+  logic sdram_cut;
+  logic cut_short;
 
   logic [3:0] opcode;
   logic [15:0] address;
@@ -96,6 +112,13 @@ module host_engine #(
   logic spectrum_refused;
   logic [15:0] spectrum_words;
   logic word_current;
+  logic sdram_bad;
+  logic sdram_refused;
+  logic [15:0] sdram_words;
+  logic stream_sdram;
+  logic spectrum_streaming;
+  logic sdram_streaming;
+  logic entry_current;
 
   logic reply_start;
   logic answer_last;
@@ -146,10 +169,10 @@ module host_engine #(
 
       // a domain that fell comes back only through a reset
       if (proc_reset_sync) needs_reset <= 1'b0;
-      else if (proc_fell || cut_short) needs_reset <= 1'b1;
+      else if (proc_fell || proc_cut) needs_reset <= 1'b1;
 
       if (proc_reset_sync) reset_pulse <= '0;
-      else if ((proc_fell || cut_short) && reset_pulse == 0) reset_pulse <= ($clog2(RESET_PULSE)+1)'(RESET_PULSE);
+      else if ((proc_fell || proc_cut) && reset_pulse == 0) reset_pulse <= ($clog2(RESET_PULSE)+1)'(RESET_PULSE);
       else if (reset_pulse != 0) reset_pulse <= reset_pulse - 1'b1;
     end
 
@@ -166,6 +189,7 @@ module host_engine #(
     .read_data(global_data),
     .pll_lock(pll_lock), .dco_present(dco_present), .adc_up(adc_up),
     .heartbeat_alive(heartbeat_alive), .proc_reset(proc_reset_sync), .proc_up(proc_up),
+    .sdram_ready(sdram_ready),
     .event_refused(event_refused), .event_aborted(event_aborted), .event_timeout(event_timeout),
     .event_late(event_late), .event_proc_loss(proc_fell), .event_partial_word(partial_word),
     .event_bad_request(event_bad),
@@ -182,64 +206,91 @@ module host_engine #(
   assign bin_count = header[19:0];
   assign spectrum_bad = source > 3 || bin_count == 0 || 32'(bin_count) > BINS || argument == 0
                         || argument > BINS || 33'(argument) + 33'(bin_count) - 33'd1 > 33'(BINS);
+  assign sdram_bad = header[23:0] >= 24'(SDRAM_READ_LIMIT) || argument[31:24] != 0;
   assign word_current = word_data[35:32] == request_tag;
-  assign timed_out = wait_count == '1;
-  assign cut_short = (state == WAIT_ANSWER || state == STREAM) && (!proc_up || timed_out);
+  assign entry_current = read_request && read_word_tag == read_tag;
+  assign stream_sdram = opcode == OP_SDRAM;
+  assign spectrum_streaming = state == STREAM && !stream_sdram;
+  assign sdram_streaming = state == STREAM && stream_sdram;
 
-  // range checks of a spectrum read, registered in CHECK
+  // The wait for the first spectrum word covers the accumulator hold, which
+  // can last a whole FFT latency, so it has a limit of its own. Both limits
+  // are compared a cycle late to keep the compares out of the decision path.
+  logic answer_expired;
+  logic first_expired;
+
+  always_ff @(posedge clk) begin
+    answer_expired <= wait_count >= $bits(wait_count)'(ANSWER_LIMIT - 1);
+    first_expired <= wait_count >= $bits(wait_count)'(FIRST_LIMIT - 1);
+  end
+
+  assign long_wait = state == FIRST && !stream_sdram;
+  assign timed_out = long_wait ? first_expired : answer_expired;
+  assign proc_cut = (state == WAIT_ANSWER || ((state == FIRST || state == STREAM) && !stream_sdram))
+                    && (!proc_up || timed_out);
+  assign sdram_cut = (state == FIRST || state == STREAM) && stream_sdram && (!sdram_ready || timed_out);
+  assign cut_short = proc_cut || sdram_cut;
+
+  // range checks and word counts, registered in CHECK
   always_ff @(posedge clk) begin
     spectrum_refused <= spectrum_bad;
     spectrum_words <= 16'({bin_count, 1'b0} + bin_count);
+    sdram_refused <= sdram_bad;
+    sdram_words <= header[15:0] + 16'd1;
   end
 
   assign command_ready = state == HUNT || state == IDLE || state == ARGUMENT;
 
   always_comb begin
-    response_valid = 1'b0;
-    response_data = '0;
-    word_pop = 1'b0;
     case (state)
-      NOTICE: begin
-        response_valid = 1'b1;
-        response_data = NOTICE_WORD;
-      end
-      HEADER: begin
-        response_valid = 1'b1;
-        response_data = {opcode, header[27:24], reply_status, reply_length};
-      end
-      DATA: begin
-        response_valid = 1'b1;
-        response_data = reply_data;
-      end
+      NOTICE: response_data = NOTICE_WORD;
+      HEADER: response_data = {opcode, header[27:24], reply_status, reply_length};
+      DATA: response_data = reply_data;
+      STREAM: response_data = stream_sdram ? read_word_data : word_data[31:0];
+      TRAILER: response_data = {opcode, header[27:24], reply_status, words_real};
+      default: response_data = '0;
+    endcase
+  end
+
+  always_comb begin
+    response_valid = 1'b0;
+    word_pop = 1'b0;
+    read_word_pop = 1'b0;
+    case (state)
+      NOTICE, HEADER, DATA, TRAILER: response_valid = 1'b1;
+      FIRST:
+        if (!cut_short && stream_sdram && read_word_valid && entry_current && read_word_end) read_word_pop = 1'b1;
       STREAM:
-        if (!cut_short && word_valid) begin
+        if (!cut_short && stream_sdram && read_word_valid) begin
+          if (entry_current && !read_word_end && words_left != 0) begin
+            response_valid = 1'b1;
+            read_word_pop = response_ready;
+          end else begin
+            read_word_pop = 1'b1;
+          end
+        end else if (!cut_short && !stream_sdram && word_valid) begin
           if (word_current && words_left != 0) begin
             response_valid = 1'b1;
-            response_data = word_data[31:0];
             word_pop = response_ready;
           end else begin
             word_pop = 1'b1;
           end
         end
-      PAD: begin
-        response_valid = words_left != 0;
-      end
-      TRAILER: begin
-        response_valid = 1'b1;
-        response_data = {opcode, header[27:24], reply_status, words_real};
-      end
+      PAD: response_valid = words_left != 0;
       default: ;
     endcase
     // Words of the outstanding access can arrive while its header still
-    // waits, so outside STREAM only words of ended accesses are dropped.
-    if (state != STREAM && word_valid && !(word_current && request_valid)) word_pop = 1'b1;
+    // waits, so outside its stream only words of ended accesses are dropped.
+    if (!spectrum_streaming && word_valid && !(word_current && request_valid)) word_pop = 1'b1;
+    if (!sdram_streaming && read_word_valid && !entry_current) read_word_pop = 1'b1;
   end
 
   assign global_access = state == DECIDE && (opcode == OP_WRITE || opcode == OP_READ) && !address_high
                          && address < 16'h0040;
   assign global_write = opcode == OP_WRITE;
 
-  assign event_late = (word_pop && !(state == STREAM && word_current && words_left != 0))
+  assign event_late = (word_pop && !(spectrum_streaming && word_current && words_left != 0))
+                      || (read_word_pop && !entry_current)
                       || (answer_sync && !answer_last && answer_tag != request_tag);
   assign event_refused = reply_start && reply_status == STATUS_REFUSED;
   assign event_aborted = cut_short && !timed_out;
@@ -274,13 +325,20 @@ module host_engine #(
       request_source <= '0;
       request_first <= '0;
       request_count <= '0;
+      read_request <= 1'b0;
+      read_tag <= '0;
+      read_address <= '0;
+      read_count <= '0;
       reply_start <= 1'b0;
       answer_last <= 1'b0;
     end else begin
       reply_start <= 1'b0;
       answer_last <= answer_sync;
 
-      if ((state == WAIT_ANSWER || state == STREAM) && proc_up && !(word_valid && word_current))
+      // progress is any entry of the current access
+      if ((state == WAIT_ANSWER || state == FIRST || state == STREAM)
+          && (stream_sdram ? sdram_ready && !(read_word_valid && entry_current)
+                           : proc_up && !(word_valid && word_current)))
         wait_count <= wait_count + 1'b1;
       else
         wait_count <= '0;
@@ -325,9 +383,18 @@ module host_engine #(
         DECIDE:
           if (reply_status == STATUS_BAD) reply(STATUS_BAD, 16'd0);
           else if (opcode == OP_SDRAM) begin
-            // the capture is not built, so the SDRAM counts as owned by it
-            if (header[23:0] >= 24'(SDRAM_READ_LIMIT)) reply(STATUS_BAD, 16'd0);
-            else reply(STATUS_BUSY, 16'd0);
+            if (sdram_refused) reply(STATUS_BAD, 16'd0);
+            else if (!sdram_ready) reply(STATUS_REFUSED, 16'd0);
+            else begin
+              read_request <= 1'b1;
+              read_tag <= read_tag + 1'b1;
+              read_address <= argument[23:0];
+              read_count <= header[23:0];
+              words_left <= sdram_words;
+              words_real <= '0;
+              reply_streams <= 1'b1;
+              state <= FIRST;
+            end
           end else if (opcode == OP_SPECTRUM) begin
             if (spectrum_refused) reply(STATUS_BAD, 16'd0);
             else if (!proc_up) reply(STATUS_REFUSED, 16'd0);
@@ -341,7 +408,7 @@ module host_engine #(
               words_left <= spectrum_words;
               words_real <= '0;
               reply_streams <= 1'b1;
-              reply(STATUS_OK, spectrum_words);
+              state <= FIRST;
             end
           end else if (address_high) reply(STATUS_BAD, 16'd0);
           else if (global_access) begin
@@ -369,10 +436,33 @@ module host_engine #(
             else reply(STATUS_OK, opcode == OP_READ ? 16'd1 : 16'd0);
           end
 
+        // A streamed read announces its length only when its first word is
+        // there. An end before any word is a refusal and carries no data.
+        FIRST:
+          if (cut_short) begin
+            request_valid <= 1'b0;
+            read_request <= 1'b0;
+            reply(timed_out ? STATUS_TIMEOUT : STATUS_ABORTED, 16'd0);
+          end else if (stream_sdram) begin
+            if (read_word_valid && entry_current) begin
+              if (read_word_end) begin
+                read_request <= 1'b0;
+                reply(STATUS_BUSY, 16'd0);
+              end else begin
+                reply(STATUS_OK, words_left);
+              end
+            end
+          end else if (word_valid && word_current) begin
+            reply(STATUS_OK, words_left);
+          end else if (answer_sync && answer_tag == request_tag && answer_error) begin
+            request_valid <= 1'b0;
+            reply(STATUS_BUSY, 16'd0);
+          end
+
         HEADER:
           if (response_ready) begin
-            if (reply_length != 0 && !reply_streams) state <= DATA;
-            else if (reply_streams) state <= STREAM;
+            if (reply_streams && reply_status == STATUS_OK) state <= STREAM;
+            else if (reply_length != 0 && !reply_streams) state <= DATA;
             else state <= IDLE;
           end
 
@@ -382,8 +472,20 @@ module host_engine #(
         STREAM:
           if (cut_short) begin
             request_valid <= 1'b0;
+            read_request <= 1'b0;
             reply_status <= timed_out ? STATUS_TIMEOUT : STATUS_ABORTED;
             state <= PAD;
+          end else if (stream_sdram) begin
+            if (read_word_valid && entry_current) begin
+              if (read_word_end) begin
+                read_request <= 1'b0;
+                reply_status <= read_word_data[7:0];
+                state <= PAD;
+              end else if (words_left != 0 && response_ready) begin
+                words_left <= words_left - 1'b1;
+                words_real <= words_real + 1'b1;
+              end
+            end
           end else if (word_valid && word_current && words_left != 0) begin
             if (response_ready) begin
               words_left <= words_left - 1'b1;

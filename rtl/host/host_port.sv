@@ -70,7 +70,6 @@ module host_port (
   logic word_refused;
   logic send;
 
-  assign response_ready = (response_write - commit_point) != 6'(RESPONSE_DEPTH);
   assign word_taken = write_history[2] && !usb_txe_n;
   assign word_refused = write_history[2] && usb_txe_n;
 
@@ -103,8 +102,13 @@ module host_port (
       response_write <= '0;
       send_point <= '0;
       commit_point <= '0;
+      response_ready <= 1'b0;
     end else begin
       if (response_valid && response_ready) response_write <= response_write + 1'b1;
+
+      // Registered, so it leaves one word of margin for the word written in
+      // the cycle it is computed.
+      response_ready <= (response_write - commit_point) < 6'(RESPONSE_DEPTH - 1);
 
       // resend after a refused word
       if (word_taken) commit_point <= commit_point + 1'b1;

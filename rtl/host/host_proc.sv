@@ -1,8 +1,8 @@
 // clk_proc half of the host crossing: register accesses and spectrum reads.
 module host_proc #(
   parameter int FFT_LOG2N = 12,
-  parameter logic [12:0] REGIONS_BUILT = 13'h03FF,
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 16,
+  parameter int HOLD_LIMIT = 16 << FFT_LOG2N    // clk_proc cycles to wait for spectrum_hold_ack
 ) (
   input  logic clk,
   input  logic rst,
@@ -37,14 +37,21 @@ module host_proc #(
   output logic [5:0] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic [12:0][31:0] reg_rdata,
+  output logic offset_sel,
+  output logic mask_sel,
+  output logic [9:0] table_addr,
+  input  logic [31:0] table_rdata,
+  output logic bus_active,
 
-  // accumulator read ports, one per channel
+  // accumulator read ports, one per channel, and the hold of each lane
   output logic [3:0] spectrum_rd_en,
   output logic [FFT_LOG2N-3:0] spectrum_bin,
   input  logic [3:0] spectrum_valid,
   input  logic [3:0][35:0] spectrum_cross_re,
   input  logic [3:0][35:0] spectrum_cross_im,
-  input  logic [3:0][35:0] spectrum_power
+  input  logic [3:0][35:0] spectrum_power,
+  output logic [1:0] spectrum_hold,
+  input  logic [3:0] spectrum_hold_ack
 );
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -73,22 +80,27 @@ module host_proc #(
   logic bus_error;
   logic [31:0] bus_read_data;
 
-  reg_bus #(.REGIONS_BUILT(REGIONS_BUILT)) bus (
+  reg_bus bus (
     .clk(clk), .rst(rst),
     .bus_valid(bus_valid), .bus_write(request_kind == KIND_WRITE), .bus_address(request_address),
     .bus_write_data(request_data),
     .bus_done(bus_done), .bus_error(bus_error), .bus_read_data(bus_read_data),
-    .reg_sel(reg_sel), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_rdata(reg_rdata)
+    .reg_sel(reg_sel), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_rdata(reg_rdata),
+    .offset_sel(offset_sel), .mask_sel(mask_sel), .table_addr(table_addr), .table_rdata(table_rdata),
+    .bus_active(bus_active)
   );
 
   // SEQUENCER
-  typedef enum logic [2:0] {IDLE, BUS, ISSUE, FETCH, PUSH, ANSWER} state_t;
+  // A spectrum read holds the lane of its source and reads only after that
+  // accumulator has acknowledged, so no buffer swap lands inside the burst.
+  typedef enum logic [2:0] {IDLE, BUS, HOLD, ISSUE, FETCH, PUSH, ANSWER} state_t;
   state_t state;
   logic [FFT_LOG2N-2:0] bins_left;
   logic [FFT_LOG2N-2:0] bin;
   logic [1:0] source;
   logic [1:0] field;
   logic [35:0] fields [3];
+  logic [$clog2(HOLD_LIMIT)-1:0] hold_count;
   logic room;
 
   // wait for room for a whole bin before reading it
@@ -116,9 +128,12 @@ module host_proc #(
       bin <= '0;
       source <= '0;
       field <= '0;
+      hold_count <= '0;
       spectrum_rd_en <= '0;
+      spectrum_hold <= '0;
     end else begin
       spectrum_rd_en <= '0;
+      if (!request_seen) spectrum_hold <= '0;
       case (state)
         IDLE:
           if (request_seen && !answer_valid) begin
@@ -127,7 +142,9 @@ module host_proc #(
               source <= request_source;
               bin <= request_first;
               bins_left <= request_count;
-              state <= ISSUE;
+              hold_count <= '0;
+              spectrum_hold[request_source[1]] <= 1'b1;
+              state <= HOLD;
             end else begin
               state <= BUS;
             end
@@ -141,9 +158,23 @@ module host_proc #(
             state <= ANSWER;
           end
 
+        // no acknowledge within the limit means no result, answered as an error
+        HOLD:
+          if (!request_seen) state <= IDLE;
+          else if (spectrum_hold_ack[source]) state <= ISSUE;
+          else if (hold_count == $clog2(HOLD_LIMIT)'(HOLD_LIMIT - 1)) begin
+            spectrum_hold <= '0;
+            answer_error <= 1'b1;
+            answer_valid <= 1'b1;
+            state <= ANSWER;
+          end else begin
+            hold_count <= hold_count + 1'b1;
+          end
+
         ISSUE:
           if (!request_seen) state <= IDLE;
           else if (bins_left == 0) begin
+            spectrum_hold <= '0;
             answer_error <= 1'b0;
             answer_valid <= 1'b1;
             state <= ANSWER;

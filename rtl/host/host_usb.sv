@@ -38,7 +38,18 @@ module host_usb #(
 
   input  logic word_valid,
   input  logic [35:0] word_data,
-  output logic word_pop
+  output logic word_pop,
+
+  input  logic sdram_ready,
+  output logic read_request,
+  output logic [3:0] read_tag,
+  output logic [23:0] read_address,
+  output logic [23:0] read_count,
+  input  logic read_word_valid,
+  input  logic read_word_end,
+  input  logic [3:0] read_word_tag,
+  input  logic [31:0] read_word_data,
+  output logic read_word_pop
 );
 
   logic command_valid;
@@ -65,7 +76,9 @@ module host_usb #(
     .request_valid, .request_tag, .request_kind, .request_address, .request_data,
     .request_source, .request_first, .request_count,
     .answer_valid, .answer_tag, .answer_error, .answer_data,
-    .word_valid, .word_data, .word_pop
+    .word_valid, .word_data, .word_pop,
+    .sdram_ready, .read_request, .read_tag, .read_address, .read_count,
+    .read_word_valid, .read_word_end, .read_word_tag, .read_word_data, .read_word_pop
   );
 
 endmodule

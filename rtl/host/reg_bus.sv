@@ -1,7 +1,5 @@
 // Register bus decoder of clk_proc.
-module reg_bus #(
-  parameter logic [12:0] REGIONS_BUILT = 13'h03FF  // sweep, capture and range come later
-) (
+module reg_bus (
   input  logic clk,
   input  logic rst,
 
@@ -19,60 +17,83 @@ module reg_bus #(
   output logic reg_we,
   output logic [5:0] reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [12:0][31:0] reg_rdata
+  input  logic [12:0][31:0] reg_rdata,
+
+  // sweep tables
+  output logic offset_sel,                      // 0x1000-0x13FF
+  output logic mask_sel,                        // 0x2000-0x20FF
+  output logic [9:0] table_addr,
+  input  logic [31:0] table_rdata,
+
+  output logic bus_active                       // any strobe of this bus
 );
 
   // REGION MAP
   // Index by the 64-word block of the address: ADC0, ADC1, channels 0-3,
   // lanes 0-1, stimulus, transfer, sweep, capture, range.
-  function automatic logic [4:0] region_of(input logic [9:0] block);
+  function automatic logic [3:0] region_of(input logic [9:0] block);
     case (block)
-      10'h001: return 5'd0;
-      10'h002: return 5'd1;
-      10'h004: return 5'd2;
-      10'h005: return 5'd3;
-      10'h006: return 5'd4;
-      10'h007: return 5'd5;
-      10'h008: return 5'd6;
-      10'h009: return 5'd7;
-      10'h00C: return 5'd8;
-      10'h00D: return 5'd9;
-      10'h00E: return 5'd10;
-      10'h010: return 5'd11;
-      10'h011: return 5'd12;
-      default: return 5'd31;
+      10'h001: return 4'd0;
+      10'h002: return 4'd1;
+      10'h004: return 4'd2;
+      10'h005: return 4'd3;
+      10'h006: return 4'd4;
+      10'h007: return 4'd5;
+      10'h008: return 4'd6;
+      10'h009: return 4'd7;
+      10'h00C: return 4'd8;
+      10'h00D: return 4'd9;
+      10'h00E: return 4'd10;
+      10'h010: return 4'd11;
+      10'h011: return 4'd12;
+      default: return 4'd15;
     endcase
   endfunction
 
-  logic [4:0] region;
+  logic [3:0] region;
+  logic region_hit;
+  logic offset_hit;
+  logic mask_hit;
   logic hit;
 
   assign region = region_of(bus_address[15:6]);
-  assign hit = region != 5'd31 && REGIONS_BUILT[region[3:0]];
+  assign region_hit = region != 4'd15;
+  assign offset_hit = bus_address[15:10] == 6'b000100;
+  assign mask_hit = bus_address[15:8] == 8'h20;
+  assign hit = region_hit || offset_hit || mask_hit;
 
   // STROBE
   logic [3:0] selected;
+  logic table_selected;
   logic pending;
   logic pending_miss;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reg_sel <= '0;
+      offset_sel <= 1'b0;
+      mask_sel <= 1'b0;
+      bus_active <= 1'b0;
       pending <= 1'b0;
       pending_miss <= 1'b0;
     end else begin
       reg_sel <= '0;
-      if (bus_valid && hit) reg_sel[region[3:0]] <= 1'b1;
+      if (bus_valid && region_hit) reg_sel[region] <= 1'b1;
+      offset_sel <= bus_valid && offset_hit;
+      mask_sel <= bus_valid && mask_hit;
+      bus_active <= bus_valid && hit;
       pending <= bus_valid;
       pending_miss <= bus_valid && !hit;
     end
 
   always_ff @(posedge clk)
     if (bus_valid) begin
-      selected <= region[3:0];
+      selected <= region;
+      table_selected <= !region_hit;
       reg_we <= bus_write;
       reg_addr <= bus_address[5:0];
       reg_wdata <= bus_write_data;
+      table_addr <= bus_address[9:0];
     end
 
   // GATHER
@@ -93,6 +114,10 @@ module reg_bus #(
     end
 
   always_ff @(posedge clk)
-    if (gather) bus_read_data <= gather_miss ? 32'd0 : reg_rdata[selected];
+    if (gather) begin
+      if (gather_miss) bus_read_data <= '0;
+      else if (table_selected) bus_read_data <= table_rdata;
+      else bus_read_data <= reg_rdata[selected];
+    end
 
 endmodule

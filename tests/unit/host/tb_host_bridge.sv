@@ -18,24 +18,30 @@ module tb_host_bridge;
   endtask
 
   // CLOCKS
-  logic clk_usb = 0, clk_proc = 0;
+  logic clk_usb = 0, clk_proc = 0, clk_sdram = 0, clk_sdram_rd = 0;
   logic proc_running = 1;
+  logic sdram_running = 1;
 
   always #5 clk_usb = ~clk_usb;
   always #6.25 if (proc_running) clk_proc = ~clk_proc;
+  always #5.05 if (sdram_running) clk_sdram = ~clk_sdram;
+  always @(clk_sdram) clk_sdram_rd <= #7.5 clk_sdram;
 
   // RESETS
   // rst_proc follows the top: asserted at once by a soft reset, a lost PLL or
   // the script, and released on clk_proc.
   logic usb_reset_request = 1;
   logic proc_reset_request = 1;
+  logic sdram_reset_request = 1;
   logic pll_lock = 1;
-  logic rst_usb, rst_proc;
+  logic rst_usb, rst_proc, rst_sdram;
   logic [4:0] soft_reset;
 
   reset_sync usb_reset (.clk(clk_usb), .rst_in(usb_reset_request), .rst_out(rst_usb));
   reset_sync proc_reset (.clk(clk_proc), .rst_in(proc_reset_request || soft_reset[0] || !pll_lock),
                          .rst_out(rst_proc));
+  reset_sync sdram_reset (.clk(clk_sdram), .rst_in(sdram_reset_request || soft_reset[4] || !pll_lock),
+                          .rst_out(rst_sdram));
 
   // DEVICE UNDER TEST
   logic [31:0] usb_data_in, usb_data_out;
@@ -50,43 +56,165 @@ module tb_host_bridge;
   logic [FFT_LOG2N-3:0] spectrum_bin;
   logic [3:0] spectrum_valid;
   logic [3:0][35:0] spectrum_cross_re, spectrum_cross_im, spectrum_power;
+  logic [1:0] spectrum_hold;
+  logic [3:0] spectrum_hold_ack;
+  logic offset_sel, mask_sel, bus_active;
+  logic [9:0] table_addr;
+  logic [31:0] table_rdata;
+  logic sdram_ready, read_request, read_word_valid, read_word_end, read_word_pop;
+  logic [3:0] read_tag, read_word_tag;
+  logic [23:0] read_address, read_count;
+  logic [31:0] read_word_data;
 
   host_bridge #(.FFT_LOG2N(FFT_LOG2N)) dut (
     .clk_usb, .rst_usb,
     .usb_data_in, .usb_be_in, .usb_rxf_n, .usb_txe_n,
     .usb_data_out, .usb_be_out, .usb_data_oe, .usb_oe_n, .usb_rd_n, .usb_wr_n, .usb_siwu_n, .usb_reset_n,
     .soft_reset,
+    .sdram_ready, .read_request, .read_tag, .read_address, .read_count,
+    .read_word_valid, .read_word_end, .read_word_tag, .read_word_data, .read_word_pop,
     .pll_lock, .dco_present(2'b11), .adc_up(2'b11),
     .clk_proc, .rst_proc,
     .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
+    .offset_sel, .mask_sel, .table_addr, .table_rdata, .bus_active,
     .spectrum_rd_en, .spectrum_bin, .spectrum_valid,
-    .spectrum_cross_re, .spectrum_cross_im, .spectrum_power
+    .spectrum_cross_re, .spectrum_cross_im, .spectrum_power,
+    .spectrum_hold, .spectrum_hold_ack
   );
 
   // REGISTER UNITS
-  // Ten regions of 64 words each, with no reset so that a late or repeated
-  // write stays visible. Word 63 of the transfer region counts the writes.
-  logic [31:0] unit_memory [10][64];
+  // Twelve regions of 64 words each and the two sweep tables, with no reset
+  // so that a late or repeated write stays visible. Word 63 of the transfer
+  // region counts the writes. Region 11 is the real SDRAM capture.
+  logic [31:0] unit_memory [13][64];
+  logic [31:0] offset_table [1024];
+  logic [31:0] mask_table [256];
   int write_count = 0;
+  logic [31:0] capture_rdata;
 
-  initial
-    for (int region = 0; region < 10; region++)
+  initial begin
+    for (int region = 0; region < 13; region++)
       for (int offset = 0; offset < 64; offset++)
         unit_memory[region][offset] = 32'hA500_0000 ^ (region << 8) ^ offset;
+    for (int index = 0; index < 1024; index++) offset_table[index] = 32'hC100_0000 ^ index;
+    for (int index = 0; index < 256; index++) mask_table[index] = 32'hC200_0000 ^ index;
+  end
+
+  always @(posedge clk_proc)
+    if ((|reg_sel || offset_sel || mask_sel) && reg_we) write_count <= write_count + 1;
+
+  logic [31:0] unit_rdata [13];
 
   for (genvar region = 0; region < 13; region++) begin : units
     always @(posedge clk_proc) begin
-      if (reg_sel[region] && region < 10) begin
-        if (reg_we) begin
-          write_count <= write_count + 1;
-          if (!(region == 9 && reg_addr == 63)) unit_memory[region][reg_addr] <= reg_wdata;
-        end
-        reg_rdata[region] <= (region == 9 && reg_addr == 63) ? write_count : unit_memory[region][reg_addr];
-      end else if (reg_sel[region]) begin
-        fail($sformatf("strobe of region %0d, which is not built", region));
+      if (reg_sel[region]) begin
+        if (reg_we && !(region == 9 && reg_addr == 63)) unit_memory[region][reg_addr] <= reg_wdata;
+        unit_rdata[region] <= (region == 9 && reg_addr == 63) ? write_count : unit_memory[region][reg_addr];
       end
       if (reg_sel[region] && rst_proc) fail("register strobe during rst_proc");
     end
+    assign reg_rdata[region] = region == 11 ? capture_rdata : unit_rdata[region];
+  end
+
+  logic table_read = 0;
+  logic [31:0] table_word;
+
+  always @(posedge clk_proc) begin
+    if (offset_sel && reg_we) offset_table[table_addr] <= reg_wdata;
+    if (mask_sel && reg_we) mask_table[table_addr[7:0]] <= reg_wdata;
+    if (mask_sel && table_addr[9:8] != 0) fail("mask table strobe outside 0x2000-0x20FF");
+    table_read <= (offset_sel || mask_sel) && !reg_we;
+    table_word <= offset_sel ? offset_table[table_addr] : mask_table[table_addr[7:0]];
+    if ((offset_sel || mask_sel) && rst_proc) fail("table strobe during rst_proc");
+    if (bus_active !== (|reg_sel || offset_sel || mask_sel)) fail("bus_active differs from the strobes");
+    if (int'(|reg_sel) + int'(offset_sel) + int'(mask_sel) > 1 || (reg_sel & (reg_sel - 1'b1)) != 0)
+      fail("two strobes at once");
+  end
+
+  assign table_rdata = table_read ? table_word : 32'd0;
+
+  // SDRAM CAPTURE AND DEVICE
+  // The capture arm can also be poked straight into its register port, so
+  // that it lands inside a host read.
+  logic capture_poke = 0;
+  logic poke_now = 0;
+  wire sdram_clk, sdram_cke, sdram_csn, sdram_rasn, sdram_casn, sdram_wen;
+  wire [1:0] sdram_ba;
+  wire [12:0] sdram_a;
+  wire [3:0] sdram_dqm;
+  wire [31:0] dq_fpga;
+
+  always @(posedge clk_proc) begin
+    poke_now <= capture_poke && !reg_sel[11];
+    if (capture_poke && !reg_sel[11]) capture_poke = 0;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sdram_capture #(.INIT_CYCLES(2000)) capture (
+    .clk_proc, .rst_proc,
+    .reg_sel(reg_sel[11] || poke_now), .reg_we(poke_now || reg_we), .reg_addr(poke_now ? 6'd0 : reg_addr),
+    .reg_wdata(poke_now ? 32'h10 : reg_wdata), .reg_rdata(capture_rdata),
+    .lane_valid('0), .lane_tie('0), .lane_ideal('0), .lane_ok('0), .chan_ok('1), .frame_arm('0),
+    .frame_start('0),
+    .clk_usb, .rst_usb, .sdram_ready, .read_request, .read_tag, .read_address, .read_count,
+    .read_word_valid, .read_word_end, .read_word_tag, .read_word_data, .read_word_pop,
+    .clk_sdram, .clk_sdram_rd, .rst_sdram,
+    .sdram_clk, .sdram_cke, .sdram_csn, .sdram_rasn, .sdram_casn, .sdram_wen, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq(dq_fpga)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire m_clk, m_cke, m_csn, m_rasn, m_casn, m_wen;
+  wire [1:0] m_ba;
+  wire [12:0] m_a;
+  wire [3:0] m_dqm;
+  wire [31:0] dq_memory;
+  wire fpga_drives;
+  wire memory_driving;
+
+  assign #3 {m_clk, m_cke, m_csn, m_rasn, m_casn, m_wen, m_ba, m_a, m_dqm}
+    = {sdram_clk, sdram_cke, sdram_csn, sdram_rasn, sdram_casn, sdram_wen, sdram_ba, sdram_a, sdram_dqm};
+  assign #3 fpga_drives = !capture.pins.dq_pad_hiz[0];
+  assign #3 dq_memory = !capture.pins.dq_pad_hiz[0] ? dq_fpga : 32'hzzzz_zzzz;
+  assign #0.5 dq_fpga = memory_driving ? dq_memory : 32'hzzzz_zzzz;
+
+  // A stopped clk_sdram would miss refreshes, which this bench provokes on
+  // purpose, so the refresh interval is not checked here.
+  sdram_model #(.POWER_UP(20_000_000), .T_REF(64'd1_000_000_000_000)) memory (
+    .clk(m_clk), .cke(m_cke), .csn(m_csn), .rasn(m_rasn), .casn(m_casn), .wen(m_wen),
+    .ba(m_ba), .a(m_a), .dqm(m_dqm), .dq(dq_memory), .driving(memory_driving)
+  );
+
+  always @(fpga_drives or memory_driving)
+    if (fpga_drives && memory_driving) fail("two drivers on sdram_dq");
+
+  // Every initialization loses the contents, so the words that the host reads
+  // are stored again: addresses 0 to 32767 and the last 64 of the device.
+  function automatic logic [31:0] sdram_word(input logic [23:0] address);
+    return 32'(address * 32'h9E37_79B1) ^ 32'h0F0F_5A5A;
+  endfunction
+
+  always @(posedge capture.init_done) begin
+    for (int index = 0; index < 32768; index++) begin
+      memory.memory[index] = sdram_word(24'(index));
+      memory.memory_high[index] = 8'd0;
+      memory.memory_written[index] = 1;
+    end
+    for (int index = 16'hFFC0; index < 65536; index++) begin
+      memory.memory[index] = sdram_word({8'hFF, 16'(index)});
+      memory.memory_high[index] = 8'hFF;
+      memory.memory_written[index] = 1;
+    end
+  end
+
+  // read request fields stay stable while the request is high
+  logic read_request_last = 0;
+  logic [51:0] read_fields_last;
+  always @(posedge clk_usb) begin
+    read_request_last <= read_request;
+    read_fields_last <= {read_tag, read_address, read_count};
+    if (read_request && read_request_last && {read_tag, read_address, read_count} != read_fields_last)
+      fail("read request fields changed while the request was high");
   end
 
   // ACCUMULATOR READ PORTS
@@ -100,7 +228,28 @@ module tb_host_bridge;
     return 36'(longint'(bin) * longint'(bin) * 64'sd1000 + longint'(channel));
   endfunction
 
+  // The acknowledge comes 1 to 40 cycles after the hold, as for a completing
+  // frame still in flight, and never for a channel without a result.
+  logic [3:0] no_result = '0;
+
+  always @(posedge clk_proc)
+    if (spectrum_hold != 0 && (dut.proc.state == dut.proc.IDLE || dut.proc.state == dut.proc.ANSWER))
+      fail("lane hold outside a spectrum read");
+
   for (genvar channel = 0; channel < 4; channel++) begin : accumulators
+    int ack_wait;
+    always @(posedge clk_proc) begin
+      if (rst_proc || !spectrum_hold[channel / 2]) begin
+        spectrum_hold_ack[channel] <= 1'b0;
+        ack_wait <= $urandom_range(1, 40);
+      end else if (!no_result[channel]) begin
+        if (ack_wait == 0) spectrum_hold_ack[channel] <= 1'b1;
+        else ack_wait <= ack_wait - 1;
+      end
+      if (spectrum_rd_en[channel] && !(spectrum_hold[channel / 2] && spectrum_hold_ack[channel]))
+        fail($sformatf("accumulator %0d read without an acknowledged hold", channel));
+    end
+
     logic [1:0] pending;
     logic [FFT_LOG2N-3:0] bin_delay [2];
     always_ff @(posedge clk_proc) begin
@@ -207,7 +356,7 @@ module tb_host_bridge;
   end
 
   task automatic disturb(input string action);
-    $fdisplay(out_file, "E %s", action);
+    $fdisplay(out_file, "E %s %0t", action, $time);
     if (action == "proc_stop") proc_running = 0;
     else if (action == "proc_start") proc_running = 1;
     else if (action == "proc_reset") proc_reset_request = 1;
@@ -223,16 +372,37 @@ module tb_host_bridge;
       end join_none
     else if (action == "usb_reset") usb_reset_request = 1;
     else if (action == "usb_release") usb_reset_request = 0;
-    else if (action == "pll_lose") begin pll_lock = 0; proc_running = 0; end
-    else if (action == "pll_lock") begin proc_running = 1; pll_lock = 1; end
+    // Pins of the SDRAM change on a reset without a clock edge, so the resets
+    // and stops are placed on a rising edge of clk_sdram, half a cycle from
+    // the rising edge of the forwarded clock.
+    else if (action == "pll_lose")
+      fork begin
+        @(posedge clk_sdram);
+        pll_lock = 0;
+        proc_running = 0;
+        sdram_running = 0;
+      end join_none
+    else if (action == "pll_lock") begin proc_running = 1; sdram_running = 1; pll_lock = 1; end
+    else if (action == "sdram_pulse")
+      fork begin
+        @(posedge clk_sdram);
+        sdram_reset_request = 1;
+        repeat (40) @(posedge clk_usb);
+        sdram_reset_request = 0;
+      end join_none
+    else if (action == "sdram_stop") fork begin @(posedge clk_sdram); sdram_running = 0; end join_none
+    else if (action == "sdram_start") sdram_running = 1;
+    else if (action == "capture_arm") capture_poke = 1;
     else fail({"unknown action ", action});
   endtask
 
   // counted in the words that the engine has passed on from the next stream
   logic [3:0] trigger_tag;
+  logic [3:0] trigger_read_tag;
   always @(posedge clk_usb)
     if (trigger_words >= 0 && dut.usb.engine.state == dut.usb.engine.STREAM
-        && dut.request_tag != trigger_tag && dut.usb.engine.words_real >= trigger_words) begin
+        && (dut.request_tag != trigger_tag || read_tag != trigger_read_tag)
+        && dut.usb.engine.words_real >= trigger_words) begin
       trigger_words = -1;
       disturb(trigger_action);
     end
@@ -265,6 +435,7 @@ module tb_host_bridge;
     repeat (4) @(posedge clk_usb);
     usb_reset_request = 0;
     proc_reset_request = 0;
+    sdram_reset_request = 0;
 
     while (!$feof(file)) begin
       code = $fscanf(file, "%s", operation);
@@ -307,6 +478,43 @@ module tb_host_bridge;
         end
         if (deadline == 0) fail("rst_proc never released");
       end
+      else if (operation == "settle") begin
+        // every command answered and the bus quiet
+        deadline = 400000;
+        value = 0;
+        while (value < 100 && deadline > 0) begin
+          @(posedge clk_usb);
+          deadline--;
+          if (rx_queue.size() == 0 && dut.usb.engine.state == dut.usb.engine.IDLE && pin_wr_n
+              && dut.usb.port.send_point == dut.usb.port.response_write) value++;
+          else value = 0;
+        end
+        if (deadline == 0) fail("the bridge never settled");
+      end
+      else if (operation == "wait_trigger") begin
+        deadline = 400000;
+        while (trigger_words >= 0 && deadline > 0) begin
+          @(posedge clk_usb);
+          deadline--;
+        end
+        if (deadline == 0) fail("the trigger never fired");
+      end
+      else if (operation == "wait_sdram_ready") begin
+        deadline = 200000;
+        while (!sdram_ready && deadline > 0) begin
+          @(posedge clk_usb);
+          deadline--;
+        end
+        if (deadline == 0) fail("the SDRAM never became ready");
+      end
+      else if (operation == "no_result") begin
+        code = $fscanf(file, "%d", value);
+        no_result[value] = 1;
+      end
+      else if (operation == "result") begin
+        code = $fscanf(file, "%d", value);
+        no_result[value] = 0;
+      end
       else if (operation == "wait_release") begin
         // the queued words reach the bridge as soon as rst_usb falls
         while (rst_usb) @(posedge clk_usb);
@@ -319,6 +527,7 @@ module tb_host_bridge;
         code = $fscanf(file, "%d %s", value, text);
         trigger_action = text;
         trigger_tag = dut.request_tag;
+        trigger_read_tag = read_tag;
         trigger_words = value;
       end
       else if (operation == "stop_on_request") stop_on_request = 1;
@@ -328,7 +537,7 @@ module tb_host_bridge;
       end
       else if (operation == "mark") begin
         code = $fscanf(file, "%s", text);
-        $fdisplay(out_file, "M %s %0d", text, received);
+        $fdisplay(out_file, "M %s %0d %0t", text, received, $time);
       end
       else fail({"unknown script operation ", operation});
     end
@@ -336,7 +545,7 @@ module tb_host_bridge;
     repeat (50) @(posedge clk_usb);
     $fdisplay(out_file, "C writes %0d", write_count);
     $fdisplay(out_file, "C refused %0d", refused_words);
-    $fdisplay(out_file, "D errors %0d", errors);
+    $fdisplay(out_file, "D errors %0d sdram %0d", errors, memory.errors);
     $fclose(out_file);
     $finish;
   end

@@ -10,25 +10,40 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from jta import host  # noqa: E402
 
-BUILD = ROOT / "build" / "host" / "unit"
+BUILD = ROOT / "build" / "hostint" / "unit"
 FFT_LOG2N = 8
 BINS = 1 << (FFT_LOG2N - 2)
 SOURCES = [
     ROOT / "rtl/common/reset_sync.sv",
     ROOT / "rtl/common/sync_level.sv",
     ROOT / "rtl/common/async_fifo.sv",
+    *sorted((ROOT / "rtl/sdram").glob("*.sv")),
     *sorted((ROOT / "rtl/host").glob("*.sv")),
+    *[ROOT / "sim/primitives" / f"{name}.v" for name in ("OFS1P3DX", "OFS1P3BX", "IFS1P3DX", "BB", "ODDRX1F")],
+    ROOT / "tests/unit/sdram/sdram_model.sv",
     Path(__file__).with_name("tb_host_bridge.sv"),
 ]
 COUNTER = 0x037F                  # testbench register that counts executed writes
-STATUS_UP = 0xBF                  # PLL locked, DCO and ADC up, heartbeat, clk_proc up
-STATUS_PLL_LOST = 0x5E            # DCO and ADC up, clk_proc in reset
+STATUS_UP = 0x1BF                 # PLL locked, DCO and ADC up, heartbeat, clk_proc up, SDRAM ready
+STATUS_PLL_LOST = 0x5E            # DCO and ADC up, clk_proc in reset, SDRAM not ready
+REGIONS = {0x0040: 0, 0x0080: 1, 0x0100: 2, 0x0140: 3, 0x0180: 4, 0x01C0: 5, 0x0200: 6, 0x0240: 7,
+           0x0300: 8, 0x0340: 9, 0x0380: 10, 0x0440: 12}
+CAPTURE_CONTROL = 0x0400          # the real capture, armed with [4] and disarmed with [5]
+CAPTURE_STATUS = 0x0402
 
 
 def pattern(address):
-    region = {0x0040: 0, 0x0080: 1, 0x0100: 2, 0x0140: 3, 0x0180: 4, 0x01C0: 5,
-              0x0200: 6, 0x0240: 7, 0x0300: 8, 0x0340: 9}[address & ~0x3F]
-    return 0xA5000000 ^ (region << 8) ^ (address & 0x3F)
+    if address in host.OFFSET_TABLE:
+        return 0xC1000000 ^ (address & 0x3FF)
+    if address in host.MASK_TABLE:
+        return 0xC2000000 ^ (address & 0xFF)
+    return 0xA5000000 ^ (REGIONS[address & ~0x3F] << 8) ^ (address & 0x3F)
+
+
+def sdram(start, count):
+    """Words that the testbench stores in the SDRAM model after every initialization."""
+    addresses = [(start + index) % host.SDRAM_WORDS for index in range(count)]
+    return [((address * 0x9E3779B1) & 0xFFFFFFFF) ^ 0x0F0F5A5A for address in addresses]
 
 
 def field(value):
@@ -74,6 +89,7 @@ class Session:
     def write(self, address, data, statuses=(host.OK,)):
         tag = self.next_tag()
         self.send(host.register_write(tag, address, data))
+        memory = (address & ~0x3F) in REGIONS or address in host.OFFSET_TABLE or address in host.MASK_TABLE
 
         def check(response, address=address, data=data, statuses=statuses):
             assert (response.opcode, response.tag) == (host.REGISTER_WRITE, tag)
@@ -82,14 +98,16 @@ class Session:
             if address < 0x40:
                 return
             if response.status == host.OK:
-                self.values[address] = {data}
+                if memory:
+                    self.values[address] = {data}
                 self.ok_writes += 1
             elif response.status in (host.ABORTED, host.TIMEOUT):
-                self.possible(address).add(data)
+                if memory:
+                    self.possible(address).add(data)
                 self.uncertain_writes += 1
         self.expected.append(check)
 
-    def read(self, address, statuses=(host.OK,), value=None):
+    def read(self, address, statuses=(host.OK,), value=None, test=None):
         tag = self.next_tag()
         self.send(host.register_read(tag, address))
 
@@ -100,7 +118,9 @@ class Session:
                 assert not response.data
                 return
             assert len(response.data) == 1
-            if value is not None:
+            if test is not None:
+                assert test(response.data[0]), f"read {address:04x}: {response.data[0]:08x}"
+            elif value is not None:
                 assert response.data[0] == value, f"read {address:04x}: {response.data[0]:08x}"
             elif address >= 0x40 and address != COUNTER:
                 assert response.data[0] in self.possible(address), \
@@ -108,13 +128,17 @@ class Session:
                 self.values[address] = {response.data[0]}
         self.expected.append(check)
 
-    def spectrum_read(self, source, first_bin, count, aborted=False):
+    def spectrum_read(self, source, first_bin, count, aborted=False, status=host.OK):
         tag = self.next_tag()
         self.send(host.spectrum_read(tag, source, first_bin, count))
         words = [int(w) for w in spectrum(source, first_bin, count)]
 
         def check(response, aborted=aborted):
-            assert (response.opcode, response.tag, response.status) == (host.SPECTRUM_READ, tag, host.OK)
+            assert (response.opcode, response.tag, response.status) == (host.SPECTRUM_READ, tag, status), \
+                f"spectrum status {response.status}"
+            if status != host.OK:
+                assert not response.data
+                return
             assert len(response.data) == 3 * count
             if aborted:
                 assert response.final_status in (host.ABORTED, host.OK)
@@ -127,10 +151,31 @@ class Session:
                 assert real == 3 * count
         self.expected.append(check)
 
+    def sdram_read(self, start, count, statuses=(host.OK,), finals=(host.OK,), least=0):
+        tag = self.next_tag()
+        self.send(host.sdram_read(tag, start, count))
+        words = sdram(start, count)
+
+        def check(response):
+            assert (response.opcode, response.tag) == (host.SDRAM_READ, tag)
+            assert response.status in statuses, f"SDRAM read status {response.status}"
+            if response.status != host.OK:
+                assert not response.data
+                return
+            assert len(response.data) == count
+            assert response.final_status in finals, f"SDRAM trailer {response.final_status}"
+            real = response.valid_words
+            assert least <= real <= count, f"{real} real words"
+            assert response.data[:real] == words[:real], "SDRAM words differ from the stored ones"
+            assert all(w == 0 for w in response.data[real:]), "padding is not zero"
+            if response.final_status == host.OK:
+                assert real == count
+        self.expected.append(check)
+
     def model_commands(self, words, status_word=STATUS_UP):
         """Commands whose responses the protocol model predicts exactly."""
         self.send(words)
-        for response in self.model.execute(words, spectrum=spectrum, status_word=status_word):
+        for response in self.model.execute(words, spectrum=spectrum, sdram=sdram, status_word=status_word):
             self.expected.append(lambda got, want=response: self._same(got, want))
 
     @staticmethod
@@ -142,15 +187,17 @@ class Session:
         self.sessions.append(self.expected)
 
 
-def build_script():
+def build_script(largest_read=True):
     s = Session()
 
     # START AND SYNC
     s.line("mark start")
     s.line("wait_words 1")
     s.send(host.sync())
+    s.line("wait_sdram_ready")
 
     # ORDINARY TRAFFIC
+    s.line("settle")
     s.line("mark basic")
     tag = 0
     words = []
@@ -163,14 +210,20 @@ def build_script():
     words += tagged(host.register_read, 0) + tagged(host.register_read, 1)
     words += tagged(host.register_write, 4, 0x12345678) + tagged(host.register_read, 4)
     words += tagged(host.register_read, 2)
-    for index, base in enumerate([0x0040, 0x0080, 0x0100, 0x0140, 0x0180, 0x01C0, 0x0200, 0x0240, 0x0300, 0x0340]):
-        address = base + (index * 7) % 63
+    targets = [base + (index * 7) % 63 for index, base in enumerate(REGIONS)]
+    targets += [0x1000, 0x1005, 0x13FF, 0x2000, 0x2007, 0x20FF]
+    for index, address in enumerate(targets):
         s.model.registers[address] = pattern(address)
-        s.model.registers[address + 1] = pattern(address + 1)
+        s.model.registers[address + 1] = pattern(address + 1) if (address + 1) & 0xFF else 0
         words += tagged(host.register_write, address, 0x1000 * index + 0xBEEF)
-        words += tagged(host.register_read, address) + tagged(host.register_read, address + 1)
-    words += tagged(host.register_read, 0x0380) + tagged(host.register_read, 0x0500)
-    words += tagged(host.register_write, 0x1000, 1)
+        words += tagged(host.register_read, address)
+        if address not in (0x13FF, 0x20FF):
+            words += tagged(host.register_read, address + 1)
+    s.model.registers[0x0400] = 0
+    s.model.registers[0x0401] = 0xFFFFFF
+    words += tagged(host.register_read, 0x0400) + tagged(host.register_read, 0x0401)
+    words += tagged(host.register_read, 0x0500) + tagged(host.register_read, 0x1400)
+    words += tagged(host.register_read, 0x2100) + tagged(host.register_write, 0x3000, 1)
     words += [host.header(host.REGISTER_READ, 3, 0x010040)]
     words += [host.header(7, 4, 0)] + [host.header(0, 5, 0x123)]
     words += tagged(host.spectrum_read, 1, 1, 5) + tagged(host.spectrum_read, 3, BINS - 4, 5)
@@ -178,26 +231,99 @@ def build_script():
     words += tagged(host.spectrum_read, 0, 0, 1) + tagged(host.spectrum_read, 0, 1, 0)
     words += tagged(host.spectrum_read, 4, 1, 1) + tagged(host.spectrum_read, 2, BINS - 4, 6)
     words += tagged(host.sdram_read, 0, 100) + tagged(host.sdram_read, 0, 40000)
+    words += tagged(host.sdram_read, 0xFFFFF8, 16) + tagged(host.sdram_read, 1 << 24, 1)
+    words += tagged(host.sdram_read, 77, 1) + tagged(host.sdram_read, 0, 32769)
     s.model_commands(words)
     s.tag = tag
     for address, value in s.model.registers.items():
         s.values[address] = {value}
-    s.ok_writes += 10
-    s.line("wait_usb 6000")
+    s.ok_writes += len(targets)
+
+    # SDRAM READ OF THE LARGEST COUNT
+    if largest_read:
+        s.line("settle")
+        s.line("mark sdram_limit")
+        s.line("stalls 0 0")
+        s.sdram_read(0, host.SDRAM_READ_LIMIT)
+        s.read(1, value=0x00010001)
+        s.line("settle")
+        s.line("stalls 10 10")
+
+    # SDRAM OWNED BY A CAPTURE
+    # Reads are refused while it is armed. An arm that lands inside a read ends
+    # it after the words already sent.
+    s.line("settle")
+    s.line("mark sdram_capture")
+    s.write(CAPTURE_CONTROL, 0x10)
+    s.line("wait_usb 300")
+    s.sdram_read(0, 10, statuses=(host.BUSY,))
+    s.read(CAPTURE_STATUS, test=lambda v: v & 0x207 == 0x202)
+    s.write(CAPTURE_CONTROL, 0x20)
+    s.line("wait_usb 300")
+    s.read(CAPTURE_STATUS, test=lambda v: v & 0x2FF == 0x216)
+    s.sdram_read(100, 50)
+    s.line("wait_usb 1000")
+    s.line("after_stream_words 40 capture_arm")
+    s.sdram_read(1000, 600, finals=(host.BUSY,), least=40)
+    s.sdram_read(0, 4, statuses=(host.BUSY,))
+    s.write(CAPTURE_CONTROL, 0x20)
+    s.line("wait_usb 300")
+    s.sdram_read(3, 8)
+    s.line("wait_usb 4000")
+
+    # RST_SDRAM IN MID-READ, READ DURING THE INITIALIZATION
+    s.line("settle")
+    s.line("mark sdram_reset")
+    s.line("after_stream_words 100 sdram_pulse")
+    s.sdram_read(0, 600, finals=(host.ABORTED,), least=100)
+    s.sdram_read(0, 4, statuses=(host.REFUSED,))
+    s.read(2, value=STATUS_UP & ~0x100)
+    s.line("wait_trigger")
+    s.line("wait_usb 500")
+    s.line("wait_sdram_ready")
+    s.sdram_read(9, 5)
+    s.line("wait_usb 1000")
+
+    # CLK_SDRAM STOPS WITHOUT A RESET
+    s.line("settle")
+    s.line("mark sdram_stop")
+    s.line("after_stream_words 100 sdram_stop")
+    s.sdram_read(0, 400, finals=(host.TIMEOUT,), least=100)
+    s.read(0, value=0x4A544131)
+    s.line("wait_trigger")
+    s.line("wait_usb 5000")
+    s.line("do sdram_start")
+    s.line("wait_usb 300")
+    s.sdram_read(20, 6)
+    s.line("wait_usb 1000")
+
+    # ACCUMULATOR WITHOUT A RESULT
+    # The hold is never acknowledged, so the read ends with status 3 and no data.
+    s.line("settle")
+    s.line("mark no_result")
+    s.line("no_result 1")
+    s.spectrum_read(1, 1, 4, status=host.BUSY)
+    s.spectrum_read(0, 1, 4)
+    s.line("wait_usb 7000")
+    s.line("result 1")
+    s.spectrum_read(1, 1, 4)
+    s.line("wait_usb 2000")
 
     # SPECTRUM READ BEHIND A FULL RESPONSE BUFFER
     # Its first words reach clk_usb while its header still waits.
+    s.line("settle")
     s.line("mark full_buffer")
     s.line("stalls 0 100")
     for index in range(16):
         s.read(0x0100 + index)
     s.spectrum_read(3, 1, 8)
-    s.read(1, value=0x00010000)
+    s.read(1, value=0x00010001)
     s.line("wait_usb 1500")
     s.line("stalls 10 10")
     s.line("wait_usb 3000")
 
     # R6: ACCESS WHILE THE SAMPLE CLOCK IS LOST
+    s.line("settle")
     s.line("mark pll_lost")
     a, b = 0x0105, 0x0243
     s.read(a)
@@ -206,6 +332,7 @@ def build_script():
     s.line("wait_usb 300")
     s.read(a, statuses=(host.REFUSED,))
     s.write(b, 0x0B0B0B0B, statuses=(host.REFUSED,))
+    s.sdram_read(0, 4, statuses=(host.REFUSED,))
     s.read(2, value=STATUS_PLL_LOST)
     s.line("wait_usb 500")
     s.line("do pll_lock")
@@ -215,12 +342,15 @@ def build_script():
     s.write(b, 0x600D0001)
     s.read(b)
     s.line("wait_usb 2000")
+    s.line("wait_sdram_ready")
 
     # CLOCK STOPPED WITHOUT A RESET
+    s.line("settle")
     s.line("mark proc_stop")
     s.line("do proc_stop")
     s.line("wait_usb 300")
     s.read(a, statuses=(host.REFUSED,))
+    s.sdram_read(30, 3)
     s.line("wait_usb 300")
     s.line("do proc_start")
     s.line("wait_usb 400")
@@ -230,6 +360,7 @@ def build_script():
 
     # CLOCK STOPS WHILE A REQUEST IS IN ITS SYNCHRONIZER
     # The write must never land, even after the clock returns.
+    s.line("settle")
     s.line("mark stop_on_request")
     c = 0x0311
     s.read(c)
@@ -243,6 +374,7 @@ def build_script():
     s.line("wait_usb 2000")
 
     # RESET WHEN THE ANSWER IS RAISED
+    s.line("settle")
     s.line("mark reset_on_answer")
     d = 0x0222
     s.line("reset_on_answer")
@@ -251,21 +383,35 @@ def build_script():
     s.read(d)
     s.line("wait_usb 2000")
 
-    # SPECTRUM READ CUT BY A LOST PLL
-    # The global reads queued behind it must still be answered.
+    # SPECTRUM AND SDRAM READS CUT BY A LOST PLL
+    # The global reads queued behind them must still be answered.
+    s.line("settle")
     s.line("mark spectrum_abort")
     s.line("stalls 10 25")
     s.line("after_stream_words 60 pll_lose")
     s.spectrum_read(2, 1, BINS, aborted=True)
     s.read(2)
     s.read(0, value=0x4A544131)
-    s.line("wait_usb 3000")
+    s.line("wait_trigger")
+    s.line("wait_usb 1000")
     s.line("do pll_lock")
     s.line("wait_usb 400")
     s.spectrum_read(2, 1, BINS)
-    s.line("wait_usb 6000")
+    s.line("wait_sdram_ready")
+    s.line("settle")
+    s.line("after_stream_words 50 pll_lose")
+    s.sdram_read(0, 500, finals=(host.ABORTED,), least=50)
+    s.read(0, value=0x4A544131)
+    s.line("wait_trigger")
+    s.line("wait_usb 1000")
+    s.line("do pll_lock")
+    s.line("wait_usb 400")
+    s.line("wait_sdram_ready")
+    s.sdram_read(40, 40)
+    s.line("wait_usb 1000")
 
     # SPECTRUM READ CUT BY RST_PROC ALONE
+    s.line("settle")
     s.line("mark spectrum_reset")
     s.line("after_stream_words 30 proc_pulse")
     s.spectrum_read(1, 2, BINS - 1, aborted=True)
@@ -275,10 +421,11 @@ def build_script():
     s.line("wait_usb 3000")
 
     # RST_PROC IN MID-TRAFFIC, ACCESSES AROUND THE RELEASE
+    s.line("settle")
     s.line("mark proc_reset_traffic")
     s.line("stalls 30 30")
-    addresses = [0x0044, 0x0090, 0x0150, 0x01E1, 0x0255, 0x0301, 0x0345]
-    for round_index in range(60):
+    addresses = [0x0044, 0x0090, 0x0150, 0x01E1, 0x0255, 0x0301, 0x0345, 0x0386, 0x0450, 0x1021, 0x2013]
+    for round_index in range(66):
         address = addresses[round_index % len(addresses)]
         if round_index % 3 == 0:
             s.write(address, 0x70000000 + round_index, statuses=(host.OK, host.REFUSED, host.ABORTED))
@@ -305,6 +452,7 @@ def build_script():
 
     # RST_USB IN MID-TRAFFIC
     # Words queued in the chip when the reset ends are discarded until sync.
+    s.line("settle")
     s.line("mark usb_reset")
     e = 0x0207
     s.line("stalls 10 40")
@@ -318,6 +466,7 @@ def build_script():
     s.send(host.sync())
     s.read(e)
     s.read(4, value=0)
+    s.sdram_read(50, 64)
     s.line("wait_usb 20")
     s.line("do usb_release")
     s.line("wait_release")
@@ -326,7 +475,23 @@ def build_script():
     s.spectrum_read(3, 1, BINS)
     s.line("wait_usb 6000")
 
+    # RST_USB IN MID-SDRAM-READ
+    s.line("settle")
+    s.line("mark usb_reset_sdram")
+    s.line("after_stream_words 200 usb_reset")
+    s.sdram_read(0, 800, finals=(host.OK,))
+    s.line("wait_reset")
+    s.new_session()
+    s.send(host.sync())
+    s.sdram_read(60, 30)
+    s.line("wait_usb 20")
+    s.line("do usb_release")
+    s.line("wait_release")
+    s.line("wait_usb 2000")
+    s.read(2, value=STATUS_UP)
+
     # EVERY WRITE RAN AT MOST ONCE
+    s.line("settle")
     s.line("mark count")
     tag = s.next_tag()
     s.send(host.register_read(tag, COUNTER))
@@ -340,22 +505,34 @@ def build_script():
     return s
 
 
-def run_bench(script_lines, name, seed):
+def run_benches(runs, workers):
+    """Build the testbench once and run each (name, seed, script) run, several at a time."""
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             pytest.fail(f"{tool} not found")
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = BUILD / "tb_host_bridge.vvp"
-    subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_host_bridge", *map(str, SOURCES)],
-                   check=True, capture_output=True, text=True)
-    script = BUILD / f"{name}.script"
-    output = BUILD / f"{name}.out"
-    script.write_text("\n".join(script_lines) + "\n")
-    result = subprocess.run(["vvp", "-n", str(binary), f"+script={script}", f"+out={output}", f"+seed={seed}"],
-                            capture_output=True, text=True, timeout=300)
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert "ERROR" not in result.stdout + result.stderr, (result.stdout + result.stderr)[-3000:]
-    return output.read_text().splitlines()
+    build = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_host_bridge", *map(str, SOURCES)],
+                           capture_output=True, text=True)
+    assert build.returncode == 0, build.stdout + build.stderr
+    outputs = {}
+    pending = list(runs)
+    running = []
+    while pending or running:
+        while pending and len(running) < max(1, workers):
+            name, seed, script_lines = pending.pop(0)
+            script = BUILD / f"{name}.script"
+            script.write_text("\n".join(script_lines) + "\n")
+            process = subprocess.Popen(["vvp", "-n", str(binary), f"+script={script}",
+                                        f"+out={BUILD / f'{name}.out'}", f"+seed={seed}"],
+                                       stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            running.append((name, process))
+        name, process = running.pop(0)
+        text, _ = process.communicate(timeout=600)
+        assert process.returncode == 0, text[-3000:]
+        assert "ERROR" not in text, f"{name}: " + text[-3000:]
+        outputs[name] = (BUILD / f"{name}.out").read_text().splitlines()
+    return outputs
 
 
 def split_sessions(lines):
@@ -396,32 +573,59 @@ def check_session(responses, checks, complete):
             raise AssertionError(f"response {index} ({[hex(w) for w in response.words][:4]}): {error}") from None
 
 
-@pytest.mark.parametrize("seed", [1, 2])
-def test_bridge(seed):
-    session = build_script()
-    lines = run_bench(session.lines, f"bridge_{seed}", seed)
+def test_bridge(workers):
+    # the second seed leaves out the largest SDRAM read, which takes a third of the run
+    sessions = {f"bridge_{seed}": build_script(largest_read=seed == 1) for seed in (1, 2)}
+    runs = [(name, int(name[-1]), session.lines) for name, session in sessions.items()]
+    outputs = run_benches(runs, min(workers, 2))
+    for name, session in sessions.items():
+        check_run(outputs[name], session)
+
+
+def check_run(lines, session):
     faults = [line for line in lines if line.startswith("X ")]
     assert not faults, "\n".join(faults[:10])
     refused = [int(line.split()[2]) for line in lines if line.startswith("C refused")]
     assert refused and refused[0] > 0, "no word was refused by usb_txe_n, so the resend path went untested"
     sessions = split_sessions(lines)
-    assert len(sessions) == 2, f"{len(sessions)} bridge sessions, expected 2"
+    assert len(sessions) == len(session.sessions), \
+        f"{len(sessions)} bridge sessions, expected {len(session.sessions)}"
 
-    # the first session is cut by rst_usb inside its last three commands
-    first = decode_prefix(sessions[0])
-    assert len(first) >= len(session.sessions[0]) - 3, "responses lost before rst_usb"
-    check_session(first, session.sessions[0], complete=False)
-    check_session(host.decode_responses(sessions[1]), session.sessions[1], complete=True)
+    # every session but the last is cut by rst_usb inside its last three commands
+    for words, checks in zip(sessions[:-1], session.sessions[:-1]):
+        responses = decode_prefix(words)
+        assert len(responses) >= len(checks) - 3, "responses lost before rst_usb"
+        check_session(responses, checks, complete=False)
+    check_session(host.decode_responses(sessions[-1]), session.sessions[-1], complete=True)
 
 
 def test_protocol_round_trip():
     model = host.HostProtocol(fft_log2n=FFT_LOG2N)
     words = host.sync() + host.register_write(1, 0x0104, 7) + host.register_read(2, 0x0104) \
         + host.spectrum_read(3, 0, 1, 2) + host.sdram_read(4, 0, 8) + [host.header(9, 5, 0)]
-    responses = model.execute(words, spectrum=spectrum)
+    responses = model.execute(words, spectrum=spectrum, sdram=sdram)
     stream = [w for r in responses for w in r.words]
     assert host.decode_responses(stream) == responses
-    assert [r.status for r in responses] == [host.OK, host.OK, host.OK, host.BUSY, host.BAD_REQUEST]
+    assert [r.status for r in responses] == [host.OK, host.OK, host.OK, host.OK, host.BAD_REQUEST]
     assert responses[1].data == [7]
+    assert responses[3].data == sdram(0, 8)
     cut = host.aborted(responses[2], 4)
     assert cut.words[-1] == host.response_header(host.SPECTRUM_READ, 3, host.ABORTED, 4)
+
+    # capture owning the SDRAM, SDRAM and accumulator not ready
+    model.capture_owns = True
+    model.no_result.add(1)
+    words = host.sdram_read(5, 0, 8) + host.spectrum_read(6, 1, 1, 2) + host.spectrum_read(7, 0, 1, 2)
+    assert [r.status for r in model.execute(words, spectrum=spectrum, sdram=sdram)] == \
+        [host.BUSY, host.BUSY, host.OK]
+    model.sdram.up = False
+    assert model.execute(host.sdram_read(8, 0, 8), sdram=sdram)[0].status == host.REFUSED
+
+
+def test_spectrum_word_is_top_of_field():
+    """Bits [35:4] of the field, with the sign of the 36-bit value kept."""
+    largest = (1 << 35) - (1 << 34)              # 2^35 - 2^(35-s) for s = 1
+    assert host.spectrum_field(largest) == largest >> 4
+    assert host.spectrum_field(-largest) == (-largest >> 4) & 0xFFFFFFFF
+    assert host.spectrum_field(-1) == 0xFFFFFFFF
+    assert host.spectrum_field(15) == 0
