@@ -7,8 +7,11 @@ points, separates the two real spectra and applies a Hann window to both. It del
 (reference) for k = 1 .. N/4 in natural order. The product has FFT_LOG2N = 12, and the unit testbench uses 8.
 Lengths from 16 to 16384 points (FFT_LOG2N = 4 to 14) elaborate.
 
-Every engine runs in clk_proc. It accepts one sample per cycle at most and needs no stall on either side. The
-accumulator behind it takes one bin per cycle.
+Every engine runs in clk_proc and computes at one sample per two cycles, which lets every butterfly and
+every rotator use one set of adders or multipliers for two results. The edges of a 20 to 40 MHz tone arrive
+at 0.25 to 0.5 samples per cycle on average, but two can fall in adjacent cycles, so an input FIFO absorbs
+the bursts. The engine needs no stall on either side. Bins leave in a burst of N/4 at one bin per cycle, which
+the accumulator takes.
 
 Architecture
 ------------
@@ -25,19 +28,22 @@ rotations of the radix-2^4 decomposition.
      - Built from
    * - 4g
      - -j on a quarter of the positions
-     - swap and negate
+     - taken by the next rank
    * - 1
      - W16^m, m in {0, 1, 2, 3, 4, 6, 9}
-     - three multipliers and a two-entry table
-   * - 4g + 1, g > 0
+     - two multipliers and a two-entry table
+   * - 5
      - W16^m
-     - shift-add constants
+     - two multipliers and a constant table
+   * - 4g + 1, g > 1
+     - W16^m
+     - one multiplier and one shift-add product
    * - 4g + 2
      - -j
-     - swap and negate
+     - taken by the next rank
    * - 4g + 3
      - general twiddle of the remaining size M = N / 16^g
-     - three multipliers and an octant table
+     - two multipliers and an octant table
    * - L - 1 (last)
      - none
      -
@@ -54,10 +60,46 @@ butterflies bit L - 1 - r of t (L = FFT_LOG2N).
 * General twiddle after rank r: with u = t mod M, k1 the top four bits of u in reversed order and n2 the
   remaining low bits of u, the factor is W_M^(n2 k1).
 
-Radix-2^4 needs two general twiddles at N = 4096, six multipliers. The Hann window is applied after the FFT as a
-three-tap convolution in shift-add logic, so it needs neither multipliers nor a table. That leaves three of the
-nine multipliers for the first W16 rotator, which would otherwise cost about 850 LUTs of shift-add logic, and it
-frees the EBR that lets the 128-word delay line leave LUT RAM.
+The Hann window is applied after the FFT as a three-tap convolution in shift-add logic, so it needs neither
+multipliers nor a table, and it frees the EBR that lets the 128-word delay line leave LUT RAM. At one sample
+per two cycles a rotator with three real products per word needs two multipliers, and a W16 rotator with four
+products needs two, or one when the second product of each part comes from shift-add logic. At N = 4096 that
+is 2 + 2 + 2 for the two general twiddles and the first W16, 2 for the W16 after rank 5 and 1 for the W16
+after rank 9, nine in all.
+
+Half-rate datapath
+------------------
+
+The input FIFO releases at most one sample in every other cycle, and every stage has a fixed latency, so the
+words that enter a stage always fall on one parity of cycles (its slots). Each rank finds the parity from its
+own inputs. A rank holds each output word for at least two cycles, which the rotator behind it uses.
+
+* A rank holds the head h of its delay line and the input x for the two cycles after a slot. One carry chain
+  per component forms (h + x) / 2 or h in the first cycle and (h - x) / 2 in the second. The head alone is
+  formed as (h + h) / 2, so every result passes the same jammed halving. The second operand (x, h or the
+  inverted x with a carry in) is chosen in the LUT of each CCU2C cell, so the sharing costs no multiplexer in
+  front of the chain. The last rank (one word of delay) keeps its two adder pairs.
+* Every pushed word is written two cycles after its slot, and the head is read in the cycle before a slot. A
+  word is needed as head no earlier than two slots after its push, so it is always written in time and reads
+  never meet writes.
+* A rotator forms the real part in the first cycle of a word and the imaginary part in the second, and raises
+  its valid when both are ready.
+* A -j rotation falls only on second-half inputs of the next rank, which are never pushed as they are. That rank
+  takes such an input as (im, ~re) and adds the missing 1 of the negation as the carry in of its chain, so -j
+  needs neither an adder nor a pipeline stage.
+
+The W16 rotators after ranks 5 and 9 use the constants of the model (8192, 7568, 5793 and 3135 over 2^13). Each
+part of the result is P x + Q y, with (P, Q) taken from those constants with the signs of (-j)^q. The products and
+the sums are exact, and jamming commutes with negation, so the numbers are the same as those of the plain rotation
+in the model. The rotator after rank 9 (and 13) multiplies by 8192 or 7568, or by the real operand when both
+constants are 5793, and forms the product by 3135 or 5793 in shift-add logic.
+
+Each CCU2C half takes its propagate from the LUT4 and its generate from the two-input part of the same table,
+which is A. Any second operand that is a function of A, B, C and D therefore adds correctly. We use D = 1, C = 0
+for b, D = 1, C = 1 for a and D = 0, C = 1 for the inverted b. Because read_slang sees CCU2C only through the
+library read of the cell models, which drops its parameters, ``fft_cells.sv`` declares the cell for synthesis.
+Simulation uses the behavioural adder. The carry cell was checked against the yosys cell model on 200,000
+random operands.
 
 Elastic ranks and self-flush
 ----------------------------
@@ -67,31 +109,60 @@ last frame would wait for the next one. Our ranks treat the delay line as a FIFO
 full in steady state.
 
 * First half of a block: the input is pushed. If differences of the previous block are still waiting, the oldest
-  one is popped and sent on in the same cycle.
+  one is popped and sent on in the same slot.
 * Second half: the head (the matching first-half sample h) is popped with the input x. The rank sends
   (h + x) / 2 and pushes (h - x) / 2.
-* Idle cycle: a waiting difference is popped and sent on.
+* Idle slot: a waiting difference is popped and sent on.
 
-A rank sends one word in every cycle in which it holds a difference or receives a second-half sample. The word
-order is that of the plain SDF pipeline, so the arithmetic does not depend on the input spacing. Input that
-arrives during a drain is paired with a pop, so the FIFO never exceeds D_r words and no input is refused. The
-input count and the output count of a rank are the write and read pointers of its delay line.
-
-After the last sample of a frame, rank r holds D_r differences and drains them in D_r cycles, whether or not the
-next frame arrives. The last bin of a frame therefore leaves the engine a fixed time after the last sample of
-the frame, whatever the spacing of the samples and of the frames.
+The word order is that of the plain SDF pipeline, so the arithmetic does not depend on the input spacing. Input
+that arrives during a drain is paired with a pop, so the line never exceeds D_r words and no input is refused. A
+block of outputs is D_r sums followed by D_r differences, so a rank drains whenever bit L - 1 - r of its output
+count is set and needs no count of waiting words. After the last sample of a frame, rank r holds D_r differences
+and drains them in D_r slots, whether or not the next frame arrives. The last bin of a frame therefore leaves the
+engine a fixed time after the input FIFO releases the last sample of the frame.
 
 .. math::
 
-   T = N + N/4 + L + R + 7
+   T = 2N + N/4 + 2L + R + 7
 
-R is the sum of the rotation latencies (1 for -j, 7 for a multiplier rotator, 6 for a shift-add W16). That gives
-T = 5178 cycles (64.7 us) at N = 4096 and T = 359 cycles at N = 256.
+R is the sum of the rotation latencies (0 for -j, 8 for the two-multiplier rotators with a table, 4 for the W16
+after rank 5 and 6 for the W16 on one multiplier). That gives T = 9281 cycles (116.0 us) at N = 4096 and
+T = 619 cycles at N = 256. A sample waits at most 2 cycles per word ahead of it in the input FIFO, so the last
+bin leaves at most T + 2 F cycles after the last sample arrives, with F the FIFO depth. The bound is 9441 cycles
+(118.0 us) at N = 4096 and 651 cycles at N = 256.
 
-The delay lines use a RAM with a registered read. Its read address in every cycle is the head pointer after that
-cycle's pop, so the head is read again in every cycle. For D_r of 2 or more, a word written in one cycle is needed
-as head no earlier than two cycles later, so a read that collides with the write of the same word is never used.
-D_r = 1 is a register. Lines of 128 words and more are in EBR and the shorter ones in LUT RAM.
+The delay lines use a RAM with a registered read. Lines of 128 words and more are in EBR and the shorter ones
+in LUT RAM.
+
+Input FIFO and dropped frames
+-----------------------------
+
+The FIFO (``fft_input``) takes every sample as it comes and releases one in every other cycle. Its depth covers
+the worst burst of a tone in range and the excess of one frame of a tone at the loop's range limit.
+
+* Burst. The raw TIE word saturates at 8 samples either way, so the edges can move ahead of their nominal times by
+  at most 16 samples, four periods of a 40 MHz tone. With one more word for the read phase, the backlog of a tone
+  in range is at most 5 words.
+* Rate excess. The loop accepts periods down to 3.9375 samples. Such a tone delivers N samples in 3.9375 N / 2
+  cycles, in which the engine takes 3.9375 N / 4, so N / 64 words accumulate over one frame.
+
+The depth is N / 64 + 5 rounded up to whole LUT RAM blocks of 16 words, which is 80 words at N = 4096 and 16
+at N = 256. A tone that stays beyond the range limit for several frames, or a frame at one sample per cycle,
+overflows it.
+
+The write side counts the input samples modulo N as before. A frame is written only if its first sample finds
+room and no cut frame is still being completed. Otherwise the whole frame is refused and its tag is never
+queued. A written frame whose sample later finds the FIFO full is cut there, and its remaining samples are
+discarded. Once the read side has released the words of a cut frame, it completes the frame with zeros at the
+same pace, so every frame in the pipeline has exactly N samples. The cut frame is marked in the tag queue and
+its bins are suppressed. A refused or cut frame pulses ``frame_error`` once, in the cycle after the sample
+that was lost.
+
+Note that the lane framer pads an aborted frame with zeros at one sample per cycle. Such a frame overflows the
+FIFO, so an abort now also pulses ``frame_error``, and the padded frame is dropped here instead of by its keep
+decision. Completing it takes the engine up to 2N cycles from the start of the frame, so the frame of the next
+pair is refused if it starts before that. A framer that pads at one sample per two cycles, with gap_abort of at
+least 4N + 256 samples, avoids both.
 
 Word widths and scaling
 -----------------------
@@ -116,7 +187,7 @@ average out in the cross-spectrum of weak tones. The mean error is checked in ``
    * - -j
      - (a, b) to (b, -a)
      - exact
-   * - W16, shift-add
+   * - W16 with the constants below
      - U = a K1 + b K2 and V = b K1 - a K2 with 13 fractional bits, jammed, then (-j)^q
      - magnitude kept
    * - Multiplier rotator
@@ -142,8 +213,8 @@ No internal value can overflow, because a rank never increases the magnitude and
 a + b in front of a multiplier is saturated to 18 bits, which can only act beyond that bound, so all products are
 18 x 18.
 
-The shift-add W16 rotator multiplies by W16^s with the pair (K1, K2) and then by (-j)^q, where m = 4q + s. W16^3 is
-taken as -j swap(swap(x) W16^1), so residue 3 uses the constants of residue 1.
+The W16 rotators after ranks 4g + 1, g > 0, multiply by W16^s with the pair (K1, K2) and then by (-j)^q, where
+m = 4q + s. W16^3 is taken as -j swap(swap(x) W16^1), so residue 3 uses the constants of residue 1.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +251,11 @@ unwindowed pair U[s] for s = 0 .. N/4 + 1, one per cycle. Step 0 takes Z[0] and 
 holding register for step N/4. Steps 1 .. N/4 - 1 read Z[s] and Z[N - s] from the two halves. The window taps then
 give X[k] and J[k] for k = s - 1.
 
-The next frame writes while this readout runs, into the same buffer. Even frames store bin k at address k and odd
-frames at the bit-reverse of k (on FFT_LOG2N - 2 bits). A slot that the new frame writes at position t then holds
-a bin of the old frame that is read at least three cycles before that write, for every k and every N from 16 to
-65536 (``test_reorder_margin``). The three registers are copied when the frame ends, because the next frame
-overwrites them during the readout.
+The next frame writes while this readout runs, into the same buffer, at one word per two cycles at most. Even
+frames store bin k at address k and odd frames at the bit-reverse of k (on FFT_LOG2N - 2 bits). A slot that the new
+frame writes at position t then holds a bin of the old frame that is read at least three cycles before that write,
+for every k and every N from 16 to 65536 (``test_reorder_margin``). The three registers are copied when the frame
+ends, because the next frame overwrites them during the readout.
 
 Bin N/4 is sent with ``bin_index`` 0, because the index has FFT_LOG2N - 2 bits. Address 0 of the accumulator holds
 it.
@@ -192,14 +263,14 @@ it.
 Frames and tags
 ---------------
 
-The engine counts input samples modulo N. It takes the tag with the sample at count 0 and queues it in a
-four-deep FIFO, and the queue head labels every bin of the oldest frame in the pipeline. From N = 64 up, at most
-three frames are in flight, because the last bin of a frame leaves (after T) before the frame after next can have
-entered (after 2N). At 16 and 32 points a fourth frame can start, which the queue still holds. A
-``fft_in_first`` that does not fall on count 0, or a count 0 without it, pulses ``frame_error``. The engine
-keeps counting, so the framer must always send whole frames.
+The engine counts input samples modulo N. The tag of every frame that the FIFO takes is queued with the first
+sample, in an eight-deep queue, and the queue head labels every bin of the oldest frame in the pipeline. The
+FIFO releases frames at least 2N cycles apart and T is below 4N, so when the last bin of a frame leaves, at most
+one later frame has been released in full and one more in part. With at most two frames in the FIFO, at most
+four frames are in flight. A ``fft_in_first`` that does not fall on count 0, or a count 0 without it, pulses
+``frame_error``. The engine keeps counting, so the framer must always send whole frames.
 
-A reset clears the counters, FIFO pointers and the tag queue. The frames in flight are lost or cut short, and the
+A reset clears the counters, the FIFO and the tag queue. The frames in flight are lost or cut short, and the
 first sample after the reset is counted as the start of a frame.
 
 Ports
@@ -247,7 +318,7 @@ Ports
    * - frame_error
      - out
      - 1
-     - pulse, frame marker out of place
+     - pulse, frame marker out of place or frame dropped
 
 Resources
 ---------
@@ -266,15 +337,21 @@ The memories and multipliers at N = 4096 are these.
    * - Delay lines of 64 to 2 words (LUT RAM) and 1 word (register)
      - 0
      - 0
-   * - W16 multiplier rotator after rank 1 (table in LUTs)
+   * - Input FIFO, 80 x 32 bits (LUT RAM)
      - 0
-     - 3
+     - 0
+   * - W16 rotator after rank 1 (table in LUTs)
+     - 0
+     - 2
    * - W4096 twiddle, octant table of 512 x 36 bits
      - 1
-     - 3
+     - 2
    * - W256 twiddle, octant table of 32 x 36 bits in LUTs
      - 0
-     - 3
+     - 2
+   * - W16 rotators after ranks 5 and 9
+     - 0
+     - 2 + 1
    * - Reorder buffer, two halves of 1024 x 36 bits
      - 4
      - 0
@@ -282,46 +359,62 @@ The memories and multipliers at N = 4096 are these.
      - 14
      - 9
 
-Synthesis and out-of-context placement at N = 4096 (``flow/ooc.sh fft_engine build/fft/ooc 107 rtl/fft/*.sv``,
-seed 1) gave the following.
+Synthesis and out-of-context placement at N = 4096 (``flow/ooc.sh fft_engine build/fftlut/ooc 107
+rtl/fft/*.sv``, seed 1) gave the following. The full-rate column is the previous engine, from the same command
+with build/fft/ooc.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Full rate
+     - Half rate
      - Budget
    * - DP16KD
+     - 14
      - 14
      - 14
    * - MULT18X18D
      - 9
      - 9
-   * - LUT4 and CCU2C (yosys)
-     - 2876 and 1703, 6282 LUTs in all
+     - 9
+   * - LUT4 (yosys)
+     - 2876
+     - 2470
+     -
+   * - CCU2C (yosys)
+     - 1703
+     - 826
+     -
+   * - LUT4 and CCU2C, as LUTs
+     - 6282
+     - 4122
      - about 4000
    * - TRELLIS_DPR16X4 (yosys)
      - 90
+     - 130
      -
    * - TRELLIS_COMB (nextpnr)
      - 7580
+     - 5300
      -
    * - TRELLIS_FF
      - 5246
+     - 4816
      -
    * - clk_proc, out of context
      - 121.09 MHz
+     - 140.86 MHz
      - 107 MHz
 
 Placed and routed again from the same netlist with ``--seed 2`` and ``--seed 3`` (same nextpnr options), the
-engine reached 122.97 MHz and 121.29 MHz.
+half-rate engine reached 127.60 MHz and 136.91 MHz.
 
-The LUT count misses the budget by about half. The ranks take about 2300 LUTs (four adders and two 36-bit
-multiplexers each, twelve times), each of the two shift-add W16 rotators about 850, the three multiplier rotators
-about 1150 together and the reorder with the window taps about 700, from synthesis of each part alone. A further
-cut needs a rate limit at the input. With at most one sample every two cycles, which an edge rate of 40 MHz gives
-on average, a rank could share one adder pair between the sum and the difference. The critical path runs from
-the EBR of a delay line through the butterfly adder, because the head is read without the EBR output register.
+The LUT count is still about 3% over the budget. By synthesis of each part alone, the ranks take about 1710 LUTs
+(the 64-word line alone about 250, most of it the read multiplexer of four LUT RAM blocks), the reorder with the
+window taps 700, the three table rotators 1130 and the input FIFO 230, and the W16 rotators after ranks 5 and 9
+take 64 and 294. The nextpnr count adds four RAM LUTs and two RAMW LUTs for each DPR16X4. The critical path runs
+from the step count of the reorder through the selection of the special bins into the first window adders.
 
 Noise floor
 -----------
@@ -342,9 +435,21 @@ Verification
 ------------
 
 The unit testbench (``tests/unit/fft``) drives the RTL in Verilator with stimulus from the model and compares
-every bin bit for bit with ``jta.fft.FftEngine``. It covers frames at one sample per cycle, at the edge rate,
-sparse, bursty and back to back, a single frame that must flush itself, resets in mid-frame and mid-readout with a
-sample in the first cycle after the reset, a misplaced frame marker, one N = 4096 run and lengths of 32, 64 and
-128 points for the shorter last groups. Every frame's last bin is checked against T. The reset case also runs in
-Icarus, where no control output may be unknown after the first reset. The model is checked against a
-double-precision FFT at several lengths. All 31 cases pass (``python3 -m pytest tests/unit/fft``).
+every bin bit for bit with ``jta.fft.FftEngine``. A cycle model of the input FIFO in the testbench predicts
+which frames are dropped and when ``frame_error`` pulses, and both must match. The cases are:
+
+* frames at exactly one sample per two cycles, back to back, at the edge rate, sparse, in adjacent pairs and in
+  bursts of 6 and of the FIFO depth less one, each followed by the idle cycles that restore the average;
+* a padded frame at one sample per cycle that overflows the FIFO and is cut, and one that is refused because it
+  starts while the cut frame is completed, with whole frames before, between and after them;
+* a single frame that must flush itself;
+* resets in mid-frame and mid-readout with a sample in the first cycle after the reset, also in Icarus, where no
+  control output may be unknown after the first reset;
+* a misplaced frame marker;
+* one N = 4096 run, and lengths of 32, 64, 128 and 2048 points for the shorter last groups and both forms of
+  the W16 rotators.
+
+Every frame's last bin is checked against T from the FIFO read of its last sample and against T + 2F from the
+sample itself. The model is checked against a double-precision FFT at several lengths. All 34 cases pass
+(``python3 -m pytest tests/unit/fft``), and a copy of the RTL with the FIFO one word shallower fails the
+overflow case.

@@ -1,4 +1,4 @@
-// Radix-2^4 FFT of one channel with the Hann window, TIE and reference packed as one complex stream.
+// Radix-2^4 FFT of one channel at one sample per two cycles, with the Hann window applied afterwards.
 module fft_engine #(
   parameter int FFT_LOG2N = 12
 ) (
@@ -23,7 +23,7 @@ module fft_engine #(
   output logic signed [17:0]      j_re,
   output logic signed [17:0]      j_im,
 
-  output logic                    frame_error       // pulse, first marker out of place
+  output logic                    frame_error       // pulse: marker out of place, frame dropped
 );
 
   localparam int L = FFT_LOG2N;
@@ -31,16 +31,17 @@ module fft_engine #(
   // ROTATION KINDS
   localparam int NONE = 0;
   localparam int MINUS_J = 1;
-  localparam int W16 = 2;
+  localparam int W16 = 2;                 // one multiplier and one shift-add product
   localparam int GENERAL = 3;
-  localparam int W16_MULTIPLIER = 4;
+  localparam int W16_MULTIPLIER = 4;      // Q1.16 table on the twiddle datapath, after rank 1
+  localparam int W16_DSP = 5;             // two multipliers, after rank 5
 
   function automatic int rotation_after(input int rank);
     if (rank == L - 1)
       return NONE;
     case (rank % 4)
       0, 2: return MINUS_J;
-      1: return rank == 1 ? W16_MULTIPLIER : W16;
+      1: return rank == 1 ? W16_MULTIPLIER : rank == 5 ? W16_DSP : W16;
       default: return GENERAL;
     endcase
   endfunction
@@ -51,28 +52,51 @@ module fft_engine #(
     end
   endgenerate
 
-  // SAMPLE COUNT AND TAGS
-  logic [L-1:0] count;
-  logic [7:0]   tags [4];
-  logic [1:0]   tag_write, tag_read;
-  logic         frame_start;
+  // INPUT FIFO
+  // The FIFO holds the worst burst of a tone in range plus the excess of one frame at the shortest period that
+  // the loop accepts (3.9375 samples): 5 words and N/64 words, rounded up to whole LUT RAM blocks.
+  localparam int FIFO_DEPTH = ((1 << L) / 64 + 5 + 15) / 16 * 16;
 
-  assign frame_start = fft_in_valid && count == 0;
+  logic               paced_valid, frame_taken, frame_cut;
+  logic signed [15:0] paced_re, paced_im;
+
+  fft_input #(.LOG2N(L), .DEPTH(FIFO_DEPTH)) u_input (
+    .clk         (clk_proc),
+    .rst         (rst_proc),
+    .in_valid    (fft_in_valid),
+    .in_first    (fft_in_first),
+    .in_re       (fft_in_re),
+    .in_im       (fft_in_im),
+    .frame_taken (frame_taken),
+    .frame_cut   (frame_cut),
+    .frame_error (frame_error),
+    .out_valid   (paced_valid),
+    .out_re      (paced_re),
+    .out_im      (paced_im)
+  );
+
+  // TAG QUEUE
+  // Every frame written to the FIFO queues its tag, and a cut frame is marked so that its bins are suppressed.
+  localparam int TAG_SLOTS = 8;
+
+  logic [7:0]                   tags [TAG_SLOTS];
+  logic [TAG_SLOTS-1:0]         dropped;
+  logic [$clog2(TAG_SLOTS)-1:0] tag_write, tag_read;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
-      count <= '0;
       tag_write <= '0;
-      frame_error <= 1'b0;
-      for (int slot = 0; slot < 4; slot++)
+      dropped <= '0;
+      for (int slot = 0; slot < TAG_SLOTS; slot++)
         tags[slot] <= '0;
     end else begin
-      count <= count + L'(fft_in_valid);
-      if (frame_start) begin
+      if (frame_taken) begin
         tag_write <= tag_write + 1'b1;
         tags[tag_write] <= fft_in_tag;
+        dropped[tag_write] <= 1'b0;
       end
-      frame_error <= fft_in_valid && fft_in_first != (count == 0);
+      if (frame_cut)
+        dropped[tag_write - 1'b1] <= 1'b1;
     end
   end
 
@@ -86,9 +110,9 @@ module fft_engine #(
     if (rst_proc)
       stage_valid[0] <= 1'b0;
     else
-      stage_valid[0] <= fft_in_valid;
-    stage_re[0] <= 18'(fft_in_re) <<< 1;
-    stage_im[0] <= 18'(fft_in_im) <<< 1;
+      stage_valid[0] <= paced_valid;
+    stage_re[0] <= 18'(paced_re) <<< 1;
+    stage_im[0] <= 18'(paced_im) <<< 1;
   end
 
   // RANKS AND ROTATIONS
@@ -98,9 +122,11 @@ module fft_engine #(
     for (genvar rank = 0; rank < L; rank++) begin : g_rank
       logic               rank_valid;
       logic signed [17:0] rank_re, rank_im;
-      logic [L-1:0]       rank_position;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [L-1:0]       rank_position;      // unused ahead of a -j, which the next rank applies
+      /* verilator lint_on UNUSEDSIGNAL */
 
-      fft_rank #(.LOG2N(L), .RANK(rank)) u_rank (
+      fft_rank #(.LOG2N(L), .RANK(rank), .ROTATE(rank > 0 && rotation_after(rank - 1) == MINUS_J)) u_rank (
         .clk          (clk_proc),
         .rst          (rst_proc),
         .in_valid     (stage_valid[rank]),
@@ -113,7 +139,12 @@ module fft_engine #(
       );
 
       if (rotation_after(rank) == MINUS_J) begin : g_minus_j
-        fft_rotate_j #(.LOG2N(L), .RANK(rank)) u_rotate (
+        // The next rank applies -j to its input.
+        assign stage_valid[rank+1] = rank_valid;
+        assign stage_re[rank+1] = rank_re;
+        assign stage_im[rank+1] = rank_im;
+      end else if (rotation_after(rank) == W16) begin : g_w16
+        fft_rotate_w16 #(.LOG2N(L), .RANK(rank)) u_rotate (
           .clk         (clk_proc),
           .rst         (rst_proc),
           .in_valid    (rank_valid),
@@ -124,8 +155,8 @@ module fft_engine #(
           .out_re      (stage_re[rank+1]),
           .out_im      (stage_im[rank+1])
         );
-      end else if (rotation_after(rank) == W16) begin : g_w16
-        fft_rotate_w16 #(.LOG2N(L), .RANK(rank)) u_rotate (
+      end else if (rotation_after(rank) == W16_DSP) begin : g_w16_dsp
+        fft_rotate_w16_dsp #(.LOG2N(L), .RANK(rank)) u_rotate (
           .clk         (clk_proc),
           .rst         (rst_proc),
           .in_valid    (rank_valid),
@@ -170,6 +201,8 @@ module fft_engine #(
   endgenerate
 
   // REORDER AND SEPARATION
+  logic bins_valid, bins_first, bins_last;
+
   fft_reorder #(.LOG2N(L)) u_reorder (
     .clk         (clk_proc),
     .rst         (rst_proc),
@@ -177,9 +210,9 @@ module fft_engine #(
     .in_re       (stage_re[L]),
     .in_im       (stage_im[L]),
     .in_position (last_position),
-    .bin_valid   (bin_valid),
-    .bin_first   (bin_first),
-    .bin_last    (bin_last),
+    .bin_valid   (bins_valid),
+    .bin_first   (bins_first),
+    .bin_last    (bins_last),
     .bin_index   (bin_index),
     .x_re        (x_re),
     .x_im        (x_im),
@@ -189,11 +222,14 @@ module fft_engine #(
 
   // The oldest frame in flight owns the head of the tag queue until its last bin has left.
   assign bin_tag = tags[tag_read];
+  assign bin_valid = bins_valid && !dropped[tag_read];
+  assign bin_first = bins_first && !dropped[tag_read];
+  assign bin_last = bins_last && !dropped[tag_read];
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc)
       tag_read <= '0;
-    else if (bin_valid && bin_last)
+    else if (bins_valid && bins_last)
       tag_read <= tag_read + 1'b1;
   end
 

@@ -1,12 +1,12 @@
-// Constant rotation by a power of W16 in shift-add logic, between the two radix-2^2 halves of a group.
+// Constant rotation by a power of W16 on one multiplier and one shift-add product, one part per cycle.
 module fft_rotate_w16 #(
   parameter int LOG2N = 12,
-  parameter int RANK = 1
+  parameter int RANK = 9
 ) (
   input  logic               clk,
   input  logic               rst,
 
-  input  logic               in_valid,
+  input  logic               in_valid,        // word held for two cycles
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   input  logic [LOG2N-1:0]   in_position,
@@ -37,143 +37,140 @@ module fft_rotate_w16 #(
     end
   endgenerate
 
-  // STAGE 1: OPERANDS
-  // W16^3 is -j swap(swap(x) W16^1), so residue 3 swaps the input and negates v at the end.
-  logic               swap, diagonal;
-  logic signed [17:0] a_1, b_1;
-  logic signed [18:0] sum_1, difference_1;
-  logic [1:0]         residue_1, residue_2, residue_3, residue_4;
-  logic [1:0]         quadrant_1, quadrant_2, quadrant_3, quadrant_4, quadrant_5;
-  logic               negate_5;
+  // PRODUCT PLAN
+  // Each part of the result is P x + Q y with (P, Q) from the constants of W16^s (8192, 7568, 5793, 3135 and
+  // 0) and x, y the two input parts. The multiplier takes the product by 8192 or 7568, or the real one when
+  // both constants are 5793, and the shift-add takes the other, by 0, 3135 or 5793. Products and sums are
+  // exact and jamming commutes with negation, so the numbers match the plain rotation bit for bit.
+  typedef struct packed {
+    logic               multiply_im;    // multiplier operand is the imaginary part
+    logic signed [14:0] factor;
+    logic               shift_5793;     // shift-add constant 5793, else 3135
+    logic               shift_zero;
+    logic               shift_negate;
+  } plan_t;
 
-  assign swap = exponent[1:0] == 2'd3;
-
-  always_ff @(posedge clk) begin
-    a_1 <= swap ? in_im : in_re;
-    b_1 <= swap ? in_re : in_im;
-    sum_1 <= 19'(in_re) + 19'(in_im);
-    difference_1 <= 19'(in_im) - 19'(in_re);
-    residue_1 <= exponent[1:0];
-    quadrant_1 <= exponent[3:2];
-  end
-
-  // STAGE 2: PARTIAL SUMS
-  // cos pi/8 = 7568, sin pi/8 = 3135 and cos pi/4 = 5793, all over 2^13.
-  logic signed [31:0] a_wide, b_wide, cos_a_high, cos_a_low, cos_b_high, cos_b_low;
-  logic signed [31:0] sin_a_high, sin_a_low, sin_b_high, sin_b_low;
-  logic signed [31:0] sum_wide, difference_wide, diagonal_sum_high, diagonal_sum_middle, diagonal_sum_low;
-  logic signed [31:0] diagonal_difference_high, diagonal_difference_middle, diagonal_difference_low;
-  logic signed [30:0] a_pass, b_pass;
-
-  assign a_wide = 32'(a_1);
-  assign b_wide = 32'(b_1);
-  assign sum_wide = 32'(sum_1);
-  assign difference_wide = 32'(difference_1);
-
-  always_ff @(posedge clk) begin
-    cos_a_high <= (a_wide <<< 13) - (a_wide <<< 9);
-    cos_a_low <= (a_wide <<< 4) - (a_wide <<< 7);
-    cos_b_high <= (b_wide <<< 13) - (b_wide <<< 9);
-    cos_b_low <= (b_wide <<< 4) - (b_wide <<< 7);
-    sin_a_high <= (a_wide <<< 11) + (a_wide <<< 10);
-    sin_a_low <= (a_wide <<< 6) - a_wide;
-    sin_b_high <= (b_wide <<< 11) + (b_wide <<< 10);
-    sin_b_low <= (b_wide <<< 6) - b_wide;
-    diagonal_sum_high <= (sum_wide <<< 12) + (sum_wide <<< 11);
-    diagonal_sum_middle <= (sum_wide <<< 7) - (sum_wide <<< 9);
-    diagonal_sum_low <= (sum_wide <<< 5) + sum_wide;
-    diagonal_difference_high <= (difference_wide <<< 12) + (difference_wide <<< 11);
-    diagonal_difference_middle <= (difference_wide <<< 7) - (difference_wide <<< 9);
-    diagonal_difference_low <= (difference_wide <<< 5) + difference_wide;
-    a_pass <= 31'(a_wide <<< 13);
-    b_pass <= 31'(b_wide <<< 13);
-    residue_2 <= residue_1;
-    quadrant_2 <= quadrant_1;
-  end
-
-  // STAGE 3: PRODUCTS
-  logic signed [31:0] cos_a, cos_b, sin_a, sin_b, diagonal_sum_partial, diagonal_difference_partial;
-  logic signed [31:0] diagonal_sum_low_3, diagonal_difference_low_3;
-  logic signed [30:0] a_pass_3, b_pass_3;
-
-  always_ff @(posedge clk) begin
-    cos_a <= cos_a_high + cos_a_low;
-    cos_b <= cos_b_high + cos_b_low;
-    sin_a <= sin_a_high + sin_a_low;
-    sin_b <= sin_b_high + sin_b_low;
-    diagonal_sum_partial <= diagonal_sum_high + diagonal_sum_middle;
-    diagonal_difference_partial <= diagonal_difference_high + diagonal_difference_middle;
-    diagonal_sum_low_3 <= diagonal_sum_low;
-    diagonal_difference_low_3 <= diagonal_difference_low;
-    a_pass_3 <= a_pass;
-    b_pass_3 <= b_pass;
-    residue_3 <= residue_2;
-    quadrant_3 <= quadrant_2;
-  end
-
-  // STAGE 4: ROTATED PAIR, 13 FRACTIONAL BITS
-  logic signed [30:0] u_4, v_4;
-
-  assign diagonal = residue_3 == 2'd2;
-
-  always_ff @(posedge clk) begin
-    if (residue_3 == 2'd0) begin
-      u_4 <= a_pass_3;
-      v_4 <= b_pass_3;
-    end else if (diagonal) begin
-      u_4 <= 31'(diagonal_sum_partial + diagonal_sum_low_3);
-      v_4 <= 31'(diagonal_difference_partial + diagonal_difference_low_3);
-    end else begin
-      u_4 <= 31'(cos_a + sin_b);
-      v_4 <= 31'(cos_b - sin_a);
-    end
-    residue_4 <= residue_3;
-    quadrant_4 <= quadrant_3;
-  end
-
-  // STAGE 5: JAMMED SHIFT
-  // The dropped fraction is ORed into the LSB, which rounds without bias and needs no adder.
-  logic signed [17:0] u_5, v_5;
-
-  always_ff @(posedge clk) begin
-    u_5 <= {u_4[30:14], u_4[13] | (u_4[12:0] != 0)};
-    v_5 <= {v_4[30:14], v_4[13] | (v_4[12:0] != 0)};
-    negate_5 <= residue_4 == 2'd3;
-    quadrant_5 <= quadrant_4;
-  end
-
-  // STAGE 6: QUADRANT
-  logic signed [17:0] v_signed;
-
-  assign v_signed = negate_5 ? -v_5 : v_5;
-
-  always_ff @(posedge clk) begin
-    case (quadrant_5)
-      2'd0: begin
-        out_re <= u_5;
-        out_im <= v_signed;
-      end
-      2'd1: begin
-        out_re <= v_signed;
-        out_im <= -u_5;
-      end
-      default: begin
-        out_re <= -u_5;
-        out_im <= -v_signed;
-      end
+  function automatic plan_t plan(input logic [3:0] power, input logic imaginary);
+    logic signed [14:0] p, q, for_re, for_im, other;
+    plan_t result;
+    case (power[1:0])
+      2'd0: {p, q} = {15'sd8192, 15'sd0};
+      2'd1: {p, q} = {15'sd7568, 15'sd3135};
+      2'd2: {p, q} = {15'sd5793, 15'sd5793};
+      default: {p, q} = {15'sd3135, 15'sd7568};
     endcase
+    case ({power[3:2], imaginary})
+      3'b000: {for_re, for_im} = {p, q};
+      3'b001: {for_re, for_im} = {-q, p};
+      3'b010: {for_re, for_im} = {-q, p};
+      3'b011: {for_re, for_im} = {-p, -q};
+      3'b100: {for_re, for_im} = {-p, -q};
+      default: {for_re, for_im} = {q, -p};
+    endcase
+    result.multiply_im = !(power[1:0] == 2'd2 || for_re == 15'sd8192 || for_re == -15'sd8192
+                           || for_re == 15'sd7568 || for_re == -15'sd7568);
+    result.factor = result.multiply_im ? for_im : for_re;
+    other = result.multiply_im ? for_re : for_im;
+    result.shift_zero = other == 15'sd0;
+    result.shift_5793 = other == 15'sd5793 || other == -15'sd5793;
+    result.shift_negate = other < 0;
+    return result;
+  endfunction
+
+  // STAGE 1: OPERANDS
+  // The first cycle of a word forms the real part and the second the imaginary part.
+  plan_t              part;
+  logic signed [17:0] multiply_1, shift_1;
+  logic signed [14:0] factor_1;
+  logic               shift_5793_1, shift_zero_1, shift_negate_1;
+
+  assign part = plan(exponent, !in_valid);
+
+  always_ff @(posedge clk) begin
+    multiply_1 <= part.multiply_im ? in_im : in_re;
+    shift_1 <= part.multiply_im ? in_re : in_im;
+    factor_1 <= part.factor;
+    shift_5793_1 <= part.shift_5793;
+    shift_zero_1 <= part.shift_zero;
+    shift_negate_1 <= part.shift_negate;
   end
+
+  // STAGE 2: PRODUCT AND SHIFTED TERMS
+  // 3135 = 2^11 + 2^10 + 2^6 - 1 and 5793 = 2^12 + 2^11 - 2^9 + 2^7 + 2^5 + 1.
+  logic signed [31:0] product_2, wide_1;
+  logic signed [31:0] low_3135_2, high_3135_2, high_5793_2, middle_5793_2, low_5793_2;
+  logic               shift_5793_2, shift_zero_2, shift_negate_2;
+
+  assign wide_1 = 32'(shift_1);
+
+  always_ff @(posedge clk) begin
+    product_2 <= 32'(multiply_1 * factor_1);
+    high_3135_2 <= (wide_1 <<< 11) + (wide_1 <<< 10);
+    low_3135_2 <= (wide_1 <<< 6) - wide_1;
+    high_5793_2 <= (wide_1 <<< 12) + (wide_1 <<< 11);
+    middle_5793_2 <= (wide_1 <<< 7) - (wide_1 <<< 9);
+    low_5793_2 <= (wide_1 <<< 5) + wide_1;
+    shift_5793_2 <= shift_5793_1;
+    shift_zero_2 <= shift_zero_1;
+    shift_negate_2 <= shift_negate_1;
+  end
+
+  // STAGE 3: SHIFT-ADD PRODUCT
+  logic signed [31:0] product_3, shifted_3, partial_5793_3, low_5793_3;
+  logic               shift_5793_3, shift_zero_3, shift_negate_3;
+
+  always_ff @(posedge clk) begin
+    product_3 <= product_2;
+    shifted_3 <= high_3135_2 + low_3135_2;
+    partial_5793_3 <= high_5793_2 + middle_5793_2;
+    low_5793_3 <= low_5793_2;
+    shift_5793_3 <= shift_5793_2;
+    shift_zero_3 <= shift_zero_2;
+    shift_negate_3 <= shift_negate_2;
+  end
+
+  // STAGE 4: SELECTED TERM
+  // A negative term is inverted here and its carry added in the sum, which keeps the inversion in the select
+  // LUT.
+  logic signed [31:0] product_4, term_4, magnitude_3;
+  logic               carry_4;
+
+  assign magnitude_3 = shift_zero_3 ? '0 : shift_5793_3 ? partial_5793_3 + low_5793_3 : shifted_3;
+
+  always_ff @(posedge clk) begin
+    product_4 <= product_3;
+    term_4 <= magnitude_3 ^ {32{shift_negate_3}};
+    carry_4 <= shift_negate_3;
+  end
+
+  // STAGE 5: SUM AND JAMMED SHIFT
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [31:0] sum;                    // top bit repeats the sign
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] rounded;
+
+  assign sum = product_4 + term_4 + 32'(carry_4);
+  assign rounded = {sum[30:14], sum[13] | (sum[12:0] != 0)};
 
   // VALID
-  logic [5:0] valid_pipe;
+  // The real part leaves the sum four cycles after the slot and the imaginary part one cycle later.
+  logic [4:0] valid_pipe;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       valid_pipe <= '0;
-    else
-      valid_pipe <= {valid_pipe[4:0], in_valid};
+      out_valid <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[3:0], in_valid};
+      out_valid <= valid_pipe[4];
+    end
   end
 
-  assign out_valid = valid_pipe[5];
+  always_ff @(posedge clk) begin
+    if (valid_pipe[3])
+      out_re <= rounded;
+    if (valid_pipe[4])
+      out_im <= rounded;
+  end
 
 endmodule

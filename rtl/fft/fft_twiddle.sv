@@ -1,4 +1,4 @@
-// Twiddle multiplier with three real products per word, for a general twiddle or the first W16 rotation.
+// Twiddle rotator with three real products per word on two multipliers, for a general twiddle or the first W16.
 module fft_twiddle #(
   parameter int LOG2N = 12,
   parameter int RANK = 3,
@@ -167,41 +167,44 @@ module fft_twiddle #(
   end
 
   // STAGE 5: MULTIPLIER OPERANDS
-  // re = C (a + b) - b (C - S) and im = C (a + b) - a (C + S).
-  logic               valid_5;
-  logic signed [17:0] c_5, plus_5, minus_5, pair_5, a_5, b_5;
+  // re = C (a + b) - b (C - S) and im = C (a + b) - a (C + S). Every word is held for two cycles, so the shared
+  // product is formed twice and the second multiplier takes b (C - S) in the first cycle and a (C + S) in the
+  // second.
+  logic               valid_5, second_5;
+  logic signed [17:0] c_5, pair_5, factor_5, data_5;
 
   always_ff @(posedge clk) begin
     c_5 <= big_c;
-    plus_5 <= big_c + big_s;
-    minus_5 <= big_c - big_s;
     pair_5 <= pair_4;
-    a_5 <= a_4;
-    b_5 <= b_4;
+    factor_5 <= valid_4 ? big_c - big_s : big_c + big_s;
+    data_5 <= valid_4 ? b_4 : a_4;
   end
 
   // STAGE 6: PRODUCTS
-  logic               valid_6;
-  logic signed [35:0] shared_6, a_term_6, b_term_6;
+  logic               valid_6, second_6;
+  logic signed [35:0] shared_6, term_6;
 
   always_ff @(posedge clk) begin
     shared_6 <= c_5 * pair_5;
-    a_term_6 <= a_5 * plus_5;
-    b_term_6 <= b_5 * minus_5;
+    term_6 <= data_5 * factor_5;
   end
 
-  // STAGE 7: SUMS AND JAMMED SHIFT
-  // The dropped fraction is ORed into the LSB, which rounds without bias and needs no adder.
+  // STAGE 7: DIFFERENCE AND JAMMED SHIFT
+  // The dropped fraction is ORed into the LSB, which rounds without bias and needs no adder. The real part
+  // is loaded in the first cycle and the imaginary part with the valid in the second.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] re_full, im_full;         // top bits repeat the sign
+  logic signed [35:0] difference;             // top bits repeat the sign
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] rounded;
 
-  assign re_full = shared_6 - b_term_6;
-  assign im_full = shared_6 - a_term_6;
+  assign difference = shared_6 - term_6;
+  assign rounded = {difference[33:17], difference[16] | (difference[15:0] != 0)};
 
   always_ff @(posedge clk) begin
-    out_re <= {re_full[33:17], re_full[16] | (re_full[15:0] != 0)};
-    out_im <= {im_full[33:17], im_full[16] | (im_full[15:0] != 0)};
+    if (valid_6)
+      out_re <= rounded;
+    if (second_6)
+      out_im <= rounded;
   end
 
   // VALID
@@ -213,6 +216,8 @@ module fft_twiddle #(
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
+      second_5 <= 1'b0;
+      second_6 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_1 <= in_valid;
@@ -221,7 +226,9 @@ module fft_twiddle #(
       valid_4 <= valid_3;
       valid_5 <= valid_4;
       valid_6 <= valid_5;
-      out_valid <= valid_6;
+      second_5 <= valid_5;
+      second_6 <= second_5;
+      out_valid <= second_6;
     end
   end
 

@@ -18,13 +18,28 @@ from jta.fft import FftEngine, bit_reverse, hann_window, output_scale  # noqa: E
 RTL = pathlib.Path(os.environ.get("JTA_FFT_RTL", ROOT / "rtl" / "fft"))
 SOURCES = sorted(RTL.glob("*.sv"))
 
-def frame_latency(log2n):
-    """Cycles from the last input sample of a frame to its last bin, whatever follows: N + N/4 + L + R + 7."""
+
+def pipeline_latency(log2n):
+    """Cycles from the FIFO read of the last sample of a frame to its last bin: 2N + N/4 + 2L + R + 7."""
     size = 1 << log2n
-    rotation = {0: 1, 1: 6, 2: 1, 3: 7}
-    # Rank 1 is followed by the multiplier rotator, one cycle longer than the shift-add W16.
-    total = sum(rotation[rank % 4] for rank in range(log2n - 1)) + 1
-    return size + size // 4 + log2n + total + 7
+
+    def rotation(rank):
+        if rank % 4 in (0, 2):
+            return 0
+        if rank % 4 == 3 or rank == 1:
+            return 8
+        return 4 if rank == 5 else 6
+    total = sum(rotation(rank) for rank in range(log2n - 1))
+    return 2 * size + size // 4 + 2 * log2n + total + 7
+
+
+def fifo_depth(log2n):
+    return ((1 << log2n) // 64 + 5 + 15) // 16 * 16
+
+
+def frame_latency(log2n):
+    """Bound from the last sample of a frame to its last bin, with a full FIFO ahead of that sample."""
+    return pipeline_latency(log2n) + 2 * fifo_depth(log2n)
 
 
 # SIMULATOR BUILD
@@ -104,6 +119,7 @@ class Schedule:
                                                                       p=[0.5, 0.3, 0.1, 0.1])
             tie, ref = frame_samples(self.rng, self.size, frame_kind)
             last = None
+            lines = []
             for index in range(self.size):
                 if cut is not None and index == cut:
                     self.reset(3)
@@ -111,7 +127,8 @@ class Schedule:
                 self.idle(int(spacing(self.rng)))
                 self.lines.append((1, int(index == 0), self.tag, int(tie[index]), int(ref[index]), 0))
                 last = len(self.lines) - 1
-            self.segments[-1].append({"tag": self.tag, "tie": tie, "ref": ref, "last": last})
+                lines.append(last)
+            self.segments[-1].append({"tag": self.tag, "tie": tie, "ref": ref, "last": last, "lines": lines})
             self.tag = (self.tag + 1) % 256
 
     def write(self, path):
@@ -120,8 +137,62 @@ class Schedule:
                 handle.write("%d %d %d %d %d %d\n" % line)
 
 
+def pace(schedule):
+    """Cycle model of the input FIFO: the read cycle of every written sample, the dropped frames and the cycles
+    of the frame_error pulses (as the testbench records them)."""
+    size, depth = schedule.size, fifo_depth(schedule.log2n)
+    read_at, dropped, errors = {}, set(), []
+    queue = []
+    phase = fill = count = read_count = 0
+    frame_open = cut_pending = False
+    frame_line = None
+    for line, (valid, first, _, _, _, reset) in enumerate(schedule.lines):
+        if reset:
+            queue.clear()
+            phase = fill = count = read_count = 0
+            frame_open = cut_pending = False
+            continue
+        full = fill == depth
+        start = valid and count == 0
+        refuse = start and (cut_pending or full)
+        cut = valid and not start and frame_open and full
+        write = valid and (not refuse if start else frame_open and not full)
+        if start:
+            frame_line = line
+            if refuse:
+                dropped.add(line)
+        if cut:
+            dropped.add(frame_line)
+        if (valid and bool(first) != (count == 0)) or refuse or cut:
+            errors.append(line + 1)
+        read = phase and fill != 0
+        filling = phase and fill == 0 and cut_pending and read_count != 0
+        fill_end = phase and fill == 0 and cut_pending and read_count in (0, size - 1)
+        if read:
+            read_at[queue.pop(0)] = line
+        count = (count + valid) % size
+        if start:
+            frame_open = not refuse
+        elif cut:
+            frame_open = False
+        read_count = (read_count + (read or filling)) % size
+        fill += int(write) - int(read)
+        if write:
+            queue.append(line)
+        if cut:
+            cut_pending = True
+        elif fill_end:
+            cut_pending = False
+        phase ^= 1
+    return read_at, dropped, errors
+
+
 def dense(rng):
     return 0
+
+
+def half_rate(rng):
+    return 1
 
 
 def edge_rate(rng):
@@ -132,8 +203,24 @@ def sparse(rng):
     return rng.integers(20, 40)
 
 
-def bursty(rng):
-    return 0 if rng.random() < 0.8 else rng.integers(1, 30)
+def adjacent_pairs():
+    """Two samples in adjacent cycles, then three idle cycles: exactly one sample per two cycles on average."""
+    state = {"index": 0}
+
+    def spacing(rng):
+        state["index"] += 1
+        return 0 if state["index"] % 2 == 0 else 3
+    return spacing
+
+
+def bursts(length):
+    """Bursts of adjacent samples, each followed by the idle cycles that bring the average back to 0.5."""
+    state = {"index": 0}
+
+    def spacing(rng):
+        state["index"] += 1
+        return length + 1 if state["index"] % length == 1 else 0
+    return spacing
 
 
 # RUN AND COMPARE
@@ -142,6 +229,7 @@ def simulate(binary, schedule, name):
     command = binary if isinstance(binary, list) else [str(binary)]
     stimulus = BUILD / f"{name}.stim"
     records = BUILD / f"{name}.out"
+    BUILD.mkdir(parents=True, exist_ok=True)
     schedule.write(stimulus)
     result = subprocess.run(command + [f"+stimulus={stimulus}", f"+records={records}"],
                             capture_output=True, text=True, timeout=300)
@@ -178,10 +266,14 @@ def check_frame(frame, out, block):
                                     f"RTL {block[mismatch[0], column]} model {out[key][mismatch[0]]}")
 
 
-def compare(schedule, bins, reset_lines=()):
+def compare(schedule, bins, errors, reset_lines=()):
+    """Checks every frame that the FIFO model keeps, in order, and the frame_error pulses. Returns the worst
+    latency from the last sample and the worst from its FIFO read."""
     size = schedule.size
     quarter = size // 4
     bound = frame_latency(schedule.log2n)
+    read_at, dropped, predicted_errors = pace(schedule)
+    assert errors == predicted_errors, f"frame_error at {errors}, expected at {predicted_errors}"
     frames = expected_frames(schedule)
 
     # Split the records into frames; bins of one frame leave on consecutive cycles. Only a reset may cut one.
@@ -200,11 +292,13 @@ def compare(schedule, bins, reset_lines=()):
         produced.append((block, complete))
         start = end
 
-    worst = 0
+    worst = worst_read = 0
     position = 0
     for frame, out in frames:
-        # A frame still in the pipeline at a reset may be lost or cut.
-        if any(frame["last"] < line <= frame["last"] + bound for line in reset_lines):
+        if frame["lines"][0] in dropped:
+            continue
+        # A frame still in the engine at a reset may be lost or cut.
+        if any(frame["lines"][0] < line <= frame["last"] + bound for line in reset_lines):
             if position < len(produced) and produced[position][0][0, 3] == frame["tag"]:
                 block, complete = produced[position]
                 position += 1
@@ -217,10 +311,14 @@ def compare(schedule, bins, reset_lines=()):
         assert complete, f"frame with tag {frame['tag']} cut short"
         check_frame(frame, out, block)
         latency = block[-1, 0] - frame["last"]
+        after_read = block[-1, 0] - read_at[frame["last"]]
         worst = max(worst, latency)
+        worst_read = max(worst_read, after_read)
+        assert after_read <= pipeline_latency(schedule.log2n), \
+            f"tag {frame['tag']}: last bin {after_read} cycles after the FIFO read of the last sample"
         assert latency <= bound, f"tag {frame['tag']}: last bin {latency} cycles after the last sample"
     assert position == len(produced), "more frames than expected"
-    return worst
+    return worst, worst_read
 
 
 @pytest.fixture(scope="module")
@@ -231,26 +329,62 @@ def binary_256():
 def test_frames_at_every_spacing(binary_256):
     schedule = Schedule(8, seed=1)
     schedule.idle(5)
-    schedule.frames(3, dense, "noise")
+    schedule.frames(3, half_rate, "noise")
     schedule.frames(4, edge_rate)
     schedule.idle(700)
     schedule.frames(3, sparse)
-    schedule.frames(4, bursty, "tone")
-    schedule.frames(2, dense, "extreme")
+    schedule.frames(2, adjacent_pairs(), "tone")
+    schedule.frames(2, bursts(6), "tone")
+    schedule.frames(2, half_rate, "extreme")
     schedule.idle(frame_latency(8) + 10)
     bins, errors = simulate(binary_256, schedule, "spacing_256")
-    worst = compare(schedule, bins)
-    assert not errors
-    print(f"N = 256: {len(bins) // 64} frames equal to the model, worst latency {worst} of {frame_latency(8)} cycles")
+    worst, worst_read = compare(schedule, bins, errors)
+    assert not errors and len(bins) == 16 * 64
+    print(f"N = 256: {len(bins) // 64} frames equal to the model, worst latency {worst} cycles from the last "
+          f"sample and {worst_read} of {pipeline_latency(8)} from its FIFO read")
+
+
+def test_long_run_at_half_rate(binary_256):
+    # Back-to-back frames at exactly one sample per two cycles, with bursts at the FIFO depth in between.
+    schedule = Schedule(8, seed=6)
+    schedule.idle(1)
+    schedule.frames(6, half_rate)
+    schedule.frames(3, bursts(fifo_depth(8) - 1))
+    schedule.frames(3, half_rate)
+    schedule.idle(frame_latency(8) + 10)
+    bins, errors = simulate(binary_256, schedule, "half_rate_256")
+    compare(schedule, bins, errors)
+    assert not errors and len(bins) == 12 * 64
+
+
+def test_fifo_overflow(binary_256):
+    # A padded frame at one sample per cycle overflows the FIFO and is dropped; the frames around it are not.
+    schedule = Schedule(8, seed=8)
+    schedule.idle(2)
+    schedule.frames(2, half_rate)
+    schedule.frames(1, dense, "zero")
+    schedule.idle(600)
+    schedule.frames(1, edge_rate)
+    # A frame that starts while the cut frame is still being completed is refused.
+    schedule.frames(1, dense, "zero")
+    schedule.frames(1, half_rate)
+    schedule.idle(40)
+    schedule.frames(2, half_rate)
+    schedule.idle(frame_latency(8) + 10)
+    bins, errors = simulate(binary_256, schedule, "overflow_256")
+    compare(schedule, bins, errors)
+    _, dropped, _ = pace(schedule)
+    assert len(dropped) >= 3 and len(errors) >= 3
+    print(f"{len(dropped)} frames dropped, {len(bins) // 64} delivered, frame_error at {errors}")
 
 
 def test_self_flush_single_frame(binary_256):
     schedule = Schedule(8, seed=2)
     schedule.idle(3)
     schedule.frames(1, edge_rate, "tone")
-    schedule.idle(frame_latency(8) + 1)
+    schedule.idle(pipeline_latency(8) + 1)
     bins, errors = simulate(binary_256, schedule, "flush_256")
-    worst = compare(schedule, bins)
+    worst, _ = compare(schedule, bins, errors)
     assert len(bins) == 64 and not errors
     print(f"single frame flushed after {worst} cycles")
 
@@ -258,17 +392,17 @@ def test_self_flush_single_frame(binary_256):
 def reset_schedule():
     schedule = Schedule(8, seed=3)
     schedule.idle(2)
-    schedule.frames(2, dense)
+    schedule.frames(2, half_rate)
     schedule.frames(1, edge_rate, cut=100)
     schedule.frames(2, edge_rate)
     schedule.idle(150)
     schedule.reset(1)
     # A sample in the first cycle after the reset ends starts a frame.
-    schedule.frames(2, dense)
-    # The last of those frames is being read out 320 cycles after its last sample.
-    schedule.idle(320)
+    schedule.frames(2, half_rate)
+    # The last of those frames is being read out 600 cycles after its last sample.
+    schedule.idle(600)
     schedule.reset(2)
-    schedule.frames(1, dense)
+    schedule.frames(1, bursts(8))
     schedule.idle(frame_latency(8) + 10)
     return schedule
 
@@ -277,7 +411,7 @@ def test_reset_mid_traffic(binary_256):
     schedule = reset_schedule()
     reset_lines = [index for index, line in enumerate(schedule.lines) if line[5]]
     bins, errors = simulate(binary_256, schedule, "reset_256")
-    compare(schedule, bins, reset_lines)
+    compare(schedule, bins, errors, reset_lines)
     assert not errors
 
 
@@ -286,35 +420,35 @@ def test_four_state_icarus():
     schedule = reset_schedule()
     reset_lines = [index for index, line in enumerate(schedule.lines) if line[5]]
     bins, errors = simulate(build_icarus(8), schedule, "reset_256_icarus")
-    compare(schedule, bins, reset_lines)
+    compare(schedule, bins, errors, reset_lines)
     assert not errors
 
 
 def test_frame_marker_error(binary_256):
     schedule = Schedule(8, seed=4)
     schedule.idle(2)
-    schedule.frames(1, dense, "noise")
-    schedule.lines[10] = schedule.lines[10][:1] + (1,) + schedule.lines[10][2:]
+    schedule.frames(1, half_rate, "noise")
+    schedule.lines[21] = schedule.lines[21][:1] + (1,) + schedule.lines[21][2:]
     schedule.idle(frame_latency(8) + 10)
     bins, errors = simulate(binary_256, schedule, "marker_256")
     first = np.array([line[1] for line in schedule.lines if line[0]])
     marked = FftEngine(8).process(np.zeros(256), np.zeros(256), np.zeros(256), first)["frame_error"]
-    assert list(marked) == [8] and errors == [11]
-    compare(schedule, bins)
+    assert list(marked) == [9] and errors == [22]
+    compare(schedule, bins, errors)
 
 
 def test_full_size_frames():
     binary = build(12)
     schedule = Schedule(12, seed=5)
     schedule.idle(3)
-    schedule.frames(2, dense, "tone")
-    schedule.frames(1, edge_rate, "noise")
+    schedule.frames(2, half_rate, "tone")
+    schedule.frames(1, bursts(20), "noise")
     schedule.idle(frame_latency(12) + 10)
     bins, errors = simulate(binary, schedule, "full_4096")
-    worst = compare(schedule, bins)
-    assert not errors
-    print(f"N = 4096: 3 frames equal to the model, worst latency {worst} of {frame_latency(12)} cycles")
-
+    worst, worst_read = compare(schedule, bins, errors)
+    assert not errors and len(bins) == 3 * 1024
+    print(f"N = 4096: 3 frames equal to the model, worst latency {worst} cycles from the last sample and "
+          f"{worst_read} of {pipeline_latency(12)} from its FIFO read")
 
 # MODEL PROPERTIES
 
@@ -375,17 +509,17 @@ def test_noise_floor(log2n):
     assert bias < 0.1
 
 
-@pytest.mark.parametrize("log2n", [5, 6, 7])
+@pytest.mark.parametrize("log2n", [5, 6, 7, 11])
 def test_short_tail_groups(log2n):
     # Lengths that are not a multiple of four end with a group of one, two or three ranks.
     binary = build(log2n)
     schedule = Schedule(log2n, seed=10 + log2n)
     schedule.idle(2)
     schedule.frames(3, edge_rate)
-    schedule.frames(2, dense)
+    schedule.frames(2, half_rate)
     schedule.idle(frame_latency(log2n) + 10)
     bins, errors = simulate(binary, schedule, f"tail_{1 << log2n}")
-    compare(schedule, bins)
+    compare(schedule, bins, errors)
     assert not errors
 
 
