@@ -4,10 +4,12 @@ Design
 The image measures the jitter transfer of two retimer lanes at once. Each lane gives two prescaled tone copies of
 20 to 40 MHz, one of its input clock and one of its output clock. Two dual 10-bit ADCs sample the four tones at
 160 Msps. We timestamp every rising edge, track an ideal clock per channel and form the time-interval error (TIE).
-The image also drives the applied jitter into the front end's phase modulator through a 14-bit DAC and evaluates the
-same stimulus on every channel's ideal edge grid. Each channel then yields the cross-spectrum of its TIE with the
-stimulus, and the lane transfer is the output channel's cross-spectrum divided by the input channel's. The
-modulator response and the recovery loop's error transfer are common to both channels of a lane and cancel.
+
+The image also drives the applied jitter into the front end's phase modulator through a 14-bit DAC, and it
+evaluates the same stimulus again on every channel's ideal edge grid. Each channel then yields the cross-spectrum
+of its TIE with the stimulus, and the lane transfer is the output channel's cross-spectrum divided by the input
+channel's. The modulator response and the recovery loop's error transfer are common to both channels of a lane,
+so they cancel in the ratio.
 
 Channels and lanes
 ------------------
@@ -33,10 +35,14 @@ ADC k carries lane k. Its channel A samples the lane input tone and channel B th
      - ADC1 B
      - lane 1 output
 
-Both channels of a lane share one DCO, one edge clock, one word alignment and one FIFO word into clk_proc, so
-a slip in the capture moves both together and the relative latency of input and output survives reset, retraining
-and power cycles. One sample of slip would be 6.25 ns, which is 22.5 degrees at 10 MHz against a bar of
-1 degree. Lane-to-lane latency does not enter any result.
+Both channels of a lane share one DCO, one edge clock, one word alignment and one FIFO word into clk_proc. A slip
+in the capture therefore moves both together, and the relative latency of input and output survives reset,
+retraining and power cycles. One sample of slip would be 6.25 ns, which is 22.5 degrees at 10 MHz against a bar
+of 1 degree. Lane-to-lane latency does not enter any result.
+
+The two channels of a lane are coupled in two places only. Their frames start at one common sample index and
+are kept or dropped in pairs, and the lane monitor compares their two ideal clocks. A fault on one lane never
+disturbs the other.
 
 Data path
 ---------
@@ -61,26 +67,30 @@ Every channel runs the same pipeline in clk_proc (80 MHz, two samples per channe
    * - Edge-grid reference
      - 1 edge per cycle
      - raw TIE word and reference word, 16 bits each
+   * - Range select and decimator (per lane)
+     - 1 record per cycle, or 1 in 16 out
+     - the same records, decimated by 16 in the low-offset range
    * - Lane framer
-     - 1 sample per cycle
-     - frames of N samples with a common start index
+     - 1 record per cycle
+     - frames of N records with a common start index
    * - Windowed FFT, two streams
-     - 1 sample per cycle
+     - 1 sample per 2 cycles
      - X and J for bins 1 to N/4
    * - Cross-spectral accumulator
      - 1 bin per cycle
      - sums of X conj(J) and abs(X) squared, double-buffered
-   * - Lane transfer
+   * - Lane transfer, sweep and mask
      - on request
-     - magnitude in dB and phase
+     - magnitude in dB, phase, pass or fail
 
-A tone of 20 to 40 MHz has 4 to 8 samples per period, so it gives 0.25 to 0.5 edges per cycle. Every stage
-after the timestamper accepts one edge per cycle, which leaves a factor of two in hand.
+One stimulus generator per half of the device writes the DAC samples (only the copy beside the DAC drives it),
+and the raw TIE of one selected lane can be captured into the SDRAM. The host reaches the registers, the spectra
+and the SDRAM through the USB FIFO bridge.
 
 Main sizes
 ----------
 
-The FFT length is N = 4096 in the product (a parameter, 256 in the testbenches).
+The FFT length is N = 4096 in the product (FFT_LOG2N is a parameter, 8 in the testbenches).
 
 .. list-table::
    :header-rows: 1
@@ -107,76 +117,10 @@ The FFT length is N = 4096 in the product (a parameter, 256 in the testbenches).
      - 1 to 1024
      - 1 to 1024
 
-DC is never an offset, so bins 1 to 1024 and their mirrors 3072 to 4095 are the only ones kept, and every store
-is a power of two deep. The decimated range is later work.
+DC is never an offset, so only bins 1 to 1024 and their mirrors 3072 to 4095 are kept, and every store is a
+power of two deep.
 
-The raw TIE record of one lane is one 32-bit word per edge pair. At a 40 MHz tone that is 160 MB/s against the
-SDRAM's 400 MB/s peak (280 MB/s at 70% efficiency), and 64 MiB lasts 0.42 s. The SDRAM capture is later work.
-
-Resource budget
----------------
-
-We use four FFT engines where the requirement's estimate lists three, because the two lanes can run at different
-edge rates and the output channel's edges are offset from the input's by the retimer latency, so an exact
-reference exists only per channel. The budget of the plan absorbs the fourth engine.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Copies
-     - LUT
-     - EBR
-     - Multipliers
-   * - Capture and lane alignment
-     - 2
-     - 1,800
-     - 0
-     - 0
-   * - Timestamper
-     - 4
-     - 8,000
-     - 4
-     - 8
-   * - Recovery and TIE
-     - 4
-     - 8,000
-     - 0
-     - 8
-   * - Decimator, dual stream (later)
-     - 4
-     - 5,000
-     - 8
-     - 8
-   * - Stimulus and edge-grid reference
-     - 1
-     - 3,500
-     - 6
-     - 8
-   * - FFT engine, two streams
-     - 4
-     - 17,000
-     - 56
-     - 36
-   * - Accumulator
-     - 4
-     - 5,000
-     - 48
-     - 20
-   * - Transfer, sweep and mask
-     - 1
-     - 3,000
-     - 6
-     - 6
-   * - Host bridge, registers, SDRAM capture
-     - 1
-     - 5,000
-     - 8
-     - 0
-   * - Total
-     -
-     - 56,300 (67%)
-     - 136 (65%)
-     - 94 (60%)
-
-The device has 83,640 LUT4, 208 EBR of 18 Kbit, 156 18x18 multipliers and 259 user I/O in CABGA554.
+We use four FFT engines where the requirement's estimate lists three. The two lanes can run at different edge
+rates, and the output channel's edges are offset from the input's by the retimer latency, so an exact reference
+exists only per channel and every channel needs its own pair of streams. The rates, buffers, latencies and the
+resource budget are derived in `Sizes and margins`_.
