@@ -37,8 +37,8 @@ soft_hold                               in    clk_proc   host soft reset of this
 eclk_adc, clk_adc                       in               edge clock and its divided clock
 eclk_stop, ddr_rst                      out   clk_proc   to ECLKSYNCB STOP and CLKDIVF RST
 fco, d[9:0]                             in    pins       LVDS frame and data lanes
-spi_sclk, spi_csn, spi_mosi, spi_miso   out/in           ADC configuration port
-reg_sel, reg_we, reg_addr, reg_wdata,   in/out clk_proc  register port, read data one cycle later
+spi_sclk, spi_csn, spi_mosi, spi_miso   both             ADC configuration port
+reg_sel, reg_we, reg_addr, reg_wdata,   both  clk_proc   register port, read data one cycle later
 reg_rdata
 smp_valid, smp_a0, smp_a1, smp_b0,      out   clk_proc   stream 1: a = channel A, b = channel B,
 smp_b1, smp_index, smp_epoch, adc_up                     0 = earlier sample

@@ -6,26 +6,26 @@ to 0x3F read 0 and ignore writes. A setting takes effect in the cycle after its 
 be written at any time, but a change of the narrow gains moves the loop, so the host writes them before it
 starts the loop (restart) or while the channel is not in use.
 
-====== =============== ====== =================================================================================
-Offset Name            Access Contents
-====== =============== ====== =================================================================================
-0x20   LOOP_CONTROL    W      [0] restart: drop lock and acquire again, [1] clear SLIPS, ACQUISITIONS and the
-                              sticky bits of LOOP_STATUS. Both bits act once and read 0.
-0x21   LOOP_WIDE       RW     [4:0] kp_shift, [12:8] ki_shift of the wide gear. Reset 0x0E06.
-0x22   LOOP_NARROW     RW     [4:0] kp_shift, [12:8] ki_shift of the narrow gear. Reset 0x1A0C.
-0x23   LOOP_WIDE_EDGES RW     [15:0] edges in the wide gear. Reset 4096.
-0x24   LOOP_LOCK_LIMIT RW     [23:0] error limit for lock, Q8.16 samples. Reset 0x010000 (1 sample).
-0x25   LOOP_LOCK_COUNT RW     [23:0] consecutive edges under the limit for lock. Reset 32768.
-0x26   LOOP_PERIOD_MIN RW     [23:0] lowest valid period, Q4.20 samples. Reset 0x3F0000 (3.9375).
-0x27   LOOP_PERIOD_MAX RW     [23:0] highest valid period, Q4.20 samples. Reset 0x810000 (8.0625).
-0x28   LOOP_STATUS     R      [1:0] state (0 idle, 1 seed, 2 wide gear, 3 narrow gear), [2] locked,
-                              [3] chan_ok, [4] out of range, [5] tone_ok, [8] out of range seen (sticky),
-                              [9] lock lost (sticky)
-0x29   LOOP_SLIPS      R      [15:0] edges with a slip correction, wrapping
-0x2A   LOOP_ACQUISITIONS R    [15:0] completed seeds, wrapping
-0x2B   LOOP_PERIOD     R      [23:0] current period, Q4.20 samples
-0x2C   LOOP_TIE        R      [31:0] TIE of the last record, Q8.16 sign-extended
-====== =============== ====== =================================================================================
+====== ================= ====== =================================================================================
+Offset Name              Access Contents
+====== ================= ====== =================================================================================
+0x20   LOOP_CONTROL      W      [0] restart: drop lock and acquire again, [1] clear SLIPS, ACQUISITIONS and the
+                                sticky bits of LOOP_STATUS. Both bits act once and read 0.
+0x21   LOOP_WIDE         RW     [4:0] kp_shift, [12:8] ki_shift of the wide gear. Reset 0x0E06.
+0x22   LOOP_NARROW       RW     [4:0] kp_shift, [12:8] ki_shift of the narrow gear. Reset 0x1A0C.
+0x23   LOOP_WIDE_EDGES   RW     [15:0] edges in the wide gear. Reset 4096.
+0x24   LOOP_LOCK_LIMIT   RW     [23:0] error limit for lock, Q8.16 samples. Reset 0x010000 (1 sample).
+0x25   LOOP_LOCK_COUNT   RW     [23:0] consecutive edges under the limit for lock. Reset 32768.
+0x26   LOOP_PERIOD_MIN   RW     [23:0] lowest valid period, Q4.20 samples. Reset 0x3F0000 (3.9375).
+0x27   LOOP_PERIOD_MAX   RW     [23:0] highest valid period, Q4.20 samples. Reset 0x810000 (8.0625).
+0x28   LOOP_STATUS       R      [1:0] state (0 idle, 1 seed, 2 wide gear, 3 narrow gear), [2] locked,
+                                [3] chan_ok, [4] out of range, [5] tone_ok, [8] out of range seen (sticky),
+                                [9] lock lost (sticky)
+0x29   LOOP_SLIPS        R      [15:0] edges with a slip correction, wrapping
+0x2A   LOOP_ACQUISITIONS R      [15:0] completed seeds, wrapping
+0x2B   LOOP_PERIOD       R      [23:0] current period, Q4.20 samples
+0x2C   LOOP_TIE          R      [31:0] TIE of the last record, Q8.16 sign-extended
+====== ================= ====== =================================================================================
 
 A ki_shift below 12 acts as 12. LOOP_LOCK_COUNT is loaded into a down-counter at the start of every run of
 small errors, so a new value counts from the next such run. LOOP_LOCK_LIMIT takes effect two cycles after its

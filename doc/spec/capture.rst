@@ -65,7 +65,7 @@ WAIT_CLOCK      ADC domain held in reset                                        
                                                                                       1,024 cycles
 STOP_CLOCK      ECLKSYNCB stopped                                                     8 cycles
 RESET_DIVIDER   CLKDIVF and IDDRX2F reset                                             8 cycles
-LOAD_DELAYS     DELAYF loaded to tap 0, then stepped to the registered taps          max(tap) × 4 + 4
+LOAD_DELAYS     DELAYF loaded to tap 0, then stepped to the registered taps           max(tap) × 4 + 4
 RELEASE_DIVIDER CLKDIVF reset released, clock still stopped                           8 cycles
 START_CLOCK     edge clock running, ADC domain still held                             16 cycles
 TRAIN           ADC domain released, aligner searching, reader waiting                aligned and streaming

@@ -133,20 +133,20 @@ Crossing primitives
 ``async_fifo`` has parameters WIDTH and DEPTH (a power of two, at least 4). The read side is first-word
 fall-through: rd_data holds the oldest word whenever rd_empty is low, and rd_en takes it.
 
-=============================== ===== =====================================================================
-Port                            Dir   Meaning
-=============================== ===== =====================================================================
-wr_clk, wr_rst, rd_clk, rd_rst  in    clocks and resets of the two sides, either reset clears both
-wr_en, wr_data                  in    write, taken when wr_full is low
-wr_full                         out   no room, or the FIFO is closed
-wr_ready, rd_ready              out   both sides out of reset and acknowledged, as seen by this side
-wr_overflow, rd_underflow       out   one-cycle flag of a write while full or a read while empty on an open
-                                      FIFO (an access refused because the FIFO is closed is not flagged)
-wr_level                        out   words held as the writer sees them, up to DEPTH
+=============================== ====== =====================================================================
+Port                            Dir    Meaning
+=============================== ====== =====================================================================
+wr_clk, wr_rst, rd_clk, rd_rst  in     clocks and resets of the two sides, either reset clears both
+wr_en, wr_data                  in     write, taken when wr_full is low
+wr_full                         out    no room, or the FIFO is closed
+wr_ready, rd_ready              out    both sides out of reset and acknowledged, as seen by this side
+wr_overflow, rd_underflow       out    one-cycle flag of a write while full or a read while empty on an open
+                                       FIFO (an access refused because the FIFO is closed is not flagged)
+wr_level                        out    words held as the writer sees them, up to DEPTH
 rd_en, rd_data, rd_empty        in/out read port, as above
-rd_level                        out   words held as the reader sees them, including the output word, up
-                                      to DEPTH + 1
-=============================== ===== =====================================================================
+rd_level                        out    words held as the reader sees them, including the output word, up
+                                       to DEPTH + 1
+=============================== ====== =====================================================================
 
 Either reset asserts the clear synchronizers of both sides at once, without needing the other side's clock.
 Each side then waits until it has seen the other side leave its clear, so a side whose clock is stopped keeps

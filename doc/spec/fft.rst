@@ -180,7 +180,7 @@ average out in the cross-spectrum of weak tones. The mean error is checked in ``
      - Bound
    * - Input
      - 2 z
-     - |x| at most 2^16 sqrt 2
+     - the magnitude of x is at most 2^16 sqrt 2
    * - Rank
      - (h + x) / 2 and (h - x) / 2, jammed
      - no growth
@@ -198,7 +198,7 @@ average out in the cross-spectrum of weak tones. The mean error is checked in ``
      - 19 bits
    * - Window
      - (2 U[k] - U[k-1] - U[k+1]) / 4, jammed and saturated to 18 bits
-     - |X| at most 2^16
+     - the magnitude of X is at most 2^16
 
 Every rank halves and the input is doubled, so Z leaves the pipeline as the DFT of z divided by N/2. The outputs
 are then exactly scaled as
@@ -208,7 +208,8 @@ are then exactly scaled as
    X[k] = \mathrm{DFT}(w \cdot tie)[k] / 2^{L-2}, \qquad J[k] = \mathrm{DFT}(w \cdot ref)[k] / 2^{L-2}
 
 with w[n] = 0.5 - 0.5 cos(2 pi n / N), the periodic Hann window. A full-scale TIE tone (amplitude 32767) gives
-|X| = 32767 at its bin, and the largest possible |X| is 65536, so the output has a factor of two of headroom.
+X a magnitude of 32767 at its bin, and the largest possible magnitude is 65536, so the output has a factor of
+two of headroom.
 No internal value can overflow, because a rank never increases the magnitude and a rotation keeps it. The sum
 a + b in front of a multiplier is saturated to 18 bits, which can only act beyond that bound, so all products are
 18 x 18.

@@ -96,7 +96,7 @@ u = x[31:16] as a signed number. Two first-order low-pass sections with the shif
 
 .. math::
 
-   y_1 \mathrel{+}= ((u \ll 8) - y_1) \ggg k, \qquad y_2 \mathrel{+}= (y_1 - y_2) \ggg k, \qquad
+   y_1 \leftarrow y_1 + (((u \ll 8) - y_1) \ggg k), \qquad y_2 \leftarrow y_2 + ((y_1 - y_2) \ggg k), \qquad
    w = \mathrm{sat}_{16}((y_2 \ll g) \ggg 8)
 
 with the gain shift g = SHAPE[7:4]. The waveform w is scaled by A as in sinusoidal mode. The host chooses k from

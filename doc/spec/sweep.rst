@@ -81,7 +81,7 @@ edge rate is E = M · 2^16, both exact because M is at least 2^8. For x in {D �
 
 .. math::
 
-   r = x \bmod E, \qquad \mathrm{fold}(x) = \min(r, E - r)
+   r = x \mathrm{mod} E, \qquad \mathrm{fold}(x) = \min(r, E - r)
 
 and the flag is set when \|fold(x) − fold(b)\| ≤ 2^17 (two bins) for any of the four. The flag is set
 whether the record is valid or not. It only warns, and the verdict does not depend on it. The model
