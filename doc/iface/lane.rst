@@ -11,7 +11,8 @@ Offset Name               Access Contents
 0x00   LANE_CONTROL       RW     [0] enable framing (reset 1). Write only: [1] restart the lane as a stimulus
                                  change does, [2] clear the pair counters and the collision bit.
 0x01   LANE_GAP           RW     [15:0] samples from the ready time to the next start. Reset 128.
-0x02   LANE_GAP_ABORT     RW     [15:0] the same after an abort or a restart. Reset 2N + 256 (8448).
+0x02   LANE_GAP_ABORT     RW     [15:0] the same after an abort or a restart. Reset and minimum 4N + 256
+                                 (16640). A smaller write is raised to the minimum.
 0x03   MONITOR_LIMIT      RW     [31:0] limit of abs(D), LSB 2^-24 sample. Reset 24000.
 0x08   LANE_STATUS        R      [1:0] channel A state, [3:2] channel B state (0 not ready, 1 ready, 2 armed,
                                  3 running), [4] pair undecided, [5] restart pending, [6] collision seen,

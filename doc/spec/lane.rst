@@ -69,15 +69,19 @@ Frames are made in pairs. Pair k has one tag (8 bits, counting from 0 after rese
 
 A record with z_ok low aborts the frame of its channel, whether the frame is running or still waiting for S.
 The channel then pads its frame with zeros up to N samples, so that every started frame has exactly N samples
-and the tags of both FFT engines stay in step. An abort decides the pair at once (keep low), which is long
-before the padded frame leaves the FFT. The other channel runs its own frame to its end, so the decision never
-depends on the order in which the two streams arrive.
+and the tags of both FFT engines stay in step. The zeros go out at one sample per two cycles, which is the
+rate at which the FFT input FIFO drains, so the padding never adds to its backlog and the padded frame passes
+the FFT like any other. An abort decides the pair at once (keep low), which is long before the padded frame
+leaves the FFT. The other channel runs its own frame to its end, so the decision never depends on the order in
+which the two streams arrive.
 
-The decisions of the framer depend only on the records of each channel and on the order in which records of
-the two channels and restarts arrive. The model (``model/jta/lane.py``) therefore processes them in their
-order of arrival, cycle by cycle, with channel A before channel B in a cycle, and gives the same frames and
-decisions as the RTL for the same schedule (``tests/unit/loop/test_lane.py``). The content of a padded frame
-is defined, so frames are compared in full, dropped ones included.
+The decisions of the framer depend on the records of each channel, on the order in which records of the two
+channels and restarts arrive and, for a collision, on the cycle in which the padding ends. The model
+(``model/jta/lane.py``) therefore processes the records in their order of arrival, cycle by cycle, with
+channel A before channel B in a cycle, and gives the same frames and decisions as the RTL for the same
+schedule. For a channel that pads N - n zeros after an abort or restart in cycle t, the last zero leaves in
+cycle max(E, t - 1) + 2 (N - n), where E is the cycle of the last zero of earlier padding. The content of a
+padded frame is defined, so frames are compared in full, dropped ones included.
 
 Start index
 -----------
@@ -93,19 +97,33 @@ which each channel became ready.
 
 The gap must cover the skew between the two channels, the two cycles from the arm to the valid start index
 and the lead of the loop records over the framer records, because the monitor looks for the same start in the
-loop records. The default of 128 samples is 64 cycles against a need of about 12. A padded frame takes N
-cycles at one sample per cycle, and records arrive at no more than two samples of index per cycle, so
-gap_abort must exceed 2N samples, otherwise the next frame could start before the padding ends. The
-default 2N + 256 keeps that margin. If it happens anyway, the new frame is padded too and the collision bit
-is set.
+loop records. The default of 128 samples is 64 cycles against a need of about 12.
+
+After an abort or a restart the padding must end before the next frame starts, which sets gap_abort.
+
+* A channel pads at most N samples, from the cycle after the abort or restart at one sample per two cycles, so
+  the padding ends at most 2N cycles later.
+* The channel becomes ready again at a record that arrives at or after the abort, and the base is the later
+  of the two ready times. Records advance the sample index by two per cycle, so the first record at or after S
+  arrives about gap_abort / 2 cycles after the abort at the earliest. gap_abort must therefore exceed 4N.
+* The arrival cycle of a record scatters around its ideal time by the TIE (up to 8 samples either way for a
+  raw TIE word in range) and by the skew between the channels. We add 256 samples (128 cycles) for that.
+
+The minimum is thus 4N + 256 samples, 16,640 at N = 4096 and 1,280 at N = 256. It is also the reset value,
+and a smaller value written to LANE_GAP_ABORT is raised to it. A frame that starts while padding is left is
+padded as well and sets the collision bit. Below about 4N every later frame of the lane would collide, and the
+padding would grow by N samples each time. The start comparison is modular on 16 bits and
+needs S within 2^15 samples of the records, so the minimum limits N to 4096. At a 40 MHz tone a frame spans
+about 4N samples, so the lane loses about one frame time after every abort.
 
 Keep decisions and restart
 --------------------------
 
 Exactly one keep decision is issued per pair, on stream 7 to both accumulators of the lane. An aborted pair is
 decided at the abort. A completed pair is decided at the completion, with the monitor result of the same pair.
-The FFT engine needs at least N cycles to deliver the first bin of a frame after its last sample, and the two
-frames of a pair end within the channel skew of each other, so the decision arrives in time.
+The FFT engine needs at least 2N cycles to deliver the first bin of a frame after its last sample, and the two
+frames of a pair end within the channel skew of each other, so the decision arrives with a margin of nearly
+2N cycles.
 
 A restart input (an ADC epoch of this lane, a capture FIFO fault or ADC reset, a stimulus change, a clk_dac or
 clk_proc reset, a PLL relock, or the host restart bit) drops the pair in progress. If it was not decided, keep
@@ -215,6 +233,24 @@ locked cases stay below it by a factor of 5.
 The decimated range is not covered yet. Its frames hold N decimated samples, 16 N edges, so the monitor must
 then span the edges of the whole decimated frame.
 
+Verification
+------------
+
+The harness (``tests/unit/loop/test_lane.py``) runs the framer and the monitor in Icarus at N = 256, with an
+``fft_engine`` behind each channel, and compares them with the model. Every case checks that
+
+* both FFT input streams and every keep decision equal those of the model, and so do the pair counters and
+  the collision bit,
+* frame_error never pulses, and every whole frame, padded ones included, leaves its engine with its tag,
+* the keep decision of a pair comes before the first bin of that pair on both engines.
+
+The cases are pairs kept, a frequency step flagged by the monitor, loss and recovery, a restart in mid-frame,
+a long outage, an abort of both channels while armed followed at once by a pair that must be kept, and a
+collision. The collision case makes both channels ready at records whose ideal time is 1024 samples early and
+writes a gap_abort below the minimum. All 7 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``,
+79 s). In the abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A
+framer that pads at one sample per cycle fails that case with one frame_error pulse on each engine.
+
 Out-of-context results
 ----------------------
 
@@ -226,14 +262,15 @@ Out-of-context results
      - Logic cells
      - FF
    * - lane_framer (N = 4096)
-     - 125.8 MHz
-     - 1,021
+     - 125.6 MHz
+     - 1,036
      - 528
    * - lane_monitor (N = 4096)
      - 231.1 MHz
      - 445
      - 372
 
-Figures from ``flow/ooc.sh lane_framer build/loop/ooc_framer 107 rtl/lane/lane_framer.sv`` and the same for
-lane_monitor (seed 1). Neither unit uses EBR or multipliers. The critical path of the framer runs from the
-start index through the comparison with the record time to the frame counter.
+The framer figures come from ``flow/ooc.sh lane_framer build/framer/ooc 107 rtl/common/jta_pkg.sv
+rtl/lane/lane_framer.sv`` and the monitor figures from ``flow/ooc.sh lane_monitor build/loop/ooc_monitor 107
+rtl/lane/lane_monitor.sv`` (seed 1). Neither unit uses EBR or multipliers. The critical path of the framer runs
+from the start index through the comparison with the record time and the pair decision to the arm.

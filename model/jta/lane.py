@@ -42,6 +42,7 @@ class _Channel:
         self.out_re = []
         self.out_im = []
         self.frames = 0
+        self.pad_end = -1
 
     def emit(self, first, re, im):
         self.out_first.append(first)
@@ -49,10 +50,15 @@ class _Channel:
         self.out_re.append(re)
         self.out_im.append(im)
 
-    def pad(self, size, count):
+    def pad(self, size, count, cycle):
+        """Zeros up to the frame size, one every two cycles from the cycle after the abort or restart."""
         for index in range(count, size):
             self.emit(1 if index == 0 else 0, 0, 0)
         self.frames += 1
+        self.pad_end = max(self.pad_end, cycle - 1) + 2 * (size - count)
+
+    def padding(self, cycle):
+        return self.pad_end >= cycle
 
 
 class LaneFramer:
@@ -61,7 +67,8 @@ class LaneFramer:
     def __init__(self, fft_log2n=12, gap=128, gap_abort=None, monitor_limit=24000, enable=1):
         self.size = 1 << fft_log2n
         self.gap = gap
-        self.gap_abort = 2 * self.size + 256 if gap_abort is None else gap_abort
+        minimum = 4 * self.size + 256
+        self.gap_abort = minimum if gap_abort is None else max(gap_abort & 0xFFFF, minimum)
         self.monitor_limit = monitor_limit
         self.enable = enable
 
@@ -79,6 +86,7 @@ class LaneFramer:
         self.keeps = {"keep_tag": [], "keep": [], "acc_restart": []}
         self.pairs = []
         self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0)
+        self.collisions = 0
         state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0)
 
         def decide(keep, reason, difference=None):
@@ -92,8 +100,8 @@ class LaneFramer:
                                    reason=reason, difference=difference,
                                    first=(channels[0].first, channels[1].first)))
 
-        def abort(channel):
-            channel.pad(self.size, channel.count)
+        def abort(channel, now):
+            channel.pad(self.size, channel.count, now)
             channel.state = UNREADY
             channel.done = True
             channel.normal = False
@@ -119,7 +127,7 @@ class LaneFramer:
                     decide(0, "restarted")
                 for channel in channels:
                     if channel.state == ARMED or channel.state == RUNNING:
-                        channel.pad(self.size, channel.count)
+                        channel.pad(self.size, channel.count, now)
                     channel.state = UNREADY
                     channel.done = True
                 state["aborted"] = True
@@ -142,7 +150,10 @@ class LaneFramer:
                         channel.state = UNREADY
                 elif channel.state == ARMED:
                     if not ok:
-                        abort(channel)
+                        abort(channel, now)
+                    elif at_or_after(time, state["start"]) and channel.padding(now):
+                        self.collisions += 1
+                        abort(channel, now)
                     elif at_or_after(time, state["start"]):
                         channel.emit(1, int(z_tie[item]), int(z_ref[item]))
                         channel.first = item
@@ -152,7 +163,7 @@ class LaneFramer:
                         channel.state = RUNNING
                 elif channel.state == RUNNING:
                     if not ok:
-                        abort(channel)
+                        abort(channel, now)
                     else:
                         channel.emit(0, int(z_tie[item]), int(z_ref[item]))
                         channel.count += 1

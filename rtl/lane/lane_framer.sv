@@ -47,7 +47,12 @@ module lane_framer #(
   localparam int COUNT_WIDTH = FFT_LOG2N + 1;
   localparam int PAD_WIDTH = FFT_LOG2N + 2;
   localparam logic [COUNT_WIDTH-1:0] LAST = COUNT_WIDTH'(SIZE - 1);
-  localparam logic [15:0] GAP_ABORT_DEFAULT = 16'(2 * SIZE + 256);
+  localparam int GAP_ABORT_MINIMUM = 4 * SIZE + 256;
+
+  // The start comparison is modular on 16 bits, so the gap after an abort must stay below 2^15.
+  if (GAP_ABORT_MINIMUM >= 1 << 15) begin : check_size
+    $error("lane_framer: FFT_LOG2N must be 12 or less");
+  end
 
   typedef enum logic [1:0] {
     UNREADY = 2'd0,
@@ -64,7 +69,7 @@ module lane_framer #(
     if (rst_proc) begin
       enable <= 1'b1;
       gap <= 16'd128;
-      gap_abort <= GAP_ABORT_DEFAULT;
+      gap_abort <= 16'(GAP_ABORT_MINIMUM);
       monitor_limit <= 32'd24000;
       host_restart <= 1'b0;
       clear_counters <= 1'b0;
@@ -79,7 +84,8 @@ module lane_framer #(
             clear_counters <= reg_wdata[2];
           end
           6'h01: gap <= reg_wdata[15:0];
-          6'h02: gap_abort <= reg_wdata[15:0];
+          // A shorter gap lets every later frame start while padding is left, and the padding then piles up.
+          6'h02: gap_abort <= reg_wdata[15:0] < 16'(GAP_ABORT_MINIMUM) ? 16'(GAP_ABORT_MINIMUM) : reg_wdata[15:0];
           6'h03: monitor_limit <= reg_wdata;
           default: ;
         endcase
@@ -301,8 +307,10 @@ module lane_framer #(
   logic [1:0][7:0]           out_tag;
   logic [1:0]                emit_pad;
 
+  // Padding leaves a free cycle after every sample because the FFT input FIFO drains one sample in two cycles.
+  // No record is taken while padding is left, so the padding runs at exactly that rate.
   always_comb begin
-    for (int c = 0; c < 2; c++) emit_pad[c] = !take[c] && pad_left[c] != '0;
+    for (int c = 0; c < 2; c++) emit_pad[c] = !take[c] && !fft_in_valid[c] && pad_left[c] != '0;
   end
 
   always_ff @(posedge clk_proc) begin

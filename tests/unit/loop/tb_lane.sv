@@ -66,6 +66,23 @@ module tb_lane;
     .result_valid(monitor_valid), .result_flag(monitor_flag), .result_difference(monitor_difference)
   );
 
+  // FFT ENGINES
+  logic [1:0]       bin_valid, bin_first, bin_last, frame_error;
+  logic [1:0][7:0]  bin_tag;
+  logic [1:0][FFT_LOG2N-3:0] bin_index;
+  logic [1:0][17:0] x_re, x_im, j_re, j_im;
+
+  for (genvar c = 0; c < 2; c++) begin : engine
+    fft_engine #(.FFT_LOG2N(FFT_LOG2N)) fft (
+      .clk_proc, .rst_proc,
+      .fft_in_valid(fft_in_valid[c]), .fft_in_first(fft_in_first[c]), .fft_in_tag(fft_in_tag[c]),
+      .fft_in_re(fft_in_re[c]), .fft_in_im(fft_in_im[c]),
+      .bin_valid(bin_valid[c]), .bin_first(bin_first[c]), .bin_last(bin_last[c]), .bin_tag(bin_tag[c]),
+      .bin_index(bin_index[c]), .x_re(x_re[c]), .x_im(x_im[c]), .j_re(j_re[c]), .j_im(j_im[c]),
+      .frame_error(frame_error[c])
+    );
+  end
+
   // OUTPUTS
   integer stimulus, output_file, fields;
   string stimulus_path, output_path;
@@ -77,6 +94,10 @@ module tb_lane;
       if (fft_in_valid[c])
         $fdisplay(output_file, "F %0d %h %h %h %h", c, fft_in_first[c], fft_in_tag[c], fft_in_re[c], fft_in_im[c]);
     if (keep_valid) $fdisplay(output_file, "K %h %h %h", keep_tag, keep, acc_restart);
+    for (int c = 0; c < 2; c++) begin
+      if (bin_valid[c] && bin_first[c]) $fdisplay(output_file, "B %0d %h", c, bin_tag[c]);
+      if (frame_error[c]) $fdisplay(output_file, "E %0d", c);
+    end
   end
 
   task automatic write_register(input logic [5:0] address, input logic [31:0] data);
@@ -104,7 +125,7 @@ module tb_lane;
     if (!$value$plusargs("stimulus=%s", stimulus_path)) $fatal(1, "no stimulus");
     if (!$value$plusargs("output=%s", output_path)) $fatal(1, "no output path");
     if (!$value$plusargs("gap=%h", gap)) gap = 128;
-    if (!$value$plusargs("gap_abort=%h", gap_abort)) gap_abort = 768;
+    if (!$value$plusargs("gap_abort=%h", gap_abort)) gap_abort = 1280;
     if (!$value$plusargs("limit=%h", limit)) limit = 24000;
     stimulus = $fopen(stimulus_path, "r");
     output_file = $fopen(output_path, "w");
@@ -145,7 +166,7 @@ module tb_lane;
     @(negedge clk_proc);
     rec_valid = '0;
     rec_restart = 1'b0;
-    repeat (1100) @(posedge clk_proc);
+    repeat (2000) @(posedge clk_proc);
 
     // STATUS
     for (int address = 8; address < 16; address++) read_register(6'(address));

@@ -13,7 +13,7 @@ BUILD = ROOT / "build" / "loop"
 FFT_LOG2N = 8
 SIZE = 1 << FFT_LOG2N
 GAP = 128
-GAP_ABORT = 768
+GAP_ABORT = 4 * SIZE + 256
 LIMIT = 24000
 
 
@@ -27,9 +27,11 @@ def tool(name):
 def image():
     BUILD.mkdir(parents=True, exist_ok=True)
     target = BUILD / "tb_lane.vvp"
+    engine = sorted((ROOT / "rtl" / "fft").glob("*.sv"))
+    assert engine, "no FFT engine sources"
     subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"),
-                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(ROOT / "rtl" / "lane" / "lane_monitor.sv")],
-                   check=True)
+                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(ROOT / "rtl" / "lane" / "lane_monitor.sv")]
+                   + [str(path) for path in engine], check=True)
     return target
 
 
@@ -72,25 +74,36 @@ def schedule(streams, restarts):
     return "\n".join(" ".join(f"{value:x}" for value in row) for row in rows) + "\n"
 
 
-def simulate(image, name, streams, restarts):
+def simulate(image, name, streams, restarts, gap_abort):
     stimulus = BUILD / f"lane_{name}.stim"
     output = BUILD / f"lane_{name}.out"
     stimulus.write_text(schedule(streams, restarts))
     result = subprocess.run([tool("vvp"), "-n", str(image), f"+stimulus={stimulus}", f"+output={output}",
-                             f"+gap={GAP:x}", f"+gap_abort={GAP_ABORT:x}", f"+limit={LIMIT:x}"],
+                             f"+gap={GAP:x}", f"+gap_abort={gap_abort:x}", f"+limit={LIMIT:x}"],
                             capture_output=True, text=True, timeout=300)
     assert result.returncode == 0 and "DONE" in result.stdout, result.stdout + result.stderr
     frames = [[], []]
     keeps = []
+    bins = [[], []]
+    errors = [0, 0]
+    decided = set()
+    early = []
     for line in output.read_text().split("\n"):
         parts = line.split()
         if parts and parts[0] == "F":
             frames[int(parts[1])].append([int(item, 16) for item in parts[2:]])
         elif parts and parts[0] == "K":
             keeps.append([int(item, 16) for item in parts[1:]])
+            decided.add(keeps[-1][0])
+        elif parts and parts[0] == "B":
+            bins[int(parts[1])].append(int(parts[2], 16))
+            if bins[int(parts[1])][-1] not in decided:
+                early.append((int(parts[1]), bins[int(parts[1])][-1]))
+        elif parts and parts[0] == "E":
+            errors[int(parts[1])] += 1
     status = {int(address, 16): int(data, 16) for _, address, data in
               (line.split() for line in result.stdout.split("\n") if line.startswith("STATUS"))}
-    return frames, keeps, status
+    return frames, keeps, status, bins, errors, early
 
 
 def signed16(values):
@@ -98,13 +111,13 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
-def compare(image, name, streams, restarts=()):
+def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT):
     merged = lane.merge(streams, restarts=restarts)
-    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
+    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT)
     expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
                                                  merged["z_ref"], merged["z_ok"], merged["z_time"],
                                                  merged["ideal_time"])
-    frames, keeps, status = simulate(image, name, streams, restarts)
+    frames, keeps, status, bins, errors, early = simulate(image, name, streams, restarts, gap_abort)
     for channel in range(2):
         actual = np.array(frames[channel], dtype=np.int64).reshape(-1, 4)
         model = expected_frames[channel]
@@ -120,6 +133,14 @@ def compare(image, name, streams, restarts=()):
     counters = framer.counters
     assert [status[address] for address in range(9, 14)] == [counters[name] for name in
                                                              ("armed", "kept", "lost", "flagged", "restarted")]
+    assert (status[8] >> 6) & 1 == (framer.collisions > 0)
+
+    # Every whole frame, padded ones included, leaves the FFT engine, after the keep decision of its pair.
+    assert errors == [0, 0], f"frame_error pulses {errors}"
+    for channel in range(2):
+        whole = len(expected_frames[channel]["fft_in_tag"]) // SIZE
+        assert bins[channel] == expected_frames[channel]["fft_in_tag"][:whole * SIZE:SIZE].tolist(), channel
+    assert not early, f"bins ahead of their keep decision {early}"
     return framer, keeps
 
 
@@ -153,6 +174,45 @@ def test_restart_mid_frame(image):
     framer, keeps = compare(image, "restart", streams, restarts)
     assert framer.counters["restarted"] >= 1 and keeps[-1][1] == 1
     assert sum(row[2] for row in keeps) == 2
+
+
+def armed_records(streams, pair):
+    """Record of each channel three records ahead of the first one of a pair, while the pair waits for its start."""
+    merged = lane.merge(streams)
+    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
+    framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
+               merged["z_time"], merged["ideal_time"])
+    return [int(merged["record"][first]) - 3 for first in framer.pairs[pair]["first"]]
+
+
+def test_abort_then_kept(image):
+    # Both channels abort while armed, so each pads a whole frame, and the next pair starts as early as gap_abort
+    # allows. The padding must be over by then, and that pair is kept.
+    streams = [channel_records(2400, 5.0, 0.0, 11), channel_records(2400, 5.0, 2.6, 12)]
+    for channel, record in enumerate(armed_records(streams, 1)):
+        streams[channel]["z_ok"][record] = 0
+    framer, keeps = compare(image, "abort_kept", streams)
+    assert [pair["reason"] for pair in framer.pairs[:3]] == ["kept", "lost", "kept"]
+    assert framer.collisions == 0
+    cycle = lane.merge(streams)["cycle"]
+    margin = [int(cycle[first]) - framer.channels[channel].pad_end for channel, first in
+              enumerate(framer.pairs[2]["first"])]
+    print(f"padding over {margin} cycles before the first sample of the next pair")
+    assert min(margin) > 0
+
+
+def test_collision_pads_next_frame(image):
+    # The records that make both channels ready again carry an ideal time 1024 samples early, which puts the next
+    # start inside the padding. Those frames are padded as well, until the padding ends before a start. The
+    # gap_abort written here is below the minimum and is raised to it.
+    streams = [channel_records(2400, 5.0, 0.0, 13), channel_records(2400, 5.0, 1.4, 14)]
+    for channel, record in enumerate(armed_records(streams, 1)):
+        streams[channel]["z_ok"][record] = 0
+        streams[channel]["ideal_time"][record + 1] -= 1024 << 24
+        streams[channel]["z_time"][record + 1] = streams[channel]["ideal_time"][record + 1] >> 24
+    framer, keeps = compare(image, "collision", streams, gap_abort=2 * SIZE + 256)
+    assert framer.gap_abort == 4 * SIZE + 256
+    assert framer.collisions >= 2 and framer.counters["kept"] >= 3
 
 
 def test_long_outage(image):
