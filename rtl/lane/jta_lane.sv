@@ -21,6 +21,18 @@ module jta_lane #(
   input  logic [34:0]               stim_step,
   input  logic [1:0]                stim_mode,
   input  logic                      restart_all,     // clk_dac reset or PLL relock
+  input  logic                      history_valid,
+  input  logic                      history_first,
+  input  logic signed [15:0]        history_value,
+
+  // RANGE SETTINGS AND STATUS
+  input  logic                      decimated,
+  input  logic [1:0]                tie_shift,
+  input  logic [15:0]               align_gap,
+  output logic [1:0]                align_state,
+  output logic [1:0]                range_running,
+  output logic [1:0]                tie_overflow,
+  output logic [15:0]               seeks,
 
   // REGISTERS
   input  logic [1:0]                reg_sel_channel, // channel regions, index 0 = A
@@ -54,11 +66,15 @@ module jta_lane #(
   output logic [1:0]                result_valid,
   output logic [1:0][15:0]          result_seq,
   output logic [1:0][15:0]          result_frames,
+  output logic                      acc_restart,
+  output logic [23:0]               in_period,       // loop period of channel A, Q4.20
 
   // RAW TIE AND FRAME START, FOR THE CAPTURE
   output logic [1:0]                z_valid,
   output logic [1:0][15:0]          z_tie,
-  output logic [1:0][15:0]          z_time,
+  output logic [1:0]                z_ok,
+  output logic [1:0][39:0]          z_ideal,         // ideal_time of the same edge
+  output logic [1:0]                chan_ok,
   output logic                      frame_arm,
   output logic [15:0]               frame_start
 );
@@ -66,20 +82,25 @@ module jta_lane #(
   // CHANNEL STREAMS
   logic [1:0]             edge_valid, tone_ok;
   logic [1:0][31:0]       edge_time;
-  logic [1:0]             tie_valid, chan_ok;
+  logic [1:0]             tie_valid;
   logic signed [23:0]     tie [2];
   logic [1:0][39:0]       ideal_time;
   logic [1:0][23:0]       loop_period;
-  logic [1:0][15:0]       z_ref;
-  logic [1:0]             z_ok;
+  logic [1:0]             ref_valid, ref_ok;
+  logic [1:0][15:0]       ref_tie, ref_ref, ref_time;
   logic [1:0]             tie_saturated, ref_ready;
   logic [1:0][31:0]       timestamper_rdata, loop_rdata;
+
+  // RANGE SELECT TO FRAMER
+  logic [1:0]             frame_valid, frame_ok;
+  logic [1:0][15:0]       frame_tie, frame_ref, frame_time;
+  logic                   setting_changed;
 
   // FRAMER TO FFT AND ACCUMULATORS
   logic [1:0]             fft_in_valid, fft_in_first;
   logic [1:0][7:0]        fft_in_tag;
   logic [1:0][15:0]       fft_in_re, fft_in_im;
-  logic                   keep_valid, keep, framer_restart, acc_restart;
+  logic                   keep_valid, keep, framer_restart;
   logic [7:0]             keep_tag;
   logic [15:0]            avg_frames;
   logic [1:0]             frame_error;
@@ -102,7 +123,8 @@ module jta_lane #(
 
   assign index_now = smp_valid ? smp_index : index_last + 32'd2;
   assign anchor = (smp_valid && smp_epoch) || stim_changed;
-  assign restart_event = (smp_valid && smp_epoch) || (adc_was_up && !adc_up) || stim_changed || restart_all;
+  assign restart_event = (smp_valid && smp_epoch) || (adc_was_up && !adc_up) || stim_changed || restart_all
+                         || setting_changed;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -117,7 +139,10 @@ module jta_lane #(
   end
 
   // CHANNELS
-  for (genvar c = 0; c < 2; c++) begin : g_channel
+  // The genvar is declared apart from the loop, because Icarus 13 rejects the
+  // output connections below when the loop declares it.
+  genvar c;
+  generate for (c = 0; c < 2; c++) begin : g_channel
     edge_timestamper timestamper (
       .clk(clk_proc),
       .rst(rst_proc),
@@ -168,11 +193,14 @@ module jta_lane #(
       .anchor_step(stim_step),
       .anchor_mode(stim_mode),
       .sticky_clear,
-      .z_valid(z_valid[c]),
-      .z_tie(z_tie[c]),
-      .z_ref(z_ref[c]),
-      .z_ok(z_ok[c]),
-      .z_time(z_time[c]),
+      .history_valid,
+      .history_first,
+      .history_value,
+      .z_valid(ref_valid[c]),
+      .z_tie(ref_tie[c]),
+      .z_ref(ref_ref[c]),
+      .z_ok(ref_ok[c]),
+      .z_time(ref_time[c]),
       .tie_saturated(tie_saturated[c]),
       .ref_ready(ref_ready[c])
     );
@@ -241,9 +269,51 @@ module jta_lane #(
 
     assign result_seq[c] = result_seq_list[c];
     assign result_frames[c] = result_frames_list[c];
-  end
+  end endgenerate
+
+  assign in_period = loop_period[0];
+
+  // CAPTURE RECORDS
+  // The reference gives z_time only, so the fraction of the ideal time is
+  // delayed here by the reference latency (8 cycles) to meet its record.
+  logic [7:0][1:0][23:0] fraction_delay;
+
+  always_ff @(posedge clk_proc)
+    fraction_delay <= {fraction_delay[6:0], ideal_time[1][23:0], ideal_time[0][23:0]};
+
+  assign z_ideal = {ref_time[1], fraction_delay[7][1], ref_time[0], fraction_delay[7][0]};
+
+  assign z_valid = ref_valid;
+  assign z_tie = ref_tie;
+  assign z_ok = ref_ok;
+
+  // RANGE SELECT
+  decimator_pair range_select (
+    .clk_proc,
+    .rst_proc,
+    .decimated,
+    .tie_shift,
+    .align_gap,
+    .z_valid(ref_valid),
+    .z_tie(ref_tie),
+    .z_ref(ref_ref),
+    .z_ok(ref_ok),
+    .z_time(ref_time),
+    .d_valid(frame_valid),
+    .d_tie(frame_tie),
+    .d_ref(frame_ref),
+    .d_ok(frame_ok),
+    .d_time(frame_time),
+    .setting_changed,
+    .align_state,
+    .running(range_running),
+    .tie_overflow,
+    .seeks
+  );
 
   // FRAMER AND MONITOR
+  // The monitor window counts N loop records, which is the whole frame in the
+  // full range but only its first sixteenth in the decimated range.
   logic        monitor_arm, monitor_disarm, monitor_valid, monitor_flag;
   logic [15:0] monitor_start;
   logic [31:0] monitor_limit, monitor_difference, framer_rdata;
@@ -251,11 +321,11 @@ module jta_lane #(
   lane_framer #(.FFT_LOG2N(FFT_LOG2N)) framer (
     .clk_proc,
     .rst_proc,
-    .z_valid,
-    .z_tie,
-    .z_ref,
-    .z_ok,
-    .z_time,
+    .z_valid(frame_valid),
+    .z_tie(frame_tie),
+    .z_ref(frame_ref),
+    .z_ok(frame_ok),
+    .z_time(frame_time),
     .restart_event,
     .monitor_arm,
     .monitor_disarm,

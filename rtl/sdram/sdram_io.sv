@@ -59,9 +59,11 @@ module sdram_io (
     OFS1P3DX out_register (.D(dq_out[i]), .SP(1'b1), .SCLK(clk_sdram), .CD(rst_sdram), .Q(dq_pad_out[i]));
     OFS1P3BX hiz_register (.D(!dq_oe), .SP(1'b1), .SCLK(clk_sdram), .PD(rst_sdram), .Q(dq_pad_hiz[i]));
     BB dq_pad (.I(dq_pad_out[i]), .T(dq_pad_hiz[i]), .O(dq_pad_in[i]), .B(sdram_dq[i]));
-    IFS1P3DX in_register (.D(dq_pad_in[i]), .SP(1'b1), .SCLK(clk_sdram_rd), .CD(1'b0), .Q(dq_captured[i]));
   end
 
+  // An I/O cell takes one clock, and the write registers already use
+  // clk_sdram, so the read data is captured in the fabric beside the pads.
+  always_ff @(posedge clk_sdram_rd) dq_captured <= dq_pad_in;
   always_ff @(negedge clk_sdram) dq_half <= dq_captured;
   always_ff @(posedge clk_sdram) dq_in <= dq_half;
 

@@ -24,6 +24,7 @@ module jta_clocks (
   output logic clk_adc1,
 
   output logic rst_proc,
+  output logic rst_datapath,
   output logic rst_dac,
   output logic rst_sdram,
   output logic rst_usb,
@@ -34,7 +35,7 @@ module jta_clocks (
 
   // SAMPLE CLOCK PLL
   // 160 MHz in, PFD 80 MHz, VCO 800 MHz: CLKOP /10, CLKOS /16, CLKOS2 and CLKOS3 /8.
-  // CLKOS3 is 90 degrees (two VCO periods) behind CLKOS2 for SDRAM read capture.
+  // CLKOS3 is 270 degrees (six VCO periods) behind CLKOS2 for SDRAM read capture.
   logic proc_feedback;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -66,7 +67,7 @@ module jta_clocks (
     .CLKOS2_FPHASE(0),
     .CLKOS3_ENABLE("ENABLED"),
     .CLKOS3_DIV(8),
-    .CLKOS3_CPHASE(9),
+    .CLKOS3_CPHASE(13),
     .CLKOS3_FPHASE(0)
   ) sample_pll (
     .CLKI(clk_sample),
@@ -166,7 +167,34 @@ module jta_clocks (
   assign board_reset = !ext_rst_n;
   assign sample_reset = board_reset || !pll_lock;
 
-  reset_sync proc_reset (.clk(clk_proc), .rst_in(sample_reset || soft_reset[0]), .rst_out(rst_proc));
+  // The clk_proc reset drives two trees from one first stage. rst_proc goes to
+  // the units that reset asynchronously, rst_datapath to the datapath units,
+  // which reset synchronously. Both release on the same clock edge.
+  logic proc_reset_in;
+
+  assign proc_reset_in = sample_reset || soft_reset[0];
+
+  // start in reset after configuration
+  /* verilator lint_off PROCASSINIT */
+  logic proc_release = 1'b1;
+  logic proc_tree = 1'b1;
+  logic datapath_tree = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_proc or posedge proc_reset_in)
+    if (proc_reset_in) begin
+      proc_release <= 1'b1;
+      proc_tree <= 1'b1;
+      datapath_tree <= 1'b1;
+    end else begin
+      proc_release <= 1'b0;
+      proc_tree <= proc_release;
+      datapath_tree <= proc_release;
+    end
+
+  assign rst_proc = proc_tree;
+  assign rst_datapath = datapath_tree;
+
   reset_sync dac_reset (.clk(clk_dac), .rst_in(sample_reset || soft_reset[3]), .rst_out(rst_dac));
   reset_sync sdram_reset (.clk(clk_sdram), .rst_in(sample_reset || soft_reset[4]), .rst_out(rst_sdram));
   reset_sync usb_reset (.clk(clk_usb), .rst_in(board_reset || !usb_pll_lock), .rst_out(rst_usb));

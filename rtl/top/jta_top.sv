@@ -61,10 +61,7 @@ module jta_top #(
 );
 
   // CLOCKS AND RESETS
-  logic clk_proc, clk_dac, clk_sdram, clk_usb;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic clk_sdram_rd;                           // for the SDRAM controller, not built yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic clk_proc, clk_dac, clk_sdram, clk_sdram_rd, clk_usb;
   logic eclk_adc0, clk_adc0, eclk_adc1, clk_adc1;
   // rst_proc and the lock levels are also data inputs of synchronizers in
   // other domains, which is their purpose there.
@@ -72,6 +69,7 @@ module jta_top #(
   logic rst_proc, rst_dac, rst_sdram, rst_usb;
   logic pll_lock, usb_pll_lock;
   /* verilator lint_on SYNCASYNCNET */
+  logic rst_datapath;                           // clk_proc reset of the synchronous units
   logic [4:0] soft_reset;
   logic [1:0] adc_soft_hold;
   logic [1:0] eclk_stop, ddr_rst;
@@ -97,6 +95,7 @@ module jta_top #(
     .eclk_adc1(eclk_adc1),
     .clk_adc1(clk_adc1),
     .rst_proc(rst_proc),
+    .rst_datapath(rst_datapath),
     .rst_dac(rst_dac),
     .rst_sdram(rst_sdram),
     .rst_usb(rst_usb),
@@ -107,14 +106,37 @@ module jta_top #(
 
   // REGISTER BUS
   // Region index: 0, 1 ADC; 2 to 5 channel; 6, 7 lane; 8 stimulus; 9 transfer;
-  // 10 to 12 not built.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0] reg_sel;                         // regions 10 to 12 not built yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  // 10 sweep; 11 SDRAM capture; 12 range.
+  logic [12:0] bus_sel;
+  logic bus_we;
+  logic [5:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [12:0][31:0] reg_rdata;
+
+  // The sweep writes the stimulus, lane and range regions only while the host
+  // bus is idle, so its write replaces the bus fields in those cycles.
+  logic sweep_stimulus, sweep_range;
+  logic [1:0] sweep_lane;
+  logic [5:0] sweep_addr;
+  logic [31:0] sweep_data;
+  logic sweep_write;
+  logic [12:0] reg_sel;
   logic reg_we;
   logic [5:0] reg_addr;
   logic [31:0] reg_wdata;
-  logic [12:0][31:0] reg_rdata;
+
+  assign sweep_write = sweep_stimulus || sweep_range || |sweep_lane;
+
+  always_comb begin
+    reg_sel = bus_sel;
+    reg_sel[6] = bus_sel[6] || sweep_lane[0];
+    reg_sel[7] = bus_sel[7] || sweep_lane[1];
+    reg_sel[8] = bus_sel[8] || sweep_stimulus;
+    reg_sel[12] = bus_sel[12] || sweep_range;
+    reg_we = sweep_write || bus_we;
+    reg_addr = sweep_write ? sweep_addr : bus_addr;
+    reg_wdata = sweep_write ? sweep_data : bus_wdata;
+  end
 
   // ADC CAPTURE
   logic [1:0] smp_valid, smp_epoch, adc_up, dco_present;
@@ -216,18 +238,14 @@ module jta_top #(
   logic [1:0][31:0] stimulus_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The history stream goes to the references of each half once jta_lane has
-  // the inputs for it.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] history_valid;
   logic [1:0] history_first;
   logic signed [1:0][15:0] history_value;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar half = 0; half < 2; half++) begin : gen_stimulus
     stimulus_gen stimulus (
       .clk_proc(clk_proc),
-      .rst_proc(rst_proc),
+      .rst_proc(rst_datapath),
       .reg_sel(reg_sel[8]),
       .reg_we(reg_we),
       .reg_addr(reg_addr),
@@ -280,12 +298,25 @@ module jta_top #(
   logic [1:0] spectrum_hold;
   logic [3:0] spectrum_hold_ack;
   logic [1:0][31:0] lane_rdata;
+  logic [1:0][1:0][15:0] result_seq, result_frames;
+  logic [1:0] acc_restart;
+  logic [1:0][23:0] in_period;
+  logic [1:0][1:0] capture_valid, capture_ok, capture_chan_ok;
+  logic [1:0][1:0][15:0] capture_tie;
+  logic [1:0][1:0][39:0] capture_ideal;
+  logic [1:0] frame_arm;
+  logic [1:0][15:0] frame_start;
+  logic range_decimated;
+  logic [1:0] range_shift;
+  logic [15:0] range_gap;
+  logic [1:0][1:0] range_state, range_running, range_overflow;
+  logic [1:0][15:0] range_seeks;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     /* verilator lint_off PINCONNECTEMPTY */
     jta_lane #(.FFT_LOG2N(FFT_LOG2N)) lane_unit (
       .clk_proc(clk_proc),
-      .rst_proc(rst_proc),
+      .rst_proc(rst_datapath),
       .smp_valid(smp_valid[lane]),
       .smp_a0(smp_a0[lane]),
       .smp_a1(smp_a1[lane]),
@@ -299,6 +330,16 @@ module jta_top #(
       .stim_step(stim_step[lane]),
       .stim_mode(stim_mode[lane]),
       .restart_all(dac_restart),
+      .history_valid(history_valid[lane]),
+      .history_first(history_first[lane]),
+      .history_value(history_value[lane]),
+      .decimated(range_decimated),
+      .tie_shift(range_shift),
+      .align_gap(range_gap),
+      .align_state(range_state[lane]),
+      .range_running(range_running[lane]),
+      .tie_overflow(range_overflow[lane]),
+      .seeks(range_seeks[lane]),
       .reg_sel_channel(reg_sel[2 + 2 * lane +: 2]),
       .reg_sel_lane(reg_sel[6 + lane]),
       .reg_we(reg_we),
@@ -322,13 +363,17 @@ module jta_top #(
       .spectrum_hold(spectrum_hold[lane]),
       .spectrum_hold_ack(spectrum_hold_ack[2 * lane +: 2]),
       .result_valid(result_valid[lane]),
-      .result_seq(),
-      .result_frames(),
-      .z_valid(),
-      .z_tie(),
-      .z_time(),
-      .frame_arm(),
-      .frame_start()
+      .result_seq(result_seq[lane]),
+      .result_frames(result_frames[lane]),
+      .acc_restart(acc_restart[lane]),
+      .in_period(in_period[lane]),
+      .z_valid(capture_valid[lane]),
+      .z_tie(capture_tie[lane]),
+      .z_ok(capture_ok[lane]),
+      .z_ideal(capture_ideal[lane]),
+      .chan_ok(capture_chan_ok[lane]),
+      .frame_arm(frame_arm[lane]),
+      .frame_start(frame_start[lane])
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -358,28 +403,34 @@ module jta_top #(
     assign out_seq[lane] = xfer_rd_seq[lane][1];
   end
 
+  logic sweep_request, sweep_request_ready, sweep_request_lane, transfer_done;
+  logic [FFT_LOG2N-3:0] sweep_request_bin;
+  logic h_valid, h_unpaired, h_no_result;
+  logic signed [15:0] h_magnitude, h_phase;
+
+  // The power ratio and sequence number of an answer are for register reads.
   /* verilator lint_off PINCONNECTEMPTY */
   lane_transfer #(.FFT_LOG2N(FFT_LOG2N)) transfer (
     .clk_proc(clk_proc),
-    .rst_proc(rst_proc),
+    .rst_proc(rst_datapath),
     .reg_sel(reg_sel[9]),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata[9]),
-    .req_valid(1'b0),
-    .req_ready(),
-    .req_lane(1'b0),
-    .req_bin('0),
-    .done(),
-    .h_valid(),
+    .req_valid(sweep_request),
+    .req_ready(sweep_request_ready),
+    .req_lane(sweep_request_lane),
+    .req_bin(sweep_request_bin),
+    .done(transfer_done),
+    .h_valid(h_valid),
     .h_power_valid(),
-    .h_magnitude(),
-    .h_phase(),
+    .h_magnitude(h_magnitude),
+    .h_phase(h_phase),
     .h_power_ratio(),
     .h_seq(),
-    .h_unpaired(),
-    .h_no_result(),
+    .h_unpaired(h_unpaired),
+    .h_no_result(h_no_result),
     .xfer_rd_en(xfer_rd_en),
     .xfer_rd_bin(xfer_rd_bin),
     .in_result_valid(in_result),
@@ -397,7 +448,76 @@ module jta_top #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign reg_rdata[12:10] = '0;
+  // SWEEP
+  logic offset_sel, mask_sel, bus_active;
+  logic [9:0] table_addr;
+  logic [31:0] table_rdata;
+  logic [1:0][15:0] in_result_seq, out_result_seq, in_result_frames, out_result_frames;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_sweep_port
+    assign in_result_seq[lane] = result_seq[lane][0];
+    assign out_result_seq[lane] = result_seq[lane][1];
+    assign in_result_frames[lane] = result_frames[lane][0];
+    assign out_result_frames[lane] = result_frames[lane][1];
+  end
+
+  // Whether a sweep runs shows in its STATUS register.
+  /* verilator lint_off PINCONNECTEMPTY */
+  sweep_unit #(.FFT_LOG2N(FFT_LOG2N)) sweep (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_datapath),
+    .reg_sel(reg_sel[10]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata[10]),
+    .offset_sel(offset_sel),
+    .mask_sel(mask_sel),
+    .table_addr(table_addr),
+    .table_rdata(table_rdata),
+    .bus_active(bus_active),
+    .wr_stimulus(sweep_stimulus),
+    .wr_range(sweep_range),
+    .wr_lane(sweep_lane),
+    .wr_addr(sweep_addr),
+    .wr_data(sweep_data),
+    .acc_restart(acc_restart),
+    .period(in_period),
+    .in_result_seq(in_result_seq),
+    .out_result_seq(out_result_seq),
+    .in_result_frames(in_result_frames),
+    .out_result_frames(out_result_frames),
+    .req_valid(sweep_request),
+    .req_ready(sweep_request_ready),
+    .req_lane(sweep_request_lane),
+    .req_bin(sweep_request_bin),
+    .done(transfer_done),
+    .h_valid(h_valid),
+    .h_magnitude(h_magnitude),
+    .h_phase(h_phase),
+    .h_unpaired(h_unpaired),
+    .h_no_result(h_no_result),
+    .busy()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // RANGE
+  decimator_regs range (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_datapath),
+    .reg_sel(reg_sel[12]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata[12]),
+    .decimated(range_decimated),
+    .tie_shift(range_shift),
+    .align_gap(range_gap),
+    .lane_align_state(range_state),
+    .lane_running(range_running),
+    .lane_tie_overflow(range_overflow),
+    .lane_seeks(range_seeks)
+  );
 
   // HOST BRIDGE
   logic [31:0] usb_data_in, usb_data_out;
@@ -432,9 +552,11 @@ module jta_top #(
     .reset_n(usb_reset_out)
   );
 
-  // The SDRAM capture and the sweep tables are not wired yet, so the SDRAM
-  // read port reports the SDRAM as not ready and the tables read 0.
-  /* verilator lint_off PINCONNECTEMPTY */
+  logic sdram_ready, read_request, read_word_valid, read_word_end, read_word_pop;
+  logic [3:0] read_tag, read_word_tag;
+  logic [23:0] read_address, read_count;
+  logic [31:0] read_word_data;
+
   host_bridge #(.FFT_LOG2N(FFT_LOG2N)) host (
     .clk_usb(clk_usb),
     .rst_usb(rst_usb),
@@ -451,31 +573,31 @@ module jta_top #(
     .usb_siwu_n(usb_siwu_out),
     .usb_reset_n(usb_reset_out),
     .soft_reset(soft_reset),
-    .sdram_ready(1'b0),
-    .read_request(),
-    .read_tag(),
-    .read_address(),
-    .read_count(),
-    .read_word_valid(1'b0),
-    .read_word_end(1'b0),
-    .read_word_tag(4'd0),
-    .read_word_data(32'd0),
-    .read_word_pop(),
+    .sdram_ready(sdram_ready),
+    .read_request(read_request),
+    .read_tag(read_tag),
+    .read_address(read_address),
+    .read_count(read_count),
+    .read_word_valid(read_word_valid),
+    .read_word_end(read_word_end),
+    .read_word_tag(read_word_tag),
+    .read_word_data(read_word_data),
+    .read_word_pop(read_word_pop),
     .pll_lock(pll_lock),
     .dco_present(dco_present),
     .adc_up(adc_up),
     .clk_proc(clk_proc),
     .rst_proc(rst_proc),
-    .reg_sel(reg_sel),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_sel(bus_sel),
+    .reg_we(bus_we),
+    .reg_addr(bus_addr),
+    .reg_wdata(bus_wdata),
     .reg_rdata(reg_rdata),
-    .offset_sel(),
-    .mask_sel(),
-    .table_addr(),
-    .table_rdata(32'd0),
-    .bus_active(),
+    .offset_sel(offset_sel),
+    .mask_sel(mask_sel),
+    .table_addr(table_addr),
+    .table_rdata(table_rdata),
+    .bus_active(bus_active),
     .spectrum_rd_en(spectrum_rd_en),
     .spectrum_bin(spectrum_bin),
     .spectrum_valid(spectrum_valid),
@@ -485,11 +607,37 @@ module jta_top #(
     .spectrum_hold(spectrum_hold),
     .spectrum_hold_ack(spectrum_hold_ack)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  // SDRAM
-  sdram_pins sdram (
+  // SDRAM CAPTURE
+  sdram_capture sdram (
+    .clk_proc(clk_proc),
+    .rst_proc(rst_proc),
+    .reg_sel(reg_sel[11]),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata[11]),
+    .lane_valid(capture_valid),
+    .lane_tie(capture_tie),
+    .lane_ideal(capture_ideal),
+    .lane_ok(capture_ok),
+    .chan_ok(capture_chan_ok),
+    .frame_arm(frame_arm),
+    .frame_start(frame_start),
+    .clk_usb(clk_usb),
+    .rst_usb(rst_usb),
+    .sdram_ready(sdram_ready),
+    .read_request(read_request),
+    .read_tag(read_tag),
+    .read_address(read_address),
+    .read_count(read_count),
+    .read_word_valid(read_word_valid),
+    .read_word_end(read_word_end),
+    .read_word_tag(read_word_tag),
+    .read_word_data(read_word_data),
+    .read_word_pop(read_word_pop),
     .clk_sdram(clk_sdram),
+    .clk_sdram_rd(clk_sdram_rd),
     .rst_sdram(rst_sdram),
     .sdram_clk(sdram_clk),
     .sdram_cke(sdram_cke),

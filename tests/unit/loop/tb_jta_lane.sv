@@ -18,18 +18,26 @@ module tb_jta_lane;
   logic [1:0]          xfer_rd_valid, host_rd_valid, spectrum_hold_ack, result_valid, z_valid;
   logic [1:0][35:0]    xfer_rd_cross_re, xfer_rd_cross_im, xfer_rd_power;
   logic [1:0][35:0]    host_rd_cross_re, host_rd_cross_im, host_rd_power;
-  logic [1:0][15:0]    xfer_rd_seq, host_rd_seq, result_seq, result_frames, z_tie, z_time;
-  logic                frame_arm;
+  logic [1:0][15:0]    xfer_rd_seq, host_rd_seq, result_seq, result_frames, z_tie;
+  logic [1:0]          z_ok, chan_ok, align_state, range_running, tie_overflow;
+  logic [1:0][39:0]    z_ideal;
+  logic [15:0]         seeks;
+  logic                decimated = 1'b0;
+  logic                frame_arm, acc_restart;
   logic [15:0]         frame_start;
+  logic [23:0]         in_period;
 
   jta_lane #(.FFT_LOG2N(FFT_LOG2N)) dut (
     .clk_proc, .rst_proc, .smp_valid, .smp_a0, .smp_a1, .smp_b0, .smp_b1, .smp_index, .smp_epoch, .adc_up,
     .stim_changed(1'b0), .stim_phase(35'd0), .stim_step(35'd0), .stim_mode(2'd0), .restart_all(1'b0),
+    .history_valid(1'b0), .history_first(1'b0), .history_value(16'd0),
+    .decimated, .tie_shift(2'd0), .align_gap(16'd64), .align_state, .range_running, .tie_overflow, .seeks,
     .reg_sel_channel, .reg_sel_lane, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
     .xfer_rd_en(1'b0), .xfer_rd_bin('0), .xfer_rd_valid, .xfer_rd_cross_re, .xfer_rd_cross_im, .xfer_rd_power,
     .xfer_rd_seq, .host_rd_en(2'b00), .host_rd_bin('0), .host_rd_valid, .host_rd_cross_re, .host_rd_cross_im,
     .host_rd_power, .host_rd_seq, .spectrum_hold(1'b0), .spectrum_hold_ack, .result_valid, .result_seq,
-    .result_frames, .z_valid, .z_tie, .z_time, .frame_arm, .frame_start
+    .result_frames, .acc_restart, .in_period, .z_valid, .z_tie, .z_ok, .z_ideal, .chan_ok, .frame_arm,
+    .frame_start
   );
 
   // TONES
@@ -50,6 +58,22 @@ module tb_jta_lane;
       if (dut.keep) kept = kept + 1;
     end
     if (dut.bin_valid[0]) bin_count = bin_count + 1;
+  end
+
+  // CAPTURE RECORD CHECK
+  // Every capture record must carry the ideal time that its edge had at the
+  // loop output.
+  logic [39:0] ideal_queue [2][$];
+  integer ideal_checked = 0, ideal_wrong = 0;
+
+  always @(posedge clk_proc) begin
+    for (int c = 0; c < 2; c++) begin
+      if (z_valid[c]) begin
+        if (ideal_queue[c].size() == 0 || ideal_queue[c].pop_front() != z_ideal[c]) ideal_wrong = ideal_wrong + 1;
+        ideal_checked = ideal_checked + 1;
+      end
+      if (dut.tie_valid[c]) ideal_queue[c].push_back(dut.ideal_time[c]);
+    end
   end
 
   task automatic write_register(input logic [1:0] channel, input logic lane, input logic [5:0] address,
@@ -81,6 +105,7 @@ module tb_jta_lane;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 40000;
     if (!$value$plusargs("loss_start=%d", loss_start)) loss_start = 0;
     if (!$value$plusargs("loss_stop=%d", loss_stop)) loss_stop = 0;
+    if ($test$plusargs("decimated")) decimated = 1'b1;
     smp_valid = 1'b0;
     smp_epoch = 1'b0;
     adc_up = 1'b0;
@@ -124,6 +149,7 @@ module tb_jta_lane;
     read_register(6'h22);
     read_register(6'h25);
     $display("KEEPS %0d KEPT %0d BINS %0d", keeps, kept, bin_count);
+    $display("IDEAL %0d WRONG %0d SEEKS %0d", ideal_checked, ideal_wrong, seeks);
     $display("DONE");
     $finish;
   end
