@@ -1,10 +1,14 @@
 SEEDS ?= 1 2 3 4
 PYTEST ?= python3 -m pytest
 
-.PHONY: test lint unit synth pack-check pnr ooc model model-accuracy release clean
+.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy release clean
 
 test:
+	bash flow/lint.sh
 	$(PYTEST) -p no:cacheprovider tests
+
+test-long:
+	$(PYTEST) -p no:cacheprovider -m long tests/test_top.py
 
 lint:
 	bash flow/lint.sh

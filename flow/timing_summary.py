@@ -2,16 +2,17 @@ import json
 import re
 import sys
 
+# The 160 MHz edge clocks reach only the IDDRX2F cells on a dedicated path, which nextpnr does not time.
 CLOCKS = {
-    "clk_proc": 80.0, "clk_adc0": 80.0, "clk_adc1": 80.0, "eclk_adc0": 160.0, "eclk_adc1": 160.0,
-    "clk_dac": 50.0, "clk_sdram": 100.0, "clk_usb": 100.0,
+    "clk_proc": 80.0, "clk_adc0": 80.0, "clk_adc1": 80.0, "clk_dac": 50.0, "clk_sdram": 100.0,
+    "clk_sdram_rd": 100.0, "clk_usb": 100.0,
 }
-RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "IDDRX2F",
-             "DELAYF", "ECLKSYNCB", "CLKDIVF", "DCCA"]
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "IOLOGIC",
+             "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA"]
 
 
 def clock_name(net):
-    for name in CLOCKS:
+    for name in sorted(CLOCKS, key=len, reverse=True):
         if re.search(r"(^|[._$])%s($|[._$\[])" % name, net):
             return name
     return None

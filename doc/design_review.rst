@@ -1,0 +1,153 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who saw only the requirements and the plan. Each
+finding below came with a concrete failing case, and the plan was changed for each. A second review of the
+architecture changes that followed found six more cases, listed after the first thirteen. Test names refer to
+``tests/test_model.py`` (model), ``tests/test_top.py`` (top-level testbench) and the ``make model-accuracy``
+sweep. A row without a top-level case yet names the case that the test plan reserves for it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tone locked to the sample clock puts every crossing at one to three fractions of a sample. A
+       code-density table then collapses, and linear interpolation has a gain of 0.785 to 1.57 that differs
+       between input and output, so H is off by up to 6 dB.
+     - serious
+     - The crossing comes from a sine fit of the samples around it, with the angle taken from the loop
+       period. The histogram is only a monitor, and the tone purity is stated in the interface.
+     - ``test_locked_tone_transfer`` at 20.000, 30.000, 40.000 and 31.25 MHz, the accuracy sweep, and the
+       top cases ``locked_40m``, ``locked_20m``, ``unlocked_31m25`` and ``offset_high``
+   * - R2
+     - ADC0 stops with a 16-deep gray FIFO empty at pointer 21. The write side resets alone, the read side
+       sees a pointer jump and reads 11 stale words or retrains forever. Every other domain has the same
+       hazard.
+     - serious
+     - Either reset clears both pointers through a handshake, and the FIFO shows full and empty until both
+       sides acknowledge.
+     - top cases ``reset_adc0``, ``reset_adc1``, ``reset_proc``, ``reset_dac``, ``reset_sdram`` and
+       ``reset_usb``, each with an access in the first cycle after the reset
+   * - R3
+     - A retrain moves the capture latency by a word (45 degrees at 10 MHz) and a clk_dac reset moves the DAC
+       latency by 20 ns. Frames averaged on both sides of the step leave 3 degrees of error.
+     - serious
+     - Any event that can move a latency restarts the accumulation of the lane, and a clk_proc or clk_dac
+       reset or a PLL relock restarts all four channels.
+     - top cases ``dco_loss`` and ``reset_dac``
+   * - R4
+     - In random mode, frames started independently on the two channels average different stimulus
+       segments. With an ideal retimer, 1,000 frames leave 0.19 dB rms.
+     - serious
+     - Both channels of a lane start frames on one sample index and are kept or dropped in pairs.
+     - ``test_random_ideal_retimer`` (within 0.01 dB in every bin) and the top case ``random_ideal``
+   * - R5
+     - The DAC hold image at 50 MHz minus the offset folds onto the offset on a 20, 25 or 40 MHz edge grid.
+       Only the input channel carries it at full size, so H is off by up to 0.97 dB and 6.4 degrees.
+     - serious
+     - The front end attenuates 40 to 50 MHz by a stated figure, the model includes the hold and the
+       filter, and the sweep flags an offset whose image folds within two bins.
+     - ``test_image_fold`` (miss without the filter, pass with it) and the accuracy sweep. The flag has no
+       top-level case yet (``sweep_image_flag`` in the test plan).
+   * - R6
+     - A register read waits in the crossing while the sample clock is out. It executes when the clock
+       returns, and its answer is taken for the next command, so every later read is off by one.
+     - serious
+     - The bridge refuses an access to a domain that is down or in reset before it enters the crossing,
+       and drops an answer with the wrong tag.
+     - top case ``proc_clock_stop``, and the Murphi model of the host protocol
+   * - R7
+     - A retimer loses lock and its output drifts 20 ppm. The output loop follows and the channel stays
+       valid, so a long average reads low instead of invalid.
+     - serious
+     - A lane monitor tracks the difference of the two ideal-clock phases with a limit of about 1 ns.
+     - top cases ``lock_loss_20ppm`` and ``lock_loss_5ppm``, flagged before the frame ends
+   * - R8
+     - Two rising crossings never fit in one two-sample word, so an edge-count range check never fires and a
+       50 MHz tone is accepted.
+     - minor
+     - Out of range is judged from the loop period, 4.0 to 8.0 samples with a margin.
+     - top case ``out_of_range`` (45 MHz and 15 MHz)
+   * - R9
+     - Storing bins 0 to 1024 needs 1,025 words and spills every field into a third EBR.
+     - minor
+     - Bins 1 to 1024 and their mirrors are stored.
+     - resource report of ``make synth``
+   * - R10
+     - Radix-2^3 needs three general twiddle multipliers, which with the window exceeds 9 per engine.
+     - minor
+     - Radix-2^4, or the window applied after the FFT.
+     - resource report of ``make synth``
+   * - R11
+     - Raw TIE pairs counted from each channel's own lock have an arbitrary lag (90 degrees for one edge at
+       7.5 MHz and 30 MHz).
+     - minor
+     - Pairing starts at the lane's common start index and the ideal-clock offset is kept in a header
+       register.
+     - no top-level case yet (``capture_readback`` in the test plan)
+   * - R12
+     - Losing the sample clock stops SDRAM refresh during a capture, which never completes.
+     - minor
+     - A capture ends with an abort status at loss of lock, and the SDRAM is initialized again after relock.
+     - no top-level case yet (``capture_pll_unlock`` in the test plan)
+   * - R13
+     - The bridge data and byte-enable pins did not fit the bank they were given.
+     - minor
+     - Data in bank 2, clock, control and byte enables in bank 1.
+     - pin check against the package database and ``make pack-check``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The two-sample sine fit is wrong for jittered tones locked to the sample clock. Every crossing sits
+       near the same few fractions, so the fit error does not average out and the channels see different
+       gains.
+     - serious
+     - The timestamper uses a multi-tap band-limited interpolator.
+     - ``test_locked_tone_transfer`` and the accuracy sweep at 20.000, 30.000 and 40.000 MHz
+   * - S2
+     - The lane monitor accepts a retimer that free-runs a few ppm off.
+     - serious
+     - The monitor limit and its response time are set in the recovery loop specification so that a
+       retimer a few ppm off is flagged.
+     - top case ``lock_loss_5ppm``
+   * - S3
+     - A tone missing on one lane stalls the sweep for both lanes.
+     - serious
+     - Every lane result carries its own invalid status, and a lane that has not finished within a time
+       limit is reported invalid.
+     - no top-level case yet (``sweep_missing_tone`` in the test plan)
+   * - S4
+     - Tone loss during a raw capture mispairs the record or leaves the SDRAM locked.
+     - serious
+     - The capture aborts with the count of good pairs, releases the SDRAM, and the host can disarm it.
+     - no top-level case yet (``capture_tone_loss`` in the test plan)
+   * - S5
+     - A read in flight when its clock domain stops blocks the host link.
+     - serious
+     - The bridge finishes the response with padding and status aborted.
+     - top case ``proc_clock_stop``
+   * - S6
+     - The image filter figure of the front end is too weak for images that fold onto the offset.
+     - serious
+     - The figure is derived in the stimulus specification from the fold condition.
+     - ``test_image_fold`` and the accuracy sweep at 20, 25 and 40 MHz

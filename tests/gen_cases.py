@@ -1,0 +1,350 @@
+import argparse
+import dataclasses
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+from jta import host, scenario, stimulus  # noqa: E402
+from top.script import Script  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+LONG_CASES = ROOT / "build" / "verif" / "cases"
+FFT_LOG2N = 8
+SIZE = 1 << FFT_LOG2N
+
+# REGISTER MAP
+CHANNEL_BASE = 0x0100
+LANE_BASE = 0x0200
+STIMULUS_BASE = 0x0300
+TRANSFER_BASE = 0x0340
+GLOBAL_CONTROL = 0x0003
+LOOP_CONTROL, LOOP_WIDE, LOOP_NARROW, LOOP_WIDE_EDGES, LOOP_LOCK_COUNT = 0x20, 0x21, 0x22, 0x23, 0x25
+LOOP_STATUS = 0x28
+FRAMER_MONITOR = 0x03
+FRAMER_KEPT, FRAMER_LOST, FRAMER_FLAGGED = 0x0A, 0x0B, 0x0C
+ACCUMULATOR_AVERAGE = 0x20
+
+# Wider loop gains than the product so that a loop settles within a few thousand edges.
+LOOP = dict(wide_kp=6, wide_ki=14, narrow_kp=7, narrow_ki=16, wide_edges=256, lock_count=1 << (7 + 3),
+            lock_limit=1 << 16)
+FRAMER = dict(gap=128, gap_abort=2 * SIZE + 256, monitor_limit=6000)
+AVERAGE = 2
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    duration_us: float
+    edge_rate: tuple = (40e6, 40e6)
+    channel_rate: tuple = None
+    offset_bin: int = 20
+    mode: int = stimulus.MODE_SINE
+    seed: int = 7
+    stimulus_start_us: float = 20.0       # time at which the image starts the stimulus
+    tone_losses: list = dataclasses.field(default_factory=list)
+    lock_losses: list = dataclasses.field(default_factory=list)
+    dco_losses: list = dataclasses.field(default_factory=list)    # (adc, start, stop), seconds
+    ideal: bool = False
+    drift: tuple = ((800, 200, 6000, 64), (3000, 200, 6000, 48))
+    events: list = dataclasses.field(default_factory=list)   # (time in us, script method, arguments)
+    reads_at_us: tuple = ()
+    readout: bool = True
+    results: bool = True                  # every accumulator has a result by the readout
+    stalls: bool = False                  # word refusals during the readout
+    errors: bool = False                  # malformed commands before the readout
+    long: bool = False                    # written under build/ at run time, not committed
+    note: str = ""
+
+
+def offset_hz(case):
+    return case.offset_bin * min(case.edge_rate) / SIZE
+
+
+def lane_bins(case):
+    """Bin of the offset on each lane's own edge grid."""
+    return [int(round(offset_hz(case) * SIZE / rate)) for rate in case.edge_rate]
+
+
+def stimulus_settings(case):
+    if case.mode == stimulus.MODE_RANDOM:
+        return {"mode": case.mode, "amplitude": 32767, "seed": 0x1234567, "shape": 0x31}
+    return {"mode": case.mode, "amplitude": 32767, "frequency": stimulus.frequency_word(offset_hz(case)), "phase": 0}
+
+
+# SAMPLES
+
+def samples_for(case):
+    count = int(case.duration_us * 1e-6 * scenario.SAMPLE_RATE)
+    settings = stimulus_settings(case)
+    start = int(case.stimulus_start_us * 1e-6 * scenario.DAC_RATE)
+    codes = np.concatenate([np.full(start, 8192, dtype=np.int64),
+                            scenario.dac_codes_for(settings, count)])
+    options = {}
+    if case.ideal:
+        options = dict(retimer=(IdealRetimer(), IdealRetimer()), thermal_lsb=0.0, aperture_jitter=0.0,
+                       harmonics_dbc=(-300.0, -300.0), phase=(0.3, 0.3, 0.7, 0.7))
+    sc = scenario.Scenario(edge_rate=case.edge_rate, channel_rate=case.channel_rate, samples=count,
+                           tone_losses=[scenario.ToneLoss(*loss) for loss in case.tone_losses],
+                           lock_losses=[scenario.LockLoss(*loss) for loss in case.lock_losses],
+                           dco_losses=[scenario.DcoLoss(*loss) for loss in case.dco_losses],
+                           seed=case.seed, **options)
+    return scenario.generate(sc, codes)
+
+
+class IdealRetimer:
+    def response(self, frequency):
+        return np.ones_like(np.asarray(frequency, dtype=float), dtype=complex)
+
+
+def write_samples(path, channel_a, channel_b):
+    words = ((np.asarray(channel_b) & 0x3FF) << 10) | (np.asarray(channel_a) & 0x3FF)
+    path.write_text("".join(f"{word:05x}\n" for word in words))
+
+
+# SCRIPT
+
+class Timeline:
+    """Script that keeps the simulation time of its waits, so that actions can be placed
+    at absolute times. Commands are queued at once and take no script time."""
+
+    def __init__(self):
+        self.script = Script()
+        self.now = 0.1
+
+    def __getattr__(self, name):
+        action = getattr(self.script, name)
+
+        def timed(*arguments, **keywords):
+            if name == "wait":
+                self.now += arguments[0]
+            return action(*arguments, **keywords)
+        return timed
+
+    def until(self, time_us):
+        if time_us > self.now:
+            self.script.wait(time_us - self.now)
+            self.now = time_us
+
+
+def channel_setup(timeline, channel):
+    base = CHANNEL_BASE + 0x40 * channel
+    timeline.write(base + LOOP_WIDE, LOOP["wide_kp"] | LOOP["wide_ki"] << 8)
+    timeline.write(base + LOOP_NARROW, LOOP["narrow_kp"] | LOOP["narrow_ki"] << 8)
+    timeline.write(base + LOOP_WIDE_EDGES, LOOP["wide_edges"])
+    timeline.write(base + LOOP_LOCK_COUNT, LOOP["lock_count"])
+
+
+def lane_setup(timeline, lane):
+    base = LANE_BASE + 0x40 * lane
+    timeline.write(base + FRAMER_MONITOR, FRAMER["monitor_limit"])
+    timeline.write(base + ACCUMULATOR_AVERAGE, AVERAGE)
+
+
+def stimulus_setup(timeline, settings):
+    for register, key in ((stimulus.REG_FREQUENCY, "frequency"), (stimulus.REG_AMPLITUDE, "amplitude"),
+                          (stimulus.REG_PHASE, "phase"), (stimulus.REG_SEED, "seed"),
+                          (stimulus.REG_SHAPE, "shape")):
+        if key in settings:
+            timeline.write(STIMULUS_BASE + register, settings[key])
+
+
+def read_results(timeline, case):
+    for lane in range(2):
+        base = LANE_BASE + 0x40 * lane
+        for register in (FRAMER_KEPT, FRAMER_LOST, FRAMER_FLAGGED):
+            timeline.read(base + register)
+    # A spectrum read of an accumulator without a result is refused with status 3, after
+    # the bridge has waited 16 N cycles for the hold, so such a case reads one channel only.
+    spectrum_status = host.BUSY if not case.results else host.OK
+    for channel in range(4):
+        timeline.read(CHANNEL_BASE + 0x40 * channel + LOOP_STATUS)
+        if case.results or channel == 0:
+            timeline.spectrum(channel, 1, SIZE // 4, status=spectrum_status)
+        if case.stalls:
+            # the chip refuses words while a spectrum streams out, 3 to 9 cycles at a time
+            timeline.drain(20)
+            timeline.spectrum(channel, 1, SIZE // 4, status=spectrum_status)
+            for pause_us, cycles in ((0.4, 6), (0.3, 3), (0.25, 9), (0.2, 4)):
+                timeline.wait(pause_us)
+                timeline.refuse(cycles)
+    # a transfer request takes about 110 cycles, so its registers are read after a pause
+    for lane in range(2):
+        timeline.drain(100)
+        timeline.write(TRANSFER_BASE, lane << 16 | lane_bins(case)[lane])
+        timeline.drain(10)
+        timeline.wait(3.0)
+        for register in range(6):
+            timeline.read(TRANSFER_BASE + register)
+
+
+def setup(timeline, settings):
+    for channel in range(4):
+        channel_setup(timeline, channel)
+    for lane in range(2):
+        lane_setup(timeline, lane)
+    stimulus_setup(timeline, settings)
+
+
+def reconfigure(timeline, case):
+    """Settings again after a clk_proc reset, then a loop restart so that every channel
+    acquires with them from the start."""
+    settings = stimulus_settings(case)
+    setup(timeline, settings)
+    timeline.write(STIMULUS_BASE + stimulus.REG_CONTROL, settings["mode"])
+    for channel in range(4):
+        timeline.write(CHANNEL_BASE + 0x40 * channel + LOOP_CONTROL, 1)
+
+
+def script_for(case):
+    timeline = Timeline()
+    for adc, drift in enumerate(case.drift):
+        timeline.drift(adc, *drift)
+    timeline.expect_notice()
+    timeline.wait(2.0)
+    timeline.sync()
+    timeline.read(0x0000)
+    settings = stimulus_settings(case)
+    setup(timeline, settings)
+    timeline.until(case.stimulus_start_us - STIMULUS_LEAD_US)
+    timeline.write(STIMULUS_BASE + stimulus.REG_CONTROL, settings["mode"])
+
+    events = list(case.events)
+    for loss in (scenario.DcoLoss(*loss) for loss in case.dco_losses):
+        events += [(loss.start * 1e6, "dco", (loss.adc, False)), (loss.stop * 1e6, "dco", (loss.adc, True))]
+    for time_us, method, arguments in sorted(events, key=lambda event: event[0]):
+        timeline.until(time_us)
+        if method == "reconfigure":
+            reconfigure(timeline, case)
+        else:
+            getattr(timeline, method)(*arguments)
+    for time_us in case.reads_at_us:
+        timeline.until(time_us)
+        read_results(timeline, case)
+    end = case.duration_us - (READOUT_US if case.readout else 2.0)
+    if timeline.now > end:
+        raise ValueError(f"{case.name}: script runs past the samples")
+    timeline.until(end)
+    if case.errors:
+        bad_commands(timeline)
+    if case.readout:
+        read_results(timeline, case)
+    timeline.drain(100)
+    return timeline.script
+
+
+STIMULUS_LEAD_US = 0.5       # control write to the first stimulus sample, about
+READOUT_US = 30.0
+
+
+def bad_commands(timeline):
+    """Commands that the bridge must refuse with status 2, each followed by a good one."""
+    timeline.read(0x0800, status=host.BAD_REQUEST)                 # between the regions and the tables
+    timeline.read(0x5000, status=host.BAD_REQUEST)                 # above the tables
+    timeline.raw([host.header(7, 5, 0)], 7, host.BAD_REQUEST)      # no such opcode
+    timeline.spectrum(0, 0, 4, status=host.BAD_REQUEST)            # first bin 0
+    timeline.spectrum(1, 1, 0, status=host.BAD_REQUEST)            # no bins
+    timeline.spectrum(5, 1, 4, status=host.BAD_REQUEST)            # no such source
+    timeline.spectrum(2, SIZE // 4, 2, status=host.BAD_REQUEST)    # past the last bin
+    timeline.sdram(0, 40000, status=host.BAD_REQUEST)              # over 32,768 words
+    timeline.read(0x0000)
+
+
+# CASES
+
+def cases():
+    locked = dict(duration_us=110)
+    table = [
+        Case("locked_40m", edge_rate=(40e6, 40e6), note="tones locked to the sample clock", **locked),
+        Case("locked_20m", edge_rate=(20e6, 30e6), offset_bin=12, note="20.000 and 30.000 MHz", duration_us=160),
+        Case("offset_high", edge_rate=(40e6, 40e6), offset_bin=60, duration_us=110,
+             note="offset of 9.375 MHz, close to f_e/4"),
+        Case("host_stalls", duration_us=130, stalls=True, errors=True,
+             note="word refusals during spectrum reads and malformed commands"),
+        Case("unlocked_31m25", edge_rate=(31.25e6, 40e6 * (1 + 3e-6)), offset_bin=32,
+             note="31.25 MHz and 40 MHz 3 ppm off", duration_us=130),
+        Case("dco_loss", duration_us=170, dco_losses=[(0, 60e-6, 64e-6)],
+             note="ADC0 data clock lost for 4 us in an accumulation, ADC1 runs on"),
+        Case("tone_loss", duration_us=150, tone_losses=[(1, 60e-6, 63e-6)],
+             note="lane 0 output tone lost for 3 us"),
+        Case("lock_loss_20ppm", duration_us=120, lock_losses=[(1, 70e-6, 20.0)],
+             note="lane 1 retimer unlocks, output steps 20 ppm"),
+        Case("lock_loss_5ppm", duration_us=120, lock_losses=[(1, 70e-6, 5.0)],
+             note="lane 1 retimer unlocks, output steps 5 ppm"),
+        Case("out_of_range", channel_rate=(45e6, 45e6, 15e6, 15e6), edge_rate=(40e6, 40e6), duration_us=80,
+             results=False,
+             note="45 MHz on lane 0 and 15 MHz on lane 1, never valid"),
+        Case("proc_clock_stop", duration_us=210,
+             events=[(60.0, "sample_clock", (False,)), (61.0, "read", (CHANNEL_BASE + LOOP_STATUS, ANY)),
+                     (61.5, "read", (0x0000,)), (70.0, "sample_clock", (True,)),
+                     (75.0, "read", (0x0000,)), (76.0, "read", (CHANNEL_BASE + LOOP_STATUS, ANY)),
+                     (76.0, "reconfigure", ())],
+             note="sample clock copy stopped for 10 us with a read in flight"),
+    ]
+    for domain, bit in (("adc0", 1), ("adc1", 2), ("proc", 0), ("dac", 3), ("sdram", 4)):
+        table.append(Case(f"reset_{domain}", duration_us=200 if domain == "proc" else 150,
+                          events=[(59.5, "spectrum", (0, 1, SIZE // 4, ANY, ANY)),
+                                  (60.0, "write", (GLOBAL_CONTROL, 1 << bit)),
+                                  (62.0, "write", (GLOBAL_CONTROL, 0)),
+                                  (62.0, "release", (domain,)),
+                                  (62.0, "read", (CHANNEL_BASE + LOOP_STATUS, ANY)),
+                                  (62.0, "sdram", (0, 16, ANY))]
+                          + ([(62.0, "reconfigure", ())] if domain == "proc" else []),
+                          note=f"soft reset of {domain} alone in mid-traffic"))
+    table.append(Case("reset_usb", duration_us=120,
+                      events=[(59.8, "spectrum", (0, 1, SIZE // 4, ANY, ANY)), (60.0, "usb_clock", (False,)),
+                              (62.0, "usb_clock", (True,)), (62.0, "expect_notice", ()),
+                              (62.0, "release", ("usb",)), (62.0, "sync", ()), (62.0, "read", (0x0000,))],
+                      note="bridge reset in mid-traffic"))
+    table.append(Case("random_ideal", mode=stimulus.MODE_RANDOM, ideal=True, duration_us=120,
+                      note="random stimulus, ideal retimer, no noise"))
+    table.append(Case("four_state", duration_us=40, stimulus_start_us=15.0, readout=False,
+                      events=[(25.0, "read", (CHANNEL_BASE + LOOP_STATUS,)), (26.0, "spectrum", (0, 1, 4, ANY, ANY))],
+                      note="short four-state run for unknown outputs"))
+    table.append(Case("locked_40m_long", edge_rate=(40e6, 40e6), duration_us=800, reads_at_us=(300.0, 550.0),
+                      long=True, note="long run with three readouts"))
+    return {case.name: case for case in table}
+
+
+ANY = -1
+
+
+# OUTPUT
+
+def case_directory(case):
+    return (LONG_CASES if case.long else CASES) / case.name
+
+
+def write_case(case):
+    directory = case_directory(case)
+    directory.mkdir(parents=True, exist_ok=True)
+    record = samples_for(case)
+    write_samples(directory / "adc0.hex", record.samples[0], record.samples[1])
+    write_samples(directory / "adc1.hex", record.samples[2], record.samples[3])
+    script = script_for(case)
+    (directory / "script.txt").write_text(script.text())
+    description = dataclasses.asdict(case)
+    description.update(stimulus=stimulus_settings(case), offset_hz=offset_hz(case), lane_bins=lane_bins(case),
+                       fft_log2n=FFT_LOG2N, loop=LOOP, framer=FRAMER,
+                       average=AVERAGE, samples=int(record.samples.shape[1]),
+                       commands=[[list(words), opcode, tag, status] for words, opcode, tag, status in script.commands])
+    (directory / "case.json").write_text(json.dumps(description, indent=1) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the top-level test cases")
+    parser.add_argument("names", nargs="*", help="cases to write, every committed case by default")
+    arguments = parser.parse_args()
+    table = cases()
+    for name in arguments.names or [name for name, case in table.items() if not case.long]:
+        write_case(table[name])
+        print(f"wrote {case_directory(table[name])}")
+
+
+if __name__ == "__main__":
+    main()

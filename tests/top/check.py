@@ -1,0 +1,746 @@
+import json
+import pathlib
+
+import numpy as np
+
+from jta import accumulator, chain, fft, host, lane, recovery, reference, scenario, stimulus, timestamper, transfer
+
+# DUMP FORMATS
+# Field converters per line letter of each tap kind; "h" is hexadecimal, "d" decimal.
+FORMATS = {
+    "capture": {"W": "dhddddd", "U": "dd", "P": "dd", "X": "dd"},
+    "timestamper": {"S": "dhdddh", "E": "dh", "O": "dd", "X": "dd"},
+    "loop": {"O": "dd", "E": "dh", "T": "ddhdh", "X": "dd", "G": "dddddddddd", "R": "d"},
+    "reference": {"A": "dhhhd", "C": "d", "T": "ddhd", "Z": "ddddh", "X": "dd", "Y": "ddd"},
+    "stimulus": {"C": "dhhd", "D": "dd", "X": "dd"},
+    "fft": {"F": "ddddd", "G": "d", "X": "dd"},
+    "framer": {"R": "d", "Z": "dddddh", "F": "dddddd", "M": "ddd", "K": "dddd", "X": "dd", "G": "ddddd"},
+    "accumulator": {"X": "dd", "V": "dd", "H": "dd", "Q": "ddd", "B": "ddddddddd", "K": "ddd", "R": "d",
+                    "r": "dsd", "v": "dsddd"},
+}
+COUNTS = {"capture": 2, "timestamper": 4, "loop": 4, "reference": 4, "stimulus": None, "fft": 4, "framer": 2,
+          "accumulator": 4}
+
+
+def convert(kind, letter, fields):
+    spec = FORMATS[kind][letter]
+    values = []
+    for code, field in zip(spec, fields):
+        if code == "h":
+            values.append(int(field, 16))
+        elif code == "s":
+            values.append(field)
+        else:
+            values.append(int(field))
+    return tuple(values)
+
+
+class Tap:
+    def __init__(self, kind, path):
+        self.kind = kind
+        self.path = path
+        self.lines = {}
+        self.last_cycle = 0
+        for text in path.read_text().splitlines():
+            parts = text.split()
+            if parts:
+                record = convert(kind, parts[0], parts[1:])
+                self.lines.setdefault(parts[0], []).append(record)
+                self.last_cycle = max(self.last_cycle, record[0])
+
+    def get(self, letter):
+        return self.lines.get(letter, [])
+
+    def resets(self):
+        """Cycles at which the reset of this unit was released, and at which it was asserted."""
+        released = [cycle for cycle, level in self.get("X") if level == 0]
+        asserted = [cycle for cycle, level in self.get("X") if level == 1]
+        return released, asserted
+
+    def segments(self):
+        """Cycle ranges from a reset release up to the next assertion. The outputs that a
+        tap logs in the cycle that first shows the reset were registered before it, so
+        that cycle still belongs to the range."""
+        released, asserted = self.resets()
+        ranges = []
+        for start in released:
+            later = [cycle for cycle in asserted if cycle > start]
+            ranges.append((start, later[0] + 1 if later else 1 << 62))
+        return ranges or [(0, 1 << 62)]
+
+
+def within(records, segment):
+    return [record for record in records if segment[0] <= record[0] < segment[1]]
+
+
+class Dump:
+    def __init__(self, directory):
+        self.directory = pathlib.Path(directory)
+        self.taps = {}
+        for path in sorted(self.directory.glob("tap-*.txt")):
+            kind = path.stem.rsplit("-", 1)[-1].replace("_tap_i", "")
+            self.taps.setdefault(kind, []).append(Tap(kind, path))
+        self.host = (self.directory / "host.txt").read_text().splitlines() if (self.directory / "host.txt").exists() else []
+
+    def units(self, kind):
+        return self.taps.get(kind, [])
+
+
+class Report:
+    def __init__(self):
+        self.problems = []
+        self.notes = []
+
+    def fail(self, text):
+        self.problems.append(text)
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+def compare(report, label, model, rtl, limit=5):
+    """Element-wise comparison of two record lists of tuples, reporting the first misses."""
+    count = min(len(model), len(rtl))
+    misses = [index for index in range(count) if tuple(model[index]) != tuple(rtl[index])]
+    for index in misses[:limit]:
+        report.fail(f"{label}: record {index} model {tuple(model[index])} rtl {tuple(rtl[index])}")
+    if len(misses) > limit:
+        report.fail(f"{label}: {len(misses)} records differ")
+    report.note(f"{label}: {count - len(misses)} of {count} records equal (model {len(model)}, rtl {len(rtl)})")
+    return count, len(misses)
+
+
+# CAPTURE AGAINST THE DRIVEN SAMPLES
+
+def read_driven(case_dir, adc):
+    words = np.array([int(line, 16) for line in (case_dir / f"adc{adc}.hex").read_text().split()], dtype=np.int64)
+    a = words & 0x3FF
+    b = (words >> 10) & 0x3FF
+    return np.where(a >= 512, a - 1024, a), np.where(b >= 512, b - 1024, b)
+
+
+def check_capture(report, dump, case_dir):
+    taps = dump.units("capture")
+    if len(taps) != 2:
+        report.fail(f"capture: {len(taps)} taps instead of 2")
+        return {}
+    starts = {}
+    for adc, tap in enumerate(taps):
+        channel_a, channel_b = read_driven(case_dir, adc)
+        words = tap.get("W")
+        epochs = [index for index, word in enumerate(words) if word[2] == 1] + [len(words)]
+        if not words:
+            report.fail(f"capture {adc}: no sample words")
+            continue
+        if epochs[0] != 0:
+            report.fail(f"capture {adc}: {epochs[0]} words before the first epoch")
+        starts[adc] = []
+        for first, last in zip(epochs[:-1], epochs[1:]):
+            segment = np.array([word[1:] for word in words[first:last]], dtype=np.int64)
+            index, a0, a1, b0, b1 = (segment[:, column] for column in (0, 2, 3, 4, 5))
+            expected_index = (2 * np.arange(len(segment))) & 0xFFFFFFFF
+            if not np.array_equal(index, expected_index):
+                report.fail(f"capture {adc}: sample index does not count from 0 by 2 in epoch at word {first}")
+            start = find_start(channel_a, channel_b, a0, a1, b0, b1)
+            if start is None:
+                report.fail(f"capture {adc}: epoch at word {first} matches no position of the driven samples")
+                continue
+            usable = min(len(segment), (len(channel_a) - start) // 2)
+            position = start + 2 * np.arange(usable)
+            bad = ((a0[:usable] != channel_a[position]) | (a1[:usable] != channel_a[position + 1])
+                   | (b0[:usable] != channel_b[position]) | (b1[:usable] != channel_b[position + 1]))
+            if bad.any():
+                report.fail(f"capture {adc}: {int(bad.sum())} of {usable} words differ from the driven samples "
+                            f"(epoch at sample {start}, first at word {int(np.argmax(bad))})")
+            starts[adc].append((words[first][0], start))
+        report.note(f"capture {adc}: epochs at driven samples {[start for _, start in starts[adc]]}")
+    return starts
+
+
+def find_start(channel_a, channel_b, a0, a1, b0, b1, words=32):
+    """Sample position of the first word. A tone without jitter repeats, so every
+    position that fits the first words is scored over the whole epoch."""
+    count = min(words, len(a0))
+    driven = np.stack([channel_a, channel_b])
+    limit = len(channel_a) - 2 * count
+    if limit <= 0:
+        return None
+    first = np.nonzero((channel_a[:limit] == a0[0]) & (channel_a[1:limit + 1] == a1[0])
+                       & (channel_b[:limit] == b0[0]) & (channel_b[1:limit + 1] == b1[0]))[0]
+    best, best_score = None, -1
+    for start in first:
+        usable = min(len(a0), (len(channel_a) - start) // 2)
+        position = start + 2 * np.arange(usable)
+        score = int(np.count_nonzero((channel_a[position] == a0[:usable]) & (channel_a[position + 1] == a1[:usable])
+                                     & (driven[1][position] == b0[:usable])
+                                     & (driven[1][position + 1] == b1[:usable])))
+        if score > best_score:
+            best, best_score = int(start), score
+    return best
+
+
+# TIMESTAMPER
+
+def check_timestamper(report, dump, settings):
+    for channel, tap in enumerate(dump.units("timestamper")):
+        for segment in tap.segments():
+            words = np.array([word[1:] for word in within(tap.get("S"), segment)], dtype=np.int64)
+            if len(words) == 0:
+                continue
+            index, epoch, smp0, smp1, period = (words[:, column] for column in range(5))
+            model = timestamper.EdgeTimestamper(**settings.get("timestamper", {})).process(
+                smp0, smp1, index, epoch, period)
+            rtl = [(time,) for _, time in within(tap.get("E"), segment)]
+            word_cycle = np.array([word[0] for word in within(tap.get("S"), segment)], dtype=np.int64)
+            out_cycle = word_cycle[model.edge_word] + chain.EDGE_LATENCY + 1
+            # an edge still in the pipeline when the reset comes is lost
+            last = min(segment[1], tap.last_cycle + 1)
+            expected = [(int(time),) for time, cycle in zip(model.edge_time, out_cycle) if cycle < last]
+            rtl = [record for record, (cycle, _) in zip(rtl, within(tap.get("E"), segment)) if cycle < last]
+            compare(report, f"timestamper {channel} edges", expected, rtl)
+            if len(expected) != len(rtl):
+                report.fail(f"timestamper {channel}: model {len(expected)} edges, rtl {len(rtl)}")
+            transitions = np.count_nonzero(np.diff(np.concatenate([[0], model.tone_ok])))
+            rtl_transitions = len(within(tap.get("O"), segment))
+            if transitions != rtl_transitions:
+                report.fail(f"timestamper {channel}: tone_ok changes {rtl_transitions} times, model {transitions}")
+
+
+# RECOVERY LOOP
+
+def loop_inputs(tap, segment):
+    """Event list of one loop from its own edge and tone_ok inputs. A change of tone_ok
+    is taken ahead of an edge of the same cycle."""
+    before = [level for cycle, level in tap.get("O") if cycle < segment[0]]
+    events = [(segment[0] - 1, 0, recovery.TONE_LOW, 0)] if not (before and before[-1]) else []
+    events += [(cycle, 0, recovery.TONE_HIGH if level else recovery.TONE_LOW, 0)
+               for cycle, level in within(tap.get("O"), segment)]
+    events += [(cycle, 1, recovery.EDGE, time) for cycle, time in within(tap.get("E"), segment)]
+    events.sort()
+    kinds = np.array([event[2] for event in events], dtype=np.int64)
+    values = np.array([event[3] for event in events], dtype=np.int64)
+    cycles = np.array([event[0] for event in events], dtype=np.int64)
+    return kinds, values, cycles
+
+
+LOOP_SETTINGS = ("wide_kp", "wide_ki", "narrow_kp", "narrow_ki", "wide_edges", "lock_limit", "lock_count",
+                 "period_min", "period_max")
+
+
+def settings_at(tap, cycle, names):
+    """Register values in force at a cycle, from the G lines of a tap."""
+    lines = [line for line in tap.get("G") if line[0] <= cycle]
+    return dict(zip(names, lines[-1][1:])) if lines else None
+
+
+def check_loop(report, dump, settings):
+    """Loop records per reset segment. A loop restart splits a segment, and each part
+    runs with the settings in force at its start, the part before the restart ending
+    with the restart event itself."""
+    records = {}
+    for channel, tap in enumerate(dump.units("loop")):
+        records[channel] = []
+        for segment in tap.segments():
+            kinds, values, cycles = loop_inputs(tap, segment)
+            restarts = [cycle for (cycle,) in within(tap.get("R"), segment)]
+            bounds = [segment[0]] + restarts + [segment[1]]
+            expected = []
+            for part, (start, end) in enumerate(zip(bounds[:-1], bounds[1:])):
+                chosen = (cycles >= start) & (cycles < end) if part else cycles < end
+                part_kinds = list(kinds[chosen])
+                part_values = list(values[chosen])
+                if part < len(bounds) - 2:
+                    part_kinds.append(recovery.RESTART)
+                    part_values.append(0)
+                if part:
+                    part_kinds.insert(0, recovery.TONE_HIGH if tone_level(tap, start) else recovery.TONE_LOW)
+                    part_values.insert(0, 0)
+                # the loop reads its settings when it starts to acquire, at the first rise
+                # of tone_ok or the first edge after it
+                active = [cycle for cycle, kind in zip(cycles[chosen], kinds[chosen])
+                          if kind in (recovery.TONE_HIGH, recovery.EDGE)]
+                live = settings_at(tap, active[0] if active else start, LOOP_SETTINGS) or settings.get("recovery", {})
+                model = recovery.RecoveryLoop(**live).run(np.array(part_kinds, dtype=np.int64),
+                                                          np.array(part_values, dtype=np.int64))
+                expected += list(zip(*(model[name].tolist() for name in ("tie", "ideal_time", "chan_ok", "period"))))
+            rtl = [record[1:] for record in within(tap.get("T"), segment)]
+            compare(report, f"loop {channel} records (segment at {segment[0]})", expected, rtl)
+            if abs(len(expected) - len(rtl)) > 8:
+                report.fail(f"loop {channel}: model {len(expected)} records, rtl {len(rtl)}")
+            records[channel].append((segment, rtl, within(tap.get("T"), segment)))
+    return records
+
+
+def tone_level(tap, cycle):
+    before = [level for line_cycle, level in tap.get("O") if line_cycle < cycle]
+    return bool(before and before[-1])
+
+
+# EDGE REFERENCE
+
+def check_reference(report, dump, stimulus_settings):
+    for channel, tap in enumerate(dump.units("reference")):
+        for segment in tap.segments():
+            lines = (within(tap.get("T"), segment) + within(tap.get("A"), segment) + within(tap.get("C"), segment)
+                     + within(tap.get("Y"), segment))
+            if not lines:
+                continue
+            first = segment[0]
+            last = max(line[0] for line in lines) + reference.REFERENCE_LATENCY + 2
+            cycles = last - first + 1
+            inputs = {name: np.zeros(cycles, dtype=np.int64) for name in
+                      ("tie_valid", "tie", "ideal_time", "chan_ok", "anchor", "anchor_index", "anchor_phase",
+                       "anchor_step", "anchor_mode", "sticky_clear", "history_valid", "history_first",
+                       "history_value")}
+            for cycle, tie, ideal, ok in within(tap.get("T"), segment):
+                slot = cycle - first
+                inputs["tie_valid"][slot] = 1
+                inputs["tie"][slot] = tie & 0xFFFFFF
+                inputs["ideal_time"][slot] = ideal
+                inputs["chan_ok"][slot] = ok
+            for cycle, index, phase, step, mode in within(tap.get("A"), segment):
+                slot = cycle - first
+                inputs["anchor"][slot] = 1
+                inputs["anchor_index"][slot] = index
+                inputs["anchor_phase"][slot] = phase
+                inputs["anchor_step"][slot] = step
+                inputs["anchor_mode"][slot] = mode
+            for (cycle,) in within(tap.get("C"), segment):
+                inputs["sticky_clear"][cycle - first] = 1
+            for cycle, history_first, value in within(tap.get("Y"), segment):
+                inputs["history_valid"][cycle - first] = 1
+                inputs["history_first"][cycle - first] = history_first
+                inputs["history_value"][cycle - first] = value
+            out = reference.EdgeReference().run(inputs)
+            valid = np.nonzero(out["z_valid"])[0]
+            last = min(segment[1], tap.last_cycle + 1)
+            expected = [(int(slot + first), int(out["z_tie"][slot]), int(out["z_ref"][slot]), int(out["z_ok"][slot]),
+                         int(out["z_time"][slot])) for slot in valid if slot + first < last]
+            rtl = within(tap.get("Z"), segment)
+            compare(report, f"reference {channel} records", expected, rtl)
+            if len(expected) != len(rtl):
+                report.fail(f"reference {channel}: model {len(expected)} records, rtl {len(rtl)}")
+
+
+# LANE FRAMER
+
+def check_framer(report, dump, loops, settings, fft_log2n):
+    results = {}
+    for lane_index, tap in enumerate(dump.units("framer")):
+        for segment in tap.segments():
+            records = within(tap.get("Z"), segment)
+            restarts = [cycle for (cycle,) in within(tap.get("R"), segment)]
+            ideals = []
+            for side in range(2):
+                channel = 2 * lane_index + side
+                times = []
+                for loop_segment, _, lines in loops.get(channel, []):
+                    if loop_segment[0] < segment[1] and loop_segment[1] > segment[0]:
+                        times += [line[2] for line in lines]
+                ideals.append(times)
+            cycle, source, fields, ideal_time = [], [], [], []
+            seen = [0, 0]
+            for record in records:
+                side = record[1]
+                cycle.append(record[0])
+                source.append(side)
+                fields.append(record[2:])
+                ideal_time.append(ideals[side][seen[side]] if seen[side] < len(ideals[side]) else 0)
+                seen[side] += 1
+            for restart in restarts:
+                cycle.append(restart)
+                source.append(lane.RESTART)
+                fields.append((0, 0, 0, 0))
+                ideal_time.append(0)
+            order = np.lexsort((np.array(source), np.array(cycle))) if cycle else []
+            arrays = [np.array([fields[i][k] for i in order], dtype=np.int64) for k in range(4)]
+            decisions = within(tap.get("K"), segment)
+            live = settings_at(tap, decisions[0][0] if decisions else segment[0],
+                               ("gap", "gap_abort", "monitor_limit", "enable"))
+            framer = lane.LaneFramer(fft_log2n, **(live or settings))
+            frames, keeps = framer.run(np.array(cycle)[order], np.array(source)[order], *arrays,
+                                       np.array(ideal_time)[order])
+            for side in range(2):
+                expected = list(zip(*(frames[side][name].tolist() for name in
+                                      ("fft_in_first", "fft_in_tag", "fft_in_re", "fft_in_im"))))
+                rtl = [line[2:] for line in within(tap.get("F"), segment) if line[1] == side]
+                compare(report, f"framer {lane_index} channel {side} frames", expected, rtl)
+            expected = list(zip(keeps["keep_tag"].tolist(), keeps["keep"].tolist(), keeps["acc_restart"].tolist()))
+            rtl = [line[1:] for line in within(tap.get("K"), segment)]
+            compare(report, f"framer {lane_index} keep decisions", expected, rtl)
+            results[lane_index] = framer.pairs
+    return results
+
+
+# FFT AND ACCUMULATOR
+
+def check_fft(report, dump, fft_log2n):
+    """Bins of every frame that the engine delivers. The engine drops a frame that its input
+    FIFO refuses or cuts (a padded frame at one sample per cycle), with a frame_error pulse,
+    so a model frame missing from the output is accepted only against such a pulse."""
+    framers = dump.units("framer")
+    engines = dump.units("fft")
+    engine = fft.FftEngine(fft_log2n)
+    quarter = 1 << (fft_log2n - 2)
+    for channel, tap in enumerate(dump.units("accumulator")):
+        if channel // 2 >= len(framers):
+            break
+        framer = framers[channel // 2]
+        for segment in framer.segments():
+            samples = [line[2:] for line in within(framer.get("F"), segment) if line[1] == channel % 2]
+            if len(samples) < (1 << fft_log2n):
+                continue
+            data = np.array(samples, dtype=np.int64)
+            out = engine.process(data[:, 2], data[:, 3], data[:, 1])
+            names = ("bin_first", "bin_last", "bin_tag", "bin_index", "x_re", "x_im", "j_re", "j_im")
+            model = list(zip(*(out[name].tolist() for name in names)))
+            model_frames = [model[start:start + quarter] for start in range(0, len(model), quarter)]
+            rtl = [line[1:] for line in within(tap.get("B"), segment)]
+            rtl_frames = [rtl[start:start + quarter] for start in range(0, len(rtl), quarter)]
+            matched, skipped, position = [], 0, 0
+            for frame in rtl_frames:
+                while position < len(model_frames) and model_frames[position][0][2] != frame[0][2]:
+                    position += 1
+                    skipped += 1
+                if position < len(model_frames):
+                    matched += model_frames[position]
+                    position += 1
+            compare(report, f"fft {channel} bins", matched, rtl)
+            errors = len(within(engines[channel].get("G"), segment)) if channel < len(engines) else 0
+            if skipped > errors:
+                report.fail(f"fft {channel}: {skipped} frames missing from the output, {errors} frame errors")
+            elif skipped:
+                report.note(f"fft {channel}: {skipped} frames dropped with a frame error")
+
+
+def check_accumulator(report, dump, fft_log2n, average):
+    reads = {}
+    for channel, tap in enumerate(dump.units("accumulator")):
+        reads[channel] = []
+        for segment in tap.segments():
+            lines = [line for letter in ("B", "K", "R", "r", "V", "H") for line in within(tap.get(letter), segment)]
+            if not lines:
+                continue
+            first = segment[0]
+            cycles = max(line[0] for line in lines) - first + accumulator.READ_LATENCY + 8
+            trace = {name: np.zeros(cycles, dtype=np.int64) for name in accumulator.TRACE_FIELDS}
+            trace["avg_frames"][:] = average
+            for cycle, value in within(tap.get("V"), segment):
+                trace["avg_frames"][cycle - first:] = value
+            for cycle, value in within(tap.get("H"), segment):
+                trace["spectrum_hold"][cycle - first:] = value
+            for cycle, first_bin, last_bin, tag, index, x_re, x_im, j_re, j_im in within(tap.get("B"), segment):
+                slot = cycle - first
+                for name, value in (("bin_valid", 1), ("bin_first", first_bin), ("bin_last", last_bin),
+                                    ("bin_tag", tag), ("bin_index", index), ("x_re", x_re), ("x_im", x_im),
+                                    ("j_re", j_re), ("j_im", j_im)):
+                    trace[name][slot] = value
+            for cycle, tag, keep in within(tap.get("K"), segment):
+                trace["keep_valid"][cycle - first] = 1
+                trace["keep_tag"][cycle - first] = tag
+                trace["keep"][cycle - first] = keep
+            for (cycle,) in within(tap.get("R"), segment):
+                trace["acc_restart"][cycle - first] = 1
+            for cycle, port, index in within(tap.get("r"), segment):
+                name = "xfer" if port == "x" else "host"
+                trace[f"{name}_rd_en"][cycle - first] = 1
+                trace[f"{name}_rd_bin"][cycle - first] = index
+            out = accumulator.CrossAccumulator(fft_log2n, average).run(trace)
+            # a buffer that no result has filled since the reset holds whatever the RAM held
+            defined = np.maximum.accumulate(out["result_seq"] != 0)
+            expected = []
+            for slot in range(cycles):
+                for port, letter in (("xfer", "x"), ("host", "h")):
+                    if out[f"{port}_rd_valid"][slot] and defined[slot]:
+                        expected.append((slot + first, letter, int(out[f"{port}_rd_cross_re"][slot]),
+                                         int(out[f"{port}_rd_cross_im"][slot]), int(out[f"{port}_rd_power"][slot])))
+            undefined = {slot + first for slot in range(cycles) if not defined[slot]}
+            rtl = sorted((line for line in within(tap.get("v"), segment) if line[0] not in undefined),
+                         key=lambda line: (line[0], line[1] != "x"))
+            if undefined and any(line[0] in undefined for line in tap.get("v")):
+                report.note(f"accumulator {channel}: reads before the first result are not compared")
+            compare(report, f"accumulator {channel} reads", expected, rtl)
+            reads[channel] += sorted(within(tap.get("v"), segment), key=lambda line: (line[0], line[1] != "x"))
+    return reads
+
+
+# HOST RESPONSES
+
+def host_responses(dump):
+    """Responses in arrival order, with the commands lost to a bridge reset marked."""
+    responses = []
+    for line in dump.host:
+        parts = line.split()
+        if parts[0] == "H":
+            word = int(parts[1], 16)
+            responses.append({"header": word, "data": [], "trailer": None})
+        elif parts[0] == "D":
+            responses[-1]["data"].append(int(parts[1], 16))
+        elif parts[0] == "T":
+            responses[-1]["trailer"] = int(parts[1], 16)
+        elif parts[0] == "L":
+            responses.append({"lost": True})
+    return responses
+
+
+def pair_commands(case, dump):
+    """Each command of the case with its response (None when lost)."""
+    responses = [item for item in host_responses(dump)
+                 if item.get("lost") or item["header"] != host.NOTICE_WORD]
+    pairs = []
+    for command, response in zip(case["commands"], responses):
+        pairs.append((command, None if response.get("lost") else response))
+    return pairs
+
+
+def check_host(report, case, dump, reads):
+    pairs = pair_commands(case, dump)
+    if len(pairs) != len(case["commands"]):
+        report.fail(f"host: {len(case['commands'])} commands, {len(pairs)} responses")
+    host_reads = {channel: [line for line in lines if line[1] == "h"] for channel, lines in reads.items()}
+    used = {channel: 0 for channel in host_reads}
+    for (words, opcode, tag, status), response in pairs:
+        if response is None:
+            continue
+        head = host.split_header(response["header"])
+        if opcode == host.REGISTER_READ and head[2] == host.OK and (words[0] & 0xFFFF) == 0:
+            if response["data"] != [0x4A544131]:
+                report.fail(f"host: ID read {response['data']}")
+        if opcode == host.SPECTRUM_READ and head[2] == host.OK:
+            source = (words[0] >> 20) & 0xF
+            count = words[0] & 0xFFFFF
+            if source not in host_reads:
+                continue
+            if response["trailer"] is not None and host.split_header(response["trailer"])[2] != host.OK:
+                continue
+            words = []
+            for line in host_reads[source]:
+                words += [accumulator.host_word(line[2]), accumulator.host_word(line[3]),
+                          accumulator.host_word(line[4])]
+            # a read cut by a bridge reset leaves port reads without a response, so the
+            # response is found in the read stream rather than counted
+            found = find_run(words, response["data"], 3 * used[source])
+            if found is not None:
+                used[source] = (found + len(response["data"])) // 3
+            if found is None:
+                report.fail(f"host: spectrum read of channel {source} differs from the accumulator read port")
+            else:
+                report.note(f"host: spectrum read of channel {source}, {count} bins equal to the read port")
+
+
+def find_run(words, run, start):
+    for position in range(start, len(words) - len(run) + 1, 3):
+        if words[position:position + len(run)] == run:
+            return position
+    return None
+
+
+def transfer_groups(lines):
+    """Transfer reads of one accumulator, one group per request. A request reads for at
+    most a few hundred cycles, and requests are microseconds apart."""
+    groups = []
+    for line in (line for line in lines if line[1] == "x"):
+        if groups and line[0] - groups[-1][-1][0] < 2000:
+            groups[-1].append(line)
+        else:
+            groups.append([line])
+    return groups
+
+
+def check_transfer(report, case, dump, reads):
+    """Transfer registers against the transfer model on the sums that the unit read for the
+    same request. Returns the last measured (dB, degrees) per lane."""
+    measured = {}
+    pairs = pair_commands(case, dump)
+    groups = {channel: transfer_groups(lines) for channel, lines in reads.items()}
+    served = {0: 0, 1: 0}
+    request = None
+    values = {}
+    for (words, opcode, tag, status), response in pairs:
+        address = words[0] & 0xFFFF
+        if opcode == host.REGISTER_WRITE and address == 0x0340:
+            request = words[1]
+            values = {}
+        if opcode == host.REGISTER_READ and 0x0341 <= address <= 0x0344 and response and response["data"]:
+            values[address - 0x0340] = response["data"][0]
+        if request is None or len(values) < 4:
+            continue
+        lane_index = (request >> 16) & 1
+        bin_index = request & 0xFFFF
+        request = None
+        if not values[1] & 2:
+            report.note(f"transfer lane {lane_index}: no valid result (status {values[1]:#x})")
+            continue
+        number = served[lane_index]
+        served[lane_index] += 1
+        group_in = groups.get(2 * lane_index, [])
+        group_out = groups.get(2 * lane_index + 1, [])
+        if number >= len(group_in) or number >= len(group_out):
+            report.fail(f"transfer lane {lane_index}: no accumulator reads for request {number}")
+            continue
+        s_in, s_out = group_in[number][-1], group_out[number][-1]
+        magnitude, phase, ratio = transfer.transfer_point((s_in[2], s_in[3]), (s_out[2], s_out[3]), s_in[4],
+                                                          s_out[4])[:3]
+        got = tuple(signed16(values[key]) for key in (2, 3, 4))
+        if got != (magnitude, phase, ratio):
+            report.fail(f"transfer lane {lane_index} bin {bin_index}: rtl {got} model {(magnitude, phase, ratio)}")
+        else:
+            report.note(f"transfer lane {lane_index} bin {bin_index}: {magnitude / 256:+.3f} dB, "
+                        f"{phase * 360 / 65536:+.2f} degrees, equal to the model")
+        measured[lane_index] = (got[0] / 256, got[1] * 360 / 65536)
+    return measured
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# STIMULUS
+
+def check_stimulus(report, dump, settings):
+    taps = dump.units("stimulus")
+    if not taps:
+        report.fail("stimulus: no tap")
+        return
+    for tap in taps:
+        changes = tap.get("C")
+        if not changes:
+            report.fail("stimulus: the generator never started")
+            continue
+        start = changes[-1][0]
+        values = [value for cycle, value in tap.get("D") if cycle > start]
+        expected = stimulus.stimulus_sequence(settings, len(values)).tolist()
+        offset = next((shift for shift in range(4) if values[shift:shift + 64] == expected[:64]), None)
+        if offset is None:
+            report.fail("stimulus: the DAC values do not follow the stimulus model")
+            continue
+        compare(report, "stimulus values", [(value,) for value in expected], [(value,) for value in values[offset:]])
+
+
+def check_dac_pins(report, dump, allowed=0):
+    """Every block of 64 DAC codes at the pins must appear, in order, in the generator's
+    value stream. Blocks around a clk_dac reset may be cut, so they are matched alone."""
+    path = dump.directory / "dac.txt"
+    taps = dump.units("stimulus")
+    if not path.exists() or not taps:
+        report.fail("dac: no pin dump or no stimulus tap")
+        return
+    codes = [int(line) for line in path.read_text().split()]
+    expected = (np.array([value for _, value in taps[0].get("D")], dtype=np.int64) >> 2) + 8192
+    text = "," + ",".join(str(code) for code in expected) + ","
+    active = [index for index, code in enumerate(codes) if code != 8192]
+    if not active:
+        report.note("dac: the pins never left mid-scale")
+        return
+    misses = 0
+    blocks = 0
+    for start in range(active[0], len(codes) - 64, 64):
+        block = "," + ",".join(str(code) for code in codes[start:start + 64]) + ","
+        blocks += 1
+        if block not in text:
+            misses += 1
+    if misses > allowed:
+        report.fail(f"dac: {misses} of {blocks} blocks of pin codes are not in the generator stream")
+
+
+# CHAIN FROM THE DUMPED SAMPLES
+
+def check_chain(report, dump, settings):
+    """Timestamper and loop composed as in the chain, from the capture words, the epochs
+    and the loop period that the timestamper saw."""
+    for channel, (stamp, loop) in enumerate(zip(dump.units("timestamper"), dump.units("loop"))):
+        for segment in stamp.segments():
+            words = np.array([word[1:] for word in within(stamp.get("S"), segment)], dtype=np.int64)
+            if len(words) == 0:
+                continue
+            index, epoch, smp0, smp1, period = (words[:, column] for column in range(5))
+            word_cycle = np.array([word[0] for word in within(stamp.get("S"), segment)], dtype=np.int64)
+            _, records, _ = chain.run_channel(smp0, smp1, index, epoch, settings, period=period, word_cycle=word_cycle)
+            expected = list(zip(*(records[name].tolist() for name in ("tie", "ideal_time", "chan_ok", "period"))))
+            rtl = [record[1:5] for record in within(loop.get("T"), segment)]
+            compare(report, f"chain channel {channel} records", expected, rtl)
+
+
+# CASE EXPECTATIONS
+
+TRANSFER_TOLERANCE = (0.5, 3.0)     # dB and degrees, for two frames of N = 256
+
+
+def check_expectations(report, case, dump, pairs, measured):
+    name = case["name"]
+    if name in ("locked_40m", "locked_20m", "unlocked_31m25", "offset_high", "host_stalls"):
+        expected = scenario.Retimer().response(case["offset_hz"])
+        gain, phase = 20 * np.log10(abs(expected)), np.degrees(np.angle(expected))
+        for lane_index in range(2):
+            if lane_index not in measured:
+                report.fail(f"{name}: no transfer result for lane {lane_index}")
+                continue
+            got_gain, got_phase = measured[lane_index]
+            error_phase = (got_phase - phase + 180) % 360 - 180
+            if abs(got_gain - gain) > TRANSFER_TOLERANCE[0] or abs(error_phase) > TRANSFER_TOLERANCE[1]:
+                report.fail(f"{name}: lane {lane_index} H {got_gain:+.3f} dB {got_phase:+.2f} degrees, retimer "
+                            f"{gain:+.3f} dB {phase:+.2f} degrees")
+    if name == "random_ideal":
+        # both channels of a lane carry the same samples, so H is exactly 1
+        for lane_index in range(2):
+            if measured.get(lane_index) != (0.0, 0.0):
+                report.fail(f"random_ideal: lane {lane_index} H {measured.get(lane_index)} instead of 0 dB, 0 degrees")
+    if name == "out_of_range":
+        for channel, tap in enumerate(dump.units("loop")):
+            if any(record[3] for record in tap.get("T")):
+                report.fail(f"out_of_range: channel {channel} became valid")
+    if name.startswith("lock_loss"):
+        flagged = [pair for pair in pairs.get(1, []) if pair["reason"] == "flagged"]
+        if not flagged:
+            report.fail(f"{name}: lane 1 never flagged a pair")
+    if name == "tone_loss":
+        lost = [pair for pair in pairs.get(0, []) if pair["reason"] == "lost"]
+        if not lost:
+            report.fail("tone_loss: lane 0 lost no pair")
+        if any(pair["reason"] == "lost" for pair in pairs.get(1, [])):
+            report.fail("tone_loss: lane 1 lost a pair")
+    if name == "dco_loss":
+        captures = dump.units("capture")
+        if captures and len([word for word in captures[0].get("W") if word[2] == 1]) < 2:
+            report.fail("dco_loss: ADC0 did not start a second epoch")
+        if len(captures) > 1 and len([word for word in captures[1].get("W") if word[2] == 1]) != 1:
+            report.fail("dco_loss: ADC1 restarted")
+    for lane_index in range(2):
+        kept = [pair for pair in pairs.get(lane_index, []) if pair["keep"]]
+        if name in ("locked_40m", "locked_20m", "unlocked_31m25") and len(kept) < 2:
+            report.fail(f"{name}: lane {lane_index} kept {len(kept)} pairs")
+
+
+# ENTRY
+
+def check_case(case_dir, dump_dir):
+    case_dir = pathlib.Path(case_dir)
+    case = json.loads((case_dir / "case.json").read_text())
+    dump = Dump(dump_dir)
+    report = Report()
+    fft_log2n = case["fft_log2n"]
+    loop = dict(case["loop"])
+    settings = chain.ChainSettings(fft_log2n=fft_log2n, recovery=loop, stimulus=case["stimulus"])
+    framer = dict(case["framer"])
+
+    for kind, count in COUNTS.items():
+        found = len(dump.units(kind))
+        if count is not None and found != count:
+            report.fail(f"{kind}: {found} taps instead of {count}")
+
+    check_capture(report, dump, case_dir)
+    check_timestamper(report, dump, {})
+    loops = check_loop(report, dump, {"recovery": loop})
+    check_chain(report, dump, settings)
+    check_reference(report, dump, case["stimulus"])
+    pairs = check_framer(report, dump, loops, framer, fft_log2n)
+    check_fft(report, dump, fft_log2n)
+    reads = check_accumulator(report, dump, fft_log2n, case["average"])
+    check_host(report, case, dump, reads)
+    measured = check_transfer(report, case, dump, reads)
+    check_stimulus(report, dump, case["stimulus"])
+    check_dac_pins(report, dump, allowed=2 if case["name"] in ("reset_dac", "reset_proc", "proc_clock_stop") else 0)
+    check_expectations(report, case, dump, pairs, measured)
+    (pathlib.Path(dump_dir) / "check.txt").write_text("\n".join(report.notes + report.problems) + "\n")
+    return report.problems
