@@ -8,6 +8,7 @@ PALETTE = [
     (230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180),
     (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128),
     (170, 110, 40), (128, 0, 0), (128, 128, 0), (0, 0, 128), (128, 128, 128),
+    (255, 215, 0), (0, 0, 0), (255, 160, 160), (100, 60, 160), (0, 200, 120), (200, 120, 0),
 ]
 BACKGROUND = (255, 255, 255)
 SCALE = 6
@@ -25,14 +26,23 @@ def write_png(path, width, height, pixels):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def group_of(name, depth):
-    parts = re.split(r"[./]", name.lstrip("\\"))
-    return ".".join(parts[:depth]) if len(parts) > depth else "top"
+LANE_UNITS = ("timestamper", "loop", "reference", "decimator", "fft", "accumulator")
+TOP_UNITS = ("adc0", "adc1", "gen_stimulus", "transfer", "sweep", "sdram", "host")
+
+
+def group_of(name):
+    # lane units by kind, other units by instance, the rest as one group
+    name = name.lstrip("\\")
+    match = re.match(r"gen_lane\[(\d)\]\.lane_unit\.(?:g_channel\[\d\]\.)?([A-Za-z]+)", name)
+    if match:
+        lane, unit = match.groups()
+        return "lane%s %s" % (lane, unit if unit in LANE_UNITS else "framing and monitor")
+    first = re.split(r"[./\[$]", name)[0]
+    return first if first in TOP_UNITS else "clocks, pins and glue"
 
 
 def main():
     routed, png, legend = sys.argv[1], sys.argv[2], sys.argv[3]
-    depth = int(sys.argv[4]) if len(sys.argv) > 4 else 1
     design = json.load(open(routed))
     modules = list(design["modules"].values())
     tops = [m for m in modules if m.get("attributes", {}).get("top")]
@@ -44,7 +54,7 @@ def main():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), group_of(name, depth), cell["type"]))
+            placed.append((int(match.group(1)), int(match.group(2)), group_of(name), cell["type"]))
     if not placed:
         sys.exit("placement_png: no placed cells in " + routed)
 
