@@ -118,36 +118,52 @@ Second review
      - Fix
      - Covered by
    * - S1
-     - The two-sample sine fit is wrong for jittered tones locked to the sample clock. Every crossing sits
-       near the same few fractions, so the fit error does not average out and the channels see different
-       gains.
+     - The two-sample sine fit is wrong for jittered tones locked to the sample clock. With 10 MHz jitter on
+       a locked 40 MHz tone, edges at fractions 0.25 and 0.75 put 4.7 degrees of error into the transfer,
+       and fractions 0 and 0.5 put 0.15 dB. Averaging cannot remove a fixed fraction.
      - serious
-     - The timestamper uses a multi-tap band-limited interpolator.
-     - ``test_locked_tone_transfer`` and the accuracy sweep at 20.000, 30.000 and 40.000 MHz
+     - The timestamper reconstructs the signal at the quarter-sample points with 10-tap band-limited
+       interpolators and fits the sine over the quarter-sample bracket. The lane error falls to 0.033 degree
+       and 0.008 dB.
+     - ``test_two_sample_fit_fails_locked_tone`` (shows the plan's method missing),
+       ``test_interpolator_within_limits``, and the top cases ``locked_40m`` and ``locked_20m``
    * - S2
-     - The lane monitor accepts a retimer that free-runs a few ppm off.
+     - The lane monitor accepts a retimer that free-runs a few ppm off. At 40 MHz a 5 ppm offset separates
+       the edges by 0.51 ns in a frame, under the plan's 1 ns limit.
      - serious
-     - The monitor limit and its response time are set in the recovery loop specification so that a
-       retimer a few ppm off is flagged.
-     - top case ``lock_loss_5ppm``
+     - The monitor measures the drift of the output ideal clock against the input's over each frame, with a
+       limit of 8.9 ps, and a frame is kept only after this test. The floor is 0.28 ppm for a step in the
+       middle of a frame at 40 MHz.
+     - ``test_unlock_step_flagged_in_its_frame`` (20, 5 and 1 ppm), ``test_locked_retimer_not_flagged``,
+       ``test_monitor_flags_frequency_step`` and the top cases ``lock_loss_20ppm`` and ``lock_loss_5ppm``
    * - S3
-     - A tone missing on one lane stalls the sweep for both lanes.
+     - A tone missing on one lane stalls the sweep for both lanes, or a sweep that steps anyway reports a
+       verdict from missing data.
      - serious
-     - Every lane result carries its own invalid status, and a lane that has not finished within a time
-       limit is reported invalid.
-     - no top-level case yet (``sweep_missing_tone`` in the test plan)
+     - Every lane result carries its own invalid status. A point ends when every valid lane has its frames,
+       or at a time limit after which an unfinished lane is reported invalid and never pass.
+     - ``test_dead_lane`` (sweep unit against the model); no top-level case yet (``sweep_missing_tone`` in
+       the test plan)
    * - S4
-     - Tone loss during a raw capture mispairs the record or leaves the SDRAM locked.
+     - Tone loss during a raw capture mispairs the record or leaves the SDRAM locked to the capture.
      - serious
-     - The capture aborts with the count of good pairs, releases the SDRAM, and the host can disarm it.
-     - no top-level case yet (``capture_tone_loss`` in the test plan)
+     - The capture ends with an abort status and the count of good pairs as soon as either channel of the
+       lane turns invalid, and releases the SDRAM. The host can disarm a capture.
+     - ``test_cable_pulled``, ``test_cable_stuck_valid`` and ``test_disarm`` (SDRAM unit); no top-level
+       case yet (``capture_tone_loss`` in the test plan)
    * - S5
-     - A read in flight when its clock domain stops blocks the host link.
+     - A read in flight when its clock domain stops blocks the host link, because responses return in
+       command order and no rule completes an access already accepted.
      - serious
-     - The bridge finishes the response with padding and status aborted.
-     - top case ``proc_clock_stop``
+     - The bridge finishes the access: it pads the response to its announced length, ends it with status 4
+       and retires the tag. The Murphi model of the protocol fails without this rule.
+     - ``make model`` (host_protocol and its one-rule-off variants), ``test_bridge`` and the top case
+       ``proc_clock_stop``
    * - S6
-     - The image filter figure of the front end is too weak for images that fold onto the offset.
+     - The front-end filter figure is too weak for images that fold onto the offset. At f_e = 33.33 MHz and
+       f = 8.33 MHz both the image at 41.67 MHz and the one at 58.33 MHz fold, which gives 0.23 dB and 1.6
+       degrees with 22 dB of filtering.
      - serious
-     - The figure is derived in the stimulus specification from the fold condition.
-     - ``test_image_fold`` and the accuracy sweep at 20, 25 and 40 MHz
+     - The figure is derived from the sum of every folding image: 44 dB beyond the hold from 40 to 90 MHz and
+       60 dB above 90 MHz (an assumed board figure). The worst case is then 0.024 dB and 0.16 degree.
+     - ``test_image_figure``, ``test_image_flag`` and the image cases of the accuracy sweep
