@@ -25,7 +25,8 @@ Offset Name             Access Contents
                                wrapping
 ====== ================ ====== ==============================================================================
 
-A restart takes effect from the next kept frame. Frames whose keep decision came earlier still complete their
+A keep decision must reach the accumulator at least two cycles before the first bin of its frame. The FFT
+latency of at least 2N cycles leaves far more than that. A restart takes effect from the next kept frame. Frames whose keep decision came earlier still complete their
 average, and the current result stays readable. A new AVG_FRAMES value is used from the first frame after the
 restart that its write causes.
 

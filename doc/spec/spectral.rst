@@ -39,6 +39,15 @@ channels of a lane see each keep decision and each restart in the same cycle, wh
 different times. A decision taken at the bins would let a restart fall between the two channels of one
 frame, and the model found exactly that (see below).
 
+The keep decision, acc_restart and avg_frames first pass through a decision register, and the planner works
+on its outputs in the following cycle. The route from the framer therefore ends in a flip-flop. The planner
+counts down the kept frames that the open average still needs, and it keeps the test for the last of them
+(one frame left) in a register beside the count. A restart then only selects between two registered flags,
+the flag for a new average (avg_frames of 0 or 1) and the flag for the open one. The countdown and its compare run
+in parallel with the push decision instead of in series with it. An entry is in the queue two cycles after
+its keep decision arrives, so the decision must reach the accumulator at least two cycles before the first
+bin of its frame. The FFT latency is at least 2N cycles, which leaves a wide margin.
+
 The planner counts the kept frames planned into the open average. For each keep = 1 it either drops the frame
 or pushes an entry (tag, first, last, shift) into a four-deep queue:
 
@@ -115,6 +124,13 @@ average waits one frame short of its end. The acknowledge is registered and is h
 result exists, and no completing frame is queued, in progress or in the pipeline. A completing frame planned
 just before the hold therefore still swaps, and the host waits for it.
 
+The hold is sampled in the planning cycle, one cycle after the keep decision arrived. A decision that waits
+in the decision register when the hold rises is therefore planned under the hold, although the acknowledge
+does not look at it. The acknowledge needs no term for it. It can be high in cycle t+1 only if the hold was
+high in cycle t, and every decision planned from cycle t on sees the hold high, because the bridge keeps the
+hold until its burst ends. A completing frame planned in cycle t−1 or earlier is already in the queue in
+cycle t and holds the acknowledge low.
+
 The hold is a lane signal. If it reached only the accumulator being read, the two channels would drop
 different frames and later results with equal result_seq would no longer pair. The hold holds back only an
 existing result. Until a completing frame has been planned it drops nothing, and the acknowledge comes after
@@ -160,6 +176,12 @@ completing frame               flight, and its swap lands inside the burst (31
 hold before the first result   The host holds before any result, so the first average test_hold_before_first_result
                                can never complete (both liveness properties).
 ============================== ====================================================== =========================================
+
+The decision register adds no new order of events. The rule for a keep decision stands for the planning
+cycle, which both channels of the lane share, and the hold is read in that cycle as before. A decision that
+waits in the register is, for the model, a decision that the framer has not issued yet. The model was
+therefore left unchanged when the register was added, and a rerun gave the same state count (59 s with one
+thread). test_hold_meets_decision_in_register covers the cycle that the model does not show.
 
 The model leaves out the cycle timing of the pipeline. It reads a word in one atomic step, while the RTL reads
 the RAM on the clock edge after the request. The RTL argument is given in the pipeline section, and the
@@ -219,25 +241,35 @@ cells per CCU2C.
 ================== ========== ===== ===== ============ ===== ==== =====
 Module             Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ================== ========== ===== ===== ============ ===== ==== =====
-cross_accumulator  109.4 MHz  1,365 213   1,857        1,278 12   6
+cross_accumulator  157.9 MHz  1,271 212   1,761        1,282 12   6
 lane_transfer      119.7 MHz  1,599 231   2,169        909   1    3
 accumulator_regs   479.2 MHz  151   0     152          49    0    0
 ================== ========== ===== ===== ============ ===== ==== =====
 
 The accumulator needs 6 multipliers, one more than planned, because the two squares of \|X\|^2 have no product
-to share. The four accumulators take 24 multipliers, 48 EBR and 7,428 TRELLIS_COMB cells, about 2,400 over
+to share. The four accumulators take 24 multipliers, 48 EBR and 7,044 TRELLIS_COMB cells, about 2,000 over
 the plan. The three variable shifters of stage s4 take 542 LUT4 of each accumulator (a synthesis with the
-shift fixed at 1 has 823 LUT4). The critical path of the accumulator runs from the planned count through the
-last-frame compare into the dropped-frame counter, with 2% margin, and that of lane_transfer through one
-CORDIC iteration.
+shift fixed at 1 had that many fewer). The critical path of the accumulator runs from the input registers
+through a multiplier into stage s2 (6.3 ns), and that of lane_transfer through one CORDIC iteration.
+
+The planner paths no longer limit the accumulator. With the same command and ``--placer heap --seed 2``
+for nextpnr, the accumulator reaches 169.5 MHz, and with the static placer at seed 5 it reaches 160.8 MHz.
+The static placer does not finish this netlist at seeds 2, 3 and 4, because its RAM overlap stays at 50%,
+so the second seed is given with the heap placer.
+
+We also timed the lane framer with both accumulators of a lane as one design (flow/ooc.sh at seed 1 with
+rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both accumulators). It reaches
+111.2 MHz, and 119.1 MHz with the heap placer at seed 2. In both runs the worst path lies inside the framer,
+from the frame start compare to the reset of a counter. The static placer does not finish this design at
+seeds 2, 3 and 5 (RAM overlap 25%).
 
 Verification
 ------------
 
 ``tests/unit/spectral/test_spectral.py`` drives the RTL in Icarus with traces built by the Python model and
 compares every output in every cycle (read data when valid). The lane cases instantiate both accumulators of
-a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 14 cases pass in
-26 s.
+a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 15 cases pass in
+28 s.
 
 ============================================ ======================================================================
 Case                                         Covers
@@ -251,6 +283,8 @@ test_restart_between_channel_starts          restarts between the two channels' 
 test_hold_before_first_result                hold raised before any result, burst after the first swap
 test_hold_with_completing_frame_in_flight    hold raised one cycle before the last bin of a completing frame,
                                              dropped frames
+test_hold_meets_decision_in_register         hold raised in the planning cycle of a completing decision, and one
+                                             cycle after it
 test_change_of_average_length                new AVG_FRAMES without restart, then a restart
 test_reset_in_mid_traffic                    rst_proc inside a frame and with a swap in the pipeline, reads in the
                                              first cycle after each reset
@@ -266,6 +300,5 @@ test_lane_transfer_of_accumulated_results    accumulators, registers and transfe
 Open items
 ----------
 
-- The host bridge does not drive spectrum_hold yet. Until it does, a host burst can span a swap.
-- The plan gives 5 multipliers and about 1,250 LUT per accumulator. We use 6 and about 1,850.
+- The plan gives 5 multipliers and about 1,250 LUT per accumulator. We use 6 and about 1,760.
 - The model and the harness run at N = 256. The full size is only synthesized.

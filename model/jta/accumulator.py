@@ -6,6 +6,7 @@ FIELD_BITS = 36
 QUEUE_DEPTH = 4
 PIPELINE_DEPTH = 5        # input register to RAM write
 READ_LATENCY = 2
+DECISION_LEAD = 2         # cycles from a keep decision to the first bin it can serve
 
 TRACE_FIELDS = (
     "bin_valid", "bin_first", "bin_last", "bin_tag", "bin_index",
@@ -84,6 +85,7 @@ class CrossAccumulator:
     @staticmethod
     def _reset_state():
         return SimpleNamespace(
+            decision=(False, 0, False, 1),  # (kept, tag, restart, avg_frames) of the previous cycle
             queue=[],                   # entries (tag, first, last, shift)
             planned=0, target=0, planner_shift=0, result_planned=False,
             frame_active=False, frame_first=False, frame_last=False, frame_shift=0,
@@ -139,23 +141,25 @@ class CrossAccumulator:
                               or (s.frame_active and s.frame_last)
                               or any(stage is not None and stage["swap"] for stage in s.pipeline))
 
-            # PLANNER
-            base = 0 if get["acc_restart"][t] else s.planned
-            avg = max(int(get["avg_frames"][t]), 1)
+            # PLANNER, one cycle after the decision arrives
+            kept, keep_tag, restart, avg = s.decision
+            s.decision = (bool(get["keep_valid"][t] and get["keep"][t]), int(get["keep_tag"][t]),
+                          bool(get["acc_restart"][t]), max(int(get["avg_frames"][t]), 1))
+            base = 0 if restart else s.planned
             target_now = avg if base == 0 else s.target
             shift_now = average_shift(avg) if base == 0 else s.planner_shift
             is_last = base + 1 >= target_now
             push = None
             planner_drop = 0
             next_planned = base
-            if get["keep_valid"][t] and get["keep"][t]:
+            if kept:
                 if hold and s.result_planned and is_last:
                     planner_drop = 1
                 elif len(s.queue) >= QUEUE_DEPTH:
                     planner_drop = 1
                     s.overflow = True
                 else:
-                    push = (int(get["keep_tag"][t]), base == 0, is_last, shift_now)
+                    push = (keep_tag, base == 0, is_last, shift_now)
                     next_planned = 0 if is_last else base + 1
                     if base == 0:
                         s.target, s.planner_shift = target_now, shift_now
@@ -218,6 +222,8 @@ class CrossAccumulator:
 
             # a reset clears the control state and keeps the buffers, including the last write
             if get["rst_proc"][t]:
+                avg = s.decision[3]
                 s = self._reset_state()
+                s.decision = (False, 0, False, avg)
 
         return out

@@ -61,6 +61,33 @@ module cross_accumulator #(
         bit_length = 5'(i + 1);
   endfunction
 
+  // DECISION REGISTER
+  // Decisions, restarts and the average length are planned in the cycle after they arrive, so a
+  // keep decision must come at least two cycles before the first bin of its frame.
+
+  logic        decision_kept;
+  logic [7:0]  decision_tag;
+  logic        decision_restart;
+  logic        length_one;                               // avg_frames is 0 or 1
+  logic        length_two;
+  logic [15:0] length_rest;                              // frames after the first
+  logic [4:0]  length_shift;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      decision_kept <= 0;
+      decision_restart <= 0;
+    end else begin
+      decision_kept <= keep_valid && keep;
+      decision_restart <= acc_restart;
+    end
+    decision_tag <= keep_tag;
+    length_one <= avg_frames <= 16'd1;
+    length_two <= avg_frames == 16'd2;
+    length_rest <= (avg_frames == 0) ? 16'd0 : avg_frames - 16'd1;
+    length_shift <= bit_length((avg_frames == 0) ? 16'd1 : avg_frames);
+  end
+
   // DECISION QUEUE
 
   logic [7:0]             queue_tag [QUEUE_DEPTH];
@@ -88,7 +115,7 @@ module cross_accumulator #(
       end
     end
     if (push) begin
-      queue_tag[push_slot] <= keep_tag;
+      queue_tag[push_slot] <= decision_tag;
       queue_shift[push_slot] <= push_shift;
       queue_first[push_slot] <= push_first;
       queue_last[push_slot] <= push_last;
@@ -103,46 +130,40 @@ module cross_accumulator #(
   end
 
   // PLANNER
-  // Every decision about an average is taken here, when the keep decision arrives, because
-  // both channels of the lane see that cycle together while their bins arrive apart.
+  // Every decision about an average is taken here, because both channels of the lane plan in the
+  // same cycle while their bins arrive apart. The test for the last frame is kept in a register
+  // beside the countdown, so a restart only selects between two flags.
 
-  logic [15:0] planned;
-  logic [15:0] target;
+  logic        open;                                     // an average has frames planned
+  logic [15:0] remaining;                                // kept frames the open average still needs
+  logic        remaining_one;
   logic [4:0]  planner_shift;
   logic        result_planned;
-  logic [15:0] avg_effective;
-  logic [15:0] base;
-  logic [15:0] target_now;
-  logic        kept;
   logic        drop_hold;
   logic        drop_full;
 
-  assign avg_effective = (avg_frames == 0) ? 16'd1 : avg_frames;
-  assign base = acc_restart ? 16'd0 : planned;
-  assign push_first = base == 0;
-  assign target_now = push_first ? avg_effective : target;
-  assign push_shift = push_first ? bit_length(avg_effective) : planner_shift;
-  assign push_last = {1'b0, base} + 17'd1 >= {1'b0, target_now};
+  assign push_first = decision_restart || !open;
+  assign push_last = push_first ? length_one : remaining_one;
+  assign push_shift = push_first ? length_shift : planner_shift;
 
-  assign kept = keep_valid && keep;
-  assign drop_hold = kept && spectrum_hold && result_planned && push_last;
-  assign drop_full = kept && !drop_hold && queue_fill == 3'(QUEUE_DEPTH);
-  assign push = kept && !drop_hold && !drop_full;
+  assign drop_hold = decision_kept && spectrum_hold && result_planned && push_last;
+  assign drop_full = decision_kept && !drop_hold && queue_fill == 3'(QUEUE_DEPTH);
+  assign push = decision_kept && !drop_hold && !drop_full;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
-      planned <= 0;
+      open <= 0;
       result_planned <= 0;
-    end else begin
-      planned <= base;
-      if (push) begin
-        planned <= push_last ? 16'd0 : base + 16'd1;
-        if (push_last)
-          result_planned <= 1;
-      end
+    end else if (push) begin
+      open <= !push_last;
+      if (push_last)
+        result_planned <= 1;
+    end else if (decision_restart) begin
+      open <= 0;
     end
-    if (push && push_first) begin
-      target <= target_now;
+    if (push) begin
+      remaining <= push_first ? length_rest : remaining - 16'd1;
+      remaining_one <= push_first ? length_two : remaining == 16'd2;
       planner_shift <= push_shift;
     end
   end

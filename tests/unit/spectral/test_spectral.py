@@ -108,9 +108,9 @@ def random_samples(rng, extreme_probability):
     return values
 
 
-def build_lane(seed, frames, avg_frames, lag=(0, 40), frame_gap=(0, 30), advance=(1, 60),
-               gap_probability=0.1, keep_probability=0.85, extreme_probability=0.0,
-               read_probability=0.3, undecided_probability=0.0):
+def build_lane(seed, frames, avg_frames, lag=(0, 40), frame_gap=(0, 30),
+               advance=(accumulator.DECISION_LEAD, 60), gap_probability=0.1, keep_probability=0.85,
+               extreme_probability=0.0, read_probability=0.3, undecided_probability=0.0):
     rng = np.random.default_rng(seed)
     cycles = frames * (BINS * 2 + frame_gap[1] + lag[1] + 20) + 400
     lane = LaneTrace(cycles, avg_frames)
@@ -124,7 +124,7 @@ def build_lane(seed, frames, avg_frames, lag=(0, 40), frame_gap=(0, 30), advance
         a_start = a_end + int(rng.integers(frame_gap[0], frame_gap[1] + 1))
         b_start = max(a_start + int(rng.integers(lag[0], lag[1] + 1)), b_end)
         decision = max(a_start - int(rng.integers(advance[0], advance[1] + 1)), last_decision + 1)
-        assert decision < a_start
+        assert decision + accumulator.DECISION_LEAD <= a_start
         keep = False
         if rng.random() >= undecided_probability:
             keep = rng.random() < keep_probability
@@ -313,6 +313,26 @@ def test_hold_with_completing_frame_in_flight(accumulator_sim):
     assert models[0]["dropped_frames"][-1] > 0
     assert first > hold_start + 1 and models[0]["result_seq"][first] == 2
     assert check_lane_pairs(models) > 50
+
+
+def test_hold_meets_decision_in_register(accumulator_sim):
+    # The hold rises in the planning cycle of a completing decision, which the acknowledge cannot
+    # see yet, and for a second burst in the cycle after the planner has queued it.
+    lane = build_lane(seed=14, frames=14, avg_frames=2, keep_probability=1.0)
+    decisions = {int(lane.common["keep_tag"][c]): int(c) for c in np.nonzero(lane.common["keep_valid"])[0]}
+    _, release = add_burst(lane, 0, hold_start=decisions[5] + 1)
+    assert release < decisions[9]
+    add_burst(lane, 1, hold_start=decisions[9] + 2)
+    rtl, models = run_lane(accumulator_sim, lane, "hold_meets_decision")
+    compare(rtl, models)
+    check_bursts(lane, models)
+    # planned in the cycle after the decision, counted in the cycle after that
+    dropped = models[0]["dropped_frames"]
+    counted = decisions[5] + 2
+    assert dropped[counted] == dropped[counted - 1] + 1
+    counted = decisions[9] + 2
+    assert dropped[counted] == dropped[counted - 1]
+    assert check_lane_pairs(models) > 20
 
 
 def test_change_of_average_length(accumulator_sim):
