@@ -2,9 +2,10 @@ Recovery loop registers
 =======================
 
 Each channel region (word 0x0100 + 0x40 · c) holds the loop registers at offsets 0x20 to 0x3F. Offsets 0x2D
-to 0x3F read 0 and ignore writes. A setting takes effect in the cycle after its write. The gains and limits can
-be written at any time, but a change of the narrow gains moves the loop, so the host writes them before it
-starts the loop (restart) or while the channel is not in use.
+to 0x3F read 0 and ignore writes. A setting takes effect in the cycle after its write and applies to the edges
+that arrive from that cycle on. The gains and limits can be written at any time, but a change of the narrow
+gains moves the loop, so the host writes them before it starts the loop (restart) or while the channel is not
+in use.
 
 ====== ================= ====== =================================================================================
 Offset Name              Access Contents
@@ -28,9 +29,11 @@ Offset Name              Access Contents
 ====== ================= ====== =================================================================================
 
 A ki_shift below 12 acts as 12. LOOP_LOCK_COUNT is loaded into a down-counter at the start of every run of
-small errors, so a new value counts from the next such run. LOOP_LOCK_LIMIT takes effect two cycles after its
-write. The host sets the narrow gains from the edge rate and the range, and
-LOOP_LOCK_COUNT to 2^(kp_shift + 3).
+small errors, so a new value counts from the next such run. Because the loop registers its edge inputs,
+LOOP_LOCK_COUNT and the seed check against the period limits already apply to an edge that arrives in the
+cycle of the write. LOOP_LOCK_LIMIT takes effect two cycles after its write. It is compared with each error
+one edge before the lock decision that uses the result. The host sets the narrow gains from the edge rate and
+the range, and LOOP_LOCK_COUNT to 2^(kp_shift + 3).
 
 =================== ====== ======== ======== ================
 Range and f_e       kp     ki       Register LOOP_LOCK_COUNT

@@ -218,18 +218,19 @@ six more edges are folded before the jump lands. Every edge with j not zero adds
 Tone loss
 ---------
 
-When tone_ok falls, the loop returns to idle in the same cycle and chan_ok falls with it. A host restart
-does the same one cycle after its register write, and an edge that arrives in that cycle is dropped. If the
-loop was in the wide or the narrow gear, it emits one marker record with chan_ok low, TIE zero and the ideal
-time set to the phase register. The marker carries the loss in band to the lane framer, in order with the records of the
+When tone_ok falls, the loop returns to idle and drops the edge of that cycle. A host restart does the same
+for the edge that arrives in the cycle after its register write. If the loop was in the wide or the narrow
+gear, it emits one marker record with chan_ok low, TIE zero and the ideal time set to the phase register. The marker carries the loss in band to the lane framer, in order with the records of the
 channel. Edges that arrive while tone_ok is low are dropped. The loop acquires again without the host as soon
 as tone_ok rises.
 
 Pipeline and timing
 -------------------
 
-Only the phase register and its add of step, and the period register and its add of the integral term, close
-in one cycle. Every other part of the loop is a stage that advances with the edges.
+The loop registers edge_valid, edge_time and tone_ok on entry and works one cycle behind its ports. The
+restart pulse is delayed with them, so edges, tone changes and restarts keep their order. Only the phase
+register and its add of step, and the sum of period and integral term, close in one cycle. Every other part
+of the loop is a stage that advances with the edges.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +240,33 @@ in one cycle. Every other part of the loop is a stage that advances with the edg
    * - 0
      - raw error, snapshot of the period and of the applied count
    * - 1
-     - fold decision k
+     - fold decision k, and the error moved by one period towards zero, with its clamp test
    * - 2
-     - folded error, clamp, jump decision j
+     - selected and clamped error, jump decision j, comparison with the lock limit
    * - 3
-     - gain shifts, lock test
+     - gain shifts, lock decision
    * - 4
-     - proportional term plus jump
+     - proportional term plus jump, period plus integral term
    * - 5
      - period update and new step
 
-The records leave through a separate pipeline of three cycles that runs on every cycle, so an edge never
-waits for the next one. It repeats the fold of stage 1 and 2 from its own copies of the stage 0 registers.
-The two pipelines cannot share later registers. A register written every cycle holds the value of a
-different edge depending on the spacing of the edges, and the loop would then no longer be defined per edge.
+The decision whether an edge advances the loop is made one cycle ahead, from the input ports and the
+next state, and is held in ten identical registers (advance), one for each group of datapath registers.
+Each copy drives at most 76 loads. The copies carry a keep attribute because synthesis would otherwise merge
+them.
+
+The range check needs the period that the next edge will see. Stage 4 therefore keeps the integral term only
+as its sum with the period (period_ahead), which is the value that the next period update writes. The check
+is made on that sum, or on the period when no update is due, and held in a register (range_bad). A nonzero
+fold always has the sign of the error, so stage 1 forms the error moved by one period in both directions
+and stage 2 only selects. The gain shifts and the gear change are registered from the state that the next
+edge will see, in the same way.
+
+The records leave through a separate pipeline that runs on every cycle, so an edge never waits for the
+next one. It shares the stage 0 registers and the adders of stage 1, registers the fold and the selected
+error on every cycle, and saturates the TIE in its output register. The two pipelines cannot share later registers. A register written every
+cycle holds the value of a different edge depending on the spacing of the edges, and the loop would then no
+longer be defined per edge.
 
 Each add of plus or minus a period uses one carry chain, with the subtraction formed by inversion and a carry
 in, and the fold compares 36 bits after a sign-extension test of the raw error. The comparisons with the lock
@@ -262,22 +276,41 @@ cycles after its strobe.
 Out-of-context results
 ----------------------
 
+The first place and route of the full device missed clk_proc at 69.6 MHz. Its worst path ran from the
+period register through the range comparison to the enable of every stage of the loop in channel 1, with
+4.6 ns of routing into the comparison and 3.6 ns on the enable net. Out of context the same path had given
+119.6 MHz, so the full device took back 42 %. We moved the range check and the step decision one cycle
+ahead and split the enable into registered copies, as described above. The records are unchanged, edge for
+edge and cycle for cycle.
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Fmax (107 MHz target)
-     - Logic cells
+   * - Version
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - LUT4
      - FF
-     - EBR, MULT18
-   * - recovery_loop
-     - 119.6 MHz
-     - 2,176
+   * - enable from the range comparison
+     - 123.8 MHz
+     - 122.2 MHz
+     - 119.7 MHz
+     - 2,063
      - 1,336
-     - 0, 0
+   * - registered step decision
+     - 142.7 MHz
+     - 141.9 MHz
+     - 140.7 MHz
+     - 2,262
+     - 1,320
 
-Figures from ``flow/ooc.sh recovery_loop build/loop/ooc_loop 107 rtl/channel/recovery_loop.sv`` (seed 1). The
-same netlist placed with seeds 2 and 3 reaches 118.8 and 123.7 MHz. The critical path runs from the period
-limits through the range comparison to the enable of the step and period registers, which is the decision
-whether an edge advances the loop. The device budget gives each loop 2,000 LUT and two multipliers. The loop
-uses no multiplier and about a tenth more logic than its share.
+Seed 1 is from ``flow/ooc.sh recovery_loop OUT 140 rtl/common/jta_pkg.sv rtl/channel/recovery_loop.sv``, and
+seeds 2 and 3 are placed from the same netlist by nextpnr-ecp5 with ``--seed``. The first row is the
+earlier loop, whose enables came from the range comparison. Neither version uses a block RAM or a multiplier.
+On all three seeds the worst path that remains is the lock comparison of stage 2 (7.0 to 7.1 ns), from fold1
+through the selection and clamp of the error and a 37-bit comparison to small2. The largest enable left is the
+capture of stage 0, one LUT from registers with 133 loads.
+
+The device budget gives each loop 2,000 LUT and two multipliers. The loop uses 2,262 LUT4, 13 % more than
+its share and 199 more than the earlier loop.

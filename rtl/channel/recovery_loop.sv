@@ -88,6 +88,25 @@ module recovery_loop (
     end
   end
 
+  // INPUT REGISTERS
+  // The edges are taken one cycle late so that the step enable can be decided a cycle ahead. The restart
+  // pulse is delayed with them, which keeps its place among the edges.
+  logic        edge_present, tone_present, restart_delayed;
+  logic [31:0] edge_stamp;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      edge_present <= 1'b0;
+      tone_present <= 1'b1;
+      restart_delayed <= 1'b0;
+    end else begin
+      edge_present <= edge_valid;
+      tone_present <= tone_ok;
+      restart_delayed <= restart;
+    end
+    edge_stamp <= edge_time;
+  end
+
   // LOOP STATE
   state_t       state;
   logic         locked, out_of_range;
@@ -102,8 +121,10 @@ module recovery_loop (
 
   // edge-gated pipeline
   logic               valid0, valid1, valid2, valid3, valid4;
-  logic signed [47:0] error0, error1;
-  logic signed [35:0] error2, proportional3, integral3, integral4;
+  logic signed [47:0] error0;
+  logic signed [35:0] error1, moved1;
+  logic               error_fits1, error_sign1, less_fits1, more_fits1;
+  logic signed [35:0] error2, proportional3, integral3;
   logic signed [39:0] correction4;
   logic [35:0]        period0, period1, period2, period3;
   logic [3:0]         applied0, applied1;
@@ -112,34 +133,75 @@ module recovery_loop (
   logic signed [2:0]  jump4;
 
   logic tone_seen;
-  logic running, tone_drop, drop, accept, advance;
-  logic range_bad;
+  logic running, tone_drop, drop, accept;
+  logic stop, range_stop, lock_set, lock_reset, arm;
   logic [23:0] period_q20;
   logic [35:0] period_q32;
 
   assign period_q32 = period_state[47:12];
   assign period_q20 = period_state[47:24];
-  assign range_bad = (period_q20 < period_min) || (period_q20 > period_max);
   assign running = (state == WIDE) || (state == NARROW);
-  assign tone_drop = tone_seen && !tone_ok;
-  assign drop = tone_drop || restart;
-  assign accept = edge_valid && tone_ok && !drop;
-  assign advance = accept && running && !range_bad;
+  assign tone_drop = tone_seen && !tone_present;
+  assign drop = tone_drop || restart_delayed;
+  assign accept = edge_present && tone_present && !drop;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) tone_seen <= 1'b1;
-    else tone_seen <= tone_ok;
+    else tone_seen <= tone_present;
   end
 
+  // SEED ARITHMETIC
+  logic seed_in_range;
+  assign seed_in_range = ({seed_spacing, 4'd0} >= {6'd0, period_min, 6'd0})
+                         && ({seed_spacing, 4'd0} <= {6'd0, period_max, 6'b111111});
+
+  // STEP DECISION
+  // range_bad holds the check of the period that the next edge sees, made when that period is written.
+  // advance is the step enable, decided from the input ports one cycle ahead and kept in one copy per
+  // group of datapath registers. The keep attribute stops synthesis from merging the copies back into one
+  // enable net of about 480 loads.
+  logic [9:0]  advance;
+  logic        advance_next, range_bad, range_next, running_next, period_update, seed_load;
+  logic [47:0] period_ahead;                // period plus the integral term of stage 4
+
+  function automatic logic outside(input logic [23:0] value, input logic [23:0] low, input logic [23:0] high);
+    return (value < low) || (value > high);
+  endfunction
+
+  assign period_update = advance[0] && valid4;
+  assign seed_load = accept && state == SEED_SET && seed_in_range;
+
+  // A loaded seed is inside the limits, because seed_in_range has just checked it.
+  always_comb begin
+    if (seed_load) range_next = 1'b0;
+    else if (period_update) range_next = outside(period_ahead[47:24], period_min, period_max);
+    else range_next = outside(period_q20, period_min, period_max);
+  end
+
+  assign running_next = !drop && ((running && !(accept && range_bad)) || (accept && state == SEED_ARM));
+
+  assign advance_next = edge_valid && tone_ok && !restart && running_next && !range_next;
+
+  for (genvar copy = 0; copy < 10; copy++) begin : enable
+    (* keep *) always_ff @(posedge clk_proc) begin
+      if (rst_proc) advance[copy] <= 1'b0;
+      else advance[copy] <= advance_next;
+    end
+  end
+
+  always_ff @(posedge clk_proc) range_bad <= range_next;
+
   // FOLD
-  // An error beyond 8 samples folds by its sign alone, so the comparison needs only 36 bits.
+  // An error beyond 8 samples folds by its sign alone, so the comparisons need only 37 bits.
+  // The lower test is written as a sum, because a negation of half_span would put a second carry chain in
+  // series with the comparison.
   function automatic logic signed [1:0] fold_of(input logic signed [47:0] error, input logic [34:0] half_span);
-    logic signed [35:0] low, half;
-    low = error[35:0];
-    half = $signed({1'b0, half_span});
+    logic signed [36:0] low, half;
+    low = 37'($signed(error[35:0]));
+    half = $signed({2'b0, half_span});
     if (!(&error[47:35] || ~|error[47:35])) return error[47] ? -2'sd1 : 2'sd1;
     if (low >= half) return 2'sd1;
-    if (low < -half) return -2'sd1;
+    if (low + half < 0) return -2'sd1;
     return 2'sd0;
   endfunction
 
@@ -156,21 +218,33 @@ module recovery_loop (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  function automatic logic fits(input logic [12:0] top);
+    return &top || ~|top;
+  endfunction
+
+  // STAGE 1 ARITHMETIC
+  // A nonzero fold always has the sign of the error, so the error moved by one period towards zero is
+  // formed beside the fold decision, and stage 2 only selects and clamps. Both directions get their own
+  // adder, because a select on the adder input made this the critical path.
   logic signed [1:0] fold0;
+  logic [47:0]       less0, more0, moved0;
+
   assign fold0 = fold_of(error0, period0[35:1]);
+  assign less0 = fold_apply(error0, 2'sd1, period0);
+  assign more0 = fold_apply(error0, -2'sd1, period0);
+  assign moved0 = error0[47] ? more0 : less0;
 
   // STAGE 2 ARITHMETIC
-  logic signed [47:0] difference1;
   logic signed [35:0] folded1;
   logic signed [3:0]  inflight;
   logic signed [4:0]  jump_raw;
   logic signed [2:0]  jump1;
 
   always_comb begin
-    // clamp by a sign-extension test, which keeps a second carry chain off this stage
-    difference1 = $signed(fold_apply(error1, fold1, period1));
-    if (&difference1[47:35] || ~|difference1[47:35]) folded1 = difference1[35:0];
-    else folded1 = difference1[47] ? ERROR_LOW : ERROR_HIGH;
+    // a move towards zero can only overflow away from zero, so the fold gives the clamp direction
+    if (fold1 == 2'sd0) folded1 = error_fits1 ? error1 : (error_sign1 ? ERROR_LOW : ERROR_HIGH);
+    else if (fold1[1]) folded1 = more_fits1 ? moved1 : ERROR_LOW;
+    else folded1 = less_fits1 ? moved1 : ERROR_HIGH;
     inflight = $signed(decided - applied1);
     jump_raw = {{3{fold1[1]}}, fold1} - {inflight[3], inflight};
     if (jump_raw > 5'sd2) jump1 = 3'sd2;
@@ -180,17 +254,31 @@ module recovery_loop (
 
   // STAGE 3 ARITHMETIC
   // ki_shift counts from the Q4.44 period, 12 bits finer than the error, and is taken as 12 at least.
-  logic [4:0] kp_shift, ki_shift, ki_offset;
-  logic signed [36:0] error_wide, lock_high, lock_low;
-  logic small_error;
+  // The shifts are registered from the state that the next edge sees, which keeps the gear decision off the
+  // shifters.
+  logic [4:0] kp_shift, ki_offset;
+  logic small_error, wide_next, gear_last;
 
-  assign kp_shift = (state == WIDE) ? wide_kp : narrow_kp;
-  assign ki_shift = (state == WIDE) ? wide_ki : narrow_ki;
-  assign ki_offset = (ki_shift < 5'd12) ? 5'd0 : ki_shift - 5'd12;
-  assign error_wide = 37'(error2);
+  function automatic logic [4:0] offset_of(input logic [4:0] shift);
+    return (shift < 5'd12) ? 5'd0 : shift - 5'd12;
+  endfunction
+
+  assign wide_next = !stop && ((state == WIDE && !(accept && gear_last)) || arm);
+
+  always_ff @(posedge clk_proc) begin
+    kp_shift <= wide_next ? wide_kp : narrow_kp;
+    ki_offset <= wide_next ? offset_of(wide_ki) : offset_of(narrow_ki);
+  end
+
+  // LOCK TEST
+  // The test is made on the folded error as it enters stage 2 and is carried with it as small2. The bounds
+  // are kept ready, which keeps the negation and the clamp off this path.
+  logic signed [36:0] error_wide, lock_high, lock_low;
+  logic small2;
+
+  assign error_wide = 37'(folded1);
   assign small_error = (error_wide < lock_high) && (error_wide > lock_low);
 
-  // The bounds are kept ready, which keeps the negation and the clamp off the lock path.
   always_ff @(posedge clk_proc) begin
     lock_high <= (lock_limit[23:20] != 0) ? 37'sh0F_FFFF_FFFF : $signed({1'b0, lock_limit[19:0], 16'd0});
     lock_low <= (lock_limit[23:20] != 0) ? -37'sh0F_FFFF_FFFF : -$signed({1'b0, lock_limit[19:0], 16'd0});
@@ -212,22 +300,83 @@ module recovery_loop (
     correction_sum = {40'(proportional3), 1'b1} + {jump_addend, jump3[2]};
   end
 
-  // SEED ARITHMETIC
-  logic seed_in_range;
-  assign seed_in_range = ({seed_spacing, 4'd0} >= {6'd0, period_min, 6'd0})
-                         && ({seed_spacing, 4'd0} <= {6'd0, period_max, 6'b111111});
-
   // CONTROL
+  // Every register below that moves with the loop uses its own copy of advance, which equals
+  // accept && running && !range_bad. stop is the opposite case, an edge that ends the run.
+  assign stop = drop || (accept && running && range_bad);
+  assign range_stop = !drop && accept && running && range_bad;
+  assign arm = accept && state == SEED_ARM;
+  assign lock_reset = stop || arm;
+  assign lock_set = advance[8] && valid2 && state == NARROW && small2 && lock_left[23:1] == '0;
+
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       state <= IDLE;
+      seed_count <= '0;
+    end else if (stop) begin
+      state <= IDLE;
+    end else if (accept) begin
+      case (state)
+        IDLE: begin
+          seed_first <= edge_stamp;
+          seed_count <= '0;
+          state <= SEED;
+        end
+        SEED: begin
+          seed_count <= seed_count + 1'b1;
+          if (seed_count == SEED_EDGES) begin
+            seed_spacing <= edge_stamp - seed_first;
+            state <= SEED_SET;
+          end
+        end
+        SEED_SET: begin
+          if (seed_in_range) state <= SEED_ARM;
+          else state <= IDLE;
+        end
+        SEED_ARM: state <= WIDE;
+        WIDE: if (gear_last) state <= NARROW;
+        default: ;
+      endcase
+    end
+  end
+
+  // lock, range flag and gear count
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
       locked <= 1'b0;
       out_of_range <= 1'b0;
-      seed_count <= '0;
-      gear_count <= '0;
       lock_left <= '0;
-      slips <= '0;
-      acquisitions <= '0;
+      gear_count <= '0;
+    end else begin
+      if (lock_reset) locked <= 1'b0;
+      else if (lock_set) locked <= 1'b1;
+
+      if (range_stop || (accept && state == SEED_SET && !seed_in_range)) out_of_range <= 1'b1;
+      else if (lock_set) out_of_range <= 1'b0;
+
+      if (arm) begin
+        lock_left <= lock_count;
+        gear_count <= '0;
+      end else if (advance[8]) begin
+        if (valid2) begin
+          if (state != NARROW || !small2) lock_left <= lock_count;
+          else if (lock_left != '0) lock_left <= lock_left - 1'b1;
+        end
+        if (state == WIDE) gear_count <= gear_count + 1'b1;
+      end
+    end
+  end
+
+  // gear_last is the gear test of the count that the next edge sees, so that edge changes gear
+  always_ff @(posedge clk_proc) begin
+    if (arm) gear_last <= wide_edges <= 16'd1;
+    else if (advance[8] && state == WIDE) gear_last <= 17'(gear_count) + 17'd2 >= 17'(wide_edges);
+    else gear_last <= 17'(gear_count) + 17'd1 >= 17'(wide_edges);
+  end
+
+  // pipeline valids, jump counters and host counters
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
@@ -236,86 +385,39 @@ module recovery_loop (
       applied <= '0;
       decided <= '0;
       step_jump <= '0;
+      slips <= '0;
+      acquisitions <= '0;
     end else begin
-      if (clear_flags) begin
-        slips <= '0;
-        acquisitions <= '0;
-      end
-
-      if (drop || (accept && running && range_bad)) begin
-        state <= IDLE;
-        locked <= 1'b0;
+      if (stop) begin
         valid0 <= 1'b0;
         valid1 <= 1'b0;
         valid2 <= 1'b0;
         valid3 <= 1'b0;
         valid4 <= 1'b0;
-        if (!drop) out_of_range <= 1'b1;
-      end else if (accept) begin
-        case (state)
-          IDLE: begin
-            seed_first <= edge_time;
-            seed_count <= '0;
-            state <= SEED;
-          end
-          SEED: begin
-            seed_count <= seed_count + 1'b1;
-            if (seed_count == SEED_EDGES) begin
-              seed_spacing <= edge_time - seed_first;
-              state <= SEED_SET;
-            end
-          end
-          SEED_SET: begin
-            if (seed_in_range) begin
-              state <= SEED_ARM;
-            end else begin
-              out_of_range <= 1'b1;
-              state <= IDLE;
-            end
-          end
-          SEED_ARM: begin
-            applied <= '0;
-            decided <= '0;
-            step_jump <= '0;
-            state <= WIDE;
-            gear_count <= '0;
-            lock_left <= lock_count;
-            locked <= 1'b0;
-            acquisitions <= acquisitions + 1'b1;
-          end
-          default: begin
-            // gear
-            if (state == WIDE) begin
-              gear_count <= gear_count + 1'b1;
-              if (gear_count + 1'b1 >= wide_edges) state <= NARROW;
-            end
-
-            // pipeline valids and counters
-            valid0 <= 1'b1;
-            valid1 <= valid0;
-            valid2 <= valid1;
-            valid3 <= valid2;
-            valid4 <= valid3;
-            applied <= applied + {step_jump[2], step_jump};
-            step_jump <= valid4 ? jump4 : 3'sd0;
-            if (valid1) decided <= decided + {jump1[2], jump1};
-
-            // slips and lock
-            if (valid2) begin
-              if (jump2 != 3'sd0) slips <= slips + 1'b1;
-              if (state == NARROW && small_error) begin
-                if (lock_left != '0) lock_left <= lock_left - 1'b1;
-                if (lock_left[23:1] == '0) begin
-                  locked <= 1'b1;
-                  out_of_range <= 1'b0;
-                end
-              end else begin
-                lock_left <= lock_count;
-              end
-            end
-          end
-        endcase
+      end else if (advance[8]) begin
+        valid0 <= 1'b1;
+        valid1 <= valid0;
+        valid2 <= valid1;
+        valid3 <= valid2;
+        valid4 <= valid3;
       end
+
+      if (arm) begin
+        applied <= '0;
+        decided <= '0;
+        step_jump <= '0;
+      end else if (advance[8]) begin
+        applied <= applied + {step_jump[2], step_jump};
+        step_jump <= valid4 ? jump4 : 3'sd0;
+        if (valid1) decided <= decided + {jump1[2], jump1};
+      end
+
+      // an increment in the cycle of a clear wins
+      if (advance[8] && valid2 && jump2 != 3'sd0) slips <= slips + 1'b1;
+      else if (clear_flags) slips <= '0;
+
+      if (arm) acquisitions <= acquisitions + 1'b1;
+      else if (clear_flags) acquisitions <= '0;
     end
   end
 
@@ -323,44 +425,64 @@ module recovery_loop (
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       period_state <= '0;
-    end else if (accept && state == SEED_SET && seed_in_range) begin
+    end else if (seed_load) begin
       period_state <= {seed_spacing[25:0], 22'd0};
-    end else if (advance && valid4) begin
-      period_state <= period_state + 48'(integral4);
+    end else if (period_update) begin
+      period_state <= period_ahead;
     end
 
     if (accept && state == SEED_SET) step <= {12'd0, seed_spacing[25:0], 10'd0};
-    if (accept && state == SEED_ARM) phase <= {edge_time, 16'd0} + step;
+    if (accept && state == SEED_ARM) phase <= {edge_stamp, 16'd0} + step;
 
-    if (advance) begin
-      phase <= phase + step;
+    if (advance[0]) phase <= phase + step;
+
+    // The stage 4 integral term is kept only as its sum with the period, so the range check of the next
+    // period needs no adder. Nothing reads the sum before valid4, so a seed load does not update it.
+    if (advance[9]) period_ahead <= (period_update ? period_ahead : period_state) + 48'(integral3);
+
+    if (advance[1]) begin
       if (valid4) step <= {12'd0, period_q32} + 48'(correction4);
       else step <= {12'd0, period_q32};
+    end
 
+    if (advance[2]) begin
       correction4 <= $signed(correction_sum[40:1]);
-      integral4 <= integral3;
       jump4 <= jump3;
+    end
 
+    if (advance[3]) begin
       proportional3 <= error2 >>> kp_shift;
       integral3 <= error2 >>> ki_offset;
       jump3 <= jump2;
+    end
+
+    if (advance[4]) begin
       period3 <= period2;
-
-      error2 <= folded1;
-      jump2 <= valid1 ? jump1 : 3'sd0;
       period2 <= period1;
+    end
 
+    if (advance[5]) begin
+      error2 <= folded1;
+      small2 <= small_error;
+      jump2 <= valid1 ? jump1 : 3'sd0;
       fold1 <= fold0;
-      error1 <= error0;
-      period1 <= period0;
       applied1 <= applied0;
-
       applied0 <= applied;
     end
 
+    if (advance[6]) begin
+      error1 <= error0[35:0];
+      error_fits1 <= fits(error0[47:35]);
+      error_sign1 <= error0[47];
+      moved1 <= moved0[35:0];
+      less_fits1 <= fits(less0[47:35]);
+      more_fits1 <= fits(more0[47:35]);
+    end
+    if (advance[7]) period1 <= period0;
+
     // stage 0 doubles as the first record stage
     if (accept && running) begin
-      error0 <= $signed({edge_time, 16'd0} - phase);
+      error0 <= $signed({edge_stamp, 16'd0} - phase);
       period0 <= period_q32;
     end else if (drop && running) begin
       error0 <= '0;
@@ -369,30 +491,27 @@ module recovery_loop (
   end
 
   // RECORD PIPELINE
-  logic               record0, record1, record2;
-  logic               ok0, ok1, ok2;
+  logic               record0, record1;
+  logic               ok0, ok1;
   logic [47:0]        phase0, phase1;
-  logic [47:0]        error_out1;
+  logic [47:16]       folded_out1;
   logic [35:0]        period_out1;
-  logic [23:0]        period_out2;
   logic signed [1:0]  fold_out1;
 
   // Only the bits that the record carries are used.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0]        folded_out2, ideal2;
+  logic [47:0]        ideal1;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       record0 <= 1'b0;
       record1 <= 1'b0;
-      record2 <= 1'b0;
       tie_valid <= 1'b0;
     end else begin
       record0 <= running && (accept || drop);
       record1 <= record0;
-      record2 <= record1;
-      tie_valid <= record2;
+      tie_valid <= record1;
     end
   end
 
@@ -402,36 +521,35 @@ module recovery_loop (
       ok0 <= accept && locked && !range_bad;
     end
 
-    error_out1 <= error0;
+    folded_out1 <= (fold0 == 2'sd0) ? error0[47:16] : moved0[47:16];
     fold_out1 <= fold0;
     period_out1 <= period0;
     phase1 <= phase0;
     ok1 <= ok0;
+  end
 
-    folded_out2 <= fold_apply(error_out1, fold_out1, period_out1);
-    ideal2 <= fold_apply(phase1, -fold_out1, period_out1);
-    period_out2 <= period_out1[35:12];
-    ok2 <= ok1;
+  assign ideal1 = fold_apply(phase1, -fold_out1, period_out1);
 
+  always_ff @(posedge clk_proc) begin
     // period must read zero until the first lock, because the timestamper takes its own default then
     if (rst_proc) begin
       tie <= '0;
       ideal_time <= '0;
       chan_ok <= 1'b0;
       period <= '0;
-    end else if (record2) begin
-      if (&folded_out2[47:39] || ~|folded_out2[47:39]) tie <= folded_out2[39:16];
-      else tie <= folded_out2[47] ? TIE_LOW : TIE_HIGH;
-      ideal_time <= ideal2[47:8];
-      chan_ok <= ok2;
-      period <= period_out2;
+    end else if (record1) begin
+      if (&folded_out1[47:39] || ~|folded_out1[47:39]) tie <= folded_out1[39:16];
+      else tie <= folded_out1[47] ? TIE_LOW : TIE_HIGH;
+      ideal_time <= ideal1[47:8];
+      chan_ok <= ok1;
+      period <= period_out1[35:12];
     end
   end
 
   // STATUS
   logic out_of_range_seen, unlock_seen, chan_ok_level;
 
-  assign chan_ok_level = locked && running && tone_ok;
+  assign chan_ok_level = locked && running && tone_present;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -460,7 +578,7 @@ module recovery_loop (
         6'h25: reg_rdata <= {8'd0, lock_count};
         6'h26: reg_rdata <= {8'd0, period_min};
         6'h27: reg_rdata <= {8'd0, period_max};
-        6'h28: reg_rdata <= {22'd0, unlock_seen, out_of_range_seen, 2'd0, tone_ok, out_of_range,
+        6'h28: reg_rdata <= {22'd0, unlock_seen, out_of_range_seen, 2'd0, tone_present, out_of_range,
                              chan_ok_level, locked, state_code};
         6'h29: reg_rdata <= {16'd0, slips};
         6'h2A: reg_rdata <= {16'd0, acquisitions};

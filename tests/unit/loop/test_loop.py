@@ -138,6 +138,15 @@ def test_tone_loss_and_restart(image):
     assert np.count_nonzero(np.diff(expected["chan_ok"]) == -1) == 2
 
 
+def test_phase_steps_and_stray_edges(image):
+    times = jittered(6.0, 3000, 0.01, 3, 0.0005, seed=7)
+    times[1500:] += int(10.3 * 65536)
+    times[2200:] -= int(21.7 * 65536)
+    times[2600:2610] = np.random.default_rng(9).integers(0, 1 << 32, 10)
+    expected, status = compare(image, "steps", *edges_only(times & 0xFFFFFFFF), seed=5)
+    assert np.any(np.abs(expected["tie"]) >= recovery.TIE_MAX) and status["slips"] > 3
+
+
 @pytest.mark.parametrize("period", [3.5556, 10.6667])
 def test_out_of_range_tone(image, period):
     kind, value = edges_only(recovery.edge_times(period, 1500))
