@@ -62,6 +62,9 @@ class Case:
     decimated: bool = False
 
 
+PURITY_DBC = (-60.0, -60.0)
+
+
 def record_for(case, frames):
     spare = 2 if case.decimated else 4
     samples = int((frames + SETTLE_FRAMES + spare) * frame_edges(case) * scenario.SAMPLE_RATE / case.edge_rate)
@@ -69,7 +72,8 @@ def record_for(case, frames):
     settings = {"mode": case.mode, "amplitude": case.amplitude, "seed": case.seed, "shape": case.shape}
     if case.mode == stimulus.MODE_SINE:
         settings["frequency"] = stimulus.frequency_word(on_bin(case.edge_rate, case.offset, case.decimated)[1])
-    options = {}
+    # tone harmonics at the purity the interface asks of the front end
+    options = {"harmonics_dbc": PURITY_DBC}
     if case.front_end == "none":
         options["front_end"] = lambda frequency: np.ones_like(frequency, dtype=complex)
     if case.ideal:
