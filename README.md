@@ -17,18 +17,23 @@ Met:
 - Every unit of the plan is built in RTL, has a bit-exact model, and passes its own testbench against that model
   (timestamper, recovery loop, lane framer and monitor, stimulus and edge-grid reference in both modes,
   decimator, FFT engine, accumulator, lane transfer, sweep and mask, SDRAM capture, host bridge, ADC capture,
-  clock-crossing FIFOs). `make test` at commit c256724 ran them all.
+  clock-crossing FIFOs). `make test` on a clean clone of commit 9e27661 ran them all: 242 passed and the one
+  listed miss failed as listed.
 - The top-level testbench drives every pin of the image and compares each stream with the model chain bit for bit
   in 18 cases (offset tones, locked 20 and 40 MHz, unlocked 31.25 MHz, DCO and tone loss, 20 and 5 ppm retimer
   unlock, out-of-range tones, each clock domain reset alone, a stopped clk_proc, random mode) and one four-state
-  Icarus case. All pass (`make test`, commit c256724).
+  Icarus case. All pass (`make test`, commit 9e27661).
 - The pin and bank plan: 192 of 259 I/O, every port on its pin and I/O standard, checked against the package
   database by `flow/check_pins.py`.
-- The Murphi models of the host protocol (1.25 M states), SDRAM ownership and the accumulator swap pass
-  (`make model`), and each of their rules fails its model when it is switched off.
+- The Murphi models of the host protocol (1.25 M states), SDRAM ownership and the accumulator swap (2.4 M states)
+  pass (`make model`, commit 9e27661, 91 s), and each rule of the host models fails its model when it is
+  switched off (`make -C murphi faults`).
 - The whole design synthesizes and packs for the device (`make test`). Lint is clean.
-- Out of context every unit meets its target (107 MHz for clk_proc units, 133 MHz for clk_usb and clk_sdram
-  units); the figures are in each unit's section of `doc/specification.rst`.
+- Out of context every unit met its target when it was last timed (107 MHz for clk_proc units, 133 MHz for
+  clk_usb and clk_sdram units); the figures are in each unit's section of `doc/specification.rst`. `make ooc` has
+  not yet been run over all units at one commit.
+- CI plants four faults in copies of the design (three in RTL, one in the LPF) from the table in
+  `tests/mutants.tsv`, and each is caught by its check.
 - The model recovers the modeled retimer within 0.1 dB and 1 degree at 40 of 42 full-range offsets and at all 12
   decimated-range offsets, with tone harmonics at the -60 dBc the interface asks for (`runs/model-accuracy.txt`,
   commit 4f73703).
@@ -48,7 +53,7 @@ Every missed target, failing or missing test and part not yet built, with its re
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| clk_proc at 69.58 MHz against 80 MHz on the full device | missed target | the worst path is the recovery loop's step enable, mostly routing; both lanes were placed over the same half. A registered step enable, a pipelined accumulator planner and the floorplan (`flow/floorplan.py`) are the fixes under way |
+| clk_proc at 69.58 MHz against 80 MHz on the full device | missed target | the worst path was the recovery loop's step enable, mostly routing, with both lanes placed over the same columns. The registered step enable (358d372) and the pipelined accumulator planner (b508c8e) are committed but not yet in a full run, and a floorplan the placer can legalise is still needed |
 | Logic at 85% of the device against 67% planned | missed target | FFT engines 5,300 cells each against 4,250, stimulus and references 6,400 against 3,500 (random-mode shaping filter and one history RAM per reference), accumulators 1,850 against 1,250, timestamper 2,200 against 2,000, loop 2,180 against 2,000 |
 | Routing of the integrated design | failed run | router2 does not converge on seeds 1 to 4 at 85% of the logic cells (`runs/integrated-pnr`); the half-device floorplan stalled the static placer's legalisation and is off by default |
 | Committed seed and three others meeting every clock | missed target | not met on any seed yet |
@@ -67,6 +72,7 @@ Every missed target, failing or missing test and part not yet built, with its re
 | External interface timing budgets | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document |
 | A host mask write during a sweep scan | open | can mix old and new breakpoints; no rule settles it yet |
 | `rtl/fft/fft_cells.sv` declares CCU2C for synthesis | risk | read_slang drops the cell's parameters otherwise; it will clash if the cell library adds the same module |
+| CI run time | missed aim | `.ci/run` took 26 minutes on a clean clone of 9e27661 against the 20 it aims at; the tests run one after another, and synthesis alone takes about 7 minutes |
 | EHXPLLL simulation model | weakness | its outputs are not phase-aligned to the input, so the testbench clocks the FT601 model from clk_usb |
 
 
@@ -77,7 +83,7 @@ Every missed target, failing or missing test and part not yet built, with its re
 | `make test` | lint, every unit testbench against the model, the top-level testbench cases, model tests, planted faults, document build, whole-design synthesis and nextpnr packing | CI (`.ci/run`) |
 | `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with the timing summary of each | release |
 | `make ooc` | out-of-context timing of every unit at its target (107 MHz for clk_proc units) | release |
-| `make model` | the Murphi models of the host protocol, SDRAM ownership and accumulator swap (needs `rumur`) | release |
+| `make model` | the Murphi models of the host protocol, SDRAM ownership and accumulator swap (needs Debian's `rumur` package and a C compiler) | release |
 | `make model-accuracy` | the long-record accuracy sweep of the model | release |
 | `make release` | all of the above from a clean checkout | release |
 
