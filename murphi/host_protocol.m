@@ -109,7 +109,7 @@ var
   stream_ctag: CrossTag;
   stream_ghost: HostTag;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure push_response(part: Part; status: Status; length: Count; value: Bit;
                         ghost: HostTag; pad: boolean; local: boolean);

@@ -58,7 +58,7 @@ var
   answer_tag: 0..1;
   answer_status: Status;
 
--- HELPERS
+-- FUNCTIONS
 
 function record_content(id: 0..1): Content;
 begin
