@@ -1,20 +1,37 @@
-# nextpnr pre-place script: each lane in the half of the device beside its ADC
+# nextpnr pre-place script: each lane in the part of the device beside its ADC
+import os
 
-ctx.createRectangularRegion("lane0_half", 0, 0, 62, 94)
-ctx.createRectangularRegion("lane1_half", 63, 0, 125, 94)
+# halves: every lane cell in its half; rams: only the lane's EBR and multipliers in its half;
+# overlap: every lane cell in a region that reaches past the centre line by 12 columns
+form = os.environ.get("JTA_FLOORPLAN", "halves")
+SPANS = {
+    "halves": ((0, 62), (63, 125)),
+    "rams": ((0, 62), (63, 125)),
+    "overlap": ((0, 74), (51, 125)),
+}
+if form not in SPANS:
+    raise RuntimeError("floorplan: unknown form %s" % form)
 
-HALVES = {"gen_lane[0].": "lane0_half", "adc0.": "lane0_half", "gen_stimulus[0].": "lane0_half",
-          "gen_lane[1].": "lane1_half", "adc1.": "lane1_half", "gen_stimulus[1].": "lane1_half"}
+for region, (x0, x1) in zip(("lane0_side", "lane1_side"), SPANS[form]):
+    ctx.createRectangularRegion(region, x0, 0, x1, 94)
 
-counts = {region: 0 for region in HALVES.values()}
+SIDES = {"gen_lane[0].": "lane0_side", "adc0.": "lane0_side", "gen_stimulus[0].": "lane0_side",
+         "gen_lane[1].": "lane1_side", "adc1.": "lane1_side", "gen_stimulus[1].": "lane1_side"}
+HARD = ("DP16KD", "MULT18X18D")
+
+counts = {region: 0 for region in SIDES.values()}
 for name, cell in ctx.cells:
-    for prefix, region in HALVES.items():
-        if name.startswith(prefix) and not cell.type.startswith("TRELLIS_IO"):
+    if cell.type.startswith("TRELLIS_IO"):
+        continue
+    if form == "rams" and cell.type not in HARD:
+        continue
+    for prefix, region in SIDES.items():
+        if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             counts[region] += 1
             break
 
 for region, count in counts.items():
-    print("floorplan: %d cells in %s" % (count, region))
+    print("floorplan %s: %d cells in %s" % (form, count, region))
 if min(counts.values()) == 0:
     raise RuntimeError("floorplan: a region received no cells, the instance names have changed")

@@ -5,15 +5,15 @@ cd "$(dirname "$0")/.."
 sources=$(find rtl -name '*.sv' | sort)
 
 # unit, target MHz
-units=${*:-"edge_timestamper:107 recovery_loop:107 edge_reference:107 stimulus_gen:107 decimator_pair:107
-fft_engine:107 cross_accumulator:107 lane_transfer:107 host_proc:107 host_usb:133"}
+units=${*:-"adc_capture:107 edge_timestamper:107 recovery_loop:107 lane_framer:107 lane_monitor:107
+edge_reference:107 stimulus_gen:107 decimator_pair:107 fft_engine:107 cross_accumulator:107 lane_transfer:107
+sweep_unit:107 dac_output:107 capture_writer:107 host_proc:107 host_engine:107 host_usb:133 sdram_controller:133
+async_fifo:133"}
 
-for entry in $units; do
-  top=${entry%%:*}
-  freq=${entry##*:}
-  bash flow/ooc.sh "$top" "build/ooc/$top" "$freq" $sources > "build/ooc/$top.out" 2>&1 &
-done
-wait
+mkdir -p build/ooc
+export sources
+printf "%s\n" $units | xargs -P "${OOC_JOBS:-8}" -I{} bash -c \
+  'entry={}; top=${entry%%:*}; bash flow/ooc.sh "$top" "build/ooc/$top" "${entry##*:}" $sources > "build/ooc/$top.out" 2>&1'
 
 status=0
 printf "| unit | target MHz | achieved MHz | LUT4 incl. carry | FF | EBR | MULT |\n|---|---|---|---|---|---|---|\n"

@@ -6,11 +6,11 @@ seed=$1
 mode=${2:-}
 netlist=build/synth/latest/jta_top.json
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
-key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
+key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
 out=build/pnr/$key
 if [ -f "$out/done" ]; then
   echo "pnr: inputs unchanged, reusing $out"
-  ln -sfn "$key" "build/pnr/seed$seed$mode"
+  ln -sfn "$key" "build/pnr/seed$seed$mode${TAG:+-$TAG}"
   exit "$(cat "$out/done")"
 fi
 mkdir -p "$out"
@@ -31,6 +31,6 @@ else
 fi
 # a run ended by a signal is not kept for reuse
 [ "$status" -lt 128 ] && echo "$status" > "$out/done"
-ln -sfn "$key" "build/pnr/seed$seed$mode"
+ln -sfn "$key" "build/pnr/seed$seed$mode${TAG:+-$TAG}"
 echo "pnr seed $seed$mode: exit $status, log $out/pnr.log"
 exit "$status"
