@@ -26,6 +26,37 @@ def _signed40(value):
     return value - (1 << 40) if value >= 1 << 39 else value
 
 
+DECIMATION = 16
+MONITOR_ARM_DELAY = 3          # framer arm to the first loop record the monitor compares
+MONITOR_LATENCY = 5            # last loop record of the window to the monitor result
+
+
+def monitor_window(size, decimated):
+    """Loop records from the first to the last sample of a frame."""
+    return 1 + (DECIMATION if decimated else 1) * (size - 1)
+
+
+class _MonitorStream:
+    """Loop records of one channel as the lane monitor sees them."""
+
+    def __init__(self, cycle, ideal_time):
+        self.cycle = np.asarray(cycle, dtype=np.int64)
+        self.ideal = np.asarray(ideal_time, dtype=np.int64)
+        self.time = (self.ideal >> 24) & 0xFFFF
+
+    def window(self, arm_cycle, start, length):
+        """(first, last) record of the window of a pair armed in arm_cycle, or None while it is incomplete."""
+        begin = int(np.searchsorted(self.cycle, arm_cycle + MONITOR_ARM_DELAY))
+        after = ((self.time[begin:] - start) & 0xFFFF) < 0x8000
+        if not after.any():
+            return None
+        first = begin + int(np.argmax(after))
+        last = first + length - 1
+        if last >= len(self.cycle):
+            return None
+        return first, last
+
+
 class _Channel:
     def __init__(self):
         self.state = UNREADY
@@ -64,16 +95,21 @@ class _Channel:
 class LaneFramer:
     """Framer and monitor of one lane, processing the records in their order of arrival."""
 
-    def __init__(self, fft_log2n=12, gap=128, gap_abort=None, monitor_limit=24000, enable=1):
+    def __init__(self, fft_log2n=12, gap=128, gap_abort=None, monitor_limit=24000, enable=1, decimated=False):
         self.size = 1 << fft_log2n
+        self.decimated = bool(decimated)
         self.gap = gap
         minimum = 4 * self.size + 256
         self.gap_abort = minimum if gap_abort is None else max(gap_abort & 0xFFFF, minimum)
         self.monitor_limit = monitor_limit
         self.enable = enable
 
-    def run(self, cycle, source, z_tie=None, z_ref=None, z_ok=None, z_time=None, ideal_time=None):
-        """Records of both channels (source 0 or 1) and restarts (source 2), sorted by cycle then source."""
+    def run(self, cycle, source, z_tie=None, z_ref=None, z_ok=None, z_time=None, ideal_time=None, monitor=None):
+        """Records of both channels (source 0 or 1) and restarts (source 2), sorted by cycle then source.
+
+        monitor holds the loop records that the lane monitor reads, one dict per channel with the arrays cycle
+        (arrival at the monitor, counted like the framer cycles) and ideal_time. Without it the framer records
+        stand in for them, which holds in the full range when the monitor finds the same first record."""
         count = len(cycle)
         zeros = np.zeros(count, dtype=np.int64)
         z_tie = zeros if z_tie is None else np.asarray(z_tie, dtype=np.int64)
@@ -83,11 +119,16 @@ class LaneFramer:
         ideal_time = zeros if ideal_time is None else np.asarray(ideal_time, dtype=np.int64)
 
         channels = [_Channel(), _Channel()]
+        streams = None if monitor is None else [_MonitorStream(part["cycle"], part["ideal_time"]) for part in monitor]
+        window = monitor_window(self.size, self.decimated)
+        if streams is None and self.decimated:
+            raise ValueError("the decimated range needs the loop records of the monitor")
+        self.monitor_late = []
         self.keeps = {"keep_tag": [], "keep": [], "acc_restart": []}
         self.pairs = []
         self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0)
         self.collisions = 0
-        state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0)
+        state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0)
 
         def decide(keep, reason, difference=None):
             self.keeps["keep_tag"].append(state["tag_armed"] & 0xFF)
@@ -96,7 +137,8 @@ class LaneFramer:
             state["restart_pending"] = False
             state["decided"] = True
             self.counters[reason] += 1
-            self.pairs.append(dict(tag=state["tag_armed"] & 0xFF, start=state["start"], keep=keep,
+            self.pairs.append(dict(tag=state["tag_armed"] & 0xFF, start=state["start"], arm_cycle=state["arm_cycle"],
+                                   keep=keep,
                                    reason=reason, difference=difference,
                                    first=(channels[0].first, channels[1].first)))
 
@@ -180,7 +222,19 @@ class LaneFramer:
             # PAIR DECISION
             a, b = channels
             if not state["decided"] and a.done and b.done:
-                difference = (_signed40(b.last_time - b.first_time) - _signed40(a.last_time - a.first_time))
+                if streams is None:
+                    spans = [_signed40(channel.last_time - channel.first_time) for channel in channels]
+                else:
+                    spans = []
+                    for stream in streams:
+                        found = stream.window(state["arm_cycle"], state["start"], window)
+                        if found is None or stream.cycle[found[1]] + MONITOR_LATENCY > now:
+                            self.monitor_late.append(state["tag_armed"] & 0xFF)
+                        if found is None:
+                            spans.append(0)
+                        else:
+                            spans.append(_signed40(stream.ideal[found[1]] - stream.ideal[found[0]]))
+                difference = spans[1] - spans[0]
                 flagged = abs(difference) > self.monitor_limit
                 decide(0 if flagged else 1, "flagged" if flagged else "kept", difference)
 
@@ -193,6 +247,7 @@ class LaneFramer:
                     base = b.ready_time if b.ready_order > a.ready_order else a.ready_time
                 state["start"] = (base + (self.gap_abort if state["aborted"] else self.gap)) & 0xFFFF
                 state["tag_armed"] = state["tag"]
+                state["arm_cycle"] = now
                 state["tag"] += 1
                 state["decided"] = False
                 state["aborted"] = False

@@ -10,6 +10,7 @@ module lane_monitor #(
   input  logic [1:0][39:0]   rec_ideal,     // Q16.24
 
   // FRAMER
+  input  logic               decimated,     // range setting, taken at the arm
   input  logic               arm,
   input  logic               disarm,
   input  logic [15:0]        arm_start,
@@ -20,6 +21,12 @@ module lane_monitor #(
 );
 
   localparam int SIZE = 1 << FFT_LOG2N;
+  localparam int COUNT_WIDTH = FFT_LOG2N + 5;
+
+  // The window runs from the first to the last sample of the frame. A decimated sample stands for 16 loop
+  // records, so that window is 16 (N - 1) + 1 records long.
+  localparam logic [COUNT_WIDTH-1:0] FULL_LAST = COUNT_WIDTH'(SIZE - 1);
+  localparam logic [COUNT_WIDTH-1:0] DECIMATED_LAST = COUNT_WIDTH'(16 * (SIZE - 1));
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
@@ -29,7 +36,8 @@ module lane_monitor #(
   } window_t;
 
   window_t [1:0]             state;
-  logic [1:0][FFT_LOG2N:0]   count;
+  logic [1:0][COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0]    count_last;
   logic [1:0][39:0]          first, last;
   logic [15:0]               start;
   logic [1:0][15:0]          rec_time;
@@ -48,6 +56,7 @@ module lane_monitor #(
     end else if (arm) begin
       state <= '{WAITING, WAITING};
       start <= arm_start;
+      count_last <= decimated ? DECIMATED_LAST : FULL_LAST;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (rec_valid[c]) begin
@@ -63,7 +72,7 @@ module lane_monitor #(
             SUMMING: begin
               last[c] <= rec_ideal[c];
               count[c] <= count[c] + 1'b1;
-              if (count[c] == (FFT_LOG2N + 1)'(SIZE - 1)) state[c] <= DONE;
+              if (count[c] == count_last) state[c] <= DONE;
             end
             default: ;
           endcase

@@ -3,14 +3,14 @@
 module tb_lane;
 
   localparam int FFT_LOG2N = 8;
-  localparam int LEAD = 4;       // loop records reach the monitor this many cycles before the framer
+  localparam int LEAD = 10;      // loop records reach the monitor this many cycles before the framer, as in jta_lane
 
   logic clk_proc = 1'b0;
   logic rst_proc = 1'b1;
   always #6.25 clk_proc = ~clk_proc;
 
   // RECORD STREAMS
-  logic [1:0]       rec_valid;
+  logic [1:0]       rec_valid, rec_framed;   // a loop record, and whether the framer takes it too
   logic [1:0][15:0] rec_tie, rec_ref;
   logic [1:0]       rec_ok;
   logic [1:0][39:0] rec_ideal;
@@ -22,7 +22,7 @@ module tb_lane;
   logic             restart_delay [LEAD];
 
   always_ff @(posedge clk_proc) begin
-    z_valid[0] <= rec_valid;
+    z_valid[0] <= rec_valid & rec_framed;
     z_tie[0] <= rec_tie;
     z_ref[0] <= rec_ref;
     z_ok[0] <= rec_ok;
@@ -47,7 +47,7 @@ module tb_lane;
   logic [1:0][15:0] fft_in_re, fft_in_im;
   logic        keep_valid, keep, acc_restart;
   logic [7:0]  keep_tag;
-  logic        reg_sel, reg_we;
+  logic        reg_sel, reg_we, decimated;
   logic [5:0]  reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
 
@@ -61,7 +61,7 @@ module tb_lane;
   );
 
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
-    .clk_proc, .rst_proc, .rec_valid, .rec_ideal,
+    .clk_proc, .rst_proc, .rec_valid, .rec_ideal, .decimated,
     .arm(monitor_arm), .disarm(monitor_disarm), .arm_start(monitor_start), .limit(monitor_limit),
     .result_valid(monitor_valid), .result_flag(monitor_flag), .result_difference(monitor_difference)
   );
@@ -127,10 +127,12 @@ module tb_lane;
     if (!$value$plusargs("gap=%h", gap)) gap = 128;
     if (!$value$plusargs("gap_abort=%h", gap_abort)) gap_abort = 1280;
     if (!$value$plusargs("limit=%h", limit)) limit = 24000;
+    if (!$value$plusargs("decimated=%d", decimated)) decimated = 1'b0;
     stimulus = $fopen(stimulus_path, "r");
     output_file = $fopen(output_path, "w");
     if (stimulus == 0) $fatal(1, "cannot open %s", stimulus_path);
     rec_valid = '0;
+    rec_framed = '0;
     rec_restart = 1'b0;
     rec_tie = '0;
     rec_ref = '0;
@@ -155,6 +157,7 @@ module tb_lane;
         @(negedge clk_proc);
         for (int c = 0; c < 2; c++) begin
           rec_valid[c] = item[6 * c][0];
+          rec_framed[c] = !item[6 * c][1];
           rec_tie[c] = item[6 * c + 1][15:0];
           rec_ref[c] = item[6 * c + 2][15:0];
           rec_ok[c] = item[6 * c + 3][0];
@@ -165,6 +168,7 @@ module tb_lane;
     end
     @(negedge clk_proc);
     rec_valid = '0;
+    rec_framed = '0;
     rec_restart = 1'b0;
     repeat (2000) @(posedge clk_proc);
 

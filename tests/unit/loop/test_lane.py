@@ -1,3 +1,4 @@
+import os
 import pathlib
 import shutil
 import subprocess
@@ -9,12 +10,13 @@ from jta import lane
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "loop"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "loop")
 FFT_LOG2N = 8
 SIZE = 1 << FFT_LOG2N
 GAP = 128
 GAP_ABORT = 4 * SIZE + 256
 LIMIT = 24000
+LEAD = 10                       # loop records reach the monitor this many cycles before the framer
 
 
 def tool(name):
@@ -29,8 +31,9 @@ def image():
     target = BUILD / "tb_lane.vvp"
     engine = sorted((ROOT / "rtl" / "fft").glob("*.sv"))
     assert engine, "no FFT engine sources"
+    monitor = os.environ.get("JTA_MONITOR_RTL", ROOT / "rtl" / "lane" / "lane_monitor.sv")
     subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"),
-                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(ROOT / "rtl" / "lane" / "lane_monitor.sv")]
+                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(monitor)]
                    + [str(path) for path in engine], check=True)
     return target
 
@@ -65,7 +68,7 @@ def schedule(streams, restarts):
     rows = np.zeros((last + 1, 13), dtype=np.int64)
     for channel, stream in enumerate(streams):
         base = 6 * channel
-        rows[stream["cycle"], base] = 1
+        rows[stream["cycle"], base] = 1 | 2 * (1 - stream.get("framed", 1))
         rows[stream["cycle"], base + 1] = stream["z_tie"] & 0xFFFF
         rows[stream["cycle"], base + 2] = stream["z_ref"] & 0xFFFF
         rows[stream["cycle"], base + 3] = stream["z_ok"]
@@ -74,12 +77,13 @@ def schedule(streams, restarts):
     return "\n".join(" ".join(f"{value:x}" for value in row) for row in rows) + "\n"
 
 
-def simulate(image, name, streams, restarts, gap_abort):
+def simulate(image, name, streams, restarts, gap_abort, decimated=False):
     stimulus = BUILD / f"lane_{name}.stim"
     output = BUILD / f"lane_{name}.out"
     stimulus.write_text(schedule(streams, restarts))
     result = subprocess.run([tool("vvp"), "-n", str(image), f"+stimulus={stimulus}", f"+output={output}",
-                             f"+gap={GAP:x}", f"+gap_abort={gap_abort:x}", f"+limit={LIMIT:x}"],
+                             f"+gap={GAP:x}", f"+gap_abort={gap_abort:x}", f"+limit={LIMIT:x}",
+                             f"+decimated={int(decimated)}"],
                             capture_output=True, text=True, timeout=300)
     assert result.returncode == 0 and "DONE" in result.stdout, result.stdout + result.stderr
     frames = [[], []]
@@ -111,13 +115,18 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
-def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT):
-    merged = lane.merge(streams, restarts=restarts)
-    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT)
+def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=False):
+    # Records without the framed flag reach the monitor only, as loop records between decimated samples do.
+    framed = [remove(stream, stream["framed"] == 0) if "framed" in stream else stream for stream in streams]
+    merged = lane.merge(framed, restarts=restarts)
+    monitor = [{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams]
+    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT,
+                             decimated=decimated)
     expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
                                                  merged["z_ref"], merged["z_ok"], merged["z_time"],
-                                                 merged["ideal_time"])
-    frames, keeps, status, bins, errors, early = simulate(image, name, streams, restarts, gap_abort)
+                                                 merged["ideal_time"], monitor=monitor)
+    assert not framer.monitor_late, f"monitor result after the framer's last record in pairs {framer.monitor_late}"
+    frames, keeps, status, bins, errors, early = simulate(image, name, streams, restarts, gap_abort, decimated)
     for channel in range(2):
         actual = np.array(frames[channel], dtype=np.int64).reshape(-1, 4)
         model = expected_frames[channel]
@@ -222,3 +231,40 @@ def test_long_outage(image):
     streams[1]["z_ok"][6000:6300] = 0
     framer, keeps = compare(image, "outage", streams)
     assert framer.counters["lost"] >= 1 and keeps[-1][1] == 1
+
+
+def decimated_records(count, period, delay, seed):
+    """Loop records of one channel, with every sixteenth one also a decimated sample for the framer."""
+    stream = channel_records(count, period, delay, seed)
+    stream["framed"] = (np.arange(count) % 16 == 15).astype(np.int64)
+    return stream
+
+
+def test_monitor_decimated_unlock(image):
+    # The output clock drifts 5 ppm from three quarters into the third decimated frame. The monitor must span the
+    # 16 (N - 1) + 1 loop records of that frame to flag it. A window of N records, which ends in the first
+    # sixteenth, keeps the pair.
+    count = 4 * 16 * SIZE + 2000
+    period = 5.0
+    streams = [decimated_records(count, period, 0.0, 21), decimated_records(count, period, 2.3, 22)]
+    framed = np.nonzero(streams[1]["framed"])[0]
+    steady, _ = compare(image, "decimated_steady", streams, decimated=True)
+    assert [pair["reason"] for pair in steady.pairs[:3]] == ["kept"] * 3
+
+    merged = lane.merge([remove(stream, stream["framed"] == 0) for stream in streams])
+    first = int(framed[merged["record"][steady.pairs[2]["first"][1]]])
+    step = first + 12 * SIZE
+    drift = (np.arange(count) - step).clip(0) * round(5e-6 * period * 2 ** 24)
+    streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
+    streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
+    framer, keeps = compare(image, "decimated_unlock", streams, decimated=True)
+    reasons = [pair["reason"] for pair in framer.pairs[:3]]
+    print(f"pairs {reasons}, D of the third pair {framer.pairs[2]['difference']}")
+    assert reasons == ["kept", "kept", "flagged"]
+
+    short = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, monitor_limit=LIMIT)
+    merged = lane.merge([remove(stream, stream["framed"] == 0) for stream in streams])
+    short.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
+              merged["z_time"], merged["ideal_time"],
+              monitor=[{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams])
+    assert short.pairs[2]["reason"] == "kept"

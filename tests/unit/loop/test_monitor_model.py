@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from jta import lane, recovery
+from jta import decimator, lane, recovery
 from jta.scenario import Retimer
 
 SAMPLE_RATE = 160e6
@@ -36,7 +36,7 @@ def lane_edges(edge_rate, count, offset=0.0, ppm=0.0, step_edge=None, seed=0):
     return times_in, times_out
 
 
-def run_lane(times, loop_settings, fft_log2n=12, limit=24000):
+def loop_streams(times, loop_settings):
     streams = []
     for channel_times in times:
         loop = recovery.RecoveryLoop(**loop_settings)
@@ -52,6 +52,11 @@ def run_lane(times, loop_settings, fft_log2n=12, limit=24000):
             "ideal_time": records["ideal_time"],
             "edge": source,
         })
+    return streams
+
+
+def run_lane(times, loop_settings, fft_log2n=12, limit=24000):
+    streams = loop_streams(times, loop_settings)
     merged = lane.merge(streams)
     framer = lane.LaneFramer(fft_log2n=fft_log2n, monitor_limit=limit)
     framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
@@ -96,3 +101,44 @@ def test_unlock_step_flagged_in_its_frame(edge_rate, ppm):
     assert stepped["reason"] == "flagged"
     earlier = [pair for pair in framer.pairs if pair["tag"] < reference["tag"] and pair["difference"] is not None]
     assert all(pair["reason"] == "kept" for pair in earlier)
+
+
+def run_decimated_lane(times, loop_settings, fft_log2n=12, limit=24000):
+    """Loop records to the monitor, and the same records decimated by 16 to the framer, as in the lane."""
+    streams = loop_streams(times, loop_settings)
+    framed = decimator.DecimatorPair(decimated=1, tie_shift=0).run_streams(streams)
+    merged = lane.merge(framed)
+    # the loop records reach the monitor 8 cycles before the reference, which feeds the decimator
+    monitor = [{"cycle": stream["cycle"] - 8, "ideal_time": stream["ideal_time"]} for stream in streams]
+    framer = lane.LaneFramer(fft_log2n=fft_log2n, monitor_limit=limit, decimated=True)
+    framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
+               merged["z_time"], merged["ideal_time"], monitor=monitor)
+    assert not framer.monitor_late
+    return framer, streams, monitor
+
+
+@pytest.mark.parametrize("edge_rate", [40e6, 20e6])
+def test_decimated_unlock_in_last_quarter(edge_rate):
+    # A 5 ppm unlock in the last quarter of a decimated frame is flagged in that frame. The frame spans 16 N edges,
+    # and the monitor window covers all of them.
+    size = 4096
+    count = 6 * 16 * size
+    settings = LOW_RANGE[edge_rate]
+    base_times = lane_edges(edge_rate, count, offset=30e3, seed=3)
+    framer, streams, monitor = run_decimated_lane(base_times, settings)
+    kept = [pair for pair in framer.pairs if pair["difference"] is not None]
+    floor = max(abs(pair["difference"]) for pair in kept)
+    assert framer.counters["flagged"] == 0 and len(kept) >= 3 and floor < 24000 / 4
+    reference = kept[2]
+    first = lane._MonitorStream(monitor[1]["cycle"], monitor[1]["ideal_time"]).window(
+        reference["arm_cycle"], reference["start"], lane.monitor_window(size, True))[0]
+    step_edge = int(streams[1]["edge"][first]) + 12 * size
+    times = lane_edges(edge_rate, count, offset=30e3, ppm=5.0, step_edge=step_edge, seed=3)
+    framer, _, _ = run_decimated_lane(times, settings)
+    pairs = {pair["tag"]: pair for pair in framer.pairs}
+    stepped = pairs[reference["tag"]]
+    print(f"f_e {edge_rate / 1e6:.0f} MHz, locked D at most {floor} LSB over {len(kept)} pairs, 5 ppm step "
+          f"three quarters into the frame: D {stepped['difference']} LSB, {stepped['reason']}")
+    assert stepped["reason"] == "flagged"
+    earlier = [pair for pair in framer.pairs if pair["tag"] < reference["tag"]]
+    assert earlier and all(pair["reason"] == "kept" for pair in earlier)
