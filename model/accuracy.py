@@ -1,8 +1,10 @@
 import dataclasses
 import datetime
+import math
 import multiprocessing
 import os
 import pathlib
+import subprocess
 import sys
 import time
 
@@ -10,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from jta import chain, scenario, stimulus  # noqa: E402
+from jta import chain, scenario, stimulus, sweep  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LOG2N = 12
@@ -29,6 +31,17 @@ ACQUISITION = dict(wide_edges=2048)
 DECIMATED_LOOP = {20e6: dict(narrow_kp=12, narrow_ki=26, lock_count=32768),
                   40e6: dict(narrow_kp=13, narrow_ki=28, lock_count=65536)}
 DECIMATION = 16
+
+# Frames per point of the sweep, as AVERAGE would be set for a production sweep. At 20 MHz a full-range
+# point then takes 3.3 ms and a decimated one 13 ms, and the statistical error stays far inside the
+# limits (the sigma columns).
+SWEEP_FRAMES = 16
+DECIMATED_FRAMES = 4
+
+# Edge rates of the sweep: a locked tone is an exact submultiple of the 160 Msps clock (samples per
+# edge P = 160 / f_e as a fraction), and the unlocked tone sits 300 ppm off it.
+EDGE_RATES = ((20e6, "20"), (25e6, "25"), (30e6, "30"), (31.25e6, "31.25"), (160e6 / 4.8, "33.33"), (40e6, "40"))
+UNLOCKED_PPM = 300.0
 
 
 def loop_settings(edge_rate, decimated=False):
@@ -60,9 +73,19 @@ class Case:
     amplitude: int = 32767
     shape: int = 0x31
     decimated: bool = False
+    purity: tuple = None            # second and third harmonic, dBc; None takes PURITY_DBC
+    clean: bool = False             # no thermal noise or aperture jitter
+    table: bool = False             # offset as loaded in the sweep table, bin by the sequencer's rule
 
 
 PURITY_DBC = (-60.0, -60.0)
+
+
+def stimulus_offset(case):
+    """Applied offset in Hz: the frequency word of the table entry, or the nearest bin centre."""
+    if case.table:
+        return stimulus.frequency_word(case.offset) * stimulus.DAC_RATE / 2 ** 32
+    return on_bin(case.edge_rate, case.offset, case.decimated)[1]
 
 
 def record_for(case, frames):
@@ -71,9 +94,11 @@ def record_for(case, frames):
     samples += 40000 if not case.decimated else 400000
     settings = {"mode": case.mode, "amplitude": case.amplitude, "seed": case.seed, "shape": case.shape}
     if case.mode == stimulus.MODE_SINE:
-        settings["frequency"] = stimulus.frequency_word(on_bin(case.edge_rate, case.offset, case.decimated)[1])
+        settings["frequency"] = stimulus.frequency_word(stimulus_offset(case))
     # tone harmonics at the purity the interface asks of the front end
-    options = {"harmonics_dbc": PURITY_DBC}
+    options = {"harmonics_dbc": PURITY_DBC if case.purity is None else case.purity}
+    if case.clean:
+        options.update(thermal_lsb=0.0, aperture_jitter=0.0)
     if case.front_end == "none":
         options["front_end"] = lambda frequency: np.ones_like(frequency, dtype=complex)
     if case.ideal:
@@ -94,38 +119,90 @@ class IdealRetimer:
         return np.ones_like(np.asarray(frequency, dtype=float), dtype=complex)
 
 
-def kept_sums(lane):
+def kept_frames(lane, limit=None):
+    """Frame positions of the kept pairs after the settling pairs, at most limit of them."""
+    decided = min(len(lane.keeps["keep"]), len(lane.bins[0]["x_re"]) // (SIZE // 4))
+    kept = np.nonzero(np.asarray(lane.keeps["keep"][:decided]))[0][SETTLE_FRAMES:]
+    return kept if limit is None else kept[:limit]
+
+
+def kept_sums(lane, limit=None):
     """Cross and power sums over the kept frames after the settling pairs. With avg_frames
     at 1, every kept pair is one result, in order."""
-    kept = [index for index, pair in enumerate(lane.pairs) if pair["keep"]]
     totals = []
     for side in range(2):
         cross = np.zeros(SIZE // 4, dtype=complex)
         power = np.zeros(SIZE // 4)
         frames = 0
-        for position, (value, energy, count, shift) in enumerate(lane.sums[side][:len(kept)]):
-            if position >= SETTLE_FRAMES:
-                cross += value * 2.0 ** shift
-                power += energy * 2.0 ** shift
-                frames += count
+        results = lane.sums[side][SETTLE_FRAMES:]
+        for value, energy, count, shift in results if limit is None else results[:limit]:
+            cross += value * 2.0 ** shift
+            power += energy * 2.0 ** shift
+            frames += count
         totals.append((cross, power, frames))
     return totals
 
 
+def frame_bins(lane, side, frames):
+    """X and J of the engine per frame, bins 1 to N/4 in order."""
+    quarter = SIZE // 4
+    bins = lane.bins[side]
+    order = np.argsort((bins["bin_index"][:quarter] - 1) % quarter)
+    count = len(bins["x_re"]) // quarter
+    x = (bins["x_re"] + 1j * bins["x_im"]).reshape(count, quarter)[:, order]
+    j = (bins["j_re"] + 1j * bins["j_im"]).reshape(count, quarter)[:, order]
+    return x[frames], j[frames]
+
+
+def transfer_sigma(lane, frames, bins):
+    """Expected standard error of ln H from the coherence of each channel with the stimulus over the
+    K kept frames. The variance of each channel's ln G is (1 - coherence) / (2 (K - 1) coherence), and the
+    noise of the two channels is independent."""
+    variance = np.zeros(len(bins))
+    coherences = []
+    for side in range(2):
+        x, j = frame_bins(lane, side, frames)
+        x, j = x[:, bins - 1], j[:, bins - 1]
+        coherence = np.abs(np.sum(x * np.conj(j), axis=0)) ** 2 / (
+            np.sum(np.abs(x) ** 2, axis=0) * np.sum(np.abs(j) ** 2, axis=0))
+        coherence = np.clip(coherence, 1e-12, 1.0)
+        variance += (1 - coherence) / (2 * (len(frames) - 1) * coherence)
+        coherences.append(coherence)
+    return np.sqrt(variance), coherences
+
+
+def loop_period(lane):
+    """Loop period of the input channel (Q4.20) at the end of the record, as the sequencer samples it."""
+    period = lane.loops[0]["period"][lane.loops[0]["chan_ok"] == 1]
+    return int(period[-1]) if len(period) else 0
+
+
 def run_case(case):
     started = time.time()
+    frames_wanted = case.frames if case.table or case.mode != stimulus.MODE_SINE else None
     sc, record, settings = record_for(case, case.frames)
     lane = chain.run_lane(record.samples[0], record.samples[1], settings)
-    (cross_in, power_in, frames), (cross_out, _, _) = kept_sums(lane)
+    (cross_in, power_in, frames), (cross_out, _, _) = kept_sums(lane, frames_wanted)
     result = {"case": case, "frames": frames, "seconds": time.time() - started}
-    if frames == 0:
-        result["error"] = "no kept frames"
+    if frames == 0 or (frames_wanted is not None and frames < frames_wanted):
+        result["error"] = f"{frames} kept frames"
         return result
     if case.mode == stimulus.MODE_SINE:
-        index, offset = on_bin(case.edge_rate, case.offset, case.decimated)
+        offset = stimulus_offset(case)
+        if case.table:
+            period = loop_period(lane)
+            word = stimulus.frequency_word(case.offset)
+            index = sweep.bin_of_offset(word, period, LOG2N, case.decimated)
+            result["image"] = bool(sweep.image_flag(word, period, LOG2N, case.decimated))
+            if not 1 <= index <= SIZE // 4:
+                result["error"] = f"bin {index} outside the range"
+                return result
+        else:
+            index = on_bin(case.edge_rate, case.offset, case.decimated)[0]
         measured = cross_out[index - 1] / cross_in[index - 1]
         expected = scenario.retimer_for(sc, 0).response(offset)
         result["bins"] = np.array([index])
+        result["offset"] = offset
     else:
         top = SIZE // 4
         bins = np.arange(max(2, SIZE // 400), top)
@@ -135,6 +212,9 @@ def run_case(case):
     ratio = np.atleast_1d(measured / expected)
     result["gain_db"] = 20 * np.log10(np.abs(ratio))
     result["phase_deg"] = np.degrees(np.angle(ratio))
+    sigma, coherences = transfer_sigma(lane, kept_frames(lane, frames_wanted), result["bins"])
+    result["sigma"] = sigma
+    result["coherence"] = coherences
     return result
 
 
@@ -160,22 +240,45 @@ def floor_chunk(arguments):
     return power, count, direct, max(blocks - 1, 0)
 
 
-# SWEEP
+def floor_line(label, edge_rate, power, frames, direct, blocks):
+    from jta import fft
+    if frames == 0 or blocks == 0:
+        return f"{label}: no kept frames", True
+    lsb = 2.0 ** -12 / scenario.SAMPLE_RATE
+    bins = np.arange(1, SIZE // 4 + 1) * edge_rate / SIZE
+    band = bins >= 100e3
 
-def sine_cases():
+    def summary(density):
+        rms = np.sqrt(2 * np.sum(density[band]) * edge_rate / SIZE)
+        return f"{10 * np.log10(np.median(density[band])):.1f} dB(s^2/Hz), {rms * 1e12:.2f} ps rms"
+
+    # X leaves the engine as DFT(hann x) / 2^(L-2)
+    engine = power / frames * fft.output_scale(LOG2N) ** 2 / (SIZE * 0.375) * lsb ** 2 / edge_rate
+    floating = direct / blocks / (SIZE * 0.375) * lsb ** 2 / edge_rate
+    return (f"{label}: {frames} frames ({frames * SIZE / edge_rate:.3f} s of edges); "
+            f"100 kHz to f_e/4 through the FFT engine {summary(engine)}, "
+            f"raw TIE in floating point {summary(floating)}"), False
+
+
+# CASES
+
+def sweep_offsets(edge_rate):
+    """Offsets of the sweep table as a host loads it: four a decade from 10 kHz and the top of the band
+    at f_e/4, those below 100 kHz in the decimated range."""
+    top = edge_rate / 4
+    offsets = [10e3 * 10 ** (step / 4) for step in range(16)]
+    offsets = [offset for offset in offsets if offset < 0.98 * top] + [top]
+    return [(offset, offset < 100e3) for offset in offsets]
+
+
+def sweep_cases():
     cases = []
-    for edge_rate, label in ((20e6, "20.000 locked"), (25e6, "25.000"), (30e6, "30.000 locked"),
-                             (31.25e6, "31.25 unlocked"), (40e6, "40.000 locked"), (40e6 * (1 + 3e-6), "40 +3 ppm")):
-        for offset in (100e3, 300e3, 1e6, 2e6, 3.5e6, 5e6, edge_rate / 4 * 0.96):
-            cases.append(Case(f"sine {label} MHz", edge_rate, offset))
-    return cases
-
-
-def decimated_cases():
-    cases = []
-    for edge_rate, label in ((20e6, "20.000 locked"), (31.25e6, "31.25 unlocked"), (40e6, "40.000 locked")):
-        for offset in (10e3, 20e3, 50e3, 90e3):
-            cases.append(Case(f"decimated {label} MHz", edge_rate, offset, frames=6, decimated=True))
+    for nominal, label in EDGE_RATES:
+        for edge_rate, kind in ((nominal, "locked"), (nominal * (1 + UNLOCKED_PPM * 1e-6), "unlocked")):
+            for offset, decimated in sweep_offsets(nominal):
+                frames = DECIMATED_FRAMES if decimated else SWEEP_FRAMES
+                cases.append(Case(f"{label} {kind}", edge_rate, offset, frames=frames, decimated=decimated,
+                                  table=True))
     return cases
 
 
@@ -195,99 +298,142 @@ def random_cases():
             Case("random ideal retimer 31.25 MHz", 31.25e6, mode=stimulus.MODE_RANDOM, frames=16, ideal=True)]
 
 
-def describe(result):
-    case = result["case"]
-    if "error" in result:
-        return f"{case.name}: {result['error']}", True
-    gain, phase = result["gain_db"], result["phase_deg"]
+def floor_rates():
+    rates = [(nominal * (1 + UNLOCKED_PPM * 1e-6), f"{label} unlocked") for nominal, label in EDGE_RATES]
+    return rates + [(20e6, "20 locked"), (40e6, "40 locked")]
+
+
+# REPORT
+
+def over_limits(gain, phase, case):
     limit_gain = 0.01 if case.ideal else GAIN_LIMIT_DB
     limit_phase = 0.06 if case.ideal else PHASE_LIMIT_DEGREES
-    miss = bool(np.any(np.abs(gain) > limit_gain) or np.any(np.abs(phase) > limit_phase))
+    return (np.abs(gain) > limit_gain) | (np.abs(phase) > limit_phase)
+
+
+def describe(result):
+    """One line per case, and whether it misses."""
+    case = result["case"]
+    if "error" in result:
+        return f"{case.name} {case.offset / 1e6:.4f} MHz: NOT MEASURED, {result['error']}", True
+    gain, phase, sigma = result["gain_db"], result["phase_deg"], result["sigma"]
+    over = over_limits(gain, phase, case)
     if case.mode == stimulus.MODE_SINE:
-        _, offset = on_bin(case.edge_rate, case.offset, case.decimated)
-        text = (f"{case.name:28s} f {offset / 1e6:8.4f} MHz  gain {gain[0]:+8.4f} dB  phase {phase[0]:+7.3f} deg  "
+        text = (f"{case.name:22s} {result['offset'] / 1e6:8.4f} MHz  bin {result['bins'][0]:4d}  "
+                f"gain {gain[0]:+8.4f} dB  phase {phase[0]:+7.3f} deg  "
+                f"sigma {20 / math.log(10) * sigma[0]:.4f} dB {math.degrees(sigma[0]):.3f} deg  "
                 f"frames {result['frames']}")
-    else:
-        text = (f"{case.name:32s} bins {len(gain)}  gain rms {np.sqrt(np.mean(gain ** 2)):.4f} dB "
-                f"worst {np.max(np.abs(gain)):.4f} dB  phase rms {np.sqrt(np.mean(phase ** 2)):.3f} deg "
-                f"worst {np.max(np.abs(phase)):.3f} deg  frames {result['frames']}")
-    return text + ("  MISS" if miss else ""), miss
+        if result.get("image"):
+            text += "  image"
+        return text + ("  MISS" if over[0] else ""), bool(over[0])
+    sigma = np.maximum(sigma, 1e-9)
+    gain_sigma = 20 / math.log(10) * sigma
+    phase_sigma = np.degrees(sigma)
+    expected = np.mean(1 - (1 - _two_sided(GAIN_LIMIT_DB / gain_sigma)) * (1 - _two_sided(
+        PHASE_LIMIT_DEGREES / phase_sigma)))
+    normal_gain = np.sqrt(np.mean((gain / gain_sigma) ** 2))
+    normal_phase = np.sqrt(np.mean((phase / phase_sigma) ** 2))
+    statistics_miss = not case.ideal and not (0.8 < normal_gain < 1.25 and 0.8 < normal_phase < 1.25)
+    text = (f"{case.name:32s} bins {len(gain)}  gain rms {np.sqrt(np.mean(gain ** 2)):.4f} dB "
+            f"worst {np.max(np.abs(gain)):.4f} dB  phase rms {np.sqrt(np.mean(phase ** 2)):.3f} deg "
+            f"worst {np.max(np.abs(phase)):.3f} deg  frames {result['frames']}\n"
+            f"    expected from coherence: gain sigma rms {np.sqrt(np.mean(gain_sigma ** 2)):.4f} dB, "
+            f"phase sigma rms {np.sqrt(np.mean(phase_sigma ** 2)):.3f} deg, error / sigma rms "
+            f"{normal_gain:.2f} (gain) {normal_phase:.2f} (phase); bins over the limits {int(np.sum(over))}, "
+            f"expected {expected * len(gain):.0f}")
+    if statistics_miss:
+        text += "  MISS (error does not follow the statistics)"
+    elif np.any(over):
+        text += "  MISS"
+    return text, bool(np.any(over)) or statistics_miss
+
+
+def _two_sided(ratio):
+    return np.array([math.erfc(value / math.sqrt(2)) for value in np.atleast_1d(ratio)])
+
+
+def model_commit():
+    if os.environ.get("JTA_MODEL_COMMIT"):
+        return os.environ["JTA_MODEL_COMMIT"]
+    head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        return "unknown"
+    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "model"], capture_output=True,
+                             text=True).stdout.strip()
+    return head.stdout.strip() + (" with uncommitted model changes" if changed else "")
 
 
 def main():
-    workers = int(os.environ.get("JTA_JOBS", os.cpu_count() or 1))
-    floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "1.0"))
-    output = ROOT / "runs" / "model-accuracy.txt"
+    workers = int(os.environ.get("JTA_JOBS", "6"))
+    floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "0.5"))
+    sections = os.environ.get("JTA_SECTIONS", "sweep,image,random,floor").split(",")
+    output = pathlib.Path(os.environ.get("JTA_OUTPUT", ROOT / "runs" / "model-accuracy.txt"))
     output.parent.mkdir(exist_ok=True)
     lines = []
+    misses = []
 
     def report(text=""):
         print(text, flush=True)
         lines.append(text)
 
     started = time.time()
-    report(f"model accuracy, N = {SIZE}, limits {GAIN_LIMIT_DB} dB and {PHASE_LIMIT_DEGREES} degree")
+    report(f"model accuracy of commit {model_commit()}, N = {SIZE}, limits {GAIN_LIMIT_DB} dB and "
+           f"{PHASE_LIMIT_DEGREES} degree, tone harmonics {PURITY_DBC[0]:.0f} and {PURITY_DBC[1]:.0f} dBc")
     report(f"retimer: {scenario.Retimer().bandwidth / 1e6:.1f} MHz, {scenario.Retimer().peaking_db} dB peaking, "
            f"{scenario.Retimer().latency * 1e9:.1f} ns")
-    misses = 0
+    report(f"sweep: {SWEEP_FRAMES} frames per full-range point, {DECIMATED_FRAMES} per decimated point (D = "
+           f"{DECIMATION}); unlocked tones {UNLOCKED_PPM:+.0f} ppm")
+    groups = (("sweep", "sinusoidal sweep, offset table of the sequencer", sweep_cases),
+              ("image", "DAC image folding", image_cases),
+              ("random", "random mode", random_cases))
     with multiprocessing.Pool(workers) as pool:
-        for title, cases in (("sinusoidal sweep, full range", sine_cases()),
-                             ("sinusoidal sweep, decimated range (D = 16)", decimated_cases()),
-                             ("DAC image folding", image_cases()),
-                             ("random mode", random_cases())):
+        for key, title, make in groups:
+            if key not in sections:
+                report("")
+                report(f"{title}: NOT RUN (left out of JTA_SECTIONS)")
+                misses.append(f"{title}: not run")
+                continue
             report("")
             report(title)
-            for result in pool.imap(run_case, cases):
+            for result in pool.imap(run_case, make()):
                 text, miss = describe(result)
                 expected_miss = result["case"].front_end == "none"
-                if miss and not expected_miss:
-                    misses += 1
-                report(text + ("  (expected without the filter)" if expected_miss and miss else ""))
+                if expected_miss and miss:
+                    text += "  (expected without the filter)"
+                elif miss:
+                    misses.append(text.split("\n")[0])
+                report(text)
 
         report("")
         report(f"noise floor, no applied jitter, {floor_seconds:.2f} s of edges per case")
-        if floor_seconds <= 0:
-            report("noise floor: NOT RUN (JTA_FLOOR_SECONDS is 0)")
-        for edge_rate in (20e6, 31.25e6, 40e6) if floor_seconds > 0 else ():
-            frames = 64
-            edges_needed = floor_seconds * edge_rate
-            chunks = int(np.ceil(edges_needed / ((frames - SETTLE_FRAMES - 2) * SIZE)))
-            jobs = [(edge_rate, 1000 + seed, frames) for seed in range(chunks)]
-            power = np.zeros(SIZE // 4)
-            direct = np.zeros(SIZE // 4)
-            count = blocks = 0
-            for part, part_count, part_direct, part_blocks in pool.imap_unordered(floor_chunk, jobs):
-                power += part
-                direct += part_direct
-                count += part_count
-                blocks += part_blocks
-            report(floor_line(edge_rate, power, count, direct, blocks))
+        if "floor" not in sections or floor_seconds <= 0:
+            report("noise floor: NOT RUN")
+            misses.append("noise floor: not run")
+        else:
+            for edge_rate, label in floor_rates():
+                frames = 64
+                chunks = int(np.ceil(floor_seconds * edge_rate / ((frames - SETTLE_FRAMES - 2) * SIZE)))
+                jobs = [(edge_rate, 1000 + seed, frames) for seed in range(chunks)]
+                power = np.zeros(SIZE // 4)
+                direct = np.zeros(SIZE // 4)
+                count = blocks = 0
+                for part, part_count, part_direct, part_blocks in pool.imap_unordered(floor_chunk, jobs):
+                    power += part
+                    direct += part_direct
+                    count += part_count
+                    blocks += part_blocks
+                text, failed = floor_line(f"f_e {label:15s}", edge_rate, power, count, direct, blocks)
+                report(text)
+                if failed:
+                    misses.append(text)
     report("")
-    report(f"misses: {misses}")
+    report(f"misses: {len(misses)}")
+    for text in misses:
+        report(f"  {text}")
     report(f"run time {time.time() - started:.0f} s on {workers} processes, "
            f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
     output.write_text("\n".join(lines) + "\n")
     return 1 if misses else 0
-
-
-def floor_line(edge_rate, power, frames, direct, blocks):
-    from jta import fft
-    if frames == 0 or blocks == 0:
-        return f"f_e {edge_rate / 1e6:.3f} MHz: no kept frames"
-    lsb = 2.0 ** -12 / scenario.SAMPLE_RATE
-    bins = np.arange(1, SIZE // 4 + 1) * edge_rate / SIZE
-    band = bins >= 100e3
-
-    def summary(density):
-        rms = np.sqrt(2 * np.sum(density[band]) * edge_rate / SIZE)
-        return f"{10 * np.log10(np.median(density[band])):.1f} dB(s^2/Hz), {rms * 1e12:.2f} ps rms"
-
-    # X leaves the engine as DFT(hann x) / 2^(L-2)
-    engine = power / frames * fft.output_scale(LOG2N) ** 2 / (SIZE * 0.375) * lsb ** 2 / edge_rate
-    floating = direct / blocks / (SIZE * 0.375) * lsb ** 2 / edge_rate
-    return (f"f_e {edge_rate / 1e6:7.3f} MHz: {frames} frames ({frames * SIZE / edge_rate:.3f} s of edges); "
-            f"100 kHz to f_e/4 through the FFT engine {summary(engine)}, "
-            f"raw TIE in floating point {summary(floating)}")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
-// Constant rotation by a power of W16 on one multiplier and one shift-add product, one part per cycle.
-module fft_rotate_w16 #(
+// Constant rotation by a power of W16 on two multipliers, giving the same numbers as the shift-add rotator.
+module fft_rotate_w16_dsp #(
   parameter int LOG2N = 12,
-  parameter int RANK = 9
+  parameter int RANK = 5
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -37,22 +37,14 @@ module fft_rotate_w16 #(
     end
   endgenerate
 
-  // PRODUCT PLAN
-  // Each part of the result is P x + Q y with (P, Q) from the constants of W16^s (8192, 7568, 5793, 3135 and
-  // 0) and x, y the two input parts. The multiplier takes the product by 8192 or 7568, or the real one when
-  // both constants are 5793, and the shift-add takes the other, by 0, 3135 or 5793. Products and sums are
-  // exact and jamming commutes with negation, so the numbers match the plain rotation bit for bit.
-  typedef struct packed {
-    logic               multiply_im;    // multiplier operand is the imaginary part
-    logic signed [14:0] factor;
-    logic               shift_5793;     // shift-add constant 5793, else 3135
-    logic               shift_zero;
-    logic               shift_negate;
-  } plan_t;
-
-  function automatic plan_t plan(input logic [3:0] power, input logic imaginary);
-    logic signed [14:0] p, q, for_re, for_im, other;
-    plan_t result;
+  // COEFFICIENTS
+  // W16^s for s = 0 .. 3 is (P - jQ) / 8192 with (P, Q) = (8192, 0), (7568, 3135), (5793, 5793) and
+  // (3135, 7568), the constants of the shift-add rotator, and (-j)^q follows as a swap and sign of the pair.
+  // The first cycle of a word takes the coefficients of the real part and the second those of the imaginary
+  // part. Products and sums are exact, and jamming commutes with negation, so the result matches the shift-add
+  // rotator bit for bit.
+  function automatic logic [29:0] coefficients(input logic [3:0] power, input logic imaginary);
+    logic signed [14:0] p, q, for_re, for_im;
     case (power[1:0])
       2'd0: {p, q} = {15'sd8192, 15'sd0};
       2'd1: {p, q} = {15'sd7568, 15'sd3135};
@@ -67,110 +59,60 @@ module fft_rotate_w16 #(
       3'b100: {for_re, for_im} = {-p, -q};
       default: {for_re, for_im} = {q, -p};
     endcase
-    result.multiply_im = !(power[1:0] == 2'd2 || for_re == 15'sd8192 || for_re == -15'sd8192
-                           || for_re == 15'sd7568 || for_re == -15'sd7568);
-    result.factor = result.multiply_im ? for_im : for_re;
-    other = result.multiply_im ? for_re : for_im;
-    result.shift_zero = other == 15'sd0;
-    result.shift_5793 = other == 15'sd5793 || other == -15'sd5793;
-    result.shift_negate = other < 0;
-    return result;
+    return {for_re, for_im};
   endfunction
 
   // STAGE 1: OPERANDS
-  // The first cycle of a word forms the real part and the second the imaginary part.
-  plan_t              part;
-  logic signed [17:0] multiply_1, shift_1;
-  logic signed [14:0] factor_1;
-  logic               shift_5793_1, shift_zero_1, shift_negate_1;
-
-  assign part = plan(exponent, !in_valid);
+  logic               valid_1, second_1;
+  logic signed [17:0] re_1, im_1;
+  logic signed [14:0] factor_re_1, factor_im_1;
 
   always_ff @(posedge clk) begin
-    multiply_1 <= part.multiply_im ? in_im : in_re;
-    shift_1 <= part.multiply_im ? in_re : in_im;
-    factor_1 <= part.factor;
-    shift_5793_1 <= part.shift_5793;
-    shift_zero_1 <= part.shift_zero;
-    shift_negate_1 <= part.shift_negate;
+    re_1 <= in_re;
+    im_1 <= in_im;
+    {factor_re_1, factor_im_1} <= coefficients(exponent, !in_valid);
   end
 
-  // STAGE 2: PRODUCT AND SHIFTED TERMS
-  // 3135 = 2^11 + 2^10 + 2^6 - 1 and 5793 = 2^12 + 2^11 - 2^9 + 2^7 + 2^5 + 1.
-  logic signed [31:0] product_2, wide_1;
-  logic signed [31:0] low_3135_2, high_3135_2, high_5793_2, middle_5793_2, low_5793_2;
-  logic               shift_5793_2, shift_zero_2, shift_negate_2;
-
-  assign wide_1 = 32'(shift_1);
+  // STAGE 2: PRODUCTS
+  logic               valid_2, second_2;
+  logic signed [32:0] product_re_2, product_im_2;
 
   always_ff @(posedge clk) begin
-    product_2 <= 32'(multiply_1 * factor_1);
-    high_3135_2 <= (wide_1 <<< 11) + (wide_1 <<< 10);
-    low_3135_2 <= (wide_1 <<< 6) - wide_1;
-    high_5793_2 <= (wide_1 <<< 12) + (wide_1 <<< 11);
-    middle_5793_2 <= (wide_1 <<< 7) - (wide_1 <<< 9);
-    low_5793_2 <= (wide_1 <<< 5) + wide_1;
-    shift_5793_2 <= shift_5793_1;
-    shift_zero_2 <= shift_zero_1;
-    shift_negate_2 <= shift_negate_1;
+    product_re_2 <= re_1 * factor_re_1;
+    product_im_2 <= im_1 * factor_im_1;
   end
 
-  // STAGE 3: SHIFT-ADD PRODUCT
-  logic signed [31:0] product_3, shifted_3, partial_5793_3, low_5793_3;
-  logic               shift_5793_3, shift_zero_3, shift_negate_3;
-
-  always_ff @(posedge clk) begin
-    product_3 <= product_2;
-    shifted_3 <= high_3135_2 + low_3135_2;
-    partial_5793_3 <= high_5793_2 + middle_5793_2;
-    low_5793_3 <= low_5793_2;
-    shift_5793_3 <= shift_5793_2;
-    shift_zero_3 <= shift_zero_2;
-    shift_negate_3 <= shift_negate_2;
-  end
-
-  // STAGE 4: SELECTED TERM
-  // A negative term is inverted here and its carry added in the sum, which keeps the inversion in the select
-  // LUT.
-  logic signed [31:0] product_4, term_4, magnitude_3;
-  logic               carry_4;
-
-  assign magnitude_3 = shift_zero_3 ? '0 : shift_5793_3 ? partial_5793_3 + low_5793_3 : shifted_3;
-
-  always_ff @(posedge clk) begin
-    product_4 <= product_3;
-    term_4 <= magnitude_3 ^ {32{shift_negate_3}};
-    carry_4 <= shift_negate_3;
-  end
-
-  // STAGE 5: SUM AND JAMMED SHIFT
+  // STAGE 3: SUM AND JAMMED SHIFT
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] sum;                    // top bit repeats the sign
+  logic signed [32:0] sum;                    // top bits repeat the sign
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] rounded;
 
-  assign sum = product_4 + term_4 + 32'(carry_4);
+  assign sum = product_re_2 + product_im_2;
   assign rounded = {sum[30:14], sum[13] | (sum[12:0] != 0)};
 
-  // VALID
-  // The real part leaves the sum four cycles after the slot and the imaginary part one cycle later.
-  logic [4:0] valid_pipe;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_pipe <= '0;
-      out_valid <= 1'b0;
-    end else begin
-      valid_pipe <= {valid_pipe[3:0], in_valid};
-      out_valid <= valid_pipe[4];
-    end
+    if (valid_2)
+      out_re <= rounded;
+    if (second_2)
+      out_im <= rounded;
   end
 
+  // VALID
   always_ff @(posedge clk) begin
-    if (valid_pipe[3])
-      out_re <= rounded;
-    if (valid_pipe[4])
-      out_im <= rounded;
+    if (rst) begin
+      valid_1 <= 1'b0;
+      second_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      second_2 <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+      second_1 <= valid_1;
+      valid_2 <= valid_1;
+      second_2 <= second_1;
+      out_valid <= second_2;
+    end
   end
 
 endmodule
