@@ -11,8 +11,7 @@ TIME_SHIFT = 11                # ideal time Q16.24 truncated to 2^-13 sample
 STEP_SPLIT = 17                # low part of a time step that goes through the multiplier
 PENDING_BITS = 16
 HISTORY_DEPTH = 256            # words of the history RAM, one sample pair each
-RANDOM_SCALE = 20              # DAC samples per 2^-13 ADC sample, in units of 2^-19 (5/16 sample per sample)
-COLLISION_DISTANCE = 3         # a sinusoidal edge this many cycles after a random edge takes its multiplier
+HISTORY_LOOKUP = 4             # input cycle to the cycle whose history an edge is checked against
 MASK29 = (1 << 29) - 1
 MASK32 = (1 << 32) - 1
 MASK35 = (1 << 35) - 1
@@ -47,22 +46,36 @@ def _history_write(first, value, newest, reach, primed, last_value, history_low,
 
 
 @njit(cache=False)
+def _history_clock(cycle, reset, history_valid, history_first, history_value, history_low, history_high, state):
+    # End of one clock cycle for the history registers. The stream is registered once, so the write of the
+    # entry of cycle n lands at the end of cycle n + 1, and a reset drops the entry that it registers.
+    write = cycle >= 1 and history_valid[cycle - 1] and not reset[cycle - 1]
+    if write:
+        first = history_first[cycle - 1]
+        value = history_value[cycle - 1]
+        sample = 0 if first else (state[0] + 1) & 0xFFFF
+        word = (sample - 1) & (HISTORY_DEPTH - 1)
+        history_low[word] = state[3]
+        history_high[word] = value
+        state[3] = value
+    if reset[cycle]:
+        state[0] = state[1] = state[2] = 0
+    elif write:
+        state[0] = sample
+        if first:
+            state[1] = 0
+            state[2] = 1
+        elif state[2] and state[1] < HISTORY_DEPTH - 1:
+            state[1] += 1
+
+
+@njit(cache=False)
 def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, anchor_phase, anchor_step,
                     anchor_mode, sticky_clear, reset, history_valid, history_first, history_value,
                     table, history_low, history_high, history_state,
                     z_valid, z_tie, z_ref, z_ok, z_time, tie_saturated, ref_ready):
     cycles = valid.shape[0]
     pending_limit = 1 << (PENDING_BITS - 1)
-
-    # mode of an edge in each cycle, for the multiplier collision
-    edge_mode = np.zeros(cycles, dtype=np.int64)
-    mode = 0
-    for cycle in range(cycles):
-        if reset[cycle]:
-            mode = 0
-        elif anchor[cycle]:
-            mode = anchor_mode[cycle]
-        edge_mode[cycle] = mode
 
     previous = 0
     step = 0
@@ -73,28 +86,16 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
     pending = 0
     lost = 0
     sticky = 0
-    position = 0
-    newest, reach, primed, last_value = history_state[0], history_state[1], history_state[2], history_state[3]
+    history_cycle = 0
     for cycle in range(cycles):
         if reset[cycle]:
-            previous = step = mode = anchored = accumulator = coarse = pending = lost = sticky = position = 0
-            newest = reach = primed = 0
+            previous = step = mode = anchored = accumulator = coarse = pending = lost = sticky = 0
             for later in range(cycle + 1, min(cycle + REFERENCE_LATENCY + 1, cycles)):
                 z_valid[later] = 0
             for later in range(cycle + 1, min(cycle + READY_LATENCY + 1, cycles)):
                 ref_ready[later] = 0
             for later in range(cycle + 1, min(cycle + STICKY_LATENCY + 1, cycles)):
                 tie_saturated[later] = 0
-
-        # history write, seen by the edges of the cycle before
-        if cycle == 0 and history_valid[0] and not reset[0]:
-            newest, reach, primed, last_value = _history_write(history_first[0], history_value[0], newest, reach,
-                                                               primed, last_value, history_low, history_high)
-        ahead = cycle + 1
-        if ahead < cycles and history_valid[ahead] and not reset[ahead]:
-            newest, reach, primed, last_value = _history_write(history_first[ahead], history_value[ahead], newest,
-                                                               reach, primed, last_value, history_low, history_high)
-        if reset[cycle]:
             continue
 
         # time step since the previous edge
@@ -126,7 +127,6 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             pending = 0
             lost = 0
             anchored = 1
-            position = anchor_phase[cycle]
         elif pending > 0:
             coarse = (coarse + step) & MASK32
             pending -= 1
@@ -135,7 +135,6 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             pending += 1
         if valid[cycle]:
             accumulator = (accumulator + step * low) & MASK49
-            position = (position + RANDOM_SCALE * delta) & MASK35
             pending += high
             if pending >= pending_limit or pending < -pending_limit:
                 lost = 1
@@ -145,6 +144,12 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
         if cycle + READY_LATENCY < cycles:
             ref_ready[cycle + READY_LATENCY] = ready
 
+        # history as it stands when the edge looks it up
+        while history_cycle < cycle + HISTORY_LOOKUP and history_cycle < cycles:
+            _history_clock(history_cycle, reset, history_valid, history_first, history_value, history_low,
+                           history_high, history_state)
+            history_cycle += 1
+
         # waveform at the ideal edge time
         if valid[cycle] and cycle + REFERENCE_LATENCY < cycles:
             value = 0
@@ -152,17 +157,13 @@ def _reference_core(valid, tie, ideal_time, chan_ok, anchor, anchor_index, ancho
             if mode == MODE_SINE:
                 value = _sine_lookup(phase, table)
             elif mode == MODE_RANDOM:
-                sample = position >> 19
-                lag = (newest - sample) & 0xFFFF
-                collided = 0
-                later = cycle + COLLISION_DISTANCE
-                if later < cycles and valid[later] and not reset[later] and edge_mode[later] == MODE_SINE:
-                    collided = 1
-                usable = 1 if 1 <= lag <= reach and not collided else 0
+                sample = phase >> 16
+                lag = (history_state[0] - sample) & 0xFFFF
+                usable = 1 if 1 <= lag <= history_state[1] else 0
                 if usable:
                     first = history_low[sample & (HISTORY_DEPTH - 1)]
                     second = history_high[sample & (HISTORY_DEPTH - 1)]
-                    fraction = (position >> 3) & 0xFFFF
+                    fraction = phase & 0xFFFF
                     value = first + (((second - first) * fraction + 32768) >> 16)
             elif mode != MODE_OFF:
                 usable = 0

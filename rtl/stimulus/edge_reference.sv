@@ -74,10 +74,11 @@ module edge_reference (
   end
 
   // HISTORY RAM
-  // Word k holds the samples k and k + 1, so one read serves an edge. The
-  // newest sample number and the reach (how many words back are valid) move
-  // with the writes, and reach only grows after sample 0 of a setting.
-  logic [31:0]        history_ram [256];
+  // Word k holds sample k and the slope to sample k + 1, so one read serves an
+  // edge and the interpolation needs no subtraction. The newest sample number
+  // and the reach (how many words back are valid) move with the writes, and
+  // reach only grows after sample 0 of a setting.
+  logic [32:0]        history_ram [256];
   logic [15:0]        newest;
   logic [7:0]         reach;
   logic               primed;
@@ -85,7 +86,8 @@ module edge_reference (
 
   always_ff @(posedge clk_proc) begin
     if (history_write) begin
-      history_ram[history_start ? 8'hFF : newest[7:0]] <= {history_last, history_sample};
+      history_ram[history_start ? 8'hFF : newest[7:0]] <=
+        {history_last, 17'(history_sample) - 17'(history_last)};
       history_last <= history_sample;
     end
   end
@@ -107,26 +109,30 @@ module edge_reference (
   end
 
   // TIME STEP AND TIE WORD
-  // The ideal time is cut to 2^-13 sample. Each step is split so that only
-  // 17 bits go through the multipliers, and the coarse part of a long step is
-  // added later in whole chunks of 16 samples.
+  // The ideal time is cut to 2^-13 sample. Only the low 17 bits of each step
+  // go through the multipliers, straight from the subtraction, and the coarse
+  // part of a long step is added later in whole chunks of 16 samples.
   logic [28:0]        previous;
-  logic [34:0]        step_now;
+  logic [34:0]        step_now, step_edge;
   logic [1:0]         mode_now;
-  logic [28:0]        time_fine, time_base, delta;
+  logic [28:0]        time_base, delta;
+  logic [16:0]        delta_low;
   logic               tie_overflow;
   logic signed [15:0] tie_word;
 
-  assign time_fine = s0_time;
   assign time_base = s0_anchor ? {s0_anchor_index, 13'd0} : previous;
-  assign delta = time_fine - time_base;
+  assign delta = s0_time - time_base;
+  assign delta_low = s0_valid ? delta[16:0] : '0;
+  assign step_edge = s0_anchor ? s0_anchor_step : step_now;
   assign tie_overflow = s0_tie[19:15] != {5{s0_tie[19]}};
   assign tie_word = !tie_overflow ? s0_tie[15:0] : s0_tie[19] ? 16'sh8000 : 16'sh7FFF;
 
   logic               s1_valid, s1_token, s1_ok;
-  logic [16:0]        s1_delta_low;
+  logic [34:0]        s1_product_low;
+  logic [30:0]        s1_product_high;     // bits above 48 of the sum are not kept
   logic signed [11:0] s1_delta_high;
-  logic [34:0]        s1_token_phase, s1_step;
+  logic [34:0]        s1_token_phase;
+  logic [31:0]        s1_step;
   logic [1:0]         s1_mode;
   logic signed [15:0] s1_tie;
   logic [15:0]        s1_time;
@@ -140,7 +146,7 @@ module edge_reference (
       s1_token <= 1'b0;
       tie_saturated <= 1'b0;
     end else begin
-      if (s0_valid) previous <= time_fine;
+      if (s0_valid) previous <= s0_time;
       else if (s0_anchor) previous <= time_base;
       if (s0_anchor) begin
         step_now <= s0_anchor_step;
@@ -150,97 +156,96 @@ module edge_reference (
       s1_token <= s0_anchor;
       tie_saturated <= (tie_saturated && !s0_clear) || (s0_valid && tie_overflow);
     end
-    s1_delta_low <= s0_valid ? delta[16:0] : '0;
+    s1_product_low <= step_edge[17:0] * delta_low;
+    s1_product_high <= 31'(step_edge[34:18] * delta_low);
     s1_delta_high <= s0_valid ? delta[28:17] : '0;
     s1_token_phase <= s0_anchor_phase;
-    s1_step <= s0_anchor ? s0_anchor_step : step_now;
+    s1_step <= step_edge[31:0];
     s1_mode <= s0_anchor ? s0_anchor_mode : mode_now;
     s1_ok <= s0_ok;
     s1_tie <= tie_word;
     s1_time <= s0_time[28:13];
   end
 
-  // RANDOM POSITION
-  // In random mode the step is fixed at 5/16 DAC sample per ADC sample, so the
-  // whole time step is scaled by shifts and the position is exact at once.
-  logic [34:0]        position;
-  logic signed [28:0] s1_delta;
+  // CHUNKS AND PHASE INCREMENT
+  // Coarse chunks wait in pending and are drained one per cycle into the
+  // increment, at bit 17 of the phase accumulator. The phase is exact again
+  // once pending is back to zero.
+  logic signed [15:0] pending;
+  logic               lost, anchored;
+  logic signed [15:0] pending_drained;
+  logic signed [16:0] pending_next;
+  logic               drain, drain_down;
+  logic [31:0]        chunk;
+  logic [31:0]        increment_products, increment_high;
 
-  assign s1_delta = {s1_delta_high, s1_delta_low};
+  assign drain = !s1_token && pending != '0;
+  assign drain_down = pending[15];
+  assign pending_drained = s1_token ? '0 : pending + (drain ? {{15{!drain_down}}, 1'b1} : '0);
+  assign pending_next = 17'(pending_drained) + 17'(s1_delta_high);
 
-  always_ff @(posedge clk_proc) begin
-    if (rst_proc) position <= '0;
-    else position <= (s1_token ? s1_token_phase : position) + 35'(s1_delta <<< 4) + 35'(s1_delta <<< 2);
-  end
+  // Drained chunk as (step ^ sign) + sign, so that no negation is needed
+  assign chunk = (s1_step & {32{drain}}) ^ {32{drain && drain_down}};
+  assign increment_products = 32'(s1_product_low[34:17]) + {s1_product_high, 1'b0};
+  assign increment_high = increment_products + chunk + 32'(drain && drain_down);
 
-  // PHASE INCREMENT
-  // The upper phase multiplier also serves the interpolation of random edges.
-  // A sinusoidal edge three cycles behind a random one keeps it, and the
-  // random edge is then marked unusable.
-  logic               s2_valid, s2_token, s2_ok, s2_lent;
-  logic [34:0]        s2_product_low;
-  logic signed [35:0] s2_product_high;
-  logic               lend, collide;
-  logic signed [17:0] factor_a, factor_b;
-  logic               s4_valid, s4_ok, s4_usable;
-  logic [1:0]         s4_mode;
-  logic signed [15:0] s4_tie, s4_base;
-  logic [15:0]        s4_time, s4_fraction;
-  logic signed [16:0] s4_difference;
-
-  assign collide = s4_valid && s4_mode == MODE_RANDOM && s1_valid && s1_mode == MODE_SINE;
-  assign lend = s4_valid && s4_mode == MODE_RANDOM && !collide;
-  assign factor_a = lend ? 18'(s4_difference) : {1'b0, s1_step[34:18]};
-  assign factor_b = lend ? {2'b00, s4_fraction} : {1'b0, s1_delta_low};
-
-  logic signed [11:0] s2_delta_high;
+  logic               s2_valid, s2_token, s2_ok;
+  logic [48:0]        s2_increment;
   logic [34:0]        s2_token_phase;
-  logic [31:0]        s2_step;
   logic [1:0]         s2_mode;
   logic signed [15:0] s2_tie;
   logic [15:0]        s2_time;
+  logic               s2_ready;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
+      pending <= '0;
+      lost <= 1'b0;
+      anchored <= 1'b0;
       s2_valid <= 1'b0;
       s2_token <= 1'b0;
     end else begin
+      pending <= pending_next[15:0];
+      lost <= (lost && !s1_token) || (pending_next[16] != pending_next[15]);
+      anchored <= anchored || s1_token;
       s2_valid <= s1_valid;
       s2_token <= s1_token;
     end
-    s2_product_low <= s1_step[17:0] * s1_delta_low;
-    s2_product_high <= factor_a * factor_b;
-    s2_lent <= lend;
-    s2_delta_high <= s1_delta_high;
+    s2_increment <= {increment_high, s1_product_low[16:0]};
     s2_token_phase <= s1_token_phase;
-    s2_step <= s1_step[31:0];
     s2_mode <= s1_mode;
     s2_ok <= s1_ok;
     s2_tie <= s1_tie;
     s2_time <= s1_time;
   end
 
-  logic               s3_valid, s3_token, s3_ok;
-  logic [48:0]        s3_increment;
-  logic signed [11:0] s3_delta_high;
-  logic [34:0]        s3_token_phase;
-  logic [31:0]        s3_step;
+  // PHASE ACCUMULATION
+  // Q32.17, wrapping with the phase. In random mode the phase counts DAC
+  // samples, so bits [31:16] are the sample number and [15:0] its fraction.
+  logic [48:0]        accumulator;
+  logic [31:0]        phase;
+  logic               s3_valid, s3_ok;
   logic [1:0]         s3_mode;
   logic signed [15:0] s3_tie;
   logic [15:0]        s3_time;
+  logic               s3_ready;
+
+  assign phase = accumulator[48:17];
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
+      accumulator <= '0;
       s3_valid <= 1'b0;
-      s3_token <= 1'b0;
+      s2_ready <= 1'b0;
+      s3_ready <= 1'b0;
+      ref_ready <= 1'b0;
     end else begin
+      accumulator <= (s2_token ? {s2_token_phase, 14'd0} : accumulator) + s2_increment;
       s3_valid <= s2_valid;
-      s3_token <= s2_token;
+      s2_ready <= anchored && !lost && pending == '0;
+      s3_ready <= s2_ready;
+      ref_ready <= s3_ready;
     end
-    s3_increment <= 49'(s2_product_low) + {s2_lent ? 31'd0 : s2_product_high[30:0], 18'd0};
-    s3_delta_high <= s2_delta_high;
-    s3_token_phase <= s2_token_phase;
-    s3_step <= s2_step;
     s3_mode <= s2_mode;
     s3_ok <= s2_ok;
     s3_tie <= s2_tie;
@@ -252,108 +257,60 @@ module edge_reference (
   // the setting in force, which is a distance from 1 to reach behind the
   // newest sample.
   logic [15:0]        lag;
-  logic [31:0]        history_word;
-  logic               s3_usable;
-  logic [15:0]        s3_fraction;
+  logic [32:0]        history_word;
+  logic               s4_valid, s4_ok, s4_usable;
+  logic [1:0]         s4_mode;
+  logic signed [15:0] s4_tie;
+  logic [15:0]        s4_time, s4_fraction;
+  logic [31:20]       s4_phase;
 
-  assign lag = newest - position[34:19];
-
-  always_ff @(posedge clk_proc) begin
-    history_word <= history_ram[position[26:19]];
-    s3_usable <= lag[15:8] == '0 && lag[7:0] != '0 && lag[7:0] <= reach;
-    s3_fraction <= position[18:3];
-  end
-
-  // PHASE ACCUMULATION
-  // The fine accumulator is Q32.17 and wraps with the phase. Coarse chunks wait
-  // in pending and are drained one per cycle, and the reference is exact again
-  // once pending is back to zero.
-  logic [48:0]        accumulator;
-  logic [31:0]        coarse;
-  logic signed [15:0] pending;
-  logic               lost, anchored;
-  logic signed [15:0] pending_drained;
-  logic signed [16:0] pending_next;
-  logic [31:0]        coarse_step;
-
-  always_comb begin
-    pending_drained = pending;
-    coarse_step = '0;
-    if (pending > 16'sd0) begin
-      pending_drained = pending - 16'sd1;
-      coarse_step = s3_step;
-    end else if (pending < 16'sd0) begin
-      pending_drained = pending + 16'sd1;
-      coarse_step = -s3_step;
-    end
-    if (s3_token) pending_drained = '0;
-    pending_next = 17'(pending_drained) + 17'(s3_delta_high);
-  end
+  assign lag = newest - phase[31:16];
 
   always_ff @(posedge clk_proc) begin
-    if (rst_proc) begin
-      accumulator <= '0;
-      coarse <= '0;
-      pending <= '0;
-      lost <= 1'b0;
-      anchored <= 1'b0;
-      s4_valid <= 1'b0;
-    end else begin
-      accumulator <= (s3_token ? {s3_token_phase, 14'd0} : accumulator) + s3_increment;
-      coarse <= s3_token ? '0 : coarse + coarse_step;
-      pending <= pending_next[15:0];
-      lost <= (lost && !s3_token) || (pending_next[16] != pending_next[15]);
-      anchored <= anchored || s3_token;
-      s4_valid <= s3_valid;
-    end
+    if (rst_proc) s4_valid <= 1'b0;
+    else s4_valid <= s3_valid;
+    history_word <= history_ram[phase[23:16]];
+    s4_usable <= lag[15:8] == '0 && lag[7:0] != '0 && lag[7:0] <= reach;
+    s4_fraction <= phase[15:0];
+    s4_phase <= phase[31:20];
     s4_mode <= s3_mode;
     s4_ok <= s3_ok;
     s4_tie <= s3_tie;
     s4_time <= s3_time;
-    s4_difference <= 17'($signed(history_word[15:0])) - 17'($signed(history_word[31:16]));
-    s4_base <= history_word[31:16];
-    s4_fraction <= s3_fraction;
-    s4_usable <= s3_usable;
   end
 
   logic               s5_valid, s5_ok, s5_usable;
   logic [31:20]       s5_phase;
   logic [1:0]         s5_mode;
   logic signed [15:0] s5_tie, s5_base;
-  logic [15:0]        s5_time;
+  logic signed [16:0] s5_slope;
+  logic [15:0]        s5_time, s5_fraction;
 
   always_ff @(posedge clk_proc) begin
-    if (rst_proc) begin
-      s5_valid <= 1'b0;
-      ref_ready <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid;
-      ref_ready <= anchored && !lost && pending == 16'sd0;
-    end
-    s5_phase <= 12'((accumulator[48:17] + coarse) >> 20);
+    if (rst_proc) s5_valid <= 1'b0;
+    else s5_valid <= s4_valid;
+    s5_base <= history_word[32:17];
+    s5_slope <= history_word[16:0];
+    s5_fraction <= s4_fraction;
+    s5_usable <= s4_usable;
+    s5_phase <= s4_phase;
     s5_mode <= s4_mode;
     s5_ok <= s4_ok;
     s5_tie <= s4_tie;
     s5_time <= s4_time;
-    s5_base <= s4_base;
-    s5_usable <= s4_usable && !collide;
   end
 
-  // INTERPOLATION
-  logic signed [15:0] s6_random;
-  logic               s6_usable;
-
-  always_ff @(posedge clk_proc) begin
-    s6_random <= 16'((36'($signed({s5_base, 16'h8000})) + s2_product_high) >>> 16);
-    s6_usable <= s5_usable;
-  end
-
-  // TABLE LOOKUP
+  // INTERPOLATION AND TABLE LOOKUP
   logic signed [15:0] table_data;
-  logic               s6_valid, s6_ok, s6_ready, s6_negate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] s6_product;          // bits [14:0] only round
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] s6_base;
+  logic               s6_valid, s6_ok, s6_ready, s6_negate, s6_usable;
   logic [1:0]         s6_mode;
   logic signed [15:0] s6_tie;
   logic [15:0]        s6_time;
+  logic signed [15:0] random_value;
 
   quarter_sine_rom sine_table_rom (
     .clk(clk_proc),
@@ -364,6 +321,9 @@ module edge_reference (
   always_ff @(posedge clk_proc) begin
     if (rst_proc) s6_valid <= 1'b0;
     else s6_valid <= s5_valid;
+    s6_product <= s5_slope * $signed({1'b0, s5_fraction});
+    s6_base <= s5_base;
+    s6_usable <= s5_usable;
     s6_negate <= s5_phase[31];
     s6_ready <= ref_ready;
     s6_mode <= s5_mode;
@@ -372,11 +332,14 @@ module edge_reference (
     s6_time <= s5_time;
   end
 
+  // w_m + ((slope * f + 2^15) >> 16), the rounding bit taken as the carry in
+  assign random_value = s6_base + s6_product[31:16] + 16'(s6_product[15]);
+
   // OUTPUT
   always_ff @(posedge clk_proc) begin
     if (rst_proc) z_valid <= 1'b0;
     else z_valid <= s6_valid;
-    if (s6_mode == MODE_RANDOM) z_ref <= s6_usable ? s6_random : '0;
+    if (s6_mode == MODE_RANDOM) z_ref <= s6_usable ? random_value : '0;
     else if (s6_mode != MODE_SINE) z_ref <= '0;
     else if (s6_negate) z_ref <= -table_data;
     else z_ref <= table_data;

@@ -45,12 +45,10 @@ module stimulus_gen (
   logic        restart_pending;
   logic [15:0] restarts;
   logic [2:0]  cadence;
-  logic [15:0] seed_white;             // white value of sample 0
-  logic [31:0] seed_next;              // state after the second step
-  logic [31:0] seed_word, seed_state;
+  logic [31:0] seed_first;             // state after the first step
+  logic [31:0] seed_word;
 
   assign seed_word = reg_wdata != '0 ? reg_wdata : SEED_DEFAULT;
-  assign seed_state = xorshift(seed_word);
 
   logic write;
   logic emit;
@@ -71,8 +69,7 @@ module stimulus_gen (
       seed_setting <= '0;
       shape_setting <= '0;
       restart_pending <= 1'b0;
-      seed_white <= 16'(xorshift(SEED_DEFAULT) >> 16);
-      seed_next <= xorshift(xorshift(SEED_DEFAULT));
+      seed_first <= xorshift(SEED_DEFAULT);
     end else begin
       if (load) restart_pending <= 1'b0;
       if (write && reg_addr <= 6'h05) restart_pending <= 1'b1;
@@ -84,8 +81,7 @@ module stimulus_gen (
           6'h03: phase_setting <= reg_wdata;
           6'h04: begin
             seed_setting <= reg_wdata;
-            seed_white <= seed_state[31:16];
-            seed_next <= xorshift(seed_state);
+            seed_first <= xorshift(seed_word);
           end
           6'h05: shape_setting <= reg_wdata[7:0];
           default: ;
@@ -157,50 +153,61 @@ module stimulus_gen (
   // RANDOM SOURCE
   // The filter runs one sample ahead of the emission. Before sample n goes
   // out, random_state holds x(n+2) and first_section holds y1(n), so the
-  // emitting cycle only finishes y2(n). The first two xorshift steps are
-  // taken when SEED is written, because a restart can follow by one cycle.
+  // emitting cycle only finishes y2(n). The first xorshift step is taken
+  // when SEED is written, because a restart can follow by one cycle, and the
+  // second one at the restart through the running step.
   logic [31:0]        random_state;
   logic signed [23:0] first_section, second_section, second_output;
   logic [3:0]         shift, gain_output;
   logic [3:0]         gain;
+  logic [22:8]        clip_mask, clip_mask_output;  // bits of y2 that must repeat its sign
   logic               first_pending;
 
   logic signed [24:0] first_difference, second_difference;
-  logic signed [23:0] first_seed, first_next, second_next;
+  logic signed [23:0] first_next, second_next;
 
-  assign first_seed = $signed({seed_white, 8'd0}) >>> shape_setting[3:0];
   assign first_difference = 25'($signed({random_state[31:16], 8'd0})) - 25'(first_section);
   assign second_difference = 25'(first_section) - 25'(second_section);
   assign first_next = first_section + 24'(first_difference >>> shift);
   assign second_next = second_section + 24'(second_difference >>> shift);
 
+  // First filter value of a setting on a multiplier, (u << 8) >>> k as u * 2^(15 - k) >>> 7
+  logic [15:0]        seed_scale;
+  logic signed [23:0] first_seed;
+
+  assign seed_scale = 16'h8000 >> shape_setting[3:0];
+  assign first_seed = 24'((33'($signed(seed_first[31:16])) * 33'($signed({1'b0, seed_scale}))) >>> 7);
+
   always_ff @(posedge clk_proc) begin
     if (load) begin
-      random_state <= seed_next;
       first_section <= first_seed;
       second_section <= '0;
       shift <= shape_setting[3:0];
       gain <= shape_setting[7:4];
+      clip_mask <= ~(15'h7FFF >> shape_setting[7:4]);
       first_pending <= 1'b1;
     end else if (emit && stim_mode == MODE_RANDOM) begin
-      random_state <= xorshift(random_state);
       first_section <= first_next;
       second_section <= second_next;
       first_pending <= 1'b0;
     end
+    if (load || (emit && stim_mode == MODE_RANDOM))
+      random_state <= xorshift(load ? seed_first : random_state);
     if (emit) begin
       second_output <= second_next;
       gain_output <= gain;
+      clip_mask_output <= clip_mask;
     end
   end
 
-  logic signed [39:0] boosted;
-  logic signed [31:0] scaled;
+  // Gain shift and clip, sat((y2 << g) >>> 8) without a wide compare
+  logic [15:0]        boosted;
+  logic               clipped;
   logic signed [15:0] shaped;
 
-  assign boosted = 40'(second_output) <<< gain_output;
-  assign scaled = 32'(boosted >>> 8);
-  assign shaped = scaled > 32'sd32767 ? 16'sh7FFF : scaled < -32'sd32768 ? 16'sh8000 : scaled[15:0];
+  assign boosted = 16'((24'(second_output) << gain_output) >> 8);
+  assign clipped = |((second_output[22:8] ^ {15{second_output[23]}}) & clip_mask_output);
+  assign shaped = !clipped ? boosted : second_output[23] ? 16'sh8000 : 16'sh7FFF;
 
   // SAMPLE PIPELINE
   logic signed [15:0] table_data;
@@ -209,8 +216,8 @@ module stimulus_gen (
   logic        random_wave, first_wave;
   logic [15:0] amplitude_table, amplitude_wave;
   logic signed [15:0] wave;
-  logic signed [33:0] product;
-  logic signed [33:0] rounded;
+  logic signed [19:0] product;               // A * w >>> 14
+  logic signed [18:0] rounded;
 
   quarter_sine_rom sine_table_rom (
     .clk(clk_proc),
@@ -232,7 +239,8 @@ module stimulus_gen (
     end
   end
 
-  assign rounded = (product + 34'sd16384) >>> 15;
+  // (A * w + 2^14) >>> 15, with the add only over the bits it reaches
+  assign rounded = 19'((product + 20'sd1) >>> 1);
 
   always_ff @(posedge clk_proc) begin
     sine_table <= emit && stim_mode == MODE_SINE;
@@ -249,11 +257,10 @@ module stimulus_gen (
     first_wave <= first_table;
     amplitude_wave <= amplitude_table;
 
-    product <= $signed({1'b0, amplitude_wave}) * wave;
+    product <= 20'((34'($signed({1'b0, amplitude_wave})) * 34'(wave)) >>> 14);
 
-    if (rounded > 34'sd32767) dac_value <= 16'sh7FFF;
-    else if (rounded < -34'sd32768) dac_value <= 16'sh8000;
-    else dac_value <= rounded[15:0];
+    if (rounded[18:15] == {4{rounded[18]}}) dac_value <= rounded[15:0];
+    else dac_value <= rounded[18] ? 16'sh8000 : 16'sh7FFF;
   end
 
   assign history_valid = valid_wave && random_wave;
