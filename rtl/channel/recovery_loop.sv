@@ -112,7 +112,7 @@ module recovery_loop (
   logic         locked, out_of_range;
   logic [31:0]  seed_first, seed_spacing;
   logic [5:0]   seed_count;
-  logic [15:0]  gear_count;
+  logic [15:0]  gear_left;               // wide-gear edges still to run
   logic [23:0]  lock_left;                // small errors still needed for lock
   logic [15:0]  slips, acquisitions;
   logic [47:0]  phase, period_state, step;
@@ -124,6 +124,7 @@ module recovery_loop (
   logic signed [47:0] error0;
   logic signed [35:0] error1, moved1;
   logic               error_fits1, error_sign1, less_fits1, more_fits1;
+  logic               error_low_set1, moved_low_set1;           // error bits 15:0 not all clear
   logic signed [35:0] error2, proportional3, integral3;
   logic signed [39:0] correction4;
   logic [35:0]        period0, period1, period2, period3;
@@ -151,9 +152,10 @@ module recovery_loop (
   end
 
   // SEED ARITHMETIC
+  // The seed period in Q4.20 is seed_spacing[25:2], so the limits are compared on 24 bits.
   logic seed_in_range;
-  assign seed_in_range = ({seed_spacing, 4'd0} >= {6'd0, period_min, 6'd0})
-                         && ({seed_spacing, 4'd0} <= {6'd0, period_max, 6'b111111});
+  assign seed_in_range = seed_spacing[31:26] == '0 && seed_spacing[25:2] >= period_min
+                         && seed_spacing[25:2] <= period_max;
 
   // STEP DECISION
   // range_bad holds the check of the period that the next edge sees, made when that period is written.
@@ -172,11 +174,8 @@ module recovery_loop (
   assign seed_load = accept && state == SEED_SET && seed_in_range;
 
   // A loaded seed is inside the limits, because seed_in_range has just checked it.
-  always_comb begin
-    if (seed_load) range_next = 1'b0;
-    else if (period_update) range_next = outside(period_ahead[47:24], period_min, period_max);
-    else range_next = outside(period_q20, period_min, period_max);
-  end
+  assign range_next = !seed_load
+                      && outside(period_update ? period_ahead[47:24] : period_q20, period_min, period_max);
 
   assign running_next = !drop && ((running && !(accept && range_bad)) || (accept && state == SEED_ARM));
 
@@ -222,16 +221,29 @@ module recovery_loop (
     return &top || ~|top;
   endfunction
 
+  // value - span or value + span on one carry chain, as in fold_apply
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [40:0] moved_by(input logic [40:0] value, input logic down, input logic [35:0] span);
+    logic [41:0] sum;
+    sum = {value, 1'b1} + (down ? {~{5'd0, span}, 1'b1} : {5'd0, span, 1'b0});
+    return sum[41:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // STAGE 1 ARITHMETIC
   // A nonzero fold always has the sign of the error, so the error moved by one period towards zero is
   // formed beside the fold decision, and stage 2 only selects and clamps. Both directions get their own
-  // adder, because a select on the adder input made this the critical path.
+  // adder, because a select on the adder input made this the critical path. The period is below 2^36, so an
+  // error of 2^40 or more (error_big0) stays beyond both the clamp and the TIE range after the move, and the
+  // moved error is formed on 41 bits.
   logic signed [1:0] fold0;
-  logic [47:0]       less0, more0, moved0;
+  logic              error_big0;
+  logic [40:0]       less0, more0, moved0;
 
   assign fold0 = fold_of(error0, period0[35:1]);
-  assign less0 = fold_apply(error0, 2'sd1, period0);
-  assign more0 = fold_apply(error0, -2'sd1, period0);
+  assign error_big0 = !(&error0[47:40] || ~|error0[47:40]);
+  assign less0 = moved_by(error0[40:0], 1'b1, period0);
+  assign more0 = moved_by(error0[40:0], 1'b0, period0);
   assign moved0 = error0[47] ? more0 : less0;
 
   // STAGE 2 ARITHMETIC
@@ -267,21 +279,39 @@ module recovery_loop (
 
   always_ff @(posedge clk_proc) begin
     kp_shift <= wide_next ? wide_kp : narrow_kp;
-    ki_offset <= wide_next ? offset_of(wide_ki) : offset_of(narrow_ki);
+    ki_offset <= offset_of(wide_next ? wide_ki : narrow_ki);
   end
 
   // LOCK TEST
-  // The test is made on the folded error as it enters stage 2 and is carried with it as small2. The bounds
-  // are kept ready, which keeps the negation and the clamp off this path.
-  logic signed [36:0] error_wide, lock_high, lock_low;
+  // The test is made on the folded error as it enters stage 2 and is carried with it as small2. The bound
+  // is a whole number of 2^-16 samples, so only the error bits from 16 up enter the comparisons. The lower
+  // test e > -bound is written as (e >>> 16) + bound - 1 + (e[15:0] != 0) >= 0, with the last term as the
+  // carry in. That term is selected beside the error from flags formed in stage 1. A limit of 16 samples or
+  // more exceeds every clamped error.
+  logic               lock_any, low_set1;
+  logic [19:0]        lock_bound;
+  logic signed [20:0] lock_bound_less;
+  logic signed [21:0] error_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0]        lower_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic small2;
 
-  assign error_wide = 37'(folded1);
-  assign small_error = (error_wide < lock_high) && (error_wide > lock_low);
+  // ERROR_HIGH has its low bits set and ERROR_LOW clear
+  always_comb begin
+    if (fold1 == 2'sd0) low_set1 = error_fits1 ? error_low_set1 : !error_sign1;
+    else if (fold1[1]) low_set1 = more_fits1 && moved_low_set1;
+    else low_set1 = !less_fits1 || moved_low_set1;
+  end
+
+  assign error_high = 22'($signed(folded1[35:16]));
+  assign lower_sum = {error_high, 1'b1} + {22'(lock_bound_less), low_set1};
+  assign small_error = lock_any || (error_high < $signed({2'b0, lock_bound}) && !lower_sum[22]);
 
   always_ff @(posedge clk_proc) begin
-    lock_high <= (lock_limit[23:20] != 0) ? 37'sh0F_FFFF_FFFF : $signed({1'b0, lock_limit[19:0], 16'd0});
-    lock_low <= (lock_limit[23:20] != 0) ? -37'sh0F_FFFF_FFFF : -$signed({1'b0, lock_limit[19:0], 16'd0});
+    lock_any <= lock_limit[23:20] != '0;
+    lock_bound <= lock_limit[19:0];
+    lock_bound_less <= $signed({1'b0, lock_limit[19:0]}) - 21'sd1;
   end
 
   // STAGE 4 ARITHMETIC
@@ -346,7 +376,7 @@ module recovery_loop (
       locked <= 1'b0;
       out_of_range <= 1'b0;
       lock_left <= '0;
-      gear_count <= '0;
+      gear_left <= '0;
     end else begin
       if (lock_reset) locked <= 1'b0;
       else if (lock_set) locked <= 1'b1;
@@ -356,22 +386,22 @@ module recovery_loop (
 
       if (arm) begin
         lock_left <= lock_count;
-        gear_count <= '0;
+        gear_left <= wide_edges;
       end else if (advance[8]) begin
         if (valid2) begin
           if (state != NARROW || !small2) lock_left <= lock_count;
           else if (lock_left != '0) lock_left <= lock_left - 1'b1;
         end
-        if (state == WIDE) gear_count <= gear_count + 1'b1;
+        if (state == WIDE) gear_left <= gear_left - 1'b1;
       end
     end
   end
 
   // gear_last is the gear test of the count that the next edge sees, so that edge changes gear
   always_ff @(posedge clk_proc) begin
-    if (arm) gear_last <= wide_edges <= 16'd1;
-    else if (advance[8] && state == WIDE) gear_last <= 17'(gear_count) + 17'd2 >= 17'(wide_edges);
-    else gear_last <= 17'(gear_count) + 17'd1 >= 17'(wide_edges);
+    if (arm) gear_last <= wide_edges[15:1] == '0;
+    else if (advance[8] && state == WIDE) gear_last <= gear_left[15:2] == '0 && gear_left[1:0] != 2'd3;
+    else gear_last <= gear_left[15:1] == '0;
   end
 
   // pipeline valids, jump counters and host counters
@@ -432,9 +462,8 @@ module recovery_loop (
     end
 
     if (accept && state == SEED_SET) step <= {12'd0, seed_spacing[25:0], 10'd0};
-    if (accept && state == SEED_ARM) phase <= {edge_stamp, 16'd0} + step;
-
-    if (advance[0]) phase <= phase + step;
+    // the seed start shares the adder of the running phase
+    if (arm || advance[0]) phase <= (arm ? {edge_stamp, 16'd0} : phase) + step;
 
     // The stage 4 integral term is kept only as its sum with the period, so the range check of the next
     // period needs no adder. Nothing reads the sum before valid4, so a seed load does not update it.
@@ -475,8 +504,10 @@ module recovery_loop (
       error_fits1 <= fits(error0[47:35]);
       error_sign1 <= error0[47];
       moved1 <= moved0[35:0];
-      less_fits1 <= fits(less0[47:35]);
-      more_fits1 <= fits(more0[47:35]);
+      error_low_set1 <= |error0[15:0];
+      moved_low_set1 <= |moved0[15:0];
+      less_fits1 <= !error_big0 && (&less0[40:35] || ~|less0[40:35]);
+      more_fits1 <= !error_big0 && (&more0[40:35] || ~|more0[40:35]);
     end
     if (advance[7]) period1 <= period0;
 
@@ -521,7 +552,7 @@ module recovery_loop (
       ok0 <= accept && locked && !range_bad;
     end
 
-    folded_out1 <= (fold0 == 2'sd0) ? error0[47:16] : moved0[47:16];
+    folded_out1 <= (fold0 == 2'sd0 || error_big0) ? error0[47:16] : 32'($signed(moved0[40:16]));
     fold_out1 <= fold0;
     period_out1 <= period0;
     phase1 <= phase0;

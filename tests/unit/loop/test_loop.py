@@ -160,3 +160,29 @@ def test_drift_out_of_range(image):
     times = np.round((3.0 + np.cumsum(period)) * 65536).astype(np.int64) & 0xFFFFFFFF
     expected, status = compare(image, "drift", *edges_only(times), seed=6)
     assert status["out_of_range"] == 1 and expected["chan_ok"][-1] == 0 and expected["chan_ok"].any()
+
+
+NARROWING_FAULTS = {
+    "exact": None,
+    "no_carry_in": ("|error[15:0]}", "1'b0}"),
+    "clamp_from_48_bits": ("assign big = !(&raw[47:40] || ~|raw[47:40]);", "assign big = 1'b0;"),
+}
+
+
+@pytest.mark.parametrize("variant", NARROWING_FAULTS)
+def test_narrowed_comparisons_proved(variant):
+    """The lock test on error bits 16 up and the moved error on 41 bits equal their wide forms for every input."""
+    source = (HERE / "recovery_narrowing.sv").read_text()
+    fault = NARROWING_FAULTS[variant]
+    if fault:
+        assert source.count(fault[0]) == 1, fault[0]
+        source = source.replace(*fault)
+    BUILD.mkdir(parents=True, exist_ok=True)
+    target = BUILD / f"recovery_narrowing_{variant}.sv"
+    target.write_text(source)
+    result = subprocess.run([tool("yosys"), "-p", f"read_slang {target} --top recovery_narrowing; proc; flatten; "
+                             "opt; sat -prove same 1"], capture_output=True, text=True, timeout=600)
+    proved = "SAT proof finished - no model found: SUCCESS!" in result.stdout
+    failed = "SAT proof finished - model found: FAIL!" in result.stdout
+    assert proved or failed, result.stdout[-2000:] + result.stderr
+    assert proved == (fault is None), result.stdout[-2000:]
