@@ -70,7 +70,7 @@ module cross_accumulator #(
   logic        decision_restart;
   logic        length_one;                               // avg_frames is 0 or 1
   logic        length_two;
-  logic [15:0] length_rest;                              // frames after the first
+  logic [15:0] length_all;
   logic [4:0]  length_shift;
 
   always_ff @(posedge clk_proc) begin
@@ -82,9 +82,9 @@ module cross_accumulator #(
       decision_restart <= acc_restart;
     end
     decision_tag <= keep_tag;
-    length_one <= avg_frames <= 16'd1;
+    length_one <= avg_frames[15:1] == '0;
     length_two <= avg_frames == 16'd2;
-    length_rest <= (avg_frames == 0) ? 16'd0 : avg_frames - 16'd1;
+    length_all <= avg_frames;
     length_shift <= bit_length((avg_frames == 0) ? 16'd1 : avg_frames);
   end
 
@@ -135,7 +135,7 @@ module cross_accumulator #(
   // beside the countdown, so a restart only selects between two flags.
 
   logic        open;                                     // an average has frames planned
-  logic [15:0] remaining;                                // kept frames the open average still needs
+  logic [15:0] remaining;                                // kept frames the open average still needs, plus one
   logic        remaining_one;
   logic [4:0]  planner_shift;
   logic        result_planned;
@@ -162,8 +162,8 @@ module cross_accumulator #(
       open <= 0;
     end
     if (push) begin
-      remaining <= push_first ? length_rest : remaining - 16'd1;
-      remaining_one <= push_first ? length_two : remaining == 16'd2;
+      remaining <= push_first ? length_all : remaining - 16'd1;
+      remaining_one <= push_first ? length_two : remaining == 16'd3;
       planner_shift <= push_shift;
     end
   end
@@ -221,20 +221,23 @@ module cross_accumulator #(
   // PRODUCT PIPELINE
 
   logic [4:0]          stage_valid;
-  logic [4:0]          stage_first;
+  logic [3:0]          stage_first;
   logic [4:0]          stage_swap;
   logic [BIN_BITS-1:0] stage_address [5];
-  logic [4:0]          stage_shift [1:3];
+  logic [4:0]          stage_shift [1:2];
+  logic [3:0]          s3_shift;                         // s - 1
 
   logic signed [17:0]  s1_x_re, s1_x_im, s1_j_re, s1_j_im;
-  logic signed [35:0]  s2_rr, s2_ii, s2_ir, s2_ri, s2_xr, s2_xi;
-  logic signed [36:0]  s3_cross_re, s3_cross_im, s3_power;
-  logic signed [35:0]  s4_cross_re, s4_cross_im, s4_power;
-  logic [2:0]          s4_round;
+  logic signed [35:0]  s2_rr, s2_ii, s2_ir, s2_ri;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0]  s2_xr, s2_xi;                     // squares, bit 35 always clear
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [36:0]  s3_cross_re, s3_cross_im;
+  logic [35:0]         s3_power;
+  logic signed [36:0]  s4_cross_re, s4_cross_im;         // shifted by s - 1, round bit at 0
+  logic [35:0]         s4_power;
   logic signed [35:0]  s5_cross_re, s5_cross_im, s5_power;
-  logic [5:0]          round_bit;
-
-  assign round_bit = 6'(stage_shift[3]) - 6'd1;
+  logic [2:0]          s5_round;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -242,14 +245,14 @@ module cross_accumulator #(
     end else begin
       stage_valid <= {stage_valid[3:0], bin_active};
     end
-    stage_first <= {stage_first[3:0], current_first};
+    stage_first <= {stage_first[2:0], current_first};
     stage_swap <= {stage_swap[3:0], bin_swap};
     stage_address[0] <= bin_index;
     for (int i = 1; i < 5; i++)
       stage_address[i] <= stage_address[i - 1];
     stage_shift[1] <= current_shift;
     stage_shift[2] <= stage_shift[1];
-    stage_shift[3] <= stage_shift[2];
+    s3_shift <= 4'(stage_shift[2] - 5'd1);
 
     s1_x_re <= x_re;
     s1_x_im <= x_im;
@@ -265,17 +268,18 @@ module cross_accumulator #(
 
     s3_cross_re <= 37'(s2_rr) + 37'(s2_ii);
     s3_cross_im <= 37'(s2_ir) - 37'(s2_ri);
-    s3_power <= 37'(s2_xr) + 37'(s2_xi);
+    // a square is at most 2^34, so the power is an unsigned 36-bit sum
+    s3_power <= 36'(s2_xr[34:0]) + 36'(s2_xi[34:0]);
 
-    // shift is 1 .. 16, so the rounding bit always exists
-    s4_cross_re <= 36'(s3_cross_re >>> stage_shift[3]);
-    s4_cross_im <= 36'(s3_cross_im >>> stage_shift[3]);
-    s4_power <= 36'(s3_power >>> stage_shift[3]);
-    s4_round <= {s3_power[round_bit], s3_cross_im[round_bit], s3_cross_re[round_bit]};
+    // s is 1 .. 16, so the shifters take s - 1 on four bits and the rounding bit drops out at bit 0
+    s4_cross_re <= s3_cross_re >>> s3_shift;
+    s4_cross_im <= s3_cross_im >>> s3_shift;
+    s4_power <= s3_power >> s3_shift;
 
-    s5_cross_re <= s4_cross_re + 36'(s4_round[0]);
-    s5_cross_im <= s4_cross_im + 36'(s4_round[1]);
-    s5_power <= s4_power + 36'(s4_round[2]);
+    s5_cross_re <= s4_cross_re[36:1];
+    s5_cross_im <= s4_cross_im[36:1];
+    s5_power <= {1'b0, s4_power[35:1]};
+    s5_round <= {s4_power[0], s4_cross_im[0], s4_cross_re[0]};
   end
 
   // BUFFERS
@@ -288,12 +292,19 @@ module cross_accumulator #(
   logic [WORD_WIDTH-1:0] b_rdata [2];
   logic [WORD_WIDTH-1:0] old_word;
   logic [WORD_WIDTH-1:0] new_word;
-  logic signed [35:0]    old_cross_re, old_cross_im, old_power;
 
-  assign old_cross_re = stage_first[4] ? 36'sd0 : old_word[35:0];
-  assign old_cross_im = stage_first[4] ? 36'sd0 : old_word[71:36];
-  assign old_power = stage_first[4] ? 36'sd0 : old_word[107:72];
-  assign new_word = {old_power + s5_power, old_cross_im + s5_cross_im, old_cross_re + s5_cross_re};
+  // The rounding bit enters as the carry in of the field's add, below a constant 1.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [35:0] field_sum(input logic [35:0] old, input logic [35:0] term, input logic round);
+    logic [36:0] sum;
+    sum = {old, 1'b1} + {term, round};
+    return sum[36:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign new_word = {field_sum(old_word[107:72], s5_power, s5_round[2]),
+                     field_sum(old_word[71:36], s5_cross_im, s5_round[1]),
+                     field_sum(old_word[35:0], s5_cross_re, s5_round[0])};
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_buffer
     logic writing;
@@ -314,9 +325,13 @@ module cross_accumulator #(
     );
   end
 
+  // A first frame ignores the old word, which the register clears with its synchronous reset.
   always_ff @(posedge clk_proc) begin
     old_select <= write_buffer;
-    old_word <= b_rdata[old_select];
+    if (stage_first[3])
+      old_word <= '0;
+    else
+      old_word <= old_select ? b_rdata[1] : b_rdata[0];
   end
 
   // SWAP
@@ -347,12 +362,18 @@ module cross_accumulator #(
   // HOLD AND COUNTERS
 
   logic last_in_flight;
+  logic dropped_both, dropped_one;
+
+  assign dropped_both = (drop_hold || drop_full) && start && head_stale;
+  assign dropped_one = (drop_hold || drop_full) != (start && head_stale);
+
+  // entries below the fill level, as a mask
+  logic [QUEUE_DEPTH-1:0] queue_held;
 
   always_comb begin
-    last_in_flight = (frame_active && frame_last) || |(stage_valid & stage_swap);
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (3'(i) < queue_fill && queue_last[i])
-        last_in_flight = 1;
+      queue_held[i] = queue_fill > 3'(i);
+    last_in_flight = (frame_active && frame_last) || |(stage_valid & stage_swap) || |(queue_held & queue_last);
   end
 
   always_ff @(posedge clk_proc) begin
@@ -362,7 +383,7 @@ module cross_accumulator #(
       queue_overflow <= 0;
     end else begin
       spectrum_hold_ack <= spectrum_hold && result_valid && !last_in_flight;
-      dropped_frames <= dropped_frames + 16'(drop_hold || drop_full) + 16'(start && head_stale);
+      dropped_frames <= dropped_frames + {14'd0, dropped_both, dropped_one};
       if (drop_full)
         queue_overflow <= 1;
     end
@@ -390,8 +411,8 @@ module cross_accumulator #(
     host_buffer <= !write_buffer;
     xfer_seq <= result_seq;
     host_seq <= result_seq;
-    {xfer_rd_power, xfer_rd_cross_im, xfer_rd_cross_re} <= a_rdata[xfer_buffer];
-    {host_rd_power, host_rd_cross_im, host_rd_cross_re} <= b_rdata[host_buffer];
+    {xfer_rd_power, xfer_rd_cross_im, xfer_rd_cross_re} <= xfer_buffer ? a_rdata[1] : a_rdata[0];
+    {host_rd_power, host_rd_cross_im, host_rd_cross_re} <= host_buffer ? b_rdata[1] : b_rdata[0];
     xfer_rd_seq <= xfer_seq;
     host_rd_seq <= host_seq;
   end
