@@ -224,12 +224,27 @@ module lane_framer #(
   end
 
   // ARM
+  // An armed channel never becomes ready in the same cycle, and neither does one that aborts. The arm test
+  // therefore looks only at the ready, unready and running cases, which keeps the start comparison and the
+  // abort decision out of it. In a cycle that arms, aborted_next equals aborted for the same reason.
+  logic [1:0] ready_next, finishing;
+
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      finishing[c] = state[c] == RUNNING && z_valid[c] && z_ok[c] && count[c] == LAST;
+      case (state[c])
+        UNREADY: ready_next[c] = z_valid[c] && z_ok[c];
+        READY: ready_next[c] = !z_valid[c] || z_ok[c];
+        RUNNING: ready_next[c] = finishing[c];
+        default: ready_next[c] = 1'b0;
+      endcase
+    end
+
     if (became_ready[1]) last_ready_next = 1'b1;
     else if (became_ready[0]) last_ready_next = 1'b0;
     else last_ready_next = last_ready;
 
-    arm = enable && !restart && decided_next && state_next[0] == READY && state_next[1] == READY;
+    arm = enable && !restart && &ready_next && (decided || (&(done | finishing) && monitor_valid));
   end
 
   // The start index is formed in the cycle after the arm, from the ready times that no longer change then. No
@@ -272,7 +287,7 @@ module lane_framer #(
         done <= '0;
         decided <= 1'b0;
         aborted <= 1'b0;
-        arm_abort_gap <= aborted_next;
+        arm_abort_gap <= aborted;
         start_valid <= 1'b0;
         pair_tag <= tag;
         tag <= tag + 1'b1;
