@@ -43,9 +43,7 @@ module edge_reference (
   logic               s0_valid, s0_anchor, s0_clear, s0_ok;
   logic signed [19:0] s0_tie;              // tie[23:4]
   logic [28:0]        s0_time;             // ideal_time[39:11]
-  logic [15:0]        s0_anchor_index;
-  logic [34:0]        s0_anchor_phase, s0_anchor_step;
-  logic [1:0]         s0_anchor_mode;
+  logic [34:0]        s0_anchor_phase;
 
   logic               history_write, history_start;
   logic signed [15:0] history_sample;
@@ -67,10 +65,7 @@ module edge_reference (
     s0_ok <= chan_ok;
     s0_tie <= tie[23:4];
     s0_time <= ideal_time[39:11];
-    s0_anchor_index <= anchor_index;
     s0_anchor_phase <= anchor_phase;
-    s0_anchor_step <= anchor_step;
-    s0_anchor_mode <= anchor_mode;
   end
 
   // HISTORY RAM
@@ -111,19 +106,17 @@ module edge_reference (
   // TIME STEP AND TIE WORD
   // The ideal time is cut to 2^-13 sample. Only the low 17 bits of each step
   // go through the multipliers, straight from the subtraction, and the coarse
-  // part of a long step is added later in whole chunks of 16 samples.
+  // part of a long step is added later in whole chunks of 16 samples. An
+  // anchor sets the time base, step and mode at the input, one cycle ahead of
+  // its own token, so the edge of the same cycle already sees them.
   logic [28:0]        previous;
-  logic [34:0]        step_now, step_edge;
+  logic [34:0]        step_now;
   logic [1:0]         mode_now;
-  logic [28:0]        time_base, delta;
-  logic [16:0]        delta_low;
+  logic [28:0]        delta;
   logic               tie_overflow;
   logic signed [15:0] tie_word;
 
-  assign time_base = s0_anchor ? {s0_anchor_index, 13'd0} : previous;
-  assign delta = s0_time - time_base;
-  assign delta_low = s0_valid ? delta[16:0] : '0;
-  assign step_edge = s0_anchor ? s0_anchor_step : step_now;
+  assign delta = s0_time - previous;
   assign tie_overflow = s0_tie[19:15] != {5{s0_tie[19]}};
   assign tie_word = !tie_overflow ? s0_tie[15:0] : s0_tie[19] ? 16'sh8000 : 16'sh7FFF;
 
@@ -146,22 +139,28 @@ module edge_reference (
       s1_token <= 1'b0;
       tie_saturated <= 1'b0;
     end else begin
-      if (s0_valid) previous <= s0_time;
-      else if (s0_anchor) previous <= time_base;
-      if (s0_anchor) begin
-        step_now <= s0_anchor_step;
-        mode_now <= s0_anchor_mode;
+      if (anchor) previous <= {anchor_index, 13'd0};
+      else if (s0_valid) previous <= s0_time;
+      if (anchor) begin
+        step_now <= anchor_step;
+        mode_now <= anchor_mode;
       end
       s1_valid <= s0_valid;
       s1_token <= s0_anchor;
       tie_saturated <= (tie_saturated && !s0_clear) || (s0_valid && tie_overflow);
     end
-    s1_product_low <= step_edge[17:0] * delta_low;
-    s1_product_high <= 31'(step_edge[34:18] * delta_low);
-    s1_delta_high <= s0_valid ? delta[28:17] : '0;
+    if (s0_valid) begin
+      s1_product_low <= step_now[17:0] * delta[16:0];
+      s1_product_high <= 31'(step_now[34:18] * delta[16:0]);
+      s1_delta_high <= delta[28:17];
+    end else begin
+      s1_product_low <= '0;
+      s1_product_high <= '0;
+      s1_delta_high <= '0;
+    end
     s1_token_phase <= s0_anchor_phase;
-    s1_step <= step_edge[31:0];
-    s1_mode <= s0_anchor ? s0_anchor_mode : mode_now;
+    s1_step <= step_now[31:0];
+    s1_mode <= mode_now;
     s1_ok <= s0_ok;
     s1_tie <= tie_word;
     s1_time <= s0_time[28:13];
