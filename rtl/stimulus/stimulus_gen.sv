@@ -72,7 +72,7 @@ module stimulus_gen (
       seed_first <= xorshift(SEED_DEFAULT);
     end else begin
       if (load) restart_pending <= 1'b0;
-      if (write && reg_addr <= 6'h05) restart_pending <= 1'b1;
+      if (write && reg_addr[5:3] == '0 && reg_addr[2:1] != 2'b11) restart_pending <= 1'b1;
       if (write)
         case (reg_addr)
           6'h00: control <= reg_wdata[1:0];
