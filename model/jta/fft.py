@@ -8,6 +8,12 @@ DATA_BITS = 18
 TWIDDLE_FRACTION = 16
 ROTATOR_FRACTION = 13
 
+# RANGE OF THE TRANSFORM
+TIE_BITS = 11                               # TIE clipped to +-1024 LSB
+REFERENCE_SHIFT = 16 - TIE_BITS             # reference keeps its top 11 bits, jammed
+INPUT_SHIFT = DATA_BITS - 1 - TIE_BITS      # 11-bit words enter the 18-bit datapath shifted by 6
+WINDOW_SHIFT = 1
+
 # W16 ROTATOR CONSTANTS
 ROTATOR_COS = math.floor(math.cos(math.pi / 8) * (1 << ROTATOR_FRACTION) + 0.5)       # 7568
 ROTATOR_SIN = math.floor(math.sin(math.pi / 8) * (1 << ROTATOR_FRACTION) + 0.5)       # 3135
@@ -18,7 +24,6 @@ NONE = 0
 MINUS_J = 1
 W16 = 2
 GENERAL = 3
-W16_MULTIPLIER = 4      # W16 on the general twiddle datapath, after rank 1
 
 
 def bit_reverse(values, bits):
@@ -75,7 +80,7 @@ def rank_rotation(rank, log2n):
     if position in (0, 2):
         return MINUS_J, 0
     if position == 1:
-        return (W16_MULTIPLIER, 16) if rank == 1 else (W16, 0)
+        return W16, 0
     remaining = log2n - start
     return GENERAL, 1 << remaining
 
@@ -89,7 +94,7 @@ def rotation_exponent(kind, rank, log2n, positions):
     low = log2n - 1 - rank
     if kind == MINUS_J:
         return position_bit(positions, low) & position_bit(positions, low - 1)
-    if kind in (W16, W16_MULTIPLIER):
+    if kind == W16:
         start = rank - 1
         group = min(4, log2n - start)
         k1a = position_bit(positions, low + 1) + 2 * position_bit(positions, low)
@@ -137,10 +142,8 @@ def rotate_w16(re, im, exponent):
 
 def rotate_general(re, im, exponent, size):
     c, s = twiddle_values(exponent, size)
-    pair = saturate_array(re + im, DATA_BITS)
-    shared = c * pair
-    out_re = wrap_signed_array(jam_shift(shared - im * (c - s), TWIDDLE_FRACTION), DATA_BITS)
-    out_im = wrap_signed_array(jam_shift(shared - re * (c + s), TWIDDLE_FRACTION), DATA_BITS)
+    out_re = wrap_signed_array(jam_shift(re * c + im * s, TWIDDLE_FRACTION), DATA_BITS)
+    out_im = wrap_signed_array(jam_shift(im * c - re * s, TWIDDLE_FRACTION), DATA_BITS)
     return out_re, out_im
 
 
@@ -154,10 +157,11 @@ class FftEngine:
         self.size = 1 << log2n
 
     def transform(self, z_re, z_im):
-        """Fixed-point FFT of frames (shape frames x N) without window. Returns Z in natural bin order."""
+        """Fixed-point FFT of conditioned frames (shape frames x N) without window. Returns Z in natural bin
+        order."""
         size, log2n = self.size, self.log2n
-        re = np.asarray(z_re, dtype=np.int64).reshape(-1, size) << 1
-        im = np.asarray(z_im, dtype=np.int64).reshape(-1, size) << 1
+        re = np.asarray(z_re, dtype=np.int64).reshape(-1, size) << INPUT_SHIFT
+        im = np.asarray(z_im, dtype=np.int64).reshape(-1, size) << INPUT_SHIFT
         frames = re.shape[0]
         positions = np.arange(size, dtype=np.int64)
         for rank in range(log2n):
@@ -174,7 +178,7 @@ class FftEngine:
                 re, im = rotate_minus_j(re, im, exponent)
             elif kind == W16:
                 re, im = rotate_w16(re, im, exponent)
-            elif kind in (GENERAL, W16_MULTIPLIER):
+            elif kind == GENERAL:
                 re, im = rotate_general(re, im, exponent, twiddle_size)
         order = bit_reverse(positions, log2n)
         natural_re = np.empty_like(re)
@@ -203,7 +207,7 @@ class FftEngine:
         in_re = np.asarray(in_re[:count], dtype=np.int64)
         in_im = np.asarray(in_im[:count], dtype=np.int64)
         tags = np.asarray(in_tag[:count], dtype=np.int64).reshape(frames, size)[:, 0]
-        natural_re, natural_im = self.transform(in_re, in_im)
+        natural_re, natural_im = self.transform(*condition(in_re, in_im))
         x_re, x_im, j_re, j_im = self.separate(natural_re, natural_im)
         quarter = size // 4
         index = np.tile(np.arange(1, quarter + 1) % quarter, frames)
@@ -224,11 +228,19 @@ class FftEngine:
         return records
 
 
+def condition(tie, reference):
+    """Input words of the transform: TIE clipped to TIE_BITS, reference jammed to its top TIE_BITS."""
+    top = (1 << (TIE_BITS - 1)) - 1
+    tie = np.clip(np.asarray(tie, dtype=np.int64), -top - 1, top)
+    reference = jam_shift(np.asarray(reference, dtype=np.int64), REFERENCE_SHIFT)
+    return tie, reference
+
+
 def hann(values):
-    """Hann window as the convolution (2 U[k] - U[k-1] - U[k+1]) / 4 over k = 1 .. N/4."""
+    """Hann window as the convolution (2 U[k] - U[k-1] - U[k+1]) / 2 over k = 1 .. N/4."""
     centre = values[:, 1:-1]
     taps = 2 * centre - (values[:, :-2] + values[:, 2:])
-    return saturate_array(jam_shift(taps, 2), DATA_BITS)
+    return saturate_array(jam_shift(taps, WINDOW_SHIFT), DATA_BITS)
 
 
 def hann_window(log2n):
@@ -237,5 +249,56 @@ def hann_window(log2n):
 
 
 def output_scale(log2n):
-    """X and J leave the engine as the DFT of the windowed input divided by this."""
-    return 2.0 ** (log2n - 2)
+    """X leaves the engine as the DFT of the windowed TIE word divided by this."""
+    return 2.0 ** (log2n - 3 - INPUT_SHIFT + WINDOW_SHIFT)
+
+
+def reference_scale(log2n):
+    """J leaves the engine as the DFT of the windowed reference word divided by this."""
+    return output_scale(log2n) * 2.0 ** REFERENCE_SHIFT
+
+
+# ROUNDING NOISE
+LSB_PS = 1e12 / 160e6 / 4096
+
+
+def rounding_noise(log2n=12, frames=32, seed=1):
+    """Rounding noise of X against a double-precision FFT of the same TIE, as white TIE in ps rms per edge, and
+    the mean error in LSB of X, for each stimulus mode.
+
+    The TIE carries 2 LSB rms of white noise per edge, and in sinusoidal and random mode 205 ps (134 LSB) of
+    jitter at full scale with the full-scale reference."""
+    engine = FftEngine(log2n)
+    size = engine.size
+    rng = np.random.default_rng(seed)
+    n = np.arange(size)
+    window = hann_window(log2n)
+    results = {}
+    for mode in ("off", "sinusoidal", "random"):
+        errors = []
+        for _ in range(frames):
+            tie = rng.normal(0, 2.0, size)
+            if mode == "sinusoidal":
+                phase = 2 * np.pi * rng.uniform(10, size / 4 - 10) * n / size + rng.uniform(0, 2 * np.pi)
+                reference = np.floor(32767 * np.sin(phase) + 0.5)
+                tie = tie + 134 * np.sin(phase + rng.uniform(0, 2 * np.pi))
+            elif mode == "random":
+                reference = np.clip(np.round(rng.normal(0, 8000, size)), -32768, 32767)
+                tie = tie + reference * 134 / 32767
+            else:
+                reference = np.zeros(size)
+            tie = np.floor(tie + 0.5).astype(np.int64)
+            out = engine.process(tie, reference.astype(np.int64), np.zeros(size, dtype=np.int64))
+            exact = np.fft.fft(tie * window)[1:size // 4 + 1]
+            errors.append((out["x_re"] + 1j * out["x_im"]) * output_scale(log2n) - exact)
+        errors = np.concatenate(errors)
+        sigma = np.sqrt(np.mean(np.abs(errors) ** 2) / np.sum(window ** 2))
+        results[mode] = (sigma * LSB_PS, abs(errors.mean()) / output_scale(log2n))
+    return results
+
+
+if __name__ == "__main__":
+    for log2n in (8, 12):
+        for mode, (noise, mean) in rounding_noise(log2n).items():
+            print(f"N = {1 << log2n:5d} {mode:10s} rounding noise {noise:.3f} ps rms per edge, "
+                  f"mean error {mean:.4f} LSB of X")

@@ -31,19 +31,27 @@ module fft_engine #(
   // ROTATION KINDS
   localparam int NONE = 0;
   localparam int MINUS_J = 1;
-  localparam int W16 = 2;                 // one multiplier and one shift-add product
-  localparam int GENERAL = 3;
-  localparam int W16_MULTIPLIER = 4;      // Q1.16 table on the twiddle datapath, after rank 1
-  localparam int W16_DSP = 5;             // two multipliers, after rank 5
+  localparam int W16 = 2;                 // two multipliers and a constant table
+  localparam int GENERAL = 3;             // two multipliers and an octant table
 
   function automatic int rotation_after(input int rank);
     if (rank == L - 1)
       return NONE;
     case (rank % 4)
       0, 2: return MINUS_J;
-      1: return rank == 1 ? W16_MULTIPLIER : rank == 5 ? W16_DSP : W16;
+      1: return W16;
       default: return GENERAL;
     endcase
+  endfunction
+
+  // RANGE OF THE TRANSFORM
+  // The words enter as 11-bit TIE and reference shifted up by 6. Ranks 0 and 1 come before the first rotation
+  // that rounds, and each halves exactly, so their words keep 5 and 4 zero LSBs, which they do not store.
+  localparam int TIE_BITS = 11;
+  localparam int INPUT_SHIFT = 17 - TIE_BITS;
+
+  function automatic int zero_bits(input int rank);
+    return rank < 2 ? INPUT_SHIFT - 1 - rank : 0;
   endfunction
 
   generate
@@ -57,10 +65,10 @@ module fft_engine #(
   // the loop accepts (3.9375 samples): 5 words and N/64 words, rounded up to whole LUT RAM blocks.
   localparam int FIFO_DEPTH = ((1 << L) / 64 + 5 + 15) / 16 * 16;
 
-  logic               paced_valid, frame_taken, frame_cut;
-  logic signed [15:0] paced_re, paced_im;
+  logic                        paced_valid, frame_taken, frame_cut;
+  logic signed [TIE_BITS-1:0]  paced_re, paced_im;
 
-  fft_input #(.LOG2N(L), .DEPTH(FIFO_DEPTH)) u_input (
+  fft_input #(.LOG2N(L), .DEPTH(FIFO_DEPTH), .WIDTH(TIE_BITS)) u_input (
     .clk         (clk_proc),
     .rst         (rst_proc),
     .in_valid    (fft_in_valid),
@@ -101,7 +109,6 @@ module fft_engine #(
   end
 
   // INPUT REGISTER
-  // The samples enter the transform doubled, which with one halving per rank scales Z by 2 / N.
   logic               stage_valid [L+1];
   logic signed [17:0] stage_re [L+1];
   logic signed [17:0] stage_im [L+1];
@@ -111,8 +118,8 @@ module fft_engine #(
       stage_valid[0] <= 1'b0;
     else
       stage_valid[0] <= paced_valid;
-    stage_re[0] <= 18'(paced_re) <<< 1;
-    stage_im[0] <= 18'(paced_im) <<< 1;
+    stage_re[0] <= 18'(paced_re) <<< INPUT_SHIFT;
+    stage_im[0] <= 18'(paced_im) <<< INPUT_SHIFT;
   end
 
   // RANKS AND ROTATIONS
@@ -120,23 +127,34 @@ module fft_engine #(
 
   generate
     for (genvar rank = 0; rank < L; rank++) begin : g_rank
-      logic               rank_valid;
-      logic signed [17:0] rank_re, rank_im;
+      localparam int ZEROS = zero_bits(rank);
+
+      logic                     rank_valid;
+      logic signed [17-ZEROS:0] rank_words_re, rank_words_im;
+      logic signed [17:0]       rank_re, rank_im;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [L-1:0]       rank_position;      // unused ahead of a -j, which the next rank applies
+      logic [L-1:0]             rank_position;      // unused ahead of a -j, which the next rank applies
       /* verilator lint_on UNUSEDSIGNAL */
 
-      fft_rank #(.LOG2N(L), .RANK(rank), .ROTATE(rank > 0 && rotation_after(rank - 1) == MINUS_J)) u_rank (
+      fft_rank #(
+        .LOG2N  (L),
+        .RANK   (rank),
+        .WIDTH  (18 - ZEROS),
+        .ROTATE (rank > 0 && rotation_after(rank - 1) == MINUS_J)
+      ) u_rank (
         .clk          (clk_proc),
         .rst          (rst_proc),
         .in_valid     (stage_valid[rank]),
-        .in_re        (stage_re[rank]),
-        .in_im        (stage_im[rank]),
+        .in_re        (stage_re[rank][17:ZEROS]),
+        .in_im        (stage_im[rank][17:ZEROS]),
         .out_valid    (rank_valid),
-        .out_re       (rank_re),
-        .out_im       (rank_im),
+        .out_re       (rank_words_re),
+        .out_im       (rank_words_im),
         .out_position (rank_position)
       );
+
+      assign rank_re = 18'(rank_words_re) <<< ZEROS;
+      assign rank_im = 18'(rank_words_im) <<< ZEROS;
 
       if (rotation_after(rank) == MINUS_J) begin : g_minus_j
         // The next rank applies -j to its input.
@@ -145,30 +163,6 @@ module fft_engine #(
         assign stage_im[rank+1] = rank_im;
       end else if (rotation_after(rank) == W16) begin : g_w16
         fft_rotate_w16 #(.LOG2N(L), .RANK(rank)) u_rotate (
-          .clk         (clk_proc),
-          .rst         (rst_proc),
-          .in_valid    (rank_valid),
-          .in_re       (rank_re),
-          .in_im       (rank_im),
-          .in_position (rank_position),
-          .out_valid   (stage_valid[rank+1]),
-          .out_re      (stage_re[rank+1]),
-          .out_im      (stage_im[rank+1])
-        );
-      end else if (rotation_after(rank) == W16_DSP) begin : g_w16_dsp
-        fft_rotate_w16_dsp #(.LOG2N(L), .RANK(rank)) u_rotate (
-          .clk         (clk_proc),
-          .rst         (rst_proc),
-          .in_valid    (rank_valid),
-          .in_re       (rank_re),
-          .in_im       (rank_im),
-          .in_position (rank_position),
-          .out_valid   (stage_valid[rank+1]),
-          .out_re      (stage_re[rank+1]),
-          .out_im      (stage_im[rank+1])
-        );
-      end else if (rotation_after(rank) == W16_MULTIPLIER) begin : g_w16_multiplier
-        fft_twiddle #(.LOG2N(L), .RANK(rank), .W16(1'b1)) u_rotate (
           .clk         (clk_proc),
           .rst         (rst_proc),
           .in_valid    (rank_valid),

@@ -1,7 +1,8 @@
 // Input FIFO that paces the samples to one every two cycles and drops a frame that overflows it.
 module fft_input #(
   parameter int LOG2N = 12,
-  parameter int DEPTH = 80
+  parameter int DEPTH = 80,
+  parameter int WIDTH = 11                        // words of the transform
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -16,8 +17,8 @@ module fft_input #(
   output logic                    frame_error,    // pulse: marker out of place, frame cut or refused
 
   output logic                    out_valid,      // never in two adjacent cycles
-  output logic signed [15:0]      out_re,
-  output logic signed [15:0]      out_im
+  output logic signed [WIDTH-1:0] out_re,         // TIE, clipped
+  output logic signed [WIDTH-1:0] out_im          // reference, top bits jammed
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -91,15 +92,26 @@ module fft_input #(
     end
   end
 
+  // RANGE OF THE TRANSFORM
+  // The TIE word saturates at WIDTH bits. The reference keeps its top WIDTH bits with the dropped ones ORed
+  // into the new LSB, which rounds without bias and needs no adder.
+  localparam int DROPPED = 16 - WIDTH;
+
+  logic signed [WIDTH-1:0] tie_word, reference_word;
+
+  assign tie_word = in_re[15:WIDTH-1] == {(DROPPED + 1){in_re[15]}} ? in_re[WIDTH-1:0]
+                  : {in_re[15], {(WIDTH - 1){!in_re[15]}}};
+  assign reference_word = {in_im[15:DROPPED+1], in_im[DROPPED] | (in_im[DROPPED-1:0] != 0)};
+
   // STORE
   // A word written in one cycle is counted in the fill from the next, and is read at the end of that cycle.
-  logic [31:0] read_data;
+  logic [2*WIDTH-1:0] read_data;
 
-  fft_ram #(.DEPTH(DEPTH), .WIDTH(32)) u_store (
+  fft_ram #(.DEPTH(DEPTH), .WIDTH(2 * WIDTH), .BLOCK(1'b1)) u_store (
     .clk           (clk),
     .write_enable  (write),
     .write_address (write_pointer),
-    .write_data    ({in_re, in_im}),
+    .write_data    ({tie_word, reference_word}),
     .read_address  (read_pointer),
     .read_data     (read_data)
   );
@@ -118,7 +130,7 @@ module fft_input #(
   end
 
   assign out_valid = words || zeros;
-  assign out_re = zeros ? '0 : read_data[31:16];
-  assign out_im = zeros ? '0 : read_data[15:0];
+  assign out_re = zeros ? '0 : read_data[2*WIDTH-1:WIDTH];
+  assign out_im = zeros ? '0 : read_data[WIDTH-1:0];
 
 endmodule

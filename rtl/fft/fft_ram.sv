@@ -1,7 +1,8 @@
 // Simple dual-port RAM with a registered read for the FFT delay lines and buffers.
 module fft_ram #(
   parameter int DEPTH = 512,
-  parameter int WIDTH = 36
+  parameter int WIDTH = 36,
+  parameter bit BLOCK = DEPTH >= 128
 ) (
   input  logic                     clk,
   input  logic                     write_enable,
@@ -11,10 +12,9 @@ module fft_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  // Deep lines go to EBR and the rest to LUT RAM. The users never read a word in the cycle it is written, so
-  // collisions need no bypass.
+  // The users never read a word in the cycle it is written, so collisions need no bypass.
   generate
-    if (DEPTH >= 128) begin : g_block
+    if (BLOCK) begin : g_block
       (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
       always_ff @(posedge clk)

@@ -2,26 +2,28 @@
 module fft_rank #(
   parameter int LOG2N = 12,
   parameter int RANK = 0,
+  parameter int WIDTH = 18,           // top bits kept of each part, the engine drops zero LSBs
   parameter bit ROTATE = 1'b0         // the input takes the -j rotation of the previous rank
 ) (
   input  logic                    clk,
   input  logic                    rst,
 
   input  logic                    in_valid,       // never in two adjacent cycles
-  input  logic signed [17:0]      in_re,
-  input  logic signed [17:0]      in_im,
+  input  logic signed [WIDTH-1:0] in_re,
+  input  logic signed [WIDTH-1:0] in_im,
 
   output logic                    out_valid,
-  output logic signed [17:0]      out_re,
-  output logic signed [17:0]      out_im,
+  output logic signed [WIDTH-1:0] out_re,
+  output logic signed [WIDTH-1:0] out_im,
   output logic [LOG2N-1:0]        out_position    // position of the word in the frame
 );
 
   localparam int SPAN_BITS = LOG2N - 1 - RANK;
   localparam int SPAN = 1 << SPAN_BITS;
+  localparam int ADDER_BITS = (WIDTH + 3) / 2 * 2;        // even, at least two bits above the words
 
-  function automatic logic signed [17:0] halve(input logic signed [18:0] value);
-    return {value[18:2], value[1] | value[0]};
+  function automatic logic signed [WIDTH-1:0] halve(input logic signed [WIDTH:0] value);
+    return {value[WIDTH:2], value[1] | value[0]};
   endfunction
 
   // SLOTS
@@ -65,7 +67,7 @@ module fft_rank #(
   // the second half of a block here. The input is taken as (im, ~re) and the missing 1 of the negation enters
   // as a carry, so the rotation costs no adder. A rotated word is never pushed as it is.
   logic               rotate;
-  logic signed [17:0] x_re, x_im;
+  logic signed [WIDTH-1:0] x_re, x_im;
 
   assign rotate = ROTATE && in_count[SPAN_BITS+1] && in_count[SPAN_BITS];
   assign x_re = rotate ? in_im : in_re;
@@ -75,10 +77,10 @@ module fft_rank #(
     if (SPAN == 1) begin : g_pair
       // LAST RANK
       // The single word of delay is a register, so the butterfly is done in one cycle with two adder pairs.
-      logic signed [17:0] head_re, head_im;
-      logic signed [18:0] sum_re, sum_im, difference_re, difference_im, carry;
+      logic signed [WIDTH-1:0] head_re, head_im;
+      logic signed [WIDTH:0]   sum_re, sum_im, difference_re, difference_im, carry;
 
-      assign carry = rotate ? 19'sd1 : 19'sd0;
+      assign carry = (WIDTH + 1)'(rotate);
 
       assign sum_re = head_re + x_re;
       assign sum_im = head_im + x_im + carry;
@@ -104,7 +106,7 @@ module fft_rank #(
       // OPERANDS
       // The head and the input are held for the two cycles after the slot. The first cycle forms the output,
       // (h + x) / 2 or h itself as (h + h) / 2, and the second forms the difference (h - x) / 2 to push.
-      logic signed [17:0]   head_re, head_im, held_re, held_im, input_re, input_im;
+      logic signed [WIDTH-1:0] head_re, head_im, held_re, held_im, input_re, input_im;
       logic                 first_pop, first_butterfly, second_push, second_butterfly, first_push, rotated;
       logic [LOG2N-1:0]     first_position;
       logic [SPAN_BITS-1:0] first_address, second_address;
@@ -138,30 +140,30 @@ module fft_rank #(
       // SHARED ADDERS
       // A slot cycle is always the second cycle of the previous slot, so it subtracts.
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [19:0]        result_re, result_im;       // the carry chain is even, bit 19 repeats the sign
+      logic [ADDER_BITS-1:0]   result_re, result_im;  // the carry chain is even, the top bits repeat the sign
       /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [17:0] half_re, half_im;
+      logic signed [WIDTH-1:0] half_re, half_im;
 
-      fft_add_select #(.WIDTH(20)) u_add_re (
+      fft_add_select #(.WIDTH(ADDER_BITS)) u_add_re (
         .subtract (slot),
         .double   (!first_butterfly),
         .plus_one (1'b0),
-        .a        (20'(held_re)),
-        .b        (20'(input_re)),
+        .a        (ADDER_BITS'(held_re)),
+        .b        (ADDER_BITS'(input_re)),
         .y        (result_re)
       );
 
-      fft_add_select #(.WIDTH(20)) u_add_im (
+      fft_add_select #(.WIDTH(ADDER_BITS)) u_add_im (
         .subtract (slot),
         .double   (!first_butterfly),
         .plus_one (rotated),
-        .a        (20'(held_im)),
-        .b        (20'(input_im)),
+        .a        (ADDER_BITS'(held_im)),
+        .b        (ADDER_BITS'(input_im)),
         .y        (result_im)
       );
 
-      assign half_re = halve(result_re[18:0]);
-      assign half_im = halve(result_im[18:0]);
+      assign half_re = halve(result_re[WIDTH:0]);
+      assign half_im = halve(result_im[WIDTH:0]);
 
       always_ff @(posedge clk) begin
         if (rst)
@@ -179,9 +181,9 @@ module fft_rank #(
       // Every input is pushed two cycles after its slot, and the head is read in the cycle before a slot. A
       // word is needed as head no earlier than two slots after its push, so it is always written in time, and
       // reads and writes never fall in the same cycle.
-      logic [35:0] head;
+      logic [2*WIDTH-1:0] head;
 
-      fft_ram #(.DEPTH(SPAN), .WIDTH(36)) u_line (
+      fft_ram #(.DEPTH(SPAN), .WIDTH(2 * WIDTH)) u_line (
         .clk           (clk),
         .write_enable  (second_push),
         .write_address (second_address),

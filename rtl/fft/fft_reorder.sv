@@ -195,7 +195,7 @@ module fft_reorder #(
   end
 
   // WINDOW TAPS
-  // Hann after the transform: (2 U[k] - U[k-1] - U[k+1]) / 4 with k = s - 1.
+  // Hann after the transform: (2 U[k] - U[k-1] - U[k+1]) / 2 with k = s - 1.
   logic               outer_valid, outer_first, outer_last;
   logic [BINS_BITS-1:0] outer_index;
   logic signed [19:0] outer [4];
@@ -218,13 +218,13 @@ module fft_reorder #(
   function automatic logic signed [17:0] window_tap(input logic signed [19:0] centre_value,
                                                     input logic signed [19:0] outer_value);
     logic signed [20:0] taps;
-    logic signed [18:0] shifted;
+    logic signed [19:0] shifted;
     taps = 21'(centre_value) - 21'(outer_value);
-    // Jam the two dropped bits into the LSB, then clamp.
-    shifted = {taps[20:3], taps[2] | taps[1] | taps[0]};
-    if (shifted > 19'sd131071)
+    // Jam the dropped bit into the LSB, then clamp.
+    shifted = {taps[20:2], taps[1] | taps[0]};
+    if (shifted > 20'sd131071)
       return 18'sd131071;
-    if (shifted < -19'sd131072)
+    if (shifted < -20'sd131072)
       return -18'sd131072;
     return shifted[17:0];
   endfunction

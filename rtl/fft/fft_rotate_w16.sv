@@ -1,5 +1,5 @@
-// Constant rotation by a power of W16 on two multipliers, giving the same numbers as the shift-add rotator.
-module fft_rotate_w16_dsp #(
+// Constant rotation by a power of W16 on two multipliers, one part of the result per cycle.
+module fft_rotate_w16 #(
   parameter int LOG2N = 12,
   parameter int RANK = 5
 ) (

@@ -1,8 +1,7 @@
-// Twiddle rotator with three real products per word on two multipliers, for a general twiddle or the first W16.
+// Twiddle rotator from an octant table on two multipliers, one part of the result per cycle.
 module fft_twiddle #(
   parameter int LOG2N = 12,
-  parameter int RANK = 3,
-  parameter bit W16 = 1'b0
+  parameter int RANK = 3
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -17,7 +16,7 @@ module fft_twiddle #(
   output logic signed [17:0] out_im
 );
 
-  localparam int SIZE_BITS = W16 ? 4 : LOG2N - RANK + 3;    // twiddles of W_M, M = 2^SIZE_BITS
+  localparam int SIZE_BITS = LOG2N - RANK + 3;    // twiddles of W_M, M = 2^SIZE_BITS
   localparam int OCTANT_BITS = SIZE_BITS - 3;
   localparam int OCTANT = 1 << OCTANT_BITS;
   localparam logic signed [17:0] DIAGONAL = 18'sd46341;
@@ -60,28 +59,16 @@ module fft_twiddle #(
   endgenerate
 
   // STAGE 1: EXPONENT
+  // W_M^(n2 k1), with k1 the top four bits of the position in reversed order.
   logic [SIZE_BITS-1:0] exponent;
+  logic [3:0]           k1;
+  logic [SIZE_BITS-5:0] n2;
 
-  generate
-    if (W16) begin : g_w16
-      localparam int LOW = LOG2N - 1 - RANK;
-      logic [1:0] k1a, n1b;
-
-      assign k1a = {in_position[LOW], in_position[LOW+1]};
-      assign n1b = {in_position[LOW-1], in_position[LOW-2]};
-      assign exponent = (n1b[0] ? {2'b00, k1a} : 4'd0) + (n1b[1] ? {1'b0, k1a, 1'b0} : 4'd0);
-    end else begin : g_general
-      // W_M^(n2 k1), with k1 the top four bits of the position in reversed order.
-      logic [3:0]           k1;
-      logic [SIZE_BITS-5:0] n2;
-
-      assign k1 = {in_position[SIZE_BITS-4], in_position[SIZE_BITS-3], in_position[SIZE_BITS-2],
-                   in_position[SIZE_BITS-1]};
-      assign n2 = in_position[SIZE_BITS-5:0];
-      assign exponent = (k1[0] ? SIZE_BITS'(n2) : '0) + (k1[1] ? SIZE_BITS'(n2) << 1 : '0)
-                      + (k1[2] ? SIZE_BITS'(n2) << 2 : '0) + (k1[3] ? SIZE_BITS'(n2) << 3 : '0);
-    end
-  endgenerate
+  assign k1 = {in_position[SIZE_BITS-4], in_position[SIZE_BITS-3], in_position[SIZE_BITS-2],
+               in_position[SIZE_BITS-1]};
+  assign n2 = in_position[SIZE_BITS-5:0];
+  assign exponent = (k1[0] ? SIZE_BITS'(n2) : '0) + (k1[1] ? SIZE_BITS'(n2) << 1 : '0)
+                  + (k1[2] ? SIZE_BITS'(n2) << 2 : '0) + (k1[3] ? SIZE_BITS'(n2) << 3 : '0);
 
   logic                 valid_1;
   logic signed [17:0]   a_1, b_1;
@@ -132,73 +119,80 @@ module fft_twiddle #(
     diagonal_3 <= diagonal_2;
   end
 
-  // STAGE 4: TWIDDLE, W = C - jS
-  logic signed [17:0] c_3, s_3;
-  logic signed [18:0] pair;
-  logic               valid_4;
-  logic signed [17:0] big_c, big_s, a_4, b_4, pair_4;
+  // STAGE 4: OPERANDS OF ONE PART
+  // With W = C - jS, re = a C + b S and im = b C - a S. The quadrant turns (C, S) into (c, s), (-s, c),
+  // (-c, -s) or (s, -c), and a mirrored entry swaps c and s. So each part is the table cosine times one of a
+  // and b plus the table sine times the other, each with a sign. The first cycle of a word forms the real part
+  // and the second the imaginary part.
+  logic               valid_4, second_4, imaginary, a_sine, a_negative, b_negative, a_on_cosine;
+  logic signed [17:0] cosine_4, sine_4, cosine_data_4, sine_data_4;
+  logic               cosine_negative_4, sine_negative_4;
 
-  assign c_3 = diagonal_3 ? DIAGONAL : mirrored_3 ? sin_3 : cos_3;
-  assign s_3 = diagonal_3 ? DIAGONAL : mirrored_3 ? cos_3 : sin_3;
-  assign pair = 19'(a_3) + 19'(b_3);
+  assign imaginary = !valid_3;
+  assign a_sine = quadrant_3[0] ^ imaginary;
+  assign a_negative = imaginary ? !quadrant_3[1] : ^quadrant_3;
+  assign b_negative = imaginary ? ^quadrant_3 : quadrant_3[1];
+  assign a_on_cosine = a_sine == mirrored_3;
 
   always_ff @(posedge clk) begin
-    case (quadrant_3)
-      2'd0: begin
-        big_c <= c_3;
-        big_s <= s_3;
-      end
-      2'd1: begin
-        big_c <= -s_3;
-        big_s <= c_3;
-      end
-      2'd2: begin
-        big_c <= -c_3;
-        big_s <= -s_3;
-      end
-      default: begin
-        big_c <= s_3;
-        big_s <= -c_3;
-      end
-    endcase
-    pair_4 <= pair > 19'sd131071 ? 18'sd131071 : pair < -19'sd131072 ? -18'sd131072 : pair[17:0];
-    a_4 <= a_3;
-    b_4 <= b_3;
+    cosine_4 <= diagonal_3 ? DIAGONAL : cos_3;
+    sine_4 <= diagonal_3 ? DIAGONAL : sin_3;
+    cosine_data_4 <= a_on_cosine ? a_3 : b_3;
+    sine_data_4 <= a_on_cosine ? b_3 : a_3;
+    cosine_negative_4 <= a_on_cosine ? a_negative : b_negative;
+    sine_negative_4 <= a_on_cosine ? b_negative : a_negative;
   end
 
-  // STAGE 5: MULTIPLIER OPERANDS
-  // re = C (a + b) - b (C - S) and im = C (a + b) - a (C + S). Every word is held for two cycles, so the shared
-  // product is formed twice and the second multiplier takes b (C - S) in the first cycle and a (C + S) in the
-  // second.
-  logic               valid_5, second_5;
-  logic signed [17:0] c_5, pair_5, factor_5, data_5;
+  // STAGE 5: SIGNED COSINE
+  logic               valid_5, second_5, sine_negative_5;
+  logic signed [17:0] cosine_5, sine_5, cosine_data_5, sine_data_5;
+  logic [17:0]        signed_cosine;
+
+  fft_add_select #(.WIDTH(18)) u_negate (
+    .subtract (cosine_negative_4),
+    .double   (1'b0),
+    .plus_one (1'b0),
+    .a        ('0),
+    .b        (cosine_4),
+    .y        (signed_cosine)
+  );
 
   always_ff @(posedge clk) begin
-    c_5 <= big_c;
-    pair_5 <= pair_4;
-    factor_5 <= valid_4 ? big_c - big_s : big_c + big_s;
-    data_5 <= valid_4 ? b_4 : a_4;
+    cosine_5 <= signed_cosine;
+    sine_5 <= sine_4;
+    cosine_data_5 <= cosine_data_4;
+    sine_data_5 <= sine_data_4;
+    sine_negative_5 <= sine_negative_4;
   end
 
   // STAGE 6: PRODUCTS
-  logic               valid_6, second_6;
-  logic signed [35:0] shared_6, term_6;
+  logic               valid_6, second_6, sine_negative_6;
+  logic signed [35:0] cosine_product_6, sine_product_6;
 
   always_ff @(posedge clk) begin
-    shared_6 <= c_5 * pair_5;
-    term_6 <= data_5 * factor_5;
+    cosine_product_6 <= cosine_data_5 * cosine_5;
+    sine_product_6 <= sine_data_5 * sine_5;
+    sine_negative_6 <= sine_negative_5;
   end
 
-  // STAGE 7: DIFFERENCE AND JAMMED SHIFT
+  // STAGE 7: SUM AND JAMMED SHIFT
   // The dropped fraction is ORed into the LSB, which rounds without bias and needs no adder. The real part
   // is loaded in the first cycle and the imaginary part with the valid in the second.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] difference;             // top bits repeat the sign
+  logic [35:0]        sum;                    // top bits repeat the sign
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] rounded;
 
-  assign difference = shared_6 - term_6;
-  assign rounded = {difference[33:17], difference[16] | (difference[15:0] != 0)};
+  fft_add_select #(.WIDTH(36)) u_sum (
+    .subtract (sine_negative_6),
+    .double   (1'b0),
+    .plus_one (1'b0),
+    .a        (cosine_product_6),
+    .b        (sine_product_6),
+    .y        (sum)
+  );
+
+  assign rounded = {sum[33:17], sum[16] | (sum[15:0] != 0)};
 
   always_ff @(posedge clk) begin
     if (valid_6)
@@ -216,6 +210,7 @@ module fft_twiddle #(
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
+      second_4 <= 1'b0;
       second_5 <= 1'b0;
       second_6 <= 1'b0;
       out_valid <= 1'b0;
@@ -226,7 +221,8 @@ module fft_twiddle #(
       valid_4 <= valid_3;
       valid_5 <= valid_4;
       valid_6 <= valid_5;
-      second_5 <= valid_5;
+      second_4 <= valid_4;
+      second_5 <= second_4;
       second_6 <= second_5;
       out_valid <= second_6;
     end

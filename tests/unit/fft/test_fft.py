@@ -9,10 +9,11 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "fft"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "fft")
 sys.path.insert(0, str(ROOT / "model"))
 
-from jta.fft import FftEngine, bit_reverse, hann_window, output_scale  # noqa: E402
+from jta.fft import (FftEngine, bit_reverse, condition, hann_window, output_scale, reference_scale,  # noqa: E402
+                     rounding_noise)
 
 # A copy of the RTL (a planted fault, for example) can be tested in place of the real one.
 RTL = pathlib.Path(os.environ.get("JTA_FFT_RTL", ROOT / "rtl" / "fft"))
@@ -24,11 +25,7 @@ def pipeline_latency(log2n):
     size = 1 << log2n
 
     def rotation(rank):
-        if rank % 4 in (0, 2):
-            return 0
-        if rank % 4 == 3 or rank == 1:
-            return 8
-        return 4 if rank == 5 else 6
+        return {0: 0, 1: 4, 2: 0, 3: 8}[rank % 4]
     total = sum(rotation(rank) for rank in range(log2n - 1))
     return 2 * size + size // 4 + 2 * log2n + total + 7
 
@@ -79,18 +76,19 @@ def frame_samples(rng, size, kind):
         margin = min(5, size / 16)
         bin_tie = rng.uniform(margin, size / 4 - margin)
         bin_ref = bin_tie if rng.random() < 0.5 else rng.uniform(margin, size / 4 - margin)
-        amplitude = rng.choice([32767, 20000, 300, 3])
+        amplitude = rng.choice([1023, 700, 130, 3])
         tie = np.floor(amplitude * np.cos(2 * np.pi * bin_tie * n / size + rng.uniform(0, 6.3)) + 0.5)
         ref = np.floor(32767 * np.sin(2 * np.pi * bin_ref * n / size + rng.uniform(0, 6.3)) + 0.5)
         tie = tie + rng.integers(-2, 3, size)
     elif kind == "extreme":
-        tie = rng.choice([-32768, 32767], size)
+        # beyond the range of the transform, so the TIE is clipped
+        tie = rng.choice([-32768, -1025, 1024, 32767], size)
         ref = rng.choice([-32768, 32767], size)
     elif kind == "zero":
         tie = np.zeros(size)
         ref = np.zeros(size)
     else:
-        tie = rng.integers(-32768, 32768, size)
+        tie = rng.integers(-1024, 1024, size)
         ref = rng.integers(-32768, 32768, size)
     return np.clip(tie, -32768, 32767).astype(np.int64), np.clip(ref, -32768, 32767).astype(np.int64)
 
@@ -463,50 +461,38 @@ def test_reorder_margin(log2n):
 
 @pytest.mark.parametrize("log2n", [5, 6, 7, 8, 10, 12])
 def test_model_against_float(log2n):
+    # Errors as white noise at the input of the transform, in LSB of its 11-bit words.
     rng = np.random.default_rng(log2n)
     engine = FftEngine(log2n)
     size = engine.size
-    tie = rng.integers(-32768, 32768, (2, size))
+    tie = rng.integers(-1024, 1024, (2, size))
     ref = rng.integers(-32768, 32768, (2, size))
     out = engine.process(tie.reshape(-1), ref.reshape(-1), np.zeros(2 * size, dtype=np.int64))
     window = hann_window(log2n)
-    scale = output_scale(log2n)
-    x = np.fft.fft(tie * window, axis=1)[:, 1:size // 4 + 1].reshape(-1) / scale
-    j = np.fft.fft(ref * window, axis=1)[:, 1:size // 4 + 1].reshape(-1) / scale
-    error = np.concatenate([out["x_re"] + 1j * out["x_im"] - x, out["j_re"] + 1j * out["j_im"] - j])
-    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 3
-    assert np.abs(error).max() < 12
+    _, words = condition(tie, ref)
+    x = np.fft.fft(tie * window, axis=1)[:, 1:size // 4 + 1].reshape(-1)
+    j = np.fft.fft(words * window, axis=1)[:, 1:size // 4 + 1].reshape(-1)
+    gain = np.sqrt(np.sum(window ** 2))
+    error_x = np.abs((out["x_re"] + 1j * out["x_im"]) * output_scale(log2n) - x) / gain
+    error_j = np.abs((out["j_re"] + 1j * out["j_im"]) * output_scale(log2n) - j) / gain
+    for error in (error_x, error_j):
+        assert np.sqrt(np.mean(error ** 2)) < 1
+        assert error.max() < 3
 
 
-def noise_floor(log2n, frames=64, seed=7):
-    """Fixed-point error per bin against a float FFT, in dB below a full-scale TIE tone."""
-    rng = np.random.default_rng(seed)
-    engine = FftEngine(log2n)
-    size = engine.size
-    n = np.arange(size)
-    scale = output_scale(log2n)
-    window = hann_window(log2n)
-    errors = []
-    for _ in range(frames):
-        tone = rng.uniform(10, size / 4 - 10)
-        tie = np.floor(32767 * np.cos(2 * np.pi * tone * n / size + rng.uniform(0, 6.3)) + 0.5).astype(np.int64)
-        ref = np.floor(32767 * np.sin(2 * np.pi * tone * n / size + rng.uniform(0, 6.3)) + 0.5).astype(np.int64)
-        out = engine.process(tie, ref, np.zeros(size, dtype=np.int64))
-        x = np.fft.fft(tie * window)[1:size // 4 + 1] / scale
-        j = np.fft.fft(ref * window)[1:size // 4 + 1] / scale
-        errors.append(out["x_re"] + 1j * out["x_im"] - x)
-        errors.append(out["j_re"] + 1j * out["j_im"] - j)
-    errors = np.concatenate(errors)
-    rms = np.sqrt(np.mean(np.abs(errors) ** 2))
-    return 20 * np.log10(rms / 32767), abs(errors.mean())
+def test_input_range():
+    tie, ref = condition([-32768, -1025, -1024, 0, 1023, 1024, 32767], [-32768, -33, -32, -1, 0, 31, 32767])
+    assert list(tie) == [-1024, -1024, -1024, 0, 1023, 1023, 1023]
+    assert list(ref) == [-1024, -1, -1, -1, 0, 1, 1023]
 
 
 @pytest.mark.parametrize("log2n", [8, 12])
-def test_noise_floor(log2n):
-    floor, bias = noise_floor(log2n)
-    print(f"N = {1 << log2n}: error {floor:.1f} dB per bin below a full-scale tone, mean {bias:.3f} LSB")
-    assert floor < -80
-    assert bias < 0.1
+def test_rounding_noise(log2n):
+    # The engine's own rounding must stay 10 dB below the lowest raw TIE floor of the model (2.90 ps rms).
+    for mode, (noise, mean) in rounding_noise(log2n).items():
+        print(f"N = {1 << log2n}, {mode}: {noise:.3f} ps rms per edge, mean error {mean:.4f} LSB")
+        assert noise < 2.90 / 10 ** 0.5
+        assert mean < 0.05
 
 
 @pytest.mark.parametrize("log2n", [5, 6, 7, 11])
@@ -524,26 +510,28 @@ def test_short_tail_groups(log2n):
 
 
 def test_rounding_uncorrelated():
-    # The rounding errors of X and J must average out of the cross-spectrum like independent noise.
+    # The rounding errors of X and J must average out of the cross-spectrum like independent noise. J is
+    # compared with the reference word as the transform takes it, so only the engine's own rounding counts.
     log2n, frames = 8, 400
     rng = np.random.default_rng(11)
     engine = FftEngine(log2n)
     size = engine.size
     n = np.arange(size)
     window = hann_window(log2n)
-    scale = output_scale(log2n)
-    cross, power = [], []
+    cross, power_x, power_j = [], [], []
     for _ in range(frames):
-        tie = np.floor(20000 * np.cos(2 * np.pi * rng.uniform(10, 54) * n / size + rng.uniform(0, 6.3))
+        tie = np.floor(700 * np.cos(2 * np.pi * rng.uniform(10, 54) * n / size + rng.uniform(0, 6.3))
                        + rng.normal(0, 3, size) + 0.5).astype(np.int64)
         ref = np.floor(30000 * np.sin(2 * np.pi * rng.uniform(10, 54) * n / size + rng.uniform(0, 6.3))
                        + 0.5).astype(np.int64)
         out = engine.process(tie, ref, np.zeros(size, dtype=np.int64))
-        error_x = out["x_re"] + 1j * out["x_im"] - np.fft.fft(tie * window)[1:size // 4 + 1] / scale
-        error_j = out["j_re"] + 1j * out["j_im"] - np.fft.fft(ref * window)[1:size // 4 + 1] / scale
+        _, words = condition(tie, ref)
+        error_x = out["x_re"] + 1j * out["x_im"] - np.fft.fft(tie * window)[1:size // 4 + 1] / output_scale(log2n)
+        error_j = out["j_re"] + 1j * out["j_im"] - np.fft.fft(words * window)[1:size // 4 + 1] / output_scale(log2n)
         cross.append(error_x * np.conj(error_j))
-        power.append(np.abs(error_x) ** 2)
+        power_x.append(np.abs(error_x) ** 2)
+        power_j.append(np.abs(error_j) ** 2)
     residual = np.abs(np.mean(cross, axis=0)).mean()
-    independent = np.mean(power) / np.sqrt(frames)
+    independent = np.sqrt(np.mean(power_x) * np.mean(power_j) / frames)
     print(f"cross term {residual:.3f} LSB^2 per bin after {frames} frames, {independent:.3f} for independent noise")
     assert residual < 2 * independent
