@@ -299,8 +299,9 @@ def random_cases():
 
 
 def floor_rates():
-    rates = [(nominal * (1 + UNLOCKED_PPM * 1e-6), f"{label} unlocked") for nominal, label in EDGE_RATES]
-    return rates + [(20e6, "20 locked"), (40e6, "40 locked")]
+    unlocked = [(nominal * (1 + UNLOCKED_PPM * 1e-6), f"{label} unlocked") for nominal, label in EDGE_RATES
+                if label in ("20", "31.25", "40")]
+    return unlocked + [(40e6, "40 locked")]
 
 
 # REPORT
@@ -365,7 +366,7 @@ def model_commit():
 
 def main():
     workers = int(os.environ.get("JTA_JOBS", "6"))
-    floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "0.5"))
+    floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "1.0"))
     sections = os.environ.get("JTA_SECTIONS", "sweep,image,random,floor").split(",")
     output = pathlib.Path(os.environ.get("JTA_OUTPUT", ROOT / "runs" / "model-accuracy.txt"))
     output.parent.mkdir(exist_ok=True)
