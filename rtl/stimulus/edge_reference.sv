@@ -305,11 +305,9 @@ module edge_reference (
   logic signed [32:0] s6_product;          // bits [14:0] only round
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] s6_base;
-  logic               s6_valid, s6_ok, s6_ready, s6_negate, s6_usable;
-  logic [1:0]         s6_mode;
+  logic               s6_valid, s6_ok, s6_ready, s6_negate, s6_random, s6_silent;
   logic signed [15:0] s6_tie;
   logic [15:0]        s6_time;
-  logic signed [15:0] random_value;
 
   quarter_sine_rom sine_table_rom (
     .clk(clk_proc),
@@ -321,28 +319,30 @@ module edge_reference (
     if (rst_proc) s6_valid <= 1'b0;
     else s6_valid <= s5_valid;
     s6_product <= s5_slope * $signed({1'b0, s5_fraction});
-    s6_base <= s5_base;
-    s6_usable <= s5_usable;
+    s6_base <= s5_mode == MODE_RANDOM ? s5_base : '0;
+    s6_random <= s5_mode == MODE_RANDOM;
+    s6_silent <= s5_mode == MODE_RANDOM ? !s5_usable : s5_mode != MODE_SINE;
     s6_negate <= s5_phase[31];
     s6_ready <= ref_ready;
-    s6_mode <= s5_mode;
-    s6_ok <= s5_ok;
+    s6_ok <= s5_ok && (s5_mode == MODE_RANDOM ? s5_usable : !s5_mode[1]);
     s6_tie <= s5_tie;
     s6_time <= s5_time;
   end
 
-  // w_m + ((slope * f + 2^15) >> 16), the rounding bit taken as the carry in
-  assign random_value = s6_base + s6_product[31:16] + 16'(s6_product[15]);
+  // One adder serves both modes, w_m + (slope * f >> 16) with the rounding bit
+  // as the carry in, or the table word negated as ~t + 1.
+  logic [15:0] output_term;
+  logic        output_carry;
+
+  assign output_term = s6_random ? s6_product[31:16] : table_data ^ {16{s6_negate}};
+  assign output_carry = s6_random ? s6_product[15] : s6_negate;
 
   // OUTPUT
   always_ff @(posedge clk_proc) begin
     if (rst_proc) z_valid <= 1'b0;
     else z_valid <= s6_valid;
-    if (s6_mode == MODE_RANDOM) z_ref <= s6_usable ? random_value : '0;
-    else if (s6_mode != MODE_SINE) z_ref <= '0;
-    else if (s6_negate) z_ref <= -table_data;
-    else z_ref <= table_data;
-    z_ok <= s6_ok && s6_ready && (s6_mode == MODE_RANDOM ? s6_usable : !s6_mode[1]);
+    z_ref <= s6_silent ? '0 : s6_base + output_term + 16'(output_carry);
+    z_ok <= s6_ok && s6_ready;
     z_tie <= s6_tie;
     z_time <= s6_time;
   end
