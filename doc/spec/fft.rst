@@ -7,6 +7,11 @@ points, separates the two real spectra and applies a Hann window to both. It del
 (reference) for k = 1 .. N/4 in natural order. The product has FFT_LOG2N = 12, and the unit testbench uses 8.
 Lengths from 16 to 16384 points (FFT_LOG2N = 4 to 14) elaborate.
 
+The transform takes the TIE within plus or minus 1024 LSB of the raw word (1.56 ns in the full range) and
+clips it beyond. That range holds the largest jitter that the stimulus can apply (205 ps, 134 LSB) with a wide
+margin, and it brings the engine's own rounding down to 0.88 ps rms of equivalent TIE noise at N = 4096. The
+derivation is in Word widths and scaling.
+
 Every engine runs in clk_proc and computes at one sample per two cycles, which lets every butterfly and
 every rotator use one set of adders or multipliers for two results. The edges of a 20 to 40 MHz tone arrive
 at 0.25 to 0.5 samples per cycle on average, but two can fall in adjacent cycles, so an input FIFO absorbs
@@ -29,15 +34,9 @@ rotations of the radix-2^4 decomposition.
    * - 4g
      - -j on a quarter of the positions
      - taken by the next rank
-   * - 1
+   * - 4g + 1
      - W16^m, m in {0, 1, 2, 3, 4, 6, 9}
-     - two multipliers and a two-entry table
-   * - 5
-     - W16^m
      - two multipliers and a constant table
-   * - 4g + 1, g > 1
-     - W16^m
-     - one multiplier and one shift-add product
    * - 4g + 2
      - -j
      - taken by the next rank
@@ -60,12 +59,9 @@ butterflies bit L - 1 - r of t (L = FFT_LOG2N).
 * General twiddle after rank r: with u = t mod M, k1 the top four bits of u in reversed order and n2 the
   remaining low bits of u, the factor is W_M^(n2 k1).
 
-The Hann window is applied after the FFT as a three-tap convolution in shift-add logic, so it needs neither
-multipliers nor a table, and it frees the EBR that lets the 128-word delay line leave LUT RAM. At one sample
-per two cycles a rotator with three real products per word needs two multipliers, and a W16 rotator with four
-products needs two, or one when the second product of each part comes from shift-add logic. At N = 4096 that
-is 2 + 2 + 2 for the two general twiddles and the first W16, 2 for the W16 after rank 5 and 1 for the W16
-after rank 9, nine in all.
+The Hann window is applied after the FFT as a three-tap convolution in adder logic, so it needs neither
+multipliers nor a table. Every rotator forms one part of its result per cycle from two real products, so it
+uses two multipliers. At N = 4096 that is three W16 rotators and two general twiddles, ten multipliers in all.
 
 Half-rate datapath
 ------------------
@@ -88,11 +84,14 @@ own inputs. A rank holds each output word for at least two cycles, which the rot
   takes such an input as (im, ~re) and adds the missing 1 of the negation as the carry in of its chain, so -j
   needs neither an adder nor a pipeline stage.
 
-The W16 rotators after ranks 5 and 9 use the constants of the model (8192, 7568, 5793 and 3135 over 2^13). Each
-part of the result is P x + Q y, with (P, Q) taken from those constants with the signs of (-j)^q. The products and
-the sums are exact, and jamming commutes with negation, so the numbers are the same as those of the plain rotation
-in the model. The rotator after rank 9 (and 13) multiplies by 8192 or 7568, or by the real operand when both
-constants are 5793, and forms the product by 3135 or 5793 in shift-add logic.
+The W16 rotators use the constants of the model (8192, 7568, 5793 and 3135 over 2^13). Each part of the result
+is P x + Q y, with x and y the two input parts and (P, Q) taken from a table of the constants with the signs of
+(-j)^q, so each multiplier takes one of x and y and a signed constant. The general twiddles form
+re = a C + b S and im = b C - a S for W = C - jS. The quadrant turns the table pair (c, s) into (c, s), (-s, c),
+(-c, -s) or (s, -c), and a mirrored entry swaps c and s. Each part is therefore the table cosine times one of a
+and b, plus or minus the table sine times the other. A multiplexer picks the operand of each multiplier, one
+carry chain negates the cosine where needed, and the final carry chain adds or subtracts the sine product.
+Products and sums are exact, so every rotator gives the numbers of the model bit for bit.
 
 Each CCU2C half takes its propagate from the LUT4 and its generate from the two-input part of the same table,
 which is A. Any second operand that is a function of A, B, C and D therefore adds correctly. We use D = 1, C = 0
@@ -125,14 +124,14 @@ engine a fixed time after the input FIFO releases the last sample of the frame.
 
    T = 2N + N/4 + 2L + R + 7
 
-R is the sum of the rotation latencies (0 for -j, 8 for the two-multiplier rotators with a table, 4 for the W16
-after rank 5 and 6 for the W16 on one multiplier). That gives T = 9281 cycles (116.0 us) at N = 4096 and
-T = 619 cycles at N = 256. A sample waits at most 2 cycles per word ahead of it in the input FIFO, so the last
-bin leaves at most T + 2 F cycles after the last sample arrives, with F the FIFO depth. The bound is 9441 cycles
-(118.0 us) at N = 4096 and 651 cycles at N = 256.
+R is the sum of the rotation latencies (0 for -j, 8 for the general twiddles and 4 for the W16 rotators). That
+gives T = 9275 cycles (115.9 us) at N = 4096 and T = 615 cycles at N = 256. A sample waits at most 2 cycles per
+word ahead of it in the input FIFO, so the last bin leaves at most T + 2 F cycles after the last sample arrives,
+with F the FIFO depth. The bound is 9435 cycles (117.9 us) at N = 4096 and 647 cycles at N = 256.
 
 The delay lines use a RAM with a registered read. Lines of 128 words and more are in EBR and the shorter ones
-in LUT RAM.
+in LUT RAM. Ranks 0 and 1 halve exactly (see Word widths and scaling), so their words end in 5 and 4 zero bits,
+which they neither add nor store. The 2048 words of rank 0 are 26 bits wide and fit three EBR.
 
 Input FIFO and dropped frames
 -----------------------------
@@ -146,9 +145,14 @@ the worst burst of a tone in range and the excess of one frame of a tone at the 
 * Rate excess. The loop accepts periods down to 3.9375 samples. Such a tone delivers N samples in 3.9375 N / 2
   cycles, in which the engine takes 3.9375 N / 4, so N / 64 words accumulate over one frame.
 
-The depth is N / 64 + 5 rounded up to whole LUT RAM blocks of 16 words, which is 80 words at N = 4096 and 16
-at N = 256. A tone that stays beyond the range limit for several frames, or a frame at one sample per cycle,
-overflows it.
+The depth is N / 64 + 5 rounded up to a multiple of 16 words, which is 80 words at N = 4096 and 16 at N = 256.
+A tone that stays beyond the range limit for several frames, or a frame at one sample per cycle, overflows it.
+The store is one EBR of 22-bit words, which would hold 512. We kept the depth, so the frames that are cut or
+refused are the same as before.
+
+The FIFO writes the words of the transform, not the raw words. The TIE word saturates at 11 bits, and the
+reference keeps its top 11 bits with the five dropped bits jammed into the new LSB (see Word widths and
+scaling).
 
 The write side counts the input samples modulo N as before. A frame is written only if its first sample finds
 room and no cut frame is still being completed. Otherwise the whole frame is refused and its tag is never
@@ -167,10 +171,10 @@ least 4N + 256 samples, avoids both.
 Word widths and scaling
 -----------------------
 
-Every value in the pipeline is an 18-bit signed integer per component, and every delay-line word is 36 bits.
-Where bits are dropped, the dropped part is ORed into the new LSB (jamming). This costs no adder and, unlike a
-plain shift, leaves no bias. A floor shift at every rank would leave a fixed error in every bin, which does not
-average out in the cross-spectrum of weak tones. The mean error is checked in ``test_noise_floor``.
+Every value in the pipeline is an 18-bit signed integer per component. Where bits are dropped, the dropped part
+is ORed into the new LSB (jamming). This costs no adder and, unlike a plain shift, leaves no bias. A floor shift
+at every rank would leave a fixed error in every bin, which does not average out in the cross-spectrum of weak
+tones.
 
 .. list-table::
    :header-rows: 1
@@ -179,66 +183,125 @@ average out in the cross-spectrum of weak tones. The mean error is checked in ``
      - Operation
      - Bound
    * - Input
-     - 2 z
-     - the magnitude of x is at most 2^16 sqrt 2
-   * - Rank
+     - TIE saturated to 11 bits, reference to its top 11 bits (jammed), both shifted up by 6
+     - each part at most 2^16, the magnitude at most 2^16 sqrt 2
+   * - Ranks 0 and 1
+     - (h + x) / 2 and (h - x) / 2, exact
+     - no growth
+   * - Ranks 2 to L - 1
      - (h + x) / 2 and (h - x) / 2, jammed
      - no growth
    * - -j
      - (a, b) to (b, -a)
      - exact
-   * - W16 with the constants below
-     - U = a K1 + b K2 and V = b K1 - a K2 with 13 fractional bits, jammed, then (-j)^q
+   * - W16
+     - P a + Q b with 13 fractional bits, jammed
      - magnitude kept
-   * - Multiplier rotator
-     - k1 = C (a + b), re = k1 - b (C - S), im = k1 - a (C + S) with C and S in Q1.16, jammed
+   * - General twiddle
+     - a C + b S and b C - a S with C and S in Q1.16, jammed
      - magnitude kept
    * - Separation
      - U = Z[k] + conj Z[N-k] for X, U = -j (Z[k] - conj Z[N-k]) for J, k = 0 .. N/4 + 1
      - 19 bits
    * - Window
-     - (2 U[k] - U[k-1] - U[k+1]) / 4, jammed and saturated to 18 bits
-     - the magnitude of X is at most 2^16
+     - (2 U[k] - U[k-1] - U[k+1]) / 2, jammed and saturated to 18 bits
+     - the magnitude of X is at most 2^17
 
-Every rank halves and the input is doubled, so Z leaves the pipeline as the DFT of z divided by N/2. The outputs
-are then exactly scaled as
+No internal value can overflow, because a rank never increases the magnitude and a rotation keeps it. The
+outputs are exactly scaled as
 
 .. math::
 
-   X[k] = \mathrm{DFT}(w \cdot tie)[k] / 2^{L-2}, \qquad J[k] = \mathrm{DFT}(w \cdot ref)[k] / 2^{L-2}
+   X[k] = \mathrm{DFT}(w \cdot tie)[k] / 2^{L-8}, \qquad J[k] = \mathrm{DFT}(w \cdot ref)[k] / 2^{L-3}
 
-with w[n] = 0.5 - 0.5 cos(2 pi n / N), the periodic Hann window. A full-scale TIE tone (amplitude 32767) gives
-X a magnitude of 32767 at its bin, and the largest possible magnitude is 65536, so the output has a factor of
-two of headroom.
-No internal value can overflow, because a rank never increases the magnitude and a rotation keeps it. The sum
-a + b in front of a multiplier is saturated to 18 bits, which can only act beyond that bound, so all products are
-18 x 18.
+with w[n] = 0.5 - 0.5 cos(2 pi n / N), the periodic Hann window, tie the clipped TIE word and ref the reference
+word as taken (model ``jta.fft.output_scale`` and ``reference_scale``). At N = 4096 that is X = DFT / 16 and
+J = DFT / 512. A TIE tone of amplitude 1023 gives X a magnitude of 65472 at its bin, and a full-scale reference
+tone gives J 65534. The largest possible magnitude of either is 2^17, reached only by a frame whose samples all
+sit at the limit with the signs of the window's spectrum, and only its positive parts saturate, by one LSB.
 
-The W16 rotators after ranks 4g + 1, g > 0, multiply by W16^s with the pair (K1, K2) and then by (-j)^q, where
-m = 4q + s. W16^3 is taken as -j swap(swap(x) W16^1), so residue 3 uses the constants of residue 1.
+Noise budget
+~~~~~~~~~~~~
 
-.. list-table::
+White TIE of sigma LSB rms per edge gives every bin an error power of sigma^2 times the window's sum of squares,
+3N/8, in units of the DFT. We state the engine's rounding the same way, as the white TIE per edge that would give
+the same error power in X. The raw TIE of the model has a floor of 2.90 ps rms at best (f_e = 40 MHz, in the
+specification's noise-floor table), and we want the engine 10 dB below it, that is under 0.92 ps (0.60 LSB of
+1.526 ps).
+
+The rounding of rank r leaves an error of variance 1/8 LSB^2 per part in a word whose LSB is worth 2^r input
+LSB when the input enters at full scale, and the later ranks add 2^(L-1-r) such words into each bin. Its share
+of the bin's error power grows as 2^r, so the last ranks and the last rotators set the floor, and every stage
+loses precision in the same proportion to the input's full scale. The engine with the full 16-bit TIE word at
+full scale had 36 to 53 ps. Taking that to 0.9 ps needs about 34 dB, 5.6 bits, at every stage. Two ways give
+it.
+
+* Wider words. With 24 bits per part the lines of 128 to 512 words and both halves of the reorder buffer need
+  48-bit words, which comes to 19 EBR even with exact first ranks, and 24-bit data needs two multipliers per
+  product in the rotators after ranks 5, 7 and 9. That is beyond the budget of 14 EBR and 9 multipliers per
+  engine, and four engines would need 20 EBR more where the device has 9 left.
+* A smaller input range. Each bit taken off the range lowers the equivalent noise by 6 dB with the same words,
+  memories and multipliers.
+
+We took 5 bits off the range. The TIE enters as 11 bits (plus or minus 1024 LSB) and the reference as its top 11
+bits, and both enter the datapath shifted up by 6, so the bound of every stage is as before.
+
+* The range holds the largest applied jitter of 205 ps (134 LSB) with 17.6 dB of margin for peaking and noise.
+  In the decimated range the TIE word carries the shift s of the decimator (LSB 2^-(12+s) sample), so the limit
+  is 780 ps at s = 1 and 390 ps at s = 2, which is still 1.9 times the largest jitter. At s = 3 it is 195 ps,
+  below full-scale jitter, so s = 3 must not be used with jitter near full scale.
+* A TIE word beyond the range is clipped, and no flag reports it. We expect it only without lock, where the
+  frame is not kept, or with jitter far beyond what the stimulus can apply.
+* The reference carries the stimulus at full scale, and only its precision relative to that matters. Its jammed
+  LSBs add white noise of about 18 LSB rms per sample of the 16-bit word, -53 dB per bin against random-mode
+  stimulus at 8,000 LSB rms, which averages down over the frames and adds nothing to X.
+* Ranks 0 and 1 come before the first rotation that rounds and halve words with 6 and 5 zero LSBs, so they are
+  exact. The two ranks use 13 and 14 bits per part, and the line of rank 0 needs three EBR instead of four.
+* The window divides by 2 instead of 4, which keeps the output rounding at about a tenth of the pipeline's
+  error power while a tone at the limit of the range still fits 18 bits.
+
+The rounding noise is measured by ``PYTHONPATH=model python3 -m jta.fft`` (``jta.fft.rounding_noise``), which runs
+32 frames per case through the model and compares X with a double-precision FFT of the same windowed TIE. The
+TIE carries 2 LSB rms of white noise per edge, and in sinusoidal and random mode 205 ps of jitter with the
+reference at full scale. The figures below are from 04a6718. The engine of 95bbb83, measured by the same
+function on its own model, had 52.7, 44.1 and 36.3 ps at N = 4096.
+
+.. list-table:: Engine rounding as white TIE per edge
    :header-rows: 1
 
-   * - s
-     - K1
-     - K2
-   * - 0
-     - 8192
-     - 0
-   * - 1
-     - 7568 (cos pi/8)
-     - 3135 (sin pi/8)
-   * - 2
-     - 5793 (cos pi/4), on a + b and b - a
-     -
+   * - N
+     - No stimulus
+     - Sinusoidal
+     - Random
+     - Mean error of X
+   * - 256
+     - 0.229 ps
+     - 0.208 ps
+     - 0.203 ps
+     - below 0.014 LSB
+   * - 4096
+     - 0.876 ps
+     - 0.824 ps
+     - 0.828 ps
+     - below 0.002 LSB
 
-The constants are in error by less than 6e-5. A fixed per-bin error of this kind cancels in the lane transfer,
-because both channels use the same engine.
+At N = 4096 the worst case is 10.4 dB below the raw TIE floor of 2.90 ps and 35.6 dB below the earlier engine
+in the same case. ``test_rounding_noise`` holds every case under 0.92 ps.
 
-The multiplier rotators take W_M^e = C - jS from an octant table of cos and sin of 2 pi i / M for i < M/8, in
-Q1.16, with the diagonal (46341, 46341) held as a constant. Quadrant and mirror select, swap and negate the pair.
-The first W16 rotator is the same circuit with M = 16.
+The W16 constants are in error by less than 6e-5, and the octant table by half an LSB of Q1.16. A fixed
+per-bin error of this kind cancels in the lane transfer, because both channels use the same engine. The general
+twiddles take W_M^e = C - jS from an octant table of cos and sin of 2 pi i / M for i < M/8, in Q1.16, with the
+diagonal (46341, 46341) held as a constant.
+
+The rounding errors of X and J are nearly uncorrelated. Over 400 frames at N = 256, with J compared with the
+reference word as taken, their cross term averaged to 1.3 times that of independent noise
+(``test_rounding_uncorrelated``), so the rounding averages out of the cross-spectrum, but it adds to the power
+sum.
+
+Accumulated products are scaled with X and J. Against the engine before this change, X·conj(J) is 128 times and
+\|X\|^2 is 4096 times larger for the same TIE at N = 4096, and both stay within the 18-bit inputs that the
+accumulator's product scaling assumes. Lane transfers are ratios and do not change. A host that converts the
+power field to TIE density must use 2^(L-8).
 
 Output reorder and window
 -------------------------
@@ -299,7 +362,7 @@ Ports
    * - fft_in_re, fft_in_im
      - in
      - 16
-     - raw TIE word and reference, signed
+     - raw TIE word (clipped to 11 bits) and reference (top 11 bits taken), signed
    * - bin_valid, bin_first, bin_last
      - out
      - 1
@@ -315,7 +378,7 @@ Ports
    * - x_re, x_im, j_re, j_im
      - out
      - 18
-     - X[k] and J[k], signed
+     - X[k] = DFT(w tie)[k] / 2^(L-8) and J[k] = DFT(w ref)[k] / 2^(L-3), signed
    * - frame_error
      - out
      - 1
@@ -332,105 +395,108 @@ The memories and multipliers at N = 4096 are these.
    * - Part
      - EBR
      - MULT18X18D
-   * - Delay lines of 2048, 1024, 512, 256 and 128 words
-     - 4 + 2 + 1 + 1 + 1
+   * - Delay line of 2048 words (26 bits), 1024 words (28 bits), 512, 256 and 128 words
+     - 3 + 2 + 1 + 1 + 1
      - 0
    * - Delay lines of 64 to 2 words (LUT RAM) and 1 word (register)
      - 0
      - 0
-   * - Input FIFO, 80 x 32 bits (LUT RAM)
+   * - Input FIFO, 80 x 22 bits
+     - 1
      - 0
+   * - W16 rotators after ranks 1, 5 and 9
      - 0
-   * - W16 rotator after rank 1 (table in LUTs)
-     - 0
-     - 2
+     - 2 + 2 + 2
    * - W4096 twiddle, octant table of 512 x 36 bits
      - 1
      - 2
    * - W256 twiddle, octant table of 32 x 36 bits in LUTs
      - 0
      - 2
-   * - W16 rotators after ranks 5 and 9
-     - 0
-     - 2 + 1
    * - Reorder buffer, two halves of 1024 x 36 bits
      - 4
      - 0
    * - Total
      - 14
-     - 9
+     - 10
 
-Synthesis and out-of-context placement at N = 4096 (``flow/ooc.sh fft_engine build/fftlut/ooc 107
-rtl/fft/*.sv``, seed 1) gave the following. The full-rate column is the previous engine, from the same command
-with build/fft/ooc.
+The engine uses one multiplier more than the nine of the budget. The W16 rotator after rank 9 had one multiplier
+and one product in shift-add logic (294 cells). On two multipliers it takes 64 cells, so the trade saves 230
+cells for one multiplier. Four engines use 40 multipliers, and the image stays within its 96.
+
+Synthesis and out-of-context placement at N = 4096 used ``flow/ooc.sh fft_engine <folder> 107 rtl/fft/*.sv``
+(synth_ecp5 -nowidelut, nextpnr seed 1). The first column is the engine of 95bbb83, the last that of 04a6718.
+The middle column is a step in between (the input range, the W16 rotators on two multipliers, the FIFO in EBR and
+the narrow first ranks), before the general twiddles were rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Full rate
-     - Half rate
+     - 95bbb83
+     - Step
+     - 04a6718
      - Budget
+   * - LUT4 (yosys)
+     - 2470
+     - 2170
+     - 1873
+     -
+   * - CCU2C (yosys)
+     - 826
+     - 695
+     - 621
+     -
+   * - TRELLIS_DPR16X4 (yosys)
+     - 130
+     - 90
+     - 90
+     -
+   * - TRELLIS_FF
+     - 4816
+     - 4250
+     - 4212
+     -
    * - DP16KD
+     - 14
      - 14
      - 14
      - 14
    * - MULT18X18D
      - 9
+     - 10
+     - 10
      - 9
-     - 9
-   * - LUT4 (yosys)
-     - 2876
-     - 2470
-     -
-   * - CCU2C (yosys)
-     - 1703
-     - 826
-     -
-   * - LUT4 and CCU2C, as LUTs
-     - 6282
-     - 4122
-     - about 4000
-   * - TRELLIS_DPR16X4 (yosys)
-     - 90
-     - 130
-     -
    * - TRELLIS_COMB (nextpnr)
-     - 7580
      - 5300
-     -
-   * - TRELLIS_FF
-     - 5246
-     - 4816
-     -
+     - 4450
+     - 3973
+     - 4250
    * - clk_proc, out of context
-     - 121.09 MHz
      - 140.86 MHz
+     - 138.64 MHz
+     - 150.42 MHz
      - 107 MHz
 
-Placed and routed again from the same netlist with ``--seed 2`` and ``--seed 3`` (same nextpnr options), the
-half-rate engine reached 127.60 MHz and 136.91 MHz.
+Placed and routed again from the 04a6718 netlist with ``--seed 2`` and ``--seed 3`` (same nextpnr options), the
+engine reached 130.50 MHz and 144.01 MHz. The critical path runs from the step count of the reorder through the
+selection of the special bins into the first separation adders (2.43 ns logic, 4.22 ns routing).
 
-The LUT count is still about 3% over the budget. By synthesis of each part alone, the ranks take about 1710 LUTs
-(the 64-word line alone about 250, most of it the read multiplexer of four LUT RAM blocks), the reorder with the
-window taps 700, the three table rotators 1130 and the input FIFO 230, and the W16 rotators after ranks 5 and 9
-take 64 and 294. The nextpnr count adds four RAM LUTs and two RAMW LUTs for each DPR16X4. The critical path runs
-from the step count of the reorder through the selection of the special bins into the first window adders.
+The savings came from these changes.
 
-Noise floor
------------
+* The rotator after rank 1 was the general twiddle datapath with a two-entry table (249 cells). It is now the W16
+  rotator on two multipliers (64 cells), with the constants of the later W16 rotators, so the model changed with
+  it.
+* The general twiddles form two products per part instead of three products with a shared one. That removes
+  the adder and saturation in front of the shared multiplier, one of the two quadrant negations and the C ± S
+  adder. The W4096 twiddle went from 405 to 192 cells and the W256 twiddle from 487 to 260 (yosys LUT4 plus two
+  per CCU2C, hierarchy kept).
+* The input FIFO moved from 40 DPR16X4 (341 cells with its read multiplexer) to one EBR. The EBR came from the
+  line of rank 0, whose words lost their 10 zero bits.
 
-The model was compared with a double-precision FFT of the same windowed frames, for 64 frames of a full-scale TIE
-tone and a full-scale reference tone at random frequencies (``test_noise_floor``). The rms error per bin, relative
-to the bin magnitude of a full-scale tone, is -89.2 dB at N = 4096 and -90.2 dB at N = 256. The mean error is
-below 0.01 LSB.
-
-The floor is set by the 18-bit words, whose LSB is 90 dB below a full-scale tone. At N = 4096 the quantization of
-the raw TIE word alone gives -129.4 dB per bin, and a TIE noise of 2.5 ps rms per edge (1.6 LSB of the raw word)
-gives -114.4 dB, both from the Hann window's sum of squares (3N/8). The engine's own rounding is therefore about
-25 dB above the timing noise of the edges, at any tone level. Its errors in X and J are nearly uncorrelated. Over
-400 frames at N = 256 their cross term fell to 0.055 LSB^2 per bin against 0.049 for independent noise
-(``test_rounding_uncorrelated``), so the rounding averages out of the cross-spectrum, but it adds to the power sum.
+By synthesis with the hierarchy kept, the ranks take about 1570 cells and their LUT RAM lines 690 (the 64-word
+line 328, most of it the 36 DPR16X4 and their read multiplexer), the reorder with the window taps 680, the two
+general twiddles 450, the three W16 rotators 190 and the FIFO 140. The nextpnr count adds about 150 cells.
 
 Verification
 ------------
@@ -441,16 +507,19 @@ which frames are dropped and when ``frame_error`` pulses, and both must match. T
 
 * frames at exactly one sample per two cycles, back to back, at the edge rate, sparse, in adjacent pairs and in
   bursts of 6 and of the FIFO depth less one, each followed by the idle cycles that restore the average;
+* tones at the limit of the TIE range and below it, and frames of TIE far beyond the range, which is clipped;
 * a padded frame at one sample per cycle that overflows the FIFO and is cut, and one that is refused because it
   starts while the cut frame is completed, with whole frames before, between and after them;
 * a single frame that must flush itself;
 * resets in mid-frame and mid-readout with a sample in the first cycle after the reset, also in Icarus, where no
   control output may be unknown after the first reset;
 * a misplaced frame marker;
-* one N = 4096 run, and lengths of 32, 64, 128 and 2048 points for the shorter last groups and both forms of
-  the W16 rotators.
+* one N = 4096 run, and lengths of 32, 64, 128 and 2048 points for the shorter last groups.
 
 Every frame's last bin is checked against T from the FIFO read of its last sample and against T + 2F from the
-sample itself. The model is checked against a double-precision FFT at several lengths. All 34 cases pass
-(``python3 -m pytest tests/unit/fft``), and a copy of the RTL with the FIFO one word shallower fails the
-overflow case.
+sample itself. The model is checked against a double-precision FFT at several lengths, its input conditioning
+on the values at the edges of the range, and its rounding noise against the bound above. All 35 cases pass
+(``python3 -m pytest tests/unit/fft`` at 04a6718). Two planted faults in copies of the RTL
+(``JTA_FFT_RTL``), a TIE word that wraps instead of saturating and a wrong sign of one product in the general
+twiddle, each failed the first simulation case. The rounding-noise function gives 52.7 ps on the model of
+95bbb83, which the bound rejects.
