@@ -108,8 +108,12 @@ def verdict(magnitude, limits):
 
 
 def random_offset_word(bin_index, period, log2m):
-    """Frequency word of bin k, the inverse of offset_in_bins rounded to nearest."""
-    return ((bin_index << (57 - log2m)) // (5 * period) + 1) >> 1
+    """Frequency word of bin k, the inverse of offset_in_bins rounded to nearest, or None when the period is 0 or
+    the word does not fit 32 bits."""
+    if not period:
+        return None
+    frequency = ((bin_index << (57 - log2m)) // (5 * period) + 1) >> 1
+    return frequency if frequency >> 32 == 0 else None
 
 
 def pack_record(magnitude, phase, margin, status):
@@ -228,28 +232,29 @@ class SweepSequencer:
             fails[lane] += 1
 
     def _run_random(self, mask, outcome_pair):
-        """Random mode: every bin from bin_first to bin_last of one result per lane."""
+        """Random mode: every bin from bin_first to bin_last of one result per lane, both lanes at each bin."""
         bins = list(range(self.bin_first, self.bin_last + 1))[:POINTS]
         words = np.zeros((POINTS, 2, 2), dtype=np.int64)
         fields = {name: np.zeros((len(bins), 2), dtype=np.int64)
                   for name in ("magnitude", "phase", "margin", "status", "bin", "frequency")}
         fails, invalids, requests = [0, 0], [0, 0], []
-        for lane in range(2):
-            outcome = outcome_pair[lane]
-            for index, bin_index in enumerate(bins):
-                frequency = 0
-                log2m = range_log2(self.log2n, self.random_decimated)
-                if outcome.period:
-                    frequency = random_offset_word(bin_index, outcome.period, log2m)
-                limits = mask_limits(mask, self.mask_count, frequency) if self.mask_count else None
+        log2m = range_log2(self.log2n, self.random_decimated)
+        for index, bin_index in enumerate(bins):
+            for lane in range(2):
+                outcome = outcome_pair[lane]
+                frequency = random_offset_word(bin_index, outcome.period, log2m)
+                limits = None
+                if self.mask_count and frequency is not None:
+                    limits = mask_limits(mask, self.mask_count, frequency)
                 record = self.lane_record(lane, outcome, frequency, self.random_decimated, limits, bin_index)
                 if not record[3] & (DISABLED | BIN_RANGE | TIMEOUT | FRAMES):
                     requests.append((lane, bin_index % (1 << (self.log2n - 2))))
-                for name, value in zip(fields, record + (frequency,)):
+                for name, value in zip(fields, record + (frequency or 0,)):
                     fields[name][index, lane] = value
                 words[index, lane] = pack_record(*record[:4])
                 self._count(lane, record[3], fails, invalids)
-        return dict(writes=[], requests=requests, words=words, fails=fails, invalids=invalids,
+        writes = [LANE_CONTROL + (LANE_RESTART,)] if bins else []
+        return dict(writes=writes, requests=requests, words=words, fails=fails, invalids=invalids,
                     points=len(bins), **fields)
 
 

@@ -31,6 +31,8 @@ module sweep_unit #(
   input  logic [1:0][15:0]          out_result_seq,
   input  logic [1:0][15:0]          in_result_frames,
   input  logic [1:0][15:0]          out_result_frames,
+  output logic [1:0]                hold,            // random mode, ORed into spectrum_hold of each lane
+  input  logic [1:0][1:0]           hold_ack,        // spectrum_hold_ack of each lane, index 0 input channel
 
   // LANE TRANSFER
   output logic                      req_valid,
@@ -57,8 +59,10 @@ module sweep_unit #(
 
   typedef enum logic [4:0] {
     IDLE, ENTRY_ADDR, ENTRY_DATA, PROGRAM, SETTLE, RESTART, WAIT,
-    SCAN_ADDR, SCAN_LATCH, SCAN_DATA, LIMIT_ADDR, LIMIT_DATA, INTERPOLATE, MULTIPLY, DIVIDE, LIMIT_DONE,
-    LANE_START, BIN_MULTIPLY, BIN_ROUND, IMAGE_CHECK, REQUEST, ANSWER, VERDICT, RECORD, NEXT
+    SCAN_ADDR, SCAN_LATCH, SCAN_DATA, LIMIT_ADDR, LIMIT_DATA, INTERPOLATE, MULTIPLY, DIVIDE, DIVIDE_ROUND,
+    LIMIT_DONE,
+    LIMITS_READY, LANE_START, BIN_MULTIPLY, BIN_ROUND, IMAGE_CHECK, RANDOM_START, RANDOM_OFFSET,
+    REQUEST, ANSWER, VERDICT, RECORD, NEXT
   } state_t;
 
   state_t state;
@@ -77,13 +81,20 @@ module sweep_unit #(
   logic [10:0] bin_first, bin_last;
   logic [7:0]  result_point;
   logic        start_request, stop_request;
-  logic        sweep_done, sweep_stopped, sweep_refused;
+  logic        sweep_done, sweep_stopped, write_refused;
   logic [8:0]  point;
   logic [8:0]  points_done;
   logic [1:0][15:0] fails, invalids, last_bin;
 
-  logic register_write;
+  // Settings and tables stay as they were at the start while a sweep runs. Their writes are refused
+  // then, and only COMMAND and RESULT_POINT are taken.
+  logic locked, register_write, setting_write, table_write, write_refusal;
+  assign locked = busy;
   assign register_write = reg_sel && reg_we;
+  assign setting_write = register_write && !locked;
+  assign write_refusal = locked && ((register_write && (reg_addr == 6'h00 || (reg_addr >= 6'h03 && reg_addr <= 6'h08)))
+                                    || ((offset_sel || mask_sel) && reg_we));
+  assign table_write = (offset_sel || mask_sel) && reg_we && !locked;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -105,7 +116,8 @@ module sweep_unit #(
       start_request <= register_write && reg_addr == 6'h01 && reg_wdata[0];
       if (register_write && reg_addr == 6'h01 && reg_wdata[1]) stop_request <= 1'b1;
       else if (state == IDLE) stop_request <= 1'b0;
-      if (register_write)
+      if (register_write && reg_addr == 6'h10) result_point <= reg_wdata[7:0];
+      if (setting_write)
         case (reg_addr)
           6'h00: begin
             lanes_enabled <= reg_wdata[1:0];
@@ -122,7 +134,6 @@ module sweep_unit #(
             bin_first <= reg_wdata[10:0];
             bin_last <= reg_wdata[26:16];
           end
-          6'h10: result_point <= reg_wdata[7:0];
           default: ;
         endcase
     end
@@ -153,12 +164,12 @@ module sweep_unit #(
   assign mask_raddr = mask_sel ? table_addr[7:0] : sweep_mask_addr;
 
   always_ff @(posedge clk_proc) begin
-    if (offset_sel && reg_we && !table_addr[1]) offset_ram[{table_addr[9:2], table_addr[0]}] <= reg_wdata;
+    if (offset_sel && table_write && !table_addr[1]) offset_ram[{table_addr[9:2], table_addr[0]}] <= reg_wdata;
     offset_q <= offset_ram[offset_raddr];
   end
 
   always_ff @(posedge clk_proc) begin
-    if (mask_sel && reg_we && table_addr[1:0] != 2'd3 && table_addr[9:8] == 2'd0)
+    if (mask_sel && table_write && table_addr[1:0] != 2'd3 && table_addr[9:8] == 2'd0)
       mask_ram[table_addr[7:0]] <= reg_wdata;
     mask_q <= mask_ram[mask_raddr];
     mask_word <= mask_q;
@@ -203,7 +214,7 @@ module sweep_unit #(
     if (reg_sel && !reg_we)
       case (reg_addr)
         6'h00: register_value <= {26'd0, tie_shift, random_decimated, random_mode, lanes_enabled};
-        6'h02: register_value <= {7'd0, point, 12'd0, sweep_refused, sweep_stopped, sweep_done, busy};
+        6'h02: register_value <= {7'd0, point, 11'd0, write_refused, 1'b0, sweep_stopped, sweep_done, busy};
         6'h03: register_value <= {23'd0, point_count};
         6'h04: register_value <= {25'd0, mask_count};
         6'h05: register_value <= settle_cycles;
@@ -238,13 +249,26 @@ module sweep_unit #(
   logic [1:0]       listen_count;
   logic             listening;
   logic [1:0]       lane_based, lane_finished, lane_frames_ok, base_pending;
+  logic [1:0]       lane_held, lane_done;
+  logic [11:0]      bin_span;
+  logic [8:0]       random_count, sweep_points;
+  logic [10:0]      random_bin;
+  logic             random_out_of_range;
+  logic [1:0][23:0] held_period;
   logic [1:0][2:0]  base_count;
   logic [1:0][15:0] base_in, base_out;
   logic             wait_over;
 
   // acc_restart counts from the fourth cycle after the restart write
   assign listening = state == WAIT && listen_count == 2'd3;
-  assign wait_over = ((lane_finished | ~lanes_enabled) == 2'b11) || timer == 32'd0;
+  assign lane_done = random_mode ? lane_held : lane_finished;
+
+  // random mode: bins BIN_FIRST to BIN_LAST, at most 256
+  assign bin_span = {1'b0, bin_last} - {1'b0, bin_first};
+  assign random_count = bin_span[11] ? 9'd0 : bin_span[10:0] >= 11'd255 ? 9'd256 : 9'(bin_span[10:0]) + 9'd1;
+  assign sweep_points = random_mode ? random_count : points_in_sweep;
+  assign random_out_of_range = random_bin == 11'd0 || random_bin > 11'(1 << BIN_BITS);
+  assign wait_over = ((lane_done | ~lanes_enabled) == 2'b11) || timer == 32'd0;
 
   always_ff @(posedge clk_proc) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -252,8 +276,22 @@ module sweep_unit #(
         lane_based[lane] <= 1'b0;
         lane_finished[lane] <= 1'b0;
         lane_frames_ok[lane] <= 1'b0;
+        lane_held[lane] <= 1'b0;
+        hold[lane] <= 1'b0;
         base_pending[lane] <= 1'b0;
         base_count[lane] <= '0;
+      end else if (state == IDLE) begin
+        hold[lane] <= 1'b0;
+      end else if (listening && random_mode && lane_finished[lane] && !lane_held[lane]) begin
+        // In random mode every bin must come from one result, so the lane's accumulators are held from
+        // the fresh result on. The frames and the period are taken from the held result.
+        hold[lane] <= 1'b1;
+        if (hold[lane] && &hold_ack[lane]) begin
+          lane_held[lane] <= 1'b1;
+          lane_frames_ok[lane] <= average == 16'd0
+                                  || (in_result_frames[lane] == average && out_result_frames[lane] == average);
+          held_period[lane] <= period[lane];
+        end
       end else if (listening && lanes_enabled[lane] && !lane_finished[lane]) begin
         if (acc_restart[lane]) begin
           base_pending[lane] <= 1'b1;
@@ -279,19 +317,36 @@ module sweep_unit #(
 
   // ARITHMETIC
   // One shift-and-add multiplier serves 5 F period and |dL| t, and one restoring divider the
-  // interpolation. Both run a fixed number of steps.
+  // interpolation and the offset word of a random-mode bin. Both run a fixed number of steps.
+
+  localparam int DIVIDE_BITS = 56;          // dividend bits in product[55:0]
 
   logic [34:0] multiplicand;
   logic [23:0] multiplier;
   logic [59:0] product;
   logic [36:0] partial;
-  logic [4:0]  step;
-  logic [49:0] remainder;
-  logic [47:0] divisor;
-  logic [15:0] quotient;
+  logic [5:0]  step;
+  logic [31:0] remainder;
+  logic [32:0] remainder_shifted;
+  logic [31:0] divisor;
+  logic [32:0] quotient;
+  logic        quotient_overflow;
+  logic        quotient_bit;
+  logic        round_up;
+  logic [33:0] rounded;
+  logic        dividing_bin;
+  logic [5:0]  divide_last;
 
   // product bits leave at the bottom, so the adder is only as wide as the multiplicand
   assign partial = {1'b0, product[59:24]} + (multiplier[0] ? {2'b00, multiplicand} : 37'd0);
+
+  // The dividend leaves the top of product[55:0] one bit per step, so the remainder is only as wide as
+  // the divisor. Steps beyond the 56 bits shift in zeros, which doubles the dividend once per step. The
+  // quotient is rounded to nearest, halves up, from the final remainder.
+  assign remainder_shifted = {remainder, product[DIVIDE_BITS-1]};
+  assign quotient_bit = remainder_shifted >= {1'b0, divisor};
+  assign round_up = {remainder, 1'b0} >= {1'b0, divisor};
+  assign rounded = {1'b0, quotient} + 34'(round_up);
 
   // POINT DATA
 
@@ -368,7 +423,7 @@ module sweep_unit #(
 
   // SEQUENCER
 
-  assign busy = state != IDLE;
+  assign busy = state != IDLE || start_request;
   assign sweep_offset_addr = {point[7:0], entry_second};
   assign sweep_mask_addr = state == SCAN_ADDR ? {scan_index[5:0], 2'd0}
                            : {limit_index[1] ? 6'(scan_index + 7'd1) : scan_index[5:0],
@@ -386,7 +441,7 @@ module sweep_unit #(
       result_we <= 1'b0;
       sweep_done <= 1'b0;
       sweep_stopped <= 1'b0;
-      sweep_refused <= 1'b0;
+      write_refused <= 1'b0;
       point <= '0;
       points_done <= '0;
       fails <= '0;
@@ -401,15 +456,18 @@ module sweep_unit #(
           if (start_request) begin
             sweep_done <= 1'b0;
             sweep_stopped <= 1'b0;
-            sweep_refused <= random_mode;
+            write_refused <= 1'b0;
             points_done <= '0;
             fails <= '0;
             invalids <= '0;
             point <= '0;
             entry_second <= 1'b0;
             lane <= 1'b0;
-            if (!random_mode && points_in_sweep == 9'd0) sweep_done <= 1'b1;
-            if (!random_mode && points_in_sweep != 9'd0) state <= ENTRY_ADDR;
+            random_bin <= bin_first;
+            timer <= settle_cycles;
+            if (sweep_points == 9'd0) sweep_done <= 1'b1;
+            else if (random_mode) state <= SETTLE;
+            else state <= ENTRY_ADDR;
           end
 
         ENTRY_ADDR:
@@ -478,7 +536,8 @@ module sweep_unit #(
             checked <= 1'b0;
             upper_limit <= '0;
             lower_limit <= '0;
-            if (breakpoints == 7'd0) state <= LANE_START;
+            if (random_mode) state <= RANDOM_START;
+            else if (breakpoints == 7'd0) state <= LANE_START;
             else state <= SCAN_ADDR;
           end else begin
             timer <= timer - 32'd1;
@@ -498,14 +557,14 @@ module sweep_unit #(
             limit_index <= '0;
             scan_index <= scan_index - 7'd1;
             if (found_low) state <= LIMIT_ADDR;
-            else state <= LANE_START;
+            else state <= LIMITS_READY;
           end else begin
             found_low <= 1'b1;
             low_offset <= mask_word;
             if (scan_index + 7'd1 == breakpoints) begin
               limit_index <= '0;
               if (mask_word == frequency) state <= LIMIT_ADDR;
-              else state <= LANE_START;
+              else state <= LIMITS_READY;
             end else begin
               scan_index <= scan_index + 7'd1;
               state <= SCAN_ADDR;
@@ -540,15 +599,18 @@ module sweep_unit #(
         end
 
         MULTIPLY: begin
-          if (step == 5'd0) begin
+          if (step == 6'd0) begin
             step_negative <= limit_step[16];
             multiplier <= {8'd0, limit_step[16] ? 16'(-limit_step) : limit_step[15:0]};
-            step <= 5'd1;
+            step <= 6'd1;
           end else begin
             product <= {partial, product[23:1]};
             multiplier <= multiplier >> 1;
-            step <= step + 5'd1;
-            if (step == 5'd24) begin
+            step <= step + 6'd1;
+            if (step == 6'd24) begin
+              divisor <= high_offset - low_offset;
+              dividing_bin <= 1'b0;
+              divide_last <= 6'(DIVIDE_BITS);
               state <= DIVIDE;
               step <= '0;
             end
@@ -556,35 +618,47 @@ module sweep_unit #(
         end
 
         DIVIDE: begin
-          if (step == 5'd0) begin
-            remainder <= {product[48:0], 1'b0} + 50'(high_offset - low_offset);
-            divisor <= {15'd0, high_offset - low_offset, 1'b0} << 15;
+          if (step == 6'd0) begin
+            remainder <= '0;
             quotient <= '0;
-            step <= 5'd1;
+            quotient_overflow <= 1'b0;
+            step <= 6'd1;
           end else begin
-            if ({2'b00, divisor} <= remainder) begin
-              remainder <= remainder - {2'b00, divisor};
-              quotient <= {quotient[14:0], 1'b1};
-            end else begin
-              quotient <= {quotient[14:0], 1'b0};
-            end
-            divisor <= divisor >> 1;
-            step <= step + 5'd1;
-            if (step == 5'd16) state <= LIMIT_DONE;
+            remainder <= quotient_bit ? 32'(remainder_shifted - {1'b0, divisor}) : remainder_shifted[31:0];
+            quotient <= {quotient[31:0], quotient_bit};
+            if (quotient[32]) quotient_overflow <= 1'b1;
+            product <= product << 1;
+            step <= step + 6'd1;
+            if (step == divide_last) state <= DIVIDE_ROUND;
           end
+        end
+
+        DIVIDE_ROUND: begin
+          quotient <= rounded[32:0];
+          if (rounded[33:32] != 2'd0) quotient_overflow <= 1'b1;
+          if (dividing_bin) state <= RANDOM_OFFSET;
+          else state <= LIMIT_DONE;
         end
 
         LIMIT_DONE:
           if (!found_high) begin
             upper_limit <= limit_word[0];
             lower_limit <= limit_word[1];
-            state <= LANE_START;
+            state <= LIMITS_READY;
           end else if (!limit_is_lower) begin
-            upper_limit <= limit_word[0] + (step_negative ? -quotient : quotient);
+            upper_limit <= limit_word[0] + (step_negative ? -quotient[15:0] : quotient[15:0]);
             limit_is_lower <= 1'b1;
             state <= INTERPOLATE;
           end else begin
-            lower_limit <= limit_word[1] + (step_negative ? -quotient : quotient);
+            lower_limit <= limit_word[1] + (step_negative ? -quotient[15:0] : quotient[15:0]);
+            state <= LIMITS_READY;
+          end
+
+        LIMITS_READY:
+          if (random_mode) begin
+            req_valid <= 1'b1;
+            state <= REQUEST;
+          end else begin
             state <= LANE_START;
           end
 
@@ -614,8 +688,8 @@ module sweep_unit #(
         BIN_MULTIPLY: begin
           product <= {partial, product[23:1]};
           multiplier <= multiplier >> 1;
-          step <= step + 5'd1;
-          if (step == 5'd23) state <= BIN_ROUND;
+          step <= step + 6'd1;
+          if (step == 6'd23) state <= BIN_ROUND;
         end
 
         BIN_ROUND: begin
@@ -642,6 +716,57 @@ module sweep_unit #(
               req_valid <= 1'b1;
               state <= REQUEST;
             end
+          end
+        end
+
+        // random mode, per lane and bin: offset word F_k of the bin, then the limits at F_k
+        RANDOM_START: begin
+          status <= '0;
+          magnitude <= '0;
+          phase <= '0;
+          margin <= '0;
+          record_word <= 1'b0;
+          checked <= 1'b0;
+          upper_limit <= '0;
+          lower_limit <= '0;
+          bin <= 24'(random_bin);
+          if (!lanes_enabled[lane]) begin
+            status[DISABLED] <= 1'b1;
+            state <= RECORD;
+          end else begin
+            last_bin[lane] <= 16'(random_bin);
+            status[DECIMATED] <= random_decimated;
+            status[TIMEOUT] <= !lane_held[lane];
+            status[FRAMES] <= lane_held[lane] && !lane_frames_ok[lane];
+            status[BIN_RANGE] <= random_out_of_range;
+            if (!lane_held[lane] || !lane_frames_ok[lane] || random_out_of_range) begin
+              state <= RECORD;
+            end else if (held_period[lane] == 24'd0) begin
+              req_valid <= 1'b1;
+              state <= REQUEST;
+            end else begin
+              // The rounded quotient is k 2^56 / (5 period M). The dividend k 2^(52 - log2 N) serves the
+              // decimated range, and four more steps multiply it by 16 for the full range.
+              product <= 60'(random_bin) << (52 - FFT_LOG2N);
+              divisor <= 32'({held_period[lane], 2'b00}) + 32'(held_period[lane]);
+              dividing_bin <= 1'b1;
+              divide_last <= random_decimated ? 6'(DIVIDE_BITS) : 6'(DIVIDE_BITS + 4);
+              step <= '0;
+              state <= DIVIDE;
+            end
+          end
+        end
+
+        RANDOM_OFFSET: begin
+          scan_index <= '0;
+          found_low <= 1'b0;
+          found_high <= 1'b0;
+          frequency <= quotient[31:0];
+          if (quotient_overflow || breakpoints == 7'd0) begin
+            req_valid <= 1'b1;
+            state <= REQUEST;
+          end else begin
+            state <= SCAN_ADDR;
           end
         end
 
@@ -686,14 +811,15 @@ module sweep_unit #(
               state <= NEXT;
             end else begin
               lane <= 1'b1;
-              state <= LANE_START;
+              if (random_mode) state <= RANDOM_START;
+              else state <= LANE_START;
             end
           end
         end
 
         NEXT: begin
           points_done <= points_done + 9'd1;
-          if (point + 9'd1 == points_in_sweep) begin
+          if (point + 9'd1 == sweep_points) begin
             sweep_done <= 1'b1;
             state <= IDLE;
           end else if (stop_request) begin
@@ -701,12 +827,16 @@ module sweep_unit #(
             state <= IDLE;
           end else begin
             point <= point + 9'd1;
-            state <= ENTRY_ADDR;
+            random_bin <= random_bin + 11'd1;
+            if (random_mode) state <= RANDOM_START;
+            else state <= ENTRY_ADDR;
           end
         end
 
         default: state <= IDLE;
       endcase
+
+      if (write_refusal) write_refused <= 1'b1;
     end
   end
 

@@ -25,6 +25,8 @@ module tb_sweep;
   logic [1:0]        acc_restart;
   logic [1:0][23:0]  period;
   logic [1:0][15:0]  result_seq, result_frames_in, result_frames_out;
+  logic [1:0]        hold;
+  logic [1:0][1:0]   hold_ack;
   logic              req_valid, req_ready, req_lane, done;
   logic [BIN_BITS-1:0] req_bin;
   logic              h_valid, h_power_valid, h_unpaired, h_no_result;
@@ -46,7 +48,7 @@ module tb_sweep;
     .bus_active, .wr_stimulus, .wr_range, .wr_lane, .wr_addr, .wr_data,
     .acc_restart, .period,
     .in_result_seq(result_seq), .out_result_seq(result_seq),
-    .in_result_frames(result_frames_in), .out_result_frames(result_frames_out),
+    .in_result_frames(result_frames_in), .out_result_frames(result_frames_out), .hold, .hold_ack,
     .req_valid, .req_ready, .req_lane, .req_bin, .done,
     .h_valid, .h_magnitude, .h_phase, .h_unpaired, .h_no_result,
     .busy
@@ -68,25 +70,29 @@ module tb_sweep;
 
   // CASE FILES
   // behavior: [15:0] restart delay, [31:16] swap delay, [47:32] stale swap delay, [63:48] second
-  // restart delay, [79:64] and [95:80] frames, [119:96] period; a delay of 0 means never
+  // restart delay, [79:64] and [95:80] frames, [119:96] period, [127:120] later swaps every 16 times
+  // this many cycles while the lane is not held; a delay of 0 means never
   logic [127:0] behavior [2*POINTS];
   logic [215:0] fields [2*POINTS];
   logic [63:0]  ops [OPS];
   int           log_file;
   int           noise_percent;
+  logic         random_bins;     // fields by bin instead of by point
 
   initial begin
     $readmemh("behavior.hex", behavior);
     $readmemh("fields.hex", fields);
     $readmemh("ops.hex", ops);
     if (!$value$plusargs("noise=%d", noise_percent)) noise_percent = 0;
+    random_bins = $test$plusargs("random");
     log_file = $fopen("sweep.log", "w");
   end
 
   // LANES
   int        point_index;
   int        lane_cycle [2];
-  logic [1:0] lane_active, fresh;
+  int        repeat_cycle [2];
+  logic [1:0] lane_active, fresh, later;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc || (reg_sel && reg_we && reg_addr == 6'h01 && reg_wdata[0])) point_index <= -1;
@@ -96,6 +102,8 @@ module tb_sweep;
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
     logic [127:0] act;
     logic [15:0]  restart_delay, swap_delay, stale_delay, second_delay, restart_total;
+    logic [11:0]  repeat_delay;
+    logic         later_swap;
     assign act = behavior[2 * (point_index < 0 ? 0 : point_index) + lane];
     assign restart_delay = act[15:0];
     assign swap_delay = act[31:16];
@@ -103,6 +111,24 @@ module tb_sweep;
     assign second_delay = act[63:48];
     assign restart_total = restart_delay + second_delay;
     assign period[lane] = act[119:96];
+    assign repeat_delay = {act[127:120], 4'd0};
+    assign later_swap = fresh[lane] && repeat_delay != 0 && !hold[lane] && repeat_cycle[lane] + 1 == int'(repeat_delay);
+
+    // The hold is acknowledged two cycles after it rises once the fresh result exists. A later swap
+    // makes the reads return zeros, so a record taken after it differs from the model.
+    always_ff @(posedge clk_proc) begin
+      hold_ack[lane] <= {2{hold[lane] && fresh[lane]}};
+      if (rst_proc || wr_lane[lane]) begin
+        later[lane] <= 1'b0;
+        repeat_cycle[lane] <= 0;
+      end else if (fresh[lane] && repeat_delay != 0 && !hold[lane]) begin
+        repeat_cycle[lane] <= repeat_cycle[lane] + 1;
+        if (later_swap) begin
+          repeat_cycle[lane] <= 0;
+          later[lane] <= 1'b1;
+        end
+      end
+    end
 
     always_ff @(posedge clk_proc) begin
       acc_restart[lane] <= 1'b0;
@@ -119,7 +145,7 @@ module tb_sweep;
         lane_cycle[lane] <= 1;
       end else if (lane_active[lane]) begin
         lane_cycle[lane] <= lane_cycle[lane] + 1;
-        if (stale_delay != 0 && lane_cycle[lane] == stale_delay) result_seq[lane] <= result_seq[lane] + 16'd1;
+        if ((stale_delay != 0 && lane_cycle[lane] == stale_delay) || later_swap) result_seq[lane] <= result_seq[lane] + 16'd1;
         if (restart_delay != 0 && (lane_cycle[lane] == restart_delay
             || (second_delay != 0 && lane_cycle[lane] == restart_total)))
           acc_restart[lane] <= 1'b1;
@@ -136,13 +162,18 @@ module tb_sweep;
   // Reads return the fields of this lane and point only after its fresh swap, and zeros before,
   // so a record taken from an older result differs from the model.
   logic [1:0] read_delay [2];
+  logic [BIN_BITS-1:0] bin_delay [2];
   always_ff @(posedge clk_proc) begin
     read_delay[0] <= xfer_rd_en;
     read_delay[1] <= read_delay[0];
+    bin_delay[0] <= xfer_rd_bin;
+    bin_delay[1] <= bin_delay[0];
     rd_valid <= read_delay[1];
     for (int lane = 0; lane < 2; lane++) begin
       logic [215:0] row;
-      row = fresh[lane] ? fields[2 * point_index + lane] : '0;
+      if (!fresh[lane] || later[lane]) row = '0;
+      else if (random_bins) row = fields[2 * bin_delay[1] + lane];
+      else row = fields[2 * point_index + lane];
       {out_power[lane], in_power[lane], out_cross_im[lane], out_cross_re[lane], in_cross_im[lane],
        in_cross_re[lane]} <= row;
       rd_seq[lane] <= result_seq[lane];

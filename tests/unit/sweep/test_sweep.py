@@ -17,7 +17,7 @@ from jta import stimulus, sweep  # noqa: E402
 from jta.sweep import LaneOutcome, SweepSequencer  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "sweep" / "unit"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "sweep") / "unit"
 RTL = Path(os.environ.get("SWEEP_RTL", ROOT / "rtl" / "sweep" / "sweep_unit.sv"))
 FFT_LOG2N = 8
 BINS = 1 << (FFT_LOG2N - 2)
@@ -64,18 +64,26 @@ class Case:
 
     # lane behaviour
     def lane(self, point, lane, period, restart=None, swap=None, stale=0, second=0, frames=(0, 0),
-             fields=None):
+             fields=None, later=0):
         restart = self.rng.randint(40, 900) if restart is None else restart
         swap = self.rng.randint(20, 1500) if swap is None else swap
         word = ((restart & 0xFFFF) | (swap & 0xFFFF) << 16 | (stale & 0xFFFF) << 32
                 | (second & 0xFFFF) << 48 | (frames[0] & 0xFFFF) << 64 | (frames[1] & 0xFFFF) << 80
-                | (period & 0xFFFFFF) << 96)
+                | (period & 0xFFFFFF) << 96 | (later & 0xFF) << 120)
         self.behavior[2 * point + lane] = word
         if fields is None:
             fields = self.random_fields()
         self.fields[2 * point + lane] = fields
         finished = restart != 0 and swap != 0 and restart + second + swap + 50 < TIMEOUT
         return LaneOutcome(result=finished, frames=frames, period=period, fields=fields)
+
+    def bin_fields(self, lane, zero=()):
+        """Fields of every bin of one lane for random mode, kept by bin modulo N/4 as the reads address them."""
+        fields = {}
+        for bin_index in range(1, BINS + 1):
+            fields[bin_index] = self.random_fields(zero=bin_index in zero)
+            self.fields[2 * (bin_index % BINS) + lane] = fields[bin_index]
+        return fields
 
     def random_fields(self, gain_db=None, zero=False):
         gain_db = self.rng.uniform(-4.0, 2.0) if gain_db is None else gain_db
@@ -112,6 +120,7 @@ class Case:
             self.write(MASK_REGION + 4 * index + 2, lower & 0xFFFF)
 
     def configure(self, model, settle=25):
+        self.write(SWEEP_REGION + 0x08, model.bin_first | model.bin_last << 16)
         self.write(SWEEP_REGION + 0x00, model.lanes | int(model.random_mode) << 2
                    | int(model.random_decimated) << 3 | model.tie_shift << 4)
         self.write(SWEEP_REGION + 0x03, model.point_count)
@@ -128,7 +137,7 @@ class Case:
             for word in range(4):
                 self.read(SWEEP_REGION + 0x11 + word)
 
-    def run(self, simulator, noise=30):
+    def run(self, simulator, noise=30, random_bins=False):
         vvp, binary = simulator
         folder = BUILD / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -143,8 +152,8 @@ class Case:
         (folder / "ops.hex").write_text("".join(f"{op:016x}\n" for op in self.ops + [0]))
         log = folder / "sweep.log"
         log.unlink(missing_ok=True)
-        subprocess.run([vvp, str(binary), f"+noise={noise}"], cwd=folder, check=True,
-                       stdout=subprocess.DEVNULL)
+        subprocess.run([vvp, str(binary), f"+noise={noise}"] + (["+random"] if random_bins else []), cwd=folder,
+                       check=True, stdout=subprocess.DEVNULL)
         lines = log.read_text().split("\n")
         assert "END" in lines, "testbench did not finish its script"
         assert not [line for line in lines if line.startswith("BUS")], "write during a bus access"
@@ -154,21 +163,22 @@ class Case:
         return writes, requests, reads
 
 
-def expected_writes(model, offsets):
+def expected_writes(model, offsets, expected=None):
     writes = []
-    for point in range(model.point_count):
-        for target, address, data in model.point_writes(offsets[point]):
-            if target == "lane":
-                if model.lanes:
-                    writes.append((model.lanes << 2, address, data))
-            else:
-                writes.append((TARGETS[target], address, data))
+    planned = expected["writes"] if model.random_mode else [write for point in range(model.point_count)
+                                                           for write in model.point_writes(offsets[point])]
+    for target, address, data in planned:
+        if target == "lane":
+            if model.lanes:
+                writes.append((model.lanes << 2, address, data))
+        else:
+            writes.append((TARGETS[target], address, data))
     return writes
 
 
 def check_results(expected, reads, points, status):
     registers = [value for _, value in reads[:4]]
-    assert registers[0] & 0xF == status, f"STATUS {registers[0]:#x}"
+    assert registers[0] & 0x1F == status, f"STATUS {registers[0]:#x}"
     assert registers[1] == expected["points"]
     assert registers[2] == expected["fails"][0] | expected["fails"][1] << 16
     assert registers[3] == expected["invalids"][0] | expected["invalids"][1] << 16
@@ -316,8 +326,8 @@ def test_late_swap_and_frames(simulator):
     assert all(status[p, 0] & sweep.IMAGE for p in range(len(offsets)))
 
 
-def test_single_lane_and_random_refused(simulator):
-    """Lane 0 disabled, then a start in random mode that is refused."""
+def test_single_lane(simulator):
+    """Lane 0 disabled."""
     case = Case("single_lane", seed=9)
     offsets, mask, outcomes = standard_case(case)
     model = SweepSequencer(log2n=FFT_LOG2N, lanes=2, point_count=4, mask_count=len(mask))
@@ -327,16 +337,11 @@ def test_single_lane_and_random_refused(simulator):
     case.write(SWEEP_REGION + 0x01, 1)
     case.wait_idle()
     case.read_results(4)
-    case.write(SWEEP_REGION + 0x00, 0x7)
-    case.write(SWEEP_REGION + 0x01, 1)
-    case.wait(20)
-    case.read(SWEEP_REGION + 0x02)
     writes, requests, reads = case.run(simulator)
 
     assert writes == expected_writes(model, offsets)
     assert requests == expected["requests"]
     check_results(expected, reads, 4, status=0b0010)
-    assert reads[-1][1] & 0xF == 0b1000
     assert all(expected["status"][p, 0] == sweep.DISABLED for p in range(4))
 
 
@@ -379,6 +384,149 @@ def test_reset_and_stop(simulator):
             got = [value for _, value in window[4 * point + 2 * lane: 4 * point + 2 * lane + 2]]
             assert got == [int(w) for w in partial["words"][point, lane]]
     assert writes[-5 * (done_points + 1):-5] == expected_writes(full, offsets)
+
+
+# RANDOM MODE
+
+def random_case(case, model, periods, later=(60, 45), dead=(), zero=()):
+    """One result per lane, with fields for every bin. A lane in dead never completes its average."""
+    outcomes = []
+    for lane in range(2):
+        frames = (model.average, model.average)
+        if lane in dead:
+            case.lane(0, lane, periods[lane], swap=0, fields=())
+        else:
+            case.lane(0, lane, periods[lane], frames=frames, fields=(), later=later[lane])
+        fields = case.bin_fields(lane, zero=zero if lane == 1 else ())
+        outcomes.append(LaneOutcome(result=lane not in dead, frames=frames, period=periods[lane], fields=fields))
+    return outcomes
+
+
+RANDOM_MASK = [
+    (word_of(200e3), 256, -512),
+    (word_of(2.0e6), 128, -900),
+    (word_of(2.0e6), 300, -300),
+    (word_of(4.0e6), 0, -1024),
+    (word_of(7.5e6), -200, -1300),
+]
+
+
+def run_random(simulator, case, model, outcomes, mask):
+    expected = model.run([], mask, [outcomes])
+    case.load_tables([], mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(expected["points"])
+    case.read(SWEEP_REGION + 0x0C)
+    writes, requests, reads = case.run(simulator, random_bins=True)
+    assert writes == expected_writes(model, [], expected)
+    assert requests == expected["requests"]
+    check_results(expected, reads, expected["points"], status=0b0010)
+    return expected, reads
+
+
+def test_random_mode_matches_model(simulator):
+    """Every bin from 1 to N/4 + 2 of both lanes against the mask, at 40 and 31.25 MHz. The stand-in lanes swap
+    again every 960 and 720 cycles unless held, which would change the fields in the middle of the bins."""
+    case = Case("random", seed=21)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, random_mode=True, tie_shift=2, mask_count=len(RANDOM_MASK),
+                           average=4, bin_first=1, bin_last=BINS + 2)
+    periods = (period_of(40e6), period_of(31.25e6))
+    # The first breakpoint sits exactly on the offset word of a bin whose word was rounded up, so that bin is
+    # checked only when F_k is rounded as the model rounds it.
+    rounded = next(k for k in range(4, BINS) if (((k << (57 - FFT_LOG2N)) // (5 * periods[0])) & 1))
+    mask = [(sweep.random_offset_word(rounded, periods[0], FFT_LOG2N), 256, -512)] + RANDOM_MASK[1:]
+    outcomes = random_case(case, model, periods, zero=(7,))
+    expected, reads = run_random(simulator, case, model, outcomes, mask)
+    assert expected["status"][rounded - 1, 0] & sweep.CHECKED and not expected["status"][rounded - 2, 0] & sweep.CHECKED
+    assert reads[-1][1] == (BINS + 2) | (BINS + 2) << 16
+
+    status = expected["status"]
+    assert expected["points"] == BINS + 2
+    assert all(status[BINS + extra, lane] & sweep.BIN_RANGE for extra in range(2) for lane in range(2))
+    assert status[6, 1] & sweep.TRANSFER
+    assert not status[:, :].any() & sweep.IMAGE
+    checked = [bool(value & sweep.CHECKED) for value in status[:BINS, 0]]
+    assert any(checked) and not all(checked)
+    assert any(status[k, 0] & sweep.PASS for k in range(BINS))
+    assert any(status[k, l] & sweep.CHECKED and not status[k, l] & sweep.PASS for k in range(BINS) for l in range(2))
+
+
+def test_random_mode_decimated_dead_lane(simulator):
+    """The decimated range over bins 20 to 40 with lane 1 dead, then lane 0 with a period of 0, which leaves its
+    bins unchecked, and an empty bin range, which ends at once."""
+    case = Case("random_dead", seed=23)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, random_mode=True, random_decimated=True,
+                           mask_count=len(RANDOM_MASK), bin_first=20, bin_last=40)
+    mask = [(offset >> 4, upper, lower) for offset, upper, lower in RANDOM_MASK]
+    outcomes = random_case(case, model, (period_of(25e6), period_of(25e6)), dead=(1,))
+    expected, _ = run_random(simulator, case, model, outcomes, mask)
+    status = expected["status"]
+    assert all(value & sweep.TIMEOUT for value in status[:, 1]) and expected["invalids"] == [0, 21]
+    assert all(value & sweep.DECIMATED for value in status[:, 0])
+    assert any(value & sweep.CHECKED for value in status[:, 0])
+
+    case = Case("random_period", seed=25)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=1, random_mode=True, mask_count=len(RANDOM_MASK),
+                           bin_first=3, bin_last=9)
+    outcomes = random_case(case, model, (0, period_of(40e6)))
+    expected, _ = run_random(simulator, case, model, outcomes, RANDOM_MASK)
+    assert all(value & sweep.VALID and not value & sweep.CHECKED for value in expected["status"][:, 0])
+
+    case = Case("random_empty", seed=27)
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, random_mode=True, bin_first=9, bin_last=8)
+    outcomes = random_case(case, model, (period_of(40e6), period_of(40e6)))
+    expected, _ = run_random(simulator, case, model, outcomes, RANDOM_MASK)
+    assert expected["points"] == 0 and expected["writes"] == []
+
+
+# MASK WRITES DURING A SWEEP
+
+def test_mask_write_refused_during_sweep(simulator):
+    """Mask, MASK_COUNT, offset table and CONTROL writes while a sweep runs are refused and set STATUS bit 4. The
+    records follow the mask of the start, the tables read back unchanged, and the next sweep uses the mask written
+    after the first one ended."""
+    case = Case("mask_write", seed=29)
+    offsets, mask, outcomes = standard_case(case)
+    new_mask = [(offset, upper - 200, lower + 200) for offset, upper, lower in mask]
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=6, mask_count=len(mask))
+    first = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.write(MASK_REGION + 4, word_of(3.0e6))
+    case.wait(1200)
+    for index, (offset, upper, lower) in enumerate(new_mask):
+        case.write(MASK_REGION + 4 * index + 1, upper & 0xFFFF)
+        case.write(MASK_REGION + 4 * index + 2, lower & 0xFFFF)
+    case.write(SWEEP_REGION + 0x04, 2)
+    case.write(OFFSET_REGION + 8, word_of(1.0e6))
+    case.write(SWEEP_REGION + 0x00, 0x1)
+    case.read(SWEEP_REGION + 0x02)
+    case.read(MASK_REGION + 5)
+    case.read(SWEEP_REGION + 0x04)
+    case.wait_idle()
+    case.read_results(6)
+    case.read(SWEEP_REGION + 0x00)
+    case.read(OFFSET_REGION + 8)
+    case.read(MASK_REGION + 4)
+    for index, (offset, upper, lower) in enumerate(new_mask):
+        case.write(MASK_REGION + 4 * index + 1, upper & 0xFFFF)
+        case.write(MASK_REGION + 4 * index + 2, lower & 0xFFFF)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(6)
+    writes, requests, reads = case.run(simulator)
+
+    assert reads[0][1] & 0x11 == 0x11, "refused write not shown while busy"
+    assert reads[1][1] == mask[1][1] & 0xFFFF and reads[2][1] == len(mask)
+    check_results(first, reads[3:], 6, status=0b10010)
+    assert [value for _, value in reads[3 + 4 + 24:3 + 4 + 24 + 3]] == [0x3, offsets[2][0], mask[1][0]]
+    second = model.run(offsets, new_mask, outcomes)
+    check_results(second, reads[3 + 4 + 24 + 3:], 6, status=0b00010)
+    assert first["words"].tolist() != second["words"].tolist()
+    assert requests == first["requests"] + second["requests"]
 
 
 # MODEL RULES
