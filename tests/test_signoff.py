@@ -1,6 +1,8 @@
 import pathlib
 import subprocess
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = "tests/cases/signoff/"
 
@@ -56,3 +58,84 @@ def test_glue_cells_by_kind():
     assert "1  cells named after the top-level port net that they drive or read" in lines
     assert "1  I/O cells and their tristate inverters" in lines
     assert "1  clock network cells" in lines
+
+
+# ROUTED DESIGNS
+def place_and_route(directory, top, plant, constraints):
+    datdir = run("yosys-config --datdir").stdout.strip()
+    sources = "rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/sync_pulse.sv rtl/common/async_fifo.sv"
+    netlist = directory / ("%s%d.json" % (top, plant))
+    result = run("yosys -q -p 'read_verilog -lib -specify %s/lattice/cells_sim_ecp5.v; read_slang -v "
+                 "%s/lattice/cells_bb_ecp5.v --top %s -G PLANT=%d %s %s%s.sv; synth_ecp5 -top %s -nowidelut -json %s'"
+                 % (datdir, datdir, top, plant, sources, CASES, top, top, netlist))
+    assert result.returncode == 0, result.stderr
+    routed = directory / ("%s%d.routed.json" % (top, plant))
+    report = directory / ("%s%d.report.json" % (top, plant))
+    result = run("nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json %s %s --placer static --router router2 "
+                 "--seed 1 --report %s --detailed-timing-report --write %s -l %s.log"
+                 % (netlist, constraints, report, routed, routed))
+    assert result.returncode == 0, result.stderr
+    return routed, report
+
+
+@pytest.fixture(scope="module")
+def crossing_designs(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("crossing")
+    return [place_and_route(directory, "crossing_top", plant,
+                            "--out-of-context --pre-pack %scrossing_clocks.py" % CASES) for plant in (0, 1)]
+
+
+@pytest.fixture(scope="module")
+def hold_designs(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("hold")
+    return [place_and_route(directory, "hold_top", plant, "--lpf %shold_top.lpf" % CASES) for plant in (0, 1)]
+
+
+def test_crossings_of_each_structure(crossing_designs):
+    routed, report = crossing_designs[0]
+    result = run("python3 flow/crossings.py %s --report %s --out-of-context" % (routed, report))
+    assert result.returncode == 0, result.stdout + result.stderr
+    for structure in ("gray pointer", "FIFO reset handshake", "FIFO storage read", "level synchronizer",
+                      "toggle handshake", "reset synchronizer"):
+        assert structure in result.stdout, structure
+    assert " 0 failing" in result.stdout
+
+
+def test_crossings_fail_on_an_unsynchronized_net(crossing_designs):
+    routed, report = crossing_designs[1]
+    result = run("python3 flow/crossings.py %s --report %s --out-of-context" % (routed, report))
+    assert result.returncode == 1, result.stdout + result.stderr
+    failing = [line for line in result.stdout.splitlines() if "fail" in line and "failing" not in line]
+    assert len(failing) == 1 and "leak" in failing[0] and "no recognised synchronizer" in failing[0], failing
+
+
+def test_crossings_cannot_run_without_clock_periods(crossing_designs):
+    routed, _ = crossing_designs[0]
+    result = run("python3 flow/crossings.py %s --out-of-context" % routed)
+    assert result.returncode == 2
+    assert "no period for clock" in result.stderr
+
+
+def hold(design):
+    routed, report = design
+    return run("python3 flow/hold.py %s --report %s --lpf %shold_top.lpf" % (routed, report, CASES))
+
+
+def test_hold_on_a_clean_design(hold_designs):
+    result = hold(hold_designs[0])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ", 0 differ" in result.stdout
+    assert "0 with negative hold slack" in result.stdout
+
+
+def test_hold_fails_on_a_clock_delayed_through_logic(hold_designs):
+    result = hold(hold_designs[1])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "1 with negative hold slack" in result.stdout
+    slack = float(result.stdout.split("posedge")[1].split()[1])
+    assert slack < -0.5
+
+
+def test_hold_cannot_run_on_a_missing_netlist(tmp_path):
+    result = run("python3 flow/hold.py %s" % (tmp_path / "missing.json"))
+    assert result.returncode == 2
