@@ -231,6 +231,56 @@ Harmonics of the tone fold back onto the filter band and are not reconstructed. 
 at -60 dBc the error on a 40 MHz tone reaches 0.025 and 0.039 dB (``test_harmonic_sensitivity``). The tone purity
 that the front end must deliver follows from these figures and is stated in the interface document.
 
+Tones locked to the sample clock
+--------------------------------
+
+At 40 MHz a period holds exactly four samples, and every odd harmonic folds onto the tone itself (the third from
+120 MHz, the fifth from 200 MHz). With a third harmonic of relative amplitude g and phase ψ the samples are
+exactly those of a clean 40 MHz tone of phase
+
+.. math::
+
+   \theta' = \theta + \arg\left(1 - g\, e^{-j(4\theta + \psi)}\right)
+
+so no estimator that works from the samples can separate the two. The jitter moves θ by a few hundredths of a
+sample, and the channel measures the jitter scaled by dθ'/dθ ≈ 1 + 4g cos(4θ + ψ). This is a gain error with no
+phase error, set by the channel's edge fraction. It averages out on an unlocked tone, whose fraction sweeps. The
+two channels of a lane have their own fractions, so the lane error can reach
+20 log10((1 + 4G) / (1 - 4G)) dB, where G sums the third and fifth harmonics. At -60 dBc that is 0.069 dB. At
+20 MHz only the seventh and ninth harmonics fold onto the tone, each with 8g in place of 4g.
+
+``test_locked_tone.py`` measures the timestamper and a floating-point sine fit over the same ten samples at eight
+edge fractions, with 0.02 sample of 1 MHz jitter and the third harmonic at -60 dBc. Each is compared with itself
+on the same tone without the harmonic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge fraction
+     - Formula (dB)
+     - Timestamper (dB)
+     - Sine fit (dB)
+   * - 0
+     - +0.0215
+     - +0.0212
+     - +0.0224
+   * - 0.25
+     - +0.0271
+     - +0.0267
+     - +0.0285
+   * - 0.5
+     - -0.0216
+     - -0.0225
+     - -0.0225
+   * - 0.625
+     - -0.0345
+     - -0.0381
+     - -0.0386
+
+Both follow the formula within 0.004 dB at every fraction, so the interpolator adds nothing to the fold and
+cannot remove it. Keeping a locked 40 MHz lane within 0.02 dB needs G below 2.9e-4, which is about -71 dBc for
+the third and fifth harmonics together. The accuracy section gives the effect on the whole lane.
+
 Tone state
 ----------
 
