@@ -139,3 +139,21 @@ def test_hold_fails_on_a_clock_delayed_through_logic(hold_designs):
 def test_hold_cannot_run_on_a_missing_netlist(tmp_path):
     result = run("python3 flow/hold.py %s" % (tmp_path / "missing.json"))
     assert result.returncode == 2
+
+
+# I/O DELAYS
+def test_io_delays_per_pin_and_bus(hold_designs):
+    routed, report = hold_designs[0]
+    result = run("python3 flow/io_delays.py %s --report %s" % (routed, report))
+    assert result.returncode == 0, result.stdout + result.stderr
+    buses = {line.split()[0]: line.split() for line in result.stdout.split("\n\n")[1].splitlines()[1:]}
+    assert buses["d"][1] == "in" and buses["d"][4] == "2"
+    assert buses["q"][1] == "out" and buses["q"][4] == "2"
+    assert 0 < float(buses["d"][5]) <= float(buses["d"][6])
+
+
+def test_io_delays_need_pads(crossing_designs):
+    routed, report = crossing_designs[0]
+    result = run("python3 flow/io_delays.py %s --report %s --out-of-context" % (routed, report))
+    assert result.returncode == 2
+    assert "no I/O path" in result.stderr

@@ -1,0 +1,89 @@
+import collections
+import re
+
+import routed_timing
+
+
+def port_of(cell):
+    return cell.split("$tr_io")[0]
+
+
+def input_paths(design, pad):
+    """First registers after an input pad, with the (min, max) delay from the pad to their pin."""
+    found = {}
+    stack = [((pad, "O"), (0.0, 0.0))]
+    while stack:
+        node, (low, high) = stack.pop()
+        for target, (step_low, step_high) in design.fanout.get(node, ()):
+            reach = (low + step_low, high + step_high)
+            kind = design.port_class(*target)[0]
+            if kind == "reg_in":
+                old = found.get(target, reach)
+                found[target] = (min(old[0], reach[0]), max(old[1], reach[1]))
+            elif kind in ("in", "out"):
+                stack.append((target, reach))
+    return found
+
+
+def output_paths(design, pad, port):
+    """Last registers before an output pad, with the (min, max) delay from their clock pin to the pad."""
+    found = {}
+    stack = [((pad, port), (0.0, 0.0))]
+    while stack:
+        node, (low, high) = stack.pop()
+        for source, (step_low, step_high) in design.fanin(*node):
+            reach = (low + step_low, high + step_high)
+            kind = design.port_class(*source)[0]
+            if kind == "reg_out":
+                clock_low, clock_high = design.clock_to_out(*source)
+                total = (reach[0] + clock_low, reach[1] + clock_high)
+                old = found.get(source, total)
+                found[source] = (min(old[0], total[0]), max(old[1], total[1]))
+            elif kind in ("in", "out"):
+                stack.append((source, reach))
+    return found
+
+
+def main():
+    args = routed_timing.parse_arguments()
+    rows = []
+    with routed_timing.reported_errors():
+        design = routed_timing.open_design(args)
+        for pad, cell in sorted(design.cells.items()):
+            if cell["type"] != "TRELLIS_IO":
+                continue
+            name = port_of(pad)
+            if design.connected(pad, "O"):
+                for (register, register_port), delay in input_paths(design, pad).items():
+                    clock = design.clock(register, design.port_class(register, register_port)[1])
+                    rows.append((name, "in", register, clock[0], clock[1], delay, clock[2:]))
+            for pad_port in ("I", "T"):
+                if design.connected(pad, pad_port):
+                    for (register, register_port), delay in output_paths(design, pad, pad_port).items():
+                        clock = design.clock(register, design.port_class(register, register_port)[1])
+                        direction = "out" if pad_port == "I" else "enable"
+                        rows.append((name, direction, register, clock[0], clock[1], delay, clock[2:]))
+    if not rows:
+        routed_timing.fail("no I/O path to or from a register found")
+
+    # PER PIN
+    print("%-18s %-6s %-18s %-8s %15s %15s  %s" % ("port", "dir", "clock", "edge", "path ns", "clock ns",
+                                                   "register"))
+    for name, direction, register, root, edge, delay, clock in rows:
+        print("%-18s %-6s %-18s %-8s %7.3f %7.3f %7.3f %7.3f  %s" % (name, direction, root, edge, delay[0], delay[1],
+                                                                      clock[0], clock[1], register))
+
+    # PER BUS
+    buses = collections.defaultdict(list)
+    for name, direction, register, root, edge, delay, clock in rows:
+        buses[(re.sub(r"\[\d+\]$", "", name), direction, root, edge)].append((delay, clock))
+    print()
+    print("%-18s %-6s %-18s %-8s %5s %15s %15s" % ("bus", "dir", "clock", "edge", "pins", "path ns", "clock ns"))
+    for (name, direction, root, edge), members in sorted(buses.items()):
+        print("%-18s %-6s %-18s %-8s %5d %7.3f %7.3f %7.3f %7.3f" % (
+            name, direction, root, edge, len(members), min(d[0] for d, _ in members), max(d[1] for d, _ in members),
+            min(c[0] for _, c in members), max(c[1] for _, c in members)))
+
+
+if __name__ == "__main__":
+    main()
