@@ -122,16 +122,18 @@ the range and g so that w stays below full scale. The values below keep w near 8
      - 9,780 LSB
      - 0.12 %
 
-We kept this filter in the RTL. Its cost is mostly the three variable shifts (k twice, g once), and it more
-than doubles the generator (see Resources and timing). A cheaper filter would change the stimulus spectrum
-that the model and the host settings assume, for a saving that is small against the references.
+We kept this filter in the RTL. A cheaper filter would change the stimulus spectrum that the model and the
+host settings assume. Its cost is mostly the two variable shifts by k, which sit in the recursions and stay in
+LUTs (see Resources and timing).
 
 Two samples can be emitted in consecutive cycles, so an update of y1 (a subtract, a shift and an add) must
 finish in one cycle. The RTL runs the filter one sample ahead of the emission. Before sample n goes out, the
 xorshift state holds x(n+2) and y1 holds y1(n), so the emitting cycle only finishes y2(n), and w(n) is formed
-from it in the next cycle, in step with the sine table. A restart loads the first two steps at once. They need
-the seed after two xorshift steps, which the generator computes when SEED is written, because a restart can
-follow that write by one cycle.
+from it in the next cycle, in step with the sine table. A restart can follow the write of SEED by one cycle, so
+the first xorshift step is taken when SEED is written. The restart takes the second step through the same
+logic as the running steps, and it loads y1(0) = (u_0 << 8) >>> k from a multiplier, as u_0 · 2^(15-k) >>> 7.
+The gain shift forms only bits [23:8] of y2 << g and saturates when the top g + 1 bits of y2 are not all
+equal, which avoids a wide compare.
 
 History stream
 ~~~~~~~~~~~~~~
@@ -164,17 +166,23 @@ truncated to 2^-13 sample, T_k = ideal_time[39:11] (29 bits, modulo 2^16 samples
 step d_k = T_k - T_{k-1}, read as a signed 29-bit number, with T_0 = S · 2^13 at the anchor. With d_k split
 into a low part l_k = d_k[16:0] and a signed chunk count h_k = d_k[28:17]:
 
-* a fine accumulator W of 49 bits (Q32.17) is loaded with Φ_a · 2^14 at the anchor and adds 5F · l_k
+* an accumulator W of 49 bits (Q32.17) is loaded with Φ_a · 2^14 at the anchor and adds 5F · l_k
   for every edge
 * h_k is added to a signed 16-bit count ``pending``, and one chunk is drained per cycle by adding or
-  subtracting 5F to a coarse 32-bit phase C, which is cleared at the anchor
-* the edge phase is (W >> 17) + C modulo 2^32
+  subtracting 5F · 2^17 to W, except in the cycle of an anchor, which clears ``pending``
+* the edge phase is W[48:17]
 
 The sum telescopes, so φ is exact up to the truncation of t after any number of edges, as long as each true
 step is shorter than 2^15 samples. A normal edge step (4 to 8 samples) never reaches the chunk path, which
-only serves an ideal time that jumps by 16 samples or more, for example after a loss of tone. An edge whose
-chunks are still pending is not exact and is marked invalid. If ``pending`` leaves its 16-bit range the
-reference is lost until the next anchor.
+only serves an ideal time that jumps by 16 samples or more, for example after a loss of tone, and the first
+edges after an anchor, whose ideal times lie some tens of samples before S. An edge whose chunks are still
+pending is not exact and is marked invalid. If ``pending`` leaves its 16-bit range the reference is lost until
+the next anchor.
+
+The anchor's index, step and mode take effect at the input, and its phase follows the edge pipeline to W. The
+low 17 bits of d_k go from the subtraction straight into the two multipliers (5F[17:0] · l_k and
+5F[34:18] · l_k), and one adder forms the sum of the two products and the drained chunk. The chunk is added
+as (5F XOR s) + s with s its sign, so no negation is needed.
 
 The phase goes through the same quarter-wave table as the generator, so the reference is the full-scale
 waveform w at the ideal edge time, without the amplitude A. A scales both channels of a lane alike and
@@ -227,19 +235,19 @@ An anchor and an edge in the same cycle are taken in that order. Every edge give
 Random reference
 ~~~~~~~~~~~~~~~~
 
-In random mode the step is the constant 5 · 2^16, so the reference does not use the chunk path for the
-position. A second accumulator P (Q16.19 DAC samples, 35 bits) is loaded with Φ_a at the anchor and adds
-20 d_k for every edge, the whole step scaled by shifts. It equals the sinusoidal phase of the same edge once
-its chunks are drained, but it is exact at once. The edge lies at sample m = P[34:19] with the fraction
-f = P[18:3]. The reference reads w_m and w_(m+1) from its history RAM and interpolates linearly:
+In random mode the step is the constant 5 · 2^16, so the phase counts DAC samples. The edge lies at sample
+m = φ[31:16] with the fraction f = φ[15:0], taken from the same accumulator as the sinusoidal phase. The
+phase is exact whenever the edge is ready, and an edge that is not ready has z_ok = 0 anyway. The reference
+reads w_m and the slope w_(m+1) - w_m from its history RAM and interpolates linearly:
 
 .. math::
 
    r = w_m + \left(((w_{m+1} - w_m) \cdot f + 2^{15}) \gg 16\right)
 
-The history RAM holds 256 words, and word k holds the pair (w_k, w_(k+1)), so one read serves an edge. A
-history sample is written as the word of the sample before it, at address (k - 1) mod 256. The sample number k
-is 0 at ``history_first`` and counts up from there, modulo 2^16, like the integer part of the random phase.
+The history RAM holds 256 words of 33 bits. Word k holds w_k and the 17-bit slope w_(k+1) - w_k, so one read
+serves an edge and the slope is formed once per sample, at the write. A history sample is written as the word
+of the sample before it, at address (k - 1) mod 256. The sample number k is 0 at ``history_first`` and counts
+up from there, modulo 2^16, like the integer part of the random phase.
 
 An edge is usable when both of its samples are in the RAM and belong to the setting in force. With ``newest``
 the number of the latest written sample and ``reach`` the samples written since sample 0, less one, saturated
@@ -249,16 +257,14 @@ at 255, the lag ``newest - m`` (modulo 2^16) must lie between 1 and ``reach``. T
 * a lag above 255 means that the word has been written over
 * a lag above ``reach`` means that m lies before sample 0 of the setting
 
-An edge is checked against the history as it stands 3 cycles after its input cycle, which holds every history
-sample that entered up to 1 cycle after the edge. In the lane the lag is about 25 samples, because an edge
+An edge is checked against the history as it stands 4 cycles after its input cycle, which holds every history
+sample that entered up to 2 cycles after the edge. In the lane the lag is about 25 samples, because an edge
 reaches the reference about 40 cycles after the sample that completes it. rst_proc clears ``newest``, ``reach``
 and the flag that lets ``reach`` grow, so the random reference stays unusable until the next sample 0.
 
-The upper of the two phase multipliers also computes (w_(m+1) - w_m) · f, 5 cycles after the input cycle. A
-sinusoidal edge needs it 2 cycles after its input cycle, so the two meet only for a random edge followed
-3 cycles later by a sinusoidal edge, which happens within a few cycles of a change from random to sinusoidal
-mode. The sinusoidal edge keeps the multiplier and the random edge is unusable. That edge belongs to the
-setting before the change, whose frame the lane discards anyway.
+The interpolation has its own multiplier, 6 cycles after the input cycle, and one 16-bit adder serves both
+modes. In random mode it adds w_m, bits [31:16] of the product and bit 15 as the carry in. In sinusoidal mode
+it forms the table word t as t or (t XOR 1...1) + 1.
 
 An unusable random edge has z_ref = 0 and z_ok = 0. Otherwise z_ok is chan_ok and ``ref_ready`` as in the
 other modes.
@@ -269,8 +275,8 @@ The model (``reference.EdgeReference``) takes the history stream as inputs, or m
 Accuracy
 --------
 
-The figures come from ``PYTHONPATH=model python3 -m jta.reference``, which compares the model with floating
-point. The sinusoidal reference is checked at the exact phase of the Q16.24 ideal time over 200,000 edges per
+The figures come from ``PYTHONPATH=model python3 -m jta.reference`` at commit 7123ce0, which compares the
+model with floating point. The sinusoidal reference is checked at the exact phase of the Q16.24 ideal time over 200,000 edges per
 offset, and the error shows no growth over the record (the last 1,000 edges have the same peak).
 
 .. list-table:: Sinusoidal reference against floating point
@@ -336,7 +342,7 @@ Both channels of a lane start their frames at one common sample index, so both a
 segment. We check this with an ideal retimer (H = 1) and no noise. Both channels carry the applied jitter,
 which is the shaped sequence with an ideal reconstruction, at their own edges, and each frame is Hann-windowed
 and transformed in floating point. H = S_out / S_in is taken over 16 frames of 4096 edges at 40 MHz, in
-bins 1 to 1024 (``PYTHONPATH=model python3 -m jta.reference transfer``, SHAPE 0x01).
+bins 1 to 1024 (``PYTHONPATH=model python3 -m jta.reference transfer`` at commit 7123ce0, SHAPE 0x01).
 
 .. list-table:: Random-mode transfer with an ideal retimer
    :header-rows: 1
@@ -434,49 +440,103 @@ figure met its error stays within the bound above. The RTL of the flag is not bu
 Resources and timing
 --------------------
 
-Both units were placed and routed out of context at 107 MHz with ``flow/ooc.sh`` (seed 1). LUT4 is the count
-of TRELLIS_COMB cells in the nextpnr report.
+We count each unit on its own with yosys, ``synth_ecp5 -nowidelut`` and ``stat`` as in ``flow/ooc.sh`` (the
+same read of the cell library, the unit as top). LUT is LUT4 + 2 · CCU2C, because each carry cell holds two
+LUT4. No unit uses distributed RAM (DPR16X4). The fmax is the out-of-context place and route of
+``flow/ooc.sh TOP OUTDIR 107 rtl/stimulus/*.sv``, seed 1. The earlier figures are from commit 95bbb83, the
+later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference).
 
-.. list-table:: Out-of-context results
+.. list-table:: Per unit, before and after
    :header-rows: 1
 
    * - Unit
+     - Commit
      - LUT4
+     - CCU2C
+     - LUT
      - FF
      - EBR
      - MULT18X18D
      - fmax
    * - stimulus_gen
-     - 1,235
+     - 95bbb83
+     - 847
+     - 165
+     - 1,177
      - 585
      - 1
      - 1
      - 111.2 MHz
+   * - stimulus_gen
+     - fc965f1
+     - 796
+     - 127
+     - 1,050
+     - 597
+     - 1
+     - 2
+     - 116.4 MHz
    * - edge_reference
-     - 982
+     - 95bbb83
+     - 518
+     - 197
+     - 912
      - 1,234
      - 2
      - 2
      - 127.5 MHz
+   * - edge_reference
+     - 7123ce0
+     - 313
+     - 114
+     - 541
+     - 983
+     - 2
+     - 3
+     - 124.2 MHz
 
-Two generators and four references take 6,398 LUT4, 10 EBR and 10 multipliers, against a budget of about
-3,500 LUT4 and 6 EBR. Without the random mode they took 3,240 LUT4 and 6 EBR. The increase comes from three
-places:
+Two generators and four references took 6,002 LUT, 10 EBR and 10 multipliers, and they now take 4,264 LUT,
+10 EBR and 16 multipliers. The budget of the unit is 3,500 LUT, 6 EBR and 8 multipliers. Seeds 2 and 3 of
+the same netlists (nextpnr-ecp5 with ``--seed``, the other options as in ``flow/ooc.sh``) reach 118.5 and
+115.3 MHz for stimulus_gen and 127.3 and 130.2 MHz for edge_reference. The changes were:
 
-* The shaping filter costs about 750 LUT4 per generator. Both copies run it, because the references of each
-  half are written by the copy of that half. The window check makes the references tolerant of a delayed
-  history stream, so the far half could take the stream of the copy near the DAC through pipeline registers
-  and drop its own filter.
-* Each reference adds about 410 LUT4 for the position accumulator, the window check, the interpolation and
-  the multiplier sharing.
-* The history RAM is one EBR per reference. A reference must serve one edge per cycle, and one read of a
-  36-bit word gives it both samples, so a read port and a write port are taken. Two references of a lane
-  cannot share one EBR because they would need two reads and a write in one cycle. Sharing the table EBR of
-  the two references of a lane between their two ports would bring the count to 8.
+* In the reference, the random position comes from the phase accumulator, which is exact whenever the edge is
+  ready. This removed the 35-bit position accumulator (about 110 LUT).
+* The interpolation has its own multiplier, which removed the operand multiplexers and the collision rule of
+  the shared one (about 75 LUT). The history RAM stores the slope, so the read data feeds the multiplier
+  through one register and the lookup keeps the latency of 8 cycles.
+* The drained chunks enter the phase increment at bit 17, with the sign applied as XOR and carry in. This
+  removed the coarse phase, its negation and the final phase adder.
+* The anchor's index, step and mode are taken at the input, which removed the multiplexers in front of the
+  subtraction and the multipliers.
+* In the generator, the saturations test sign bits instead of comparing with constants, the rounding adds
+  only over the bits it reaches, the restart takes the second xorshift step through the running logic, and a
+  multiplier forms the first filter value (u << 8) >>> k.
 
-The interpolation takes no multiplier of its own, because it shares the upper phase multiplier as described
-above. The critical path of the generator is the y1 update (subtract, shift, add), which the emission cadence
-does not allow to pipeline. It has little margin, and an earlier run of the same logic reached only 108.0 MHz.
+The rest of the excess is the random mode. Measured in the same way with the random mode tied off (random
+samples forced to zero in the generator, no history lookup in the reference), a generator takes 456 LUT and a
+reference 387 LUT, which is 2,460 LUT for the unit. The random mode therefore adds about 594 LUT per generator
+and 154 LUT per reference:
+
+* In the generator, the two variable shifts by k take about 200 LUT. Each sits inside a recursion that must
+  finish in one cycle (two samples can be emitted in consecutive cycles), so neither a pipeline nor a
+  multiplier can take it. The rest is the xorshift, the four filter adders and the gain shift.
+* Both copies run the filter, because the references of each half are written by the copy of that half. The
+  window check makes the references tolerant of a delayed history stream, so the far half could take the
+  stream of the copy near the DAC through pipeline registers and drop its own filter. That would save about
+  594 LUT and needs a change of the top level and of the chain model, which we have not made.
+* The history RAM is one EBR per reference. Two references of a lane cannot share one EBR because they would
+  need two reads and a write in one cycle.
+
+Both copies of the generator decode the same register writes. In the full design the read data and the DAC
+path of the far copy are unused and are removed by synthesis, so the per-unit figures above overstate the far
+copy. The chunk path of the reference (``pending`` and the drained chunk) takes about 165 LUT and serves only
+large steps of the ideal time. It stays because the phase must remain exact after a loss of tone and after
+every anchor.
+
+The critical path of the generator is the y1 update (subtract, shift, add) into first_section, at 8.59 ns.
+That of the reference runs from ``pending`` through its zero test and its two adders into the flag ``lost``,
+at 8.05 ns.
 
 Reset
 -----
