@@ -109,7 +109,6 @@ module lane_framer #(
   logic [1:0][COUNT_WIDTH-1:0] count_next;
   logic [1:0][15:0]            ready_time_next;
   logic [1:0]                  done_next, became_ready, abort, take, collision;
-  logic [1:0][PAD_WIDTH-1:0]   pad_add;
   logic                        last_ready_next, decided_next, aborted_next, restart_pending_next;
   logic                        restart, arm, decide, decide_keep;
   logic [1:0]                  decide_reason;  // 0 kept or flagged, 1 lost, 2 restarted
@@ -133,7 +132,6 @@ module lane_framer #(
     abort = '0;
     take = '0;
     collision = '0;
-    pad_add = '0;
     decided_next = decided;
     aborted_next = aborted;
     restart_pending_next = restart_pending;
@@ -148,7 +146,6 @@ module lane_framer #(
         decide_reason = 2'd2;
       end
       for (int c = 0; c < 2; c++) begin
-        if (state[c] == ARMED || state[c] == RUNNING) pad_add[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(count[c]);
         state_next[c] = UNREADY;
         done_next[c] = 1'b1;
       end
@@ -201,7 +198,6 @@ module lane_framer #(
             default: ;
           endcase
           if (abort[c]) begin
-            pad_add[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(state[c] == RUNNING ? count[c] : '0);
             state_next[c] = UNREADY;
             done_next[c] = 1'b1;
             aborted_next = 1'b1;
@@ -324,8 +320,21 @@ module lane_framer #(
 
   // Padding leaves a free cycle after every sample because the FFT input FIFO drains one sample in two cycles.
   // No record is taken while padding is left, so the padding runs at exactly that rate.
+  // A start collision pads exactly SIZE, and an armed channel takes a record only when no padding is left.
+  // The padding count is therefore formed without the start comparison, which only selects between two sums.
+  logic [1:0]                take_running;
+  logic [1:0][PAD_WIDTH-1:0] pad_less, pad_other;
+
   always_comb begin
-    for (int c = 0; c < 2; c++) emit_pad[c] = !take[c] && !fft_in_valid[c] && pad_left[c] != '0;
+    for (int c = 0; c < 2; c++) begin
+      take_running[c] = !restart && z_valid[c] && z_ok[c] && state[c] == RUNNING;
+      emit_pad[c] = !take_running[c] && !fft_in_valid[c] && pad_left[c] != '0;
+      pad_less[c] = pad_left[c] - PAD_WIDTH'(emit_pad[c]);
+      if (state[c] != ARMED && state[c] != RUNNING) pad_other[c] = '0;
+      else if (restart) pad_other[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(count[c]);
+      else if (z_valid[c] && !z_ok[c]) pad_other[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(state[c] == RUNNING ? count[c] : '0);
+      else pad_other[c] = '0;
+    end
   end
 
   always_ff @(posedge clk_proc) begin
@@ -336,7 +345,7 @@ module lane_framer #(
       fft_in_valid <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        pad_left[c] <= pad_left[c] - PAD_WIDTH'(emit_pad[c]) + pad_add[c];
+        pad_left[c] <= collision[c] ? pad_less[c] + PAD_WIDTH'(SIZE) : pad_less[c] + pad_other[c];
         fft_in_valid[c] <= take[c] || emit_pad[c];
         if (take[c] || emit_pad[c]) begin
           out_count[c] <= out_count[c] + 1'b1;
@@ -356,8 +365,23 @@ module lane_framer #(
   end
 
   // STATUS
+  // The counter enables repeat the pair decision with the start comparison in the last gate, which keeps it
+  // off the 32 enables of each counter.
   logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted;
-  logic        collision_seen;
+  logic        collision_seen, count_lost, count_finished, abort_plain, collision_armed;
+
+  always_comb begin
+    abort_plain = 1'b0;
+    collision_armed = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      if (z_valid[c] && !z_ok[c] && (state[c] == ARMED || state[c] == RUNNING)) abort_plain = 1'b1;
+      if (z_valid[c] && z_ok[c] && state[c] == ARMED && start_valid && pad_left[c] != '0 && after_start[c])
+        collision_armed = 1'b1;
+    end
+    count_lost = !restart && !decided && (abort_plain || collision_armed);
+    count_finished = !restart && !decided && !abort_plain && &(done | finishing) && monitor_valid
+                     && !collision_armed;
+  end
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc || clear_counters) begin
@@ -369,10 +393,10 @@ module lane_framer #(
       collision_seen <= 1'b0;
     end else begin
       if (arm) pairs_armed <= pairs_armed + 1'b1;
-      if (decide && decide_reason == 2'd1) pairs_lost <= pairs_lost + 1'b1;
+      if (count_lost) pairs_lost <= pairs_lost + 1'b1;
       if (decide && decide_reason == 2'd2) pairs_restarted <= pairs_restarted + 1'b1;
-      if (decide && decide_reason == 2'd0 && decide_keep) pairs_kept <= pairs_kept + 1'b1;
-      if (decide && decide_reason == 2'd0 && !decide_keep) pairs_flagged <= pairs_flagged + 1'b1;
+      if (count_finished && !monitor_flag) pairs_kept <= pairs_kept + 1'b1;
+      if (count_finished && monitor_flag) pairs_flagged <= pairs_flagged + 1'b1;
       if (|collision) collision_seen <= 1'b1;
     end
   end
