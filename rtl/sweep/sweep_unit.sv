@@ -329,11 +329,10 @@ module sweep_unit #(
   logic [31:0] remainder;
   logic [32:0] remainder_shifted;
   logic [31:0] divisor;
-  logic [32:0] quotient;
+  logic [33:0] quotient;
   logic        quotient_overflow;
   logic        quotient_bit;
-  logic        round_up;
-  logic [33:0] rounded;
+  logic [34:0] rounded;
   logic        dividing_bin;
   logic [5:0]  divide_last;
 
@@ -341,12 +340,12 @@ module sweep_unit #(
   assign partial = {1'b0, product[59:24]} + (multiplier[0] ? {2'b00, multiplicand} : 37'd0);
 
   // The dividend leaves the top of product[55:0] one bit per step, so the remainder is only as wide as
-  // the divisor. Steps beyond the 56 bits shift in zeros, which doubles the dividend once per step. The
-  // quotient is rounded to nearest, halves up, from the final remainder.
+  // the divisor. Steps beyond the 56 bits shift in zeros, which doubles the dividend once per step. One
+  // step more than the quotient needs gives twice the quotient plus the rounding bit, so the quotient
+  // rounded to nearest, halves up, is half of that plus one.
   assign remainder_shifted = {remainder, product[DIVIDE_BITS-1]};
   assign quotient_bit = remainder_shifted >= {1'b0, divisor};
-  assign round_up = {remainder, 1'b0} >= {1'b0, divisor};
-  assign rounded = {1'b0, quotient} + 34'(round_up);
+  assign rounded = {1'b0, quotient} + 35'd1;
 
   // POINT DATA
 
@@ -374,45 +373,53 @@ module sweep_unit #(
   logic [23:0]        bin;
   logic [38:0]        dac_rate;
   logic [IMAGE_BITS-1:0] image;
-  logic [2:0]         image_step;
+  logic [3:0]         image_step;
   logic               image_seen;
   logic [9:0]         status;
   logic signed [15:0] magnitude, phase, margin;
   logic               record_word;
 
   // IMAGE PIPELINE
-  // Sum, fold, difference and compare each take one register stage, so the flag of image j is
-  // ready at image_step j + 4.
+  // Sum, fold, difference and compare each take one register stage. Step 0 passes b itself through
+  // the fold, and steps 1 to 4 the images, so the flag of the image of step j is ready at step j + 4.
 
   logic [IMAGE_BITS-1:0]        edge_mask;
   logic [IMAGE_BITS-1:0]        image_sum, image_folded, position_folded;
   logic signed [IMAGE_BITS:0]   fold_distance;
+  logic [IMAGE_BITS:0]          distance_offset;   // within two bins when 0 to 2^18
   logic               image_near;
 
-  function automatic logic [IMAGE_BITS-1:0] fold(input logic [IMAGE_BITS-1:0] value, input logic is_decimated);
-    logic [IMAGE_BITS-1:0] edge_rate;
-    edge_rate = is_decimated ? IMAGE_BITS'(1) << (FFT_LOG2N + 20) : IMAGE_BITS'(1) << (FFT_LOG2N + 16);
-    fold = value > (edge_rate >> 1) ? edge_rate - value : value;
-  endfunction
+  // The edge rate E is a power of two and the value lies below it, so the value is above E/2 when
+  // bit E/2 and any bit below it are set, and E minus the value is its negative within the mask.
+  logic [IMAGE_BITS-1:0] half_mask;
+  logic                  above_half;
 
   assign edge_mask = decimated ? (IMAGE_BITS'(1) << (FFT_LOG2N + 20)) - IMAGE_BITS'(1)
                                : (IMAGE_BITS'(1) << (FFT_LOG2N + 16)) - IMAGE_BITS'(1);
+  assign half_mask = edge_mask >> 1;
+  assign above_half = |(image_sum & ~half_mask & edge_mask) && |(image_sum & half_mask);
 
-  // images D - b, D + b, 2D - b, 2D + b
-  always_comb
-    case (image_step[1:0])
-      2'd0: image = IMAGE_BITS'(dac_rate) - IMAGE_BITS'(position);
-      2'd1: image = IMAGE_BITS'(dac_rate) + IMAGE_BITS'(position);
-      2'd2: image = IMAGE_BITS'({dac_rate, 1'b0}) - IMAGE_BITS'(position);
-      default: image = IMAGE_BITS'({dac_rate, 1'b0}) + IMAGE_BITS'(position);
+  // b, then the images D - b, D + b, 2D - b, 2D + b
+  logic [IMAGE_BITS-1:0] image_base;
+
+  always_comb begin
+    case (image_step)
+      4'd0: image_base = '0;
+      4'd1, 4'd2: image_base = IMAGE_BITS'(dac_rate);
+      default: image_base = IMAGE_BITS'({dac_rate, 1'b0});
     endcase
+    if (image_step == 4'd1 || image_step == 4'd3) image = image_base - IMAGE_BITS'(position);
+    else image = image_base + IMAGE_BITS'(position);
+  end
+
+  assign distance_offset = fold_distance + (IMAGE_BITS+1)'(1 << 17);
 
   always_ff @(posedge clk_proc) begin
     image_sum <= image;
-    image_folded <= fold(image_sum & edge_mask, decimated);
-    position_folded <= fold(IMAGE_BITS'(position) & edge_mask, decimated);
+    image_folded <= above_half ? -image_sum & edge_mask : image_sum & edge_mask;
+    if (image_step == 4'd2) position_folded <= image_folded;
     fold_distance <= $signed({1'b0, image_folded}) - $signed({1'b0, position_folded});
-    image_near <= fold_distance <= (IMAGE_BITS+1)'(131072) && fold_distance >= -(IMAGE_BITS+1)'(131072);
+    image_near <= distance_offset[IMAGE_BITS:18] == '0 || distance_offset == (IMAGE_BITS+1)'(1 << 18);
   end
 
   // margin against both limits
@@ -610,7 +617,7 @@ module sweep_unit #(
             if (step == 6'd24) begin
               divisor <= high_offset - low_offset;
               dividing_bin <= 1'b0;
-              divide_last <= 6'(DIVIDE_BITS);
+              divide_last <= 6'(DIVIDE_BITS + 1);
               state <= DIVIDE;
               step <= '0;
             end
@@ -625,8 +632,8 @@ module sweep_unit #(
             step <= 6'd1;
           end else begin
             remainder <= quotient_bit ? 32'(remainder_shifted - {1'b0, divisor}) : remainder_shifted[31:0];
-            quotient <= {quotient[31:0], quotient_bit};
-            if (quotient[32]) quotient_overflow <= 1'b1;
+            quotient <= {quotient[32:0], quotient_bit};
+            if (quotient[33]) quotient_overflow <= 1'b1;
             product <= product << 1;
             step <= step + 6'd1;
             if (step == divide_last) state <= DIVIDE_ROUND;
@@ -634,8 +641,8 @@ module sweep_unit #(
         end
 
         DIVIDE_ROUND: begin
-          quotient <= rounded[32:0];
-          if (rounded[33:32] != 2'd0) quotient_overflow <= 1'b1;
+          quotient <= rounded[34:1];
+          if (rounded[34:33] != 2'd0) quotient_overflow <= 1'b1;
           if (dividing_bin) state <= RANDOM_OFFSET;
           else state <= LIMIT_DONE;
         end
@@ -701,10 +708,10 @@ module sweep_unit #(
         end
 
         IMAGE_CHECK: begin
-          if (image_step == 3'd0) bin <= 24'((position + 40'd32768) >> 16);
-          if (image_step[2] && image_near) image_seen <= 1'b1;
-          image_step <= image_step + 3'd1;
-          if (image_step == 3'd7) begin
+          if (image_step == 4'd0) bin <= 24'((position + 40'd32768) >> 16);
+          if (image_step >= 4'd5 && image_near) image_seen <= 1'b1;
+          image_step <= image_step + 4'd1;
+          if (image_step == 4'd8) begin
             status[IMAGE] <= image_seen || image_near;
             last_bin[lane] <= bin[15:0];
             if (bin == 24'd0 || bin > 24'(1 << BIN_BITS)) begin
@@ -750,7 +757,7 @@ module sweep_unit #(
               product <= 60'(random_bin) << (52 - FFT_LOG2N);
               divisor <= 32'({held_period[lane], 2'b00}) + 32'(held_period[lane]);
               dividing_bin <= 1'b1;
-              divide_last <= random_decimated ? 6'(DIVIDE_BITS) : 6'(DIVIDE_BITS + 4);
+              divide_last <= random_decimated ? 6'(DIVIDE_BITS + 1) : 6'(DIVIDE_BITS + 5);
               step <= '0;
               state <= DIVIDE;
             end

@@ -386,6 +386,49 @@ def test_reset_and_stop(simulator):
     assert writes[-5 * (done_points + 1):-5] == expected_writes(full, offsets)
 
 
+def image_nearness(frequency, period, decimated):
+    """Which of the images D - b, D + b, 2D - b, 2D + b folds within two bins of b, by the integer rule."""
+    log2m = sweep.range_log2(FFT_LOG2N, decimated)
+    position = sweep.offset_in_bins(frequency, period, log2m)
+    dac_rate = (5 * period) << (log2m - 8)
+    edge_rate = 1 << (log2m + sweep.BIN_FRACTION)
+    target = sweep.fold(position, edge_rate)
+    images = (dac_rate - position, dac_rate + position, 2 * dac_rate - position, 2 * dac_rate + position)
+    return [abs(sweep.fold(image, edge_rate) - target) <= sweep.FOLD_LIMIT for image in images]
+
+
+def test_each_image(simulator):
+    """Eight points, each flagged by exactly one of the four images on lane 0, in both ranges."""
+    case = Case("each_image", seed=31)
+    rng = random.Random(31)
+    offsets, outcomes = [], []
+    for decimated in (False, True):
+        for image in range(4):
+            while True:
+                period = rng.randint(4 << 20, 8 << 20)
+                top = 1 << (32 - (6 if decimated else 2))
+                frequency = rng.randint(1, top)
+                near = image_nearness(frequency, period, decimated)
+                bin_index = sweep.bin_of_offset(frequency, period, FFT_LOG2N, decimated)
+                if near == [index == image for index in range(4)] and 1 <= bin_index <= BINS:
+                    break
+            point = len(offsets)
+            offsets.append((frequency, 0x4000, decimated))
+            outcomes.append([case.lane(point, 0, period), case.lane(point, 1, period_of(33e6))])
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets))
+    expected = model.run(offsets, [], outcomes)
+    case.load_tables(offsets, [])
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(len(offsets))
+    writes, requests, reads = case.run(simulator)
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, len(offsets), status=0b0010)
+    assert all(expected["status"][point, 0] & sweep.IMAGE for point in range(len(offsets)))
+
+
 # RANDOM MODE
 
 def random_case(case, model, periods, later=(60, 45), dead=(), zero=()):
