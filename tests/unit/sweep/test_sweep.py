@@ -265,23 +265,28 @@ def test_sweep_matches_model(simulator):
     assert any(status[p, l] & sweep.CHECKED and not status[p, l] & sweep.PASS for p in range(12) for l in range(2))
 
 
+def run_sweep(simulator, case, model, offsets, mask, outcomes):
+    """One sinusoidal sweep from loaded tables to the records read back, checked against the model."""
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait_idle()
+    case.read_results(model.point_count)
+    writes, requests, reads = case.run(simulator)
+    assert writes == expected_writes(model, offsets)
+    assert requests == expected["requests"]
+    check_results(expected, reads, model.point_count, status=0b0010)
+    return expected, requests
+
+
 def test_dead_lane(simulator):
     """Lane 1 never completes an average (no restart, or a restart and no swap): its points time out,
     and lane 0 keeps its own verdicts."""
     case = Case("dead_lane", seed=5)
     offsets, mask, outcomes = standard_case(case, lanes_dead=(1,))
     model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets), mask_count=len(mask))
-    expected = model.run(offsets, mask, outcomes)
-    case.load_tables(offsets, mask)
-    case.configure(model)
-    case.write(SWEEP_REGION + 0x01, 1)
-    case.wait_idle()
-    case.read_results(len(offsets))
-    writes, requests, reads = case.run(simulator)
-
-    assert writes == expected_writes(model, offsets)
-    assert requests == expected["requests"]
-    check_results(expected, reads, len(offsets), status=0b0010)
+    expected, requests = run_sweep(simulator, case, model, offsets, mask, outcomes)
     status = expected["status"]
     assert all(status[p, 1] & sweep.TIMEOUT and not status[p, 1] & (sweep.VALID | sweep.PASS)
                for p in range(len(offsets)))
@@ -309,17 +314,7 @@ def test_late_swap_and_frames(simulator):
     ]
     model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets), mask_count=len(mask),
                            average=4)
-    expected = model.run(offsets, mask, outcomes)
-    case.load_tables(offsets, mask)
-    case.configure(model)
-    case.write(SWEEP_REGION + 0x01, 1)
-    case.wait_idle()
-    case.read_results(len(offsets))
-    writes, requests, reads = case.run(simulator)
-
-    assert writes == expected_writes(model, offsets)
-    assert requests == expected["requests"]
-    check_results(expected, reads, len(offsets), status=0b0010)
+    expected, _ = run_sweep(simulator, case, model, offsets, mask, outcomes)
     status = expected["status"]
     assert status[1, 1] & sweep.FRAMES and status[4, 0] & sweep.FRAMES
     assert status[2, 0] & sweep.TIMEOUT
@@ -331,17 +326,7 @@ def test_single_lane(simulator):
     case = Case("single_lane", seed=9)
     offsets, mask, outcomes = standard_case(case)
     model = SweepSequencer(log2n=FFT_LOG2N, lanes=2, point_count=4, mask_count=len(mask))
-    expected = model.run(offsets, mask, outcomes)
-    case.load_tables(offsets, mask)
-    case.configure(model)
-    case.write(SWEEP_REGION + 0x01, 1)
-    case.wait_idle()
-    case.read_results(4)
-    writes, requests, reads = case.run(simulator)
-
-    assert writes == expected_writes(model, offsets)
-    assert requests == expected["requests"]
-    check_results(expected, reads, 4, status=0b0010)
+    expected, _ = run_sweep(simulator, case, model, offsets, mask, outcomes)
     assert all(expected["status"][p, 0] == sweep.DISABLED for p in range(4))
 
 
@@ -416,16 +401,7 @@ def test_each_image(simulator):
             offsets.append((frequency, 0x4000, decimated))
             outcomes.append([case.lane(point, 0, period), case.lane(point, 1, period_of(33e6))])
     model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets))
-    expected = model.run(offsets, [], outcomes)
-    case.load_tables(offsets, [])
-    case.configure(model)
-    case.write(SWEEP_REGION + 0x01, 1)
-    case.wait_idle()
-    case.read_results(len(offsets))
-    writes, requests, reads = case.run(simulator)
-    assert writes == expected_writes(model, offsets)
-    assert requests == expected["requests"]
-    check_results(expected, reads, len(offsets), status=0b0010)
+    expected, _ = run_sweep(simulator, case, model, offsets, [], outcomes)
     assert all(expected["status"][point, 0] & sweep.IMAGE for point in range(len(offsets)))
 
 
