@@ -286,7 +286,10 @@ def main():
         print("%-22s %-14s %-14s %-44s %8s %8s  %s" % row)
     print()
     print("%d crossing paths, %d structures, %d failing" % (len(found), len(rows), len(failures)))
-    sys.exit(1 if failures else 0)
+    if failures:
+        sys.exit(1)
+    if args.nominal:
+        routed_timing.fail("nominal delays: the structures are listed, the bounds are not checked")
 
 
 def edge_windows(launch, capture):

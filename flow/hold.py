@@ -51,6 +51,8 @@ def main():
         print("%d routed arcs have no fast figure, so hold is not checked in full" % unwalked)
     failing = [key for key, value in worst.items() if value[0] < 0]
     print("%d clocks, %d with negative hold slack" % (len(worst), len(failing)))
+    if args.nominal:
+        routed_timing.fail("nominal delays: no hold figure")
     sys.exit(1 if failing or unwalked else 0)
 
 

@@ -83,6 +83,8 @@ def main():
         print("%-18s %-6s %-18s %-8s %5d %7.3f %7.3f %7.3f %7.3f" % (
             name, direction, root, edge, len(members), min(d[0] for d, _ in members), max(d[1] for d, _ in members),
             min(c[0] for _, c in members), max(c[1] for _, c in members)))
+    if args.nominal:
+        routed_timing.fail("nominal delays: no I/O figure")
 
 
 if __name__ == "__main__":

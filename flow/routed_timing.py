@@ -484,6 +484,8 @@ def parse_arguments():
     parser.add_argument("--period", action="append", default=[], help="CLOCK=NS, a clock period in ns")
     parser.add_argument("--delays", help="routed delays already extracted by flow/routed_delays.py")
     parser.add_argument("--out-of-context", action="store_true", help="the design was routed out of context")
+    parser.add_argument("--nominal", action="store_true",
+                        help="an unrouted netlist: every arc takes 0.1 to 0.2 ns and no bound is checked")
     return parser.parse_args()
 
 
@@ -496,8 +498,29 @@ def reported_errors():
         fail(str(error))
 
 
+def nominal_delays(routed, out):
+    netlist = json.load(open(routed))
+    modules = list(netlist["modules"].values())
+    module = ([m for m in modules if m.get("attributes", {}).get("top")] or modules)[0]
+    driven = set()
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                driven.update(bit for bit in bits if isinstance(bit, int))
+    arcs = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] != "output" and bits and bits[0] in driven:
+                arcs[name + "\t" + port] = [0.1, 0.2]
+    with open(out, "w") as handle:
+        json.dump({"arcs": arcs, "unwalked": []}, handle)
+
+
 def open_design(args):
     periods = read_periods(args.report, args.lpf, args.period)
+    if args.nominal:
+        args.delays = args.routed + ".nominal.json"
+        nominal_delays(args.routed, args.delays)
     design = load(args.routed, args.delays, periods, args.out_of_context)
     design.propagate()
     return design

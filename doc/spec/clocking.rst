@@ -97,9 +97,12 @@ clk_usb      Clears the bridge buffers and the usb side of the spectrum FIFO, as
 Clock crossings
 ---------------
 
-Every crossing uses one of three structures: a gray-pointer async FIFO with paired reset (``async_fifo``), a
-two-flop synchronizer for levels (``sync_level``), or a toggle handshake for pulses (``sync_pulse``). Reset
-sources cross as asynchronous assertions into ``reset_sync``.
+Every crossing uses one of the structures of ``rtl/common``: a gray-pointer async FIFO with paired reset
+(``async_fifo``), a two-flop synchronizer for levels (``sync_level``), or a toggle handshake for pulses
+(``sync_pulse``). Reset sources cross as asynchronous assertions into ``reset_sync``. Two further forms are
+used where a FIFO would cost more than it saves: the level handshake of the host bridge and the SDRAM read
+request, whose fields are held while their valid level crosses through a ``sync_level``, and the read data hop
+from clk_sdram_rd to clk_sdram, which stays inside one PLL.
 
 =============================== ================= ===================================== =====================
 Signals                         From, to          Structure                             Owner
@@ -112,20 +115,105 @@ ECLKSYNCB STOP, CLKDIVF and     proc, edge clock  static during use, set only wh
 IDDRX2F RST, DELAYF controls                      ADC domain is held
 stimulus samples                proc, clk_dac     async FIFO, 16 words of 16 bits       dac_output
 DAC reader running              clk_dac, proc     sync_level                            dac_output
-register request and answer     usb, proc         level handshake with tag              host_bridge
+register request and answer     usb, proc         held fields behind sync_level         host_bridge
 spectrum words                  proc, usb         async FIFO, 16 words of 36 bits       host_bridge
 heartbeat, rst_proc, PLL lock,  proc, usb         sync_level, reset_sync                host_bridge
 dco_present, adc_up
 soft reset bits                 usb, every domain reset_sync, sync_level into proc      jta_clocks
+capture pairs                   proc, clk_sdram   async FIFO                            sdram_capture
+read and arm requests           proc and usb,     held fields behind sync_level         sdram_capture
+                                clk_sdram
+rst_sdram and init done         clk_sdram, proc   reset_sync, sync_level                sdram_capture
+                                and usb
+SDRAM read words                clk_sdram, usb    async FIFO                            sdram_capture
+read data from the pads         clk_sdram_rd,     same PLL, 270 degrees, then a         sdram_io
+                                clk_sdram         falling-edge flop
 =============================== ================= ===================================== =====================
 
 A multi-bit value crosses as a level only when it is gray coded (the FIFO pointers) or held stable while the
 other side samples it (the handshake fields). The FCO word is the one exception, and it is read only for eye
-tuning. The routed delay of each FIFO pointer bit must stay under one period of the faster clock of the pair,
-so a pointer never shows two changes in one capture window. nextpnr does not constrain these paths, so the
-bound is read from its report of the largest delay between each pair of clocks. With the other units replaced
-by stand-ins, the largest routed crossing delay is 5.7 ns (clk_proc to clk_dac), under the period of the faster
-clock of every pair. The full design has not been checked against this bound yet.
+tuning.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``flow/crossings.py`` lists every crossing of a routed design and checks it against the bounds below. It reads
+the routed netlist of ``nextpnr-ecp5 --write`` and takes the routed delay of every arc from nextpnr itself
+(``flow/routed_delays.py``, run through ``nextpnr-ecp5 --run``). Cell delays come from the Trellis database
+that nextpnr uses, and ``flow/hold.py --report`` confirms that the model gives nextpnr's own arrival at every
+register input. The clocks are traced back through the global buffers to their PLL output or pin, so a
+crossing is any register input whose launching register has another clock root. The source registers are
+found through any depth of logic, and distributed RAM counts as launched by its write clock, because nextpnr
+does not time that path.
+
+A crossing is recognised by its shape, not by its name. A first stage takes the foreign register without
+logic and drives nothing but a second stage on the same clock. A reset synchronizer is a chain on one clock
+whose asynchronous reset comes from the other side. A FIFO storage read comes from the distributed RAM of an
+instance whose gray pointers were found on the same pair of clocks. A held field reaches a register whose
+next value depends, through logic, on the second stage of a level synchronizer on the same pair of clocks. A
+crossing into the static controls of the ADC input cells comes from the capture monitor. Anything else fails.
+The held-field rule is structural. It does not show that the sender holds the field, which the bridge and SDRAM
+testbenches check.
+
+=============================== ======================================================= ====================
+Structure                       Figure checked                                          Bound
+=============================== ======================================================= ====================
+gray pointer                    delay of each bit, launch clock pin to first stage      one period of the
+                                                                                        faster clock
+gray pointer                    skew among the bits of one pointer                      one period of the
+                                                                                        faster clock
+level, toggle, FIFO reset       delay to the first stage                                one receiving period
+handshake, reset synchronizer
+every two-flop structure        clock to Q and route from first to second stage         0.2 receiving periods
+FIFO storage read               write clock to the read register                        one receiving period
+held field                      delay to the receiving register                         two receiving periods
+same-PLL transfer               setup and hold slack from the PLL phases, clock         0 ns
+                                networks included
+static control                  listed only                                             none
+=============================== ======================================================= ====================
+
+The pointer bounds keep a pointer from showing two changes in one capture window: each bit lands within one
+period of the faster clock, and so do all bits of one value. One receiving period for the other structures
+bounds the latency that their tests assume. The stage bound leaves at least 80 % of the receiving period for a
+metastable first stage to resolve, which at 100 MHz is 8 ns. A held field changes only while its valid level is
+low, and the receiving register acts on it at the earliest one cycle after the second stage has taken the
+level, so it has two receiving periods. The static controls change only while the ADC domain behind them is
+held in reset, which the capture testbench checks.
+
+The check was seen to fail on a planted net. ``tests/cases/signoff/crossing_top.sv`` holds one of each
+structure on two clocks, and with PLANT=1 a register on clk_b takes two bits of a clk_a counter through a LUT.
+``tests/test_signoff.py`` places and routes both out of context. The clean design passes with 25 crossing paths
+in 21 rows, and the planted one fails on exactly that register. The host bridge of commit 0224834 alone, synthesized
+and routed out of context (``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz and clk_proc at 80 MHz),
+passes with 891 crossing paths, and ``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
+
+No routed full design exists at commit 0224834, so the full list has only been drawn from its packed netlist
+(``flow/crossings.py PACKED.json --nominal`` with the periods of the clock table, every arc at 0.1 to 0.2 ns,
+which lists the structures and never passes). That run finds 1,997 crossing paths in the structures of the
+table above and one failure, which is a real one: ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and enters the
+``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can be taken
+as a status change. The routed delays and bounds of the list are for the closing run.
+
+Hold
+~~~~
+
+nextpnr-ecp5 0.11.1 computes a hold slack for each register input but reports it only as a list of violations,
+and neither its log nor its report JSON gives a figure when hold is met. On a clock delayed through four LUTs
+(``hold_top.sv`` with PLANT=1) it printed no violation at all, because it times the two clocks as separate
+domains. ``flow/hold.py`` therefore computes the hold slack of every register input launched on its own clock
+root from the routed netlist:
+
+.. math::
+
+   t_{clock,launch} + t_{CQ} + t_{route} + t_{logic} - (t_{clock,capture} + t_{hold})
+
+The clock arrivals run from the PLL output or pin through the global network and any logic to each clock pin.
+All delays are taken at one corner, once at the fast figures and once at the slow ones, and the worse slack
+counts. The fast routing figure sums the fast delays of the pips that the router bound, which is lower than
+nextpnr's own figure. The hold times are the largest of the database. Opposite-edge paths get half a period.
+A path between two clocks of one PLL is checked by the crossing check, and a path between unrelated clocks has
+no hold requirement. The script prints the worst slack per clock, exits 1 on a negative one, and fails when an
+arc has no fast figure. On the planted design it reports -1.278 ns, and 0.363 ns on the clean one.
 
 Crossing primitives
 -------------------
