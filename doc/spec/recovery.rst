@@ -176,7 +176,8 @@ The loop runs a small state machine, advanced by edges.
    loads phase. With a full-scale stimulus (0.033 samples) the seed period is within 0.001 samples, which the
    wide gear removes in a few hundred edges.
 #. Wide gear. The loop runs with the wide shifts for wide_edges edges and then changes to the narrow shifts.
-   The integral state carries over, so the change has no transient.
+   wide_edges is loaded into a countdown when the wide gear starts, so a new value applies from the next
+   acquisition. The integral state carries over, so the change has no transient.
 #. Narrow gear. Lock is declared when the folded error stays under lock_limit for lock_count consecutive
    edges. Lock is kept until the tone is lost, the period leaves its limits or the host restarts the loop.
 
@@ -269,12 +270,38 @@ cycle holds the value of a different edge depending on the spacing of the edges,
 longer be defined per edge.
 
 Each add of plus or minus a period uses one carry chain, with the subtraction formed by inversion and a carry
-in, and the fold compares 36 bits after a sign-extension test of the raw error. The comparisons with the lock
-limit use bounds that are formed one cycle after a write of LOOP_LOCK_LIMIT, so that limit takes effect two
-cycles after its strobe.
+in, and the fold compares 36 bits after a sign-extension test of the raw error. The lock test uses bounds that
+are registered from LOOP_LOCK_LIMIT, so that limit takes effect two cycles after its strobe.
 
-Out-of-context results
-----------------------
+Narrowed arithmetic
+-------------------
+
+Several carry chains are shorter than the registers they read, because the ranges of the loop allow it.
+
+- Moved error. The period is below 16 samples, which is 2^36 in Q4.32. A raw error of 2^40 or more in size
+  stays above 2^40 − 2^36 > 2^39 after the move by one period. That is beyond both the clamp (2^35) and the
+  TIE range (2^39), so only its sign is used. A smaller error moves to at most max(\|e\|, P/2) < 2^40. The two
+  moved errors of stage 1 are therefore formed on 41 bits, beside a sign-extension test of bits 47 to 40 of
+  the raw error.
+- Lock test. The bound B = lock_limit · 2^16 is a whole number of 2^-16 samples. With h = e >>> 16 and
+  r = e mod 2^16, the test e < B holds exactly when h < lock_limit, and e > −B exactly when
+  h + lock_limit − 1 + [r ≠ 0] ≥ 0. Both are 22-bit operations on bits 35 to 16 of the folded error, where
+  two 37-bit comparisons were used before. The flag r ≠ 0 is formed in stage 1 for the error and for the
+  moved error and selected with them, and lock_limit − 1 is registered beside the bound. A limit of 16 samples
+  or more exceeds every clamped error and passes the test outright.
+- Seed check. The seed period in Q4.20 is seed_spacing >> 2, so the limits are compared with bits 25 to 2 of
+  seed_spacing, and bits 31 to 26 must be clear.
+- Gear change. The wide gear counts wide_edges down, so its last edge is found by testing the count for 1 or
+  2, not by adding to a count and comparing.
+- The seed start (edge time plus period) uses the adder of the running phase.
+
+The first two rest on arithmetic that the simulations reach only by chance at its boundaries. The
+test_narrowed_comparisons_proved case of ``tests/unit/loop/test_loop.py`` compares them with the 48-bit and
+37-bit forms for every input (``tests/unit/loop/recovery_narrowing.sv``, a SAT proof in yosys). The same case
+fails, as it should, when the carry in r ≠ 0 is dropped or when errors of 2^40 and more are not set apart.
+
+Size and timing
+---------------
 
 The first place and route of the full device missed clk_proc at 69.6 MHz. Its worst path ran from the
 period register through the range comparison to the enable of every stage of the loop in channel 1, with
@@ -283,34 +310,55 @@ period register through the range comparison to the enable of every stage of the
 ahead and split the enable into registered copies, as described above. The records are unchanged, edge for
 edge and cycle for cycle.
 
+The device budget gives each loop 2,000 LUT and two multipliers, counting LUT4 plus two per CCU2C. The
+narrowed arithmetic above brought the loop from 2,262 to 2,014 with the records, the registers and the
+cycle timing unchanged.
+
 .. list-table::
    :header-rows: 1
 
    * - Version
+     - LUT4
+     - CCU2C
+     - LUT
+     - FF
      - Seed 1
      - Seed 2
      - Seed 3
-     - LUT4
-     - FF
    * - enable from the range comparison
+     - not split
+     - not split
+     - 2,063
+     - 1,336
      - 123.8 MHz
      - 122.2 MHz
      - 119.7 MHz
-     - 2,063
-     - 1,336
-   * - registered step decision
+   * - registered step decision (commit 358d372)
+     - 1,354
+     - 454
+     - 2,262
+     - 1,320
      - 142.7 MHz
      - 141.9 MHz
      - 140.7 MHz
-     - 2,262
-     - 1,320
+   * - narrowed arithmetic (commit b7d04ac)
+     - 1,302
+     - 356
+     - 2,014
+     - 1,306
+     - 146.3 MHz
+     - 148.9 MHz
+     - 152.3 MHz
 
-Seed 1 is from ``flow/ooc.sh recovery_loop OUT 140 rtl/common/jta_pkg.sv rtl/channel/recovery_loop.sv``, and
-seeds 2 and 3 are placed from the same netlist by nextpnr-ecp5 with ``--seed``. The first row is the
-earlier loop, whose enables came from the range comparison. Neither version uses a block RAM or a multiplier.
-On all three seeds the worst path that remains is the lock comparison of stage 2 (7.0 to 7.1 ns), from fold1
-through the selection and clamp of the error and a 37-bit comparison to small2. The largest enable left is the
-capture of stage 0, one LUT from registers with 133 loads.
+Seed 1 is from ``flow/ooc.sh recovery_loop OUT 107 rtl/common/jta_pkg.sv rtl/channel/recovery_loop.sv`` (the
+first two rows at 140 MHz), and seeds 2 and 3 are placed from the same netlist by nextpnr-ecp5 with
+``--seed``. No version uses a block RAM, a distributed RAM or a multiplier. The worst path of the last row at
+seed 1 runs from seed_spacing through the seed range comparison and the step decision into a copy of
+advance (6.8 ns, 4.4 ns of it routing).
 
-The device budget gives each loop 2,000 LUT and two multipliers. The loop uses 2,262 LUT4, 13 % more than
-its share and 199 more than the earlier loop.
+The loop stays 14 LUT over its share. The two variable shifters of stage 3 take 371 LUT4 (a synthesis with
+fixed shifts had that many fewer) and the register read-back 211. The two multipliers of the budget could take
+over one shifter only as a 36-bit product through both of them followed by an adder, all in stage 3. We did
+not build it. A multiplier alone takes 6.4 ns from register to register in the accumulator, so the adder
+would leave little of the 9.3 ns cycle, and another stage would add an edge to the loop delay and change the
+model.

@@ -96,10 +96,17 @@ Stage Work
 s0    bin on the input ports, frame control decided from the queue head
 s1    input registers
 s2    six 18x18 products
-s3    three sums of 37 bits, and port B of the write buffer reads the old word
-s4    arithmetic shift by s and the rounding bit
-s5    term = shifted + round, then old word (0 on a first frame) + term written on port A
+s3    two sums of 37 bits and the power on 36 bits, and port B of the write buffer reads the old word
+s4    arithmetic shift by s − 1, whose bit 0 is the rounding bit, and the old word registered
+      (cleared for a first frame)
+s5    old word + term + rounding bit written on port A
 ===== ==========================================================================
+
+Three choices keep this pipeline small. The shift amount is s − 1, which runs from 0 to 15 and so needs a
+four-stage shifter, and the bit that falls out at the bottom is the rounding bit, so no separate selection of
+bit s − 1 is needed. The rounding bit enters the add of s5 as its carry in. The old word of a first frame is
+cleared by the synchronous reset of its register, not by a gate in front of the adder. Each square is at most
+2^34, so the power sum is formed unsigned on 36 bits.
 
 The old word is read two cycles before the write of the same address. The same address returns only after
 N/4 bins, so no bypass is needed. A frame that follows a completing frame is always a first frame, so its
@@ -234,34 +241,55 @@ Resources and timing
 --------------------
 
 Out-of-context runs at 107 MHz with ``flow/ooc.sh`` (FFT_LOG2N = 12, seed 1), for example
-``flow/ooc.sh cross_accumulator build/spectral/final_cross_accumulator 107 rtl/spectral/accumulator_ram.sv
+``flow/ooc.sh cross_accumulator build/spectral2/final/acc 107 rtl/spectral/accumulator_ram.sv
 rtl/spectral/cross_accumulator.sv``. TRELLIS_COMB is the logic cell count of nextpnr, which includes two
-cells per CCU2C.
+cells per CCU2C. The accumulator row is from commit 7389be4, the others from earlier runs.
 
 ================== ========== ===== ===== ============ ===== ==== =====
 Module             Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ================== ========== ===== ===== ============ ===== ==== =====
-cross_accumulator  157.9 MHz  1,271 212   1,761        1,282 12   6
+cross_accumulator  156.4 MHz  968   149   1,312        1,276 12   6
 lane_transfer      119.7 MHz  1,599 231   2,169        909   1    3
 accumulator_regs   479.2 MHz  151   0     152          49    0    0
 ================== ========== ===== ===== ============ ===== ==== =====
 
-The accumulator needs 6 multipliers, one more than planned, because the two squares of \|X\|^2 have no product
-to share. The four accumulators take 24 multipliers, 48 EBR and 7,044 TRELLIS_COMB cells, about 2,000 over
-the plan. The three variable shifters of stage s4 take 542 LUT4 of each accumulator (a synthesis with the
-shift fixed at 1 had that many fewer). The critical path of the accumulator runs from the input registers
-through a multiplier into stage s2 (6.3 ns), and that of lane_transfer through one CORDIC iteration.
+The device budget gives each accumulator 1,250 LUT and 5 multipliers, counting LUT4 plus two per CCU2C. The
+accumulator now takes 1,266 against 1,695 at commit b508c8e, with 6 multipliers and 12 EBR as before. The
+changes are those of the pipeline section (four-bit shift amount, rounding bit as carry in, first-frame clear
+by register reset, unsigned power) and a few counters and tests written without carry chains. The cycle
+behaviour is unchanged, so the model needed no change and the harness passes as before.
 
-The planner paths no longer limit the accumulator. With the same command and ``--placer heap --seed 2``
-for nextpnr, the accumulator reaches 169.5 MHz, and with the static placer at seed 5 it reaches 160.8 MHz.
-The static placer does not finish this netlist at seeds 2, 3 and 4, because its RAM overlap stays at 50%,
-so the second seed is given with the heap placer.
+Two parts take most of what is left:
 
-We also timed the lane framer with both accumulators of a lane as one design (flow/ooc.sh at seed 1 with
-rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both accumulators). It reaches
-111.2 MHz, and 119.1 MHz with the heap placer at seed 2. In both runs the worst path lies inside the framer,
-from the frame start compare to the reset of a counter. The static placer does not finish this design at
-seeds 2, 3 and 5 (RAM overlap 25%).
+- The three shifters of stage s4 take 427 LUT4. A synthesis with the shift fixed at 1 had that many fewer.
+  The shift is fixed per average, but the terms are rounded frame by frame, so it cannot move behind the
+  accumulation without changing the fields.
+- The selection between the two buffers on the old-word, transfer and host read paths takes one LUT4 per bit,
+  3 × 108 in all. Each client reads either RAM in turn, and the two RAMs need their four ports at once.
+
+The sixth multiplier is kept on purpose. The three-product form of X·conj(J), (a + b)c − b(c − d) and
+(a + b)c − a(c + d), needs sums of 19 bits, so each product splits into an 18x18 product of the halved sum and
+a correction by the dropped bit. A synthesis of that form had 5 multipliers and 1,717 LUT against 1,489 for
+the same pipeline with six products (the version before the four-bit shift), so the saved multiplier costs
+228 LUT. Logic is the scarce resource of the device (85% of the logic cells for the design at commit
+587c05b, against 60% of the multipliers in the device budget), so we keep six.
+
+The critical path of the accumulator runs from the input registers through a multiplier into stage s2
+(6.4 ns), and that of lane_transfer through one CORDIC iteration.
+
+The planner paths do not limit the accumulator. For the netlist of commit b508c8e, ``--placer heap --seed 2``
+gave 169.5 MHz and the static placer at seed 5 gave 160.8 MHz, while the static placer did not finish at
+seeds 2, 3 and 4 (RAM overlap 50%). For commit 7389be4 the heap placer at seed 2 gives 158.9 MHz.
+
+We also timed the lane framer with both accumulators of a lane as one design (flow/ooc.sh with
+rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both accumulators). With the
+accumulator of commit b508c8e and the framer before commit 3402515 it reached 111.2 MHz (static placer, seed
+1) and 119.1 MHz (heap placer, seed 2), limited by a path from the framer's start comparison to the reset of a
+counter. The framer now forms its arm test, its padding count and its counter enables without that comparison
+in series, with outputs proved unchanged. With the accumulator of commit 7389be4 and the framer of commit
+3732eb3 the design reaches 128.0 MHz and 131.1 MHz with the heap placer at seeds 1 and 2, limited by the
+framer's own padding and sample counts. The static placer does not finish this design (RAM overlap 25%), so
+only the heap placer was used for it.
 
 Verification
 ------------
@@ -300,5 +328,6 @@ test_lane_transfer_of_accumulated_results    accumulators, registers and transfe
 Open items
 ----------
 
-- The plan gives 5 multipliers and about 1,250 LUT per accumulator. We use 6 and about 1,760.
+- The device budget gives 5 multipliers and 1,250 LUT per accumulator. We use 6 multipliers on purpose and 1,266 LUT
+  (LUT4 plus two per CCU2C), as derived under resources and timing.
 - The model and the harness run at N = 256. The full size is only synthesized.
