@@ -34,6 +34,13 @@ Offset Name               Access Contents
 
 The counters of decided pairs add up to PAIRS_ARMED, or one less while a pair is undecided.
 
+MONITOR_D is the drift of the output ideal clock against the input one from the first to the last sample of
+the pair's frames, in both ranges. In the decimated range that spans 16 (N − 1) + 1 edges of each channel, the
+whole frame time. A pair is flagged, dropped and counted in PAIRS_FLAGGED when abs(MONITOR_D) exceeds
+MONITOR_LIMIT. At the reset limit, a frequency step of the output tone of 1 ppm at mid-frame in the full range,
+and of 5 ppm three quarters into a frame in the decimated range, is flagged in that frame. A step near the end
+of a frame moves D too little and is flagged in the next frame.
+
 Stream to the accumulators
 --------------------------
 

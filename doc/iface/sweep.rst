@@ -14,20 +14,22 @@ Word   Name         Access Reset       Contents
 0x0380 CONTROL      RW     0x00000003  [1:0] lanes enabled, [2] random mode, [3] random mode uses the
                                        decimated range, [5:4] TIE shift written with the range
 0x0381 COMMAND      W      -           [0] start, [1] stop. Reads 0.
-0x0382 STATUS       R      0           [0] busy, [1] done, [2] stopped, [3] refused (random mode),
-                                       [24:16] point in progress
+0x0382 STATUS       R      0           [0] busy, [1] done, [2] stopped, [4] a write was refused,
+                                       [24:16] point or bin record in progress
 0x0383 POINT_COUNT  RW     0           [8:0] points of a sweep, values above 256 act as 256
 0x0384 MASK_COUNT   RW     0           [6:0] breakpoints, values above 64 act as 64, 0 checks nothing
 0x0385 SETTLE       RW     0           [31:0] cycles from the stimulus writes to the lane restart
 0x0386 TIMEOUT      RW     0x00100000  [31:0] cycles from the lane restart to the end of the lane wait
 0x0387 AVERAGE      RW     0           [15:0] frames each result must hold, 0 accepts any count
 0x0388 BIN_RANGE    RW     0x00010001  [10:0] first and [26:16] last bin of random mode
-0x0389 POINTS_DONE  R      0           [8:0] points finished since the last start
+0x0389 POINTS_DONE  R      0           [8:0] points or random-mode bins finished since the last
+                                       start
 0x038A FAILS        R      0           [15:0] lane 0, [31:16] lane 1: valid records at a checked offset
                                        that failed
 0x038B INVALIDS     R      0           [15:0] lane 0, [31:16] lane 1: records of an enabled lane that
                                        are not valid
-0x038C LAST_BIN     R      0           [15:0] lane 0, [31:16] lane 1: bin k of the last record
+0x038C LAST_BIN     R      0           [15:0] lane 0, [31:16] lane 1: bin k of the last record of
+                                       an enabled lane
 0x0390 RESULT_POINT RW     0           [7:0] point shown in the result window
 0x0391 RESULT_0_H   R      -           word 0 of lane 0 at RESULT_POINT: [15:0] magnitude, [31:16] phase
 0x0392 RESULT_0_S   R      -           word 1 of lane 0: [15:0] margin, [31:16] status
@@ -36,11 +38,38 @@ Word   Name         Access Reset       Contents
 ====== ============ ====== =========== ====================================================================
 
 A start is taken only while STATUS bit 0 is 0. It clears the done, stopped and refused bits and the
-counters. A start with CONTROL bit 2 set only sets the refused bit, because this image does not build random
-mode. A stop ends the sweep at the next settling time, lane wait or point boundary, and sets the stopped bit.
-The window can be read while a sweep runs. A record that has not been written in this sweep holds an older
-sweep's record, so the host reads records below POINTS_DONE only. Magnitude, phase and margin are signed and
-use 1/256 dB and 2^-16 turn.
+counters. CONTROL bit 2 selects random mode for the sweep. A stop ends the sweep at the next settling time,
+lane wait, point or bin boundary, and sets the stopped bit. The window can be read while a sweep runs. A
+record that has not been written in this sweep holds an older sweep's record, so the host reads records below
+POINTS_DONE only. Magnitude, phase and margin are signed and use 1/256 dB and 2^-16 turn. STATUS bit 3 reads
+0.
+
+Writes during a sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle after a start command is written until STATUS bit 0 falls, writes to CONTROL, POINT_COUNT,
+MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE, the offset table and the mask table are refused. A refused
+write changes nothing and sets STATUS bit 4 until the next start. COMMAND and RESULT_POINT writes are always
+taken. Every record of a sweep therefore follows the settings, the offsets and the mask as they were at its
+start, and a table read during or after the sweep returns what the sweep used. A host that edits the mask
+while a sweep runs finds bit 4 set and writes again once the sweep has ended.
+
+Random mode
+~~~~~~~~~~~
+
+With CONTROL bit 2 set, a start runs one random-mode measurement. The host has programmed the stimulus (mode 2)
+and the range, and CONTROL bit 3 tells the sequencer which range that is (1 decimated). The sequencer writes
+only LANE_CONTROL = 0x3 to each enabled lane, after SETTLE cycles, and waits for the results of the lanes
+within TIMEOUT. It then holds both lanes' accumulators (spectrum_hold) until the sweep ends, so every bin of a
+lane comes from one result.
+
+Record j (RESULT_POINT = j) holds bin k = BIN_FIRST + j of both lanes, for j from 0 to the smaller of
+BIN_LAST − BIN_FIRST and 255. With BIN_LAST below BIN_FIRST the start ends at once with done set and no
+record. The record format is that of a sinusoidal point. Bin k of a lane is checked against the mask at the
+offset word F_k = round(k · 2^56 / (5 · P · M)), with P the loop period of the lane's input channel (Q4.20
+samples, sampled when the lane's result is held) and M = N, or 16 N in the decimated range. The status of a
+random-mode record never has the image bit, and has the decimated bit when CONTROL bit 3 is set. A bin outside
+1 to N/4 is recorded with the bin range bit, a lane without a held result by TIMEOUT with the timeout bit.
 
 Record status
 ~~~~~~~~~~~~~
@@ -57,7 +86,7 @@ Bit   Name         Set when
 22    bin range    bin k outside 1 to N/4
 23    transfer     lane_transfer reported an invalid magnitude or an unpaired or missing result
 24    disabled     the lane is not enabled in CONTROL, and no other bit is set
-25    decimated    the entry uses the decimated range
+25    decimated    the entry uses the decimated range (random mode: CONTROL bit 3)
 ===== ============ ==============================================================================
 
 An invalid record never has the pass bit, and its margin is 0.
@@ -91,7 +120,7 @@ Word    Name      Contents
 +2      LOWER     [15:0] lower limit, signed, 1/256 dB
 ======= ========= ==============================================================================
 
-Writes to the tables while a sweep runs are allowed but change the points that follow.
+Writes to the tables while a sweep runs are refused (STATUS bit 4).
 
 Sweep write port
 ----------------
@@ -105,3 +134,9 @@ merges its port into those units' register ports:
 
 Both copies of the stimulus generator take the writes, as they take bus writes. A host write to the same
 registers during a sweep is not refused, and the later write wins.
+
+In random mode the sequencer also holds the accumulators of each enabled lane once the lane has its fresh
+result, until the sweep ends:
+
+- spectrum_hold of lane l at the accumulators is the OR of the bridge's hold of lane l and hold[l]
+- hold_ack[l] is spectrum_hold_ack of the two accumulators of lane l, index 0 the input channel

@@ -45,6 +45,10 @@ every two-wide port is channel A and index 1 channel B.
      - in
      - tie_valid and ideal_time of both loops (stream 3)
    * - lane_monitor
+     - decimated
+     - in
+     - range setting, taken at each arm
+   * - lane_monitor
      - result_valid, result_flag, result_difference
      - out
      - result of the armed pair, held until the next arm
@@ -137,9 +141,18 @@ Lane monitor
 ------------
 
 A retimer that loses lock keeps its output tone, and the output loop follows it. The monitor measures, for
-every pair, how far the output ideal clock has moved against the input ideal clock during the frame. It takes
-the ideal time of the loop records (Q16.24) at the first and at the last of the N edges that the framer takes
-on each channel, and forms
+every pair, how far the output ideal clock has moved against the input ideal clock during the frame. It reads
+the loop records, one per edge, and takes the ideal time (Q16.24) at the first record at or after the start
+index S and at the record W − 1 later on each channel, with
+
+.. math::
+
+   W = 1 + R (N - 1)
+
+records, R = 1 in the full range and R = 16 in the decimated range. In the full range these are the first and
+the last of the N edges that the framer takes. A decimated sample stands for the 16 edges of its group, so the
+window then runs over the 16 (N − 1) + 1 edges from the first to the last sample of the frame, the whole frame
+time. The monitor forms
 
 .. math::
 
@@ -150,11 +163,22 @@ applied jitter through the same loop, so the jitter cancels in D except for the 
 itself changes, and that part is low-passed by the loop. A frequency offset x of the output adds up over the
 whole frame.
 
-The monitor reads the loop records, which run ahead of the framer records by the reference latency
-(8 cycles). It is armed in the cycle in which the start index of the pair becomes valid, and it looks for the
-first record at or after S as the framer does. Its result is ready 4 cycles after its last record, before the
-framer completes the pair. The framer waits for the result if it is late, and the model assumes that it never
-is, which holds for a lead of 4 cycles or more.
+The monitor reads the loop records, which run ahead of the framer records by the reference latency and the
+range select (10 cycles in the full range). It is armed in the cycle in which the start index of the pair
+becomes valid, takes the range setting then, and looks for the first record at or after S as the framer does.
+Its result is ready 5 cycles after its last record. The framer waits for the result if it is late, and the
+model assumes that it never is, which holds for a lead of 5 cycles or more.
+
+In the decimated range the framer's first sample has the ideal time of the last edge of its group, which is
+the monitor's first edge or up to 15 edges after it. The monitor's last edge therefore comes at or before the
+last edge of the frame's last group, and that edge reaches the framer only after the reference latency and the
+decimator's 12 cycles. The window may start up to 15 edges, a sixteenth of a decimated sample, before the
+frame's first sample.
+
+The model (``lane.LaneFramer``) takes the loop records of the monitor as a separate stream, with their arrival
+cycles counted like those of the framer records, and finds the same window. It lists every pair whose monitor
+result would come later than the framer's decision, and the tests require that list to be empty. Without the
+separate stream, which serves only the full range, the framer records stand in for the loop records.
 
 Detection floor
 ~~~~~~~~~~~~~~~
@@ -230,8 +254,27 @@ No pair of these runs is flagged. The largest value is a fifth of the limit.
 Every pair before the step is kept. The 1 ppm step at 40 MHz clears the limit by a factor of 3.6, and the
 locked cases stay below it by a factor of 5.
 
-The decimated range is not covered yet. Its frames hold N decimated samples, 16 N edges, so the monitor must
-then span the edges of the whole decimated frame.
+In the decimated range the cases run the 10 kHz range loop on 6 · 16 N edges with 30 kHz sinusoidal jitter,
+decimate the loop records with the decimator model for the framer, and feed the loop records themselves to the
+monitor (``test_decimated_unlock_in_last_quarter``, commit 4ab63f8). The locked retimer gives at most 3,058
+LSB at 40 MHz and 1,944 LSB at 20 MHz, so the default limit holds in both ranges. A 5 ppm unlock three quarters
+into a frame is flagged in that frame.
+
+.. list-table:: Output frequency step of 5 ppm three quarters into a decimated frame, 10 kHz range loop
+   :header-rows: 1
+
+   * - f_e
+     - D
+     - Result
+   * - 40 MHz
+     - -3,469,190
+     - flagged in that frame
+   * - 20 MHz
+     - -9,495,168
+     - flagged in that frame
+
+A window of N loop records, as the monitor had before, ends in the first sixteenth of a decimated frame, so it
+misses such a step until the next frame.
 
 Verification
 ------------
@@ -245,11 +288,18 @@ The harness (``tests/unit/loop/test_lane.py``) runs the framer and the monitor i
 * the keep decision of a pair comes before the first bin of that pair on both engines.
 
 The cases are pairs kept, a frequency step flagged by the monitor, loss and recovery, a restart in mid-frame,
-a long outage, an abort of both channels while armed followed at once by a pair that must be kept, and a
-collision. The collision case makes both channels ready at records whose ideal time is 1024 samples early and
-writes a gap_abort below the minimum. All 7 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``,
-79 s). In the abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A
-framer that pads at one sample per cycle fails that case with one frame_error pulse on each engine.
+a long outage, an abort of both channels while armed followed at once by a pair that must be kept, a
+collision, and a decimated frame. The collision case makes both channels ready at records whose ideal time is
+1024 samples early and writes a gap_abort below the minimum. The testbench gives the monitor every loop record
+and the framer the same records 10 cycles later, as jta_lane does. In the decimated case the framer takes only
+every sixteenth record, and the output clock drifts 5 ppm from three quarters into the third frame. That pair
+is flagged with D = -419,838, and the two before it are kept. The same case with a monitor window of N records
+keeps the pair in the model, and a copy of the RTL whose decimated window is N records keeps it too and fails
+the case (``JTA_MONITOR_RTL=<copy>``).
+
+All 8 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, about 100 s, commit 4ab63f8). In the
+abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A framer that pads at
+one sample per cycle fails that case with one frame_error pulse on each engine.
 
 Out-of-context results
 ----------------------
@@ -266,11 +316,13 @@ Out-of-context results
      - 1,036
      - 528
    * - lane_monitor (N = 4096)
-     - 231.1 MHz
-     - 445
-     - 372
+     - 189.4 MHz
+     - 460
+     - 382
 
 The framer figures come from ``flow/ooc.sh lane_framer build/framer/ooc 107 rtl/common/jta_pkg.sv
-rtl/lane/lane_framer.sv`` and the monitor figures from ``flow/ooc.sh lane_monitor build/loop/ooc_monitor 107
-rtl/lane/lane_monitor.sv`` (seed 1). Neither unit uses EBR or multipliers. The critical path of the framer runs
+rtl/lane/lane_framer.sv`` and the monitor figures from ``flow/ooc.sh lane_monitor build/sweep2/ooc_monitor 107
+rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). The monitor's window counter grew by four bits for
+the decimated range, which cost 15 logic cells and 10 flip-flops against the full-range monitor (231.1 MHz,
+445 cells, 372 FF). Neither unit uses EBR or multipliers. The critical path of the framer runs
 from the start index through the comparison with the record time and the pair decision to the arm.

@@ -1,19 +1,20 @@
 Sweep sequencer and mask check
 ==============================
 
-The sweep sequencer measures both lanes at a list of sinusoidal offsets without the host. For every entry
-of the offset table it programs the stimulus and the range, waits for the front end to settle, restarts the
-accumulation of both lanes, waits for a fresh result of every enabled lane, computes H at the offset's bin
-through lane_transfer and checks the magnitude against the mask. Every point leaves one result record per
-lane in the result memory. Both lanes share the stimulus and the sequencer, but each lane finishes a point on
-its own, so a lane that produces no result delays the other lane by at most the point time limit and never
-changes its verdict.
+The sweep sequencer measures both lanes against the host-loaded mask without the host. In sinusoidal mode it
+steps through the offset table. For every entry it programs the stimulus and the range, waits for the front end
+to settle, restarts the accumulation of both lanes, waits for a fresh result of every enabled lane, computes H
+at the offset's bin through lane_transfer and checks the magnitude against the mask. In random mode the host
+programs a random stimulus, and the sequencer checks every bin of one result of each lane. Every point or bin
+leaves one result record per lane in the result memory. Both lanes share the stimulus and the sequencer, but
+each lane finishes on its own, so a lane that produces no result delays the other lane by at most the time
+limit and never changes its verdict.
 
 ========== ======================================================================================
 Module     Contents
 ========== ======================================================================================
 sweep_unit registers, offset and mask tables, result memory, point sequencer, bin and image
-           arithmetic, mask interpolation
+           arithmetic, mask interpolation, random-mode bin loop and accumulator hold
 ========== ======================================================================================
 
 Point sequence
@@ -54,7 +55,7 @@ point. Lanes not enabled in CONTROL are not waited for and are reported disabled
 TIMEOUT must cover the lane restart, the gap after a restart (LANE_GAP_ABORT), AVERAGE frames and the FFT
 latency, about AVERAGE + 2 frames of N edges. At N = 4096 and a 20 MHz tone a frame takes 204.8 us (16,384
 cycles), so 16 frames need about 0.3 M cycles. The reset value of 2^20 cycles (13.1 ms) covers 64 frames at
-20 MHz.
+20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there.
 
 Bin of an offset
 ----------------
@@ -141,20 +142,71 @@ Random mode
 -----------
 
 In random mode the host programs the stimulus (mode 2) and the range itself, and gives the sequencer the
-range in CONTROL bit 3. The sequencer writes no stimulus register. It waits SETTLE cycles, restarts the lanes
-and waits for the results as for one point, and then checks every bin from BIN_FIRST to BIN_LAST of that one
-result of each lane against the mask. Bin k of a lane is checked at the offset word
+range in CONTROL bit 3. The sequencer writes no stimulus or range register. It waits SETTLE cycles, writes
+LANE_CONTROL = 0x3 to every enabled lane and waits for the results as for one sinusoidal point. It then checks
+the bins k = BIN_FIRST to BIN_LAST of that one result of each lane, at most 256 of them, and record j of the
+result memory holds bin BIN_FIRST + j. The bins are taken in ascending order, and at each bin lane 0 before
+lane 1, so POINTS_DONE counts the bins whose two records are written.
+
+Each bin of a lane is checked at the offset word
 
 .. math::
 
    F_k = \left\lfloor \frac{1}{2} \left( \left\lfloor \frac{k \cdot 2^{57}}{5 \cdot \mathrm{period} \cdot M}
    \right\rfloor + 1 \right) \right\rfloor
 
-which is the inverse of the bin rule, rounded to nearest. The bin rule maps F_k back to k for every bin
-(test_random_mode_model). Record j of the result memory holds bin BIN_FIRST + j, so at most 256 bins are
-kept. The verdict, margin and flags follow the sinusoidal rules, and the image flag is 0 because no single
-offset is applied. The model implements random mode (``sweep.SweepSequencer`` with ``random_mode``). The RTL
-refuses it, so a start with CONTROL bit 2 set only sets the refused bit.
+which is the inverse of the bin rule, rounded to nearest, so the bin rule maps F_k back to k for every bin
+(test_random_mode_model). The mask limits are interpolated at F_k by the sinusoidal rules. A lane whose period
+is 0, and a bin whose F_k is 2^32 or more, is not checked. That happens only with a loop period far outside
+the 4 to 8 samples of a valid tone. The verdict, margin and flags follow the sinusoidal rules, a bin outside 1
+to N/4 sets the bin flag, and the image flag is 0 because no single offset is applied.
+
+One result per lane
+~~~~~~~~~~~~~~~~~~~
+
+Checking up to 256 bins of both lanes takes a few milliseconds (see the arithmetic below), while a result of
+two full-range frames lasts 0.2 ms at 40 MHz, so the accumulators would swap during the bins. The sequencer therefore
+holds them. When a lane has its fresh result in the lane wait, the sequencer raises its hold output for that
+lane, which the top ORs into spectrum_hold of the lane. The lane is ready when spectrum_hold_ack of both of its
+accumulators is high. The frame counts for the frames flag and the loop period for F_k are sampled in that
+cycle, so they belong to the result that is held. A completing frame already on its way may still swap before
+the acknowledge, which then holds a newer result of the same average.
+
+The lane wait of random mode ends when every enabled lane is ready, or at TIMEOUT. A lane that has its result
+but no acknowledge at TIMEOUT is reported with the timeout flag. The holds fall when the sweep ends, is
+stopped or is reset. While they are high, both accumulators of the lane drop every frame that would complete
+an average and count it in DROPPED_FRAMES. A host spectrum read of a held lane works as usual, because the
+accumulator only sees the OR of the two holds.
+
+The sequencer raises a hold only after a result exists. The accumulator acknowledges a hold only then, and the
+accumulator-swap Murphi model checks the hold protocol of a single holder, which the OR of two holders does not
+change, so random mode needs no model of its own.
+
+The model (``sweep.SweepSequencer`` with ``random_mode``) works at the record level. It takes one lane outcome
+per lane, with the fields at every bin, and gives the same writes, transfer requests and records as the RTL.
+
+Settings and tables during a sweep
+----------------------------------
+
+While a sweep runs (STATUS bit 0 high, from the start command on), every write to the settings (CONTROL,
+POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE) and to both tables is refused. A refused write
+changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and
+RESULT_POINT (to read records during the sweep) are always taken.
+
+We refuse rather than double-buffer for these reasons.
+
+- A lab instrument is trusted for its verdicts only if the limits that made them can be shown. With refused
+  writes, the mask that the host reads back is always the mask of the running or last sweep. With a second
+  buffer the read-back would show the next sweep's mask while the records still follow the old one.
+- An operator who edits a mask during a scan expects either the edit or an error, never a silent mix. A mask
+  written breakpoint by breakpoint while the scan reads it would check some offsets against old and some
+  against new breakpoints, or against a segment made of one of each. The refusal bit makes the conflict
+  visible, and the host repeats the write after the sweep.
+- A second buffer costs a second EBR and a copy at every start. The refusal costs a few LUTs.
+
+The same rule covers the offset table and the settings, so every record of a sweep follows the state at its
+start. A sweep lasts seconds at most, and a host that must prepare the next mask keeps it until then. The model
+states the rule in ``sweep.write_refused`` and runs every sweep with the tables of its start.
 
 Interfaces to the rest of the image
 -----------------------------------
@@ -182,25 +234,47 @@ acc_restart[1:0]                      in     acc_restart of each lane (stream 7)
 period[1:0][23:0]                     in     loop period of each lane's input channel (channel 2l)
 in_result_seq, out_result_seq         in     [1:0][15:0], result_seq of each lane's accumulators
 in_result_frames, out_result_frames   in     [1:0][15:0], result_frames of the same
+hold[1:0]                             out    random mode, hold of each lane, ORed into its
+                                             spectrum_hold, registered
+hold_ack[1:0][1:0]                    in     spectrum_hold_ack of each lane, index 0 the input
+                                             accumulator
 req_valid, req_lane, req_bin          out    request to lane_transfer
 req_ready, done, h_valid, h_magnitude in     answer of lane_transfer (its sweep port)
 h_phase, h_unpaired, h_no_result
-busy                                  out    a sweep is running
+busy                                  out    a sweep is running or its start is being taken
 ===================================== ====== =====================================================
 
 Arithmetic
 ----------
 
-The products 5 · F · period and \|ΔL\| · t use one shift-and-add multiplier of 24 steps, and the
-interpolation one restoring divider of 16 steps, both in LUTs. The multiplier shifts its product right, so
-its adder is 37 bits wide. The arithmetic of a point is short against an average. It takes 3 cycles per
-breakpoint scanned, about 90 cycles for the two limits, and per lane about 40 cycles besides the transfer
-request (106 to 164 cycles in lane_transfer). The unit uses no multiplier block.
+The products 5 · F · period and \|ΔL\| · t use one shift-and-add multiplier of 24 steps. One restoring
+divider serves the interpolation and F_k, both in LUTs, and the unit uses no multiplier block. The multiplier
+shifts its product right, so its adder is only as wide as the multiplicand (37 bits).
 
-The image flag runs through four register stages (sum, fold, difference and compare), and the mask scan
-compares each offset one cycle after the block RAM output. The first out-of-context run reached 69 MHz
+The divider takes its dividend from the top of the product register one bit per step, so its remainder,
+subtractor and comparator are 33 bits wide, as wide as the largest divisor (d < 2^32) and one bit more. Both
+results are rounded to nearest with halves up, floor((2X + d) / (2d)) = floor((floor(2X / d) + 1) / 2). The
+divider therefore runs one step more than the quotient needs, which gives floor(2X / d), and a step of its own
+adds one and halves the result before it is used.
+
+- For a limit, X = \|ΔL\| · t < 2^48 and the divider runs 57 steps.
+- For F_k, X = k · 2^(52 − log2 N) with d = 5 · period. It runs 57 steps in the decimated range and 61 in the
+  full range, where the four extra steps shift in zeros and multiply X by 16. A quotient bit that leaves the
+  34-bit quotient register marks F_k as 2^32 or more.
+
+A sinusoidal point takes 3 cycles per breakpoint scanned, about 170 cycles for the two limits, and per lane
+about 45 cycles besides the transfer request (106 to 164 cycles in lane_transfer). From the state sequence, a
+random-mode bin takes per lane 65 cycles for F_k, 3 per breakpoint scanned, about 180 for the limits and the
+transfer, about 360 to 620 cycles in all. 256 bins of both lanes therefore take 0.18 M to 0.32 M cycles (2.3
+to 4.0 ms), which is short against a decimated average. The lanes drop their frames only during that time.
+
+The image flag runs through four register stages (sum, fold, difference and compare). Step 0 passes b itself
+through the fold and keeps the result, and steps 1 to 4 the four images, so one fold serves both. The fold
+needs no comparator, because the edge rate is a power of two. The mask scan compares each offset one cycle
+after the block RAM output. The first out-of-context run reached 69 MHz
 through the image flag computed in one cycle, and the second 98 MHz through the 4.1 ns block RAM output
-followed by the 32-bit compare.
+followed by the 32-bit compare. With random mode, the rounding compare and add in series with the limit adder
+gave 93 MHz, which the registered rounding step removed.
 
 The tables and the result memory are block RAMs with one write and one read port. The bus writes the
 tables, and its table reads and the sequencer share the read port, the bus first. The sequencer writes the
@@ -209,12 +283,12 @@ results and the bus reads them through the window.
 Reset
 -----
 
-rst_proc stops a sweep at once, clears the registers and the write port, and leaves the tables and the
-result memory as they were. A request already given to lane_transfer is ended by the same reset there.
+rst_proc stops a sweep at once, clears the registers, the write port and the holds, and leaves the tables and
+the result memory as they were. A request already given to lane_transfer is ended by the same reset there.
 
-A COMMAND stop is taken while the sequencer waits (settling, lane wait) or between points, so a transfer
-request in flight always finishes first. The points already finished keep their records, and STATUS shows
-the stop.
+A COMMAND stop is taken while the sequencer waits (settling, lane wait) or between points or bins, so a
+transfer request in flight always finishes first. The points already finished keep their records, and STATUS
+shows the stop. The holds fall with the stop.
 
 Verification
 ------------
@@ -223,58 +297,111 @@ Verification
 testbench stands in for the lanes. After each lane restart write it answers with acc_restart and a swap after
 delays chosen per lane and point, or never, and it can add an older swap before acc_restart and a second
 acc_restart. Until the fresh swap of a point its accumulator reads return zeros, so a record taken from an
-older result shows up as a transfer error. It raises bus_active in 30% of the cycles at random. The model
-(``model/jta/sweep.py``) gives the writes, the transfer requests and every record, and the test compares
-them bit for bit, with the counters and the tables read back through the bus.
+older result shows up as a transfer error. In random mode it returns the fields of the bin read, acknowledges
+a hold two cycles after it rises, and swaps again at a fixed interval while the lane is not held, after which
+its reads return zeros, so a bin read after such a swap differs from the model. It raises bus_active in 30% of
+the cycles at random. The model (``model/jta/sweep.py``) gives the writes, the transfer requests and every
+record, and the test compares them bit for bit, with the counters and the tables read back through the bus.
 
-=================================== ============================================================
-Case                                Covers
-=================================== ============================================================
-test_sweep_matches_model            12 points on both lanes, both ranges, offsets below, on, and
-                                    above the mask, a step, an image, a bin beyond N/4, a zero
-                                    S_in, table read-back
-test_dead_lane                      lane 1 never completes an average (no acc_restart, or one
-                                    and no swap). Its 12 records time out and are invalid, and
-                                    lane 0 passes and fails as the model says.
-test_late_swap_and_frames           an old swap before acc_restart, a second acc_restart, wrong
-                                    frame counts, a lane that restarts but never swaps, f_e = 25 MHz
-test_single_lane_and_random_refused lane 0 disabled, then a refused start in random mode
-test_reset_and_stop                 rst_proc inside a sweep with register reads in the first cycle
-                                    after it, then a stop inside a sweep
-test_image_flag                     the integer rule against ``stimulus.image_flag`` at 20,000
-                                    random offsets and edge rates, and known folding cases
-test_mask_interpolation             rounding against exact rationals at 20,000 segments, and the
-                                    segment rule at steps and ends
-test_random_mode_model              random mode in the model, F_k against the bin rule
-=================================== ============================================================
+===================================== ============================================================
+Case                                  Covers
+===================================== ============================================================
+test_sweep_matches_model              12 points on both lanes, both ranges, offsets below, on, and
+                                      above the mask, a step, an image, a bin beyond N/4, a zero
+                                      S_in, table read-back
+test_dead_lane                        lane 1 never completes an average (no acc_restart, or one
+                                      and no swap). Its 12 records time out and are invalid, and
+                                      lane 0 passes and fails as the model says.
+test_late_swap_and_frames             an old swap before acc_restart, a second acc_restart, wrong
+                                      frame counts, a lane that restarts but never swaps, f_e = 25 MHz
+test_single_lane                      lane 0 disabled
+test_each_image                       eight points in both ranges, each flagged by exactly one of
+                                      the four images
+test_reset_and_stop                   rst_proc inside a sweep with register reads in the first cycle
+                                      after it, then a stop inside a sweep
+test_random_mode_matches_model        random mode over bins 1 to N/4 + 2 of both lanes at 40 and
+                                      31.25 MHz, with later swaps every 960 and 720 cycles unless
+                                      held, a zero S_in, a mask whose first breakpoint sits on a
+                                      rounded-up F_k, and LAST_BIN
+test_random_mode_decimated_dead_lane  the decimated range over bins 20 to 40 with lane 1 timed out,
+                                      a lane with a period of 0, and an empty bin range
+test_mask_write_refused_during_sweep  mask, MASK_COUNT, offset table and CONTROL writes during a
+                                      sweep, refused with STATUS bit 4, the records following the
+                                      mask of the start, the tables reading back unchanged, and a
+                                      second sweep following the mask written after the first
+test_image_flag                       the integer rule against ``stimulus.image_flag`` at 20,000
+                                      random offsets and edge rates, and known folding cases
+test_mask_interpolation               rounding against exact rationals at 20,000 segments, and the
+                                      segment rule at steps and ends
+test_random_mode_model                random mode in the model, F_k against the bin rule
+===================================== ============================================================
 
-All 8 cases pass in 16 s (``python3 -m pytest tests/unit/sweep``). Three planted faults in copies of the
-RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``): a timed-out lane reported
-without the timeout flag (2 cases fail), the bin truncated instead of rounded (5 cases fail), and a lane wait
-without the time limit (2 cases fail, the testbench stops at its watchdog). Without iverilog on the path the
-harness fails with an error.
+All 12 cases pass (``python3 -m pytest tests/unit/sweep``, 40 s, commit 265b3e2). Planted faults in copies of
+the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``):
+
+- hold dropped as soon as the lane is ready: 2 cases fail
+- 2D + b or D + b computed as a difference: test_each_image fails (before that case was written, the first of
+  these passed every case)
+- write refusal removed: 1 case fails
+- F_k truncated instead of rounded: 1 case fails
+- a timed-out lane reported without the timeout flag, the bin truncated instead of rounded, and a lane wait
+  without the time limit, from the first version of the unit, each failed 2 to 5 cases then
+
+Without iverilog on the path the harness fails with an error.
 
 Resources and timing
 --------------------
 
-Out of context at 107 MHz with ``flow/ooc.sh sweep_unit build/sweep/ooc 107 rtl/sweep/sweep_unit.sv``
-(FFT_LOG2N = 12, seed 1):
+Out of context at 107 MHz (FFT_LOG2N = 12, seed 1), with ``flow/ooc.sh sweep_unit build/sweep2/ooc_sweep 107
+rtl/sweep/sweep_unit.sv`` at commit 39e20da and ``flow/ooc.sh lane_transfer build/sweep2/ooc_transfer 107
+rtl/spectral/lane_transfer.sv`` at commit 265b3e2:
 
-========== ========== ===== ===== ============ ===== ==== =====
-Module     Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
-========== ========== ===== ===== ============ ===== ==== =====
-sweep_unit 144.5 MHz  1,698 435   2,726        1,465 4    0
-========== ========== ===== ===== ============ ===== ==== =====
+============= ========== ===== ===== ============ ===== ==== =====
+Module        Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
+============= ========== ===== ===== ============ ===== ==== =====
+sweep_unit    123.2 MHz  1,915 388   2,845        1,515 4    0
+lane_transfer 116.9 MHz  1,598 241   2,192        909   1    3
+============= ========== ===== ===== ============ ===== ==== =====
 
 The offset table takes one EBR (512 words of 32 bits, because words 2 and 3 of an entry are not stored), the
-mask one and the result memory two. Together with lane_transfer (1,599 LUT4, 1 EBR, 3 multipliers) the
-transfer and mask check take 3,297 LUT4, 5 EBR and 3 multipliers against a budget of about 3,000 LUT, 6 EBR
-and 6 multipliers, so the LUT figure is about 10% over.
+mask one and the result memory two. The transfer, sweep and mask take 3,513 LUT4, 5 EBR and 3 multipliers
+against a budget of about 3,000 LUT, 6 EBR and 6 multipliers.
+
+.. list-table:: sweep_unit before and after random mode
+   :header-rows: 1
+
+   * - Version
+     - Fmax
+     - LUT4
+     - CCU2C
+     - FF
+   * - sinusoidal only (figures of the first version)
+     - 144.5 MHz
+     - 1,698
+     - 435
+     - 1,465
+   * - random mode, first build (commit cf3744c)
+     - 117.7 MHz
+     - 1,978
+     - 467
+     - 1,515
+   * - one fold, rounding by a divider step (commit 39e20da)
+     - 123.2 MHz
+     - 1,915
+     - 388
+     - 1,515
+
+The LUT4 count is over the budget by 513 (17%), against 297 (10%) before random mode. The random mode adds
+217 LUT4: the bin counter and range check, the dividend load of F_k, the hold and its acknowledge, and the
+period and frame counts of the held result. The narrower divider and the shared fold paid for part of it. The
+rest of the excess was there before. The budget line is an estimate from the plan, and the unit holds its own
+image arithmetic, mask interpolation and result window besides the transfer. We have not moved any of it into
+multiplier blocks, although the unit uses 3 of its 6, and we list the excess as a missed budget.
 
 Open items
 ----------
 
-- The RTL does not implement random mode. It refuses it, and only the model checks every bin.
-- reg_bus does not decode 0x0380, 0x1000 and 0x2000 yet, and the top must merge the write port.
-- jta_lane does not bring out acc_restart and the input channel's loop period yet.
+- The top does not yet OR hold[l] into spectrum_hold of lane l or bring spectrum_hold_ack to hold_ack, so
+  random mode is not yet usable in the image.
+- The LUT4 count of the transfer, sweep and mask is 17% over its budget.
 - The harness runs at N = 256 only. The full size is only synthesized.

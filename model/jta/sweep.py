@@ -116,6 +116,17 @@ def random_offset_word(bin_index, period, log2m):
     return frequency if frequency >> 32 == 0 else None
 
 
+SETTINGS = (0x00, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08)     # CONTROL, POINT_COUNT .. BIN_RANGE
+COMMAND = 0x01
+RESULT_POINT = 0x10
+
+
+def write_refused(offset, busy, table=False):
+    """Whether a write to the sweep region (offset) or to a table is refused. While a sweep runs the settings
+    and both tables keep the values of its start, so every record follows them."""
+    return busy and (table or offset in SETTINGS)
+
+
 def pack_record(magnitude, phase, margin, status):
     word0 = (magnitude & 0xFFFF) | ((phase & 0xFFFF) << 16)
     word1 = (margin & 0xFFFF) | ((status & 0xFFFF) << 16)

@@ -538,6 +538,9 @@ def test_mask_write_refused_during_sweep(simulator):
     case.read_results(6)
     writes, requests, reads = case.run(simulator)
 
+    during = [sweep.write_refused(0x04, busy=True), sweep.write_refused(0x00, busy=True),
+              sweep.write_refused(0, busy=True, table=True)]
+    assert all(during) and not sweep.write_refused(0, busy=False, table=True)
     assert reads[0][1] & 0x11 == 0x11, "refused write not shown while busy"
     assert reads[1][1] == mask[1][1] & 0xFFFF and reads[2][1] == len(mask)
     check_results(first, reads[3:], 6, status=0b10010)
