@@ -8,6 +8,14 @@ def port_of(cell):
     return cell.split("$tr_io")[0]
 
 
+def capture_clock(design, register, register_port):
+    # input gearing samples on the edge clock, which nextpnr does not time
+    cell = design.cells[register]
+    if cell["type"] == "IOLOGIC" and cell["parameters"].get("MODE") == "IDDRXN" and design.connected(register, "ECLK"):
+        return design.clock(register, "ECLK")
+    return design.clock(register, design.port_class(register, register_port)[1])
+
+
 def input_paths(design, pad):
     """First registers after an input pad, with the (min, max) delay from the pad to their pin."""
     found = {}
@@ -55,7 +63,7 @@ def main():
             name = port_of(pad)
             if design.connected(pad, "O"):
                 for (register, register_port), delay in input_paths(design, pad).items():
-                    clock = design.clock(register, design.port_class(register, register_port)[1])
+                    clock = capture_clock(design, register, register_port)
                     rows.append((name, "in", register, clock[0], clock[1], delay, clock[2:]))
             for pad_port in ("I", "T"):
                 if design.connected(pad, pad_port):

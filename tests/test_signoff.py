@@ -1,5 +1,6 @@
 import pathlib
 import subprocess
+import sys
 
 import pytest
 
@@ -157,3 +158,16 @@ def test_io_delays_need_pads(crossing_designs):
     result = run("python3 flow/io_delays.py %s --report %s --out-of-context" % (routed, report))
     assert result.returncode == 2
     assert "no I/O path" in result.stderr
+
+
+# HAND-OFF
+def test_pin_table_is_current():
+    result = run("python3 flow/pin_table.py")
+    assert result.returncode == 0, result.stderr
+    assert result.stdout == (ROOT / "doc" / "handoff" / "pin_table.rst").read_text()
+
+
+def test_handoff_builds_without_warnings(tmp_path):
+    result = run("%s -m docutils --report=2 --exit-status=warning doc/handoff.rst %s"
+                 % (sys.executable, tmp_path / "handoff.html"))
+    assert result.returncode == 0 and not result.stderr.strip(), result.stderr

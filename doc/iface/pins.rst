@@ -89,42 +89,147 @@ Other pins
 Timing budgets
 --------------
 
-Figures marked (assumed) are not from a data sheet of a chosen part and must be replaced when the parts are
-fixed. nextpnr does not time the I/O paths, so these budgets are worked by hand.
+nextpnr does not time the paths between pins and registers, so each interface has a budget here. A figure
+marked assumed is not taken from a data sheet of a chosen part and must be replaced when the parts are fixed. A
+figure marked routed comes from the closing run, printed by
 
-**ADC inputs.** A lane carries one bit per 3.125 ns, captured by the IDDRX2F on both edges of the 160 MHz
-edge clock, with the DCO centred in the eye at the pins.
+``python3 flow/io_delays.py build/pnr/SEED/routed.json --report build/pnr/SEED/report.json --lpf
+constraints/jta.lpf``
 
-=========================================================== ==========
-Item                                                        ns
-=========================================================== ==========
-bit period                                                  3.125
-ADC data-to-DCO skew, ±0.25 (assumed)                       0.50
-board skew between a pair and the DCO pair, ±0.1 (assumed)  0.20
-IDDRX2F setup plus hold window (assumed 0.32 + 0.32)        0.64
-remaining, split equally on both sides                      1.785
-=========================================================== ==========
+for every pin: the path from the pad to the first register pin or from the last register's clock pin to the pad
+(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. No routed
+full design exists at commit 0224834, so the routed entries are open. Each budget therefore ends with the
+margin left for them. The I/O registers have no device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns
+setup and 0 hold), so their clock-to-pad and pad setup and hold are assumed below.
 
-The DELAYF taps (25 ps, 128 taps) move each lane by up to one bit, so a lane can be centred within about
-13 ps. The DCO phase against clk_sample does not enter this budget. The capture FIFO absorbs up to about
-±100 ns of it.
+ADC inputs
+~~~~~~~~~~
 
-**DAC outputs.** The code leaves the I/O registers on the rising edge of clk_dac, and dac_clk is clk_dac
-inverted by the ODDRX1F, so the DAC latches 10 ns after launch.
+Each lane carries one bit per 3.125 ns (320 Mb/s) and is taken by an IDDRX2F on both edges of the 160 MHz edge
+clock. The ADC puts the DCO edges in the middle of the data eye at its pins, and the DELAYF of each lane adds
+n taps of 25 ps (DELAY_Dk, DELAY_FCO, 0 to 127) to the data before the IDDRX2F.
 
-=========================================================== ==========
-Item                                                        ns
-=========================================================== ==========
-half period of clk_dac                                      10.0
-skew between data pins and dac_clk, same bank (assumed)     0.5
-DAC setup (assumed)                                         2.0
-DAC hold (assumed)                                          1.5
-setup margin                                                7.5
-hold margin                                                 8.0
-=========================================================== ==========
+=============================================================== ============ ==========
+Term                                                            ns           Source
+=============================================================== ============ ==========
+bit period                                                      3.125        design
+ADC data-to-DCO skew, plus or minus 0.25                        0.50         assumed
+board skew between a pair and the DCO pair, plus or minus 0.1   0.20         assumed
+IDDRX2F setup plus hold window, 0.32 + 0.32                     0.64         assumed
+drift of the eye between two trainings, plus or minus 0.1       0.20         assumed
+tap step                                                        0.025        assumed
+left for the sampling offset, plus or minus 0.78                1.56
+edge clock arrival at the IDDRX2F from the DCO pad, c                        routed
+data arrival at the IDDRX2F from its pad, d                                  routed
+=============================================================== ============ ==========
 
-The SDRAM and bridge budgets depend on their controllers and are not worked yet. Their outputs are already
-registered in the I/O cells, and clk_sdram_rd gives the SDRAM read capture its own phase.
+The sampling point of a lane sits c - d - 0.025 n off the middle of its eye. The registered taps must bring
+that offset within plus or minus 0.78 ns for every data lane and for FCO. A lane whose data arrives later than
+the clock (c < d - 0.78) cannot be brought back, because the taps only delay the data, and a tap setting that
+moves one lane by a whole bit against FCO breaks the word alignment. The reset taps are 0, so with
+c - d above 0.78 ns the host must set the taps before the first training.
+
+DAC outputs
+~~~~~~~~~~~
+
+The data leave their I/O registers at a rising edge of clk_dac, and dac_clk is clk_dac inverted by an ODDRX1F,
+so the DAC latches each word half a period (10 ns) after it is launched.
+
+=============================================================== ============ ==========
+Term                                                            ns           Source
+=============================================================== ============ ==========
+half period of clk_dac                                          10.0         design
+skew among the clock-to-pad delays of one bank                  1.0          assumed
+board skew between the data and dac_clk                         0.2          assumed
+DAC setup                                                       2.0          assumed
+DAC hold                                                        1.5          assumed
+setup margin                                                    6.8
+hold margin                                                     7.3
+clk_dac arrival at the data registers and at the ODDRX1F                     routed
+=============================================================== ============ ==========
+
+The difference of the two clk_dac arrivals comes off the setup margin when the clock register sees clk_dac
+first, and off the hold margin otherwise.
+
+SDRAM commands and write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every command, address and write data pin is registered in its I/O cell at a rising edge of clk_sdram, and
+sdram_clk is forwarded inverted through an ODDRX1F, so the device clock rises 5 ns after the word leaves. The
+device and I/O figures are those of the SDRAM capture section of the specification (all assumed).
+
+=============================================================== ============ ==========
+Term                                                            ns           Source
+=============================================================== ============ ==========
+half period of clk_sdram                                        5.0          design
+skew between any two output pins                                1.0          assumed
+tIS, tIH at the device                                          1.5, 0.8     assumed
+setup margin                                                    2.5
+hold margin                                                     3.2
+clk_sdram arrival at the pin registers and at the ODDRX1F                    routed
+=============================================================== ============ ==========
+
+As for the DAC, the difference of the clock arrivals comes off one of the two margins.
+
+SDRAM read data
+~~~~~~~~~~~~~~~
+
+An I/O cell has one clock, so the read data register sits in the fabric beside the pads on clk_sdram_rd, which
+is 270 degrees (7.5 ns) after clk_sdram. For a READ launched at a clk_sdram edge T, the word is valid at the
+FPGA pads from T + 35.4 ns to T + 40.2 ns (the SDRAM capture section of the specification, with the slowest and
+fastest forwarded clock, tAC, tOH and the board traces, all assumed). The register takes it at T + 37.5 ns.
+
+=============================================================== ============ ==========
+Term                                                            ns           Source
+=============================================================== ============ ==========
+capture edge after the word's latest start of validity          2.1          design and assumed
+word's earliest end of validity after the capture edge          2.7          design and assumed
+fabric flip-flop setup, hold                                    0, 0.232     database
+clk_sdram arrival at the ODDRX1F of sdram_clk, c_clk                         routed
+clk_sdram_rd arrival at the read register, c_rd                              routed
+pad to read register, d_min to d_max                                         routed
+=============================================================== ============ ==========
+
+.. math::
+
+   \text{setup margin} = 2.1 + c_{rd} - c_{clk} - d_{max}
+
+   \text{hold margin} = 2.7 - 0.232 + c_{clk} + d_{min} - c_{rd}
+
+With the routed terms open the setup side has 2.1 ns and the hold side 2.47 ns. The routing from the pads to
+the fabric register comes out of the setup side. If the closing run leaves less than 0 there, CLKOS3 must move
+later by one or two VCO periods (1.25 ns each, CLKOS3_CPHASE 14 or 15), which moves the same time from the hold
+side to the setup side. The next hop, from the read register to the falling-edge flop of clk_sdram, is a
+transfer inside one PLL that ``flow/crossings.py`` checks with both clock networks.
+
+USB FIFO bridge
+~~~~~~~~~~~~~~~
+
+Every bridge pin is registered in its I/O cell on clk_usb, which the bridge PLL makes from usb_clk with CLKOP
+feedback. That feedback does not include the global clock network, so the registers see the chip's clock
+delayed by the board, the input pin, the PLL's phase setting and the network. Take the chip's clock edges at 0,
+10, 20 ns.
+
+=============================================================== ============ ==========
+Term                                                            ns           Source
+=============================================================== ============ ==========
+usb_clk to data and flags valid at the chip, min and max        1.0 to 7.0   assumed
+chip setup and hold of data and strobes                         1.0, 0.0     assumed
+board trace, each way                                           0.5          assumed
+I/O register setup and hold at the pad                          0.5, 0.5     assumed
+I/O register clock to pad                                       1.5 to 4.0   assumed
+usb_clk pad to the PLL input                                    0.5          assumed
+CLKOP phase after usb_clk, k VCO periods of 1.667 ns            1.667 k      design, k = 0 now
+clk_usb arrival at the bridge pin registers, c_usb                           routed
+=============================================================== ============ ==========
+
+The registers clock at t_c = 0.5 + 0.5 + 1.667 k + c_usb (modulo 10). A word from the chip is at the pads from
+7.5 to 11.5 ns, so with the register's own setup and hold the input side needs t_c between 8.0 and 11.0 ns. A
+word from the image reaches the chip 2.0 to 4.5 ns after t_c, which meets the chip's setup and hold at one of
+its edges unless t_c lies between 4.5 and 8.0 ns modulo 10. Both sides therefore hold for t_c from 8.0 to
+11.0 ns. With k = 0 that needs c_usb from 7.0 to 10.0 ns, which the
+global network will not give, so the CLKOP phase must be set from the routed c_usb: k = 4 for c_usb from 0.3 to
+3.3 ns. The figures of the chip are not from its data sheet, so the range may change.
 
 Check
 -----

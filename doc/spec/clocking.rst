@@ -14,7 +14,7 @@ clk_adc0, clk_adc1       80      CLKDIVF /2 of the edge clock                   
 clk_proc                 80      sample PLL CLKOP                                 processing, register bus
 clk_dac                  50      sample PLL CLKOS                                 DAC output
 clk_sdram                100     sample PLL CLKOS2                                SDRAM pins and controller
-clk_sdram_rd             100     sample PLL CLKOS3, 90 degrees after clk_sdram    SDRAM read capture
+clk_sdram_rd             100     sample PLL CLKOS3, 270 degrees after clk_sdram   SDRAM read capture
 clk_usb                  100     bridge PLL CLKOP from usb_clk                    bridge pins, command engine
 ======================== ======= ================================================ ===========================
 
@@ -24,8 +24,8 @@ PLLs
 The sample PLL is the lower-left EHXPLLL, reached directly from the clk_sample pins (LLC_GPLL0, W2/W3). The
 input divider of 2 gives a PFD rate of 80 MHz, and feedback from CLKOP with CLKOP divided by 10 sets the VCO to
 80 × 10 = 800 MHz, the top of its 400 to 800 MHz range. The output dividers are 10 (80 MHz), 16 (50 MHz), 8
-and 8 (100 MHz). CLKOS3 has a coarse phase two VCO periods later than CLKOS2, which is 2.5 ns or 90 degrees at
-100 MHz. That phase is an assumed starting value and must be set from the SDRAM read timing budget. The DAC
+and 8 (100 MHz). CLKOS3 has a coarse phase six VCO periods later than CLKOS2, which is 7.5 ns or 270 degrees at
+100 MHz, as the SDRAM read budget asks (interface document, Pins and banks). The DAC
 samples come from the stimulus generator at exactly five every eight clk_proc cycles, which is the clk_dac rate,
 because both clocks come from this PLL.
 
@@ -34,7 +34,7 @@ The bridge PLL is the upper-right EHXPLLL on usb_clk (URC_GPLL1, A24). It runs 1
 output tells the bridge domain that usb_clk runs, because the chip stops that clock in USB suspend.
 
 Both PLLs carry the loop filter attributes that the Trellis PLL generator writes (ICP_CURRENT 12,
-LPF_RESISTOR 8). Each output's CPHASE is its divider minus one for zero phase, and CLKOS3 adds two.
+LPF_RESISTOR 8). Each output's CPHASE is its divider minus one for zero phase, and CLKOS3 adds six.
 
 ADC edge clocks
 ---------------

@@ -1,0 +1,95 @@
+=====================================
+Jitter transfer analyzer: hand-off
+=====================================
+
+The image runs on an LFE5U-85F, speed grade 8, in CABGA554. It uses 192 of the 259 user I/O: the two ADCs
+come in as LVDS on the lower side banks at 2.5 V, one ADC per side, and the SDRAM, the USB FIFO bridge and the
+DAC use LVCMOS33 on the top banks and the upper side banks. This document gives the board team the pins, the
+clocks and resets that the board must provide, and the placement of the logic. The bank plan with its
+voltages, the rules for swapping pins and the timing budget of every interface are in the interface document
+(Pins and banks).
+
+Pins
+====
+
+Every port of ``jta_top`` has one row. "Pair" names the complement pin of a differential input, which the LPF
+does not locate. "Function" is the dedicated function of the pin in the package database where it has one.
+
+.. include:: handoff/pin_table.rst
+
+Clocks
+======
+
+The board provides four clocks. Everything else is made inside the device.
+
+============ ========= ======== ======================= ===============================================
+Port         Pins      Standard Frequency               Source on the board
+============ ========= ======== ======================= ===============================================
+clk_sample   W2, W3    LVDS     160 MHz                 copy of the ADC sample clock, into the lower-left
+                                                        PLL
+adc0_dco     H3, J3    LVDS     160 MHz                 data clock of ADC0, centred in its data eye
+adc1_dco     H24, J24  LVDS     160 MHz                 data clock of ADC1, centred in its data eye
+usb_clk      A24       LVCMOS33 100 MHz                 clock of the FIFO bridge chip, into the
+                                                        upper-right PLL
+============ ========= ======== ======================= ===============================================
+
+======================== ======= ==================================== ============================== ==========
+Clock                    MHz     Made by                              Setting                        Network
+======================== ======= ==================================== ============================== ==========
+clk_proc                 80      sample PLL CLKOP                     VCO 800 MHz, divider 10        global
+clk_dac                  50      sample PLL CLKOS                     divider 16                     global
+clk_sdram                100     sample PLL CLKOS2                    divider 8                      global
+clk_sdram_rd             100     sample PLL CLKOS3                    divider 8, 270 degrees after   global
+                                                                      clk_sdram
+clk_usb                  100     bridge PLL CLKOP                     VCO 600 MHz, divider 6, phase  global
+                                                                      to be set (see the budget)
+eclk_adc0, eclk_adc1     160     ECLKSYNCB on each DCO                none                           edge clock
+clk_adc0, clk_adc1       80      CLKDIVF of each edge clock           divide by 2                    global
+======================== ======= ==================================== ============================== ==========
+
+clk_proc, clk_dac and clk_sdram come from one PLL, so the DAC and the SDRAM stop with the sample clock copy. The
+bridge clock can stop in USB suspend without touching the processing. The crossings between these clocks and
+their check on the routed design are in the specification (Clocks and resets).
+
+Resets
+======
+
+ext_rst_n (bank 4, LVCMOS33, internal pull-up) is the only reset pin. It is active low and needs no timing
+against any clock, because every domain takes it asynchronously and releases on two edges of its own clock.
+Each domain starts in reset from configuration and leaves it once its clock has run two cycles with no source
+asserted.
+
+============ =====================================================================================
+Reset        Asserted by
+============ =====================================================================================
+rst_proc     ext_rst_n, sample PLL unlocked, host soft reset
+rst_dac      ext_rst_n, sample PLL unlocked, host soft reset
+rst_sdram    ext_rst_n, sample PLL unlocked, host soft reset
+rst_usb      ext_rst_n, bridge PLL unlocked
+rst_adcN     the capture monitor of that ADC (missing DCO, training, faults, host soft reset)
+============ =====================================================================================
+
+The board must therefore keep clk_sample running whenever results are wanted, and it may power the ADCs and
+the bridge chip up in any order: a DCO or usb_clk that starts late only holds its own domain in reset.
+
+Floorplan
+=========
+
+Each lane is placed in the half of the device beside its ADC, with its timestampers, recovery loops,
+references, decimator, FFT engines and accumulators, its ADC capture and its copy of the stimulus generator.
+The host bridge, the SDRAM controller and the sweep unit sit between the halves under the top banks. Only the
+capture words and the register traffic cross the device, and both are pipelined.
+
+``flow/floorplan.py`` (run with ``FLOORPLAN=1 flow/pnr.sh``) offers three forms at commit 0224834. It uses two
+rectangular regions on the full height of the device (rows 0 to 94).
+
+========== ===================== ===================== ===============================================
+Form       lane0 side, columns   lane1 side, columns   Cells constrained
+========== ===================== ===================== ===============================================
+halves     0 to 62               63 to 125             every cell of the lane, its ADC and its stimulus
+rams       0 to 62               63 to 125             only their block RAMs and multipliers
+overlap    0 to 74               51 to 125             every cell, with 24 shared columns in the middle
+========== ===================== ===================== ===============================================
+
+The form of the closing run, its seed, its placement picture and the sites taken by each lane's block RAMs and
+multipliers are not fixed yet, and no form has a routed full-size result at commit 0224834.
