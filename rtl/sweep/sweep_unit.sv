@@ -332,7 +332,7 @@ module sweep_unit #(
   logic [33:0] quotient;
   logic        quotient_overflow;
   logic        quotient_bit;
-  logic [34:0] rounded;
+  logic [33:0] rounded;
   logic        dividing_bin;
   logic [5:0]  divide_last;
 
@@ -345,7 +345,7 @@ module sweep_unit #(
   // rounded to nearest, halves up, is half of that plus one.
   assign remainder_shifted = {remainder, product[DIVIDE_BITS-1]};
   assign quotient_bit = remainder_shifted >= {1'b0, divisor};
-  assign rounded = {1'b0, quotient} + 35'd1;
+  assign rounded = {1'b0, quotient[33:1]} + 34'(quotient[0]);
 
   // POINT DATA
 
@@ -641,8 +641,8 @@ module sweep_unit #(
         end
 
         DIVIDE_ROUND: begin
-          quotient <= rounded[34:1];
-          if (rounded[34:33] != 2'd0) quotient_overflow <= 1'b1;
+          quotient <= rounded;
+          if (rounded[33:32] != 2'd0) quotient_overflow <= 1'b1;
           if (dividing_bin) state <= RANDOM_OFFSET;
           else state <= LIMIT_DONE;
         end
