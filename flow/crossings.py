@@ -29,6 +29,7 @@ HELD_LEVELS = 1
 # I/O logic pins count only on cells in the input gearing mode.
 STATIC_PINS = {"IOLOGIC": ("LOADN", "MOVE", "DIRECTION", "LSR"), "ECLKSYNCB": ("STOP",), "CLKDIVF": ("RST", "ALIGNWD")}
 STATIC_MODE = {"IOLOGIC": "IDDRXN"}
+STATIC_SOURCE = re.compile(r"^adc\d\.monitor\.")
 
 
 def instance_of(cell):
@@ -204,6 +205,8 @@ class Crossings:
 
         if port in STATIC_PINS.get(kind, ()) and design.cells[cell]["parameters"].get("MODE", "") == \
                 STATIC_MODE.get(kind, ""):
+            if not STATIC_SOURCE.match(source_cell):
+                return None, cell, None, "static control pin driven from %s, outside the capture monitor" % source_cell
             return "static control", instance_of(source_cell) or source_cell, None, None
         if kind == "DP16KD" and crossing["source"][1] == "CLKA":
             return None, cell, None, "block RAM written and read on two clocks"

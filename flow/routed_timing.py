@@ -361,9 +361,11 @@ class Design:
         return cell, (number(port + "_CPHASE") - (divider - 1) + number(port + "_FPHASE") / 8.0) * vco
 
     def period(self, root):
-        if root not in self.periods:
-            raise TimingError("no period for clock %s" % root)
-        return self.periods[root]
+        # a clock taken from a pin is named after its input buffer's net
+        for name in (root, root.replace("$TRELLIS_IO_IN", "")):
+            if name in self.periods:
+                return self.periods[name]
+        raise TimingError("no period for clock %s" % root)
 
     # ARRIVALS
     def propagate(self):
