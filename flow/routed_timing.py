@@ -454,10 +454,10 @@ class Design:
 
 
 def load(routed, delays=None, periods=None, out_of_context=False):
-    if delays is None:
-        delays = routed + ".delays.json"
-        if not os.path.exists(delays) or os.path.getmtime(delays) < os.path.getmtime(routed):
-            extract_delays(routed, delays, out_of_context)
+    # the delays are extracted once, next to the netlist unless a path is given
+    delays = delays or routed + ".delays.json"
+    if not os.path.exists(delays) or os.path.getmtime(delays) < os.path.getmtime(routed):
+        extract_delays(routed, delays, out_of_context)
     return Design(routed, delays, periods)
 
 

@@ -146,6 +146,15 @@ crossing is any register input whose launching register has another clock root. 
 found through any depth of logic, and distributed RAM counts as launched by its write clock, because nextpnr
 does not time that path.
 
+On a routed run the check is
+
+``python3 flow/crossings.py build/pnr/SEED/routed.json --report build/pnr/SEED/report.json --lpf
+constraints/jta.lpf``
+
+which writes the extracted delays beside the netlist (``routed.json.delays.json``, about a minute of nextpnr)
+and exits 0 only when every crossing is recognised and within its bound, 1 on a failure and 2 when it cannot
+run. ``flow/hold.py`` and ``flow/io_delays.py`` take the same arguments and reuse the delays.
+
 A crossing is recognised by its shape, not by its name. A first stage takes the foreign register without
 logic and drives nothing but a second stage on the same clock. A reset synchronizer is a chain on one clock
 whose asynchronous reset comes from the other side. A FIFO storage read comes from the distributed RAM of an
