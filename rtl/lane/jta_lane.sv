@@ -312,8 +312,6 @@ module jta_lane #(
   );
 
   // FRAMER AND MONITOR
-  // The monitor window counts N loop records, which is the whole frame in the
-  // full range but only its first sixteenth in the decimated range.
   logic        monitor_arm, monitor_disarm, monitor_valid, monitor_flag;
   logic [15:0] monitor_start;
   logic [31:0] monitor_limit, monitor_difference, framer_rdata;
@@ -353,6 +351,7 @@ module jta_lane #(
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
     .clk_proc,
     .rst_proc,
+    .decimated,
     .rec_valid(tie_valid),
     .rec_ideal(ideal_time),
     .arm(monitor_arm),
