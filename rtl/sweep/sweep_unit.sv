@@ -255,6 +255,7 @@ module sweep_unit #(
   logic [10:0]      random_bin;
   logic             random_out_of_range;
   logic [1:0][23:0] held_period;
+  logic [1:0]       held_period_zero;
   logic [1:0][2:0]  base_count;
   logic [1:0][15:0] base_in, base_out;
   logic             wait_over;
@@ -291,6 +292,7 @@ module sweep_unit #(
           lane_frames_ok[lane] <= average == 16'd0
                                   || (in_result_frames[lane] == average && out_result_frames[lane] == average);
           held_period[lane] <= period[lane];
+          held_period_zero[lane] <= period[lane] == 24'd0;
         end
       end else if (listening && lanes_enabled[lane] && !lane_finished[lane]) begin
         if (acc_restart[lane]) begin
@@ -748,7 +750,7 @@ module sweep_unit #(
             status[BIN_RANGE] <= random_out_of_range;
             if (!lane_held[lane] || !lane_frames_ok[lane] || random_out_of_range) begin
               state <= RECORD;
-            end else if (held_period[lane] == 24'd0) begin
+            end else if (held_period_zero[lane]) begin
               req_valid <= 1'b1;
               state <= REQUEST;
             end else begin
