@@ -297,7 +297,8 @@ is flagged with D = -419,838, and the two before it are kept. The same case with
 keeps the pair in the model, and a copy of the RTL whose decimated window is N records keeps it too and fails
 the case (``JTA_MONITOR_RTL=<copy>``).
 
-All 8 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, about 100 s, commit 4ab63f8). In the
+All 8 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 247 s on a loaded machine, commit
+4ab63f8). In the
 abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A framer that pads at
 one sample per cycle fails that case with one frame_error pulse on each engine.
 

@@ -336,8 +336,9 @@ test_mask_interpolation               rounding against exact rationals at 20,000
 test_random_mode_model                random mode in the model, F_k against the bin rule
 ===================================== ============================================================
 
-All 12 cases pass (``python3 -m pytest tests/unit/sweep``, 40 s, commit 265b3e2). Planted faults in copies of
-the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``):
+All 12 cases pass (``python3 -m pytest tests/unit/sweep``, 33 s, commit 80f6e50). Planted faults in copies of
+the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``, the image faults in copies
+of commit 39e20da and the others of the newer ones in copies of commit 2d409e2):
 
 - hold dropped as soon as the lane is ready: 2 cases fail
 - 2D + b or D + b computed as a difference: test_each_image fails (before that case was written, the first of
@@ -353,18 +354,18 @@ Resources and timing
 --------------------
 
 Out of context at 107 MHz (FFT_LOG2N = 12, seed 1), with ``flow/ooc.sh sweep_unit build/sweep2/ooc_sweep 107
-rtl/sweep/sweep_unit.sv`` at commit 39e20da and ``flow/ooc.sh lane_transfer build/sweep2/ooc_transfer 107
+rtl/sweep/sweep_unit.sv`` at commit 80f6e50 and ``flow/ooc.sh lane_transfer build/sweep2/ooc_transfer 107
 rtl/spectral/lane_transfer.sv`` at commit 265b3e2:
 
 ============= ========== ===== ===== ============ ===== ==== =====
 Module        Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ============= ========== ===== ===== ============ ===== ==== =====
-sweep_unit    123.2 MHz  1,915 388   2,845        1,515 4    0
+sweep_unit    128.2 MHz  1,900 387   2,828        1,517 4    0
 lane_transfer 116.9 MHz  1,598 241   2,192        909   1    3
 ============= ========== ===== ===== ============ ===== ==== =====
 
 The offset table takes one EBR (512 words of 32 bits, because words 2 and 3 of an entry are not stored), the
-mask one and the result memory two. The transfer, sweep and mask take 3,513 LUT4, 5 EBR and 3 multipliers
+mask one and the result memory two. The transfer, sweep and mask take 3,498 LUT4, 5 EBR and 3 multipliers
 against a budget of about 3,000 LUT, 6 EBR and 6 multipliers.
 
 .. list-table:: sweep_unit before and after random mode
@@ -390,9 +391,14 @@ against a budget of about 3,000 LUT, 6 EBR and 6 multipliers.
      - 1,915
      - 388
      - 1,515
+   * - rounding by the last quotient bit, zero period as a flag (commit 80f6e50)
+     - 128.2 MHz
+     - 1,900
+     - 387
+     - 1,517
 
-The LUT4 count is over the budget by 513 (17%), against 297 (10%) before random mode. The random mode adds
-217 LUT4: the bin counter and range check, the dividend load of F_k, the hold and its acknowledge, and the
+The LUT4 count is over the budget by 498 (17%), against 297 (10%) before random mode. The random mode adds
+202 LUT4: the bin counter and range check, the dividend load of F_k, the hold and its acknowledge, and the
 period and frame counts of the held result. The narrower divider and the shared fold paid for part of it. The
 rest of the excess was there before. The budget line is an estimate from the plan, and the unit holds its own
 image arithmetic, mask interpolation and result window besides the transfer. We have not moved any of it into
