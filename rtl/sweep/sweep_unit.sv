@@ -60,8 +60,7 @@ module sweep_unit #(
   typedef enum logic [4:0] {
     IDLE, ENTRY_ADDR, ENTRY_DATA, PROGRAM, SETTLE, RESTART, WAIT,
     SCAN_ADDR, SCAN_LATCH, SCAN_DATA, LIMIT_ADDR, LIMIT_DATA, INTERPOLATE, MULTIPLY, DIVIDE, DIVIDE_ROUND,
-    LIMIT_DONE,
-    LIMITS_READY, LANE_START, BIN_MULTIPLY, BIN_ROUND, IMAGE_CHECK, RANDOM_START, RANDOM_OFFSET,
+    LIMIT_DONE, LIMITS_READY, LANE_START, BIN_MULTIPLY, BIN_ROUND, IMAGE_CHECK, RANDOM_START, RANDOM_OFFSET,
     REQUEST, ANSWER, VERDICT, RECORD, NEXT
   } state_t;
 
@@ -88,13 +87,13 @@ module sweep_unit #(
 
   // Settings and tables stay as they were at the start while a sweep runs. Their writes are refused
   // then, and only COMMAND and RESULT_POINT are taken.
-  logic locked, register_write, setting_write, table_write, write_refusal;
+  logic locked, register_write, setting_address, setting_write, table_write, write_refusal;
   assign locked = busy;
   assign register_write = reg_sel && reg_we;
+  assign setting_address = reg_addr == 6'h00 || (reg_addr >= 6'h03 && reg_addr <= 6'h08);
   assign setting_write = register_write && !locked;
-  assign write_refusal = locked && ((register_write && (reg_addr == 6'h00 || (reg_addr >= 6'h03 && reg_addr <= 6'h08)))
-                                    || ((offset_sel || mask_sel) && reg_we));
   assign table_write = (offset_sel || mask_sel) && reg_we && !locked;
+  assign write_refusal = locked && ((register_write && setting_address) || ((offset_sel || mask_sel) && reg_we));
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
