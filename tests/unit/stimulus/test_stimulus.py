@@ -183,6 +183,25 @@ def test_generator_matches_model():
     assert np.any(expected["refused"] == 1)
 
 
+def test_generator_every_shape():
+    # every shift k and gain g, from a seed that drives the gain into saturation, restarted each 48 cycles
+    rng = np.random.default_rng(19)
+    writes = [(4, stimulus.REG_AMPLITUDE, 0xFFFF), (5, stimulus.REG_CONTROL, stimulus.MODE_RANDOM)]
+    for shape in range(256):
+        cycle = 10 + 48 * shape
+        writes.append((cycle, stimulus.REG_SEED, int(rng.integers(0, 1 << 32))))
+        writes.append((cycle + 1, stimulus.REG_SHAPE, shape))
+    cycles = 10 + 48 * 256 + 40
+    expected = stimulus.StimulusGenerator().run(cycles, writes)
+    rows = simulate("tb_stimulus_gen", register_lines(cycles, writes, [], set()), cycles)
+    problems = compare_generator(expected, rows)
+    assert not problems, "\n".join(problems)
+    written = expected["history_valid"] == 1
+    assert expected["history_first"].sum() >= 256
+    assert np.any(expected["history_value"][written] == 32767) and np.any(expected["history_value"][written] == -32768)
+    assert np.any(np.abs(expected["dac_value"]) == 32767)
+
+
 # REFERENCE
 
 def reference_program(rng, cycles):
