@@ -498,7 +498,9 @@ later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference).
 Two generators and four references took 6,002 LUT, 10 EBR and 10 multipliers, and they now take 4,264 LUT,
 10 EBR and 16 multipliers. The budget of the unit is 3,500 LUT, 6 EBR and 8 multipliers. Seeds 2 and 3 of
 the same netlists (nextpnr-ecp5 with ``--seed``, the other options as in ``flow/ooc.sh``) reach 118.5 and
-115.3 MHz for stimulus_gen and 127.3 and 130.2 MHz for edge_reference. The changes were:
+115.3 MHz for stimulus_gen and 127.3 and 130.2 MHz for edge_reference. The table ``quarter_sine_rom`` alone
+is one EBR between ports and has no register-to-register path, so nextpnr reports no fmax for it. It is timed
+inside both units. The changes were:
 
 * In the reference, the random position comes from the phase accumulator, which is exact whenever the edge is
   ready. This removed the 35-bit position accumulator (about 110 LUT).
