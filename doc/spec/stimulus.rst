@@ -521,14 +521,20 @@ reference 387 LUT, which is 2,460 LUT for the unit. The random mode therefore ad
 and 154 LUT per reference:
 
 * In the generator, the two variable shifts by k take about 200 LUT. Each sits inside a recursion that must
-  finish in one cycle (two samples can be emitted in consecutive cycles), so neither a pipeline nor a
-  multiplier can take it. The rest is the xorshift, the four filter adders and the gain shift.
+  finish in one cycle (two samples can be emitted in consecutive cycles), so it cannot be pipelined. We did
+  not try a multiplier there, because the 25-bit difference needs two multipliers and an adder to join them
+  inside the same cycle. The rest is the xorshift, the four filter adders and the gain shift.
 * Both copies run the filter, because the references of each half are written by the copy of that half. The
   window check makes the references tolerant of a delayed history stream, so the far half could take the
   stream of the copy near the DAC through pipeline registers and drop its own filter. That would save about
   594 LUT and needs a change of the top level and of the chain model, which we have not made.
 * The history RAM is one EBR per reference. Two references of a lane cannot share one EBR because they would
   need two reads and a write in one cycle.
+
+The EBR count is one table per generator and one table and one history RAM per reference, 10 against the
+budget of 6. The multipliers are two per generator (amplitude, first filter value) and three per reference
+(two for the phase step, one for the interpolation), 16 against 8. Both counts stay within what the device
+has left.
 
 Both copies of the generator decode the same register writes. In the full design the read data and the DAC
 path of the far copy are unused and are removed by synthesis, so the per-unit figures above overstate the far
