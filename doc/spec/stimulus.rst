@@ -533,8 +533,7 @@ and 154 LUT per reference:
 
 The EBR count is one table per generator and one table and one history RAM per reference, 10 against the
 budget of 6. The multipliers are two per generator (amplitude, first filter value) and three per reference
-(two for the phase step, one for the interpolation), 16 against 8. Both counts stay within what the device
-has left.
+(two for the phase step, one for the interpolation), 16 against 8.
 
 Both copies of the generator decode the same register writes. In the full design the read data and the DAC
 path of the far copy are unused and are removed by synthesis, so the per-unit figures above overstate the far
