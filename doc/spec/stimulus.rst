@@ -496,7 +496,8 @@ later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference).
      - 124.2 MHz
 
 Two generators and four references took 6,002 LUT, 10 EBR and 10 multipliers, and they now take 4,264 LUT,
-10 EBR and 16 multipliers. The budget of the unit is 3,500 LUT, 6 EBR and 8 multipliers. Seeds 2 and 3 of
+10 EBR and 16 multipliers. In the nextpnr reports of the same runs the units take 1,092 and 587 TRELLIS_COMB
+cells (1,235 and 982 before), which is 4,532 for the unit (6,398 before). The budget of the unit is 3,500 LUT, 6 EBR and 8 multipliers. Seeds 2 and 3 of
 the same netlists (nextpnr-ecp5 with ``--seed``, the other options as in ``flow/ooc.sh``) reach 118.5 and
 115.3 MHz for stimulus_gen and 127.3 and 130.2 MHz for edge_reference. The table ``quarter_sine_rom`` alone
 is one EBR between ports and has no register-to-register path, so nextpnr reports no fmax for it. It is timed
