@@ -155,6 +155,14 @@ module lane_transfer #(
   logic [23:0]        cordic_angle;
   logic [23:0]        angle [2];
   logic [4:0]         iteration;
+  logic               rotate_second;    // second cycle of an iteration
+  logic signed [26:0] shift_source, shifted, x_shifted, x_next;
+
+  // One shifter serves both coordinates. The first cycle of an iteration keeps x >>> i, and the
+  // second shifts y and rotates. The shifter reads a copy of the coordinate in turn, so no
+  // select sits in front of it.
+  assign shifted = shift_source >>> iteration;
+  assign x_next = cordic_y[26] ? cordic_x - shifted : cordic_x + shifted;
 
   assign start_x = 27'($signed(work_re[35:12]));
   assign start_y = 27'($signed(work_im[35:12]));
@@ -382,29 +390,38 @@ module lane_transfer #(
           spectrum_shift[operand[0]] <= normal_shift;
           if (start_x < 0) begin
             cordic_x <= -start_x;
+            shift_source <= -start_x;
             cordic_y <= -start_y;
             cordic_angle <= 24'h800000;
           end else begin
             cordic_x <= start_x;
+            shift_source <= start_x;
             cordic_y <= start_y;
             cordic_angle <= 0;
           end
           iteration <= 0;
+          rotate_second <= 0;
           state <= ROTATE;
         end
 
         ROTATE: begin
-          if (!cordic_y[26]) begin
-            cordic_x <= cordic_x + (cordic_y >>> iteration);
-            cordic_y <= cordic_y - (cordic_x >>> iteration);
-            cordic_angle <= cordic_angle + atan(iteration);
+          rotate_second <= !rotate_second;
+          if (!rotate_second) begin
+            x_shifted <= shifted;
+            shift_source <= cordic_y;
           end else begin
-            cordic_x <= cordic_x - (cordic_y >>> iteration);
-            cordic_y <= cordic_y + (cordic_x >>> iteration);
-            cordic_angle <= cordic_angle - atan(iteration);
+            cordic_x <= x_next;
+            shift_source <= x_next;
+            if (!cordic_y[26]) begin
+              cordic_y <= cordic_y - x_shifted;
+              cordic_angle <= cordic_angle + atan(iteration);
+            end else begin
+              cordic_y <= cordic_y + x_shifted;
+              cordic_angle <= cordic_angle - atan(iteration);
+            end
           end
-          iteration <= iteration + 5'd1;
-          if (iteration == 5'(ITERATIONS - 1))
+          if (rotate_second) iteration <= iteration + 5'd1;
+          if (rotate_second && iteration == 5'(ITERATIONS - 1))
             state <= LOG_LOAD;
         end
 
