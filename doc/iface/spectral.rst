@@ -53,7 +53,8 @@ Offset Name             Access Contents
 ====== ================ ====== ==============================================================================
 
 A result register holds 0 when its valid bit is 0. Magnitude and power ratio saturate at −128 and
-+127.996 dB. A request completes in about 110 cycles and updates 0x01 to 0x05 together. A REQUEST write while
++127.996 dB. A request that finds a paired result completes in 146 to 204 cycles (measured in
+test_lane_transfer_of_accumulated_results, commit fbdc710) and updates 0x01 to 0x05 together. A REQUEST write while
 busy is kept and started when the current request ends. A second write before that start replaces the first.
 A reset ends a request without a result and clears all transfer registers.
 

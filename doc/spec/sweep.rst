@@ -263,10 +263,10 @@ adds one and halves the result before it is used.
   34-bit quotient register marks F_k as 2^32 or more.
 
 A sinusoidal point takes 3 cycles per breakpoint scanned, about 170 cycles for the two limits, and per lane
-about 45 cycles besides the transfer request (106 to 164 cycles in lane_transfer). From the state sequence, a
+about 45 cycles besides the transfer request (146 to 204 cycles in lane_transfer). From the state sequence, a
 random-mode bin takes per lane 65 cycles for F_k, 3 per breakpoint scanned, about 180 for the limits and the
-transfer, about 360 to 620 cycles in all. 256 bins of both lanes therefore take 0.18 M to 0.32 M cycles (2.3
-to 4.0 ms), which is short against a decimated average. The lanes drop their frames only during that time.
+transfer, about 400 to 660 cycles in all. 256 bins of both lanes therefore take 0.2 M to 0.34 M cycles (2.6
+to 4.2 ms), which is short against a decimated average. The lanes drop their frames only during that time.
 
 The image flag runs through four register stages (sum, fold, difference and compare). Step 0 passes b itself
 through the fold and keeps the result, and steps 1 to 4 the four images, so one fold serves both. The fold
@@ -355,17 +355,17 @@ Resources and timing
 
 Out of context at 107 MHz (FFT_LOG2N = 12, seed 1), with ``flow/ooc.sh sweep_unit build/sweep2/ooc_sweep 107
 rtl/sweep/sweep_unit.sv`` at commit 80f6e50 and ``flow/ooc.sh lane_transfer build/sweep2/ooc_transfer 107
-rtl/spectral/lane_transfer.sv`` at commit 265b3e2:
+rtl/spectral/lane_transfer.sv`` at commit fbdc710:
 
 ============= ========== ===== ===== ============ ===== ==== =====
 Module        Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ============= ========== ===== ===== ============ ===== ==== =====
 sweep_unit    128.2 MHz  1,900 387   2,828        1,517 4    0
-lane_transfer 116.9 MHz  1,598 241   2,192        909   1    3
+lane_transfer 119.1 MHz  1,493 231   2,063        964   1    3
 ============= ========== ===== ===== ============ ===== ==== =====
 
 The offset table takes one EBR (512 words of 32 bits, because words 2 and 3 of an entry are not stored), the
-mask one and the result memory two. The transfer, sweep and mask take 3,498 LUT4, 5 EBR and 3 multipliers
+mask one and the result memory two. The transfer, sweep and mask take 3,393 LUT4, 5 EBR and 3 multipliers
 against a budget of about 3,000 LUT, 6 EBR and 6 multipliers.
 
 .. list-table:: sweep_unit before and after random mode
@@ -397,10 +397,12 @@ against a budget of about 3,000 LUT, 6 EBR and 6 multipliers.
      - 387
      - 1,517
 
-The LUT4 count is over the budget by 498 (17%), against 297 (10%) before random mode. The random mode adds
-202 LUT4: the bin counter and range check, the dividend load of F_k, the hold and its acknowledge, and the
-period and frame counts of the held result. The narrower divider and the shared fold paid for part of it. The
-rest of the excess was there before. The budget line is an estimate from the plan, and the unit holds its own
+The LUT4 count is over the budget by 393 (13%), against 297 (10%) before random mode. The random mode adds
+202 LUT4 to sweep_unit: the bin counter and range check, the dividend load of F_k, the hold and its
+acknowledge, and the period and frame counts of the held result. The narrower divider and the shared fold paid
+for part of it. lane_transfer now runs each CORDIC iteration in two cycles through one shifter instead of two,
+which saves 105 LUT4 and costs 40 cycles per request (1,598 LUT4, 241 CCU2C, 909 FF at 116.9 MHz before, at
+commit 265b3e2). The rest of the excess was there before. The budget line is an estimate from the plan, and the unit holds its own
 image arithmetic, mask interpolation and result window besides the transfer. We have not moved any of it into
 multiplier blocks, although the unit uses 3 of its 6, and we list the excess as a missed budget.
 
@@ -409,5 +411,5 @@ Open items
 
 - The top does not yet OR hold[l] into spectrum_hold of lane l or bring spectrum_hold_ack to hold_ack, so
   random mode is not yet usable in the image.
-- The LUT4 count of the transfer, sweep and mask is 17% over its budget.
+- The LUT4 count of the transfer, sweep and mask is 13% over its budget.
 - The harness runs at N = 256 only. The full size is only synthesized.
