@@ -164,9 +164,9 @@ to N/4 sets the bin flag, and the image flag is 0 because no single offset is ap
 One result per lane
 ~~~~~~~~~~~~~~~~~~~
 
-Checking up to 256 bins of both lanes takes a few milliseconds (see the arithmetic below), while a result of
-two full-range frames lasts 0.2 ms at 40 MHz, so the accumulators would swap during the bins. The sequencer therefore
-holds them. When a lane has its fresh result in the lane wait, the sequencer raises its hold output for that
+Checking up to 256 bins of both lanes takes a few milliseconds (see the arithmetic below), while a result
+of two full-range frames lasts 0.2 ms at 40 MHz, so the accumulators would swap during the bins. The
+sequencer therefore holds them. When a lane has its fresh result in the lane wait, the sequencer raises its hold output for that
 lane, which the top ORs into spectrum_hold of the lane. The lane is ready when spectrum_hold_ack of both of its
 accumulators is high. The frame counts for the frames flag and the loop period for F_k are sampled in that
 cycle, so they belong to the result that is held. A completing frame already on its way may still swap before
@@ -178,9 +178,10 @@ stopped or is reset. While they are high, both accumulators of the lane drop eve
 an average and count it in DROPPED_FRAMES. A host spectrum read of a held lane works as usual, because the
 accumulator only sees the OR of the two holds.
 
-The sequencer raises a hold only after a result exists. The accumulator acknowledges a hold only then, and the
-accumulator-swap Murphi model checks the hold protocol of a single holder, which the OR of two holders does not
-change, so random mode needs no model of its own.
+The accumulator acknowledges a hold only once a result exists, and the sequencer raises its hold only after
+the fresh result, so it never waits on a lane without one. The Murphi model of the accumulator swap checks the
+hold of a single holder. The accumulator sees the OR of the two holds as one level, so random mode needs no
+model of its own.
 
 The model (``sweep.SweepSequencer`` with ``random_mode``) works at the record level. It takes one lane outcome
 per lane, with the fields at every bin, and gives the same writes, transfer requests and records as the RTL.
@@ -205,8 +206,9 @@ We refuse rather than double-buffer for these reasons.
 - A second buffer costs a second EBR and a copy at every start. The refusal costs a few LUTs.
 
 The same rule covers the offset table and the settings, so every record of a sweep follows the state at its
-start. A sweep lasts seconds at most, and a host that must prepare the next mask keeps it until then. The model
-states the rule in ``sweep.write_refused`` and runs every sweep with the tables of its start.
+start. A sweep of 256 decimated points can take several seconds, and a host that prepares the next mask in
+that time keeps it until the sweep ends. The model states the rule in ``sweep.write_refused`` and runs every
+sweep with the tables of its start.
 
 Interfaces to the rest of the image
 -----------------------------------
