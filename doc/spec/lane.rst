@@ -172,13 +172,13 @@ model assumes that it never is, which holds for a lead of 5 cycles or more.
 In the decimated range the framer's first sample has the ideal time of the last edge of its group, which is
 the monitor's first edge or up to 15 edges after it. The monitor's last edge therefore comes at or before the
 last edge of the frame's last group, and that edge reaches the framer only after the reference latency and the
-decimator's 12 cycles. The window may start up to 15 edges, a sixteenth of a decimated sample, before the
+decimator's 12 cycles. The window may start up to 15 edges, less than one decimated sample, before the
 frame's first sample.
 
 The model (``lane.LaneFramer``) takes the loop records of the monitor as a separate stream, with their arrival
 cycles counted like those of the framer records, and finds the same window. It lists every pair whose monitor
-result would come later than the framer's decision, and the tests require that list to be empty. Without the
-separate stream, which serves only the full range, the framer records stand in for the loop records.
+result would come later than the framer's decision, and the tests require that list to be empty. In the full
+range the framer records can stand in for the loop records when no separate stream is given.
 
 Detection floor
 ~~~~~~~~~~~~~~~
