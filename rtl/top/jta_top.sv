@@ -295,7 +295,7 @@ module jta_top #(
   logic [3:0] spectrum_valid;
   logic [3:0][35:0] spectrum_cross_re, spectrum_cross_im, spectrum_power;
   logic [1:0][1:0] result_valid;
-  logic [1:0] spectrum_hold;
+  logic [1:0] spectrum_hold, host_spectrum_hold, sweep_hold;
   logic [3:0] spectrum_hold_ack;
   logic [1:0][31:0] lane_rdata;
   logic [1:0][1:0][15:0] result_seq, result_frames;
@@ -487,6 +487,8 @@ module jta_top #(
     .out_result_seq(out_result_seq),
     .in_result_frames(in_result_frames),
     .out_result_frames(out_result_frames),
+    .hold(sweep_hold),
+    .hold_ack(spectrum_hold_ack),
     .req_valid(sweep_request),
     .req_ready(sweep_request_ready),
     .req_lane(sweep_request_lane),
@@ -604,9 +606,12 @@ module jta_top #(
     .spectrum_cross_re(spectrum_cross_re),
     .spectrum_cross_im(spectrum_cross_im),
     .spectrum_power(spectrum_power),
-    .spectrum_hold(spectrum_hold),
+    .spectrum_hold(host_spectrum_hold),
     .spectrum_hold_ack(spectrum_hold_ack)
   );
+
+  // A random-mode sweep holds the spectra as the host does.
+  assign spectrum_hold = host_spectrum_hold | sweep_hold;
 
   // SDRAM CAPTURE
   sdram_capture sdram (
