@@ -411,7 +411,7 @@ multiplier blocks, although the unit uses 3 of its 6, and we list the excess as 
 Open items
 ----------
 
-- The top does not yet OR hold[l] into spectrum_hold of lane l or bring spectrum_hold_ack to hold_ack, so
-  random mode is not yet usable in the image.
+- Random mode has run only in the unit testbench, against stand-in accumulators. No top-level case runs it
+  with the accumulators of a lane yet.
 - The LUT4 count of the transfer, sweep and mask is 13% over its budget.
 - The harness runs at N = 256 only. The full size is only synthesized.
