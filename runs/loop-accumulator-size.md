@@ -45,6 +45,7 @@ Info: Max frequency for clock 'clk_proc': 128.01 MHz (PASS at 107.00 MHz)
 | cross_accumulator | FF, EBR, DPR16X4, MULT | 1,282, 12, 0, 6 | 1,276, 12, 0, 6 |
 | cross_accumulator | Fmax static seed 1 | 157.85 MHz | 156.42 MHz |
 | cross_accumulator | Fmax heap seed 2 | 169.46 MHz | 158.86 MHz |
+| lane_framer | LUT4, CCU2C, LUT4 + 2 CCU2C | 550, 196, 942 | 514, 210, 934 |
 | lane_framer | Fmax static seed 1 | 125.6 MHz | 133.69 MHz |
 | framer and two accumulators | Fmax static seed 1 | 111.19 MHz | placer did not finish (first framer step) |
 | framer and two accumulators | Fmax heap seed 1 | not run | 128.01 MHz |
@@ -69,5 +70,9 @@ What failed or went unchecked:
   seed 1) and at RAM overlap 50% on an intermediate accumulator netlist, and both runs were stopped. The
   final accumulator netlist finished at seed 1. The final wrapper was placed with the heap placer only.
 - The unit tests of the framer and the lane ran on an export of commit 95bbb83 with the new framer, because
-  the FFT sources in the shared working tree did not elaborate at the time.
+  the FFT sources in the working tree did not elaborate at the time. On an export of commit 95bbb83 with the
+  loop, accumulator and framer of commit 3732eb3, `python3 -m pytest tests/test_top.py` passed all 19
+  top-level cases. On an export of commit 6fbd8ab, which also carries later changes to the lane monitor, the
+  FFT and the sweep, 17 of the 19 failed, the first keep decision of each lane reading flagged where the model
+  keeps it. That was not traced further.
 - No full-device place and route was run with these changes.
