@@ -1,11 +1,13 @@
 SEEDS ?= 1 2 3 4
 PYTEST ?= python3 -m pytest
+WORKERS ?= $(shell nproc)
 
-.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy release clean
+.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist release clean
 
+# One pytest-xdist worker per core, a module to a worker (see tests/conftest.py).
 test:
 	bash flow/lint.sh
-	$(PYTEST) -p no:cacheprovider tests
+	$(PYTEST) -p no:cacheprovider -n $(WORKERS) --dist loadgroup --no-loadscope-reorder tests
 
 test-long:
 	$(PYTEST) -p no:cacheprovider -m long tests/test_top.py

@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -159,6 +160,19 @@ def apply(root, row):
     return lines[index].strip()
 
 
+def copy_checkout(files, prefix):
+    root = tempfile.mkdtemp(prefix=prefix)
+    for name in files:
+        if os.path.exists(name):
+            os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
+            shutil.copy2(name, os.path.join(root, name))
+    return root
+
+
+def check(command, root):
+    return subprocess.run(command, shell=True, cwd=root, capture_output=True, text=True)
+
+
 def run(arguments):
     rows = read_table()
     if not rows:
@@ -171,20 +185,21 @@ def run(arguments):
         if row["note"].startswith("equivalent"):
             print("fault %s %s %s: listed as %s" % (row["id"], row["operator"], row["file"], row["note"]))
             continue
-        root = tempfile.mkdtemp(prefix="jta-fault%s-" % row["id"])
-        for name in files:
-            os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
-            shutil.copy2(name, os.path.join(root, name))
 
-        # the check must pass on the clean copy, or a failure would prove nothing
-        baseline = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True)
+        # The check runs on a clean copy and on a faulty one side by side. It must pass on
+        # the clean copy, or its failure on the faulty one would prove nothing.
+        clean = copy_checkout(files, "jta-clean%s-" % row["id"])
+        root = copy_checkout(files, "jta-fault%s-" % row["id"])
+        faulty = apply(root, row)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            baseline = pool.submit(check, row["check"], clean)
+            result = pool.submit(check, row["check"], root)
+            baseline, result = baseline.result(), result.result()
+        shutil.rmtree(clean, ignore_errors=True)
         if baseline.returncode != 0:
             print(baseline.stdout[-2000:] + baseline.stderr[-2000:])
             sys.exit("mutants: the check of fault %s fails on the clean design" % row["id"])
-        shutil.rmtree(os.path.join(root, "build"), ignore_errors=True)
 
-        faulty = apply(root, row)
-        result = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True)
         caught = result.returncode != 0
         print("fault %s %s %s: %s" % (row["id"], row["operator"], row["file"], "caught" if caught else "ESCAPED"))
         print("  %s" % faulty)

@@ -1,5 +1,6 @@
 import csv
 import pathlib
+import re
 import subprocess
 
 import pytest
@@ -14,6 +15,27 @@ def run(command, timeout):
 def fault_ids():
     with open(ROOT / "tests" / "mutants.tsv") as handle:
         return [row["id"] for row in csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE, escapechar="\\")]
+
+
+# Ports that an instance leaves off today, by file and port name, each with its reason.
+# Verilator's -Wall does not include PINMISSING, so flow/lint.sh alone would pass them.
+UNCONNECTED = {
+    ("rtl/top/jta_top.sv", "hold"): "random-mode hold of the sweep, not yet wired to the lanes' spectrum hold",
+    ("rtl/top/jta_top.sv", "hold_ack"): "random-mode hold acknowledge of the sweep, not yet wired from the lanes",
+}
+
+
+def test_every_instance_port_is_connected():
+    package = "rtl/common/jta_pkg.sv"
+    sources = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv")
+                     if str(path.relative_to(ROOT)) != package)
+    primitives = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "primitives").glob("*.v"))
+    result = run("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING --timing "
+                 "--timescale 1ps/1ps --top-module jta_top " + " ".join([package] + sources + primitives), 300)
+    assert "%Error" not in result.stderr, result.stderr[-3000:]
+    found = re.findall(r"%Warning-PINMISSING: ([\w/.]+):\d+:\d+: Instance has missing pin: '(\w+)'", result.stderr)
+    unlisted = sorted(set(found) - set(UNCONNECTED))
+    assert not unlisted, "ports left off an instance: %s" % unlisted
 
 
 def test_pin_plan():
