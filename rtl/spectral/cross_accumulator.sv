@@ -94,16 +94,24 @@ module cross_accumulator #(
   logic [4:0]             queue_shift [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_first;
   logic [QUEUE_DEPTH-1:0] queue_last;
-  logic [2:0]             queue_fill;
+  logic [QUEUE_DEPTH-1:0] queue_held;                    // occupied entries, from entry 0 up
   logic                   push;
   logic                   pop;
   logic                   push_first;
   logic                   push_last;
   logic [4:0]             push_shift;
-  logic [1:0]             push_slot;
+  logic [QUEUE_DEPTH-1:0] push_here;
 
-  // push is refused when full, so the slot stays below the depth
-  assign push_slot = 2'(queue_fill - 3'(pop));
+  // The new entry goes to the first free entry, or to the last occupied one when the head leaves in the same
+  // cycle. A push is refused when the queue is full.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (pop)
+        push_here[i] = queue_held[i] && (i == QUEUE_DEPTH - 1 || !queue_held[(i + 1) % QUEUE_DEPTH]);
+      else
+        push_here[i] = !queue_held[i] && (i == 0 || queue_held[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
+    end
+  end
 
   always_ff @(posedge clk_proc) begin
     if (pop) begin
@@ -114,19 +122,23 @@ module cross_accumulator #(
         queue_last[i] <= queue_last[i + 1];
       end
     end
-    if (push) begin
-      queue_tag[push_slot] <= decision_tag;
-      queue_shift[push_slot] <= push_shift;
-      queue_first[push_slot] <= push_first;
-      queue_last[push_slot] <= push_last;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push && push_here[i]) begin
+        queue_tag[i] <= decision_tag;
+        queue_shift[i] <= push_shift;
+        queue_first[i] <= push_first;
+        queue_last[i] <= push_last;
+      end
     end
   end
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc)
-      queue_fill <= 0;
-    else
-      queue_fill <= queue_fill + 3'(push) - 3'(pop);
+      queue_held <= '0;
+    else if (push && !pop)
+      queue_held <= {queue_held[QUEUE_DEPTH-2:0], 1'b1};
+    else if (pop && !push)
+      queue_held <= {1'b0, queue_held[QUEUE_DEPTH-1:1]};
   end
 
   // PLANNER
@@ -147,7 +159,7 @@ module cross_accumulator #(
   assign push_shift = push_first ? length_shift : planner_shift;
 
   assign drop_hold = decision_kept && spectrum_hold && result_planned && push_last;
-  assign drop_full = decision_kept && !drop_hold && queue_fill == 3'(QUEUE_DEPTH);
+  assign drop_full = decision_kept && !drop_hold && queue_held[QUEUE_DEPTH-1];
   assign push = decision_kept && !drop_hold && !drop_full;
 
   always_ff @(posedge clk_proc) begin
@@ -188,8 +200,8 @@ module cross_accumulator #(
 
   assign start = bin_valid && bin_first;
   assign tag_distance = bin_tag - queue_tag[0];
-  assign head_match = queue_fill != 0 && tag_distance == 0;
-  assign head_stale = queue_fill != 0 && tag_distance != 0 && !tag_distance[7];
+  assign head_match = queue_held[0] && tag_distance == 0;
+  assign head_stale = queue_held[0] && tag_distance != 0 && !tag_distance[7];
   assign pop = start && (head_match || head_stale);
 
   assign current_first = start ? queue_first[0] : frame_first;
@@ -367,12 +379,7 @@ module cross_accumulator #(
   assign dropped_both = (drop_hold || drop_full) && start && head_stale;
   assign dropped_one = (drop_hold || drop_full) != (start && head_stale);
 
-  // entries below the fill level, as a mask
-  logic [QUEUE_DEPTH-1:0] queue_held;
-
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      queue_held[i] = queue_fill > 3'(i);
     last_in_flight = (frame_active && frame_last) || |(stage_valid & stage_swap) || |(queue_held & queue_last);
   end
 
