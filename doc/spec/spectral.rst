@@ -243,21 +243,24 @@ Resources and timing
 Out-of-context runs at 107 MHz with ``flow/ooc.sh`` (FFT_LOG2N = 12, seed 1), for example
 ``flow/ooc.sh cross_accumulator build/spectral2/final/acc 107 rtl/spectral/accumulator_ram.sv
 rtl/spectral/cross_accumulator.sv``. TRELLIS_COMB is the logic cell count of nextpnr, which includes two
-cells per CCU2C. The accumulator row is from commit 7389be4, the others from earlier runs.
+cells per CCU2C. The accumulator row is from commit 161f2d7, placed by nextpnr-ecp5 with the static placer at
+seed 3 from the netlist of that command, because the static placer stalls at seeds 1 and 2 (see below). The
+other rows are from earlier runs.
 
 ================== ========== ===== ===== ============ ===== ==== =====
 Module             Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ================== ========== ===== ===== ============ ===== ==== =====
-cross_accumulator  156.4 MHz  968   149   1,312        1,276 12   6
+cross_accumulator  149.6 MHz  959   149   1,303        1,277 12   6
 lane_transfer      119.7 MHz  1,599 231   2,169        909   1    3
 accumulator_regs   479.2 MHz  151   0     152          49    0    0
 ================== ========== ===== ===== ============ ===== ==== =====
 
 The device budget gives each accumulator 1,250 LUT and 5 multipliers, counting LUT4 plus two per CCU2C. The
-accumulator now takes 1,266 against 1,695 at commit b508c8e, with 6 multipliers and 12 EBR as before. The
+accumulator now takes 1,257 against 1,695 at commit b508c8e, with 6 multipliers and 12 EBR as before. The
 changes are those of the pipeline section (four-bit shift amount, rounding bit as carry in, first-frame clear
-by register reset, unsigned power) and a few counters and tests written without carry chains. The cycle
-behaviour is unchanged, so the model needed no change and the harness passes as before.
+by register reset, unsigned power), the occupancy of the decision queue kept as a mask instead of a count, and
+a few counters and tests written without carry chains. The cycle behaviour is unchanged, so the model needed
+no change and the harness passes as before.
 
 Two parts take most of what is left:
 
@@ -274,12 +277,15 @@ the same pipeline with six products (the version before the four-bit shift), so 
 228 LUT. Logic is the scarce resource of the device (85% of the logic cells for the design at commit
 587c05b, against 60% of the multipliers in the device budget), so we keep six.
 
-The critical path of the accumulator runs from the input registers through a multiplier into stage s2
-(6.4 ns), and that of lane_transfer through one CORDIC iteration.
+The critical path of the accumulator at static seed 3 runs from the queue head through the frame start to
+the enable of closing_frames (6.7 ns, 4.6 ns of it routing), and that of lane_transfer through one CORDIC
+iteration. The heap placer gives 159.0 MHz at seed 1 and 147.5 MHz at seed 2 for the same netlist.
 
-The planner paths do not limit the accumulator. For the netlist of commit b508c8e, ``--placer heap --seed 2``
-gave 169.5 MHz and the static placer at seed 5 gave 160.8 MHz, while the static placer did not finish at
-seeds 2, 3 and 4 (RAM overlap 50%). For commit 7389be4 the heap placer at seed 2 gives 158.9 MHz.
+The static placer of nextpnr stalls on some accumulator netlists with its RAM overlap at 50% and was stopped
+after 1,000 to 9,600 iterations, where a finished run takes 420 to 710. That happened at seeds 2, 3 and 4 for
+commit b508c8e and at seeds 1 and 2 for commit 161f2d7, while commit 7389be4 finished at seed 1
+(156.4 MHz). The full design is placed with the static placer, so its runs should be watched for the same
+stall.
 
 We also timed the lane framer with both accumulators of a lane as one design (flow/ooc.sh with
 rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both accumulators). With the
@@ -328,6 +334,6 @@ test_lane_transfer_of_accumulated_results    accumulators, registers and transfe
 Open items
 ----------
 
-- The device budget gives 5 multipliers and 1,250 LUT per accumulator. We use 6 multipliers on purpose and 1,266 LUT
+- The device budget gives 5 multipliers and 1,250 LUT per accumulator. We use 6 multipliers on purpose and 1,257 LUT
   (LUT4 plus two per CCU2C), as derived under resources and timing.
 - The model and the harness run at N = 256. The full size is only synthesized.

@@ -19,7 +19,8 @@ Info: Max frequency for clock 'clk_proc': 146.31 MHz (PASS at 107.00 MHz)      f
 
 Accumulator. The shift amount is now s - 1 on four bits, whose bit 0 is the rounding bit. The rounding bit is
 the carry in of the accumulate add, the old word of a first frame is cleared by the synchronous reset of its
-register, and the power is unsigned. Cycle timing is unchanged, so the model is unchanged.
+register, the power is unsigned, and the decision queue keeps its occupancy as a mask. Cycle timing is
+unchanged, so the model is unchanged.
 
 Framer. An armed or aborting channel never becomes ready in the cycle of its record, so the arm test is now
 formed without the start comparison. A start collision pads exactly N samples, so the padding count is formed
@@ -41,10 +42,12 @@ Info: Max frequency for clock 'clk_proc': 128.01 MHz (PASS at 107.00 MHz)
 | recovery_loop | LUT4, CCU2C, LUT4 + 2 CCU2C | 1,354, 454, 2,262 | 1,302, 356, 2,014 |
 | recovery_loop | FF, EBR, DPR16X4, MULT | 1,320, 0, 0, 0 | 1,306, 0, 0, 0 |
 | recovery_loop | Fmax static seed 1, 2, 3 | 142.65, 141.88, 140.65 MHz | 146.31, 148.88, 152.28 MHz |
-| cross_accumulator | LUT4, CCU2C, LUT4 + 2 CCU2C | 1,271, 212, 1,695 | 968, 149, 1,266 |
-| cross_accumulator | FF, EBR, DPR16X4, MULT | 1,282, 12, 0, 6 | 1,276, 12, 0, 6 |
-| cross_accumulator | Fmax static seed 1 | 157.85 MHz | 156.42 MHz |
-| cross_accumulator | Fmax heap seed 2 | 169.46 MHz | 158.86 MHz |
+| cross_accumulator | LUT4, CCU2C, LUT4 + 2 CCU2C | 1,271, 212, 1,695 | 959, 149, 1,257 |
+| cross_accumulator | FF, EBR, DPR16X4, MULT | 1,282, 12, 0, 6 | 1,277, 12, 0, 6 |
+| cross_accumulator | Fmax static seed 1 | 157.85 MHz | placer did not finish (7389be4: 156.42 MHz) |
+| cross_accumulator | Fmax static seed 3 | placer did not finish | 149.63 MHz |
+| cross_accumulator | Fmax heap seed 1 | not run | 159.01 MHz |
+| cross_accumulator | Fmax heap seed 2 | 169.46 MHz | 147.45 MHz (7389be4: 158.86 MHz) |
 | lane_framer | LUT4, CCU2C, LUT4 + 2 CCU2C | 550, 196, 942 | 514, 210, 934 |
 | lane_framer | Fmax static seed 1 | 125.6 MHz | 133.69 MHz |
 | framer and two accumulators | Fmax static seed 1 | 111.19 MHz | placer did not finish (first framer step) |
@@ -57,18 +60,21 @@ before figures were taken at 140 MHz), then nextpnr-ecp5 with `--seed 2` and `--
 `flow/ooc.sh lane_framer OUT 107 rtl/common/jta_pkg.sv rtl/lane/lane_framer.sv`; and for the wrapper the same
 with the accumulator and framer sources and a wrapper module that connects the framer's keep decisions to
 two accumulators (the one used for the planner record), placed with `--placer heap` where the static placer
-stalls. The after figures are from commits b7d04ac (loop), 7389be4 (accumulator) and 3732eb3 (framer).
+stalls. The after figures are from commits b7d04ac (loop), 161f2d7 (accumulator, except where 7389be4 is
+named) and 3732eb3 (framer). The wrapper runs used the accumulator of commit 7389be4.
 
 What failed or went unchecked:
 
-- The loop stays 14 LUT and the accumulator 16 LUT over their shares. The loop's two variable shifters take
+- The loop stays 14 LUT and the accumulator 7 LUT over their shares. The loop's two variable shifters take
   371 LUT4 and the accumulator's three shifters 427 LUT4, measured by synthesizing with fixed shifts.
 - The accumulator keeps 6 multipliers against 5 in the plan. A three-product form of X·conj(J) was synthesized
   (5 multipliers, 1,717 LUT against 1,489 for the same pipeline with six) and not adopted, because the device
   is short of logic, not of multipliers. It was not simulated.
 - The static placer stalled at RAM overlap 25% on the wrapper with the first framer step (2,430 iterations at
-  seed 1) and at RAM overlap 50% on an intermediate accumulator netlist, and both runs were stopped. The
-  final accumulator netlist finished at seed 1. The final wrapper was placed with the heap placer only.
+  seed 1) and at RAM overlap 50% on the accumulator of commit 161f2d7 at seeds 1 and 2 (3,021 and 1,670
+  iterations) and on an intermediate accumulator netlist, and those runs were stopped. The accumulator of
+  commit 7389be4 finished at seed 1 and that of commit 161f2d7 at seed 3. The final wrapper was placed with
+  the heap placer only.
 - The unit tests of the framer and the lane ran on an export of commit 95bbb83 with the new framer, because
   the FFT sources in the working tree did not elaborate at the time. On an export of commit 95bbb83 with the
   loop, accumulator and framer of commit 3732eb3, `python3 -m pytest tests/test_top.py` passed all 19
