@@ -288,6 +288,33 @@ function on its own model, had 52.7, 44.1 and 36.3 ps at N = 4096.
 At N = 4096 the worst case is 10.4 dB below the raw TIE floor of 2.90 ps and 35.6 dB below the earlier engine
 in the same case. ``test_rounding_noise`` holds every case under 0.92 ps.
 
+The model's accuracy run shows the same. We ran ``JTA_SECTIONS=random,floor JTA_FLOOR_SECONDS=0.3 python3
+model/accuracy.py`` at 4fedc52, with model changes of other units not yet committed in the tree, and again with
+the engine model of 95bbb83 in a copy of that tree.
+
+.. list-table:: Accuracy run, engine of 95bbb83 against 04a6718
+   :header-rows: 1
+
+   * - Case
+     - 95bbb83
+     - 04a6718
+   * - TIE floor through the engine, 20 / 31.25 / 40 MHz
+     - 40.2 / 40.5 / 40.2 ps
+     - 5.89 / 4.94 / 3.02 ps
+   * - Raw TIE floor in floating point, same edges
+     - 5.75 / 6.63 / 2.90 ps
+     - 5.85 / 4.89 / 2.93 ps
+   * - Random mode at 31.25 MHz, gain rms (worst bin)
+     - 0.180 dB (0.836 dB)
+     - 0.093 dB (0.492 dB)
+   * - Random mode at 40 MHz, gain rms (worst bin)
+     - 0.296 dB (1.428 dB)
+     - 0.090 dB (0.424 dB)
+
+The floors of 95bbb83 are those of the specification's noise-floor table, from an earlier run over 1 s of edges,
+and we did not repeat them. Random mode still misses its bound, by more than the coherence of the channels
+explains (the run prints 1.3 and 2.3 times the expected error), so a source other than the engine remains.
+
 The W16 constants are in error by less than 6e-5, and the octant table by half an LSB of Q1.16. A fixed
 per-bin error of this kind cancels in the lane transfer, because both channels use the same engine. The general
 twiddles take W_M^e = C - jS from an octant table of cos and sin of 2 pi i / M for i < M/8, in Q1.16, with the

@@ -12,7 +12,7 @@ module fft_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  // The users never read a word in the cycle it is written, so collisions need no bypass.
+  // No user takes a word read in the cycle it is written, so collisions need no bypass.
   generate
     if (BLOCK) begin : g_block
       (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
