@@ -222,7 +222,11 @@ counts. The fast routing figure sums the fast delays of the pips that the router
 nextpnr's own figure. The hold times are the largest of the database. Opposite-edge paths get half a period.
 A path between two clocks of one PLL is checked by the crossing check, and a path between unrelated clocks has
 no hold requirement. The script prints the worst slack per clock, exits 1 on a negative one, and fails when an
-arc has no fast figure. On the planted design it reports -1.278 ns, and 0.363 ns on the clean one.
+arc has no fast figure. On the planted design it reports -1.278 ns, and 0.363 ns on the clean one. One lane of
+commit 0224834 (``jta_lane``, 29,158 logic cells, 58 EBR, 38 multipliers), routed out of context on seed 1 at
+80 MHz, has its 42,682 register inputs reproduced to nextpnr's arrival and a worst hold slack of 0.263 ns, at a
+write address of a distributed RAM in an FFT rank. Out of context the clock network has no delay, so this figure
+holds no clock skew. No full design has been checked for hold.
 
 Crossing primitives
 -------------------
