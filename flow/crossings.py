@@ -58,9 +58,6 @@ class Crossings:
     def __init__(self, design):
         self.design = design
 
-    def label(self, cell):
-        return cell
-
     def domain(self, cell, port):
         design = self.design
         kind = design.port_class(cell, port)

@@ -97,7 +97,6 @@ class Design:
                     else:
                         self.users[bit].append((name, port))
         self.names = {}
-        self.netnames = module["netnames"]
         for name, net in module["netnames"].items():
             hidden = name.startswith("$") or net.get("hide_name")
             for bit in net["bits"]:
@@ -110,15 +109,7 @@ class Design:
         self.gated = set()
         self.root_bits = {}
 
-    # NAMES
-    def all_names(self):
-        for name, net in self.netnames.items():
-            yield name, net["bits"]
-
-    def net_name(self, cell, port):
-        bit = self.net_of.get((cell, port))
-        return self.names.get(bit, "") if bit is not None else ""
-
+    # CONNECTIONS
     def connected(self, cell, port):
         return (cell, port) in self.net_of
 
