@@ -1,13 +1,14 @@
 SEEDS ?= 1 2 3 4
 PYTEST ?= python3 -m pytest
 WORKERS ?= $(shell nproc)
+PYTEST_FLAGS ?=
 
 .PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist release clean
 
 # One pytest-xdist worker per core, a module to a worker (see tests/conftest.py).
 test:
 	bash flow/lint.sh
-	$(PYTEST) -p no:cacheprovider -n $(WORKERS) --dist loadgroup --no-loadscope-reorder tests
+	$(PYTEST) -p no:cacheprovider -n $(WORKERS) --dist loadgroup --no-loadscope-reorder $(PYTEST_FLAGS) tests
 
 test-long:
 	$(PYTEST) -p no:cacheprovider -m long tests/test_top.py

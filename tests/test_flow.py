@@ -51,7 +51,8 @@ def test_planted_fault_is_caught(fault):
 
 
 def test_synthesis_and_pack():
-    result = run("bash flow/synth.sh 12", 3000)
+    # .ci/run may have started the same synthesis already, and holds the lock until it ends
+    result = run("mkdir -p build && flock build/synth.lock bash flow/synth.sh 12", 3000)
     assert result.returncode == 0, result.stdout + result.stderr
     counts = {}
     for line in (ROOT / "build" / "synth" / "latest" / "utilization.txt").read_text().splitlines():
