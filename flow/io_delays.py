@@ -4,21 +4,33 @@ import re
 import routed_timing
 
 
-def port_of(cell):
-    return cell.split("$tr_io")[0]
+def port_of(design, pad):
+    # the pad's B pin is on the net of the top-level port
+    bit = design.net_of.get((pad, "B"))
+    return design.names.get(bit, pad.split("$tr_io")[0])
 
 
 def capture_clock(design, register, register_port):
     # input gearing samples on the edge clock, which nextpnr does not time
     cell = design.cells[register]
-    if cell["type"] == "IOLOGIC" and cell["parameters"].get("MODE") == "IDDRXN" and design.connected(register, "ECLK"):
-        return design.clock(register, "ECLK")
+    if cell["type"] in IO_LOGIC:
+        gearing = cell["parameters"].get("MODE") == "IDDRXN" and design.connected(register, "ECLK")
+        return design.clock(register, "ECLK" if gearing else "CLK")
     return design.clock(register, design.port_class(register, register_port)[1])
+
+
+IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
 
 def input_paths(design, pad):
     """First registers after an input pad, with the (min, max) delay from the pad to their pin."""
     found = {}
+
+    # registers of the I/O cell sit on the pad's dedicated wires, which nextpnr does not time
+    for user in design.users.get(design.net_of.get((pad, "O")), ()):
+        if design.cells[user[0]]["type"] in IO_LOGIC and user[1] in ("PADDI", "DI", "INDD"):
+            found.setdefault((user[0], "DI"), design.route_delay(*user))
+
     stack = [((pad, "O"), (0.0, 0.0))]
     while stack:
         node, (low, high) = stack.pop()
@@ -36,6 +48,12 @@ def input_paths(design, pad):
 def output_paths(design, pad, port):
     """Last registers before an output pad, with the (min, max) delay from their clock pin to the pad."""
     found = {}
+    if port in ("IOLDO", "IOLTO"):
+        source = design.driver.get(design.net_of.get((pad, port)))
+        if source and design.cells[source[0]]["type"] in IO_LOGIC:
+            low, high = design.route_delay(pad, port)
+            return {(source[0], "Q"): (low + routed_timing.IO_REGISTER[0], high + routed_timing.IO_REGISTER[0])}
+        return found
     stack = [((pad, port), (0.0, 0.0))]
     while stack:
         node, (low, high) = stack.pop()
@@ -60,16 +78,16 @@ def main():
         for pad, cell in sorted(design.cells.items()):
             if cell["type"] != "TRELLIS_IO":
                 continue
-            name = port_of(pad)
+            name = port_of(design, pad)
             if design.connected(pad, "O"):
                 for (register, register_port), delay in input_paths(design, pad).items():
                     clock = capture_clock(design, register, register_port)
                     rows.append((name, "in", register, clock[0], clock[1], delay, clock[2:]))
-            for pad_port in ("I", "T"):
+            for pad_port in ("I", "T", "IOLDO", "IOLTO"):
                 if design.connected(pad, pad_port):
                     for (register, register_port), delay in output_paths(design, pad, pad_port).items():
-                        clock = design.clock(register, design.port_class(register, register_port)[1])
-                        direction = "out" if pad_port == "I" else "enable"
+                        clock = capture_clock(design, register, register_port)
+                        direction = "enable" if pad_port in ("T", "IOLTO") else "out"
                         rows.append((name, direction, register, clock[0], clock[1], delay, clock[2:]))
     if not rows:
         routed_timing.fail("no I/O path to or from a register found")
