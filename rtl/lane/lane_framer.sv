@@ -322,18 +322,34 @@ module lane_framer #(
   // No record is taken while padding is left, so the padding runs at exactly that rate.
   // A start collision pads exactly SIZE, and an armed channel takes a record only when no padding is left.
   // The padding count is therefore formed without the start comparison, which only selects between two sums.
-  logic [1:0]                take_running;
-  logic [1:0][PAD_WIDTH-1:0] pad_less, pad_other;
+  // Each sum is pad_left + (pad - 1) + !emit_pad on one carry chain, and SIZE - 1 - count is the inverted
+  // low bits of count below two copies of its top bit.
+  logic [1:0]                  take_running, pad_abort;
+  logic [1:0][COUNT_WIDTH-1:0] pad_count;
+  logic [1:0][PAD_WIDTH-1:0]   pad_less_one, pad_collision, pad_other;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [PAD_WIDTH-1:0] pad_sum(input logic [PAD_WIDTH-1:0] left,
+                                                   input logic [PAD_WIDTH-1:0] addend, input logic carry);
+    logic [PAD_WIDTH:0] sum;
+    sum = {left, 1'b1} + {addend, carry};
+    return sum[PAD_WIDTH:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [PAD_WIDTH-1:0] less_one(input logic [COUNT_WIDTH-1:0] value);
+    return {value[COUNT_WIDTH-1], value[COUNT_WIDTH-1], ~value[COUNT_WIDTH-2:0]};
+  endfunction
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       take_running[c] = !restart && z_valid[c] && z_ok[c] && state[c] == RUNNING;
       emit_pad[c] = !take_running[c] && !fft_in_valid[c] && pad_left[c] != '0;
-      pad_less[c] = pad_left[c] - PAD_WIDTH'(emit_pad[c]);
-      if (state[c] != ARMED && state[c] != RUNNING) pad_other[c] = '0;
-      else if (restart) pad_other[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(count[c]);
-      else if (z_valid[c] && !z_ok[c]) pad_other[c] = PAD_WIDTH'(SIZE) - PAD_WIDTH'(state[c] == RUNNING ? count[c] : '0);
-      else pad_other[c] = '0;
+      pad_abort[c] = (state[c] == ARMED || state[c] == RUNNING) && (restart || (z_valid[c] && !z_ok[c]));
+      pad_count[c] = (restart || state[c] == RUNNING) ? count[c] : '0;
+      pad_less_one[c] = less_one(pad_count[c]);
+      pad_collision[c] = pad_sum(pad_left[c], PAD_WIDTH'(SIZE - 1), !emit_pad[c]);
+      pad_other[c] = pad_sum(pad_left[c], pad_abort[c] ? pad_less_one[c] : '1, !emit_pad[c]);
     end
   end
 
@@ -345,7 +361,7 @@ module lane_framer #(
       fft_in_valid <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        pad_left[c] <= collision[c] ? pad_less[c] + PAD_WIDTH'(SIZE) : pad_less[c] + pad_other[c];
+        pad_left[c] <= collision[c] ? pad_collision[c] : pad_other[c];
         fft_in_valid[c] <= take[c] || emit_pad[c];
         if (take[c] || emit_pad[c]) begin
           out_count[c] <= out_count[c] + 1'b1;
