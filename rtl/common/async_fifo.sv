@@ -28,6 +28,22 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // The pointers are too short to pay for a carry chain and its two feed slices, so they count in LUTs.
+  function automatic logic [ADDR:0] increment(input logic [ADDR:0] value);
+    logic [ADDR:0] carry;
+    carry[0] = 1'b1;
+    for (int i = 1; i <= ADDR; i++) carry[i] = carry[i-1] & value[i-1];
+    return value ^ carry;
+  endfunction
+
+  function automatic logic [ADDR:0] distance(input logic [ADDR:0] ahead, input logic [ADDR:0] behind);
+    logic [ADDR:0] borrow;
+    borrow[0] = 1'b0;
+    for (int i = 1; i <= ADDR; i++)
+      borrow[i] = (!ahead[i-1] && (behind[i-1] || borrow[i-1])) || (behind[i-1] && borrow[i-1]);
+    return ahead ^ behind ^ borrow;
+  endfunction
+
   function automatic logic [ADDR:0] from_gray(input logic [ADDR:0] value);
     logic [ADDR:0] result;
     result[ADDR] = value[ADDR];
@@ -79,6 +95,10 @@ module async_fifo #(
   logic [ADDR:0] wr_gray;
   logic [ADDR:0] rd_binary;
   logic [ADDR:0] rd_gray;
+  logic [ADDR:0] wr_next, rd_next;
+
+  assign wr_next = increment(wr_binary);
+  assign rd_next = increment(rd_binary);
 
   // STORAGE
   logic [WIDTH-1:0] memory [DEPTH];
@@ -98,7 +118,7 @@ module async_fifo #(
     end
 
   assign rd_seen = from_gray(rd_gray_sync[1]);
-  assign wr_level = wr_binary - rd_seen;
+  assign wr_level = distance(wr_binary, rd_seen);
   assign wr_full = !wr_ready || (wr_level == (ADDR+1)'(DEPTH));
   assign wr_accept = wr_en && !wr_full;
 
@@ -109,8 +129,8 @@ module async_fifo #(
       wr_overflow <= 1'b0;
     end else begin
       if (wr_accept) begin
-        wr_binary <= wr_binary + 1'b1;
-        wr_gray <= to_gray(wr_binary + 1'b1);
+        wr_binary <= wr_next;
+        wr_gray <= to_gray(wr_next);
       end
       wr_overflow <= wr_en && wr_full && wr_ready;
     end
@@ -135,10 +155,10 @@ module async_fifo #(
     end
 
   assign wr_seen = from_gray(wr_gray_sync[1]);
-  assign rd_stored = wr_seen - rd_binary;
+  assign rd_stored = distance(wr_seen, rd_binary);
   assign load = rd_ready && (rd_stored != 0) && (!out_valid || rd_en);
   assign rd_empty = !out_valid;
-  assign rd_level = (ADDR+2)'(rd_stored) + (ADDR+2)'(out_valid);
+  assign rd_level = {out_valid && &rd_stored, out_valid ? increment(rd_stored) : rd_stored};
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
@@ -148,8 +168,8 @@ module async_fifo #(
       rd_underflow <= 1'b0;
     end else begin
       if (load) begin
-        rd_binary <= rd_binary + 1'b1;
-        rd_gray <= to_gray(rd_binary + 1'b1);
+        rd_binary <= rd_next;
+        rd_gray <= to_gray(rd_next);
       end
       if (load) out_valid <= 1'b1;
       else if (rd_en) out_valid <= 1'b0;
