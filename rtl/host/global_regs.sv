@@ -1,5 +1,7 @@
 // Global register region, served in clk_usb.
-module global_regs #(
+module global_regs
+  import jta_pkg::ripple_increment;
+#(
   parameter logic [31:0] VERSION = 32'h0001_0001
 ) (
   input  logic clk,
@@ -59,7 +61,7 @@ module global_regs #(
 
   function automatic logic [7:0] bump(input logic [7:0] count, input logic pulse, input logic clear);
     if (clear) return 8'd0;
-    if (pulse && count != 8'hFF) return count + 8'd1;
+    if (pulse && count != 8'hFF) return 8'(ripple_increment(32'(count)));
     return count;
   endfunction
 

@@ -1,5 +1,7 @@
 // Host command engine and the clk_usb half of the clk_proc crossing.
-module host_engine #(
+module host_engine
+  import jta_pkg::at_least, jta_pkg::ripple_difference, jta_pkg::ripple_increment;
+#(
   parameter int FFT_LOG2N = 12,
   parameter int HEARTBEAT_LIMIT = 64,           // clk_usb cycles without a heartbeat change
   parameter int ANSWER_LIMIT = 4096,            // clk_usb cycles without progress
@@ -61,6 +63,7 @@ module host_engine #(
 );
 
   localparam int BINS = 1 << (FFT_LOG2N - 2);
+  localparam int BIN_BITS = FFT_LOG2N;             // holds BINS + BINS
   localparam logic [31:0] SYNC_WORD = 32'h0053_594E;
   localparam logic [31:0] NOTICE_WORD = 32'h0006_0000;
   localparam int SDRAM_READ_LIMIT = 32768;
@@ -109,6 +112,7 @@ module host_engine #(
   logic [19:0] bin_count;
   logic [3:0] source;
   logic spectrum_bad;
+  logic [BIN_BITS-1:0] spectrum_end;
   logic spectrum_refused;
   logic [15:0] spectrum_words;
   logic word_current;
@@ -162,8 +166,8 @@ module host_engine #(
     end else begin
       heartbeat_last <= heartbeat_sync;
       if (heartbeat_sync != heartbeat_last) heartbeat_age <= '0;
-      else if (heartbeat_alive) heartbeat_age <= heartbeat_age + 1'b1;
-      heartbeat_alive <= heartbeat_age < ($clog2(HEARTBEAT_LIMIT)+1)'(HEARTBEAT_LIMIT - 1);
+      else if (heartbeat_alive) heartbeat_age <= $bits(heartbeat_age)'(ripple_increment(32'(heartbeat_age)));
+      heartbeat_alive <= !at_least(32'(heartbeat_age), HEARTBEAT_LIMIT - 1);
 
       proc_live_last <= proc_live;
 
@@ -173,7 +177,7 @@ module host_engine #(
 
       if (proc_reset_sync) reset_pulse <= '0;
       else if ((proc_fell || proc_cut) && reset_pulse == 0) reset_pulse <= ($clog2(RESET_PULSE)+1)'(RESET_PULSE);
-      else if (reset_pulse != 0) reset_pulse <= reset_pulse - 1'b1;
+      else if (reset_pulse != 0) reset_pulse <= $bits(reset_pulse)'(ripple_difference(32'(reset_pulse), 1));
     end
 
   // GLOBAL REGISTERS
@@ -204,9 +208,12 @@ module host_engine #(
   assign address_high = header[23:16] != 0;
   assign source = header[23:20];
   assign bin_count = header[19:0];
-  assign spectrum_bad = source > 3 || bin_count == 0 || 32'(bin_count) > BINS || argument == 0
-                        || argument > BINS || 33'(argument) + 33'(bin_count) - 33'd1 > 33'(BINS);
-  assign sdram_bad = header[23:0] >= 24'(SDRAM_READ_LIMIT) || argument[31:24] != 0;
+  // The end of the span is checked on the low bits alone, because a count or a start above BINS is
+  // refused by its own term.
+  assign spectrum_end = BIN_BITS'(argument) + BIN_BITS'(bin_count);
+  assign spectrum_bad = source > 3 || bin_count == 0 || at_least(32'(bin_count), BINS + 1) || argument == 0
+                        || at_least(argument, BINS + 1) || at_least(32'(spectrum_end), BINS + 2);
+  assign sdram_bad = at_least(32'(header[23:0]), SDRAM_READ_LIMIT) || argument[31:24] != 0;
   assign word_current = word_data[35:32] == request_tag;
   assign entry_current = read_request && read_word_tag == read_tag;
   assign stream_sdram = opcode == OP_SDRAM;
@@ -220,8 +227,8 @@ module host_engine #(
   logic first_expired;
 
   always_ff @(posedge clk) begin
-    answer_expired <= wait_count >= $bits(wait_count)'(ANSWER_LIMIT - 1);
-    first_expired <= wait_count >= $bits(wait_count)'(FIRST_LIMIT - 1);
+    answer_expired <= at_least(32'(wait_count), ANSWER_LIMIT - 1);
+    first_expired <= at_least(32'(wait_count), FIRST_LIMIT - 1);
   end
 
   assign long_wait = state == FIRST && !stream_sdram;
@@ -286,7 +293,7 @@ module host_engine #(
   end
 
   assign global_access = state == DECIDE && (opcode == OP_WRITE || opcode == OP_READ) && !address_high
-                         && address < 16'h0040;
+                         && address[15:6] == '0;
   assign global_write = opcode == OP_WRITE;
 
   assign event_late = (word_pop && !(spectrum_streaming && word_current && words_left != 0))

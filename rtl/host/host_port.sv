@@ -1,5 +1,7 @@
 // Pin sequencing of the FT601-style FIFO bridge in 245 mode.
-module host_port (
+module host_port
+  import jta_pkg::at_least, jta_pkg::ripple_difference, jta_pkg::ripple_increment;
+(
   input  logic clk,
   input  logic rst,
 
@@ -39,7 +41,7 @@ module host_port (
   logic [1:0] read_history;                     // rd_n low one and two edges ago
   logic word_arrives;
 
-  assign command_level = command_write - command_read;
+  assign command_level = 5'(ripple_difference(32'(command_write), 32'(command_read)));
   assign command_valid = command_level != 0;
   assign command_data = command_memory[command_read[3:0]];
   assign word_arrives = read_history[1] && !usb_rxf_n;
@@ -53,8 +55,8 @@ module host_port (
       command_read <= '0;
       partial_word <= 1'b0;
     end else begin
-      if (word_arrives && usb_be_in == 4'hF) command_write <= command_write + 1'b1;
-      if (command_valid && command_ready) command_read <= command_read + 1'b1;
+      if (word_arrives && usb_be_in == 4'hF) command_write <= 5'(ripple_increment(32'(command_write)));
+      if (command_valid && command_ready) command_read <= 5'(ripple_increment(32'(command_read)));
       partial_word <= word_arrives && usb_be_in != 4'hF;
     end
 
@@ -104,20 +106,20 @@ module host_port (
       commit_point <= '0;
       response_ready <= 1'b0;
     end else begin
-      if (response_valid && response_ready) response_write <= response_write + 1'b1;
+      if (response_valid && response_ready) response_write <= 6'(ripple_increment(32'(response_write)));
 
       // Registered, so it leaves one word of margin for the word written in
       // the cycle it is computed.
-      response_ready <= (response_write - commit_point) < 6'(RESPONSE_DEPTH - 1);
+      response_ready <= !at_least(ripple_difference(32'(response_write), 32'(commit_point)) & 32'h3F, RESPONSE_DEPTH - 1);
 
       // resend after a refused word
-      if (word_taken) commit_point <= commit_point + 1'b1;
+      if (word_taken) commit_point <= 6'(ripple_increment(32'(commit_point)));
       if (word_refused) begin
         send_point <= commit_point;
         write_history <= '0;
       end else begin
         write_history <= {write_history[1:0], send};
-        if (send) send_point <= send_point + 1'b1;
+        if (send) send_point <= 6'(ripple_increment(32'(send_point)));
       end
       usb_wr_n <= !send;
 

@@ -1,5 +1,7 @@
 // clk_proc half of the host crossing: register accesses and spectrum reads.
-module host_proc #(
+module host_proc
+  import jta_pkg::at_least;
+#(
   parameter int FFT_LOG2N = 12,
   parameter int FIFO_DEPTH = 16,
   parameter int HOLD_LIMIT = 16 << FFT_LOG2N    // clk_proc cycles to wait for spectrum_hold_ack
@@ -104,7 +106,7 @@ module host_proc #(
   logic room;
 
   // wait for room for a whole bin before reading it
-  assign room = word_ready && word_level <= ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 3);
+  assign room = word_ready && !at_least(32'(word_level), FIFO_DEPTH - 2);
   assign bus_valid = state == IDLE && request_seen && !answer_valid && request_kind != KIND_SPECTRUM;
   assign spectrum_bin = bin[FFT_LOG2N-3:0];
   assign word_write = state == PUSH;

@@ -14,6 +14,7 @@ BUILD = ROOT / "build" / "hostint" / "unit"
 FFT_LOG2N = 8
 BINS = 1 << (FFT_LOG2N - 2)
 SOURCES = [
+    ROOT / "rtl/common/jta_pkg.sv",
     ROOT / "rtl/common/reset_sync.sv",
     ROOT / "rtl/common/sync_level.sv",
     ROOT / "rtl/common/async_fifo.sv",
