@@ -1,5 +1,7 @@
 // Frame-clock word alignment and sample assembly in the ADC clock domain.
-module adc_align (
+module adc_align
+  import jta_pkg::ripple_increment;
+(
   input  logic clk_adc,
   input  logic rst_adc,
   input  logic [10:0][3:0] words,
@@ -82,7 +84,7 @@ module adc_align (
         aligned <= 1'b1;
         slip <= candidate;
       end else
-        lock_count <= lock_count + 1'b1;
+        lock_count <= 5'(ripple_increment(32'(lock_count)));
     end else if (window[FCO] != FCO_PATTERN) begin
       // A frame error after lock is not repaired here. The monitor sees the
       // aligned level fall and retrains the whole ADC.

@@ -1,5 +1,7 @@
 // LVDS capture, lane alignment and capture FIFO of one dual ADC.
-module adc_capture #(
+module adc_capture
+  import jta_pkg::at_least;
+#(
   parameter int CLOCK_STABLE = 1024,
   parameter int TRAIN_TIMEOUT = 4096
 ) (
@@ -283,8 +285,9 @@ module adc_capture #(
         ADDR_LEVEL: reg_rdata <= {26'd0, fifo_level};
         ADDR_SPI: reg_rdata <= {spi_busy, 23'd0, spi_read_byte};
         default:
-          if (reg_addr >= ADDR_DELAY && reg_addr < ADDR_DELAY + 6'(LANES))
-            reg_rdata <= {25'd0, delay_taps[reg_addr - ADDR_DELAY]};
+          if (at_least(32'(reg_addr), 32'(ADDR_DELAY))
+              && !at_least(32'(reg_addr), 32'(ADDR_DELAY) + LANES))
+            reg_rdata <= {25'd0, delay_taps[4'(reg_addr - ADDR_DELAY)]};
       endcase
     end
 

@@ -1,5 +1,7 @@
 // Clock monitor and training sequencer of one ADC, in clk_proc.
-module adc_monitor #(
+module adc_monitor
+  import jta_pkg::at_least, jta_pkg::ripple_increment;
+#(
   parameter int LANES = 11,
   parameter int CLOCK_STABLE = 1024,             // clk_proc cycles of steady DCO before training
   parameter int TRAIN_TIMEOUT = 4096             // clk_proc cycles allowed to align and stream
@@ -87,7 +89,7 @@ module adc_monitor #(
   logic load_done;
 
   always_comb
-    for (int lane = 0; lane < LANES; lane++) above[lane] = (delay_taps[lane] > step);
+    for (int lane = 0; lane < LANES; lane++) above[lane] = !at_least(32'(step), 32'(delay_taps[lane]));
 
   assign load_done = (above == '0);
 
@@ -138,7 +140,7 @@ module adc_monitor #(
             end
 
           LOAD_DELAYS:
-            if (timer >= 13'd4) begin
+            if (timer[12:2] != '0) begin
               if (load_done) begin
                 state <= RELEASE_DIVIDER;
                 timer <= '0;
@@ -146,7 +148,7 @@ module adc_monitor #(
                 phase <= phase + 1'b1;
                 if (phase == 3'd3) begin
                   phase <= '0;
-                  step <= step + 1'b1;
+                  step <= 7'(ripple_increment(32'(step)));
                 end
               end
             end
@@ -205,8 +207,8 @@ module adc_monitor #(
       eclk_stop <= (state == STOP_CLOCK || state == RESET_DIVIDER || state == LOAD_DELAYS
                     || state == RELEASE_DIVIDER);
       ddr_rst <= (state == RESET_DIVIDER || state == LOAD_DELAYS);
-      delay_loadn <= !(state == LOAD_DELAYS && timer < 13'd4);
-      delay_move <= (state == LOAD_DELAYS && timer >= 13'd4 && phase < 3'd2) ? above : '0;
+      delay_loadn <= !(state == LOAD_DELAYS && timer[12:2] == '0);
+      delay_move <= (state == LOAD_DELAYS && timer[12:2] != '0 && phase < 3'd2) ? above : '0;
       reader_enable <= (state == TRAIN || state == RUN) && !hold_request;
     end
 

@@ -16,6 +16,7 @@ BUILD = ROOT / "build" / "top" / "capture"
 SAMPLES = 28000
 
 SOURCES = [
+    ROOT / "rtl" / "common" / "jta_pkg.sv",
     HERE / "tb_capture.sv",
     ROOT / "rtl" / "top" / "jta_clocks.sv",
     *sorted((ROOT / "rtl" / "capture").glob("*.sv")),
