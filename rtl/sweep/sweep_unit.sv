@@ -1,5 +1,7 @@
 // Sweep sequencer: steps the stimulus through the offset table and checks each lane against the mask.
-module sweep_unit #(
+module sweep_unit
+  import jta_pkg::at_least, jta_pkg::ripple_difference, jta_pkg::ripple_increment;
+#(
   parameter int FFT_LOG2N = 12
 ) (
   input  logic                      clk_proc,
@@ -90,7 +92,7 @@ module sweep_unit #(
   logic locked, register_write, setting_address, setting_write, table_write, write_refusal;
   assign locked = busy;
   assign register_write = reg_sel && reg_we;
-  assign setting_address = reg_addr == 6'h00 || (reg_addr >= 6'h03 && reg_addr <= 6'h08);
+  assign setting_address = reg_addr == 6'h00 || (at_least(32'(reg_addr), 3) && !at_least(32'(reg_addr), 9));
   assign setting_write = register_write && !locked;
   assign table_write = (offset_sel || mask_sel) && reg_we && !locked;
   assign write_refusal = locked && ((register_write && setting_address) || ((offset_sel || mask_sel) && reg_we));
@@ -208,7 +210,7 @@ module sweep_unit #(
   logic [31:0] register_value;
 
   always_ff @(posedge clk_proc) begin
-    window_read <= reg_sel && !reg_we && reg_addr >= 6'h11 && reg_addr <= 6'h14;
+    window_read <= reg_sel && !reg_we && at_least(32'(reg_addr), 'h11) && !at_least(32'(reg_addr), 'h15);
     register_value <= '0;
     if (reg_sel && !reg_we)
       case (reg_addr)
@@ -265,9 +267,9 @@ module sweep_unit #(
 
   // random mode: bins BIN_FIRST to BIN_LAST, at most 256
   assign bin_span = {1'b0, bin_last} - {1'b0, bin_first};
-  assign random_count = bin_span[11] ? 9'd0 : bin_span[10:0] >= 11'd255 ? 9'd256 : 9'(bin_span[10:0]) + 9'd1;
+  assign random_count = bin_span[11] ? 9'd0 : at_least(32'(bin_span[10:0]), 255) ? 9'd256 : 9'(bin_span[10:0]) + 9'd1;
   assign sweep_points = random_mode ? random_count : points_in_sweep;
-  assign random_out_of_range = random_bin == 11'd0 || random_bin > 11'(1 << BIN_BITS);
+  assign random_out_of_range = random_bin == 11'd0 || at_least(32'(random_bin), (1 << BIN_BITS) + 1);
   assign wait_over = ((lane_done | ~lanes_enabled) == 2'b11) || timer == 32'd0;
 
   always_ff @(posedge clk_proc) begin
@@ -326,7 +328,7 @@ module sweep_unit #(
   logic [23:0] multiplier;
   logic [59:0] product;
   logic [36:0] partial;
-  logic [5:0]  step;
+  logic [5:0]  step, step_next;
   logic [31:0] remainder;
   logic [32:0] remainder_shifted;
   logic [31:0] divisor;
@@ -339,6 +341,7 @@ module sweep_unit #(
 
   // product bits leave at the bottom, so the adder is only as wide as the multiplicand
   assign partial = {1'b0, product[59:24]} + (multiplier[0] ? {2'b00, multiplicand} : 37'd0);
+  assign step_next = 6'(ripple_increment(32'(step)));
 
   // The dividend leaves the top of product[55:0] one bit per step, so the remainder is only as wide as
   // the divisor. Steps beyond the 56 bits shift in zeros, which doubles the dividend once per step. One
@@ -355,7 +358,7 @@ module sweep_unit #(
   logic [15:0]        amplitude;
   logic               decimated;
   logic [2:0]         write_index;
-  logic [6:0]         scan_index;
+  logic [6:0]         scan_index, scan_next;
   logic               found_low, found_high;
   logic [31:0]        low_offset, high_offset;
   logic [1:0]         limit_index;
@@ -365,6 +368,8 @@ module sweep_unit #(
   logic signed [15:0] upper_limit, lower_limit;
   logic signed [16:0] limit_step;
   logic               step_negative;
+
+  assign scan_next = 7'(ripple_increment(32'(scan_index)));
 
   // LANE DATA
 
@@ -434,7 +439,7 @@ module sweep_unit #(
   assign busy = state != IDLE || start_request;
   assign sweep_offset_addr = {point[7:0], entry_second};
   assign sweep_mask_addr = state == SCAN_ADDR ? {scan_index[5:0], 2'd0}
-                           : {limit_index[1] ? 6'(scan_index + 7'd1) : scan_index[5:0],
+                           : {limit_index[1] ? 6'(scan_next) : scan_index[5:0],
                               limit_index[0] ? 2'd2 : 2'd1};
 
   logic transfer_ok;
@@ -563,18 +568,18 @@ module sweep_unit #(
             found_high <= 1'b1;
             high_offset <= mask_word;
             limit_index <= '0;
-            scan_index <= scan_index - 7'd1;
+            scan_index <= 7'(ripple_difference(32'(scan_index), 1));
             if (found_low) state <= LIMIT_ADDR;
             else state <= LIMITS_READY;
           end else begin
             found_low <= 1'b1;
             low_offset <= mask_word;
-            if (scan_index + 7'd1 == breakpoints) begin
+            if (scan_next == breakpoints) begin
               limit_index <= '0;
               if (mask_word == frequency) state <= LIMIT_ADDR;
               else state <= LIMITS_READY;
             end else begin
-              scan_index <= scan_index + 7'd1;
+              scan_index <= scan_next;
               state <= SCAN_ADDR;
             end
           end
@@ -614,7 +619,7 @@ module sweep_unit #(
           end else begin
             product <= {partial, product[23:1]};
             multiplier <= multiplier >> 1;
-            step <= step + 6'd1;
+            step <= step_next;
             if (step == 6'd24) begin
               divisor <= high_offset - low_offset;
               dividing_bin <= 1'b0;
@@ -636,7 +641,7 @@ module sweep_unit #(
             quotient <= {quotient[32:0], quotient_bit};
             if (quotient[33]) quotient_overflow <= 1'b1;
             product <= product << 1;
-            step <= step + 6'd1;
+            step <= step_next;
             if (step == divide_last) state <= DIVIDE_ROUND;
           end
         end
@@ -696,7 +701,7 @@ module sweep_unit #(
         BIN_MULTIPLY: begin
           product <= {partial, product[23:1]};
           multiplier <= multiplier >> 1;
-          step <= step + 6'd1;
+          step <= step_next;
           if (step == 6'd23) state <= BIN_ROUND;
         end
 
@@ -715,7 +720,7 @@ module sweep_unit #(
           if (image_step == 4'd8) begin
             status[IMAGE] <= image_seen || image_near;
             last_bin[lane] <= bin[15:0];
-            if (bin == 24'd0 || bin > 24'(1 << BIN_BITS)) begin
+            if (bin == 24'd0 || at_least(32'(bin), (1 << BIN_BITS) + 1)) begin
               status[BIN_RANGE] <= 1'b1;
               state <= RECORD;
             end else if (status[TIMEOUT] || status[FRAMES]) begin

@@ -44,7 +44,7 @@ def simulator():
     assert iverilog and vvp, "Icarus Verilog (iverilog, vvp) is required"
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = BUILD / "tb_sweep.vvp"
-    sources = [RTL, ROOT / "rtl/spectral/lane_transfer.sv", HERE / "tb_sweep.sv"]
+    sources = [ROOT / "rtl/common/jta_pkg.sv", RTL, ROOT / "rtl/spectral/lane_transfer.sv", HERE / "tb_sweep.sv"]
     subprocess.run([iverilog, "-g2012", "-o", str(binary), "-s", "tb_sweep"] + [str(s) for s in sources],
                    check=True)
     return vvp, binary
