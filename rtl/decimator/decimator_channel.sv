@@ -135,10 +135,10 @@ module decimator_channel (
   always_comb begin
     done_saturated = 1'b0;
     done_tie = tie_scaled[15:0];
-    if (tie_scaled > 33'sd32767) begin
+    if (!tie_scaled[32] && tie_scaled[31:15] != '0) begin
       done_saturated = 1'b1;
       done_tie = 16'sh7FFF;
-    end else if (tie_scaled < -33'sd32768) begin
+    end else if (tie_scaled[32] && tie_scaled[31:15] != '1) begin
       done_saturated = 1'b1;
       done_tie = -16'sh8000;
     end
