@@ -154,21 +154,51 @@ def frame_bins(lane, side, frames):
     return x[frames], j[frames]
 
 
+def log_variance(x, j):
+    """Variance of ln G per bin for one channel from its X and J over K frames (rows). The variance of the
+    gain in nepers and of the phase in radians is (1 - coherence) / (2 (K - 1) coherence)."""
+    coherence = np.abs(np.sum(x * np.conj(j), axis=0)) ** 2 / (
+        np.sum(np.abs(x) ** 2, axis=0) * np.sum(np.abs(j) ** 2, axis=0))
+    coherence = np.clip(coherence, 1e-12, 1.0)
+    return (1 - coherence) / (2 * (x.shape[0] - 1) * coherence), coherence
+
+
 def transfer_sigma(lane, frames, bins):
-    """Expected standard error of ln H from the coherence of each channel with the stimulus over the
-    K kept frames. The variance of each channel's ln G is (1 - coherence) / (2 (K - 1) coherence), and the
-    noise of the two channels is independent."""
+    """Expected standard error of ln H over the kept frames. The noise of the two channels is taken
+    as independent, so their variances add."""
     variance = np.zeros(len(bins))
     coherences = []
     for side in range(2):
         x, j = frame_bins(lane, side, frames)
-        x, j = x[:, bins - 1], j[:, bins - 1]
-        coherence = np.abs(np.sum(x * np.conj(j), axis=0)) ** 2 / (
-            np.sum(np.abs(x) ** 2, axis=0) * np.sum(np.abs(j) ** 2, axis=0))
-        coherence = np.clip(coherence, 1e-12, 1.0)
-        variance += (1 - coherence) / (2 * (len(frames) - 1) * coherence)
+        part, coherence = log_variance(x[:, bins - 1], j[:, bins - 1])
+        variance += part
         coherences.append(coherence)
     return np.sqrt(variance), coherences
+
+
+def statistics_check(trials=4000, seed=5):
+    """Spread of ln H from simulated frames X = G J + N against the predicted sigma, for a sinusoidal
+    and a random reference. Returns (measured, predicted) per case."""
+    random = np.random.default_rng(seed)
+    figures = []
+    for frames, ratio, noisy_reference in ((16, 100.0, False), (256, 5.0, True), (32, 2.0, True)):
+        errors = np.zeros(trials)
+        variance = np.zeros(trials)
+        ratios = np.ones(trials, dtype=complex)
+        for side, gain in enumerate((1.0, 0.6 * np.exp(0.4j))):
+            shape = (frames, trials)
+            if noisy_reference:
+                j = (random.normal(size=shape) + 1j * random.normal(size=shape)) / np.sqrt(2)
+            else:
+                j = np.exp(2j * np.pi * random.random(shape))
+            noise = (random.normal(size=shape) + 1j * random.normal(size=shape)) * abs(gain) / np.sqrt(2 * ratio)
+            x = gain * j + noise
+            estimate = np.sum(x * np.conj(j), axis=0) / np.sum(np.abs(j) ** 2, axis=0) / gain
+            ratios = ratios * (estimate if side else 1 / estimate)
+            variance += log_variance(x, j)[0]
+        errors = np.log(np.abs(ratios))
+        figures.append((frames, ratio, noisy_reference, np.std(errors), np.sqrt(np.mean(variance))))
+    return figures
 
 
 def loop_period(lane):
@@ -294,6 +324,7 @@ def image_cases():
 def random_cases():
     return [Case("random 31.25 MHz", 31.25e6, mode=stimulus.MODE_RANDOM, frames=256),
             Case("random 40.000 MHz", 40e6, mode=stimulus.MODE_RANDOM, frames=256),
+            Case("random 40 MHz +300 ppm", 40e6 * (1 + UNLOCKED_PPM * 1e-6), mode=stimulus.MODE_RANDOM, frames=256),
             Case("random ideal retimer 40.000 MHz", 40e6, mode=stimulus.MODE_RANDOM, frames=16, ideal=True),
             Case("random ideal retimer 31.25 MHz", 31.25e6, mode=stimulus.MODE_RANDOM, frames=16, ideal=True)]
 
@@ -336,8 +367,9 @@ def describe(result):
     normal_phase = np.sqrt(np.mean((phase / phase_sigma) ** 2))
     statistics_miss = not case.ideal and not (0.8 < normal_gain < 1.25 and 0.8 < normal_phase < 1.25)
     text = (f"{case.name:32s} bins {len(gain)}  gain rms {np.sqrt(np.mean(gain ** 2)):.4f} dB "
-            f"worst {np.max(np.abs(gain)):.4f} dB  phase rms {np.sqrt(np.mean(phase ** 2)):.3f} deg "
-            f"worst {np.max(np.abs(phase)):.3f} deg  frames {result['frames']}\n"
+            f"mean {np.mean(gain):+.4f} dB worst {np.max(np.abs(gain)):.4f} dB  phase rms "
+            f"{np.sqrt(np.mean(phase ** 2)):.3f} deg mean {np.mean(phase):+.3f} deg worst {np.max(np.abs(phase)):.3f} deg"
+            f"  frames {result['frames']}\n"
             f"    expected from coherence: gain sigma rms {np.sqrt(np.mean(gain_sigma ** 2)):.4f} dB, "
             f"phase sigma rms {np.sqrt(np.mean(phase_sigma ** 2)):.3f} deg, error / sigma rms "
             f"{normal_gain:.2f} (gain) {normal_phase:.2f} (phase); bins over the limits {int(np.sum(over))}, "
@@ -384,6 +416,15 @@ def main():
            f"{scenario.Retimer().latency * 1e9:.1f} ns")
     report(f"sweep: {SWEEP_FRAMES} frames per full-range point, {DECIMATED_FRAMES} per decimated point (D = "
            f"{DECIMATION}); unlocked tones {UNLOCKED_PPM:+.0f} ppm")
+    report("")
+    report("statistical error, simulated frames against the predicted sigma of ln H")
+    for frames, ratio, noisy_reference, measured, predicted in statistics_check():
+        off = abs(measured / predicted - 1) > 0.05
+        text = (f"K {frames:3d}, signal to noise {ratio:5.1f}, {'random' if noisy_reference else 'sinusoidal'} "
+                f"reference: measured {measured:.4f}, predicted {predicted:.4f}" + ("  MISS" if off else ""))
+        report(text)
+        if off:
+            misses.append(text)
     groups = (("sweep", "sinusoidal sweep, offset table of the sequencer", sweep_cases),
               ("image", "DAC image folding", image_cases),
               ("random", "random mode", random_cases))
