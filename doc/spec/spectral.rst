@@ -292,10 +292,11 @@ rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both a
 accumulator of commit b508c8e and the framer before commit 3402515 it reached 111.2 MHz (static placer, seed
 1) and 119.1 MHz (heap placer, seed 2), limited by a path from the framer's start comparison to the reset of a
 counter. The framer now forms its arm test, its padding count and its counter enables without that comparison
-in series, with outputs proved unchanged. With the accumulator of commit 7389be4 and the framer of commit
-3732eb3 the design reaches 128.0 MHz and 131.1 MHz with the heap placer at seeds 1 and 2, limited by the
-framer's own padding and sample counts. The static placer does not finish this design (RAM overlap 25%), so
-only the heap placer was used for it.
+in series, with outputs proved unchanged. With the accumulator of commit 161f2d7 and the framer of commit
+228b149 the design reaches 132.3 MHz and 131.6 MHz with the heap placer at seeds 1 and 2, limited by the
+arm reset of the framer's sample count (5.5 to 5.7 ns of the path is routing). The static placer did not
+finish the wrapper at commit 3402515 (RAM overlap 25%), so the later netlists were placed with the heap
+placer only.
 
 Verification
 ------------

@@ -24,17 +24,19 @@ unchanged, so the model is unchanged.
 
 Framer. An armed or aborting channel never becomes ready in the cycle of its record, so the arm test is now
 formed without the start comparison. A start collision pads exactly N samples, so the padding count is formed
-without the comparison too, which then only selects between two sums. The enables of the status counters
-repeat the pair decision with the comparison in the last gate. The outputs are unchanged: yosys proves the new
-framer equal to the one of commit 95bbb83 (equiv_make, equiv_simple -seq 2, equiv_induct, equiv_status
--assert, 660 equivalences), and the proof fails on a framer with the ready test of one state removed.
-The framer alone is now limited by its own padding count, and the wrapper by the padding count (heap seed 1)
-and by the arm reset of the sample count (heap seed 2):
+without the comparison too, which then only selects between two sums. Each sum is one carry chain,
+pad_left + (pad - 1) + !emit_pad, where N - 1 - count is the inverted low bits of count. The enables of the
+status counters repeat the pair decision with the comparison in the last gate. The outputs are unchanged:
+yosys proves the framer of each step equal to the one of commit 95bbb83 (equiv_make, equiv_simple -seq 2,
+equiv_induct, equiv_status -assert, 660 equivalences at the last step), and the proof fails on a framer with
+the ready test of one state removed. Both the framer alone and the wrapper are now limited by the arm reset
+of the sample count, mostly routing:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source framer.pad_left_TRELLIS_FF_Q_12.Q        wrapper, heap seed 1
-Info: 2.73 ns logic, 5.09 ns routing
-Info: Max frequency for clock 'clk_proc': 128.01 MHz (PASS at 107.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source framer.count_TRELLIS_FF_Q_7.Q           wrapper, heap seed 2
+Info:                          Sink framer.count_TRELLIS_FF_Q_3.LSR
+Info: 2.12 ns logic, 5.48 ns routing
+Info: Max frequency for clock 'clk_proc': 131.61 MHz (PASS at 107.00 MHz)
 ```
 
 | Design | Figure | Before | After |
@@ -48,11 +50,11 @@ Info: Max frequency for clock 'clk_proc': 128.01 MHz (PASS at 107.00 MHz)
 | cross_accumulator | Fmax static seed 3 | placer did not finish | 149.63 MHz |
 | cross_accumulator | Fmax heap seed 1 | not run | 159.01 MHz |
 | cross_accumulator | Fmax heap seed 2 | 169.46 MHz | 147.45 MHz (7389be4: 158.86 MHz) |
-| lane_framer | LUT4, CCU2C, LUT4 + 2 CCU2C | 550, 196, 942 | 514, 210, 934 |
-| lane_framer | Fmax static seed 1 | 125.6 MHz | 133.69 MHz |
+| lane_framer | LUT4, CCU2C, LUT4 + 2 CCU2C | 550, 196, 942 | 487, 170, 827 |
+| lane_framer | Fmax static seed 1 | 125.6 MHz | 147.73 MHz |
 | framer and two accumulators | Fmax static seed 1 | 111.19 MHz | placer did not finish (first framer step) |
-| framer and two accumulators | Fmax heap seed 1 | not run | 128.01 MHz |
-| framer and two accumulators | Fmax heap seed 2 | 119.05 MHz | 131.13 MHz |
+| framer and two accumulators | Fmax heap seed 1 | not run | 132.28 MHz |
+| framer and two accumulators | Fmax heap seed 2 | 119.05 MHz | 131.61 MHz |
 
 Commands: `flow/ooc.sh recovery_loop OUT 107 rtl/common/jta_pkg.sv rtl/channel/recovery_loop.sv` (the loop's
 before figures were taken at 140 MHz), then nextpnr-ecp5 with `--seed 2` and `--seed 3` on its netlist;
@@ -61,7 +63,7 @@ before figures were taken at 140 MHz), then nextpnr-ecp5 with `--seed 2` and `--
 with the accumulator and framer sources and a wrapper module that connects the framer's keep decisions to
 two accumulators (the one used for the planner record), placed with `--placer heap` where the static placer
 stalls. The after figures are from commits b7d04ac (loop), 161f2d7 (accumulator, except where 7389be4 is
-named) and 3732eb3 (framer). The wrapper runs used the accumulator of commit 7389be4.
+named) and 228b149 (framer). The wrapper runs used that framer and the accumulator of commit 161f2d7.
 
 What failed or went unchecked:
 
@@ -77,8 +79,8 @@ What failed or went unchecked:
   the heap placer only.
 - The unit tests of the framer and the lane ran on an export of commit 95bbb83 with the new framer, because
   the FFT sources in the working tree did not elaborate at the time. On an export of commit 95bbb83 with the
-  loop, accumulator and framer of commit 3732eb3, `python3 -m pytest tests/test_top.py` passed all 19
-  top-level cases. On an export of commit 6fbd8ab, which also carries later changes to the lane monitor, the
+  loop, accumulator and framer as of commit 228b149, `python3 -m pytest tests/test_top.py` passed all 19
+  top-level cases (also with the framer of commit 3732eb3 and the accumulator of commit 7389be4). On an export of commit 6fbd8ab, which also carries later changes to the lane monitor, the
   FFT and the sweep, 17 of the 19 failed, the first keep decision of each lane reading flagged where the model
   keeps it. That was not traced further.
 - No full-device place and route was run with these changes.
