@@ -69,7 +69,7 @@ What failed or went unchecked:
 
 - The loop stays 14 LUT and the accumulator 7 LUT over their shares. The loop's two variable shifters take
   371 LUT4 and the accumulator's three shifters 427 LUT4, measured by synthesizing with fixed shifts.
-- The accumulator keeps 6 multipliers against 5 in the plan. A three-product form of X·conj(J) was synthesized
+- The accumulator keeps 6 multipliers against 5 in the device budget. A three-product form of X·conj(J) was synthesized
   (5 multipliers, 1,717 LUT against 1,489 for the same pipeline with six) and not adopted, because the device
   is short of logic, not of multipliers. It was not simulated.
 - The static placer stalled at RAM overlap 25% on the wrapper with the first framer step (2,430 iterations at
@@ -80,7 +80,8 @@ What failed or went unchecked:
 - The unit tests of the framer and the lane ran on an export of commit 95bbb83 with the new framer, because
   the FFT sources in the working tree did not elaborate at the time. On an export of commit 95bbb83 with the
   loop, accumulator and framer as of commit 228b149, `python3 -m pytest tests/test_top.py` passed all 19
-  top-level cases (also with the framer of commit 3732eb3 and the accumulator of commit 7389be4). On an export of commit 6fbd8ab, which also carries later changes to the lane monitor, the
-  FFT and the sweep, 17 of the 19 failed, the first keep decision of each lane reading flagged where the model
-  keeps it. That was not traced further.
+  top-level cases, as it did with the framer of commit 3732eb3 and the accumulator of commit 7389be4. On an
+  export of commit 6fbd8ab, which also carries later changes to the lane monitor, the FFT and the sweep, 17
+  of the 19 failed, the first keep decision of each lane reading flagged where the model keeps it. That was
+  not traced further.
 - No full-device place and route was run with these changes.
