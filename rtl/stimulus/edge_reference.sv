@@ -1,5 +1,7 @@
 // Stimulus value at the ideal edge times of one channel, and the raw TIE word.
-module edge_reference (
+module edge_reference
+  import jta_pkg::at_least, jta_pkg::ripple_increment;
+(
   input  logic               clk_proc,
   input  logic               rst_proc,
 
@@ -98,7 +100,7 @@ module edge_reference (
         reach <= '0;
         primed <= 1'b1;
       end else if (primed && reach != 8'hFF) begin
-        reach <= reach + 8'd1;
+        reach <= 8'(ripple_increment(32'(reach)));
       end
     end
   end
@@ -269,7 +271,7 @@ module edge_reference (
     if (rst_proc) s4_valid <= 1'b0;
     else s4_valid <= s3_valid;
     history_word <= history_ram[phase[23:16]];
-    s4_usable <= lag[15:8] == '0 && lag[7:0] != '0 && lag[7:0] <= reach;
+    s4_usable <= lag[15:8] == '0 && lag[7:0] != '0 && at_least(32'(reach), 32'(lag[7:0]));
     s4_fraction <= phase[15:0];
     s4_phase <= phase[31:20];
     s4_mode <= s3_mode;

@@ -15,7 +15,7 @@ from jta import reference, stimulus  # noqa: E402
 RTL = ROOT / "rtl" / "stimulus"
 HERE = pathlib.Path(__file__).resolve().parent
 BUILD = pathlib.Path(tempfile.mkdtemp(prefix="stimulus-unit-"))
-SOURCES = [RTL / "quarter_sine_rom.sv", RTL / "stimulus_gen.sv", RTL / "edge_reference.sv"]
+SOURCES = [ROOT / "rtl" / "common" / "jta_pkg.sv", RTL / "quarter_sine_rom.sv", RTL / "stimulus_gen.sv", RTL / "edge_reference.sv"]
 
 
 def tool(name):
