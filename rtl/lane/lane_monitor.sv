@@ -112,7 +112,7 @@ module lane_monitor #(
 
   // A flag needs the magnitude strictly above the limit.
   always_comb begin
-    result_flag = magnitude > {9'd0, limit};
+    result_flag = magnitude[40:32] != '0 || magnitude[31:0] > limit;
     if (&difference[40:31] || ~|difference[40:31]) result_difference = difference[31:0];
     else result_difference = difference[40] ? 32'h8000_0000 : 32'h7FFF_FFFF;
   end

@@ -305,9 +305,9 @@ module lane_transfer #(
   assign power_valid = results_exist && paired && !operand_zero[2] && !operand_zero[3];
 
   function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
-    if (value > 21'sd32767)
+    if (!value[20] && value[19:15] != '0)
       saturate = 16'sh7FFF;
-    else if (value < -21'sd32768)
+    else if (value[20] && value[19:15] != '1)
       saturate = 16'sh8000;
     else
       saturate = 16'(value);
