@@ -230,7 +230,7 @@ class Crossings:
             return "held field", "qualified by " + qualifier, None, None
         launch = design.pll_phase(crossing["from"])
         capture = design.pll_phase(crossing["to"])
-        if launch and capture and launch[0] == capture[0] and crossing["depth"] == 0:
+        if launch and capture and launch[0] == capture[0]:
             return "same-PLL transfer", instance_of(cell) or cell, None, None
         if stage is not None:
             return None, instance_of(cell), None, "logic between %s and the first stage %s" % (source_cell, cell)

@@ -356,7 +356,34 @@ class Design:
         for name in (root, root.replace("$TRELLIS_IO_IN", "")):
             if name in self.periods:
                 return self.periods[name]
-        raise TimingError("no period for clock %s" % root)
+        derived = self.pll_period(root)
+        if derived is None:
+            raise TimingError("no period for clock %s" % root)
+        self.periods[root] = derived
+        return derived
+
+    def pll_period(self, root):
+        """Period of a PLL output from its input's period and the dividers, as nextpnr derives it."""
+        source = self.driver.get(self.root_bits.get(root))
+        if source is None or self.cells[source[0]]["type"] != "EHXPLLL":
+            return None
+        cell, port = source
+        params = self.cells[cell]["parameters"]
+
+        def number(name):
+            return int(params.get(name, "1"), 2)
+
+        feedback = {"INT_OP": "CLKOP", "INT_OS": "CLKOS", "INT_OS2": "CLKOS2", "INT_OS3": "CLKOS3"}.get(
+            params.get("FEEDBK_PATH", "CLKOP"), params.get("FEEDBK_PATH", "CLKOP"))
+        bit = self.net_of.get((cell, "CLKI"))
+        driver = self.driver.get(bit)
+        name = self.names.get(bit, "")
+        if driver and self.cells[driver[0]]["type"] == "TRELLIS_IO":
+            name = name.replace("$TRELLIS_IO_IN", "")
+        if name not in self.periods:
+            return None
+        vco = self.periods[name] * number("CLKI_DIV") / (number("CLKFB_DIV") * number(feedback + "_DIV"))
+        return vco * number(port + "_DIV")
 
     # ARRIVALS
     def propagate(self):

@@ -92,9 +92,20 @@ def hold_designs(tmp_path_factory):
     return [place_and_route(directory, "hold_top", plant, "--lpf %shold_top.lpf" % CASES) for plant in (0, 1)]
 
 
+@pytest.fixture(scope="module")
+def pll_designs(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("pll")
+    return [place_and_route(directory, "pll_top", plant, "--lpf %spll_top.lpf" % CASES) for plant in (0, 1)]
+
+
+def check(script, design, lpf=None):
+    routed, report = design
+    where = "--lpf %s%s" % (CASES, lpf) if lpf else "--out-of-context"
+    return run("python3 flow/%s %s --report %s %s" % (script, routed, report, where))
+
+
 def test_crossings_of_each_structure(crossing_designs):
-    routed, report = crossing_designs[0]
-    result = run("python3 flow/crossings.py %s --report %s --out-of-context" % (routed, report))
+    result = check("crossings.py", crossing_designs[0])
     assert result.returncode == 0, result.stdout + result.stderr
     for structure in ("gray pointer", "FIFO reset handshake", "FIFO storage read", "level synchronizer",
                       "toggle handshake", "reset synchronizer"):
@@ -103,8 +114,7 @@ def test_crossings_of_each_structure(crossing_designs):
 
 
 def test_crossings_fail_on_an_unsynchronized_net(crossing_designs):
-    routed, report = crossing_designs[1]
-    result = run("python3 flow/crossings.py %s --report %s --out-of-context" % (routed, report))
+    result = check("crossings.py", crossing_designs[1])
     assert result.returncode == 1, result.stdout + result.stderr
     failing = [line for line in result.stdout.splitlines() if "fail" in line and "failing" not in line]
     assert len(failing) == 1 and "leak" in failing[0] and "no recognised synchronizer" in failing[0], failing
@@ -117,20 +127,27 @@ def test_crossings_cannot_run_without_clock_periods(crossing_designs):
     assert "no period for clock" in result.stderr
 
 
-def hold(design):
-    routed, report = design
-    return run("python3 flow/hold.py %s --report %s --lpf %shold_top.lpf" % (routed, report, CASES))
+def test_same_pll_transfer_with_derived_periods(pll_designs):
+    result = check("crossings.py", pll_designs[0], "pll_top.lpf")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.count("same-PLL transfer") == 2
+
+
+def test_same_pll_transfer_fails_on_a_slow_hop(pll_designs):
+    result = check("crossings.py", pll_designs[1], "pll_top.lpf")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "negative setup slack" in result.stdout
 
 
 def test_hold_on_a_clean_design(hold_designs):
-    result = hold(hold_designs[0])
+    result = check("hold.py", hold_designs[0], "hold_top.lpf")
     assert result.returncode == 0, result.stdout + result.stderr
     assert ", 0 differ" in result.stdout
     assert "0 with negative hold slack" in result.stdout
 
 
 def test_hold_fails_on_a_clock_delayed_through_logic(hold_designs):
-    result = hold(hold_designs[1])
+    result = check("hold.py", hold_designs[1], "hold_top.lpf")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "1 with negative hold slack" in result.stdout
     slack = float(result.stdout.split("posedge")[1].split()[1])
@@ -144,8 +161,7 @@ def test_hold_cannot_run_on_a_missing_netlist(tmp_path):
 
 # I/O DELAYS
 def test_io_delays_per_pin_and_bus(hold_designs):
-    routed, report = hold_designs[0]
-    result = run("python3 flow/io_delays.py %s --report %s" % (routed, report))
+    result = check("io_delays.py", hold_designs[0], "hold_top.lpf")
     assert result.returncode == 0, result.stdout + result.stderr
     buses = {line.split()[0]: line.split() for line in result.stdout.split("\n\n")[1].splitlines()[1:]}
     assert buses["d"][1] == "in" and buses["d"][4] == "2"
@@ -154,8 +170,7 @@ def test_io_delays_per_pin_and_bus(hold_designs):
 
 
 def test_io_delays_need_pads(crossing_designs):
-    routed, report = crossing_designs[0]
-    result = run("python3 flow/io_delays.py %s --report %s --out-of-context" % (routed, report))
+    result = check("io_delays.py", crossing_designs[0])
     assert result.returncode == 2
     assert "no I/O path" in result.stderr
 

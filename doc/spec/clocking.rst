@@ -192,7 +192,11 @@ held in reset, which the capture testbench checks.
 The check was seen to fail on a planted net. ``tests/cases/signoff/crossing_top.sv`` holds one of each
 structure on two clocks, and with PLANT=1 a register on clk_b takes two bits of a clk_a counter through a LUT.
 ``tests/test_signoff.py`` places and routes both out of context. The clean design passes with 25 crossing paths
-in 21 rows, and the planted one fails on exactly that register. The host bridge of commit 0224834 alone, synthesized
+in 21 rows, and the planted one fails on exactly that register. A hop between two outputs of one PLL (``pll_top.sv``, the
+second output seven VCO periods late) passes with 7.49 ns of setup slack into a falling edge, and with PLANT=1,
+where eight LUTs lead into a rising edge, fails with -0.445 ns. The period of a PLL output is derived from the
+constraint of the PLL's input and its dividers, as nextpnr derives it, because nextpnr's report lists only the
+clocks that have paths of their own. The host bridge of commit 0224834 alone, synthesized
 and routed out of context (``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz and clk_proc at 80 MHz),
 passes with 891 crossing paths, and ``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
 
