@@ -3,7 +3,7 @@ PYTEST ?= python3 -m pytest
 WORKERS ?= $(shell nproc)
 PYTEST_FLAGS ?=
 
-.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist release clean
+.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist committed release clean
 
 # One pytest-xdist worker per core, a module to a worker (see tests/conftest.py).
 test:
@@ -34,8 +34,19 @@ model:
 model-accuracy:
 	PYTHONPATH=model python3 model/accuracy.py
 
-release:
-	$(MAKE) lint test model ooc pnr model-accuracy
+coverage:
+	python3 flow/line_coverage.py --jobs $(WORKERS)
+
+netlist:
+	$(PYTEST) -p no:cacheprovider -m release tests/test_netlist.py
+
+committed:
+	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }
+
+# Every result from the committed files, short checks first. -k carries on past a failed
+# step so that each result is made, and the release still fails at the end.
+release: committed
+	$(MAKE) -k lint test test-long coverage netlist model model-accuracy ooc pnr
 
 clean:
 	rm -rf build/synth build/pnr

@@ -32,6 +32,7 @@ def workers():
 
 def pytest_configure(config):
     config.addinivalue_line("markers", "long: full-length top-level case, run by the long target only")
+    config.addinivalue_line("markers", "release: run by the release target only (netlist simulation)")
 
 
 def group_of(item):
@@ -51,8 +52,8 @@ def rank(group):
 
 def pytest_collection_modifyitems(config, items):
     if not config.getoption("markexpr"):
-        kept = [item for item in items if item.get_closest_marker("long") is None]
-        dropped = [item for item in items if item.get_closest_marker("long") is not None]
+        kept = [item for item in items if not any(item.get_closest_marker(mark) for mark in ("long", "release"))]
+        dropped = [item for item in items if item not in kept]
         if dropped:
             config.hook.pytest_deselected(items=dropped)
             items[:] = kept
