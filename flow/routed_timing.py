@@ -363,27 +363,36 @@ class Design:
         return derived
 
     def pll_period(self, root):
-        """Period of a PLL output from its input's period and the dividers, as nextpnr derives it."""
+        """Period of a PLL or divider output from its input's period, as nextpnr derives it."""
         source = self.driver.get(self.root_bits.get(root))
-        if source is None or self.cells[source[0]]["type"] != "EHXPLLL":
+        if source is None or self.cells[source[0]]["type"] not in ("EHXPLLL", "CLKDIVF"):
             return None
         cell, port = source
         params = self.cells[cell]["parameters"]
+        reference = self.input_period(self.net_of.get((cell, "CLKI")))
+        if reference is None:
+            return None
+        if self.cells[cell]["type"] == "CLKDIVF":
+            return reference * float(params.get("DIV", "2.0"))
 
         def number(name):
             return int(params.get(name, "1"), 2)
 
-        feedback = {"INT_OP": "CLKOP", "INT_OS": "CLKOS", "INT_OS2": "CLKOS2", "INT_OS3": "CLKOS3"}.get(
-            params.get("FEEDBK_PATH", "CLKOP"), params.get("FEEDBK_PATH", "CLKOP"))
-        bit = self.net_of.get((cell, "CLKI"))
-        driver = self.driver.get(bit)
-        name = self.names.get(bit, "")
-        if driver and self.cells[driver[0]]["type"] == "TRELLIS_IO":
-            name = name.replace("$TRELLIS_IO_IN", "")
-        if name not in self.periods:
-            return None
-        vco = self.periods[name] * number("CLKI_DIV") / (number("CLKFB_DIV") * number(feedback + "_DIV"))
+        feedback = params.get("FEEDBK_PATH", "CLKOP").replace("INT_O", "CLKO")
+        vco = reference * number("CLKI_DIV") / (number("CLKFB_DIV") * number(feedback + "_DIV"))
         return vco * number(port + "_DIV")
+
+    def input_period(self, bit):
+        # back through the clock buffers to a net or pin with a constraint
+        for _ in range(8):
+            name = self.names.get(bit, "").replace("$TRELLIS_IO_IN", "")
+            if name in self.periods:
+                return self.periods[name]
+            source = self.driver.get(bit)
+            if source is None or self.cells[source[0]]["type"] not in CLOCK_BUFFERS:
+                return None
+            bit = self.net_of.get((source[0], CLOCK_BUFFERS[self.cells[source[0]]["type"]][0]))
+        return None
 
     # ARRIVALS
     def propagate(self):
