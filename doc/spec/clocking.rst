@@ -201,8 +201,8 @@ and routed out of context (``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz
 passes with 891 crossing paths, and ``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
 
 No routed full design exists at commit 0224834, so the full list has only been drawn from its packed netlist
-(``flow/crossings.py PACKED.json --nominal`` with the periods of the clock table, every arc at 0.1 to 0.2 ns,
-which lists the structures and never passes). That run finds 1,997 crossing paths in the structures of the
+(``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which
+lists the structures and never passes). That run finds 1,997 crossing paths in the structures of the
 table above and one failure, which is a real one: ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and enters the
 ``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can be taken
 as a status change. The routed delays and bounds of the list are for the closing run.
