@@ -189,23 +189,23 @@ low, and the receiving register acts on it at the earliest one cycle after the s
 level, so it has two receiving periods. The static controls change only while the ADC domain behind them is
 held in reset, which the capture testbench checks.
 
-The check was seen to fail on a planted net. ``tests/cases/signoff/crossing_top.sv`` holds one of each
-structure on two clocks, and with PLANT=1 a register on clk_b takes two bits of a clk_a counter through a LUT.
-``tests/test_signoff.py`` places and routes both out of context. The clean design passes with 25 crossing paths
-in 21 rows, and the planted one fails on exactly that register. A hop between two outputs of one PLL (``pll_top.sv``, the
-second output seven VCO periods late) passes with 7.49 ns of setup slack into a falling edge, and with PLANT=1,
+The check was seen to fail on a planted net. ``tests/cases/signoff/crossing_top.sv`` holds one of each structure on
+two clocks, and with PLANT=1 a register on clk_b takes two bits of a clk_a counter through a LUT.
+``tests/test_signoff.py`` places and routes both out of context. The clean design passes with 25 crossing paths in
+21 rows, and the planted one fails on exactly that register. A hop between two outputs of one PLL (``pll_top.sv``,
+the second output seven VCO periods late) passes with 7.49 ns of setup slack into a falling edge, and with PLANT=1,
 where eight LUTs lead into a rising edge, fails with -0.445 ns. The period of a PLL output is derived from the
 constraint of the PLL's input and its dividers, as nextpnr derives it, because nextpnr's report lists only the
-clocks that have paths of their own. The host bridge of commit 0224834 alone, synthesized
-and routed out of context (``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz and clk_proc at 80 MHz),
-passes with 891 crossing paths, and ``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
+clocks that have paths of their own. The host bridge of commit 0224834 alone, synthesized and routed out of context
+(``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz and clk_proc at 80 MHz), passes with 891 crossing paths, and
+``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
 
 No routed full design exists at commit 0224834, so the full list has only been drawn from its packed netlist
-(``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which
-lists the structures and never passes). That run finds 1,997 crossing paths in the structures of the
-table above and one failure, which is a real one: ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and enters the
-``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can be taken
-as a status change. The routed delays and bounds of the list are for the closing run.
+(``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which lists the
+structures and never passes). That run finds 1,997 crossing paths in the structures of the table above and one
+failure, which is a real one: ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and enters
+the ``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can be taken as
+a status change. The routed delays and bounds of the list are for the closing run.
 
 Hold
 ~~~~

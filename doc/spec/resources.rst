@@ -194,9 +194,10 @@ MULT18X18D      81        80     1
 LUT sites       68,769    66,383 2,386
 =============== ========= ====== ==========
 
-nextpnr packs the flat netlist into 71,779 TRELLIS_COMB (86 % of 83,640) and 57,926 TRELLIS_FF, because the I/O registers go into the I/O cells. The 5,396
-logic cells above the flat LUT sites are 2,679 CCU2C that the packer adds to bring carry inputs into chains and
-carry outputs out of them (5,358 cells), 36 tristate inverters of the bridge pins and 2 constant drivers.
+nextpnr packs the flat netlist into 71,779 TRELLIS_COMB (86 % of 83,640) and 57,926 TRELLIS_FF, fewer than the
+58,108 flip-flops because the I/O registers go into the I/O cells. The 5,396 logic cells above the flat LUT
+sites are 2,679 CCU2C that the packer adds to bring carry inputs into chains and carry outputs out of them
+(5,358 cells), 36 tristate inverters of the bridge pins and 2 constant drivers.
 
 Cells that the placement picture does not assign
 ------------------------------------------------
