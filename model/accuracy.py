@@ -176,28 +176,58 @@ def transfer_sigma(lane, frames, bins):
     return np.sqrt(variance), coherences
 
 
+def residual_terms(x, j):
+    """Share of every frame in the relative error of G for one channel, from the residual of the fit."""
+    power = np.sum(np.abs(j) ** 2, axis=0)
+    estimate = np.sum(x * np.conj(j), axis=0) / power
+    return (x - estimate * j) * np.conj(j) / (estimate * power)
+
+
+def shared_sigma(terms_in, terms_out):
+    """Standard error of ln H (gain in nepers, phase in radians) from the frame terms of both channels.
+    Noise that the two channels share cancels or adds here, as it does in H."""
+    difference = terms_out - terms_in
+    scale = difference.shape[0] / (difference.shape[0] - 1)
+    return (np.sqrt(scale * np.sum(difference.real ** 2, axis=0)),
+            np.sqrt(scale * np.sum(difference.imag ** 2, axis=0)))
+
+
+def residual_sigma(lane, frames, bins):
+    terms = []
+    for side in range(2):
+        x, j = frame_bins(lane, side, frames)
+        terms.append(residual_terms(x[:, bins - 1], j[:, bins - 1]))
+    return shared_sigma(*terms)
+
+
 def statistics_check(trials=4000, seed=5):
-    """Spread of ln H from simulated frames X = G J + N against the predicted sigma, for a sinusoidal
-    and a random reference. Returns (measured, predicted) per case."""
+    """Spread of ln|H| from simulated frames X = G J + N against the sigma predicted from the coherence
+    and from the residuals. The last case gives both channels the same noise, which the coherence
+    cannot see. Returns (frames, signal to noise, reference, shared, measured, coherence, residual)."""
     random = np.random.default_rng(seed)
     figures = []
-    for frames, ratio, noisy_reference in ((16, 100.0, False), (256, 5.0, True), (32, 2.0, True)):
-        errors = np.zeros(trials)
+    for frames, ratio, noisy_reference, shared in ((16, 100.0, False, False), (256, 5.0, True, False),
+                                                   (32, 2.0, True, False), (256, 5.0, True, True)):
+        shape = (frames, trials)
         variance = np.zeros(trials)
         ratios = np.ones(trials, dtype=complex)
+        terms = []
+        common = random.normal(size=shape) + 1j * random.normal(size=shape)
+        if noisy_reference:
+            j = (random.normal(size=shape) + 1j * random.normal(size=shape)) / np.sqrt(2)
         for side, gain in enumerate((1.0, 0.6 * np.exp(0.4j))):
-            shape = (frames, trials)
-            if noisy_reference:
-                j = (random.normal(size=shape) + 1j * random.normal(size=shape)) / np.sqrt(2)
-            else:
+            if not noisy_reference:
                 j = np.exp(2j * np.pi * random.random(shape))
-            noise = (random.normal(size=shape) + 1j * random.normal(size=shape)) * abs(gain) / np.sqrt(2 * ratio)
+            own = random.normal(size=shape) + 1j * random.normal(size=shape)
+            noise = (common if shared else own) * abs(gain) / np.sqrt(2 * ratio)
             x = gain * j + noise
             estimate = np.sum(x * np.conj(j), axis=0) / np.sum(np.abs(j) ** 2, axis=0) / gain
             ratios = ratios * (estimate if side else 1 / estimate)
             variance += log_variance(x, j)[0]
-        errors = np.log(np.abs(ratios))
-        figures.append((frames, ratio, noisy_reference, np.std(errors), np.sqrt(np.mean(variance))))
+            terms.append(residual_terms(x, j))
+        residual = shared_sigma(*terms)[0]
+        figures.append((frames, ratio, noisy_reference, shared, np.std(np.log(np.abs(ratios))),
+                        np.sqrt(np.mean(variance)), np.sqrt(np.mean(residual ** 2))))
     return figures
 
 
@@ -242,9 +272,11 @@ def run_case(case):
     ratio = np.atleast_1d(measured / expected)
     result["gain_db"] = 20 * np.log10(np.abs(ratio))
     result["phase_deg"] = np.degrees(np.angle(ratio))
-    sigma, coherences = transfer_sigma(lane, kept_frames(lane, frames_wanted), result["bins"])
+    frames_used = kept_frames(lane, frames_wanted)
+    sigma, coherences = transfer_sigma(lane, frames_used, result["bins"])
     result["sigma"] = sigma
     result["coherence"] = coherences
+    result["residual_sigma"] = residual_sigma(lane, frames_used, result["bins"])
     return result
 
 
@@ -325,6 +357,10 @@ def random_cases():
     return [Case("random 31.25 MHz", 31.25e6, mode=stimulus.MODE_RANDOM, frames=256),
             Case("random 40.000 MHz", 40e6, mode=stimulus.MODE_RANDOM, frames=256),
             Case("random 40 MHz +300 ppm", 40e6 * (1 + UNLOCKED_PPM * 1e-6), mode=stimulus.MODE_RANDOM, frames=256),
+            Case("random 40 MHz +300 ppm, seed 2", 40e6 * (1 + UNLOCKED_PPM * 1e-6), mode=stimulus.MODE_RANDOM,
+                 frames=256, seed=2),
+            Case("random 40 MHz +300 ppm, 1024 frames", 40e6 * (1 + UNLOCKED_PPM * 1e-6), mode=stimulus.MODE_RANDOM,
+                 frames=1024),
             Case("random ideal retimer 40.000 MHz", 40e6, mode=stimulus.MODE_RANDOM, frames=16, ideal=True),
             Case("random ideal retimer 31.25 MHz", 31.25e6, mode=stimulus.MODE_RANDOM, frames=16, ideal=True)]
 
@@ -358,22 +394,28 @@ def describe(result):
         if result.get("image"):
             text += "  image"
         return text + ("  MISS" if over[0] else ""), bool(over[0])
-    sigma = np.maximum(sigma, 1e-9)
-    gain_sigma = 20 / math.log(10) * sigma
-    phase_sigma = np.degrees(sigma)
-    expected = np.mean(1 - (1 - _two_sided(GAIN_LIMIT_DB / gain_sigma)) * (1 - _two_sided(
-        PHASE_LIMIT_DEGREES / phase_sigma)))
-    normal_gain = np.sqrt(np.mean((gain / gain_sigma) ** 2))
-    normal_phase = np.sqrt(np.mean((phase / phase_sigma) ** 2))
-    statistics_miss = not case.ideal and not (0.8 < normal_gain < 1.25 and 0.8 < normal_phase < 1.25)
+    def ratios(gain_sigma, phase_sigma):
+        gain_sigma = np.maximum(gain_sigma, 1e-9)
+        phase_sigma = np.maximum(phase_sigma, 1e-9)
+        expected = np.mean(1 - (1 - _two_sided(GAIN_LIMIT_DB / gain_sigma)) * (1 - _two_sided(
+            PHASE_LIMIT_DEGREES / phase_sigma)))
+        return (np.sqrt(np.mean(gain_sigma ** 2)), np.sqrt(np.mean(phase_sigma ** 2)),
+                np.sqrt(np.mean((gain / gain_sigma) ** 2)), np.sqrt(np.mean((phase / phase_sigma) ** 2)),
+                expected * len(gain))
+
+    decibels = 20 / math.log(10)
+    coherence = ratios(decibels * sigma, np.degrees(sigma))
+    residual = ratios(decibels * result["residual_sigma"][0], np.degrees(result["residual_sigma"][1]))
+    statistics_miss = not case.ideal and not (0.8 < residual[2] < 1.25 and 0.8 < residual[3] < 1.25)
     text = (f"{case.name:32s} bins {len(gain)}  gain rms {np.sqrt(np.mean(gain ** 2)):.4f} dB "
             f"mean {np.mean(gain):+.4f} dB worst {np.max(np.abs(gain)):.4f} dB  phase rms "
             f"{np.sqrt(np.mean(phase ** 2)):.3f} deg mean {np.mean(phase):+.3f} deg worst {np.max(np.abs(phase)):.3f} deg"
-            f"  frames {result['frames']}\n"
-            f"    expected from coherence: gain sigma rms {np.sqrt(np.mean(gain_sigma ** 2)):.4f} dB, "
-            f"phase sigma rms {np.sqrt(np.mean(phase_sigma ** 2)):.3f} deg, error / sigma rms "
-            f"{normal_gain:.2f} (gain) {normal_phase:.2f} (phase); bins over the limits {int(np.sum(over))}, "
-            f"expected {expected * len(gain):.0f}")
+            f"  frames {result['frames']}, bins over the limits {int(np.sum(over))}")
+    for label, (gain_sigma, phase_sigma, normal_gain, normal_phase, expected) in (
+            ("coherence, channels independent", coherence), ("residuals of both channels", residual)):
+        text += (f"\n    sigma from the {label}: gain rms {gain_sigma:.4f} dB, phase rms {phase_sigma:.3f} deg, "
+                 f"error / sigma rms {normal_gain:.2f} (gain) {normal_phase:.2f} (phase), "
+                 f"bins over the limits expected {expected:.0f}")
     if statistics_miss:
         text += "  MISS (error does not follow the statistics)"
     elif np.any(over):
@@ -417,11 +459,12 @@ def main():
     report(f"sweep: {SWEEP_FRAMES} frames per full-range point, {DECIMATED_FRAMES} per decimated point (D = "
            f"{DECIMATION}); unlocked tones {UNLOCKED_PPM:+.0f} ppm")
     report("")
-    report("statistical error, simulated frames against the predicted sigma of ln H")
-    for frames, ratio, noisy_reference, measured, predicted in statistics_check():
-        off = abs(measured / predicted - 1) > 0.05
+    report("statistical error of ln|H|, simulated frames against the predicted sigma")
+    for frames, ratio, noisy_reference, shared, measured, coherence, residual in statistics_check():
+        off = abs(residual / measured - 1) > 0.05 or (not shared and abs(coherence / measured - 1) > 0.05)
         text = (f"K {frames:3d}, signal to noise {ratio:5.1f}, {'random' if noisy_reference else 'sinusoidal'} "
-                f"reference: measured {measured:.4f}, predicted {predicted:.4f}" + ("  MISS" if off else ""))
+                f"reference, {'shared' if shared else 'own'} noise: measured {measured:.4f}, from the coherence "
+                f"{coherence:.4f}, from the residuals {residual:.4f}" + ("  MISS" if off else ""))
         report(text)
         if off:
             misses.append(text)
