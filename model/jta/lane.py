@@ -1,5 +1,7 @@
 import numpy as np
 
+from jta.fft import TIE_BITS
+
 # RECORD SOURCES
 CHANNEL_A = 0
 CHANNEL_B = 1
@@ -19,6 +21,12 @@ def _signed16(value):
 
 def at_or_after(time, start):
     return ((time - start) & 0xFFFF) < 0x8000
+
+
+def outside_range(tie):
+    """Whether the FFT engine clips this raw TIE word."""
+    bound = 1 << (TIE_BITS - 1)
+    return not -bound <= _signed16(int(tie)) < bound
 
 
 def _signed40(value):
@@ -126,9 +134,10 @@ class LaneFramer:
         self.monitor_late = []
         self.keeps = {"keep_tag": [], "keep": [], "acc_restart": []}
         self.pairs = []
-        self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0)
+        self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0, out_of_range=0)
         self.collisions = 0
-        state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0)
+        state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0,
+                     outside=False)
 
         def decide(keep, reason, difference=None):
             self.keeps["keep_tag"].append(state["tag_armed"] & 0xFF)
@@ -197,6 +206,7 @@ class LaneFramer:
                         self.collisions += 1
                         abort(channel, now)
                     elif at_or_after(time, state["start"]):
+                        state["outside"] |= outside_range(z_tie[item])
                         channel.emit(1, int(z_tie[item]), int(z_ref[item]))
                         channel.first = item
                         channel.count = 1
@@ -207,6 +217,7 @@ class LaneFramer:
                     if not ok:
                         abort(channel, now)
                     else:
+                        state["outside"] |= outside_range(z_tie[item])
                         channel.emit(0, int(z_tie[item]), int(z_ref[item]))
                         channel.count += 1
                         channel.last_time = int(ideal_time[item])
@@ -235,8 +246,12 @@ class LaneFramer:
                         else:
                             spans.append(_signed40(stream.ideal[found[1]] - stream.ideal[found[0]]))
                 difference = spans[1] - spans[0]
-                flagged = abs(difference) > self.monitor_limit
-                decide(0 if flagged else 1, "flagged" if flagged else "kept", difference)
+                if abs(difference) > self.monitor_limit:
+                    decide(0, "flagged", difference)
+                elif state["outside"]:
+                    decide(0, "out_of_range", difference)
+                else:
+                    decide(1, "kept", difference)
 
             # ARM
             if self.enable and state["decided"] and a.state == READY and b.state == READY:
@@ -251,6 +266,7 @@ class LaneFramer:
                 state["tag"] += 1
                 state["decided"] = False
                 state["aborted"] = False
+                state["outside"] = False
                 self.counters["armed"] += 1
                 for channel in channels:
                     channel.state = ARMED

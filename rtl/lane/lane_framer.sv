@@ -48,6 +48,7 @@ module lane_framer #(
   localparam int PAD_WIDTH = FFT_LOG2N + 2;
   localparam logic [COUNT_WIDTH-1:0] LAST = COUNT_WIDTH'(SIZE - 1);
   localparam int GAP_ABORT_MINIMUM = 4 * SIZE + 256;
+  localparam int TIE_BITS = 11;                   // TIE range of the FFT engine, +-1024 LSB
 
   // The start comparison is modular on 16 bits, so the gap after an abort must stay below 2^15.
   if (GAP_ABORT_MINIMUM >= 1 << 15) begin : check_size
@@ -298,6 +299,34 @@ module lane_framer #(
 
   assign monitor_start = start;
 
+  // RANGE OF THE TRANSFORM
+  // A pair with a TIE word that the engine would clip is dropped at its decision. The hit of a taken record is
+  // registered and gathered in the cycle after, which keeps it off the start comparison. The last record of a
+  // frame is checked directly, because the decision can fall in the cycle that takes it.
+  logic [1:0] outside;
+  logic       range_hit, range_seen, range_pair;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic beyond_range(input logic [15:0] word);
+    return word[15:TIE_BITS-1] != {(17 - TIE_BITS){word[15]}};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) outside[c] = beyond_range(z_tie[c]);
+    range_pair = range_seen || range_hit || |(finishing & outside);
+  end
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      range_hit <= 1'b0;
+      range_seen <= 1'b0;
+    end else begin
+      range_hit <= |(take & outside);
+      range_seen <= !arm_delayed && (range_seen || range_hit);
+    end
+  end
+
   // KEEP OUTPUT
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -308,7 +337,7 @@ module lane_framer #(
     end else begin
       keep_valid <= decide;
       keep_tag <= pair_tag;
-      keep <= decide_keep;
+      keep <= decide_keep && !range_pair;
       acc_restart <= decide && restart_pending;
     end
   end
@@ -383,7 +412,7 @@ module lane_framer #(
   // STATUS
   // The counter enables repeat the pair decision with the start comparison in the last gate, which keeps it
   // off the 32 enables of each counter.
-  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted;
+  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted, pairs_out_of_range;
   logic        collision_seen, count_lost, count_finished, abort_plain, collision_armed;
 
   always_comb begin
@@ -406,13 +435,15 @@ module lane_framer #(
       pairs_lost <= '0;
       pairs_flagged <= '0;
       pairs_restarted <= '0;
+      pairs_out_of_range <= '0;
       collision_seen <= 1'b0;
     end else begin
       if (arm) pairs_armed <= pairs_armed + 1'b1;
       if (count_lost) pairs_lost <= pairs_lost + 1'b1;
       if (decide && decide_reason == 2'd2) pairs_restarted <= pairs_restarted + 1'b1;
-      if (count_finished && !monitor_flag) pairs_kept <= pairs_kept + 1'b1;
+      if (count_finished && !monitor_flag && !range_pair) pairs_kept <= pairs_kept + 1'b1;
       if (count_finished && monitor_flag) pairs_flagged <= pairs_flagged + 1'b1;
+      if (count_finished && !monitor_flag && range_pair) pairs_out_of_range <= pairs_out_of_range + 1'b1;
       if (|collision) collision_seen <= 1'b1;
     end
   end
@@ -425,6 +456,7 @@ module lane_framer #(
         6'h01: reg_rdata <= {16'd0, gap};
         6'h02: reg_rdata <= {16'd0, gap_abort};
         6'h03: reg_rdata <= monitor_limit;
+        6'h07: reg_rdata <= pairs_out_of_range;
         6'h08: reg_rdata <= {16'd0, tag, 1'b0, collision_seen, restart_pending, !decided, state[1], state[0]};
         6'h09: reg_rdata <= pairs_armed;
         6'h0A: reg_rdata <= pairs_kept;

@@ -173,7 +173,7 @@ module tb_lane;
     repeat (2000) @(posedge clk_proc);
 
     // STATUS
-    for (int address = 8; address < 16; address++) read_register(6'(address));
+    for (int address = 7; address < 16; address++) read_register(6'(address));
     $fclose(output_file);
     $display("DONE");
     $finish;

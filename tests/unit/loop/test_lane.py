@@ -17,6 +17,7 @@ GAP = 128
 GAP_ABORT = 4 * SIZE + 256
 LIMIT = 24000
 LEAD = 10                       # loop records reach the monitor this many cycles before the framer
+TIE_BOUND = 1024                # raw TIE words from -TIE_BOUND to TIE_BOUND - 1 pass the FFT unclipped
 
 
 def tool(name):
@@ -31,9 +32,10 @@ def image():
     target = BUILD / "tb_lane.vvp"
     engine = sorted((ROOT / "rtl" / "fft").glob("*.sv"))
     assert engine, "no FFT engine sources"
+    framer = os.environ.get("JTA_FRAMER_RTL", ROOT / "rtl" / "lane" / "lane_framer.sv")
     monitor = os.environ.get("JTA_MONITOR_RTL", ROOT / "rtl" / "lane" / "lane_monitor.sv")
-    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"),
-                    str(ROOT / "rtl" / "lane" / "lane_framer.sv"), str(monitor)]
+    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"), str(framer),
+                    str(monitor)]
                    + [str(path) for path in engine], check=True)
     return target
 
@@ -50,7 +52,7 @@ def channel_records(count, period, delay, seed, first_cycle=10):
     stream = {
         "time": time,
         "cycle": cycle,
-        "z_tie": rng.integers(-32768, 32768, count),
+        "z_tie": rng.integers(-TIE_BOUND, TIE_BOUND, count),
         "z_ref": rng.integers(-32768, 32768, count),
         "z_ok": np.ones(count, dtype=np.int64),
         "ideal_time": np.round(time * 2 ** 24).astype(np.int64) & ((1 << 40) - 1),
@@ -142,6 +144,7 @@ def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=Fa
     counters = framer.counters
     assert [status[address] for address in range(9, 14)] == [counters[name] for name in
                                                              ("armed", "kept", "lost", "flagged", "restarted")]
+    assert status[7] == counters["out_of_range"]
     assert (status[8] >> 6) & 1 == (framer.collisions > 0)
 
     # Every whole frame, padded ones included, leaves the FFT engine, after the keep decision of its pair.
@@ -268,3 +271,52 @@ def test_monitor_decimated_unlock(image):
               merged["z_time"], merged["ideal_time"],
               monitor=[{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams])
     assert short.pairs[2]["reason"] == "kept"
+
+
+def first_records(streams, count):
+    """Record of each channel that starts each of the first count pairs."""
+    merged = lane.merge(streams)
+    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
+    framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
+               merged["z_time"], merged["ideal_time"])
+    return [[int(merged["record"][first]) for first in pair["first"]] for pair in framer.pairs[:count]]
+
+
+def test_tie_range(image):
+    # Words at the bound are kept, and a word one beyond it drops the pair, whether it is the first sample, a
+    # middle one or the last one of the channel that completes the pair. The pair after that last case must be
+    # kept. Words beyond the bound outside a frame are ignored, and an abort still decides a pair that also holds
+    # such a word.
+    streams = [channel_records(3200, 5.0, 0.0, 31), channel_records(3200, 5.0, 3.3, 32)]
+    first = first_records(streams, 8)
+    a, b = first[1]
+    streams[0]["z_tie"][[a, a + 5, a + SIZE - 1]] = [-TIE_BOUND, TIE_BOUND - 1, -TIE_BOUND]
+    streams[1]["z_tie"][[b, b + 9, b + SIZE - 1]] = [TIE_BOUND - 1, -TIE_BOUND, TIE_BOUND - 1]
+    streams[0]["z_tie"][a - 1] = 32767
+    streams[1]["z_tie"][b - 1] = -32768
+    streams[1]["z_tie"][first[2][1]] = TIE_BOUND
+    ends = [int(stream["cycle"][record + SIZE - 1]) for stream, record in zip(streams, first[3])]
+    last = int(ends[1] >= ends[0])
+    streams[last]["z_tie"][first[3][last] + SIZE - 1] = -TIE_BOUND - 1
+    streams[0]["z_tie"][first[5][0] + 100] = -32768
+    streams[0]["z_tie"][first[6][0] + 50] = TIE_BOUND + 77
+    streams[1]["z_ok"][first[6][1] + 120] = 0
+    framer, keeps = compare(image, "tie_range", streams)
+    reasons = [pair["reason"] for pair in framer.pairs[:8]]
+    print(f"pairs {reasons}")
+    assert reasons == ["kept", "kept", "out_of_range", "out_of_range", "kept", "out_of_range", "lost", "kept"]
+    assert framer.counters["out_of_range"] == 3
+
+
+def test_tie_range_flagged(image):
+    # A pair that the monitor flags is counted as flagged even when it also holds a word beyond the bound.
+    streams = [channel_records(2400, 5.0, 0.0, 3), channel_records(2400, 5.0, 1.7, 4)]
+    drift = (np.arange(2400) - 1200).clip(0) * int(1e-4 * 2 ** 24)
+    streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
+    streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
+    streams[0]["z_tie"][::40] = TIE_BOUND
+    framer, keeps = compare(image, "tie_range_flagged", streams)
+    reasons = [pair["reason"] for pair in framer.pairs]
+    print(f"pairs {reasons}")
+    assert "kept" not in reasons
+    assert framer.counters["flagged"] >= 2 and framer.counters["out_of_range"] >= 2
