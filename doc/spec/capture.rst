@@ -132,3 +132,14 @@ clk_proc reset at 23,500       1 sample               728 samples
 The figures are from the run without skew of ``python3 -m pytest -s tests/unit/capture``, with the monitor's
 CLOCK_STABLE parameter set to 256 cycles to shorten the run. The image uses 1,024. A copy of the aligner that
 leaves one data lane unslipped fails the slip-1 run with 2,513 mismatching words.
+
+Resources
+---------
+
+The delay loader compares each tap with the step through ``at_least`` of jta_pkg, and the sequencer tests the
+upper bits of its timer, so neither uses a carry chain. nextpnr-ecp5 adds a feed-in and a feed-out slice to
+every chain, which made each of the eleven 7-bit tap compares cost about ten logic cells. Packed alone
+(``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --out-of-context --pack-only``), adc_monitor goes from 371
+TRELLIS_COMB at commit 866f098 to 250 at 270bb78, and ``flow/ooc.sh`` with seed 1 routes it at 152.9 MHz
+against 107 MHz. adc_capture holds DELAYF cells, which nextpnr packs only at the top level, so it was not
+packed alone.

@@ -34,8 +34,34 @@ restore the exact result. The output is the full sum divided by 2^(16 - s), roun
 
 with e the last record of the group and s the TIE shift (0 to 3, register CONTROL). The reference always uses
 s = 0 and cannot overflow, because every tap is positive. The TIE word saturates to 16 bits when s > 0 and sets
-its sticky overflow flag. With s = 2 the LSB of the decimated TIE word is 2^-14 sample and the range is plus or
-minus 2 samples, which is far above the jitter of the decimated range.
+its sticky overflow flag. The LSB of the decimated TIE word is 2^-(12+s) sample.
+
+The FFT engine takes the TIE word only from -1024 to 1023 LSB, so the shift sets the largest TIE that a kept
+frame can carry, 1024 · 2^-(12+s) samples of 6.25 ns. The lane framer drops a pair with a word beyond that range
+and counts it in PAIRS_OUT_OF_RANGE.
+
+.. list-table:: TIE range of the transform against the shift, 160 Msps
+   :header-rows: 1
+
+   * - s
+     - LSB
+     - Range
+   * - 0
+     - 2^-12 sample
+     - plus or minus 1,563 ps
+   * - 1
+     - 2^-13 sample
+     - plus or minus 781 ps
+   * - 2
+     - 2^-14 sample
+     - plus or minus 391 ps
+   * - 3
+     - 2^-15 sample
+     - plus or minus 195 ps
+
+The stimulus applies up to 205 ps, so s = 3 must be used only with jitter well below full scale. Retimer
+peaking and noise add to the applied jitter, so near full scale many frames would be dropped. s = 2 holds
+full-scale jitter with a margin of a factor of 1.9.
 
 Structure
 ~~~~~~~~~
@@ -257,3 +283,8 @@ rtl/decimator/decimator_pair.sv`` (seed 1) places and routes one pair (two chann
 140.4 MHz. The same netlist routed with ``--seed 2`` and ``--seed 3`` reaches 139.7 and 132.0 MHz. It uses
 1,811 TRELLIS_COMB, 1,098 FF and 32 distributed RAM blocks (TRELLIS_RAMW), and no
 EBR or multiplier, which is 906 logic cells per channel. ``decimator_regs`` reaches 517 MHz with 79 cells.
+
+The TIE saturation tests the sign and bits 31 to 15 of the scaled word instead of comparing it with the two
+limits, which removes two 33-bit compare chains per channel together with the feed slices that nextpnr adds to
+each. Packed alone (``nextpnr-ecp5 --out-of-context --pack-only``), the pair goes from 1,811 TRELLIS_COMB at
+commit 866f098 to 1,718 at 270bb78, and ``flow/ooc.sh`` with seed 1 routes it at 153.6 MHz.

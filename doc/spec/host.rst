@@ -331,6 +331,29 @@ The whole host_bridge synthesizes (yosys synth_ecp5 -nowidelut, FFT_LOG2N = 12) 
 33 TRELLIS_DPR16X4 and 938 flip-flops, with no block RAM or multiplier. Before the SDRAM port, the tables and
 the hold it was 1,521 LUT4, 160 CCU2C, 33 TRELLIS_DPR16X4 and 826 flip-flops.
 
+Carry chains
+------------
+
+nextpnr-ecp5 puts a feed-in slice in front of every carry chain and a feed-out slice behind every connected
+carry out, so a counter or compare of a few bits on a chain costs four logic cells more than its CCU2C. The
+bridge therefore counts its short pointers, ages and pulses with ``ripple_increment`` and
+``ripple_difference`` of jta_pkg, and compares against constants with ``at_least``, all of which synthesis
+keeps as LUTs. The end of a spectrum span is added on the low FFT_LOG2N bits only, because a start or a count
+above BINS is refused by its own term and two values up to BINS fit in FFT_LOG2N bits.
+
+We count host_bridge alone with ``synth_ecp5 -nowidelut`` and ``stat``, and pack it with
+``nextpnr-ecp5 --out-of-context --pack-only`` (TRELLIS_COMB includes the feed cells):
+
+======= ===== ===== ============
+Commit  LUT4  CCU2C TRELLIS_COMB
+======= ===== ===== ============
+866f098 1,721 195   2,459
+270bb78 1,756 66    2,124
+======= ===== ===== ============
+
+At 270bb78, ``flow/ooc.sh`` with seed 1 gives host_usb 153.2 MHz (target 133 MHz, 834 LUT4, 47 CCU2C) and
+host_proc 241.8 MHz (target 107 MHz, 874 LUT4, 19 CCU2C).
+
 Open points
 -----------
 

@@ -546,6 +546,11 @@ The critical path of the generator is the y1 update (subtract, shift, add) into 
 That of the reference runs from ``pending`` through its zero test and its two adders into the flag ``lost``,
 at 8.05 ns.
 
+The reference counts ``reach`` with ``ripple_increment`` and tests ``lag[7:0] <= reach`` with ``at_least`` of
+jta_pkg. Both stay in LUTs, without a carry chain and the two feed slices that nextpnr adds to each chain.
+Packed alone (``nextpnr-ecp5 --out-of-context --pack-only``), edge_reference goes from 587 TRELLIS_COMB at
+commit 866f098 to 564 at 270bb78, and ``flow/ooc.sh`` with seed 1 routes it at 127.3 MHz.
+
 Reset
 -----
 

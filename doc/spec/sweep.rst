@@ -408,6 +408,13 @@ commit 265b3e2). The rest of the excess was there before. The budget line is an 
 image arithmetic, mask interpolation and result window besides the transfer. We have not moved any of it into
 multiplier blocks, although the unit uses 3 of its 6, and we list the excess as a missed budget.
 
+The register-window and bin-range compares, the scan index and the step count of the divider use
+``at_least``, ``ripple_increment`` and ``ripple_difference`` of jta_pkg, which keeps them off carry chains and
+the feed slices that nextpnr adds to each chain. The saturation of lane_transfer tests the sign and top bits.
+Packed alone (``nextpnr-ecp5 --out-of-context --pack-only``) at commit 270bb78, sweep_unit takes 2,769
+TRELLIS_COMB (2,818 at 866f098) and lane_transfer 2,050 (2,063), and ``flow/ooc.sh`` with seed 1 routes them
+at 128.3 and 119.5 MHz.
+
 Open items
 ----------
 
