@@ -89,7 +89,8 @@ def stimulus_offset(case):
 
 
 def record_for(case, frames):
-    spare = 2 if case.decimated else 4
+    # pairs lost to acquisition and to the framer's gaps grow with a long record
+    spare = (2 if case.decimated else 4) + frames // 64
     samples = int((frames + SETTLE_FRAMES + spare) * frame_edges(case) * scenario.SAMPLE_RATE / case.edge_rate)
     samples += 40000 if not case.decimated else 400000
     settings = {"mode": case.mode, "amplitude": case.amplitude, "seed": case.seed, "shape": case.shape}
