@@ -134,8 +134,9 @@ class LaneFramer:
         self.monitor_late = []
         self.keeps = {"keep_tag": [], "keep": [], "acc_restart": []}
         self.pairs = []
-        self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0, out_of_range=0)
+        self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0)
         self.collisions = 0
+        self.out_of_range = 0
         state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0,
                      outside=False)
 
@@ -145,7 +146,10 @@ class LaneFramer:
             self.keeps["acc_restart"].append(1 if state["restart_pending"] else 0)
             state["restart_pending"] = False
             state["decided"] = True
-            self.counters[reason] += 1
+            # a pair dropped for its TIE range counts as lost, and the sticky bit tells the two apart
+            if reason == "out_of_range":
+                self.out_of_range += 1
+            self.counters["lost" if reason == "out_of_range" else reason] += 1
             self.pairs.append(dict(tag=state["tag_armed"] & 0xFF, start=state["start"], arm_cycle=state["arm_cycle"],
                                    keep=keep,
                                    reason=reason, difference=difference,

@@ -412,8 +412,9 @@ module lane_framer #(
   // STATUS
   // The counter enables repeat the pair decision with the start comparison in the last gate, which keeps it
   // off the 32 enables of each counter.
-  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted, pairs_out_of_range;
-  logic        collision_seen, count_lost, count_finished, abort_plain, collision_armed;
+  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted;
+  logic        collision_seen, range_dropped;
+  logic        count_lost, count_finished, count_range, abort_plain, collision_armed;
 
   always_comb begin
     abort_plain = 1'b0;
@@ -426,6 +427,7 @@ module lane_framer #(
     count_lost = !restart && !decided && (abort_plain || collision_armed);
     count_finished = !restart && !decided && !abort_plain && &(done | finishing) && monitor_valid
                      && !collision_armed;
+    count_range = count_finished && !monitor_flag && range_pair;
   end
 
   always_ff @(posedge clk_proc) begin
@@ -435,15 +437,15 @@ module lane_framer #(
       pairs_lost <= '0;
       pairs_flagged <= '0;
       pairs_restarted <= '0;
-      pairs_out_of_range <= '0;
       collision_seen <= 1'b0;
+      range_dropped <= 1'b0;
     end else begin
       if (arm) pairs_armed <= pairs_armed + 1'b1;
-      if (count_lost) pairs_lost <= pairs_lost + 1'b1;
+      if (count_lost || count_range) pairs_lost <= pairs_lost + 1'b1;
       if (decide && decide_reason == 2'd2) pairs_restarted <= pairs_restarted + 1'b1;
       if (count_finished && !monitor_flag && !range_pair) pairs_kept <= pairs_kept + 1'b1;
       if (count_finished && monitor_flag) pairs_flagged <= pairs_flagged + 1'b1;
-      if (count_finished && !monitor_flag && range_pair) pairs_out_of_range <= pairs_out_of_range + 1'b1;
+      if (count_range) range_dropped <= 1'b1;
       if (|collision) collision_seen <= 1'b1;
     end
   end
@@ -456,8 +458,8 @@ module lane_framer #(
         6'h01: reg_rdata <= {16'd0, gap};
         6'h02: reg_rdata <= {16'd0, gap_abort};
         6'h03: reg_rdata <= monitor_limit;
-        6'h07: reg_rdata <= pairs_out_of_range;
-        6'h08: reg_rdata <= {16'd0, tag, 1'b0, collision_seen, restart_pending, !decided, state[1], state[0]};
+        6'h08: reg_rdata <= {16'd0, tag, range_dropped, collision_seen, restart_pending, !decided, state[1],
+                             state[0]};
         6'h09: reg_rdata <= pairs_armed;
         6'h0A: reg_rdata <= pairs_kept;
         6'h0B: reg_rdata <= pairs_lost;

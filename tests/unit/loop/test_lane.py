@@ -144,8 +144,8 @@ def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=Fa
     counters = framer.counters
     assert [status[address] for address in range(9, 14)] == [counters[name] for name in
                                                              ("armed", "kept", "lost", "flagged", "restarted")]
-    assert status[7] == counters["out_of_range"]
     assert (status[8] >> 6) & 1 == (framer.collisions > 0)
+    assert (status[8] >> 7) & 1 == (framer.out_of_range > 0)
 
     # Every whole frame, padded ones included, leaves the FFT engine, after the keep decision of its pair.
     assert errors == [0, 0], f"frame_error pulses {errors}"
@@ -305,7 +305,7 @@ def test_tie_range(image):
     reasons = [pair["reason"] for pair in framer.pairs[:8]]
     print(f"pairs {reasons}")
     assert reasons == ["kept", "kept", "out_of_range", "out_of_range", "kept", "out_of_range", "lost", "kept"]
-    assert framer.counters["out_of_range"] == 3
+    assert framer.out_of_range == 3 and framer.counters["lost"] == framer.out_of_range + 1
 
 
 def test_tie_range_flagged(image):
@@ -319,4 +319,4 @@ def test_tie_range_flagged(image):
     reasons = [pair["reason"] for pair in framer.pairs]
     print(f"pairs {reasons}")
     assert "kept" not in reasons
-    assert framer.counters["flagged"] >= 2 and framer.counters["out_of_range"] >= 2
+    assert framer.counters["flagged"] >= 2 and framer.out_of_range >= 2
