@@ -43,3 +43,20 @@ No check was dropped or shortened.
 |---|---|---|---|
 | 9e27661 | 242 passed, 1 xfailed | 26 min | serial pytest |
 | 866f098 | 271 passed, 1 xfailed | 19.3 min (1158 s) | 15 workers, synthesis started by its test; load average 20 to 45 from other jobs during the run |
+| 455772e | 278 passed, 1 xfailed | 14.6 min (878 s) | synthesis started by `.ci/run`; load average 12 to 47 from other jobs during the run |
+
+Both runs shared the machine with other jobs, so a run on an idle machine should be shorter. The slowest tests of
+the 455772e run (`--durations=25`, which `.ci/run` prints) were these:
+
+```
+826.05s call     tests/test_flow.py::test_synthesis_and_pack
+693.18s call     tests/test_flow.py::test_planted_fault_is_caught[2]
+521.36s setup    tests/test_top.py::test_top_case[locked_40m]
+520.30s call     tests/unit/host/test_host.py::test_bridge
+259.82s call     tests/test_flow.py::test_planted_fault_is_caught[3]
+```
+
+Synthesis and packing remain the critical path, about 14 of the 14.6 minutes, with yosys on one core. Planted
+fault 2 is next, because it runs every loop testbench twice at once, on a loaded machine. The netlist
+simulation is not in CI. Its gate-level Verilator build alone takes most of an hour, so it runs with the
+release target (`make netlist`).
