@@ -64,8 +64,20 @@ framer's output is within 0.005 dB and 0.08 degree, and the engine adds +0.04 to
 full-scale sinusoid is only about 130 LSB on the input channel, and behind the retimer's roll-off 43 LSB on the
 output channel at 9.6 MHz and 81 LSB at 30.000 MHz, 5.0 MHz (mean of |X| over 8 frames). The rounding of a
 near-coherent tone repeats from frame to frame, so averaging does not remove it. The noise floor of the
-same run (`runs/model-accuracy.txt`) is 40 ps rms through the engine against 3 to 6 ps in floating point. The
-engine's word widths are changing in a separate commit, and the sweep is to be measured again on it.
+same run was 40 ps rms through the engine against 3 to 6 ps in floating point.
+
+The engine has since taken an 11-bit TIE range (commit 04a6718). The same stage run on a85b244
+(`runs/model-accuracy-stages-fft11.txt`) puts the engine within 0.005 dB and 0.04 degree of the floating-point
+FFT on every noisy case:
+
+| Case | Engine before (e58deea) | Engine after (a85b244) |
+|---|---|---|
+| 40.000 locked, -60 dBc, 9.6 MHz | +0.1328/+0.674 | +0.0461/+0.025 |
+| 40 +3 ppm, -60 dBc, 9.6 MHz | +0.0851/+0.673 | +0.0001/+0.075 |
+| 30.000 locked, -60 dBc, 5.0 MHz | +0.1070/+0.601 | +0.0067/+0.095 |
+| 40.000 locked, -60 dBc, 1.0 MHz | +0.0281/-0.142 | +0.0453/-0.066 |
+
+What remains on the locked 40 MHz tone is the fold alone.
 
 ## Fix
 
