@@ -9,17 +9,18 @@ ignore writes.
 Offset Name               Access Contents
 ====== ================== ====== ==============================================================================
 0x00   LANE_CONTROL       RW     [0] enable framing (reset 1). Write only: [1] restart the lane as a stimulus
-                                 change does, [2] clear the pair counters and the collision bit.
+                                 change does, [2] clear the pair counters and LANE_STATUS bits 6 and 7.
 0x01   LANE_GAP           RW     [15:0] samples from the ready time to the next start. Reset 128.
 0x02   LANE_GAP_ABORT     RW     [15:0] the same after an abort or a restart. Reset and minimum 4N + 256
                                  (16640). A smaller write is raised to the minimum.
 0x03   MONITOR_LIMIT      RW     [31:0] limit of abs(D), LSB 2^-24 sample. Reset 24000.
 0x08   LANE_STATUS        R      [1:0] channel A state, [3:2] channel B state (0 not ready, 1 ready, 2 armed,
                                  3 running), [4] pair undecided, [5] restart pending, [6] collision seen,
-                                 [15:8] tag of the next pair
+                                 [7] pair dropped for its TIE range seen, [15:8] tag of the next pair
 0x09   PAIRS_ARMED        R      [31:0] pairs armed
 0x0A   PAIRS_KEPT         R      [31:0] pairs kept
-0x0B   PAIRS_LOST         R      [31:0] pairs dropped because a record had z_ok low
+0x0B   PAIRS_LOST         R      [31:0] pairs dropped because a record had z_ok low or a TIE word beyond the
+                                 range of the FFT engine
 0x0C   PAIRS_FLAGGED      R      [31:0] pairs dropped by the monitor
 0x0D   PAIRS_RESTARTED    R      [31:0] pairs dropped by a restart
 0x0E   MONITOR_D          R      [31:0] D of the last monitored pair, signed, saturating
@@ -33,6 +34,11 @@ Offset Name               Access Contents
 ====== ================== ====== ==============================================================================
 
 The counters of decided pairs add up to PAIRS_ARMED, or one less while a pair is undecided.
+
+A completed pair is dropped and counted in PAIRS_LOST when a TIE word that either of its frames took lies
+outside -1024 to 1023, the words that the FFT engine passes unclipped, and LANE_STATUS bit 7 is then set until
+the counters are cleared. A pair that the monitor flags is counted in PAIRS_FLAGGED whatever its TIE words.
+Words of records that no frame takes are not checked.
 
 MONITOR_D is the drift of the output ideal clock against the input one from the first to the last sample of
 the pair's frames, in both ranges. In the decimated range that spans 16 (N − 1) + 1 edges of each channel, the

@@ -38,7 +38,7 @@ its sticky overflow flag. The LSB of the decimated TIE word is 2^-(12+s) sample.
 
 The FFT engine takes the TIE word only from -1024 to 1023 LSB, so the shift sets the largest TIE that a kept
 frame can carry, 1024 · 2^-(12+s) samples of 6.25 ns. The lane framer drops a pair with a word beyond that range
-and counts it in PAIRS_OUT_OF_RANGE.
+and counts it as lost.
 
 .. list-table:: TIE range of the transform against the shift, 160 Msps
    :header-rows: 1

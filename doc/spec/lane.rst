@@ -68,8 +68,8 @@ Frames are made in pairs. Pair k has one tag (8 bits, counting from 0 after rese
    (z_time - S) mod 2^16 < 2^15.
 #. The frame takes the next records of that channel until it holds N. The FFT input is the raw TIE word
    (real part) and the reference (imaginary part), and the first sample carries fft_in_first and the tag.
-#. The pair is kept when both frames completed with z_ok high on every record and the monitor did not flag
-   it.
+#. The pair is kept when both frames completed with z_ok high on every record, every TIE word they took lies
+   within the range of the FFT engine, and the monitor did not flag it.
 
 A record with z_ok low aborts the frame of its channel, whether the frame is running or still waiting for S.
 The channel then pads its frame with zeros up to N samples, so that every started frame has exactly N samples
@@ -136,6 +136,29 @@ acc_restart is issued with the next keep decision, which is that of the first pa
 the accumulators start a new accumulation with that pair. The frames of pairs decided before the change have
 left the FFT by then, so no frame straddling the change is accumulated. Records that arrive in the cycle of a
 restart are dropped.
+
+TIE range
+---------
+
+The FFT engine takes the raw TIE word only from -1024 to 1023 LSB and clips it beyond (FFT specification,
+Word widths and scaling). That is 1.56 ns in the full range and 195 ps in the decimated range with a TIE
+shift of 3. A frame with a clipped word would give a wrong spectrum without any flag, so the framer drops its
+pair. A retimer that relocks, a large wander or the shift of 3 with jitter near full scale can cause it.
+
+* Every record that a frame takes is checked, on both channels. Records before the start or between pairs and
+  the zeros of padding are not checked.
+* A completed pair with a word beyond the range gets keep low at its decision. It is counted in PAIRS_LOST
+  with the pairs that had z_ok low, and it sets LANE_STATUS bit 7, which tells the two causes apart. Both
+  frames still run to their end and pass the FFT, and the next pair uses gap, not gap_abort.
+* An abort or a restart decides the pair as before, and a pair that the monitor flags is counted as flagged.
+  Each pair is counted once.
+
+The check must stay off the start comparison, which lies on the longest paths of the framer. The hit of a
+taken record is therefore registered (range_hit) and collected into range_seen one cycle later. range_seen is
+cleared in the cycle after the arm, in which no record can be taken. The decision of a completed pair can fall
+in the cycle that takes the last record of the later channel, so that record is checked directly. The model
+sets the pair's flag at every taken record beyond the range, clears it at the arm and tests it after the
+monitor flag.
 
 Lane monitor
 ------------
@@ -283,24 +306,52 @@ The harness (``tests/unit/loop/test_lane.py``) runs the framer and the monitor i
 ``fft_engine`` behind each channel, and compares them with the model. Every case checks that
 
 * both FFT input streams and every keep decision equal those of the model, and so do the pair counters and
-  the collision bit,
+  LANE_STATUS bits 6 and 7 (collision and TIE range),
 * frame_error never pulses, and every whole frame, padded ones included, leaves its engine with its tag,
 * the keep decision of a pair comes before the first bin of that pair on both engines.
 
-The cases are pairs kept, a frequency step flagged by the monitor, loss and recovery, a restart in mid-frame,
-a long outage, an abort of both channels while armed followed at once by a pair that must be kept, a
-collision, and a decimated frame. The collision case makes both channels ready at records whose ideal time is
-1024 samples early and writes a gap_abort below the minimum. The testbench gives the monitor every loop record
+The cases are pairs kept, a frequency step flagged by the monitor, loss and recovery, a restart in mid-frame, a
+long outage, an abort of both channels while armed followed at once by a pair that must be kept, a collision, a
+decimated frame and two TIE range cases. The collision case makes both channels ready at records whose ideal time
+is 1024 samples early and writes a gap_abort below the minimum. The testbench gives the monitor every loop record
 and the framer the same records 10 cycles later, as jta_lane does. In the decimated case the framer takes only
-every sixteenth record, and the output clock drifts 5 ppm from three quarters into the third frame. That pair
-is flagged with D = -419,838, and the two before it are kept. The same case with a monitor window of N records
-keeps the pair in the model, and a copy of the RTL whose decimated window is N records keeps it too and fails
-the case (``JTA_MONITOR_RTL=<copy>``).
+every sixteenth record, and the output clock drifts 5 ppm from three quarters into the third frame. That pair is
+flagged with D = -419,838, and the two before it are kept. The same case with a monitor window of N records keeps
+the pair in the model, and a copy of the RTL whose decimated window is N records keeps it too and fails the case
+(``JTA_MONITOR_RTL=<copy>``).
 
-All 8 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 247 s on a loaded machine, commit
-4ab63f8). In the
-abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A framer that pads at
-one sample per cycle fails that case with one frame_error pulse on each engine.
+The records carry TIE words from -1024 to 1023, so only the range cases drop pairs for their words. The first
+range case puts -1024 and 1023 on the first, a middle and the last sample of both frames of pair 1, and words
+beyond the range on the records just before its start. Later pairs get 1024 on the first sample of channel B
+(pair 2), -1025 on the last sample of the channel that completes the pair (pair 3), -32768 in mid-frame
+(pair 5), and 1101 in pair 6, which z_ok low aborts later. Pairs 0 to 7 are kept, kept, dropped, dropped,
+kept, dropped, lost and kept, and PAIRS_LOST counts 4. The second range case puts 1024 on every fortieth
+record of channel A in the run of the frequency step case, and its flagged pairs are counted as flagged.
+
+Both range cases were run on copies of the framer with one fault each (``JTA_FRAMER_RTL=<copy>``), and on a
+copy of the model with one fault. Every copy fails.
+
+.. list-table:: Range cases on faulty copies
+   :header-rows: 1
+
+   * - Fault
+     - Failure
+   * - bound one bit wider (TIE_BITS = 12)
+     - pairs 2 and 3 kept, both cases fail
+   * - last record of the frame not checked in its own cycle
+     - pair 3 kept
+   * - range flag cleared at the arm instead of one cycle later
+     - pair 4 dropped
+   * - bit 7 set by z_ok aborts instead of range drops
+     - LANE_STATUS bit 7 differs
+   * - range drops not counted in PAIRS_LOST
+     - PAIRS_LOST reads 1 instead of 4
+   * - model bound excluding -1024
+     - pair 1 dropped by the model
+
+All 10 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 169 s on a loaded machine, commit
+5ca210f). In the abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A
+framer that pads at one sample per cycle fails that case with one frame_error pulse on each engine.
 
 Out-of-context results
 ----------------------
@@ -313,17 +364,42 @@ Out-of-context results
      - Logic cells
      - FF
    * - lane_framer (N = 4096)
-     - 125.6 MHz
-     - 1,036
-     - 528
+     - 139.3 MHz
+     - 909
+     - 531
    * - lane_monitor (N = 4096)
      - 189.4 MHz
      - 460
      - 382
 
-The framer figures come from ``flow/ooc.sh lane_framer build/framer/ooc 107 rtl/common/jta_pkg.sv
-rtl/lane/lane_framer.sv`` and the monitor figures from ``flow/ooc.sh lane_monitor build/sweep2/ooc_monitor 107
-rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). The monitor's window counter grew by four bits for
-the decimated range, which cost 15 logic cells and 10 flip-flops against the full-range monitor (231.1 MHz,
-445 cells, 372 FF). Neither unit uses EBR or multipliers. The critical path of the framer runs
-from the start index through the comparison with the record time and the pair decision to the arm.
+The framer figures come from ``flow/ooc.sh lane_framer OUT 107 rtl/common/jta_pkg.sv rtl/lane/lane_framer.sv``
+(seed 1, commit 5ca210f) and the monitor figures from ``flow/ooc.sh lane_monitor
+build/sweep2/ooc_monitor 107 rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). Logic cells are nextpnr's
+TRELLIS_COMB count. The monitor's window counter grew by four bits for the decimated range, which cost 15
+logic cells and 10 flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF). Neither unit
+uses EBR or multipliers.
+
+The TIE range check changed the framer as below. The seed 2 and 3 figures come from nextpnr-ecp5 with the
+same options as flow/ooc.sh and ``--seed 2`` or ``--seed 3`` on the netlist that it wrote.
+
+.. list-table:: lane_framer before and after the TIE range check
+   :header-rows: 1
+
+   * - Figure
+     - Commit 7c928a4
+     - Commit 5ca210f
+   * - LUT4, CCU2C, LUT4 + 2 CCU2C
+     - 487, 170, 827
+     - 491, 170, 831
+   * - FF
+     - 528
+     - 531
+   * - Fmax, static placer, seeds 1, 2, 3
+     - 147.73, 143.16, 133.46 MHz
+     - 139.33, 138.26, 141.16 MHz
+
+The spread over seeds is larger than the change. At seed 1 after the change the critical path runs from the
+padding count through the collision test and the pair decision to the enable of PAIRS_FLAGGED, with 1.84 ns
+of logic and 5.34 ns of routing. None of the range logic is on it. A separate 32-bit counter of range drops
+(commit ee83341) took 535 LUT4 and 186 CCU2C, 907 LUT in all, and placed at 137.40 MHz at seed 1. It was
+replaced by the count in PAIRS_LOST and the sticky bit to keep the framer's size.
