@@ -12,7 +12,8 @@ from placement_png import group_of  # noqa: E402
 # a feed-out CCU2C after a carry out that is connected, even when nothing reads it. Each feed is two logic cells.
 FEED = re.compile(r"^\\?\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
 CONSTANTS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
-KINDS = ("constant carry-in", "carry-in from logic", "unread carry-out", "carry-out used as logic", "chain split")
+KINDS = ("constant carry-in", "carry-in from logic", "unread carry-out", "carry-out used as logic",
+         "carry-out used inside the chain")
 
 
 def source_line(cell):
@@ -120,7 +121,7 @@ def main():
         print("%7d  %s" % (2 * by_kind[kind], kind))
 
     # per unit
-    print("\nfeed cells per unit (constant in, logic in, unread out, used out, split)")
+    print("\nfeed cells per unit (constant in, logic in, unread out, used out, used inside)")
     units = collections.defaultdict(collections.Counter)
     for feed in feeds:
         units[feed["unit"]][feed["kind"]] += 2

@@ -88,7 +88,7 @@ def netlist(tmp_path_factory):
 def test_feed_cells_are_found_per_kind_and_line(netlist):
     text, counts = feed_report(pack(netlist))
     assert counts == {"constant carry-in": 8, "carry-in from logic": 0, "unread carry-out": 6,
-                      "carry-out used as logic": 2, "chain split": 0}
+                      "carry-out used as logic": 2, "carry-out used inside the chain": 0}
     for line in (13, 14, 15, 16):
         assert "carry_feeds.sv:%d" % line in text
 
@@ -98,7 +98,7 @@ def test_carry_ends_remove_the_feeds_they_can(netlist):
     assert "2 chains start in their own first half, 1 more lose an unread carry out" in message
     _, counts = feed_report(pack(rewritten))
     assert counts == {"constant carry-in": 4, "carry-in from logic": 0, "unread carry-out": 0,
-                      "carry-out used as logic": 2, "chain split": 0}
+                      "carry-out used as logic": 2, "carry-out used inside the chain": 0}
 
 
 def test_carry_ends_keep_the_logic(netlist):
