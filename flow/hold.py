@@ -3,6 +3,8 @@ import sys
 
 import routed_timing
 
+EDGE_CLOCK_PINS = {("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("CLKDIVF", "CLKI")}
+
 
 def hold_slacks(design):
     """Worst hold slack per capturing clock (root, edge) over every register input launched on the same root.
@@ -45,8 +47,11 @@ def main():
     print("%-20s %-8s %10s %8s  %s" % ("clock", "edge", "checks", "slack", "worst register input"))
     for (root, edge), (slack, cell, port, _) in sorted(worst.items()):
         print("%-20s %-8s %10d %8.3f  %s.%s" % (root, edge, counted[(root, edge)], slack, cell, port))
-    # an arc without its fast figure would make the check optimistic
-    unwalked = len(design.unwalked)
+    # An arc without its fast figure would make the check optimistic. Edge clock
+    # pins have none, because nextpnr builds those routes outside its router, and
+    # no hold check uses them.
+    unwalked = len([arc for arc in design.unwalked if design.port_class(*arc)[0] != "clock"
+                    or (design.cells[arc[0]]["type"], arc[1]) not in EDGE_CLOCK_PINS])
     if unwalked:
         print("%d routed arcs have no fast figure, so hold is not checked in full" % unwalked)
     failing = [key for key, value in worst.items() if value[0] < 0]

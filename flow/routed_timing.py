@@ -274,7 +274,7 @@ class Design:
         key = (name, port)
         if key in self.clocks:
             return self.clocks[key]
-        delay_low, delay_high = self.route_delay(name, port)
+        delay_low, delay_high = self.clock_route(name, port)
         cursor = (name, port)
         falling = self.inverted_clock(name, port)
         gated = False
@@ -304,7 +304,7 @@ class Design:
                 delay_high += high
             else:
                 raise TimingError("clock of %s.%s comes from %s.%s" % (name, port, source, source_port))
-            low, high = self.route_delay(source, through)
+            low, high = self.clock_route(source, through)
             delay_low += low
             delay_high += high
             cursor = (source, through)
@@ -316,6 +316,15 @@ class Design:
             self.gated.add(key)
         self.clocks[key] = result
         return result
+
+    def clock_route(self, cell, port):
+        # The global and edge clock networks are balanced trees, and nextpnr gives
+        # their leaves no delay. They count as equal here too, so only clocks that
+        # run through fabric routing carry a routed delay.
+        source = self.driver.get(self.net_of.get((cell, port)))
+        if source and self.cells[source[0]]["type"] in CLOCK_BUFFERS:
+            return (0.0, 0.0)
+        return self.route_delay(cell, port)
 
     def is_clock_net(self, bit, depth=0):
         """A net that carries a clock: it reaches a clock pin or buffer, or it comes from a clock through logic."""
@@ -395,8 +404,11 @@ class Design:
         return None
 
     # ARRIVALS
-    def propagate(self):
+    def propagate(self, as_nextpnr=False):
         """Arrival at every port, per launching clock (root, edge), the clock network included.
+
+        With as_nextpnr the launch takes only the delay of the net at its clock pin, as nextpnr's timer does, and
+        the result is returned without replacing the design's own arrivals.
 
         Each arrival holds the shortest path with every delay at its fast figure, the shortest path with every
         delay at its slow figure, the longest path at the slow figures, which is nextpnr's own arrival, and
@@ -428,6 +440,8 @@ class Design:
                 kind = self.port_class(name, port)
                 if kind[0] == "reg_out":
                     root, edge, clock_low, clock_high = self.clock(name, kind[1])
+                    if as_nextpnr:
+                        clock_low = clock_high = self.clock_route(name, kind[1])[1]
                     low, high = self.clock_to_out(name, port)
                     gated = (name, kind[1]) in self.gated
                     arrival[(name, port)][(root, edge)] = (clock_low + low, clock_high + high, clock_high + high, gated)
@@ -454,8 +468,9 @@ class Design:
         stuck = [port for port, count in indegree.items() if count > 0]
         if stuck:
             raise TimingError("combinational loop through %s.%s" % stuck[0])
-        self.arrival = arrival
-        self.fanout = fanout
+        if not as_nextpnr:
+            self.arrival = arrival
+            self.fanout = fanout
         return arrival
 
     def endpoints(self):
@@ -561,19 +576,15 @@ def fail(message):
 
 
 def compare_with_report(design, report):
-    """Register inputs whose slow arrival differs from nextpnr's own by more than 2 ps.
-
-    nextpnr starts the clock of a register whose clock passes through logic at that logic, so paths launched
-    from such registers are left out."""
+    """Register inputs whose slow arrival differs from nextpnr's own by more than 2 ps."""
     timings = json.load(open(report)).get("detailed_net_timings")
     if timings is None:
         raise TimingError("%s has no detailed net timings (nextpnr --detailed-timing-report)" % report)
+    arrival = design.propagate(as_nextpnr=True)
     compared = differing = 0
     for net in timings:
         for endpoint in net["endpoints"]:
-            ours = design.arrival.get((endpoint["cell"], endpoint["port"]), {})
-            if any(gated for _, _, _, gated in ours.values()):
-                continue
+            ours = arrival.get((endpoint["cell"], endpoint["port"]), {})
             compared += 1
             if not any(abs(late - endpoint["delay"][1]) <= 0.002 for _, _, late, _ in ours.values()):
                 differing += 1
