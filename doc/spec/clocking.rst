@@ -151,9 +151,9 @@ On a routed run the check is
 ``python3 flow/crossings.py build/pnr/SEED/routed.json --report build/pnr/SEED/report.json --lpf
 constraints/jta.lpf``
 
-which writes the extracted delays beside the netlist (``routed.json.delays.json``, about a minute of nextpnr)
-and exits 0 only when every crossing is recognised and within its bound, 1 on a failure and 2 when it cannot
-run. ``flow/hold.py`` and ``flow/io_delays.py`` take the same arguments and reuse the delays.
+which writes the extracted delays beside the netlist (``routed.json.delays.json``, about three minutes of
+nextpnr on the full design) and exits 0 only when every crossing is recognised and within its bound, 1 on a
+failure and 2 when it cannot run. ``flow/hold.py`` and ``flow/io_delays.py`` take the same arguments and reuse the delays.
 
 A crossing is recognised by its shape, not by its name. A first stage takes the foreign register without
 logic and drives nothing but a second stage on the same clock. A reset synchronizer is a chain on one clock
@@ -200,12 +200,35 @@ clocks that have paths of their own. The host bridge of commit 0224834 alone, sy
 (``nextpnr-ecp5 --out-of-context``, clk_usb at 100 MHz and clk_proc at 80 MHz), passes with 891 crossing paths, and
 ``flow/hold.py`` reproduces all 2,742 of nextpnr's arrivals in it.
 
-No routed full design exists at commit 0224834, so the full list has only been drawn from its packed netlist
-(``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which lists the
-structures and never passes). That run finds 1,997 crossing paths in the structures of the table above and one
-failure, which is a real one: ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and enters
-the ``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can be taken as
-a status change. The routed delays and bounds of the list are for the closing run.
+The first routed full design is the seed-1 run of ``flow/pnr.sh`` without a floorplan on the design of commit
+6f1f94d (run directory ``07c843b452717638``), which missed clk_proc (67.35 MHz) and clk_sdram (94.23 MHz).
+On it ``flow/crossings.py`` finds 1,997 crossing paths in 145 rows and exits 1 on five of them. The worst
+figure of each check is below.
+
+=============================== ================================================= ========== ========
+Check                           Where                                             ns         Bound
+=============================== ================================================= ========== ========
+gray pointer, bit delay         dac.fifo, clk_proc to clk_dac                     1.687      12.500
+gray pointer, skew              host.spectrum_fifo, clk_usb to clk_proc           0.656      10.000
+level synchronizer, delay       host.usb.engine.globals.status_sync               4.091      10.000
+reset synchronizer, delay       dac.fifo.rd_reset, clk_proc to clk_dac            9.533      20.000
+FIFO storage read               sdram.read_fifo, clk_sdram to clk_usb             2.493      10.000
+held field                      host.proc, clk_usb to clk_proc                    6.626      25.000
+same-PLL transfer, setup slack  sdram.pins, clk_sdram_rd to clk_sdram             5.023      0
+same-PLL transfer, hold slack   sdram.pins                                        2.904      0
+stages, failing                 clocks.adc_hold_sync, clk_usb to clk_proc         4.444      2.500
+stages, failing                 host.usb.engine.globals.status_sync               2.979      2.000
+stages, failing                 sdram.to_sdram, clk_proc to clk_sdram             2.547      2.000
+logic before a synchronizer     status_sync, from each ADC's ``dco_present``      3.440
+=============================== ================================================= ========== ========
+
+Two failures are in the RTL. ``dco_present`` of each ADC is a compare of the clk_proc counter ``quiet`` and
+enters the ``status_sync`` synchronizer of the global registers through logic, so a glitch of the compare can
+be taken as a status change. The nominal listing of the packed netlist of commit 0224834
+(``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which lists
+the structures and never passes) found the same. The other three are placements: the placer put the two stages
+of three level synchronizers 2.5 to 4.4 ns apart, which leaves a first stage less than 80 % of the period to
+resolve. No placement constraint keeps the stages together yet.
 
 Hold
 ~~~~
@@ -230,7 +253,25 @@ arc has no fast figure. On the planted design it reports -1.278 ns, and 0.363 ns
 commit 0224834 (``jta_lane``, 29,158 logic cells, 58 EBR, 38 multipliers), routed out of context on seed 1 at
 80 MHz, has its 42,682 register inputs reproduced to nextpnr's arrival and a worst hold slack of 0.263 ns, at a
 write address of a distributed RAM in an FFT rank. Out of context the clock network has no delay, so this figure
-holds no clock skew. No full design has been checked for hold.
+holds no clock skew.
+
+On the full run above ``flow/hold.py`` reproduces all 105,917 of nextpnr's register-input arrivals and finds
+no negative slack.
+
+============ ============ ========== ===========================================================
+Clock        Checks       Slack ns   Worst register input
+============ ============ ========== ===========================================================
+clk_proc     100,133      0.263      write address of a distributed RAM in an FFT rank
+clk_usb      2,378        0.358      write address of the bridge's command buffer
+clk_sdram    1,677        0.359      SDRAM controller register
+clk_adc0     432          0.359      capture FIFO reset handshake
+clk_adc1     432          0.359      capture FIFO reset handshake
+clk_dac      112          0.361      DAC FIFO reset handshake
+============ ============ ========== ===========================================================
+
+These figures hold no skew between two leaves of one global clock, because nextpnr's model has none. The worst
+slack of 0.263 ns is the skew that the check would absorb. The device's figure for that skew is not in the
+database, so this part is stated and not checked.
 
 Crossing primitives
 -------------------
