@@ -97,10 +97,12 @@ figure marked routed comes from the closing run, printed by
 constraints/jta.lpf``
 
 for every pin: the path from the pad to the first register pin or from the last register's clock pin to the pad
-(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. No routed
-full design exists at commit 0224834, so the routed entries are open. Each budget therefore ends with the
-margin left for them. The I/O registers have no device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns
-setup and 0 hold), so their clock-to-pad and pad setup and hold are assumed below.
+(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. nextpnr gives
+the global and edge clock networks themselves no delay, so that arrival ends at the clock buffer, and the
+network's own insertion delay is a device figure that the budgets must assume. Each budget ends with the margin
+left for the routed terms, and the figures of the first routed design follow at the end. The I/O registers have no
+device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns setup and 0 hold), so their clock-to-pad and pad
+setup and hold are assumed below.
 
 ADC inputs
 ~~~~~~~~~~
@@ -220,16 +222,45 @@ I/O register setup and hold at the pad                          0.5, 0.5     ass
 I/O register clock to pad                                       1.5 to 4.0   assumed
 usb_clk pad to the PLL input                                    0.5          assumed
 CLKOP phase after usb_clk, k VCO periods of 1.667 ns            1.667 k      design, k = 0 now
-clk_usb arrival at the bridge pin registers, c_usb                           routed
+clk_usb arrival at the global buffer                                         routed
+global network insertion delay                                               device, open
 =============================================================== ============ ==========
 
-The registers clock at t_c = 0.5 + 0.5 + 1.667 k + c_usb (modulo 10). A word from the chip is at the pads from
-7.5 to 11.5 ns, so with the register's own setup and hold the input side needs t_c between 8.0 and 11.0 ns. A
-word from the image reaches the chip 2.0 to 4.5 ns after t_c, which meets the chip's setup and hold at one of
-its edges unless t_c lies between 4.5 and 8.0 ns modulo 10. Both sides therefore hold for t_c from 8.0 to
-11.0 ns. With k = 0 that needs c_usb from 7.0 to 10.0 ns, which the
-global network will not give, so the CLKOP phase must be set from the routed c_usb: k = 4 for c_usb from 0.3 to
-3.3 ns. The figures of the chip are not from its data sheet, so the range may change.
+With c_usb the sum of the last two terms, the registers clock at t_c = 0.5 + 0.5 + 1.667 k + c_usb (modulo 10). A
+word from the chip is at the pads from 7.5 to 11.5 ns, so with the register's own setup and hold the input side
+needs t_c between 8.0 and 11.0 ns. A word from the image reaches the chip 2.0 to 4.5 ns after t_c, which meets the
+chip's setup and hold at one of its edges unless t_c lies between 4.5 and 8.0 ns modulo 10. Both sides therefore
+hold for t_c from 8.0 to 11.0 ns. With k = 0 that needs c_usb from 7.0 to 10.0 ns, which the global network is
+unlikely to give, so the CLKOP phase must be set from c_usb: k = 4 for c_usb from 0.3 to 3.3 ns. The figures of
+the chip are not from its data sheet, so the range may change.
+
+Figures of the first routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seed-1 run of ``flow/pnr.sh`` without a floorplan on the design of commit 6f1f94d (run directory
+``07c843b452717638``, which missed timing on clk_proc and clk_sdram) gives these figures with
+``flow/io_delays.py``. It is not the closing run.
+
+================= ===================================================== ========================================
+Interface         Routed figures, ns                                    Effect
+================= ===================================================== ========================================
+ADC inputs        d 0.050 on every lane, c 0.250 to the edge clock      c - d = 0.20, inside 0.78 with the reset
+                  buffer                                                taps, before the edge clock network
+DAC outputs       0.600 from every register to its pad, clk_dac 0.150   no routed skew, margins 6.8 and 7.3 stand
+                  at each
+SDRAM commands    0.600 from every register to its pad, clk_sdram 0.150 no routed skew, margins 2.5 and 3.2 stand
+                  at each
+SDRAM read data   d 1.718 to 5.476, c_rd 0.150, c_clk 0.150             setup margin -3.38, hold margin 4.19:
+                                                                        fails
+USB bridge        0.050 into and 0.600 out of the I/O registers,        t_c needs the global network's delay,
+                  clk_usb 0.150; output enable 1.2 to 3.3 through a     which nextpnr does not give, so k is
+                  fabric inverter                                       still open
+================= ===================================================== ========================================
+
+The SDRAM read data fail by 3.4 ns. The 32 read registers were placed up to 5.5 ns of routing from their pads,
+and the spread among them (3.8 ns) leaves too little of the 4.8 ns window for any CLKOS3 phase, so they must be
+placed beside their pads. The enable of the bridge's data pins is not registered in the I/O cell, but the bus
+turns round with a cycle to spare on each side, so 3.3 ns is inside it.
 
 Check
 -----
