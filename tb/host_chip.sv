@@ -84,11 +84,11 @@ module host_chip (
       words_in++;
     end
 
-    if (refuse_cycles > 0) refuse_cycles--;
-
     #(OUTPUT_DELAY_PS);
     usb_rxf_n = to_image.size() == 0;
+    // a refusal of n cycles keeps TXE high at n edges
     usb_txe_n = refuse_cycles > 0;
+    if (refuse_cycles > 0) refuse_cycles--;
     drive = !usb_oe_n;
     drive_data = to_image.size() > 0 ? to_image[0] : 32'h0;
   end

@@ -314,6 +314,7 @@ module framer_tap (
   input logic [1:0] z_ok,
   input logic [1:0][15:0] z_time,
   input logic restart_event,
+  input logic host_restart,
   input logic monitor_valid,
   input logic monitor_flag,
   input logic [31:0] monitor_difference,
@@ -342,7 +343,8 @@ module framer_tap (
   end
   always @(posedge clk_proc) begin
     if (rst_proc != last_reset) $fdisplay(out.handle, "X %0d %0d", cycle, rst_proc);
-    if (restart_event) $fdisplay(out.handle, "R %0d", cycle);
+    // LANE_CONTROL bit 1 restarts the framer as a restart event does
+    if (restart_event || host_restart) $fdisplay(out.handle, "R %0d", cycle);
     for (int c = 0; c < 2; c++) begin
       if (z_valid[c])
         $fdisplay(out.handle, "Z %0d %0d %0d %0d %0d %h", cycle, c, $signed(z_tie[c]), $signed(z_ref[c]), z_ok[c],
@@ -357,6 +359,148 @@ module framer_tap (
       $fdisplay(out.handle, "G %0d %0d %0d %0d %0d", cycle, gap, gap_abort, monitor_limit, enable);
     last_reset <= rst_proc;
     last_settings <= settings;
+    cycle <= cycle + 1;
+  end
+endmodule
+
+// SDRAM CAPTURE WRITER
+// The lane inputs are logged as the writer's input stage holds them, in every
+// cycle out of reset in which it waits for its start index or pairs.
+module capture_writer_tap #(
+  parameter longint LIMIT = -1                  // cycles with input and push lines, all when negative
+) (
+  input logic clk,
+  input logic rst,
+  input logic [2:0] state,
+  input logic [3:0] cause,
+  input logic capture_lane,
+  input logic [23:0] length_last,
+  input logic [1:0] in_valid,
+  input logic [1:0][15:0] in_tie,
+  input logic [1:0][39:0] in_ideal,
+  input logic [1:0] in_ok,
+  input logic [1:0] in_chan_ok,
+  input logic in_arm,
+  input logic [15:0] in_start,
+  input logic disarm_write,
+  input logic pair_valid,
+  input logic pair_full,
+  input logic [31:0] pair_word
+);
+  tap_file out ();
+  longint cycle = 0;
+  logic last_reset = 0;
+  logic [2:0] last_state = 0;
+  initial begin
+    #0 out.open($sformatf("%m"));
+  end
+  always @(posedge clk) begin
+    if (rst != last_reset) $fdisplay(out.handle, "X %0d %0d", cycle, rst);
+    if (state != last_state) $fdisplay(out.handle, "S %0d %0t %0d %0d %0d %0d", cycle, $time, state, cause,
+                                       capture_lane, length_last);
+    if (LIMIT >= 0 && cycle >= LIMIT) ;
+    else if (!rst && (state == 3'd2 || state == 3'd3))
+      $fdisplay(out.handle, "I %0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %h %h", cycle, in_valid[0], in_valid[1],
+                in_ok[0], in_ok[1], in_chan_ok[0], in_chan_ok[1], in_arm, in_start, in_tie[0], in_tie[1],
+                in_ideal[0], in_ideal[1]);
+    if (disarm_write) $fdisplay(out.handle, "D %0d", cycle);
+    if (pair_valid && !pair_full && (LIMIT < 0 || cycle < LIMIT)) $fdisplay(out.handle, "P %0d %h", cycle, pair_word);
+    last_reset <= rst;
+    last_state <= state;
+    cycle <= cycle + 1;
+  end
+endmodule
+
+// RANGE SELECT
+module decimator_tap (
+  input logic clk_proc,
+  input logic rst_proc,
+  input logic decimated,
+  input logic [1:0] tie_shift,
+  input logic [15:0] align_gap,
+  input logic [1:0] z_valid,
+  input logic [1:0][15:0] z_tie,
+  input logic [1:0][15:0] z_ref,
+  input logic [1:0] z_ok,
+  input logic [1:0][15:0] z_time,
+  input logic setting_changed,
+  input logic [1:0] tie_overflow
+);
+  tap_file out ();
+  longint cycle = 0;
+  logic last_reset = 0;
+  logic [18:0] settings, last_settings = '1;
+
+  assign settings = {decimated, tie_shift, align_gap};
+  initial begin
+    #0 out.open($sformatf("%m"));
+  end
+  always @(posedge clk_proc) begin
+    if (rst_proc != last_reset) $fdisplay(out.handle, "X %0d %0d", cycle, rst_proc);
+    if (settings != last_settings) $fdisplay(out.handle, "G %0d %0d %0d %0d", cycle, decimated, tie_shift, align_gap);
+    for (int c = 0; c < 2; c++)
+      if (z_valid[c])
+        $fdisplay(out.handle, "Z %0d %0d %0d %0d %0d %h", cycle, c, $signed(z_tie[c]), $signed(z_ref[c]), z_ok[c],
+                  z_time[c]);
+    if (setting_changed) $fdisplay(out.handle, "C %0d", cycle);
+    for (int c = 0; c < 2; c++)
+      if (tie_overflow[c]) $fdisplay(out.handle, "O %0d %0d", cycle, c);
+    last_reset <= rst_proc;
+    last_settings <= settings;
+    cycle <= cycle + 1;
+  end
+endmodule
+
+// SWEEP SEQUENCER
+// The period that the sequencer takes for a lane's bin and image flag is an
+// internal register, so it is logged with the lane it belongs to.
+module sweep_tap (
+  input logic clk_proc,
+  input logic rst_proc,
+  input logic wr_stimulus,
+  input logic wr_range,
+  input logic [1:0] wr_lane,
+  input logic [5:0] wr_addr,
+  input logic [31:0] wr_data,
+  input logic req_valid,
+  input logic req_ready,
+  input logic req_lane,
+  input logic [9:0] req_bin,
+  input logic done,
+  input logic h_valid,
+  input logic signed [15:0] h_magnitude,
+  input logic signed [15:0] h_phase,
+  input logic h_unpaired,
+  input logic h_no_result,
+  input logic lane,
+  input logic [23:0] lane_period,
+  input logic [1:0][23:0] held_period,
+  input logic busy
+);
+  tap_file out ();
+  longint cycle = 0;
+  logic last_reset = 0, last_busy = 0, last_lane = 0;
+  logic [23:0] last_period = 0;
+  logic [1:0][23:0] last_held = 0;
+  initial begin
+    #0 out.open($sformatf("%m"));
+  end
+  always @(posedge clk_proc) begin
+    if (rst_proc != last_reset) $fdisplay(out.handle, "X %0d %0d", cycle, rst_proc);
+    if (busy != last_busy) $fdisplay(out.handle, "B %0d %0d", cycle, busy);
+    if (wr_stimulus || wr_range || wr_lane != 0)
+      $fdisplay(out.handle, "W %0d %0d %0d %0d %0d %0d", cycle, wr_stimulus, wr_range, wr_lane, wr_addr, wr_data);
+    if (req_valid && req_ready) $fdisplay(out.handle, "Q %0d %0d %0d", cycle, req_lane, req_bin);
+    if (done)
+      $fdisplay(out.handle, "H %0d %0d %0d %0d %0d %0d", cycle, h_valid, h_magnitude, h_phase, h_unpaired,
+                h_no_result);
+    if (lane != last_lane || lane_period != last_period) $fdisplay(out.handle, "P %0d %0d %0d", cycle, lane, lane_period);
+    if (held_period != last_held) $fdisplay(out.handle, "R %0d %0d %0d", cycle, held_period[0], held_period[1]);
+    last_reset <= rst_proc;
+    last_busy <= busy;
+    last_lane <= lane;
+    last_period <= lane_period;
+    last_held <= held_period;
     cycle <= cycle + 1;
   end
 endmodule

@@ -3,6 +3,7 @@
 module tb_top;
 
   parameter int FFT_LOG2N = 8;
+  parameter int SDRAM_STORED_BITS = 16;
 
   localparam int SAMPLE_HALF_PS = 3125;
   localparam int USB_HALF_PS = 5000;
@@ -76,12 +77,19 @@ module tb_top;
   // away from the rising edge on which both the word and the clock change.
   int dac_dump = 0;
   int sdram_dump = 0;
+  int sdram_summary;
 
   always @(negedge dac_clk) if (dac_dump != 0) $fdisplay(dac_dump, "%0d", dac_d);
 
   always @(posedge sdram_clk)
     if (sdram_dump != 0 && sdram_csn === 1'b0)
       $fdisplay(sdram_dump, "%0t %b%b%b %h %h", $time, sdram_rasn, sdram_casn, sdram_wen, sdram_ba, sdram_a);
+
+  // SDRAM DEVICE
+  sdram_board #(.STORED_BITS(SDRAM_STORED_BITS)) board (
+    .sdram_clk, .sdram_cke, .sdram_csn, .sdram_rasn, .sdram_casn, .sdram_wen, .sdram_ba, .sdram_a, .sdram_dqm,
+    .sdram_dq
+  );
 
   // UNKNOWN OUTPUTS
   // Armed by +xcheck=US, that long after the board reset ends. Only a four-state
@@ -311,9 +319,15 @@ module tb_top;
     run_script({case_dir, "/script.txt"});
     drain(200);
 
-    errors += chip.errors;
+    errors += chip.errors + board.memory.errors + board.conflicts;
+    sdram_summary = $fopen({dump_dir, "/sdram_model.txt"}, "w");
+    $fdisplay(sdram_summary, "initializations %0d\nrefreshes %0d\nwrite_words %0d\nread_words %0d\nerrors %0d",
+              board.memory.initializations, board.memory.refreshes, board.memory.write_words,
+              board.memory.read_words, board.memory.errors + board.conflicts);
+    $fclose(sdram_summary);
     $display("tb_top: %0d words to the image, %0d words from it, %0d refused", chip.words_in, chip.words_out,
              chip.words_refused);
+    $display("tb_top: simulated %0d us", $time / 1000000);
     $fclose(host_dump);
     $fclose(dac_dump);
     $fclose(sdram_dump);

@@ -29,6 +29,15 @@ LOOP_STATUS = 0x28
 FRAMER_MONITOR = 0x03
 FRAMER_KEPT, FRAMER_LOST, FRAMER_FLAGGED = 0x0A, 0x0B, 0x0C
 ACCUMULATOR_AVERAGE = 0x20
+RANGE_CONTROL = 0x0440
+SWEEP_BASE = 0x0380
+SWEEP_RESULTS = (0x02, 0x09, 0x0A, 0x0B, 0x0C)  # STATUS, POINTS_DONE, FAILS, INVALIDS, LAST_BIN
+OFFSET_TABLE = 0x1000
+MASK_TABLE = 0x2000
+CAPTURE_BASE = 0x0400
+CAPTURE_CONTROL, CAPTURE_LENGTH = 0x0400, 0x0401
+CAPTURE_HEADER = range(0x0402, 0x0407)      # STATUS, PAIRS, START, OFFSET, FIRST
+CAPTURE_ARM, CAPTURE_DISARM = 1 << 4, 1 << 5
 
 # Wider loop gains than the product so that a loop settles within a few thousand edges.
 LOOP = dict(wide_kp=6, wide_ki=14, narrow_kp=7, narrow_ki=16, wide_edges=256, lock_count=1 << (7 + 3),
@@ -56,19 +65,34 @@ class Case:
     reads_at_us: tuple = ()
     readout: bool = True
     results: bool = True                  # every accumulator has a result by the readout
+    empty: tuple = ()                     # channels whose accumulator has none, when results is set
+    sweep: dict = None                    # sweep tables and settings, see sweep_events
+    monitor_limit: int = FRAMER["monitor_limit"]
     stalls: bool = False                  # word refusals during the readout
     errors: bool = False                  # malformed commands before the readout
     long: bool = False                    # written under build/ at run time, not committed
+    fft_log2n: int = FFT_LOG2N
+    decimated: bool = False               # range CONTROL written with the settings
+    tie_shift: int = 2
     note: str = ""
+
+    @property
+    def size(self):
+        return 1 << self.fft_log2n
+
+    @property
+    def bins(self):
+        """Points of the range, 16 N in the decimated range."""
+        return self.size << (4 if self.decimated else 0)
 
 
 def offset_hz(case):
-    return case.offset_bin * min(case.edge_rate) / SIZE
+    return case.offset_bin * min(case.edge_rate) / case.bins
 
 
 def lane_bins(case):
     """Bin of the offset on each lane's own edge grid."""
-    return [int(round(offset_hz(case) * SIZE / rate)) for rate in case.edge_rate]
+    return [int(round(offset_hz(case) * case.bins / rate)) for rate in case.edge_rate]
 
 
 def stimulus_settings(case):
@@ -85,6 +109,8 @@ def samples_for(case):
     start = int(case.stimulus_start_us * 1e-6 * scenario.DAC_RATE)
     codes = np.concatenate([np.full(start, 8192, dtype=np.int64),
                             scenario.dac_codes_for(settings, count)])
+    if case.sweep:
+        codes = sweep_codes(case, codes, count)
     options = {}
     if case.ideal:
         options = dict(retimer=(IdealRetimer(), IdealRetimer()), thermal_lsb=0.0, aperture_jitter=0.0,
@@ -95,6 +121,17 @@ def samples_for(case):
                            dco_losses=[scenario.DcoLoss(*loss) for loss in case.dco_losses],
                            seed=case.seed, **options)
     return scenario.generate(sc, codes)
+
+
+def sweep_codes(case, codes, count):
+    """DAC codes with the stimulus of each sweep point from the time at which the sequencer
+    writes it. A random-mode sweep writes no stimulus register."""
+    codes = codes.copy()
+    for (frequency, amplitude, _), change_us in zip(case.sweep["offsets"], case.sweep.get("changes_us", ())):
+        first = int(round(change_us * 1e-6 * scenario.DAC_RATE))
+        settings = {"mode": stimulus.MODE_SINE, "amplitude": amplitude, "frequency": frequency, "phase": 0}
+        codes[first:] = scenario.dac_codes_for(settings, count)[:len(codes) - first]
+    return codes
 
 
 class IdealRetimer:
@@ -140,9 +177,9 @@ def channel_setup(timeline, channel):
     timeline.write(base + LOOP_LOCK_COUNT, LOOP["lock_count"])
 
 
-def lane_setup(timeline, lane):
+def lane_setup(timeline, lane, case):
     base = LANE_BASE + 0x40 * lane
-    timeline.write(base + FRAMER_MONITOR, FRAMER["monitor_limit"])
+    timeline.write(base + FRAMER_MONITOR, case.monitor_limit)
     timeline.write(base + ACCUMULATOR_AVERAGE, AVERAGE)
 
 
@@ -161,41 +198,45 @@ def read_results(timeline, case):
             timeline.read(base + register)
     # A spectrum read of an accumulator without a result is refused with status 3, after
     # the bridge has waited 16 N cycles for the hold, so such a case reads one channel only.
-    spectrum_status = host.BUSY if not case.results else host.OK
     for channel in range(4):
+        spectrum_status = host.BUSY if not case.results or channel in case.empty else host.OK
         timeline.read(CHANNEL_BASE + 0x40 * channel + LOOP_STATUS)
         if case.results or channel == 0:
-            timeline.spectrum(channel, 1, SIZE // 4, status=spectrum_status)
+            timeline.spectrum(channel, 1, case.size // 4, status=spectrum_status)
         if case.stalls:
             # the chip refuses words while a spectrum streams out, 3 to 9 cycles at a time
             timeline.drain(20)
-            timeline.spectrum(channel, 1, SIZE // 4, status=spectrum_status)
+            timeline.spectrum(channel, 1, case.size // 4, status=spectrum_status)
             for pause_us, cycles in ((0.4, 6), (0.3, 3), (0.25, 9), (0.2, 4)):
                 timeline.wait(pause_us)
                 timeline.refuse(cycles)
     # a transfer request takes about 110 cycles, so its registers are read after a pause
+    scale = case.size // SIZE
     for lane in range(2):
-        timeline.drain(100)
+        # a spectrum read of an accumulator without a result takes 16 N cycles
+        timeline.drain((100 + 60 * len(case.empty)) * scale)
         timeline.write(TRANSFER_BASE, lane << 16 | lane_bins(case)[lane])
-        timeline.drain(10)
+        timeline.drain(10 * scale)
         timeline.wait(3.0)
         for register in range(6):
             timeline.read(TRANSFER_BASE + register)
 
 
-def setup(timeline, settings):
+def setup(timeline, settings, case):
     for channel in range(4):
         channel_setup(timeline, channel)
     for lane in range(2):
-        lane_setup(timeline, lane)
+        lane_setup(timeline, lane, case)
     stimulus_setup(timeline, settings)
+    if case.decimated:
+        timeline.write(RANGE_CONTROL, case.tie_shift << 4 | 1)
 
 
 def reconfigure(timeline, case):
     """Settings again after a clk_proc reset, then a loop restart so that every channel
     acquires with them from the start."""
     settings = stimulus_settings(case)
-    setup(timeline, settings)
+    setup(timeline, settings, case)
     timeline.write(STIMULUS_BASE + stimulus.REG_CONTROL, settings["mode"])
     for channel in range(4):
         timeline.write(CHANNEL_BASE + 0x40 * channel + LOOP_CONTROL, 1)
@@ -210,7 +251,7 @@ def script_for(case):
     timeline.sync()
     timeline.read(0x0000)
     settings = stimulus_settings(case)
-    setup(timeline, settings)
+    setup(timeline, settings, case)
     timeline.until(case.stimulus_start_us - STIMULUS_LEAD_US)
     timeline.write(STIMULUS_BASE + stimulus.REG_CONTROL, settings["mode"])
 
@@ -231,10 +272,10 @@ def script_for(case):
         raise ValueError(f"{case.name}: script runs past the samples")
     timeline.until(end)
     if case.errors:
-        bad_commands(timeline)
+        bad_commands(timeline, case)
     if case.readout:
         read_results(timeline, case)
-    timeline.drain(100)
+    timeline.drain(100 * case.size // SIZE)
     return timeline.script
 
 
@@ -242,7 +283,7 @@ STIMULUS_LEAD_US = 0.5       # control write to the first stimulus sample, about
 READOUT_US = 30.0
 
 
-def bad_commands(timeline):
+def bad_commands(timeline, case):
     """Commands that the bridge must refuse with status 2, each followed by a good one."""
     timeline.read(0x0800, status=host.BAD_REQUEST)                 # between the regions and the tables
     timeline.read(0x5000, status=host.BAD_REQUEST)                 # above the tables
@@ -250,7 +291,7 @@ def bad_commands(timeline):
     timeline.spectrum(0, 0, 4, status=host.BAD_REQUEST)            # first bin 0
     timeline.spectrum(1, 1, 0, status=host.BAD_REQUEST)            # no bins
     timeline.spectrum(5, 1, 4, status=host.BAD_REQUEST)            # no such source
-    timeline.spectrum(2, SIZE // 4, 2, status=host.BAD_REQUEST)    # past the last bin
+    timeline.spectrum(2, case.size // 4, 2, status=host.BAD_REQUEST)  # past the last bin
     timeline.sdram(0, 40000, status=host.BAD_REQUEST)              # over 32,768 words
     timeline.read(0x0000)
 
@@ -306,12 +347,143 @@ def cases():
     table.append(Case("four_state", duration_us=40, stimulus_start_us=15.0, readout=False,
                       events=[(25.0, "read", (CHANNEL_BASE + LOOP_STATUS,)), (26.0, "spectrum", (0, 1, 4, ANY, ANY))],
                       note="short four-state run for unknown outputs"))
+    table += capture_cases()
+    table += sweep_cases()
+    table.append(Case("decimated_frame", decimated=True, offset_bin=5, duration_us=330, stalls=True,
+                      note="decimated range at 48.8 kHz, two frames of 16 N edges per result"))
+    # The second frame of lane 1 spans RTL samples 23569 to 39953 (decimated_frame, which has the same
+    # samples up to the unlock), so the unlock at 248.2 us falls in its last quarter.
+    table.append(Case("monitor_late_unlock", decimated=True, offset_bin=5, duration_us=330,
+                      lock_losses=[(1, 248.2e-6, 5.0)], empty=(2, 3),
+                      note="lane 1 retimer unlocks by 5 ppm in the last quarter of a decimated frame"))
     table.append(Case("locked_40m_long", edge_rate=(40e6, 40e6), duration_us=800, reads_at_us=(300.0, 550.0),
                       long=True, note="long run with three readouts"))
+    table.append(Case("full_image_4096", fft_log2n=12, edge_rate=(40e6, 40e6), offset_bin=80, duration_us=1400,
+                      reads_at_us=(560.0,), long=True,
+                      note="N = 4096, all four channels at 40 MHz for twelve frames, two readouts"))
     return {case.name: case for case in table}
 
 
 ANY = -1
+
+
+# SWEEPS
+
+def sweep_events(config):
+    """Tables and settings before the start, the start, and the result reads."""
+    events = []
+    setup_us = config["start_us"] - 2.0
+    for entry, (frequency, amplitude, decimated) in enumerate(config["offsets"]):
+        events += [(setup_us, "write", (OFFSET_TABLE + 4 * entry, frequency)),
+                   (setup_us, "write", (OFFSET_TABLE + 4 * entry + 1, amplitude | int(decimated) << 16))]
+    for index, (offset, upper, lower) in enumerate(config["mask"]):
+        events += [(setup_us, "write", (MASK_TABLE + 4 * index, offset)),
+                   (setup_us, "write", (MASK_TABLE + 4 * index + 1, upper & 0xFFFF)),
+                   (setup_us, "write", (MASK_TABLE + 4 * index + 2, lower & 0xFFFF))]
+    control = config["lanes"] | int(config.get("random", False)) << 2 | config.get("tie_shift", 0) << 4
+    points = len(config["offsets"]) if not config.get("random") else 1
+    for register, value in ((0x08, config.get("bin_first", 1) | config.get("bin_last", 1) << 16),
+                            (0x00, control), (0x03, points), (0x04, len(config["mask"])),
+                            (0x05, config["settle"]), (0x06, config["timeout"]), (0x07, config["average"])):
+        events.append((setup_us, "write", (SWEEP_BASE + register, value)))
+    events.append((config["start_us"], "write", (SWEEP_BASE + 0x01, 1)))
+    records = config.get("records", len(config["offsets"]))
+    events += [(config["read_us"], "read", (SWEEP_BASE + register,)) for register in SWEEP_RESULTS]
+    for point in range(records):
+        events.append((config["read_us"], "write", (SWEEP_BASE + 0x10, point)))
+        events += [(config["read_us"], "read", (SWEEP_BASE + 0x11 + word,)) for word in range(4)]
+    return events
+
+
+def db(value):
+    return int(round(value * 256))
+
+
+def sweep_cases():
+    """Offsets at bins of a 40 MHz lane with N = 256 (156.25 kHz a bin). The change times are those
+    of the sequencer's FREQUENCY writes in a run of the case; the samples before a change do not
+    depend on it, and a change a few microseconds off moves only the settling part of a point."""
+    word = stimulus.frequency_word
+    mask = [(word(1.0e6), db(2), db(-2)), (word(3.0e6), db(2), db(-2)), (word(3.0e6), db(-3), db(-8)),
+            (word(8.0e6), db(-3), db(-12))]
+    missing = dict(
+        offsets=[(word(1.25e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
+        mask=mask, lanes=0x3, average=2, settle=400, timeout=7500, start_us=40.0, read_us=256.0,
+        changes_us=SWEEP_CHANGES["sweep_missing_tone"])
+    image = dict(
+        offsets=[(word(5.0e6), 0x8000, False), (word(5.15e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
+        mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=260.0,
+        changes_us=SWEEP_CHANGES["sweep_image_flag"])
+    random_mode = dict(
+        offsets=[], mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=242.0,
+        random=True, bin_first=4, bin_last=15, records=12)
+    return [
+        Case("sweep_missing_tone", duration_us=326, monitor_limit=SWEEP_MONITOR_LIMIT, tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1),
+             sweep=missing, events=sweep_events(missing),
+             note="two points, lane 0 output tone gone from 16 us, so lane 0 times out at both"),
+        Case("sweep_image_flag", edge_rate=(40e6, 31.25e6), duration_us=330, monitor_limit=SWEEP_MONITOR_LIMIT, sweep=image, events=sweep_events(image),
+             note="5.0 and 5.15 MHz fold near an image on the 40 MHz lane only, 3.125 MHz on the 31.25 MHz lane only"),
+        Case("sweep_random", mode=stimulus.MODE_RANDOM, duration_us=310, monitor_limit=SWEEP_MONITOR_LIMIT, sweep=random_mode,
+             events=sweep_events(random_mode), note="random-mode sweep of bins 4 to 15 against the mask"),
+    ]
+
+
+# A pair whose ideal clocks drift apart by more than 22 ps over its frames is dropped. The tighter
+# limit of the other cases drops most pairs just after a stimulus change, and a point then waits
+# for several frames.
+SWEEP_MONITOR_LIMIT = 60000
+
+# Stimulus changes of the sweep points, microseconds from the start of the simulation.
+SWEEP_CHANGES = {
+    "sweep_missing_tone": (42.2, 146.4),
+    "sweep_image_flag": (42.5, 98.6, 160.3),
+}
+
+
+def header_reads(time_us):
+    return [(time_us, "read", (address,)) for address in CAPTURE_HEADER]
+
+
+def readback(time_us, start, count, stalls=True):
+    """An SDRAM read with the chip refusing words for a few cycles while it streams."""
+    events = [(time_us, "sdram", (start, count, host.OK))]
+    if stalls:
+        events += [(time_us + pause, "refuse", (cycles,)) for pause, cycles in ((2.0, 6), (5.0, 3), (9.0, 9),
+                                                                                 (14.0, 4))]
+    return events
+
+
+def capture_cases():
+    """The SDRAM is ready about 202 us after the board reset, so each capture is armed
+    early, waits in ARMING and starts with the first frame after the initialization."""
+    readback_case = Case(
+        "capture_readback", edge_rate=(40e6, 31.25e6), offset_bin=32, duration_us=420,
+        events=[(40.0, "write", (CAPTURE_LENGTH, 2999)), (40.0, "write", (CAPTURE_CONTROL, CAPTURE_ARM | 1)),
+                (120.0, "read", (CAPTURE_BASE + 2,)), (120.0, "sdram", (0, 16, host.REFUSED)),
+                (230.0, "sdram", (0, 64, host.BUSY)), (230.0, "spectrum", (2, 1, SIZE // 4)),
+                (232.0, "read", (CAPTURE_BASE + 3,))]
+        + header_reads(330.0) + readback(331.0, 0, 3000) + [(365.0, "sdram", (2990, 20, host.OK))]
+        + [(366.0, "write", (CAPTURE_CONTROL, CAPTURE_DISARM | 1)), (366.0, "read", (CAPTURE_BASE + 2,))],
+        note="3,000 pairs of lane 1 at 31.25 MHz, read back with refusals")
+    tone_loss_case = Case(
+        "capture_tone_loss", duration_us=400, tone_losses=[(1, 240e-6, 243e-6)],
+        events=[(40.0, "write", (CAPTURE_CONTROL, CAPTURE_ARM))]
+        + header_reads(255.0) + readback(256.0, 0, 2000)
+        + [(290.0, "write", (CAPTURE_CONTROL, CAPTURE_DISARM)), (290.0, "read", (CAPTURE_BASE + 2,)),
+           (295.0, "write", (CAPTURE_CONTROL, CAPTURE_ARM)), (330.0, "write", (CAPTURE_CONTROL, CAPTURE_DISARM))]
+        + header_reads(332.0) + readback(333.0, 0, 512, stalls=False),
+        note="lane 0 output tone lost for 3 us in a capture, then a capture ended by the host")
+    unlock_case = Case(
+        "capture_pll_unlock", duration_us=600,
+        events=[(40.0, "write", (CAPTURE_CONTROL, CAPTURE_ARM)),
+                (230.0, "sample_clock", (False,)), (231.0, "read", (0x0002,)),
+                (240.0, "sample_clock", (True,)), (245.0, "read", (0x0000,)), (246.0, "reconfigure", ())]
+        + header_reads(250.0) + [(251.0, "sdram", (0, 16, host.REFUSED)),
+                                 (470.0, "read", (0x0002,)), (470.0, "write", (CAPTURE_LENGTH, 999)),
+                                 (470.0, "write", (CAPTURE_CONTROL, CAPTURE_ARM))]
+        + header_reads(520.0) + readback(521.0, 0, 1000),
+        note="sample clock stopped for 10 us in a capture, then a second capture after the new initialization")
+    return [readback_case, tone_loss_case, unlock_case]
 
 
 # OUTPUT
@@ -330,7 +502,8 @@ def write_case(case):
     (directory / "script.txt").write_text(script.text())
     description = dataclasses.asdict(case)
     description.update(stimulus=stimulus_settings(case), offset_hz=offset_hz(case), lane_bins=lane_bins(case),
-                       fft_log2n=FFT_LOG2N, loop=LOOP, framer=FRAMER,
+                       fft_log2n=case.fft_log2n, loop=LOOP,
+                       framer=dict(FRAMER, gap_abort=2 * case.size + 256, monitor_limit=case.monitor_limit),
                        average=AVERAGE, samples=int(record.samples.shape[1]),
                        commands=[[list(words), opcode, tag, status] for words, opcode, tag, status in script.commands])
     (directory / "case.json").write_text(json.dumps(description, indent=1) + "\n")

@@ -101,7 +101,10 @@ class SdramCapture:
     def length_register(self):
         return self.length - 1
 
-    def run(self, stream, disarm_step=None):
+    def run(self, stream, disarm_step=None, reset_step=None):
+        """A reset seen at reset_step ends the capture there with cause 6. The pair then in
+        flight to the FIFO is lost, and the record is not marked valid, because the FIFO is
+        cleared as well."""
         result = CaptureResult(lane=self.lane)
         queues = [deque(), deque()]
         taken = 0
@@ -109,6 +112,8 @@ class SdramCapture:
         state = WAITING
 
         for step in range(len(stream)):
+            if step == reset_step:
+                break
             if pending is not None:
                 result.record.append(pending)
                 result.full_scale[0] |= full_scale(pending & 0xFFFF)
@@ -163,6 +168,9 @@ class SdramCapture:
             elif length_reached:
                 state = ENDING
 
+        if reset_step is not None and reset_step <= len(stream) and state in (WAITING, RUNNING):
+            result.state, result.cause = ABORTED, CAUSE_RESET
+            return result
         if pending is not None:
             result.record.append(pending)
             result.full_scale[0] |= full_scale(pending & 0xFFFF)

@@ -3,7 +3,8 @@ import pathlib
 
 import numpy as np
 
-from jta import accumulator, chain, fft, host, lane, recovery, reference, scenario, stimulus, timestamper, transfer
+from jta import (accumulator, chain, decimator, fft, host, lane, recovery, reference, scenario, sdram_capture,
+                 stimulus, sweep, timestamper, transfer)
 
 # DUMP FORMATS
 # Field converters per line letter of each tap kind; "h" is hexadecimal, "d" decimal.
@@ -17,9 +18,12 @@ FORMATS = {
     "framer": {"R": "d", "Z": "dddddh", "F": "dddddd", "M": "ddd", "K": "dddd", "X": "dd", "G": "ddddd"},
     "accumulator": {"X": "dd", "V": "dd", "H": "dd", "Q": "ddd", "B": "ddddddddd", "K": "ddd", "R": "d",
                     "r": "dsd", "v": "dsddd"},
+    "capture_writer": {"X": "dd", "S": "dddddd", "I": "dddddddddhhhh", "D": "d", "P": "dh"},
+    "decimator": {"X": "dd", "G": "dddd", "Z": "dddddh", "C": "d", "O": "dd"},
+    "sweep": {"X": "dd", "B": "dd", "W": "dddddd", "Q": "ddd", "H": "dddddd", "P": "ddd", "R": "ddd"},
 }
 COUNTS = {"capture": 2, "timestamper": 4, "loop": 4, "reference": 4, "stimulus": None, "fft": 4, "framer": 2,
-          "accumulator": 4}
+          "accumulator": 4, "capture_writer": 1, "decimator": 2, "sweep": 1}
 
 
 def convert(kind, letter, fields):
@@ -322,6 +326,60 @@ def check_reference(report, dump, stimulus_settings):
                 report.fail(f"reference {channel}: model {len(expected)} records, rtl {len(rtl)}")
 
 
+# RANGE SELECT
+
+def reset_cycles(tap):
+    """Cycles in which the unit's reset is high, from the X lines."""
+    cycles, high = [], None
+    for cycle, level in tap.get("X"):
+        if level and high is None:
+            high = cycle
+        elif not level and high is not None:
+            cycles += range(high, cycle)
+            high = None
+    if high is not None:
+        cycles += range(high, tap.last_cycle + 2)
+    return cycles
+
+
+def decimated_at(tap, cycle):
+    lines = [line for line in tap.get("G") if line[0] <= cycle]
+    return bool(lines and lines[-1][1])
+
+
+def check_decimator(report, dump):
+    """Each lane's range select from the records it took, against the framer's input records."""
+    framers = dump.units("framer")
+    for lane_index, tap in enumerate(dump.units("decimator")):
+        if lane_index >= len(framers):
+            break
+        inputs = [{}, {}]
+        for cycle, channel, tie, ref, ok, time in tap.get("Z"):
+            inputs[channel][cycle] = (tie, ref, bool(ok), time)
+        settings = [tuple(line) for line in tap.get("G")]
+        last = max([line[0] for line in tap.get("Z")] + [0]) + decimator.DECIMATED_LATENCY + 4
+        pair = decimator.DecimatorPair()
+        outputs, overflows = pair.run(last, inputs, settings, set(reset_cycles(tap)))
+        rtl = framers[lane_index].get("Z")
+        # records that the framer tap logs before the first reset are not defined
+        released = framers[lane_index].segments()[0][0]
+        for channel in range(2):
+            expected = [(cycle, channel, tie, ref, ok, time) for cycle, tie, ref, ok, time in outputs[channel]
+                        if cycle >= released]
+            got = [line for line in rtl if line[1] == channel and released <= line[0] < last]
+            compare(report, f"range select {lane_index} channel {channel} records", expected, got)
+            if len(expected) != len(got):
+                report.fail(f"range select {lane_index} channel {channel}: model {len(expected)} records, "
+                            f"rtl {len(got)}")
+        expected = sorted(overflows)
+        got = sorted((cycle, channel) for cycle, channel in tap.get("O"))
+        if expected != got:
+            report.fail(f"range select {lane_index}: overflow pulses {got[:5]}, model {expected[:5]}")
+        if any(line[1] for line in settings):
+            report.note(f"range select {lane_index}: decimated from cycle "
+                        f"{next(line[0] for line in settings if line[1])}, {pair.seeks} seeks")
+
+
 # LANE FRAMER
 
 def check_framer(report, dump, loops, settings, fft_log2n):
@@ -355,11 +413,21 @@ def check_framer(report, dump, loops, settings, fft_log2n):
             order = np.lexsort((np.array(source), np.array(cycle))) if cycle else []
             arrays = [np.array([fields[i][k] for i in order], dtype=np.int64) for k in range(4)]
             decisions = within(tap.get("K"), segment)
-            live = settings_at(tap, decisions[0][0] if decisions else segment[0],
-                               ("gap", "gap_abort", "monitor_limit", "enable"))
-            framer = lane.LaneFramer(fft_log2n, **(live or settings))
+            first_decision = decisions[0][0] if decisions else segment[0]
+            live = settings_at(tap, first_decision, ("gap", "gap_abort", "monitor_limit", "enable"))
+            # in the decimated range the monitor reads the loop records themselves
+            ranges = dump.units("decimator")
+            decimated = lane_index < len(ranges) and decimated_at(ranges[lane_index], first_decision)
+            monitor = None
+            if decimated:
+                monitor = []
+                for side in range(2):
+                    lines = [line for loop_segment, _, part in loops.get(2 * lane_index + side, [])
+                             for line in part if segment[0] <= line[0] < segment[1]]
+                    monitor.append(dict(cycle=[line[0] for line in lines], ideal_time=[line[2] for line in lines]))
+            framer = lane.LaneFramer(fft_log2n, decimated=decimated, **(live or settings))
             frames, keeps = framer.run(np.array(cycle)[order], np.array(source)[order], *arrays,
-                                       np.array(ideal_time)[order])
+                                       np.array(ideal_time)[order], monitor=monitor)
             for side in range(2):
                 expected = list(zip(*(frames[side][name].tolist() for name in
                                       ("fft_in_first", "fft_in_tag", "fft_in_re", "fft_in_im"))))
@@ -473,7 +541,8 @@ def host_responses(dump):
         parts = line.split()
         if parts[0] == "H":
             word = int(parts[1], 16)
-            responses.append({"header": word, "data": [], "trailer": None})
+            time = int(parts[2]) if len(parts) > 2 else 0
+            responses.append({"header": word, "data": [], "trailer": None, "time": time})
         elif parts[0] == "D":
             responses[-1]["data"].append(int(parts[1], 16))
         elif parts[0] == "T":
@@ -552,7 +621,14 @@ def check_transfer(report, case, dump, reads):
     same request. Returns the last measured (dB, degrees) per lane."""
     measured = {}
     pairs = pair_commands(case, dump)
-    groups = {channel: transfer_groups(lines) for channel, lines in reads.items()}
+    # reads that the sweep's own requests cause are not the host's
+    sweeps = dump.units("sweep")
+    requested = [(cycle, lane_index) for cycle, lane_index, _ in sweeps[0].get("Q")] if sweeps else []
+    groups = {}
+    for channel, lines in reads.items():
+        groups[channel] = [group for group in transfer_groups(lines)
+                           if not any(lane_index == channel // 2 and 0 <= group[0][0] - cycle < 400
+                                      for cycle, lane_index in requested)]
     served = {0: 0, 1: 0}
     request = None
     values = {}
@@ -597,6 +673,16 @@ def signed16(value):
 
 
 # STIMULUS
+
+def stimulus_in_force(case):
+    """Stimulus settings after the last restart: those of the case, or of the last point of a
+    sinusoidal sweep."""
+    config = case.get("sweep")
+    if not config or config.get("random") or not config["offsets"]:
+        return case["stimulus"]
+    frequency, amplitude, _ = config["offsets"][-1]
+    return dict(case["stimulus"], mode=stimulus.MODE_SINE, frequency=frequency, amplitude=amplitude)
+
 
 def check_stimulus(report, dump, settings):
     taps = dump.units("stimulus")
@@ -644,6 +730,291 @@ def check_dac_pins(report, dump, allowed=0):
         report.fail(f"dac: {misses} of {blocks} blocks of pin codes are not in the generator stream")
 
 
+# SDRAM CAPTURE
+
+def captures(tap):
+    """One entry per arm: the settings, the writer's input stream from its first WAITING
+    cycle, the words it pushed and the state it ended in."""
+    states = tap.get("S")
+    arms = [index for index, line in enumerate(states) if line[2] == sdram_capture.ARMING]
+    result = []
+    for number, index in enumerate(arms):
+        arm_cycle, arm_time, _, _, lane_index, length = states[index]
+        later = states[arms[number + 1]][0] if number + 1 < len(arms) else 1 << 62
+        ending = [line for line in states[index:] if line[0] < later and line[2] in (sdram_capture.DONE,
+                                                                                   sdram_capture.ABORTED)]
+        inputs = [line for line in tap.get("I") if arm_cycle <= line[0] < later]
+        result.append(dict(
+            arm_cycle=arm_cycle, arm_time=arm_time, lane=lane_index, length=length + 1, inputs=inputs,
+            end=ending[0] if ending else None,
+            active=[line[2] for line in states[index:] if line[0] < later],
+            disarms=[cycle for (cycle,) in tap.get("D") if arm_cycle <= cycle < later],
+            pushed=[word for cycle, word in tap.get("P") if arm_cycle <= cycle < later]))
+    return result
+
+
+def capture_model(entry):
+    inputs = entry["inputs"]
+    if inputs and any(b[0] != a[0] + 1 for a, b in zip(inputs, inputs[1:])):
+        raise ValueError("the writer's input stream has a gap")
+    columns = np.array([line[1:] for line in inputs], dtype=np.int64).reshape(-1, 12)
+    stream = sdram_capture.LaneStream(
+        valid=columns[:, 0:2], ok=columns[:, 2:4], chan_ok=columns[:, 4:6], arm=columns[:, 6], start=columns[:, 7],
+        tie=columns[:, 8:10], ideal=columns[:, 10:12])
+    first = inputs[0][0] if inputs else entry["arm_cycle"]
+    disarm = next((cycle - first for cycle in entry["disarms"] if cycle >= first), None)
+    reset_step = None
+    if entry["end"] is not None and sdram_capture.ENDING not in entry["active"]:
+        reset_step = len(inputs)
+    capture = sdram_capture.SdramCapture(lane=entry["lane"], length=entry["length"])
+    return capture.run(stream, disarm_step=disarm, reset_step=reset_step)
+
+
+def check_sdram_capture(report, case, dump):
+    """Each capture against the capture model on the writer's own inputs, then the header
+    registers and the SDRAM reads that the host made after it ended."""
+    taps = dump.units("capture_writer")
+    if not taps:
+        return []
+    pairs = pair_commands(case, dump)
+    results = []
+    entries = captures(taps[0])
+    for number, entry in enumerate(entries):
+        label = f"capture {number}"
+        if entry["end"] is None:
+            report.fail(f"{label}: did not end")
+            continue
+        if not entry["inputs"]:
+            if entry["end"][3] != sdram_capture.CAUSE_DISARM or entry["pushed"]:
+                report.fail(f"{label}: ended before its start index with cause {entry['end'][3]}")
+            continue
+        model = capture_model(entry)
+        compare(report, f"{label} words", [(word,) for word in model.record], [(word,) for word in entry["pushed"]])
+        if len(model.record) != len(entry["pushed"]):
+            report.fail(f"{label}: model {len(model.record)} pairs, rtl {len(entry['pushed'])}")
+        if (entry["end"][2], entry["end"][3]) != (model.state, model.cause):
+            report.fail(f"{label}: ended in state {entry['end'][2]} cause {entry['end'][3]}, "
+                        f"model {model.state} cause {model.cause}")
+        report.note(f"{label}: lane {entry['lane']}, {len(model.record)} pairs, state {model.state}, "
+                    f"cause {model.cause}")
+        following = entries[number + 1]["arm_time"] if number + 1 < len(entries) else 1 << 62
+        registers = model.registers()
+        seen = {"header": 0, "words": 0}
+        for (words, opcode, tag, status), response in pairs:
+            if response is None or not entry["end"][1] < response["time"] < following:
+                continue
+            head = host.split_header(response["header"])
+            if head[2] != host.OK:
+                continue
+            if opcode == host.REGISTER_READ and (words[0] & 0xFFFF) - 0x0400 in registers and response["data"]:
+                offset = (words[0] & 0xFFFF) - 0x0400
+                got, expected = response["data"][0], registers[offset]
+                if offset == sdram_capture.REG_STATUS:
+                    # bit 9 is the SDRAM ready level at the time of the read
+                    got, expected = got & ~0x200, expected & ~0x200
+                if got != expected:
+                    report.fail(f"{label}: register {offset} reads {got:#x}, model {expected:#x}")
+                seen["header"] += 1
+            if opcode == host.SDRAM_READ and model.record_valid:
+                start = words[1]
+                trailer = host.split_header(response["trailer"]) if response["trailer"] is not None else None
+                if trailer is None or trailer[2] != host.OK:
+                    continue
+                usable = max(0, min(len(response["data"]), len(model.record) - start))
+                expected = [int(word) for word in model.record[start:start + usable]]
+                compare(report, f"{label} SDRAM read at {start}", [(word,) for word in expected],
+                        [(word,) for word in response["data"][:usable]])
+                seen["words"] += usable
+        report.note(f"{label}: {seen['header']} header reads and {seen['words']} SDRAM words compared")
+        results.append(dict(model=model, checked=seen))
+    return results
+
+
+# SWEEP
+
+SWEEP_TARGETS = {(1, 0): "stimulus", (0, 1): "range"}
+
+
+def value_at(lines, cycle, column=1):
+    """Value of a logged level at a cycle, from lines (cycle, value, ...) in cycle order."""
+    value = 0
+    for line in lines:
+        if line[0] > cycle:
+            break
+        value = line[column]
+    return value
+
+
+def lane_outcome(dump, lane_index, restart_write, deadline, end, reads, requests):
+    """What the lane delivered at one point, from the accumulator taps: the first swap of both
+    accumulators after the last acc_restart that the sequencer listens to, before the point's
+    time limit, their frame counts, and the fields that the transfer unit read last for each
+    request of the point."""
+    taps = dump.units("accumulator")
+    inputs, outputs = taps[2 * lane_index], taps[2 * lane_index + 1]
+    restarts = [cycle for (cycle,) in inputs.get("R") if restart_write + 4 <= cycle < end]
+    finished, frames = None, (0, 0)
+    for number, restart in enumerate(restarts):
+        base = [value_at(tap.get("Q"), restart + 8) for tap in (inputs, outputs)]
+        changes = []
+        for tap, first in zip((inputs, outputs), base):
+            later = [line for line in tap.get("Q") if line[0] > restart + 8 and line[1] != first]
+            changes.append(later[0] if later else None)
+        if None in changes:
+            continue
+        done = max(changes[0][0], changes[1][0])
+        if number + 1 < len(restarts) and restarts[number + 1] < done:
+            continue
+        if done < deadline:
+            finished = done
+            frames = (value_at(inputs.get("Q"), done, 2), value_at(outputs.get("Q"), done, 2))
+    fields = {}
+    cycles = [line[0] for line in requests] + [end]
+    for (cycle, lane_requested, bin_index), following in zip(requests, cycles[1:]):
+        if lane_requested != lane_index:
+            continue
+        window = [[line for line in reads.get(2 * lane_index + side, []) if line[1] == "x"
+                   and cycle < line[0] <= following] for side in range(2)]
+        if window[0] and window[1]:
+            s_in, s_out = window[0][-1], window[1][-1]
+            fields[bin_index] = ((s_in[2], s_in[3]), (s_out[2], s_out[3]), s_in[4], s_out[4])
+    return finished is not None, frames, fields
+
+
+def sampled_period(tap, first, end, lane_index):
+    """lane_period as the sequencer took it for a lane's record: the last value of the first run
+    of P lines with that lane in the point. A later run only shows the lane index switching back."""
+    run = []
+    for line in (line for line in tap.get("P") if first <= line[0] < end):
+        if line[1] == lane_index:
+            run.append(line)
+        elif run:
+            break
+    return run[-1][2] if run else 0
+
+
+class BinFields(dict):
+    """Fields by bin, keyed modulo N/4 as the requests address them."""
+
+    def __init__(self, quarter, items):
+        super().__init__(items)
+        self.quarter = quarter
+
+    def __getitem__(self, bin_index):
+        return super().__getitem__(bin_index % self.quarter)
+
+
+def check_sweep(report, case, dump, reads):
+    """Writes, transfer requests, records and counters of the sweep against the sweep model,
+    fed with what each lane delivered at each point."""
+    config = case.get("sweep")
+    taps = dump.units("sweep")
+    if not config or not taps:
+        return None
+    tap = taps[0]
+    log2n = case["fft_log2n"]
+    quarter = 1 << (log2n - 2)
+    released = tap.segments()[0][0]
+    busy = [line for line in tap.get("B") if line[0] >= released]
+    if not busy or busy[0][1] != 1:
+        report.fail("sweep: never started")
+        return None
+    start = busy[0][0]
+    stop = next((cycle for cycle, level in busy[1:] if level == 0), None)
+    if stop is None:
+        report.fail("sweep: did not finish")
+        return None
+    writes = [line for line in tap.get("W") if start <= line[0] <= stop]
+    requests = [line for line in tap.get("Q") if start <= line[0] <= stop]
+    random_mode = bool(config.get("random"))
+    model = sweep.SweepSequencer(log2n, lanes=config["lanes"], random_mode=random_mode,
+                                 tie_shift=config.get("tie_shift", 0), point_count=len(config["offsets"]),
+                                 mask_count=len(config["mask"]), average=config["average"],
+                                 bin_first=config.get("bin_first", 1), bin_last=config.get("bin_last", 1))
+    offsets = [tuple(entry) for entry in config["offsets"]]
+    mask = [tuple(entry) for entry in config["mask"]]
+
+    # POINTS
+    lane_writes = [line[0] for line in writes if line[3]]
+    if random_mode:
+        bounds = [(lane_writes[0] if lane_writes else start, stop + 1)]
+    else:
+        firsts = [line[0] for line in writes if line[1] and line[4] == 1]
+        bounds = list(zip(firsts, firsts[1:] + [stop + 1]))
+        if len(bounds) != len(offsets):
+            report.fail(f"sweep: {len(bounds)} points started, {len(offsets)} in the table")
+            return None
+    outcomes = []
+    for point, (first, end) in enumerate(bounds):
+        restart = next((cycle for cycle in lane_writes if first <= cycle < end), first)
+        pair = []
+        for lane_index in range(2):
+            if random_mode:
+                held = [line for line in tap.get("R") if first <= line[0] < end]
+                period = held[-1][1 + lane_index] if held else 0
+            else:
+                period = sampled_period(tap, first, end, lane_index)
+            result, frames, fields = lane_outcome(dump, lane_index, restart, restart + config["timeout"], end, reads,
+                                                  [line for line in requests if first <= line[0] < end])
+            pair.append(sweep.LaneOutcome(result=result, frames=frames, period=period,
+                                          fields=BinFields(quarter, fields)))
+        outcomes.append(pair)
+    try:
+        expected = model.run(offsets, mask, outcomes)
+    except KeyError as missing:
+        report.fail(f"sweep: the model asks for bin {missing} that the sequencer did not request")
+        return None
+
+    # WRITES AND REQUESTS
+    got_writes = [(SWEEP_TARGETS.get((line[1], line[2]), "lane"), line[4], line[5]) for line in writes]
+    want_writes = list(expected["writes"])
+    compare(report, "sweep writes", want_writes, got_writes)
+    if len(got_writes) != len(want_writes):
+        report.fail(f"sweep: {len(got_writes)} writes, model {len(want_writes)}")
+    if any(line[3] != config["lanes"] for line in writes if line[3]):
+        report.fail("sweep: a lane restart went to other lanes than the enabled ones")
+    want_requests = [(lane_index, bin_index) for lane_index, bin_index in expected["requests"]]
+    compare(report, "sweep requests", want_requests, [(line[1], line[2]) for line in requests])
+    if len(requests) != len(want_requests):
+        report.fail(f"sweep: {len(requests)} transfer requests, model {len(want_requests)}")
+
+    # REGISTERS AND RECORDS
+    window, registers, point = {}, {}, None
+    for (words, opcode, tag, status), response in pair_commands(case, dump):
+        address = words[0] & 0xFFFF
+        if opcode == host.REGISTER_WRITE and address == 0x0390:
+            point = words[1] & 0xFF
+        if opcode != host.REGISTER_READ or response is None or not response["data"]:
+            continue
+        if 0x0391 <= address <= 0x0394 and point is not None:
+            window[(point, address - 0x0391)] = response["data"][0]
+        elif 0x0380 <= address <= 0x038C:
+            registers[address - 0x0380] = response["data"][0]
+    records = 0
+    for (point, word), value in sorted(window.items()):
+        lane_index, half = divmod(word, 2)
+        want = int(expected["words"][point, lane_index, half])
+        if value != want:
+            status = int(expected["status"][point, lane_index]) if point < len(expected["status"]) else 0
+            report.fail(f"sweep: point {point} lane {lane_index} word {half} reads {value:#010x}, "
+                        f"model {want:#010x} (model status {status:#x})")
+        records += 1
+    counters = {0x09: expected["points"], 0x0A: expected["fails"][0] | expected["fails"][1] << 16,
+                0x0B: expected["invalids"][0] | expected["invalids"][1] << 16}
+    if len(expected["bin"]):
+        counters[0x0C] = int(expected["bin"][-1, 0]) | int(expected["bin"][-1, 1]) << 16
+    for register, want in counters.items():
+        if register not in registers:
+            report.fail(f"sweep: register {register:#x} not read")
+        elif registers[register] != want:
+            report.fail(f"sweep: register {register:#x} reads {registers[register]:#x}, model {want:#x}")
+    if 0x02 in registers and registers[0x02] & 0x3 != 0x2:
+        report.fail(f"sweep: STATUS {registers[0x02]:#x} after the sweep, not done")
+    report.note(f"sweep: {len(bounds)} points, {len(writes)} writes, {len(requests)} requests, {records} record words "
+                f"compared, fails {expected['fails']}, invalids {expected['invalids']}")
+    return expected
+
+
 # CHAIN FROM THE DUMPED SAMPLES
 
 def check_chain(report, dump, settings):
@@ -667,9 +1038,33 @@ def check_chain(report, dump, settings):
 TRANSFER_TOLERANCE = (0.5, 3.0)     # dB and degrees, for two frames of N = 256
 
 
-def check_expectations(report, case, dump, pairs, measured):
+def check_late_unlock(report, case, pairs, starts):
+    """The pair whose frame holds the unlock must be the one flagged. A decimated frame spans
+    16 N edges of four samples at 40 MHz."""
+    lane_index, start_s, _ = case["lock_losses"][0]
+    if not starts.get(lane_index):
+        report.fail("monitor_late_unlock: no epoch on the lane's ADC")
+        return
+    unlock = int(round(start_s * scenario.SAMPLE_RATE)) - starts[lane_index][0][1]
+    span = 16 * (1 << case["fft_log2n"]) * 4
+    holding = [pair for pair in pairs.get(lane_index, []) if (unlock - pair["start"]) % (1 << 16) < span]
+    if not holding:
+        report.fail(f"monitor_late_unlock: no frame of lane {lane_index} holds RTL sample {unlock}")
+        return
+    pair = holding[0]
+    position = ((unlock - pair["start"]) % (1 << 16)) / span
+    report.note(f"monitor_late_unlock: unlock at {position:.2f} of pair {pair['tag']}, {pair['reason']}, "
+                f"D = {pair['difference']}")
+    if position < 0.75:
+        report.fail(f"monitor_late_unlock: the unlock falls at {position:.2f} of its frame, not in the last quarter")
+    if pair["reason"] != "flagged":
+        report.fail(f"monitor_late_unlock: pair {pair['tag']} holding the unlock was {pair['reason']}, not flagged")
+
+
+def check_expectations(report, case, dump, pairs, measured, starts=None):
     name = case["name"]
-    if name in ("locked_40m", "locked_20m", "unlocked_31m25", "offset_high", "host_stalls"):
+    if name in ("locked_40m", "locked_20m", "unlocked_31m25", "offset_high", "host_stalls", "decimated_frame",
+                "capture_readback"):
         expected = scenario.Retimer().response(case["offset_hz"])
         gain, phase = 20 * np.log10(abs(expected)), np.degrees(np.angle(expected))
         for lane_index in range(2):
@@ -690,6 +1085,8 @@ def check_expectations(report, case, dump, pairs, measured):
         for channel, tap in enumerate(dump.units("loop")):
             if any(record[3] for record in tap.get("T")):
                 report.fail(f"out_of_range: channel {channel} became valid")
+    if name == "monitor_late_unlock":
+        check_late_unlock(report, case, pairs, starts)
     if name.startswith("lock_loss"):
         flagged = [pair for pair in pairs.get(1, []) if pair["reason"] == "flagged"]
         if not flagged:
@@ -708,8 +1105,71 @@ def check_expectations(report, case, dump, pairs, measured):
             report.fail("dco_loss: ADC1 restarted")
     for lane_index in range(2):
         kept = [pair for pair in pairs.get(lane_index, []) if pair["keep"]]
-        if name in ("locked_40m", "locked_20m", "unlocked_31m25") and len(kept) < 2:
+        if name in ("locked_40m", "locked_20m", "unlocked_31m25", "decimated_frame") and len(kept) < 2:
             report.fail(f"{name}: lane {lane_index} kept {len(kept)} pairs")
+
+
+def check_sweep_expectations(report, case, expected):
+    name = case["name"]
+    if not name.startswith("sweep_"):
+        return
+    if expected is None:
+        report.fail(f"{name}: no sweep result")
+        return
+    status = expected["status"]
+    if name == "sweep_missing_tone":
+        for point in range(len(status)):
+            if status[point, 0] & (sweep.TIMEOUT | sweep.VALID) != sweep.TIMEOUT:
+                report.fail(f"{name}: point {point} lane 0 status {status[point, 0]:#x}, not a timeout")
+            if not status[point, 1] & sweep.VALID:
+                report.fail(f"{name}: point {point} lane 1 status {status[point, 1]:#x}, not valid")
+        if not any(status[point, 1] & sweep.CHECKED and not status[point, 1] & sweep.PASS
+                   for point in range(len(status))):
+            report.fail(f"{name}: lane 1 failed no checked point")
+    if name == "sweep_image_flag":
+        flags = [[bool(status[point, lane_index] & sweep.IMAGE) for lane_index in range(2)]
+                 for point in range(len(status))]
+        if flags != [[True, False], [True, False], [False, True]]:
+            report.fail(f"{name}: image flags {flags}")
+    if name == "sweep_random" and not all(status[index, lane_index] & sweep.VALID for index in range(len(status))
+                                          for lane_index in range(2)):
+        report.fail(f"{name}: a random-mode record is not valid")
+
+
+def sdram_summary(dump):
+    path = dump.directory / "sdram_model.txt"
+    if not path.exists():
+        return {}
+    return {name: int(value) for name, value in (line.split() for line in path.read_text().splitlines() if line)}
+
+
+def check_capture_expectations(report, case, dump, results):
+    name = case["name"]
+    if not name.startswith("capture_"):
+        return
+    summary = sdram_summary(dump)
+    outcomes = [(result["model"].state, result["model"].cause, result["model"].pairs, result["checked"])
+                for result in results]
+    report.note(f"{name}: captures {[outcome[:3] for outcome in outcomes]}, SDRAM model {summary}")
+    expected = {
+        "capture_readback": [(sdram_capture.DONE, sdram_capture.CAUSE_NONE)],
+        "capture_tone_loss": [(sdram_capture.ABORTED, sdram_capture.CAUSE_OUTPUT),
+                              (sdram_capture.ABORTED, sdram_capture.CAUSE_DISARM)],
+        "capture_pll_unlock": [(sdram_capture.ABORTED, sdram_capture.CAUSE_RESET),
+                               (sdram_capture.DONE, sdram_capture.CAUSE_NONE)],
+    }[name]
+    if [outcome[:2] for outcome in outcomes] != expected:
+        report.fail(f"{name}: captures ended as {[outcome[:2] for outcome in outcomes]}, expected {expected}")
+        return
+    for (state, cause, count, checked), (expected_state, _) in zip(outcomes, expected):
+        if checked["header"] < 5:
+            report.fail(f"{name}: only {checked['header']} header registers compared")
+        if cause != sdram_capture.CAUSE_RESET and checked["words"] < min(count, 512):
+            report.fail(f"{name}: only {checked['words']} of {count} pairs read back")
+        if count == 0:
+            report.fail(f"{name}: a capture wrote no pair")
+    if name == "capture_pll_unlock" and summary.get("initializations", 0) < 2:
+        report.fail(f"{name}: the SDRAM was initialized {summary.get('initializations')} times, not again")
 
 
 # ENTRY
@@ -729,18 +1189,73 @@ def check_case(case_dir, dump_dir):
         if count is not None and found != count:
             report.fail(f"{kind}: {found} taps instead of {count}")
 
-    check_capture(report, dump, case_dir)
+    starts = check_capture(report, dump, case_dir)
     check_timestamper(report, dump, {})
     loops = check_loop(report, dump, {"recovery": loop})
     check_chain(report, dump, settings)
     check_reference(report, dump, case["stimulus"])
+    check_decimator(report, dump)
     pairs = check_framer(report, dump, loops, framer, fft_log2n)
     check_fft(report, dump, fft_log2n)
     reads = check_accumulator(report, dump, fft_log2n, case["average"])
     check_host(report, case, dump, reads)
     measured = check_transfer(report, case, dump, reads)
-    check_stimulus(report, dump, case["stimulus"])
-    check_dac_pins(report, dump, allowed=2 if case["name"] in ("reset_dac", "reset_proc", "proc_clock_stop") else 0)
-    check_expectations(report, case, dump, pairs, measured)
+    check_stimulus(report, dump, stimulus_in_force(case))
+    check_dac_pins(report, dump, allowed=2 if case["name"] in ("reset_dac", "reset_proc", "proc_clock_stop",
+                                                               "capture_pll_unlock") else 0)
+    capture_results = check_sdram_capture(report, case, dump)
+    sweep_result = check_sweep(report, case, dump, reads)
+    check_sweep_expectations(report, case, sweep_result)
+    check_expectations(report, case, dump, pairs, measured, starts)
+    check_capture_expectations(report, case, dump, capture_results)
     (pathlib.Path(dump_dir) / "check.txt").write_text("\n".join(report.notes + report.problems) + "\n")
+    return report.problems
+
+
+# RUN FIGURES
+
+def run_summary(case_dir, result):
+    """Figures of a long run for its record: simulated and wall time, the edge rate that each
+    timestamper delivered, and the pairs each framer kept."""
+    dump = Dump(result["dump"])
+    lines = [f"wall_seconds {result['seconds']:.0f}"]
+    simulated = [line for line in result["log"].splitlines() if "tb_top: simulated" in line]
+    if simulated:
+        lines.append(simulated[-1].split("tb_top: ")[1])
+    for channel, tap in enumerate(dump.units("timestamper")):
+        edges = tap.get("E")
+        if len(edges) > 1:
+            span = (edges[-1][0] - edges[0][0]) / 80e6
+            lines.append(f"channel {channel}: {len(edges)} edges over {span * 1e6:.1f} us, "
+                         f"{(len(edges) - 1) / span / 1e6:.3f} M edges/s")
+    for lane_index, tap in enumerate(dump.units("framer")):
+        decisions = tap.get("K")
+        kept = sum(1 for line in decisions if line[2])
+        lines.append(f"lane {lane_index}: {len(decisions)} pairs decided, {kept} kept")
+    return "\n".join(lines) + "\n"
+
+
+def check_capture_prefix(directory, registers):
+    """The first pairs of the full-length capture and its header against the capture model, run
+    on the writer's dumped inputs with a length that ends inside the dump."""
+    report = Report()
+    dump = Dump(directory)
+    entries = captures(dump.units("capture_writer")[0])
+    if len(entries) != 1:
+        return [f"{len(entries)} captures in the dump"]
+    entry = entries[0]
+    taken = len(entry["pushed"]) - 16
+    if taken < 1000:
+        return [f"only {len(entry['pushed'])} pushes in the dump"]
+    entry = dict(entry, length=taken, end=None, active=[])
+    model = capture_model(entry)
+    compare(report, "capture prefix words", [(word,) for word in model.record],
+            [(word,) for word in entry["pushed"][:taken]])
+    want = model.registers()
+    got = {sdram_capture.REG_START: int(registers["start"]), sdram_capture.REG_OFFSET: int(registers["offset"]),
+           sdram_capture.REG_FIRST: int(registers["first"])}
+    for register, value in got.items():
+        if value != want[register]:
+            report.fail(f"capture register {register}: {value:#x}, model {want[register]:#x}")
+    (pathlib.Path(directory) / "check.txt").write_text("\n".join(report.notes + report.problems) + "\n")
     return report.problems

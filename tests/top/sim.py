@@ -1,13 +1,14 @@
 import hashlib
+import os
 import pathlib
 import shutil
 import subprocess
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "verif"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "verif")
 PACKAGE = ROOT / "rtl" / "common" / "jta_pkg.sv"
-TESTBENCH = ["tb/adc_source.sv", "tb/host_chip.sv", "tb/taps.sv", "tb/tb_top.sv"]
+TESTBENCH = ["tb/sdram_device.sv", "tb/sdram_board.sv", "tb/adc_source.sv", "tb/host_chip.sv", "tb/taps.sv", "tb/tb_top.sv"]
 BINDS = "tb/binds.sv"
 
 
@@ -23,10 +24,13 @@ def tool(name):
 
 
 def sources(binds=True):
-    rtl = sorted(p for p in (ROOT / "rtl").rglob("*.sv") if p != PACKAGE)
-    primitives = sorted((ROOT / "sim" / "primitives").glob("*.v")) + sorted((ROOT / "sim" / "primitives").glob("*.sv"))
+    # JTA_RTL names another checkout of the design, for a run against a snapshot
+    design = pathlib.Path(os.environ.get("JTA_RTL", ROOT))
+    package = design / PACKAGE.relative_to(ROOT)
+    rtl = sorted(p for p in (design / "rtl").rglob("*.sv") if p != package)
+    primitives = sorted((design / "sim" / "primitives").glob("*.v")) + sorted((design / "sim" / "primitives").glob("*.sv"))
     bench = TESTBENCH + ([BINDS] if binds else [])
-    return [PACKAGE] + rtl + primitives + [ROOT / name for name in bench]
+    return [package] + rtl + primitives + [ROOT / name for name in bench]
 
 
 def _key(files, options):
@@ -37,14 +41,23 @@ def _key(files, options):
     return digest.hexdigest()[:16]
 
 
-def build_verilator(fft_log2n=8, jobs=3):
+def capture_sources():
+    """The SDRAM capture alone with the device model, for the full-length capture run."""
+    design = pathlib.Path(os.environ.get("JTA_RTL", ROOT))
+    rtl = sorted((design / "rtl" / "sdram").glob("*.sv")) + sorted((design / "rtl" / "common").glob("*.sv"))
+    primitives = sorted((design / "sim" / "primitives").glob("*.v"))
+    return rtl + primitives + [ROOT / name for name in ("tb/sdram_device.sv", "tb/sdram_board.sv", "tb/taps.sv", "tb/tb_capture.sv")]
+
+
+def build_verilator(fft_log2n=8, jobs=3, top="tb_top"):
     tool("verilator")
-    files = sources()
+    files = sources() if top == "tb_top" else capture_sources()
+    parameters = [f"-GFFT_LOG2N={fft_log2n}"] if top == "tb_top" else []
     options = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique", "-O3",
-               "--top-module", "tb_top", f"-GFFT_LOG2N={fft_log2n}", "-CFLAGS", "-O2"]
+               "--top-module", top, *parameters, "-CFLAGS", "-O2"]
     out = BUILD / f"verilator_{_key(files, options)}"
-    binary = out / "Vtb_top"
+    binary = out / f"V{top}"
     if binary.exists():
         return binary
     out.mkdir(parents=True, exist_ok=True)
