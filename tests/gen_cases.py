@@ -500,7 +500,7 @@ def write_case(case):
     write_samples(directory / "adc1.hex", record.samples[2], record.samples[3])
     script = script_for(case)
     (directory / "script.txt").write_text(script.text())
-    description = dataclasses.asdict(case)
+    description = dict(generator="tests/gen_cases.py", **dataclasses.asdict(case))
     description.update(stimulus=stimulus_settings(case), offset_hz=offset_hz(case), lane_bins=lane_bins(case),
                        fft_log2n=case.fft_log2n, loop=LOOP,
                        framer=dict(FRAMER, gap_abort=2 * case.size + 256, monitor_limit=case.monitor_limit),

@@ -84,4 +84,4 @@ class Script:
         self.lines.append("notice")
 
     def text(self):
-        return "\n".join(self.lines + ["end"]) + "\n"
+        return "\n".join(["# written by tests/gen_cases.py"] + self.lines + ["end"]) + "\n"
