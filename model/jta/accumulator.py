@@ -4,13 +4,12 @@ import numpy as np
 
 FIELD_BITS = 36
 QUEUE_DEPTH = 4
-PIPELINE_DEPTH = 5        # input register to RAM write
+BIN_FIELDS = ("bin_valid", "bin_first", "bin_last", "bin_tag", "bin_index", "x_re", "x_im", "j_re", "j_im")
+PIPELINE_DEPTH = 4        # frame control to RAM write, one cycle after the bin arrives
 READ_LATENCY = 2
-DECISION_LEAD = 2         # cycles from a keep decision to the first bin it can serve
+DECISION_LEAD = 1         # cycles from a keep decision to the first bin it can serve
 
-TRACE_FIELDS = (
-    "bin_valid", "bin_first", "bin_last", "bin_tag", "bin_index",
-    "x_re", "x_im", "j_re", "j_im",
+TRACE_FIELDS = BIN_FIELDS + (
     "keep_valid", "keep_tag", "keep", "acc_restart",
     "spectrum_hold", "xfer_rd_en", "xfer_rd_bin", "host_rd_en", "host_rd_bin",
     "avg_frames", "rst_proc",
@@ -103,6 +102,9 @@ class CrossAccumulator:
                else np.zeros(cycles, dtype=np.int64) for name in TRACE_FIELDS}
         if "avg_frames" not in trace:
             get["avg_frames"][:] = self.avg_frames
+        # the frame control sees every bin one cycle late, and a reset clears the bin register
+        bins = {name: np.concatenate(([0], get[name][:-1])) for name in BIN_FIELDS}
+        bins["bin_valid"] &= 1 - np.concatenate(([0], get["rst_proc"][:-1] != 0))
         out = {name: np.zeros(cycles, dtype=np.int64) for name in OUTPUT_FIELDS}
 
         memory = [np.zeros((self.words, 3), dtype=np.int64) for _ in range(2)]
@@ -172,9 +174,9 @@ class CrossAccumulator:
             # FRAME CONTROL
             stage_in = None
             stale_drop = 0
-            if get["bin_valid"][t]:
-                tag = int(get["bin_tag"][t])
-                if get["bin_first"][t]:
+            if bins["bin_valid"][t]:
+                tag = int(bins["bin_tag"][t])
+                if bins["bin_first"][t]:
                     if s.queue and s.queue[0][0] == tag:
                         _, s.frame_first, s.frame_last, s.frame_shift = s.queue.pop(0)
                         s.frame_active = True
@@ -185,15 +187,15 @@ class CrossAccumulator:
                             s.queue.pop(0)
                             stale_drop = 1
                 if s.frame_active:
-                    swap = bool(get["bin_last"][t]) and s.frame_last
-                    terms = frame_terms(get["x_re"][t], get["x_im"][t], get["j_re"][t],
-                                        get["j_im"][t], s.frame_shift)
-                    stage_in = {"address": int(get["bin_index"][t]) % self.words,
+                    swap = bool(bins["bin_last"][t]) and s.frame_last
+                    terms = frame_terms(bins["x_re"][t], bins["x_im"][t], bins["j_re"][t],
+                                        bins["j_im"][t], s.frame_shift)
+                    stage_in = {"address": int(bins["bin_index"][t]) % self.words,
                                 "first": s.frame_first, "swap": swap,
                                 "terms": [int(v) for v in terms]}
                     if swap:
                         s.closing_frames, s.closing_shift = s.open_frames, s.frame_shift
-                if get["bin_last"][t]:
+                if bins["bin_last"][t]:
                     s.frame_active = False
             if push is not None:
                 s.queue.append(push)
@@ -215,7 +217,7 @@ class CrossAccumulator:
                     s.result_valid = True
                     s.result_frames = s.closing_frames
                     s.result_shift = s.closing_shift
-                    if not (stage_in is not None and get["bin_first"][t]):
+                    if not (stage_in is not None and bins["bin_first"][t]):
                         s.open_frames = 0
             s.pipeline = [stage_in] + s.pipeline[:-1]
             s.hold_ack = next_hold_ack

@@ -62,8 +62,8 @@ module cross_accumulator #(
   endfunction
 
   // DECISION REGISTER
-  // Decisions, restarts and the average length are planned in the cycle after they arrive, so a
-  // keep decision must come at least two cycles before the first bin of its frame.
+  // Decisions, restarts and the average length are planned in the cycle after they arrive. Bins are
+  // registered as well, so a keep decision must come at least one cycle before the first bin of its frame.
 
   logic        decision_kept;
   logic [7:0]  decision_tag;
@@ -180,6 +180,25 @@ module cross_accumulator #(
     end
   end
 
+  // BIN REGISTER
+  // The frame control works on registered bin flags and tag, so the route from the FFT engine ends in a
+  // flip-flop. The products take the bin data one cycle earlier, which keeps the write in cycle t+5.
+
+  logic       in_valid;
+  logic       in_first;
+  logic       in_last;
+  logic [7:0] in_tag;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc)
+      in_valid <= 0;
+    else
+      in_valid <= bin_valid;
+    in_first <= bin_first;
+    in_last <= bin_last;
+    in_tag <= bin_tag;
+  end
+
   // FRAME CONTROL
 
   logic       frame_active;
@@ -198,8 +217,8 @@ module cross_accumulator #(
   logic [15:0] closing_frames;
   logic [4:0]  closing_shift;
 
-  assign start = bin_valid && bin_first;
-  assign tag_distance = bin_tag - queue_tag[0];
+  assign start = in_valid && in_first;
+  assign tag_distance = in_tag - queue_tag[0];
   assign head_match = queue_held[0] && tag_distance == 0;
   assign head_stale = queue_held[0] && tag_distance != 0 && !tag_distance[7];
   assign pop = start && (head_match || head_stale);
@@ -207,8 +226,8 @@ module cross_accumulator #(
   assign current_first = start ? queue_first[0] : frame_first;
   assign current_last = start ? queue_last[0] : frame_last;
   assign current_shift = start ? queue_shift[0] : frame_shift;
-  assign bin_active = bin_valid && (start ? head_match : frame_active);
-  assign bin_swap = bin_active && bin_last && current_last;
+  assign bin_active = in_valid && (start ? head_match : frame_active);
+  assign bin_swap = bin_active && in_last && current_last;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -216,7 +235,7 @@ module cross_accumulator #(
     end else begin
       if (start)
         frame_active <= head_match;
-      if (bin_valid && bin_last)
+      if (in_valid && in_last)
         frame_active <= 0;
     end
     if (start && head_match) begin
@@ -232,11 +251,11 @@ module cross_accumulator #(
 
   // PRODUCT PIPELINE
 
-  logic [4:0]          stage_valid;
-  logic [3:0]          stage_first;
-  logic [4:0]          stage_swap;
+  logic [3:0]          stage_valid;
+  logic [2:0]          stage_first;
+  logic [3:0]          stage_swap;
   logic [BIN_BITS-1:0] stage_address [5];
-  logic [4:0]          stage_shift [1:2];
+  logic [4:0]          stage_shift;
   logic [3:0]          s3_shift;                         // s - 1
 
   logic signed [17:0]  s1_x_re, s1_x_im, s1_j_re, s1_j_im;
@@ -255,16 +274,15 @@ module cross_accumulator #(
     if (rst_proc) begin
       stage_valid <= 0;
     end else begin
-      stage_valid <= {stage_valid[3:0], bin_active};
+      stage_valid <= {stage_valid[2:0], bin_active};
     end
-    stage_first <= {stage_first[2:0], current_first};
-    stage_swap <= {stage_swap[3:0], bin_swap};
+    stage_first <= {stage_first[1:0], current_first};
+    stage_swap <= {stage_swap[2:0], bin_swap};
     stage_address[0] <= bin_index;
     for (int i = 1; i < 5; i++)
       stage_address[i] <= stage_address[i - 1];
-    stage_shift[1] <= current_shift;
-    stage_shift[2] <= stage_shift[1];
-    s3_shift <= 4'(stage_shift[2] - 5'd1);
+    stage_shift <= current_shift;
+    s3_shift <= 4'(stage_shift - 5'd1);
 
     s1_x_re <= x_re;
     s1_x_im <= x_im;
@@ -329,7 +347,7 @@ module cross_accumulator #(
     ) ram (
       .clk(clk_proc),
       .a_address(writing ? stage_address[4] : xfer_rd_bin),
-      .a_write(writing && stage_valid[4]),
+      .a_write(writing && stage_valid[3]),
       .a_wdata(new_word),
       .a_rdata(a_rdata[buffer]),
       .b_address(writing ? stage_address[2] : host_rd_bin),
@@ -340,7 +358,7 @@ module cross_accumulator #(
   // A first frame ignores the old word, which the register clears with its synchronous reset.
   always_ff @(posedge clk_proc) begin
     old_select <= write_buffer;
-    if (stage_first[3])
+    if (stage_first[2])
       old_word <= '0;
     else
       old_word <= old_select ? b_rdata[1] : b_rdata[0];
@@ -359,9 +377,9 @@ module cross_accumulator #(
     end else begin
       if (start && head_match)
         open_frames <= queue_first[0] ? 16'd1 : open_frames + 16'd1;
-      else if (stage_valid[4] && stage_swap[4])
+      else if (stage_valid[3] && stage_swap[3])
         open_frames <= 0;
-      if (stage_valid[4] && stage_swap[4]) begin
+      if (stage_valid[3] && stage_swap[3]) begin
         write_buffer <= !write_buffer;
         result_valid <= 1;
         result_seq <= result_seq + 16'd1;

@@ -272,6 +272,15 @@ def test_back_to_back_frames_single_average(accumulator_sim):
     assert models[0]["result_seq"][-1] == 10
 
 
+def test_decision_at_the_shortest_lead(accumulator_sim):
+    lane = build_lane(seed=12, frames=10, avg_frames=2, keep_probability=1.0,
+                      advance=(accumulator.DECISION_LEAD, accumulator.DECISION_LEAD))
+    rtl, models = run_lane(accumulator_sim, lane, "shortest_lead")
+    compare(rtl, models)
+    for model in models:
+        assert model["result_seq"][-1] == 5 and model["dropped_frames"][-1] == 0
+
+
 def test_extreme_inputs(accumulator_sim):
     lane = build_lane(seed=4, frames=9, avg_frames=3, extreme_probability=1.0, keep_probability=1.0)
     rtl, models = run_lane(accumulator_sim, lane, "extreme_inputs")
