@@ -6,7 +6,7 @@ seed=$1
 mode=${2:-}
 netlist=build/synth/latest/jta_top.json
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
-key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
+key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py flow/carry_ends.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
 out=build/pnr/$key
 if [ -f "$out/done" ]; then
   echo "pnr: inputs unchanged, reusing $out"
@@ -15,13 +15,17 @@ if [ -f "$out/done" ]; then
 fi
 mkdir -p "$out"
 
+# nextpnr reads a copy whose carry chains start and end without feed cells
+cp "$netlist" "$out/input.json"
+python3 flow/carry_ends.py "$out/input.json"
+
 if [ "$mode" = "--pack-only" ]; then
   status=0
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" --lpf constraints/jta.lpf \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/input.json" --lpf constraints/jta.lpf \
     --pack-only -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
 else
   status=0
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" --lpf constraints/jta.lpf \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/input.json" --lpf constraints/jta.lpf \
     --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" ${FLOORPLAN:+--pre-place flow/floorplan.py} \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/jta_top.config" -l "$out/pnr.log" > /dev/null 2>&1 || status=$?
@@ -29,6 +33,7 @@ else
     ecppack --compress "$out/jta_top.config" "$out/jta_top.bit" || status=$?
   fi
 fi
+rm -f "$out/input.json"
 # a run ended by a signal is not kept for reuse
 [ "$status" -lt 128 ] && echo "$status" > "$out/done"
 ln -sfn "$key" "build/pnr/seed$seed$mode${TAG:+-$TAG}"

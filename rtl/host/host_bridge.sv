@@ -1,6 +1,7 @@
 // Host bridge: FT601-style FIFO bridge in clk_usb, register bus and spectrum reads in clk_proc.
 module host_bridge #(
-  parameter int FFT_LOG2N = 12
+  parameter int FFT_LOG2N = 12,
+  parameter int BUS_STAGES = 0                    // registers on the register bus outside this unit
 ) (
   // CLK_USB
   input  logic clk_usb,
@@ -111,7 +112,7 @@ module host_bridge #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  host_proc #(.FFT_LOG2N(FFT_LOG2N), .FIFO_DEPTH(FIFO_DEPTH)) proc (
+  host_proc #(.FFT_LOG2N(FFT_LOG2N), .FIFO_DEPTH(FIFO_DEPTH), .BUS_STAGES(BUS_STAGES)) proc (
     .clk(clk_proc), .rst(rst_proc),
     .request_valid, .request_tag, .request_kind, .request_address, .request_data,
     .request_source, .request_first, .request_count,

@@ -4,6 +4,7 @@ module host_proc
 #(
   parameter int FFT_LOG2N = 12,
   parameter int FIFO_DEPTH = 16,
+  parameter int BUS_STAGES = 0,                   // registers on the register bus outside this unit
   parameter int HOLD_LIMIT = 16 << FFT_LOG2N    // clk_proc cycles to wait for spectrum_hold_ack
 ) (
   input  logic clk,
@@ -82,7 +83,7 @@ module host_proc
   logic bus_error;
   logic [31:0] bus_read_data;
 
-  reg_bus bus (
+  reg_bus #(.UNIT_STAGES(BUS_STAGES)) bus (
     .clk(clk), .rst(rst),
     .bus_valid(bus_valid), .bus_write(request_kind == KIND_WRITE), .bus_address(request_address),
     .bus_write_data(request_data),

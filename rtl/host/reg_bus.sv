@@ -1,5 +1,7 @@
 // Register bus decoder of clk_proc.
-module reg_bus (
+module reg_bus #(
+  parameter int UNIT_STAGES = 0                 // registers the top level puts on the bus, out and back
+) (
   input  logic clk,
   input  logic rst,
 
@@ -97,18 +99,24 @@ module reg_bus (
     end
 
   // GATHER
+  // The answer is taken UNIT_STAGES cycles later than the units give it, because the
+  // top level registers the strobes on their way out and the read data on its way back.
+  logic [UNIT_STAGES:0] waiting, waiting_miss;
   logic gather;
   logic gather_miss;
 
+  assign gather = waiting[UNIT_STAGES];
+  assign gather_miss = waiting_miss[UNIT_STAGES];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      gather <= 1'b0;
-      gather_miss <= 1'b0;
+      waiting <= '0;
+      waiting_miss <= '0;
       bus_done <= 1'b0;
       bus_error <= 1'b0;
     end else begin
-      gather <= pending;
-      gather_miss <= pending_miss;
+      waiting <= (UNIT_STAGES + 1)'({waiting, pending});
+      waiting_miss <= (UNIT_STAGES + 1)'({waiting_miss, pending_miss});
       bus_done <= gather;
       bus_error <= gather && gather_miss;
     end

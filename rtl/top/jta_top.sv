@@ -120,22 +120,69 @@ module jta_top #(
   logic [5:0] sweep_addr;
   logic [31:0] sweep_data;
   logic sweep_write;
-  logic [12:0] reg_sel;
-  logic reg_we;
-  logic [5:0] reg_addr;
-  logic [31:0] reg_wdata;
+  logic [12:0] merged_sel;
+  logic merged_we;
+  logic [5:0] merged_addr;
+  logic [31:0] merged_wdata;
 
   assign sweep_write = sweep_stimulus || sweep_range || |sweep_lane;
 
   always_comb begin
-    reg_sel = bus_sel;
-    reg_sel[6] = bus_sel[6] || sweep_lane[0];
-    reg_sel[7] = bus_sel[7] || sweep_lane[1];
-    reg_sel[8] = bus_sel[8] || sweep_stimulus;
-    reg_sel[12] = bus_sel[12] || sweep_range;
-    reg_we = sweep_write || bus_we;
-    reg_addr = sweep_write ? sweep_addr : bus_addr;
-    reg_wdata = sweep_write ? sweep_data : bus_wdata;
+    merged_sel = bus_sel;
+    merged_sel[6] = bus_sel[6] || sweep_lane[0];
+    merged_sel[7] = bus_sel[7] || sweep_lane[1];
+    merged_sel[8] = bus_sel[8] || sweep_stimulus;
+    merged_sel[12] = bus_sel[12] || sweep_range;
+    merged_we = sweep_write || bus_we;
+    merged_addr = sweep_write ? sweep_addr : bus_addr;
+    merged_wdata = sweep_write ? sweep_data : bus_wdata;
+  end
+
+  // REGISTER BUS STAGES
+  // The bus spans the device, so it is registered once on its way to the units and once
+  // on the way back, and the host bridge waits BUS_STAGES cycles longer for an answer.
+  // Each lane has its own copy of the write fields, loaded only when it is addressed.
+  localparam int BUS_STAGES = 2;
+  logic [12:0] reg_sel;
+  logic reg_we;
+  logic [5:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [1:0] lane_we;
+  logic [1:0][5:0] lane_addr;
+  logic [1:0][31:0] lane_wdata;
+  logic offset_sel, mask_sel, bus_active;
+  logic bus_offset_sel, bus_mask_sel;
+  logic [9:0] table_addr, bus_table_addr;
+  logic [31:0] table_rdata, bus_table_rdata;
+  logic [12:0][31:0] bus_rdata;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      reg_sel <= '0;
+      reg_we <= 1'b0;
+      lane_we <= '0;
+      offset_sel <= 1'b0;
+      mask_sel <= 1'b0;
+    end else begin
+      reg_sel <= merged_sel;
+      reg_we <= merged_we;
+      for (int lane = 0; lane < 2; lane++)
+        if (merged_sel[2 + 2 * lane] || merged_sel[3 + 2 * lane] || merged_sel[6 + lane]) lane_we[lane] <= merged_we;
+      offset_sel <= bus_offset_sel;
+      mask_sel <= bus_mask_sel;
+    end
+
+  always_ff @(posedge clk_proc) begin
+    reg_addr <= merged_addr;
+    reg_wdata <= merged_wdata;
+    table_addr <= bus_table_addr;
+    for (int lane = 0; lane < 2; lane++)
+      if (merged_sel[2 + 2 * lane] || merged_sel[3 + 2 * lane] || merged_sel[6 + lane]) begin
+        lane_addr[lane] <= merged_addr;
+        lane_wdata[lane] <= merged_wdata;
+      end
+    bus_rdata <= reg_rdata;
+    bus_table_rdata <= table_rdata;
   end
 
   // ADC CAPTURE
@@ -313,18 +360,41 @@ module jta_top #(
   logic [1:0][15:0] range_seeks;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    // The lane may be placed away from its ADC's pins, so the samples take one register on the way.
+    logic lane_valid, lane_epoch, lane_up;
+    logic signed [9:0] lane_a0, lane_a1, lane_b0, lane_b1;
+    logic [31:0] lane_index;
+
+    always_ff @(posedge clk_proc)
+      if (rst_datapath) begin
+        lane_valid <= 1'b0;
+        lane_up <= 1'b0;
+      end else begin
+        lane_valid <= smp_valid[lane];
+        lane_up <= adc_up[lane];
+      end
+
+    always_ff @(posedge clk_proc) begin
+      lane_a0 <= smp_a0[lane];
+      lane_a1 <= smp_a1[lane];
+      lane_b0 <= smp_b0[lane];
+      lane_b1 <= smp_b1[lane];
+      lane_index <= smp_index[lane];
+      lane_epoch <= smp_epoch[lane];
+    end
+
     /* verilator lint_off PINCONNECTEMPTY */
     jta_lane #(.FFT_LOG2N(FFT_LOG2N)) lane_unit (
       .clk_proc(clk_proc),
       .rst_proc(rst_datapath),
-      .smp_valid(smp_valid[lane]),
-      .smp_a0(smp_a0[lane]),
-      .smp_a1(smp_a1[lane]),
-      .smp_b0(smp_b0[lane]),
-      .smp_b1(smp_b1[lane]),
-      .smp_index(smp_index[lane]),
-      .smp_epoch(smp_epoch[lane]),
-      .adc_up(adc_up[lane]),
+      .smp_valid(lane_valid),
+      .smp_a0(lane_a0),
+      .smp_a1(lane_a1),
+      .smp_b0(lane_b0),
+      .smp_b1(lane_b1),
+      .smp_index(lane_index),
+      .smp_epoch(lane_epoch),
+      .adc_up(lane_up),
       .stim_changed(stim_changed[lane]),
       .stim_phase(stim_phase[lane]),
       .stim_step(stim_step[lane]),
@@ -342,9 +412,9 @@ module jta_top #(
       .seeks(range_seeks[lane]),
       .reg_sel_channel(reg_sel[2 + 2 * lane +: 2]),
       .reg_sel_lane(reg_sel[6 + lane]),
-      .reg_we(reg_we),
-      .reg_addr(reg_addr),
-      .reg_wdata(reg_wdata),
+      .reg_we(lane_we[lane]),
+      .reg_addr(lane_addr[lane]),
+      .reg_wdata(lane_wdata[lane]),
       .reg_rdata(lane_rdata[lane]),
       .xfer_rd_en(xfer_rd_en[lane]),
       .xfer_rd_bin(xfer_rd_bin),
@@ -449,9 +519,6 @@ module jta_top #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // SWEEP
-  logic offset_sel, mask_sel, bus_active;
-  logic [9:0] table_addr;
-  logic [31:0] table_rdata;
   logic [1:0][15:0] in_result_seq, out_result_seq, in_result_frames, out_result_frames;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_sweep_port
@@ -559,7 +626,7 @@ module jta_top #(
   logic [23:0] read_address, read_count;
   logic [31:0] read_word_data;
 
-  host_bridge #(.FFT_LOG2N(FFT_LOG2N)) host (
+  host_bridge #(.FFT_LOG2N(FFT_LOG2N), .BUS_STAGES(BUS_STAGES)) host (
     .clk_usb(clk_usb),
     .rst_usb(rst_usb),
     .usb_data_in(usb_data_in),
@@ -594,11 +661,11 @@ module jta_top #(
     .reg_we(bus_we),
     .reg_addr(bus_addr),
     .reg_wdata(bus_wdata),
-    .reg_rdata(reg_rdata),
-    .offset_sel(offset_sel),
-    .mask_sel(mask_sel),
-    .table_addr(table_addr),
-    .table_rdata(table_rdata),
+    .reg_rdata(bus_rdata),
+    .offset_sel(bus_offset_sel),
+    .mask_sel(bus_mask_sel),
+    .table_addr(bus_table_addr),
+    .table_rdata(bus_table_rdata),
     .bus_active(bus_active),
     .spectrum_rd_en(spectrum_rd_en),
     .spectrum_bin(spectrum_bin),
