@@ -64,6 +64,7 @@ module adc_monitor
   // cycles without a change means the DCO has stopped.
   logic [3:0] quiet;
   logic [10:0] stable;
+  logic dco_live;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
@@ -74,11 +75,16 @@ module adc_monitor
       tick_last <= tick_sync;
       if (tick_sync != tick_last || state == START_CLOCK) quiet <= '0;
       else if (quiet != '1) quiet <= quiet + 1'b1;
-      if (!dco_present) stable <= '0;
+      if (!dco_live) stable <= '0;
       else if (stable != 11'(CLOCK_STABLE)) stable <= stable + 1'b1;
     end
 
-  assign dco_present = (quiet < 4'd8);
+  assign dco_live = (quiet < 4'd8);
+
+  // The port is a register because clk_usb synchronizes it.
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) dco_present <= 1'b0;
+    else dco_present <= dco_live;
 
   // DELAY LOADER
   // After LOADN every lane sits at tap 0. Step k then moves each lane whose
@@ -166,7 +172,7 @@ module adc_monitor
             end
 
           TRAIN:
-            if (!dco_present) begin
+            if (!dco_live) begin
               state <= WAIT_CLOCK;
               dco_loss_event <= 1'b1;
             end else if (aligned && reader_up && !retrain_request) begin
@@ -178,7 +184,7 @@ module adc_monitor
             end
 
           RUN:
-            if (!dco_present) begin
+            if (!dco_live) begin
               state <= WAIT_CLOCK;
               dco_loss_event <= 1'b1;
             end else if (fault || retrain_request) begin
