@@ -38,7 +38,7 @@ coverage:
 	python3 flow/line_coverage.py --jobs $(WORKERS)
 
 netlist:
-	$(PYTEST) -p no:cacheprovider -m release tests/test_netlist.py
+	JTA_JOBS=$(WORKERS) $(PYTEST) -p no:cacheprovider -m release tests/test_netlist.py
 
 committed:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }

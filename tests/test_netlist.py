@@ -11,11 +11,14 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "netlist"
 CASE = "locked_40m"
 FFT_LOG2N = 8
+# Both models start from zeros, as the device's flip-flops do after configuration. From a
+# random start the DAC stream can begin one sample later through the clk_dac crossing, and
+# the two runs would no longer compare word for word.
 OPTIONS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--top-module", "tb_top", f"-GFFT_LOG2N={FFT_LOG2N}", "-CFLAGS", "-O1"]
+           "--x-assign", "0", "--x-initial", "0", "--top-module", "tb_top", f"-GFFT_LOG2N={FFT_LOG2N}"]
 
-
-# The gate-level build takes most of an hour, so the test belongs to the release target.
+# A second synthesis and a gate-level Verilator build of about twelve minutes do not fit in
+# the CI run beside the first, so the test belongs to the release target.
 pytestmark = pytest.mark.release
 
 
@@ -48,15 +51,27 @@ def cell_models(folder):
 # Verilog. The netlist has no parameters, so FFT_LOG2N is put back for the testbench's
 # instance, with the size it was synthesized at.
 
-def synthesize(folder):
+def digest(*parts):
+    hashed = hashlib.sha256()
+    for part in parts:
+        hashed.update(part.read_bytes() if isinstance(part, pathlib.Path) else str(part).encode())
+    return hashed.hexdigest()[:16]
+
+
+def synthesize():
     library = pathlib.Path(run(["yosys-config", "--datdir"], 60).stdout.strip()) / "lattice"
-    sources = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv"))
+    sources = sorted((ROOT / "rtl").rglob("*.sv"))
+    names = " ".join(str(path.relative_to(ROOT)) for path in sources)
     script = (f"read_verilog -lib -specify {library}/cells_sim_ecp5.v; "
-              f"read_slang -v {library}/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N={FFT_LOG2N} {' '.join(sources)}; "
-              f"synth_ecp5 -top jta_top -nowidelut; tee -q -o {folder}/utilization.txt stat; "
-              f"write_verilog -noattr {folder}/synthesized.v")
-    result = run(["yosys", "-q", "-l", str(folder / "synth.log"), "-p", script], 3000)
-    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+              f"read_slang -v {library}/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N={FFT_LOG2N} {names}; "
+              f"synth_ecp5 -top jta_top -nowidelut; tee -q -o {{folder}}/utilization.txt stat; "
+              f"write_verilog -noattr {{folder}}/synthesized.v")
+    folder = BUILD / f"synth_{digest(script, run(['yosys', '-V'], 60).stdout, *sources)}"
+    if not (folder / "done").exists():
+        folder.mkdir(parents=True, exist_ok=True)
+        result = run(["yosys", "-q", "-l", str(folder / "synth.log"), "-p", script.format(folder=folder)], 3000)
+        assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+        (folder / "done").touch()
 
     text = (folder / "synthesized.v").read_text()
     header = text.index(");\n", text.index("module jta_top(")) + 3
@@ -104,10 +119,17 @@ def probes(text):
 
 
 # RUNS
+# The gate-level model is compiled without optimization, because at -O1 its 195 C++ files
+# went at about one a minute on four cores. At -O0 the short case still runs in a minute.
 
-def build(folder, files):
+def build(name, files, jobs, optimize):
+    options = OPTIONS + [part for name in ("OPT_FAST", "OPT_SLOW", "OPT_GLOBAL") for part in ("-MAKEFLAGS", f"{name}={optimize}")]
+    folder = BUILD / f"{name}_{digest(*options, *files)}"
     binary = folder / "Vtb_top"
-    command = ["verilator", *OPTIONS, "-j", "4", "--Mdir", str(folder / "obj"), "-o", str(binary)]
+    if binary.exists():
+        return binary
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", *options, "-j", str(jobs), "--Mdir", str(folder / "obj"), "-o", str(binary)]
     result = run(command + [str(path) for path in files], 7200)
     (folder / "build.log").write_text(result.stdout + result.stderr)
     assert result.returncode == 0 and binary.exists(), f"verilator build failed, see {folder / 'build.log'}"
@@ -115,22 +137,16 @@ def build(folder, files):
 
 
 @pytest.fixture(scope="module")
-def runs():
+def runs(workers):
     sim.tool("yosys")
     sim.tool("verilator")
-    digest = hashlib.sha256()
-    for path in sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "tb").rglob("*.*")) + [pathlib.Path(__file__)]:
-        digest.update(path.read_bytes())
-    folder = BUILD / digest.hexdigest()[:16]
-    for name in ("gates", "rtl"):
-        (folder / name).mkdir(parents=True, exist_ok=True)
-
-    gates = build(folder / "gates", cell_models(folder) + [synthesize(folder)] + bench())
+    BUILD.mkdir(parents=True, exist_ok=True)
+    gates = build("gates", cell_models(BUILD) + [synthesize()] + bench(), workers, "-O0")
     design = [path for path in sim.sources(binds=False) if path not in bench() and path.name != "taps.sv"]
-    reference = build(folder / "rtl", design + bench())
+    reference = build("rtl", design + bench(), workers, "-O2")
     case = ROOT / "tests" / "cases" / CASE
-    return {"gates": sim.run_case(gates, case, folder / "gates" / CASE, timeout=7200),
-            "rtl": sim.run_case(reference, case, folder / "rtl" / CASE, timeout=600)}
+    return {"gates": sim.run_case(gates, case, BUILD / "runs" / "gates", timeout=7200),
+            "rtl": sim.run_case(reference, case, BUILD / "runs" / "rtl", timeout=600)}
 
 
 def test_netlist_passes_short_case(runs):
