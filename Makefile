@@ -43,10 +43,10 @@ netlist:
 committed:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }
 
-# Every result from the committed files, short checks first. -k carries on past a failed
-# step so that each result is made, and the release still fails at the end.
+# Every result from the committed files, short checks first (test includes lint). -k carries
+# on past a failed step so that each result is made, and the release still fails at the end.
 release: committed
-	$(MAKE) -k lint test test-long coverage netlist model model-accuracy ooc pnr
+	$(MAKE) -k test test-long coverage netlist model model-accuracy ooc pnr
 
 clean:
 	rm -rf build/synth build/pnr
