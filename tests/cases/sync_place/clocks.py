@@ -1,0 +1,2 @@
+ctx.addClock("clk_a", 80)
+ctx.addClock("clk_b", 100)
