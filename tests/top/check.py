@@ -1038,7 +1038,7 @@ def check_chain(report, dump, settings):
 TRANSFER_TOLERANCE = (0.5, 3.0)     # dB and degrees, for two frames of N = 256
 
 
-def check_late_unlock(report, case, pairs, starts):
+def check_late_unlock(report, case, dump, pairs, starts):
     """The pair whose frame holds the unlock must be the one flagged. A decimated frame spans
     16 N edges of four samples at 40 MHz."""
     lane_index, start_s, _ = case["lock_losses"][0]
@@ -1059,6 +1059,13 @@ def check_late_unlock(report, case, pairs, starts):
         report.fail(f"monitor_late_unlock: the unlock falls at {position:.2f} of its frame, not in the last quarter")
     if pair["reason"] != "flagged":
         report.fail(f"monitor_late_unlock: pair {pair['tag']} holding the unlock was {pair['reason']}, not flagged")
+    # the RTL's own decision for that pair, and the monitor result just before it
+    framer = dump.units("framer")[lane_index]
+    decisions = [line for line in framer.get("K") if line[1] == pair["tag"]]
+    if not decisions or decisions[-1][2] != 0:
+        report.fail(f"monitor_late_unlock: the framer did not drop pair {pair['tag']}")
+    elif not any(line[1] for line in framer.get("M") if decisions[-1][0] - 8 <= line[0] <= decisions[-1][0]):
+        report.fail(f"monitor_late_unlock: pair {pair['tag']} was dropped without a monitor flag")
 
 
 def check_expectations(report, case, dump, pairs, measured, starts=None):
@@ -1086,7 +1093,7 @@ def check_expectations(report, case, dump, pairs, measured, starts=None):
             if any(record[3] for record in tap.get("T")):
                 report.fail(f"out_of_range: channel {channel} became valid")
     if name == "monitor_late_unlock":
-        check_late_unlock(report, case, pairs, starts)
+        check_late_unlock(report, case, dump, pairs, starts)
     if name.startswith("lock_loss"):
         flagged = [pair for pair in pairs.get(1, []) if pair["reason"] == "flagged"]
         if not flagged:
