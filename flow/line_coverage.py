@@ -187,7 +187,7 @@ def main():
         "",
         *table,
         "",
-        f"Every line of {', '.join(TABLES)} is an entry of a lookup table, so that file alone adds "
+        f"{', '.join(TABLES)} is a lookup table of one entry a line, so that file alone adds "
         f"{sum(len(lines[name][0]) for name in TABLES if name in lines)} lines. Without it the figure is "
         f"{plain:.1f}%, and the target is judged on that figure.",
         "",
