@@ -20,8 +20,6 @@ def fault_ids():
 # Ports that an instance leaves off today, by file and port name, each with its reason.
 # Verilator's -Wall does not include PINMISSING, so flow/lint.sh alone would pass them.
 UNCONNECTED = {
-    ("rtl/top/jta_top.sv", "hold"): "random-mode hold of the sweep, not yet wired to the lanes' spectrum hold",
-    ("rtl/top/jta_top.sv", "hold_ack"): "random-mode hold acknowledge of the sweep, not yet wired from the lanes",
 }
 
 
