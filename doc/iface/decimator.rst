@@ -25,5 +25,7 @@ write of the value already held changes nothing. ALIGN_GAP is used at the next s
 OVERFLOW clears it, and a saturation in the same cycle as its clear wins.
 
 In the decimated range the TIE word has an LSB of 2^-(12+s) sample. The host sets s = 2 for noise
-measurements, which keeps the range at plus or minus 2 samples. The decimated records of a lane are available
+measurements and for any applied jitter up to full scale, which keeps the word at plus or minus 2 samples and
+the range of the FFT engine at plus or minus 391 ps. At s = 3 that range is plus or minus 195 ps, below the
+205 ps of full-scale jitter, and the lane framer drops every pair with a word beyond it (LANE_STATUS bit 7). The decimated records of a lane are available
 after the seek, the gap, and 64 records of each channel, which is about 100 edges or 2.5 to 5 us.

@@ -28,8 +28,9 @@ Offset Name              Access Contents
 0x2C   LOOP_TIE          R      [31:0] TIE of the last record, Q8.16 sign-extended
 ====== ================= ====== =================================================================================
 
-A ki_shift below 12 acts as 12. LOOP_LOCK_COUNT is loaded into a down-counter at the start of every run of
-small errors, so a new value counts from the next such run. Because the loop registers its edge inputs,
+A ki_shift below 12 acts as 12. LOOP_WIDE_EDGES is loaded into a down-counter when the wide gear starts, so a
+value written during the wide gear applies from the next acquisition. LOOP_LOCK_COUNT is loaded into a
+down-counter at the start of every run of small errors, so a new value counts from the next such run. Because the loop registers its edge inputs,
 LOOP_LOCK_COUNT and the seed check against the period limits already apply to an edge that arrives in the
 cycle of the write. LOOP_LOCK_LIMIT takes effect two cycles after its write. It is compared with each error
 one edge before the lock decision that uses the result. The host sets the narrow gains from the edge rate and

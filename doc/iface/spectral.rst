@@ -25,7 +25,7 @@ Offset Name             Access Contents
                                wrapping
 ====== ================ ====== ==============================================================================
 
-A keep decision must reach the accumulator at least two cycles before the first bin of its frame. The FFT
+A keep decision must reach the accumulator at least one cycle before the first bin of its frame. The FFT
 latency of at least 2N cycles leaves far more than that. A restart takes effect from the next kept frame. Frames whose keep decision came earlier still complete their
 average, and the current result stays readable. A new AVG_FRAMES value is used from the first frame after the
 restart that its write causes.
@@ -54,7 +54,7 @@ Offset Name             Access Contents
 
 A result register holds 0 when its valid bit is 0. Magnitude and power ratio saturate at −128 and
 +127.996 dB. A request that finds a paired result completes in 146 to 204 cycles (measured in
-test_lane_transfer_of_accumulated_results, commit fbdc710) and updates 0x01 to 0x05 together. A REQUEST write while
+test_lane_transfer_of_accumulated_results, commit 112eeec) and updates 0x01 to 0x05 together. A REQUEST write while
 busy is kept and started when the current request ends. A second write before that start replaces the first.
 A reset ends a request without a result and clears all transfer registers.
 

@@ -59,9 +59,12 @@ and counts it as lost.
      - 2^-15 sample
      - plus or minus 195 ps
 
-The stimulus applies up to 205 ps, so s = 3 must be used only with jitter well below full scale. Retimer
-peaking and noise add to the applied jitter, so near full scale many frames would be dropped. s = 2 holds
-full-scale jitter with a margin of a factor of 1.9.
+The stimulus applies up to 205 ps, more than the 195 ps that s = 3 can carry, and retimer peaking and noise
+add to it. We therefore specify s of at most 2 in the decimated range. s = 2 holds full-scale jitter with a
+margin of a factor of 1.9. The register still takes s = 3, which suits jitter well below full scale. With
+larger jitter the pairs whose words leave the range are dropped and counted in PAIRS_LOST with LANE_STATUS
+bit 7, so a frame is never kept clipped. The framer's drop has not been run behind the RTL decimator at s = 3.
+The decimator's own testbench runs s = 3 for its saturation.
 
 Structure
 ~~~~~~~~~
@@ -237,8 +240,8 @@ Integration
 
 * The lane ORs setting_changed into its restart, so every range or shift change restarts the accumulation. The
   marker aborts the frame in progress either way.
-* In the decimated range a frame of N records spans 16 N edges. A monitor that counts edges per frame must count
-  16 N.
+* In the decimated range a frame of N records spans 16 N edges. The lane monitor then spans
+  16 (N − 1) + 1 loop records, the whole frame time (lane section).
 * The framer gap (128 samples) covers one or two decimated records of skew, and a padded frame ends long before
   the next start, because records arrive once per 32 to 64 cycles.
 
@@ -252,7 +255,8 @@ rewrite them before the first output.
 Second stage
 ------------
 
-Offsets down to 1 kHz need a second decimation by 16 after the first. It fits in the same channel datapath.
+Offsets down to 1 kHz need a second decimation by 16 after the first. It is not built, and the image serves
+offsets down to 10 kHz. The structure below is the one we intend, in the same channel datapath.
 
 * The stage-1 output word (after the TIE shift) is the input of a second CIC of order 4, which needs the same
   32-bit width.
@@ -262,8 +266,8 @@ Offsets down to 1 kHz need a second decimation by 16 after the first. It fits in
 * CONTROL gains a range value for the cascade, the group counter grows to 8 bits, and the discard becomes four
   stage-2 groups after the stage-1 output starts.
 
-The added logic is a few sequencer states, 4 counter bits, an operand multiplexer and the add-subtract select,
-which we expect to stay within a tenth of the present size.
+The added logic is a few sequencer states, 4 counter bits, an operand multiplexer and the add-subtract select.
+We estimate it within a tenth of the present size, but no synthesis of it has been run.
 
 Verification
 ------------

@@ -8,9 +8,10 @@ points, separates the two real spectra and applies a Hann window to both. It del
 Lengths from 16 to 16384 points (FFT_LOG2N = 4 to 14) elaborate.
 
 The transform takes the TIE within plus or minus 1024 LSB of the raw word (1.56 ns in the full range) and
-clips it beyond. That range holds the largest jitter that the stimulus can apply (205 ps, 134 LSB) with a wide
-margin, and it brings the engine's own rounding down to 0.88 ps rms of equivalent TIE noise at N = 4096. The
-derivation is in Word widths and scaling.
+clips it beyond. The lane framer drops every pair in which a frame holds such a word, so a kept frame is never
+clipped. That range holds the largest jitter that the stimulus can apply (205 ps, 134 LSB) with a wide margin,
+and it brings the engine's own rounding down to 0.88 ps rms of equivalent TIE noise at N = 4096. The derivation
+is in Word widths and scaling.
 
 Every engine runs in clk_proc and computes at one sample per two cycles, which lets every butterfly and
 every rotator use one set of adders or multipliers for two results. The edges of a 20 to 40 MHz tone arrive
@@ -162,11 +163,12 @@ same pace, so every frame in the pipeline has exactly N samples. The cut frame i
 its bins are suppressed. A refused or cut frame pulses ``frame_error`` once, in the cycle after the sample
 that was lost.
 
-Note that the lane framer pads an aborted frame with zeros at one sample per cycle. Such a frame overflows the
-FIFO, so an abort now also pulses ``frame_error``, and the padded frame is dropped here instead of by its keep
-decision. Completing it takes the engine up to 2N cycles from the start of the frame, so the frame of the next
-pair is refused if it starts before that. A framer that pads at one sample per two cycles, with gap_abort of at
-least 4N + 256 samples, avoids both.
+The lane framer pads an aborted frame with zeros at one sample per two cycles, the rate at which the FIFO
+drains, and starts the next pair no sooner than gap_abort (at least 4N + 256 samples) after the abort. A padded
+frame therefore passes like any other and is dropped by its keep decision. A framer that padded at one sample
+per cycle would overflow the FIFO, so the padded frame would be cut here with a ``frame_error`` pulse, and the
+next pair's frame would be refused if it started within 2N cycles of the padded frame's start. The unit
+testbench keeps such a frame among its cases.
 
 Word widths and scaling
 -----------------------
@@ -250,8 +252,11 @@ bits, and both enter the datapath shifted up by 6, so the bound of every stage i
   In the decimated range the TIE word carries the shift s of the decimator (LSB 2^-(12+s) sample), so the limit
   is 780 ps at s = 1 and 390 ps at s = 2, which is still 1.9 times the largest jitter. At s = 3 it is 195 ps,
   below full-scale jitter, so s = 3 must not be used with jitter near full scale.
-* A TIE word beyond the range is clipped, and no flag reports it. We expect it only without lock, where the
-  frame is not kept, or with jitter far beyond what the stimulus can apply.
+* A TIE word beyond the range is clipped here, and the engine raises no flag for it. The lane framer checks
+  every word that its frames take against the same range and drops the pair, counted in PAIRS_LOST with
+  LANE_STATUS bit 7 set (lane section, TIE range). A clipped frame therefore reaches the accumulator only as a
+  frame whose keep decision is low. We expect such words only without lock, after a relock, with a large wander,
+  or with s = 3 and jitter near full scale.
 * The reference carries the stimulus at full scale, and only its precision relative to that matters. Its jammed
   LSBs add white noise of about 18 LSB rms per sample of the 16-bit word, -53 dB per bin against random-mode
   stimulus at 8,000 LSB rms, which averages down over the frames and adds nothing to X.
@@ -311,9 +316,10 @@ the engine model of 95bbb83 in a copy of that tree.
      - 0.296 dB (1.428 dB)
      - 0.090 dB (0.424 dB)
 
-The floors of 95bbb83 are those of the specification's noise-floor table, from an earlier run over 1 s of edges,
-and we did not repeat them. Random mode still misses its bound, by more than the coherence of the channels
-explains (the run prints 1.3 and 2.3 times the expected error), so a source other than the engine remains.
+The floors of 95bbb83 come from an earlier ``make model-accuracy`` run over 1 s of edges (commit c256724), and
+we did not repeat them. Random mode still missed its bound in this run, by more than the coherence of the
+channels explains (the run printed 1.3 and 2.3 times the expected error). The accuracy section traces the rest
+to noise that both channels share, which the coherence formula does not count.
 
 The W16 constants are in error by less than 6e-5, and the octant table by half an LSB of Q1.16. A fixed
 per-bin error of this kind cancels in the lane transfer, because both channels use the same engine. The general

@@ -45,8 +45,9 @@ counts down the kept frames that the open average still needs, and it keeps the 
 (one frame left) in a register beside the count. A restart then only selects between two registered flags,
 the flag for a new average (avg_frames of 0 or 1) and the flag for the open one. The countdown and its compare run
 in parallel with the push decision instead of in series with it. An entry is in the queue two cycles after
-its keep decision arrives, so the decision must reach the accumulator at least two cycles before the first
-bin of its frame. The FFT latency is at least 2N cycles, which leaves a wide margin.
+its keep decision arrives, and the frame control sees a bin one cycle after it arrives (see the pipeline), so
+the decision must reach the accumulator at least one cycle before the first bin of its frame. The FFT latency
+is at least 2N cycles, which leaves a wide margin.
 
 The planner counts the kept frames planned into the open average. For each keep = 1 it either drops the frame
 or pushes an entry (tag, first, last, shift) into a four-deep queue:
@@ -93,8 +94,9 @@ t is written at the end of cycle t+5:
 ===== ==========================================================================
 Stage Work
 ===== ==========================================================================
-s0    bin on the input ports, frame control decided from the queue head
-s1    input registers
+s0    bin on the input ports
+s1    input registers of the data, and of the flags and tag, from which the frame
+      control decides on the queue head
 s2    six 18x18 products
 s3    two sums of 37 bits and the power on 36 bits, and port B of the write buffer reads the old word
 s4    arithmetic shift by s − 1, whose bit 0 is the rounding bit, and the old word registered
@@ -228,7 +230,10 @@ P_out):
    power ratio uses the same constant with one more bit of shift, 10·log10(P_out/P_in). Both saturate to 16
    bits. The phase is the difference of the two angles, rounded to 16 bits.
 
-A request takes 106 to 164 cycles, including retries, as measured in test_lane_transfer_of_accumulated_results.
+Every CORDIC iteration takes two cycles, because one shifter serves x and y in turn (commit fbdc710). A request
+that finds a paired result takes 146 to 204 cycles, including retries, 40 more than with one cycle per
+iteration. We took these figures from the trace and log of test_lane_transfer_of_accumulated_results at commit
+112eeec, over its 51 such requests. The 6 requests that found no result ended within 31 cycles.
 The magnitude is not valid when either S is zero, and the power ratio is not valid when either power is zero.
 Invalid fields read as 0.
 
