@@ -230,10 +230,10 @@ adc_up[1:0]                        in     clk_proc synchronized in clk_usb
 rst_proc                           in     async    also seen in clk_usb through its own synchronizer
 reg_sel[12:0]                      out    clk_proc one-cycle strobe per region (table below)
 reg_we, reg_addr[5:0], reg_wdata   out    clk_proc shared by every region and both tables
-reg_rdata[12:0][31:0]              in     clk_proc registered one cycle after the strobe
+reg_rdata[12:0][31:0]              in     clk_proc taken BUS_STAGES + 1 cycles after the strobe
 offset_sel, mask_sel               out    clk_proc one-cycle strobe of the offset and the mask table
 table_addr[9:0]                    out    clk_proc word offset in the table, valid with either strobe
-table_rdata[31:0]                  in     clk_proc table read data, one cycle after the strobe
+table_rdata[31:0]                  in     clk_proc table read data, BUS_STAGES + 1 cycles after the strobe
 bus_active                         out    clk_proc high in every cycle with any strobe of this bus
 spectrum_rd_en[3:0], spectrum_bin  out    clk_proc one accumulator read port per channel
 spectrum_valid[3:0]                in     clk_proc rd_valid of each accumulator read port
@@ -265,8 +265,17 @@ Index Region     Word base      Unit
 The offset table (0x1000 to 0x13FF) is strobed with offset_sel and the mask table (0x2000 to 0x20FF) with
 mask_sel, both with table_addr = address[9:0]. Any address outside the map answers status 2.
 
-bus_active is the OR of all strobes of the bus (reg_sel, offset_sel and mask_sel), taken from one flop. The
-sweep unit writes the stimulus, range and lane regions through its own port only in a cycle in which
-bus_active is low, and the top then replaces reg_we, reg_addr and reg_wdata for that cycle. A bus read is
-not disturbed by such a write, because the unit has registered its read data in the cycle of the strobe and
-the bus takes it in the next one.
+The parameter BUS_STAGES gives the number of registers that the top level puts on the bus outside the
+bridge, counted out and back. jta_top sets it to 2: the strobes, write fields and table address are
+registered once on their way to the units and the read data once on the way back. A unit therefore sees its
+strobe one cycle after the bridge drives it, and the bridge takes the answer BUS_STAGES cycles later than it
+would without the registers. A register access of the host takes two clk_proc cycles longer than with
+BUS_STAGES = 0. The order of commands and the status of every response do not change.
+
+bus_active is the OR of all strobes of the bus (reg_sel, offset_sel and mask_sel), taken from one flop at the
+bridge, ahead of the top-level registers. The sweep unit writes the stimulus, range and lane regions through
+its own port only in a cycle in which bus_active is low. The top then ORs its selects into reg_sel and
+replaces reg_we, reg_addr and reg_wdata for that cycle, in front of the outgoing register, so a sweep write
+reaches its unit one cycle later, as a bus write does. A bus read is not disturbed by such a write, because
+the unit has registered its read data in the cycle in which its strobe arrived, before any later write can
+arrive.

@@ -126,11 +126,14 @@ Sweep write port
 ----------------
 
 The sequencer writes the stimulus (0x0300), range (0x0440) and lane (0x0200, 0x0240) regions itself. The top
-merges its port into those units' register ports:
+merges its port into the register bus in front of the bus register that leads to the units:
 
 - reg_sel of the stimulus, range and lane l regions is ORed with wr_stimulus, wr_range and wr_lane[l]
 - in a cycle with any of these selects, reg_we = 1, reg_addr = wr_addr and reg_wdata = wr_data
-- bus_active is the OR of all reg_sel outputs of reg_bus, and the sequencer writes only when it is low
+- bus_active is the OR of all reg_sel outputs of reg_bus, before that register, and the sequencer writes only
+  when it is low
+- the merged fields are registered once on their way to the units, so a sweep write lands one cycle later than
+  the sequencer issues it, as a host write does
 
 Both copies of the stimulus generator take the writes, as they take bus writes. A host write to the same
 registers during a sweep is not refused, and the later write wins.

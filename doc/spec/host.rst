@@ -24,6 +24,36 @@ reg_bus         clk_proc decoder of the 13 regions and the two sweep tables, bus
 host_bridge     both     host_usb, host_proc and the spectrum FIFO (async_fifo, 16 words of 36 bits)
 =============== ======== ===================================================================================
 
+Register bus
+~~~~~~~~~~~~
+
+reg_bus decodes a clk_proc access into a one-cycle strobe of its region and gathers the answer. The bus spans
+the device, because the units sit beside their ADCs on both sides and the bridge sits by its pins, so jta_top
+registers it once on the way out and once on the way back (BUS_STAGES = 2, "REGISTER BUS STAGES" in jta_top).
+The strobes, reg_we, reg_addr, reg_wdata and the table strobes and address take one register, and each lane
+has its own copy of the write fields, loaded only when one of its regions is addressed. The read data of every
+region and of the tables take one register on the way back. The first routed design missed clk_proc mainly on
+these writes (14.85 ns from the sweep to a clock enable of lane 1's timestamper, 0.90 ns of it logic,
+``runs/integrated-routed``), which is why the stages were added.
+
+reg_bus takes the answer UNIT_STAGES = BUS_STAGES cycles later than a unit gives it. An access that reg_bus
+starts in cycle c strobes the unit in cycle c + 2, and the answer is done in cycle c + 5 instead of c + 3, so
+every register access takes two clk_proc cycles (25 ns) longer. The host sees no difference except that
+latency, because the bridge takes one command at a time and waits for each answer. The units keep their own
+port timing (read data one cycle after their strobe), and a write still lands in the cycle after the strobe
+reaches the unit.
+
+The sweep's writes take the same path. The top merges them into the bus fields in front of the outgoing
+register, in a cycle in which bus_active is low, so they reach the units one cycle after the sweep issues them,
+as a host write does. bus_active comes from reg_bus itself, ahead of the register, and marks the cycle in
+which the bridge's own strobe enters the merge. Both writers therefore pass the same register in the order in
+which they were merged, and a unit registers the data of a host read before any later sweep write reaches
+it. The sweep's own registers and tables sit behind the same stages, so the sweep unit sees
+the bus as every other unit does.
+
+The host unit testbench builds the bridge with BUS_STAGES = 0. The stages are exercised only by the top-level
+testbench, where every register and table access of the cases goes through them.
+
 Handshake
 ~~~~~~~~~
 
@@ -54,10 +84,10 @@ withdrawn, and on rst_proc. The hold is a flop per lane, low in the cycle before
 over from an earlier read cannot be taken for the new one.
 
 The acknowledge waits for a completing frame already in flight. Its keep decision precedes the first bin, so
-the wait is at most the FFT latency plus N/4 bins and the accumulator pipeline, 5,178 + 1,024 + 6 cycles at
-N = 4096 (FFT latency from the FFT section). The proc side gives up after HOLD_LIMIT = 16 · N clk_proc cycles
-(65,536, about ten times that), which can only mean that the accumulator has no result yet, and answers with
-the error flag. The usb side turns that answer into status 3 with no data. Its own limit for the first word is
+the wait is at most the FFT latency plus N/4 bins and the accumulator pipeline, 9,275 + 1,024 + 6 = 10,305
+cycles at N = 4096 (FFT latency from the FFT section). The proc side gives up after HOLD_LIMIT = 16 · N
+clk_proc cycles (65,536, 6.4 times that), which can only mean that the accumulator has no result yet, and
+answers with the error flag. The usb side turns that answer into status 3 with no data. Its own limit for the first word is
 FIRST_LIMIT = 64 · N clk_usb cycles, which is 3.2 times HOLD_LIMIT in time at 100 and 80 MHz, so a live proc
 side always answers first. At the testbench size (N = 256) the limits are 4,096 and 16,384 cycles.
 
@@ -357,9 +387,9 @@ host_proc 241.8 MHz (target 107 MHz, 874 LUT4, 19 CCU2C).
 Open points
 -----------
 
-- jta_top does not yet connect the SDRAM read port, the table port, bus_active and the lane holds of the
-  bridge, so the lint of the top reports missing pins until it does. It also has to instantiate sdram_capture.
 - The testbench does not check the SDRAM refresh interval, because it stops clk_sdram on purpose. The SDRAM
   harness checks it.
 - The deferred header of streamed reads was argued against the protocol model, not run in it.
 - The chip timing in the interface section is assumed, not taken from a data sheet.
+- The register stages of the top level are not in the unit testbench (BUS_STAGES = 0 there), and the protocol
+  model has no cycle timing, so the longer answer is covered by the top-level cases only.

@@ -35,8 +35,8 @@ ADC k carries lane k. Its channel A samples the lane input tone and channel B th
      - ADC1 B
      - lane 1 output
 
-Both channels of a lane share one DCO, one edge clock, one word alignment and one FIFO word into clk_proc. A slip
-in the capture therefore moves both together, and the relative latency of input and output survives reset,
+Both channels of a lane share one DCO, one edge clock, one word alignment, one FIFO word into clk_proc and one
+register on the way from the capture to the lane. A slip in the capture therefore moves both together, and the relative latency of input and output survives reset,
 retraining and power cycles. One sample of slip would be 6.25 ns, which is 22.5 degrees at 10 MHz against a bar
 of 1 degree. Lane-to-lane latency does not enter any result.
 

@@ -214,10 +214,13 @@ Interfaces to the rest of the image
 -----------------------------------
 
 The sequencer writes other units' registers through its own write port, merged into the register bus at the
-units. It asserts one select per target for one cycle, together with wr_addr and wr_data, and only in a cycle
-in which the bus selects no unit (bus_active low). The top ORs each select into the reg_sel of its unit and
-drives reg_we = 1, reg_addr = wr_addr and reg_wdata = wr_data in that cycle. A read by the bus always reads
-its data one cycle after its own strobe, so a sweep write in the next cycle cannot change it.
+top level. It asserts one select per target for one cycle, together with wr_addr and wr_data, and only in a
+cycle in which the bus selects no unit (bus_active low). The top ORs each select into the reg_sel of its unit
+and drives reg_we = 1, reg_addr = wr_addr and reg_wdata = wr_data in that cycle, in front of the register that
+carries the bus across the device (host section, Register bus). Sweep and host writes therefore reach the
+units one cycle after the merge, in the order of the merge. A unit registers the data of a bus read in the cycle
+in which its strobe arrives, so a sweep write merged after that strobe cannot change it. The host reaches the
+sweep unit's own registers and tables through the same registers as every other unit.
 
 ===================================== ====== =====================================================
 Port                                  Dir    Meaning
@@ -415,10 +418,27 @@ Packed alone (``nextpnr-ecp5 --out-of-context --pack-only``) at commit 270bb78, 
 TRELLIS_COMB (2,818 at 866f098) and lane_transfer 2,050 (2,063), and ``flow/ooc.sh`` with seed 1 routes them
 at 128.3 and 119.5 MHz.
 
+Top-level cases
+---------------
+
+Three top-level cases run the sequencer with the lanes, accumulators and transfer unit of the image at N = 256
+and compare its writes, transfer requests, records and counters with ``sweep.SweepSequencer``, fed with what
+each lane delivered (verification section).
+
+- ``sweep_missing_tone``: lane 0 loses its output tone, so both of its points time out and are invalid, while
+  lane 1 completes both points and fails the mask at one of them.
+- ``sweep_image_flag``: 5.0 and 5.15 MHz on the 40 MHz lane and 3.125 MHz on the 31.25 MHz lane, each flagged
+  on its own lane only.
+- ``sweep_random``: random mode over bins 4 to 15 of both lanes, with the holds on the accumulators, every
+  record valid.
+
 Open items
 ----------
 
-- Random mode has run only in the unit testbench, against stand-in accumulators. No top-level case runs it
-  with the accumulators of a lane yet.
 - The LUT4 count of the transfer, sweep and mask is 13% over its budget.
-- The harness runs at N = 256 only. The full size is only synthesized.
+- The unit harness and the top-level cases run at N = 256. The full size is only synthesized.
+- During a random-mode scan both lanes drop every frame that would complete an average, for about 2.6 to
+  4.2 ms at N = 4096 (from the state sequence, not measured).
+- The top-level sweep cases raise MONITOR_LIMIT to 60,000 and take each point's stimulus change times from
+  constants of the case generator, and the checker finds the sweep's state through two internal register
+  names of the RTL.
