@@ -58,5 +58,5 @@ the 455772e run (`--durations=25`, which `.ci/run` prints) were these:
 
 Synthesis and packing remain the critical path, about 14 of the 14.6 minutes, with yosys on one core. Planted
 fault 2 is next, because it runs every loop testbench twice at once, on a loaded machine. The netlist
-simulation is not in CI. Its gate-level Verilator build alone takes most of an hour, so it runs with the
-release target (`make netlist`).
+simulation is not in CI. It needs a second synthesis and a gate-level Verilator build of about 12 minutes after
+it (`runs/netlist-smoke.md`), so it runs with the release target (`make netlist`).
