@@ -33,7 +33,8 @@ machine shared with other jobs) shows where the time went:
 - `.ci/run` starts whole-design synthesis before the Python setup. The synthesis test waits for it on a lock and
   finds the result in place, then packs.
 - Each planted-fault check runs on the clean and the faulty copy at once.
-- The top-level cases share one Verilator build, as before, and run four at a time.
+- The top-level cases share one Verilator build, as before, and ran four at a time in both runs below. Since
+  then the top-level testbench has grown from 18 to 26 cases, and `.ci/run` runs eight at a time.
 
 No check was dropped or shortened.
 
@@ -45,7 +46,9 @@ No check was dropped or shortened.
 | 866f098 | 271 passed, 1 xfailed | 19.3 min (1158 s) | 15 workers, synthesis started by its test; load average 20 to 45 from other jobs during the run |
 | 455772e | 278 passed, 1 xfailed | 14.6 min (878 s) | synthesis started by `.ci/run`; load average 12 to 47 from other jobs during the run |
 
-Both runs shared the machine with other jobs, so a run on an idle machine should be shorter. The slowest tests of
+Both runs shared the machine with other jobs, so a run on an idle machine should be shorter. No clean-clone run
+was made after the eight new top-level cases and the change to eight simulators, so the CI time of the current
+commit is not measured. The slowest tests of
 the 455772e run (`--durations=25`, which `.ci/run` prints) were these:
 
 ```
