@@ -167,14 +167,25 @@ def estimate(ctx, net, user):
     return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
 
 
+def output_estimate(ctx, register):
+    # the next stage stays where the placer put it, so its hop gets longer
+    output = net_on(register, "Q")
+    if output is None:
+        return 0.0
+    worst = 0.0
+    for user in output.users:
+        worst = max(worst, estimate(ctx, output, user))
+    return worst
+
+
 def place(ctx, port_pattern, radius, strength, log=print):
     """Move every read register to the nearest legal flip-flop site of its pad; undo all on a failure."""
     found = find_registers(ctx, port_pattern)
     registers = {register.name for _, _, register, _ in found}
     sites = flip_flop_sites(ctx)
     sites_by_location = {loc: bel for loc, bel in sites}
-    before = {register.name: (distance(ctx, pad, register.bel), estimate(ctx, net, user))
-              for pad, net, register, user in found}
+    before = {register.name: (distance(ctx, pad, register.bel), estimate(ctx, net, user),
+                              output_estimate(ctx, register)) for pad, net, register, user in found}
 
     # NEAREST SITE PER REGISTER
     # A free site is taken before a swap, because the flip-flop that a swap
@@ -197,19 +208,20 @@ def place(ctx, port_pattern, radius, strength, log=print):
                 log("io_place: %s stays at %s, %d tiles from %s" % (register.name, origin, here, pad.name))
                 continue
             done.append((register, origin, swapped))
-            log("io_place: %s %s -> %s, %d -> %d tiles from %s, estimate %.3f -> %.3f ns%s" % (
-                register.name, origin, register.bel, here, distance(ctx, pad, register.bel), pad.name,
-                before[register.name][1], estimate(ctx, net, user), ", swapped with %s" % swapped if swapped else ""))
+            log("io_place: %s %s -> %s, %d -> %d tiles from %s, estimate %.3f -> %.3f ns, to its loads %.3f -> %.3f ns%s"
+                % (register.name, origin, register.bel, here, distance(ctx, pad, register.bel), pad.name,
+                   before[register.name][1], estimate(ctx, net, user), before[register.name][2],
+                   output_estimate(ctx, register), ", swapped with %s" % swapped if swapped else ""))
     except Exception:
         undo(ctx, done)
         raise
 
     # SUMMARY
-    after = {register.name: (distance(ctx, pad, register.bel), estimate(ctx, net, user))
-             for pad, net, register, user in found}
-    summary = (len(found), len(done), max(d for d, _ in before.values()), max(d for d, _ in after.values()),
-               max(e for _, e in before.values()), max(e for _, e in after.values()))
-    log("io_place: %d registers, %d moved, worst distance %d -> %d tiles, worst estimate %.3f -> %.3f ns" % summary)
+    after = {register.name: (distance(ctx, pad, register.bel), estimate(ctx, net, user),
+                             output_estimate(ctx, register)) for pad, net, register, user in found}
+    worst = [max(figures[column] for figures in table.values()) for column in range(3) for table in (before, after)]
+    log("io_place: %d registers, %d moved, worst distance %d -> %d tiles, worst estimate %.3f -> %.3f ns, "
+        "to the next stage %.3f -> %.3f ns" % tuple([len(found), len(done)] + worst))
     return done, before, after
 
 

@@ -148,8 +148,8 @@ def test_registers_move_beside_their_pads():
     (done, before, after), lines = run(ctx)
     assert ctx.cells["read0"].bel == "X1/Y2/SLICEA.FF0"
     assert ctx.cells["read1"].bel == "X4/Y2/SLICEA.FF0"
-    assert len(done) == 2 and max(d for d, _ in after.values()) == 2
-    assert lines[-1] == "io_place: 2 registers, 2 moved, worst distance 12 -> 2 tiles, worst estimate 1.200 -> 0.200 ns"
+    assert len(done) == 2 and max(figures[0] for figures in after.values()) == 2
+    assert lines[-1] == "io_place: 2 registers, 2 moved, worst distance 12 -> 2 tiles, worst estimate 1.200 -> 0.200 ns, to the next stage 0.000 -> 0.000 ns"
 
 
 def test_slice_partner_with_another_clock_is_avoided():
