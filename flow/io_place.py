@@ -51,7 +51,7 @@ def find_registers(ctx, port_pattern):
     """Pads of the matching ports with the fabric flip-flops that their input buffer drives directly."""
     port_name = re.compile(r"^(%s)(\[\d+\])?$" % port_pattern)
     pads = []
-    for name, cell in pairs(ctx.cells):
+    for _, cell in pairs(ctx.cells):
         if cell.type != "TRELLIS_IO":
             continue
         pin = net_on(cell, "B")
