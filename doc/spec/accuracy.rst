@@ -117,8 +117,9 @@ than noise is present. Every bin outside the limits is a miss as well.
 Results
 -------
 
-The figures below come from one run of ``make model-accuracy`` on a ``git archive`` of commit d0f240a (the FFT
-engine with the 11-bit TIE range), 6 processes, recorded in ``runs/model-accuracy.txt``. The error is that of
+The figures below come from one run of ``model/accuracy.py`` (what ``make model-accuracy`` runs) on a
+``git archive`` of commit 5d4e3c3, whose FFT engine has the 11-bit TIE range. It took 2,826 s on 6 processes and
+is recorded in ``runs/model-accuracy.txt``. The error is that of
 the measured H against the retimer transfer at the applied offset.
 
 .. list-table:: Sinusoidal sweep over the offset table
@@ -138,7 +139,7 @@ the measured H against the retimer transfer at the applied offset.
      - +0.088 degree (178 kHz)
    * - 25 MHz, locked
      - 13
-     - -0.0041 dB (56.2 kHz)
+     - -0.0040 dB (316 kHz)
      - +0.131 degree (6.25 MHz)
    * - 25 MHz, unlocked
      - 13
@@ -192,8 +193,7 @@ Without it they miss as they should, by -0.86 dB at 40 MHz, 5 MHz and +5.04 degr
 Random mode
 ~~~~~~~~~~~
 
-Random mode runs 256 frames over bins 10 to 1023 (``runs/model-accuracy-random.txt``, commit ee3b07c, the same
-cases as the full run with two more). The error of every case follows the σ from the residuals of both
+Random mode runs 256 frames over bins 10 to 1023 in the same run, and once 1,024 frames. The error of every case follows the σ from the residuals of both
 channels, with rms ratios of 0.99 to 1.04, except the gain of the locked 40 MHz tone, whose mean is +0.056 dB
 from the fold. Quadrupling the frames halves the error, as it should.
 
@@ -262,19 +262,19 @@ through the FFT engine and as a floating-point FFT of the same TIE words.
      - Through the FFT engine
      - Floating-point FFT
    * - 20 MHz, unlocked
-     - 5,494
+     - 5,576
      - -294.5 dB(s²/Hz), 5.89 ps rms
      - -294.6 dB(s²/Hz), 5.85 ps rms
    * - 31.25 MHz, unlocked
-     - 8,448
+     - 8,576
      - -300.1 dB(s²/Hz), 4.93 ps rms
      - -300.3 dB(s²/Hz), 4.88 ps rms
    * - 40 MHz, unlocked
-     - 10,921
+     - 11,084
      - -303.4 dB(s²/Hz), 3.02 ps rms
      - -303.6 dB(s²/Hz), 2.93 ps rms
    * - 40 MHz, locked
-     - 10,921
+     - 11,084
      - -303.3 dB(s²/Hz), 3.03 ps rms
      - -303.6 dB(s²/Hz), 2.95 ps rms
 

@@ -2,14 +2,17 @@
 
 We ran the sinusoidal sweep over the offsets a host would load into the sweep table, at six edge rates each
 locked to the sample clock and 300 ppm off it, with the frame counts a production sweep would use. The same run
-measured random mode against its statistical error and the noise floor over 1 s of edges.
+measured random mode against its statistical error and the noise floor over 1 s of edges. The first run
+(d0f240a) judged random mode by the coherence alone, a random-mode run (ee3b07c) replaced that with the
+residuals of both channels, and the last run (5d4e3c3) repeats everything with the final script.
 
 ## Runs
 
 | Record | Command | Model | Processes, time |
 |---|---|---|---|
-| `runs/model-accuracy.txt` | `JTA_MODEL_COMMIT=d0f240a python3 model/accuracy.py` on a `git archive` of d0f240a | d0f240a (FFT engine of 04a6718) | 6, 3,866 s |
+| not kept (superseded) | `JTA_MODEL_COMMIT=d0f240a python3 model/accuracy.py` on a `git archive` of d0f240a | d0f240a (FFT engine of 04a6718) | 6, 3,866 s |
 | `runs/model-accuracy-random.txt` | the same with `JTA_SECTIONS=random JTA_OUTPUT=...` on ee3b07c | ee3b07c | 6, 318 s |
+| `runs/model-accuracy.txt` | `JTA_MODEL_COMMIT=5d4e3c3 python3 model/accuracy.py` on a `git archive` of 5d4e3c3 | 5d4e3c3 | 6, 2,826 s |
 | `runs/model-accuracy-stages-fft11.txt` | `JTA_MODEL_COMMIT=a85b244 python3 model/accuracy_stages.py` on a `git archive` of a85b244, output renamed | a85b244 | 6, 78 s |
 
 The table has four offsets a decade from 10 kHz and f_e/4 as its last point, 12 or 13 per tone, the four below
@@ -24,22 +27,22 @@ load of 20 to 35 from other jobs during the run.
 40 locked                1.0000 MHz  bin  102  gain  +0.0474 dB  phase  -0.054 deg  sigma 0.0018 dB 0.012 deg  frames 16
 40 locked               10.0000 MHz  bin 1024  gain  +0.0207 dB  phase  +0.335 deg  sigma 0.0038 dB 0.025 deg  frames 16  image
 40 unlocked             10.0000 MHz  bin 1024  gain  +0.0031 dB  phase  +0.072 deg  sigma 0.0051 dB 0.034 deg  frames 16
-f_e 40 unlocked    : 10921 frames (1.118 s of edges); 100 kHz to f_e/4 through the FFT engine -303.4 dB(s^2/Hz), 3.02 ps rms, raw TIE in floating point -303.6 dB(s^2/Hz), 2.93 ps rms
-misses: 2
+f_e 40 unlocked    : 11084 frames (1.135 s of edges); 100 kHz to f_e/4 through the FFT engine -303.4 dB(s^2/Hz), 3.02 ps rms, raw TIE in floating point -303.6 dB(s^2/Hz), 2.93 ps rms
+misses: 5
 ```
 
-| Figure | 4f73703 (before) | d0f240a (now) |
+| Figure | 4f73703 (before) | 5d4e3c3 (now) |
 |---|---|---|
 | Sinusoidal points outside 0.1 dB or 1 degree | 2 of 42 (on-bin offsets, 51 frames) | 0 of 154 (table offsets, 16 or 4 frames) |
 | Worst point | +0.133 dB, 0.67 degree (40.000 MHz, 9.6 MHz) | +0.055 dB (40.000 MHz, 5.6 MHz) |
 | Worst unlocked tone | +0.098 dB (31.25 MHz, 7.5 MHz) | +0.012 dB, 0.09 degree |
 | Decimated range, worst | +0.046 dB (40.000 MHz) | +0.053 dB (40.000 MHz, 10 kHz) |
 | Noise floor through the engine, 40 MHz | 40.18 ps rms | 3.02 ps rms |
-| Random mode, 40.000 MHz, 256 frames | 0.30 dB rms, worst 1.43 dB | 0.090 dB rms, worst 0.42 dB |
+| Random mode, 40.000 MHz, 256 frames | 0.30 dB rms, worst 1.43 dB | 0.088 dB rms, worst 0.45 dB |
 
 Every sinusoidal point passes. The locked 40 MHz tone keeps its +0.046 to +0.055 dB from the folded third
 harmonic (`runs/model-accuracy-locked-tone.md`) at every offset below f_e/4, the only error above 0.015 dB in the
-sweep. The engine's rounding, which had added up to +0.10 dB and 0.7 degree at the high offsets, is gone: the
+sweep. The engine's rounding, which had added up to +0.10 dB and 0.7 degree at the high offsets, is gone. The
 stage run now shows the engine within a few thousandths of a dB of the floating-point FFT of the same frames.
 
 ## Random mode
@@ -59,7 +62,7 @@ both channels, but we have not isolated it. We then estimated σ from both chann
 which keeps the shared noise. Every case follows that σ within 4%, except the gain of the locked 40 MHz tone,
 which carries the fold's +0.056 dB as its mean. 1,024 frames halve the error of 256, as expected.
 
-The 5% self-check of the statistics passed in both runs, including the case with noise shared by both
+The 5% self-check of the statistics passed in every run, including the case with noise shared by both
 channels.
 
 ## Misses
@@ -69,8 +72,8 @@ channels.
   frame count, as predicted from the residuals. 3 σ within 0.1 dB needs about 1,000 frames at 40 MHz.
 - random 40.000 MHz (locked): the gain error is 1.81 times its σ because of the fold's +0.056 dB.
 - In the run of d0f240a the random cases were judged against the coherence σ alone, and random 31.25 MHz and
-  random 40.000 MHz were listed as not following the statistics. That verdict is replaced by the run of
-  ee3b07c.
+  random 40.000 MHz were listed as not following the statistics. The runs of ee3b07c and 5d4e3c3 replace
+  that verdict. The sweep points of d0f240a and 5d4e3c3 agree within 0.002 dB and 0.01 degree.
 
 ## Not checked
 
