@@ -315,7 +315,7 @@ def floor_line(label, edge_rate, power, frames, direct, blocks):
         rms = np.sqrt(2 * np.sum(density[band]) * edge_rate / SIZE)
         return f"{10 * np.log10(np.median(density[band])):.1f} dB(s^2/Hz), {rms * 1e12:.2f} ps rms"
 
-    # X leaves the engine as DFT(hann x) / 2^(L-2)
+    # X leaves the engine as DFT(hann x) / 2^(L-8)
     engine = power / frames * fft.output_scale(LOG2N) ** 2 / (SIZE * 0.375) * lsb ** 2 / edge_rate
     floating = direct / blocks / (SIZE * 0.375) * lsb ** 2 / edge_rate
     return (f"{label}: {frames} frames ({frames * SIZE / edge_rate:.3f} s of edges); "
