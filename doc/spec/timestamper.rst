@@ -355,7 +355,7 @@ The points fit 18 bits for any 10-bit codes and any dc (the quarter points reach
 works on 15-bit numerators and divisors. Because the numerator is below the divisor, twice the remainder minus
 the divisor fits a 16-bit signed difference, so each step is one 16-bit subtraction and a 15-bit multiplexer.
 
-We evaluated three other changes and left them out:
+We evaluated four other changes and left them out:
 
 * A binary search (half point first, then one quarter point on a mirrored window) does not give the model's
   quarter in every case. The model takes the first point at or above zero, and the filters can give
@@ -366,6 +366,10 @@ We evaluated three other changes and left them out:
   control to an exclusive-or in front of the carry chain, which costs what the restoring multiplexer costs.
 * A reciprocal table with a multiplier and a correction step needs a second DP16KD and two more MULT18X18D,
   beyond the plan.
+* Each filter register cut to the width of its term's interval (for example 14 bits for 5 S_1) takes 2,176
+  LUT4 and 3,129 TRELLIS_FF against 2,202 and 3,156, at 113.9 MHz after routing (``flow/ooc.sh`` on the RTL of
+  commit bf6232e with the cut widths, seed 1, bit-exact in ``test_timestamper.py``). Yosys already drops the
+  sign copies of the 26-bit sums, so the cut gains 26 LUT4 and the unit keeps the full width.
 
 Resources
 ---------
