@@ -489,7 +489,8 @@ module sweep_tap (
     if (rst_proc != last_reset) $fdisplay(out.handle, "X %0d %0d", cycle, rst_proc);
     if (busy != last_busy) $fdisplay(out.handle, "B %0d %0d", cycle, busy);
     if (wr_stimulus || wr_range || wr_lane != 0)
-      $fdisplay(out.handle, "W %0d %0d %0d %0d %0d %0d", cycle, wr_stimulus, wr_range, wr_lane, wr_addr, wr_data);
+      $fdisplay(out.handle, "W %0d %0d %0d %0d %0d %0d %0t", cycle, wr_stimulus, wr_range, wr_lane, wr_addr, wr_data,
+                $time);
     if (req_valid && req_ready) $fdisplay(out.handle, "Q %0d %0d %0d", cycle, req_lane, req_bin);
     if (done)
       $fdisplay(out.handle, "H %0d %0d %0d %0d %0d %0d", cycle, h_valid, h_magnitude, h_phase, h_unpaired,

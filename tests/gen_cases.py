@@ -372,7 +372,7 @@ ANY = -1
 def sweep_events(config):
     """Tables and settings before the start, the start, and the result reads."""
     events = []
-    setup_us = config["start_us"] - 2.0
+    setup_us = config["start_us"] - config.get("setup_lead_us", 2.0)
     for entry, (frequency, amplitude, decimated) in enumerate(config["offsets"]):
         events += [(setup_us, "write", (OFFSET_TABLE + 4 * entry, frequency)),
                    (setup_us, "write", (OFFSET_TABLE + 4 * entry + 1, amplitude | int(decimated) << 16))]
@@ -400,16 +400,17 @@ def db(value):
 
 
 def sweep_cases():
-    """Offsets at bins of a 40 MHz lane with N = 256 (156.25 kHz a bin). The change times are those
-    of the sequencer's FREQUENCY writes in a run of the case; the samples before a change do not
-    depend on it, and a change a few microseconds off moves only the settling part of a point."""
+    """Offsets at bins of a 40 MHz lane with N = 256 (156.25 kHz a bin). The change times of the image
+    case are those of the sequencer's FREQUENCY writes in a run of it, and those of the missing-tone
+    case follow from its registers. The samples before a change do not depend on it, a change a few
+    microseconds off moves only the settling part of a point, and the checker compares each change
+    with the write of the run."""
     word = stimulus.frequency_word
     mask = [(word(1.0e6), db(2), db(-2)), (word(3.0e6), db(2), db(-2)), (word(3.0e6), db(-3), db(-8)),
             (word(8.0e6), db(-3), db(-12))]
-    missing = dict(
+    missing = timed_sweep(dict(
         offsets=[(word(1.25e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
-        mask=mask, lanes=0x3, average=2, settle=400, timeout=7500, start_us=40.0, read_us=256.0,
-        changes_us=SWEEP_CHANGES["sweep_missing_tone"])
+        mask=mask, lanes=0x3, average=2, settle=400, start_us=40.0))
     image = dict(
         offsets=[(word(5.0e6), 0x8000, False), (word(5.15e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
         mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=260.0,
@@ -418,7 +419,7 @@ def sweep_cases():
         offsets=[], mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=242.0,
         random=True, bin_first=4, bin_last=15, records=12)
     return [
-        Case("sweep_missing_tone", duration_us=326, monitor_limit=SWEEP_MONITOR_LIMIT, tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1),
+        Case("sweep_missing_tone", duration_us=missing["read_us"] + 70.0, monitor_limit=SWEEP_MONITOR_LIMIT, tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1),
              sweep=missing, events=sweep_events(missing),
              note="two points, lane 0 output tone gone from 16 us, so lane 0 times out at both"),
         Case("sweep_image_flag", edge_rate=(40e6, 31.25e6), duration_us=330, monitor_limit=SWEEP_MONITOR_LIMIT, sweep=image, events=sweep_events(image),
@@ -435,9 +436,39 @@ SWEEP_MONITOR_LIMIT = 60000
 
 # Stimulus changes of the sweep points, microseconds from the start of the simulation.
 SWEEP_CHANGES = {
-    "sweep_missing_tone": (42.2, 146.4),
     "sweep_image_flag": (42.5, 98.6, 160.3),
 }
+
+# TIMED SWEEP
+# When one lane never has a result, every point runs to its TIMEOUT, so the stimulus changes follow
+# from SETTLE, TIMEOUT and the sequencer's own steps. The tables are loaded well before the start,
+# so the start command reaches the sequencer without waiting behind them.
+PROC_MHZ = 80.0
+SWEEP_START_CYCLES = 20      # start command at the host pins to the first FREQUENCY write
+SWEEP_POINT_STEPS = 436      # cycles of a point besides SETTLE and TIMEOUT: writes, mask, transfer, record
+SWEEP_READ_MARGIN_US = 5.0
+
+
+def point_timeout(config):
+    """TIMEOUT for AVERAGE frames, the restart and the FFT (two frames), and the padding that the aborts
+    after a stimulus change can leave. A restart or an abort pads up to N samples, and a frame that
+    starts while padding is left collides and pads again. Frames after an abort start gap_abort
+    (4 N + 256 samples) apart, so at a 40 MHz tone each clears only 64 samples of that backlog, and a
+    backlog of 4 N costs 4 N / 64 frames."""
+    gap_abort = 4 * SIZE + 256
+    frame_cycles = gap_abort // 2
+    backlog_frames = 4 * SIZE // ((gap_abort - 4 * SIZE) // 4)
+    return (config["average"] + 2 + backlog_frames) * frame_cycles
+
+
+def timed_sweep(config):
+    config = dict(config, timeout=point_timeout(config), setup_lead_us=10.0)
+    point_us = (config["settle"] + config["timeout"] + SWEEP_POINT_STEPS) / PROC_MHZ
+    first = config["start_us"] + SWEEP_START_CYCLES / PROC_MHZ
+    points = len(config["offsets"])
+    config["changes_us"] = tuple(round(first + point * point_us, 2) for point in range(points))
+    config["read_us"] = round(first + points * point_us + SWEEP_READ_MARGIN_US, 1)
+    return config
 
 
 def header_reads(time_us):

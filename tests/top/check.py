@@ -20,7 +20,7 @@ FORMATS = {
                     "r": "dsd", "v": "dsddd"},
     "capture_writer": {"X": "dd", "S": "dddddd", "I": "dddddddddhhhh", "D": "d", "P": "dh"},
     "decimator": {"X": "dd", "G": "dddd", "Z": "dddddh", "C": "d", "O": "dd"},
-    "sweep": {"X": "dd", "B": "dd", "W": "dddddd", "Q": "ddd", "H": "dddddd", "P": "ddd", "R": "ddd"},
+    "sweep": {"X": "dd", "B": "dd", "W": "ddddddd", "Q": "ddd", "H": "dddddd", "P": "ddd", "R": "ddd"},
 }
 COUNTS = {"capture": 2, "timestamper": 4, "loop": 4, "reference": 4, "stimulus": None, "fft": 4, "framer": 2,
           "accumulator": 4, "capture_writer": 1, "decimator": 2, "sweep": 1}
@@ -770,6 +770,9 @@ def capture_model(entry):
     return capture.run(stream, disarm_step=disarm, reset_step=reset_step)
 
 
+LOST_WORD = 0xDEAD0000
+
+
 def check_sdram_capture(report, case, dump):
     """Each capture against the capture model on the writer's own inputs, then the header
     registers and the SDRAM reads that the host made after it ended."""
@@ -824,6 +827,12 @@ def check_sdram_capture(report, case, dump):
                 expected = [int(word) for word in model.record[start:start + usable]]
                 compare(report, f"{label} SDRAM read at {start}", [(word,) for word in expected],
                         [(word,) for word in response["data"][:usable]])
+                # the device model returns 0xDEAD and the low address bits for a word never written
+                unwritten = [start + index for index, word in enumerate(response["data"][:usable])
+                             if word == LOST_WORD | ((start + index) & 0xFFFF)]
+                if unwritten:
+                    report.fail(f"{label}: {len(unwritten)} of the {len(model.record)} pairs never reached the "
+                                f"SDRAM, first at address {unwritten[0]}")
                 seen["words"] += usable
         report.note(f"{label}: {seen['header']} header reads and {seen['words']} SDRAM words compared")
         results.append(dict(model=model, checked=seen))
@@ -965,6 +974,8 @@ def check_sweep(report, case, dump, reads):
         report.fail(f"sweep: the model asks for bin {missing} that the sequencer did not request")
         return None
 
+    check_sweep_changes(report, config, writes)
+
     # WRITES AND REQUESTS
     got_writes = [(SWEEP_TARGETS.get((line[1], line[2]), "lane"), line[4], line[5]) for line in writes]
     want_writes = list(expected["writes"])
@@ -1013,6 +1024,31 @@ def check_sweep(report, case, dump, reads):
     report.note(f"sweep: {len(bounds)} points, {len(writes)} writes, {len(requests)} requests, {records} record words "
                 f"compared, fails {expected['fails']}, invalids {expected['invalids']}")
     return expected
+
+
+def check_sweep_changes(report, config, writes):
+    """The samples carry each point's new stimulus from the case's change time, so the sequencer's
+    FREQUENCY write must fall within half of SETTLE of it, or the point is measured on a tone that
+    the image does not know."""
+    changes = config.get("changes_us")
+    if not changes:
+        return
+    frequency_writes = [line for line in writes if line[1] and line[4] == 1]
+    if len(frequency_writes) != len(changes):
+        report.fail(f"sweep: {len(frequency_writes)} FREQUENCY writes, {len(changes)} stimulus changes in the samples")
+        return
+    limit_us = config["settle"] / 2 / 80.0
+    offsets = []
+    for point, (line, change_us) in enumerate(zip(frequency_writes, changes)):
+        if len(line) < 7:
+            report.fail("sweep: the write lines carry no time")
+            return
+        offset_us = line[6] * 1e-6 - change_us
+        offsets.append(round(offset_us, 3))
+        if abs(offset_us) > limit_us:
+            report.fail(f"sweep: point {point} FREQUENCY write at {line[6] * 1e-6:.3f} us, the samples change at "
+                        f"{change_us} us, more than {limit_us:.2f} us apart")
+    report.note(f"sweep: FREQUENCY writes against the stimulus changes of the samples, us {offsets}")
 
 
 # CHAIN FROM THE DUMPED SAMPLES
