@@ -5,7 +5,7 @@ The architecture was reviewed before design work by reviewers who saw only the r
 finding below came with a concrete failing case, and the plan was changed for each. A second review of the
 architecture changes that followed found six more cases, listed after the first thirteen. Test names refer to
 ``tests/test_model.py`` (model), ``tests/test_top.py`` (top-level testbench) and the ``make model-accuracy``
-sweep. A row without a top-level case yet names the case that the test plan reserves for it.
+sweep. Every top-level case named below runs in CI.
 
 First review
 ------------
@@ -56,8 +56,8 @@ First review
      - serious
      - The front end attenuates 40 to 50 MHz by a stated figure, the model includes the hold and the
        filter, and the sweep flags an offset whose image folds within two bins.
-     - ``test_image_fold`` (miss without the filter, pass with it) and the accuracy sweep. The flag has no
-       top-level case yet (``sweep_image_flag`` in the test plan).
+     - ``test_image_fold`` (miss without the filter, pass with it), the accuracy sweep, and the top case
+       ``sweep_image_flag`` (each flag on its own lane only)
    * - R6
      - A register read waits in the crossing while the sample clock is out. It executes when the clock
        returns, and its answer is taken for the next command, so every later read is off by one.
@@ -69,7 +69,8 @@ First review
      - A retimer loses lock and its output drifts 20 ppm. The output loop follows and the channel stays
        valid, so a long average reads low instead of invalid.
      - serious
-     - A lane monitor tracks the difference of the two ideal-clock phases with a limit of about 1 ns.
+     - A lane monitor checks the two ideal clocks of every pair, replaced after the second review by the
+       drift test of S2.
      - top cases ``lock_loss_20ppm`` and ``lock_loss_5ppm``, flagged before the frame ends
    * - R8
      - Two rising crossings never fit in one two-sample word, so an edge-count range check never fires and a
@@ -93,12 +94,13 @@ First review
      - minor
      - Pairing starts at the lane's common start index and the ideal-clock offset is kept in a header
        register.
-     - no top-level case yet (``capture_readback`` in the test plan)
+     - top case ``capture_readback`` (3,000 pairs of lane 1 read back and compared with the model)
    * - R12
      - Losing the sample clock stops SDRAM refresh during a capture, which never completes.
      - minor
      - A capture ends with an abort status at loss of lock, and the SDRAM is initialized again after relock.
-     - no top-level case yet (``capture_pll_unlock`` in the test plan)
+     - top case ``capture_pll_unlock`` (abort with the reset cause, a second initialization and a second
+       capture)
    * - R13
      - The bridge data and byte-enable pins did not fit the bank they were given.
      - minor
@@ -135,22 +137,22 @@ Second review
        limit of 8.9 ps, and a frame is kept only after this test. The floor is 0.28 ppm for a step in the
        middle of a frame at 40 MHz.
      - ``test_unlock_step_flagged_in_its_frame`` (20, 5 and 1 ppm), ``test_locked_retimer_not_flagged``,
-       ``test_monitor_flags_frequency_step`` and the top cases ``lock_loss_20ppm`` and ``lock_loss_5ppm``
+       ``test_monitor_flags_frequency_step`` and the top cases ``lock_loss_20ppm``, ``lock_loss_5ppm`` and
+       ``monitor_late_unlock`` (5 ppm in the last quarter of a decimated frame)
    * - S3
      - A tone missing on one lane stalls the sweep for both lanes, or a sweep that steps anyway reports a
        verdict from missing data.
      - serious
      - Every lane result carries its own invalid status. A point ends when every valid lane has its frames,
        or at a time limit after which an unfinished lane is reported invalid and never pass.
-     - ``test_dead_lane`` (sweep unit against the model); no top-level case yet (``sweep_missing_tone`` in
-       the test plan)
+     - ``test_dead_lane`` (sweep unit against the model) and the top case ``sweep_missing_tone``
    * - S4
      - Tone loss during a raw capture mispairs the record or leaves the SDRAM locked to the capture.
      - serious
      - The capture ends with an abort status and the count of good pairs as soon as either channel of the
        lane turns invalid, and releases the SDRAM. The host can disarm a capture.
-     - ``test_cable_pulled``, ``test_cable_stuck_valid`` and ``test_disarm`` (SDRAM unit); no top-level
-       case yet (``capture_tone_loss`` in the test plan)
+     - ``test_cable_pulled``, ``test_cable_stuck_valid`` and ``test_disarm`` (SDRAM unit) and the top case
+       ``capture_tone_loss``
    * - S5
      - A read in flight when its clock domain stops blocks the host link, because responses return in
        command order and no rule completes an access already accepted.

@@ -70,7 +70,8 @@ The detection times below are for the reset values of the registers. P is the lo
        and flags abs(D) above MONITOR_LIMIT (24,000 LSB, 8.9 ps). The floor at 40 MHz is 0.087 ppm for an
        offset over a whole frame and 0.28 ppm for a step at mid-frame.
      - The pair is dropped in the frame in which the step happens, and every later pair while the offset
-       lasts. No restart is needed.
+       lasts. A step near the end of a frame moves D too little and is caught in the next frame. No restart
+       is needed.
      - PAIRS_FLAGGED and MONITOR_D of the lane.
    * - ADC data clock (DCO) stops
      - The monitor in clk_proc sees no change of the DCO tick for 8 cycles. In the capture test adc_up fell
@@ -123,6 +124,10 @@ The detection times below are for the reset values of the registers. P is the lo
      - At the reference, and at the decimator output when s > 0.
      - The raw TIE word saturates.
      - LANE_FLAGS bits 2 and 3 (sticky), OVERFLOW of the range region.
+   * - TIE word beyond the range of the FFT engine (-1024 to 1023 LSB)
+     - At every record that a frame takes, in the lane framer.
+     - The pair is dropped at its decision, and both frames still pass the FFT. The next pair uses LANE_GAP.
+     - PAIRS_LOST, LANE_STATUS bit 7 (sticky).
    * - Capture pairing no longer trusted
      - chan_ok or z_ok low on either channel, a 17th record in a pairing queue, or a full capture FIFO.
      - The capture ends and returns the SDRAM. Every pair written is good.
@@ -235,7 +240,7 @@ Buffers
      - at most 4 frames in flight
    * - Accumulator decision queue
      - 4 entries
-     - covers an FFT latency of up to 6 N cycles (24,576), against T = 9,287
+     - covers an FFT latency of up to 6 N cycles (24,576), against T = 9,275
    * - Accumulator field
      - 36 bits signed
      - at most 2^35 - 2^(35 - s) for every allowed AVG_FRAMES
@@ -265,6 +270,8 @@ Latencies
      - Latency
    * - DCO edge of a sample to its capture word
      - 30 to 32 samples (190 to 200 ns), fixed within an epoch
+   * - Capture word to the lane
+     - 1 cycle, one register at the top level for both channels of the ADC
    * - Word completing an edge window to edge_valid
      - 29 cycles, the window completing two words after the detecting word
    * - Edge to loop record
@@ -274,134 +281,29 @@ Latencies
    * - Decimator
      - 2 cycles in the full range, 12 cycles from the last record of a group
    * - Last sample of a frame to its last bin
-     - T = 9,287 cycles (116.1 us), at most 9,447 cycles (118.1 us) with the input FIFO
+     - T = 9,275 cycles (115.9 us), at most 9,435 cycles (117.9 us) with the input FIFO
    * - Bin to accumulator write
      - 6 cycles. The swap follows the last bin of a completing frame.
    * - Transfer request
-     - 106 to 164 cycles
+     - 146 to 204 cycles
    * - Hold raised to acknowledge, worst case
-     - T + N/4 + 6 = 10,317 cycles (129 us), against HOLD_LIMIT 65,536
+     - T + N/4 + 6 = 10,305 cycles (128.8 us), against HOLD_LIMIT 65,536
    * - Clean tone to the first valid record, reset settings
      - 67 + 4,096 + 32,768 = 36,931 edges
 
 A result of M frames is readable about one FFT latency after the last edge of its last frame, so a sweep point
 takes about (M + 2) frame times after its lane restart.
 
-Resources
----------
+Device use
+----------
 
-The table compares the plan's budget with the out-of-context and synthesis figures of each unit's section. The
-logic column is the nextpnr TRELLIS_COMB count, which includes two cells per CCU2C. For the host bridge and the
-SDRAM capture only yosys figures exist, and we count their LUT4 plus two per CCU2C, without their 77 distributed
-RAM blocks. The capture section gives no figure.
+The resources of every unit are measured on the integrated design in the Resources section, against the
+budget of the plan. The latest whole-design figure is that of the first routed run (design at commit 6f1f94d,
+``flow/synth.sh 12`` and ``flow/pnr.sh 1``, ``runs/integrated-routed``). It packed to 62,033 of the 83,640 logic
+cells (74 %), 123 of the 208 EBR and 89 of the 156 multipliers, against 56,300 LUT (67 %) in the plan. Block RAM
+and multipliers fit, and logic does not.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Copies
-     - Logic, all copies
-     - Budget LUT
-     - EBR
-     - Budget EBR
-     - Multipliers
-     - Budget multipliers
-   * - Capture and lane alignment
-     - 2
-     - not reported
-     - 1,800
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Timestamper
-     - 4
-     - 10,272
-     - 8,000
-     - 4
-     - 4
-     - 8
-     - 8
-   * - Recovery and TIE
-     - 4
-     - 8,704
-     - 8,000
-     - 0
-     - 0
-     - 0
-     - 8
-   * - Lane framer and monitor
-     - 2
-     - 2,932
-     - none
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Decimator (pairs and registers)
-     - 2
-     - 3,701
-     - 5,000
-     - 0
-     - 8
-     - 0
-     - 8
-   * - Stimulus (2 copies) and 4 references
-     - 1
-     - 6,398
-     - 3,500
-     - 10
-     - 6
-     - 10
-     - 8
-   * - FFT engine
-     - 4
-     - 21,584
-     - 17,000
-     - 56
-     - 56
-     - 36
-     - 36
-   * - Accumulator and its registers
-     - 4
-     - 7,732
-     - 5,000
-     - 48
-     - 48
-     - 24
-     - 20
-   * - Transfer, sweep and mask
-     - 1
-     - 4,895
-     - 3,000
-     - 5
-     - 6
-     - 3
-     - 6
-   * - Host bridge and SDRAM capture
-     - 1
-     - 3,938
-     - 5,000
-     - 0
-     - 8
-     - 0
-     - 0
-   * - Total
-     -
-     - 70,156 (84 %)
-     - 56,300 (67 %)
-     - 123 (59 %)
-     - 136 (65 %)
-     - 81 (52 %)
-     - 94 (60 %)
-
-Block RAM and multipliers fit with room to spare. Logic does not meet the plan. Without the capture and the
-glue of the top level the units already take 84 % of the 83,640 LUT4, which is 13,856 over the plan and 15,356
-over the requirement's estimate of 54,800. The largest excesses are the FFT engines (4,584), the lane framers
-and monitors, which have no line in the plan (2,932), the stimulus with its random mode (2,898), the
-accumulators (2,732) and the timestampers (2,272). A first full-device placement of the earlier full-rate FFT
-engines used 72,600 TRELLIS_COMB (runs/fft-ooc-closure.md), of which the four engines took about 30,000. A full
-placement of the present units has not been run, so the 84 % figure is a sum and not a placed result.
+.. include:: spec/resources.rst
 
 Figures that disagree
 =====================
@@ -418,28 +320,32 @@ the arithmetic here.
   four channels and use four engines.
 - **SDRAM read clock phase.** The plan and the clock section give clk_sdram_rd 90 degrees after clk_sdram. The
   SDRAM read budget, from the device figures of a -7 grade part (assumed), needs 270 degrees (7.5 ns), and the
-  harness shows that 90 degrees fails. The device figures rule, so the PLL must be set to 270 degrees.
-- **Logic budget.** The requirement's estimate sums to 54,800 LUT, and the plan to 56,300. The synthesized units
-  sum to 70,156 (see Resources). This is a miss against the plan, not a figure that we change.
+  harness shows that 90 degrees fails. The device figures rule, so the PLL sets clk_sdram_rd 270 degrees
+  after clk_sdram (CLKOS3, six VCO periods).
+- **Logic budget.** The requirement's estimate sums to 54,800 LUT, and the plan to 56,300. The design of commit
+  6f1f94d packs to 62,033 logic cells (see Device use). This is a miss against the plan, not a figure that we
+  change.
 
 Open points
 ===========
 
-The units are specified above as built and tested alone. In the top level of this revision the following is
-not yet wired, so the image as a whole does not yet have these functions.
+Every unit above is built, wired into ``jta_top`` and run by the top-level testbench. The following remains
+open, and each item is also in the known-issues list of the README.
 
-- jta_top does not instantiate the decimators, the sweep unit or sdram_capture. clk_sdram_rd is unused, the
-  bridge sees sdram_ready low and the tables read 0.
-- jta_lane has no decimator between the references and the framer, and it does not pass the history stream to
-  the references, so random mode gives unusable references in the image.
-- The transfer unit's sweep request port is tied off, and the sweep write port is not merged into the register
-  ports.
-- jta_lane does not bring out acc_restart and the input channel's loop period for the sweep, nor z_ok, chan_ok
-  and ideal_time for the capture.
-- The lane framer pads an aborted frame at one sample per cycle with LANE_GAP_ABORT = 2 N + 256, while the FFT
-  input expects one sample per two cycles and a gap of at least 4 N + 256 samples. An abort therefore always
-  pulses frame_error, and the frame after it can be refused by the engine.
-- The lane monitor does not yet span a decimated frame (16 N edges).
-- The sweep RTL refuses random mode, and only the model checks every bin.
+- Timing closure. The first routed run of the whole design (commit 6f1f94d) reached 67.35 MHz on clk_proc and
+  94.23 MHz on clk_sdram against 80 and 100 MHz, and every other clock met. The register bus stages, the
+  sample registers in front of the lanes, the accumulator's bin register and the rewrite of the carry-chain
+  ends (commits 748ed96 and b4242d7) answer its worst paths but have not yet been through a full place and
+  route. The clocking section gives the crossings and hold of that run.
+- Logic above the plan (see Device use and Resources), so the placement is tighter than the plan assumed.
+- No bitstream has been packed, because no run has met timing.
+- Two top-level cases, ``capture_pll_unlock`` and ``sweep_missing_tone``, fail their expected outcome at commit
+  112eeec, with every stream still bit exact (verification section).
+- The second decimating stage for offsets down to 1 kHz is not built (decimator section).
+- Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
+  part of the noise is shared by the two channels (accuracy section).
+- Several external interface figures are assumed, not taken from data sheets (interface document).
+
+.. include:: spec/accuracy.rst
 
 .. include:: spec/verification.rst

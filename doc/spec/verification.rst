@@ -5,7 +5,7 @@ The image is verified against its Python model (``model/jta``), which is bit exa
 Every unit has its own model-versus-RTL harness under ``tests/unit``. On top of those, a top-level testbench
 drives the pins of ``jta_top`` with serial ADC streams, a bridge chip model and the board clocks, and a Python
 checker compares every internal stream with the model. The accuracy of the method itself, against a modeled
-retimer, is a model figure from ``make model-accuracy``.
+retimer, is a model figure from ``make model-accuracy`` (Accuracy of the measurement).
 
 Scenario model
 --------------
@@ -85,6 +85,11 @@ The testbench (``tb/tb_top.sv``) instantiates ``jta_top`` with FFT_LOG2N = 8 (N 
      - ``tb/tb_top.sv``
      - command words with their expected opcode, tag, status and length, waits, clock stops, waits for a reset
        release
+   * - SDRAM
+     - ``tb/sdram_board.sv``, ``tb/sdram_device.sv``
+     - board delays and a functional 32-bit SDR SDRAM (CAS latency 3) that checks the refresh interval and
+       the command order and counts initializations, refreshes and words. It does not check tRCD, tRP or the
+       other command spacings, which the capture unit's own SDRAM harness checks.
    * - Pin monitors
      - ``tb/tb_top.sv``
      - DAC codes at the falling edge of dac_clk, SDRAM commands, unknown control outputs (four-state run)
@@ -117,9 +122,14 @@ checker works from the dumps:
 - Spectrum reads at the pins against the accumulator read port, and the transfer registers against the
   transfer model on the sums that the transfer unit read.
 - The DAC values against the stimulus model from its last restart, and the DAC pins against those values.
+- The capture writer's pairs against the capture model, and every SDRAM word that the host reads back against
+  its pair, with the capture registers.
+- The sweep's writes, transfer requests, records and counters against the sweep model, fed with what each lane
+  delivered at each point.
 - Per case, the expected outcome: H within 0.5 dB and 3 degrees of the retimer on the offset cases, a flagged
   pair after a retimer unlock, a lost pair and an undisturbed lane after a tone loss, a second epoch on ADC0
-  only after its DCO loss, and no valid channel out of range.
+  only after its DCO loss, no valid channel out of range, and the capture and sweep outcomes of the table
+  below.
 
 A loop takes its settings when it starts to acquire. After a clk_proc reset the registers are back at their
 reset values, so the script writes them again and restarts the four loops, and the checker runs each part of a
@@ -182,6 +192,11 @@ capture is aligned, and averages two frames per result.
      - lane 1 retimer unlocks in the middle of a frame, the pair is flagged
      - R7, S2
      - CI
+   * - ``monitor_late_unlock``
+     - decimated range, lane 1 retimer unlocks by 5 ppm in the last quarter of a frame, and the pair whose frame
+       holds the unlock is flagged by the monitor and dropped by the framer
+     - S2
+     - CI
    * - ``out_of_range``
      - 45 MHz on lane 0 and 15 MHz on lane 1, no channel becomes valid
      - R8
@@ -203,6 +218,40 @@ capture is aligned, and averages two frames per result.
      - random stimulus with an ideal retimer and identical channels, H exactly 1 (0 dB, 0 degrees)
      - R4
      - CI
+   * - ``decimated_frame``
+     - decimated range at 48.8 kHz (bin 5), two frames of 16 N edges per result, H within the tolerance and at
+       least two pairs kept on each lane
+     -
+     - CI
+   * - ``capture_readback``
+     - 3,000 pairs of lane 1 at 31.25 MHz captured and read back with refusals of the chip, every word and the
+       header registers against the capture model, pairing from the common start
+     - R11
+     - CI
+   * - ``capture_pll_unlock``
+     - sample clock stopped for 10 us in a capture, which ends with the reset cause, the SDRAM initialized again
+       and a second capture read back
+     - R12
+     - CI
+   * - ``capture_tone_loss``
+     - lane 0 output tone lost for 3 us in a capture, which ends with the output cause and its count of good
+       pairs, then a capture ended by the host
+     - S4
+     - CI
+   * - ``sweep_missing_tone``
+     - two sweep points with lane 0's output tone gone, lane 0 times out at both, lane 1 is valid at both and
+       fails the mask at a checked point
+     - S3
+     - CI
+   * - ``sweep_image_flag``
+     - three sweep points, 5.0 and 5.15 MHz flagged on the 40 MHz lane only and 3.125 MHz on the 31.25 MHz lane
+       only
+     - R5
+     - CI
+   * - ``sweep_random``
+     - a random-mode sweep of bins 4 to 15 of both lanes against the mask, every record valid
+     -
+     - CI
    * - ``four_state``
      - Icarus, no unknown control output 20 us after the board reset
      -
@@ -210,6 +259,14 @@ capture is aligned, and averages two frames per result.
    * - ``locked_40m_long``
      - 800 us with three readouts, written under ``build/`` when it runs
      -
+     - long
+   * - ``full_image_4096``
+     - the whole image at N = 4096 (below)
+     -
+     - long
+   * - ``test_capture_full_length``
+     - the SDRAM capture over the whole device on its own bench (below)
+     - R11
      - long
 
 Model tests
@@ -241,169 +298,202 @@ analytic hold, filter and modulator response, ten-bit samples, tone loss, lock l
 Accuracy sweep
 --------------
 
-``make model-accuracy`` runs ``model/accuracy.py`` outside CI at N = 4096, one case a process. It compares each
-measured H with the retimer transfer and prints every point outside 0.1 dB or 1 degree as a miss.
-
-- Sinusoidal offsets from 100 kHz to just under f_e/4 at f_e = 20.000, 25, 30.000, 31.25 and 40.000 MHz and at
-  40 MHz plus 3 ppm, 48 frames each, with the 100 kHz loop gains.
-- The decimated range (D = 16) at 10, 20, 50 and 90 kHz on 20.000, 31.25 and 40.000 MHz, 6 frames each, with
-  the 10 kHz loop gains.
-- DAC images folding onto the offset at f_e = 20, 25 and 40 MHz, with the front-end filter and without it.
-- Random mode over bins 10 to 1023 with the modeled retimer (256 frames) and with an ideal retimer and
-  identical channels.
-- The TIE noise floor with no applied jitter over at least 1 s of edges per edge rate, from 100 kHz to f_e/4,
-  both through the FFT engine and from the raw TIE words in floating point.
-
-The figures go to ``runs/model-accuracy.txt``.
+``make model-accuracy`` runs ``model/accuracy.py`` outside CI at N = 4096, one case a process, over the
+sequencer's offset table in both ranges, the image cases, random mode and the noise floor. Its method, its
+statistics and its figures are in the accuracy section, and its output goes to ``runs/model-accuracy.txt``.
 
 Results
 -------
 
-Every top-level case of the CI set passes with every stream bit exact against the model. The figures below come
-from the CI run of ``.ci/run`` on eight processes, with the simulation time and the wall time of each case in
-Verilator 5.046. The Verilator build of the testbench takes 136 s, and the whole ``make test`` took 16 min 42 s
-in that run.
+We ran the CI cases of ``tests/test_top.py`` on a ``git archive`` of commit 112eeec with
+``JTA_JOBS=2 python3 -m pytest -q --durations=0 tests/test_top.py -m "not long"``, Verilator 5.046, on a machine
+shared with other jobs. The Verilator build took about 300 s. 25 of the 27 tests passed, and two failed. The
+table gives the simulated time, the wall time of the simulation and the wall time of the model comparison of
+each case.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Simulated
-     - Wall time
+     - Simulation
+     - Comparison
      - Result
    * - ``locked_40m``
-     - 121 us
-     - 2.2 s
+     - 114 us
+     - 2.8 s
+     - 13.0 s
      - pass
    * - ``locked_20m``
-     - 169 us
-     - 2.9 s
+     - 170 us
+     - 4.0 s
+     - 13.2 s
      - pass
    * - ``unlocked_31m25``
      - 141 us
-     - 2.6 s
+     - 3.5 s
+     - 2.7 s
      - pass
    * - ``offset_high``
      - 117 us
-     - 1.9 s
+     - 2.6 s
+     - 2.4 s
      - pass
    * - ``host_stalls``
      - 167 us
-     - 2.9 s
+     - 3.2 s
+     - 3.1 s
      - pass
    * - ``dco_loss``
      - 174 us
-     - 3.3 s
+     - 4.1 s
+     - 3.5 s
      - pass
    * - ``tone_loss``
      - 163 us
-     - 2.7 s
+     - 3.7 s
+     - 3.6 s
      - pass
    * - ``lock_loss_20ppm``, ``lock_loss_5ppm``
      - 124 us each
-     - 2.1 s, 2.2 s
+     - 3.1 s, 2.7 s
+     - 2.3 s, 1.8 s
+     - pass
+   * - ``monitor_late_unlock``
+     - 425 us
+     - 9.0 s
+     - 7.0 s
      - pass
    * - ``out_of_range``
-     - 111 us
-     - 1.7 s
+     - 112 us
+     - 2.1 s
+     - 1.1 s
      - pass
    * - ``reset_adc0``, ``reset_adc1``
-     - 153 us each
-     - 2.7 s, 3.2 s
+     - 154 us each
+     - 3.2 s, 3.6 s
+     - 2.9 s, 2.5 s
      - pass
    * - ``reset_proc``
      - 225 us
-     - 3.6 s
+     - 3.9 s
+     - 3.9 s
      - pass
    * - ``reset_dac``, ``reset_sdram``
-     - 177 us, 182 us
-     - 3.5 s, 2.8 s
+     - 183 us, 182 us
+     - 3.2 s, 4.0 s
+     - 3.3 s, 2.8 s
      - pass
    * - ``reset_usb``
      - 127 us
-     - 2.6 s
+     - 2.4 s
+     - 2.4 s
      - pass
    * - ``proc_clock_stop``
-     - 213 us
-     - 4.1 s
+     - 214 us
+     - 3.2 s
+     - 3.7 s
      - pass
    * - ``random_ideal``
      - 127 us
-     - 2.5 s
+     - 3.0 s
+     - 2.9 s
+     - pass
+   * - ``decimated_frame``
+     - 357 us
+     - 7.5 s
+     - 7.0 s
+     - pass
+   * - ``capture_readback``
+     - 426 us
+     - 10.3 s
+     - 8.8 s
+     - pass
+   * - ``capture_pll_unlock``
+     - 611 us
+     - 12.0 s
+     - 16.3 s
+     - fail
+   * - ``capture_tone_loss``
+     - 404 us
+     - 9.8 s
+     - 8.9 s
+     - pass
+   * - ``sweep_missing_tone``
+     - 421 us
+     - 8.6 s
+     - 7.2 s
+     - fail
+   * - ``sweep_image_flag``
+     - 339 us
+     - 7.6 s
+     - 7.7 s
+     - pass
+   * - ``sweep_random``
+     - 321 us
+     - 7.7 s
+     - 7.8 s
      - pass
    * - ``four_state`` (Icarus)
-     - 77 us
-     - 42 s with the compile
-     - pass
-   * - ``locked_40m_long`` (long target)
-     - 859 us
-     - 14 s
+     - 20 us after the board reset
+     - 57 s with the compile
+     -
      - pass
 
-On the offset cases the transfer registers read within 0.15 dB and 1.5 degrees of the retimer transfer after
-two frames of N = 256.
+Every stream of both failing cases was bit exact against the model. They failed on their expected outcome.
 
-The model figures below come from one ``make model-accuracy`` run on three processes (2,808 s), recorded in
-``runs/model-accuracy.txt``. Gain and phase are the error of the measured H against the retimer transfer.
+- ``capture_pll_unlock``: the second capture ended DONE with 1,000 pairs, and the last word read back
+  (record 999) was 0xDEADBEE7 where the model has 4,653,188. The other 999 words and the header registers
+  were equal.
+- ``sweep_missing_tone``: lane 1 timed out at the second point (status bit 20), so no checked point of lane 1
+  failed the mask as the case requires. Its records, writes and transfer requests were those of the model.
+
+Both cases passed when we ran the same command on a ``git archive`` of commit 43e86ec. The commits between the
+two include the register bus stages, which make every register answer two cycles later (748ed96), and we have
+not traced either failure to its commit. Neither case is listed as a miss in ``tests/test_top.py``, so CI fails
+on them until they are fixed or listed.
+
+On the offset cases (``locked_40m``, ``locked_20m``, ``unlocked_31m25``, ``offset_high``, ``host_stalls``,
+``decimated_frame`` and ``capture_readback``) the transfer registers read within 0.083 dB and 0.58 degree of
+the retimer transfer after two frames of N = 256 (``check.txt`` of each case against
+``scenario.Retimer().response``), against the 0.5 dB and 3 degrees that the checker requires.
+
+Full-length runs
+~~~~~~~~~~~~~~~~
+
+``make test-long`` runs ``locked_40m_long``, the whole image at N = 4096 and the capture of the whole SDRAM.
+The figures below are from one run on a ``git archive`` of commit 43e86ec (``JTA_JOBS=3 make test-long``),
+recorded in ``runs/full-length-verilator.md``. It has not been repeated with the register bus stages.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sweep
-     - Points
-     - Misses
-     - Worst gain error
-     - Worst phase error
-   * - Full range, 48 frames
-     - 42
-     - 3
-     - +0.188 dB (40.000 MHz, 9.60 MHz)
-     - +0.75 degree (same point)
-   * - Decimated range, 6 frames
-     - 12
-     - 0
-     - +0.099 dB (40.000 MHz, 9.8 kHz)
-     - -0.08 degree (40.000 MHz, 89.7 kHz)
-   * - Image folding, front-end filter
-     - 3
-     - 0
-     - +0.075 dB (40 MHz, 5 MHz)
-     - -0.17 degree (25 MHz, 3 MHz)
-   * - Image folding, hold only
-     - 3
-     - 3, as expected
-     - -0.755 dB (40 MHz, 5 MHz)
-     - +4.88 degrees (25 MHz, 3 MHz)
+   * - Run
+     - Figure
+     - Result
+   * - ``full_image_4096``: all four channels at 40.000 MHz, offset at bin 80 (781.25 kHz), two frames per result
+     - 2,101 us simulated in 43 s. 55,441 or 55,442 edges per channel in 1,386 us, 40.000 M edges/s on each of
+       the four. 13 of 14 and 12 of 13 pairs kept. 13,312 bins per channel, 8 spectrum reads of 1,024 bins and
+       4 transfer points equal to the model.
+     - pass
+   * - ``test_capture_full_length``: ``sdram_capture`` on ``tb/tb_capture.sv`` with synthetic lane records at
+       40 M pairs/s
+     - 419.8 ms simulated in 777 s. 16,777,216 words written (the whole device) at 160.0 MB/s, each equal to its
+       pair. 12,288 words read back in three reads, all equal. 11,769 pairs and the START, OFFSET and FIRST
+       registers equal to the capture model.
+     - pass
 
-Random mode over bins 10 to 1023 with the modeled retimer gave 0.19 dB rms (worst 1.13 dB) at 31.25 MHz and
-0.31 dB rms (worst 1.43 dB) at 40.000 MHz after 256 frames. With an ideal retimer and identical channels H is
-exactly 1. The tones at 40.000 MHz show a gain error of +0.08 dB at every offset of the full range and +0.09 dB
-to +0.10 dB in the decimated range, which the other edge rates do not show.
+The whole image was not run over a full capture, because at 49 us of simulated time per second that would take
+about 2.4 hours. The N = 4096 run uses the wide loop gains of the CI cases, so its transfer values are not
+accuracy figures.
 
-.. list-table:: TIE noise floor without applied jitter, 100 kHz to f_e/4
-   :header-rows: 1
+Line coverage
+~~~~~~~~~~~~~
 
-   * - f_e
-     - Edges
-     - Through the FFT engine
-     - Raw TIE words, floating-point FFT
-   * - 20.000 MHz
-     - 1.125 s
-     - 40.2 ps rms
-     - 5.75 ps rms
-   * - 31.25 MHz
-     - 1.107 s
-     - 40.5 ps rms
-     - 6.63 ps rms
-   * - 40.000 MHz
-     - 1.118 s
-     - 40.2 ps rms
-     - 2.90 ps rms
-
-The floor through the engine is set by the engine's own rounding. Its output is the DFT of the windowed input
-scaled down by N/4, so white TIE of a few LSB per edge ends well below one LSB per bin. A sinusoidal offset at
-full scale stands 40 dB or more above that floor in one frame, which is why the sinusoidal sweep is not limited
-by it.
+``python3 flow/line_coverage.py`` builds the top-level testbench with line coverage and runs every CI case on
+it. At commit 207e10b the cases covered 92.3 % of the RTL lines, and 90.3 % without the lookup table of the
+quarter sine, against the target of 90 % (``runs/coverage.md``). Every uncovered line is listed there with its
+reason. The four-state case and the unit testbenches are not counted.
 
 Known misses
 ------------
@@ -412,42 +502,12 @@ A case that fails stays in its test file as a strict expected failure with its r
 ``tests/test_top.py`` or ``tests/test_model.py``.
 
 - ``test_random_ideal_retimer_offset_phase`` (model). With an ideal retimer but different tone phases on the
-  two channels, random mode misses the 0.01 dB bar of R4. The FFT engine scales its output by N/4, so a bin of
-  full-scale random jitter is only about 8 LSB and its rounding leaves about 0.5 dB rms after 20 frames.
-- Accuracy sweep points outside 0.1 dB, listed in ``runs/model-accuracy.txt``. They fall at the high offsets and
-  mostly on tones locked to the sample clock, where the crossings of the two channels sit at different fixed
-  fractions. The scenario gives the tone harmonics at -50 dBc and -55 dBc because the interface states no
-  purity figure, and the result depends on that figure.
-
-Planned cases
--------------
-
-These cases are not written yet. The sweep unit and the SDRAM capture landed after the top-level cases were
-written, and the RTL decimator is not yet in the lane. Each case stays in the plan and in the known-issues list
-until it runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - What it must check
-     - Finding
-   * - ``sweep_image_flag``
-     - the sweep flags an offset whose DAC image folds within two bins of it
-     - R5
-   * - ``sweep_missing_tone``
-     - a lane without a tone is reported invalid after the time limit while the other lane completes its sweep
-     - S3
-   * - ``capture_readback``
-     - a raw TIE capture read back and compared word for word with the model, pairing from the common start
-     - R11
-   * - ``capture_pll_unlock``
-     - a PLL unlock during a capture ends it with the abort status and the SDRAM is initialized again
-     - R12
-   * - ``capture_tone_loss``
-     - a tone loss during a capture aborts it with the count of good pairs, releases the SDRAM, and the host can
-       disarm it
-     - S4
-   * - decimated range
-     - the sweep from 10 kHz to 100 kHz in the model and a decimated frame in the RTL
-     -
+  two channels, random mode misses the 0.01 dB bar of R4. Over bins 10 to 999, H is 0.21 dB rms and 1.49 dB at
+  worst after 19 kept frames (commit 112eeec, the test's own case run by a script). Noise that both channels
+  see at different edge phases does not cancel. The accuracy section traces it to noise that the two channels
+  share, most likely the stimulus above f_e/2 and its DAC images folding onto the edge grid, not yet isolated.
+  The FFT engine's rounding is no longer the cause, because it now adds at most 0.88 ps of equivalent TIE noise
+  (FFT section).
+- Random-mode bins outside 0.1 dB or 1 degree in the accuracy sweep, which the script lists as misses. They
+  follow the statistics of the residuals, and reaching 3 σ within 0.1 dB takes about 1,000 frames at 40 MHz
+  (accuracy section).
