@@ -11,9 +11,10 @@ from jta import chain, scenario, stimulus  # noqa: E402
 
 # Model results that miss today stay listed here with their reason until they pass.
 MISSES = {
-    "random_retimer_offset": "random-mode bins of the fixed-point FFT are about 8 LSB at full-scale jitter "
-                             "(N = 4096, output scaled by N/4), so H carries about 0.5 dB rms of noise after 20 "
-                             "frames even with an ideal retimer",
+    "random_retimer_offset": "with an ideal retimer but other tone phases on the two channels, H over bins 10 "
+                             "to 999 is 0.21 dB rms and 1.49 dB at worst after 19 kept frames, against 0.01 dB; "
+                             "noise that both channels see at different edge phases does not cancel (likely the "
+                             "stimulus above f_e/2 and its DAC images folding onto the edge grid, not isolated)",
 }
 
 

@@ -248,24 +248,27 @@ Resources and timing
 Out-of-context runs at 107 MHz with ``flow/ooc.sh`` (FFT_LOG2N = 12, seed 1), for example
 ``flow/ooc.sh cross_accumulator build/spectral2/final/acc 107 rtl/spectral/accumulator_ram.sv
 rtl/spectral/cross_accumulator.sv``. TRELLIS_COMB is the logic cell count of nextpnr, which includes two
-cells per CCU2C. The accumulator row is from commit 161f2d7, placed by nextpnr-ecp5 with the static placer at
-seed 3 from the netlist of that command, because the static placer stalls at seeds 1 and 2 (see below). The
-other rows are from earlier runs.
+cells per CCU2C. The accumulator row is from commit 112eeec (the bin register of b4242d7), synthesized as in
+flow/ooc.sh and placed by nextpnr-ecp5 with ``--placer heap --seed 1``, because the static placer of flow/ooc.sh
+does not legalise the two buffers of this netlist (see below). The lane_transfer row is from commit fbdc710, with
+one CORDIC shifter. The accumulator_regs row is from an earlier run.
 
 ================== ========== ===== ===== ============ ===== ==== =====
 Module             Fmax       LUT4  CCU2C TRELLIS_COMB FF    EBR  MULT
 ================== ========== ===== ===== ============ ===== ==== =====
-cross_accumulator  149.6 MHz  959   149   1,303        1,277 12   6
-lane_transfer      119.7 MHz  1,599 231   2,169        909   1    3
+cross_accumulator  155.9 MHz  958   149   1,302        1,281 12   6
+lane_transfer      119.1 MHz  1,493 231   2,063        964   1    3
 accumulator_regs   479.2 MHz  151   0     152          49    0    0
 ================== ========== ===== ===== ============ ===== ==== =====
 
 The device budget gives each accumulator 1,250 LUT and 5 multipliers, counting LUT4 plus two per CCU2C. The
-accumulator now takes 1,257 against 1,695 at commit b508c8e, with 6 multipliers and 12 EBR as before. The
+accumulator now takes 1,256 against 1,695 at commit b508c8e, with 6 multipliers and 12 EBR as before. The
 changes are those of the pipeline section (four-bit shift amount, rounding bit as carry in, first-frame clear
 by register reset, unsigned power), the occupancy of the decision queue kept as a mask instead of a count, and
 a few counters and tests written without carry chains. The cycle behaviour is unchanged, so the model needed
-no change and the harness passes as before.
+no change and the harness passes as before. The later bin register (commit b4242d7) moved the products one
+stage earlier and left the write in cycle t+5. It added 4 flip-flops and shortened the decision lead to one
+cycle, which the model follows (DECISION_LEAD).
 
 Two parts take most of what is left:
 
@@ -282,9 +285,11 @@ the same pipeline with six products (the version before the four-bit shift), so 
 228 LUT. Logic is the scarce resource of the device (85% of the logic cells for the design at commit
 587c05b, against 60% of the multipliers in the device budget), so we keep six.
 
-The critical path of the accumulator at static seed 3 runs from the queue head through the frame start to
-the enable of closing_frames (6.7 ns, 4.6 ns of it routing), and that of lane_transfer through one CORDIC
-iteration. The heap placer gives 159.0 MHz at seed 1 and 147.5 MHz at seed 2 for the same netlist.
+With the bin register the critical path of the accumulator (heap placer, seed 1) runs from the block RAM
+output of port B into the host read register (6.41 ns, 4.44 ns of it logic, mostly the RAM's clock to output).
+Before it, at commit 161f2d7, the path ran from the queue head through the frame start to the enable of
+closing_frames (6.7 ns at static seed 3, 4.6 ns of it routing), and the heap placer gave 159.0 MHz at seed 1 and
+147.5 MHz at seed 2. The critical path of lane_transfer runs through one CORDIC iteration.
 
 The static placer of nextpnr stalls on some accumulator netlists with its RAM overlap at 50% and was stopped
 after 1,000 to 9,600 iterations, where a finished run takes 420 to 710. That happened at seeds 2, 3 and 4 for
@@ -308,8 +313,8 @@ Verification
 
 ``tests/unit/spectral/test_spectral.py`` drives the RTL in Icarus with traces built by the Python model and
 compares every output in every cycle (read data when valid). The lane cases instantiate both accumulators of
-a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 15 cases pass in
-28 s.
+a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 16 cases pass
+(``python3 -m pytest tests/unit/spectral``, 26 s, commit 112eeec with this section's changes only).
 
 ============================================ ======================================================================
 Case                                         Covers
@@ -318,6 +323,8 @@ test_model_matches_frame_reference           cycle model against a frame-level a
 test_overflow_bound                          worst-case term times the longest average, for six lengths
 test_random_frames                           random gaps, lag between channels, keep = 0, a few extreme samples
 test_back_to_back_frames_single_average      no gap between frames, a swap after every frame, reads in 90% of cycles
+test_decision_at_the_shortest_lead           every keep decision exactly DECISION_LEAD (one cycle) before the first
+                                             bin of its frame
 test_extreme_inputs                          every sample at −2^17
 test_restart_between_channel_starts          restarts between the two channels' first bins of a frame
 test_hold_before_first_result                hold raised before any result, burst after the first swap
@@ -340,6 +347,6 @@ test_lane_transfer_of_accumulated_results    accumulators, registers and transfe
 Open items
 ----------
 
-- The device budget gives 5 multipliers and 1,250 LUT per accumulator. We use 6 multipliers on purpose and 1,257 LUT
+- The device budget gives 5 multipliers and 1,250 LUT per accumulator. We use 6 multipliers on purpose and 1,256 LUT
   (LUT4 plus two per CCU2C), as derived under resources and timing.
 - The model and the harness run at N = 256. The full size is only synthesized.
