@@ -294,8 +294,9 @@ closing_frames (6.7 ns at static seed 3, 4.6 ns of it routing), and the heap pla
 The static placer of nextpnr stalls on some accumulator netlists with its RAM overlap at 50% and was stopped
 after 1,000 to 9,600 iterations, where a finished run takes 420 to 710. That happened at seeds 2, 3 and 4 for
 commit b508c8e and at seeds 1 and 2 for commit 161f2d7, while commit 7389be4 finished at seed 1
-(156.4 MHz). The full design is placed with the static placer, so its runs should be watched for the same
-stall.
+(156.4 MHz). The full design is placed with the static placer as well. The design of commit 6f1f94d placed
+and routed with it, and two floorplan forms of the same netlist stalled in the same way, with the RAM overlap
+held at 19.5 % (``runs/floorplan-forms``).
 
 We also timed the lane framer with both accumulators of a lane as one design (flow/ooc.sh with
 rtl/lane/lane_framer.sv and a wrapper that connects the keep decisions to both accumulators). With the
@@ -314,7 +315,7 @@ Verification
 ``tests/unit/spectral/test_spectral.py`` drives the RTL in Icarus with traces built by the Python model and
 compares every output in every cycle (read data when valid). The lane cases instantiate both accumulators of
 a lane, which carry the same samples, so equal rd_seq values must also return equal data. All 16 cases pass
-(``python3 -m pytest tests/unit/spectral``, 26 s, commit 112eeec with this section's changes only).
+(``python3 -m pytest tests/unit/spectral``, 26 s, commit 112eeec).
 
 ============================================ ======================================================================
 Case                                         Covers
