@@ -48,6 +48,10 @@ def test_planted_fault_is_caught(fault):
     assert "caught" in result.stdout or "listed as equivalent" in result.stdout, result.stdout
 
 
+# Warnings of yosys that mean a net of the design has no driver or more than one.
+DRIVER_WARNINGS = re.compile(r"Warning: .*(is used but has no driver|multiple conflicting drivers)")
+
+
 def test_synthesis_and_pack():
     # .ci/run may have started the same synthesis already, and holds the lock until it ends
     result = run("mkdir -p build && flock build/synth.lock bash flow/synth.sh 12", 3000)
@@ -60,6 +64,10 @@ def test_synthesis_and_pack():
     for cell, expected in (("IDDRX2F", 22), ("EHXPLLL", 2), ("ECLKSYNCB", 2), ("CLKDIVF", 2)):
         assert counts.get(cell) == expected, (cell, counts.get(cell))
     assert counts.get("DP16KD", 0) > 0 and counts.get("MULT18X18D", 0) > 0
+    log = (ROOT / "build" / "synth" / "latest" / "synth.log").read_text()
+    assert "End of script" in log, "synth.log is incomplete"
+    problems = sorted(set(match.group(0) for match in DRIVER_WARNINGS.finditer(log)))
+    assert not problems, "\n".join(problems[:20])
 
     result = run("bash flow/pnr.sh 0 --pack-only", 1200)
     assert result.returncode == 0, result.stdout + result.stderr
