@@ -50,7 +50,7 @@ Both runs shared the machine with other jobs, so a run on an idle machine should
 of `.ci/run` was made after the eight new top-level cases and the change to eight simulators, so the CI time of
 the current commit is not measured. A check of the test set alone, `JTA_JOBS=2 make test WORKERS=4` on a clone of
 d2a4708, took 630 s with four workers and failed two top-level cases in their model comparison
-(`capture_pll_unlock`: SDRAM read record 999 is 0xDEADBEE7 against 4653188 from the model; `sweep_missing_tone`:
+(`capture_pll_unlock`: SDRAM read record 999 is 0xDEAD03E7 against 0x470084 from the model; `sweep_missing_tone`:
 point 1 of lane 1 has status 0x10 and is not valid). Both fail again when run alone. The slowest tests of
 the 455772e run (`--durations=25`, which `.ci/run` prints) were these:
 
