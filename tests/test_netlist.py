@@ -12,8 +12,8 @@ BUILD = ROOT / "build" / "netlist"
 CASE = "locked_40m"
 FFT_LOG2N = 8
 # Both models start from zeros, as the device's flip-flops do after configuration. From a
-# random start the DAC stream can begin one sample later through the clk_dac crossing, and
-# the two runs would no longer compare word for word.
+# random start the RTL run's DAC stream began one sample later, and the two runs no longer
+# compared word for word (runs/netlist-smoke.md).
 OPTIONS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "--x-assign", "0", "--x-initial", "0", "--top-module", "tb_top", f"-GFFT_LOG2N={FFT_LOG2N}"]
 
