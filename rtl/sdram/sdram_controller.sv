@@ -139,6 +139,16 @@ module sdram_controller #(
   logic any_open;
   logic all_closable;
   logic all_rested;
+  logic [3:0] row_current;                      // bank_row against the current and next row, one cycle old
+  logic [3:0] row_next;
+
+  // The row compares are registered ahead of the side command choice, which makes the side command
+  // two cycles old when it is used. The lookahead below allows for that.
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++) begin
+      row_current[b] <= bank_row[b] == current_row;
+      row_next[b] <= bank_row[b] == next_row;
+    end
 
   always_comb begin
     any_open = bank_open != 0;
@@ -157,8 +167,8 @@ module sdram_controller #(
     side_row = '0;
     for (int b = 3; b >= 0; b--)
       if (bank_open[b] && pre_wait[b] == 0
-          && !(owner != NOBODY && b == int'(current_bank) && bank_row[b] == current_row)
-          && !(owner != NOBODY && b == int'(next_bank) && bank_row[b] == next_row)) begin
+          && !(owner != NOBODY && b == int'(current_bank) && row_current[b])
+          && !(owner != NOBODY && b == int'(next_bank) && row_next[b])) begin
         side_precharge = 1'b1;
         side_bank = 2'(b);
       end
@@ -178,9 +188,10 @@ module sdram_controller #(
 
   // LOOKAHEAD
   // The side command and the readiness of the current and next page are
-  // worked out one cycle ahead, to keep the row compares out of the command
-  // choice. A bank command, a pointer load or a page change in the last cycle
-  // can make them stale, so they are not used in the cycle after one.
+  // worked out ahead, to keep the row compares out of the command choice.
+  // A bank command, a pointer load or a page change can make them stale, so
+  // the readiness is not used in the cycle after one and the side command
+  // not in the two cycles after one.
   logic side_precharge_ahead;
   logic side_activate_ahead;
   logic [1:0] side_bank_ahead;
@@ -190,6 +201,7 @@ module sdram_controller #(
   logic bank_command_last;
   logic load_last;
   logic page_moved;
+  logic change_before;                          // one of the three, two cycles ago
   logic side_usable;
   logic side_wanted;
   logic ready;
@@ -204,7 +216,7 @@ module sdram_controller #(
     next_ready_ahead <= bank_open[next_bank] && bank_row[next_bank] == next_row && rw_wait[next_bank] <= 3'd1;
   end
 
-  assign side_usable = !bank_command_last && !load_last && !page_moved;
+  assign side_usable = !bank_command_last && !load_last && !page_moved && !change_before;
   assign side_wanted = side_usable && !refresh_due && (side_precharge_ahead || side_activate_ahead);
   assign ready = !bank_command_last && !load_last && (page_moved ? next_ready_ahead : current_ready_ahead);
 
@@ -263,6 +275,7 @@ module sdram_controller #(
       bank_command_last <= 1'b1;
       load_last <= 1'b0;
       page_moved <= 1'b0;
+      change_before <= 1'b1;
       pointer <= '0;
       page_next <= 15'd1;
       bursting <= 1'b0;
@@ -292,6 +305,7 @@ module sdram_controller #(
 
       sdram_cke <= 1'b1;
       sdram_command <= CMD_NOP;
+      change_before <= bank_command_last || load_last || page_moved;
       bank_command_last <= 1'b0;
       load_last <= 1'b0;
       page_moved <= 1'b0;
