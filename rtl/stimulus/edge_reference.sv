@@ -42,10 +42,18 @@ module edge_reference
   localparam logic [1:0] MODE_RANDOM = 2'd2;
 
   // INPUT REGISTERS
+  // The step from the previous edge is formed ahead of its register, from the
+  // value that previous takes at the same clock edge, so the multipliers start
+  // from a flip-flop.
   logic               s0_valid, s0_anchor, s0_clear, s0_ok;
   logic signed [19:0] s0_tie;              // tie[23:4]
   logic [28:0]        s0_time;             // ideal_time[39:11]
   logic [34:0]        s0_anchor_phase;
+  logic [28:0]        previous;
+  logic [28:0]        previous_next;
+  logic [28:0]        delta;
+
+  assign previous_next = rst_proc ? '0 : anchor ? {anchor_index, 13'd0} : s0_valid ? s0_time : previous;
 
   logic               history_write, history_start;
   logic signed [15:0] history_sample;
@@ -68,6 +76,8 @@ module edge_reference
     s0_tie <= tie[23:4];
     s0_time <= ideal_time[39:11];
     s0_anchor_phase <= anchor_phase;
+    previous <= previous_next;
+    delta <= ideal_time[39:11] - previous_next;
   end
 
   // HISTORY RAM
@@ -111,14 +121,11 @@ module edge_reference
   // part of a long step is added later in whole chunks of 16 samples. An
   // anchor sets the time base, step and mode at the input, one cycle ahead of
   // its own token, so the edge of the same cycle already sees them.
-  logic [28:0]        previous;
   logic [34:0]        step_now;
   logic [1:0]         mode_now;
-  logic [28:0]        delta;
   logic               tie_overflow;
   logic signed [15:0] tie_word;
 
-  assign delta = s0_time - previous;
   assign tie_overflow = s0_tie[19:15] != {5{s0_tie[19]}};
   assign tie_word = !tie_overflow ? s0_tie[15:0] : s0_tie[19] ? 16'sh8000 : 16'sh7FFF;
 
@@ -134,15 +141,12 @@ module edge_reference
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
-      previous <= '0;
       step_now <= '0;
       mode_now <= MODE_OFF;
       s1_valid <= 1'b0;
       s1_token <= 1'b0;
       tie_saturated <= 1'b0;
     end else begin
-      if (anchor) previous <= {anchor_index, 13'd0};
-      else if (s0_valid) previous <= s0_time;
       if (anchor) begin
         step_now <= anchor_step;
         mode_now <= anchor_mode;
