@@ -305,9 +305,9 @@ statistics and its figures are in the accuracy section, and its output goes to `
 Results
 -------
 
-We ran the CI cases of ``tests/test_top.py`` on a ``git archive`` of commit 112eeec with
+We ran the CI cases of ``tests/test_top.py`` on a ``git archive`` of commit 4874cfb with
 ``JTA_JOBS=2 python3 -m pytest -q --durations=0 tests/test_top.py -m "not long"``, Verilator 5.046, on a machine
-shared with other jobs. The Verilator build took about 300 s. 25 of the 27 tests passed, and two failed. The
+shared with other jobs. The Verilator build took about 310 s. 26 of the 27 tests passed, and one failed. The
 table gives the simulated time, the wall time of the simulation and the wall time of the model comparison of
 each case.
 
@@ -321,137 +321,133 @@ each case.
      - Result
    * - ``locked_40m``
      - 114 us
-     - 2.8 s
-     - 13.0 s
+     - 2.5 s
+     - 11.8 s
      - pass
    * - ``locked_20m``
      - 170 us
-     - 4.0 s
-     - 13.2 s
+     - 3.6 s
+     - 12.7 s
      - pass
    * - ``unlocked_31m25``
      - 141 us
-     - 3.5 s
-     - 2.7 s
+     - 3.3 s
+     - 2.6 s
      - pass
    * - ``offset_high``
      - 117 us
-     - 2.6 s
-     - 2.4 s
+     - 2.7 s
+     - 2.3 s
      - pass
    * - ``host_stalls``
      - 167 us
+     - 3.4 s
      - 3.2 s
-     - 3.1 s
      - pass
    * - ``dco_loss``
      - 174 us
-     - 4.1 s
-     - 3.5 s
+     - 3.8 s
+     - 3.7 s
      - pass
    * - ``tone_loss``
      - 163 us
-     - 3.7 s
-     - 3.6 s
+     - 3.3 s
+     - 3.8 s
      - pass
    * - ``lock_loss_20ppm``, ``lock_loss_5ppm``
      - 124 us each
-     - 3.1 s, 2.7 s
-     - 2.3 s, 1.8 s
+     - 2.9 s, 2.9 s
+     - 3.1 s, 3.2 s
      - pass
    * - ``monitor_late_unlock``
      - 425 us
      - 9.0 s
-     - 7.0 s
+     - 5.8 s
      - pass
    * - ``out_of_range``
      - 112 us
-     - 2.1 s
-     - 1.1 s
+     - 2.2 s
+     - 1.2 s
      - pass
    * - ``reset_adc0``, ``reset_adc1``
      - 154 us each
-     - 3.2 s, 3.6 s
-     - 2.9 s, 2.5 s
+     - 3.8 s, 3.2 s
+     - 3.6 s, 3.5 s
      - pass
    * - ``reset_proc``
      - 225 us
-     - 3.9 s
-     - 3.9 s
+     - 4.7 s
+     - 4.1 s
      - pass
    * - ``reset_dac``, ``reset_sdram``
      - 183 us, 182 us
-     - 3.2 s, 4.0 s
-     - 3.3 s, 2.8 s
+     - 3.6 s, 3.5 s
+     - 3.5 s, 3.3 s
      - pass
    * - ``reset_usb``
      - 127 us
-     - 2.4 s
-     - 2.4 s
+     - 3.1 s
+     - 2.6 s
      - pass
    * - ``proc_clock_stop``
      - 214 us
-     - 3.2 s
-     - 3.7 s
+     - 5.1 s
+     - 3.9 s
      - pass
    * - ``random_ideal``
      - 127 us
-     - 3.0 s
      - 2.9 s
+     - 3.0 s
      - pass
    * - ``decimated_frame``
      - 357 us
-     - 7.5 s
-     - 7.0 s
+     - 7.9 s
+     - 4.4 s
      - pass
    * - ``capture_readback``
      - 426 us
      - 10.3 s
-     - 8.8 s
+     - 9.8 s
      - pass
    * - ``capture_pll_unlock``
      - 611 us
-     - 12.0 s
-     - 16.3 s
+     - 14.5 s
+     - 10.5 s
      - fail
    * - ``capture_tone_loss``
      - 404 us
-     - 9.8 s
-     - 8.9 s
+     - 10.3 s
+     - 9.5 s
      - pass
    * - ``sweep_missing_tone``
-     - 421 us
-     - 8.6 s
-     - 7.2 s
-     - fail
+     - 551 us
+     - 12.6 s
+     - 6.6 s
+     - pass
    * - ``sweep_image_flag``
      - 339 us
-     - 7.6 s
-     - 7.7 s
+     - 8.1 s
+     - 5.7 s
      - pass
    * - ``sweep_random``
      - 321 us
-     - 7.7 s
-     - 7.8 s
+     - 7.6 s
+     - 4.2 s
      - pass
    * - ``four_state`` (Icarus)
      - 20 us after the board reset
-     - 57 s with the compile
+     - 33 s with the compile
      -
      - pass
 
-Every stream of both failing cases was bit exact against the model. They failed on their expected outcome.
-
-- ``capture_pll_unlock``: the second capture ended DONE with 1,000 pairs, and the last word read back
-  (record 999) was 0xDEADBEE7 where the model has 4,653,188. The other 999 words and the header registers
-  were equal.
-- ``sweep_missing_tone``: lane 1 timed out at the second point (status bit 20), so no checked point of lane 1
-  failed the mask as the case requires. Its records, writes and transfer requests were those of the model.
-
-Both cases passed when we ran the same command on a ``git archive`` of commit 43e86ec. The commits between the
-two include the register bus stages, which make every register answer two cycles later (748ed96), and we have
-not traced either failure to its commit. Neither case is listed as a miss in ``tests/test_top.py``, so CI fails
-on them until they are fixed or listed.
+``capture_pll_unlock`` fails on its capture outcome, with every stream of the lanes still bit exact. The second
+capture ends DONE with PAIRS = 1,000 and its header registers equal to the model, but its last pair (record
+999) never reached the SDRAM, and the host reads 0xDEADBEE7 there where the model has 4,653,188. The other 999
+words are equal. The case passed when we ran the same command on a ``git archive`` of commit 43e86ec, and the
+checker of that commit compared the same word. We have not traced the failure to its commit. It is not listed
+as a miss in ``tests/test_top.py``, so CI fails on it until it is fixed or listed. ``sweep_missing_tone`` also
+failed at commit 112eeec, where lane 1 timed out at its second point, and passes since the case was retimed
+with room for the framer's padding backlog (75e8e30).
 
 On the offset cases (``locked_40m``, ``locked_20m``, ``unlocked_31m25``, ``offset_high``, ``host_stalls``,
 ``decimated_frame`` and ``capture_readback``) the transfer registers read within 0.083 dB and 0.58 degree of
