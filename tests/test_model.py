@@ -12,9 +12,9 @@ from jta import chain, scenario, stimulus  # noqa: E402
 # Model results that miss today stay listed here with their reason until they pass.
 MISSES = {
     "random_retimer_offset": "with an ideal retimer but other tone phases on the two channels, H over bins 10 "
-                             "to 999 is 0.21 dB rms and 1.49 dB at worst after 19 kept frames, against 0.01 dB; "
-                             "noise that both channels see at different edge phases does not cancel (likely the "
-                             "stimulus above f_e/2 and its DAC images folding onto the edge grid, not isolated)",
+                             "to 999 is 0.21 dB rms and 1.49 dB at worst after 19 kept frames, against 0.01 dB. Noise "
+                             "that both channels see at different edge phases does not cancel (likely the stimulus "
+                             "above f_e/2 and its DAC images folding onto the edge grid, not isolated)",
 }
 
 

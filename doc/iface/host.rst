@@ -266,7 +266,7 @@ The offset table (0x1000 to 0x13FF) is strobed with offset_sel and the mask tabl
 mask_sel, both with table_addr = address[9:0]. Any address outside the map answers status 2.
 
 The parameter BUS_STAGES gives the number of registers that the top level puts on the bus outside the
-bridge, counted out and back. jta_top sets it to 2: the strobes, write fields and table address are
+bridge, counted out and back. jta_top sets it to 2, so the strobes, write fields and table address are
 registered once on their way to the units and the read data once on the way back. A unit therefore sees its
 strobe one cycle after the bridge drives it, and the bridge takes the answer BUS_STAGES cycles later than it
 would without the registers. A register access of the host takes two clk_proc cycles longer than with

@@ -425,12 +425,12 @@ Three top-level cases run the sequencer with the lanes, accumulators and transfe
 and compare its writes, transfer requests, records and counters with ``sweep.SweepSequencer``, fed with what
 each lane delivered (verification section).
 
-- ``sweep_missing_tone``: lane 0 loses its output tone, so both of its points time out and are invalid, while
-  lane 1 completes both points and fails the mask at one of them.
-- ``sweep_image_flag``: 5.0 and 5.15 MHz on the 40 MHz lane and 3.125 MHz on the 31.25 MHz lane, each flagged
-  on its own lane only.
-- ``sweep_random``: random mode over bins 4 to 15 of both lanes, with the holds on the accumulators, every
-  record valid.
+- In ``sweep_missing_tone`` lane 0 loses its output tone, so both of its points time out and are invalid,
+  while lane 1 completes both points and fails the mask at one of them.
+- In ``sweep_image_flag`` the sequencer flags 5.0 and 5.15 MHz on the 40 MHz lane and 3.125 MHz on the
+  31.25 MHz lane, each on its own lane only.
+- In ``sweep_random`` a random-mode sweep checks bins 4 to 15 of both lanes under the holds on the
+  accumulators, and every record is valid.
 
 Open items
 ----------

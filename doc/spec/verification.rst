@@ -467,12 +467,12 @@ recorded in ``runs/full-length-verilator.md``. It has not been repeated with the
    * - Run
      - Figure
      - Result
-   * - ``full_image_4096``: all four channels at 40.000 MHz, offset at bin 80 (781.25 kHz), two frames per result
+   * - ``full_image_4096``, all four channels at 40.000 MHz, offset at bin 80 (781.25 kHz), two frames per result
      - 2,101 us simulated in 43 s. 55,441 or 55,442 edges per channel in 1,386 us, 40.000 M edges/s on each of
        the four. 13 of 14 and 12 of 13 pairs kept. 13,312 bins per channel, 8 spectrum reads of 1,024 bins and
        4 transfer points equal to the model.
      - pass
-   * - ``test_capture_full_length``: ``sdram_capture`` on ``tb/tb_capture.sv`` with synthetic lane records at
+   * - ``test_capture_full_length``, ``sdram_capture`` on ``tb/tb_capture.sv`` with synthetic lane records at
        40 M pairs/s
      - 419.8 ms simulated in 777 s. 16,777,216 words written (the whole device) at 160.0 MB/s, each equal to its
        pair. 12,288 words read back in three reads, all equal. 11,769 pairs and the START, OFFSET and FIRST
