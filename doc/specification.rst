@@ -339,8 +339,8 @@ open, and each item is also in the known-issues list of the README.
   route. The clocking section gives the crossings and hold of that run.
 - Logic above the plan (see Device use and Resources), so the placement is tighter than the plan assumed.
 - No bitstream has been packed, because no run has met timing.
-- The top-level case ``capture_pll_unlock`` fails at commit 4874cfb. A capture after the SDRAM's second
-  initialization ends DONE, but its last pair never reaches the SDRAM (verification section).
+- The top-level case ``capture_pll_unlock`` fails at commits 4874cfb and 9e4bba5. A capture after the SDRAM's
+  second initialization ends DONE, but its last pair never reaches the SDRAM (verification section).
 - The second decimating stage for offsets down to 1 kHz is not built (decimator section).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).

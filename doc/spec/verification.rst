@@ -443,7 +443,8 @@ each case.
 ``capture_pll_unlock`` fails on its capture outcome, with every stream of the lanes still bit exact. The second
 capture ends DONE with PAIRS = 1,000 and its header registers equal to the model, but its last pair (record
 999) never reached the SDRAM, and the host reads 0xDEADBEE7 there where the model has 4,653,188. The other 999
-words are equal. The case passed when we ran the same command on a ``git archive`` of commit 43e86ec, and the
+words are equal. A second run of the same command on commit 9e4bba5 failed in the same way, with 26 tests
+passing. The case passed when we ran the same command on a ``git archive`` of commit 43e86ec, and the
 checker of that commit compared the same word. We have not traced the failure to its commit. It is not listed
 as a miss in ``tests/test_top.py``, so CI fails on it until it is fixed or listed. ``sweep_missing_tone`` also
 failed at commit 112eeec, where lane 1 timed out at its second point, and passes since the case was retimed
