@@ -6,7 +6,7 @@ seed=$1
 mode=${2:-}
 netlist=build/synth/latest/jta_top.json
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
-key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py flow/carry_ends.py flow/sync_place.py flow/crossings.py flow/routed_timing.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
+key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py flow/carry_ends.py flow/pad_registers.py flow/io_place.py flow/sync_place.py flow/crossings.py flow/routed_timing.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
 out=build/pnr/$key
 if [ -f "$out/done" ]; then
   echo "pnr: inputs unchanged, reusing $out"
@@ -26,7 +26,7 @@ if [ "$mode" = "--pack-only" ]; then
 else
   status=0
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/input.json" --lpf constraints/jta.lpf \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" ${FLOORPLAN:+--pre-place flow/floorplan.py} \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" ${FLOORPLAN:+--pre-place flow/floorplan.py} --pre-place flow/pad_registers.py \
     --pre-route flow/sync_place.py \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/jta_top.config" -l "$out/pnr.log" > "$out/scripts.txt" 2>&1 || status=$?

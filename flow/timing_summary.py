@@ -43,8 +43,16 @@ def main():
             problems.append("clock %s misses %.2f MHz (%.2f MHz)" % (net, entry["constraint"], entry["achieved"]))
         if name and abs(entry["constraint"] - CLOCKS[name]) > 0.01:
             problems.append("clock %s constrained at %.2f MHz, expected %.2f" % (net, entry["constraint"], CLOCKS[name]))
+    # A clock with no path inside its own domain has no fmax line; it must still show in a timed crossing.
+    crossing_ends = set()
+    for path in report["critical_paths"]:
+        crossing_ends.update(clock_name(path[end]) for end in ("from", "to"))
     for name in CLOCKS:
-        if name not in seen:
+        if name in seen:
+            continue
+        if name in crossing_ends:
+            print("| %s | %.2f | no path inside the domain, crossings only | see flow/crossings.py |" % (name, CLOCKS[name]))
+        else:
             problems.append("clock %s not reported" % name)
 
     for line in log.splitlines():

@@ -455,8 +455,10 @@ module sdram_controller #(
                 host_tag <= read_tag;
               end
 
+            // The writer may drop its request while the FIFO's output register still
+            // holds the last word, so the capture is released only once that word is gone.
             CAPTURE:
-              if (!arm_request && !bursting && !transfer) begin
+              if (!arm_request && !write_valid && !bursting && !transfer) begin
                 owner <= NOBODY;
                 grant <= 1'b0;
                 load_last <= 1'b1;
