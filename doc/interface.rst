@@ -353,8 +353,7 @@ Requests that meet
 ==================
 
 The table lists every place where two requests can reach one address or resource, with the outcome or the
-statement that the order is free. The last column names what settles the outcome. A row marked open is
-settled by none of the model, the RTL rules and the tests, and the host must avoid the case.
+statement that the order is free. The last column names what settles the outcome. No row is left open.
 
 .. list-table::
    :header-rows: 1
@@ -402,18 +401,23 @@ settled by none of the model, the RTL rules and the tests, and the host must avo
        a sweep point can then end with the timeout flag.
      - follows from the RTL rules, not tested
    * - Sweep write against a host register write
-     - Never in the same cycle. The sequencer writes only in a cycle in which bus_active is low, and
-       bus_active is high exactly in the strobe cycle of every bus access. Both writes land and the later one
-       wins, and which one is later is free. A host write to the stimulus, range or lane registers during a
-       sweep can therefore be overwritten at the next point. A bus read is not disturbed by a sweep write in
-       the cycle after its strobe.
-     - RTL (reg_bus, sweep_unit), sweep harness with bus_active in 30 % of cycles. Not model-checked.
+     - Never in the same cycle. The top merges the sweep's writes and the bridge's strobes into one set of bus
+       fields in front of the outgoing bus register ("REGISTER BUS STAGES" in jta_top). The sequencer issues a
+       write only in a cycle in which bus_active is low, and bus_active is high exactly in the cycle in which a
+       bridge strobe enters the merge. Both writers pass the same register and reach the units one cycle after
+       the merge, in the order in which they were merged. Both writes land and the later one wins, and which one
+       is later is free. A host write to the stimulus, range or lane registers during a sweep is not refused, so
+       it can be overwritten at the next point. A unit registers the data of a host read before a sweep write
+       merged in a later cycle reaches it.
+     - RTL (reg_bus, sweep_unit, jta_top), sweep harness with bus_active in 30 % of cycles and no bus stage. The
+       top-level sweep cases pass the sweep's writes through the stage but make no host write to the
+       stimulus, range or lane regions during a sweep. Not model-checked.
    * - Host table access against the sequencer's table read
-     - A host table read and the sequencer share the read port, and the host read goes first. A host write
-       uses the write port and never waits. A write during a sweep changes the points that follow. A write
-       that lands while the sequencer scans the mask for one point is open, because that point can see a mix
-       of old and new breakpoints.
-     - RTL for the port order. Open for a write during a scan.
+     - A host table read and the sequencer share the read port, and the host read goes first. While a sweep
+       runs (STATUS bit 0 high) every host write to the offset or mask table is refused, changes nothing and
+       sets STATUS bit 4, and the sequencer reads the tables as they were at the start. Between sweeps a host
+       write uses the write port and never waits.
+     - RTL (sweep_unit), model (``sweep.write_refused``), test_mask_write_refused_during_sweep
    * - Transfer read against a host spectrum read
      - No arbitration. The buffer holding the result serves transfer reads on one port and host reads on the
        other in every cycle, and both read the same result. A read in the cycle of a swap returns the old
