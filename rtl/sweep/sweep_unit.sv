@@ -253,6 +253,8 @@ module sweep_unit
   logic [1:0]       lane_held, lane_done;
   logic [11:0]      bin_span;
   logic [8:0]       random_count, sweep_points;
+  logic [8:0]       sweep_last;           // sweep_points minus one, registered
+  logic             sweep_empty;
   logic [10:0]      random_bin;
   logic             random_out_of_range;
   logic [1:0][23:0] held_period;
@@ -269,6 +271,15 @@ module sweep_unit
   assign bin_span = {1'b0, bin_last} - {1'b0, bin_first};
   assign random_count = bin_span[11] ? 9'd0 : at_least(32'(bin_span[10:0]), 255) ? 9'd256 : 9'(bin_span[10:0]) + 9'd1;
   assign sweep_points = random_mode ? random_count : points_in_sweep;
+
+  // The point count is registered off the settings, which keeps the bin span subtract out of the
+  // sequencer's enables. The settings are locked from the cycle of start_request, and a setting write
+  // comes at least one cycle before the start write, so the registered count is never stale when used.
+  always_ff @(posedge clk_proc) begin
+    sweep_empty <= sweep_points == 9'd0;
+    sweep_last <= sweep_points - 9'd1;
+  end
+
   assign random_out_of_range = random_bin == 11'd0 || at_least(32'(random_bin), (1 << BIN_BITS) + 1);
   assign wait_over = ((lane_done | ~lanes_enabled) == 2'b11) || timer == 32'd0;
 
@@ -478,7 +489,7 @@ module sweep_unit
             lane <= 1'b0;
             random_bin <= bin_first;
             timer <= settle_cycles;
-            if (sweep_points == 9'd0) sweep_done <= 1'b1;
+            if (sweep_empty) sweep_done <= 1'b1;
             else if (random_mode) state <= SETTLE;
             else state <= ENTRY_ADDR;
           end
@@ -832,7 +843,7 @@ module sweep_unit
 
         NEXT: begin
           points_done <= points_done + 9'd1;
-          if (point + 9'd1 == sweep_points) begin
+          if (point == sweep_last) begin
             sweep_done <= 1'b1;
             state <= IDLE;
           end else if (stop_request) begin
