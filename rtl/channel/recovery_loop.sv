@@ -163,7 +163,7 @@ module recovery_loop (
   // group of datapath registers. The keep attribute stops synthesis from merging the copies back into one
   // enable net of about 480 loads.
   logic [9:0]  advance;
-  logic        advance_next, range_bad, range_next, running_next, period_update, seed_load;
+  logic        advance_next, range_bad, range_check, range_next, running_next, period_update, seed_load;
   logic [47:0] period_ahead;                // period plus the integral term of stage 4
 
   function automatic logic outside(input logic [23:0] value, input logic [23:0] low, input logic [23:0] high);
@@ -174,12 +174,14 @@ module recovery_loop (
   assign seed_load = accept && state == SEED_SET && seed_in_range;
 
   // A loaded seed is inside the limits, because seed_in_range has just checked it.
-  assign range_next = !seed_load
-                      && outside(period_update ? period_ahead[47:24] : period_q20, period_min, period_max);
+  assign range_check = outside(period_update ? period_ahead[47:24] : period_q20, period_min, period_max);
+  assign range_next = !seed_load && range_check;
 
   assign running_next = !drop && ((running && !(accept && range_bad)) || (accept && state == SEED_ARM));
 
-  assign advance_next = edge_valid && tone_ok && !restart && running_next && !range_next;
+  // A seed load happens only in SEED_SET, where running_next is low, so the step enable takes the range
+  // check without the seed term. This keeps the seed compares off the enable copies.
+  assign advance_next = edge_valid && tone_ok && !restart && running_next && !range_check;
 
   for (genvar copy = 0; copy < 10; copy++) begin : enable
     (* keep *) always_ff @(posedge clk_proc) begin
