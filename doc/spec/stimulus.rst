@@ -180,8 +180,11 @@ pending is not exact and is marked invalid. If ``pending`` leaves its 16-bit ran
 the next anchor.
 
 The anchor's index, step and mode take effect at the input, and its phase follows the edge pipeline to W. The
-low 17 bits of d_k go from the subtraction straight into the two multipliers (5F[17:0] · l_k and
-5F[34:18] · l_k), and one adder forms the sum of the two products and the drained chunk. The chunk is added
+step d_k is formed ahead of the input register, from the new ideal time and the value that T_{k-1} takes at the
+same clock edge (the anchor's S · 2^13 in the cycle of an anchor), and is registered there (commit c77e61e).
+Its low 17 bits go from that register into the two multipliers (5F[17:0] · l_k and 5F[34:18] · l_k), so they
+start from a flip-flop, and every product is the same as before the change. One adder forms the sum of the two
+products and the drained chunk. The chunk is added
 as (5F XOR s) + s with s its sign, so no negation is needed.
 
 The phase goes through the same quarter-wave table as the generator, so the reference is the full-scale
@@ -435,7 +438,9 @@ Sweep flag
 The sweep sequencer flags an offset f when one of the images k · 50 MHz ± f, k = 1 or 2, folds within two
 bins of f on the edge grid of the range in use (bin f_e / N in the full range and f_e / (16 N) in the
 decimated range). The rule is ``stimulus.image_flag``. A flagged offset is still measured, and with the board
-figure met its error stays within the bound above. The RTL of the flag is not built.
+figure met its error stays within the bound above. The RTL of the flag is built in ``sweep_unit``
+(``rtl/sweep/sweep_unit.sv``). The sweep testbench (test_each_image) and the top-level case sweep_image_flag
+check its flags, the latter on three points of two lanes at 40 and 31.25 MHz.
 
 Resources and timing
 --------------------
