@@ -279,7 +279,8 @@ on the same tone without the harmonic.
 
 Both follow the formula within 0.004 dB at every fraction, so the interpolator adds nothing to the fold and
 cannot remove it. Keeping a locked 40 MHz lane within 0.02 dB needs G below 2.9e-4, which is about -71 dBc for
-the third and fifth harmonics together. The accuracy section gives the effect on the whole lane.
+the third and fifth harmonics together, and the interface asks this of the front end. The accuracy section
+gives the effect on the whole lane at -60 dBc.
 
 Tone state
 ----------
