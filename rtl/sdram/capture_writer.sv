@@ -135,6 +135,8 @@ module capture_writer #(
   logic [1:0] bad;
   logic fault;
   logic take;
+  logic take_ready;
+  logic length_reached;                         // taken equals length_pairs
   logic [24:0] taken;
   logic [24:0] length_pairs;
 
@@ -149,10 +151,17 @@ module capture_writer #(
     assign bad[c] = state == RUNNING && (!in_chan_ok[c] || (accept[c] && !in_ok[c]));
   end
 
+  // A fault always ends RUNNING, and the queues are cleared after it, so the read side may move in a
+  // fault cycle. Only the pushed pair waits for the fault, which keeps the start compare and the lane
+  // checks off the queue read enables.
   assign length_pairs = {1'b0, length_last} + 25'd1;
   assign fault = bad[0] || bad[1] || overflow[0] || overflow[1];
-  assign take = state == RUNNING && !fault && queue_count[0] != 0 && queue_count[1] != 0
-                && taken != length_pairs;
+  assign take_ready = state == RUNNING && queue_count[0] != 0 && queue_count[1] != 0 && !length_reached;
+  assign take = take_ready && !fault;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) length_reached <= 1'b0;
+    else length_reached <= state == RUNNING && (take_ready ? taken == {1'b0, length_last} : taken == length_pairs);
 
   always_ff @(posedge clk) begin
     if (accept[0]) queue_input[queue_write[0]] <= in_tie[0];
@@ -174,18 +183,18 @@ module capture_writer #(
         queue_count <= '0;
         taken <= '0;
       end else begin
-        if (take) taken <= taken + 1'b1;
+        if (take_ready) taken <= taken + 1'b1;
         for (int c = 0; c < 2; c++) begin
           if (accept[c]) queue_write[c] <= queue_write[c] + 1'b1;
-          if (take) queue_read[c] <= queue_read[c] + 1'b1;
+          if (take_ready) queue_read[c] <= queue_read[c] + 1'b1;
           queue_count[c] <= queue_count[c] + (QUEUE_ADDR+1)'(accept[c] && !overflow[c])
-                            - (QUEUE_ADDR+1)'(take);
+                            - (QUEUE_ADDR+1)'(take_ready);
         end
       end
     end
 
   always_ff @(posedge clk)
-    if (take) pair_word <= {queue_output[queue_read[1]], queue_input[queue_read[0]]};
+    if (take_ready) pair_word <= {queue_output[queue_read[1]], queue_input[queue_read[0]]};
 
   // STATE MACHINE
   logic pushed;
@@ -274,7 +283,7 @@ module capture_writer #(
           end else if (overrun) begin
             state <= ENDING;
             cause <= CAUSE_FIFO;
-          end else if (taken == length_pairs) state <= ENDING;
+          end else if (length_reached) state <= ENDING;
 
         ENDING:
           if (!pair_valid && !arm_request && !grant) begin
