@@ -156,13 +156,10 @@ module lane_transfer #(
   logic [23:0]        angle [2];
   logic [4:0]         iteration;
   logic               rotate_second;    // second cycle of an iteration
-  logic signed [26:0] shift_source, shifted, x_shifted, x_next;
+  logic signed [26:0] x_shifted, y_shifted;
 
-  // One shifter serves both coordinates. The first cycle of an iteration keeps x >>> i, and the
-  // second shifts y and rotates. The shifter reads a copy of the coordinate in turn, so no
-  // select sits in front of it.
-  assign shifted = shift_source >>> iteration;
-  assign x_next = cordic_y[26] ? cordic_x - shifted : cordic_x + shifted;
+  // The first cycle of an iteration shifts both coordinates, and the second rotates from the two
+  // registered shifts. A single shared shifter would put the shift and the add in one cycle.
 
   assign start_x = 27'($signed(work_re[35:12]));
   assign start_y = 27'($signed(work_im[35:12]));
@@ -390,12 +387,10 @@ module lane_transfer #(
           spectrum_shift[operand[0]] <= normal_shift;
           if (start_x < 0) begin
             cordic_x <= -start_x;
-            shift_source <= -start_x;
             cordic_y <= -start_y;
             cordic_angle <= 24'h800000;
           end else begin
             cordic_x <= start_x;
-            shift_source <= start_x;
             cordic_y <= start_y;
             cordic_angle <= 0;
           end
@@ -407,11 +402,10 @@ module lane_transfer #(
         ROTATE: begin
           rotate_second <= !rotate_second;
           if (!rotate_second) begin
-            x_shifted <= shifted;
-            shift_source <= cordic_y;
+            x_shifted <= cordic_x >>> iteration;
+            y_shifted <= cordic_y >>> iteration;
           end else begin
-            cordic_x <= x_next;
-            shift_source <= x_next;
+            cordic_x <= cordic_y[26] ? cordic_x - y_shifted : cordic_x + y_shifted;
             if (!cordic_y[26]) begin
               cordic_y <= cordic_y - x_shifted;
               cordic_angle <= cordic_angle + atan(iteration);
