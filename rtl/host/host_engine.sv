@@ -292,8 +292,20 @@ module host_engine
     if (!sdram_streaming && read_word_valid && !entry_current) read_word_pop = 1'b1;
   end
 
-  assign global_access = state == DECIDE && (opcode == OP_WRITE || opcode == OP_READ) && !address_high
-                         && address[15:6] == '0;
+  // The header is loaded at least one cycle before DECIDE, so its decodes are registered for the decision.
+  logic decide_sdram;
+  logic decide_spectrum;
+  logic decide_high;
+  logic global_target;
+
+  always_ff @(posedge clk) begin
+    decide_sdram <= opcode == OP_SDRAM;
+    decide_spectrum <= opcode == OP_SPECTRUM;
+    decide_high <= address_high;
+    global_target <= (opcode == OP_WRITE || opcode == OP_READ) && !address_high && address[15:6] == '0;
+  end
+
+  assign global_access = state == DECIDE && global_target;
   assign global_write = opcode == OP_WRITE;
 
   assign event_late = (word_pop && !(spectrum_streaming && word_current && words_left != 0))
@@ -389,7 +401,7 @@ module host_engine
 
         DECIDE:
           if (reply_status == STATUS_BAD) reply(STATUS_BAD, 16'd0);
-          else if (opcode == OP_SDRAM) begin
+          else if (decide_sdram) begin
             if (sdram_refused) reply(STATUS_BAD, 16'd0);
             else if (!sdram_ready) reply(STATUS_REFUSED, 16'd0);
             else begin
@@ -402,7 +414,7 @@ module host_engine
               reply_streams <= 1'b1;
               state <= FIRST;
             end
-          end else if (opcode == OP_SPECTRUM) begin
+          end else if (decide_spectrum) begin
             if (spectrum_refused) reply(STATUS_BAD, 16'd0);
             else if (!proc_up) reply(STATUS_REFUSED, 16'd0);
             else if (!answer_sync) begin
@@ -417,7 +429,7 @@ module host_engine
               reply_streams <= 1'b1;
               state <= FIRST;
             end
-          end else if (address_high) reply(STATUS_BAD, 16'd0);
+          end else if (decide_high) reply(STATUS_BAD, 16'd0);
           else if (global_access) begin
             reply_data <= global_data;
             reply(STATUS_OK, opcode == OP_READ ? 16'd1 : 16'd0);

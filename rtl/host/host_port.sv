@@ -75,8 +75,11 @@ module host_port
   assign word_taken = write_history[2] && !usb_txe_n;
   assign word_refused = write_history[2] && usb_txe_n;
 
+  // The slot at response_write is free whenever response_ready is high, so it is written in every such
+  // cycle and only the pointer waits for response_valid. This keeps the engine's decision off the
+  // write enable of the memory.
   always_ff @(posedge clk)
-    if (response_valid && response_ready) response_memory[response_write[4:0]] <= response_data;
+    if (response_ready) response_memory[response_write[4:0]] <= response_data;
 
   // BUS DIRECTION
   typedef enum logic [2:0] {IDLE, READ_ENABLE, READ, TURN, WRITE} mode_t;
