@@ -87,12 +87,14 @@ sdram_clk, sdram_cke, sdram_csn,   out    clk_sdram   device pins, registered in
 sdram_rasn, sdram_casn, sdram_wen,
 sdram_ba[1:0], sdram_a[12:0],
 sdram_dqm[3:0]
-sdram_dq[31:0]                     inout  clk_sdram   data pins, registered in the I/O cells both ways
+sdram_dq[31:0]                     inout  clk_sdram   data pins, write data and enable registered in the I/O
+                                                      cells, read data in fabric flip-flops on clk_sdram_rd
+                                                      beside the pads
 ================================== ====== =========== ===========================================================
 
-The lane inputs take the records of both lanes, and the capture selects one by CONTROL bit 0. jta_lane must
-therefore also bring out z_ok, chan_ok and ideal_time of each channel beside z_valid, z_tie, frame_arm and
-frame_start. z_time is not needed, because it equals ideal_time[39:24].
+The lane inputs take the records of both lanes, and the capture selects one by CONTROL bit 0. jta_lane brings
+out z_ok, chan_ok and ideal_time of each channel beside z_valid, z_tie, frame_arm and frame_start, and jta_top
+connects them (commit 587c05b). z_time is not needed, because it equals ideal_time[39:24].
 
 Host read port
 --------------
