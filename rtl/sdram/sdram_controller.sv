@@ -91,11 +91,14 @@ module sdram_controller #(
   logic [23:0] pointer;
   logic bursting;
   logic [24:0] remaining;
+  logic remaining_zero;
   logic [3:0] host_tag;
   logic request_live;                           // request seen low since the last answer
   logic [READ_LATENCY:0] flight_valid;
   logic [READ_LATENCY:0][3:0] flight_tag;
   logic [3:0] in_flight;
+  logic [3:0] in_flight_next;
+  logic in_flight_zero;
 
   logic [1:0] current_bank;
   logic [12:0] current_row;
@@ -110,7 +113,7 @@ module sdram_controller #(
 
   logic host_stop;
   logic want;
-  logic wrapped;
+  logic wrapped;                                // pointer[8:0] is zero
   logic credit;
 
   logic room;
@@ -125,9 +128,8 @@ module sdram_controller #(
 
   assign room = read_ready && 32'(read_level) < READ_DEPTH && !flight_valid[READ_LATENCY];
   assign want = !refresh_due && init_state == RUN
-                && (owner == CAPTURE ? write_valid && in_flight == 0
-                    : owner == HOST && remaining != 0 && !host_stop && credit);
-  assign wrapped = pointer[8:0] == 9'd0;
+                && (owner == CAPTURE ? write_valid && in_flight_zero
+                    : owner == HOST && !remaining_zero && !host_stop && credit);
 
   // COMMAND CHOICE
   typedef enum logic [2:0] {SEND_NONE, SEND_START, SEND_CONTINUE, SEND_STOP, SEND_SIDE} choice_t;
@@ -234,7 +236,14 @@ module sdram_controller #(
 
   logic transfer;
   assign transfer = (choice == SEND_START || choice == SEND_CONTINUE) && global_wait == 0;
-  assign write_pop = owner == CAPTURE && transfer;
+
+  // The pop is the capture case of transfer, written out flat because it is the read enable of the
+  // capture FIFO. The owner leaves NOBODY only in RUN, so CAPTURE needs no check of init_state.
+  assign write_pop = owner == CAPTURE && !refresh_due && in_flight_zero && global_wait == 0 && write_valid
+                     && ((bursting && !wrapped) || ready);
+
+  // a word leaves the count when it enters the FIFO, so the FIFO level never misses it
+  assign in_flight_next = in_flight + 4'(owner == HOST && transfer) - 4'(read_push && !read_entry[36]);
 
   // TIMER UPDATES
   task automatic note_activate(input logic [1:0] bank, input logic [12:0] row);
@@ -277,14 +286,17 @@ module sdram_controller #(
       page_moved <= 1'b0;
       change_before <= 1'b1;
       pointer <= '0;
+      wrapped <= 1'b1;
       page_next <= 15'd1;
       bursting <= 1'b0;
       remaining <= '0;
+      remaining_zero <= 1'b1;
       host_tag <= '0;
       request_live <= 1'b0;
       flight_valid <= '0;
       flight_tag <= '0;
       in_flight <= '0;
+      in_flight_zero <= 1'b1;
       read_push <= 1'b0;
       read_entry <= '0;
       sdram_cke <= 1'b0;
@@ -322,8 +334,8 @@ module sdram_controller #(
         read_push <= 1'b1;
         read_entry <= {1'b0, flight_tag[READ_LATENCY], sdram_dq_in};
       end
-      // a word leaves the count when it enters the FIFO, so the FIFO level never misses it
-      in_flight <= in_flight + 4'(owner == HOST && transfer) - 4'(read_push && !read_entry[36]);
+      in_flight <= in_flight_next;
+      in_flight_zero <= in_flight_next == 4'd0;
 
       if (!read_request) request_live <= 1'b1;
 
@@ -392,6 +404,7 @@ module sdram_controller #(
                 end
                 bursting <= 1'b1;
                 pointer <= pointer + 1'b1;
+                wrapped <= pointer[8:0] == 9'h1FF;
                 if (pointer[8:0] == 9'h1FF) begin
                   page_next <= page_next + 1'b1;
                   page_moved <= 1'b1;
@@ -402,6 +415,7 @@ module sdram_controller #(
                                             : pre_wait[current_bank] - 1'b1;
                 end else begin
                   remaining <= remaining - 1'b1;
+                  remaining_zero <= remaining == 25'd1;
                   flight_valid[0] <= 1'b1;
                 end
               end
@@ -444,14 +458,17 @@ module sdram_controller #(
                 owner <= CAPTURE;
                 grant <= 1'b1;
                 pointer <= '0;
+                wrapped <= 1'b1;
                 page_next <= 15'd1;
                 load_last <= 1'b1;
               end else if (read_request && request_live && room) begin
                 owner <= HOST;
                 pointer <= read_address;
+                wrapped <= read_address[8:0] == 9'd0;
                 page_next <= read_address[23:9] + 1'b1;
                 load_last <= 1'b1;
                 remaining <= {1'b0, read_count} + 25'd1;
+                remaining_zero <= 1'b0;
                 host_tag <= read_tag;
               end
 
@@ -467,12 +484,12 @@ module sdram_controller #(
             default:
               // An arm request ends a host read early with status 3. A read
               // whose request fell was abandoned by the bridge and gets no end.
-              if ((remaining == 0 || host_stop) && !bursting && !transfer && in_flight == 0 && room) begin
+              if ((remaining_zero || host_stop) && !bursting && !transfer && in_flight_zero && room) begin
                 owner <= NOBODY;
                 load_last <= 1'b1;
                 if (read_request && read_tag == host_tag) begin
                   read_push <= 1'b1;
-                  read_entry <= {1'b1, host_tag, 24'd0, remaining == 0 ? STATUS_OK : STATUS_BUSY};
+                  read_entry <= {1'b1, host_tag, 24'd0, remaining_zero ? STATUS_OK : STATUS_BUSY};
                   request_live <= 1'b0;
                 end
               end
