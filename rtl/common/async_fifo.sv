@@ -87,8 +87,11 @@ module async_fifo #(
       wr_done_sync <= {wr_done_sync[0], wr_live};
     end
 
-  assign wr_ready = wr_live && rd_done_sync[1];
-  assign rd_ready = rd_live && wr_done_sync[1];
+  // A clear empties the done synchronizer with its live flag, and the flag is set on the first edge
+  // after it, so the last synchronizer stage alone is the ready flag. Driving ready straight from that
+  // flip-flop keeps a gate out of the pop and push decisions on either side.
+  assign wr_ready = rd_done_sync[1];
+  assign rd_ready = wr_done_sync[1];
 
   // POINTERS
   logic [ADDR:0] wr_binary;
