@@ -122,7 +122,9 @@ module async_fifo #(
 
   assign rd_seen = from_gray(rd_gray_sync[1]);
   assign wr_level = distance(wr_binary, rd_seen);
-  assign wr_full = !wr_ready || (wr_level == (ADDR+1)'(DEPTH));
+  // Full and empty are compared on the Gray pointers, which keeps the decode and the subtract out of
+  // the push and load decisions. Full is the read pointer plus DEPTH, so its two top Gray bits are inverted.
+  assign wr_full = !wr_ready || wr_gray == (rd_gray_sync[1] ^ {2'b11, (ADDR-1)'(0)});
   assign wr_accept = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or posedge wr_clear)
@@ -159,7 +161,7 @@ module async_fifo #(
 
   assign wr_seen = from_gray(wr_gray_sync[1]);
   assign rd_stored = distance(wr_seen, rd_binary);
-  assign load = rd_ready && (rd_stored != 0) && (!out_valid || rd_en);
+  assign load = rd_ready && wr_gray_sync[1] != rd_gray && (!out_valid || rd_en);
   assign rd_empty = !out_valid;
   assign rd_level = {out_valid && &rd_stored, out_valid ? increment(rd_stored) : rd_stored};
 
