@@ -216,7 +216,6 @@ module host_engine
   assign sdram_bad = at_least(32'(header[23:0]), SDRAM_READ_LIMIT) || argument[31:24] != 0;
   assign word_current = word_data[35:32] == request_tag;
   assign entry_current = read_request && read_word_tag == read_tag;
-  assign stream_sdram = opcode == OP_SDRAM;
   assign spectrum_streaming = state == STREAM && !stream_sdram;
   assign sdram_streaming = state == STREAM && stream_sdram;
 
@@ -292,14 +291,14 @@ module host_engine
     if (!sdram_streaming && read_word_valid && !entry_current) read_word_pop = 1'b1;
   end
 
-  // The header is loaded at least one cycle before DECIDE, so its decodes are registered for the decision.
-  logic decide_sdram;
+  // The header is loaded at least one cycle before DECIDE, so its decodes are registered for the decision
+  // and for the states after it.
   logic decide_spectrum;
   logic decide_high;
   logic global_target;
 
   always_ff @(posedge clk) begin
-    decide_sdram <= opcode == OP_SDRAM;
+    stream_sdram <= opcode == OP_SDRAM;
     decide_spectrum <= opcode == OP_SPECTRUM;
     decide_high <= address_high;
     global_target <= (opcode == OP_WRITE || opcode == OP_READ) && !address_high && address[15:6] == '0;
@@ -401,7 +400,7 @@ module host_engine
 
         DECIDE:
           if (reply_status == STATUS_BAD) reply(STATUS_BAD, 16'd0);
-          else if (decide_sdram) begin
+          else if (stream_sdram) begin
             if (sdram_refused) reply(STATUS_BAD, 16'd0);
             else if (!sdram_ready) reply(STATUS_REFUSED, 16'd0);
             else begin
