@@ -12,10 +12,14 @@ The unit (``sdram_capture``) has three parts:
   word per pair into the capture FIFO.
 - ``sdram_controller`` in clk_sdram initializes and refreshes the device, writes the capture words in
   full-page bursts and serves host reads.
-- ``sdram_io`` registers every pin in its I/O cell and forwards the clock.
+- ``sdram_io`` registers every output pin in its I/O cell, takes the read data beside the pads and forwards
+  the clock.
 
 A 32-word async FIFO carries the pairs from clk_proc to clk_sdram, and a second one of 32 entries carries read
-words and read ends from clk_sdram to clk_usb. Both are the shared FIFO with a paired reset.
+words and read ends from clk_sdram to clk_usb. Both are the shared FIFO with a paired reset. In jta_top the
+writer takes the raw TIE streams, ideal times and valid flags of both lanes, and the bridge reaches the read
+port (commit 587c05b). The top-level cases capture_readback, capture_tone_loss and capture_pll_unlock run the
+unit in the whole image.
 
 Record
 ------
@@ -84,9 +88,18 @@ of the host bridge section:
 #. The controller grants the SDRAM when it is free, and ends a host read in progress first.
 #. The writer waits for its start index only after it has seen the grant, so no capture word ever reaches the
    controller without ownership.
-#. When the capture ends, the writer drops arm_request only after its side of the capture FIFO is empty. The
-   controller writes every word that it pops in the same cycle, so the grant falls after the last word is in
-   the device, and only then does the status read DONE or ABORTED.
+#. When the capture ends, the writer drops arm_request once its side of the capture FIFO is empty. The last
+   pair can then still wait in the FIFO's output register on the clk_sdram side. The controller therefore
+   releases the capture only when arm_request is low, the output register holds no word (write_valid low) and
+   no burst or transfer runs (CAPTURE branch of sdram_controller, commit 12c5461). It writes every word that
+   it pops in the same cycle, so the grant falls after the last word is in the device, and only then does the
+   status read DONE or ABORTED.
+
+Before 12c5461 the release did not wait for the output register. The top-level case capture_pll_unlock then
+lost the last pair of its second capture. The capture ended DONE with PAIRS = 1,000, but word 999 never
+reached the SDRAM. On a ``git archive`` of 12c5461 the case passes its testbench self-checks and the model
+comparison with no problem listed, run alone through the same calls as ``tests/test_top.py``
+(``sim.run_case`` and ``check.check_case`` of ``tests/top``, Verilator, N = 256).
 
 While the capture holds or requests the SDRAM, every host read is answered with status 3 (busy) and no data.
 A capture armed during a host read ends that read at once with status 3 after the words already sent, because
@@ -125,10 +138,11 @@ next page, so the row of the next page is already active when a page ends:
   slots of a running burst, which continues in the same cycle.
 - There is no auto precharge. A bank is precharged only after tWR from its last word and tRAS from its
   ACTIVE.
-- The side command and the readiness of the current and next page are worked out one cycle ahead, which keeps
-  the row compares out of the command choice. They are not used in the cycle after a bank command, a pointer
-  load or a page change, so a burst start or side command can slip by one cycle, and the spacing after an
-  ACTIVE is never below two cycles.
+- The side command and the readiness of the current and next page are worked out ahead, which keeps the row
+  compares out of the command choice. The row compares behind the side command take one more register
+  (commit 909ab14). The readiness is not used in the cycle after a bank command, a pointer load or a page
+  change, and the side command is not used in the two cycles after one. A burst start can therefore slip by
+  one cycle and a side command by up to two, and the spacing after an ACTIVE is never below two cycles.
 
 Refresh
 ~~~~~~~
@@ -147,21 +161,25 @@ full capture FIFO the controller therefore writes at least 751 words in every 76
 
    \eta = 1 - \frac{13}{764} = 98.3\,\%
 
-which is 393 MB/s of the 400 MB/s peak. Page and row changes cost nothing. The plan allowed about 3 %. The
-harness saw gaps of 13 and 14 cycles between write words across a refresh and none longer.
+which is 393 MB/s of the 400 MB/s peak. Page and row changes cost nothing. The plan allowed about 3 %. In the
+harness run of commit 12c5461 (results below) the full_rate case, whose FIFO never runs dry, has no gap
+longer than 13 cycles between write words. The normal case, at 40 M pairs/s, shows one of 16 cycles, against
+14 on commit e3ffe13, before the side command took its second cycle. We have not traced which command
+sequence gives it.
 
 Capture FIFO
 ~~~~~~~~~~~~
 
-The FIFO must bridge the worst stall, which is a refresh of up to 14 cycles (140 ns). The pairing sends at most
-one pair per clk_proc cycle (80 M pairs/s) for short runs and 40 M pairs/s on average at the highest edge rate.
-The largest fill is therefore
+The FIFO must bridge the worst stall. We take the longest gap between write words that the harness has shown,
+16 cycles (160 ns), above the 13 of a refresh. The pairing sends at most one pair per clk_proc cycle
+(80 M pairs/s) for short runs and 40 M pairs/s on average at the highest edge rate. The largest fill is
+therefore
 
-- 140 ns at 80 M pairs/s: 12 words,
+- 160 ns at 80 M pairs/s: 13 words,
 - plus the crossing, which shows a word to the controller 2 clk_sdram cycles after its write pointer moves and
   which holds 1 word in the output register: 3 words,
 
-so 15 words, and 9 words at 40 M pairs/s. The FIFO has 32 words, because 16 would leave no margin. The
+so 16 words, and 10 words at 40 M pairs/s. The FIFO has 32 words, because 16 would leave no margin. The
 harness measures the largest fill of each case (results below).
 
 Host reads
@@ -177,10 +195,15 @@ the words, the bridge never sees it before the last word.
 Interface timing
 ----------------
 
-Every SDRAM pin is registered in its I/O cell by clk_sdram. The forwarded clock comes from an ODDRX1F with D0 =
-0 and D1 = 1, so the device clock rises in the middle of each command and write word. Read data are taken in
-the input cell by clk_sdram_rd, then by a falling-edge flop of clk_sdram and then by a rising-edge flop, so a
-READ registered by the controller at edge k is seen by it at edge k + 6.
+Every SDRAM output and output enable is registered in its I/O cell by clk_sdram. The forwarded clock comes from an ODDRX1F with D0 =
+0 and D1 = 1, so the device clock rises in the middle of each command and write word. An I/O cell has one
+clock, and the output registers of the data pins use clk_sdram, so read data are taken by fabric flip-flops on
+clk_sdram_rd, then by a falling-edge flop of clk_sdram and then by a rising-edge flop. A READ registered by the
+controller at edge k is seen by it at edge k + 6.
+
+The 32 read registers must sit beside their pads to meet the read window. ``flow/pad_registers.py`` runs as a
+pre-place script of ``flow/pnr.sh`` and binds each one to a free flip-flop at most seven tiles from its pad,
+nearest first (commit 12c5461). It stops the run when it finds other than 32 registers or no free site.
 
 The device figures are those of a -7 grade part at CAS latency 3, and the I/O and board figures are guesses
 for LVCMOS33 at 8 mA with short traces. They are all assumed and must be checked against the chosen parts.
@@ -230,10 +253,12 @@ second clock edge after that. The word is valid at the FPGA pad from
 
 (fastest clock out, shortest hold). The window is 4.8 ns wide and centred at T + 37.8 ns. clk_sdram_rd must
 therefore lag clk_sdram by 270 degrees (7.5 ns, six VCO periods of 1.25 ns), which takes the word at T + 37.5
-ns with 1.6 ns of setup margin and 2.2 ns of hold margin after the input cell's own figures. The falling edge
-of clk_sdram takes it 7.5 ns later and the rising edge 5 ns after that. The first hop crosses from
-clk_sdram_rd to clk_sdram, which nextpnr does not time, so its routed delay must stay below 7.5 ns less the
-flop setup. The second hop is a half-cycle path inside clk_sdram and is timed.
+ns. The sample PLL sets this lag with CLKOS3_CPHASE = 13 against CLKOS2_CPHASE = 7 (``jta_clocks``). The
+margins of the read register, with the routing from the pad and the clock arrivals as routed terms, are
+derived in the pin plan of the interface. The falling edge of clk_sdram takes the word 7.5 ns later and the
+rising edge 5 ns after that. The first hop is a transfer between two outputs of one PLL, which
+``flow/crossings.py`` checks with both clock networks (clocking section). The second hop is a half-cycle path
+inside clk_sdram and is timed.
 
 The harness drives the pins through 3.0 ns of output delay and 0.5 ns of return trace, samples the read data
 with a 7.5 ns lag, and checks tIS, tIH, tAC and tOH at the device model.
@@ -295,7 +320,8 @@ model. Simulation uses INIT_CYCLES = 2000 and a 20 us power-up wait.
 Results
 ~~~~~~~
 
-``python3 -m pytest -q -s tests/unit/sdram`` passes all 16 tests in about 60 s on two cores.
+On a ``git archive`` of commit 12c5461, ``python3 -m pytest -q -s tests/unit/sdram`` passes all 16 tests in
+53 s.
 
 ================ ===================================================================== ======
 Case             What it checks                                                        Result
@@ -334,14 +360,15 @@ The same run prints the figures below (test_figures). Fills are in words, the wr
 ============= ============ ========= ========= ==============
 Case          Capture FIFO Read FIFO Write gap Refresh gap
 ============= ============ ========= ========= ==============
-normal        6            29        14        7.63 us
+normal        6            29        16        7.63 us
 full_rate     11           7         13        7.64 us
 disarm        11           7         13        7.64 us
 other cases   5 or 6       5 to 28   13 or 14  7.64 us
 ============= ============ ========= ========= ==============
 
-The largest capture FIFO fill is 11 of 32 words at 80 M pairs/s and 6 at 40 M pairs/s, inside the 15 and 9
-of the derivation above.
+The largest capture FIFO fill is 11 of 32 words at 80 M pairs/s and 6 at 40 M pairs/s, inside the 16 and 10
+of the derivation above. The same command on commit e3ffe13 gives the same figures except a write gap of 14 in
+the normal case.
 
 We planted faults in copies of the RTL under build/sdram and ran the harness on each:
 
@@ -361,29 +388,28 @@ arm without the four cycles of grant low        passes, because the controller f
 no Icarus on PATH                               the harness errors, it does not skip
 =============================================== =============================================================
 
-Out-of-context timing with flow/ooc.sh (seed 1) and synthesis of the whole unit with yosys synth_ecp5
--nowidelut:
+Out-of-context timing with ``flow/ooc.sh PART OUTDIR TARGET`` and every file under rtl (seed 1, static placer),
+and synthesis of the whole unit with the same yosys commands (``synth_ecp5 -nowidelut``, ``stat``), all on a
+``git archive`` of commit 12c5461:
 
 ================ ======= ========== ======= ===== ======== ===== ===
 Part             Target  Reached    LUT4    CCU2C DPR16X4  FF    EBR
 ================ ======= ========== ======= ===== ======== ===== ===
-sdram_controller 133 MHz 141.8 MHz  770     74    0        359
+sdram_controller 133 MHz 142.3 MHz  789     74    0        368
 capture_writer   107 MHz 124.9 MHz  536     76    8        432
-sdram_capture                       1,466   175   44       1,172 0
+sdram_capture                       1,466   151   44       1,181 0
 ================ ======= ========== ======= ===== ======== ===== ===
 
-The flip-flop count includes the 120 I/O registers, which the device places in its I/O cells. The unit uses
-no block RAM, because the two FIFOs and the pairing queues fit in distributed RAM.
+The flip-flop count includes the 88 output and enable registers of the pins, which the device places in its
+I/O cells. The 32 read registers are fabric flip-flops. The unit uses no block RAM, because the two FIFOs and
+the pairing queues fit in distributed RAM.
 
 Open points
 -----------
 
-- clk_sdram_rd must lag clk_sdram by 270 degrees. The PLL of the top level sets 90 degrees, which the
-  read_clock_90 corner shows to fail.
-- The routed delay of the hop from the input cells (clk_sdram_rd) to the falling-edge flops of clk_sdram is not
-  timed by nextpnr and must be read from the routed design, with a limit of 7.5 ns less the setup.
+- The routed delays from the pads to the read registers, and the clock arrivals at them, come from the
+  closing run. On the first routed design, before the registers were bound beside their pads, the read data
+  missed the window (pin plan of the interface).
 - The device, I/O and board figures of the budget are assumed.
-- The lane must bring out z_ok, chan_ok and ideal_time per channel, and the bridge must use the read port as
-  described in doc/interface.rst. Neither is wired yet.
 - The model does not follow a reset cycle by cycle, so the pair count of a capture cut by a reset is only
   bounded by the harness (within 4 pairs of a disarm at the same record).
