@@ -449,7 +449,10 @@ We count each unit on its own with yosys, ``synth_ecp5 -nowidelut`` and ``stat``
 same read of the cell library, the unit as top). LUT is LUT4 + 2 · CCU2C, because each carry cell holds two
 LUT4. No unit uses distributed RAM (DPR16X4). The fmax is the out-of-context place and route of
 ``flow/ooc.sh TOP OUTDIR 107 rtl/stimulus/*.sv``, seed 1. The earlier figures are from commit 95bbb83, the
-later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference).
+later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference). The last row is the reference after
+b6d31fe and the input register of c77e61e, run with ``flow/ooc.sh edge_reference OUTDIR 107`` and every file
+under rtl on a ``git archive`` of commit 12c5461, whose reference is that of c77e61e. With it the two
+generators and four references take 4,316 LUT. The paragraphs below compare 95bbb83 with fc965f1 and 7123ce0.
 
 .. list-table:: Per unit, before and after
    :header-rows: 1
@@ -499,6 +502,15 @@ later ones from fc965f1 (stimulus_gen) and 7123ce0 (edge_reference).
      - 2
      - 3
      - 124.2 MHz
+   * - edge_reference
+     - c77e61e
+     - 342
+     - 106
+     - 554
+     - 1,012
+     - 2
+     - 3
+     - 130.8 MHz
 
 Two generators and four references took 6,002 LUT, 10 EBR and 10 multipliers, and they now take 4,264 LUT,
 10 EBR and 16 multipliers. In the nextpnr reports of the same runs the units take 1,092 and 587 TRELLIS_COMB
