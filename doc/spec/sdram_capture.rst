@@ -162,7 +162,7 @@ full capture FIFO the controller therefore writes at least 751 words in every 76
    \eta = 1 - \frac{13}{764} = 98.3\,\%
 
 which is 393 MB/s of the 400 MB/s peak. Page and row changes cost nothing. The plan allowed about 3 %. In the
-harness run of commit 12c5461 (results below) the full_rate case, whose FIFO never runs dry, has no gap
+harness runs of commits 12c5461 and 75114e8 (results below) the full_rate case, whose FIFO never runs dry, has no gap
 longer than 13 cycles between write words. The normal case, at 40 M pairs/s, shows one of 16 cycles, against
 14 on commit e3ffe13, before the side command took its second cycle. We have not traced which command
 sequence gives it.
@@ -320,8 +320,8 @@ model. Simulation uses INIT_CYCLES = 2000 and a 20 us power-up wait.
 Results
 ~~~~~~~
 
-On a ``git archive`` of commit 12c5461, ``python3 -m pytest -q -s tests/unit/sdram`` passes all 16 tests in
-53 s.
+On ``git archive`` copies of commits 12c5461 and 75114e8, ``python3 -m pytest -q -s tests/unit/sdram`` passes
+all 16 tests (53 s and 49 s), and both runs print the same figures.
 
 ================ ===================================================================== ======
 Case             What it checks                                                        Result
@@ -389,15 +389,15 @@ no Icarus on PATH                               the harness errors, it does not 
 =============================================== =============================================================
 
 Out-of-context timing with ``flow/ooc.sh PART OUTDIR TARGET`` and every file under rtl (seed 1, static placer),
-and synthesis of the whole unit with the same yosys commands (``synth_ecp5 -nowidelut``, ``stat``), all on a
-``git archive`` of commit 12c5461:
+and synthesis of the whole unit with the same yosys commands (``synth_ecp5 -nowidelut``, ``stat``), on a
+``git archive`` of commit 75114e8. The capture_writer row was run on 12c5461, whose writer is the same.
 
 ================ ======= ========== ======= ===== ======== ===== ===
 Part             Target  Reached    LUT4    CCU2C DPR16X4  FF    EBR
 ================ ======= ========== ======= ===== ======== ===== ===
-sdram_controller 133 MHz 142.3 MHz  789     74    0        368
+sdram_controller 133 MHz 160.1 MHz  749     74    0        371
 capture_writer   107 MHz 124.9 MHz  536     76    8        432
-sdram_capture                       1,466   151   44       1,181 0
+sdram_capture                       1,517   151   44       1,185 0
 ================ ======= ========== ======= ===== ======== ===== ===
 
 The flip-flop count includes the 88 output and enable registers of the pins, which the device places in its
