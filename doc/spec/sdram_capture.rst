@@ -97,8 +97,8 @@ of the host bridge section:
 
 Before 12c5461 the release did not wait for the output register. The top-level case capture_pll_unlock then
 lost the last pair of its second capture. The capture ended DONE with PAIRS = 1,000, but word 999 never
-reached the SDRAM. On ``git archive`` copies of 12c5461 and 75114e8 the case passes its testbench self-checks and the model
-comparison with no problem listed, run alone through the same calls as ``tests/test_top.py``
+reached the SDRAM. On ``git archive`` copies of 12c5461 and 75114e8 the case passes its testbench self-checks
+and the model comparison with no problem listed, run alone through the same calls as ``tests/test_top.py``
 (``sim.run_case`` and ``check.check_case`` of ``tests/top``, Verilator, N = 256).
 
 While the capture holds or requests the SDRAM, every host read is answered with status 3 (busy) and no data.
