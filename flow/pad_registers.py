@@ -22,7 +22,7 @@ def pad_location(ctx, pad):
 
 
 def pad_registers(ctx):
-    found = []
+    found, other = [], []
     for _, cell in pairs(ctx.cells):
         pin = net_on(cell, "B") if cell.type == "TRELLIS_IO" else None
         if pin is None or not pin.name.split("[")[0] in PORTS:
@@ -31,17 +31,28 @@ def pad_registers(ctx):
         for user in (data.users if data is not None else []):
             if user.cell.type == "TRELLIS_FF" and user.port in DATA_PORTS:
                 found.append((cell, user.cell))
-    return found
+            else:
+                other.append("%s reaches %s (%s)" % (pin.name, user.cell.name, user.cell.type))
+    return found, other
 
 
+# REGISTER COUNT
+# A smaller test design sets its own count. A pad that reaches logic before its
+# register adds no register, so the count check stops the run and names that logic.
+expected = os.environ.get("JTA_PAD_REGISTERS") or "32"
+if not expected.isdigit() or int(expected) == 0:
+    raise RuntimeError("pad_registers: JTA_PAD_REGISTERS=%s is not a register count" % expected)
+registers, other = pad_registers(ctx)
+if len(registers) != int(expected):
+    raise RuntimeError("pad_registers: %d SDRAM read registers found, %s expected%s"
+                       % (len(registers), expected, "".join(", " + line for line in sorted(other))))
+
+# NEAREST FREE SITE
 sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF":
         sites.setdefault(location(ctx, bel)[:2], []).append(bel)
 
-registers = pad_registers(ctx)
-if len(registers) != 32:
-    raise RuntimeError("pad_registers: %d SDRAM read registers found, 32 expected" % len(registers))
 for pad, register in sorted(registers, key=lambda pair: pair[1].name):
     pad_x, pad_y, _ = pad_location(ctx, pad)
     placed = None
