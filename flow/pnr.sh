@@ -6,7 +6,7 @@ seed=$1
 mode=${2:-}
 netlist=build/synth/latest/jta_top.json
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
-key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py flow/carry_ends.py flow/pad_registers.py flow/io_place.py flow/sync_place.py flow/crossings.py flow/routed_timing.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
+key=$( (cat "$netlist" constraints/jta.lpf flow/pnr.sh flow/floorplan.py flow/carry_ends.py flow/pad_registers.py flow/io_place.py flow/sync_place.py flow/crossings.py flow/routed_timing.py; echo "$seed $mode ${PLACER:-static} ${ROUTER:-router2} ${FLOORPLAN:-} ${JTA_FLOORPLAN:-} ${JTA_PAD_REGISTERS:-}"; nextpnr-ecp5 --version 2>&1) | sha256sum | cut -c1-16)
 out=build/pnr/$key
 if [ -f "$out/done" ]; then
   echo "pnr: inputs unchanged, reusing $out"
