@@ -234,6 +234,11 @@ module sdram_controller #(
     else
       choice = SEND_NONE;
 
+  // The side command goes out alone outside a burst, or beside a continuing one. side_wanted holds
+  // only when page_moved is low, so ready is current_ready_ahead there and its select drops out.
+  logic side_fire;
+  assign side_fire = side_wanted && (bursting ? want && !wrapped : !(want && current_ready_ahead));
+
   logic transfer;
   assign transfer = (choice == SEND_START || choice == SEND_CONTINUE) && global_wait == 0;
 
@@ -428,8 +433,7 @@ module sdram_controller #(
               default: ;
             endcase
 
-            // side command, alone or beside a continuing burst
-            if (choice == SEND_SIDE || (choice == SEND_CONTINUE && side_wanted)) begin
+            if (side_fire) begin
               if (side_precharge_ahead) begin
                 sdram_command <= CMD_PRECHARGE;
                 sdram_ba <= side_bank_ahead;
