@@ -95,6 +95,8 @@ def glue_kind(name, cell, ports):
         return "other anonymous cells"
     if first in ports or re.sub(r"_(LUT4|TRELLIS_FF|CCU2C).*", "", name) in ports:
         return "cells named after the top-level port net that they drive or read"
+    if "." not in name.split("$")[0]:
+        return "cells of the top level"
     return "cells of the instance %s" % first
 
 

@@ -1,7 +1,7 @@
 Resources
 =========
 
-The figures below are measured on the integrated design of commit 0224834, not summed from unit runs. We
+The figures below are measured on the integrated design of commit 19c2ef4, not summed from unit runs. We
 synthesize the same sources and top as ``flow/synth.sh``, with the same ``synth_ecp5 -nowidelut`` mapping, but
 keep the hierarchy (``flow/synth_hier.sh``: ``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten``).
 Every cell, abc's LUTs included, then stays in the module instance that made it. ``flow/resources.py`` walks the
@@ -29,134 +29,134 @@ Per unit
      - Budget EBR
      - Budget mult
    * - Capture and lane alignment
-     - 1,232
-     - 238
+     - 1,330
+     - 112
      - 20
-     - 1,094
+     - 1,096
      - 0
      - 0
-     - 1,828
+     - 1,674
      - 1,800
      - 0
      - 0
    * - Timestamper
-     - 3,260
+     - 3,280
      - 2,788
      - 0
      - 12,632
      - 4
      - 8
-     - 8,836
+     - 8,856
      - 8,000
      - 4
      - 8
    * - Recovery and TIE
-     - 5,336
-     - 1,816
+     - 5,224
+     - 1,424
      - 0
-     - 5,280
+     - 5,224
      - 0
      - 0
-     - 8,968
+     - 8,072
      - 8,000
      - 0
      - 8
    * - Decimator
-     - 1,358
-     - 920
+     - 1,286
+     - 816
      - 64
      - 2,251
      - 0
      - 0
-     - 3,582
+     - 3,302
      - 5,000
      - 8
      - 8
    * - Stimulus and edge-grid references
-     - 3,746
-     - 1,118
+     - 2,952
+     - 678
      - 0
-     - 6,106
+     - 5,242
      - 10
-     - 10
-     - 5,982
+     - 16
+     - 4,308
      - 3,500
      - 6
      - 8
    * - FFT engines
-     - 10,248
-     - 3,396
-     - 520
-     - 20,264
+     - 7,852
+     - 2,620
+     - 360
+     - 17,948
      - 56
-     - 36
-     - 20,160
+     - 40
+     - 15,252
      - 17,000
      - 56
      - 36
    * - Accumulators
-     - 5,402
-     - 848
+     - 4,158
+     - 596
      - 0
-     - 5,226
+     - 5,222
      - 48
      - 24
-     - 7,098
+     - 5,350
      - 5,000
      - 48
      - 20
    * - Transfer, sweep and mask
-     - 3,289
-     - 670
+     - 3,526
+     - 598
      - 0
-     - 2,374
+     - 2,491
      - 5
      - 3
-     - 4,629
+     - 4,722
      - 3,000
      - 6
      - 6
    * - Host bridge, registers, SDRAM capture
-     - 3,229
-     - 383
+     - 3,380
+     - 217
      - 77
-     - 2,198
+     - 2,219
      - 0
      - 0
-     - 4,457
+     - 4,276
      - 5,000
      - 8
      - 0
    * - Lane framer, monitor and lane glue
-     - 1,688
-     - 672
+     - 1,614
+     - 620
      - 0
-     - 2,744
+     - 2,770
      - 0
      - 0
-     - 3,032
-     -
-     -
-     -
+     - 2,854
+     - 
+     - 
+     - 
    * - Clocks, resets, DAC output and top-level glue
-     - 117
-     - 28
+     - 151
+     - 13
      - 4
-     - 136
+     - 748
      - 0
      - 0
-     - 197
-     -
-     -
-     -
+     - 201
+     - 
+     - 
+     - 
    * - Total
-     - 38,905
-     - 12,877
-     - 685
-     - 60,305
+     - 34,753
+     - 10,482
+     - 525
+     - 57,843
      - 123
-     - 81
-     - 68,769 (82 %)
+     - 91
+     - 58,867 (70 %)
      - 56,300 (67 %)
      - 136
      - 94
@@ -168,74 +168,89 @@ capture. The DAC output, with its FIFO and I/O registers, is counted with the cl
 
 Cells outside the columns are 22 DELAYF and 22 IDDRX2F in the capture, 1 ODDRX1F, 33 I/O buffers and 36
 tristate buffers in the host row, and 2 EHXPLLL, 2 ECLKSYNCB, 2 CLKDIVF and 1 ODDRX1F with the clocks. The
+748 flip-flops of the last row are mostly the register bus pipeline of the top level. The
 tristate buffers stay generic in the hierarchy and become I/O buffers when the design is flattened.
 
-Block RAM and multipliers fit the budget in total. The stimulus takes 10 EBR and 10 multipliers against 6 and
-8, and the accumulators 24 multipliers against 20. Logic misses the budget by 12,469 LUT sites. The largest
-excesses are the FFT engines (3,160), the stimulus (2,482), the accumulators (2,098), the transfer, sweep and
-mask (1,629), the recovery loops (968) and the timestampers (836). The lane framers and monitors add 3,032
-without a budget line. The decimators and the host side are under their lines by 1,418 and 543.
+Block RAM and multipliers fit the budget in total (123 of 136 EBR, 91 of 94 multipliers). The stimulus takes
+10 EBR and 16 multipliers against 6 and 8, the FFT engines 40 multipliers against 36 and the accumulators 24
+against 20. Logic misses the budget by 2,567 LUT sites. The excesses are the transfer, sweep and mask (1,722),
+the timestampers (856), the stimulus (808), the accumulators (350) and the recovery loops (72), and the lane
+framers and monitors add 2,854 without a budget line. The FFT engines, the decimators, the host side and the
+capture are under their lines by 1,748, 1,698, 724 and 126.
+
+The first measurement, on commit 0224834 with the same scripts, gave 68,769 LUT sites. The reductions since
+then are in the units' own sections.
 
 Hierarchy against the flat netlist
 ----------------------------------
 
 Keeping the hierarchy stops yosys from optimizing across module ports, so constants and unused outputs at
-the boundaries keep their logic. The unit figures are therefore upper bounds, about 3.6 % high in LUT sites.
+the boundaries keep their logic. The unit figures are therefore upper bounds, about 4.0 % high in LUT sites.
 
 =============== ========= ====== ==========
 Cell            Hierarchy Flat   Difference
 =============== ========= ====== ==========
-LUT4            38,905    37,133 1,772
-CCU2C           12,877    12,570 307
-TRELLIS_DPR16X4 685       685    0
-TRELLIS_FF      60,305    58,108 2,197
+LUT4            34,753    32,943 1,810
+CCU2C           10,482    10,252 230
+TRELLIS_DPR16X4 525       525    0
+TRELLIS_FF      57,843    55,488 2,355
 DP16KD          123       123    0
-MULT18X18D      81        80     1
-LUT sites       68,769    66,383 2,386
+MULT18X18D      91        89     2
+LUT sites       58,867    56,597 2,270
 =============== ========= ====== ==========
 
-nextpnr packs the flat netlist into 71,779 TRELLIS_COMB (86 % of 83,640) and 57,926 TRELLIS_FF, fewer than the
-58,108 flip-flops because the I/O registers go into the I/O cells. The 5,396 logic cells above the flat LUT
-sites are 2,679 CCU2C that the packer adds to bring carry inputs into chains and carry outputs out of them
-(5,358 cells), 36 tristate inverters of the bridge pins and 2 constant drivers.
+``flow/pnr.sh`` places a copy of the flat netlist whose carry chains ``flow/carry_ends.py`` has rewritten.
+nextpnr packs that copy into 58,007 TRELLIS_COMB (69 % of 83,640) and 55,306 TRELLIS_FF, fewer than the 55,488
+flip-flops because the I/O registers go into the I/O cells. The 1,410 logic cells above the flat LUT sites are
+686 CCU2C that the packer still adds to bring carry inputs into chains and carry outputs out of them (1,372
+cells), 36 tristate inverters of the bridge pins and 2 constant drivers.
 
 Cells that the placement picture does not assign
 ------------------------------------------------
 
 ``flow/placement_png.py`` colours a cell by the unit prefix of its name. The first full placement
 (``runs/first-full-pnr``) left 7,806 cells in the group "clocks, pins and glue". Its netlist was not kept, so
-we counted the same group on the packed netlist of commit 0224834 (``nextpnr-ecp5 --pack-only --write``) with
-``python3 flow/resources.py --glue``. The group holds 7,541 cells, and the script also names the unit that most
-of each cell's neighbours belong to.
+we counted the same group on packed netlists (``nextpnr-ecp5 --pack-only --write``) with ``python3
+flow/resources.py --glue``, which also names the unit that most of each cell's neighbours belong to.
+
+Most of the group are carry feed-in and feed-out cells, CCU2C that nextpnr adds where a chain takes a carry
+input from the fabric or gives its carry out to it. They carry no unit prefix because nextpnr names them
+itself. On commit 0224834, before ``flow/carry_ends.py``, they were 5,358 of the 7,541 cells of the group
+(1,592 beside the FFT engines and 1,444 beside the timestampers), and an earlier netlist with the same 114 EBR
+as the first placement gives 6,000 of 7,279. The rest are cells whose yosys name starts with a top-level net
+or an instance that the picture does not list. On commit 19c2ef4, packed as ``flow/pnr.sh`` does after the
+carry rewrite, the group holds 2,949 cells.
 
 ============================================================= ====== ======================================
 Kind                                                          Cells  Neighbours mostly in
 ============================================================= ====== ======================================
-carry feed-in and feed-out cells added by nextpnr             5,358  FFT engines 1,592, timestampers 1,444,
-                                                                     lane framers, recovery loops
-cells whose yosys name derives from a net of ``clocks``       1,300  ADC capture 835, sweep 386
-I/O buffers, I/O registers and tristate inverters             277    host bridge, SDRAM pins, ADC pins
-cells named after the top-level port net they drive or read   253    recovery loop (status LEDs), sweep
-DAC output (``dac``)                                          166    stimulus, lane framer
-range registers (``range``)                                   144    lane framers, sweep
-USB pin registers (``usb``)                                   26     host bridge
+carry feed-in and feed-out cells added by nextpnr             1,372  timestampers 472, FFT engines 322,
+                                                                     lane framers 182
+top-level logic, mostly the register bus pipeline             558    sweep, host bridge, stimulus
+I/O buffers, I/O registers and tristate inverters             277    host bridge, SDRAM pins, stimulus
+cells named after the top-level port net they drive or read   226    ADC capture, stimulus
+DAC output (``dac``)                                          156    stimulus
+range registers (``range``)                                   147    lane framers
+lane logic outside ``lane_unit`` (``gen_lane``)               120    timestampers, ADC capture
+clock and reset block (``clocks``)                            46     host bridge
+USB pin registers (``usb``)                                   30     host bridge
 PLLs, edge-clock cells and global buffers                     15
 other anonymous cells                                         2
 ============================================================= ====== ======================================
 
-So about 7,000 of these cells are logic of the placed units that carries no unit prefix in its name, and only
-the DAC output, the range registers, the USB pins, the clock cells and the I/O (about 630 cells) belong to no
-unit of the picture. An earlier netlist with the same 114 EBR as the first placement gives 7,279 cells in the
-group, 6,000 of them carry feed cells.
+So the carry feed cells, the top-level logic and the cells named after nets belong to placed units, and the
+DAC output, the range registers, the USB pins, the clock cells and the I/O (about 630 cells) belong to no unit
+of the picture.
 
 How the figures were made
 -------------------------
 
-On a clean export of commit 0224834:
+On a clean export of each commit (0224834 and 19c2ef4):
 
-- ``bash flow/synth_hier.sh`` (yosys 0.69, 8 minutes on one core) and ``bash flow/synth.sh 12``;
+- ``bash flow/synth_hier.sh`` (yosys 0.69, 7 to 8 minutes on one core) and ``bash flow/synth.sh 12``;
 - ``python3 flow/resources.py HIER.json --flat FLAT.json``, with HIER and FLAT the two netlists;
+- for 19c2ef4, ``python3 flow/carry_ends.py`` on a copy of FLAT.json, as ``flow/pnr.sh`` does;
 - ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json FLAT.json --lpf constraints/jta.lpf --pack-only
   --write PACKED.json`` and ``python3 flow/resources.py --glue PACKED.json``.
 
-No placement or routing of this commit was run for these figures.
+No placement or routing was run for these figures.
