@@ -168,8 +168,8 @@ capture. The DAC output, with its FIFO and I/O registers, is counted with the cl
 
 Cells outside the columns are 22 DELAYF and 22 IDDRX2F in the capture, 1 ODDRX1F, 33 I/O buffers and 36
 tristate buffers in the host row, and 2 EHXPLLL, 2 ECLKSYNCB, 2 CLKDIVF and 1 ODDRX1F with the clocks. The
-748 flip-flops of the last row are mostly the register bus pipeline of the top level. The
-tristate buffers stay generic in the hierarchy and become I/O buffers when the design is flattened.
+tristate buffers stay generic in the hierarchy and become I/O buffers when the design is flattened. The 748
+flip-flops of the last row are mostly the register bus pipeline of the top level.
 
 Block RAM and multipliers fit the budget in total (123 of 136 EBR, 91 of 94 multipliers). The stimulus takes
 10 EBR and 16 multipliers against 6 and 8, the FFT engines 40 multipliers against 36 and the accumulators 24
