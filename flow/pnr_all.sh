@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 committed=$1
 seeds="$*"
 
+# every seed with the floorplan that keeps each lane on its ADC's side
 for seed in $seeds; do
-  bash flow/pnr.sh "$seed" > "build/pnr-seed$seed.out" 2>&1 &
+  FLOORPLAN=1 JTA_FLOORPLAN=overlap bash flow/pnr.sh "$seed" > "build/pnr-seed$seed.out" 2>&1 &
 done
 wait
 
@@ -14,11 +15,14 @@ declare -A met
 for seed in $seeds; do
   echo "== seed $seed"
   tail -1 "build/pnr-seed$seed.out"
-  if python3 flow/timing_summary.py "build/pnr/seed$seed/report.json" "build/pnr/seed$seed/pnr.log"; then
-    met[$seed]=1
-  else
-    met[$seed]=0
-  fi
+  run=build/pnr/seed$seed
+  met[$seed]=1
+  python3 flow/timing_summary.py "$run/report.json" "$run/pnr.log" || met[$seed]=0
+  for check in hold crossings io_delays; do
+    python3 flow/$check.py "$run/routed.json" --report "$run/report.json" --lpf constraints/jta.lpf \
+      > "$run/$check.txt" 2>&1 || met[$seed]=0
+    tail -12 "$run/$check.txt"
+  done
 done
 
 others=0
