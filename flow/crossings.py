@@ -161,6 +161,9 @@ class Crossings:
         design = self.design
         if design.cells[cell]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
             return None
+        # A register with a clock enable takes a held field, never the first stage of a synchronizer.
+        if design.cells[cell]["parameters"].get("CEMUX", "1") not in ("1", "") and design.connected(cell, "CE"):
+            return None
         bit = design.net_of.get((cell, "Q"))
         users = [user for user in design.users.get(bit, []) if design.port_class(*user)[0] != "ignore"]
         if len(users) != 1 or users[0][1] not in ("DI", "M") or design.cells[users[0][0]]["type"] != "TRELLIS_FF":
