@@ -75,21 +75,42 @@ the bridge chip up in any order: a DCO or usb_clk that starts late only holds it
 Floorplan
 =========
 
-Each lane is placed in the half of the device beside its ADC, with its timestampers, recovery loops,
-references, decimator, FFT engines and accumulators, its ADC capture and its copy of the stimulus generator.
-The host bridge, the SDRAM controller and the sweep unit sit between the halves under the top banks. Only the
-capture words and the register traffic cross the device, and both are pipelined.
+Each lane sits on the side of the device beside its ADC, with its timestampers, recovery loops, references,
+decimator, FFT engines and accumulators, its ADC capture and its copy of the stimulus generator. The host
+bridge, the SDRAM capture, the sweep and the lane transfer are not constrained, and the placer puts them in the
+middle columns under the top banks, near the SDRAM and bridge pins. The register bus and the samples of each ADC
+are registered on their way across the device.
 
-``flow/floorplan.py`` (run with ``FLOORPLAN=1 flow/pnr.sh``) offers three forms at commit 0224834. It uses two
-rectangular regions on the full height of the device (rows 0 to 94).
+``flow/pnr_all.sh`` places every seed with the overlap form of ``flow/floorplan.py``: two rectangular regions on
+the full height of the device (rows 0 to 94) that share 24 columns in the middle.
 
-========== ===================== ===================== ===============================================
-Form       lane0 side, columns   lane1 side, columns   Cells constrained
-========== ===================== ===================== ===============================================
-halves     0 to 62               63 to 125             every cell of the lane, its ADC and its stimulus
-rams       0 to 62               63 to 125             only their block RAMs and multipliers
-overlap    0 to 74               51 to 125             every cell, with 24 shared columns in the middle
-========== ===================== ===================== ===============================================
+========== ===================== ===================== ==================================================
+Region     Columns               Rows                  Cells constrained
+========== ===================== ===================== ==================================================
+lane0_side 0 to 74               0 to 94               every fabric cell of lane 0, ADC0 capture, stimulus 0
+lane1_side 51 to 125             0 to 94               every fabric cell of lane 1, ADC1 capture, stimulus 1
+========== ===================== ===================== ==================================================
 
-The form of the closing run, its seed, its placement picture and the sites taken by each lane's block RAMs and
-multipliers are not fixed yet, and no form has a routed full-size result at commit 0224834.
+Before placement, ``flow/pad_registers.py`` binds each of the 32 SDRAM read data registers (on clk_sdram_rd) to
+the slice beside its pad in row 2, because an I/O cell has one clock and the read window leaves no room for a
+route across the device. After placement, ``flow/sync_place.py`` moves the first stage of each synchronizer into
+or next to the tile of its second stage. The other forms that were tried (strict halves, regions on the block
+RAMs alone, a centre region for the host side) stalled the static placer and are kept only for the record in
+``runs/floorplan-forms``.
+
+On the closing run (design of commit fea639e, ``make pnr`` seed 1, run directory ``3232a0288bb3f6e7``) the
+block RAMs and multipliers of each unit took these columns. The placement picture of that run is
+``runs/closing-runs/placement-seed1.png``.
+
+=================== ============ ============ ============== ==============
+Unit                Block RAMs   Columns      Multipliers    Columns
+=================== ============ ============ ============== ==============
+lane 0              58           4 to 69      42             4 to 62
+lane 1              58           51 to 120    42             62 to 119
+stimulus 0          1            33           2              36 to 59
+stimulus 1          1            91           0
+sweep               4            62 to 75     0
+transfer            1            37           3              44 to 54
+=================== ============ ============ ============== ==============
+
+Synthesis merges the one multiplier of the second stimulus copy into the first, so stimulus 1 has none.

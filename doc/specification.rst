@@ -298,10 +298,10 @@ Device use
 ----------
 
 The resources of every unit are measured on the integrated design in the Resources section, against the
-budget of the plan. The latest whole-design figure is that of the first routed run (design at commit 6f1f94d,
-``flow/synth.sh 12`` and ``flow/pnr.sh 1``, ``runs/integrated-routed``). It packed to 62,033 of the 83,640 logic
-cells (74 %), 123 of the 208 EBR and 89 of the 156 multipliers, against 56,300 LUT (67 %) in the plan. Block RAM
-and multipliers fit, and logic does not.
+budget of the plan. The closing run (design of commit fea639e, ``make pnr`` seed 1, ``runs/closing-runs``)
+packed to 57,983 of the 83,640 logic cells (69 %), 55,306 flip-flops, 123 of the 208 EBR and 89 of the 156
+multipliers, against 56,300 LUT (67 %) in the plan. Block RAM and multipliers fit the plan's totals, and logic
+does not.
 
 .. include:: spec/resources.rst
 
@@ -323,7 +323,7 @@ the arithmetic here.
   harness shows that 90 degrees fails. The device figures rule, so the PLL sets clk_sdram_rd 270 degrees
   after clk_sdram (CLKOS3, six VCO periods).
 - **Logic budget.** The requirement's estimate sums to 54,800 LUT, and the plan to 56,300. The design of commit
-  6f1f94d packs to 62,033 logic cells (see Device use). This is a miss against the plan, not a figure that we
+  fea639e packs to 57,983 logic cells (see Device use). This is a miss against the plan, not a figure that we
   change.
 
 Open points
@@ -332,19 +332,15 @@ Open points
 Every unit above is built, wired into ``jta_top`` and run by the top-level testbench. The following remains
 open, and each item is also in the known-issues list of the README.
 
-- Timing closure. The first routed run of the whole design (commit 6f1f94d) reached 67.35 MHz on clk_proc and
-  94.23 MHz on clk_sdram against 80 and 100 MHz, and every other clock met. The register bus stages, the
-  sample registers in front of the lanes, the accumulator's bin register and the rewrite of the carry-chain
-  ends (commits 748ed96 and b4242d7) answer its worst paths but have not yet been through a full place and
-  route. The clocking section gives the crossings and hold of that run.
-- Logic above the plan (see Device use and Resources), so the placement is tighter than the plan assumed.
-- No bitstream has been packed, because no run has met timing.
-- The top-level case ``capture_pll_unlock`` fails at commits 4874cfb and 9e4bba5. A capture after the SDRAM's
-  second initialization ends DONE, but its last pair never reaches the SDRAM (verification section).
+- Timing on more than one seed. The committed seed meets every clock on the closing run (commit fea639e,
+  ``runs/closing-runs``), and so did seed 1 of the run before it (commit 12c5461). None of the other seeds met
+  every clock in the last three rounds; the best misses are given in the run record.
+- Logic above the plan (see Device use and Resources).
 - The second decimating stage for offsets down to 1 kHz is not built (decimator section).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).
-- Several external interface figures are assumed, not taken from data sheets (interface document).
+- Several external interface figures are assumed, not taken from data sheets (interface document), and the
+  bridge PLL's phase needs the global network delay, which nextpnr does not give.
 
 .. include:: spec/accuracy.rst
 

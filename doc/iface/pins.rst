@@ -262,6 +262,16 @@ and the spread among them (3.8 ns) leaves too little of the 4.8 ns window for an
 placed beside their pads. The enable of the bridge's data pins is not registered in the I/O cell, but the bus
 turns round with a cycle to spare on each side, so 3.3 ns is inside it.
 
+Figures of the closing run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the closing run (design of commit fea639e, ``make pnr`` seed 1, run directory ``3232a0288bb3f6e7``,
+``runs/closing-runs``) ``flow/pad_registers.py`` had bound each SDRAM read register beside its pad, and
+``flow/io_delays.py`` gives d from 0.623 to 0.774 ns with c_rd and c_clk at 0.150 ns. The read window then has
+2.1 - 0.774 = 1.33 ns of setup margin and 2.7 - 0.232 + 0.623 = 3.09 ns of hold margin, with the device and
+board figures still assumed. The other interfaces keep the figures of the first routed design: every other
+synchronous pin is registered in its I/O cell.
+
 Check
 -----
 

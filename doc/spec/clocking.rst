@@ -228,7 +228,16 @@ be taken as a status change. The nominal listing of the packed netlist of commit
 (``flow/crossings.py PACKED.json --nominal --lpf constraints/jta.lpf``, every arc at 0.1 to 0.2 ns, which lists
 the structures and never passes) found the same. The other three are placements: the placer put the two stages
 of three level synchronizers 2.5 to 4.4 ns apart, which leaves a first stage less than 80 % of the period to
-resolve. No placement constraint keeps the stages together yet.
+resolve.
+
+Both were answered before the closing run. ``dco_present`` now leaves the ADC monitor from a register (commit
+5262441). ``flow/sync_place.py`` runs before routing and moves the first stage of every level and pointer
+synchronizer into or next to the tile of its second stage, and the check takes a register with a clock enable
+as the receiver of a held field, not as a synchronizer's first stage (commit 2dbd0b8). On the closing run
+(commit fea639e, seed 1, ``runs/closing-runs``) the check finds 2,006 crossing paths in 143 structures and one
+failure: the two stages of ADC1's reset synchronizer sit 2.570 ns apart against 2.500 ns. Reset synchronizers
+are not moved, because a first stage whose data input is a constant cannot always be routed in the slice it is
+moved to. The worst hold slack per clock on that run is 0.317 ns (clk_proc) to 0.361 ns, none negative.
 
 Hold
 ~~~~

@@ -7,84 +7,107 @@ transfer of two retimer lanes against a host-loaded mask. The RTL is SystemVeril
 bit-exact Python model.
 
 The design is described in `doc/specification.rst`, what is seen at the pins and registers in
-`doc/interface.rst`, and the review findings with the tests that cover them in `doc/design_review.rst`.
+`doc/interface.rst`, the pins, clocks and placement for the board in `doc/handoff.rst`, and the review findings
+with the tests that cover them in `doc/design_review.rst`.
 
 ## Status
 
-Figures below come from the commit named with each; the README is updated with every run that changes them.
+Every figure below names the commit and the run that made it. Run records are in `runs/`.
 
 Met:
-- Every unit of the plan is built in RTL, has a bit-exact model, and passes its own testbench against that model
-  (timestamper, recovery loop, lane framer and monitor, stimulus and edge-grid reference in both modes,
-  decimator, FFT engine, accumulator, lane transfer, sweep and mask, SDRAM capture, host bridge, ADC capture,
-  clock-crossing FIFOs). `make test` on a clean clone of commit 9e27661 ran them all: 242 passed and the one
-  listed miss failed as listed.
-- The top-level testbench drives every pin of the image and compares each stream with the model chain bit for bit
-  in 18 cases (offset tones, locked 20 and 40 MHz, unlocked 31.25 MHz, DCO and tone loss, 20 and 5 ppm retimer
-  unlock, out-of-range tones, each clock domain reset alone, a stopped clk_proc, random mode) and one four-state
-  Icarus case. All pass (`make test`, commit 9e27661).
+- Timing at full size: on the closing run (design of commit fea639e, `make pnr` with the overlap floorplan,
+  `runs/closing-runs`) the committed seed 1 and seed 2 meet every clock in nextpnr with the real pins and I/O
+  cells and no allow-fail or allow-unconstrained option: clk_proc 82.80 and 83.42 MHz (80), clk_sdram 103.59 and
+  110.63 MHz (100), clk_usb 116.74 and 102.21 MHz (100), clk_dac 152.56 and 163.85 MHz (50), clk_adc0 203.62 and
+  182.45 MHz, clk_adc1 165.70 and 175.07 MHz (80). Seed 4 missed clk_sdram (94.35 MHz) and seed 3 did not place
+  (static placer stall); all four are in the run record. The design packs to 57,983 of 83,640 logic cells (69 %),
+  123 DP16KD and 89 MULT18X18D.
+- Hold: the worst hold slack of each clock on that run, from `flow/hold.py` (which reproduces nextpnr's arrival
+  at every one of 106,757 register inputs): clk_adc0 0.359 ns, clk_adc1 0.361 ns, clk_dac 0.359 ns, clk_proc 0.317 ns, clk_sdram 0.359 ns,
+  clk_usb 0.359 ns. None is negative.
+- I/O budgets: every external interface has a budget in the interface document with its assumed device and
+  board figures marked. On that run the SDRAM read registers sit beside their pads (0.62 to 0.77 ns from the
+  pad, `flow/pad_registers.py`), which leaves 1.33 ns of setup and 3.09 ns of hold margin in the read window.
+- The bitstream packs with ecppack for that run (`flow/pnr.sh`, not committed).
+- Every unit of the plan is built, has a bit-exact model and passes its own testbench against it. The top-level
+  testbench drives every pin and compares every stream with the model chain bit for bit in 26 cases with host
+  traffic and stalls (offset and locked tones, tone, DCO and lock loss, every clock domain reset alone, a
+  stopped clk_proc, random mode, SDRAM capture and readback, captures ended by PLL unlock and by tone loss, a
+  decimated frame, a late unlock in a decimated frame, sweeps with a missing tone, the image flag and random
+  mode), plus a four-state Icarus case: all pass (`make test`).
+- Full-length Verilator runs: the whole image at N = 4096 with all four channels at 40 M edges/s for 13 frame
+  pairs, and the capture path filling the whole 64 MiB at 160 MB/s, both bit exact (`runs/full-length-verilator.md`,
+  commit 43e86ec).
+- Line coverage of the top-level testbench: 90.4 % of the RTL lines without the 1,026-line sine table, 92.3 % with it (commit 2dbd0b8) (`runs/coverage.md`), every uncovered line with its reason.
+- Netlist smoke test: `locked_40m` on the synthesized netlist gives the same host, DAC and SDRAM pin streams as
+  the RTL (`runs/netlist-smoke.md`, commit 625acfa, `make netlist`).
+- Model accuracy: all 154 points of the sequencer's offset table (20, 25, 30, 31.25, 33.33 and 40 MHz, locked
+  and unlocked, both ranges) within 0.1 dB and 1 degree of the modeled retimer; noise floor through the FFT
+  3.0 to 5.9 ps rms from 100 kHz to f_e/4 (`runs/model-accuracy.txt`, model of commit 5d4e3c3).
+- The Murphi models of the host protocol, SDRAM ownership and the accumulator swap pass (`make model`, commit
+  12c5461, 79 s).
 - The pin and bank plan: 192 of 259 I/O, every port on its pin and I/O standard, checked against the package
   database by `flow/check_pins.py`.
-- The Murphi models of the host protocol (1.25 M states), SDRAM ownership and the accumulator swap (2.4 M states)
-  pass (`make model`, commit 9e27661, 91 s), and each rule of the host models fails its model when it is
-  switched off (`make -C murphi faults`).
-- The whole design synthesizes and packs for the device (`make test`). Lint is clean.
-- Out of context every unit met its target when it was last timed (107 MHz for clk_proc units, 133 MHz for
-  clk_usb and clk_sdram units); the figures are in each unit's section of `doc/specification.rst`. `make ooc` has
-  not yet been run over all units at one commit.
-- CI plants four faults in copies of the design (three in RTL, one in the LPF) from the table in
-  `tests/mutants.tsv`, and each is caught by its check.
-- The model recovers the modeled retimer within 0.1 dB and 1 degree at 40 of 42 full-range offsets and at all 12
-  decimated-range offsets, with tone harmonics at the -60 dBc the interface asks for (`runs/model-accuracy.txt`,
-  commit 4f73703).
+- Resources measured per unit on the integrated design (`flow/resources.py`, Resources section of the
+  specification, commit 19c2ef4): 123 of 136 planned EBR and 91 of 94 planned multipliers.
+- CI plants four faults (three in the RTL, one in the LPF) from `tests/mutants.tsv`, and each is caught.
 
 Open (each is also in the known-issues list):
-- clk_proc misses 80 MHz at full size: 69.58 MHz on the first full place and route (`runs/first-full-pnr`,
-  design at commit 61612e1). Every other clock met. With every unit wired
-  (design at commit 587c05b) the placement fits but router2 does not converge on any of four seeds
-  (`runs/integrated-pnr`).
-- The design takes 71,336 of 83,640 logic cells (85%) against 56,300 planned (nextpnr packing, design at commit 587c05b).
-- No bitstream has been packed, because no run met timing.
-
+- Seeds 3 and 4 of the closing design miss: seed 4 misses clk_sdram (94.35 MHz) and seed 3 stalls in the static
+  placer. The committed seed and seed 2 meet every clock.
+- One crossing of 143 is out of its bound on the closing seed: ADC1's reset synchronizer stages are 2.570 ns
+  apart against 2.500 ns (`flow/crossings.py`, `runs/closing-runs`).
+- Logic is above the plan: 57,983 logic cells (69 %) against 56,300 LUT (67 %), with several units over their
+  lines (Resources section of the specification, commit 19c2ef4).
+- Random mode misses 0.1 dB in some bins after 256 frames (`runs/model-accuracy.txt`).
+- The second decimating stage for offsets down to 1 kHz is not built.
+- Some external interface figures are assumed, and the bridge PLL's phase is open.
 
 ## Known issues
 
-Every missed target, failing or missing test and part not yet built, with its reason.
-
 | Item | Kind | Reason or state |
 |---|---|---|
-| clk_proc at 69.58 MHz against 80 MHz on the full device | missed target | the worst path was the recovery loop's step enable, mostly routing, with both lanes placed over the same columns. The registered step enable (358d372) and the pipelined accumulator planner (b508c8e) are committed but not yet in a full run, and a floorplan the placer can legalise is still needed |
-| Logic at 85% of the device against 67% planned | missed target | FFT engines 5,300 cells each against 4,250, stimulus and references 6,400 against 3,500 (random-mode shaping filter and one history RAM per reference), accumulators 1,850 against 1,250, timestamper 2,200 against 2,000, loop 2,180 against 2,000 |
-| Routing of the integrated design | failed run | router2 does not converge on seeds 1 to 4 at 85% of the logic cells (`runs/integrated-pnr`); the half-device floorplan stalled the static placer's legalisation and is off by default |
-| Committed seed and three others meeting every clock | missed target | not met on any seed yet |
-| Hold | not checked in full | taken as the absence of nextpnr's hold-violation lines in the log; no positive report exists |
-| Every clock crossing bounded in the routed delays | not done | nextpnr reports only the worst path per pair of clock domains; a full list with bounds is not written |
-| Bitstream | not packed | `flow/pnr.sh` packs only a run that meets timing |
-| 90% line coverage and the smoke test on the synthesized netlist | not done | no coverage run yet; a netlist simulation of the FFT gave unknown bin data because the RAM and multiplier cells have no simulation model of our own |
-| Model accuracy misses | listed miss | 2 of 42 full-range offsets: 30.000 MHz at 5.0 MHz (+0.107 dB) and 40.000 MHz at 9.6 MHz (+0.133 dB, 0.67 degree). Tones locked at 40.000 MHz read 0.03 to 0.08 dB high at every offset, a bias whose cause is not found yet (commit 4f73703) |
-| Random-mode accuracy | listed miss | 0.18 and 0.30 dB rms, 1.4 dB worst bin after 257 frames with the modeled retimer (commit 4f73703); an ideal retimer with identical channels gives exactly 1. With the output edges at another phase than the input's, the FFT rounding noise does not cancel (`random_retimer_offset` in `tests/test_model.py`) |
-| Noise floor through the FFT | weakness | 40 ps rms from 100 kHz to f_e/4, against 2.9 to 6.6 ps in the raw TIE, because the engine's output scaling by N/4 rounds away the low bits |
-| Lane monitor in the decimated range | weakness | its window spans N records, which is the first sixteenth of a 16N-edge decimated frame |
+| Seeds 3 and 4 of the closing design | missed target | seed 4 misses clk_sdram at 94.35 MHz on two inputs of the SDRAM controller's command choice (-0.6 ns); seed 3 did not place (static placer stall, below); the committed seed 1 and seed 2 meet every clock (`runs/closing-runs`, commit fea639e) |
+| A reset synchronizer's stages on the closing seed | missed target | `flow/crossings.py` passes 142 of 143 structures; ADC1's reset synchronizer has its two stages 2.570 ns apart against 0.2 receiving periods (2.500 ns). `flow/sync_place.py` does not move reset chains, because a moved first stage with a constant data input could not always be routed |
+| Logic above the plan | missed target | 58,867 LUT sites (70 %) in the hierarchy-kept synthesis against 56,300 (67 %), commit 19c2ef4; nextpnr packs 57,983 logic cells (69 %) on the closing run (fea639e). Over their lines: the stimulus and references (4,264 LUT, 10 EBR, 16 multipliers against 3,500, 6, 8: the random-mode filter in both generator copies and the reference's large-step path), transfer, sweep and mask (about 3,500 LUT4 against 3,000: random mode and a shifter per CORDIC coordinate), the timestampers (2,202 LUT per channel against 2,000), the FFT engines (10 multipliers each against 9) and the accumulators (6 multipliers each against 5, which saves 228 LUT); the lane framers and monitors have no budget line (Resources section) |
+| Random-mode accuracy | listed miss | 7 to 311 of 1,014 bins outside 0.1 dB after 256 frames, 20 after 1,024; about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels (`runs/model-accuracy.txt`, model of 5d4e3c3). `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
+| Locked 40 MHz tones | weakness | read +0.046 to +0.055 dB, within the limit, because the third harmonic folds onto the tone at four samples per period; the interface asks the front end for the third and fifth harmonics together below -71 dBc at 40 MHz, while the accuracy sweep runs at -60 dBc. The folding of the seventh and ninth harmonics of a locked 20 MHz tone has no stated limit yet, and the scenario's default harmonics (-50 and -55 dBc) are above the interface's limits |
+| Locked tones, other figures | weakness | a noise-free locked 40 MHz tone reads -0.139 dB at 9.6 MHz (quantization not dithered); locked tones read +0.09 to +0.34 degree at f_e/4, not traced; the accuracy sweep used one scenario seed |
 | Second decimating stage for offsets down to 1 kHz | not built | the structure is described in the decimator section |
-| Top-level cases for the sweep, SDRAM capture and a decimated frame | not built | the units have their own testbenches (`test_dead_lane`, `test_cable_pulled` and others); the top-level cases `sweep_missing_tone`, `sweep_image_flag`, `capture_readback`, `capture_pll_unlock`, `capture_tone_loss` are in the test plan |
-| Random-mode checking in the sweep | not built | specified and modelled; the RTL refuses the mode with a status bit |
-| SDRAM read capture in the fabric | weakness | an I/O cell takes one clock, so the read data register sits beside the pads on clk_sdram_rd; the read timing budget must be redone with that routing delay |
-| External interface timing budgets | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document |
-| A host mask write during a sweep scan | open | can mix old and new breakpoints; no rule settles it yet |
+| External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document; the USB PLL phase (about four VCO periods) needs the global network delay, which nextpnr does not give |
+| Lane framer after repeated aborts | weakness | an abort or restart pads a whole frame even when the frame took no sample, so repeated aborts stack up padding and the lane can lose many frames (up to about 192 frames, 20 ms, for a 3N backlog at 40 MHz and N = 4096) instead of about one; seen as 20 collisions in `sweep_missing_tone` |
+| PAIRS_LOST | weakness | counts both aborted pairs and pairs dropped for a TIE word outside the FFT's range; LANE_STATUS bit 7 only says a range drop happened, and its clear through LANE_CONTROL[2] has no test |
+| TIE range of the FFT | weakness | the 11-bit range (+-1.56 ns in the full range) is set twice, in the framer and in the engine, with nothing tying them together; the decimator's TIE shift must be 2 or less near full-scale jitter |
+| DAC stream start | weakness | in the netlist smoke test a random power-up state moves the DAC stream's start by one sample; not traced to a register |
+| Carry-chain rewrite | weakness | `flow/carry_ends.py` rewrites nextpnr's copy of the netlist; it is proved equal by SAT on three units, not on the whole design, and no simulation of the routed netlist was run |
+| Hold figure | weakness | `flow/hold.py` takes both corners from nextpnr's delay data; skew between leaves of one global clock is not modelled because nextpnr gives it no delay |
+| Crossing rules | weakness | a held field is recognised by structure (its receiver depends on a level synchronizer's second stage), which does not prove that the sender holds it; the ADC's static controls are accepted by the name of their source register |
+| Synchronizer placement | weakness | `flow/sync_place.py` leaves a first stage where no legal site lies within three tiles (12 of 113 on the closing run) and ignores floorplan regions; reset synchronizers are not moved |
+| SDRAM read registers | weakness | `flow/pad_registers.py` binds them beside their pads before placement; its "no site" error has not been seen, and a pad that drives a register and logic passes |
+| Static placer stalls | tool limit | strict half-device regions and regions on the block RAMs alone stall the static placer (`runs/floorplan-forms`); out of context it never spreads the accumulator's block RAMs, so `make ooc` uses the analytic placer there; on the full design the overlap form stalled the same way on seed 3 of the closing netlist, while seeds 1, 2 and 4 placed |
+| Units not timed out of context | not done | `adc_capture` (DELAYF cells) and `sdram_capture` (I/O registers) do not pack out of context, so their parts are timed instead; the recovery loop's seed range compare fell to 132 MHz out of context (target 107) |
+| SDRAM controller | weakness | the longest write gap grew from 14 to 16 cycles when the side command was delayed (909ab14), not traced; the capture FIFO was sized on 16 cycles |
+| Bridge output during a write | weakness | a word being written but not yet counted can show on the USB data pins while they are driven without a write strobe |
+| Host unit testbench | weakness | runs with no register bus stages, so the stages are covered only by the top-level cases; no case writes the stimulus, range or lane registers from the host during a sweep |
+| Top-level checker | weakness | the sweep check reads two internal registers of `sweep_unit` by name; `sweep_image_flag` takes its stimulus change times and the missing-tone case its 436-cycle step from runs (both guarded by a check on the sequencer's writes); the sweep cases raise the monitor limit to 60,000 (about 22 ps); the bench's SDRAM device does not check tRCD and the other device timings (the unit testbench does); `case.json` files describe gap_abort as 2N + 256 where the RTL uses 4N + 256 |
+| Full-length runs | not repeated | made at 43e86ec, before the register bus stages and the capture release fix |
+| Netlist smoke test | release only | about 19 minutes, so it runs under `make netlist`, not in CI; the four-state Icarus case does not run on the netlist; the DP16KD model's widths 1 to 4 are unchecked |
 | `rtl/fft/fft_cells.sv` declares CCU2C for synthesis | risk | read_slang drops the cell's parameters otherwise; it will clash if the cell library adds the same module |
-| CI run time | missed aim | `.ci/run` took 26 minutes on a clean clone of 9e27661 against the 20 it aims at; the tests run one after another, and synthesis alone takes about 7 minutes |
 | EHXPLLL simulation model | weakness | its outputs are not phase-aligned to the input, so the testbench clocks the FT601 model from clk_usb |
-
+| Duplicated port maps | weakness | `duplicates` lists repeated instance port lists across lanes and units and testbench scaffolding |
 
 ## Commands
 
 | Command | What it runs | Where |
 |---|---|---|
-| `make test` | lint, every unit testbench against the model, the top-level testbench cases, model tests, planted faults, document build, whole-design synthesis and nextpnr packing | CI (`.ci/run`) |
-| `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with the timing summary of each | release |
-| `make ooc` | out-of-context timing of every unit at its target (107 MHz for clk_proc units) | release |
-| `make model` | the Murphi models of the host protocol, SDRAM ownership and accumulator swap (needs Debian's `rumur` package and a C compiler) | release |
-| `make model-accuracy` | the long-record accuracy sweep of the model | release |
+| `make test` | lint, every unit testbench against the model, the top-level cases, model tests, planted faults, flow and sign-off script tests, document build, whole-design synthesis and nextpnr packing, on all cores (pytest-xdist) | CI (`.ci/run`) |
+| `make test-long` | the full-length Verilator runs | release |
+| `make coverage` | line coverage of the top-level testbench, written to `runs/coverage.md` | release |
+| `make netlist` | the smoke test on the synthesized netlist | release |
+| `make pnr` | place and route of seeds 1 to 4 side by side with the overlap floorplan, then the timing summary, hold, crossing and I/O delay checks of each; seed 1 is the committed seed | release |
+| `make ooc` | out-of-context timing of every unit at its target (107 MHz for clk_proc units, 133 MHz for clk_usb and clk_sdram units) | release |
+| `make model` | the Murphi models (needs Debian's `rumur` package and a C compiler) | release |
+| `make model-accuracy` | the long-record accuracy sweep of the model; exits non-zero on any miss | release |
 | `make release` | all of the above from a clean checkout | release |
 
 `.ci/run` installs what it uses and calls `make test`. Build products go to `build/`, which may be a link to a
@@ -99,12 +122,12 @@ cache folder. Synthesis and place and route are redone only when the content of 
 | `sim/primitives/` | simulation models of the ECP5 primitives that the simulators lack, written for this project |
 | `model/jta/` | the bit-exact model, one module per unit, the scenario generator and the chain |
 | `murphi/` | protocol models |
-| `tb/`, `tests/` | the top-level testbench, the unit testbenches under `tests/unit/`, vector files in `tests/cases/` |
-| `flow/` | synthesis, place and route, timing summary, pin check, lint and planted-fault scripts |
+| `tb/`, `tests/` | the top-level testbench and its netlist wrappers, the unit testbenches under `tests/unit/`, vector files in `tests/cases/` |
+| `flow/` | synthesis, floorplan, place and route, placement scripts, timing, hold, crossing, I/O delay, resource, coverage, pin and planted-fault scripts |
 | `runs/` | run records: figures, report excerpts and placement pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, hand-off, design review |
 
 ## Tools
 
 yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, Python 3.11
-with NumPy, numba and pytest, and rumur for `make model`.
+with NumPy, numba, pytest and pytest-xdist, and rumur for `make model`.
