@@ -34,7 +34,8 @@ Met:
   traffic and stalls (offset and locked tones, tone, DCO and lock loss, every clock domain reset alone, a
   stopped clk_proc, random mode, SDRAM capture and readback, captures ended by PLL unlock and by tone loss, a
   decimated frame, a late unlock in a decimated frame, sweeps with a missing tone, the image flag and random
-  mode), plus a four-state Icarus case: all pass (`make test`).
+  mode), plus a four-state Icarus case: all pass. `.ci/run` on a clean clone of b250d26 ran every check in 7.0 minutes
+  (324 passed and the one listed miss failed as listed, `runs/ci-time.md`).
 - Full-length Verilator runs: the whole image at N = 4096 with all four channels at 40 M edges/s for 13 frame
   pairs, and the capture path filling the whole 64 MiB at 160 MB/s, both bit exact (`runs/full-length-verilator.md`,
   commit 43e86ec).
@@ -68,7 +69,7 @@ Open (each is also in the known-issues list):
 | Item | Kind | Reason or state |
 |---|---|---|
 | Seeds 3 and 4 of the closing design | missed target | seed 4 misses clk_sdram at 94.35 MHz on two inputs of the SDRAM controller's command choice (-0.6 ns); seed 3 did not place (static placer stall, below); the committed seed 1 and seed 2 meet every clock (`runs/closing-runs`, commit fea639e) |
-| A reset synchronizer's stages on the closing seed | missed target | `flow/crossings.py` passes 142 of 143 structures; ADC1's reset synchronizer has its two stages 2.570 ns apart against 0.2 receiving periods (2.500 ns). `flow/sync_place.py` does not move reset chains, because a moved first stage with a constant data input could not always be routed |
+| A reset synchronizer's stages on the closing seeds | missed target | `flow/crossings.py` passes 142 of 143 structures; ADC1's reset synchronizer has its two stages 2.570 ns apart against 0.2 receiving periods (2.500 ns), and on seed 2 `clocks.sdram_reset` 2.639 ns against 2.000 ns. `flow/sync_place.py` does not move reset chains, because a moved first stage with a constant data input could not always be routed |
 | Logic above the plan | missed target | 58,867 LUT sites (70 %) in the hierarchy-kept synthesis against 56,300 (67 %), commit 19c2ef4; nextpnr packs 57,983 logic cells (69 %) on the closing run (fea639e). Over their lines: the stimulus and references (4,264 LUT, 10 EBR, 16 multipliers against 3,500, 6, 8: the random-mode filter in both generator copies and the reference's large-step path), transfer, sweep and mask (about 3,500 LUT4 against 3,000: random mode and a shifter per CORDIC coordinate), the timestampers (2,202 LUT per channel against 2,000), the FFT engines (10 multipliers each against 9) and the accumulators (6 multipliers each against 5, which saves 228 LUT); the lane framers and monitors have no budget line (Resources section) |
 | Random-mode accuracy | listed miss | 7 to 311 of 1,014 bins outside 0.1 dB after 256 frames, 20 after 1,024; about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels (`runs/model-accuracy.txt`, model of 5d4e3c3). `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
 | Locked 40 MHz tones | weakness | read +0.046 to +0.055 dB, within the limit, because the third harmonic folds onto the tone at four samples per period; the interface asks the front end for the third and fifth harmonics together below -71 dBc at 40 MHz, while the accuracy sweep runs at -60 dBc. The folding of the seventh and ninth harmonics of a locked 20 MHz tone has no stated limit yet, and the scenario's default harmonics (-50 and -55 dBc) are above the interface's limits |

@@ -46,9 +46,11 @@ No check was dropped or shortened.
 | 866f098 | 271 passed, 1 xfailed | 19.3 min (1158 s) | 15 workers, synthesis started by its test; load average 20 to 45 from other jobs during the run |
 | 455772e | 278 passed, 1 xfailed | 14.6 min (878 s) | synthesis started by `.ci/run`; load average 12 to 47 from other jobs during the run |
 
-Both runs shared the machine with other jobs, so a run on an idle machine should be shorter. No clean-clone run
-of `.ci/run` was made after the eight new top-level cases and the change to eight simulators, so the CI time of
-the current commit is not measured. A check of the test set alone, `JTA_JOBS=2 make test WORKERS=4` on a clone of
+Both runs shared the machine with other jobs, so a run on an idle machine should be shorter. After the eight
+new top-level cases and the change to eight simulators, a clean clone of commit b250d26 ran `.ci/run` with an
+empty HOME in 421 s (7.0 minutes): 324 passed and the one listed miss failed as listed, with synthesis and
+packing the longest test at 400 s. The machine was running two sign-off scripts of a routed design at the time.
+Before that fix, a check of the test set alone, `JTA_JOBS=2 make test WORKERS=4` on a clone of
 d2a4708, took 630 s with four workers and failed two top-level cases in their model comparison
 (`capture_pll_unlock`: SDRAM read record 999 is 0xDEAD03E7 against 0x470084 from the model; `sweep_missing_tone`:
 point 1 of lane 1 has status 0x10 and is not valid). Both fail again when run alone. The slowest tests of

@@ -68,7 +68,11 @@ ADC1's reset synchronizer (clk_proc to clk_adc1) were placed 2.570 ns apart agai
 periods (2.500 ns); `flow/sync_place.py` moves only the first stages of level and pointer synchronizers. We
 tried moving reset-chain first stages as well, but a first stage whose D input is a constant cannot always be
 routed in the slice it is moved to (the script's own routed test failed with an unroutable constant net), so
-the change was not kept. @@S2CROSS@@
+the change was not kept.
+
+On seed 2 the worst hold slack per clock is 0.358 ns or more (clk_proc 0.358 ns), none negative, and the crossing
+check again fails one structure of 143, also a reset synchronizer: `clocks.sdram_reset` (clk_usb to clk_sdram)
+has its stages 2.639 ns apart against 2.000 ns.
 
 I/O, from `flow/io_delays.py`: the 32 SDRAM read registers sit 0.623 to 0.774 ns of routing from their pads
 (row 2, beside each pad), against 1.7 to 5.5 ns on the first routed run. With the assumed device figures of the
