@@ -6,9 +6,10 @@ sources=$(find rtl -name '*.sv' | sort)
 
 # unit, target MHz, placer if not the static one
 # The static placer does not spread the accumulator's block RAMs out of context, so it takes the analytic one.
+# The DAC output, ADC capture and SDRAM capture keep registers in I/O cells, which do not pack out of context.
 units=${*:-"adc_monitor:107 adc_align:107 adc_reader:107 edge_timestamper:107 recovery_loop:107 lane_framer:107 lane_monitor:107
 edge_reference:107 stimulus_gen:107 decimator_pair:107 fft_engine:107 cross_accumulator:107:heap lane_transfer:107
-sweep_unit:107 dac_output:107 capture_writer:107 host_proc:107 host_engine:107 host_usb:133 sdram_controller:133
+sweep_unit:107 capture_writer:107 host_proc:107 host_engine:107 host_usb:133 sdram_controller:133
 async_fifo:133"}
 
 mkdir -p build/ooc
