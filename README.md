@@ -51,6 +51,8 @@ Met:
   database by `flow/check_pins.py`.
 - Resources measured per unit on the integrated design (`flow/resources.py`, Resources section of the
   specification, commit 19c2ef4): 123 of 136 planned EBR and 91 of 94 planned multipliers.
+- Out of context every unit meets its target at one commit, the stimulus generator with the least margin
+  (116.39 MHz against 107, `make ooc`, `runs/ooc-all.md`, commit b250d26).
 - CI plants four faults (three in the RTL, one in the LPF) from `tests/mutants.tsv`, and each is caught.
 
 Open (each is also in the known-issues list):
@@ -86,7 +88,7 @@ Open (each is also in the known-issues list):
 | Synchronizer placement | weakness | `flow/sync_place.py` leaves a first stage where no legal site lies within three tiles (12 of 113 on the closing run) and ignores floorplan regions; reset synchronizers are not moved |
 | SDRAM read registers | weakness | `flow/pad_registers.py` binds them beside their pads before placement; its "no site" error has not been seen, and a pad that drives a register and logic passes |
 | Static placer stalls | tool limit | strict half-device regions and regions on the block RAMs alone stall the static placer (`runs/floorplan-forms`); out of context it never spreads the accumulator's block RAMs, so `make ooc` uses the analytic placer there; on the full design the overlap form stalled the same way on seed 3 of the closing netlist, while seeds 1, 2 and 4 placed |
-| Units not timed out of context | not done | `adc_capture` (DELAYF cells) and `sdram_capture` (I/O registers) do not pack out of context, so their parts are timed instead; the recovery loop's seed range compare fell to 132 MHz out of context (target 107) |
+| Units not timed out of context | not done | `adc_capture` (DELAYF cells), `sdram_capture` and `dac_output` (registers in I/O cells) do not pack out of context, so their parts are timed instead and the units only in the full design (`runs/ooc-all.md`) |
 | SDRAM controller | weakness | the longest write gap grew from 14 to 16 cycles when the side command was delayed (909ab14), not traced; the capture FIFO was sized on 16 cycles |
 | Bridge output during a write | weakness | a word being written but not yet counted can show on the USB data pins while they are driven without a write strobe |
 | Host unit testbench | weakness | runs with no register bus stages, so the stages are covered only by the top-level cases; no case writes the stimulus, range or lane registers from the host during a sweep |
