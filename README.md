@@ -23,8 +23,11 @@ Met:
   (static placer stall); all four are in the run record. The design packs to 57,983 of 83,640 logic cells (69 %),
   123 DP16KD and 89 MULT18X18D.
 - Hold: the worst hold slack of each clock on that run, from `flow/hold.py` (which reproduces nextpnr's arrival
-  at every one of 106,757 register inputs): clk_adc0 0.359 ns, clk_adc1 0.361 ns, clk_dac 0.359 ns, clk_proc 0.317 ns, clk_sdram 0.359 ns,
-  clk_usb 0.359 ns. None is negative.
+  at every one of 106,757 register inputs): clk_adc0 0.359 ns, clk_adc1 0.361 ns, clk_dac 0.359 ns, clk_proc
+  0.317 ns, clk_sdram 0.359 ns, clk_usb 0.359 ns. None is negative.
+- Clock crossings: `flow/crossings.py` lists every crossing of the routed netlist with its synchronizer and checks
+  a bound in the routed delays (2,006 crossing paths in 143 structures on the closing run); it fails on a planted
+  unsynchronized net (`tests/test_signoff.py`). All but one structure per closing seed pass (see Open).
 - I/O budgets: every external interface has a budget in the interface document with its assumed device and
   board figures marked. On that run the SDRAM read registers sit beside their pads (0.62 to 0.77 ns from the
   pad, `flow/pad_registers.py`), which leaves 1.33 ns of setup and 3.09 ns of hold margin in the read window.
@@ -34,12 +37,13 @@ Met:
   traffic and stalls (offset and locked tones, tone, DCO and lock loss, every clock domain reset alone, a
   stopped clk_proc, random mode, SDRAM capture and readback, captures ended by PLL unlock and by tone loss, a
   decimated frame, a late unlock in a decimated frame, sweeps with a missing tone, the image flag and random
-  mode), plus a four-state Icarus case: all pass. `.ci/run` on a clean clone of b250d26 ran every check in 7.0 minutes
-  (324 passed and the one listed miss failed as listed, `runs/ci-time.md`).
+  mode), plus a four-state Icarus case: all pass. `.ci/run` on a clean clone of b250d26 ran every check in 7.0
+  minutes (324 passed and the one listed miss failed as listed, `runs/ci-time.md`).
 - Full-length Verilator runs: the whole image at N = 4096 with all four channels at 40 M edges/s for 13 frame
   pairs, and the capture path filling the whole 64 MiB at 160 MB/s, both bit exact (`runs/full-length-verilator.md`,
   commit 43e86ec).
-- Line coverage of the top-level testbench: 90.4 % of the RTL lines without the 1,026-line sine table, 92.3 % with it (commit 2dbd0b8) (`runs/coverage.md`), every uncovered line with its reason.
+- Line coverage of the top-level testbench: 90.4 % of the RTL lines without the 1,026-line sine table, 92.3 % with
+  it (`runs/coverage.md`, commit 2dbd0b8), every uncovered line with its reason.
 - Netlist smoke test: `locked_40m` on the synthesized netlist gives the same host, DAC and SDRAM pin streams as
   the RTL (`runs/netlist-smoke.md`, commit 625acfa, `make netlist`).
 - Model accuracy: all 154 points of the sequencer's offset table (20, 25, 30, 31.25, 33.33 and 40 MHz, locked
@@ -48,7 +52,7 @@ Met:
 - The Murphi models of the host protocol, SDRAM ownership and the accumulator swap pass (`make model`, commit
   12c5461, 79 s).
 - The pin and bank plan: 192 of 259 I/O, every port on its pin and I/O standard, checked against the package
-  database by `flow/check_pins.py`.
+  database by `flow/check_pins.py` (in `make test`, b250d26).
 - Resources measured per unit on the integrated design (`flow/resources.py`, Resources section of the
   specification, commit 19c2ef4): 123 of 136 planned EBR and 91 of 94 planned multipliers.
 - Out of context every unit meets its target at one commit, the stimulus generator with the least margin
@@ -58,8 +62,9 @@ Met:
 Open (each is also in the known-issues list):
 - Seeds 3 and 4 of the closing design miss: seed 4 misses clk_sdram (94.35 MHz) and seed 3 stalls in the static
   placer. The committed seed and seed 2 meet every clock.
-- One crossing of 143 is out of its bound on the closing seed: ADC1's reset synchronizer stages are 2.570 ns
-  apart against 2.500 ns (`flow/crossings.py`, `runs/closing-runs`).
+- One crossing of 143 is out of its bound on each closing seed, both reset synchronizers with their two stages
+  placed apart: ADC1's on seed 1 (2.570 ns against 2.500 ns) and the SDRAM reset on seed 2 (2.639 ns against
+  2.000 ns) (`flow/crossings.py`, `runs/closing-runs`).
 - Logic is above the plan: 57,983 logic cells (69 %) against 56,300 LUT (67 %), with several units over their
   lines (Resources section of the specification, commit 19c2ef4).
 - Random mode misses 0.1 dB in some bins after 256 frames (`runs/model-accuracy.txt`).
