@@ -11,7 +11,7 @@ from top import check, sim
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-RUNS = ROOT / "build" / "verif" / "top"
+RUNS = sim.BUILD / "top"
 
 # Cases that fail today stay listed here with their reason until they pass.
 MISSES = {
