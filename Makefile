@@ -43,10 +43,10 @@ netlist:
 committed:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }
 
-# Every result from the committed files, short checks first (test includes lint). -k carries
-# on past a failed step so that each result is made, and the release still fails at the end.
+# Every result from the committed files: place and route on four cores beside the checks, each step
+# timed in build/release/steps.md. A failed step does not stop the others, and the release still fails.
 release: committed
-	$(MAKE) -k test test-long coverage netlist model model-accuracy ooc pnr
+	bash flow/release.sh $(SEEDS)
 
 clean:
 	rm -rf build/synth build/pnr

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# usage: flow/release.sh [SEED...]   (the first seed is the committed one)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+seeds=${*:-"1 2 3 4"}
+out=build/release
+rm -rf "$out"
+mkdir -p "$out"
+git rev-parse HEAD > "$out/commit"
+cores=$(nproc)
+
+# Place and route runs beside the checks on four cores, so the checks get the rest.
+workers=$(( cores > 8 ? cores - 5 : 2 ))
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS status=0
+  echo "== $name: $*"
+  "$@" > "$out/$name.log" 2>&1 || status=$?
+  printf "| %s | %d | %s |\n" "$name" $(( SECONDS - started )) \
+    "$([ "$status" = 0 ] && echo pass || echo "FAIL (exit $status)")" >> "$out/steps.md"
+  tail -3 "$out/$name.log"
+  return "$status"
+}
+
+printf "| step | wall s | result |\n|---|---|---|\n" > "$out/steps.md"
+started=$SECONDS
+
+# SYNTHESIS, PLACE AND ROUTE
+( step pnr make pnr SEEDS="$seeds" ) &
+pnr_job=$!
+
+# CHECKS
+status=0
+step test make test WORKERS=$workers || status=1
+step test-long make test-long || status=1
+step coverage make coverage WORKERS=$workers || status=1
+step netlist make netlist WORKERS=$workers || status=1
+step model make model || status=1
+step model-accuracy make model-accuracy || status=1
+step ooc env OOC_JOBS=$workers make ooc || status=1
+
+wait "$pnr_job" || status=1
+printf "| total | %d | %s |\n" $(( SECONDS - started )) "$([ "$status" = 0 ] && echo pass || echo FAIL)" >> "$out/steps.md"
+cat "$out/steps.md"
+exit "$status"
