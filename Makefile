@@ -11,7 +11,7 @@ test:
 	$(PYTEST) -p no:cacheprovider -n $(WORKERS) --dist loadgroup --no-loadscope-reorder $(PYTEST_FLAGS) tests
 
 test-long:
-	$(PYTEST) -p no:cacheprovider -m long tests/test_top.py
+	$(PYTEST) -p no:cacheprovider -m long $(PYTEST_FLAGS) tests/test_top.py
 
 lint:
 	bash flow/lint.sh

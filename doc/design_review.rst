@@ -100,8 +100,8 @@ First review
      - minor
      - A capture ends with an abort status at loss of lock, and the SDRAM is initialized again after relock.
      - top case ``capture_pll_unlock`` (abort with the reset cause, a second initialization and a second
-       capture). The abort and the initialization pass. The case fails at commit 4874cfb because the second
-       capture loses its last pair (verification section).
+       capture read back word for word). The case found a release of the SDRAM before the writer's last
+       pair, fixed in 12c5461, and passes since.
    * - R13
      - The bridge data and byte-enable pins did not fit the bank they were given.
      - minor

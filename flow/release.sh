@@ -33,8 +33,8 @@ pnr_job=$!
 
 # CHECKS
 status=0
-step test make test WORKERS=$workers || status=1
-step test-long make test-long || status=1
+step test make test WORKERS=$workers PYTEST_FLAGS=--durations=0 || status=1
+step test-long make test-long PYTEST_FLAGS=--durations=0 || status=1
 step coverage make coverage WORKERS=$workers || status=1
 step netlist make netlist WORKERS=$workers || status=1
 step model make model || status=1
