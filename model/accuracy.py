@@ -73,12 +73,25 @@ class Case:
     amplitude: int = 32767
     shape: int = 0x31
     decimated: bool = False
-    purity: tuple = None            # second and third harmonic, dBc; None takes PURITY_DBC
+    purity: tuple = None            # harmonics per order from the second, dBc; None takes the rate's limits
     clean: bool = False             # no thermal noise or aperture jitter
     table: bool = False             # offset as loaded in the sweep table, bin by the sequencer's rule
 
 
-PURITY_DBC = (-60.0, -60.0)
+# Tone purity limits of the interface, second to ninth harmonic in dBc, by nominal edge rate.
+PURITY_DBC = {20e6: (-60, -67, -82, -87, -88, -88, -89, -89),
+              25e6: (-60, -60, -60, -60, -60, -60, -60, -60),
+              30e6: (-60, -60, -60, -60, -60, -60, -61, -60),
+              31.25e6: (-60, -60, -60, -60, -60, -60, -60, -60),
+              160e6 / 4.8: (-60, -60, -60, -60, -60, -60, -60, -60),
+              40e6: (-76, -82, -82, -82, -85, -88, -89, -89)}
+
+
+def purity_for(edge_rate):
+    nominal = min(PURITY_DBC, key=lambda rate: abs(rate / edge_rate - 1))
+    if abs(nominal / edge_rate - 1) > 1e-3:
+        raise ValueError(f"no tone purity limits for an edge rate of {edge_rate / 1e6:.4f} MHz")
+    return tuple(float(level) for level in PURITY_DBC[nominal])
 
 
 def stimulus_offset(case):
@@ -97,7 +110,7 @@ def record_for(case, frames):
     if case.mode == stimulus.MODE_SINE:
         settings["frequency"] = stimulus.frequency_word(stimulus_offset(case))
     # tone harmonics at the purity the interface asks of the front end
-    options = {"harmonics_dbc": PURITY_DBC if case.purity is None else case.purity}
+    options = {"harmonics_dbc": purity_for(case.edge_rate) if case.purity is None else case.purity}
     if case.clean:
         options.update(thermal_lsb=0.0, aperture_jitter=0.0)
     if case.front_end == "none":
@@ -428,6 +441,13 @@ def _two_sided(ratio):
     return np.array([math.erfc(value / math.sqrt(2)) for value in np.atleast_1d(ratio)])
 
 
+def drawn_phases(seed, orders):
+    """Tone and harmonic phases of the lane's two channels in a record of this seed."""
+    sc = scenario.Scenario(samples=1024, seed=seed, harmonics_dbc=(-300.0,) * orders)
+    record = scenario.generate(sc, np.full(1024, 8192, dtype=np.int64))
+    return record.phase[:2], record.harmonic_phase[:2]
+
+
 def model_commit():
     if os.environ.get("JTA_MODEL_COMMIT"):
         return os.environ["JTA_MODEL_COMMIT"]
@@ -454,7 +474,15 @@ def main():
 
     started = time.time()
     report(f"model accuracy of commit {model_commit()}, N = {SIZE}, limits {GAIN_LIMIT_DB} dB and "
-           f"{PHASE_LIMIT_DEGREES} degree, tone harmonics {PURITY_DBC[0]:.0f} and {PURITY_DBC[1]:.0f} dBc")
+           f"{PHASE_LIMIT_DEGREES} degree")
+    report("tone harmonics at the purity limits, dBc for orders 2 to 9:")
+    for nominal, label in EDGE_RATES:
+        report(f"    {label:>5s} MHz  " + " ".join(f"{level:4.0f}" for level in purity_for(nominal)))
+    tone, harmonic = drawn_phases(1, len(purity_for(40e6)))
+    report("phases drawn by seed 1, the seed of every sweep and image case, in cycles at sample 0:")
+    for channel, name in enumerate(("input", "output")):
+        report(f"    {name:6s} tone {tone[channel]:.4f}, harmonics " + " ".join(f"{value:.4f}" for value in
+                                                                           harmonic[channel]))
     report(f"retimer: {scenario.Retimer().bandwidth / 1e6:.1f} MHz, {scenario.Retimer().peaking_db} dB peaking, "
            f"{scenario.Retimer().latency * 1e9:.1f} ns")
     report(f"sweep: {SWEEP_FRAMES} frames per full-range point, {DECIMATED_FRAMES} per decimated point (D = "

@@ -110,7 +110,7 @@ def cases():
             variants = ((None, "noise"), (CLEAN, "noise"), (CLEAN, "clean")) if edge_rate == 40e6 else \
                 ((None, "noise"), (CLEAN, "noise"))
             for purity, noise in variants:
-                harmonic = "-60 dBc" if purity is None else "none"
+                harmonic = "at limits" if purity is None else "none"
                 table.append(Case(f"{label}, {harmonic}, {noise}", edge_rate, offset, frames=48, purity=purity,
                                   clean=noise == "clean"))
     return table

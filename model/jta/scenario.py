@@ -115,7 +115,8 @@ class Scenario:
     offset_lsb: float = 1.5
     thermal_lsb: float = 0.35            # rms
     aperture_jitter: float = 0.3e-12     # rms, seconds
-    harmonics_dbc: tuple = (-50.0, -55.0)  # second, third
+    harmonics_dbc: tuple = (-50.0, -55.0)  # per order from the second
+    harmonic_phase: tuple = None         # [channel][order - 2], cycles; None draws them
     retimer: tuple = None                # per lane; None gives the default loop
     modulator: Modulator = dataclasses.field(default_factory=Modulator)
     front_end: object = None             # callable of frequency; None takes the stimulus model's
@@ -136,6 +137,7 @@ class Record:
     dac_codes: np.ndarray                # 14-bit offset binary, from DAC sample 0
     channel_rate: np.ndarray
     phase: np.ndarray                    # tone phase at sample 0, cycles
+    harmonic_phase: np.ndarray = None    # [channel, order - 2], cycles
 
     def transfer(self, lane, frequency):
         return retimer_for(self.scenario, lane).response(frequency)
@@ -251,7 +253,7 @@ def generate(scenario, dac_codes):
     full_scale = 2 ** (ADC_BITS - 1)
     samples = np.zeros((CHANNELS, count), dtype=np.int64)
     harmonic_gain = [10 ** (value / 20) for value in scenario.harmonics_dbc]
-    harmonic_phase = rng.random((CHANNELS, len(harmonic_gain)))
+    harmonic_phase = harmonic_phases(scenario, rng, len(harmonic_gain))
     for channel in range(CHANNELS):
         aperture = rng.normal(0.0, scenario.aperture_jitter, count)
         cycles = phase[channel] + rates[channel] * (time + aperture - delay[channel])
@@ -267,7 +269,19 @@ def generate(scenario, dac_codes):
         samples[channel] = np.clip(np.floor(analog + 0.5), -full_scale, full_scale - 1).astype(np.int64)
 
     return Record(scenario=scenario, samples=samples, delay=delay, dac_codes=np.asarray(dac_codes),
-                  channel_rate=rates, phase=phase)
+                  channel_rate=rates, phase=phase, harmonic_phase=harmonic_phase)
+
+
+def harmonic_phases(scenario, rng, orders):
+    # Orders above the third take their phases from a generator of their own. The record's generator
+    # then draws exactly what it drew with two orders, so the noise stays the same when orders are added.
+    phase = rng.random((CHANNELS, min(orders, 2)))
+    if orders > 2:
+        extra = np.random.default_rng((scenario.seed, 1)).random((CHANNELS, orders - 2))
+        phase = np.hstack([phase, extra])
+    if scenario.harmonic_phase is not None:
+        phase = np.array(scenario.harmonic_phase, dtype=float).reshape(CHANNELS, orders)
+    return phase
 
 
 def dac_codes_for(stimulus_settings, samples, preroll=0):

@@ -1,3 +1,4 @@
+import fractions
 import pathlib
 import sys
 import time
@@ -8,6 +9,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path[:0] = [str(ROOT / "model"), str(HERE)]
+import accuracy  # noqa: E402
 from jta import timestamper  # noqa: E402
 from jta.timestamper import EdgeTimestamper, two_sample_fit  # noqa: E402
 from timestamper_tones import SAMPLE_RATE, jittered_tone, period_word, transfer_error, unwrap  # noqa: E402
@@ -78,6 +80,82 @@ def test_harmonic_sensitivity(order):
             worst = [max(worst[0], abs(gain)), max(worst[1], abs(phase))]
     print(f"\nharmonic {order} at -60 dBc, 40 MHz tone: up to {worst[0]:.4f} dB, {worst[1]:.3f} deg")
     assert worst[0] < 0.05 and worst[1] < 0.2
+
+
+# HARMONIC LIMITS
+
+HARMONIC_LEVEL = 1e-2          # -40 dBc, well above the code step and still linear
+HARMONIC_GAIN_SHARE = 0.05     # dB of the lane's 0.1 dB
+HARMONIC_PHASE_SHARE = 0.2     # degree of the lane's 1 degree
+ORDERS = range(2, 10)
+
+
+def pattern(tone):
+    """Samples per edge as a fraction, N / q with q edges in the N-sample pattern."""
+    return fractions.Fraction(SAMPLE_RATE / tone).limit_denominator(100)
+
+
+def alias(tone, order):
+    """Frequency in MHz at which the harmonic lands after sampling, within plus or minus 80 MHz."""
+    return order * tone - round(order * tone / SAMPLE_RATE) * SAMPLE_RATE
+
+
+def harmonic_error(tone, order, angle, offset):
+    harmonics = ((order, HARMONIC_LEVEL, angle),) if order else ()
+    first, second = jittered_tone(24000, tone, 1.0, 0.02, offset, level=450.0, dc=3.0, noise=0.5, seed=11,
+                                  harmonics=harmonics)
+    result = EdgeTimestamper(dc_shift=10).process(first, second, period=np.full(first.size, period_word(tone)))
+    keep = result.edge_word > SETTLE
+    return np.array(transfer_error(unwrap(result.edge_time, result.edge_sample)[keep], tone, 1.0, 0.02, offset))
+
+
+@pytest.fixture(scope="module")
+def sensitivities():
+    """Worst channel error per unit harmonic amplitude over the edge fractions and harmonic phases, as
+    (gain in nepers, phase in degrees). Two phases a quarter cycle apart give the error at any phase,
+    because it is linear in the harmonic."""
+    table = {}
+    for rate, _ in accuracy.EDGE_RATES:
+        tone = rate / 1e6
+        edges = pattern(tone).denominator
+        for order in ORDERS:
+            worst = np.zeros(2)
+            for offset in np.arange(4) / (4 * edges):
+                clean = harmonic_error(tone, 0, 0.0, offset)
+                cosine, sine = (harmonic_error(tone, order, angle, offset) - clean for angle in (0.0, np.pi / 2))
+                worst = np.maximum(worst, np.hypot(cosine, sine))
+            table[rate, order] = (worst[0] / 8.686 / HARMONIC_LEVEL, worst[1] / HARMONIC_LEVEL)
+    print(f"\n{'tone':>6} {'order':>5} {'alias':>7} {'gain':>7} {'phase':>7} {'limit':>5}  lane share at the limit")
+    for (rate, order), (gain, phase) in table.items():
+        level = 10 ** (accuracy.purity_for(rate)[order - 2] / 20)
+        print(f"{rate / 1e6:6.2f} {order:5d} {alias(rate / 1e6, order):+7.2f} {gain:7.3f} {phase:7.2f} "
+              f"{accuracy.purity_for(rate)[order - 2]:5.0f}  {2 * 8.686 * gain * level:.4f} dB "
+              f"{2 * phase * level:.3f} deg")
+    return table
+
+
+def test_fold_onto_locked_tone(sensitivities):
+    # With every edge at one fraction, a harmonic that lands on the tone scales the jitter by
+    # 1 + g (k - f_alias / f_e) cos(...). The other patterns spread the error over q fractions.
+    for rate, _ in accuracy.EDGE_RATES:
+        tone = rate / 1e6
+        for order in ORDERS:
+            gain = sensitivities[rate, order][0]
+            if pattern(tone).denominator == 1 and abs(abs(alias(tone, order)) - tone) < 1e-6:
+                expected = order - alias(tone, order) / tone
+                assert abs(gain / expected - 1) < 0.1, (tone, order, gain, expected)
+            elif pattern(tone).denominator > 1:
+                assert gain < 0.5, (tone, order, gain)
+
+
+def test_purity_limits_hold_the_share(sensitivities):
+    # Worst lane: both channels at their largest error with opposite signs.
+    for rate, label in accuracy.EDGE_RATES:
+        levels = 10 ** (np.array(accuracy.purity_for(rate)) / 20)
+        gain = 2 * 8.686 * sum(sensitivities[rate, order][0] * levels[order - 2] for order in ORDERS)
+        phase = 2 * sum(sensitivities[rate, order][1] * levels[order - 2] for order in ORDERS)
+        print(f"\n{label} MHz: harmonics at the limits give up to {gain:.4f} dB and {phase:.3f} deg on a lane")
+        assert gain <= HARMONIC_GAIN_SHARE and phase <= HARMONIC_PHASE_SHARE, (label, gain, phase)
 
 
 def point_filters():
