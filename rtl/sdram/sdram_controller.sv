@@ -67,6 +67,9 @@ module sdram_controller #(
   localparam logic [7:0] STATUS_OK = 8'd0;
   localparam logic [7:0] STATUS_BUSY = 8'd3;
 
+  // The issue stage puts one more cycle between a READ decision and its word.
+  localparam int FLIGHT = READ_LATENCY + 1;
+
   // INITIALIZATION
   typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, RUN} init_t;
   init_t init_state;
@@ -81,6 +84,7 @@ module sdram_controller #(
   logic [3:0][2:0] pre_wait;
   logic [1:0] rrd_wait;
   logic [2:0] global_wait;
+  logic global_idle;                            // global_wait is zero
 
   // REFRESH
   logic [$clog2(REFRESH_INTERVAL+1)-1:0] refresh_count;
@@ -94,8 +98,8 @@ module sdram_controller #(
   logic remaining_zero;
   logic [3:0] host_tag;
   logic request_live;                           // request seen low since the last answer
-  logic [READ_LATENCY:0] flight_valid;
-  logic [READ_LATENCY:0][3:0] flight_tag;
+  logic [FLIGHT:0] flight_valid;
+  logic [FLIGHT:0][3:0] flight_tag;
   logic [3:0] in_flight;
   logic [3:0] in_flight_next;
   logic in_flight_zero;
@@ -126,14 +130,12 @@ module sdram_controller #(
     if (rst) credit <= 1'b0;
     else credit <= read_ready && 32'(read_level) + 32'(in_flight) < READ_DEPTH - 2;
 
-  assign room = read_ready && 32'(read_level) < READ_DEPTH && !flight_valid[READ_LATENCY];
-  assign want = !refresh_due && init_state == RUN
-                && (owner == CAPTURE ? write_valid && in_flight_zero
-                    : owner == HOST && !remaining_zero && !host_stop && credit);
+  assign room = read_ready && 32'(read_level) < READ_DEPTH && !flight_valid[FLIGHT];
+  // An owner is only granted in RUN, so the initialization state stays out of want.
+  assign want = !refresh_due && (owner == CAPTURE ? write_valid && in_flight_zero
+                                 : owner == HOST && !remaining_zero && !host_stop && credit);
 
-  // COMMAND CHOICE
-  typedef enum logic [2:0] {SEND_NONE, SEND_START, SEND_CONTINUE, SEND_STOP, SEND_SIDE} choice_t;
-  choice_t choice;
+  // SIDE COMMAND
   logic side_precharge;
   logic side_activate;
   logic [1:0] side_bank;
@@ -222,29 +224,26 @@ module sdram_controller #(
   assign side_wanted = side_usable && !refresh_due && (side_precharge_ahead || side_activate_ahead);
   assign ready = !bank_command_last && !load_last && (page_moved ? next_ready_ahead : current_ready_ahead);
 
-  always_comb
-    if (bursting && want && !wrapped)
-      choice = SEND_CONTINUE;
-    else if (bursting && !(want && ready))
-      choice = SEND_STOP;
-    else if (want && ready)
-      choice = SEND_START;
-    else if (side_wanted)
-      choice = SEND_SIDE;
-    else
-      choice = SEND_NONE;
+  // COMMAND CHOICE
+  // Flat terms instead of a priority chain keep each enable a few LUTs deep.
+  // want and side_wanted are low while a refresh is due, and the refresh waits
+  // for the burst to end, so none of the terms meets the refresh sequence.
+  logic transfer;                               // a word in this cycle
+  logic start;                                  // with a READ or WRITE
+  logic stop;
+  logic side_fire;
+
+  assign transfer = global_idle && want && ((bursting && !wrapped) || ready);
+  assign start = transfer && !(bursting && !wrapped);
+  assign stop = global_idle && bursting && !(want && (!wrapped || ready));
 
   // The side command goes out alone outside a burst, or beside a continuing one. side_wanted holds
   // only when page_moved is low, so ready is current_ready_ahead there and its select drops out.
-  logic side_fire;
-  assign side_fire = side_wanted && (bursting ? want && !wrapped : !(want && current_ready_ahead));
-
-  logic transfer;
-  assign transfer = (choice == SEND_START || choice == SEND_CONTINUE) && global_wait == 0;
+  assign side_fire = global_idle && side_wanted && (bursting ? want && !wrapped : !(want && current_ready_ahead));
 
   // The pop is the capture case of transfer, written out flat because it is the read enable of the
-  // capture FIFO. The owner leaves NOBODY only in RUN, so CAPTURE needs no check of init_state.
-  assign write_pop = owner == CAPTURE && !refresh_due && in_flight_zero && global_wait == 0 && write_valid
+  // capture FIFO.
+  assign write_pop = owner == CAPTURE && !refresh_due && in_flight_zero && global_idle && write_valid
                      && ((bursting && !wrapped) || ready);
 
   // a word leaves the count when it enters the FIFO, so the FIFO level never misses it
@@ -265,9 +264,62 @@ module sdram_controller #(
     act_wait[bank] <= act_wait[bank] > 3'(T_RP - 1) ? act_wait[bank] - 1'b1 : 3'(T_RP - 1);
   endtask
 
-  // The word is loaded every cycle and driven only with dq_oe, so these 32
-  // flops need neither reset nor enable.
-  always_ff @(posedge clk) sdram_dq_out <= write_data;
+  task automatic hold_commands(input int cycles);
+    global_wait <= 3'(cycles - 1);
+    global_idle <= cycles <= 1;
+  endtask
+
+  // ISSUE STAGE
+  // A command is chosen and the state updated in one cycle, and the command
+  // reaches sdram_command one cycle later from these flags. Every pin moves by
+  // the same cycle, so the spacing of commands and words is unchanged.
+  logic issue_activate;
+  logic issue_precharge;                        // one bank, a[10] low
+  logic issue_precharge_all;
+  logic issue_refresh;
+  logic issue_mode;
+  logic issue_write;
+  logic issue_read;
+  logic issue_stop;
+  logic issue_word;                             // write word on the bus
+  logic [1:0] issue_side_bank;
+  logic [12:0] issue_row;
+  logic [1:0] issue_bank;
+  logic [8:0] issue_column;
+  logic [31:0] issue_data;
+
+  // Copied every cycle and used only with their flag, so no reset or enable.
+  always_ff @(posedge clk) begin
+    issue_side_bank <= side_bank_ahead;
+    issue_row <= side_row_ahead;
+    issue_bank <= current_bank;
+    issue_column <= pointer[8:0];
+    issue_data <= write_data;
+    sdram_dq_out <= issue_data;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sdram_command <= CMD_NOP;
+      sdram_ba <= '0;
+      sdram_a <= '0;
+      sdram_dq_oe <= 1'b0;
+    end else begin
+      // The flags are exclusive and no code has a one where NOP has a zero, so
+      // the AND of the codes is the one command, two LUTs deep.
+      sdram_command <= CMD_NOP
+                       & (issue_activate ? CMD_ACTIVE : 4'hF)
+                       & (issue_precharge || issue_precharge_all ? CMD_PRECHARGE : 4'hF)
+                       & (issue_refresh ? CMD_REFRESH : 4'hF)
+                       & (issue_mode ? CMD_MODE : 4'hF)
+                       & (issue_write ? CMD_WRITE : 4'hF)
+                       & (issue_read ? CMD_READ : 4'hF)
+                       & (issue_stop ? CMD_STOP : 4'hF);
+      sdram_ba <= issue_activate || issue_precharge ? issue_side_bank : issue_mode ? 2'd0 : issue_bank;
+      sdram_a <= issue_activate ? issue_row : issue_mode ? MODE_WORD
+                 : {2'd0, issue_precharge_all, 1'b0, issue_column};
+      sdram_dq_oe <= issue_word;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -282,6 +334,7 @@ module sdram_controller #(
       pre_wait <= '0;
       rrd_wait <= '0;
       global_wait <= '0;
+      global_idle <= 1'b1;
       refresh_count <= '0;
       refresh_due <= 1'b0;
       owner <= NOBODY;
@@ -304,12 +357,17 @@ module sdram_controller #(
       in_flight_zero <= 1'b1;
       read_push <= 1'b0;
       read_entry <= '0;
+      issue_activate <= 1'b0;
+      issue_precharge <= 1'b0;
+      issue_precharge_all <= 1'b0;
+      issue_refresh <= 1'b0;
+      issue_mode <= 1'b0;
+      issue_write <= 1'b0;
+      issue_read <= 1'b0;
+      issue_stop <= 1'b0;
+      issue_word <= 1'b0;
       sdram_cke <= 1'b0;
-      sdram_command <= CMD_NOP;
-      sdram_ba <= '0;
-      sdram_a <= '0;
       sdram_dqm <= '1;
-      sdram_dq_oe <= 1'b0;
     end else begin
       // default countdowns
       for (int b = 0; b < 4; b++) begin
@@ -319,25 +377,33 @@ module sdram_controller #(
       end
       if (rrd_wait != 0) rrd_wait <= rrd_wait - 1'b1;
       if (global_wait != 0) global_wait <= global_wait - 1'b1;
+      global_idle <= global_wait <= 3'd1;
 
       sdram_cke <= 1'b1;
-      sdram_command <= CMD_NOP;
+      issue_activate <= 1'b0;
+      issue_precharge <= 1'b0;
+      issue_precharge_all <= 1'b0;
+      issue_refresh <= 1'b0;
+      issue_mode <= 1'b0;
+      issue_write <= 1'b0;
+      issue_read <= 1'b0;
+      issue_stop <= 1'b0;
+      issue_word <= 1'b0;
       change_before <= bank_command_last || load_last || page_moved;
       bank_command_last <= 1'b0;
       load_last <= 1'b0;
       page_moved <= 1'b0;
-      sdram_dq_oe <= 1'b0;
       read_push <= 1'b0;
 
       if (refresh_count != 0) refresh_count <= refresh_count - 1'b1;
       else if (init_state == RUN) refresh_due <= 1'b1;
 
       // read data coming back
-      flight_valid <= {flight_valid[READ_LATENCY-1:0], 1'b0};
-      flight_tag <= {flight_tag[READ_LATENCY-1:0], host_tag};
-      if (flight_valid[READ_LATENCY]) begin
+      flight_valid <= {flight_valid[FLIGHT-1:0], 1'b0};
+      flight_tag <= {flight_tag[FLIGHT-1:0], host_tag};
+      if (flight_valid[FLIGHT]) begin
         read_push <= 1'b1;
-        read_entry <= {1'b0, flight_tag[READ_LATENCY], sdram_dq_in};
+        read_entry <= {1'b0, flight_tag[FLIGHT], sdram_dq_in};
       end
       in_flight <= in_flight_next;
       in_flight_zero <= in_flight_next == 4'd0;
@@ -353,30 +419,27 @@ module sdram_controller #(
         end
 
         INIT_PRECHARGE: begin
-          sdram_command <= CMD_PRECHARGE;
-          sdram_a[10] <= 1'b1;
+          issue_precharge_all <= 1'b1;
           sdram_dqm <= '0;
-          global_wait <= 3'(T_RP - 1);
+          hold_commands(T_RP);
           init_state <= INIT_REFRESH;
         end
 
         INIT_REFRESH:
-          if (global_wait == 0) begin
+          if (global_idle) begin
             if (init_refreshes == 4'(INIT_REFRESHES)) begin
-              sdram_command <= CMD_MODE;
-              sdram_ba <= '0;
-              sdram_a <= MODE_WORD;
-              global_wait <= 3'(T_MRD - 1);
+              issue_mode <= 1'b1;
+              hold_commands(T_MRD);
               init_state <= INIT_MODE;
             end else begin
-              sdram_command <= CMD_REFRESH;
-              global_wait <= 3'(T_RFC - 1);
+              issue_refresh <= 1'b1;
+              hold_commands(T_RFC);
               init_refreshes <= init_refreshes + 1'b1;
             end
           end
 
         INIT_MODE:
-          if (global_wait == 0) begin
+          if (global_idle) begin
             init_state <= RUN;
             init_done <= 1'b1;
             refresh_count <= ($clog2(REFRESH_INTERVAL+1))'(REFRESH_INTERVAL);
@@ -384,69 +447,61 @@ module sdram_controller #(
 
         default: begin
           // REFRESH SEQUENCE
-          if (refresh_due && global_wait == 0 && !bursting) begin
+          if (refresh_due && global_idle && !bursting) begin
             if (any_open) begin
               if (all_closable) begin
-                sdram_command <= CMD_PRECHARGE;
-                sdram_a[10] <= 1'b1;
+                issue_precharge_all <= 1'b1;
                 bank_command_last <= 1'b1;
                 for (int b = 0; b < 4; b++) note_precharge(2'(b));
               end
             end else if (all_rested) begin
-              sdram_command <= CMD_REFRESH;
-              global_wait <= 3'(T_RFC - 1);
+              issue_refresh <= 1'b1;
+              hold_commands(T_RFC);
               bank_command_last <= 1'b1;
               refresh_due <= 1'b0;
               refresh_count <= ($clog2(REFRESH_INTERVAL+1))'(REFRESH_INTERVAL);
             end
-          end else if (global_wait == 0) begin
-            case (choice)
-              SEND_START, SEND_CONTINUE: begin
-                if (choice == SEND_START) begin
-                  sdram_command <= owner == CAPTURE ? CMD_WRITE : CMD_READ;
-                  sdram_ba <= current_bank;
-                  sdram_a <= {4'd0, pointer[8:0]};
-                end
-                bursting <= 1'b1;
-                pointer <= pointer + 1'b1;
-                wrapped <= pointer[8:0] == 9'h1FF;
-                if (pointer[8:0] == 9'h1FF) begin
-                  page_next <= page_next + 1'b1;
-                  page_moved <= 1'b1;
-                end
-                if (owner == CAPTURE) begin
-                  sdram_dq_oe <= 1'b1;
-                  pre_wait[current_bank] <= 3'(T_WR - 1) > pre_wait[current_bank] ? 3'(T_WR - 1)
-                                            : pre_wait[current_bank] - 1'b1;
-                end else begin
-                  remaining <= remaining - 1'b1;
-                  remaining_zero <= remaining == 25'd1;
-                  flight_valid[0] <= 1'b1;
-                end
-              end
+          end
 
-              SEND_STOP: begin
-                sdram_command <= CMD_STOP;
-                bursting <= 1'b0;
-              end
-
-              default: ;
-            endcase
-
-            if (side_fire) begin
-              if (side_precharge_ahead) begin
-                sdram_command <= CMD_PRECHARGE;
-                sdram_ba <= side_bank_ahead;
-                sdram_a[10] <= 1'b0;
-                note_precharge(side_bank_ahead);
-              end else begin
-                sdram_command <= CMD_ACTIVE;
-                sdram_ba <= side_bank_ahead;
-                sdram_a <= side_row_ahead;
-                note_activate(side_bank_ahead, side_row_ahead);
-              end
-              bank_command_last <= 1'b1;
+          // BURSTS
+          if (transfer) begin
+            if (start) begin
+              issue_write <= owner == CAPTURE;
+              issue_read <= owner != CAPTURE;
             end
+            bursting <= 1'b1;
+            pointer <= pointer + 1'b1;
+            wrapped <= pointer[8:0] == 9'h1FF;
+            if (pointer[8:0] == 9'h1FF) begin
+              page_next <= page_next + 1'b1;
+              page_moved <= 1'b1;
+            end
+            if (owner == CAPTURE) begin
+              issue_word <= 1'b1;
+              pre_wait[current_bank] <= 3'(T_WR - 1) > pre_wait[current_bank] ? 3'(T_WR - 1)
+                                        : pre_wait[current_bank] - 1'b1;
+            end else begin
+              remaining <= remaining - 1'b1;
+              remaining_zero <= remaining == 25'd1;
+              flight_valid[0] <= 1'b1;
+            end
+          end
+
+          if (stop) begin
+            issue_stop <= 1'b1;
+            bursting <= 1'b0;
+          end
+
+          // SIDE COMMAND
+          if (side_fire) begin
+            if (side_precharge_ahead) begin
+              issue_precharge <= 1'b1;
+              note_precharge(side_bank_ahead);
+            end else begin
+              issue_activate <= 1'b1;
+              note_activate(side_bank_ahead, side_row_ahead);
+            end
+            bank_command_last <= 1'b1;
           end
 
           // OWNERSHIP
@@ -478,8 +533,10 @@ module sdram_controller #(
 
             // The writer may drop its request while the FIFO's output register still
             // holds the last word, so the capture is released only once that word is gone.
+            // Waiting for sdram_dq_oe to fall as well lets the grant fall after the last
+            // word has reached the device, as it did before the issue stage.
             CAPTURE:
-              if (!arm_request && !write_valid && !bursting && !transfer) begin
+              if (!arm_request && !write_valid && !bursting && !transfer && !sdram_dq_oe) begin
                 owner <= NOBODY;
                 grant <= 1'b0;
                 load_last <= 1'b1;

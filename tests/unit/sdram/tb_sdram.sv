@@ -114,6 +114,23 @@ module tb_sdram;
   always @(posedge clk_sdram)
     if (!rst_sdram && (^{dut.cke, dut.command, dut.dq_oe}) === 1'bx) fail($sformatf("unknown SDRAM control output %b %b %b", dut.cke, dut.command, dut.dq_oe));
 
+  // GRANT AFTER THE LAST WORD
+  // Every word popped under a grant must be stored in the device by the time
+  // that grant falls, unless rst_sdram took it away.
+  int popped = 0;
+  int stored_before = 0;
+
+  always @(posedge clk_sdram) if (!rst_sdram && dut.controller.write_pop) popped++;
+
+  always @(posedge dut.controller.grant) begin
+    popped = 0;
+    stored_before = memory.write_words;
+  end
+
+  always @(negedge dut.controller.grant)
+    if (!rst_sdram && memory.write_words - stored_before != popped)
+      fail($sformatf("grant fell with %0d of %0d popped words in the device", memory.write_words - stored_before, popped));
+
   // FIFO LEVELS
   int capture_level_max = 0;
   int read_level_max = 0;

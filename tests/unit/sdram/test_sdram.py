@@ -1,3 +1,4 @@
+import os
 import pathlib
 import shutil
 import subprocess
@@ -9,7 +10,7 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "sdram"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "sdram")
 sys.path.insert(0, str(ROOT / "model"))
 
 from jta import sdram_capture as capture  # noqa: E402
