@@ -1,5 +1,6 @@
 import collections
 import re
+import sys
 
 import routed_timing
 
@@ -20,6 +21,7 @@ def capture_clock(design, register, register_port):
 
 
 IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
+PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 
 
 def input_paths(design, pad):
@@ -70,6 +72,52 @@ def output_paths(design, pad, port):
     return found
 
 
+def pll_rows(design):
+    """Each used PLL output against the PLL's input buffer, and the PLLs whose fed-back output is phase shifted."""
+    rows = []
+    faults = []
+    for name, cell in sorted(design.cells.items()):
+        if cell["type"] != "EHXPLLL":
+            continue
+        params = cell["parameters"]
+
+        def number(key, default="0"):
+            return int(params.get(key, default), 2)
+
+        # FEEDBACK PATH
+        feedback = params.get("FEEDBK_PATH", "CLKOP")
+        if feedback not in PLL_OUTPUTS:
+            raise routed_timing.TimingError("%s: feedback %s is not modelled" % (name, feedback))
+        # Only a feedback straight from the output is modelled, which is what nextpnr routes when it
+        # promotes that output to a global net.
+        if design.driver.get(design.net_of.get((name, "CLKFB"))) != (name, feedback):
+            raise routed_timing.TimingError("%s: CLKFB does not come straight from %s" % (name, feedback))
+        feedback_route = design.route_delay(name, "CLKFB")
+
+        # PHASES
+        input_route = design.route_delay(name, "CLKI")
+        reference = design.input_period(design.net_of.get((name, "CLKI")))
+        if reference is None:
+            raise routed_timing.TimingError("no period for the input of %s" % name)
+        vco = reference * number("CLKI_DIV", "1") / (number("CLKFB_DIV", "1") * number(feedback + "_DIV", "1"))
+
+        def phase(port):
+            return (number(port + "_CPHASE") - number(port + "_DIV", "1") + 1 + number(port + "_FPHASE") / 8.0) * vco
+
+        # The loop holds the CLKFB pin on the CLKI pin, so a phase on the fed-back output moves the VCO instead.
+        if abs(phase(feedback)) > 1e-6:
+            faults.append("%s: %s is the feedback, so its phase of %.3f ns has no effect" % (name, feedback,
+                                                                                          phase(feedback)))
+        for port in PLL_OUTPUTS:
+            if not design.connected(name, port) or params.get(port + "_ENABLE", "ENABLED") != "ENABLED":
+                continue
+            shift = phase(port) - phase(feedback)
+            after = (input_route[0] - feedback_route[1] + shift, input_route[1] - feedback_route[0] + shift)
+            clock = design.names.get(design.net_of[(name, port)], "")
+            rows.append((name, port, clock, input_route, feedback_route, shift, after))
+    return rows, faults
+
+
 def main():
     args = routed_timing.parse_arguments()
     rows = []
@@ -109,8 +157,24 @@ def main():
         print("%-18s %-6s %-18s %-8s %5d %7.3f %7.3f %7.3f %7.3f" % (
             name, direction, root, edge, len(members), min(d[0] for d, _ in members), max(d[1] for d, _ in members),
             min(c[0] for _, c in members), max(c[1] for _, c in members)))
+
+    # PER PLL
+    with routed_timing.reported_errors():
+        plls, faults = pll_rows(design)
+    if plls:
+        print()
+        print("%-18s %-6s %-18s %15s %15s %8s %15s" % ("pll", "output", "clock", "input ns", "feedback ns", "phase",
+                                                     "after input"))
+        for name, port, clock, input_route, feedback_route, shift, after in plls:
+            print("%-18s %-6s %-18s %7.3f %7.3f %7.3f %7.3f %8.3f %7.3f %7.3f" % (
+                name, port, clock, input_route[0], input_route[1], feedback_route[0], feedback_route[1], shift,
+                after[0], after[1]))
     if args.nominal:
         routed_timing.fail("nominal delays: no I/O figure")
+    for fault in faults:
+        print("error: " + fault, file=sys.stderr)
+    if faults:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

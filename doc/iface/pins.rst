@@ -97,12 +97,14 @@ figure marked routed comes from the closing run, printed by
 constraints/jta.lpf``
 
 for every pin: the path from the pad to the first register pin or from the last register's clock pin to the pad
-(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. nextpnr gives
-the global and edge clock networks themselves no delay, so that arrival ends at the clock buffer, and the
-network's own insertion delay is a device figure that the budgets must assume. Each budget ends with the margin
-left for the routed terms, and the figures of the first routed design follow at the end. The I/O registers have no
-device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns setup and 0 hold), so their clock-to-pad and pad
-setup and hold are assumed below.
+(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. It also
+prints each PLL output against the PLL's input buffer. nextpnr gives the global and edge clock networks
+themselves no delay, so that arrival ends at the clock buffer. The Trellis timing database has no entry for them
+either, so the network's own insertion delay is a device figure that the budgets must assume. Each budget ends
+with the margin left for the routed terms, and the figures of the first routed design follow at the end. The I/O
+registers have no device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns setup and 0 hold). The
+database does hold them (IOLOGIC modes IREG and OREG, PIO LVCMOS33, speed grade 8), and the bridge budget takes
+them from there, while the other budgets still assume their clock-to-pad and pad setup and hold.
 
 ADC inputs
 ~~~~~~~~~~
@@ -204,35 +206,99 @@ later by one or two VCO periods (1.25 ns each, CLKOS3_CPHASE 14 or 15), which mo
 side to the setup side. The next hop, from the read register to the falling-edge flop of clk_sdram, is a
 transfer inside one PLL that ``flow/crossings.py`` checks with both clock networks.
 
+c_clk and c_rd as printed end at the global buffers, so each leaves out the insertion delay of its own global
+network. That delay cancels, because the margins use only c_rd - c_clk and the two networks are alike from the
+PLL to the top rows. In the closing run both clocks leave the sample PLL for buffers at one site (LDCC0 and
+LDCC7 at X3/Y46) and take the same stages from there: the feed to the centre (HPFE), a quadrant clock, row
+HPRX at Y22, a tap and a branch. The ODDRX1F of sdram_clk (X69/Y0) hangs on the tap at X78, the read registers
+(row Y2) on the taps at X13 and X58. The PLL's feedback plays no part here, because both clocks come from one
+VCO and the window is referred to the forwarded clock, not to the PLL input. What does not cancel is the skew
+between the two leaves, for which neither nextpnr nor the database has a figure. It is taken as up to 0.3 ns
+either way (assumed, to be replaced by the device figure from the ECP5 and ECP5-5G Family Data Sheet, DC and
+Switching Characteristics), and it comes off both margins.
+
 USB FIFO bridge
 ~~~~~~~~~~~~~~~
 
-Every bridge pin is registered in its I/O cell on clk_usb, which the bridge PLL makes from usb_clk with CLKOP
-feedback. That feedback does not include the global clock network, so the registers see the chip's clock
-delayed by the board, the input pin, the PLL's phase setting and the network. Take the chip's clock edges at 0,
-10, 20 ns.
+Every bridge pin is registered in its I/O cell on clk_usb. The bridge PLL locks CLKOP to usb_clk, and clk_usb is
+its CLKOS, k VCO periods of 1.667 ns later (CLKOS_CPHASE = 5 + k, k = 4). The phase must sit on CLKOS. CLKOP is
+the feedback, and the loop holds the output that it feeds back on the input whatever that output's own CPHASE
+says, so a phase on CLKOP would move the VCO and leave clk_usb where it was.
 
-=============================================================== ============ ==========
-Term                                                            ns           Source
-=============================================================== ============ ==========
-usb_clk to data and flags valid at the chip, min and max        1.0 to 7.0   assumed
-chip setup and hold of data and strobes                         1.0, 0.0     assumed
-board trace, each way                                           0.5          assumed
-I/O register setup and hold at the pad                          0.5, 0.5     assumed
-I/O register clock to pad                                       1.5 to 4.0   assumed
-usb_clk pad to the PLL input                                    0.5          assumed
-CLKOP phase after usb_clk, k VCO periods of 1.667 ns            1.667 k      design, k = 0 now
-clk_usb arrival at the global buffer                                         routed
-global network insertion delay                                               device, open
-=============================================================== ============ ==========
+The feedback does not pass through the global network. nextpnr leaves CLKFB on the net ahead of the global buffer
+that it inserts and routes it through fabric wires beside the PLL. In the closing run that route is JCLKOP_PLL,
+JF0, V02S0001, V00B0000, JCLK0 (X125/Y5), JCLKFB3 and CLKFB, with 0.586 to 0.696 ns of routed delay. clk_usb
+itself goes through TDCC0 (X67/Y0), the vertical feed to the quadrant clocks, row HPRX at Y22 and the taps at
+X78, X96 and X114 to the I/O registers on the top and right edges. The PLL thus aligns CLKOP at the PLL with
+usb_clk at the PLL, and the registers see the whole insertion delay n of the network.
 
-With c_usb the sum of the last two terms, the registers clock at t_c = 0.5 + 0.5 + 1.667 k + c_usb (modulo 10). A
-word from the chip is at the pads from 7.5 to 11.5 ns, so with the register's own setup and hold the input side
-needs t_c between 8.0 and 11.0 ns. A word from the image reaches the chip 2.0 to 4.5 ns after t_c, which meets the
-chip's setup and hold at one of its edges unless t_c lies between 4.5 and 8.0 ns modulo 10. Both sides therefore
-hold for t_c from 8.0 to 11.0 ns. With k = 0 that needs c_usb from 7.0 to 10.0 ns, which the global network is
-unlikely to give, so the CLKOP phase must be set from c_usb: k = 4 for c_usb from 0.3 to 3.3 ns. The figures of
-the chip are not from its data sheet, so the range may change.
+Neither tool gives n. The Trellis timing files have no entry for the clock buffers, spines, taps or branches
+(``interconnect.json`` holds fabric pip classes only, ``cells.json`` no clock cells), nextpnr gives every pip of
+the network a flat 0.05 ns, and its router reports 0 for every sink of a global net. The same flat 0.05 ns a pip
+makes up r_i, r_b and five of the seven pips of r_f below, so those three figures are nominal. n is assumed from
+1.5 to 3.5 ns and must be replaced by the device figure (ECP5 and ECP5-5G Family Data Sheet, DC and Switching
+Characteristics) or a measurement on the board. The PLL's static phase error and jitter e are assumed as well,
+to be replaced from the sysCLOCK PLL Timing section of the same data sheet.
+
+Take the chip's clock edges at its pin at 0, 10 and 20 ns.
+
+=============================================================== ============== ==========
+Term                                                            ns             Source
+=============================================================== ============== ==========
+usb_clk to data and flags valid at the chip, min and max        1.0 to 7.0     assumed
+chip setup and hold of data and strobes                         1.0, 0.0       assumed
+board trace, each way, b                                        0.5            assumed
+LVCMOS33 pad to input buffer output, p                          0.921 to 0.970 database
+input buffer to the PLL's CLKI, r_i                             0.250          routed
+CLKOP to CLKFB, r_f                                             0.586 to 0.696 routed
+PLL static phase error and jitter, e, plus or minus 0.3         0.6            assumed
+PLL output to the global buffer, r_b                            0.150          routed
+global network insertion delay, n                               1.5 to 3.5     assumed
+input buffer to the I/O register                                0.050          routed
+I/O register setup, hold (IREG)                                 0.317, 0.258   database
+I/O register clock to its output (OREG)                         1.018          database
+I/O register output to the output buffer                        0.100          routed
+LVCMOS33 output buffer to pad                                   1.819 to 2.193 database
+=============================================================== ============== ==========
+
+The loop holds CLKFB on CLKI, so CLKOP leaves the PLL r_f before the input edge reaches CLKI, and the registers
+clock at
+
+.. math::
+
+   t_c = b + p + r_i - r_f + 1.667\,k + e + r_b + n = 1.125 \text{ to } 1.284 + 1.667\,k + e + n
+
+A word from the chip is at the pads from 7.5 to 11.5 ns and at the register from 8.520 to 12.471 ns, so with the
+register's setup and hold the input side needs t_c between 8.837 and 12.213 ns. A word from the image leaves the
+pad 2.937 to 3.311 ns after t_c and reaches the chip 3.437 to 3.811 ns after it, which meets the chip's edge at
+20 ns for t_c between 6.563 and 15.189 ns. The input side therefore sets the window, 3.376 ns wide.
+
+k can be 0 to 5 (CLKOS_CPHASE 5 to 10), and CLKOS_FPHASE adds steps of 0.208 ns. Each k holds both sides for
+a range of n:
+
+=== ===============
+k   n, ns
+=== ===============
+2   4.68 to 7.30
+3   3.01 to 5.63
+4   1.35 to 3.96
+5   -0.32 to 2.30
+=== ===============
+
+Only k = 4 covers the assumed 1.5 to 3.5 ns, and it leaves these margins at the worst n:
+
+===================== ====== ======
+Margin                ns     at n
+===================== ====== ======
+input setup           0.15   1.5
+input hold            0.46   3.5
+output setup at chip  3.44   3.5
+output hold at chip   2.43   1.5
+===================== ====== ======
+
+The input margins are thin because the chip's own window is 4.0 ns wide and n is known only to 2.0 ns. When the
+device figure for n is known, k and CLKOS_FPHASE should centre t_c at 10.525 ns. The figures of the chip are not
+from its data sheet, so the window may still move.
 
 Figures of the first routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,11 +332,31 @@ Figures of the closing run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the closing run (design of commit fea639e, ``make pnr`` seed 1, run directory ``3232a0288bb3f6e7``,
-``runs/closing-runs``) ``flow/pad_registers.py`` had bound each SDRAM read register beside its pad, and
-``flow/io_delays.py`` gives d from 0.623 to 0.774 ns with c_rd and c_clk at 0.150 ns. The read window then has
-2.1 - 0.774 = 1.33 ns of setup margin and 2.7 - 0.232 + 0.623 = 3.09 ns of hold margin, with the device and
-board figures still assumed. The other interfaces keep the figures of the first routed design: every other
-synchronous pin is registered in its I/O cell.
+``runs/closing-runs``) ``flow/pad_registers.py`` had bound each SDRAM read register beside its pad. On that
+netlist ``flow/io_delays.py`` (with the PLL rows) gives d from 0.623 to 0.976 ns (0.775 ns at most on 31 of
+the 32 pins, 0.976 ns on sdram_dq[22]) with c_rd and c_clk at 0.150 ns. The read window then
+has 2.1 - 0.976 = 1.12 ns of setup margin and 2.7 - 0.232 + 0.623 = 3.09 ns of hold margin, or 0.82 and 2.79 ns
+with the assumed 0.3 ns of skew between the two global networks. The device and board figures are still assumed.
+
+The bridge pins keep 0.050 ns into and 0.600 ns out of their I/O registers. The enable of the data pins leaves
+a fabric register and reaches the pad cells 2.16 to 4.44 ns after its clock pin, so with the output buffer's
+2.113 to 2.542 ns (database) the bus drives within 7.0 ns of t_c, inside the cycle that the turn-round leaves.
+The other interfaces keep the figures of the first routed design, because every other synchronous pin is
+registered in its I/O cell.
+
+The PLL rows of the same run give the feedback terms of the bridge budget. That design still had clk_usb on
+CLKOP, so the phase of k = 4 was checked on a copy of the bridge PLL with five registers on bridge pins, placed
+and routed alone (nextpnr seed 1, usb_clk on A24). nextpnr routes the feedback over the same seven pips with the
+same delay and takes clk_usb from CLKOS through a top clock buffer (TDCC5), 6.667 ns after CLKOP.
+
+================= ====== ======== ======== ============== ================
+PLL               Output Clock    Feedback CLKFB route ns After input
+                                                          buffer ns
+================= ====== ======== ======== ============== ================
+sample PLL        CLKOP  clk_proc fabric   0.628 to 0.718 -0.468 to -0.378
+bridge PLL, run   CLKOP  clk_usb  fabric   0.586 to 0.696 -0.446 to -0.336
+bridge PLL, k = 4 CLKOS  clk_usb  fabric   0.586 to 0.696 6.221 to 6.331
+================= ====== ======== ======== ============== ================
 
 Check
 -----

@@ -15,7 +15,8 @@ clk_proc                 80      sample PLL CLKOP                               
 clk_dac                  50      sample PLL CLKOS                                 DAC output
 clk_sdram                100     sample PLL CLKOS2                                SDRAM pins and controller
 clk_sdram_rd             100     sample PLL CLKOS3, 270 degrees after clk_sdram   SDRAM read capture
-clk_usb                  100     bridge PLL CLKOP from usb_clk                    bridge pins, command engine
+clk_usb                  100     bridge PLL CLKOS from usb_clk, 240 degrees after bridge pins, command engine
+                                 CLKOP
 ======================== ======= ================================================ ===========================
 
 PLLs
@@ -30,11 +31,22 @@ samples come from the stimulus generator at exactly five every eight clk_proc cy
 because both clocks come from this PLL.
 
 The bridge PLL is the upper-right EHXPLLL on usb_clk (URC_GPLL1, A24). It runs 100 MHz in and out with a
-600 MHz VCO (CLKOP divided by 6). It gives a coarse phase control against the FIFO chip's clock, and its lock
-output tells the bridge domain that usb_clk runs, because the chip stops that clock in USB suspend.
+600 MHz VCO (CLKOP divided by 6). CLKOP is its feedback only, and clk_usb is CLKOS, four VCO periods (6.67 ns)
+later, which places the bridge's I/O registers in the FIFO chip's window (interface document, Pins and banks).
+Its lock output tells the bridge domain that usb_clk runs, because the chip stops that clock in USB suspend.
 
 Both PLLs carry the loop filter attributes that the Trellis PLL generator writes (ICP_CURRENT 12,
-LPF_RESISTOR 8). Each output's CPHASE is its divider minus one for zero phase, and CLKOS3 adds six.
+LPF_RESISTOR 8). Each output's CPHASE is its divider minus one for zero phase. CLKOS3 of the sample PLL adds six
+and CLKOS of the bridge PLL adds four.
+
+Both PLLs feed CLKOP back to CLKFB, and nextpnr routes that feedback through fabric wires beside the PLL, not
+through the global network. It keeps CLKFB on the net ahead of the global buffer that it inserts. The loop
+therefore aligns the outputs with the input at the PLL, and every register sees the insertion delay of its global
+network on top. On the closing run (commit fea639e, seed 1) the feedback route is 0.628 to 0.718 ns for the
+sample PLL and 0.586 to 0.696 ns for the bridge PLL. A phase on the fed-back output has no effect, because the loop moves the VCO to hold that
+output on the input, so a phase always goes on another output. ``flow/io_delays.py`` prints each PLL output
+against the PLL's input buffer. It exits 1 when the fed-back output carries a phase, and 2 when CLKFB does not
+come straight from that output.
 
 ADC edge clocks
 ---------------
@@ -324,8 +336,9 @@ Model      Behavior and limits
 ========== ===========================================================================================
 EHXPLLL    Measures the input period and locks after 16 steady periods. The VCO is the input times
            CLKFB_DIV × CLKOP_DIV / CLKI_DIV (CLKOP feedback only). Each enabled output starts CPHASE +
-           FPHASE/8 VCO periods after lock. Lock drops when the input stops for two periods, and the
-           outputs then stop. Dynamic phase steps are not modeled.
+           FPHASE/8 VCO periods after lock, so the outputs keep their phases to each other but not to the
+           input. Lock drops when the input stops for two periods, and the outputs then stop. Dynamic
+           phase steps are not modeled.
 ECLKSYNCB  Samples STOP on the falling input edge and holds the output low while stopped.
 CLKDIVF    Division by 2 only. The first rising input edge after RST gives the first rising output
            edge. ALIGNWD is not modeled.

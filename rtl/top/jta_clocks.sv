@@ -101,6 +101,9 @@ module jta_clocks (
   // 100 MHz in and out, VCO 600 MHz. The PLL lets the bridge clock phase be
   // trimmed against the FIFO chip, and its lock tells the bridge domain that
   // usb_clk is running, because the chip stops it in suspend.
+  // clk_usb is CLKOS, four VCO periods (6.67 ns) after CLKOP. The phase cannot
+  // go on CLKOP, because the loop holds the output that it feeds back on the
+  // input whatever that output's CPHASE says.
   logic usb_feedback;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -121,7 +124,11 @@ module jta_clocks (
     .CLKOP_ENABLE("ENABLED"),
     .CLKOP_DIV(6),
     .CLKOP_CPHASE(5),
-    .CLKOP_FPHASE(0)
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(6),
+    .CLKOS_CPHASE(9),
+    .CLKOS_FPHASE(0)
   ) usb_pll (
     .CLKI(usb_clk),
     .CLKFB(usb_feedback),
@@ -134,11 +141,11 @@ module jta_clocks (
     .PLLWAKESYNC(1'b0),
     .RST(1'b0),
     .ENCLKOP(1'b1),
-    .ENCLKOS(1'b0),
+    .ENCLKOS(1'b1),
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(usb_feedback),
-    .CLKOS(),
+    .CLKOS(clk_usb),
     .CLKOS2(),
     .CLKOS3(),
     .LOCK(usb_pll_lock),
@@ -147,8 +154,6 @@ module jta_clocks (
     .CLKINTFB()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign clk_usb = usb_feedback;
 
   // ADC EDGE CLOCKS
   ECLKSYNCB adc0_sync (.ECLKI(adc0_dco), .STOP(adc0_eclk_stop), .ECLKO(eclk_adc0));
