@@ -279,3 +279,7 @@ replaces reg_we, reg_addr and reg_wdata for that cycle, in front of the outgoing
 reaches its unit one cycle later, as a bus write does. A bus read is not disturbed by such a write, because
 the unit has registered its read data in the cycle in which its strobe arrived, before any later write can
 arrive.
+
+While a sweep runs, the top drops host writes to the stimulus, range and lane regions (6, 7, 8 and 12) before
+the merge, and the sweep unit records each one in its STATUS bit 4 (sweep registers, Writes during a sweep).
+The bridge answers such a write with status 0, because the bus itself took it. Reads of those regions pass.

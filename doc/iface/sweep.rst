@@ -47,12 +47,24 @@ POINTS_DONE only. Magnitude, phase and margin are signed and use 1/256 dB and 2^
 Writes during a sweep
 ~~~~~~~~~~~~~~~~~~~~~
 
-From the cycle after a start command is written until STATUS bit 0 falls, writes to CONTROL, POINT_COUNT,
-MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE, the offset table and the mask table are refused. A refused
-write changes nothing and sets STATUS bit 4 until the next start. COMMAND and RESULT_POINT writes are always
-taken. Every record of a sweep therefore follows the settings, the offsets and the mask as they were at its
-start, and a table read during or after the sweep returns what the sweep used. A host that edits the mask
-while a sweep runs finds bit 4 set and writes again once the sweep has ended.
+From the cycle after a start command is written until STATUS bit 0 falls, these host writes are refused:
+
+- CONTROL, POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE and BIN_RANGE
+- every word of the offset table and the mask table
+- every word of the stimulus region (0x0300), the range region (0x0440) and both lane regions (0x0200 and
+  0x0240, framer, monitor and accumulator registers alike)
+
+A refused write changes nothing and sets STATUS bit 4 until the next start. The bridge answers it with
+status 0 as usual, so the host learns of it from STATUS. COMMAND and RESULT_POINT writes are always taken, and
+reads of every region are taken as usual. Writes to other regions, the channel regions among them, are not
+refused.
+
+Every record of a sweep therefore follows the settings, the offsets and the mask as they were at its start,
+and a table read during or after the sweep returns what the sweep used. The stimulus, range and lane
+registers take only the sequencer's writes, so every record was measured with the stimulus and range that
+its entry names and with the lane settings of the start. A register of these regions that the sweep does not
+write keeps the value of the start and reads it back. A host that writes any of them while a sweep runs finds
+bit 4 set and writes again once the sweep has ended.
 
 Random mode
 ~~~~~~~~~~~
@@ -105,7 +117,13 @@ Word    Name      Contents
 
 For each point the sequencer writes, in this order, stimulus FREQUENCY = F, AMPLITUDE = A, CONTROL = 1
 (sinusoidal), range CONTROL = {TIE shift, range}, and after SETTLE cycles LANE_CONTROL = 0x3 to each enabled
-lane. Other stimulus and range registers keep the values that the host wrote.
+lane. Other stimulus and range registers keep the values that the host wrote before the start.
+
+With an idle bus, the FREQUENCY write of the first point is issued 6 cycles after STATUS bit 0 rises, and the
+lane restart write 8 + SETTLE cycles after each FREQUENCY write. The lane wait ends at the latest in cycle
+r + 1 + TIMEOUT, r being the cycle of the lane restart write. The steps from there to the next FREQUENCY write
+are listed in the sweep specification (Timing of a point). The loop period that sets the bin and the
+image flag of a point is the value of the lane's input channel in the last cycle of the lane wait.
 
 Mask table
 ----------
@@ -135,8 +153,13 @@ merges its port into the register bus in front of the bus register that leads to
 - the merged fields are registered once on their way to the units, so a sweep write lands one cycle later than
   the sequencer issues it, as a host write does
 
-Both copies of the stimulus generator take the writes, as they take bus writes. A host write to the same
-registers during a sweep is not refused, and the later write wins.
+Both copies of the stimulus generator take the writes, as they take bus writes. While the sweep is busy,
+the top drops host writes to the same regions:
+
+- target_write is a host write strobe (reg_we with reg_sel of the stimulus, range or either lane region)
+  ahead of the outgoing register
+- the sweep unit returns target_refused = busy AND target_write in the same cycle, and sets STATUS bit 4
+- the top removes that strobe from reg_sel before the merge, so the unit never sees the write
 
 In random mode the sequencer also holds the accumulators of each enabled lane once the lane has its fresh
 result, until the sweep ends:

@@ -57,11 +57,37 @@ latency, about AVERAGE + 2 frames of N edges. At N = 4096 and a 20 MHz tone a fr
 cycles), so 16 frames need about 0.3 M cycles. The reset value of 2^20 cycles (13.1 ms) covers 64 frames at
 20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there.
 
+Timing of a point
+~~~~~~~~~~~~~~~~~
+
+The sequencer's steps have fixed lengths while the bus is idle, so the cycle of every write follows from
+SETTLE, the lane wait and the mask. ``sweep.PointTiming`` gives them, and test_target_writes_and_step_counts
+compares its FREQUENCY write cycles with the RTL on twelve points with both lanes timed out. A host access or
+table strobe that meets a sequencer write or table read delays it by its own cycles.
+
+=================================================== ============================================================
+Step                                                Cycles
+=================================================== ============================================================
+STATUS bit 0 rising to the first FREQUENCY write    6
+FREQUENCY write to the lane restart write (r)       8 + SETTLE
+lane wait                                           from r to its last cycle, at most r + 1 + TIMEOUT
+mask scan                                           3 per breakpoint read, up to the first offset above F
+limits                                              2 per limit word read, 86 per interpolated limit, and 1
+                                                    (2 for limits taken as they are)
+each disabled lane                                  3
+each enabled lane                                   37, plus the transfer request (146 to 204) and 1 when
+                                                    the lane asks lane_transfer
+last record to the next FREQUENCY write             6
+=================================================== ============================================================
+
+The lane wait ends in the cycle after the one in which the last enabled lane shows its fresh result, or when
+the timer runs out. The sequencer takes the loop period of both lanes in that last cycle.
+
 Bin of an offset
 ----------------
 
 The offset is f = F · 50 MHz / 2^32 and the edge rate of the lane is f_e = 160 MHz / P, with P the loop
-period of the lane's input channel (period, Q4.20 samples, sampled when the record is computed). The bin
+period of the lane's input channel (period, Q4.20 samples, sampled in the last cycle of the lane wait). The bin
 index is f · M / f_e with M = N in the full range and M = 16 N in the decimated range. The sequencer keeps the
 offset in bins with 16 fraction bits,
 
@@ -190,9 +216,10 @@ Settings and tables during a sweep
 ----------------------------------
 
 While a sweep runs (STATUS bit 0 high, from the start command on), every write to the settings (CONTROL,
-POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE) and to both tables is refused. A refused write
-changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and
-RESULT_POINT (to read records during the sweep) are always taken.
+POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE) and to both tables is refused. So is every host
+write to the stimulus, range and lane regions, which the sweep programs itself. A refused write changes
+nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and RESULT_POINT (to
+read records during the sweep) are always taken, and reads are never refused.
 
 We refuse rather than double-buffer for these reasons.
 
@@ -209,6 +236,16 @@ The same rule covers the offset table and the settings, so every record of a swe
 start. A sweep of 256 decimated points can take several seconds, and a host that prepares the next mask in
 that time keeps it until the sweep ends. The model states the rule in ``sweep.write_refused`` and runs every
 sweep with the tables of its start.
+
+Host writes to the stimulus, range and lane registers are refused for the same reason. Taken, they would
+change a measurement without a trace in its record. A FREQUENCY or range write would leave the records of the
+running point labelled with the entry's offset and range, and a MONITOR_LIMIT, AVERAGE or LANE_CONTROL write
+would change which pairs make the result. Deferring them to the end of the sweep would need a queue of
+arbitrary length for what is most likely an operator error. The refusal is taken in front of the bus
+register, where the top merges the sequencer's writes. The sweep unit compares a host write strobe of those
+regions (target_write) with its busy flag and returns target_refused in the same cycle, and the top removes the
+strobe. The model states the rule in ``sweep.target_write_refused``. The refusal does not involve the bridge,
+which answers the write with status 0, so the bridge protocol and its Murphi model are unchanged.
 
 Interfaces to the rest of the image
 -----------------------------------
@@ -232,6 +269,9 @@ offset_sel, mask_sel                  in     strobes of the table regions 0x1000
 table_addr[9:0]                       in     word offset in the table region (bus_address[9:0])
 table_rdata                           out    table read data, one cycle after the strobe
 bus_active                            in     reg_bus selects a unit in this cycle (OR of reg_sel)
+target_write                          in     host write strobe of the stimulus, range or a lane region,
+                                             ahead of the bus register
+target_refused                        out    target_write while busy, dropped by the top
 wr_stimulus, wr_range, wr_lane[1:0]   out    one-cycle write selects of regions 0x0300, 0x0440,
                                              0x0200 and 0x0240
 wr_addr[5:0], wr_data[31:0]           out    word offset and data of the write
@@ -334,6 +374,10 @@ test_mask_write_refused_during_sweep  mask, MASK_COUNT, offset table and CONTROL
                                       sweep, refused with STATUS bit 4, the records following the
                                       mask of the start, the tables reading back unchanged, and a
                                       second sweep following the mask written after the first
+test_target_writes_and_step_counts    stimulus, range and lane writes before, at and during a sweep and
+                                      after it, refused only while busy, STATUS bit 4 cleared by the
+                                      next start, and every FREQUENCY write on the cycle of
+                                      ``sweep.PointTiming``
 test_image_flag                       the integer rule against ``stimulus.image_flag`` at 20,000
                                       random offsets and edge rates, and known folding cases
 test_mask_interpolation               rounding against exact rationals at 20,000 segments, and the
@@ -341,7 +385,8 @@ test_mask_interpolation               rounding against exact rationals at 20,000
 test_random_mode_model                random mode in the model, F_k against the bin rule
 ===================================== ============================================================
 
-All 12 cases pass (``python3 -m pytest tests/unit/sweep``, 33 s, commit 80f6e50). Planted faults in copies of
+All 12 cases passed at commit 80f6e50 (``python3 -m pytest tests/unit/sweep``, 33 s), and all 13 pass with
+test_target_writes_and_step_counts on the commit that added it. Planted faults in copies of
 the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``, the image faults in copies
 of commit 39e20da and the others of the newer ones in copies of commit 2d409e2):
 
@@ -352,6 +397,11 @@ of commit 39e20da and the others of the newer ones in copies of commit 2d409e2):
 - F_k truncated instead of rounded: 1 case fails
 - a timed-out lane reported without the timeout flag, the bin truncated instead of rounded, and a lane wait
   without the time limit, from the first version of the unit, each failed 2 to 5 cases then
+- target_refused tied low: test_target_writes_and_step_counts fails
+
+The testbench holds each lane's period for a whole point, so a period taken at another cycle of the point
+passes here. In the top-level cases the period of a locked loop moves by a few LSB within a point, which
+rarely changes a bin or an image flag, so such a fault has not been shown to fail any case.
 
 Without iverilog on the path the harness fails with an error.
 
@@ -431,6 +481,57 @@ each lane delivered (verification section).
   31.25 MHz lane, each on its own lane only.
 - In ``sweep_random`` a random-mode sweep checks bins 4 to 15 of both lanes under the holds on the
   accumulators, and every record is valid.
+- ``sweep_host_writes`` is ``sweep_missing_tone`` with three host writes in the lane wait of the second
+  point: stimulus PHASE, range CONTROL (decimated, TIE shift 3) and MONITOR_LIMIT of lane 1 (100). The checker
+  follows every write to those registers, host and sweep alike, through ``sweep.target_write_refused``, and
+  compares every read-back and STATUS bit 4 with it. After the sweep a MONITOR_LIMIT write is taken.
+
+The samples carry each point's stimulus from the time of its FREQUENCY write, so the case generator needs
+those times before the run. It takes them from ``sweep.PointTiming``. In ``sweep_missing_tone`` every point
+runs to TIMEOUT. In ``sweep_image_flag`` the lane wait of each point ends with the lanes' results, which the
+generator finds with the lane model (``chain.run_lane`` and ``chain.fresh_result``) on samples that hold the
+changes of the earlier points. The checker requires each FREQUENCY write within SETTLE / 2 of the change in
+the samples. The image case starts at 70 us, after both lanes are first ready (cycle 4,623 on the
+31.25 MHz lane), because the lane model reaches that state about 1,000 cycles earlier than the RTL, which
+would move the first point.
+
+Monitor limit in the sweep cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep cases used to raise MONITOR_LIMIT to 60,000, on the assumption that pairs just after a stimulus
+change drift apart. The monitor results of those runs do not bear that out. The largest abs(MONITOR_D) came
+in ``sweep_random``, which has no stimulus change, and pairs after a change were no larger than later ones.
+
+The drift comes from the test loops. The cases run the loops 8 times wider than the product (narrow kp 7
+instead of kp_shift 10, so that they settle within a few thousand edges), and such a loop follows jitter
+near the sweep offsets at about f_L / f of its amplitude. The retimer of the scenario (4 MHz, 0.8 dB of
+peaking, 3.2 ns latency) changes the jitter between input and output in that range, so the two ideal clocks
+follow different parts of it. The full-scale sinusoid of a sweep point and the broadband random stimulus give
+the largest D. The other cases run a limit of 6,000, which most pairs of their steady tones pass. With the product
+loops the same jitter gives at most 4,587 (lane specification, Model results).
+
+The sweep cases now leave MONITOR_LIMIT at its reset value of 24,000, which a user gets, and the sweep does
+not program it. The 5 ppm unlock within one frame at that limit is shown in the lane specification and in
+``monitor_late_unlock``.
+
+The table gives the largest abs(MONITOR_D) of each lane over the monitored pairs and the pairs above 6,000.
+The first column comes from the cases at 60,000 (commit fff7eb4, ``JTA_BUILD=h-sweep python3 -m pytest
+tests/test_top.py -k sweep``), the second from the cases at the reset value with the times of this section,
+run with the same command on the commit that brought this section. No pair of either run exceeds 24,000, so
+no pair was flagged in the second.
+
+================== ==== ======================= =======================
+Case               Lane Limit 60,000            Limit 24,000
+================== ==== ======================= =======================
+sweep_random       0    18,540 (16 above 6,000) 18,540 (16 above 6,000)
+sweep_random       1    23,085 (18)             23,085 (18)
+sweep_missing_tone 1    6,992 (1)               7,782 (1)
+sweep_image_flag   0    6,519 (1)               15,518 (2)
+sweep_image_flag   1    13,908 (9)              16,655 (11)
+================== ==== ======================= =======================
+
+Lane 0 of ``sweep_missing_tone`` has no output tone and so no monitored pair. ``sweep_random``
+runs the same samples in both columns, while the other two cases moved their stimulus changes.
 
 Open items
 ----------
@@ -439,6 +540,9 @@ Open items
 - The unit harness and the top-level cases run at N = 256. The full size is only synthesized.
 - During a random-mode scan both lanes drop every frame that would complete an average, for about 2.6 to
   4.2 ms at N = 4096 (from the state sequence, not measured).
-- The top-level sweep cases raise MONITOR_LIMIT to 60,000 and take each point's stimulus change times from
-  constants of the case generator, and the checker finds the sweep's state through two internal register
-  names of the RTL.
+- The change times of ``sweep_image_flag`` rest on the lane model and on three latencies that the generator
+  adds to it (capture, FFT input wait and swap). The RTL wrote FREQUENCY 0.8 us before the change of the
+  second point and 1.6 us before that of the third, within the 2.5 us that the checker allows, and the error
+  grows by about 0.8 us per point. The transfer request is taken as 175 cycles, the middle of its range.
+- The lane model reaches its first pair about 1,000 cycles earlier than the RTL after the board reset, so
+  a sweep that starts before the lanes are first ready cannot be timed from it.

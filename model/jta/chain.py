@@ -229,3 +229,29 @@ def lane_transfer(result, bin_index, which=-1):
     cross_in = result.sums[0][which][0][bin_index - 1]
     cross_out = result.sums[1][which][0][bin_index - 1]
     return cross_out / cross_in
+
+
+# SWEEP POINTS
+
+CAPTURE_LATENCY = 16                 # sample at the pins to its capture word, cycles (30 to 32 samples)
+FFT_LAST_BIN = {8: 615, 12: 9275}    # last sample of a frame released to its last bin leaving the engine
+FFT_FIFO_WAIT = 32                   # a sample waits at most this long in the engine's input FIFO, about
+SWAP_DELAY = 6                       # last bin to the swap of the accumulator
+
+
+def fresh_result(result, restart, average, fft_log2n):
+    """Cycle, in the framer time of run_lane, at which the accumulators of a lane swap to the first result
+    begun after a restart, or None. The first pair armed after the restart starts the result, and it holds
+    the next average kept pairs. A pair is taken as decided when the next one is armed."""
+    pairs = result.pairs
+    restarted = [index for index, pair in enumerate(pairs)
+                 if pair["arm_cycle"] >= restart and result.keeps["acc_restart"][index]]
+    if not restarted:
+        return None
+    kept = [index for index in range(restarted[0], len(pairs)) if pairs[index]["keep"]]
+    if len(kept) < average or kept[average - 1] + 1 >= len(pairs):
+        return None
+    if any(result.keeps["acc_restart"][index] for index in range(restarted[0] + 1, kept[average - 1] + 1)):
+        return None
+    decided = pairs[kept[average - 1] + 1]["arm_cycle"]
+    return decided + FFT_FIFO_WAIT + FFT_LAST_BIN[fft_log2n] + SWAP_DELAY

@@ -127,6 +127,15 @@ def write_refused(offset, busy, table=False):
     return busy and (table or offset in SETTINGS)
 
 
+TARGET_REGIONS = (0x0200, 0x0240, 0x0300, 0x0440)     # lane 0, lane 1, stimulus, range
+
+
+def target_write_refused(address, busy):
+    """Whether a host write to another unit is dropped: while a sweep runs, the stimulus, range and lane
+    registers take only the sequencer's writes."""
+    return busy and (address & ~0x3F) in TARGET_REGIONS
+
+
 def pack_record(magnitude, phase, margin, status):
     word0 = (magnitude & 0xFFFF) | ((phase & 0xFFFF) << 16)
     word1 = (margin & 0xFFFF) | ((status & 0xFFFF) << 16)
@@ -272,3 +281,75 @@ class SweepSequencer:
 def exact_limit(low_limit, high_limit, distance, span):
     """Interpolated limit as an exact rational, for checking the rounding."""
     return low_limit + Fraction((high_limit - low_limit) * distance, span)
+
+
+# SEQUENCER TIMING
+# Cycles of the state sequence with an idle bus. A host access or table strobe in the way adds its cycles.
+START_TO_FREQUENCY = 6      # busy rising to the FREQUENCY write
+FREQUENCY_TO_RESTART = 8    # FREQUENCY write to the lane restart write, besides SETTLE
+SCAN_STEP = 3               # per breakpoint scanned
+LIMIT_WORD = 2              # per limit word read
+INTERPOLATION = 86          # one interpolated limit: multiply, divide and round
+LANE_STEPS = 35             # lane start, bin product and rounding, image flag
+RECORD_STEPS = 2
+NEXT_TO_FREQUENCY = 6       # point step, offset entry fetch and the FREQUENCY write
+TRANSFER_CYCLES = (146, 204)    # request to answer of lane_transfer
+
+
+def lane_wait_end(restart, timeout, finished):
+    """Last cycle of a sinusoidal lane wait, in which the loop periods are taken. restart is the cycle of the
+    lane restart write, finished the cycle in which each enabled lane is seen with its result (None for
+    none). The wait ends in the cycle after the last lane's, or when the timer runs out."""
+    limit = restart + 1 + timeout
+    if any(cycle is None for cycle in finished):
+        return limit
+    return min(limit, max(finished, default=restart) + 1)
+
+
+def mask_steps(mask, count, frequency):
+    """Cycles from the end of the lane wait to the limits of a sinusoidal point."""
+    count = min(count, BREAKPOINTS)
+    if not count:
+        return 0
+    stop = next((index for index in range(count) if mask[index][0] > frequency), count)
+    scanned = min(stop + 1, count)
+    cycles = SCAN_STEP * scanned
+    if stop == 0 or (stop == count and mask[stop - 1][0] != frequency):
+        return cycles + 1
+    if stop == count:
+        return cycles + 2 * LIMIT_WORD + 2
+    return cycles + 4 * LIMIT_WORD + 2 * INTERPOLATION + 1
+
+
+class PointTiming:
+    """When the writes of a sinusoidal sweep happen. For each point, wait_cycles is the length of its lane
+    wait from the lane restart write to its last cycle, and requests the lanes that ask lane_transfer."""
+
+    def __init__(self, sequencer, offsets, mask, settle, transfer=sum(TRANSFER_CYCLES) // 2):
+        self.sequencer = sequencer
+        self.offsets = offsets
+        self.mask = mask
+        self.settle = settle
+        self.transfer = transfer
+
+    def lane_steps(self, lane, requested):
+        if not (self.sequencer.lanes >> lane) & 1:
+            return 1 + RECORD_STEPS
+        steps = LANE_STEPS + RECORD_STEPS
+        return steps + self.transfer + 1 if requested else steps
+
+    def frequency_writes(self, start, wait_cycles, requests):
+        """start is the cycle in which busy rises. Returns the FREQUENCY write and lane restart write of every
+        point and the cycle in which busy falls."""
+        writes, restarts = [], []
+        frequency_write = start + START_TO_FREQUENCY
+        for point in range(self.sequencer.point_count):
+            frequency = self.offsets[point][0]
+            restart = frequency_write + FREQUENCY_TO_RESTART + self.settle
+            writes.append(frequency_write)
+            restarts.append(restart)
+            end = restart + wait_cycles[point] + 1
+            end += mask_steps(self.mask, self.sequencer.mask_count, frequency)
+            end += sum(self.lane_steps(lane, lane in requests[point]) for lane in range(2))
+            frequency_write = end + NEXT_TO_FREQUENCY
+        return writes, restarts, frequency_write - NEXT_TO_FREQUENCY + 1

@@ -20,6 +20,8 @@ module sweep_unit
 
   // WRITES TO OTHER UNITS
   input  logic                      bus_active,
+  input  logic                      target_write,    // host write to the stimulus, range or a lane region
+  output logic                      target_refused,  // the same write, dropped by the top during a sweep
   output logic                      wr_stimulus,
   output logic                      wr_range,
   output logic [1:0]                wr_lane,
@@ -96,6 +98,10 @@ module sweep_unit
   assign setting_write = register_write && !locked;
   assign table_write = (offset_sel || mask_sel) && reg_we && !locked;
   assign write_refusal = locked && ((register_write && setting_address) || ((offset_sel || mask_sel) && reg_we));
+
+  // The stimulus, range and lane registers belong to the sweep while it runs, so the top drops
+  // host writes to them. The check sits in front of the bus register, a cycle ahead of reg_sel.
+  assign target_refused = locked && target_write;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -327,6 +333,9 @@ module sweep_unit
         end
       end
     end
+
+    // A sinusoidal point takes both periods in the last cycle of its lane wait.
+    if (state == WAIT && wait_over && !random_mode) held_period <= period;
   end
 
   // ARITHMETIC
@@ -693,7 +702,7 @@ module sweep_unit
           phase <= '0;
           margin <= '0;
           record_word <= 1'b0;
-          lane_period <= period[lane];
+          lane_period <= held_period[lane];
           if (!lanes_enabled[lane]) begin
             status[DISABLED] <= 1'b1;
             state <= RECORD;
@@ -702,7 +711,7 @@ module sweep_unit
             status[TIMEOUT] <= !lane_finished[lane];
             status[FRAMES] <= lane_finished[lane] && !lane_frames_ok[lane];
             multiplicand <= 35'({frequency, 2'b00}) + 35'(frequency);
-            multiplier <= period[lane];
+            multiplier <= held_period[lane];
             product <= '0;
             step <= '0;
             state <= BIN_MULTIPLY;
@@ -860,7 +869,7 @@ module sweep_unit
         default: state <= IDLE;
       endcase
 
-      if (write_refusal) write_refused <= 1'b1;
+      if (write_refusal || target_refused) write_refused <= 1'b1;
     end
   end
 

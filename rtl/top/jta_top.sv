@@ -120,6 +120,7 @@ module jta_top #(
   logic [5:0] sweep_addr;
   logic [31:0] sweep_data;
   logic sweep_write;
+  logic target_write, target_refused;
   logic [12:0] merged_sel;
   logic merged_we;
   logic [5:0] merged_addr;
@@ -127,12 +128,15 @@ module jta_top #(
 
   assign sweep_write = sweep_stimulus || sweep_range || |sweep_lane;
 
+  // While a sweep runs, host writes to the regions that it programs are dropped here.
+  assign target_write = bus_we && (bus_sel[6] || bus_sel[7] || bus_sel[8] || bus_sel[12]);
+
   always_comb begin
     merged_sel = bus_sel;
-    merged_sel[6] = bus_sel[6] || sweep_lane[0];
-    merged_sel[7] = bus_sel[7] || sweep_lane[1];
-    merged_sel[8] = bus_sel[8] || sweep_stimulus;
-    merged_sel[12] = bus_sel[12] || sweep_range;
+    merged_sel[6] = (bus_sel[6] && !target_refused) || sweep_lane[0];
+    merged_sel[7] = (bus_sel[7] && !target_refused) || sweep_lane[1];
+    merged_sel[8] = (bus_sel[8] && !target_refused) || sweep_stimulus;
+    merged_sel[12] = (bus_sel[12] && !target_refused) || sweep_range;
     merged_we = sweep_write || bus_we;
     merged_addr = sweep_write ? sweep_addr : bus_addr;
     merged_wdata = sweep_write ? sweep_data : bus_wdata;
@@ -528,7 +532,6 @@ module jta_top #(
     assign out_result_frames[lane] = result_frames[lane][1];
   end
 
-  // Whether a sweep runs shows in its STATUS register.
   /* verilator lint_off PINCONNECTEMPTY */
   sweep_unit #(.FFT_LOG2N(FFT_LOG2N)) sweep (
     .clk_proc(clk_proc),
@@ -543,6 +546,8 @@ module jta_top #(
     .table_addr(table_addr),
     .table_rdata(table_rdata),
     .bus_active(bus_active),
+    .target_write(target_write),
+    .target_refused(target_refused),
     .wr_stimulus(sweep_stimulus),
     .wr_range(sweep_range),
     .wr_lane(sweep_lane),

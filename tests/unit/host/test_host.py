@@ -1,3 +1,4 @@
+import os
 import shutil
 import subprocess
 import sys
@@ -10,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from jta import host  # noqa: E402
 
-BUILD = ROOT / "build" / "hostint" / "unit"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "hostint") / "unit"
 FFT_LOG2N = 8
 BINS = 1 << (FFT_LOG2N - 2)
 SOURCES = [

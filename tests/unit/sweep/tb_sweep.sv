@@ -33,6 +33,7 @@ module tb_sweep;
   logic signed [15:0] h_magnitude, h_phase, h_power_ratio;
   logic [15:0]       h_seq;
   logic              busy;
+  logic              target_write, target_refused;
 
   // ACCUMULATOR STAND-IN
   logic [1:0]        xfer_rd_en;
@@ -45,7 +46,7 @@ module tb_sweep;
     .clk_proc, .rst_proc,
     .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
     .offset_sel, .mask_sel, .table_addr, .table_rdata,
-    .bus_active, .wr_stimulus, .wr_range, .wr_lane, .wr_addr, .wr_data,
+    .bus_active, .target_write, .target_refused, .wr_stimulus, .wr_range, .wr_lane, .wr_addr, .wr_data,
     .acc_restart, .period,
     .in_result_seq(result_seq), .out_result_seq(result_seq),
     .in_result_frames(result_frames_in), .out_result_frames(result_frames_out), .hold, .hold_ack,
@@ -181,12 +182,20 @@ module tb_sweep;
   end
 
   // LOGS
+  longint cycle = 0;
+  logic   last_busy = 1'b0;
+
   always @(posedge clk_proc) begin
+    cycle <= cycle + 1;
+    last_busy <= busy;
+    if (busy && !last_busy) $fwrite(log_file, "S %0d\n", cycle);
+    if (wr_stimulus && wr_addr == 6'h01) $fwrite(log_file, "F %0d\n", cycle);
     if (wr_stimulus || wr_range || wr_lane != 2'b00)
       $fwrite(log_file, "W %0d %0d %0d\n", {wr_lane, wr_range, wr_stimulus}, wr_addr, wr_data);
     if ((wr_stimulus || wr_range || wr_lane != 2'b00) && bus_active)
       $fwrite(log_file, "BUS write during bus access\n");
     if (req_valid && req_ready) $fwrite(log_file, "Q %0d %0d\n", req_lane, req_bin);
+    if (target_write) $fwrite(log_file, "T %0d\n", target_refused);
   end
 
   // WATCHDOG
@@ -198,8 +207,8 @@ module tb_sweep;
   end
 
   // BUS SCRIPT
-  // op [63:60]: 1 write, 2 read, 3 wait cycles, 4 wait for the sweep to end, 5 reset; [59:44]
-  // word address or count; [31:0] data
+  // op [63:60]: 1 write, 2 read, 3 wait cycles, 4 wait for the sweep to end, 5 reset, 6 host write
+  // to a region that the sweep programs; [59:44] word address or count; [31:0] data
   logic [31:0] lfsr = 32'h1;
   always_ff @(posedge clk_proc) lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
   assign bus_noise = (lfsr % 100) < noise_percent;
@@ -228,6 +237,7 @@ module tb_sweep;
     offset_sel = 1'b0;
     mask_sel = 1'b0;
     strobe_any = 1'b0;
+    target_write = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
     table_addr = '0;
@@ -258,6 +268,13 @@ module tb_sweep;
           rst_proc <= 1'b1;
           repeat (address) @(posedge clk_proc);
           rst_proc <= 1'b0;
+        end
+        4'd6: begin
+          target_write <= 1'b1;
+          strobe_any <= 1'b1;
+          @(posedge clk_proc);
+          target_write <= 1'b0;
+          strobe_any <= 1'b0;
         end
         default: begin
           $fwrite(log_file, "END\n");

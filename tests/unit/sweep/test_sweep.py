@@ -104,6 +104,9 @@ class Case:
     def wait(self, cycles):
         self.ops.append((3 << 60) | (cycles << 44))
 
+    def target_write(self):
+        self.ops.append(6 << 60)
+
     def wait_idle(self):
         self.ops.append(4 << 60)
 
@@ -160,6 +163,9 @@ class Case:
         writes = [tuple(int(v) for v in line.split()[1:]) for line in lines if line.startswith("W")]
         requests = [tuple(int(v) for v in line.split()[1:]) for line in lines if line.startswith("Q")]
         reads = [tuple(int(v) if v.isdigit() else -1 for v in line.split()[1:]) for line in lines if line.startswith("R")]
+        self.refusals = [int(line.split()[1]) for line in lines if line.startswith("T")]
+        self.starts = [int(line.split()[1]) for line in lines if line.startswith("S")]
+        self.frequency_writes = [int(line.split()[1]) for line in lines if line.startswith("F")]
         return writes, requests, reads
 
 
@@ -549,6 +555,45 @@ def test_mask_write_refused_during_sweep(simulator):
     check_results(second, reads[3 + 4 + 24 + 3:], 6, status=0b00010)
     assert first["words"].tolist() != second["words"].tolist()
     assert requests == first["requests"] + second["requests"]
+
+
+def test_target_writes_and_step_counts(simulator):
+    """Host writes to the stimulus, range and lane regions are dropped from the start command to the end of the
+    sweep and set STATUS bit 4, while the records stay those of the model. With both lanes dead and a quiet bus,
+    every FREQUENCY write falls on the cycle that the timing model gives."""
+    case = Case("target_writes", seed=31)
+    offsets, mask, outcomes = standard_case(case, lanes_dead=(0, 1))
+    model = SweepSequencer(log2n=FFT_LOG2N, lanes=3, point_count=len(offsets), mask_count=len(mask))
+    expected = model.run(offsets, mask, outcomes)
+    case.load_tables(offsets, mask)
+    case.configure(model)
+    case.target_write()
+    case.wait(10)
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.target_write()
+    case.wait(200)
+    case.target_write()
+    case.read(SWEEP_REGION + 0x02)
+    case.wait_idle()
+    case.target_write()
+    case.read_results(len(offsets))
+    case.write(SWEEP_REGION + 0x01, 1)
+    case.wait(20)
+    case.read(SWEEP_REGION + 0x02)
+    case.wait_idle()
+    writes, requests, reads = case.run(simulator, noise=0)
+
+    busy = [False, True, True, False]
+    assert case.refusals == [int(sweep.target_write_refused(0x0300, running)) for running in busy]
+    assert reads[0][1] & 0x11 == 0x11, "refused write not shown while busy"
+    check_results(expected, reads[1:], len(offsets), status=0b10010)
+    assert reads[-1][1] & 0x10 == 0, "a new start keeps the refused bit"
+    assert requests == []
+
+    settle = 25
+    timing = sweep.PointTiming(model, offsets, mask, settle)
+    want, _, _ = timing.frequency_writes(case.starts[0], [TIMEOUT + 1] * len(offsets), [()] * len(offsets))
+    assert case.frequency_writes[:len(offsets)] == want
 
 
 # MODEL RULES
