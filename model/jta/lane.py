@@ -35,7 +35,8 @@ def _signed40(value):
 
 
 DECIMATION = 16
-MONITOR_ARM_DELAY = 3          # framer arm to the first loop record the monitor compares
+START_DELAY = 4                # framer arm to the first record compared with the start index
+MONITOR_ARM_DELAY = 6          # framer arm to the first loop record the monitor compares
 MONITOR_LATENCY = 5            # last loop record of the window to the monitor result
 
 
@@ -80,21 +81,24 @@ class _Channel:
         self.out_tag = []
         self.out_re = []
         self.out_im = []
-        self.frames = 0
+        self.tag = 0
         self.pad_end = -1
 
     def emit(self, first, re, im):
         self.out_first.append(first)
-        self.out_tag.append(self.frames & 0xFF)
+        self.out_tag.append(self.tag)
         self.out_re.append(re)
         self.out_im.append(im)
 
     def pad(self, size, count, cycle):
-        """Zeros up to the frame size, one every two cycles from the cycle after the abort or restart."""
-        for index in range(count, size):
-            self.emit(1 if index == 0 else 0, 0, 0)
-        self.frames += 1
-        self.pad_end = max(self.pad_end, cycle - 1) + 2 * (size - count)
+        """Zeros up to the frame size, one every two cycles from the cycle after the abort or restart.
+
+        A frame that took no sample leaves nothing to pad."""
+        if count == 0:
+            return
+        for _ in range(count, size):
+            self.emit(0, 0, 0)
+        self.pad_end = cycle - 1 + 2 * (size - count)
 
     def padding(self, cycle):
         return self.pad_end >= cycle
@@ -134,9 +138,8 @@ class LaneFramer:
         self.monitor_late = []
         self.keeps = {"keep_tag": [], "keep": [], "acc_restart": []}
         self.pairs = []
-        self.counters = dict(armed=0, kept=0, lost=0, flagged=0, restarted=0)
+        self.counters = dict(armed=0, kept=0, lost=0, out_of_range=0, flagged=0, restarted=0)
         self.collisions = 0
-        self.out_of_range = 0
         state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0,
                      outside=False)
 
@@ -146,17 +149,14 @@ class LaneFramer:
             self.keeps["acc_restart"].append(1 if state["restart_pending"] else 0)
             state["restart_pending"] = False
             state["decided"] = True
-            # a pair dropped for its TIE range counts as lost, and the sticky bit tells the two apart
-            if reason == "out_of_range":
-                self.out_of_range += 1
-            self.counters["lost" if reason == "out_of_range" else reason] += 1
+            self.counters[reason] += 1
             self.pairs.append(dict(tag=state["tag_armed"] & 0xFF, start=state["start"], arm_cycle=state["arm_cycle"],
                                    keep=keep,
                                    reason=reason, difference=difference,
                                    first=(channels[0].first, channels[1].first)))
 
         def abort(channel, now):
-            channel.pad(self.size, channel.count, now)
+            channel.pad(self.size, channel.count if channel.state == RUNNING else 0, now)
             channel.state = UNREADY
             channel.done = True
             channel.normal = False
@@ -181,7 +181,7 @@ class LaneFramer:
                 if not state["decided"]:
                     decide(0, "restarted")
                 for channel in channels:
-                    if channel.state == ARMED or channel.state == RUNNING:
+                    if channel.state == RUNNING:
                         channel.pad(self.size, channel.count, now)
                     channel.state = UNREADY
                     channel.done = True
@@ -204,13 +204,15 @@ class LaneFramer:
                     if not ok:
                         channel.state = UNREADY
                 elif channel.state == ARMED:
+                    reached = now >= state["arm_cycle"] + START_DELAY and at_or_after(time, state["start"])
                     if not ok:
                         abort(channel, now)
-                    elif at_or_after(time, state["start"]) and channel.padding(now):
+                    elif reached and channel.padding(now):
                         self.collisions += 1
                         abort(channel, now)
-                    elif at_or_after(time, state["start"]):
+                    elif reached:
                         state["outside"] |= outside_range(z_tie[item])
+                        channel.tag = state["tag_armed"] & 0xFF
                         channel.emit(1, int(z_tie[item]), int(z_ref[item]))
                         channel.first = item
                         channel.count = 1
@@ -226,7 +228,6 @@ class LaneFramer:
                         channel.count += 1
                         channel.last_time = int(ideal_time[item])
                         if channel.count == self.size:
-                            channel.frames += 1
                             channel.done = True
                             channel.normal = True
                             state["order"] += 1

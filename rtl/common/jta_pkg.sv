@@ -11,6 +11,7 @@ package jta_pkg;
   localparam int EDGE_TIME_WIDTH = 32;     // Q16.16 samples
   localparam int PERIOD_WIDTH = 24;        // Q4.20 samples
   localparam int WORD_WIDTH = 16;          // raw TIE, reference, stimulus
+  localparam int TIE_BITS = 11;            // raw TIE that the FFT takes unclipped, -1024 to 1023 LSB
 
   localparam logic [31:0] DEVICE_ID = 32'h4A54_4131;
 

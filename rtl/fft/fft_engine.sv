@@ -47,7 +47,7 @@ module fft_engine #(
   // RANGE OF THE TRANSFORM
   // The words enter as 11-bit TIE and reference shifted up by 6. Ranks 0 and 1 come before the first rotation
   // that rounds, and each halves exactly, so their words keep 5 and 4 zero LSBs, which they do not store.
-  localparam int TIE_BITS = 11;
+  localparam int TIE_BITS = jta_pkg::TIE_BITS;
   localparam int INPUT_SHIFT = 17 - TIE_BITS;
 
   function automatic int zero_bits(input int rank);

@@ -1,5 +1,7 @@
 // Pairs the frames of the two channels of a lane and decides, once per pair, whether both are kept.
-module lane_framer #(
+module lane_framer
+  import jta_pkg::TIE_BITS;
+#(
   parameter int FFT_LOG2N = 12
 ) (
   input  logic                   clk_proc,
@@ -44,11 +46,8 @@ module lane_framer #(
 );
 
   localparam int SIZE = 1 << FFT_LOG2N;
-  localparam int COUNT_WIDTH = FFT_LOG2N + 1;
-  localparam int PAD_WIDTH = FFT_LOG2N + 2;
-  localparam logic [COUNT_WIDTH-1:0] LAST = COUNT_WIDTH'(SIZE - 1);
+  localparam logic [FFT_LOG2N-1:0] BEFORE_LAST = FFT_LOG2N'(SIZE - 2);
   localparam int GAP_ABORT_MINIMUM = 4 * SIZE + 256;
-  localparam int TIE_BITS = 11;                   // TIE range of the FFT engine, +-1024 LSB
 
   // The start comparison is modular on 16 bits, so the gap after an abort must stay below 2^15.
   if (GAP_ABORT_MINIMUM >= 1 << 15) begin : check_size
@@ -85,7 +84,7 @@ module lane_framer #(
             clear_counters <= reg_wdata[2];
           end
           6'h01: gap <= reg_wdata[15:0];
-          // A shorter gap lets every later frame start while padding is left, and the padding then piles up.
+          // A shorter gap lets the next frame start while padding is left, and that pair is then lost.
           6'h02: gap_abort <= reg_wdata[15:0] < 16'(GAP_ABORT_MINIMUM) ? 16'(GAP_ABORT_MINIMUM) : reg_wdata[15:0];
           6'h03: monitor_limit <= reg_wdata;
           default: ;
@@ -94,39 +93,61 @@ module lane_framer #(
     end
   end
 
+  // INPUT STAGE
+  // Records, restarts and the monitor result are registered on entry, and the start comparison is made on the
+  // way in. The comparison then runs between flip-flops, and everything below works one cycle behind the ports.
+  logic [1:0]       in_valid, in_ok, in_reached;
+  logic [1:0][15:0] in_tie, in_ref, in_time;
+  logic             restart, result_valid, result_flag;
+  logic             start_valid;
+  logic [15:0]      start;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) begin
+      in_valid <= '0;
+      restart <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      in_valid <= z_valid;
+      restart <= restart_event || host_restart;
+      result_valid <= monitor_valid;
+    end
+    in_ok <= z_ok;
+    in_tie <= z_tie;
+    in_ref <= z_ref;
+    in_time <= z_time;
+    result_flag <= monitor_flag;
+    for (int c = 0; c < 2; c++) in_reached[c] <= start_valid && z_time[c] - start < 16'h8000;
+  end
+
   // STATE
   channel_state_t [1:0]        state;
-  logic [1:0][COUNT_WIDTH-1:0] count;
+  logic [1:0][FFT_LOG2N-1:0]   count;
+  logic [1:0]                  at_last;      // count is N - 1
   logic [1:0][15:0]            ready_time;
   logic [1:0]                  done;
   logic                        last_ready;   // channel that became ready last
   logic                        decided, aborted, restart_pending;
-  logic                        start_valid, arm_abort_gap, arm_delayed;
-  logic [15:0]                 start;
+  logic                        arm_abort_gap, arm_delayed, arm_summed, arm_late;
   logic [7:0]                  tag, pair_tag;
+  logic [1:0][FFT_LOG2N-1:0]   pad_left;
 
   // NEXT STATE
   channel_state_t [1:0]        state_next;
-  logic [1:0][COUNT_WIDTH-1:0] count_next;
   logic [1:0][15:0]            ready_time_next;
-  logic [1:0]                  done_next, became_ready, abort, take, collision;
+  logic [1:0]                  done_next, became_ready, abort, take, collision, reached;
   logic                        last_ready_next, decided_next, aborted_next, restart_pending_next;
-  logic                        restart, arm, decide, decide_keep;
+  logic                        arm, decide, decide_keep;
   logic [1:0]                  decide_reason;  // 0 kept or flagged, 1 lost, 2 restarted
-  logic [1:0]                  after_start;
   logic signed [15:0]          distance;
-  logic [15:0]                 base;
-  logic [1:0][PAD_WIDTH-1:0]   pad_left;
+  logic [15:0]                 base, base_held;
 
-  assign restart = restart_event || host_restart;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) after_start[c] = !(z_time[c] - start >= 16'h8000);
-  end
+  // Records of the first three cycles from the arm were compared with a start index that is old or not yet
+  // written. start_valid is low for each of them when it reaches this stage.
+  assign reached = {2{start_valid}} & in_reached;
 
   always_comb begin
     state_next = state;
-    count_next = count;
     ready_time_next = ready_time;
     done_next = done;
     became_ready = '0;
@@ -156,41 +177,39 @@ module lane_framer #(
     end else begin
       // RECORDS
       for (int c = 0; c < 2; c++) begin
-        if (z_valid[c]) begin
+        if (in_valid[c]) begin
           case (state[c])
             UNREADY: begin
-              if (z_ok[c]) begin
+              if (in_ok[c]) begin
                 state_next[c] = READY;
-                ready_time_next[c] = z_time[c];
+                ready_time_next[c] = in_time[c];
                 became_ready[c] = 1'b1;
               end
             end
             READY: begin
-              if (!z_ok[c]) state_next[c] = UNREADY;
+              if (!in_ok[c]) state_next[c] = UNREADY;
             end
             ARMED: begin
-              if (!z_ok[c]) begin
+              if (!in_ok[c]) begin
                 abort[c] = 1'b1;
-              end else if (start_valid && after_start[c]) begin
+              end else if (reached[c]) begin
                 if (pad_left[c] != '0) begin
                   collision[c] = 1'b1;
                   abort[c] = 1'b1;
                 end else begin
                   take[c] = 1'b1;
-                  count_next[c] = COUNT_WIDTH'(1);
                   state_next[c] = RUNNING;
                 end
               end
             end
             RUNNING: begin
-              if (!z_ok[c]) begin
+              if (!in_ok[c]) begin
                 abort[c] = 1'b1;
               end else begin
                 take[c] = 1'b1;
-                count_next[c] = count[c] + 1'b1;
-                if (count[c] == LAST) begin
+                if (at_last[c]) begin
                   state_next[c] = READY;
-                  ready_time_next[c] = z_time[c];
+                  ready_time_next[c] = in_time[c];
                   became_ready[c] = 1'b1;
                   done_next[c] = 1'b1;
                 end
@@ -211,9 +230,9 @@ module lane_framer #(
         decide = 1'b1;
         decide_reason = 2'd1;
         decided_next = 1'b1;
-      end else if (!decided && &done_next && monitor_valid) begin
+      end else if (!decided && &done_next && result_valid) begin
         decide = 1'b1;
-        decide_keep = !monitor_flag;
+        decide_keep = !result_flag;
         decided_next = 1'b1;
       end
       if (decide) restart_pending_next = 1'b0;
@@ -228,10 +247,10 @@ module lane_framer #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      finishing[c] = state[c] == RUNNING && z_valid[c] && z_ok[c] && count[c] == LAST;
+      finishing[c] = state[c] == RUNNING && in_valid[c] && in_ok[c] && at_last[c];
       case (state[c])
-        UNREADY: ready_next[c] = z_valid[c] && z_ok[c];
-        READY: ready_next[c] = !z_valid[c] || z_ok[c];
+        UNREADY: ready_next[c] = in_valid[c] && in_ok[c];
+        READY: ready_next[c] = !in_valid[c] || in_ok[c];
         RUNNING: ready_next[c] = finishing[c];
         default: ready_next[c] = 1'b0;
       endcase
@@ -241,11 +260,10 @@ module lane_framer #(
     else if (became_ready[0]) last_ready_next = 1'b0;
     else last_ready_next = last_ready;
 
-    arm = enable && !restart && &ready_next && (decided || (&(done | finishing) && monitor_valid));
+    arm = enable && !restart && &ready_next && (decided || (&(done | finishing) && result_valid));
   end
 
-  // The start index is formed in the cycle after the arm, from the ready times that no longer change then. No
-  // record of that cycle can be at or after the start, so the armed channels just skip the comparison.
+  // The start index is formed in the two cycles after the arm, from the ready times that no longer change then.
   always_comb begin
     distance = $signed(ready_time[1] - ready_time[0]);
     if (distance < 16'sd16384 && distance > -16'sd16384) base = distance[15] ? ready_time[0] : ready_time[1];
@@ -267,20 +285,24 @@ module lane_framer #(
       start_valid <= 1'b0;
       arm_abort_gap <= 1'b0;
       arm_delayed <= 1'b0;
+      arm_summed <= 1'b0;
+      arm_late <= 1'b0;
       start <= '0;
     end else begin
-      count <= count_next;
       ready_time <= ready_time_next;
       last_ready <= last_ready_next;
       restart_pending <= restart_pending_next;
-      monitor_arm <= arm_delayed;
-      monitor_disarm <= restart;
-      if (arm_delayed) start_valid <= 1'b1;
       arm_delayed <= arm;
-      if (arm_delayed) start <= base + (arm_abort_gap ? gap_abort : gap);
+      arm_summed <= arm_delayed && !restart;
+      arm_late <= arm_summed && !restart;
+      monitor_arm <= arm_late;
+      monitor_disarm <= restart;
+      if (arm_summed) begin
+        start_valid <= 1'b1;
+        start <= base_held + (arm_abort_gap ? gap_abort : gap);
+      end
       if (arm) begin
         state <= '{ARMED, ARMED};
-        count <= '0;
         done <= '0;
         decided <= 1'b0;
         aborted <= 1'b0;
@@ -297,11 +319,26 @@ module lane_framer #(
     end
   end
 
-  assign monitor_start = start;
+  // The monitor and the capture take a copy one cycle later, so the compare keeps its own start register
+  // beside the records. An arm that a restart overtakes never reaches the monitor.
+  always_ff @(posedge clk_proc) begin
+    base_held <= base;
+    monitor_start <= start;
+  end
+
+  // SAMPLE COUNT
+  always_ff @(posedge clk_proc) begin
+    for (int c = 0; c < 2; c++) begin
+      if (take[c]) begin
+        count[c] <= state[c] == ARMED ? FFT_LOG2N'(1) : count[c] + 1'b1;
+        at_last[c] <= state[c] == RUNNING && count[c] == BEFORE_LAST;
+      end
+    end
+  end
 
   // RANGE OF THE TRANSFORM
   // A pair with a TIE word that the engine would clip is dropped at its decision. The hit of a taken record is
-  // registered and gathered in the cycle after, which keeps it off the start comparison. The last record of a
+  // registered and gathered in the cycle after, which keeps it off the take decision. The last record of a
   // frame is checked directly, because the decision can fall in the cycle that takes it.
   logic [1:0] outside;
   logic       range_hit, range_seen, range_pair;
@@ -313,7 +350,7 @@ module lane_framer #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    for (int c = 0; c < 2; c++) outside[c] = beyond_range(z_tie[c]);
+    for (int c = 0; c < 2; c++) outside[c] = beyond_range(in_tie[c]);
     range_pair = range_seen || range_hit || |(finishing & outside);
   end
 
@@ -343,76 +380,46 @@ module lane_framer #(
   end
 
   // FFT INPUT
-  logic [1:0][FFT_LOG2N-1:0] out_count;
-  logic [1:0][7:0]           out_tag;
-  logic [1:0]                emit_pad;
-
-  // Padding leaves a free cycle after every sample because the FFT input FIFO drains one sample in two cycles.
-  // No record is taken while padding is left, so the padding runs at exactly that rate.
-  // A start collision pads exactly SIZE, and an armed channel takes a record only when no padding is left.
-  // The padding count is therefore formed without the start comparison, which only selects between two sums.
-  // Each sum is pad_left + (pad - 1) + !emit_pad on one carry chain, and SIZE - 1 - count is the inverted
-  // low bits of count below two copies of its top bit.
-  logic [1:0]                  take_running, pad_abort;
-  logic [1:0][COUNT_WIDTH-1:0] pad_count;
-  logic [1:0][PAD_WIDTH-1:0]   pad_less_one, pad_collision, pad_other;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [PAD_WIDTH-1:0] pad_sum(input logic [PAD_WIDTH-1:0] left,
-                                                   input logic [PAD_WIDTH-1:0] addend, input logic carry);
-    logic [PAD_WIDTH:0] sum;
-    sum = {left, 1'b1} + {addend, carry};
-    return sum[PAD_WIDTH:1];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic [PAD_WIDTH-1:0] less_one(input logic [COUNT_WIDTH-1:0] value);
-    return {value[COUNT_WIDTH-1], value[COUNT_WIDTH-1], ~value[COUNT_WIDTH-2:0]};
-  endfunction
+  // Only a frame that took a sample is padded, with zeros up to N. A running channel never has padding left,
+  // so the padding always starts from zero and the frames of repeated aborts never add up. The zeros leave
+  // one every two cycles, the rate at which the FFT input FIFO drains.
+  logic [1:0]      pad_start, padding, emit_pad;
+  logic [1:0][7:0] frame_tag;                  // tag of the frame being padded
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      take_running[c] = !restart && z_valid[c] && z_ok[c] && state[c] == RUNNING;
-      emit_pad[c] = !take_running[c] && !fft_in_valid[c] && pad_left[c] != '0;
-      pad_abort[c] = (state[c] == ARMED || state[c] == RUNNING) && (restart || (z_valid[c] && !z_ok[c]));
-      pad_count[c] = (restart || state[c] == RUNNING) ? count[c] : '0;
-      pad_less_one[c] = less_one(pad_count[c]);
-      pad_collision[c] = pad_sum(pad_left[c], PAD_WIDTH'(SIZE - 1), !emit_pad[c]);
-      pad_other[c] = pad_sum(pad_left[c], pad_abort[c] ? pad_less_one[c] : '1, !emit_pad[c]);
+      pad_start[c] = state[c] == RUNNING && (restart || (in_valid[c] && !in_ok[c]));
+      padding[c] = pad_left[c] != '0;
+      emit_pad[c] = padding[c] && !fft_in_valid[c];
     end
   end
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       pad_left <= '0;
-      out_count <= '0;
-      out_tag <= '0;
       fft_in_valid <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        pad_left[c] <= collision[c] ? pad_collision[c] : pad_other[c];
+        if (pad_start[c]) pad_left[c] <= -count[c];
+        else if (emit_pad[c]) pad_left[c] <= pad_left[c] - 1'b1;
         fft_in_valid[c] <= take[c] || emit_pad[c];
-        if (take[c] || emit_pad[c]) begin
-          out_count[c] <= out_count[c] + 1'b1;
-          if (&out_count[c]) out_tag[c] <= out_tag[c] + 1'b1;
-        end
       end
     end
   end
 
+  // The frame takes the pair tag at its first sample, and a padded frame keeps it after a later arm.
   always_ff @(posedge clk_proc) begin
     for (int c = 0; c < 2; c++) begin
-      fft_in_first[c] <= out_count[c] == '0;
-      fft_in_tag[c] <= out_tag[c];
-      fft_in_re[c] <= take[c] ? z_tie[c] : '0;
-      fft_in_im[c] <= take[c] ? z_ref[c] : '0;
+      if (!padding[c]) frame_tag[c] <= pair_tag;
+      fft_in_first[c] <= take[c] && state[c] == ARMED;
+      fft_in_tag[c] <= padding[c] ? frame_tag[c] : pair_tag;
+      fft_in_re[c] <= padding[c] ? '0 : in_tie[c];
+      fft_in_im[c] <= padding[c] ? '0 : in_ref[c];
     end
   end
 
   // STATUS
-  // The counter enables repeat the pair decision with the start comparison in the last gate, which keeps it
-  // off the 32 enables of each counter.
-  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_flagged, pairs_restarted;
+  logic [31:0] pairs_armed, pairs_kept, pairs_lost, pairs_range, pairs_flagged, pairs_restarted;
   logic        collision_seen, range_dropped;
   logic        count_lost, count_finished, count_range, abort_plain, collision_armed;
 
@@ -420,14 +427,13 @@ module lane_framer #(
     abort_plain = 1'b0;
     collision_armed = 1'b0;
     for (int c = 0; c < 2; c++) begin
-      if (z_valid[c] && !z_ok[c] && (state[c] == ARMED || state[c] == RUNNING)) abort_plain = 1'b1;
-      if (z_valid[c] && z_ok[c] && state[c] == ARMED && start_valid && pad_left[c] != '0 && after_start[c])
-        collision_armed = 1'b1;
+      if (in_valid[c] && !in_ok[c] && (state[c] == ARMED || state[c] == RUNNING)) abort_plain = 1'b1;
+      if (in_valid[c] && in_ok[c] && state[c] == ARMED && padding[c] && reached[c]) collision_armed = 1'b1;
     end
     count_lost = !restart && !decided && (abort_plain || collision_armed);
-    count_finished = !restart && !decided && !abort_plain && &(done | finishing) && monitor_valid
+    count_finished = !restart && !decided && !abort_plain && &(done | finishing) && result_valid
                      && !collision_armed;
-    count_range = count_finished && !monitor_flag && range_pair;
+    count_range = count_finished && !result_flag && range_pair;
   end
 
   always_ff @(posedge clk_proc) begin
@@ -435,16 +441,18 @@ module lane_framer #(
       pairs_armed <= '0;
       pairs_kept <= '0;
       pairs_lost <= '0;
+      pairs_range <= '0;
       pairs_flagged <= '0;
       pairs_restarted <= '0;
       collision_seen <= 1'b0;
       range_dropped <= 1'b0;
     end else begin
       if (arm) pairs_armed <= pairs_armed + 1'b1;
-      if (count_lost || count_range) pairs_lost <= pairs_lost + 1'b1;
+      if (count_lost) pairs_lost <= pairs_lost + 1'b1;
+      if (count_range) pairs_range <= pairs_range + 1'b1;
       if (decide && decide_reason == 2'd2) pairs_restarted <= pairs_restarted + 1'b1;
-      if (count_finished && !monitor_flag && !range_pair) pairs_kept <= pairs_kept + 1'b1;
-      if (count_finished && monitor_flag) pairs_flagged <= pairs_flagged + 1'b1;
+      if (count_finished && !result_flag && !range_pair) pairs_kept <= pairs_kept + 1'b1;
+      if (count_finished && result_flag) pairs_flagged <= pairs_flagged + 1'b1;
       if (count_range) range_dropped <= 1'b1;
       if (|collision) collision_seen <= 1'b1;
     end
@@ -458,6 +466,7 @@ module lane_framer #(
         6'h01: reg_rdata <= {16'd0, gap};
         6'h02: reg_rdata <= {16'd0, gap_abort};
         6'h03: reg_rdata <= monitor_limit;
+        6'h07: reg_rdata <= pairs_range;
         6'h08: reg_rdata <= {16'd0, tag, range_dropped, collision_seen, restart_pending, !decided, state[1],
                              state[0]};
         6'h09: reg_rdata <= pairs_armed;

@@ -111,14 +111,14 @@ module tb_lane;
     reg_we = 1'b0;
   endtask
 
-  task automatic read_register(input logic [5:0] address);
+  task automatic read_register(input string label, input logic [5:0] address);
     @(negedge clk_proc);
     reg_sel = 1'b1;
     reg_we = 1'b0;
     reg_addr = address;
     @(negedge clk_proc);
     reg_sel = 1'b0;
-    $display("STATUS %h %h", address, reg_rdata);
+    $display("%s %h %h", label, address, reg_rdata);
   endtask
 
   initial begin
@@ -172,8 +172,10 @@ module tb_lane;
     rec_restart = 1'b0;
     repeat (2000) @(posedge clk_proc);
 
-    // STATUS
-    for (int address = 7; address < 16; address++) read_register(6'(address));
+    // STATUS, THEN CLEARED
+    for (int address = 7; address < 16; address++) read_register("STATUS", 6'(address));
+    write_register(6'h00, 32'h5);
+    for (int address = 7; address < 14; address++) read_register("CLEARED", 6'(address));
     $fclose(output_file);
     $display("DONE");
     $finish;

@@ -1,10 +1,11 @@
+import os
 import pathlib
 import shutil
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "loop" / "vlane"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "loop") / "vlane"
 SOURCES = [
     "rtl/common/jta_pkg.sv", "rtl/channel/edge_timestamper.sv", "rtl/channel/timestamper_fraction.sv",
     "rtl/channel/timestamper_interpolator.sv", "rtl/channel/recovery_loop.sv", "rtl/stimulus/edge_reference.sv",

@@ -34,8 +34,8 @@ def image():
     assert engine, "no FFT engine sources"
     framer = os.environ.get("JTA_FRAMER_RTL", ROOT / "rtl" / "lane" / "lane_framer.sv")
     monitor = os.environ.get("JTA_MONITOR_RTL", ROOT / "rtl" / "lane" / "lane_monitor.sv")
-    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(HERE / "tb_lane.sv"), str(framer),
-                    str(monitor)]
+    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(ROOT / "rtl" / "common" / "jta_pkg.sv"),
+                    str(HERE / "tb_lane.sv"), str(framer), str(monitor)]
                    + [str(path) for path in engine], check=True)
     return target
 
@@ -107,9 +107,12 @@ def simulate(image, name, streams, restarts, gap_abort, decimated=False):
                 early.append((int(parts[1]), bins[int(parts[1])][-1]))
         elif parts and parts[0] == "E":
             errors[int(parts[1])] += 1
-    status = {int(address, 16): int(data, 16) for _, address, data in
-              (line.split() for line in result.stdout.split("\n") if line.startswith("STATUS"))}
-    return frames, keeps, status, bins, errors, early
+    registers = {"STATUS": {}, "CLEARED": {}}
+    for line in result.stdout.split("\n"):
+        parts = line.split()
+        if len(parts) == 3 and parts[0] in registers:
+            registers[parts[0]][int(parts[1], 16)] = int(parts[2], 16)
+    return frames, keeps, registers, bins, errors, early
 
 
 def signed16(values):
@@ -128,7 +131,8 @@ def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=Fa
                                                  merged["z_ref"], merged["z_ok"], merged["z_time"],
                                                  merged["ideal_time"], monitor=monitor)
     assert not framer.monitor_late, f"monitor result after the framer's last record in pairs {framer.monitor_late}"
-    frames, keeps, status, bins, errors, early = simulate(image, name, streams, restarts, gap_abort, decimated)
+    frames, keeps, registers, bins, errors, early = simulate(image, name, streams, restarts, gap_abort, decimated)
+    status = registers["STATUS"]
     for channel in range(2):
         actual = np.array(frames[channel], dtype=np.int64).reshape(-1, 4)
         model = expected_frames[channel]
@@ -142,10 +146,15 @@ def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=Fa
                            axis=1) if len(expected_keeps["keep"]) else np.zeros((0, 3), dtype=np.int64)
     assert np.array_equal(actual_keeps, model_keeps), (actual_keeps.tolist(), model_keeps.tolist())
     counters = framer.counters
-    assert [status[address] for address in range(9, 14)] == [counters[name] for name in
-                                                             ("armed", "kept", "lost", "flagged", "restarted")]
+    assert [status[address] for address in (9, 10, 11, 7, 12, 13)] == [
+        counters[name] for name in ("armed", "kept", "lost", "out_of_range", "flagged", "restarted")]
     assert (status[8] >> 6) & 1 == (framer.collisions > 0)
-    assert (status[8] >> 7) & 1 == (framer.out_of_range > 0)
+    assert (status[8] >> 7) & 1 == (counters["out_of_range"] > 0)
+
+    # LANE_CONTROL bit 2 clears every pair counter and LANE_STATUS bits 6 and 7.
+    cleared = registers["CLEARED"]
+    assert [cleared[address] for address in (7, 9, 10, 11, 12, 13)] == [0] * 6, cleared
+    assert (cleared[8] >> 6) & 3 == 0 and cleared[8] >> 8 == status[8] >> 8
 
     # Every whole frame, padded ones included, leaves the FFT engine, after the keep decision of its pair.
     assert errors == [0, 0], f"frame_error pulses {errors}"
@@ -188,21 +197,21 @@ def test_restart_mid_frame(image):
     assert sum(row[2] for row in keeps) == 2
 
 
-def armed_records(streams, pair):
-    """Record of each channel three records ahead of the first one of a pair, while the pair waits for its start."""
+def first_records(streams, count):
+    """Record of each channel that starts each of the first count pairs."""
     merged = lane.merge(streams)
     framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
     framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
                merged["z_time"], merged["ideal_time"])
-    return [int(merged["record"][first]) - 3 for first in framer.pairs[pair]["first"]]
+    return [[int(merged["record"][first]) for first in pair["first"]] for pair in framer.pairs[:count]]
 
 
 def test_abort_then_kept(image):
-    # Both channels abort while armed, so each pads a whole frame, and the next pair starts as early as gap_abort
-    # allows. The padding must be over by then, and that pair is kept.
+    # Both channels abort at the second sample of pair 1, so each pads N - 1 zeros, and the next pair starts as
+    # early as gap_abort allows. The padding must be over by then, and that pair is kept.
     streams = [channel_records(2400, 5.0, 0.0, 11), channel_records(2400, 5.0, 2.6, 12)]
-    for channel, record in enumerate(armed_records(streams, 1)):
-        streams[channel]["z_ok"][record] = 0
+    for channel, record in enumerate(first_records(streams, 2)[1]):
+        streams[channel]["z_ok"][record + 1] = 0
     framer, keeps = compare(image, "abort_kept", streams)
     assert [pair["reason"] for pair in framer.pairs[:3]] == ["kept", "lost", "kept"]
     assert framer.collisions == 0
@@ -213,18 +222,43 @@ def test_abort_then_kept(image):
     assert min(margin) > 0
 
 
-def test_collision_pads_next_frame(image):
-    # The records that make both channels ready again carry an ideal time 1024 samples early, which puts the next
-    # start inside the padding. Those frames are padded as well, until the padding ends before a start. The
-    # gap_abort written here is below the minimum and is raised to it.
+def test_repeated_aborts(image):
+    # Both channels alternate between z_ok low and high for ten records while pair 1 is armed, so four or five
+    # pairs in a row are armed and lost before they take a sample. Nothing is padded, and the pair after them starts at
+    # the first start index and is kept.
+    streams = [channel_records(2400, 5.0, 0.0, 15), channel_records(2400, 5.0, 2.2, 16)]
+    for channel, record in enumerate(first_records(streams, 2)[1]):
+        streams[channel]["z_ok"][record - 12:record - 2:2] = 0
+    framer, keeps = compare(image, "repeated_aborts", streams)
+    reasons = [pair["reason"] for pair in framer.pairs[:8]]
+    lost = reasons.count("lost")
+    print(f"pairs {reasons}")
+    assert lost >= 4 and reasons == ["kept"] + ["lost"] * lost + ["kept"] * (7 - lost)
+    assert framer.collisions == 0
+    lost_tags = {pair["tag"] for pair in framer.pairs if pair["reason"] == "lost"}
+    assert not any(lost_tags & set(channel.out_tag) for channel in framer.channels)
+    merged = lane.merge(streams)
+    last_abort = max(int(stream["cycle"][np.nonzero(stream["z_ok"] == 0)[0][-1]]) for stream in streams)
+    first = min(int(merged["cycle"][index]) for index in framer.pairs[lost + 1]["first"])
+    print(f"first sample of the next pair {first - last_abort} cycles after the last abort")
+    assert first - last_abort < GAP_ABORT // 2 + 64
+
+
+def test_collision(image):
+    # Both channels abort at the second sample of pair 1. The records that make them ready again carry an ideal
+    # time 1024 samples early, which puts the next start inside the padding. That pair is lost without more
+    # padding, and the pair after it is kept. The gap_abort written here is below the minimum and is raised to
+    # it.
     streams = [channel_records(2400, 5.0, 0.0, 13), channel_records(2400, 5.0, 1.4, 14)]
-    for channel, record in enumerate(armed_records(streams, 1)):
-        streams[channel]["z_ok"][record] = 0
-        streams[channel]["ideal_time"][record + 1] -= 1024 << 24
-        streams[channel]["z_time"][record + 1] = streams[channel]["ideal_time"][record + 1] >> 24
+    for channel, record in enumerate(first_records(streams, 2)[1]):
+        streams[channel]["z_ok"][record + 1] = 0
+        streams[channel]["ideal_time"][record + 2] -= 1024 << 24
+        streams[channel]["z_time"][record + 2] = streams[channel]["ideal_time"][record + 2] >> 24
     framer, keeps = compare(image, "collision", streams, gap_abort=2 * SIZE + 256)
     assert framer.gap_abort == 4 * SIZE + 256
-    assert framer.collisions >= 2 and framer.counters["kept"] >= 3
+    reasons = [pair["reason"] for pair in framer.pairs[:4]]
+    print(f"pairs {reasons}, {framer.collisions} collisions")
+    assert reasons == ["kept", "lost", "lost", "kept"] and framer.collisions == 2
 
 
 def test_long_outage(image):
@@ -273,15 +307,6 @@ def test_monitor_decimated_unlock(image):
     assert short.pairs[2]["reason"] == "kept"
 
 
-def first_records(streams, count):
-    """Record of each channel that starts each of the first count pairs."""
-    merged = lane.merge(streams)
-    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=GAP_ABORT, monitor_limit=LIMIT)
-    framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
-               merged["z_time"], merged["ideal_time"])
-    return [[int(merged["record"][first]) for first in pair["first"]] for pair in framer.pairs[:count]]
-
-
 def test_tie_range(image):
     # Words at the bound are kept, and a word one beyond it drops the pair, whether it is the first sample, a
     # middle one or the last one of the channel that completes the pair. The pair after that last case must be
@@ -305,7 +330,7 @@ def test_tie_range(image):
     reasons = [pair["reason"] for pair in framer.pairs[:8]]
     print(f"pairs {reasons}")
     assert reasons == ["kept", "kept", "out_of_range", "out_of_range", "kept", "out_of_range", "lost", "kept"]
-    assert framer.out_of_range == 3 and framer.counters["lost"] == framer.out_of_range + 1
+    assert framer.counters["out_of_range"] == 3 and framer.counters["lost"] == 1
 
 
 def test_tie_range_flagged(image):
@@ -319,4 +344,4 @@ def test_tie_range_flagged(image):
     reasons = [pair["reason"] for pair in framer.pairs]
     print(f"pairs {reasons}")
     assert "kept" not in reasons
-    assert framer.counters["flagged"] >= 2 and framer.out_of_range >= 2
+    assert framer.counters["flagged"] >= 2 and framer.counters["out_of_range"] >= 2
