@@ -14,13 +14,14 @@ Offset Name               Access Contents
 0x02   LANE_GAP_ABORT     RW     [15:0] the same after an abort or a restart. Reset and minimum 4N + 256
                                  (16640). A smaller write is raised to the minimum.
 0x03   MONITOR_LIMIT      RW     [31:0] limit of abs(D), LSB 2^-24 sample. Reset 24000.
+0x07   PAIRS_RANGE        R      [31:0] pairs dropped for a TIE word beyond the range of the FFT engine
 0x08   LANE_STATUS        R      [1:0] channel A state, [3:2] channel B state (0 not ready, 1 ready, 2 armed,
                                  3 running), [4] pair undecided, [5] restart pending, [6] collision seen,
                                  [7] pair dropped for its TIE range seen, [15:8] tag of the next pair
 0x09   PAIRS_ARMED        R      [31:0] pairs armed
 0x0A   PAIRS_KEPT         R      [31:0] pairs kept
-0x0B   PAIRS_LOST         R      [31:0] pairs dropped because a record had z_ok low or a TIE word beyond the
-                                 range of the FFT engine
+0x0B   PAIRS_LOST         R      [31:0] pairs dropped because a record had z_ok low or a start collided with
+                                 padding
 0x0C   PAIRS_FLAGGED      R      [31:0] pairs dropped by the monitor
 0x0D   PAIRS_RESTARTED    R      [31:0] pairs dropped by a restart
 0x0E   MONITOR_D          R      [31:0] D of the last monitored pair, signed, saturating
@@ -33,9 +34,12 @@ Offset Name               Access Contents
 0x13   LANE_CLEAR         W      [0] clear the sticky bits of LANE_FLAGS
 ====== ================== ====== ==============================================================================
 
-The counters of decided pairs add up to PAIRS_ARMED, or one less while a pair is undecided.
+The counters of decided pairs (PAIRS_KEPT, PAIRS_LOST, PAIRS_RANGE, PAIRS_FLAGGED and PAIRS_RESTARTED) add
+up to PAIRS_ARMED, or one less while a pair is undecided. A write of LANE_CONTROL with bit 2 set clears all
+six counters and LANE_STATUS bits 6 and 7 in the next cycle. The write must keep bit 0 set to leave framing
+enabled.
 
-A completed pair is dropped and counted in PAIRS_LOST when a TIE word that either of its frames took lies
+A completed pair is dropped and counted in PAIRS_RANGE when a TIE word that either of its frames took lies
 outside -1024 to 1023, the words that the FFT engine passes unclipped, and LANE_STATUS bit 7 is then set until
 the counters are cleared. A pair that the monitor flags is counted in PAIRS_FLAGGED whatever its TIE words.
 Words of records that no frame takes are not checked.

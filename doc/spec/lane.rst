@@ -57,35 +57,46 @@ Frames
 ------
 
 Frames are made in pairs. Pair k has one tag (8 bits, counting from 0 after reset) and one start index S, a
-16-bit sample index compared with the integer part of the ideal edge time (z_time).
+16-bit sample index compared with the integer part of the ideal edge time (z_time). The framer registers the
+records, the restart input and the monitor result on entry and compares z_time with S on the way in, so the
+steps below take place one cycle after a record reaches its ports.
 
 #. Each channel waits until it is ready. A channel is ready after it finished its frame of the previous pair
    normally, or, after an abort, a restart or reset, as soon as it delivers a record with z_ok high. A ready
    channel that delivers a record with z_ok low is no longer ready.
-#. When both channels are ready, the pair is armed with its tag. The start index S is formed in the next
-   cycle and is in use from the cycle after that.
+#. When both channels are ready, the pair is armed with its tag. The start index S is formed in the two
+   cycles after the arm. Records that reach the ports from the fourth cycle after the arm on are compared with
+   it, and earlier ones are not.
 #. Each channel starts its frame at its first record whose z_time is at or after S, which means
    (z_time - S) mod 2^16 < 2^15.
 #. The frame takes the next records of that channel until it holds N. The FFT input is the raw TIE word
-   (real part) and the reference (imaginary part), and the first sample carries fft_in_first and the tag.
+   (real part) and the reference (imaginary part). Every sample carries the tag of the pair, and the first one
+   carries fft_in_first.
 #. The pair is kept when both frames completed with z_ok high on every record, every TIE word they took lies
    within the range of the FFT engine, and the monitor did not flag it.
 
 A record with z_ok low aborts the frame of its channel, whether the frame is running or still waiting for S.
-The channel then pads its frame with zeros up to N samples, so that every started frame has exactly N samples
-and the tags of both FFT engines stay in step. The zeros go out at one sample per two cycles, which is the
-rate at which the FFT input FIFO drains, so the padding never adds to its backlog and the padded frame passes
-the FFT like any other. An abort decides the pair at once (keep low), which is long before the padded frame
-leaves the FFT. The other channel runs its own frame to its end, so the decision never depends on the order in
-which the two streams arrive.
+A running frame that holds n samples is then padded with N - n zeros, so that every frame that reaches the FFT
+engine has exactly N samples. A frame still waiting for S holds no sample and is not padded, and its pair
+sends nothing to that engine. The accumulators match frames and decisions by tag, so a tag that one engine
+never sees does no harm. The zeros go out at one sample per two cycles, which is the rate at which the FFT
+input FIFO drains, so the padding never adds to its backlog and the padded frame passes the FFT like any other.
+An abort decides the pair at once (keep low), which is long before the padded frame leaves the FFT. The other
+channel runs its own frame to its end, so the decision never depends on the order in which the two streams
+arrive.
+
+A running channel never has padding left, because a frame starts only when the padding has ended. Padding
+therefore always starts from zero, and repeated aborts never add up. A lane whose tones drop out again and
+again, or that is restarted again and again, starts its next pair at its own start index once the cause has
+cleared, whatever the number of aborts before.
 
 The decisions of the framer depend on the records of each channel, on the order in which records of the two
 channels and restarts arrive and, for a collision, on the cycle in which the padding ends. The model
 (``model/jta/lane.py``) therefore processes the records in their order of arrival, cycle by cycle, with
 channel A before channel B in a cycle, and gives the same frames and decisions as the RTL for the same
 schedule. For a channel that pads N - n zeros after an abort or restart in cycle t, the last zero leaves in
-cycle max(E, t - 1) + 2 (N - n), where E is the cycle of the last zero of earlier padding. The content of a
-padded frame is defined, so frames are compared in full, dropped ones included.
+cycle t - 1 + 2 (N - n), counted as the model counts record cycles. The content of a padded frame is defined,
+so frames are compared in full, dropped ones included.
 
 Start index
 -----------
@@ -105,8 +116,8 @@ loop records. The default of 128 samples is 64 cycles against a need of about 12
 
 After an abort or a restart the padding must end before the next frame starts, which sets gap_abort.
 
-* A channel pads at most N samples, from the cycle after the abort or restart at one sample per two cycles, so
-  the padding ends at most 2N cycles later.
+* A channel pads at most N - 1 samples, from the cycle after the abort or restart at one sample per two
+  cycles, so the padding ends less than 2N cycles later.
 * The channel becomes ready again at a record that arrives at or after the abort, and the base is the later
   of the two ready times. Records advance the sample index by two per cycle, so the first record at or after S
   arrives about gap_abort / 2 cycles after the abort at the earliest. gap_abort must therefore exceed 4N.
@@ -114,11 +125,11 @@ After an abort or a restart the padding must end before the next frame starts, w
   raw TIE word in range) and by the skew between the channels. We add 256 samples (128 cycles) for that.
 
 The minimum is thus 4N + 256 samples, 16,640 at N = 4096 and 1,280 at N = 256. It is also the reset value,
-and a smaller value written to LANE_GAP_ABORT is raised to it. A frame that starts while padding is left is
-padded as well and sets the collision bit. Below about 4N every later frame of the lane would collide, and the
-padding would grow by N samples each time. The start comparison is modular on 16 bits and
-needs S within 2^15 samples of the records, so the minimum limits N to 4096. At a 40 MHz tone a frame spans
-about 4N samples, so the lane loses about one frame time after every abort.
+and a smaller value written to LANE_GAP_ABORT is raised to it. A channel that reaches S while padding is left
+still takes no sample. Its pair is lost (collision), LANE_STATUS bit 6 is set, and nothing more is padded,
+because the frame holds no sample. The next pair uses gap_abort again. The start comparison is modular on 16
+bits and needs S within 2^15 samples of the records, so the minimum limits N to 4096. At a 40 MHz tone a frame
+spans about 4N samples, so the lane loses about one frame time after every abort.
 
 Keep decisions and restart
 --------------------------
@@ -131,7 +142,8 @@ frames of a pair end within the channel skew of each other, so the decision arri
 
 A restart input (an ADC epoch of this lane, a capture FIFO fault or ADC reset, a stimulus change, a clk_dac or
 clk_proc reset, a PLL relock, or the host restart bit) drops the pair in progress. If it was not decided, keep
-low is issued for it at once, running and waiting frames are padded, and both channels must be ready again.
+low is issued for it at once, running frames are padded, waiting frames are dropped, and both channels must be
+ready again.
 acc_restart is issued with the next keep decision, which is that of the first pair armed after the change, and
 the accumulators start a new accumulation with that pair. The frames of pairs decided before the change have
 left the FFT by then, so no frame straddling the change is accumulated. Records that arrive in the cycle of a
@@ -140,20 +152,22 @@ restart are dropped.
 TIE range
 ---------
 
-The FFT engine takes the raw TIE word only from -1024 to 1023 LSB and clips it beyond (FFT specification,
-Word widths and scaling). That is 1.56 ns in the full range and 195 ps in the decimated range with a TIE
-shift of 3. A frame with a clipped word would give a wrong spectrum without any flag, so the framer drops its
-pair. A retimer that relocks, a large wander or the shift of 3 with jitter near full scale can cause it.
+The FFT engine takes the raw TIE word only from -1024 to 1023 LSB and clips it beyond (FFT specification, Word
+widths and scaling). That is 1.56 ns in the full range and 195 ps in the decimated range with a TIE shift of
+3. A frame with a clipped word would give a wrong spectrum without any flag, so the framer drops its pair. A
+retimer that relocks, a large wander or the shift of 3 with jitter near full scale can cause it. The width is
+defined once for the RTL, as TIE_BITS = 11 in ``jta_pkg``, which the framer and the engine both import, and
+once for the model, in ``jta.fft``.
 
 * Every record that a frame takes is checked, on both channels. Records before the start or between pairs and
   the zeros of padding are not checked.
-* A completed pair with a word beyond the range gets keep low at its decision. It is counted in PAIRS_LOST
-  with the pairs that had z_ok low, and it sets LANE_STATUS bit 7, which tells the two causes apart. Both
-  frames still run to their end and pass the FFT, and the next pair uses gap, not gap_abort.
+* A completed pair with a word beyond the range gets keep low at its decision. It is counted in PAIRS_RANGE,
+  apart from the pairs that had z_ok low in PAIRS_LOST, and it sets LANE_STATUS bit 7. Both frames still run
+  to their end and pass the FFT, and the next pair uses gap, not gap_abort.
 * An abort or a restart decides the pair as before, and a pair that the monitor flags is counted as flagged.
   Each pair is counted once.
 
-The check must stay off the start comparison, which lies on the longest paths of the framer. The hit of a
+The check must stay off the take decision, which lies on the longest paths of the framer. The hit of a
 taken record is therefore registered (range_hit) and collected into range_seen one cycle later. range_seen is
 cleared in the cycle after the arm, in which no record can be taken. The decision of a completed pair can fall
 in the cycle that takes the last record of the later channel, so that record is checked directly. The model
@@ -187,10 +201,12 @@ itself changes, and that part is low-passed by the loop. A frequency offset x of
 whole frame.
 
 The monitor reads the loop records, which run ahead of the framer records by the reference latency and the
-range select (10 cycles in the full range). It is armed in the cycle in which the start index of the pair
-becomes valid, takes the range setting then, and looks for the first record at or after S as the framer does.
-Its result is ready 5 cycles after its last record. The framer waits for the result if it is late, and the
-model assumes that it never is, which holds for a lead of 5 cycles or more.
+range select (10 cycles in the full range). It takes its start index from a copy of S, one cycle after S
+becomes valid, so that S itself has only the loads beside the record comparison. The monitor is armed in that
+cycle, the fourth after the framer's arm, takes the range setting then, and looks for the first record at or
+after S as the framer does. Its result is ready 5 cycles after its last record. The framer registers the result
+on entry as it does the records, so it waits for the result if it is late, and the model assumes that it never
+is, which holds for a lead of 5 cycles or more. An arm that a restart overtakes is not passed to the monitor.
 
 In the decimated range the framer's first sample has the ideal time of the last edge of its group, which is
 the monitor's first edge or up to 15 edges after it. The monitor's last edge therefore comes at or before the
@@ -305,53 +321,70 @@ Verification
 The harness (``tests/unit/loop/test_lane.py``) runs the framer and the monitor in Icarus at N = 256, with an
 ``fft_engine`` behind each channel, and compares them with the model. Every case checks that
 
-* both FFT input streams and every keep decision equal those of the model, and so do the pair counters and
-  LANE_STATUS bits 6 and 7 (collision and TIE range),
+* both FFT input streams and every keep decision equal those of the model, and so do the six pair counters
+  and LANE_STATUS bits 6 and 7 (collision and TIE range),
+* a write of LANE_CONTROL with bits 0 and 2 set at the end of the run clears the six counters and LANE_STATUS
+  bits 6 and 7, and leaves the tag in bits 15 to 8,
 * frame_error never pulses, and every whole frame, padded ones included, leaves its engine with its tag,
 * the keep decision of a pair comes before the first bin of that pair on both engines.
 
 The cases are pairs kept, a frequency step flagged by the monitor, loss and recovery, a restart in mid-frame, a
-long outage, an abort of both channels while armed followed at once by a pair that must be kept, a collision, a
-decimated frame and two TIE range cases. The collision case makes both channels ready at records whose ideal time
-is 1024 samples early and writes a gap_abort below the minimum. The testbench gives the monitor every loop record
-and the framer the same records 10 cycles later, as jta_lane does. In the decimated case the framer takes only
-every sixteenth record, and the output clock drifts 5 ppm from three quarters into the third frame. That pair is
-flagged with D = -419,838, and the two before it are kept. The same case with a monitor window of N records keeps
-the pair in the model, and a copy of the RTL whose decimated window is N records keeps it too and fails the case
-(``JTA_MONITOR_RTL=<copy>``).
+long outage, an abort of both channels at the second sample of a frame followed at once by a pair that must be
+kept, repeated aborts, a collision, a decimated frame and two TIE range cases. The collision case aborts both
+channels at the second sample as well, makes them ready again at records whose ideal time is 1024 samples early
+and writes a gap_abort below the minimum. Its pairs are kept, lost, lost by the collision and kept.
+
+In the repeated-aborts case both channels alternate between z_ok low and high on the ten records before the
+start of pair 1. Pairs 1 to 4 are armed and lost before they take a sample, nothing is padded, and pair 5
+takes its first sample 644 cycles after the last abort, which is gap_abort / 2 plus the arrival of the next
+record. The model of commit f6d99e6, which padded every aborted frame to N, runs the same records into 16
+collisions and keeps no pair until the end of the run, and with 12,000 records per channel it keeps its next
+pair 7,724 cycles (15 frame times) after the last abort.
+
+The testbench gives the monitor every loop record and the framer the same records 10 cycles later, as jta_lane
+does. In the decimated case the framer takes only every sixteenth record, and the output clock drifts 5 ppm
+from three quarters into the third frame. That pair is flagged with D = -419,838, and the two before it are
+kept. The same case with a monitor window of N records keeps the pair in the model, and a copy of the RTL
+whose decimated window is N records keeps it too and fails the case (``JTA_MONITOR_RTL=<copy>``).
 
 The records carry TIE words from -1024 to 1023, so only the range cases drop pairs for their words. The first
 range case puts -1024 and 1023 on the first, a middle and the last sample of both frames of pair 1, and words
 beyond the range on the records just before its start. Later pairs get 1024 on the first sample of channel B
 (pair 2), -1025 on the last sample of the channel that completes the pair (pair 3), -32768 in mid-frame
 (pair 5), and 1101 in pair 6, which z_ok low aborts later. Pairs 0 to 7 are kept, kept, dropped, dropped,
-kept, dropped, lost and kept, and PAIRS_LOST counts 4. The second range case puts 1024 on every fortieth
-record of channel A in the run of the frequency step case, and its flagged pairs are counted as flagged.
+kept, dropped, lost and kept. PAIRS_RANGE counts 3 and PAIRS_LOST 1. The second range case puts 1024 on every
+fortieth record of channel A in the run of the frequency step case, and its flagged pairs are counted as
+flagged.
 
-Both range cases were run on copies of the framer with one fault each (``JTA_FRAMER_RTL=<copy>``), and on a
-copy of the model with one fault. Every copy fails.
+The cases were run on copies of the framer with one fault each (``JTA_FRAMER_RTL=<copy>``), and on a copy of
+the model with one fault. Every copy fails. The first five rows were run at commit 5ca210f and the last three
+at commit ee9fd4e.
 
-.. list-table:: Range cases on faulty copies
+.. list-table:: Cases on faulty copies
    :header-rows: 1
 
    * - Fault
      - Failure
    * - bound one bit wider (TIE_BITS = 12)
-     - pairs 2 and 3 kept, both cases fail
+     - pairs 2 and 3 kept, both range cases fail
    * - last record of the frame not checked in its own cycle
      - pair 3 kept
    * - range flag cleared at the arm instead of one cycle later
      - pair 4 dropped
    * - bit 7 set by z_ok aborts instead of range drops
      - LANE_STATUS bit 7 differs
-   * - range drops not counted in PAIRS_LOST
-     - PAIRS_LOST reads 1 instead of 4
    * - model bound excluding -1024
      - pair 1 dropped by the model
+   * - range drops counted in PAIRS_LOST as well
+     - PAIRS_LOST reads 4 instead of 1 in the first range case
+   * - LANE_STATUS bit 7 not cleared by LANE_CONTROL bit 2
+     - the first range case reads bit 7 set after the clear
+   * - framer of commit f6d99e6, which pads frames that took no sample
+     - the repeated-aborts case gets 3,328 samples on channel A instead of 1,945
 
-All 10 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 169 s on a loaded machine, commit
-5ca210f). In the abort case the padding ended 134 and 130 cycles before the first sample of the next pair. A
-framer that pads at one sample per cycle fails that case with one frame_error pulse on each engine.
+All 11 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 150 s, commit ee9fd4e). In the abort
+case the padding ends 136 and 134 cycles before the first sample of the next pair. A framer that pads at one
+sample per cycle failed that case at commit 5ca210f with one frame_error pulse on each engine.
 
 Out-of-context results
 ----------------------
@@ -364,42 +397,60 @@ Out-of-context results
      - Logic cells
      - FF
    * - lane_framer (N = 4096)
-     - 139.3 MHz
-     - 909
-     - 531
+     - 188.4 MHz
+     - 913
+     - 658
    * - lane_monitor (N = 4096)
      - 189.4 MHz
      - 460
      - 382
 
-The framer figures come from ``flow/ooc.sh lane_framer OUT 107 rtl/common/jta_pkg.sv rtl/lane/lane_framer.sv``
-(seed 1, commit 5ca210f) and the monitor figures from ``flow/ooc.sh lane_monitor
-build/sweep2/ooc_monitor 107 rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). Logic cells are nextpnr's
+The framer figures come from ``flow/ooc.sh lane_framer OUT 107 $(find rtl -name '*.sv' | sort)`` (seed 1,
+commit ee9fd4e) and the monitor figures from ``flow/ooc.sh lane_monitor build/sweep2/ooc_monitor 107
+rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). Fmax is the routed figure. Logic cells are nextpnr's
 TRELLIS_COMB count. The monitor's window counter grew by four bits for the decimated range, which cost 15
 logic cells and 10 flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF). Neither unit
 uses EBR or multipliers.
 
-The TIE range check changed the framer as below. The seed 2 and 3 figures come from nextpnr-ecp5 with the
-same options as flow/ooc.sh and ``--seed 2`` or ``--seed 3`` on the netlist that it wrote.
+Start path
+~~~~~~~~~~
 
-.. list-table:: lane_framer before and after the TIE range check
+On the full device the worst clk_proc path of one seed ran from lane 0's start register through the record
+comparison, fft_in_valid and the sample count into the tag enable, with about 10 ns of its 12.52 ns in
+routing. The start register also fed the monitor and, through frame_start, the SDRAM capture in the middle of
+the device, which pulled it away from the records. We changed the framer as follows.
+
+* Records, restarts and the monitor result are registered on entry, with the comparison of z_time against S.
+  The comparison now ends in a flip-flop beside the start register.
+* S is formed in two cycles (base, then sum), and the monitor and the capture take a copy one cycle later. The
+  start register keeps only the loads beside the comparison.
+* The frame tag is the pair tag, so there is no tag counter and no enable behind the sample count. The sample
+  count keeps a registered flag for its last sample.
+* Padding starts from zero only, so the padding count is a plain load and decrement.
+
+The pair decisions and frames are the same as before except for the padding rule. The model follows the
+extra cycles with its start delay (4 cycles from the arm) and monitor arm delay (6 cycles). The seed 2 and 3
+figures below come from nextpnr-ecp5 with the options of flow/ooc.sh and ``--seed 2`` or ``--seed 3`` on the
+netlist that it wrote.
+
+.. list-table:: lane_framer before and after the pipelined start
    :header-rows: 1
 
    * - Figure
-     - Commit 7c928a4
-     - Commit 5ca210f
+     - Commit f6d99e6
+     - Commit ee9fd4e
    * - LUT4, CCU2C, LUT4 + 2 CCU2C
-     - 487, 170, 827
      - 491, 170, 831
+     - 495, 172, 839
    * - FF
-     - 528
      - 531
-   * - Fmax, static placer, seeds 1, 2, 3
-     - 147.73, 143.16, 133.46 MHz
+     - 658
+   * - Routed Fmax, static placer, seeds 1, 2, 3
      - 139.33, 138.26, 141.16 MHz
+     - 188.43, 181.00, 171.47 MHz
 
-The spread over seeds is larger than the change. At seed 1 after the change the critical path runs from the
-padding count through the collision test and the pair decision to the enable of PAIRS_FLAGGED, with 1.84 ns
-of logic and 5.34 ns of routing. None of the range logic is on it. A separate 32-bit counter of range drops
-(commit ee83341) took 535 LUT4 and 186 CCU2C, 907 LUT in all, and placed at 137.40 MHz at seed 1. It was
-replaced by the count in PAIRS_LOST and the sticky bit to keep the framer's size.
+Before the change the seed 1 critical path ran from the padding count through the collision test and the pair
+decision to the enable of PAIRS_FLAGGED (1.84 ns of logic, 5.34 ns of routing). After it the path runs from a
+channel state through the ready test and the arm to the enable of the state register (1.48 ns of logic, 3.83
+ns of routing). The separate PAIRS_RANGE counter is part of the after figures. We have not placed the full
+device with this framer, so the 12.52 ns path is not remeasured there.
