@@ -79,7 +79,8 @@ module tb_top;
   int sdram_dump = 0;
   int sdram_summary;
 
-  always @(negedge dac_clk) if (dac_dump != 0) $fdisplay(dac_dump, "%0d", dac_d);
+  // A random start of dac_clk here can make a falling edge at time zero, which is no DAC word
+  always @(negedge dac_clk) if (dac_dump != 0 && $time > 0) $fdisplay(dac_dump, "%0d", dac_d);
 
   always @(posedge sdram_clk)
     if (sdram_dump != 0 && sdram_csn === 1'b0)

@@ -135,3 +135,37 @@ def test_carry_ends_refuse_a_missing_top(netlist, tmp_path):
     assert result.returncode != 0
     assert "no module jta_top" in result.stderr
     assert copy.read_bytes() == netlist.read_bytes()
+
+
+# WHOLE-NETLIST PROOF
+# flow/carry_proof.py proves every rewritten chain against its original. It must pass on the
+# rewrite, fail on a planted wrong chain start, and refuse a change outside the carry cells.
+
+def proof(netlist, work, *options):
+    return run([sys.executable, "flow/carry_proof.py", str(netlist), "--top", TOP, "--work", str(work),
+                "--jobs", "2", "--batch", "2", *options])
+
+
+def test_carry_proof_passes_on_the_rewrite(netlist, tmp_path):
+    result = proof(netlist, tmp_path / "proof")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "12 changed cells in 3 chains" in result.stdout
+    assert "2 of 2 batches proved, 3 of 3 chains, 12 of 12 changed cells covered" in result.stdout and "carry_proof: PASS" in result.stdout
+
+
+def test_carry_proof_fails_on_a_planted_fault(netlist, tmp_path):
+    result = proof(netlist, tmp_path / "proof", "--plant-fault")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "planted fault, carry in 0 inverted" in result.stdout
+    assert "different" in result.stdout and "carry_proof: FAIL" in result.stdout
+
+
+def test_carry_proof_refuses_a_change_outside_the_chains(netlist, tmp_path):
+    design = json.load(open(netlist))
+    lut = next(cell for cell in design["modules"][TOP]["cells"].values() if cell["type"] == "LUT4")
+    lut["parameters"]["INIT"] = lut["parameters"]["INIT"][::-1]
+    changed = tmp_path / "changed.json"
+    json.dump(design, open(changed, "w"))
+    result = proof(netlist, tmp_path / "proof", "--rewritten", str(changed))
+    assert result.returncode == 2
+    assert "is not a carry cell" in result.stderr

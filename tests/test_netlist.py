@@ -1,21 +1,31 @@
 import hashlib
 import pathlib
 import re
+import shutil
 import subprocess
+import sys
+import time
 
 import pytest
 
 from top import sim
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "netlist"
+BUILD = sim.BUILD / "netlist"
 CASE = "locked_40m"
 FFT_LOG2N = 8
-# Both models start from zeros, as the device's flip-flops do after configuration. From a
-# random start the RTL run's DAC stream began one sample later, and the two runs no longer
-# compared word for word (runs/netlist-smoke.md).
 OPTIONS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--x-assign", "0", "--x-initial", "0", "--top-module", "tb_top", f"-GFFT_LOG2N={FFT_LOG2N}"]
+           "--x-assign", "unique", "--x-initial", "unique", "--top-module", "tb_top", f"-GFFT_LOG2N={FFT_LOG2N}"]
+
+# POWER-UP STATES
+# The device starts every flip-flop at its INIT value, so the gate-level model does too unless
+# +random_power_up is given. Then every flip-flop without an asynchronous set or reset keeps the
+# random value that Verilator draws from the seed, as the RTL variables do. The others start at
+# their set or reset value, because every asynchronous reset of the image is asserted from
+# configuration on.
+SEEDS = (1, 2)
+RANDOM = ["+verilator+rand+reset+2"]
+FF_START = "initial Q = srval;"
 
 # A second synthesis and a gate-level Verilator build of about twelve minutes do not fit in
 # the CI run beside the first, so the test belongs to the release target.
@@ -41,15 +51,18 @@ def cell_models(folder):
     common, found = re.subn(r"\(\* keep \*\)\s*module TRELLIS_IO\b.*?endmodule\n", "", common, flags=re.S)
     assert found == 1, f"no TRELLIS_IO model in {library / 'common_sim.vh'}"
     common = re.sub(r'`include "cells_(ff|io)\.vh"', "", common)
+    assert common.count(FF_START) == 1, f"no flip-flop start value in {library / 'common_sim.vh'}"
+    common = common.replace(FF_START, 'initial if (SRMODE == "ASYNC" || !$test$plusargs("random_power_up")) Q = srval;')
     cells = folder / "cells.v"
     cells.write_text(common + (library / "ccu2c_sim.vh").read_text())
     return [cells] + sorted((ROOT / "tb" / "netlist").glob("*.v")) + sorted((ROOT / "sim" / "primitives").glob("*.v"))
 
 
 # NETLIST
-# The image is synthesized as in flow/synth.sh, at the testbench's FFT size, and written as
-# Verilog. The netlist has no parameters, so FFT_LOG2N is put back for the testbench's
-# instance, with the size it was synthesized at.
+# The image is synthesized as in flow/synth.sh, at the testbench's FFT size, and its carry
+# chains are rewritten by flow/carry_ends.py as in flow/pnr.sh, so the netlist simulated is
+# the one that is placed. The netlist has no parameters, so FFT_LOG2N is put back for the
+# testbench's instance, with the size it was synthesized at.
 
 def digest(*parts):
     hashed = hashlib.sha256()
@@ -58,22 +71,35 @@ def digest(*parts):
     return hashed.hexdigest()[:16]
 
 
+def yosys(script, folder, log, timeout):
+    result = run(["yosys", "-q", "-l", str(folder / log), "-p", script], timeout)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+
+
 def synthesize():
     library = pathlib.Path(run(["yosys-config", "--datdir"], 60).stdout.strip()) / "lattice"
     sources = sorted((ROOT / "rtl").rglob("*.sv"))
     names = " ".join(str(path.relative_to(ROOT)) for path in sources)
     script = (f"read_verilog -lib -specify {library}/cells_sim_ecp5.v; "
               f"read_slang -v {library}/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N={FFT_LOG2N} {names}; "
-              f"synth_ecp5 -top jta_top -nowidelut; tee -q -o {{folder}}/utilization.txt stat; "
-              f"write_verilog -noattr {{folder}}/synthesized.v")
-    folder = BUILD / f"synth_{digest(script, run(['yosys', '-V'], 60).stdout, *sources)}"
+              f"synth_ecp5 -top jta_top -nowidelut -json {{folder}}/jta_top.json; "
+              f"tee -q -o {{folder}}/utilization.txt stat")
+    rewrite = ROOT / "flow" / "carry_ends.py"
+    folder = BUILD / f"synth_{digest(script, run(['yosys', '-V'], 60).stdout, rewrite, *sources)}"
     if not (folder / "done").exists():
         folder.mkdir(parents=True, exist_ok=True)
-        result = run(["yosys", "-q", "-l", str(folder / "synth.log"), "-p", script.format(folder=folder)], 3000)
-        assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+        yosys(script.format(folder=folder), folder, "synth.log", 3000)
+
+        placed = folder / "input.json"
+        shutil.copy(folder / "jta_top.json", placed)
+        result = run([sys.executable, str(rewrite), str(placed)], 600)
+        assert result.returncode == 0, result.stderr[-3000:]
+        (folder / "carry_ends.txt").write_text(result.stdout)
+        yosys(f"read_json {placed}; write_verilog -noattr {folder}/synthesized.v", folder, "write.log", 1200)
         (folder / "done").touch()
 
-    text = (folder / "synthesized.v").read_text()
+    # A carry out that the rewrite cut is written as a constant x, which Verilator refuses on an output
+    text = re.sub(r"\.(S0|S1|COUT)\(1'hx\)", r".\1()", (folder / "synthesized.v").read_text())
     header = text.index(");\n", text.index("module jta_top(")) + 3
     end = text.index("endmodule", header)
     netlist = folder / "jta_top.v"
@@ -136,6 +162,21 @@ def build(name, files, jobs, optimize):
     return binary
 
 
+# sim.run_case fixes the seed, so the runs here are started directly
+def simulate(binary, name, arguments, timeout):
+    dump = BUILD / "runs" / name
+    if dump.exists():
+        shutil.rmtree(dump)
+    dump.mkdir(parents=True)
+    command = [str(binary), f"+case={ROOT / 'tests' / 'cases' / CASE}", f"+dump={dump}", *arguments]
+    started = time.time()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    log = result.stdout + result.stderr
+    (dump / "sim.log").write_text(log)
+    return {"passed": result.returncode == 0 and "tb_top: PASS" in result.stdout, "log": log, "dump": dump,
+            "seconds": time.time() - started}
+
+
 @pytest.fixture(scope="module")
 def runs(workers):
     sim.tool("yosys")
@@ -144,21 +185,38 @@ def runs(workers):
     gates = build("gates", cell_models(BUILD) + [synthesize()] + bench(), workers, "-O0")
     design = [path for path in sim.sources(binds=False) if path not in bench() and path.name != "taps.sv"]
     reference = build("rtl", design + bench(), workers, "-O2")
-    case = ROOT / "tests" / "cases" / CASE
-    return {"gates": sim.run_case(gates, case, BUILD / "runs" / "gates", timeout=7200),
-            "rtl": sim.run_case(reference, case, BUILD / "runs" / "rtl", timeout=600)}
+    results = {}
+    for seed in SEEDS:
+        start = [f"+verilator+seed+{seed}", *RANDOM]
+        results[f"rtl_{seed}"] = simulate(reference, f"rtl_{seed}", start, 600)
+        results[f"gates_random_{seed}"] = simulate(gates, f"gates_random_{seed}", start + ["+random_power_up"], 7200)
+    results["gates"] = simulate(gates, "gates", [f"+verilator+seed+{SEEDS[0]}", *RANDOM], 7200)
+    (BUILD / "runs" / "seconds.txt").write_text("".join(f"{name} {result['seconds']:.0f}\n"
+                                                        for name, result in results.items()))
+    return results
 
 
 def test_netlist_passes_short_case(runs):
-    assert runs["rtl"]["passed"], runs["rtl"]["log"][-3000:]
-    assert runs["gates"]["passed"], runs["gates"]["log"][-3000:]
+    for name, result in runs.items():
+        assert result["passed"], f"{name}: " + result["log"][-3000:]
+
+
+def compare(runs, reference, other, dump):
+    expected = (runs[reference]["dump"] / dump).read_text().splitlines()
+    seen = (runs[other]["dump"] / dump).read_text().splitlines()
+    assert expected, f"the {reference} run wrote no {dump}"
+    first = next((index for index, (a, b) in enumerate(zip(expected, seen)) if a != b), None)
+    assert first is None and len(expected) == len(seen), \
+        f"{dump}: {len(expected)} lines from {reference}, {len(seen)} from {other}, first difference at line {first}"
 
 
 @pytest.mark.parametrize("dump", ["host.txt", "dac.txt", "sdram.txt"])
 def test_netlist_matches_rtl(runs, dump):
-    rtl = (runs["rtl"]["dump"] / dump).read_text().splitlines()
-    gates = (runs["gates"]["dump"] / dump).read_text().splitlines()
-    assert rtl, f"the RTL run wrote no {dump}"
-    first = next((index for index, (a, b) in enumerate(zip(rtl, gates)) if a != b), None)
-    assert first is None and len(rtl) == len(gates), \
-        f"{dump}: {len(rtl)} RTL lines, {len(gates)} netlist lines, first difference at line {first}"
+    compare(runs, f"rtl_{SEEDS[0]}", "gates", dump)
+
+
+# The pin streams must not depend on the power-up state, in either model
+@pytest.mark.parametrize("other", [f"rtl_{SEEDS[1]}"] + [f"gates_random_{seed}" for seed in SEEDS])
+@pytest.mark.parametrize("dump", ["host.txt", "dac.txt", "sdram.txt"])
+def test_power_up_state_is_not_seen(runs, other, dump):
+    compare(runs, f"rtl_{SEEDS[0]}", other, dump)

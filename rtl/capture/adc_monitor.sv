@@ -26,8 +26,12 @@ module adc_monitor
 
   // clocking and delay controls
   output logic adc_hold,
-  output logic eclk_stop,
-  output logic ddr_rst,
+  // The clock controls start at zero, as after configuration, because they act on the ADC clocks
+  // before clk_proc runs and its reset reaches them.
+  /* verilator lint_off PROCASSINIT */
+  output logic eclk_stop = 1'b0,
+  output logic ddr_rst = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic delay_loadn,
   output logic [LANES-1:0] delay_move,
 

@@ -31,7 +31,12 @@ module global_regs
   input  logic event_partial_word,
   input  logic event_bad_request,
 
-  output logic [4:0] control
+  // The soft resets start at zero, as the device's flip-flops do after configuration. Their own
+  // reset is asserted from time zero with no edge, so a simulation that starts them at random
+  // would hold the other domains in reset until the first clk_usb edge.
+  /* verilator lint_off PROCASSINIT */
+  output logic [4:0] control = '0
+  /* verilator lint_on PROCASSINIT */
 );
 
   localparam logic [31:0] DEVICE_ID = 32'h4A54_4131;

@@ -139,7 +139,10 @@ module host_engine
   logic needs_reset;
   logic proc_up;
   logic proc_fell;
-  logic [$clog2(RESET_PULSE):0] reset_pulse;
+  // zero from configuration on, like the soft resets
+  /* verilator lint_off PROCASSINIT */
+  logic [$clog2(RESET_PULSE):0] reset_pulse = '0;
+  /* verilator lint_on PROCASSINIT */
   logic answer_sync;
 
   sync_level #(.WIDTH(3)) proc_sync (
