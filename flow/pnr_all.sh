@@ -17,6 +17,11 @@ for seed in $seeds; do
   tail -1 "build/pnr-seed$seed.out"
   run=build/pnr/seed$seed
   met[$seed]=1
+  if [ -f "$run/not_placed" ]; then
+    echo "seed $seed: $(cat "$run/not_placed"), counted as missed"
+    met[$seed]=0
+    continue
+  fi
   python3 flow/timing_summary.py "$run/report.json" "$run/pnr.log" || met[$seed]=0
   for check in hold crossings io_delays; do
     python3 flow/$check.py "$run/routed.json" --report "$run/report.json" --lpf constraints/jta.lpf \

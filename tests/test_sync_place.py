@@ -159,7 +159,7 @@ def flop(clock, data, out, port="M"):
     return ("TRELLIS_FF", {"CLK": clock, port: data, "Q": out})
 
 
-def test_first_stages_by_their_shape():
+def test_stage_pairs_by_their_shape():
     design = Netlist({
         "launch": flop("clk_a", "in", "level_a"),
         "first": flop("clk_b", "level_a", "meta"),
@@ -175,8 +175,14 @@ def test_first_stages_by_their_shape():
         "after_own": flop("clk_a", "meta_own", "out_own"),
         "other_clock": flop("clk_b", "level_a", "meta_other"),
         "after_other": flop("clk_c", "meta_other", "out_other"),
+        "hold": flop("clk_a", "in", "hold_a"),
+        "chain": ("TRELLIS_FF", {"CLK": "clk_b", "M": "gnd", "LSR": "hold_a", "Q": "chain_q"}),
+        "chain_out": ("TRELLIS_FF", {"CLK": "clk_b", "M": "chain_q", "LSR": "hold_a", "Q": "rst_b"}),
+        "reset_user": ("TRELLIS_FF", {"CLK": "clk_b", "M": "in", "LSR": "rst_b", "Q": "cleared"}),
+        "pin_chain": ("TRELLIS_FF", {"CLK": "clk_b", "M": "gnd", "LSR": "pin", "Q": "pin_q"}),
+        "pin_chain_out": ("TRELLIS_FF", {"CLK": "clk_b", "M": "pin_q", "LSR": "pin", "Q": "pin_rst"}),
     })
-    assert sync_place.first_stages(design) == [("first", "second")]
+    assert sync_place.stage_pairs(design) == [("chain", "chain_out", "reset"), ("first", "second", "data")]
 
 
 def test_unreadable_netlist_stops_before_any_move():
@@ -197,16 +203,18 @@ def netlist(tmp_path_factory):
     path = directory / "sync_top.json"
     result = run("yosys -q -p 'read_verilog -lib -specify %s/lattice/cells_sim_ecp5.v; read_slang -v "
                  "%s/lattice/cells_bb_ecp5.v --top sync_top rtl/common/reset_sync.sv rtl/common/sync_level.sv "
-                 "%ssync_top.sv; synth_ecp5 -top sync_top -nowidelut -json %s'" % (datdir, datdir, CASES, path))
+                 "rtl/common/sync_pulse.sv rtl/common/async_fifo.sv %ssync_top.sv; synth_ecp5 -top sync_top -nowidelut -json %s'" % (datdir, datdir, CASES, path))
     assert result.returncode == 0, result.stderr
     return path
 
 
+# The annealing placer places this small design in seconds. The static placer
+# takes minutes over its few flip-flops in two regions far apart.
 def place_and_route(netlist, name, script):
     routed = netlist.parent / (name + ".routed.json")
     report = netlist.parent / (name + ".report.json")
     result = run("nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json %s --out-of-context --pre-pack %sclocks.py "
-                 "--pre-place %sfar_region.py %s --placer static --router router2 --seed 1 --report %s "
+                 "--pre-place %sfar_region.py %s --placer sa --router router2 --seed 1 --report %s "
                  "--detailed-timing-report --write %s -l %s.log"
                  % (netlist, CASES, CASES, "--pre-route flow/sync_place.py" if script else "", report, routed, routed))
     assert result.returncode == 0, result.stdout + result.stderr
@@ -221,19 +229,26 @@ def stage_row(output, instance):
     raise AssertionError("no stage row of %s in\n%s" % (instance, output))
 
 
+# Every kind in rtl/common, by its row in the crossing check.
+KINDS = ("pulled", "held", "fifo.rd_reset", "fifo.wr_reset", "pulse", "fifo")
+
+
 def test_stages_apart_without_the_script(netlist):
     _, check = place_and_route(netlist, "apart", False)
     assert check.returncode == 1, check.stdout + check.stderr
-    assert "fail, stages too far apart" in stage_row(check.stdout, "pulled")
+    for instance in KINDS:
+        assert "fail, stages too far apart" in stage_row(check.stdout, instance), instance
     assert stage_row(check.stdout, "back").endswith("pass")
 
 
 def test_script_brings_the_stages_together(netlist):
     log, check = place_and_route(netlist, "together", True)
-    moved = [line for line in log.splitlines() if line.startswith("sync_place: moved pulled.meta")]
-    assert len(moved) == 4, log
-    assert all(" to 0 tiles from level_out" in line for line in moved), moved
-    assert "sync_place: 5 first stages, 4 moved, 1 already in the tile of their second stage, 0 left" in log
+    assert "sync_place: 18 synchronizers (15 data, 3 reset chains)" in log, log
+    assert log.count("sync_place: moved first stage pulled.meta") == 4, log
+    for chain in ("held", "fifo.rd_clear", "fifo.wr_clear"):
+        assert "sync_place: moved second stage %s" % chain in log, log
+    assert ", 0 left" in log, log
     assert check.returncode == 0, check.stdout + check.stderr
-    assert stage_row(check.stdout, "pulled").endswith("pass")
+    for instance in KINDS + ("back",):
+        assert stage_row(check.stdout, instance).endswith("pass"), instance
     assert " 0 failing" in check.stdout
