@@ -16,8 +16,9 @@ test-long:
 lint:
 	bash flow/lint.sh
 
+# the synthesis test of make test takes the same lock, so the two can run side by side
 synth:
-	bash flow/synth.sh 12
+	mkdir -p build && flock build/synth.lock bash flow/synth.sh 12
 
 pack-check: synth
 	bash flow/pnr.sh 0 --pack-only

@@ -9,8 +9,9 @@ mkdir -p "$out"
 git rev-parse HEAD > "$out/commit"
 cores=$(nproc)
 
-# Place and route runs beside the checks on four cores, so the checks get the rest.
-workers=$(( cores > 8 ? cores - 5 : 2 ))
+# Three streams side by side: place and route on four cores, the model checks on four, the tests on
+# the rest.
+workers=$(( cores > 12 ? cores - 8 : 2 ))
 
 step() {
   local name=$1
@@ -31,16 +32,24 @@ started=$SECONDS
 ( step pnr make pnr SEEDS="$seeds" ) &
 pnr_job=$!
 
-# CHECKS
+# MODEL CHECKS
+(
+  status=0
+  step model make model || status=1
+  step model-accuracy env JTA_JOBS=4 make model-accuracy || status=1
+  step ooc env OOC_JOBS=4 make ooc || status=1
+  exit "$status"
+) &
+model_job=$!
+
+# TESTS
 status=0
 step test make test WORKERS=$workers PYTEST_FLAGS=--durations=0 || status=1
 step test-long make test-long PYTEST_FLAGS=--durations=0 || status=1
 step coverage make coverage WORKERS=$workers || status=1
 step netlist make netlist WORKERS=$workers || status=1
-step model make model || status=1
-step model-accuracy make model-accuracy || status=1
-step ooc env OOC_JOBS=$workers make ooc || status=1
 
+wait "$model_job" || status=1
 wait "$pnr_job" || status=1
 printf "| total | %d | %s |\n" $(( SECONDS - started )) "$([ "$status" = 0 ] && echo pass || echo FAIL)" >> "$out/steps.md"
 cat "$out/steps.md"
