@@ -91,9 +91,10 @@ of the host bridge section:
 #. When the capture ends, the writer drops arm_request once its side of the capture FIFO is empty. The last
    pair can then still wait in the FIFO's output register on the clk_sdram side. The controller therefore
    releases the capture only when arm_request is low, the output register holds no word (write_valid low) and
-   no burst or transfer runs (CAPTURE branch of sdram_controller, commit 12c5461). It writes every word that
-   it pops in the same cycle, so the grant falls after the last word is in the device, and only then does the
-   status read DONE or ABORTED.
+   no burst or transfer runs (CAPTURE branch of sdram_controller, commit 12c5461). A popped word passes the
+   controller's issue stage before sdram_dq_out, so the release also waits for sdram_dq_oe to fall (commit
+   ff40ff7). The grant therefore falls after the last word is in the device, and only then does the status
+   read DONE or ABORTED.
 
 Before 12c5461 the release did not wait for the output register. The top-level case capture_pll_unlock then
 lost the last pair of its second capture. The capture ended DONE with PAIRS = 1,000, but word 999 never
@@ -138,6 +139,12 @@ next page, so the row of the next page is already active when a page ends:
   slots of a running burst, which continues in the same cycle.
 - There is no auto precharge. A bank is precharged only after tWR from its last word and tRAS from its
   ACTIVE.
+- The command is chosen, and the bank timers, pointer and burst state are updated, one cycle before the
+  command reaches sdram_command (commit ff40ff7). The choice is registered as one flag per command, and the
+  issue stage forms sdram_command, sdram_ba and sdram_a from these flags and from copies of the column, the
+  current bank and the side command's bank and row. The write word and sdram_dq_oe take the same extra register. Every pin
+  therefore moves by one cycle and the spacing of commands and words does not change. A READ chosen at edge k
+  returns its word to the controller at edge k + 7.
 - The side command and the readiness of the current and next page are worked out ahead, which keeps the row
   compares out of the command choice. The row compares behind the side command take one more register
   (commit 909ab14). The readiness is not used in the cycle after a bank command, a pointer load or a page
@@ -161,11 +168,11 @@ full capture FIFO the controller therefore writes at least 751 words in every 76
 
    \eta = 1 - \frac{13}{764} = 98.3\,\%
 
-which is 393 MB/s of the 400 MB/s peak. Page and row changes cost nothing. The plan allowed about 3 %. In the
-harness runs of commits 12c5461 and 75114e8 (results below) the full_rate case, whose FIFO never runs dry, has no gap
-longer than 13 cycles between write words. The normal case, at 40 M pairs/s, shows one of 16 cycles, against
-14 on commit e3ffe13, before the side command took its second cycle. We have not traced which command
-sequence gives it.
+which is 393 MB/s of the 400 MB/s peak. Page and row changes cost nothing. The issue stage adds latency but
+no cycle to this count. The plan allowed about 3 %. In the harness runs of commits 12c5461, 75114e8 and
+ff40ff7 (results below) the full_rate case, whose FIFO never runs dry, has no gap longer than 13 cycles
+between write words. The normal case, at 40 M pairs/s, shows one of 16 cycles, against 14 on commit e3ffe13,
+before the side command took its second cycle. We have not traced which command sequence gives it.
 
 Capture FIFO
 ~~~~~~~~~~~~
@@ -314,14 +321,16 @@ above: power-up wait, the initialization order and mode word, tRCD, tRP, tRAS, t
 refresh interval, commands to open and closed banks, bursts and their interruption, setup and hold of every
 pin, and two drivers on the data bus. It keeps the low 64K words and returns an unknown word for anything it
 did not store, so a read of lost contents shows. The testbench also fails on an unknown control output after
-reset and on a register strobe during rst_proc. The registers and every word read back are compared with the
-model. Simulation uses INIT_CYCLES = 2000 and a 20 us power-up wait.
+reset, on a register strobe during rst_proc, and when the grant falls outside rst_sdram before every word
+popped under it has been stored by the device model. The registers and every word read back are compared
+with the model. Simulation uses INIT_CYCLES = 2000 and a 20 us power-up wait.
 
 Results
 ~~~~~~~
 
 On ``git archive`` copies of commits 12c5461 and 75114e8, ``python3 -m pytest -q -s tests/unit/sdram`` passes
-all 16 tests (53 s and 49 s), and both runs print the same figures.
+all 16 tests (53 s and 49 s), and both runs print the same figures. On a copy of ff40ff7, which added the issue
+stage and the grant check, the same command passes all 16 tests (50 s) and prints the same figures again.
 
 ================ ===================================================================== ======
 Case             What it checks                                                        Result
@@ -370,7 +379,8 @@ The largest capture FIFO fill is 11 of 32 words at 80 M pairs/s and 6 at 40 M pa
 of the derivation above. The same command on commit e3ffe13 gives the same figures except a write gap of 14 in
 the normal case.
 
-We planted faults in copies of the RTL under build/sdram and ran the harness on each:
+We planted faults in copies of the RTL under build/sdram (the last two under build/h-sdram) and ran the
+harness on each:
 
 =============================================== =============================================================
 Fault                                           Result
@@ -386,6 +396,11 @@ arm without the four cycles of grant low        passes, because the controller f
                                                 after rst_proc starts, before an arm can follow the reset.
                                                 The four cycles are margin for a slower release.
 no Icarus on PATH                               the harness errors, it does not skip
+pop while a refresh is due (ff40ff7)            fails, the grant check reports 2,989 of 3,000 popped words in
+                                                the device at the end of the normal case
+release without waiting for sdram_dq_oe         passes in every case. In the normal, full_rate and disarm
+(ff40ff7)                                       cases the grant falls four or five cycles after the last pop,
+                                                so the race with the issue stage is not reached
 =============================================== =============================================================
 
 Out-of-context timing with ``flow/ooc.sh PART OUTDIR TARGET`` and every file under rtl (seed 1, static placer),
@@ -403,6 +418,46 @@ sdram_capture                       1,517   151   44       1,185 0
 The flip-flop count includes the 88 output and enable registers of the pins, which the device places in its
 I/O cells. The 32 read registers are fabric flip-flops. The unit uses no block RAM, because the two FIFOs and
 the pairing queues fit in distributed RAM.
+
+The command choice was moved one cycle ahead of sdram_command at ff40ff7. The same out-of-context command
+on ``git archive`` copies of rtl at fff7eb4 and ff40ff7 gives, for sdram_controller alone:
+
+============================== ================ ================
+Figure                         fff7eb4          ff40ff7
+============================== ================ ================
+Routed maximum, target 133 MHz 156.8 MHz        178.9 MHz
+Worst path                     6.38 ns, 7 LUTs  5.59 ns, 6 LUTs
+Logic and routing on it        1.65, 4.72 ns    1.48, 4.11 ns
+LUT4                           748              754
+FF                             371              444
+============================== ================ ================
+
+Before the change the worst path passed through the decode of the command choice, which also fed
+sdram_command. At ff40ff7 it runs from the pointer to side_bank_ahead, inside the side command's bank search,
+and sdram_command is formed from the issue flags alone. The 73 added flip-flops are the issue flags, the
+copies of the write word, column, bank and row, global_idle and the longer read flight line.
+
+In round 5 of the closing runs, seed 4 missed clk_sdram at 94.35 MHz on two inputs of sdram_command. We ran
+the full flow again on seed 4 with ff40ff7 (``flow/synth.sh 12``, then ``FLOORPLAN=1 JTA_FLOORPLAN=overlap
+flow/pnr.sh 4`` in a ``git archive`` copy). Every clock is met:
+
+========== ====== ========================== =====================
+Clock      Target Round 5, seed 4 (fea639e)  ff40ff7, seed 4
+========== ====== ========================== =====================
+clk_sdram  100    94.35                      114.67
+clk_proc   80     81.14                      82.66
+clk_usb    100    117.27                     104.24
+clk_dac    50     163.85                     147.89
+clk_adc0   80     183.25                     190.15
+clk_adc1   80     194.14                     197.47
+========== ====== ========================== =====================
+
+Figures are in MHz. The worst clk_sdram path at ff40ff7 is 8.72 ns (2.02 ns logic, 6.71 ns routing). It starts
+at the synchronized arm or read request (``sdram.to_sdram``), whose first hop is 2.40 ns of routing from row
+37 to row 9, and ends inside the controller in the side command's logic, as far as the net names that yosys
+gives show. Placement and routing took 34 minutes. On the same routed netlist ``flow/hold.py`` finds no
+negative hold slack (0.359 ns at worst in clk_sdram) and ``flow/setup_paths.py`` lists no failing register
+input. The crossing and I/O delay checks were not run on it.
 
 Open points
 -----------
