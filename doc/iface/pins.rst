@@ -347,7 +347,10 @@ registered in its I/O cell.
 The PLL rows of the same run give the feedback terms of the bridge budget. That design still had clk_usb on
 CLKOP, so the phase of k = 4 was checked on a copy of the bridge PLL with five registers on bridge pins, placed
 and routed alone (nextpnr seed 1, usb_clk on A24). nextpnr routes the feedback over the same seven pips with the
-same delay and takes clk_usb from CLKOS through a top clock buffer (TDCC5), 6.667 ns after CLKOP.
+same delay and takes clk_usb from CLKOS through a top clock buffer (TDCC5), 6.667 ns after CLKOP. A full run of
+the design of commit 1443426 with this PLL setting (seed 1, ``runs/bridge-clock-phase.md``) gives the same PLL
+rows and the same bridge and read data figures. It missed clk_proc in the stimulus generator and is not a
+closing run.
 
 ================= ====== ======== ======== ============== ================
 PLL               Output Clock    Feedback CLKFB route ns After input

@@ -49,8 +49,7 @@ simulation model of EHXPLLL shifts it anyway, and no test looks at the phase.
 | bridge output margins at the chip | 0.11 setup, 5.76 hold | 3.44 setup, 2.43 hold |
 | SDRAM read margins, closing run | 1.12 setup, 3.09 hold, no skew | 0.82 setup, 2.79 hold, 0.3 ns skew |
 
-Both columns use the new term table of the budget, with k = 0 in effect before. The old
-budget quoted 0.774 ns as the longest pad-to-register route of the read data. `flow/io_delays.py` on the same
+Both columns use the new term table of the budget, with k = 0 in effect before. The old budget quoted 0.774 ns as the longest pad-to-register route of the read data. `flow/io_delays.py` on the same
 netlist gives 0.976 ns on sdram_dq[22] (0.775 ns on every other pin), so the setup margin is 1.12 ns, not 1.33.
 
 ## Runs
@@ -81,13 +80,45 @@ error: usb_pll: CLKOP is the feedback, so its phase of 6.667 ns has no effect
 
 Tests: `JTA_BUILD=h-clock JTA_JOBS=2 python3 -m pytest -q -p no:cacheprovider tests/test_top.py -k 'reset_usb or
 host_stalls'` passed (2 passed, 337 s). The testbench clocks its chip model from clk_usb, so the phase of the
-model does not matter there. `tests/test_docs.py` passed on commit 1443426 with these documents. The io_delays
+model does not matter there. `tests/test_docs.py` passed on a clean export of the repository with these
+documents. The io_delays
 cases of `tests/test_signoff.py` and `tests/test_io_place.py` pass, and verilator lint is clean.
+
+The whole design of commit 1443426 with this `jta_clocks.sv` was synthesized and placed and routed in the
+scratch folder with the commands of `flow/synth.sh` and `flow/pnr.sh` of that commit (floorplan `overlap`, seed 1,
+about 48 minutes). nextpnr keeps the feedback beside the PLL (V02S0201 in place of V02S0001, same delay) and
+takes clk_usb from CLKOS through TDCC5 on global 5:
+
+```
+clocks.usb_pll     CLKOP  clocks.usb_feedback   0.250   0.250   0.586   0.696    0.000  -0.446  -0.336
+clocks.usb_pll     CLKOS  clk_usb              0.250   0.250   0.586   0.696    6.667   6.221   6.331
+Info: Max frequency for clock   '$glbnet$clk_usb': 109.24 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_proc': 76.32 MHz (FAIL at 80.00 MHz)
+```
+
+`flow/hold.py` finds no negative slack (clk_usb 0.359 ns over 2,382 checks) and `flow/crossings.py` passes
+2,006 crossing paths in 143 structures. The bridge pins keep 0.050 ns in and 0.600 ns out, and the read data
+0.623 to 0.976 ns. The clk_proc miss is on a path inside the stimulus generator (shape_setting to seed_scale of
+gen_stimulus[1]), which the bridge clock does not reach. That design is not the closing one, so this run does not
+replace the closing runs.
+
+## Feedback through the global network
+
+A third scratch copy puts an explicit DCCA between CLKOP and the bridge clock and takes CLKFB from the DCCA's
+output. nextpnr then promotes that net without a buffer of its own and routes CLKFB from the branch
+G_HPBX0000 at X125/Y5 through JCLK0 and JCLKFB3, on the same feed (VPFS0000, URPCLK0, HPRX0000 at Y22, tap X114)
+that reaches the I/O registers at X126. The network would then cancel up to the difference between that branch
+and the register branches. The bridge margins would then hang on that difference and, with the phase on a second
+output and global, on the skew between the two networks, but no longer on n. It needs a DCCA in `jta_clocks` and
+a second global, which is more than a phase setting, so it is not in this change.
+`flow/io_delays.py` exits 2 on that netlist (`CLKFB does not come straight from CLKOP`), because it models only a
+direct feedback.
 
 ## Not checked
 
-- The full design has not been closed with clk_usb on CLKOS. The placed design changes (one more PLL output, a
-  different clock buffer), so the closing runs must be repeated.
+- The full design has not been closed with clk_usb on CLKOS. The one full run above missed clk_proc on seed 1,
+  and only seed 1 was run. The placed design changes (one more PLL output, another clock buffer), so the closing
+  runs must be repeated.
 - The network delay, the skew between two global networks and the PLL's phase error are assumed. The bridge
   input margins (0.15 and 0.46 ns) depend on them and on the FIFO chip's figures, which are assumed too.
 - No testbench can see the phase. The PLL model starts each output CPHASE periods after lock and does not
