@@ -75,6 +75,7 @@ class Case:
     decimated: bool = False
     purity: tuple = None            # harmonics per order from the second, dBc; None takes the rate's limits
     clean: bool = False             # no thermal noise or aperture jitter
+    harmonic_phase: tuple = None    # [channel][order - 2], cycles; None draws them from the seed
     table: bool = False             # offset as loaded in the sweep table, bin by the sequencer's rule
 
 
@@ -111,6 +112,8 @@ def record_for(case, frames):
         settings["frequency"] = stimulus.frequency_word(stimulus_offset(case))
     # tone harmonics at the purity the interface asks of the front end
     options = {"harmonics_dbc": purity_for(case.edge_rate) if case.purity is None else case.purity}
+    if case.harmonic_phase is not None:
+        options["harmonic_phase"] = case.harmonic_phase
     if case.clean:
         options.update(thermal_lsb=0.0, aperture_jitter=0.0)
     if case.front_end == "none":
@@ -358,6 +361,31 @@ def sweep_cases():
     return cases
 
 
+def worst_phases(edge_rate, seed, orders):
+    """Harmonic phases that put the fold of every order at its peak on a tone with a whole number of samples
+    per edge, with opposite signs on the input and output channel."""
+    tone, _ = drawn_phases(seed, orders)
+    samples = scenario.SAMPLE_RATE / edge_rate
+    phases = np.zeros((scenario.CHANNELS, orders))
+    for channel, turn in ((0, 0.0), (1, 0.5)):
+        fraction = (-tone[channel] * samples) % 1.0
+        for order in range(2, orders + 2):
+            fold = round(order * edge_rate / scenario.SAMPLE_RATE)
+            phases[channel, order - 2] = (fold * fraction + turn) % 1.0
+    return tuple(tuple(float(value) for value in row) for row in phases)
+
+
+def worst_cases():
+    cases = []
+    for edge_rate, label in ((20e6, "20"), (40e6, "40")):
+        phases = worst_phases(edge_rate, 1, len(purity_for(edge_rate)))
+        for offset, decimated in sweep_offsets(edge_rate):
+            if not decimated:
+                cases.append(Case(f"{label} locked, worst phases", edge_rate, offset, frames=SWEEP_FRAMES,
+                                  table=True, harmonic_phase=phases))
+    return cases
+
+
 def image_cases():
     cases = []
     for edge_rate, offset in ((20e6, 5e6), (25e6, 3e6), (40e6, 5e6)):
@@ -462,7 +490,7 @@ def model_commit():
 def main():
     workers = int(os.environ.get("JTA_JOBS", "6"))
     floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "1.0"))
-    sections = os.environ.get("JTA_SECTIONS", "sweep,image,random,floor").split(",")
+    sections = os.environ.get("JTA_SECTIONS", "sweep,worst,image,random,floor").split(",")
     output = pathlib.Path(os.environ.get("JTA_OUTPUT", ROOT / "runs" / "model-accuracy.txt"))
     output.parent.mkdir(exist_ok=True)
     lines = []
@@ -498,6 +526,7 @@ def main():
         if off:
             misses.append(text)
     groups = (("sweep", "sinusoidal sweep, offset table of the sequencer", sweep_cases),
+              ("worst", "locked 20 and 40 MHz tones, harmonic phases at their worst", worst_cases),
               ("image", "DAC image folding", image_cases),
               ("random", "random mode", random_cases))
     with multiprocessing.Pool(workers) as pool:
@@ -509,6 +538,12 @@ def main():
                 continue
             report("")
             report(title)
+            if key == "worst":
+                for edge_rate, label in ((20e6, "20"), (40e6, "40")):
+                    phases = worst_phases(edge_rate, 1, len(purity_for(edge_rate)))
+                    for channel, name in enumerate(("input", "output")):
+                        report(f"    {label} MHz {name:6s} harmonics " + " ".join(f"{value:.4f}" for value in
+                                                                           phases[channel]))
             for result in pool.imap(run_case, make()):
                 text, miss = describe(result)
                 expected_miss = result["case"].front_end == "none"

@@ -84,10 +84,13 @@ def test_harmonic_sensitivity(order):
 
 # HARMONIC LIMITS
 
-HARMONIC_LEVEL = 1e-2          # -40 dBc, well above the code step and still linear
-HARMONIC_GAIN_SHARE = 0.05     # dB of the lane's 0.1 dB
+# -40 and -30 dBc lie well above the code step and are still nearly linear. The larger sensitivity of
+# the two is the one budgeted.
+HARMONIC_LEVELS = (1e-2, 3e-2)
+HARMONIC_GAIN_SHARE = 0.05     # dB of the lane's 0.1 dB, in equal parts per order
 HARMONIC_PHASE_SHARE = 0.2     # degree of the lane's 1 degree
 ORDERS = range(2, 10)
+DB_PER_NEPER = 20 / np.log(10)
 
 
 def pattern(tone):
@@ -100,37 +103,39 @@ def alias(tone, order):
     return order * tone - round(order * tone / SAMPLE_RATE) * SAMPLE_RATE
 
 
-def harmonic_error(tone, order, angle, offset):
-    harmonics = ((order, HARMONIC_LEVEL, angle),) if order else ()
+def harmonic_error(tone, harmonic, offset):
     first, second = jittered_tone(24000, tone, 1.0, 0.02, offset, level=450.0, dc=3.0, noise=0.5, seed=11,
-                                  harmonics=harmonics)
+                                  harmonics=harmonic)
     result = EdgeTimestamper(dc_shift=10).process(first, second, period=np.full(first.size, period_word(tone)))
     keep = result.edge_word > SETTLE
     return np.array(transfer_error(unwrap(result.edge_time, result.edge_sample)[keep], tone, 1.0, 0.02, offset))
 
 
+def worst_error(tone, order, level):
+    """Largest channel error per unit harmonic amplitude over the pattern's edge fractions and every
+    harmonic phase, as (gain in nepers, phase in degrees). The error is linear in the harmonic, so two
+    phases a quarter cycle apart give it at any phase."""
+    worst = np.zeros(2)
+    for offset in np.arange(4) / (4 * pattern(tone).denominator):
+        clean = harmonic_error(tone, (), offset)
+        cosine, sine = (harmonic_error(tone, ((order, level, angle),), offset) - clean for angle in (0.0, np.pi / 2))
+        worst = np.maximum(worst, np.hypot(cosine, sine) / level)
+    return worst / (DB_PER_NEPER, 1.0)
+
+
 @pytest.fixture(scope="module")
 def sensitivities():
-    """Worst channel error per unit harmonic amplitude over the edge fractions and harmonic phases, as
-    (gain in nepers, phase in degrees). Two phases a quarter cycle apart give the error at any phase,
-    because it is linear in the harmonic."""
     table = {}
     for rate, _ in accuracy.EDGE_RATES:
-        tone = rate / 1e6
-        edges = pattern(tone).denominator
         for order in ORDERS:
-            worst = np.zeros(2)
-            for offset in np.arange(4) / (4 * edges):
-                clean = harmonic_error(tone, 0, 0.0, offset)
-                cosine, sine = (harmonic_error(tone, order, angle, offset) - clean for angle in (0.0, np.pi / 2))
-                worst = np.maximum(worst, np.hypot(cosine, sine))
-            table[rate, order] = (worst[0] / 8.686 / HARMONIC_LEVEL, worst[1] / HARMONIC_LEVEL)
-    print(f"\n{'tone':>6} {'order':>5} {'alias':>7} {'gain':>7} {'phase':>7} {'limit':>5}  lane share at the limit")
-    for (rate, order), (gain, phase) in table.items():
-        level = 10 ** (accuracy.purity_for(rate)[order - 2] / 20)
-        print(f"{rate / 1e6:6.2f} {order:5d} {alias(rate / 1e6, order):+7.2f} {gain:7.3f} {phase:7.2f} "
-              f"{accuracy.purity_for(rate)[order - 2]:5.0f}  {2 * 8.686 * gain * level:.4f} dB "
-              f"{2 * phase * level:.3f} deg")
+            table[rate, order] = [worst_error(rate / 1e6, order, level) for level in HARMONIC_LEVELS]
+    print(f"\n{'tone':>6} {'order':>5} {'alias':>7} {'-40 dBc':>15} {'-30 dBc':>15} {'limit':>5}  lane at the limit")
+    for (rate, order), measured in table.items():
+        limit = accuracy.purity_for(rate)[order - 2]
+        gain, phase = np.max(measured, axis=0) * 10 ** (limit / 20)
+        print(f"{rate / 1e6:6.2f} {order:5d} {alias(rate / 1e6, order):+7.2f} "
+              + " ".join(f"{value[0]:6.3f} {value[1]:6.2f}  " for value in measured)
+              + f"{limit:5.0f}  {2 * DB_PER_NEPER * gain:.4f} dB {2 * phase:.3f} deg")
     return table
 
 
@@ -140,7 +145,7 @@ def test_fold_onto_locked_tone(sensitivities):
     for rate, _ in accuracy.EDGE_RATES:
         tone = rate / 1e6
         for order in ORDERS:
-            gain = sensitivities[rate, order][0]
+            gain = sensitivities[rate, order][0][0]
             if pattern(tone).denominator == 1 and abs(abs(alias(tone, order)) - tone) < 1e-6:
                 expected = order - alias(tone, order) / tone
                 assert abs(gain / expected - 1) < 0.1, (tone, order, gain, expected)
@@ -152,10 +157,13 @@ def test_purity_limits_hold_the_share(sensitivities):
     # Worst lane: both channels at their largest error with opposite signs.
     for rate, label in accuracy.EDGE_RATES:
         levels = 10 ** (np.array(accuracy.purity_for(rate)) / 20)
-        gain = 2 * 8.686 * sum(sensitivities[rate, order][0] * levels[order - 2] for order in ORDERS)
-        phase = 2 * sum(sensitivities[rate, order][1] * levels[order - 2] for order in ORDERS)
-        print(f"\n{label} MHz: harmonics at the limits give up to {gain:.4f} dB and {phase:.3f} deg on a lane")
-        assert gain <= HARMONIC_GAIN_SHARE and phase <= HARMONIC_PHASE_SHARE, (label, gain, phase)
+        parts = np.array([np.max(sensitivities[rate, order], axis=0) * levels[order - 2] for order in ORDERS])
+        gain = 2 * DB_PER_NEPER * parts[:, 0]
+        phase = 2 * parts[:, 1]
+        print(f"\n{label} MHz: harmonics at the limits give up to {gain.sum():.4f} dB and {phase.sum():.3f} deg "
+              f"on a lane, {gain.max():.4f} dB from one order")
+        assert np.all(gain <= HARMONIC_GAIN_SHARE / len(ORDERS)), (label, gain)
+        assert phase.sum() <= HARMONIC_PHASE_SHARE, (label, phase)
 
 
 def point_filters():
