@@ -41,29 +41,78 @@ the loss time and for the sine correction.
 Input purity
 ------------
 
-The interpolator reconstructs the tone from a band of 15 to 50 MHz. Harmonics of the tone fold back into that
-band and move the crossings. The front end must hold the harmonics of every tone at the ADC input to these
-levels:
+The interpolator reconstructs the tone from a band of 15 to 50 MHz. Every harmonic of the tone lands somewhere in
+the sampled band and moves the crossings. The front end must hold each harmonic of a tone to the level below,
+relative to the tone, as sampled by the ADC. The ADC's own distortion therefore counts against the limits.
 
-======================== ========== ======================
-Harmonics                Limit      Tones
-======================== ========== ======================
-second                   -60 dBc    every edge rate
-third                    -60 dBc    every edge rate
-third and fifth, summed  -71 dBc    40 MHz
-======================== ========== ======================
+.. list-table:: Harmonic limits in dBc by edge rate and order
+   :header-rows: 1
 
-The tighter limit comes from a locked 40 MHz tone. Its period holds exactly four samples, so the third
-harmonic (120 MHz) and the fifth (200 MHz) fold onto the tone itself, and the samples are exactly those of a
-clean tone at a shifted phase. A harmonic of relative amplitude g and phase ψ gives a channel whose edges sit at
-phase θ a gain error of 1 + 4g cos(4θ + ψ) on the measured jitter. No estimator can separate it from the tone,
-and on a locked tone θ stays fixed, so it does not average out. The two channels of a lane sit at their own θ,
-and the lane error can reach 20 log10((1 + 4G) / (1 - 4G)) dB, with G the sum of the third and fifth harmonic
-amplitudes. We keep this within 0.02 dB of the specification's 0.1 dB, which needs G below 2.9e-4, or about
--71 dBc. At -60 dBc (G = 1e-3) it would be 0.069 dB. The timestamper section of the specification derives the
-gain and measures it at eight edge fractions.
+   * - Edge rate
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - 20 MHz
+     - -60
+     - -67
+     - -82
+     - -87
+     - -88
+     - -88
+     - -89
+     - -89
+   * - 25 MHz
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+   * - 30 MHz
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -61
+     - -60
+   * - 31.25 MHz
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+   * - 33.33 MHz
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+     - -60
+   * - 40 MHz
+     - -76
+     - -82
+     - -82
+     - -82
+     - -85
+     - -88
+     - -89
+     - -89
 
-The accuracy sweep still runs its scenario with the second and third harmonics at -60 dBc (accuracy section of
-the specification). Its run of ``model/accuracy.py`` on a ``git archive`` of commit 5d4e3c3 reads the locked
-40 MHz tone +0.046 to +0.055 dB high at every offset below f_e/4, which is this fold, and stays within the
-limits.
+A row holds for a tone locked to the 160 Msps clock at that rate and for a tone near it. The limits at 20 and
+40 MHz are tight because every edge of those tones sits at the same fraction of a sample, so a harmonic that
+lands on the tone or at DC moves every edge alike and the error does not average out. The specification's
+timestamper section derives the table and names the rates and orders it leaves out.

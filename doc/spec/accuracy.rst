@@ -3,9 +3,12 @@ Accuracy of the measurement
 
 The accuracy of the method is a model figure. ``make model-accuracy`` runs ``model/accuracy.py``, which drives
 the bit-exact lane model (``model/jta/chain.py``) with ADC samples from the scenario model and compares each
-measured H with the modeled retimer's transfer. The scenario is the one of the verification section, with the
-second and third harmonics of the tones at the -60 dBc that the interface asks of the front end. Every point
-outside 0.1 dB or 1 degree is printed as a miss and listed again at the end.
+measured H with the modeled retimer's transfer. The scenario is the one of the verification section, except that
+every harmonic of the tones from the second to the ninth sits exactly at the limit that the interface's purity
+table sets for the edge rate. A tone 300 ppm off a rate takes that rate's limits. The harmonic phases are drawn
+at random per channel and order from the record's seed, and the script prints those of seed 1, which every
+sweep and image case uses. Every point outside 0.1 dB or 1 degree is printed as a miss and listed again at the
+end.
 
 The script returns non-zero when a point misses, when a case cannot be measured (too few kept frames, a bin
 outside the range) or when a section is left out. ``make release`` runs it, so it gates a release and never
@@ -117,12 +120,13 @@ than noise is present. Every bin outside the limits is a miss as well.
 Results
 -------
 
-The figures below come from one run of ``model/accuracy.py`` (what ``make model-accuracy`` runs) on a
-``git archive`` of commit 5d4e3c3, whose FFT engine has the 11-bit TIE range. It took 2,826 s on 6 processes and
-is recorded in ``runs/model-accuracy.txt``. The error is that of
-the measured H against the retimer transfer at the applied offset.
+The figures below come from one run of ``make model-accuracy`` on a ``git archive`` of commit 1443426, with
+``JTA_JOBS=4`` and ``JTA_MODEL_COMMIT=1443426``. It took 4,188 s on 4 processes, while other jobs kept the
+machine's load near 20, and is recorded in ``runs/model-accuracy.txt``. The section with the worst harmonic phases
+was added after that commit and comes from a second run (below). The error is that of the measured H against
+the retimer transfer at the applied offset.
 
-.. list-table:: Sinusoidal sweep over the offset table
+.. list-table:: Sinusoidal sweep over the offset table, every harmonic at its limit
    :header-rows: 1
 
    * - Tone
@@ -131,71 +135,105 @@ the measured H against the retimer transfer at the applied offset.
      - Worst phase error
    * - 20 MHz, locked
      - 12
-     - -0.0145 dB (100 kHz)
-     - +0.138 degree (5.00 MHz)
+     - -0.0147 dB (316 kHz)
+     - +0.144 degree (5.00 MHz)
    * - 20 MHz, unlocked
      - 12
-     - -0.0054 dB (3.16 MHz)
-     - +0.088 degree (178 kHz)
+     - +0.0039 dB (100 kHz)
+     - +0.078 degree (5.00 MHz)
    * - 25 MHz, locked
      - 13
-     - -0.0040 dB (316 kHz)
-     - +0.131 degree (6.25 MHz)
+     - +0.0083 dB (178 kHz)
+     - +0.147 degree (6.25 MHz)
    * - 25 MHz, unlocked
      - 13
-     - +0.0115 dB (100 kHz)
-     - -0.053 degree (1.00 MHz)
+     - +0.0052 dB (100 kHz)
+     - +0.036 degree (1.78 MHz)
    * - 30 MHz, locked
      - 13
-     - +0.0093 dB (5.62 MHz)
-     - +0.156 degree (7.50 MHz)
+     - -0.0226 dB (7.50 MHz)
+     - +0.178 degree (7.50 MHz)
    * - 30 MHz, unlocked
      - 13
-     - -0.0050 dB (178 kHz)
-     - -0.030 degree (5.62 MHz)
+     - -0.0039 dB (178 kHz)
+     - -0.038 degree (5.62 MHz)
    * - 31.25 MHz, locked
      - 13
-     - +0.0051 dB (5.62 MHz)
-     - +0.087 degree (7.81 MHz)
+     - -0.0053 dB (7.81 MHz)
+     - +0.107 degree (7.81 MHz)
    * - 31.25 MHz, unlocked
      - 13
-     - -0.0041 dB (178 kHz)
-     - +0.048 degree (5.62 MHz)
+     - -0.0068 dB (5.62 MHz)
+     - +0.039 degree (5.62 MHz)
    * - 33.33 MHz, locked
      - 13
-     - -0.0113 dB (8.33 MHz)
-     - +0.135 degree (8.33 MHz)
+     - -0.0072 dB (8.33 MHz)
+     - +0.142 degree (8.33 MHz)
    * - 33.33 MHz, unlocked
      - 13
-     - +0.0094 dB (8.33 MHz)
-     - +0.073 degree (8.33 MHz)
+     - +0.0052 dB (8.33 MHz)
+     - +0.036 degree (8.33 MHz)
    * - 40 MHz, locked
      - 13
-     - +0.0546 dB (5.62 MHz)
-     - +0.335 degree (10.0 MHz)
+     - +0.0323 dB (5.62 MHz)
+     - +0.213 degree (10.0 MHz)
    * - 40 MHz, unlocked
      - 13
-     - +0.0031 dB (10.0 MHz)
-     - +0.072 degree (10.0 MHz)
+     - +0.0041 dB (10.0 MHz)
+     - -0.021 degree (178 kHz)
 
-All 154 points are within 0.1 dB and 1 degree, and the largest σ is 0.0056 dB and 0.037 degree. The locked
-40 MHz tone reads +0.046 to +0.055 dB at every offset below f_e/4 (+0.021 dB at f_e/4). This is the folded third
-harmonic described in the timestamper section, for which the scenario's seed puts the two channels 0.043 dB
-apart. It takes half the gain limit on its own. Every other tone stays within 0.015 dB. On the locked tones the
-phase at f_e/4 reads +0.09 to +0.34 degree, against 0.07 degree or less when unlocked, and we have not traced
+All 154 points are within 0.1 dB and 1 degree, and the largest σ is 0.0053 dB and 0.035 degree. The locked
+40 MHz tone reads +0.003 to +0.032 dB, which is the fold of its harmonics at the limits for this draw of phases.
+The locked 30 MHz tone reads -0.023 dB at f_e/4, and every other tone stays within 0.015 dB. On the locked tones
+the phase at f_e/4 reads +0.11 to +0.21 degree, against 0.08 degree or less when unlocked, and we have not traced
 that difference. The DAC image flag is set at every offset of the locked 20 MHz tone, because 100 MHz is five
 times its edge rate, and the front-end filter holds that image well inside the limits.
 
-With the front-end filter the image cases read +0.040 dB at 40 MHz, 5 MHz (the fold of the locked tone again)
-and within 0.008 dB and 0.18 degree at 20 and 25 MHz.
-Without it they miss as they should, by -0.86 dB at 40 MHz, 5 MHz and +5.04 degrees at 25 MHz, 3 MHz.
+With the front-end filter the image cases read within 0.014 dB and 0.15 degree at 20, 25 and 40 MHz. Without it
+they miss as they should, by -0.88 dB at 40 MHz, 5 MHz and +5.02 degrees at 25 MHz, 3 MHz.
+
+Harmonic phases
+~~~~~~~~~~~~~~~
+
+Every sweep and image case uses seed 1, so all of them see one draw of the harmonic phases, which the record
+prints. On the locked 20 and 40 MHz tones that draw decides how the folds of the two channels combine, and one
+draw can fall far from the worst case. The ``worst`` section therefore sets the phase of every order to m x on
+the input channel and to m x + 1/2 on the output channel, with x the channel's edge fraction and m as in the
+timestamper section, and runs the full-range offsets of both tones. Every fold then peaks on both channels with
+opposite signs. For the orders that alias to 80 MHz (the fourth at 20 MHz, the second and sixth at 40 MHz) m is
+not defined, and the rounded value need not give their peak.
+
+The section ran on a ``git archive`` of commit a501647 with ``JTA_JOBS=4 JTA_SECTIONS=worst`` (51 s, recorded in
+``runs/model-accuracy-worst.txt``). Every point stays within the limits.
+
+.. list-table:: Locked tones with the harmonic phases at their worst
+   :header-rows: 1
+
+   * - Tone
+     - Points
+     - Gain error
+     - Worst phase error
+   * - 20 MHz, locked
+     - 8
+     - -0.031 to -0.056 dB
+     - +0.197 degree (5.00 MHz)
+   * - 40 MHz, locked
+     - 9
+     - -0.031 to -0.043 dB
+     - +0.243 degree (10.0 MHz)
+
+Without harmonics the same records read -0.017 dB at 20 MHz and -0.004 dB at 40 MHz at 1 MHz (a one-off
+diagnostic run that is not kept), so the harmonics add about 0.034 and 0.039 dB there. That is within the 0.045 and 0.047 dB that the timestamper test predicts for
+the worst lane, and within the 0.05 dB share.
 
 Random mode
 ~~~~~~~~~~~
 
-Random mode runs 256 frames over bins 10 to 1023 in the same run, and once 1,024 frames. The error of every case follows the σ from the residuals of both
-channels, with rms ratios of 0.99 to 1.04, except the gain of the locked 40 MHz tone, whose mean is +0.056 dB
-from the fold. Quadrupling the frames halves the error, as it should.
+Random mode runs 256 frames over bins 10 to 1023 in the same run, and once 1,024 frames. The error of every case
+follows the σ from the residuals of both channels, with rms ratios of 0.96 to 1.04, except the gain of the
+locked 40 MHz tone, whose mean is +0.028 dB from the fold and whose ratio is 1.22. Quadrupling the frames halves
+the error, as it should. At 31.25 MHz the σ from the residuals grew from 0.095 dB in the run of 5d4e3c3, which
+had only the second and third harmonics at -60 dBc, to 0.109 dB, and one bin reads 1.57 dB.
 
 .. list-table:: Random mode against its statistics
    :header-rows: 1
@@ -207,45 +245,45 @@ from the fold. Quadrupling the frames halves the error, as it should.
      - Error / σ, residuals
      - Bins outside the limits (predicted)
    * - 31.25 MHz, 256 frames
-     - 0.092 dB (+0.007)
-     - 0.68 degree
-     - 1.28, 1.37
-     - 0.99, 1.03
-     - 311 (312)
+     - 0.128 dB (+0.012)
+     - 0.72 degree
+     - 1.29, 1.36
+     - 1.00, 1.03
+     - 319 (317)
    * - 40 MHz locked, 256 frames
-     - 0.088 dB (+0.056)
-     - 0.41 degree
-     - 2.26, 1.26
-     - 1.81, 0.99
-     - 210 (139)
+     - 0.073 dB (+0.028)
+     - 0.42 degree
+     - 1.53, 1.26
+     - 1.22, 1.00
+     - 152 (139)
    * - 40 MHz +300 ppm, 256 frames
-     - 0.066 dB (+0.005)
+     - 0.064 dB (+0.005)
      - 0.44 degree
-     - 1.30, 1.27
-     - 1.04, 1.01
-     - 137 (146)
+     - 1.28, 1.24
+     - 1.02, 0.98
+     - 135 (146)
    * - the same, seed 2
      - 0.025 dB (-0.001)
-     - 0.18 degree
-     - 0.47, 0.49
-     - 0.99, 1.04
-     - 7 (6)
+     - 0.16 degree
+     - 0.46, 0.46
+     - 1.00, 1.00
+     - 5 (6)
    * - the same, 1,024 frames
      - 0.034 dB (+0.002)
-     - 0.23 degree
-     - 1.29, 1.28
-     - 1.03, 1.01
-     - 20 (18)
+     - 0.21 degree
+     - 1.30, 1.22
+     - 1.04, 0.96
+     - 17 (18)
 
-The coherence formula is off by a factor of 0.47 to 1.37 that changes with the scenario's seed, which sets the
-tone phases of the two channels. Part of the noise is therefore shared by the channels. It is not ADC noise,
-because a run without thermal noise, aperture jitter and harmonics gives the same ratios (1.29 and 1.27 at
-40 MHz +300 ppm, in a one-off diagnostic run that is not kept). The stimulus above f_e/2 and its DAC
+The coherence formula is off by a factor of 0.46 to 1.36 (1.53 for the gain of the locked 40 MHz tone) that
+changes with the scenario's seed, which sets the tone phases of the two channels. Part of the noise is therefore shared by the channels. It is not ADC noise,
+because a run of commit 5d4e3c3 without thermal noise, aperture jitter and harmonics gave the same ratios (1.29
+and 1.27 at 40 MHz +300 ppm, in a one-off diagnostic run that is not kept). The stimulus above f_e/2 and its DAC
 images fold onto the edge grid in both channels and are the likely source, but we have not isolated them. With
 an ideal retimer and identical channels that noise cancels exactly, and H is 1.
 
 Random mode does not reach 0.1 dB and 1 degree at every bin. With the σ of the residuals, 3 σ within 0.1 dB
-needs about (0.065 / 0.033)² × 256 ≈ 1,000 frames at 40 MHz +300 ppm, and the 1,024-frame case still leaves 20
+needs about (0.066 / 0.033)² × 256 ≈ 1,000 frames at 40 MHz +300 ppm, and the 1,024-frame case still leaves 17
 bins outside. Those bins are listed as misses.
 
 Noise floor
@@ -267,8 +305,8 @@ through the FFT engine and as a floating-point FFT of the same TIE words.
      - -294.6 dB(s²/Hz), 5.85 ps rms
    * - 31.25 MHz, unlocked
      - 8,576
-     - -300.1 dB(s²/Hz), 4.93 ps rms
-     - -300.3 dB(s²/Hz), 4.88 ps rms
+     - -300.1 dB(s²/Hz), 9.66 ps rms
+     - -300.3 dB(s²/Hz), 9.64 ps rms
    * - 40 MHz, unlocked
      - 11,084
      - -303.4 dB(s²/Hz), 3.02 ps rms
@@ -281,6 +319,11 @@ through the FFT engine and as a floating-point FFT of the same TIE words.
 The engine now adds at most 3% to the rms of the TIE itself, which is set by the ADC noise and the aperture
 jitter of the scenario. Behind the retimer's roll-off at f_e/4 the full-scale stimulus still stands more than
 50 dB above the floor in one bin of one frame, which is why the σ of the sweep stays near 0.005 dB.
+
+At 31.25 MHz the rms is twice the 4.93 ps of the run of 5d4e3c3, while the median density has not moved, so the
+added power sits in a few bins. The only change at that rate between the two runs is the fourth to ninth
+harmonics at -60 dBc. We take them for the cause, but have not isolated the order. The same harmonics are the
+likely reason for the larger σ of random mode at 31.25 MHz.
 
 Before the FFT engine took the 11-bit TIE range (commit 04a6718), the engine's rounding added up to +0.10 dB and
 +0.7 degree at the high offsets, and the floor through the engine was 40 ps rms. ``runs/model-accuracy-stages.txt``

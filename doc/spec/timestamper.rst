@@ -227,9 +227,9 @@ which also covers 5 MHz jitter on 40 MHz, fraction 0.125, locked 20.000 and 30.0
 31.25 MHz tone. Ten taps are needed to stay inside 0.02 dB at 40 MHz with 10 MHz jitter, where the jitter
 sideband at 50 MHz sits on the edge of the filter band.
 
-Harmonics of the tone fold back onto the filter band and are not reconstructed. With a second or third harmonic
-at -60 dBc the error on a 40 MHz tone reaches 0.025 and 0.039 dB (``test_harmonic_sensitivity``). The tone purity
-that the front end must deliver follows from these figures and is stated in the interface document.
+Harmonics of the tone land in the sampled band and are not reconstructed as harmonics. With a second or third
+harmonic at -60 dBc the error on a 40 MHz tone reaches 0.025 and 0.039 dB (``test_harmonic_sensitivity``). How
+much of this survives the averaging over many edges depends on the tone's pattern of edge fractions.
 
 Tones locked to the sample clock
 --------------------------------
@@ -246,8 +246,7 @@ so no estimator that works from the samples can separate the two. The jitter mov
 sample, and the channel measures the jitter scaled by dθ'/dθ ≈ 1 + 4g cos(4θ + ψ). This is a gain error with no
 phase error, set by the channel's edge fraction. It averages out on an unlocked tone, whose fraction sweeps. The
 two channels of a lane have their own fractions, so the lane error can reach
-20 log10((1 + 4G) / (1 - 4G)) dB, where G sums the third and fifth harmonics. At -60 dBc that is 0.069 dB. At
-20 MHz only the seventh and ninth harmonics fold onto the tone, each with 8g in place of 4g.
+20 log10((1 + 4G) / (1 - 4G)) dB, where G sums the third and fifth harmonics. At -60 dBc that is 0.069 dB.
 
 ``test_locked_tone.py`` measures the timestamper and a floating-point sine fit over the same ten samples at eight
 edge fractions, with 0.02 sample of 1 MHz jitter and the third harmonic at -60 dBc. Each is compared with itself
@@ -278,9 +277,141 @@ on the same tone without the harmonic.
      - -0.0386
 
 Both follow the formula within 0.004 dB at every fraction, so the interpolator adds nothing to the fold and
-cannot remove it. Keeping a locked 40 MHz lane within 0.02 dB needs G below 2.9e-4, which is about -71 dBc for
-the third and fifth harmonics together, and the interface asks this of the front end. The accuracy section
-gives the effect on the whole lane at -60 dBc.
+cannot remove it.
+
+Harmonic limits
+---------------
+
+The same argument holds for every order. Harmonic k of a tone at f_e is sampled as a tone at
+
+.. math::
+
+   f_a = k f_e - m f_s, \qquad m = \mathrm{round}(k f_e / f_s), \qquad |f_a| \le 80\ \mathrm{MHz}
+
+The filters take it for part of the tone, so the reconstruction at the crossing differs from the true signal by
+g (sin(ψ - 2π m x) - sin ψ), with x the crossing in samples. Jitter that moves x by δ is then measured as
+
+.. math::
+
+   \delta \left(1 + g\, (k - f_a / f_e) \cos(\psi - 2 \pi m x)\right)
+
+For the third harmonic at 40 MHz (f_a = -40 MHz) this is the 1 + 4g cos(4θ + ψ) above. A tone locked at
+P = N / q samples per edge, with N and q coprime, puts its q edges at q fractions spaced 1/q apart, and the cosine
+sums to zero over them unless q divides m. This splits the sweep's rates in two groups:
+
+* At 20 and 40 MHz (q = 1) every edge sits at one fraction, and every order with m of 1 or more leaves a channel
+  gain error of up to (k - f_a / f_e) g. At 40 MHz these are the orders from the third on. The third, fifth,
+  seventh and ninth land on the tone, the fourth and eighth at DC, and the second and sixth at 80 MHz. At
+  20 MHz they are the orders from the fourth on. The seventh and ninth land on the tone, the eighth at DC and the
+  fourth at 80 MHz.
+* At 25, 30, 31.25 and 33.33 MHz (q = 5, 3, 25 and 5) m is at most 2 up to the ninth order, so the term averages
+  out over the pattern. The first orders for which q divides m are the 14th at 30 MHz, the 22nd at 33.33 MHz, the
+  29th at 25 MHz and the 126th at 31.25 MHz. Some lower orders still land near the tone (the fifth at 31.25 MHz on
+  -3.75 MHz, the seventh at 25 MHz on 15 MHz) and are reconstructed with it, but their error changes sign across
+  the pattern.
+
+An alias at 80 MHz has no single m, and outside 15 to 50 MHz the filters are not ideal, so the limits rest on
+measured figures. ``test_timestamper_accuracy.py`` runs the timestamper model for every rate and order on a tone
+with 0.02 sample of 1 MHz jitter, at four edge fractions across one step of the pattern and at two harmonic phases
+a quarter cycle apart, which gives the error at any phase. It does this with the harmonic at -40 dBc and at
+-30 dBc. The sensitivity c is the largest gain error of one channel per unit harmonic amplitude, in nepers, of
+either level. Each cell below gives the alias in MHz and c, from ``pytest -s`` at commit a501647.
+
+.. list-table:: Alias and sensitivity c per order
+   :header-rows: 1
+
+   * - Order
+     - 20 MHz
+     - 25 MHz
+     - 30 MHz
+     - 31.25 MHz
+     - 33.33 MHz
+     - 40 MHz
+   * - 2
+     - +40, 0.26
+     - +50, 0.18
+     - +60, 0.14
+     - +62.5, 0.14
+     - +66.7, 0.07
+     - +80, 2.05
+   * - 3
+     - +60, 0.74
+     - +75, 0.18
+     - -70, 0.25
+     - -66.3, 0.18
+     - -60, 0.16
+     - -40, 4.14
+   * - 4
+     - +80, 4.08
+     - -60, 0.24
+     - -40, 0.11
+     - -35, 0.10
+     - -26.7, 0.11
+     - 0, 4.33
+   * - 5
+     - -60, 7.74
+     - -35, 0.20
+     - -10, 0.07
+     - -3.75, 0.12
+     - +6.7, 0.11
+     - +40, 4.37
+   * - 6
+     - -40, 8.51
+     - -10, 0.19
+     - +20, 0.17
+     - +27.5, 0.19
+     - +40, 0.11
+     - -80, 5.71
+   * - 7
+     - -20, 8.81
+     - +15, 0.14
+     - +50, 0.10
+     - +58.8, 0.18
+     - +73.3, 0.25
+     - -40, 8.78
+   * - 8
+     - 0, 9.21
+     - +40, 0.10
+     - -80, 0.40
+     - -70, 0.12
+     - -53.3, 0.13
+     - 0, 9.17
+   * - 9
+     - +20, 9.42
+     - +65, 0.35
+     - -50, 0.15
+     - -38.8, 0.20
+     - -20, 0.06
+     - +40, 9.41
+
+At -40 dBc the orders that land on the tone at 20 and 40 MHz read within 10% of k - f_a / f_e, and the -30 dBc
+figures lie up to 12% higher. At the other rates c stays at 0.4 or less, which is close to the noise of the
+measurement. The phase error stays below 22 degrees per unit amplitude at every rate and order.
+
+The lane must stay within 0.1 dB and 1 degree at each offset. We share this as follows:
+
+* 0.02 dB and 0.15 degree for the statistics of a sweep point, which is 3σ at the largest σ of the sweep
+  (0.0056 dB and 0.037 degree in the run of 5d4e3c3)
+* 0.03 dB and 0.65 degree for the timestamper, the loop, the FFT engine and the ADC quantization. At -60 dBc the
+  same run left at most 0.015 dB at every tone except the locked 40 MHz tone, and locked tones read up to
+  0.34 degree at f_e/4.
+* 0.05 dB and 0.2 degree for the harmonics, in eight equal parts for the second to the ninth order
+
+In the worst lane the two channels see their largest errors with opposite signs, so one order may give a channel
+at most c g = 0.05 / 8 / (2 · 8.686) = 3.6e-4. The limit of each order is 20 log10(3.6e-4 / c), rounded down to a
+whole dB and capped at -60 dBc, and the interface document lists the results. We keep the cap because the
+sensitivities at 25 to 33.33 MHz are close to the noise of the measurement and larger harmonics were never run
+through the lane. With every order at its limit the harmonics leave a worst lane of 0.045 dB at 20 MHz,
+0.047 dB at 40 MHz and 0.027 dB or less at the other rates, and at most 0.15 degree
+(``test_purity_limits_hold_the_share``, run at commit a501647). The accuracy section runs the lane model with
+every harmonic at its limit.
+
+Two cases are not covered:
+
+* Orders above the ninth are not budgeted. At 20 and 40 MHz they keep folding with c of roughly k, so a front
+  end must hold them well below the ninth-order limit or they take margin from the other shares.
+* Other locked rates with a whole number of samples per edge (22.86, 26.67 and 32 MHz) also have q = 1. They need
+  limits of their own, derived as above, and are not in the table.
 
 Tone state
 ----------
