@@ -9,9 +9,9 @@ mkdir -p "$out"
 git rev-parse HEAD > "$out/commit"
 cores=$(nproc)
 
-# Three streams side by side: place and route on four cores, the model checks on four, the tests on
+# Three streams side by side: place and route on four cores, the model checks on six, the tests on
 # the rest.
-workers=$(( cores > 12 ? cores - 8 : 2 ))
+workers=$(( cores > 12 ? cores - 10 : 2 ))
 
 step() {
   local name=$1
@@ -36,7 +36,7 @@ pnr_job=$!
 (
   status=0
   step model make model || status=1
-  step model-accuracy env JTA_JOBS=4 make model-accuracy || status=1
+  step model-accuracy env JTA_JOBS=6 make model-accuracy || status=1
   step ooc env OOC_JOBS=4 make ooc || status=1
   exit "$status"
 ) &
