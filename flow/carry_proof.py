@@ -122,9 +122,6 @@ def region_interface(chain, old, new, old_nets, new_nets):
                 if cell["port_directions"][port] != "output":
                     interface["inputs"].update(bit for bit in bits if isinstance(bit, int) and bit not in own)
         driven[label] = own
-    lost = interface["outputs"] - driven["before"] - driven["after"]
-    if lost:
-        raise ProofError("chain %s: nets read outside it lost their driver" % chain[0])
     for bit in interface["outputs"]:
         if bit not in driven["before"] or bit not in driven["after"]:
             raise ProofError("chain %s: net %d is driven by the chain on one side only" % (chain[0], bit))
@@ -190,14 +187,14 @@ def prove_batch(work, label, regions, old, new, interfaces, timeout):
         return label, "proved", time.time() - started
     if "SAT proof finished - model found: FAIL!" in text:
         return label, "different", time.time() - started
-    if "timeout" in text.lower():
+    if "TIMEOUT" in text:
         return label, "timeout", time.time() - started
     return label, "error", time.time() - started
 
 
 # PLANTED FAULT
-# The first rewritten chain start is given the wrong carry: the other constant where its carry in is a
-# constant, or the default INJECT1 of YES, which blocks the generated carry, where it is a net.
+# The first rewritten chain start is given the wrong carry. A constant carry in becomes the other constant,
+# and a carry in from a net is blocked by the default INJECT1 of YES.
 
 def plant_fault(module, changed):
     for name in sorted(changed):

@@ -1,4 +1,5 @@
 import hashlib
+import json
 import pathlib
 import re
 import shutil
@@ -19,10 +20,10 @@ OPTIONS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno
 
 # POWER-UP STATES
 # The device starts every flip-flop at its INIT value, so the gate-level model does too unless
-# +random_power_up is given. Then every flip-flop without an asynchronous set or reset keeps the
-# random value that Verilator draws from the seed, as the RTL variables do. The others start at
-# their set or reset value, because every asynchronous reset of the image is asserted from
-# configuration on.
+# +random_power_up is given. Then a flip-flop keeps the random value that Verilator draws from
+# the seed, as the RTL variables do, unless it has an asynchronous set or reset, which the image
+# asserts from configuration on, or its RTL register is declared with a power-up value. Those
+# are marked with POWER_UP in a copy of the netlist that only the simulation reads.
 SEEDS = (1, 2)
 RANDOM = ["+verilator+rand+reset+2"]
 FF_START = "initial Q = srval;"
@@ -52,7 +53,8 @@ def cell_models(folder):
     assert found == 1, f"no TRELLIS_IO model in {library / 'common_sim.vh'}"
     common = re.sub(r'`include "cells_(ff|io)\.vh"', "", common)
     assert common.count(FF_START) == 1, f"no flip-flop start value in {library / 'common_sim.vh'}"
-    common = common.replace(FF_START, 'initial if (SRMODE == "ASYNC" || !$test$plusargs("random_power_up")) Q = srval;')
+    common = common.replace(FF_START, 'parameter POWER_UP = 0;\n\tinitial if (POWER_UP || SRMODE == "ASYNC" '
+                            '|| !$test$plusargs("random_power_up")) Q = srval;')
     cells = folder / "cells.v"
     cells.write_text(common + (library / "ccu2c_sim.vh").read_text())
     return [cells] + sorted((ROOT / "tb" / "netlist").glob("*.v")) + sorted((ROOT / "sim" / "primitives").glob("*.v"))
@@ -95,8 +97,12 @@ def synthesize():
         result = run([sys.executable, str(rewrite), str(placed)], 600)
         assert result.returncode == 0, result.stderr[-3000:]
         (folder / "carry_ends.txt").write_text(result.stdout)
-        yosys(f"read_json {placed}; write_verilog -noattr {folder}/synthesized.v", folder, "write.log", 1200)
         (folder / "done").touch()
+
+    simulated = folder / "simulated.json"
+    marked = mark_power_up(folder / "input.json", simulated)
+    (folder / "power_up.txt").write_text(f"{marked} flip-flops keep their start value\n")
+    yosys(f"read_json {simulated}; write_verilog -noattr {folder}/synthesized.v", folder, "write.log", 1200)
 
     # A carry out that the rewrite cut is written as a constant x, which Verilator refuses on an output
     text = re.sub(r"\.(S0|S1|COUT)\(1'hx\)", r".\1()", (folder / "synthesized.v").read_text())
@@ -107,6 +113,31 @@ def synthesize():
     netlist.write_text(text[:header] + f"  parameter FFT_LOG2N = {FFT_LOG2N};\n" + text[header:end] + instances
                        + text[end:] + shim)
     return netlist
+
+
+def mark_power_up(placed, simulated):
+    design = json.loads(placed.read_text())
+    module = design["modules"]["jta_top"]
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, []).append(re.sub(r"\[.*$", "", name.split(".")[-1]))
+    declared = {}
+    marked = 0
+    for cell in module["cells"].values():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        source = cell["attributes"].get("src", "").split(":")[0]
+        if source not in declared:
+            path = ROOT / source
+            text = path.read_text() if source.startswith("rtl/") and path.exists() else ""
+            declared[source] = set(re.findall(r"\blogic\b[^;()]*?\b(\w+)\s*=[^=]", text))
+        if declared[source] & set(names.get(cell["connections"]["Q"][0], [])):
+            cell["parameters"]["POWER_UP"] = 1
+            marked += 1
+    simulated.write_text(json.dumps(design))
+    assert marked, "no flip-flop with a power-up value found"
+    return marked
 
 
 # PROBES
