@@ -3,7 +3,7 @@ PYTEST ?= python3 -m pytest
 WORKERS ?= $(shell nproc)
 PYTEST_FLAGS ?=
 
-.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist committed release clean
+.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist carry-proof committed release clean
 
 # One pytest-xdist worker per core, a module to a worker (see tests/conftest.py).
 test:
@@ -40,6 +40,12 @@ coverage:
 
 netlist:
 	JTA_JOBS=$(WORKERS) $(PYTEST) -p no:cacheprovider -m release tests/test_netlist.py
+
+# The rewrite that nextpnr reads is proved equal chain by chain, and the proof must fail on a planted fault.
+carry-proof: synth
+	python3 flow/carry_proof.py build/synth/latest/jta_top.json --work build/carry_proof --jobs $(WORKERS)
+	python3 flow/carry_proof.py build/synth/latest/jta_top.json --work build/carry_proof_planted \
+	  --jobs $(WORKERS) --plant-fault; test $$? -eq 1
 
 committed:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }
