@@ -91,26 +91,39 @@ lane0_side 0 to 74               0 to 94               every fabric cell of lane
 lane1_side 51 to 125             0 to 94               every fabric cell of lane 1, ADC1 capture, stimulus 1
 ========== ===================== ===================== ==================================================
 
-Before placement, ``flow/pad_registers.py`` binds each of the 32 SDRAM read data registers (on clk_sdram_rd) to
-the slice beside its pad in row 2, because an I/O cell has one clock and the read window leaves no room for a
-route across the device. After placement, ``flow/sync_place.py`` moves the first stage of each synchronizer into
-or next to the tile of its second stage. The other forms that were tried (strict halves, regions on the block
-RAMs alone, a centre region for the host side) stalled the static placer and are kept only for the record in
-``runs/floorplan-forms``.
+Before placement, ``flow/ram_place.py`` binds the 116 block RAMs of the two lanes to fixed EBR sites, and
+``flow/pad_registers.py`` binds each of the 32 SDRAM read data registers (on clk_sdram_rd) to the slice beside
+its pad in row 2, because an I/O cell has one clock and the read window leaves no room for a route across the
+device. The RAMs are bound because the static placer could not always spread them: on one seed of the closing
+round their overlap stayed at 19.5 % for over 3,000 iterations. The FFT and accumulator RAMs fill the two upper
+EBR rows, where the closing run had put most of its RAMs, and the timestamper and reference RAMs take the third
+row. Each lane fills its rows column by column from its ADC's edge in data-flow order, and may reach 12 columns
+past the centre line, as its region does, because a row holds 25 sites right of the centre against 27 left of
+it.
 
-On the closing run (design of commit fea639e, ``make pnr`` seed 1, run directory ``3232a0288bb3f6e7``) the
-block RAMs and multipliers of each unit took these columns. The placement picture of that run is
-``runs/closing-runs/placement-seed1.png``.
+=================== ============ ======== ============== ==============
+Unit, per channel   Block RAMs   Rows     Lane 0 columns Lane 1 columns
+=================== ============ ======== ============== ==============
+FFT, channel 0      14           22, 46   4 to 17        107 to 120
+FFT, channel 1      14           22, 46   19 to 33       91 to 105
+accumulator, ch. 0  12           22, 46   35 to 46       78 to 89
+accumulator, ch. 1  12           22, 46   49 to 60       62 to 75
+timestamper, ch. 0  1            70       4              120
+timestamper, ch. 1  1            70       6              118
+reference, ch. 0    2            70       8 to 10        114 to 116
+reference, ch. 1    2            70       13 to 15       109 to 111
+=================== ============ ======== ============== ==============
 
-=================== ============ ============ ============== ==============
-Unit                Block RAMs   Columns      Multipliers    Columns
-=================== ============ ============ ============== ==============
-lane 0              58           4 to 69      42             4 to 62
-lane 1              58           51 to 120    42             62 to 119
-stimulus 0          1            33           2              36 to 59
-stimulus 1          1            91           0
-sweep               4            62 to 75     0
-transfer            1            37           3              44 to 54
-=================== ============ ============ ============== ==============
+The seven RAMs of the sweep, the lane transfer and the stimulus copies and all 89 multipliers are left to the
+placer. On the committed seed it put those seven RAMs in row 70 and left row 82 empty.
 
-Synthesis merges the one multiplier of the second stimulus copy into the first, so stimulus 1 has none.
+After placement, ``flow/sync_place.py`` brings the two stages of every synchronizer into one tile or next to
+each other. It finds the same structures as ``flow/crossings.py``: the first stage of each level, pulse, FIFO
+pointer and FIFO reset handshake synchronizer moves to its second stage, and the second stage of each reset
+synchronizer whose reset comes from another clock moves to its first. The first stage of a reset chain has a
+constant data input and is left where it is. When a first stage has no legal site within three tiles of its
+second stage, the second stage moves to it instead. A pair that cannot be moved is listed in the log.
+
+The other floorplan forms that were tried (strict halves, regions on the block RAMs alone, a centre region for
+the host side) stalled the static placer and are kept only for the record in ``runs/floorplan-forms``. Placement
+figures and the placement picture of the release seeds are in ``runs/ram-placement``.
