@@ -452,5 +452,8 @@ netlist that it wrote.
 Before the change the seed 1 critical path ran from the padding count through the collision test and the pair
 decision to the enable of PAIRS_FLAGGED (1.84 ns of logic, 5.34 ns of routing). After it the path runs from a
 channel state through the ready test and the arm to the enable of the state register (1.48 ns of logic, 3.83
-ns of routing). The separate PAIRS_RANGE counter is part of the after figures. We have not placed the full
-device with this framer, so the 12.52 ns path is not remeasured there.
+ns of routing). The separate PAIRS_RANGE counter is part of the after figures. The full device with this
+framer (design of commit ee9fd4e, seed 1, static placer with the overlap floorplan and the lane RAM placement
+of commit f0ade1a) routed clk_proc at 91.77 MHz, limited by a path in the output reorder of the lane 1 FFT
+engine. The framer is no longer the worst path there. Its own worst path was not extracted, because that run
+wrote no routed netlist.
