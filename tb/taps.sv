@@ -452,8 +452,6 @@ module decimator_tap (
 endmodule
 
 // SWEEP SEQUENCER
-// The period that the sequencer takes for a lane's bin and image flag is an
-// internal register, so it is logged with the lane it belongs to.
 module sweep_tap (
   input logic clk_proc,
   input logic rst_proc,
@@ -472,16 +470,17 @@ module sweep_tap (
   input logic signed [15:0] h_phase,
   input logic h_unpaired,
   input logic h_no_result,
-  input logic lane,
-  input logic [23:0] lane_period,
-  input logic [1:0][23:0] held_period,
+  input logic [1:0][23:0] period,
+  input logic [1:0] hold,
+  input logic [1:0][1:0] hold_ack,
   input logic busy
 );
   tap_file out ();
   longint cycle = 0;
-  logic last_reset = 0, last_busy = 0, last_lane = 0;
-  logic [23:0] last_period = 0;
-  logic [1:0][23:0] last_held = 0;
+  logic last_reset = 0, last_busy = 0;
+  logic [1:0][23:0] last_period = 0;
+  logic [1:0] last_hold = 0;
+  logic [1:0][1:0] last_ack = 0;
   initial begin
     #0 out.open($sformatf("%m"));
   end
@@ -495,13 +494,14 @@ module sweep_tap (
     if (done)
       $fdisplay(out.handle, "H %0d %0d %0d %0d %0d %0d", cycle, h_valid, h_magnitude, h_phase, h_unpaired,
                 h_no_result);
-    if (lane != last_lane || lane_period != last_period) $fdisplay(out.handle, "P %0d %0d %0d", cycle, lane, lane_period);
-    if (held_period != last_held) $fdisplay(out.handle, "R %0d %0d %0d", cycle, held_period[0], held_period[1]);
+    if (period != last_period) $fdisplay(out.handle, "P %0d %0d %0d", cycle, period[0], period[1]);
+    if (hold != last_hold || hold_ack != last_ack)
+      $fdisplay(out.handle, "A %0d %0d %0d %0d %0d", cycle, hold[0], hold[1], hold_ack[0], hold_ack[1]);
     last_reset <= rst_proc;
     last_busy <= busy;
-    last_lane <= lane;
-    last_period <= lane_period;
-    last_held <= held_period;
+    last_period <= period;
+    last_hold <= hold;
+    last_ack <= hold_ack;
     cycle <= cycle + 1;
   end
 endmodule

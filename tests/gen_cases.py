@@ -10,7 +10,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
-from jta import host, scenario, stimulus  # noqa: E402
+from jta import chain, host, scenario, stimulus, sweep  # noqa: E402
+from jta.lane import LaneFramer  # noqa: E402
 from top.script import Script  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -42,7 +43,7 @@ CAPTURE_ARM, CAPTURE_DISARM = 1 << 4, 1 << 5
 # Wider loop gains than the product so that a loop settles within a few thousand edges.
 LOOP = dict(wide_kp=6, wide_ki=14, narrow_kp=7, narrow_ki=16, wide_edges=256, lock_count=1 << (7 + 3),
             lock_limit=1 << 16)
-FRAMER = dict(gap=128, gap_abort=2 * SIZE + 256, monitor_limit=6000)
+FRAMER = dict(gap=128, monitor_limit=6000)
 AVERAGE = 2
 
 
@@ -179,7 +180,8 @@ def channel_setup(timeline, channel):
 
 def lane_setup(timeline, lane, case):
     base = LANE_BASE + 0x40 * lane
-    timeline.write(base + FRAMER_MONITOR, case.monitor_limit)
+    if case.monitor_limit is not None:
+        timeline.write(base + FRAMER_MONITOR, case.monitor_limit)
     timeline.write(base + ACCUMULATOR_AVERAGE, AVERAGE)
 
 
@@ -313,6 +315,10 @@ def cases():
              note="ADC0 data clock lost for 4 us in an accumulation, ADC1 runs on"),
         Case("tone_loss", duration_us=150, tone_losses=[(1, 60e-6, 63e-6)],
              note="lane 0 output tone lost for 3 us"),
+        Case("tone_dropouts", duration_us=310,
+             tone_losses=[(1, 60e-6, 61e-6), (1, 98.5e-6, 99.5e-6), (1, 143e-6, 144e-6), (1, 179.5e-6, 180.5e-6),
+                          (1, 226e-6, 227e-6)],
+             note="lane 0 output tone drops out five times, each soon after the lane relocks, armed or running"),
         Case("lock_loss_20ppm", duration_us=120, lock_losses=[(1, 70e-6, 20.0)],
              note="lane 1 retimer unlocks, output steps 20 ppm"),
         Case("lock_loss_5ppm", duration_us=120, lock_losses=[(1, 70e-6, 5.0)],
@@ -410,14 +416,23 @@ def sweep_cases():
             (word(8.0e6), db(-3), db(-12))]
     missing = timed_sweep(dict(
         offsets=[(word(1.25e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
-        mask=mask, lanes=0x3, average=2, settle=400, start_us=40.0))
+        mask=mask, lanes=0x3, average=2, settle=400, start_us=40.0), requests=[(1,), (1,)])
     image = dict(
         offsets=[(word(5.0e6), 0x8000, False), (word(5.15e6), 0x8000, False), (word(3.125e6), 0x8000, False)],
-        mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=260.0,
-        changes_us=SWEEP_CHANGES["sweep_image_flag"])
+        mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=70.0, read_us=260.0,
+        setup_lead_us=10.0, lane_timed=True)
     random_mode = dict(
         offsets=[], mask=mask, lanes=0x3, average=2, settle=400, timeout=6000, start_us=40.0, read_us=242.0,
         random=True, bin_first=4, bin_last=15, records=12)
+    targets = host_write_targets()
+    writes = dict(missing, host_writes=[(missing["restarts_us"][1] + 20.0, address, value)
+                                        for address, value, _ in targets])
+    later_us = writes["read_us"] + 10.0
+    writes_events = sweep_events(writes) + [(time_us, "write", (address, value))
+                                            for time_us, address, value in writes["host_writes"]]
+    writes_events += [(later_us, "read", (address,)) for address, _, _ in targets]
+    writes_events += [(later_us + 2.0, "write", (address, value)) for address, _, value in targets if value is not None]
+    writes_events += [(later_us + 4.0, "read", (address,)) for address, _, _ in targets]
     return [
         Case("sweep_missing_tone", duration_us=missing["read_us"] + 70.0, monitor_limit=SWEEP_MONITOR_LIMIT, tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1),
              sweep=missing, events=sweep_events(missing),
@@ -426,49 +441,92 @@ def sweep_cases():
              note="5.0 and 5.15 MHz fold near an image on the 40 MHz lane only, 3.125 MHz on the 31.25 MHz lane only"),
         Case("sweep_random", mode=stimulus.MODE_RANDOM, duration_us=310, monitor_limit=SWEEP_MONITOR_LIMIT, sweep=random_mode,
              events=sweep_events(random_mode), note="random-mode sweep of bins 4 to 15 against the mask"),
+        Case("sweep_host_writes", duration_us=writes["read_us"] + 70.0, monitor_limit=SWEEP_MONITOR_LIMIT,
+             tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1), sweep=writes, events=writes_events,
+             note="stimulus, range and lane writes of the host during a sweep are refused, and taken after it"),
     ]
 
 
-# A pair whose ideal clocks drift apart by more than 22 ps over its frames is dropped. The tighter
-# limit of the other cases drops most pairs just after a stimulus change, and a point then waits
-# for several frames.
-SWEEP_MONITOR_LIMIT = 60000
+def host_write_targets():
+    """Registers that the host writes during the sweep, the value it writes then and the value it writes after
+    the sweep (None for none). The stimulus write during the sweep would shift the phase at the next point, and
+    the range write would switch to the decimated range. Either after the sweep would restart the lanes before
+    the readout."""
+    return [(STIMULUS_BASE + stimulus.REG_PHASE, 0x40000000, None),
+            (RANGE_CONTROL, 3 << 4 | 1, None),
+            (LANE_BASE + 0x40 + FRAMER_MONITOR, 100, 30000)]
 
-# Stimulus changes of the sweep points, microseconds from the start of the simulation.
-SWEEP_CHANGES = {
-    "sweep_image_flag": (42.5, 98.6, 160.3),
-}
+
+# Sweep cases leave MONITOR_LIMIT at its reset value. The limit of 6,000 of the other cases would drop
+# pairs at the sweep offsets, where the wide test loops pass a larger part of the jitter.
+SWEEP_MONITOR_LIMIT = None
 
 # TIMED SWEEP
 # When one lane never has a result, every point runs to its TIMEOUT, so the stimulus changes follow
-# from SETTLE, TIMEOUT and the sequencer's own steps. The tables are loaded well before the start,
-# so the start command reaches the sequencer without waiting behind them.
+# from SETTLE, TIMEOUT and the sequencer's own steps in the sweep model. The tables are loaded well
+# before the start, so the start command reaches the sequencer without waiting behind them.
 PROC_MHZ = 80.0
-SWEEP_START_CYCLES = 20      # start command at the host pins to the first FREQUENCY write
-SWEEP_POINT_STEPS = 436      # cycles of a point besides SETTLE and TIMEOUT: writes, mask, transfer, record
+HOST_WRITE_US = 0.17         # script write to the unit strobe: two words at the pins, handshake, bus stages
 SWEEP_READ_MARGIN_US = 5.0
 
 
 def point_timeout(config):
-    """TIMEOUT for AVERAGE frames, the restart and the FFT (two frames), and the padding that the aborts
-    after a stimulus change can leave. A restart or an abort pads up to N samples, and a frame that
-    starts while padding is left collides and pads again. Frames after an abort start gap_abort
-    (4 N + 256 samples) apart, so at a 40 MHz tone each clears only 64 samples of that backlog, and a
-    backlog of 4 N costs 4 N / 64 frames."""
-    gap_abort = 4 * SIZE + 256
-    frame_cycles = gap_abort // 2
-    backlog_frames = 4 * SIZE // ((gap_abort - 4 * SIZE) // 4)
-    return (config["average"] + 2 + backlog_frames) * frame_cycles
+    """TIMEOUT for AVERAGE frames, the restart and the FFT (two frames), and two frames for a pair lost to
+    the aborts after a stimulus change. Frames after an abort start gap_abort (4 N + 256 samples) apart."""
+    frame_cycles = LaneFramer(FFT_LOG2N).gap_abort // 2
+    return (config["average"] + 4) * frame_cycles
 
 
-def timed_sweep(config):
+def timed_sweep(config, requests):
+    """Stimulus changes and lane restarts of a sweep whose every point runs to TIMEOUT. requests lists the
+    lanes that have a result at each point and so ask lane_transfer."""
     config = dict(config, timeout=point_timeout(config), setup_lead_us=10.0)
-    point_us = (config["settle"] + config["timeout"] + SWEEP_POINT_STEPS) / PROC_MHZ
-    first = config["start_us"] + SWEEP_START_CYCLES / PROC_MHZ
     points = len(config["offsets"])
-    config["changes_us"] = tuple(round(first + point * point_us, 2) for point in range(points))
-    config["read_us"] = round(first + points * point_us + SWEEP_READ_MARGIN_US, 1)
+    sequencer = sweep.SweepSequencer(FFT_LOG2N, lanes=config["lanes"], point_count=points,
+                                     mask_count=len(config["mask"]))
+    timing = sweep.PointTiming(sequencer, config["offsets"], config["mask"], config["settle"])
+    frequency_writes, restarts, end = timing.frequency_writes(0, [config["timeout"] + 1] * points, requests)
+    busy_us = config["start_us"] + HOST_WRITE_US
+    config["changes_us"] = tuple(round(busy_us + cycle / PROC_MHZ, 2) for cycle in frequency_writes)
+    config["restarts_us"] = tuple(round(busy_us + cycle / PROC_MHZ, 2) for cycle in restarts)
+    config["read_us"] = round(busy_us + end / PROC_MHZ + SWEEP_READ_MARGIN_US, 1)
     return config
+
+
+def lane_timed_sweep(case):
+    """A sweep whose lane waits end with the lanes' results. Each point's FREQUENCY write comes from the sweep
+    model, with the lane waits before it given by the lane model on samples that hold the stimulus changes so
+    far, which are all that those waits depend on."""
+    config = dict(case.sweep, lane_timed=False)
+    points = len(config["offsets"])
+    sequencer = sweep.SweepSequencer(case.fft_log2n, lanes=config["lanes"], point_count=points,
+                                     mask_count=len(config["mask"]))
+    timing = sweep.PointTiming(sequencer, config["offsets"], config["mask"], config["settle"])
+    busy_us = config["start_us"] + HOST_WRITE_US
+    settings = chain.ChainSettings(fft_log2n=case.fft_log2n, recovery=dict(LOOP), stimulus=stimulus_settings(case),
+                                   lane=dict(gap=FRAMER["gap"]))
+    waits = []
+    for point in range(points):
+        pending = [config["timeout"] + 1] * (points - len(waits))
+        writes, restarts, _ = timing.frequency_writes(0, waits + pending, [(0, 1)] * points)
+        config["changes_us"] = tuple(round(busy_us + cycle / PROC_MHZ, 2) for cycle in writes[:point + 1])
+        record = samples_for(dataclasses.replace(case, sweep=config))
+        # restarts in the framer time of the lane model, whose word k is sampled at k cycles
+        offset = busy_us * PROC_MHZ - chain.CAPTURE_LATENCY
+        lane_restarts = sorted([offset + cycle + STIMULUS_RESTART_CYCLES for cycle in writes[:point + 1]]
+                               + [offset + cycle + 2 for cycle in restarts[:point + 1]])
+        finished = []
+        for lane_index in range(2):
+            lane = chain.run_lane(record.samples[2 * lane_index], record.samples[2 * lane_index + 1], settings,
+                                  restarts=[int(cycle) for cycle in lane_restarts])
+            fresh = chain.fresh_result(lane, int(offset + restarts[point] + 2), config["average"], case.fft_log2n)
+            finished.append(None if fresh is None else fresh - offset)
+        end = sweep.lane_wait_end(restarts[point], config["timeout"], finished)
+        waits.append(int(end - restarts[point]))
+    return dataclasses.replace(case, sweep=config)
+
+
+STIMULUS_RESTART_CYCLES = 10     # FREQUENCY write to the lanes' restart by the stimulus change, about
 
 
 def header_reads(time_us):
@@ -524,6 +582,8 @@ def case_directory(case):
 
 
 def write_case(case):
+    if case.sweep and case.sweep.get("lane_timed"):
+        case = lane_timed_sweep(case)
     directory = case_directory(case)
     directory.mkdir(parents=True, exist_ok=True)
     record = samples_for(case)
@@ -534,7 +594,8 @@ def write_case(case):
     description = dict(generator="tests/gen_cases.py", **dataclasses.asdict(case))
     description.update(stimulus=stimulus_settings(case), offset_hz=offset_hz(case), lane_bins=lane_bins(case),
                        fft_log2n=case.fft_log2n, loop=LOOP,
-                       framer=dict(FRAMER, gap_abort=2 * case.size + 256, monitor_limit=case.monitor_limit),
+                       framer=dict(FRAMER, gap_abort=LaneFramer(case.fft_log2n).gap_abort,
+                                   monitor_limit=case.monitor_limit),
                        average=AVERAGE, samples=int(record.samples.shape[1]),
                        commands=[[list(words), opcode, tag, status] for words, opcode, tag, status in script.commands])
     (directory / "case.json").write_text(json.dumps(description, indent=1) + "\n")

@@ -22,7 +22,7 @@ CI_CASES = [
     "lock_loss_20ppm", "lock_loss_5ppm", "out_of_range", "reset_adc0", "reset_adc1", "reset_proc", "reset_dac",
     "reset_sdram", "reset_usb", "proc_clock_stop", "random_ideal", "capture_readback", "capture_pll_unlock",
     "capture_tone_loss", "decimated_frame", "monitor_late_unlock", "sweep_missing_tone", "sweep_image_flag",
-    "sweep_random",
+    "sweep_random", "tone_dropouts", "sweep_host_writes",
 ]
 LONG_CASES = ["locked_40m_long", "full_image_4096"]
 

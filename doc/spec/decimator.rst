@@ -62,7 +62,7 @@ and counts it as lost.
 The stimulus applies up to 205 ps, more than the 195 ps that s = 3 can carry, and retimer peaking and noise
 add to it. We therefore specify s of at most 2 in the decimated range. s = 2 holds full-scale jitter with a
 margin of a factor of 1.9. The register still takes s = 3, which suits jitter well below full scale. With
-larger jitter the pairs whose words leave the range are dropped and counted in PAIRS_LOST with LANE_STATUS
+larger jitter the pairs whose words leave the range are dropped and counted in PAIRS_RANGE with LANE_STATUS
 bit 7, so a frame is never kept clipped. The framer's drop has not been run behind the RTL decimator at s = 3.
 The decimator's own testbench runs s = 3 for its saturation.
 

@@ -163,12 +163,12 @@ same pace, so every frame in the pipeline has exactly N samples. The cut frame i
 its bins are suppressed. A refused or cut frame pulses ``frame_error`` once, in the cycle after the sample
 that was lost.
 
-The lane framer pads an aborted frame with zeros at one sample per two cycles, the rate at which the FIFO
-drains, and starts the next pair no sooner than gap_abort (at least 4N + 256 samples) after the abort. A padded
-frame therefore passes like any other and is dropped by its keep decision. A framer that padded at one sample
-per cycle would overflow the FIFO, so the padded frame would be cut here with a ``frame_error`` pulse, and the
-next pair's frame would be refused if it started within 2N cycles of the padded frame's start. The unit
-testbench keeps such a frame among its cases.
+The lane framer pads an aborted frame that took a sample with zeros at one sample per two cycles, the rate at
+which the FIFO drains, and starts the next pair no sooner than gap_abort (at least 4N + 256 samples) after the
+abort. A padded frame therefore passes like any other and is dropped by its keep decision. A framer that
+padded at one sample per cycle would overflow the FIFO, so the padded frame would be cut here with a
+``frame_error`` pulse, and the next pair's frame would be refused if it started within 2N cycles of the padded
+frame's start. The unit testbench keeps such a frame among its cases.
 
 Word widths and scaling
 -----------------------
@@ -253,7 +253,7 @@ bits, and both enter the datapath shifted up by 6, so the bound of every stage i
   is 780 ps at s = 1 and 390 ps at s = 2, which is still 1.9 times the largest jitter. At s = 3 it is 195 ps,
   below full-scale jitter, so s = 3 must not be used with jitter near full scale.
 * A TIE word beyond the range is clipped here, and the engine raises no flag for it. The lane framer checks
-  every word that its frames take against the same range and drops the pair, counted in PAIRS_LOST with
+  every word that its frames take against the same range and drops the pair, counted in PAIRS_RANGE with
   LANE_STATUS bit 7 set (lane section, TIE range). A clipped frame therefore reaches the accumulator only as a
   frame whose keep decision is low. We expect such words only without lock, after a relock, with a large wander,
   or with s = 3 and jitter near full scale.

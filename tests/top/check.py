@@ -20,7 +20,7 @@ FORMATS = {
                     "r": "dsd", "v": "dsddd"},
     "capture_writer": {"X": "dd", "S": "dddddd", "I": "dddddddddhhhh", "D": "d", "P": "dh"},
     "decimator": {"X": "dd", "G": "dddd", "Z": "dddddh", "C": "d", "O": "dd"},
-    "sweep": {"X": "dd", "B": "dd", "W": "ddddddd", "Q": "ddd", "H": "dddddd", "P": "ddd", "R": "ddd"},
+    "sweep": {"X": "dd", "B": "dd", "W": "ddddddd", "Q": "ddd", "H": "dddddd", "P": "ddd", "A": "ddddd"},
 }
 COUNTS = {"capture": 2, "timestamper": 4, "loop": 4, "reference": 4, "stimulus": None, "fft": 4, "framer": 2,
           "accumulator": 4, "capture_writer": 1, "decimator": 2, "sweep": 1}
@@ -855,10 +855,10 @@ def value_at(lines, cycle, column=1):
 
 
 def lane_outcome(dump, lane_index, restart_write, deadline, end, reads, requests):
-    """What the lane delivered at one point, from the accumulator taps: the first swap of both
-    accumulators after the last acc_restart that the sequencer listens to, before the point's
-    time limit, their frame counts, and the fields that the transfer unit read last for each
-    request of the point."""
+    """What the lane delivered at one point, from the accumulator taps: the cycle of the first swap of both
+    accumulators after the last acc_restart that the sequencer listens to, before the point's time limit
+    (None without one), their frame counts, and the fields that the transfer unit read last for each request
+    of the point."""
     taps = dump.units("accumulator")
     inputs, outputs = taps[2 * lane_index], taps[2 * lane_index + 1]
     restarts = [cycle for (cycle,) in inputs.get("R") if restart_write + 4 <= cycle < end]
@@ -874,7 +874,7 @@ def lane_outcome(dump, lane_index, restart_write, deadline, end, reads, requests
         done = max(changes[0][0], changes[1][0])
         if number + 1 < len(restarts) and restarts[number + 1] < done:
             continue
-        if done < deadline:
+        if done <= deadline:
             finished = done
             frames = (value_at(inputs.get("Q"), done, 2), value_at(outputs.get("Q"), done, 2))
     fields = {}
@@ -887,19 +887,16 @@ def lane_outcome(dump, lane_index, restart_write, deadline, end, reads, requests
         if window[0] and window[1]:
             s_in, s_out = window[0][-1], window[1][-1]
             fields[bin_index] = ((s_in[2], s_in[3]), (s_out[2], s_out[3]), s_in[4], s_out[4])
-    return finished is not None, frames, fields
+    return finished, frames, fields
 
 
-def sampled_period(tap, first, end, lane_index):
-    """lane_period as the sequencer took it for a lane's record: the last value of the first run
-    of P lines with that lane in the point. A later run only shows the lane index switching back."""
-    run = []
-    for line in (line for line in tap.get("P") if first <= line[0] < end):
-        if line[1] == lane_index:
-            run.append(line)
-        elif run:
-            break
-    return run[-1][2] if run else 0
+def held_cycle(tap, first, end, lane_index):
+    """First cycle of a random-mode point with the sequencer's hold of a lane and both acknowledges high, in
+    which it takes the lane's period."""
+    for line in (line for line in tap.get("A") if first <= line[0] < end):
+        if line[1 + lane_index] and line[3 + lane_index] == 3:
+            return line[0]
+    return None
 
 
 class BinFields(dict):
@@ -953,19 +950,21 @@ def check_sweep(report, case, dump, reads):
         if len(bounds) != len(offsets):
             report.fail(f"sweep: {len(bounds)} points started, {len(offsets)} in the table")
             return None
+    # The sequencer takes the loop period port of a lane at the hold acknowledge in random mode, and of both
+    # lanes in the last cycle of the lane wait otherwise.
     outcomes = []
     for point, (first, end) in enumerate(bounds):
         restart = next((cycle for cycle in lane_writes if first <= cycle < end), first)
+        point_requests = [line for line in requests if first <= line[0] < end]
+        delivered = [lane_outcome(dump, lane_index, restart, restart + config["timeout"], end, reads, point_requests)
+                     for lane_index in range(2)]
+        wait_end = sweep.lane_wait_end(restart, config["timeout"], [delivered[lane_index][0] for lane_index in range(2)
+                                                                    if config["lanes"] >> lane_index & 1])
         pair = []
-        for lane_index in range(2):
-            if random_mode:
-                held = [line for line in tap.get("R") if first <= line[0] < end]
-                period = held[-1][1 + lane_index] if held else 0
-            else:
-                period = sampled_period(tap, first, end, lane_index)
-            result, frames, fields = lane_outcome(dump, lane_index, restart, restart + config["timeout"], end, reads,
-                                                  [line for line in requests if first <= line[0] < end])
-            pair.append(sweep.LaneOutcome(result=result, frames=frames, period=period,
+        for lane_index, (finished, frames, fields) in enumerate(delivered):
+            sampled = held_cycle(tap, first, end, lane_index) if random_mode else wait_end
+            period = value_at(tap.get("P"), sampled, 1 + lane_index) if sampled is not None else 0
+            pair.append(sweep.LaneOutcome(result=finished is not None, frames=frames, period=period,
                                           fields=BinFields(quarter, fields)))
         outcomes.append(pair)
     try:
@@ -1019,11 +1018,58 @@ def check_sweep(report, case, dump, reads):
             report.fail(f"sweep: register {register:#x} not read")
         elif registers[register] != want:
             report.fail(f"sweep: register {register:#x} reads {registers[register]:#x}, model {want:#x}")
-    if 0x02 in registers and registers[0x02] & 0x3 != 0x2:
-        report.fail(f"sweep: STATUS {registers[0x02]:#x} after the sweep, not done")
+    refused = check_target_writes(report, case, dump, tap, busy)
+    if 0x02 in registers and registers[0x02] & 0x13 != 0x2 | int(refused) << 4:
+        report.fail(f"sweep: STATUS {registers[0x02]:#x} after the sweep, model done and refused bit {int(refused)}")
     report.note(f"sweep: {len(bounds)} points, {len(writes)} writes, {len(requests)} requests, {records} record words "
                 f"compared, fails {expected['fails']}, invalids {expected['invalids']}")
     return expected
+
+
+def check_target_writes(report, case, dump, tap, busy):
+    """Host writes to the stimulus, range and lane regions against the refusal rule of the sweep model, by the
+    values read back. A register follows the host writes that the model takes and the sweep's own writes, in
+    the order of their cycles. Returns whether a write was refused."""
+    lines = tap.get("W")
+    if not lines:
+        return False
+    first_cycle, first_ps = lines[0][0], lines[0][6]
+    events = []
+    for line in lines:
+        base = {(1, 0): STIMULUS_BASE, (0, 1): RANGE_BASE}.get((line[1], line[2]))
+        if base is not None:
+            events.append((line[0], 0, "sweep", base + line[4], line[5]))
+    for order, ((words, opcode, tag, status), response) in enumerate(pair_commands(case, dump)):
+        if response is not None and opcode in (host.REGISTER_WRITE, host.REGISTER_READ):
+            cycle = first_cycle + (response["time"] - first_ps) // PROC_CYCLE_PS
+            value = words[1] if opcode == host.REGISTER_WRITE else response["data"]
+            events.append((cycle, 1 + order, "write" if opcode == host.REGISTER_WRITE else "read",
+                           words[0] & 0xFFFF, value))
+
+    watched = {address for _, address, _ in case["sweep"].get("host_writes", [])}
+    values = {address: TARGET_RESETS.get(address) for address in watched}
+    refused = False
+    for cycle, _, kind, address, value in sorted(events):
+        if kind == "write" and sweep.target_write_refused(address, value_at(busy, cycle) == 1):
+            refused = True
+        elif address not in watched:
+            continue
+        elif kind in ("sweep", "write"):
+            values[address] = value
+        elif not value:
+            report.fail(f"sweep: read of {address:#06x} without data")
+        elif values[address] is None:
+            report.fail(f"sweep: read of {address:#06x} before any write of a known value")
+        elif value[0] != values[address]:
+            report.fail(f"sweep: register {address:#06x} reads {value[0]:#x}, model {values[address]:#x}")
+        else:
+            report.note(f"sweep: register {address:#06x} reads {value[0]:#x} as the model says")
+    return refused
+
+
+STIMULUS_BASE, RANGE_BASE = 0x0300, 0x0440
+PROC_CYCLE_PS = 12500
+TARGET_RESETS = {0x0203: lane.LaneFramer().monitor_limit, 0x0243: lane.LaneFramer().monitor_limit}
 
 
 def check_sweep_changes(report, config, writes):
@@ -1104,6 +1150,25 @@ def check_late_unlock(report, case, dump, pairs, starts):
         report.fail(f"monitor_late_unlock: pair {pair['tag']} was dropped without a monitor flag")
 
 
+def check_dropouts(report, case, dump, pairs):
+    """Lane 0 loses a pair at every drop-out and starts a kept pair within two frame times (4 N cycles at
+    40 MHz) of the last record with z_ok low."""
+    lost = [pair for pair in pairs.get(0, []) if pair["reason"] == "lost"]
+    if len(lost) != 5:
+        report.fail(f"tone_dropouts: lane 0 lost {len(lost)} pairs instead of 5")
+    framer = dump.units("framer")[0]
+    low = [line[0] for line in framer.get("Z") if line[1] == 1 and line[4] == 0]
+    kept = [line[1] for line in framer.get("K") if low and line[0] > low[-1] and line[2] == 1]
+    first = [line[0] for line in framer.get("F") if kept and line[1] == 1 and line[2] == 1 and line[3] == kept[0]]
+    if not first:
+        report.fail("tone_dropouts: lane 0 kept no pair after the last drop-out")
+        return
+    delay = first[-1] - low[-1]
+    report.note(f"tone_dropouts: first sample of a kept pair {delay} cycles after the last record with z_ok low")
+    if delay > 4 * (1 << case["fft_log2n"]):
+        report.fail(f"tone_dropouts: kept pair starts {delay} cycles after the last record with z_ok low")
+
+
 def check_expectations(report, case, dump, pairs, measured, starts=None):
     name = case["name"]
     if name in ("locked_40m", "locked_20m", "unlocked_31m25", "offset_high", "host_stalls", "decimated_frame",
@@ -1140,6 +1205,8 @@ def check_expectations(report, case, dump, pairs, measured, starts=None):
             report.fail("tone_loss: lane 0 lost no pair")
         if any(pair["reason"] == "lost" for pair in pairs.get(1, [])):
             report.fail("tone_loss: lane 1 lost a pair")
+    if name == "tone_dropouts":
+        check_dropouts(report, case, dump, pairs)
     if name == "dco_loss":
         captures = dump.units("capture")
         if captures and len([word for word in captures[0].get("W") if word[2] == 1]) < 2:

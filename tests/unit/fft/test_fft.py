@@ -18,6 +18,7 @@ from jta.fft import (FftEngine, bit_reverse, condition, hann_window, output_scal
 # A copy of the RTL (a planted fault, for example) can be tested in place of the real one.
 RTL = pathlib.Path(os.environ.get("JTA_FFT_RTL", ROOT / "rtl" / "fft"))
 SOURCES = sorted(RTL.glob("*.sv"))
+PACKAGE = ROOT / "rtl" / "common" / "jta_pkg.sv"
 
 
 def pipeline_latency(log2n):
@@ -47,7 +48,7 @@ def build(log2n):
     assert SOURCES, f"no RTL in {RTL}"
     folder = BUILD / (f"obj_{log2n}" if RTL == ROOT / "rtl" / "fft" else f"obj_{log2n}_{RTL.name}")
     binary = folder / "tb_fft"
-    inputs = SOURCES + [HERE / "tb_fft.sv"]
+    inputs = [PACKAGE] + SOURCES + [HERE / "tb_fft.sv"]
     if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
         return binary
     folder.mkdir(parents=True, exist_ok=True)
@@ -64,7 +65,7 @@ def build_icarus(log2n):
     BUILD.mkdir(parents=True, exist_ok=True)
     image = BUILD / f"icarus_{log2n}.vvp"
     subprocess.run([iverilog, "-g2012", "-o", str(image), f"-Ptb_fft.FFT_LOG2N={log2n}", "-s", "tb_fft"]
-                   + [str(path) for path in SOURCES + [HERE / "tb_fft.sv"]], check=True)
+                   + [str(path) for path in [PACKAGE] + SOURCES + [HERE / "tb_fft.sv"]], check=True)
     return [vvp, "-n", str(image)]
 
 
