@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed before design work by reviewers who saw only the requirements and the plan. Each
 finding below came with a concrete failing case, and the plan was changed for each. A second review of the
-architecture changes that followed found six more cases, listed after the first thirteen. Test names refer to
+architecture changes that followed found six more cases, listed after the first thirteen, and a reading of the closed
+image before its first release found thirteen more, listed last. Test names refer to
 ``tests/test_model.py`` (model), ``tests/test_top.py`` (top-level testbench) and the ``make model-accuracy``
 sweep. Every top-level case named below runs in CI.
 
@@ -170,3 +171,110 @@ Second review
      - The figure is derived from the sum of every folding image: 44 dB beyond the hold from 40 to 90 MHz and
        60 dB above 90 MHz (an assumed board figure). The worst case is then 0.024 dB and 0.16 degree.
      - ``test_image_figure``, ``test_image_flag`` and the image cases of the accuracy sweep
+
+Review of the closed image
+--------------------------
+
+The closed image and its records were read again before the first release, against the requirements and the
+specification, and a clean-checkout run of ``make pnr`` was compared with the figures on record. Thirteen faults
+came out of it, each with a failing case. The table gives the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Seed 3 of the closing design stalled in the static placer at 19.5 % block-RAM overlap for 3,300
+       iterations, and ``make pnr`` has no time limit, so a release run never ends.
+     - serious
+     - Each seed runs under a time limit (``JTA_PNR_LIMIT``, 4,800 s) and a stopped seed counts as not placed.
+       ``flow/ram_place.py`` fixes the 116 lane block RAMs on the EBR rows beside their lane before placement.
+     - ``tests/test_flow.py`` (a 5 s limit gives not placed, twice), ``runs/ram-placement`` (four seeds of the
+       closing netlist place and meet every clock) and the release run
+   * - C2
+     - The lane framer's start decision (``start`` through ``start_valid``, ``fft_in_valid`` and the
+       ``out_count`` enable into ``out_tag``, 12.52 ns with 10 ns of routing) failed clk_proc on the committed seed
+       of a clean-checkout run, and the SDRAM controller's command choice failed clk_sdram on seed 4 (94.35 MHz).
+     - serious
+     - The framer registers its records, restarts and monitor result on entry, forms the start index in two cycles and compares it between flip-flops, and gives the monitor and capture a delayed copy of ``start``. The SDRAM controller decides each command a cycle ahead and drives the pins from per-command
+       flags.
+     - ``make ooc`` (lane_framer at 107 MHz, sdram_controller at 133 MHz) and the release run
+   * - C3
+     - Reset synchronizer stages placed apart: ADC1's reset 2.570 ns against 2.500 ns, ``clocks.sdram_reset``
+       2.639 ns against 2.000 ns, and a level synchronizer (``clocks.adc_hold_sync``) 2.955 ns against 2.500 ns.
+     - serious
+     - ``flow/sync_place.py`` moves the second stage of a reset chain to its first, and the second stage of any
+       synchronizer whose first stage has no free site nearby.
+     - ``tests/test_sync_place.py`` (every synchronizer kind in both directions), ``flow/crossings.py`` on
+       every seed of the release run
+   * - C4
+     - The bridge PLL's phase was set on CLKOP, the output that is fed back, where it cannot move the clock, and
+       the budget needed 7.0 to 10.0 ns of network delay at the committed setting.
+     - serious
+     - The routed feedback stays off the global network, so the network delay does not cancel. clk_usb is taken
+       from CLKOS four VCO periods after CLKOP, which holds for an assumed network delay of 1.35 to 3.96 ns. The
+       SDRAM read budget says why the network cancels there and takes an assumed skew.
+     - ``flow/io_delays.py`` (fails on a phased feedback output) on every seed, ``runs/bridge-clock-phase.md``
+   * - C5
+     - The netlist that nextpnr reads (rewritten by ``flow/carry_ends.py``, 5,247 cells changed) was never
+       simulated, and the rewrite was proved on three units only.
+     - serious
+     - The netlist test simulates the rewritten netlist. ``flow/carry_proof.py`` proves every rewritten chain
+       with a SAT miter and checks that nothing else changed.
+     - ``make netlist``, ``make carry-proof`` (fails on a planted chain fault), ``runs/carry-proof.md``
+   * - C6
+     - The DAC stream started one sample later from a random power-up state than from zeros, so result words
+       depended on the power-up state.
+     - minor
+     - Soft-reset requests and the ADC clock controls power up at their reset values (their asynchronous reset
+       is already asserted at time zero, so it never acts in simulation).
+     - ``make netlist`` (RTL from two random seeds, netlist from its INIT values and from two random starts,
+       all pin streams equal)
+   * - C7
+     - After five aborts in a row a lane kept padding for about 192 frames (20 ms at 40 MHz, N = 4096) after the
+       cause had cleared.
+     - serious
+     - A restart pads only what the frame in progress holds.
+     - unit cases of ``tests/unit/loop/test_lane.py`` and the top case ``tone_dropouts``
+   * - C8
+     - The sweep cases ran with a lane monitor limit of 60,000 against the reset value of 24,000, and the checker
+       took step times from earlier runs and read ``sweep_unit`` internals.
+     - minor
+     - The cause was the cases' wide test loops against a limit of 6,000, not the sweep. The sweep cases run at
+       the reset value, and the model gives the sequencer's write cycles.
+     - ``sweep_missing_tone``, ``sweep_image_flag``, ``sweep_random`` at the reset limit, and the sweep unit's
+       write-cycle test
+   * - C9
+     - Host writes to the stimulus, range and lane registers during a sweep had no stated outcome.
+     - minor
+     - They are refused while a sweep runs and STATUS bit 4 is set. Reads pass.
+     - top case ``sweep_host_writes``
+   * - C10
+     - PAIRS_LOST counted aborted pairs and out-of-range pairs together, the clear of LANE_STATUS bit 7 had no
+       test, and the 11-bit TIE range was defined twice.
+     - minor
+     - PAIRS_RANGE counts the range drops, and ``jta_pkg`` defines the range once for framer and engine.
+     - unit cases of ``tests/unit/loop/test_lane.py``
+   * - C11
+     - Harmonic limits were stated for 40 MHz only and the accuracy sweep ran at other levels than those stated.
+     - minor
+     - Limits for orders 2 to 9 at each locked edge rate from a 0.05 dB harmonic share, stated once in the
+       interface. The sweep runs with every harmonic at its limit.
+     - ``test_timestamper_accuracy.py`` (fails with a harmonic above its limit), ``make model-accuracy``
+   * - C12
+     - Stale records: R12 and the verification section said that the PLL-unlock capture case fails, and
+       ``case.json`` gave gap_abort as 2N + 256 against the 4N + 256 of the RTL.
+     - minor
+     - Rows brought up to date and the case files regenerated with their generator.
+     - ``tests/test_top.py`` and the release run
+   * - C13
+     - The figures on record came from different commits and runs, and a flow change after the closing run
+       changed seed 1's result.
+     - serious
+     - Every figure of the release comes from ``make release`` on one clean checkout of one commit.
+     - the release run record in ``runs/``

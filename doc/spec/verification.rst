@@ -188,6 +188,11 @@ capture is aligned, and averages two frames per result.
        undisturbed
      - R7 (loss path)
      - CI
+   * - ``tone_dropouts``
+     - five drop-outs of lane 0's output tone of 1 us each, exactly five pairs lost, and a kept pair starting
+       within two frame times of the last record with z_ok low
+     - C7
+     - CI
    * - ``lock_loss_20ppm``, ``lock_loss_5ppm``
      - lane 1 retimer unlocks in the middle of a frame, the pair is flagged
      - R7, S2
@@ -251,6 +256,11 @@ capture is aligned, and averages two frames per result.
    * - ``sweep_random``
      - a random-mode sweep of bins 4 to 15 of both lanes against the mask, every record valid
      -
+     - CI
+   * - ``sweep_host_writes``
+     - writes to a stimulus, a range and a lane register during a sweep point are refused and set STATUS bit 4,
+       reads pass
+     - C9
      - CI
    * - ``four_state``
      - Icarus, no unknown control output 20 us after the board reset
