@@ -41,8 +41,8 @@ clk_dac                  50      sample PLL CLKOS                     divider 16
 clk_sdram                100     sample PLL CLKOS2                    divider 8                      global
 clk_sdram_rd             100     sample PLL CLKOS3                    divider 8, 270 degrees after   global
                                                                       clk_sdram
-clk_usb                  100     bridge PLL CLKOP                     VCO 600 MHz, divider 6, phase  global
-                                                                      to be set (see the budget)
+clk_usb                  100     bridge PLL CLKOS                     VCO 600 MHz, divider 6, four   global
+                                                                      VCO periods after CLKOP
 eclk_adc0, eclk_adc1     160     ECLKSYNCB on each DCO                none                           edge clock
 clk_adc0, clk_adc1       80      CLKDIVF of each edge clock           divide by 2                    global
 ======================== ======= ==================================== ============================== ==========

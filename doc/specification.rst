@@ -339,8 +339,9 @@ open, and each item is also in the known-issues list of the README.
 - The second decimating stage for offsets down to 1 kHz is not built (decimator section).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).
-- Several external interface figures are assumed, not taken from data sheets (interface document), and the
-  bridge PLL's phase needs the global network delay, which nextpnr does not give.
+- Several external interface figures are assumed, not taken from data sheets (interface document). The bridge
+  PLL's phase rests on an assumed global network delay of 1.5 to 3.5 ns, which nextpnr does not give, and the
+  bridge input margins at that phase are 0.15 ns setup and 0.46 ns hold.
 
 .. include:: spec/accuracy.rst
 

@@ -56,8 +56,8 @@ module tb_top;
   adc_source adc0 (.dco(adc0_dco), .fco(adc0_fco), .d(adc0_d));
   adc_source adc1 (.dco(adc1_dco), .fco(adc1_fco), .d(adc1_d));
 
-  // The PLL model starts CLKOP CPHASE VCO periods after its input edge, so clk_usb
-  // leads usb_clk by 1.67 ns and the image would see every chip output one cycle early.
+  // The PLL model starts each output CPHASE VCO periods after its input edge, so clk_usb
+  // (CLKOS, 15 ns) sits half a period off usb_clk and the image would see the chip's outputs early.
   // The chip model therefore runs on the image's own bridge clock, one period less 50 ps
   // late. Each side then sees the other's outputs one edge after they change, as with
   // the common edge that the zero-delay feedback of the real PLL gives.
