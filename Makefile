@@ -3,7 +3,7 @@ PYTEST ?= python3 -m pytest
 WORKERS ?= $(shell nproc)
 PYTEST_FLAGS ?=
 
-.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist carry-proof committed release clean
+.PHONY: test test-long lint unit synth pack-check pnr ooc model model-accuracy coverage netlist carry-proof resources committed release clean
 
 # One pytest-xdist worker per core, a module to a worker (see tests/conftest.py).
 test:
@@ -46,6 +46,11 @@ carry-proof: synth
 	python3 flow/carry_proof.py build/synth/latest/jta_top.json --work build/carry_proof --jobs $(WORKERS)
 	python3 flow/carry_proof.py build/synth/latest/jta_top.json --work build/carry_proof_planted \
 	  --jobs $(WORKERS) --plant-fault; test $$? -eq 1
+
+# per-unit LUT sites, EBR and multipliers from the synthesis with the hierarchy kept
+resources: synth
+	bash flow/synth_hier.sh 12
+	python3 flow/resources.py build/signoff/synth_hier/latest/jta_top.json --flat build/synth/latest/jta_top.json
 
 committed:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: the checkout has changes that are not committed"; exit 1; }

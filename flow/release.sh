@@ -39,6 +39,7 @@ pnr_job=$!
   step model-accuracy env JTA_JOBS=6 make model-accuracy || status=1
   step ooc env OOC_JOBS=4 make ooc || status=1
   step carry-proof make carry-proof WORKERS=4 || status=1
+  step resources make resources || status=1
   exit "$status"
 ) &
 model_job=$!
