@@ -77,7 +77,9 @@ def test_synthesis_and_pack():
 # A seed stopped at its limit is recorded as not placed, counted as missed and run again next time.
 def test_seed_past_its_time_limit_is_missed():
     for attempt in range(2):
-        result = run("JTA_PNR_LIMIT=5 bash flow/pnr_all.sh 9", 600)
+        # the netlist comes from the synthesis that the synthesis test runs, under the same lock
+        result = run("mkdir -p build && flock build/synth.lock bash flow/synth.sh 12 > /dev/null"
+                     " && JTA_PNR_LIMIT=5 bash flow/pnr_all.sh 9", 3000)
         assert result.returncode == 1, result.stdout + result.stderr
         assert "seed 9: not placed: nextpnr stopped at the time limit of 5 s, counted as missed" in result.stdout, \
             result.stdout

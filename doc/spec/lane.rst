@@ -110,9 +110,9 @@ which each channel became ready.
   longer tell which time is later.
 * S = base + gap, with gap_abort instead of gap when the previous pair had an abort or a restart.
 
-The gap must cover the skew between the two channels, the two cycles from the arm to the valid start index
-and the lead of the loop records over the framer records, because the monitor looks for the same start in the
-loop records. The default of 128 samples is 64 cycles against a need of about 12.
+The gap must cover the skew between the two channels, the four cycles from the arm to the valid start index
+(six to the monitor's arm) and the lead of the loop records over the framer records, because the monitor looks
+for the same start in the loop records. The default of 128 samples is 64 cycles against a need of about 16.
 
 After an abort or a restart the padding must end before the next frame starts, which sets gap_abort.
 
