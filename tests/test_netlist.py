@@ -84,6 +84,8 @@ def synthesize():
     names = " ".join(str(path.relative_to(ROOT)) for path in sources)
     script = (f"read_verilog -lib -specify {library}/cells_sim_ecp5.v; "
               f"read_slang -v {library}/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N={FFT_LOG2N} {names}; "
+              "setattr -set keep 1 c:*range_select.active_* c:*gen_stimulus*_setting* c:*gen_stimulus*seed_first* "
+              "c:*gen_stimulus*.control; "
               f"synth_ecp5 -top jta_top -nowidelut -json {{folder}}/jta_top.json; "
               f"tee -q -o {{folder}}/utilization.txt stat")
     rewrite = ROOT / "flow" / "carry_ends.py"
