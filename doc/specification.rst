@@ -298,9 +298,9 @@ Device use
 ----------
 
 The resources of every unit are measured on the integrated design in the Resources section, against the
-budget of the plan. The closing run (design of commit fea639e, ``make pnr`` seed 1, ``runs/closing-runs``)
-packed to 57,983 of the 83,640 logic cells (69 %), 55,306 flip-flops, 123 of the 208 EBR and 89 of the 156
-multipliers, against 56,300 LUT (67 %) in the plan. Block RAM and multipliers fit the plan's totals, and logic
+budget of the plan. The release run of commit bf5bbe2 (``make pnr`` seed 1, ``runs/release-1.0``) packed to
+58,139 of the 83,640 logic cells (70 %), 123 of the 208 EBR and 90 of the 156 multipliers, against 56,300 LUT
+(67 %) in the plan. Block RAM and multipliers fit the plan's totals, and logic
 does not.
 
 .. include:: spec/resources.rst
@@ -323,7 +323,7 @@ the arithmetic here.
   harness shows that 90 degrees fails. The device figures rule, so the PLL sets clk_sdram_rd 270 degrees
   after clk_sdram (CLKOS3, six VCO periods).
 - **Logic budget.** The requirement's estimate sums to 54,800 LUT, and the plan to 56,300. The design of commit
-  fea639e packs to 57,983 logic cells (see Device use). This is a miss against the plan, not a figure that we
+  bf5bbe2 packs to 58,139 logic cells in its release run (see Device use). This is a miss against the plan, not a figure that we
   change.
 
 Open points
@@ -332,11 +332,10 @@ Open points
 Every unit above is built, wired into ``jta_top`` and run by the top-level testbench. The following remains
 open, and each item is also in the known-issues list of the README.
 
-- Timing on more than one seed. The committed seed meets every clock on the closing run (commit fea639e,
-  ``runs/closing-runs``), and so did seed 1 of the run before it (commit 12c5461). None of the other seeds met
-  every clock in the last three rounds; the best misses are given in the run record.
 - Logic above the plan (see Device use and Resources).
 - The second decimating stage for offsets down to 1 kHz is not built (decimator section).
+- The clk_proc margin of the committed seed is 3.6 % in the release run of commit bf5bbe2 (83.00 MHz), with
+  lane 1's decimator setting path as its worst path (``runs/release-1.0``).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).
 - Several external interface figures are assumed, not taken from data sheets (interface document). The bridge

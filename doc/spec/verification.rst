@@ -315,152 +315,14 @@ statistics and its figures are in the accuracy section, and its output goes to `
 Results
 -------
 
-We ran the CI cases of ``tests/test_top.py`` on a ``git archive`` of commit 4874cfb with
-``JTA_JOBS=2 python3 -m pytest -q --durations=0 tests/test_top.py -m "not long"``, Verilator 5.046, on a machine
-shared with other jobs. The Verilator build took about 310 s. 26 of the 27 tests passed, and one failed. The
-table gives the simulated time, the wall time of the simulation and the wall time of the model comparison of
-each case.
+In the release run of commit bf5bbe2 (``make release`` on a clean checkout, ``runs/release-1.0``) ``make test``
+passed every top-level case of the table above that runs in CI, 28 Verilator cases and the four-state Icarus
+case, with 339 tests passed in 733 s and the one listed miss failing as listed. The Verilator build and the 28
+cases took 367 s together on five workers beside the other release steps, and the four-state case 58 s. The
+capture case ``capture_pll_unlock``, which failed at commit 4874cfb because the SDRAM was released before the
+writer's last pair, passes since the fix of 12c5461.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Simulated
-     - Simulation
-     - Comparison
-     - Result
-   * - ``locked_40m``
-     - 114 us
-     - 2.5 s
-     - 11.8 s
-     - pass
-   * - ``locked_20m``
-     - 170 us
-     - 3.6 s
-     - 12.7 s
-     - pass
-   * - ``unlocked_31m25``
-     - 141 us
-     - 3.3 s
-     - 2.6 s
-     - pass
-   * - ``offset_high``
-     - 117 us
-     - 2.7 s
-     - 2.3 s
-     - pass
-   * - ``host_stalls``
-     - 167 us
-     - 3.4 s
-     - 3.2 s
-     - pass
-   * - ``dco_loss``
-     - 174 us
-     - 3.8 s
-     - 3.7 s
-     - pass
-   * - ``tone_loss``
-     - 163 us
-     - 3.3 s
-     - 3.8 s
-     - pass
-   * - ``lock_loss_20ppm``, ``lock_loss_5ppm``
-     - 124 us each
-     - 2.9 s, 2.9 s
-     - 3.1 s, 3.2 s
-     - pass
-   * - ``monitor_late_unlock``
-     - 425 us
-     - 9.0 s
-     - 5.8 s
-     - pass
-   * - ``out_of_range``
-     - 112 us
-     - 2.2 s
-     - 1.2 s
-     - pass
-   * - ``reset_adc0``, ``reset_adc1``
-     - 154 us each
-     - 3.8 s, 3.2 s
-     - 3.6 s, 3.5 s
-     - pass
-   * - ``reset_proc``
-     - 225 us
-     - 4.7 s
-     - 4.1 s
-     - pass
-   * - ``reset_dac``, ``reset_sdram``
-     - 183 us, 182 us
-     - 3.6 s, 3.5 s
-     - 3.5 s, 3.3 s
-     - pass
-   * - ``reset_usb``
-     - 127 us
-     - 3.1 s
-     - 2.6 s
-     - pass
-   * - ``proc_clock_stop``
-     - 214 us
-     - 5.1 s
-     - 3.9 s
-     - pass
-   * - ``random_ideal``
-     - 127 us
-     - 2.9 s
-     - 3.0 s
-     - pass
-   * - ``decimated_frame``
-     - 357 us
-     - 7.9 s
-     - 4.4 s
-     - pass
-   * - ``capture_readback``
-     - 426 us
-     - 10.3 s
-     - 9.8 s
-     - pass
-   * - ``capture_pll_unlock``
-     - 611 us
-     - 14.5 s
-     - 10.5 s
-     - fail
-   * - ``capture_tone_loss``
-     - 404 us
-     - 10.3 s
-     - 9.5 s
-     - pass
-   * - ``sweep_missing_tone``
-     - 551 us
-     - 12.6 s
-     - 6.6 s
-     - pass
-   * - ``sweep_image_flag``
-     - 339 us
-     - 8.1 s
-     - 5.7 s
-     - pass
-   * - ``sweep_random``
-     - 321 us
-     - 7.6 s
-     - 4.2 s
-     - pass
-   * - ``four_state`` (Icarus)
-     - 20 us after the board reset
-     - 33 s with the compile
-     -
-     - pass
-
-``capture_pll_unlock`` fails on its capture outcome, with every stream of the lanes still bit exact. The second
-capture ends DONE with PAIRS = 1,000 and its header registers equal to the model, but its last pair (record
-999) never reached the SDRAM, and the host reads 0xDEADBEE7 there where the model has 4,653,188. The other 999
-words are equal. A second run of the same command on commit 9e4bba5 failed in the same way, with 26 tests
-passing. The case passed when we ran the same command on a ``git archive`` of commit 43e86ec, and the
-checker of that commit compared the same word. We have not traced the failure to its commit. It is not listed
-as a miss in ``tests/test_top.py``, so CI fails on it until it is fixed or listed. ``sweep_missing_tone`` also
-failed at commit 112eeec, where lane 1 timed out at its second point, and passes since the case was retimed
-with room for the framer's padding backlog (75e8e30).
-
-On the offset cases (``locked_40m``, ``locked_20m``, ``unlocked_31m25``, ``offset_high``, ``host_stalls``,
+At commit 4874cfb, on the offset cases (``locked_40m``, ``locked_20m``, ``unlocked_31m25``, ``offset_high``, ``host_stalls``,
 ``decimated_frame`` and ``capture_readback``) the transfer registers read within 0.083 dB and 0.58 degree of
 the retimer transfer after two frames of N = 256 (``check.txt`` of each case against
 ``scenario.Retimer().response``), against the 0.5 dB and 3 degrees that the checker requires.

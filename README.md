@@ -12,96 +12,88 @@ with the tests that cover them in `doc/design_review.rst`.
 
 ## Status
 
-Every figure below names the commit and the run that made it. Run records are in `runs/`.
+Release 1.0 is commit bf5bbe2. Every figure in this section comes from one `make release` run on a clean
+checkout of that commit with `build/` empty (`runs/release-1.0`), unless it names another run.
 
 Met:
-- Timing at full size: on the closing run (design of commit fea639e, `make pnr` with the overlap floorplan,
-  `runs/closing-runs`) the committed seed 1 and seed 2 meet every clock in nextpnr with the real pins and I/O
-  cells and no allow-fail or allow-unconstrained option: clk_proc 82.80 and 83.42 MHz (80), clk_sdram 103.59 and
-  110.63 MHz (100), clk_usb 116.74 and 102.21 MHz (100), clk_dac 152.56 and 163.85 MHz (50), clk_adc0 203.62 and
-  182.45 MHz, clk_adc1 165.70 and 175.07 MHz (80). Seed 4 missed clk_sdram (94.35 MHz) and seed 3 did not place
-  (static placer stall); all four are in the run record. The design packs to 57,983 of 83,640 logic cells (69 %),
-  123 DP16KD and 89 MULT18X18D.
-- Hold: the worst hold slack of each clock on that run, from `flow/hold.py` (which reproduces nextpnr's arrival
-  at every one of 106,757 register inputs): clk_adc0 0.359 ns, clk_adc1 0.361 ns, clk_dac 0.359 ns, clk_proc
-  0.317 ns, clk_sdram 0.359 ns, clk_usb 0.359 ns. None is negative.
+- Timing at full size: `make pnr` placed and routed seeds 1 to 4 side by side with the real pins and I/O cells
+  and no allow-fail or allow-unconstrained option, and every seed meets every clock. The committed seed 1:
+  clk_proc 83.00 MHz (target 80), clk_sdram 121.12 (100), clk_usb 109.22 (100), clk_dac 213.68 (50), clk_adc0
+  158.23 and clk_adc1 155.91 (80). Seeds 2, 3 and 4 reach clk_proc 88.13, 89.95 and 84.14 MHz; all four are in the
+  run record (`runs/release-1.0`). The design packs to 58,139 of 83,640 logic cells (70 %), 123 DP16KD
+  and 90 MULT18X18D. The lane framer's start decision and the SDRAM controller's command choice are no longer among the worst paths.
+- Hold: no negative hold slack on any clock of any seed (`flow/hold.py`, which reproduces nextpnr's arrival at
+  every register input); the worst clk_proc slack of a seed is 0.263 to 0.359 ns, of every other clock 0.359 to 0.361 ns.
 - Clock crossings: `flow/crossings.py` lists every crossing of the routed netlist with its synchronizer and checks
-  a bound in the routed delays (2,006 crossing paths in 143 structures on the closing run); it fails on a planted
-  unsynchronized net (`tests/test_signoff.py`). All but one structure per closing seed pass (see Open).
-- I/O budgets: every external interface has a budget in the interface document with its assumed device and
-  board figures marked. On that run the SDRAM read registers sit beside their pads (0.62 to 0.77 ns from the
-  pad, `flow/pad_registers.py`), which leaves 1.33 ns of setup and 3.09 ns of hold margin in the read window.
-- The bitstream packs with ecppack for that run (`flow/pnr.sh`, not committed).
-- Every unit of the plan is built, has a bit-exact model and passes its own testbench against it. The top-level
-  testbench drives every pin and compares every stream with the model chain bit for bit in 26 cases with host
-  traffic and stalls (offset and locked tones, tone, DCO and lock loss, every clock domain reset alone, a
-  stopped clk_proc, random mode, SDRAM capture and readback, captures ended by PLL unlock and by tone loss, a
-  decimated frame, a late unlock in a decimated frame, sweeps with a missing tone, the image flag and random
-  mode), plus a four-state Icarus case: all pass. `.ci/run` on a clean clone of b250d26 ran every check in 7.0
-  minutes (324 passed and the one listed miss failed as listed, `runs/ci-time.md`).
-- Full-length Verilator runs: the whole image at N = 4096 with all four channels at 40 M edges/s for 13 frame
-  pairs, and the capture path filling the whole 64 MiB at 160 MB/s, both bit exact (`runs/full-length-verilator.md`,
-  commit 43e86ec).
-- Line coverage of the top-level testbench: 90.4 % of the RTL lines without the 1,026-line sine table, 92.3 % with
-  it (`runs/coverage.md`, commit 2dbd0b8), every uncovered line with its reason.
-- Netlist smoke test: `locked_40m` on the synthesized netlist gives the same host, DAC and SDRAM pin streams as
-  the RTL (`runs/netlist-smoke.md`, commit 625acfa, `make netlist`).
-- Model accuracy: all 154 points of the sequencer's offset table (20, 25, 30, 31.25, 33.33 and 40 MHz, locked
-  and unlocked, both ranges) within 0.1 dB and 1 degree of the modeled retimer; noise floor through the FFT
-  3.0 to 5.9 ps rms from 100 kHz to f_e/4 (`runs/model-accuracy.txt`, model of commit 5d4e3c3).
-- The Murphi models of the host protocol, SDRAM ownership and the accumulator swap pass (`make model`, commit
-  12c5461, 79 s).
+  a bound in the routed delays: 2,006 crossing paths in 143 structures, 143 of 143 passing on every seed.
+- I/O budgets: every external interface has a budget in the interface document with its assumed figures marked.
+  The SDRAM read registers sit 0.62 to 1.00 ns from their pads on the committed seed. The bridge clock is CLKOS of
+  its PLL, four VCO periods after the fed-back CLKOP (`runs/bridge-clock-phase.md`); `flow/io_delays.py` prints
+  the PLL outputs of every seed and fails on a phase on the fed-back output.
+- The bitstream packs with ecppack on every seed (not committed).
+- Every unit of the plan is built, has a bit-exact model and passes its own testbench against it. `make test`
+  (the CI suite): 339 passed and the one listed miss failed as listed, in 733 s; the top-level testbench drives
+  every pin and compares every stream with the model chain bit for bit in 28 cases with host traffic and stalls,
+  plus a four-state Icarus case with no unknown control output after reset.
+- Full-length Verilator runs: the whole image at N = 4096 with all four channels at 40 M edges/s
+  (`full_image_4096`, 462 s) and the capture path filling the whole 64 MiB at 160 MB/s
+  (`test_capture_full_length`, 918 s), both bit exact (`make test-long`, 1,441 s).
+- Line coverage of the top-level testbench: 90.6 % of the RTL lines without the 1,026-line sine table, 92.5 % with
+  it (`runs/coverage.md`), every uncovered line with its reason.
+- Netlist smoke test: `locked_40m` on the netlist that nextpnr reads (after the carry rewrite) gives the same
+  host, DAC and SDRAM pin streams as the RTL, the RTL from two random power-up states and the netlist from its
+  INIT values and from two random starts (`make netlist`, 13 passed, 1,806 s, `runs/netlist-smoke.md`).
+- Carry-chain rewrite: `flow/carry_proof.py` proves every one of the 1,015 rewritten chains (5,265 changed cells)
+  equal with a SAT miter and fails on a planted fault (`make carry-proof`, 206 s, `runs/carry-proof.md`).
+- Model accuracy: all 154 points of the sequencer's offset table (20, 25, 30, 31.25, 33.33 and 40 MHz, locked and
+  unlocked, both ranges) within 0.1 dB and 1 degree of the modeled retimer, worst 0.032 dB and 0.21 degree, with
+  every tone harmonic at its stated purity limit; locked 20 and 40 MHz tones with the harmonic phases at their
+  worst within 0.056 dB; noise floor through the FFT 3.0 to 9.7 ps rms from 100 kHz to f_e/4
+  (`runs/model-accuracy.txt`, 3,643 s). Random mode misses (below).
+- The Murphi models of the host protocol, SDRAM ownership and the accumulator swap pass (`make model`, 113 s).
+- Out of context every unit meets its target (`make ooc`, `runs/ooc-all.md`), the stimulus generator with the
+  least margin (116.39 MHz against 107).
+- Resources per unit on the integrated design (`make resources`): 123 of 136 planned EBR and 90 of 94 planned
+  multipliers (flat synthesis); LUT sites are over the plan (Open).
 - The pin and bank plan: 192 of 259 I/O, every port on its pin and I/O standard, checked against the package
-  database by `flow/check_pins.py` (in `make test`, b250d26).
-- Resources measured per unit on the integrated design (`flow/resources.py`, Resources section of the
-  specification, commit 19c2ef4): 123 of 136 planned EBR and 91 of 94 planned multipliers.
-- Out of context every unit meets its target at one commit, the stimulus generator with the least margin
-  (116.39 MHz against 107, `make ooc`, `runs/ooc-all.md`, commit b250d26).
+  database by `flow/check_pins.py` (in `make test`).
 - CI plants four faults (three in the RTL, one in the LPF) from `tests/mutants.tsv`, and each is caught.
 
 Open (each is also in the known-issues list):
-- Seeds 3 and 4 of the closing design miss: seed 4 misses clk_sdram (94.35 MHz) and seed 3 stalls in the static
-  placer. The committed seed and seed 2 meet every clock.
-- One crossing of 143 is out of its bound on each closing seed, both reset synchronizers with their two stages
-  placed apart: ADC1's on seed 1 (2.570 ns against 2.500 ns) and the SDRAM reset on seed 2 (2.639 ns against
-  2.000 ns) (`flow/crossings.py`, `runs/closing-runs`).
-- Logic is above the plan: 57,983 logic cells (69 %) against 56,300 LUT (67 %), with several units over their
-  lines (Resources section of the specification, commit 19c2ef4).
-- Random mode misses 0.1 dB in some bins after 256 frames (`runs/model-accuracy.txt`).
-- The second decimating stage for offsets down to 1 kHz is not built.
-- Some external interface figures are assumed, and the bridge PLL's phase is open.
+- Random mode misses 0.1 dB in some bins after 256 frames, so `make model-accuracy` exits with its five listed
+  misses.
+- Logic is above the plan (Resources).
+- The 1 kHz range (a second decimating stage) is not part of release 1.0.
+- Some external interface figures are assumed, among them the bridge clock's network delay.
 
 ## Known issues
 
 | Item | Kind | Reason or state |
 |---|---|---|
-| Seeds 3 and 4 of the closing design | missed target | seed 4 misses clk_sdram at 94.35 MHz on two inputs of the SDRAM controller's command choice (-0.6 ns); seed 3 did not place (static placer stall, below); the committed seed 1 and seed 2 meet every clock (`runs/closing-runs`, commit fea639e) |
-| A reset synchronizer's stages on the closing seeds | missed target | `flow/crossings.py` passes 142 of 143 structures; ADC1's reset synchronizer has its two stages 2.570 ns apart against 0.2 receiving periods (2.500 ns), and on seed 2 `clocks.sdram_reset` 2.639 ns against 2.000 ns. `flow/sync_place.py` does not move reset chains, because a moved first stage with a constant data input could not always be routed |
-| Logic above the plan | missed target | 58,867 LUT sites (70 %) in the hierarchy-kept synthesis against 56,300 (67 %), commit 19c2ef4; nextpnr packs 57,983 logic cells (69 %) on the closing run (fea639e). Over their lines: the stimulus and references (4,264 LUT, 10 EBR, 16 multipliers against 3,500, 6, 8: the random-mode filter in both generator copies and the reference's large-step path), transfer, sweep and mask (about 3,500 LUT4 against 3,000: random mode and a shifter per CORDIC coordinate), the timestampers (2,202 LUT per channel against 2,000), the FFT engines (10 multipliers each against 9) and the accumulators (6 multipliers each against 5, which saves 228 LUT); the lane framers and monitors have no budget line (Resources section) |
-| Random-mode accuracy | listed miss | 7 to 311 of 1,014 bins outside 0.1 dB after 256 frames, 20 after 1,024; about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels (`runs/model-accuracy.txt`, model of 5d4e3c3). `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
-| Locked 40 MHz tones | weakness | read +0.046 to +0.055 dB, within the limit, because the third harmonic folds onto the tone at four samples per period; the interface asks the front end for the third and fifth harmonics together below -71 dBc at 40 MHz, while the accuracy sweep runs at -60 dBc. The folding of the seventh and ninth harmonics of a locked 20 MHz tone has no stated limit yet, and the scenario's default harmonics (-50 and -55 dBc) are above the interface's limits |
-| Locked tones, other figures | weakness | a noise-free locked 40 MHz tone reads -0.139 dB at 9.6 MHz (quantization not dithered); locked tones read +0.09 to +0.34 degree at f_e/4, not traced; the accuracy sweep used one scenario seed |
-| Second decimating stage for offsets down to 1 kHz | not built | the structure is described in the decimator section |
-| External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document; the USB PLL phase (about four VCO periods) needs the global network delay, which nextpnr does not give |
-| Lane framer after repeated aborts | weakness | an abort or restart pads a whole frame even when the frame took no sample, so repeated aborts stack up padding and the lane can lose many frames (up to about 192 frames, 20 ms, for a 3N backlog at 40 MHz and N = 4096) instead of about one; seen as 20 collisions in `sweep_missing_tone` |
-| PAIRS_LOST | weakness | counts both aborted pairs and pairs dropped for a TIE word outside the FFT's range; LANE_STATUS bit 7 only says a range drop happened, and its clear through LANE_CONTROL[2] has no test |
-| TIE range of the FFT | weakness | the 11-bit range (+-1.56 ns in the full range) is set twice, in the framer and in the engine, with nothing tying them together; the decimator's TIE shift must be 2 or less near full-scale jitter |
-| DAC stream start | weakness | in the netlist smoke test a random power-up state moves the DAC stream's start by one sample; not traced to a register |
-| Carry-chain rewrite | weakness | `flow/carry_ends.py` rewrites nextpnr's copy of the netlist; it is proved equal by SAT on three units, not on the whole design, and no simulation of the routed netlist was run |
+| Random-mode accuracy | listed miss | 5 to 319 of 1,014 bins outside 0.1 dB after 256 frames, 17 after 1,024, so `make model-accuracy` exits non-zero (release run); about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels. At 31.25 MHz unlocked the TIE floor rose from 4.93 to 9.66 ps rms when the harmonics through the ninth were set to their limits, and random mode there to 0.128 dB rms with one bin at 1.57 dB, not traced to one order. `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
+| Logic above the plan | missed target | 56,715 LUT sites flat (58,767 with the hierarchy kept) against 56,300; 58,139 logic cells (70 %) packed (release run). Over their lines: timestampers 8,841 against 8,000, recovery and TIE 8,048 against 8,000, stimulus and references 4,318 against 3,500 (10 EBR, 16 multipliers against 6 and 8), accumulators 5,346 against 5,000 (24 multipliers against 20), transfer, sweep and mask 4,696 against 3,000 (the sweep unit alone about 13 % over); the lane framers and monitors (2,832) have no budget line |
+| 1 kHz range | not in this release | the second decimating stage for offsets down to 1 kHz is not part of release 1.0 |
+| clk_proc margin | weakness | the committed seed reaches 83.00 MHz, 3.6 % above the target; its worst path is lane 1's decimator, whose range setting comes from the central range register into the lane's change compare without a register of its own in the lane (12.05 ns, 10.57 ns of it routing) |
+| Merged copies | weakness | synthesis merges identical registers of the two halves; `flow/synth.sh` keeps the decimator setting copies and the stimulus copies' setting registers apart, other merges across the halves have not been surveyed |
+| External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document. The bridge PLL's phase (clk_usb on CLKOS, four VCO periods after CLKOP) rests on an assumed global network delay of 1.5 to 3.5 ns, which neither nextpnr nor the device database gives, and leaves 0.15 ns of input setup and 0.46 ns of input hold margin; an explicit global buffer with the feedback taken after it was tried outside the flow only. The SDRAM read budget takes an assumed 0.3 ns of skew between two clock networks |
+| Tone purity limits | weakness | the 20 MHz worst-phase search may miss the peak of some orders; sampling 16 edge fractions instead of 4 found up to 5 % more fold, which would make the -67 dBc limit of the third harmonic at 20 MHz about 3 dB loose; the -60 dBc cap at 25 to 33.33 MHz is a choice; orders above the ninth and the locked rates 22.86, 26.67 and 32 MHz are not in the table |
+| Locked tones, other figures | weakness | a noise-free locked 40 MHz tone reads -0.139 dB at 9.6 MHz (quantization not dithered); the accuracy sweep uses one draw of harmonic phases |
+| Lane monitor wrap | weakness | the monitor subtracts two wrapped spans on 41 bits, so a pair whose spans fall on either side of a wrap is flagged and MONITOR_D saturates; the chance is about abs(D)/2^40 per pair; found by reading the RTL and shown by a scratch unit run, not by a top-level case |
+| Decimator TIE shift | weakness | the FFT's 11-bit TIE range (now set once in `jta_pkg`) needs the decimator's TIE shift at 2 or less near full-scale jitter; no top-level case produces an out-of-range TIE word, so PAIRS_RANGE is tested in the unit testbench only |
+| Carry-chain rewrite | weakness | the proof compares against yosys's own CCU2C model, not the silicon or nextpnr's packing |
+| Netlist smoke test | release only | about 30 minutes, so it runs under `make netlist`, not in CI; only `locked_40m` at N = 256, and the four-state case does not run on the netlist; a register whose asynchronous reset is asserted at time zero keeps a random value in simulation until its first clock edge, and any such register acting on another domain before its clock starts would differ from the device |
 | Hold figure | weakness | `flow/hold.py` takes both corners from nextpnr's delay data; skew between leaves of one global clock is not modelled because nextpnr gives it no delay |
 | Crossing rules | weakness | a held field is recognised by structure (its receiver depends on a level synchronizer's second stage), which does not prove that the sender holds it; the ADC's static controls are accepted by the name of their source register |
-| Synchronizer placement | weakness | `flow/sync_place.py` leaves a first stage where no legal site lies within three tiles (12 of 113 on the closing run) and ignores floorplan regions; reset synchronizers are not moved |
+| Synchronizer placement | weakness | on seed 1 of the closing netlist the capture FIFO pointer from clk_sdram to clk_proc passed its stage bound by 0.15 ns with both stages in one tile; moving a reset chain's constant-input first stage has not been retried; the placement test uses the annealing placer |
+| Block RAM placement | weakness | `flow/ram_place.py` relies on the lane and unit instance names and this device's RAM rows, and stops with an error if the names change |
 | SDRAM read registers | weakness | `flow/pad_registers.py` binds them beside their pads before placement; its "no site" error has not been seen, and a pad that drives a register and logic passes |
-| Static placer stalls | tool limit | strict half-device regions and regions on the block RAMs alone stall the static placer (`runs/floorplan-forms`); out of context it never spreads the accumulator's block RAMs, so `make ooc` uses the analytic placer there; on the full design the overlap form stalled the same way on seed 3 of the closing netlist, while seeds 1, 2 and 4 placed |
-| Units not timed out of context | not done | `adc_capture` (DELAYF cells), `sdram_capture` and `dac_output` (registers in I/O cells) do not pack out of context, so their parts are timed instead and the units only in the full design (`runs/ooc-all.md`) |
-| SDRAM controller | weakness | the longest write gap grew from 14 to 16 cycles when the side command was delayed (909ab14), not traced; the capture FIFO was sized on 16 cycles |
+| Units not timed out of context | not done | `adc_capture` (DELAYF cells), `sdram_capture` and `dac_output` (registers in I/O cells) do not pack out of context, so their parts are timed instead and the units only in the full design |
+| SDRAM controller | weakness | a read returns 7 cycles after its decision (one more than before the issue stage); the capture release waits for the output enable, which the unit tests cannot show because the grant always falls 4 to 5 cycles after the last pop; the longest write gap of 16 cycles is not traced; the worst clk_sdram path starts at the `to_sdram` synchronizer, placed far from the controller |
 | Bridge output during a write | weakness | a word being written but not yet counted can show on the USB data pins while they are driven without a write strobe |
-| Host unit testbench | weakness | runs with no register bus stages, so the stages are covered only by the top-level cases; no case writes the stimulus, range or lane registers from the host during a sweep |
-| Top-level checker | weakness | the sweep check reads two internal registers of `sweep_unit` by name; `sweep_image_flag` takes its stimulus change times and the missing-tone case its 436-cycle step from runs (both guarded by a check on the sequencer's writes); the sweep cases raise the monitor limit to 60,000 (about 22 ps); the bench's SDRAM device does not check tRCD and the other device timings (the unit testbench does); `case.json` files describe gap_abort as 2N + 256 where the RTL uses 4N + 256 |
-| Full-length runs | not repeated | made at 43e86ec, before the register bus stages and the capture release fix |
-| Netlist smoke test | release only | about 19 minutes, so it runs under `make netlist`, not in CI; the four-state Icarus case does not run on the netlist; the DP16KD model's widths 1 to 4 are unchecked |
+| Host unit testbench | weakness | runs with no register bus stages, so the stages are covered only by the top-level cases |
+| Sweep checks | weakness | `sweep_image_flag` takes its change times from the lane model plus estimated latencies (the error grows by about 0.8 us a point against a 2.5 us limit); the lane model reaches its first pair about 1,000 cycles before the RTL after reset; the script-to-unit write latency (0.17 us) is an estimate; a fault in the cycle at which the sweep takes the loop period passes both benches; the checker classes each host write by its response time; writes refused during a sweep include the lane counter and sticky-flag clears (documented); the bench's SDRAM device does not check tRCD and the other device timings (the unit testbench does) |
 | `rtl/fft/fft_cells.sv` declares CCU2C for synthesis | risk | read_slang drops the cell's parameters otherwise; it will clash if the cell library adds the same module |
-| EHXPLLL simulation model | weakness | its outputs are not phase-aligned to the input, so the testbench clocks the FT601 model from clk_usb |
+| EHXPLLL simulation model | weakness | its outputs are not phase-aligned to the input, so the testbench clocks the FT601 model from clk_usb and no simulation sees a PLL phase |
 | Duplicated port maps | weakness | `duplicates` lists repeated instance port lists across lanes and units and testbench scaffolding |
 
 ## Commands
@@ -111,12 +103,14 @@ Open (each is also in the known-issues list):
 | `make test` | lint, every unit testbench against the model, the top-level cases, model tests, planted faults, flow and sign-off script tests, document build, whole-design synthesis and nextpnr packing, on all cores (pytest-xdist) | CI (`.ci/run`) |
 | `make test-long` | the full-length Verilator runs | release |
 | `make coverage` | line coverage of the top-level testbench, written to `runs/coverage.md` | release |
-| `make netlist` | the smoke test on the synthesized netlist | release |
-| `make pnr` | place and route of seeds 1 to 4 side by side with the overlap floorplan, then the timing summary, hold, crossing and I/O delay checks of each; seed 1 is the committed seed | release |
+| `make netlist` | the smoke test on the netlist that nextpnr reads | release |
+| `make carry-proof` | the proof of the carry-chain rewrite, chain by chain, and the same proof failing on a planted fault | release |
+| `make pnr` | place and route of seeds 1 to 4 side by side with the overlap floorplan and a time limit per seed (`JTA_PNR_LIMIT`, 4,800 s), then the timing summary, hold, crossing and I/O delay checks of each; seed 1 is the committed seed | release |
 | `make ooc` | out-of-context timing of every unit at its target (107 MHz for clk_proc units, 133 MHz for clk_usb and clk_sdram units) | release |
+| `make resources` | the per-unit resource table of the integrated design | release |
 | `make model` | the Murphi models (needs Debian's `rumur` package and a C compiler) | release |
-| `make model-accuracy` | the long-record accuracy sweep of the model; exits non-zero on any miss | release |
-| `make release` | all of the above from a clean checkout | release |
+| `make model-accuracy` | the long-record accuracy sweep of the model, written to `runs/model-accuracy.txt`; exits non-zero on any miss | release |
+| `make release` | all of the above from a clean checkout, in three streams side by side, each step timed in `build/release/steps.md` (about 77 minutes on 15 cores) | release |
 
 `.ci/run` installs what it uses and calls `make test`. Build products go to `build/`, which may be a link to a
 cache folder. Synthesis and place and route are redone only when the content of their inputs changes.

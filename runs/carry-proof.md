@@ -37,6 +37,8 @@ python3 flow/carry_proof.py jta_top.json --work build/h-netlist/proof-final --jo
 |---|---|---|---|---|---|---|---|
 | 3753fd2 | 453 folded, 560 cut | 5,247 | 1,013 (9,742 of 10,252 CCU2C) | 17,645 | 6 of 6 proved | 284 s at 1 job | PASS |
 | 3753fd2, `--plant-fault` | same | same | 813 of 1,013 | same | 5 of 6, 1 different | 299 s at 1 job | FAIL, exit 1 |
+| bf5bbe2, release run (`make carry-proof`) | 454 folded, 561 cut | 5,265 | 1,015 (9,761 of 10,274 CCU2C) | 17,678 | 11 of 11 proved | in 206 s with the planted run | PASS |
+| bf5bbe2, `--plant-fault` | same | same | 915 of 1,015 | same | 10 of 11, 1 different | same step | FAIL, exit 1 |
 
 From the log of the first run:
 

@@ -5,6 +5,10 @@ device. Both run outside CI with `make test-long`, which also runs the 800 us ca
 The run below was made on a fresh export of commit 43e86ec (`git archive`, then `JTA_JOBS=3 make test-long`) with
 Verilator 5.046, one simulation at a time and three cores for each build.
 
+The release run of commit bf5bbe2 (`runs/release-1.0`) repeated all three on a clean clone, beside the other
+release steps: `full_image_4096` passed in 462 s, `test_capture_full_length` in 918 s and `locked_40m_long` in
+59 s (`make test-long`, 1,441 s). The detailed figures below are those of 43e86ec.
+
 ## Whole image at N = 4096
 
 `full_image_4096` runs `jta_top` with FFT_LOG2N = 12 and all four channels at 40.000 MHz, with a sinusoidal

@@ -110,6 +110,7 @@ and both builds were set to start from zeros (625acfa). Both now start from rand
 | 625acfa, both from zeros | 395 s | 737 s (382 s in Verilator, 297 s C++) | 69 s for 114 us | 2 s | 4 passed in 1255 s |
 | 3753fd2, rewritten netlist, every flip-flop without an asynchronous reset random | 394 s | 911 s (529 s in Verilator, 320 s C++ on 3 cores) | 63 to 71 s for 114 to 117 us | 2 s | 7 passed, 6 failed in 1,602 s |
 | 3753fd2 RTL with the test of this record, flip-flops with a power-up value keep it | reused from the row above | 791 s (413 s in Verilator, 313 s C++ on 4 cores) | 65 to 67 s for 113 us | 2 s | 13 passed in 1,015 s |
+| bf5bbe2, release run (`make netlist` beside the rest of `make release`, `runs/release-1.0`) | in the step | in the step | in the step | in the step | 13 passed in 1,806 s |
 
 The 3753fd2 rows are `JTA_BUILD=h-netlist JTA_JOBS=N python3 -m pytest -p no:cacheprovider -m release
 tests/test_netlist.py` on a clean clone, with N = 3 and 4, while other jobs shared the machine. In the first of
