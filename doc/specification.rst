@@ -68,7 +68,8 @@ The detection times below are for the reset values of the registers. P is the lo
    * - Retimer loses lock and its output tone runs on at another frequency
      - The lane monitor measures the drift D of the output ideal clock against the input one over each pair
        and flags abs(D) above MONITOR_LIMIT (24,000 LSB, 8.9 ps). The floor at 40 MHz is 0.087 ppm for an
-       offset over a whole frame and 0.28 ppm for a step at mid-frame.
+       offset over a whole frame and 0.28 ppm for a step at mid-frame. The figures of the 1 kHz range are in
+       the lane section.
      - The pair is dropped in the frame in which the step happens, and every later pair while the offset
        lasts. A step near the end of a frame moves D too little and is caught in the next frame. No restart
        is needed.
@@ -279,7 +280,7 @@ Latencies
    * - Loop record to reference record
      - 8 cycles
    * - Decimator
-     - 2 cycles in the full range, 12 cycles from the last record of a group
+     - 2 cycles in the full range, 12 cycles from the last record of a group, 21 in the 1 kHz range
    * - Last sample of a frame to its last bin
      - T = 9,275 cycles (115.9 us), at most 9,435 cycles (117.9 us) with the input FIFO
    * - Bin to accumulator write
@@ -336,7 +337,12 @@ open, and each item is also in the known-issues list of the README.
   ``runs/closing-runs``), and so did seed 1 of the run before it (commit 12c5461). None of the other seeds met
   every clock in the last three rounds; the best misses are given in the run record.
 - Logic above the plan (see Device use and Resources).
-- The second decimating stage for offsets down to 1 kHz is not built (decimator section).
+- The second decimating stage for offsets down to 1 kHz is specified and not built. The decimator, recovery,
+  lane, stimulus, sweep, spectral and resources sections give what each unit needs, and none of it has been
+  run in the model or synthesized. Open questions of that range are the TIE noise floor, which the image's
+  arithmetic sets for white TIE below about 5 ps rms per edge (decimator section), the lock count that keeps
+  a locked retimer below MONITOR_LIMIT (recovery section), and the 41-bit drift subtraction of the monitor,
+  which must become modulo 2^40 (lane section).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).
 - Several external interface figures are assumed, not taken from data sheets (interface document). The bridge

@@ -12,8 +12,8 @@ Offset Name              Access Contents
 ====== ================= ====== =================================================================================
 0x20   LOOP_CONTROL      W      [0] restart: drop lock and acquire again, [1] clear SLIPS, ACQUISITIONS and the
                                 sticky bits of LOOP_STATUS. Both bits act once and read 0.
-0x21   LOOP_WIDE         RW     [4:0] kp_shift, [12:8] ki_shift of the wide gear. Reset 0x0E06.
-0x22   LOOP_NARROW       RW     [4:0] kp_shift, [12:8] ki_shift of the narrow gear. Reset 0x1A0C.
+0x21   LOOP_WIDE         RW     [4:0] kp_shift, [13:8] ki_shift of the wide gear. Reset 0x0E06.
+0x22   LOOP_NARROW       RW     [4:0] kp_shift, [13:8] ki_shift of the narrow gear. Reset 0x1A0C.
 0x23   LOOP_WIDE_EDGES   RW     [15:0] edges in the wide gear. Reset 4096.
 0x24   LOOP_LOCK_LIMIT   RW     [23:0] error limit for lock, Q8.16 samples. Reset 0x010000 (1 sample).
 0x25   LOOP_LOCK_COUNT   RW     [23:0] consecutive edges under the limit for lock. Reset 32768.
@@ -28,22 +28,28 @@ Offset Name              Access Contents
 0x2C   LOOP_TIE          R      [31:0] TIE of the last record, Q8.16 sign-extended
 ====== ================= ====== =================================================================================
 
-A ki_shift below 12 acts as 12. LOOP_WIDE_EDGES is loaded into a down-counter when the wide gear starts, so a
-value written during the wide gear applies from the next acquisition. LOOP_LOCK_COUNT is loaded into a
-down-counter at the start of every run of small errors, so a new value counts from the next such run. Because the loop registers its edge inputs,
-LOOP_LOCK_COUNT and the seed check against the period limits already apply to an edge that arrives in the
-cycle of the write. LOOP_LOCK_LIMIT takes effect two cycles after its write. It is compared with each error
-one edge before the lock decision that uses the result. The host sets the narrow gains from the edge rate and
-the range, and LOOP_LOCK_COUNT to 2^(kp_shift + 3).
+A ki_shift below 12 acts as 12, and one above 40 as 40. LOOP_WIDE_EDGES is loaded into a down-counter when the
+wide gear starts, so a value written during the wide gear applies from the next acquisition. LOOP_LOCK_COUNT is
+loaded into a down-counter at the start of every run of small errors, so a new value counts from the next such
+run. Because the loop registers its edge inputs, LOOP_LOCK_COUNT and the seed check against the period limits
+already apply to an edge that arrives in the cycle of the write. LOOP_LOCK_LIMIT takes effect two cycles after its
+write. It is compared with each error one edge before the lock decision that uses the result. The host sets the
+narrow gains from the edge rate and the range, and LOOP_LOCK_COUNT to 2^(kp_shift + 3), or 2^(kp_shift + 4) in the
+1 kHz range.
 
 =================== ====== ======== ======== ================
 Range and f_e       kp     ki       Register LOOP_LOCK_COUNT
 =================== ====== ======== ======== ================
+1 kHz, 20 MHz       16     34       0x2210   1048576
+1 kHz, 40 MHz       17     36       0x2411   2097152
 10 kHz, 20 MHz      12     26       0x1A0C   32768
 10 kHz, 40 MHz      13     28       0x1C0D   65536
 100 kHz, 20 MHz     9      20       0x1409   4096
 100 kHz, 40 MHz     10     22       0x160A   8192
 =================== ====== ======== ======== ================
+
+The 1 kHz rows need the 6-bit ki_shift field and the wider integral path of the recovery specification, which
+are not built. Until they are, ki_shift is [12:8] and bit 13 reads 0.
 
 Out of range (bit 4) is set when the seed or the running period leaves the limits, and cleared when the loop
 locks again. chan_ok (bit 3) is the level the records carry: locked, in the narrow gear and tone_ok high.

@@ -12,7 +12,8 @@ Control and status
 Word   Name         Access Reset       Contents
 ====== ============ ====== =========== ====================================================================
 0x0380 CONTROL      RW     0x00000003  [1:0] lanes enabled, [2] random mode, [3] random mode uses the
-                                       decimated range, [5:4] TIE shift written with the range
+                                       decimated range, [5:4] TIE shift written with the range,
+                                       [6] random mode uses the 1 kHz range (with or without [3])
 0x0381 COMMAND      W      -           [0] start, [1] stop. Reads 0.
 0x0382 STATUS       R      0           [0] busy, [1] done, [2] stopped, [4] a write was refused,
                                        [24:16] point or bin record in progress
@@ -70,7 +71,8 @@ Random mode
 ~~~~~~~~~~~
 
 With CONTROL bit 2 set, a start runs one random-mode measurement. The host has programmed the stimulus (mode 2)
-and the range, and CONTROL bit 3 tells the sequencer which range that is (1 decimated). The sequencer writes
+and the range, and CONTROL bits 3 and 6 tell the sequencer which range that is (bit 6 the 1 kHz range, else
+bit 3 the decimated range). The sequencer writes
 only LANE_CONTROL = 0x3 to each enabled lane, after SETTLE cycles, and waits for the results of the lanes
 within TIMEOUT. It then holds both lanes' accumulators (spectrum_hold) until the sweep ends, so every bin of a
 lane comes from one result.
@@ -79,8 +81,9 @@ Record j (RESULT_POINT = j) holds bin k = BIN_FIRST + j of both lanes, for j fro
 BIN_LAST − BIN_FIRST and 255. With BIN_LAST below BIN_FIRST the start ends at once with done set and no
 record. The record format is that of a sinusoidal point. Bin k of a lane is checked against the mask at the
 offset word F_k = round(k · 2^56 / (5 · P · M)), with P the loop period of the lane's input channel (Q4.20
-samples, sampled when the lane's result is held) and M = N, or 16 N in the decimated range. The status of a
-random-mode record never has the image bit, and has the decimated bit when CONTROL bit 3 is set. A bin outside
+samples, sampled when the lane's result is held) and M = N, 16 N in the decimated range or 256 N in the 1 kHz
+range. The status of a random-mode record never has the image bit, and carries the range of CONTROL bits 3 and
+6 in bits [26:25]. A bin outside
 1 to N/4 is recorded with the bin range bit, a lane without a held result by TIMEOUT with the timeout bit.
 
 Record status
@@ -98,7 +101,8 @@ Bit   Name         Set when
 22    bin range    bin k outside 1 to N/4
 23    transfer     lane_transfer reported an invalid magnitude or an unpaired or missing result
 24    disabled     the lane is not enabled in CONTROL, and no other bit is set
-25    decimated    the entry uses the decimated range (random mode: CONTROL bit 3)
+25    decimated    the entry uses the decimated range (random mode: CONTROL bit 3 without bit 6)
+26    1 kHz range  the entry uses the 1 kHz range (random mode: CONTROL bit 6)
 ===== ============ ==============================================================================
 
 An invalid record never has the pass bit, and its margin is 0.
@@ -112,7 +116,8 @@ Entry e (0 to 255) takes words 0x1000 + 4e to 0x1000 + 4e + 3. Words 2 and 3 of 
 Word    Name      Contents
 ======= ========= ==============================================================================
 +0      FREQUENCY [31:0] stimulus frequency word F, f = F · 50 MHz / 2^32
-+1      SETTING   [15:0] stimulus amplitude A, [16] range: 0 full, 1 decimated
++1      SETTING   [15:0] stimulus amplitude A, [17:16] range: 0 full, 1 decimated, 2 the 1 kHz range,
+                  3 acts as 2
 ======= ========= ==============================================================================
 
 For each point the sequencer writes, in this order, stimulus FREQUENCY = F, AMPLITUDE = A, CONTROL = 1
@@ -124,6 +129,14 @@ lane restart write 8 + SETTLE cycles after each FREQUENCY write. The lane wait e
 r + 1 + TIMEOUT, r being the cycle of the lane restart write. The steps from there to the next FREQUENCY write
 are listed in the sweep specification (Timing of a point). The loop period that sets the bin and the
 image flag of a point is the value of the lane's input channel in the last cycle of the lane wait.
+
+The sequencer does not write the loop registers. A sweep with points of the 1 kHz range therefore runs every
+point with the loop gains of that range, which the host writes before the start, and with a TIMEOUT that
+covers the frames of that range (sweep specification).
+
+The 1 kHz range values (CONTROL bit 6, SETTING values 2 and 3, status bit 26) are specified and not built.
+Until they are, CONTROL bit 6 and status bit 26 read 0, and SETTING bit 17 is stored and read back but not
+used, so bit 16 alone selects the range.
 
 Mask table
 ----------

@@ -1,10 +1,12 @@
 Range select and TIE decimator
 ==============================
 
-The decimated range serves offsets from 10 kHz to 100 kHz. Every channel then passes its TIE word and its
-reference word through one filter and keeps one record in 16, so the FFT of N records spans 16 N edges and the
-bin width drops to 305 to 610 Hz. In the full range the records pass unchanged. The range is one setting for
-the whole image.
+The decimated ranges serve the offsets below 100 kHz. In the 10 kHz range (offsets 10 kHz to 100 kHz) every
+channel passes its TIE word and its reference word through one filter and keeps one record in 16, so the FFT of
+N records spans 16 N edges and the bin width drops to 305 to 610 Hz. The 1 kHz range (offsets 1 kHz to 10 kHz)
+adds a second stage of the same form and keeps one record in 256. It is specified under `Second stage`_ and
+is not built yet. In the full range the records pass unchanged. The range is one setting for the whole image.
+Where this section says "the decimated range" without a name, it means the 10 kHz range.
 
 We place one ``decimator_pair`` per lane, between the two edge-grid references and the lane framer, and one
 ``decimator_regs`` for the register region. The pair decimates both channels of the lane on one group phase,
@@ -60,7 +62,7 @@ and counts it as lost.
      - plus or minus 195 ps
 
 The stimulus applies up to 205 ps, more than the 195 ps that s = 3 can carry, and retimer peaking and noise
-add to it. We therefore specify s of at most 2 in the decimated range. s = 2 holds full-scale jitter with a
+add to it. We therefore specify s of at most 2 in both decimated ranges. s = 2 holds full-scale jitter with a
 margin of a factor of 1.9. The register still takes s = 3, which suits jitter well below full scale. With
 larger jitter the pairs whose words leave the range are dropped and counted in PAIRS_RANGE with LANE_STATUS
 bit 7, so a frame is never kept clipped. The framer's drop has not been run behind the RTL decimator at s = 3.
@@ -255,19 +257,261 @@ rewrite them before the first output.
 Second stage
 ------------
 
-Offsets down to 1 kHz need a second decimation by 16 after the first. It is not built, and the image serves
-offsets down to 10 kHz. The structure below is the one we intend, in the same channel datapath.
+The 1 kHz range serves offsets from 1 kHz to 10 kHz. A second CIC decimator of the same form (order 4,
+decimation 16, differential delay 1) follows the first in the same channel datapath, so one record in 256 is
+kept (D = 256) and a frame of N records spans 256 N edges. At N = 4096 that is 1,048,576 edges, 26.2 ms at
+40 MHz and 52.4 ms at 20 MHz. The sizes of the range are in the overview (Main sizes). This part is specified
+and not built. Until it is, the image serves offsets down to 10 kHz and a range value of 2 selects the full
+range (interface document).
 
-* The stage-1 output word (after the TIE shift) is the input of a second CIC of order 4, which needs the same
-  32-bit width.
-* Its four integrators and four comb delays take words 4 to 11 of the delay memories, which are 16 words deep.
-* The comb subtractor becomes an adder-subtractor and runs the four integrator steps after each stage-1 group
-  (10 cycles in all), and the four stage-2 combs in the idle cycles of the next stage-1 group.
-* CONTROL gains a range value for the cascade, the group counter grows to 8 bits, and the discard becomes four
-  stage-2 groups after the stage-1 output starts.
+Filter of the second stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The added logic is a few sequencer states, 4 counter bits, an operand multiplexer and the add-subtract select.
-We estimate it within a tenth of the present size, but no synthesis of it has been run.
+The second stage takes the first-stage words of the channel, the TIE word after its shift and saturation and
+the reference word, one of each per first-stage group. Both are 16 bits, so the second stage needs 32 bits and
+wraps modulo 2^32 like the first. Its gain is 2^16 and its output is rounded half up:
+
+.. math::
+
+   y_2 = \left(\sum_{i=0}^{60} h_i\, y_{1,g-i} + 2^{15}\right) \gg 16
+
+with y_1 the first-stage words, g the last first-stage group of the second-stage group and h the taps of the
+first stage. The shift s acts in the first stage only, so the LSB of the TIE word stays 2^-(12+s) sample and
+the FFT range against s is the table above. The second stage cannot overflow, because its taps are positive
+with a sum of 2^16. Both roundings stay in the cascade, and the model must round in the same two places.
+
+At the input rate the cascade has 1,021 taps (61 + 16 · 60) with a sum of 2^32. They are symmetric, so the
+delay is exactly 510 records and the same for the TIE and the reference. The response is the product of the
+two stages:
+
+.. math::
+
+   |H_{256}(f)| = |H(f, f_e)| \cdot |H(f, f_e / 16)|
+
+with H(f, f_e) the response of the first stage given above at the edge rate f_e.
+
+Sequence
+~~~~~~~~
+
+The second stage runs on the adder and the delay memory that the first stage already has. Each word keeps one
+adder. Its second operand is formed in one LUT per bit from the memory word, which is passed, inverted with a
+carry in for a subtraction, or replaced by zero or the rounding constant. The rounding step of the first stage
+moves onto the same adder, which removes the rounding adder that each word has today. The accumulator register
+keeps three sources: the last integrator at a group end, the adder, and the first-stage word sign-extended,
+which starts the second stage.
+
+The fourth integrator and the first comb of the second stage are merged into one integrate-and-dump word A.
+A adds the new value of the third integrator once per first-stage group, and its operand is zero in the first
+group of each second-stage group. At the end of a second-stage group A holds I4(g) − I4(g − 1), the output of
+the first comb, so the result is bit for bit that of the plain cascade. The merge is needed for the write port
+(see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Memory word
+   * - 0 to 3
+     - combs of the first stage
+     - read and write word 0 to 3
+   * - 4
+     - rounding of the first stage, 2^(15-s) for the TIE and 2^15 for the reference
+     -
+   * - 5
+     - scale and saturate. The 10 kHz range sends the record, and the 1 kHz range loads the word into the
+       accumulator
+     -
+   * - 6 to 8
+     - integrators I1 to I3 of the second stage
+     - read word 6 to 8, write it one cycle later
+   * - 9
+     - A, with the operand zero in the first group
+     - read word 9, write it one cycle later unless the second-stage group ends
+   * - 10 to 12
+     - combs C2 to C4, at a second-stage group end only
+     - read and write word 10 to 12
+   * - 13
+     - rounding of the second stage, 2^15
+     -
+   * - 14
+     - the output record
+     -
+
+The step number is the read address, and the write address is the step or the step before it, so the 16-word
+memories of today hold every word behind a 4-bit multiplexer. An integrator writes its new value from the accumulator register one cycle after its read,
+because the register only then holds the sum. A comb writes its input, which is the register value in the
+cycle of its read. With one write port per memory the delayed write of a fourth integrator would fall into the
+cycle of the first comb write. A is never written at a second-stage group end, because its next use starts
+from zero, and that collision disappears.
+
+A first-stage group takes steps 0 to 9 and the cycle of the write of A, 11 cycles. A second-stage group end
+takes steps 0 to 14, 15 cycles. First-stage groups are at least 16 cycles apart, so one cycle is spare at one
+record per cycle. Tones in range deliver at most 0.51 records per cycle, which leaves about 16 more.
+
+The RTL must form the operand explicitly, as a + (b XOR sub) + sub. A 32-bit test module written as a select
+between a − b and a + b gave two carry chains (32 CCU2C and 31 LUT4) in yosys 0.69 with ``synth_ecp5
+-nowidelut``, and the explicit form one (16 CCU2C and 32 LUT4).
+
+Group phase and discard
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The alignment of the pair is the same in both decimated ranges (SEEK, ARMED, ALIGNED). In the 1 kHz range each
+channel counts 256 records per group from its start, with an 8-bit position whose low four bits mark the
+first-stage groups. Every first-stage group after the start feeds the second stage, the four that the first
+stage discards included, and the first four second-stage groups (1,024 records) are discarded. Group 4 is the
+first output, after 1,280 records. Its window of 61 first-stage words begins at first-stage group 19, after the
+discarded ones, and every A and comb delay that it reads was written after the start. The integrator words are
+not cleared, because the combs cancel whatever they held, as in the first stage.
+
+The output z_time is the z_time of the last record of the second-stage group. The pair's discard count counts
+second-stage groups in this range, and STATUS shows a channel as running after its first four. The sticky
+OVERFLOW bit is set by a saturated first-stage TIE word of group 4 or later after the start, because only those
+words enter an output.
+
+Figures of the cascade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the response of the first stage in the model at commit fff7eb4, with the bands
+and rules of the 10 kHz range. Alias bands are k f_o ± f with f_o = f_e / 256, k from 1 to 128, and noise is
+folded from the bands with k from 1 to 255.
+
+::
+
+  PYTHONPATH=model python3 - <<'END'
+  import numpy as np
+  from jta.decimator import response
+  h = lambda f, fe: response(f, fe) * response(f, fe / 16)
+  for fe in (20e6, 40e6):
+      fo = fe / 256
+      print([20 * np.log10(h(f, fe)) for f in (1e3, 3e3, 10e3)],
+            [min(-20 * np.log10(np.max(h(k * fo + s * x, fe) / h(x, fe)))
+                 for k in range(1, 129) for s in (-1, 1))
+             for x in (np.linspace(1e3, 10e3, 400), np.linspace(1.0, fo / 4, 400))],
+            [10 * np.log10(sum(h(k * fo + s * f, fe) ** 2 for k in range(1, 256) for s in (-1, 1))
+                           / h(f, fe) ** 2) for f in (1e3, 10e3)])
+  END
+
+.. list-table:: 1 kHz range, droop, alias rejection and folded white noise
+   :header-rows: 1
+
+   * - Edge rate
+     - Droop at 1, 3, 10 kHz
+     - Rejection, offsets 1 to 10 kHz
+     - Rejection, stored bins to f_o/4
+     - Folded noise at 1 and 10 kHz
+   * - 20 MHz
+     - -0.009, -0.084, -0.941 dB
+     - 66.7 dB
+     - 38.2 dB
+     - -145.4, -63.1 dB
+   * - 40 MHz
+     - -0.002, -0.021, -0.234 dB
+     - 93.2 dB
+     - 38.2 dB
+     - -169.5, -88.8 dB
+
+The droop at 10 kHz and 20 MHz is larger than at the top of the 10 kHz range (0.94 dB against 0.37 dB),
+because the top offset falls by ten and the output rate by sixteen. It cancels in the lane transfer like the
+droop of the first stage. The rejection stays far above what the accuracy limits need.
+
+Noise and TIE shift
+~~~~~~~~~~~~~~~~~~~
+
+White TIE noise keeps its density, and the noise per bin falls by another 12.0 dB. With 3 ps rms per edge the
+decimated words carry 0.13 ps rms, from the sum of the squared taps of the cascade. That is 0.34 LSB at s = 2
+and 0.68 LSB at s = 3. The output rounding of the second stage, LSB^2/12 at f_e/256, lies 4.6 dB below that
+noise at s = 2 and 10.6 dB below at s = 3, per Hz and at both edge rates.
+
+- At s = 2 the 1 kHz range is where the 10 kHz range is at s = 0, whose measured floor reads 0.35 dB low.
+- s = 3 would suit the noise but holds only 195 ps, less than full-scale jitter.
+- The FFT engine's own rounding, 0.88 ps per edge in full-range LSBs (FFT section), is 0.22 ps per decimated
+  word at s = 2. It is above the decimated noise of any white TIE of less than about 5 ps rms per edge.
+
+We keep s = 2 for the 1 kHz range, as for the 10 kHz range. A sinusoidal transfer is not affected, because
+the tone dominates its bin. The TIE noise floor of this range, however, is set by the arithmetic of the image
+for white TIE below about 5 ps rms per edge, and we list it as open. The figures in this subsection are
+arithmetic on the taps and were not run through the bit-exact model.
+
+Latency
+~~~~~~~
+
+The last record of a second-stage group reaches the output 21 cycles later, nine more than in the 10 kHz range
+(steps 6 to 14). A marker still leaves 2 cycles after its record, and a CONTROL change still needs 2 cycles to
+setting_changed.
+
+Settings and ports
+~~~~~~~~~~~~~~~~~~
+
+CONTROL bits [1:0] hold the range (0 full, 1 the 10 kHz range, 2 the 1 kHz range, 3 acts as 2), and FORM
+gains the number of stages in bits [27:24] (interface document). The range travels as two bits where the
+decimated flag travels today.
+
+.. list-table:: Port changes
+   :header-rows: 1
+
+   * - Unit
+     - Today
+     - With the second stage
+   * - decimator_pair, decimator_regs
+     - decimated, 1 bit
+     - range, 2 bits
+   * - lane_monitor
+     - decimated, 1 bit, taken at the arm
+     - range, 2 bits, taken at the arm
+   * - sweep_unit
+     - range bit of the offset entry, CONTROL bit 3
+     - range field of the offset entry, CONTROL bits 3 and 6
+
+Range changes and resets in mid-frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame of the 1 kHz range lasts 26 to 52 ms, so most events that restart a lane fall in the middle of one.
+They behave as in the 10 kHz range.
+
+- A CONTROL write with a new value makes every channel send its marker and seek. The marker aborts the frame,
+  and the framer pads it with N zeros in 2N cycles (102 us). A sequence already running goes to its end without
+  an output, and its memory writes still land. That does no harm, because the next start discards four groups.
+  The lane restarts its accumulation, and the first record of the new setting follows ALIGN_GAP and 1,280
+  records later (about 33 to 65 us).
+- A change between the 10 kHz and the 1 kHz range also needs other loop gains. The host writes them and
+  restarts the loops (recovery section), and the first valid records then follow the acquisition of about
+  52 ms.
+- rst_proc in mid-sequence clears the step count and the pending write of A and selects the full range. The
+  memories keep their words, which the discard covers as above.
+- A record with z_ok low, a stimulus change, an ADC epoch, a clk_dac reset and LANE_CONTROL bit 1 act as in the
+  other ranges. The frame in progress is lost, up to 52 ms of measurement.
+
+Size
+~~~~
+
+We expect the decimator row of the Resources section to grow by about 210 LUT sites, 6 % of its 3,302, with
+no EBR, multiplier or distributed RAM added. The estimate per channel is:
+
+- second operand, one LUT4 per bit of both words, 65 LUT4
+- rounding adders removed, 26 CCU2C, which is 52 LUT sites less
+- step count of 4 bits, operand and write decode, second-stage flags in the integrator pipeline, about 25 LUT4
+
+which is about 38 LUT sites per channel. Each pair adds about 25 for the 8-bit positions, the second-stage
+group end and its first-group flag, and the discard count, and the registers about 3. The carry figures come
+from a synthesis of decimator_channel at commit fff7eb4 alone (yosys 0.69, ``synth_ecp5 -nowidelut``), which
+has 188 CCU2C and 206 LUT4. A copy without the rounding step has 162 CCU2C, so the rounding adders are 26.
+
+An add-subtract beside the present rounding adders would add about 110 LUT sites per
+channel (450 in all, 14 %). That is above the tenth allowed, so we specify the shared adder.
+
+Verification of the second stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gains the cascade and the unit testbench the 1 kHz range at N = 256. Besides the cases of today in
+this range, it needs these:
+
+- group ends exactly 16 cycles apart, so that a second-stage group end meets the next group at its spare cycle
+- a loss on each channel, and a CONTROL change, at every step of a second-stage sequence
+- range changes from 2 to 1, 1 to 2 and 2 to 0, and rst_proc in mid-sequence with a write in the first cycle
+  after it
+- saturation at s = 3 in the first stage, before and after group 4 of the second stage
+- the first output 1,280 records after the start, on both channels of the lane
 
 Verification
 ------------

@@ -315,6 +315,67 @@ into a frame is flagged in that frame.
 A window of N loop records, as the monitor had before, ends in the first sixteenth of a decimated frame, so it
 misses such a step until the next frame.
 
+Monitor and framer in the 1 kHz range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 kHz range (decimator section) needs the monitor and the framer as they are, with the window of R = 256.
+It is specified and not built.
+
+- W = 256 (N − 1) + 1 = 1,048,321 loop records at N = 4096, 26.2 ms at 40 MHz and 52.4 ms at 20 MHz. The window
+  count grows from 17 to 20 bits and the range input from 1 to 2 bits. The framer's first sample comes up to
+  255 edges after the monitor's first edge.
+- The loop records lead the framer records by the reference latency and the two stages, 8 + 21 = 29 cycles
+  (58 samples). With the two cycles of the arm that is well inside the gap of 128 samples, and the monitor's
+  result comes at least 24 cycles before the framer's decision.
+- Each span t_last − t_first covers W P samples, 4.2 M to 8.5 M, far beyond the 2^16 samples of the ideal time.
+  The spans of both channels wrap alike, so D must be their difference modulo 2^40 read as signed, which is
+  exact while abs(D) stays below 2^15 samples. A 5 ppm offset over a whole frame at 20 MHz gives 42 samples.
+- The framer counts records and samples, and none of its counts depends on D. A decimated record follows the
+  one before by 256 P samples, at most 2,064, well inside the 2^15 samples of the start comparison. gap and
+  gap_abort keep their values. An abort costs the frame in progress and about gap_abort (16,640 samples,
+  104 us) before the next start, which is little against a frame.
+
+The present monitor subtracts the two wrapped spans on 41 bits. When the spans of a pair fall on either side of
+a wrap, D comes out near 2^40 and the pair is flagged with MONITOR_D saturated. In the 10 kHz range, and at
+20 MHz near the upper period limit in the full range, this happens with a probability of about abs(D) / 2^40
+per pair (D in LSB), so it is rare today. The second stage must change the subtraction to 40 bits.
+
+With the loop of the 1 kHz range (ω_n = 152.6 rad/s at both rates, recovery section) a frequency step x at a
+time t before the frame's last sample gives
+
+.. math::
+
+   D = x f_s t \left(1 - e^{-\omega_n t}\right)
+
+samples, with f_s = 160 MHz. The same formula gives 3.47 M and 9.51 M LSB for the 5 ppm step three quarters
+into a frame of the 10 kHz range, against the 3,469,190 and 9,495,168 that the model measured.
+
+.. list-table:: 1 kHz range, default limit of 24,000 LSB
+   :header-rows: 1
+
+   * - f_e
+     - Floor, offset over the frame
+     - 5 ppm step flagged in its frame if at least this long before its end
+     - D of a 5 ppm step three quarters into the frame
+   * - 40 MHz
+     - 0.00034 ppm
+     - 108.7 us (0.41 % of the frame)
+     - 55.6 M LSB (3.31 samples)
+   * - 20 MHz
+     - 0.00017 ppm
+     - 108.7 us (0.21 % of the frame)
+     - 152.1 M LSB (9.07 samples)
+
+A 5 ppm unlock is therefore flagged in the frame in which it happens unless it falls in the last 109 us of that
+frame. Then the next frame flags it, which ends at most one frame and 109 us after the unlock. The same holds
+in the 10 kHz range with 27.5 us. MONITOR_D saturates at 2^31 LSB (128 samples), far above these values.
+
+The floor is 256 times lower than in the full range, and the limit of 8.9 ps now applies to a drift over 26
+to 52 ms. We expect the locked retimer to stay well below the limit once the lock count of the recovery section
+has let the wide gear's residue decay, but the model cases of this range have not been run. If they show
+locked pairs near the limit, MONITOR_LIMIT is raised for this range, which lifts the 109 us in proportion to its
+square root.
+
 Verification
 ------------
 

@@ -68,8 +68,8 @@ Every channel runs the same pipeline in clk_proc (80 MHz, two samples per channe
      - 1 edge per cycle
      - raw TIE word and reference word, 16 bits each
    * - Range select and decimator (per lane)
-     - 1 record per cycle, or 1 in 16 out
-     - the same records, decimated by 16 in the low-offset range
+     - 1 record per cycle, or 1 in 16 or 256 out
+     - the same records, decimated by 16 in the 10 kHz range and by 256 in the 1 kHz range
    * - Lane framer
      - 1 record per cycle
      - frames of N records with a common start index
@@ -90,30 +90,46 @@ and the SDRAM through the USB FIFO bridge.
 Main sizes
 ----------
 
-The FFT length is N = 4096 in the product (FFT_LOG2N is a parameter, 8 in the testbenches).
+The FFT length is N = 4096 in the product (FFT_LOG2N is a parameter, 8 in the testbenches). Each range
+decimates the TIE records by D. The 1 kHz range (D = 256) is specified and not built yet (decimator section).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Full range
-     - Decimated range (D = 16)
-   * - TIE sample rate
+     - Full range (D = 1)
+     - 10 kHz range (D = 16)
+     - 1 kHz range (D = 256)
+   * - TIE sample rate f_e / D
      - f_e = 20 to 40 MHz
      - 1.25 to 2.5 MHz
-   * - Bin width f_e / N
+     - 78.1 to 156.3 kHz
+   * - Bin width f_e / (D N)
      - 4.9 to 9.8 kHz
      - 305 to 610 Hz
+     - 19.1 to 38.1 Hz
    * - Offsets served
      - 100 kHz to f_e / 4
      - 10 kHz to 100 kHz
+     - 1 kHz to 10 kHz
    * - Lowest offset in bins
      - 10.2 to 20.5
      - 16.4 to 32.8
-   * - Frame time N / f_e
+     - 26.2 to 52.4
+   * - Highest offset in bins
+     - 1024
+     - 164 to 328
+     - 262 to 524
+   * - Frame time D N / f_e
      - 102 to 205 us
      - 1.6 to 3.3 ms
+     - 26.2 to 52.4 ms
+   * - Edges per frame
+     - 4,096
+     - 65,536
+     - 1,048,576
    * - Bins stored
+     - 1 to 1024
      - 1 to 1024
      - 1 to 1024
 

@@ -111,6 +111,22 @@ the TIE left by sinusoidal jitter (``tests/unit/loop/test_loop_model.py``, test_
      - Bandwidth
      - Latency cost
      - Model
+   * - 1 kHz range
+     - 100 Hz
+     - 20 MHz
+     - 16
+     - 34
+     - 60.4 Hz
+     - 0.007 degree
+     - not run
+   * - 1 kHz range
+     - 100 Hz
+     - 40 MHz
+     - 17
+     - 36
+     - 60.4 Hz
+     - 0.003 degree
+     - not run
    * - 10 kHz range
      - 1 kHz
      - 20 MHz
@@ -162,6 +178,9 @@ peaks by 1.25 dB at about 0.3 of the bandwidth, which the model reproduces.
 Tests set wider gains through the registers (kp_shift = 7 and ki_shift = 16 in the narrow gear) so that
 a loop settles within a few thousand edges.
 
+The gains of the 1 kHz range need a wider integral path, which is not built yet (`Narrow gear of the 1 kHz
+range`_). Until it is, the 5-bit ki_shift field cannot hold them.
+
 Acquisition
 -----------
 
@@ -194,6 +213,98 @@ produced, because phase is not defined yet.
 
 With the default settings the first valid record is edge 67 + 4,096 + 32,768 = 36,931 of a clean tone,
 0.92 ms at 40 MHz and 1.85 ms at 20 MHz (test_default_settings_lock).
+
+Narrow gear of the 1 kHz range
+------------------------------
+
+The 1 kHz range (decimator section) needs a narrow bandwidth of at most 100 Hz. From 0.198 K_p f_e that is
+kp_shift of at least 15.3 at 20 MHz and 16.3 at 40 MHz, so we use 16 and 17, with ki_shift = 2 kp_shift + 2
+(gains table above). Both give 60.4 Hz, ω_n = 152.6 rad/s and a time constant τ = 2^(kp_shift + 1) edges of
+6.55 ms. kp_shift = 15 at 20 MHz would give 121 Hz.
+
+Integral path
+~~~~~~~~~~~~~
+
+With the period in Q4.44 the integral term is e_f >>> (ki_shift − 12), so an error below 2^(ki_shift − 44) samples
+leaves the period unchanged. That is 6.1 ps at ki_shift = 34 and 24.4 ps at 36, against 0.095 ps at 28 in the 10
+kHz range. Errors below that step pass only through the proportional term, so the loop acts as a type-1 loop for
+them. The ideal clock can then settle anywhere within one step of the tone's phase, and it moves when the tone
+frequency moves by K_p times the step, which is only 0.0075 ppm at 40 MHz. A move of 24.4 ps is 2.7 times
+MONITOR_LIMIT. The timing noise of about 3 ps per edge is too small to dither a step of that size.
+
+We therefore widen the integral path by 8 bits.
+
+- period and period_ahead become Q4.52 (56 bits)
+- the integral term is (e_f << 8) >>> (ki_shift − 12) on 44 bits, with ki_shift from 12 to 40 (values outside
+  act as the nearest end)
+- ki_shift gets a 6-bit field in LOOP_WIDE and LOOP_NARROW (interface document)
+
+The step is then 2^(ki_shift − 52) samples, 0.024 ps at 34 and 0.095 ps at 36, and the truncation offset
+2^-53 / K_i is 0.012 and 0.048 ps. The step, the range check, the records and LOOP_PERIOD take the same top bits
+of the period as today (Q4.32 and Q4.20), so the model changes only in the integral path and in the seed load,
+which writes the seed period into the top bits.
+
+The phase register stays Q16.32. The proportional term resolves 2^-15 samples at kp_shift = 17, and the period
+enters the step in Q4.32, which leaves a static phase offset of at most 2^-32 / K_p = 2^-15 samples.
+
+Lock count
+~~~~~~~~~~
+
+A frequency residue Δ that the wide gear leaves in the period gives the narrow gear an error
+e(t) = Δ t e^(−t/τ). With lock_count = 2^(kp_shift + 3) lock comes after four time constants, and a frame of
+the 1 kHz range at 40 MHz spans the next four, over which the error changes by (4 e^-4 − 8 e^-8) Δ τ =
+0.071 Δ τ. The monitor reads that change as drift. τ and the frame are both sixteen times those of the 10 kHz
+range, so the same residue gives sixteen times the drift. We do not know how much of the 3,058 LSB that the
+monitor measured for a locked retimer in the 10 kHz range is this residue (lane section). If all of it were,
+the 1 kHz range would reach about 49,000 LSB, twice the limit.
+
+In the 1 kHz range we therefore set lock_count = 2^(kp_shift + 4), eight time constants. The change over the
+next four is then (8 e^-8 − 12 e^-12) Δ τ = 0.0026 Δ τ, 27 times less. The setting must be confirmed by
+test_monitor_model with these gains, which has not been run.
+
+Hold-in and lock time
+~~~~~~~~~~~~~~~~~~~~~
+
+A frequency step of x (relative) gives a peak error of x P τ / 2.718 samples. The fold slips a period when the
+error passes P/2, and an acquisition declares lock only with errors under lock_limit (1 sample by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - f_e
+     - kp_shift
+     - τ
+     - Step without a slip
+     - Step that still locks
+     - First valid record of a clean tone
+   * - 20 MHz
+     - 16
+     - 2^17 edges
+     - 10.4 ppm
+     - 2.6 ppm
+     - 67 + 4,096 + 2^20 = 1,052,739 edges, 52.6 ms
+   * - 40 MHz
+     - 17
+     - 2^18 edges
+     - 5.2 ppm
+     - 2.6 ppm
+     - 67 + 4,096 + 2^21 = 2,101,315 edges, 52.5 ms
+
+The narrow gear of the 10 kHz range holds 166 and 83 ppm and locks up to 41 ppm. The seed and the wide gear are
+unchanged, so an acquisition pulls in as it does today, and the narrow gear starts from the period that the
+wide gear leaves. Once locked, lock is kept however large the error grows. A 5 ppm unlock of the retimer at
+40 MHz drives the output loop to about 1.9 samples, just inside the fold, and the lane monitor flags the pair
+(lane section). After a loss of tone, a retrain or a loop restart the channel is valid again after about
+52 ms, one to two frames of this range.
+
+Size
+~~~~
+
+We expect each loop to grow by about 56 LUT sites and 25 flip-flops: 40 LUT4 for the eight more bits of the
+five-stage integral shifter, 4 CCU2C for the longer period_ahead adder and about 8 LUT4 for the 6-bit field
+and its clamp. The four loops then add about 225 LUT sites, 3 % of the 8,072 of the Resources section. The sum
+of period and integral term is one of the two paths that close in one cycle, and its carry chain grows by four
+CCU2C.
 
 Period limits
 -------------

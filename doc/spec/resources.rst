@@ -181,6 +181,68 @@ capture are under their lines by 1,748, 1,698, 724 and 126.
 The first measurement, on commit 0224834 with the same scripts, gave 68,769 LUT sites. The reductions since
 then are in the units' own sections.
 
+Growth for the 1 kHz range
+--------------------------
+
+The second decimating stage (decimator section) must not grow any unit by more than a tenth of its figure in
+the table above. The estimates below are derived in the units' own sections from the structure of each change
+and from the figures of commit 19c2ef4. None of them has been synthesized. No unit needs another EBR,
+multiplier or distributed RAM, which matters most for the decimator, whose tenth of 0 EBR and 0 multipliers is
+0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT sites today
+     - Added, estimate
+     - Growth
+     - Limit
+     - Change
+   * - Recovery and TIE
+     - 8,072
+     - 225
+     - 2.8 %
+     - 807
+     - integral path 8 bits wider, 6-bit ki_shift
+   * - Decimator
+     - 3,302
+     - 210
+     - 6.4 %
+     - 330
+     - second stage on the adder and memory of the first
+   * - Transfer, sweep and mask
+     - 4,722
+     - 130
+     - 2.8 %
+     - 472
+     - third value of M, image flag 4 bits wider, range field
+   * - Lane framer, monitor and lane glue
+     - 2,854
+     - 50
+     - 1.8 %
+     - 285
+     - monitor window count of 20 bits, 2-bit range input
+   * - Every other unit
+     - 39,917
+     - 0
+     - 0
+     - 
+     - settings only (loop gains, SHAPE, AVERAGE, TIMEOUT)
+   * - Total
+     - 58,867
+     - 615
+     - 1.0 %
+     - 
+     - 59,482 LUT sites, 71 % of the device
+
+The decimator is the only unit near its limit. A second stage built as an add-subtract beside the present
+rounding adders would add about 450 LUT sites (14 %), so the decimator section specifies one shared adder per
+word, which absorbs the rounding step, and an integrate-and-dump word in place of the last integrator and the
+first comb. The flip-flops grow by about 215 in all. Every change stays in clk_proc and adds no pin, clock or
+clock crossing. The design then exceeds the plan's logic budget by about
+3,180 LUT sites, against 2,567 today.
+
 Hierarchy against the flat netlist
 ----------------------------------
 

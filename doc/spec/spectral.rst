@@ -145,6 +145,17 @@ different frames and later results with equal result_seq would no longer pair. T
 existing result. Until a completing frame has been planned it drops nothing, and the acknowledge comes after
 the first swap.
 
+Frames of the 1 kHz range
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator needs no change for the 1 kHz range (decimator section). Its bound holds for any frame, because
+it rests on the 18-bit FFT output alone, so every AVG_FRAMES value keeps the margin of 2^35 − 2^(35 − s)
+derived above. The frames come 2^21 to 2^22 cycles apart instead of at least 2N, so the decision queue holds at
+most one entry and the FFT latency is small against a frame. A result of the longest average (65,535 frames)
+takes 28.6 min at 40 MHz and 57 min at 20 MHz. The 16-bit counts (RESULT_FRAMES, OPEN_FRAMES, DROPPED_FRAMES)
+keep their widths. The wait for a hold acknowledge depends on the FFT latency and N, not on the range, so
+HOLD_LIMIT stays.
+
 Swap model
 ----------
 

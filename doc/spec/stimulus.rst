@@ -121,6 +121,18 @@ the range and g so that w stays below full scale. The values below keep w near 8
      - 125 kHz
      - 9,780 LSB
      - 0.12 %
+   * - 1 kHz range (to 10 kHz)
+     - 0x5A
+     - 7.8 kHz
+     - 9,360 LSB
+     - 0
+
+For the 1 kHz range we chose k = 10 over k = 9 (0x49, 15.6 kHz, 6,849 LSB). Below the DAC rate the two
+sections give a density in proportion to 4^g / (1 + (f / f_c)^2)^2, which for 0x5A is higher over the whole
+range, by 5.9 dB at 1 kHz, 5.1 dB at 3 kHz and 0.5 dB at 10 kHz, although the top of the range lies above its
+corner. The rms and full-scale figures of both settings come from ``stimulus.random_sequence(7, SHAPE,
+400000)`` at commit fff7eb4, the seed and count of the command above, which prints neither. The filter needs
+no change for this setting, because SHAPE already holds k up to 15.
 
 We kept this filter in the RTL. A cheaper filter would change the stimulus spectrum that the model and the
 host settings assume. Its cost is mostly the two variable shifts by k, which sit in the recursions and stay in
@@ -432,15 +444,34 @@ The model front end (``stimulus.front_end_response``) is a fifth-order Butterwor
 its droop at 10 MHz is 0.30 dB, which is common to both channels. ``stimulus.dac_image_filter`` gives its magnitude for the scenario
 generator.
 
+Tones of the 1 kHz range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 kHz range (decimator section) needs no change of the generator or the reference.
+
+- The NCO steps by 50 MHz / 2^32 = 0.0116 Hz. A bin of this range is 19.1 to 38.1 Hz wide, so a tone set to
+  the nearest F lies within 3.1 · 10^-4 of a bin of the intended frequency. Where f_e is locked to the sample
+  clock, a frame-coherent tone k f_e / (256 N) falls exactly on the grid for some k. At N = 4096 its word is
+  F = 1638.4 k at 20 MHz and 3276.8 k at 40 MHz, exact when k is a multiple of 5, and 2560 k at 31.25 MHz,
+  exact for every k. Offsets between bins are measured as in the other ranges.
+- The reference phase telescopes, so it stays exact over the 2^20 edges of a frame, and the table error is the
+  same as in the accuracy table above. A residual frequency error of the tone is common to the TIE and the
+  reference and cancels in the cross-spectrum.
+- In random mode the shaping of the table above (SHAPE 0x5A) is used. The history window and its lag of about
+  25 samples do not depend on the range.
+- The DAC images of an offset f at k · 50 MHz ± f have at most f / (k · 50 MHz − f) of its amplitude before
+  any filter. For f up to 10 kHz the first eight pairs sum to 2 f / 50 MHz · (1 + 1/2 + ... + 1/8) = 0.0011,
+  which is below the image budget ε = 0.0029 even with the hold alone.
+
 Sweep flag
 ~~~~~~~~~~
 
-The sweep sequencer flags an offset f when one of the images k · 50 MHz ± f, k = 1 or 2, folds within two
-bins of f on the edge grid of the range in use (bin f_e / N in the full range and f_e / (16 N) in the
-decimated range). The rule is ``stimulus.image_flag``. A flagged offset is still measured, and with the board
-figure met its error stays within the bound above. The RTL of the flag is built in ``sweep_unit``
-(``rtl/sweep/sweep_unit.sv``). The sweep testbench (test_each_image) and the top-level case sweep_image_flag
-check its flags, the latter on three points of two lanes at 40 and 31.25 MHz.
+The sweep sequencer flags an offset f when one of the images k · 50 MHz ± f, k = 1 or 2, folds within two bins of
+f on the edge grid of the range in use (bin f_e / N in the full range, f_e / (16 N) in the decimated range and
+f_e / (256 N) in the 1 kHz range). The rule is ``stimulus.image_flag``. A flagged offset is still measured, and
+with the board figure met its error stays within the bound above. The RTL of the flag is built in
+``sweep_unit`` (``rtl/sweep/sweep_unit.sv``). The sweep testbench (test_each_image) and the top-level case
+sweep_image_flag check its flags, the latter on three points of two lanes at 40 and 31.25 MHz.
 
 Resources and timing
 --------------------

@@ -55,7 +55,8 @@ point. Lanes not enabled in CONTROL are not waited for and are reported disabled
 TIMEOUT must cover the lane restart, the gap after a restart (LANE_GAP_ABORT), AVERAGE frames and the FFT
 latency, about AVERAGE + 2 frames of N edges. At N = 4096 and a 20 MHz tone a frame takes 204.8 us (16,384
 cycles), so 16 frames need about 0.3 M cycles. The reset value of 2^20 cycles (13.1 ms) covers 64 frames at
-20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there.
+20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there,
+and 256-fold in the 1 kHz range (see `Sweeps in the 1 kHz range`_).
 
 Timing of a point
 ~~~~~~~~~~~~~~~~~
@@ -88,7 +89,8 @@ Bin of an offset
 
 The offset is f = F · 50 MHz / 2^32 and the edge rate of the lane is f_e = 160 MHz / P, with P the loop
 period of the lane's input channel (period, Q4.20 samples, sampled in the last cycle of the lane wait). The bin
-index is f · M / f_e with M = N in the full range and M = 16 N in the decimated range. The sequencer keeps the
+index is f · M / f_e with M = N in the full range, M = 16 N in the decimated range and M = 256 N in the 1 kHz
+range. The sequencer keeps the
 offset in bins with 16 fraction bits,
 
 .. math::
@@ -305,7 +307,8 @@ adds one and halves the result before it is used.
 - For a limit, X = \|ΔL\| · t < 2^48 and the divider runs 57 steps.
 - For F_k, X = k · 2^(52 − log2 N) with d = 5 · period. It runs 57 steps in the decimated range and 61 in the
   full range, where the four extra steps shift in zeros and multiply X by 16. A quotient bit that leaves the
-  34-bit quotient register marks F_k as 2^32 or more.
+  34-bit quotient register marks F_k as 2^32 or more. The 1 kHz range stops after 53 steps, which divides by 16
+  exactly, because the quotient of the first steps is the floor of the shortened dividend.
 
 A sinusoidal point takes 3 cycles per breakpoint scanned, about 170 cycles for the two limits, and per lane
 about 45 cycles besides the transfer request (146 to 204 cycles in lane_transfer). From the state sequence, a
@@ -324,6 +327,44 @@ gave 93 MHz, which the registered rounding step removed.
 The tables and the result memory are block RAMs with one write and one read port. The bus writes the
 tables, and its table reads and the sequencer share the read port, the bus first. The sequencer writes the
 results and the bus reads them through the window.
+
+Sweeps in the 1 kHz range
+-------------------------
+
+The 1 kHz range (decimator section) is specified and not built. The sequencer handles it like the decimated
+range, with M = 256 N.
+
+- An offset entry carries the range in SETTING bits [17:16] (0 full, 1 the 10 kHz range, 2 the 1 kHz range,
+  3 acts as 2), and the sequencer writes it into range CONTROL bits [1:0]. In random mode CONTROL bit 6 selects
+  the 1 kHz range together with bit 3. The record status carries the range in bits [26:25] (interface document).
+- The bin b takes the product shifted by 32 − log2 N, four bits less than in the decimated range. b stays below
+  2^38 for any offset word and edge rate in range, inside its 40 bits.
+- The image flag works on E = M · 2^16 = 2^36 at N = 4096 and on 50 MHz as D = 5 · period · M / 2^8 < 2^39, so
+  its sum, fold and difference grow by 4 bits. The edge mask gains a third value.
+- F_k stops the divider after 53 steps (see Arithmetic).
+- The sequencer writes no loop register, so a sweep that holds points of the 1 kHz range runs all its points
+  with the loop gains of that range. They are narrow enough for every range, at the cost of the longer lock
+  after a loss (recovery section).
+
+A frame takes 2^22 cycles at 20 MHz (52.4 ms) and 2^21 at 40 MHz. A point restarts the lane, waits about
+gap_abort, AVERAGE frames and one FFT latency, and may wait for the loops if their gains changed with the range
+(about 52 ms, recovery section). With AVERAGE = 4 that is about 6 frame times, 0.31 s at 20 MHz, and 256 such
+points take about 80 s. TIMEOUT must then cover (AVERAGE + 2) · 2^22 cycles at 20 MHz. Its reset value of 2^20
+covers a quarter of one frame, and its 32 bits hold up to 1,022 frames at 20 MHz and 2,046 at 40 MHz.
+
+SETTLE keeps its meaning for the front end. A stimulus change also starts a transient of each recovery loop at
+its natural frequency, 24 Hz in this range, which decays with τ = 6.55 ms. It lies at bin 0.6 to 1.3, far below
+the lowest offset (bin 26 to 52), and is common to both channels of a lane. We do not add settling time for it.
+
+We expect sweep_unit to grow by about 130 LUT sites, 3 % of the 4,722 of the transfer, sweep and mask, with no
+EBR or multiplier added:
+
+- a third shift of the product for b and of 5 · period for D, 40 and 39 bits wide, about 80 LUT4
+- 4 more bits in the image sum, fold, difference, compare and their registers, about 35 LUT sites
+- the range field, CONTROL bit 6, the status field and the divider step count, about 15 LUT4
+
+The random-mode hold lasts 2.6 to 4.2 ms against a frame of 26 to 52 ms, so a scan drops at most one frame
+that would complete an average.
 
 Reset
 -----
