@@ -4,9 +4,9 @@ Design review
 The architecture was reviewed before design work by reviewers who saw only the requirements and the plan. Each
 finding below came with a concrete failing case, and the plan was changed for each. A second review of the
 architecture changes that followed found six more cases, listed after the first thirteen, and a reading of the closed
-image before its first release found thirteen more, listed last. Test names refer to
-``tests/test_model.py`` (model), ``tests/test_top.py`` (top-level testbench) and the ``make model-accuracy``
-sweep. Every top-level case named below runs in CI.
+image before its first release found thirteen more, listed after those. The review of the 1 kHz range comes
+last. Test names refer to ``tests/test_model.py`` (model), ``tests/test_top.py`` (top-level testbench) and the
+``make model-accuracy`` sweep. Every top-level case named in the first three reviews runs in CI.
 
 First review
 ------------
@@ -278,3 +278,75 @@ came out of it, each with a failing case. The table gives the fix and the test o
      - serious
      - Every figure of the release comes from ``make release`` on one clean checkout of one commit.
      - the release run record in ``runs/``
+
+Review of the 1 kHz range
+-------------------------
+
+The specification of the 1 kHz range was reviewed by a reviewer who had no part in it and had the
+requirements, the specification and the change. The reviewer ran the loop and monitor cases on a copy of the
+recovery model. The range is not built, so the tests named below are to be written with its RTL and are
+listed in the verification section. The fixed figures are derived in the recovery, sweep and decimator
+sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Acquisition with the stimulus running. The wide gear follows the applied jitter, so the narrow gear of
+       this range starts with the slope of the jitter in its period, up to 12.9 ppm at 10 kHz and 205 ps. It
+       locks only below 2.6 ppm and slips above 5.2 ppm at 40 MHz. At 40 MHz the first valid record came 52.5
+       to 235 ms after the start over ten jitter phases, with up to 510 slips, and a lane whose output tone
+       was lost for 5 ms lost six frames.
+     - serious
+     - A middle gear runs the narrow gains of the 10 kHz range for 2^(kp_shift + 4) of its edges between the
+       wide and the narrow gear. The narrow gear then starts within 0.18 ppm, and every case run gave its
+       first valid record at 55.9 ms (20 MHz) or 55.8 ms (40 MHz) without a slip. About 70 LUT sites per
+       loop.
+     - ``test_acquire_under_full_scale_jitter``, ``test_middle_gear_matches_model`` and
+       ``test_relock_after_tone_loss``
+   * - L2
+     - A sweep that mixes the 1 kHz range with the other ranges runs every point on the gains of the 1 kHz
+       range. At 40 MHz a 1 ppm step at mid-frame of a full-range frame gives D = 1,042, 8,448 and 16,744 LSB
+       in its first three frames and is flagged only in the fourth. An acquisition under a 100 kHz stimulus
+       had not locked after 750 ms.
+     - serious
+     - With CONTROL bit 7 set, the sequencer writes LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of the
+       four channels from a table of one word per range at every change of range, without a restart. With
+       bit 7 clear, a start that mixes the 1 kHz range with another range is refused (STATUS bit 5). Gain
+       changes under 1, 10 and 100 kHz jitter kept the lock without a slip.
+     - ``test_gain_change_while_locked``, ``test_loop_words_at_range_change``,
+       ``test_mixed_range_start_refused`` and the long top case ``sweep_mixed_range``
+   * - L3
+     - A lock count of 2^(kp_shift + 4) flags a locked retimer. At 40 MHz with the output tone lost for 5 ms
+       under 205 ps at 3 kHz, a monitor window that starts at the relock gives D = −24,748 LSB, and with a
+       middle gear of four time constants and 10 kHz jitter 34,272 LSB. The first pair after a relock is
+       flagged, and PAIRS_FLAGGED reports an unlock that did not happen.
+     - minor
+     - The middle gear runs eight of its time constants instead of four, and the lock count stays
+       2^(kp_shift + 4). D after a relock is at most about 8,200 LSB by estimate and was at most 5,277 LSB
+       in the runs. A lock count of 2^(kp_shift + 5) also fixes it but doubles the time to a valid channel to
+       about 107 ms.
+     - ``test_relock_after_tone_loss``
+   * - L4
+     - The OVERFLOW rule contradicted itself. The interface set the bit from first-stage group 4 and the
+       verification list tested it around group 4 of the second stage, while the first output reads
+       first-stage groups 19 to 79. A word saturated in group 10 set the bit although no output contains it,
+       and under the rule of the test one saturated in group 40 entered outputs 4 and 5 and left the bit
+       clear.
+     - minor
+     - OVERFLOW is set from first-stage group 19 on. The rule is derived in the decimator section, and the
+       interface and the test use it.
+     - ``test_overflow_first_output_window``
+   * - L5
+     - The noise threshold of 5 ps rms per edge compared the FFT rounding (0.22 ps per word) with the total
+       rms of the decimated words (0.0433 σ). In band the decimated TIE has the density of white noise of
+       σ / 16 per word, so at 4 ps per edge the TIE, not the arithmetic, sets the floor.
+     - minor
+     - The threshold is 16 · 0.22 = 3.5 ps, in the decimator section and the open points.
+     - ``test_low_range_noise_density``

@@ -55,7 +55,8 @@ The detection times below are for the reset values of the registers. P is the lo
        aborts and pads that channel's frame and decides the pair with keep low. A capture of the lane ends with
        cause 2 or 3. The loop acquires again without the host once tone_ok is back.
      - Timestamper STATUS bit 2, LOOP_STATUS chan_ok low and lock lost (sticky), PAIRS_LOST, LANE_FLAGS
-       tone_ok. The channel is valid again after 36,931 edges (0.92 ms at 40 MHz, 1.85 ms at 20 MHz).
+       tone_ok. The channel is valid again after 36,931 edges (0.92 ms at 40 MHz, 1.85 ms at 20 MHz), and
+       after about 56 ms with the loop settings of the 1 kHz range (recovery section).
    * - Tone amplitude below AMPLITUDE_MIN while it still crosses
      - The peak decays with a time constant of 256 words. From a tone of 450 codes to the reset threshold of
        64 codes that takes 256 ln(450/64) = 500 words (6.2 us).
@@ -339,9 +340,10 @@ open, and each item is also in the known-issues list of the README.
 - Logic above the plan (see Device use and Resources).
 - The second decimating stage for offsets down to 1 kHz is specified and not built. The decimator, recovery,
   lane, stimulus, sweep, spectral and resources sections give what each unit needs, and none of it has been
-  run in the model or synthesized. Open questions of that range are the TIE noise floor, which the image's
-  arithmetic sets for white TIE below about 5 ps rms per edge (decimator section), the lock count that keeps
-  a locked retimer below MONITOR_LIMIT (recovery section), and the 41-bit drift subtraction of the monitor,
+  synthesized or added to the model. Its review found five faults, which the specification now fixes (design
+  review, L1 to L5). Open questions of that range are the TIE noise floor, which the image's arithmetic sets for
+  white TIE below 3.5 ps rms per edge (decimator section), the middle gear and lock count, which rest on runs of
+  an uncommitted copy of the loop model (recovery section), and the 41-bit drift subtraction of the monitor,
   which must become modulo 2^40 (lane section).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).

@@ -35,7 +35,8 @@ after the seek, the gap, and 64 records of each channel, which is about 100 edge
 The 1 kHz range applies the shift in its first stage, so the LSB, the FFT range and the choice of s = 2 are
 the same there. Its records are available after the seek, the gap and 1,280 records of each channel, about
 33 to 65 us. A channel counts as running in STATUS after its first four groups of 256 records, and OVERFLOW is
-set by a first-stage TIE word that saturates in group 4 or later of the first stage after the start.
+set by a first-stage TIE word that saturates in first-stage group 19 or later after the start, the first group
+that enters an output.
 
 The 1 kHz range is specified and not built. Until it is, FORM reads 0x00400410, bit 1 of CONTROL reads 0 and is
 ignored, so a write of 2 selects the full range and 3 the 10 kHz range.

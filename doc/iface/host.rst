@@ -273,8 +273,9 @@ would without the registers. A register access of the host takes two clk_proc cy
 BUS_STAGES = 0. The order of commands and the status of every response do not change.
 
 bus_active is the OR of all strobes of the bus (reg_sel, offset_sel and mask_sel), taken from one flop at the
-bridge, ahead of the top-level registers. The sweep unit writes the stimulus, range and lane regions through
-its own port only in a cycle in which bus_active is low. The top then ORs its selects into reg_sel and
+bridge, ahead of the top-level registers. The sweep unit writes the stimulus, range and lane regions, and the
+channel regions for the loop words of the 1 kHz range (not built), through its own port only in a cycle in which
+bus_active is low. The top then ORs its selects into reg_sel and
 replaces reg_we, reg_addr and reg_wdata for that cycle, in front of the outgoing register, so a sweep write
 reaches its unit one cycle later, as a bus write does. A bus read is not disturbed by such a write, because
 the unit has registered its read data in the cycle in which its strobe arrived, before any later write can

@@ -13,10 +13,11 @@ Word   Name         Access Reset       Contents
 ====== ============ ====== =========== ====================================================================
 0x0380 CONTROL      RW     0x00000003  [1:0] lanes enabled, [2] random mode, [3] random mode uses the
                                        decimated range, [5:4] TIE shift written with the range,
-                                       [6] random mode uses the 1 kHz range (with or without [3])
+                                       [6] random mode uses the 1 kHz range (with or without [3]),
+                                       [7] the sequencer writes the loop table
 0x0381 COMMAND      W      -           [0] start, [1] stop. Reads 0.
 0x0382 STATUS       R      0           [0] busy, [1] done, [2] stopped, [4] a write was refused,
-                                       [24:16] point or bin record in progress
+                                       [5] a start was refused, [24:16] point or bin record in progress
 0x0383 POINT_COUNT  RW     0           [8:0] points of a sweep, values above 256 act as 256
 0x0384 MASK_COUNT   RW     0           [6:0] breakpoints, values above 64 act as 64, 0 checks nothing
 0x0385 SETTLE       RW     0           [31:0] cycles from the stimulus writes to the lane restart
@@ -36,9 +37,14 @@ Word   Name         Access Reset       Contents
 0x0392 RESULT_0_S   R      -           word 1 of lane 0: [15:0] margin, [31:16] status
 0x0393 RESULT_1_H   R      -           word 0 of lane 1
 0x0394 RESULT_1_S   R      -           word 1 of lane 1
+0x0398 LOOP_TABLE_0 RW     0x0F001A0C  loop words of the full range: [13:0] LOOP_NARROW, [20:16] m with
+                                       LOOP_MIDDLE_EDGES = 2^m or 0 for m = 0, [28:24] c with
+                                       LOOP_LOCK_COUNT = 2^c, values of c above 23 act as 23
+0x0399 LOOP_TABLE_1 RW     0x0F001A0C  loop words of the 10 kHz range, as LOOP_TABLE_0
+0x039A LOOP_TABLE_2 RW     0x0F001A0C  loop words of the 1 kHz range, as LOOP_TABLE_0
 ====== ============ ====== =========== ====================================================================
 
-A start is taken only while STATUS bit 0 is 0. It clears the done, stopped and refused bits and the
+A start is taken only while STATUS bit 0 is 0. It clears the done, stopped and both refused bits and the
 counters. CONTROL bit 2 selects random mode for the sweep. A stop ends the sweep at the next settling time,
 lane wait, point or bin boundary, and sets the stopped bit. The window can be read while a sweep runs. A
 record that has not been written in this sweep holds an older sweep's record, so the host reads records below
@@ -50,7 +56,7 @@ Writes during a sweep
 
 From the cycle after a start command is written until STATUS bit 0 falls, these host writes are refused:
 
-- CONTROL, POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE and BIN_RANGE
+- CONTROL, POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE and LOOP_TABLE_0 to LOOP_TABLE_2
 - every word of the offset table and the mask table
 - every word of the stimulus region (0x0300), the range region (0x0440) and both lane regions (0x0200 and
   0x0240, framer, monitor and accumulator registers alike)
@@ -71,9 +77,9 @@ Random mode
 ~~~~~~~~~~~
 
 With CONTROL bit 2 set, a start runs one random-mode measurement. The host has programmed the stimulus (mode 2)
-and the range, and CONTROL bits 3 and 6 tell the sequencer which range that is (bit 6 the 1 kHz range, else
-bit 3 the decimated range). The sequencer writes
-only LANE_CONTROL = 0x3 to each enabled lane, after SETTLE cycles, and waits for the results of the lanes
+and the range, and CONTROL bits 3 and 6 tell the sequencer which range that is (bit 6 the 1 kHz range, else bit 3
+the decimated range). The sequencer writes the loop words of that range when CONTROL bit 7 is set (`Loop words`_),
+and then only LANE_CONTROL = 0x3 to each enabled lane, after SETTLE cycles, and waits for the results of the lanes
 within TIMEOUT. It then holds both lanes' accumulators (spectrum_hold) until the sweep ends, so every bin of a
 lane comes from one result.
 
@@ -130,12 +136,26 @@ r + 1 + TIMEOUT, r being the cycle of the lane restart write. The steps from the
 are listed in the sweep specification (Timing of a point). The loop period that sets the bin and the
 image flag of a point is the value of the lane's input channel in the last cycle of the lane wait.
 
-The sequencer does not write the loop registers. A sweep with points of the 1 kHz range therefore runs every
-point with the loop gains of that range, which the host writes before the start, and with a TIMEOUT that
-covers the frames of that range (sweep specification).
+Loop words
+~~~~~~~~~~
 
-The 1 kHz range values (CONTROL bit 6, SETTING values 2 and 3, status bit 26) are specified and not built.
-Until they are, CONTROL bit 6 and status bit 26 read 0, and SETTING bit 17 is stored and read back but not
+Each range needs its own narrow gains, middle gear and lock count (loop registers). With CONTROL bit 7 set, the
+sequencer writes LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of channel 0, then of channels 1, 2 and 3,
+from LOOP_TABLE_r of the point's range r (3 acts as 2). The 1 kHz range takes 0x14102210 at 20 MHz and
+0x15112411 at 40 MHz. It writes them before the stimulus writes of
+the first point and of every point whose range differs from that of the point before, and in random mode once
+before the lane restart. It never restarts a loop, so a locked loop stays locked through the change. The host
+writes LOOP_MIDDLE itself, once for the edge rate.
+
+With CONTROL bit 7 clear the sequencer writes no loop register, and every point runs on the loop settings
+that the host wrote. A sinusoidal start with bit 7 clear is refused when points 0 to POINT_COUNT − 1 hold both
+range 2 or 3 and range 0 or 1, because one set of gains cannot serve both. The sequencer reads the ranges of
+these points after the start, one entry a cycle with busy set, before it writes anything. A refused start
+then ends with done and STATUS bit 5 set, no record and POINTS_DONE at 0.
+
+The 1 kHz range values (CONTROL bits 6 and 7, STATUS bit 5, LOOP_TABLE_0 to LOOP_TABLE_2, SETTING values 2 and
+3, status bit 26) are specified and not built. Until they are, CONTROL bits 6 and 7, STATUS bit 5 and status bit
+26 read 0, words 0x0398 to 0x039A read 0 and ignore writes, and SETTING bit 17 is stored and read back but not
 used, so bit 16 alone selects the range.
 
 Mask table
@@ -156,10 +176,12 @@ Writes to the tables while a sweep runs are refused (STATUS bit 4).
 Sweep write port
 ----------------
 
-The sequencer writes the stimulus (0x0300), range (0x0440) and lane (0x0200, 0x0240) regions itself. The top
-merges its port into the register bus in front of the bus register that leads to the units:
+The sequencer writes the stimulus (0x0300), range (0x0440) and lane (0x0200, 0x0240) regions itself, and with
+CONTROL bit 7 the channel regions (0x0100 + 0x40 · c). The top merges its port into the register bus in front
+of the bus register that leads to the units:
 
-- reg_sel of the stimulus, range and lane l regions is ORed with wr_stimulus, wr_range and wr_lane[l]
+- reg_sel of the stimulus, range, lane l and channel c regions is ORed with wr_stimulus, wr_range, wr_lane[l]
+  and wr_channel[c]
 - in a cycle with any of these selects, reg_we = 1, reg_addr = wr_addr and reg_wdata = wr_data
 - bus_active is the OR of all reg_sel outputs of reg_bus, before that register, and the sequencer writes only
   when it is low

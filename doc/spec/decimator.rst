@@ -365,9 +365,12 @@ discarded ones, and every A and comb delay that it reads was written after the s
 not cleared, because the combs cancel whatever they held, as in the first stage.
 
 The output z_time is the z_time of the last record of the second-stage group. The pair's discard count counts
-second-stage groups in this range, and STATUS shows a channel as running after its first four. The sticky
-OVERFLOW bit is set by a saturated first-stage TIE word of group 4 or later after the start, because only those
-words enter an output.
+second-stage groups in this range, and STATUS shows a channel as running after its first four.
+
+Second-stage group g ends with first-stage group 16 g + 15, so its output reads the first-stage words of
+groups 16 g − 45 to 16 g + 15. The first output (g = 4) starts at group 19, and every later output starts
+further on. The sticky OVERFLOW bit is therefore set by a saturated first-stage TIE word of first-stage group 19
+or later after the start. An earlier word enters no output, and every later one enters at least one.
 
 Figures of the cascade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -426,11 +429,16 @@ noise at s = 2 and 10.6 dB below at s = 3, per Hz and at both edge rates.
 - At s = 2 the 1 kHz range is where the 10 kHz range is at s = 0, whose measured floor reads 0.35 dB low.
 - s = 3 would suit the noise but holds only 195 ps, less than full-scale jitter.
 - The FFT engine's own rounding, 0.88 ps per edge in full-range LSBs (FFT section), is 0.22 ps per decimated
-  word at s = 2. It is above the decimated noise of any white TIE of less than about 5 ps rms per edge.
+  word at s = 2, white over the output band.
+
+The rounding has to be compared with the TIE in band, not with the total of 0.0433 σ per word, which the
+droop of the cascade lowers. At the offsets the response is flat, so white TIE of σ per edge has the density of
+white noise of σ / 16 per word, the basis of the 4.6 dB above. The two densities are equal at
+16 · 0.22 = 3.5 ps rms per edge. At 4 ps the TIE gives 0.25 ps per word in band and sets the floor itself.
 
 We keep s = 2 for the 1 kHz range, as for the 10 kHz range. A sinusoidal transfer is not affected, because
 the tone dominates its bin. The TIE noise floor of this range, however, is set by the arithmetic of the image
-for white TIE below about 5 ps rms per edge, and we list it as open. The figures in this subsection are
+for white TIE below 3.5 ps rms per edge, and we list it as open. The figures in this subsection are
 arithmetic on the taps and were not run through the bit-exact model.
 
 Latency
@@ -474,9 +482,9 @@ They behave as in the 10 kHz range.
   an output, and its memory writes still land. That does no harm, because the next start discards four groups.
   The lane restarts its accumulation, and the first record of the new setting follows ALIGN_GAP and 1,280
   records later (about 33 to 65 us).
-- A change between the 10 kHz and the 1 kHz range also needs other loop gains. The host writes them and
-  restarts the loops (recovery section), and the first valid records then follow the acquisition of about
-  52 ms.
+- A change between the 10 kHz and the 1 kHz range also needs other loop words. The sweep sequencer or the host
+  writes them without a restart, and the loops stay locked (recovery section). A loop that acquires again, after
+  a tone loss or a restart, gives valid records after about 56 ms in the 1 kHz range.
 - rst_proc in mid-sequence clears the step count and the pending write of A and selects the full range. The
   memories keep their words, which the discard covers as above.
 - A record with z_ok low, a stimulus change, an ADC epoch, a clk_dac reset and LANE_CONTROL bit 1 act as in the
@@ -510,7 +518,8 @@ this range, it needs these:
 - a loss on each channel, and a CONTROL change, at every step of a second-stage sequence
 - range changes from 2 to 1, 1 to 2 and 2 to 0, and rst_proc in mid-sequence with a write in the first cycle
   after it
-- saturation at s = 3 in the first stage, before and after group 4 of the second stage
+- a saturated first-stage TIE word at s = 3 in first-stage group 18, which leaves OVERFLOW clear, and one in
+  group 19, which sets it (test_overflow_first_output_window)
 - the first output 1,280 records after the start, on both channels of the lane
 
 Verification

@@ -371,10 +371,11 @@ frame. Then the next frame flags it, which ends at most one frame and 109 us aft
 in the 10 kHz range with 27.5 us. MONITOR_D saturates at 2^31 LSB (128 samples), far above these values.
 
 The floor is 256 times lower than in the full range, and the limit of 8.9 ps now applies to a drift over 26
-to 52 ms. We expect the locked retimer to stay well below the limit once the lock count of the recovery section
-has let the wide gear's residue decay, but the model cases of this range have not been run. If they show
-locked pairs near the limit, MONITOR_LIMIT is raised for this range, which lifts the 109 us in proportion to its
-square root.
+to 52 ms. The middle gear and the lock count of the recovery section bound the drift of a locked retimer in the
+first pair after a relock at about 8,200 LSB, and runs on a copy of the loop model gave at most 5,277 LSB
+(recovery section, Model runs). test_monitor_model has not been run in this range with the retimer of the
+scenario model. If it shows locked pairs near the limit, MONITOR_LIMIT is raised for this range, which lifts
+the 109 us in proportion to its square root.
 
 Verification
 ------------

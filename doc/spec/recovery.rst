@@ -194,22 +194,27 @@ The loop runs a small state machine, advanced by edges.
    67 edges, none of which gives a record. The two extra edges keep the comparison out of the cycle that
    loads phase. With a full-scale stimulus (0.033 samples) the seed period is within 0.001 samples, which the
    wide gear removes in a few hundred edges.
-#. Wide gear. The loop runs with the wide shifts for wide_edges edges and then changes to the narrow shifts.
-   wide_edges is loaded into a countdown when the wide gear starts, so a new value applies from the next
-   acquisition. The integral state carries over, so the change has no transient.
+#. Wide gear. The loop runs with the wide shifts for wide_edges edges and then changes to the middle shifts,
+   or to the narrow shifts when middle_edges is 0. wide_edges is loaded into a countdown when the wide gear
+   starts, so a new value applies from the next acquisition. The integral state carries over, so the change
+   has no transient.
+#. Middle gear. The loop runs with the middle shifts for middle_edges edges and then changes to the narrow
+   shifts. middle_edges is loaded into the lock counter when the wide gear ends, because that counter has no
+   other use before the narrow gear. Only the 1 kHz range uses this gear, which is specified with that range and
+   not built (`Middle gear`_). The reset value of middle_edges, 0, skips it.
 #. Narrow gear. Lock is declared when the folded error stays under lock_limit for lock_count consecutive
    edges. Lock is kept until the tone is lost, the period leaves its limits or the host restarts the loop.
 
-lock_count also sets how long the narrow gear may settle before the channel counts as valid. The period
-that the wide gear leaves decays with the time constant 2^(kp_shift + 1) edges of the narrow loop, and a
-residue of it reads as a frequency offset in the lane monitor. We therefore set lock_count to
-2^(kp_shift + 3) edges, four time constants. With much shorter settings the monitor flags the first frames
-after a lock when the applied jitter lies near f_e / 4, because the wide gear leaves more of that jitter in the
-period.
+lock_count also sets how long the narrow gear may settle before the channel counts as valid. The period that the
+wide gear leaves decays with the time constant 2^(kp_shift + 1) edges of the narrow loop, and a residue of it
+reads as a frequency offset in the lane monitor. We therefore set lock_count to 2^(kp_shift + 3) edges, four time
+constants, and to 2^(kp_shift + 4) in the 1 kHz range (`Lock count`_). With much shorter settings the monitor
+flags the first frames after a lock when the applied jitter lies near f_e / 4, because the wide gear leaves more
+of that jitter in the period.
 
-The channel is valid (chan_ok) only when the loop is locked in the narrow gear, the period is in range and
-tone_ok is high. An edge produces a record in the wide and the narrow gear. Records of the seed are not
-produced, because phase is not defined yet.
+The channel is valid (chan_ok) only when the loop is locked in the narrow gear, the period is in range and tone_ok
+is high. An edge produces a record in every gear. Records of the seed are not produced, because phase is not
+defined yet.
 
 With the default settings the first valid record is edge 67 + 4,096 + 32,768 = 36,931 of a clean tone,
 0.92 ms at 40 MHz and 1.85 ms at 20 MHz (test_default_settings_lock).
@@ -247,20 +252,77 @@ which writes the seed period into the top bits.
 The phase register stays Q16.32. The proportional term resolves 2^-15 samples at kp_shift = 17, and the period
 enters the step in Q4.32, which leaves a static phase offset of at most 2^-32 / K_p = 2^-15 samples.
 
+Middle gear
+~~~~~~~~~~~
+
+The wide gear follows the applied jitter, and when it ends its integral path holds the frequency of the jitter at
+that moment. With ζ = 1 the integral path passes the frequency of the input through ω_n² / (s + ω_n)², so a tone
+of amplitude A at f leaves up to 2π f A / (1 + (f / f_n)²) in the period, with f_n = ω_n / 2π. For the wide gear
+f_n is 24.9 kHz at 20 MHz and 49.7 kHz at 40 MHz. At 10 kHz and 205 ps the period is then off by up to 11.1 ppm at
+20 MHz and 12.4 ppm at 40 MHz. The narrow gear of this range takes that as a frequency step, which it holds
+without a slip only up to 10.4 and 5.2 ppm and locks from only below 2.6 ppm (`Hold-in and lock time`_). A
+two-gear loop under the full-scale stimulus therefore slips and locks late (design review, L1).
+
+We place a middle gear between the two. It runs the narrow gains of the 10 kHz range (LOOP_MIDDLE = 0x1A0C at
+20 MHz and 0x1C0D at 40 MHz, f_n = 389 Hz at both) for 2^(kp_shift + 4) edges of its own kp_shift, eight of its
+time constants. That is 65,536 edges at 20 MHz and 131,072 at 40 MHz, 3.3 ms.
+
+- The middle gear starts from the wide gear's value, which is at most π A f_n with f_n of the wide gear, 16 ppm at
+  20 MHz and 32 ppm at 40 MHz over all offsets. It holds 166 and 83 ppm without a slip.
+- A frequency step decays in the period as (1 + t/τ) e^(−t/τ), which is 0.3 % after eight time constants. The
+  wide gear's value is then down to 0.004 ppm at 1 kHz and 0.04 ppm at 10 kHz.
+- The middle gear keeps its own sample of the jitter frequency, 2π f A / (1 + (f / 389 Hz)²). Over the offsets
+  of this range that is largest at 1 kHz, 0.17 ppm, and falls to 0.02 ppm at 10 kHz.
+
+The narrow gear thus starts within 0.18 ppm of the tone at any offset of this range, a fourteenth of the 2.6 ppm
+from which it locks. The gear lengths follow from the same kp_shift as the gains, so the host table of the
+interface document gives them per edge rate. In the full and the 10 kHz range middle_edges is 0 and the loop
+acquires as before.
+
 Lock count
 ~~~~~~~~~~
 
-A frequency residue Δ that the wide gear leaves in the period gives the narrow gear an error
-e(t) = Δ t e^(−t/τ). With lock_count = 2^(kp_shift + 3) lock comes after four time constants, and a frame of
-the 1 kHz range at 40 MHz spans the next four, over which the error changes by (4 e^-4 − 8 e^-8) Δ τ =
-0.071 Δ τ. The monitor reads that change as drift. τ and the frame are both sixteen times those of the 10 kHz
-range, so the same residue gives sixteen times the drift. We do not know how much of the 3,058 LSB that the
-monitor measured for a locked retimer in the 10 kHz range is this residue (lane section). If all of it were,
-the 1 kHz range would reach about 49,000 LSB, twice the limit.
+A frequency residue Δ that the narrow gear starts with gives it an error e(t) = Δ t e^(−t/τ). With
+lock_count = 2^(kp_shift + 4) lock comes after eight time constants, and a frame of the 1 kHz range at 40 MHz
+spans the next four. The error changes over them by (8 e^-8 − 12 e^-12) Δ τ = 0.0026 Δ τ, which the monitor
+reads as drift. Δ τ is Δ · 2^20 samples at both edge rates, so the 0.18 ppm left by the middle gear gives at
+most 0.0026 · 0.19 samples, about 8,200 LSB against the MONITOR_LIMIT of 24,000.
 
-In the 1 kHz range we therefore set lock_count = 2^(kp_shift + 4), eight time constants. The change over the
-next four is then (8 e^-8 − 12 e^-12) Δ τ = 0.0026 Δ τ, 27 times less. The setting must be confirmed by
-test_monitor_model with these gains, which has not been run.
+A shorter middle gear would need a longer lock count. With a middle gear of four time constants the residue is
+about 1.3 ppm, and the first pair after a relock read up to 34,272 LSB at lock_count = 2^(kp_shift + 4) (design
+review, L3). Lengthening lock_count to 2^(kp_shift + 5) would also fix it, but it doubles the time to a valid
+channel to about 107 ms. Doubling the middle gear adds only 1.6 ms, so we keep lock_count = 2^(kp_shift + 4) in
+this range (2^20 edges at 20 MHz and 2^21 at 40 MHz).
+
+Model runs
+~~~~~~~~~~
+
+We ran the acquisition and the relock on a copy of the loop model with the middle gear and the Q4.52 integral
+path added. That copy is not committed, and the model tests of the verification section repeat these cases
+once the model has both. Every case has 205 ps of jitter and 3 ps rms of timing noise per edge. The relock
+cases run two loops, the output jitter being the input jitter half a sample later, and drop the output tone
+for 5 ms. D is taken over a monitor window of 256 (N − 1) + 1 edges that starts at the relock or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 20 MHz
+     - 40 MHz
+   * - Acquisition, 10 kHz at ten phases, 1 kHz at four phases
+     - valid at edge 1,118,275, no slip
+     - valid at edge 2,232,387, no slip
+   * - Acquisition, 100 kHz at three phases, random mode (SHAPE 0x5A) with four seeds
+     - not run
+     - valid at edge 2,232,387, no slip
+   * - Output tone lost for 5 ms, valid again after the tone returns
+     - 55.9 ms, no slip
+     - 55.8 ms, no slip
+   * - Largest abs(D) after the relock, jitter at 1, 3 and 10 kHz
+     - 5,021, 183 and 383 LSB
+     - 5,277, 797 and 1,055 LSB
+
+The 5,277 LSB at 1 kHz agrees with the estimate above and leaves a factor of 4.5 to the limit.
 
 Hold-in and lock time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -282,29 +344,50 @@ error passes P/2, and an acquisition declares lock only with errors under lock_l
      - 2^17 edges
      - 10.4 ppm
      - 2.6 ppm
-     - 67 + 4,096 + 2^20 = 1,052,739 edges, 52.6 ms
+     - 67 + 4,096 + 2^16 + 2^20 = 1,118,275 edges, 55.9 ms
    * - 40 MHz
      - 17
      - 2^18 edges
      - 5.2 ppm
      - 2.6 ppm
-     - 67 + 4,096 + 2^21 = 2,101,315 edges, 52.5 ms
+     - 67 + 4,096 + 2^17 + 2^21 = 2,232,387 edges, 55.8 ms
 
 The narrow gear of the 10 kHz range holds 166 and 83 ppm and locks up to 41 ppm. The seed and the wide gear are
 unchanged, so an acquisition pulls in as it does today, and the narrow gear starts from the period that the
-wide gear leaves. Once locked, lock is kept however large the error grows. A 5 ppm unlock of the retimer at
+middle gear leaves. Once locked, lock is kept however large the error grows. A 5 ppm unlock of the retimer at
 40 MHz drives the output loop to about 1.9 samples, just inside the fold, and the lane monitor flags the pair
 (lane section). After a loss of tone, a retrain or a loop restart the channel is valid again after about
-52 ms, one to two frames of this range.
+56 ms, the time of the table, so a short loss of tone costs a lane about two frames of this range at 20 MHz
+and three at 40 MHz, the frame of the loss included.
+
+Gains changed while locked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep that mixes ranges changes the narrow gains and lock_count with the loops locked (sweep section). The
+loop takes new shifts at the next edge and keeps its lock, its period and its phase, so the change is a
+change of bandwidth without a restart. lock_count applies from the next run of small errors and
+middle_edges from the next acquisition. On the model copy of `Model runs`_ at 40 MHz, changes
+from kp_shift 13 and from 10 to 17 and back, each with the stimulus moved at the same edge between 1 kHz and
+10 or 100 kHz (205 ps), gave no slip and kept both loops locked. The loop error stayed below 0.09 sample, and
+the drift D of the lane over a window that starts at the change stayed below 1,650 LSB. Both channels of a
+lane change within 12 cycles of each other and see the same jitter, so their transients cancel in D.
 
 Size
 ~~~~
 
-We expect each loop to grow by about 56 LUT sites and 25 flip-flops: 40 LUT4 for the eight more bits of the
-five-stage integral shifter, 4 CCU2C for the longer period_ahead adder and about 8 LUT4 for the 6-bit field
-and its clamp. The four loops then add about 225 LUT sites, 3 % of the 8,072 of the Resources section. The sum
-of period and integral term is one of the two paths that close in one cycle, and its carry chain grows by four
-CCU2C.
+We expect each loop to grow by about 126 LUT sites and 61 flip-flops.
+
+- The wider integral path takes 40 LUT4 for the eight more bits of the five-stage integral shifter, 4 CCU2C
+  for the longer period_ahead adder and about 8 LUT4 for the 6-bit field and its clamp, 56 LUT sites and 25
+  flip-flops.
+- The middle gear takes about 70 LUT4 and 36 flip-flops: 24 for the second load value of the lock counter,
+  11 for a third input of the shift select, about 30 for the two registers in the read multiplexer and their
+  decode, and about 5 for the gear flag and the status bit.
+
+The four loops then add about 505 LUT sites, 6.3 % of the 8,072 of the Resources section. The sum of period
+and integral term is one of the two paths that close in one cycle, and its carry chain grows by four CCU2C.
+The middle gear adds no carry chain, and its shift select is registered from the next state like the other
+two.
 
 Period limits
 -------------

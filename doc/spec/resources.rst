@@ -201,10 +201,10 @@ multiplier or distributed RAM, which matters most for the decimator, whose tenth
      - Change
    * - Recovery and TIE
      - 8,072
-     - 225
-     - 2.8 %
+     - 505
+     - 6.3 %
      - 807
-     - integral path 8 bits wider, 6-bit ki_shift
+     - integral path 8 bits wider, 6-bit ki_shift, middle gear
    * - Decimator
      - 3,302
      - 210
@@ -213,10 +213,10 @@ multiplier or distributed RAM, which matters most for the decimator, whose tenth
      - second stage on the adder and memory of the first
    * - Transfer, sweep and mask
      - 4,722
-     - 130
-     - 2.8 %
+     - 260
+     - 5.5 %
      - 472
-     - third value of M, image flag 4 bits wider, range field
+     - third value of M, image flag 4 bits wider, range field, loop table and its writes
    * - Lane framer, monitor and lane glue
      - 2,854
      - 50
@@ -231,17 +231,17 @@ multiplier or distributed RAM, which matters most for the decimator, whose tenth
      - settings only (loop gains, SHAPE, AVERAGE, TIMEOUT)
    * - Total
      - 58,867
-     - 615
-     - 1.0 %
+     - 1,025
+     - 1.7 %
      - 
-     - 59,482 LUT sites, 71 % of the device
+     - 59,892 LUT sites, 72 % of the device
 
-The decimator is the only unit near its limit. A second stage built as an add-subtract beside the present
-rounding adders would add about 450 LUT sites (14 %), so the decimator section specifies one shared adder per
-word, which absorbs the rounding step, and an integrate-and-dump word in place of the last integrator and the
-first comb. The flip-flops grow by about 215 in all. Every change stays in clk_proc and adds no pin, clock or
-clock crossing. The design then exceeds the plan's logic budget by about
-3,180 LUT sites, against 2,567 today.
+The decimator and the recovery loops are the units nearest their limits, at about two thirds of them. A
+second stage built as an add-subtract beside the present rounding adders would add about 450 LUT sites (14 %),
+so the decimator section specifies one shared adder per word, which absorbs the rounding step, and an
+integrate-and-dump word in place of the last integrator and the first comb. The flip-flops grow by about 445
+in all. Every change stays in clk_proc and adds no pin, clock or clock crossing. The design then exceeds the
+plan's logic budget by about 3,590 LUT sites, against 2,567 today.
 
 Hierarchy against the flat netlist
 ----------------------------------

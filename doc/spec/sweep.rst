@@ -24,6 +24,8 @@ A sweep starts with a write of COMMAND bit 0 and runs the points 0 to POINT_COUN
 takes these steps:
 
 #. Read the offset entry (frequency word F, amplitude A, range r).
+#. With CONTROL bit 7 set, at the first point and whenever r differs from the range of the point before, write
+   the loop words of range r to the four channels (`Sweeps in the 1 kHz range`_).
 #. Write the stimulus FREQUENCY (F), AMPLITUDE (A) and CONTROL (1, sinusoidal), then the range CONTROL
    ({TIE shift, r} from the sweep CONTROL register). The stimulus restarts and raises stim_changed.
 #. Wait SETTLE cycles.
@@ -218,10 +220,10 @@ Settings and tables during a sweep
 ----------------------------------
 
 While a sweep runs (STATUS bit 0 high, from the start command on), every write to the settings (CONTROL,
-POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE) and to both tables is refused. So is every host
-write to the stimulus, range and lane regions, which the sweep programs itself. A refused write changes
-nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and RESULT_POINT (to
-read records during the sweep) are always taken, and reads are never refused.
+POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE, the loop table) and to both tables is refused. So
+is every host write to the stimulus, range and lane regions, which the sweep programs itself. A refused write
+changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and
+RESULT_POINT (to read records during the sweep) are always taken, and reads are never refused.
 
 We refuse rather than double-buffer for these reasons.
 
@@ -342,26 +344,41 @@ range, with M = 256 N.
 - The image flag works on E = M · 2^16 = 2^36 at N = 4096 and on 50 MHz as D = 5 · period · M / 2^8 < 2^39, so
   its sum, fold and difference grow by 4 bits. The edge mask gains a third value.
 - F_k stops the divider after 53 steps (see Arithmetic).
-- The sequencer writes no loop register, so a sweep that holds points of the 1 kHz range runs all its points
-  with the loop gains of that range. They are narrow enough for every range, at the cost of the longer lock
-  after a loss (recovery section).
+- The loops need the narrow gains, middle gear and lock count of the range in use. One set for a whole sweep
+  fails. With the gains of the 1 kHz range, a 1 ppm step at mid-frame of a full-range frame is flagged only
+  three frames later, and an acquisition under a 100 kHz stimulus did not lock within 750 ms (design review,
+  L2). The sequencer therefore writes the loop words of each range from LOOP_TABLE_r, at the first point and at
+  every change of range, to LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of the four channels. These are
+  12 bus writes, before the stimulus writes of the point. The loops are not restarted, and they keep their
+  lock through the change (recovery section, Gains changed while locked).
+- The writes are enabled by CONTROL bit 7, so a host that sets the loops itself keeps doing so. With bit 7 clear,
+  a sinusoidal start whose points mix the 1 kHz range with another range is refused with STATUS bit 5. The
+  sequencer finds such a mix by reading the range of every point of the sweep after the start, one entry a
+  cycle, which takes at most 256 cycles before the first point.
+- The table holds one word per range. Its middle-gear length and lock count are powers of two, as every value
+  of the loop register tables is, so each takes a 5-bit exponent.
 
 A frame takes 2^22 cycles at 20 MHz (52.4 ms) and 2^21 at 40 MHz. A point restarts the lane, waits about
-gap_abort, AVERAGE frames and one FFT latency, and may wait for the loops if their gains changed with the range
-(about 52 ms, recovery section). With AVERAGE = 4 that is about 6 frame times, 0.31 s at 20 MHz, and 256 such
-points take about 80 s. TIMEOUT must then cover (AVERAGE + 2) · 2^22 cycles at 20 MHz. Its reset value of 2^20
+gap_abort, AVERAGE frames and one FFT latency. A change of range never waits for an acquisition, because the
+loops stay locked. With AVERAGE = 4 that is about 6 frame times, 0.31 s at 20 MHz, and 256 such points take
+about 80 s. TIMEOUT must then cover (AVERAGE + 2) · 2^22 cycles at 20 MHz. Its reset value of 2^20
 covers a quarter of one frame, and its 32 bits hold up to 1,022 frames at 20 MHz and 2,046 at 40 MHz.
 
 SETTLE keeps its meaning for the front end. A stimulus change also starts a transient of each recovery loop at
 its natural frequency, 24 Hz in this range, which decays with τ = 6.55 ms. It lies at bin 0.6 to 1.3, far below
 the lowest offset (bin 26 to 52), and is common to both channels of a lane. We do not add settling time for it.
 
-We expect sweep_unit to grow by about 130 LUT sites, 3 % of the 4,722 of the transfer, sweep and mask, with no
-EBR or multiplier added:
+We expect sweep_unit to grow by about 260 LUT sites and 85 flip-flops, 5.5 % of the 4,722 of the transfer,
+sweep and mask, with no EBR or multiplier added:
 
 - a third shift of the product for b and of 5 · period for D, 40 and 39 bits wide, about 80 LUT4
 - 4 more bits in the image sum, fold, difference, compare and their registers, about 35 LUT sites
 - the range field, CONTROL bit 6, the status field and the divider step count, about 15 LUT4
+- the loop table of three 24-bit words, its read multiplexer and the selection of a word by range, about
+  50 LUT4
+- one 5-bit decoder to 24 bits shared by the two exponents and the selection of the written value, about 50 LUT4
+- the 12-write sequence (channel and word counts, address, wr_channel), the range scan and STATUS bit 5, about
+  30 LUT4
 
 The random-mode hold lasts 2.6 to 4.2 ms against a frame of 26 to 52 ms, so a scan drops at most one frame
 that would complete an average.
@@ -427,7 +444,12 @@ test_random_mode_model                random mode in the model, F_k against the 
 ===================================== ============================================================
 
 All 12 cases passed at commit 80f6e50 (``python3 -m pytest tests/unit/sweep``, 33 s), and all 13 pass with
-test_target_writes_and_step_counts on the commit that added it. Planted faults in copies of
+test_target_writes_and_step_counts on the commit that added it. The 1 kHz range adds two cases, to be written
+with its RTL. test_loop_words_at_range_change runs points in the order full, 1 kHz, 1 kHz, 10 kHz and 1 kHz
+with CONTROL bit 7 set, and checks the 12 loop writes at each change of range, none at the repeated point, no
+loop restart.
+test_mixed_range_start_refused starts the same table with bit 7 clear and expects STATUS bit 5, done and no
+write, and a table of one range that starts. Planted faults in copies of
 the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``, the image faults in copies
 of commit 39e20da and the others of the newer ones in copies of commit 2d409e2):
 

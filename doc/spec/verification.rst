@@ -305,6 +305,52 @@ analytic hold, filter and modulator response, ten-bit samples, tone loss, lock l
      - a 20 ppm step in the middle of a frame flags that pair
      - R7
 
+Tests of the 1 kHz range
+------------------------
+
+The 1 kHz range is specified and not built. Its tests are written with its RTL and its model, and each covers
+a finding of its review (design review, L1 to L5). The loop figures are those of the recovery section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+     - Finding
+   * - ``test_acquire_under_full_scale_jitter`` (loop model)
+     - 205 ps at 1 and 10 kHz at four phases on 20 and 40 MHz, at 100 kHz on 40 MHz, and random mode (SHAPE
+       0x5A) with four seeds. The first valid record comes at edge 1,118,275 or 2,232,387, without a slip.
+     - L1
+   * - ``test_middle_gear_matches_model`` (loop RTL)
+     - the three gears, LOOP_STATUS bit 6 and the lock counter load against the model, with LOOP_MIDDLE_EDGES
+       written during the wide gear and during the middle gear
+     - L1
+   * - ``test_relock_after_tone_loss`` (monitor model)
+     - the scenario's retimer with 205 ps at 1, 3 and 10 kHz, output tone lost for 5 ms. The channel is valid
+       again 55.9 ms (20 MHz) or 55.8 ms (40 MHz) after the tone returns, without a slip, and every pair
+       after the relock is kept with abs(D) below half of MONITOR_LIMIT.
+     - L1, L3
+   * - ``test_gain_change_while_locked`` (loop model)
+     - at 40 MHz, narrow gains changed from kp_shift 13 and 10 to 17 and back, each with the stimulus moved
+       between 1 kHz and 10 or 100 kHz. No slip, lock kept, and every pair over the change kept.
+     - L2
+   * - ``test_loop_words_at_range_change``, ``test_mixed_range_start_refused`` (sweep unit)
+     - the loop writes of the sequencer at each change of range, and the refusal of a mixed start with
+       CONTROL bit 7 clear (sweep section)
+     - L2
+   * - ``sweep_mixed_range`` (top-level, long)
+     - one point of the 10 kHz range and one of the 1 kHz range with CONTROL bit 7 set and the testbench's
+       gains in the loop table. The loop writes reach all four channels, no loop restarts, and the records
+       match the model.
+     - L2
+   * - ``test_overflow_first_output_window`` (decimator unit)
+     - a saturated first-stage word in group 18 leaves OVERFLOW clear, and one in group 19 sets it
+     - L4
+   * - ``test_low_range_noise_density`` (decimator model)
+     - white TIE through the bit-exact cascade at s = 2. The in-band density of the decimated words is that of
+       σ / 16 per word within 0.5 dB, and equals the FFT rounding at 3.5 ps rms per edge.
+     - L5
+
 Accuracy sweep
 --------------
 
