@@ -284,3 +284,5 @@ arrive.
 While a sweep runs, the top drops host writes to the stimulus, range and lane regions (6, 7, 8 and 12) before
 the merge, and the sweep unit records each one in its STATUS bit 4 (sweep registers, Writes during a sweep).
 The bridge answers such a write with status 0, because the bus itself took it. Reads of those regions pass.
+In a sweep with CONTROL bit 7 set, host writes to the loop words that the sequencer writes (LOOP_NARROW,
+LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of every channel) are dropped in the same way (1 kHz range, not built).

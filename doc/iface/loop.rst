@@ -5,8 +5,9 @@ Each channel region (word 0x0100 + 0x40 · c) holds the loop registers at offset
 to 0x3F read 0 and ignore writes. A setting takes effect in the cycle after its write and applies to the edges
 that arrive from that cycle on. The gains and limits can be written at any time. A change of the narrow gains
 while the loop is locked changes its bandwidth and keeps the lock, which the sweep sequencer uses at a change
-of range (sweep registers). The host otherwise writes them before it starts the loop (restart) or while the
-channel is not in use.
+of range (sweep registers). While a sweep with CONTROL bit 7 set runs, host writes to LOOP_NARROW,
+LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT are refused, because the sequencer writes them. The host otherwise writes
+them before it starts the loop (restart) or while the channel is not in use.
 
 ====== ================= ====== =================================================================================
 Offset Name              Access Contents

@@ -60,11 +60,13 @@ From the cycle after a start command is written until STATUS bit 0 falls, these 
 - every word of the offset table and the mask table
 - every word of the stimulus region (0x0300), the range region (0x0440) and both lane regions (0x0200 and
   0x0240, framer, monitor and accumulator registers alike)
+- with CONTROL bit 7 set, LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT (offsets 0x22, 0x2E and 0x25) of
+  the four channel regions, which the sequencer then writes (`Loop words`_)
 
 A refused write changes nothing and sets STATUS bit 4 until the next start. The bridge answers it with
 status 0 as usual, so the host learns of it from STATUS. COMMAND and RESULT_POINT writes are always taken, and
-reads of every region are taken as usual. Writes to other regions, the channel regions among them, are not
-refused.
+reads of every region are taken as usual. Writes to other regions, and to the other words of the channel
+regions, are not refused.
 
 Every record of a sweep therefore follows the settings, the offsets and the mask as they were at its start,
 and a table read during or after the sweep returns what the sweep used. The stimulus, range and lane
@@ -195,6 +197,8 @@ the top drops host writes to the same regions:
   ahead of the outgoing register
 - the sweep unit returns target_refused = busy AND target_write in the same cycle, and sets STATUS bit 4
 - the top removes that strobe from reg_sel before the merge, so the unit never sees the write
+- with CONTROL bit 7 set, a host write strobe of a channel region at offset 0x22, 0x25 or 0x2E (loop_write) is
+  refused in the same way through loop_refused (1 kHz range, not built)
 
 In random mode the sequencer also holds the accumulators of each enabled lane once the lane has its fresh
 result, until the sweep ends:

@@ -465,8 +465,8 @@ decimated flag travels today.
      - decimated, 1 bit
      - range, 2 bits
    * - lane_monitor
-     - decimated, 1 bit, taken at the arm
-     - range, 2 bits, taken at the arm
+     - decimated, 1 bit, taken at its arm
+     - range, 2 bits, taken at its arm
    * - sweep_unit
      - range bit of the offset entry, CONTROL bit 3
      - range field of the offset entry, CONTROL bits 3 and 6
@@ -478,7 +478,8 @@ A frame of the 1 kHz range lasts 26 to 52 ms, so most events that restart a lane
 They behave as in the 10 kHz range.
 
 - A CONTROL write with a new value makes every channel send its marker and seek. The marker aborts the frame,
-  and the framer pads it with N zeros in 2N cycles (102 us). A sequence already running goes to its end without
+  and the framer pads a frame that holds n samples with N − n zeros, which takes less than 2N cycles (102 us).
+  A frame still waiting for its start is not padded. A sequence already running goes to its end without
   an output, and its memory writes still land. That does no harm, because the next start discards four groups.
   The lane restarts its accumulation, and the first record of the new setting follows ALIGN_GAP and 1,280
   records later (about 33 to 65 us).

@@ -325,8 +325,9 @@ It is specified and not built.
   count grows from 17 to 20 bits and the range input from 1 to 2 bits. The framer's first sample comes up to
   255 edges after the monitor's first edge.
 - The loop records lead the framer records by the reference latency and the two stages, 8 + 21 = 29 cycles
-  (58 samples). With the two cycles of the arm that is well inside the gap of 128 samples, and the monitor's
-  result comes at least 24 cycles before the framer's decision.
+  (58 samples). The monitor is armed in the fourth cycle after the framer's arm, so its records are 33 cycles
+  (66 samples) ahead of the base, inside the gap of 128 samples. The framer registers the monitor result on
+  entry as it does the records, so the result still comes at least 24 cycles before the framer's decision.
 - Each span t_last − t_first covers W P samples, 4.2 M to 8.5 M, far beyond the 2^16 samples of the ideal time.
   The spans of both channels wrap alike, so D must be their difference modulo 2^40 read as signed, which is
   exact while abs(D) stays below 2^15 samples. A 5 ppm offset over a whole frame at 20 MHz gives 42 samples.

@@ -34,7 +34,7 @@ takes these steps:
 #. When every enabled lane has its result, or when the point timer reaches TIMEOUT, compute the mask limits
    at F and then the record of lane 0 and of lane 1.
 
-The lane restart in step 4 makes the average start after the settling time. The stimulus change of step 2
+The lane restart in step 5 makes the average start after the settling time. The stimulus change of step 3
 already restarts the lanes, but its first pairs may start while the modulator still settles.
 
 Lane wait
@@ -71,7 +71,10 @@ table strobe that meets a sequencer write or table read delays it by its own cyc
 =================================================== ============================================================
 Step                                                Cycles
 =================================================== ============================================================
-STATUS bit 0 rising to the first FREQUENCY write    6
+STATUS bit 0 rising to the first FREQUENCY write    6, plus the range scan or the loop words below
+range scan, CONTROL bit 7 clear                     POINT_COUNT + 1, once after the start
+loop words, CONTROL bit 7 set                       24 (12 writes of 2 cycles), before the FREQUENCY write of
+                                                    the first point and of each point that changes the range
 FREQUENCY write to the lane restart write (r)       8 + SETTLE
 lane wait                                           from r to its last cycle, at most r + 1 + TIMEOUT
 mask scan                                           3 per breakpoint read, up to the first offset above F
@@ -80,8 +83,12 @@ limits                                              2 per limit word read, 86 pe
 each disabled lane                                  3
 each enabled lane                                   37, plus the transfer request (146 to 204) and 1 when
                                                     the lane asks lane_transfer
-last record to the next FREQUENCY write             6
+last record to the next FREQUENCY write             6, plus the loop words at a change of range
 =================================================== ============================================================
+
+The range scan and the loop words belong to the 1 kHz range, which is specified and not built, and
+``sweep.PointTiming`` does not include them yet. A point of the 1 kHz range takes the same lane steps as the
+other ranges, because its bin is another shift of the same product and its image flag keeps its four stages.
 
 The lane wait ends in the cycle after the one in which the last enabled lane shows its fresh result, or when
 the timer runs out. The sequencer takes the loop period of both lanes in that last cycle.
@@ -221,9 +228,10 @@ Settings and tables during a sweep
 
 While a sweep runs (STATUS bit 0 high, from the start command on), every write to the settings (CONTROL,
 POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE, the loop table) and to both tables is refused. So
-is every host write to the stimulus, range and lane regions, which the sweep programs itself. A refused write
-changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and
-RESULT_POINT (to read records during the sweep) are always taken, and reads are never refused.
+is every host write to the stimulus, range and lane regions, which the sweep programs itself, and with CONTROL
+bit 7 set every host write to the loop words of the channels that the sequencer writes (`Sweeps in the 1 kHz
+range`_). A refused write changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND
+(for a stop) and RESULT_POINT (to read records during the sweep) are always taken, and reads are never refused.
 
 We refuse rather than double-buffer for these reasons.
 
@@ -354,7 +362,14 @@ range, with M = 256 N.
 - The writes are enabled by CONTROL bit 7, so a host that sets the loops itself keeps doing so. With bit 7 clear,
   a sinusoidal start whose points mix the 1 kHz range with another range is refused with STATUS bit 5. The
   sequencer finds such a mix by reading the range of every point of the sweep after the start, one entry a
-  cycle, which takes at most 256 cycles before the first point.
+  cycle. The scan takes POINT_COUNT + 1 cycles (at most 257) before the first point, because the range of the
+  last entry arrives one cycle after its read.
+- With bit 7 set, the loop words that the sequencer writes belong to the sweep as the stimulus, range and lane
+  registers do, and host writes to them are refused while it runs (`Settings and tables during a sweep`_). The
+  top forms loop_write, a host write strobe of a channel region at offset 0x22, 0x25 or 0x2E ahead of the bus
+  register. The unit returns loop_refused = busy AND CONTROL bit 7 AND loop_write in the same cycle, sets
+  STATUS bit 4, and the top removes the strobe as it does for target_refused. With bit 7 clear the host owns
+  these words during a sweep, as before.
 - The table holds one word per range. Its middle-gear length and lock count are powers of two, as every value
   of the loop register tables is, so each takes a 5-bit exponent.
 
@@ -377,8 +392,8 @@ sweep and mask, with no EBR or multiplier added:
 - the loop table of three 24-bit words, its read multiplexer and the selection of a word by range, about
   50 LUT4
 - one 5-bit decoder to 24 bits shared by the two exponents and the selection of the written value, about 50 LUT4
-- the 12-write sequence (channel and word counts, address, wr_channel), the range scan and STATUS bit 5, about
-  30 LUT4
+- the 12-write sequence (channel and word counts, address, wr_channel), the range scan, STATUS bit 5 and
+  loop_refused, about 30 LUT4
 
 The random-mode hold lasts 2.6 to 4.2 ms against a frame of 26 to 52 ms, so a scan drops at most one frame
 that would complete an average.
@@ -447,7 +462,7 @@ All 12 cases passed at commit 80f6e50 (``python3 -m pytest tests/unit/sweep``, 3
 test_target_writes_and_step_counts on the commit that added it. The 1 kHz range adds two cases, to be written
 with its RTL. test_loop_words_at_range_change runs points in the order full, 1 kHz, 1 kHz, 10 kHz and 1 kHz
 with CONTROL bit 7 set, and checks the 12 loop writes at each change of range, none at the repeated point, no
-loop restart.
+loop restart, and a host write to a loop word during the sweep refused with STATUS bit 4.
 test_mixed_range_start_refused starts the same table with bit 7 clear and expects STATUS bit 5, done and no
 write, and a table of one range that starts. Planted faults in copies of
 the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``, the image faults in copies

@@ -335,8 +335,9 @@ a finding of its review (design review, L1 to L5). The loop figures are those of
        between 1 kHz and 10 or 100 kHz. No slip, lock kept, and every pair over the change kept.
      - L2
    * - ``test_loop_words_at_range_change``, ``test_mixed_range_start_refused`` (sweep unit)
-     - the loop writes of the sequencer at each change of range, and the refusal of a mixed start with
-       CONTROL bit 7 clear (sweep section)
+     - the loop writes of the sequencer at each change of range, a host write to a loop word refused with
+       STATUS bit 4 during such a sweep, and the refusal of a mixed start with CONTROL bit 7 clear (sweep
+       section)
      - L2
    * - ``sweep_mixed_range`` (top-level, long)
      - one point of the 10 kHz range and one of the 1 kHz range with CONTROL bit 7 set and the testbench's
