@@ -32,11 +32,20 @@ DECIMATED_LOOP = {20e6: dict(narrow_kp=12, narrow_ki=26, lock_count=32768),
                   40e6: dict(narrow_kp=13, narrow_ki=28, lock_count=65536)}
 DECIMATION = 16
 
+# Narrow gear of the 1 kHz range at 60 Hz, after a middle gear on the 10 kHz range gains for eight of its time
+# constants, and a lock count of 2^(kp_shift + 4).
+LOW_LOOP = {20e6: dict(narrow_kp=16, narrow_ki=34, lock_count=1 << 20, middle_kp=12, middle_ki=26,
+                       middle_edges=1 << 16),
+            40e6: dict(narrow_kp=17, narrow_ki=36, lock_count=1 << 21, middle_kp=13, middle_ki=28,
+                       middle_edges=1 << 17)}
+LOW_RANGE = 2
+
 # Frames per point of the sweep, as AVERAGE would be set for a production sweep. At 20 MHz a full-range
 # point then takes 3.3 ms and a decimated one 13 ms, and the statistical error stays far inside the
 # limits (the sigma columns).
 SWEEP_FRAMES = 16
 DECIMATED_FRAMES = 4
+LOW_FRAMES = 2
 
 # Edge rates of the sweep: a locked tone is an exact submultiple of the 160 Msps clock (samples per
 # edge P = 160 / f_e as a fraction), and the unlocked tone sits 300 ppm off it.
@@ -45,17 +54,21 @@ UNLOCKED_PPM = 300.0
 
 
 def loop_settings(edge_rate, decimated=False):
-    table = DECIMATED_LOOP if decimated else LOOP
+    table = (LOOP, DECIMATED_LOOP, LOW_LOOP)[sweep.range_value(decimated)]
     gains = table[20e6] if edge_rate < 30e6 else table[40e6]
     return dict(ACQUISITION, **gains) if not decimated else dict(gains, wide_edges=4096)
 
 
+def decimation_of(decimated):
+    return DECIMATION ** sweep.range_value(decimated)
+
+
 def frame_edges(case):
-    return SIZE * (DECIMATION if case.decimated else 1)
+    return SIZE * decimation_of(case.decimated)
 
 
 def on_bin(edge_rate, offset, decimated=False):
-    rate = edge_rate / (DECIMATION if decimated else 1)
+    rate = edge_rate / decimation_of(decimated)
     index = max(1, int(round(offset * SIZE / rate)))
     return index, index * rate / SIZE
 
@@ -72,7 +85,7 @@ class Case:
     ideal: bool = False             # retimer H = 1, no noise
     amplitude: int = 32767
     shape: int = 0x31
-    decimated: bool = False
+    decimated: int = 0              # range: 0 full, 1 the 10 kHz range, 2 the 1 kHz range
     purity: tuple = None            # harmonics per order from the second, dBc; None takes the rate's limits
     clean: bool = False             # no thermal noise or aperture jitter
     harmonic_phase: tuple = None    # [channel][order - 2], cycles; None draws them from the seed
@@ -104,9 +117,12 @@ def stimulus_offset(case):
 
 def record_for(case, frames):
     # pairs lost to acquisition and to the framer's gaps grow with a long record
-    spare = (2 if case.decimated else 4) + frames // 64
+    spare = (4, 2, 1)[sweep.range_value(case.decimated)] + frames // 64
     samples = int((frames + SETTLE_FRAMES + spare) * frame_edges(case) * scenario.SAMPLE_RATE / case.edge_rate)
-    samples += 40000 if not case.decimated else 400000
+    samples += (40000, 400000, 0)[sweep.range_value(case.decimated)]
+    if sweep.range_value(case.decimated) == LOW_RANGE:
+        # the loops become valid about 56 ms after the first edge
+        samples += int(0.06 * scenario.SAMPLE_RATE)
     settings = {"mode": case.mode, "amplitude": case.amplitude, "seed": case.seed, "shape": case.shape}
     if case.mode == stimulus.MODE_SINE:
         settings["frequency"] = stimulus.frequency_word(stimulus_offset(case))
@@ -256,6 +272,9 @@ def loop_period(lane):
 
 def run_case(case):
     started = time.time()
+    deadline = os.environ.get("JTA_DEADLINE")
+    if deadline and started > float(deadline):
+        return {"case": case, "frames": 0, "seconds": 0.0, "error": "not run, started after JTA_DEADLINE"}
     frames_wanted = case.frames if case.table or case.mode != stimulus.MODE_SINE else None
     sc, record, settings = record_for(case, case.frames)
     lane = chain.run_lane(record.samples[0], record.samples[1], settings)
@@ -357,6 +376,24 @@ def sweep_cases():
             for offset, decimated in sweep_offsets(nominal):
                 frames = DECIMATED_FRAMES if decimated else SWEEP_FRAMES
                 cases.append(Case(f"{label} {kind}", edge_rate, offset, frames=frames, decimated=decimated,
+                                  table=True))
+    return cases
+
+
+def low_range_offsets():
+    """Offsets of the table below 10 kHz, four a decade from 1 kHz, which the sequencer runs in the 1 kHz
+    range. The points from 10 kHz on are those of sweep_offsets."""
+    return [1e3 * 10 ** (step / 4) for step in range(4)]
+
+
+def low_range_cases():
+    """Both ends of the band first at every rate, so that a run cut short by JTA_DEADLINE has covered them."""
+    cases = []
+    offsets = low_range_offsets()
+    for offset in (offsets[0], offsets[-1], *offsets[1:-1]):
+        for nominal, label in EDGE_RATES:
+            for edge_rate, kind in ((nominal, "locked"), (nominal * (1 + UNLOCKED_PPM * 1e-6), "unlocked")):
+                cases.append(Case(f"{label} {kind}", edge_rate, offset, frames=LOW_FRAMES, decimated=LOW_RANGE,
                                   table=True))
     return cases
 
@@ -490,7 +527,7 @@ def model_commit():
 def main():
     workers = int(os.environ.get("JTA_JOBS", "6"))
     floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "1.0"))
-    sections = os.environ.get("JTA_SECTIONS", "sweep,worst,image,random,floor").split(",")
+    sections = os.environ.get("JTA_SECTIONS", "sweep,low,worst,image,random,floor").split(",")
     output = pathlib.Path(os.environ.get("JTA_OUTPUT", ROOT / "runs" / "model-accuracy.txt"))
     output.parent.mkdir(exist_ok=True)
     lines = []
@@ -514,7 +551,8 @@ def main():
     report(f"retimer: {scenario.Retimer().bandwidth / 1e6:.1f} MHz, {scenario.Retimer().peaking_db} dB peaking, "
            f"{scenario.Retimer().latency * 1e9:.1f} ns")
     report(f"sweep: {SWEEP_FRAMES} frames per full-range point, {DECIMATED_FRAMES} per decimated point (D = "
-           f"{DECIMATION}); unlocked tones {UNLOCKED_PPM:+.0f} ppm")
+           f"{DECIMATION}), {LOW_FRAMES} per point of the 1 kHz range (D = {DECIMATION ** 2}); unlocked tones "
+           f"{UNLOCKED_PPM:+.0f} ppm")
     report("")
     report("statistical error of ln|H|, simulated frames against the predicted sigma")
     for frames, ratio, noisy_reference, shared, measured, coherence, residual in statistics_check():
@@ -526,6 +564,7 @@ def main():
         if off:
             misses.append(text)
     groups = (("sweep", "sinusoidal sweep, offset table of the sequencer", sweep_cases),
+              ("low", "sinusoidal sweep, offsets of the table in the 1 kHz range (D = 256)", low_range_cases),
               ("worst", "locked 20 and 40 MHz tones, harmonic phases at their worst", worst_cases),
               ("image", "DAC image folding", image_cases),
               ("random", "random mode", random_cases))

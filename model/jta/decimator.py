@@ -12,6 +12,14 @@ ALIGN_GAP_DEFAULT = 64
 
 BYPASS_LATENCY = 2
 DECIMATED_LATENCY = 12
+LOW_RANGE_LATENCY = 21
+
+# RANGES
+FULL_RANGE = 0
+MIDDLE_RANGE = 1                     # 10 kHz range, D = 16
+LOW_RANGE = 2                        # 1 kHz range, D = 256
+CASCADE_TAPS = TAPS + DECIMATION * (TAPS - 1)
+FIRST_OUTPUT_WINDOW = DECIMATION * DISCARD_GROUPS - (TAPS - DECIMATION)   # first-stage group 19
 
 SEEK, ARMED, ALIGNED = 0, 1, 2
 
@@ -23,6 +31,16 @@ REG_SEEKS = 0x04
 REG_FORM = 0x05
 
 FORM_WORD = DECIMATION | (ORDER << 8) | ((DISCARD_GROUPS * DECIMATION) << 16)
+FORM_WORD_TWO_STAGES = FORM_WORD | 2 << 24
+
+
+def range_value(setting):
+    """Range in force for a range field or a decimated flag: 3 acts as 2."""
+    return min(int(setting) & 3, LOW_RANGE)
+
+
+def decimation_of(setting):
+    return (1, DECIMATION, DECIMATION * DECIMATION)[range_value(setting)]
 
 
 # FILTER
@@ -55,6 +73,37 @@ def decimate(samples, first=0):
     return full[ends], ends
 
 
+def first_stage_words(samples, shift, first=0):
+    """First-stage words of every group from first on, with their saturation flags. Groups whose window
+    reaches before the samples see zeros there."""
+    samples = np.asarray(samples, dtype=np.int64)
+    full = np.convolve(samples, TAP_VALUES)[: len(samples)]
+    ends = np.arange(first + DECIMATION - 1, len(samples), DECIMATION)
+    tie, saturated = output_word(full[ends], shift)
+    return tie, saturated, ends
+
+
+def cascade(samples, shift, first=0):
+    """Words of the 1 kHz range from a stream of TIE words, rounded in both stages as the RTL does.
+    Returns the second-stage words from the first output on and the index of each one's last record."""
+    words, _, ends = first_stage_words(samples, shift, first)
+    full = np.convolve(words, TAP_VALUES)[: len(words)]
+    last = np.arange(DECIMATION - 1, len(words), DECIMATION)
+    last = last[last >= DISCARD_GROUPS * DECIMATION + DECIMATION - 1]
+    return (full[last] + (1 << 15)) >> 16, ends[last]
+
+
+def cascade_taps():
+    """Taps of both stages at the input rate, without the roundings, 1,021 with a sum of 2^32."""
+    upsampled = np.zeros(DECIMATION * (TAPS - 1) + 1, dtype=np.int64)
+    upsampled[::DECIMATION] = TAP_VALUES
+    return np.convolve(TAP_VALUES, upsampled)
+
+
+def cascade_response(frequency, edge_rate):
+    return response(frequency, edge_rate) * response(frequency, edge_rate / DECIMATION)
+
+
 def response(frequency, edge_rate):
     """Magnitude of the filter, DC gain 1, at frequency for an input rate edge_rate."""
     x = np.asarray(frequency, dtype=float) / edge_rate
@@ -70,10 +119,11 @@ def after_start(time, start):
 # PAIR OF CHANNELS
 
 class DecimatorPair:
-    """One lane: two channels, each decimating its TIE and reference words by the same filter."""
+    """One lane: two channels, each decimating its TIE and reference words by the same filter, once in the
+    10 kHz range and twice in the 1 kHz range."""
 
     def __init__(self, decimated=0, tie_shift=0, align_gap=ALIGN_GAP_DEFAULT):
-        self.setting = (decimated, tie_shift)
+        self.setting = (range_value(decimated), tie_shift)
         self.align_gap = align_gap
         self.reset()
 
@@ -85,9 +135,11 @@ class DecimatorPair:
         self.aligned = [False, False]
         self.position = [0, 0]
         self.filled = [0, 0]
+        self.first_groups = [0, 0]     # first-stage groups since the start, up to FIRST_OUTPUT_WINDOW
         self.mark_pending = [False, False]
         self.history = [[], []]
-        self.jobs = []                 # [output cycle, channel, tie, ref, time, emit, saturated, origin]
+        self.stage_one = [[], []]      # first-stage (tie, ref) words for the second stage
+        self.jobs = []                 # [output cycle, channel, tie, ref, time, emit, saturated, origin, record]
         self.seeks = 0
         self.killed = []               # (seek cycle, channel, output cycle) of dropped groups
 
@@ -95,7 +147,7 @@ class DecimatorPair:
         """Cycle-by-cycle run.
 
         inputs: per channel, dict cycle -> (tie, ref, ok, time) of a record at the module input.
-        settings: list of (cycle, decimated, tie_shift, align_gap) applied from that cycle on, as seen
+        settings: list of (cycle, range, tie_shift, align_gap) applied from that cycle on, as seen
         by the pair at its setting inputs.  resets: cycles in which rst_proc is high.
         Returns per channel a list of output records (cycle, tie, ref, ok, time) and the
         overflow pulses (cycle, channel).
@@ -118,7 +170,7 @@ class DecimatorPair:
             else:
                 if cycle in setting_at:
                     decimated, tie_shift, gap = setting_at[cycle]
-                    self.setting = (decimated, tie_shift)
+                    self.setting = (range_value(decimated), tie_shift)
                     self.align_gap = gap
                 current = staged
                 staged = [inputs[c].get(cycle) for c in range(2)]
@@ -147,7 +199,7 @@ class DecimatorPair:
         last = max((int(np.max(stream["cycle"])) for stream in streams if len(stream["cycle"])), default=0)
         decimated, tie_shift = self.setting
         settings = [(0, decimated, tie_shift, self.align_gap)]
-        outputs, _ = self.run(last + DECIMATED_LATENCY + 2, inputs, settings, restarts)
+        outputs, _ = self.run(last + LOW_RANGE_LATENCY + 2, inputs, settings, restarts)
 
         results = []
         for c, stream in enumerate(streams):
@@ -195,11 +247,13 @@ class DecimatorPair:
                 outputs[c].append((leaving, tie, ref, int(ok), time))
                 self.origin[c].append(arrival)
         for job in ready:
-            if job[5]:
+            if not job[5]:
+                continue
+            if job[8]:
                 outputs[job[1]].append((leaving, job[2], job[3], 1, job[4]))
                 self.origin[job[1]].append(job[7])
-                if job[6]:
-                    overflows.append((leaving, job[1]))
+            if job[6]:
+                overflows.append((leaving, job[1]))
 
         # filter history takes every record
         for c in range(2):
@@ -216,7 +270,9 @@ class DecimatorPair:
             return
         if not decimated:
             return
+        group_size = decimation_of(decimated)
         group_end = [False, False]
+        stage_end = [False, False]
         if self.state == SEEK:
             seen = [self.seen[c] or valid[c] for c in range(2)]
             if all(seen):
@@ -229,36 +285,67 @@ class DecimatorPair:
             if not valid[c]:
                 continue
             if self.aligned[c]:
-                group_end[c] = self.position[c] == DECIMATION - 1
-                self.position[c] = (self.position[c] + 1) % DECIMATION
+                group_end[c] = self.position[c] == group_size - 1
+                stage_end[c] = self.position[c] % DECIMATION == DECIMATION - 1
+                self.position[c] = (self.position[c] + 1) % group_size
             elif self.state == ARMED and after_start(records[c][3], self.start):
                 self.aligned[c] = True
                 self.position[c] = 1
                 self.filled[c] = 0
+                self.first_groups[c] = 0
         if self.state == ARMED and all(self.aligned):
             self.state = ALIGNED
         for c in range(2):
+            if decimated == LOW_RANGE and stage_end[c]:
+                self._first_stage_word(c, arrival, tie_shift)
             if group_end[c]:
                 emit = self.filled[c] == DISCARD_GROUPS and self.state == ALIGNED
                 self.filled[c] = min(self.filled[c] + 1, DISCARD_GROUPS)
-                window = self.history[c]
-                ties = np.array([entry[0] for entry in window], dtype=np.int64)
-                refs = np.array([entry[1] for entry in window], dtype=np.int64)
-                taps = TAP_VALUES[: len(window)][::-1]
-                tie, saturated = output_word(int(np.dot(ties, taps)), tie_shift)
-                ref, _ = output_word(int(np.dot(refs, taps)), 0)
-                self.jobs.append([arrival + DECIMATED_LATENCY, c, int(tie), int(ref), records[c][3], emit,
-                                  bool(saturated), arrival])
+                if decimated == LOW_RANGE:
+                    window = self.stage_one[c]
+                    taps = TAP_VALUES[: len(window)][::-1]
+                    ties = np.array([entry[0] for entry in window], dtype=np.int64)
+                    refs = np.array([entry[1] for entry in window], dtype=np.int64)
+                    tie = (int(np.dot(ties, taps)) + (1 << 15)) >> GAIN_LOG2
+                    ref = (int(np.dot(refs, taps)) + (1 << 15)) >> GAIN_LOG2
+                    self.jobs.append([arrival + LOW_RANGE_LATENCY, c, tie, ref, records[c][3], emit, False,
+                                      arrival, True])
+                    continue
+                tie, saturated, ref = self._filter(c, tie_shift)
+                self.jobs.append([arrival + DECIMATED_LATENCY, c, tie, ref, records[c][3], emit, saturated,
+                                  arrival, True])
+
+    def _filter(self, channel, tie_shift):
+        window = self.history[channel]
+        ties = np.array([entry[0] for entry in window], dtype=np.int64)
+        refs = np.array([entry[1] for entry in window], dtype=np.int64)
+        taps = TAP_VALUES[: len(window)][::-1]
+        tie, saturated = output_word(int(np.dot(ties, taps)), tie_shift)
+        ref, _ = output_word(int(np.dot(refs, taps)), 0)
+        return int(tie), bool(saturated), int(ref)
+
+    def _first_stage_word(self, channel, arrival, tie_shift):
+        """First-stage word of the 1 kHz range into the second stage. Its saturation counts in OVERFLOW from the
+        first group that enters an output on, in the cycle in which the 10 kHz range would send the word."""
+        tie, saturated, ref = self._filter(channel, tie_shift)
+        self.stage_one[channel].append((tie, ref))
+        del self.stage_one[channel][:-TAPS]
+        counted = self.first_groups[channel] >= FIRST_OUTPUT_WINDOW and self.state == ALIGNED
+        self.first_groups[channel] = min(self.first_groups[channel] + 1, FIRST_OUTPUT_WINDOW)
+        if saturated and counted:
+            self.jobs.append([arrival + DECIMATED_LATENCY, channel, 0, 0, 0, True, True, arrival, False])
 
 
 # REGISTERS
 
-def run_with_registers(cycles, inputs, writes=(), reads=(), resets=()):
+def run_with_registers(cycles, inputs, writes=(), reads=(), resets=(), stages=1):
     """Register region and one lane (the other lane idle), as the unit testbench wires them.
 
     writes: (cycle, word, data) strobes, reads: (cycle, word) strobes.  Returns the pair outputs, the
     overflow pulses, the setting-change pulses, the read data as (cycle, value) and the pair model.
+    stages is 1 for the image without the second stage, where CONTROL bit 1 reads 0 and is ignored.
     """
+    control_mask = 0x33 if stages == 2 else 0x31
     control, gap = 0, ALIGN_GAP_DEFAULT
     settings = []
     reset_set = set(resets)
@@ -270,12 +357,12 @@ def run_with_registers(cycles, inputs, writes=(), reads=(), resets=()):
         if cycle in reset_set:
             continue
         if word == REG_CONTROL:
-            control = data & 0x31
+            control = data & control_mask
         elif word == REG_ALIGN_GAP:
             gap = data & 0xFFFF
         else:
             continue
-        settings.append((cycle + 1, control & 1, control >> 4 & 3, gap))
+        settings.append((cycle + 1, control & 3, control >> 4 & 3, gap))
     pair = DecimatorPair()
     outputs, overflows = pair.run(cycles, inputs, settings, resets)
 
@@ -297,7 +384,7 @@ def run_with_registers(cycles, inputs, writes=(), reads=(), resets=()):
         if cycle in write_at:
             word, data = write_at[cycle]
             if word == REG_CONTROL:
-                values[REG_CONTROL] = data & 0x31
+                values[REG_CONTROL] = data & control_mask
             elif word == REG_ALIGN_GAP:
                 values[REG_ALIGN_GAP] = data & 0xFFFF
             elif word == REG_OVERFLOW:
@@ -314,7 +401,7 @@ def run_with_registers(cycles, inputs, writes=(), reads=(), resets=()):
             REG_STATUS: state | running << 4,
             REG_OVERFLOW: sticky_now,
             REG_SEEKS: seeks,
-            REG_FORM: FORM_WORD,
+            REG_FORM: FORM_WORD_TWO_STAGES if stages == 2 else FORM_WORD,
         }.get(word, 0)
         read_data.append((cycle + 1, value))
     return outputs, overflows, pair.changes, read_data, pair

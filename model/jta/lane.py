@@ -40,9 +40,14 @@ MONITOR_ARM_DELAY = 6          # framer arm to the first loop record the monitor
 MONITOR_LATENCY = 5            # last loop record of the window to the monitor result
 
 
+def decimation_of(decimated):
+    """Records per sample of a range: 1, 16, or 256 in the 1 kHz range (range 2, and 3 acting as 2)."""
+    return (1, DECIMATION, DECIMATION * DECIMATION)[min(int(decimated) & 3, 2)]
+
+
 def monitor_window(size, decimated):
     """Loop records from the first to the last sample of a frame."""
-    return 1 + (DECIMATION if decimated else 1) * (size - 1)
+    return 1 + decimation_of(decimated) * (size - 1)
 
 
 class _MonitorStream:
@@ -109,7 +114,7 @@ class LaneFramer:
 
     def __init__(self, fft_log2n=12, gap=128, gap_abort=None, monitor_limit=24000, enable=1, decimated=False):
         self.size = 1 << fft_log2n
-        self.decimated = bool(decimated)
+        self.decimated = min(int(decimated) & 3, 2)
         self.gap = gap
         minimum = 4 * self.size + 256
         self.gap_abort = minimum if gap_abort is None else max(gap_abort & 0xFFFF, minimum)
@@ -250,7 +255,8 @@ class LaneFramer:
                             spans.append(0)
                         else:
                             spans.append(_signed40(stream.ideal[found[1]] - stream.ideal[found[0]]))
-                difference = spans[1] - spans[0]
+                # the spans of the 1 kHz range wrap the 40-bit ideal time, and both wrap alike
+                difference = _signed40(spans[1] - spans[0])
                 if abs(difference) > self.monitor_limit:
                     decide(0, "flagged", difference)
                 elif state["outside"]:

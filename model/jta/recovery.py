@@ -13,6 +13,7 @@ EDGE = 0
 TONE_LOW = 1
 TONE_HIGH = 2
 RESTART = 3
+SETTING = 4                             # register write, value = index << 32 | data
 
 # LOOP STATES
 IDLE = 0
@@ -21,10 +22,15 @@ WIDE = 2
 NARROW = 3
 SEED_SET = 4
 SEED_ARM = 5
+MIDDLE = 6
 
 SEED_LOG2 = 6                           # the seed spans 64 edge intervals
 MASK48 = (1 << 48) - 1
 HALF48 = 1 << 47
+MASK56 = (1 << 56) - 1                  # period, Q4.52
+KI_SHIFT_MIN = 12
+KI_SHIFT_MAX = 40
+FINE_KI_SHIFT = 32                      # from here on the integral term keeps its 8 extra bits
 ERROR_LIMIT = 8 << 32                   # clamp of the loop error, 8 samples in Q16.32
 TIE_MAX = (1 << 23) - 1
 
@@ -56,10 +62,23 @@ def _fold(error, period_q32):
 
 
 @njit(cache=True)
+def _integral(error, ki_shift):
+    if ki_shift < KI_SHIFT_MIN:
+        ki_shift = KI_SHIFT_MIN
+    if ki_shift > KI_SHIFT_MAX:
+        ki_shift = KI_SHIFT_MAX
+    term = (error << 20) >> ki_shift
+    if ki_shift < FINE_KI_SHIFT:
+        term = (term >> 8) << 8
+    return term
+
+
+@njit(cache=True)
 def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_out, status):
     wide_kp, wide_ki, narrow_kp, narrow_ki = settings[0], settings[1], settings[2], settings[3]
     seed_log2, wide_edges, lock_limit, lock_count = settings[4], settings[5], settings[6], settings[7]
     period_min, period_max = settings[8], settings[9]
+    middle_kp, middle_ki, middle_edges = settings[10], settings[11], settings[12]
     seed_edges = 1 << seed_log2
     lock_error = lock_limit << 16
 
@@ -95,17 +114,25 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
         event = kind[index]
 
         # TONE AND HOST EVENTS
+        if event == SETTING:
+            settings[value[index] >> 32] = value[index] & 0xFFFFFFFF
+            wide_kp, wide_ki, narrow_kp, narrow_ki = settings[0], settings[1], settings[2], settings[3]
+            wide_edges, lock_limit, lock_count = settings[5], settings[6], settings[7]
+            period_min, period_max = settings[8], settings[9]
+            middle_kp, middle_ki, middle_edges = settings[10], settings[11], settings[12]
+            lock_error = lock_limit << 16
+            continue
         if event != EDGE:
             if event == TONE_HIGH:
                 tone = 1
                 continue
             if event == TONE_LOW:
                 tone = 0
-            if state == WIDE or state == NARROW:
+            if state == WIDE or state == MIDDLE or state == NARROW:
                 tie[count] = 0
                 ideal[count] = phase >> 8
                 chan_ok[count] = 0
-                period_out[count] = period >> 24
+                period_out[count] = period >> 32
                 source[count] = index
                 gear_out[count] = state
                 count += 1
@@ -136,8 +163,8 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
                 out_of_range = 1
                 state = IDLE
                 continue
-            period = seed_spacing << (28 - seed_log2)
-            step = period >> 12
+            period = seed_spacing << (36 - seed_log2)
+            step = period >> 20
             state = SEED_ARM
             continue
         if state == SEED_ARM:
@@ -154,8 +181,8 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
             continue
 
         # RECORD OF THIS EDGE
-        period_q32 = period >> 12
-        period_q20 = period >> 24
+        period_q32 = period >> 20
+        period_q20 = period >> 32
         error = _signed48((edge << 16) - phase)
         fold = _fold(error, period_q32)
         folded = _signed48(error - fold * period_q32)
@@ -185,23 +212,24 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
         if state == WIDE:
             kp_shift = wide_kp
             ki_shift = wide_ki
+        elif state == MIDDLE:
+            kp_shift = middle_kp
+            ki_shift = middle_ki
         else:
             kp_shift = narrow_kp
             ki_shift = narrow_ki
-        if ki_shift < 12:
-            ki_shift = 12
         next_state = state
         next_gear_count = gear_count
         if state == WIDE:
             next_gear_count = gear_count + 1
             if gear_count + 1 >= wide_edges:
-                next_state = NARROW
+                next_state = MIDDLE if middle_edges != 0 else NARROW
 
         # STAGE 5: PERIOD AND STEP
         next_phase = (phase + step) & MASK48
         next_applied = (applied + step_jump) & 15
         if valid4:
-            next_period = (period + integral4) & MASK48
+            next_period = (period + integral4) & MASK56
             next_step = (period_q32 + correction4) & MASK48
             next_step_jump = jump4
         else:
@@ -217,7 +245,7 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
 
         # STAGE 3: GAINS AND LOCK TEST
         next_proportional3 = error2 >> kp_shift
-        next_integral3 = _signed48((error2 << 12) >> ki_shift)
+        next_integral3 = _integral(error2, ki_shift)
         next_jump3 = jump2
         next_period3 = period2
         next_valid3 = valid2
@@ -235,6 +263,15 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
                     out_of_range = 0
             else:
                 next_lock_left = lock_count
+
+        # MIDDLE GEAR ON THE LOCK COUNTER
+        if state == MIDDLE:
+            next_lock_left = lock_left - 1
+            if lock_left <= 1:
+                next_state = NARROW
+                next_lock_left = lock_count
+        elif next_state == MIDDLE:
+            next_lock_left = middle_edges
 
         # STAGE 2: FOLDED ERROR AND JUMP DECISION
         folded1 = _signed48(error1 - fold1 * period1)
@@ -280,24 +317,36 @@ def _run(kind, value, settings, tie, ideal, chan_ok, period_out, source, gear_ou
         period, step, step_jump = next_period, next_step, next_step_jump
         state, gear_count, lock_left, locked = next_state, next_gear_count, next_lock_left, next_locked
 
-    status[0] = SEED if state > NARROW else state
+    status[0] = SEED if state == SEED_SET or state == SEED_ARM else state
     status[1] = locked
     status[2] = out_of_range
     status[3] = slips & 0xFFFF
     status[4] = acquisitions & 0xFFFF
-    status[5] = period >> 24
+    status[5] = period >> 32
     status[6] = last_tie
     status[7] = tone
     return count
+
+
+SETTING_INDEX = {name: index for index, name in enumerate(
+    ("wide_kp", "wide_ki", "narrow_kp", "narrow_ki", "seed_log2", "wide_edges", "lock_limit", "lock_count",
+     "period_min", "period_max", "middle_kp", "middle_ki", "middle_edges"))}
+
+
+def setting_value(name, data):
+    """Value of a SETTING event that writes one loop setting."""
+    return SETTING_INDEX[name] << 32 | (data & 0xFFFFFFFF)
 
 
 class RecoveryLoop:
     """Ideal-clock recovery of one channel, defined per edge."""
 
     def __init__(self, wide_kp=6, wide_ki=14, narrow_kp=12, narrow_ki=26, wide_edges=4096,
-                 lock_limit=1 << 16, lock_count=32768, period_min=0x3F0000, period_max=0x810000):
+                 lock_limit=1 << 16, lock_count=32768, period_min=0x3F0000, period_max=0x810000,
+                 middle_kp=12, middle_ki=26, middle_edges=0):
         self.settings = np.array([wide_kp, wide_ki, narrow_kp, narrow_ki, SEED_LOG2, wide_edges, lock_limit,
-                                  lock_count, period_min, period_max], dtype=np.int64)
+                                  lock_count, period_min, period_max, middle_kp, middle_ki, middle_edges],
+                                 dtype=np.int64)
         self.status = {}
 
     def run(self, kind, value):
@@ -308,10 +357,14 @@ class RecoveryLoop:
         out = {name: np.zeros(size, dtype=np.int64) for name in
                ("tie", "ideal_time", "chan_ok", "period", "source", "gear")}
         status = np.zeros(8, dtype=np.int64)
-        count = _run(kind, value, self.settings, out["tie"], out["ideal_time"], out["chan_ok"], out["period"],
+        settings = self.settings.copy()
+        count = _run(kind, value, settings, out["tie"], out["ideal_time"], out["chan_ok"], out["period"],
                      out["source"], out["gear"], status)
         self.status = dict(zip(("state", "locked", "out_of_range", "slips", "acquisitions", "period",
                                 "last_tie", "tone_ok"), (int(item) for item in status)))
+        self.status["middle"] = int(self.status["state"] == MIDDLE)
+        if self.status["middle"]:
+            self.status["state"] = NARROW
         return {name: array[:count] for name, array in out.items()}
 
     def run_edges(self, edge_time, tone_ok=None):

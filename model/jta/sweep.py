@@ -22,6 +22,7 @@ BIN_RANGE = 1 << 6
 TRANSFER = 1 << 7
 DISABLED = 1 << 8
 DECIMATED = 1 << 9
+LOW_RANGE = 1 << 10             # the 1 kHz range, bit 26 of the record word
 
 # WRITE TARGETS
 STIMULUS_FREQUENCY = ("stimulus", 0x01)
@@ -32,9 +33,26 @@ LANE_CONTROL = ("lane", 0x00)
 LANE_RESTART = 0x3              # framing enabled, restart
 MODE_SINE = 1
 
+# LOOP WORDS OF THE CHANNELS
+LOOP_NARROW = 0x22
+LOOP_LOCK_COUNT = 0x25
+LOOP_MIDDLE_EDGES = 0x2E
+LOOP_WORDS = (LOOP_NARROW, LOOP_MIDDLE_EDGES, LOOP_LOCK_COUNT)
+CHANNELS = 4
+LOOP_TABLE = (0x18, 0x19, 0x1A)                 # LOOP_TABLE_0 to LOOP_TABLE_2
+LOOP_TABLE_RESET = 0x0F001A0C
+LOOP_TABLE_MASK = 0x1F1F3FFF
+LOOP_WRITE_CYCLES = 24                          # 12 writes of 2 cycles
+
+
+def range_value(setting):
+    """Range of an entry's 2-bit field or a decimated flag: 0 full, 1 the 10 kHz range, 2 the 1 kHz range. 3 acts
+    as 2."""
+    return min(int(setting) & 3, 2)
+
 
 def range_log2(log2n, decimated):
-    return log2n + (4 if decimated else 0)
+    return log2n + 4 * range_value(decimated)
 
 
 def offset_in_bins(frequency, period, log2m):
@@ -72,6 +90,20 @@ def reference_image_flag(frequency, period, log2n, decimated=False):
     edge_rate = 160e6 * 2 ** 20 / period
     bin_width = edge_rate / (1 << range_log2(log2n, decimated))
     return stimulus.image_flag(offset, edge_rate, bin_width)
+
+
+def loop_words(table_word):
+    """LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT from a loop table word. Both exponents share one
+    decoder to 24 bits, so values above 23 act as 23, and a middle exponent of 0 gives no middle gear."""
+    middle = min((table_word >> 16) & 31, 23)
+    lock = min((table_word >> 24) & 31, 23)
+    return table_word & 0x3FFF, (1 << middle) if middle else 0, 1 << lock
+
+
+def mixed_ranges(offsets, point_count):
+    """Whether the points of a sweep mix the 1 kHz range with another range."""
+    ranges = {range_value(entry[2]) == 2 for entry in offsets[:min(point_count, POINTS)]}
+    return len(ranges) == 2
 
 
 def interpolate(low_limit, high_limit, distance, span):
@@ -116,7 +148,7 @@ def random_offset_word(bin_index, period, log2m):
     return frequency if frequency >> 32 == 0 else None
 
 
-SETTINGS = (0x00, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08)     # CONTROL, POINT_COUNT .. BIN_RANGE
+SETTINGS = (0x00, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08) + LOOP_TABLE   # CONTROL, POINT_COUNT .. BIN_RANGE
 COMMAND = 0x01
 RESULT_POINT = 0x10
 
@@ -134,6 +166,14 @@ def target_write_refused(address, busy):
     """Whether a host write to another unit is dropped: while a sweep runs, the stimulus, range and lane
     registers take only the sequencer's writes."""
     return busy and (address & ~0x3F) in TARGET_REGIONS
+
+
+def loop_write_refused(address, busy, loop_table_enabled):
+    """Whether a host write to a channel region is dropped: with CONTROL bit 7 set, the loop words that the
+    sequencer writes belong to the sweep."""
+    region = address & ~0x3F
+    channel_region = 0x0100 <= region < 0x0100 + 0x40 * CHANNELS
+    return busy and loop_table_enabled and channel_region and (address & 0x3F) in LOOP_WORDS
 
 
 def pack_record(magnitude, phase, margin, status):
@@ -163,11 +203,15 @@ class SweepSequencer:
     """Point-level model of sweep_unit. The RTL matches it record for record and write for write."""
 
     def __init__(self, log2n=12, lanes=0x3, random_mode=False, random_decimated=False, tie_shift=0,
-                 point_count=1, mask_count=0, average=0, bin_first=1, bin_last=1):
+                 point_count=1, mask_count=0, average=0, bin_first=1, bin_last=1, random_low=False,
+                 write_loops=False, loop_table=(LOOP_TABLE_RESET,) * 3):
         self.log2n = log2n
         self.lanes = lanes & 0x3
         self.random_mode = random_mode
-        self.random_decimated = random_decimated
+        # CONTROL bit 6 selects the 1 kHz range with or without bit 3
+        self.random_decimated = 2 if random_low else int(bool(random_decimated))
+        self.write_loops = write_loops
+        self.loop_table = tuple(word & LOOP_TABLE_MASK for word in loop_table)
         self.tie_shift = tie_shift & 0x3
         self.point_count = min(point_count, POINTS)
         self.mask_count = min(mask_count, BREAKPOINTS)
@@ -181,8 +225,14 @@ class SweepSequencer:
         frequency, amplitude, decimated = entry
         return [STIMULUS_FREQUENCY + (frequency,), STIMULUS_AMPLITUDE + (amplitude,),
                 STIMULUS_CONTROL + (MODE_SINE,),
-                RANGE_CONTROL + ((self.tie_shift << 4) | int(decimated),),
+                RANGE_CONTROL + ((self.tie_shift << 4) | (int(decimated) & 3),),
                 LANE_CONTROL + (LANE_RESTART,)]
+
+    def loop_writes(self, decimated):
+        """The 12 loop word writes of a range, channel by channel."""
+        words = loop_words(self.loop_table[range_value(decimated)])
+        return [(f"channel{channel}", offset, value) for channel in range(CHANNELS)
+                for offset, value in zip(LOOP_WORDS, words)]
 
     # RECORDS
 
@@ -190,7 +240,7 @@ class SweepSequencer:
         """Returns (magnitude, phase, margin, status, bin) of one lane at one offset."""
         if not (self.lanes >> lane) & 1:
             return 0, 0, 0, DISABLED, 0
-        status = DECIMATED if decimated else 0
+        status = (0, DECIMATED, LOW_RANGE)[range_value(decimated)]
         log2m = range_log2(self.log2n, decimated)
         if bin_index is None:
             bin_index = nearest_bin(offset_in_bins(frequency, outcome.period, log2m))
@@ -222,6 +272,8 @@ class SweepSequencer:
         Returns the writes, transfer requests, records and counters."""
         if self.random_mode:
             return self._run_random(mask, outcomes[0])
+        if not self.write_loops and mixed_ranges(offsets, self.point_count):
+            return self._refused()
         writes, requests = [], []
         words = np.zeros((POINTS, 2, 2), dtype=np.int64)
         fields = {name: np.zeros((self.point_count, 2), dtype=np.int64)
@@ -229,6 +281,8 @@ class SweepSequencer:
         fails, invalids = [0, 0], [0, 0]
         for point in range(self.point_count):
             frequency, amplitude, decimated = offsets[point]
+            if self.write_loops and (point == 0 or range_value(decimated) != range_value(offsets[point - 1][2])):
+                writes += self.loop_writes(decimated)
             writes += self.point_writes((frequency, amplitude, decimated))
             limits = mask_limits(mask, self.mask_count, frequency) if self.mask_count else None
             for lane in range(2):
@@ -241,7 +295,13 @@ class SweepSequencer:
                 words[point, lane] = pack_record(magnitude, phase, margin, status)
                 self._count(lane, status, fails, invalids)
         return dict(writes=writes, requests=requests, words=words, fails=fails, invalids=invalids,
-                    points=self.point_count, **fields)
+                    points=self.point_count, refused=False, **fields)
+
+    def _refused(self):
+        """A sinusoidal start that mixes ranges without the loop table: done and STATUS bit 5, nothing else."""
+        fields = {name: np.zeros((0, 2), dtype=np.int64) for name in ("magnitude", "phase", "margin", "status", "bin")}
+        return dict(writes=[], requests=[], words=np.zeros((POINTS, 2, 2), dtype=np.int64), fails=[0, 0],
+                    invalids=[0, 0], points=0, refused=True, **fields)
 
     def _count(self, lane, status, fails, invalids):
         if status & DISABLED:
@@ -274,8 +334,10 @@ class SweepSequencer:
                 words[index, lane] = pack_record(*record[:4])
                 self._count(lane, record[3], fails, invalids)
         writes = [LANE_CONTROL + (LANE_RESTART,)] if bins else []
+        if bins and self.write_loops:
+            writes = self.loop_writes(self.random_decimated) + writes
         return dict(writes=writes, requests=requests, words=words, fails=fails, invalids=invalids,
-                    points=len(bins), **fields)
+                    points=len(bins), refused=False, **fields)
 
 
 def exact_limit(low_limit, high_limit, distance, span):
@@ -325,12 +387,14 @@ class PointTiming:
     """When the writes of a sinusoidal sweep happen. For each point, wait_cycles is the length of its lane
     wait from the lane restart write to its last cycle, and requests the lanes that ask lane_transfer."""
 
-    def __init__(self, sequencer, offsets, mask, settle, transfer=sum(TRANSFER_CYCLES) // 2):
+    def __init__(self, sequencer, offsets, mask, settle, transfer=sum(TRANSFER_CYCLES) // 2, range_scan=False):
         self.sequencer = sequencer
         self.offsets = offsets
         self.mask = mask
         self.settle = settle
         self.transfer = transfer
+        # the range scan of a start without the loop table, which the sweep RTL does not have yet
+        self.range_scan = range_scan
 
     def lane_steps(self, lane, requested):
         if not (self.sequencer.lanes >> lane) & 1:
@@ -343,8 +407,13 @@ class PointTiming:
         point and the cycle in which busy falls."""
         writes, restarts = [], []
         frequency_write = start + START_TO_FREQUENCY
+        if self.range_scan and not self.sequencer.write_loops:
+            frequency_write += self.sequencer.point_count + 1
         for point in range(self.sequencer.point_count):
             frequency = self.offsets[point][0]
+            changed = point == 0 or range_value(self.offsets[point][2]) != range_value(self.offsets[point - 1][2])
+            if self.sequencer.write_loops and changed:
+                frequency_write += LOOP_WRITE_CYCLES
             restart = frequency_write + FREQUENCY_TO_RESTART + self.settle
             writes.append(frequency_write)
             restarts.append(restart)
