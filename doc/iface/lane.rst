@@ -44,14 +44,14 @@ outside -1024 to 1023, the words that the FFT engine passes unclipped, and LANE_
 the counters are cleared. A pair that the monitor flags is counted in PAIRS_FLAGGED whatever its TIE words.
 Words of records that no frame takes are not checked.
 
-MONITOR_D is the drift of the output ideal clock against the input one from the first to the last sample of
-the pair's frames, in every range. In the decimated range that spans 16 (N − 1) + 1 edges of each channel, the
-whole frame time, and in the 1 kHz range 256 (N − 1) + 1 edges. A pair is flagged, dropped and counted in
-PAIRS_FLAGGED when abs(MONITOR_D) exceeds MONITOR_LIMIT. At the reset limit, a frequency step of the output tone
-of 1 ppm at mid-frame in the full range, and of 5 ppm three quarters into a frame in the decimated range, is
-flagged in that frame. A step near the end of a frame moves D too little and is flagged in the next frame. In
-the 1 kHz range, once built, a 5 ppm step is flagged in its own frame unless it falls within the last 109 us of
-it (lane specification).
+MONITOR_D is the drift of the output ideal clock against the input one from the first to the last sample of the
+pair's frames, in every range, taken modulo 2^40 LSB and read as signed before it saturates. In the decimated
+range that spans 16 (N − 1) + 1 edges of each channel, the whole frame time, and in the 1 kHz range
+256 (N − 1) + 1 edges. A pair is flagged, dropped and counted in PAIRS_FLAGGED when abs(MONITOR_D) exceeds MONITOR_LIMIT. At
+the reset limit, a frequency step of the output tone of 1 ppm at mid-frame in the full range, and of 5 ppm three
+quarters into a frame in the decimated range, is flagged in that frame. A step near the end of a frame moves D
+too little and is flagged in the next frame. In the 1 kHz range a 5 ppm step is flagged in its own frame unless
+it falls within the last 109 us of it (lane specification).
 
 Stream to the accumulators
 --------------------------

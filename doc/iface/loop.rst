@@ -32,17 +32,19 @@ Offset Name              Access Contents
 0x2E   LOOP_MIDDLE_EDGES RW     [23:0] edges in the middle gear, 0 for none. Reset 0.
 ====== ================= ====== =================================================================================
 
-A ki_shift below 12 acts as 12, and one above 40 as 40. LOOP_WIDE_EDGES is loaded into a down-counter when the
-wide gear starts, so a value written during the wide gear applies from the next acquisition. LOOP_MIDDLE_EDGES
-is loaded when the wide gear ends, and the lock count starts after the middle gear. LOOP_LOCK_COUNT is
-loaded into a down-counter at the start of every run of small errors, so a new value counts from the next such
-run. Because the loop registers its edge inputs, LOOP_LOCK_COUNT and the seed check against the period limits
-already apply to an edge that arrives in the cycle of the write. LOOP_LOCK_LIMIT takes effect two cycles after its
-write. It is compared with each error one edge before the lock decision that uses the result. The host sets the
-narrow gains from the edge rate and the range as in the table below. LOOP_LOCK_COUNT is 2^(kp_shift + 3), or
-2^(kp_shift + 4) in the 1 kHz range. In that range LOOP_MIDDLE holds the narrow gains of the 10 kHz range at
-the same edge rate and LOOP_MIDDLE_EDGES is 2^(kp_shift + 4) of LOOP_MIDDLE. The other ranges have no middle
-gear.
+A ki_shift below 12 acts as 12, and one above 40 as 40. A ki_shift of 31 or less keeps the integral path at
+the Q4.44 resolution that the 5-bit field had, bit for bit (recovery specification, Loop). LOOP_WIDE_EDGES is
+loaded into a down-counter when the wide gear starts, so a value written during the wide gear applies from the
+next acquisition. LOOP_MIDDLE_EDGES is loaded into the lock counter when the wide gear ends, so a value written
+during the middle gear applies from the next acquisition. LOOP_LOCK_COUNT is loaded into the same counter when
+the middle gear ends and at the start of every run of small errors, so a new value counts from the next such
+run. Because the loop registers its edge inputs, LOOP_LOCK_COUNT, LOOP_MIDDLE_EDGES and the seed check against
+the period limits already apply to an edge that arrives in the cycle of the write. LOOP_LOCK_LIMIT takes effect
+two cycles after its write. It is compared with each error one edge before the lock decision that uses the
+result. The host sets the narrow gains from the edge rate and the range as in the table below. LOOP_LOCK_COUNT
+is 2^(kp_shift + 3), or 2^(kp_shift + 4) in the 1 kHz range. In that range LOOP_MIDDLE holds the narrow gains
+of the 10 kHz range at the same edge rate and LOOP_MIDDLE_EDGES is 2^(kp_shift + 4) of LOOP_MIDDLE. The other
+ranges have no middle gear.
 
 =================== ====== ======== ======== ================ =================
 Range and f_e       kp     ki       Register LOOP_LOCK_COUNT  LOOP_MIDDLE_EDGES
@@ -54,10 +56,6 @@ Range and f_e       kp     ki       Register LOOP_LOCK_COUNT  LOOP_MIDDLE_EDGES
 100 kHz, 20 MHz     9      20       0x1409   4096             0
 100 kHz, 40 MHz     10     22       0x160A   8192             0
 =================== ====== ======== ======== ================ =================
-
-The 1 kHz rows need the 6-bit ki_shift field, the wider integral path and the middle gear of the recovery
-specification, which are not built. Until they are, ki_shift is [12:8] and bit 13 reads 0, offsets 0x2D and 0x2E
-read 0 and ignore writes, and LOOP_STATUS bit 6 reads 0.
 
 Out of range (bit 4) is set when the seed or the running period leaves the limits, and cleared when the loop
 locks again. chan_ok (bit 3) is the level the records carry: locked, in the narrow gear and tone_ok high.

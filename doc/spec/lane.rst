@@ -45,9 +45,9 @@ every two-wide port is channel A and index 1 channel B.
      - in
      - tie_valid and ideal_time of both loops (stream 3)
    * - lane_monitor
-     - decimated
+     - range
      - in
-     - range setting, taken at each arm
+     - range setting (0 full, 1 the 10 kHz range, 2 and 3 the 1 kHz range), taken at each arm
    * - lane_monitor
      - result_valid, result_flag, result_difference
      - out
@@ -186,19 +186,19 @@ index S and at the record W − 1 later on each channel, with
 
    W = 1 + R (N - 1)
 
-records, R = 1 in the full range and R = 16 in the decimated range. In the full range these are the first and
-the last of the N edges that the framer takes. A decimated sample stands for the 16 edges of its group, so the
-window then runs over the 16 (N − 1) + 1 edges from the first to the last sample of the frame, the whole frame
-time. The monitor forms
+records, R = 1 in the full range, R = 16 in the 10 kHz range and R = 256 in the 1 kHz range. In the full range
+these are the first and the last of the N edges that the framer takes. A decimated sample stands for the R edges
+of its group, so the window then runs over the R (N − 1) + 1 edges from the first to the last sample of the
+frame, the whole frame time. The monitor forms
 
 .. math::
 
    D = (t_{B,last} - t_{B,first}) - (t_{A,last} - t_{A,first})
 
-in units of 2^-24 sample. The pair is flagged when abs(D) exceeds monitor_limit. Both ideal clocks follow the
-applied jitter through the same loop, so the jitter cancels in D except for the small part that the retimer
-itself changes, and that part is low-passed by the loop. A frequency offset x of the output adds up over the
-whole frame.
+in units of 2^-24 sample, modulo 2^40 and read as signed. The pair is flagged when abs(D) exceeds monitor_limit.
+Both ideal clocks follow the applied jitter through the same loop, so the jitter cancels in D except for the
+small part that the retimer itself changes, and that part is low-passed by the loop. A frequency offset x of the
+output adds up over the whole frame.
 
 The monitor reads the loop records, which run ahead of the framer records by the reference latency and the
 range select (10 cycles in the full range). It takes its start index from a copy of S, one cycle after S
@@ -319,7 +319,6 @@ Monitor and framer in the 1 kHz range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1 kHz range (decimator section) needs the monitor and the framer as they are, with the window of R = 256.
-It is specified and not built.
 
 - W = 256 (N − 1) + 1 = 1,048,321 loop records at N = 4096, 26.2 ms at 40 MHz and 52.4 ms at 20 MHz. The window
   count grows from 17 to 20 bits and the range input from 1 to 2 bits. The framer's first sample comes up to
@@ -331,15 +330,17 @@ It is specified and not built.
 - Each span t_last − t_first covers W P samples, 4.2 M to 8.5 M, far beyond the 2^16 samples of the ideal time.
   The spans of both channels wrap alike, so D must be their difference modulo 2^40 read as signed, which is
   exact while abs(D) stays below 2^15 samples. A 5 ppm offset over a whole frame at 20 MHz gives 42 samples.
-- The framer counts records and samples, and none of its counts depends on D. A decimated record follows the
-  one before by 256 P samples, at most 2,064, well inside the 2^15 samples of the start comparison. gap and
-  gap_abort keep their values. An abort costs the frame in progress and about gap_abort (16,640 samples,
-  104 us) before the next start, which is little against a frame.
+- The framer counts records and samples, and none of its counts depends on D. Its sample and padding counts keep
+  their FFT_LOG2N bits, because a frame holds N records whatever their spacing, so the framer RTL is unchanged. A
+  decimated record follows the one before by 256 P samples, at most 2,064, well inside the 2^15 samples of the
+  start comparison. gap and gap_abort keep their values. An abort costs the frame in progress and about gap_abort
+  (16,640 samples, 104 us) before the next start, which is little against a frame.
 
-The present monitor subtracts the two wrapped spans on 41 bits. When the spans of a pair fall on either side of
-a wrap, D comes out near 2^40 and the pair is flagged with MONITOR_D saturated. In the 10 kHz range, and at
-20 MHz near the upper period limit in the full range, this happens with a probability of about abs(D) / 2^40
-per pair (D in LSB), so it is rare today. The second stage must change the subtraction to 40 bits.
+The monitor used to subtract the two wrapped spans on 41 bits, each read as signed. When the spans of a pair
+fell on either side of 2^39 LSB, D came out near 2^40 and the pair was flagged with MONITOR_D saturated. In the 10 kHz range, and at
+20 MHz near the upper period limit in the full range, this happened with a probability of about abs(D) / 2^40
+per pair (D in LSB). The subtraction is now made on 40 bits in every range. A pair whose D lies within
+plus or minus 2^39 LSB gives the same result as before, so the change removes only the false flags.
 
 With the loop of the 1 kHz range (ω_n = 152.6 rad/s at both rates, recovery section) a frequency step x at a
 time t before the frame's last sample gives

@@ -50,8 +50,8 @@ The loop holds three registers.
      - Q16.32, modulo 2^16 samples
      - predicted time of the next edge
    * - period
-     - 48
-     - Q4.44, unsigned
+     - 56
+     - Q4.52, unsigned
      - integral state, the loop period
    * - step
      - 48
@@ -67,14 +67,14 @@ period = P >> 24 as it was when the edge arrived.
 The folded error is clamped to plus or minus 8 samples, which fits 36 bits, and drives the filter.
 
 * proportional term: e_f >>> kp_shift (Q16.32)
-* integral term: (e_f << 12) >>> ki_shift (Q4.44), added to period
+* integral term: (e_f << 20) >>> ki_shift (Q4.52), added to period
 
-A ki_shift below 12 acts as 12, so the integral term is e_f >>> (ki_shift - 12) and both shifters work on 36
-bits.
+ki_shift is taken from 12 to 40, so the integral term is (e_f << 8) >>> (ki_shift − 12) on 44 bits. For a
+ki_shift of 31 or less its low 8 bits are cleared (`Integral path`_).
 
-Both shifts are arithmetic and truncate. The truncation bias is half an LSB of Q4.44 per edge in the integral
-path, which leaves a static phase offset of 2^-45 / Ki samples (0.05 ps at ki_shift = 28). It is harmless
-because TIE at DC is never used.
+Both shifts are arithmetic and truncate. The truncation bias is half an LSB of the integral term per edge,
+which leaves a static phase offset of 2^-45 / Ki samples (0.05 ps at ki_shift = 28), or 2^-53 / Ki samples
+from ki_shift = 32 on. It is harmless because TIE at DC is never used.
 
 Every register of the loop, including the pipeline between the error and the filter, advances only when an
 edge arrives. The loop is therefore defined per edge and its result does not depend on the spacing of the
@@ -178,8 +178,8 @@ peaks by 1.25 dB at about 0.3 of the bandwidth, which the model reproduces.
 Tests set wider gains through the registers (kp_shift = 7 and ki_shift = 16 in the narrow gear) so that
 a loop settles within a few thousand edges.
 
-The gains of the 1 kHz range need a wider integral path, which is not built yet (`Narrow gear of the 1 kHz
-range`_). Until it is, the 5-bit ki_shift field cannot hold them.
+The gains of the 1 kHz range need the 6-bit ki_shift field and the wider integral path of `Narrow gear of
+the 1 kHz range`_.
 
 Acquisition
 -----------
@@ -200,8 +200,8 @@ The loop runs a small state machine, advanced by edges.
    has no transient.
 #. Middle gear. The loop runs with the middle shifts for middle_edges edges and then changes to the narrow
    shifts. middle_edges is loaded into the lock counter when the wide gear ends, because that counter has no
-   other use before the narrow gear. Only the 1 kHz range uses this gear, which is specified with that range and
-   not built (`Middle gear`_). The reset value of middle_edges, 0, skips it.
+   other use before the narrow gear. Only the 1 kHz range uses this gear (`Middle gear`_). The reset value of
+   middle_edges, 0, skips it.
 #. Narrow gear. Lock is declared when the folded error stays under lock_limit for lock_count consecutive
    edges. Lock is kept until the tone is lost, the period leaves its limits or the host restarts the loop.
 
@@ -239,15 +239,29 @@ MONITOR_LIMIT. The timing noise of about 3 ps per edge is too small to dither a 
 
 We therefore widen the integral path by 8 bits.
 
-- period and period_ahead become Q4.52 (56 bits)
+- period and period_ahead are Q4.52 (56 bits)
 - the integral term is (e_f << 8) >>> (ki_shift − 12) on 44 bits, with ki_shift from 12 to 40 (values outside
   act as the nearest end)
-- ki_shift gets a 6-bit field in LOOP_WIDE and LOOP_NARROW (interface document)
+- ki_shift has a 6-bit field in LOOP_WIDE, LOOP_MIDDLE and LOOP_NARROW (interface document)
+
+The 8 new bits of the integral term are kept only for ki_shift of 32 and more (bit 5 of the field). Below
+that, the term's low 8 bits are cleared, so the term is exactly 2^8 times the Q4.44 term of today, and the full
+and 10 kHz ranges and the middle gear give the records of today bit for bit. The gains of those ranges never
+needed the finer step, and the existing testbenches and model results stay valid.
 
 The step is then 2^(ki_shift − 52) samples, 0.024 ps at 34 and 0.095 ps at 36, and the truncation offset
 2^-53 / K_i is 0.012 and 0.048 ps. The step, the range check, the records and LOOP_PERIOD take the same top bits
-of the period as today (Q4.32 and Q4.20), so the model changes only in the integral path and in the seed load,
+of the period as before (Q4.32 and Q4.20), so the model changes only in the integral path and in the seed load,
 which writes the seed period into the top bits.
+
+For a ki_shift of 31 or less the low 8 bits of the integral term are cleared, which makes it
+(e_f >>> (ki_shift − 12)) << 8. The period then stays a whole number of Q4.44 LSBs, and the full and the 10 kHz range run bit for bit
+as they did with the Q4.44 period. Without the clear every ki_shift above 20 would change the low bits of the
+period and, through their carries, the step, so the records of those ranges would no longer match the runs and
+tests made with the Q4.44 period. A ki_shift of 31 is the largest that the 5-bit field could hold, so every
+setting that a host could write before keeps its loop. The middle gear runs the gains of the 10 kHz range and
+therefore the Q4.44 arithmetic. The narrow gear of the 1 kHz range starts from its period with the low 8 bits
+clear and fills them from its first integral term on.
 
 The phase register stays Q16.32. The proportional term resolves 2^-15 samples at kp_shift = 17, and the period
 enters the step in Q4.32, which leaves a static phase offset of at most 2^-32 / K_p = 2^-15 samples.
@@ -278,6 +292,12 @@ The narrow gear thus starts within 0.18 ppm of the tone at any offset of this ra
 from which it locks. The gear lengths follow from the same kp_shift as the gains, so the host table of the
 interface document gives them per edge rate. In the full and the 10 kHz range middle_edges is 0 and the loop
 acquires as before.
+
+The middle gear counts its edges on the lock counter. The edge that ends the wide gear loads middle_edges, every
+edge of the middle gear takes one off, and the edge that finds 1 there makes the narrow gear the next state and
+loads lock_count. The middle gear therefore takes exactly middle_edges edges, each with a record, and LOOP_STATUS
+reads state 3 with bit 6 set during it. A write of middle_edges during the middle gear changes nothing until the
+next acquisition.
 
 Lock count
 ~~~~~~~~~~
@@ -380,6 +400,8 @@ We expect each loop to grow by about 126 LUT sites and 61 flip-flops.
 - The wider integral path takes 40 LUT4 for the eight more bits of the five-stage integral shifter, 4 CCU2C
   for the longer period_ahead adder and about 8 LUT4 for the 6-bit field and its clamp, 56 LUT sites and 25
   flip-flops.
+- Clearing the low 8 bits of the integral term below ki_shift 32 takes about 8 LUT4, which can merge into
+  the last shifter stage.
 - The middle gear takes about 70 LUT4 and 36 flip-flops: 24 for the second load value of the lock counter,
   11 for a third input of the shift select, about 30 for the two registers in the read multiplexer and their
   decode, and about 5 for the gear flag and the status bit.
@@ -392,13 +414,12 @@ two.
 Period limits
 -------------
 
-The period is compared with period_min and period_max at every edge of the wide and the narrow gear, and
-once for the seed. A period outside them sets out of range and restarts the acquisition, so a tone of
-45 MHz (3.56 samples) or of 15 MHz (10.7 samples) never becomes valid. The defaults are 3.9375 and 8.0625
-samples. The margin of 1/16 sample covers the slope of the applied jitter, which the period follows only
-through the loop low-pass. A full-scale stimulus (205 ps, 0.033 samples) at 1 MHz in a 20 MHz edge grid
-moves the edge spacing by 2π · 1 MHz · 0.033 / 20 MHz = 0.010 samples, and the loop passes only a fraction
-of it to the period.
+The period is compared with period_min and period_max at every edge of every gear, and once for the seed. A
+period outside them sets out of range and restarts the acquisition, so a tone of 45 MHz (3.56 samples) or of
+15 MHz (10.7 samples) never becomes valid. The defaults are 3.9375 and 8.0625 samples. The margin of 1/16 sample
+covers the slope of the applied jitter, which the period follows only through the loop low-pass. A full-scale
+stimulus (205 ps, 0.033 samples) at 1 MHz in a 20 MHz edge grid moves the edge spacing by
+2π · 1 MHz · 0.033 / 20 MHz = 0.010 samples, and the loop passes only a fraction of it to the period.
 
 Slips
 -----
@@ -413,11 +434,11 @@ six more edges are folded before the jump lands. Every edge with j not zero adds
 Tone loss
 ---------
 
-When tone_ok falls, the loop returns to idle and drops the edge of that cycle. A host restart does the same
-for the edge that arrives in the cycle after its register write. If the loop was in the wide or the narrow
-gear, it emits one marker record with chan_ok low, TIE zero and the ideal time set to the phase register. The marker carries the loss in band to the lane framer, in order with the records of the
-channel. Edges that arrive while tone_ok is low are dropped. The loop acquires again without the host as soon
-as tone_ok rises.
+When tone_ok falls, the loop returns to idle and drops the edge of that cycle. A host restart does the same for
+the edge that arrives in the cycle after its register write. If the loop was in a gear, it emits one marker
+record with chan_ok low, TIE zero and the ideal time set to the phase register. The marker carries the loss in
+band to the lane framer, in order with the records of the channel. Edges that arrive while tone_ok is low are
+dropped. The loop acquires again without the host as soon as tone_ok rises.
 
 Pipeline and timing
 -------------------
@@ -486,7 +507,8 @@ Several carry chains are shorter than the registers they read, because the range
 - Seed check. The seed period in Q4.20 is seed_spacing >> 2, so the limits are compared with bits 25 to 2 of
   seed_spacing, and bits 31 to 26 must be clear.
 - Gear change. The wide gear counts wide_edges down, so its last edge is found by testing the count for 1 or
-  2, not by adding to a count and comparing.
+  2, not by adding to a count and comparing. The middle gear counts down on the lock counter and ends at the
+  edge that sees a count of 1, found by the same test of bits 23 to 1 that the lock decision uses.
 - The seed start (edge time plus period) uses the adder of the running phase.
 
 The first two rest on arithmetic that the simulations reach only by chance at its boundaries. The

@@ -31,7 +31,8 @@ module recovery_loop (
     WIDE = 3'd2,
     NARROW = 3'd3,
     SEED_SET = 3'd4,
-    SEED_ARM = 3'd5
+    SEED_ARM = 3'd5,
+    MIDDLE = 3'd7
   } state_t;
 
   localparam logic signed [35:0] ERROR_HIGH = 36'sh7_FFFF_FFFF;   // clamp, 8 samples less one LSB
@@ -41,8 +42,11 @@ module recovery_loop (
   localparam logic [5:0] SEED_EDGES = 6'd63;                      // 64 intervals, counted from 0
 
   // SETTINGS
-  logic [4:0]  wide_kp, wide_ki, narrow_kp, narrow_ki;
+  logic [4:0]  wide_kp, middle_kp, narrow_kp;
+  logic [5:0]  wide_ki, middle_ki, narrow_ki;
   logic [15:0] wide_edges;
+  logic [23:0] middle_edges;
+  logic        middle_skip;                     // middle_edges is 0
   logic [23:0] lock_limit, lock_count;
   logic [23:0] period_min, period_max;
   logic        restart, clear_flags;
@@ -50,10 +54,14 @@ module recovery_loop (
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       wide_kp <= 5'd6;
-      wide_ki <= 5'd14;
+      wide_ki <= 6'd14;
       narrow_kp <= 5'd12;
-      narrow_ki <= 5'd26;
+      narrow_ki <= 6'd26;
+      middle_kp <= 5'd12;
+      middle_ki <= 6'd26;
       wide_edges <= 16'd4096;
+      middle_edges <= '0;
+      middle_skip <= 1'b1;
       lock_limit <= 24'h01_0000;
       lock_count <= 24'd32768;
       period_min <= 24'h3F_0000;
@@ -71,17 +79,25 @@ module recovery_loop (
           end
           6'h21: begin
             wide_kp <= reg_wdata[4:0];
-            wide_ki <= reg_wdata[12:8];
+            wide_ki <= reg_wdata[13:8];
           end
           6'h22: begin
             narrow_kp <= reg_wdata[4:0];
-            narrow_ki <= reg_wdata[12:8];
+            narrow_ki <= reg_wdata[13:8];
           end
           6'h23: wide_edges <= reg_wdata[15:0];
           6'h24: lock_limit <= reg_wdata[23:0];
           6'h25: lock_count <= reg_wdata[23:0];
           6'h26: period_min <= reg_wdata[23:0];
           6'h27: period_max <= reg_wdata[23:0];
+          6'h2D: begin
+            middle_kp <= reg_wdata[4:0];
+            middle_ki <= reg_wdata[13:8];
+          end
+          6'h2E: begin
+            middle_edges <= reg_wdata[23:0];
+            middle_skip <= reg_wdata[23:0] == '0;
+          end
           default: ;
         endcase
       end
@@ -113,9 +129,10 @@ module recovery_loop (
   logic [31:0]  seed_first, seed_spacing;
   logic [5:0]   seed_count;
   logic [15:0]  gear_left;               // wide-gear edges still to run
-  logic [23:0]  lock_left;                // small errors still needed for lock
+  logic [23:0]  lock_left;               // middle-gear edges, then small errors still needed for lock
   logic [15:0]  slips, acquisitions;
-  logic [47:0]  phase, period_state, step;
+  logic [47:0]  phase, step;
+  logic [55:0]  period_state;            // Q4.52
   logic signed [2:0] step_jump;
   logic [3:0]   applied, decided;
 
@@ -125,7 +142,8 @@ module recovery_loop (
   logic signed [35:0] error1, moved1;
   logic               error_fits1, error_sign1, less_fits1, more_fits1;
   logic               error_low_set1, moved_low_set1;           // error bits 15:0 not all clear
-  logic signed [35:0] error2, proportional3, integral3;
+  logic signed [35:0] error2, proportional3;
+  logic signed [43:0] integral3;
   logic signed [39:0] correction4;
   logic [35:0]        period0, period1, period2, period3;
   logic [3:0]         applied0, applied1;
@@ -135,13 +153,13 @@ module recovery_loop (
 
   logic tone_seen;
   logic running, tone_drop, drop, accept;
-  logic stop, range_stop, lock_set, lock_reset, arm;
+  logic stop, range_stop, lock_set, lock_reset, lock_low, arm;
   logic [23:0] period_q20;
   logic [35:0] period_q32;
 
-  assign period_q32 = period_state[47:12];
-  assign period_q20 = period_state[47:24];
-  assign running = (state == WIDE) || (state == NARROW);
+  assign period_q32 = period_state[55:20];
+  assign period_q20 = period_state[55:32];
+  assign running = (state == WIDE) || (state == MIDDLE) || (state == NARROW);
   assign tone_drop = tone_seen && !tone_present;
   assign drop = tone_drop || restart_delayed;
   assign accept = edge_present && tone_present && !drop;
@@ -164,7 +182,7 @@ module recovery_loop (
   // enable net of about 480 loads.
   logic [9:0]  advance;
   logic        advance_next, range_bad, range_check, range_next, running_next, period_update, seed_load;
-  logic [47:0] period_ahead;                // period plus the integral term of stage 4
+  logic [55:0] period_ahead;                // period plus the integral term of stage 4
 
   function automatic logic outside(input logic [23:0] value, input logic [23:0] low, input logic [23:0] high);
     return (value < low) || (value > high);
@@ -174,7 +192,7 @@ module recovery_loop (
   assign seed_load = accept && state == SEED_SET && seed_in_range;
 
   // A loaded seed is inside the limits, because seed_in_range has just checked it.
-  assign range_check = outside(period_update ? period_ahead[47:24] : period_q20, period_min, period_max);
+  assign range_check = outside(period_update ? period_ahead[55:32] : period_q20, period_min, period_max);
   assign range_next = !seed_load && range_check;
 
   assign running_next = !drop && ((running && !(accept && range_bad)) || (accept && state == SEED_ARM));
@@ -267,22 +285,35 @@ module recovery_loop (
   end
 
   // STAGE 3 ARITHMETIC
-  // ki_shift counts from the Q4.44 period, 12 bits finer than the error, and is taken as 12 at least.
+  // ki_shift counts from the Q4.44 period, 12 bits finer than the error, and is taken from 12 to 40.
   // The shifts are registered from the state that the next edge sees, which keeps the gear decision off the
   // shifters.
-  logic [4:0] kp_shift, ki_offset;
-  logic small_error, wide_next, gear_last;
+  logic [4:0]         kp_shift, ki_offset;
+  logic [5:0]         ki_next;
+  logic               ki_fine;
+  logic               small_error, wide_next, middle_next, gear_last;
+  logic signed [43:0] integral_shifted;
 
-  function automatic logic [4:0] offset_of(input logic [4:0] shift);
-    return (shift < 5'd12) ? 5'd0 : shift - 5'd12;
+  function automatic logic [4:0] offset_of(input logic [5:0] shift);
+    if (shift < 6'd12) return 5'd0;
+    if (shift > 6'd40) return 5'd28;
+    return 5'(shift - 6'd12);
   endfunction
 
   assign wide_next = !stop && ((state == WIDE && !(accept && gear_last)) || arm);
+  assign middle_next = !stop && ((state == MIDDLE && !(accept && lock_low))
+                                 || (state == WIDE && accept && gear_last && !middle_skip));
+  assign ki_next = wide_next ? wide_ki : (middle_next ? middle_ki : narrow_ki);
 
+  // A ki_shift of 31 or less clears the eight extra bits of the integral term, so the period stays a Q4.44
+  // value and the settings of the full and 10 kHz ranges give exactly the loop they gave before.
   always_ff @(posedge clk_proc) begin
-    kp_shift <= wide_next ? wide_kp : narrow_kp;
-    ki_offset <= offset_of(wide_next ? wide_ki : narrow_ki);
+    kp_shift <= wide_next ? wide_kp : (middle_next ? middle_kp : narrow_kp);
+    ki_offset <= offset_of(ki_next);
+    ki_fine <= ki_next[5];
   end
+
+  assign integral_shifted = $signed({error2, 8'd0}) >>> ki_offset;
 
   // LOCK TEST
   // The test is made on the folded error as it enters stage 2 and is carried with it as small2. The bound
@@ -339,7 +370,8 @@ module recovery_loop (
   assign range_stop = !drop && accept && running && range_bad;
   assign arm = accept && state == SEED_ARM;
   assign lock_reset = stop || arm;
-  assign lock_set = advance[8] && valid2 && state == NARROW && small2 && lock_left[23:1] == '0;
+  assign lock_low = lock_left[23:1] == '0;
+  assign lock_set = advance[8] && valid2 && state == NARROW && small2 && lock_low;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -366,13 +398,18 @@ module recovery_loop (
           else state <= IDLE;
         end
         SEED_ARM: state <= WIDE;
-        WIDE: if (gear_last) state <= NARROW;
+        WIDE: begin
+          if (gear_last && middle_skip) state <= NARROW;
+          else if (gear_last) state <= MIDDLE;
+        end
+        MIDDLE: if (lock_low) state <= NARROW;
         default: ;
       endcase
     end
   end
 
-  // lock, range flag and gear count
+  // lock, range flag and gear counts
+  // The middle gear counts its edges on the lock counter, which has no other use before the narrow gear.
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       locked <= 1'b0;
@@ -390,7 +427,11 @@ module recovery_loop (
         lock_left <= lock_count;
         gear_left <= wide_edges;
       end else if (advance[8]) begin
-        if (valid2) begin
+        if (state == WIDE && gear_last && !middle_skip) begin
+          lock_left <= middle_edges;
+        end else if (state == MIDDLE) begin
+          lock_left <= lock_low ? lock_count : lock_left - 1'b1;
+        end else if (valid2) begin
           if (state != NARROW || !small2) lock_left <= lock_count;
           else if (lock_left != '0) lock_left <= lock_left - 1'b1;
         end
@@ -458,7 +499,7 @@ module recovery_loop (
     if (rst_proc) begin
       period_state <= '0;
     end else if (seed_load) begin
-      period_state <= {seed_spacing[25:0], 22'd0};
+      period_state <= {seed_spacing[25:0], 30'd0};
     end else if (period_update) begin
       period_state <= period_ahead;
     end
@@ -469,7 +510,7 @@ module recovery_loop (
 
     // The stage 4 integral term is kept only as its sum with the period, so the range check of the next
     // period needs no adder. Nothing reads the sum before valid4, so a seed load does not update it.
-    if (advance[9]) period_ahead <= (period_update ? period_ahead : period_state) + 48'(integral3);
+    if (advance[9]) period_ahead <= (period_update ? period_ahead : period_state) + 56'(integral3);
 
     if (advance[1]) begin
       if (valid4) step <= {12'd0, period_q32} + 48'(correction4);
@@ -483,7 +524,7 @@ module recovery_loop (
 
     if (advance[3]) begin
       proportional3 <= error2 >>> kp_shift;
-      integral3 <= error2 >>> ki_offset;
+      integral3 <= {integral_shifted[43:8], ki_fine ? integral_shifted[7:0] : 8'd0};
       jump3 <= jump2;
     end
 
@@ -604,19 +645,21 @@ module recovery_loop (
     reg_rdata <= '0;
     if (reg_sel && !reg_we) begin
       case (reg_addr)
-        6'h21: reg_rdata <= {19'd0, wide_ki, 3'd0, wide_kp};
-        6'h22: reg_rdata <= {19'd0, narrow_ki, 3'd0, narrow_kp};
+        6'h21: reg_rdata <= {18'd0, wide_ki, 3'd0, wide_kp};
+        6'h22: reg_rdata <= {18'd0, narrow_ki, 3'd0, narrow_kp};
         6'h23: reg_rdata <= {16'd0, wide_edges};
         6'h24: reg_rdata <= {8'd0, lock_limit};
         6'h25: reg_rdata <= {8'd0, lock_count};
         6'h26: reg_rdata <= {8'd0, period_min};
         6'h27: reg_rdata <= {8'd0, period_max};
-        6'h28: reg_rdata <= {22'd0, unlock_seen, out_of_range_seen, 2'd0, tone_present, out_of_range,
-                             chan_ok_level, locked, state_code};
+        6'h28: reg_rdata <= {22'd0, unlock_seen, out_of_range_seen, 1'b0, state == MIDDLE, tone_present,
+                             out_of_range, chan_ok_level, locked, state_code};
         6'h29: reg_rdata <= {16'd0, slips};
         6'h2A: reg_rdata <= {16'd0, acquisitions};
         6'h2B: reg_rdata <= {8'd0, period_q20};
         6'h2C: reg_rdata <= {{8{tie[23]}}, tie};
+        6'h2D: reg_rdata <= {18'd0, middle_ki, 3'd0, middle_kp};
+        6'h2E: reg_rdata <= {8'd0, middle_edges};
         default: ;
       endcase
     end

@@ -351,7 +351,7 @@ module jta_lane #(
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
     .clk_proc,
     .rst_proc,
-    .decimated,
+    .range({1'b0, decimated}),
     .rec_valid(tie_valid),
     .rec_ideal(ideal_time),
     .arm(monitor_arm),

@@ -10,7 +10,7 @@ module lane_monitor #(
   input  logic [1:0][39:0]   rec_ideal,     // Q16.24
 
   // FRAMER
-  input  logic               decimated,     // range setting, taken at the arm
+  input  logic [1:0]         range,         // 0 full, 1 the 10 kHz range, 2 and 3 the 1 kHz range
   input  logic               arm,
   input  logic               disarm,
   input  logic [15:0]        arm_start,
@@ -21,12 +21,13 @@ module lane_monitor #(
 );
 
   localparam int SIZE = 1 << FFT_LOG2N;
-  localparam int COUNT_WIDTH = FFT_LOG2N + 5;
+  localparam int COUNT_WIDTH = FFT_LOG2N + 8;
 
-  // The window runs from the first to the last sample of the frame. A decimated sample stands for 16 loop
-  // records, so that window is 16 (N - 1) + 1 records long.
+  // The window runs from the first to the last sample of the frame. A decimated sample stands for 16 or 256
+  // loop records, so that window is 16 (N - 1) + 1 or 256 (N - 1) + 1 records long.
   localparam logic [COUNT_WIDTH-1:0] FULL_LAST = COUNT_WIDTH'(SIZE - 1);
   localparam logic [COUNT_WIDTH-1:0] DECIMATED_LAST = COUNT_WIDTH'(16 * (SIZE - 1));
+  localparam logic [COUNT_WIDTH-1:0] LOW_LAST = COUNT_WIDTH'(256 * (SIZE - 1));
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
@@ -42,9 +43,9 @@ module lane_monitor #(
   logic [15:0]               start;
   logic [1:0][15:0]          rec_time;
   logic                      span_step, difference_step, compare_step;
-  logic signed [39:0]        span_a, span_b;
-  logic signed [40:0]        difference;
-  logic [40:0]               magnitude;
+  logic [39:0]               span_a, span_b;
+  logic signed [39:0]        difference;
+  logic [39:0]               magnitude;
 
   // WINDOWS
   assign rec_time[0] = rec_ideal[0][39:24];
@@ -56,7 +57,11 @@ module lane_monitor #(
     end else if (arm) begin
       state <= '{WAITING, WAITING};
       start <= arm_start;
-      count_last <= decimated ? DECIMATED_LAST : FULL_LAST;
+      case (range)
+        2'd0: count_last <= FULL_LAST;
+        2'd1: count_last <= DECIMATED_LAST;
+        default: count_last <= LOW_LAST;
+      endcase
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (rec_valid[c]) begin
@@ -97,24 +102,26 @@ module lane_monitor #(
     end
   end
 
+  // The spans wrap with the 2^16-sample ideal time, and a window of the 1 kHz range spans several wraps. Their
+  // difference is therefore taken modulo 2^40 and read as signed, which is exact below 2^15 samples of drift.
   // The result registers are reset because the host reads the difference before the first pair.
   always_ff @(posedge clk_proc) begin
-    span_a <= $signed(last[0] - first[0]);
-    span_b <= $signed(last[1] - first[1]);
+    span_a <= last[0] - first[0];
+    span_b <= last[1] - first[1];
     if (rst_proc) begin
       difference <= '0;
       magnitude <= '0;
     end else begin
-      if (span_step) difference <= 41'(span_b) - 41'(span_a);
-      if (difference_step) magnitude <= difference[40] ? $unsigned(-difference) : $unsigned(difference);
+      if (span_step) difference <= $signed(span_b - span_a);
+      if (difference_step) magnitude <= difference[39] ? $unsigned(-difference) : $unsigned(difference);
     end
   end
 
   // A flag needs the magnitude strictly above the limit.
   always_comb begin
-    result_flag = magnitude[40:32] != '0 || magnitude[31:0] > limit;
-    if (&difference[40:31] || ~|difference[40:31]) result_difference = difference[31:0];
-    else result_difference = difference[40] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    result_flag = magnitude[39:32] != '0 || magnitude[31:0] > limit;
+    if (&difference[39:31] || ~|difference[39:31]) result_difference = difference[31:0];
+    else result_difference = difference[39] ? 32'h8000_0000 : 32'h7FFF_FFFF;
   end
 
 endmodule
