@@ -1,4 +1,4 @@
-// Fourth-order CIC decimator by 16 for the TIE and reference words of one channel.
+// Two-stage CIC decimator by 16 and 256 for the TIE and reference words of one channel.
 module decimator_channel (
   input  logic               clk_proc,
   input  logic               rst_proc,
@@ -8,17 +8,20 @@ module decimator_channel (
   input  logic signed [15:0] in_tie,
   input  logic signed [15:0] in_ref,
   input  logic               group_end,      // this record is the last of its group
-  input  logic               group_emit,
+  input  logic               group_emit,     // send the word, or watch it for OVERFLOW in the cascade
   input  logic [15:0]        group_time,
+  input  logic               cascade,        // 1 kHz range, the word feeds the second stage
+  input  logic               second_first,   // first group of a second-stage group
+  input  logic               second_end,     // last group of a second-stage group
+  input  logic               second_emit,
   input  logic               kill,           // drop every group in flight
   input  logic [1:0]         tie_shift,
 
   // GROUP RESULT
-  output logic               done,
-  output logic               done_emit,
+  output logic               done_valid,
   output logic signed [15:0] done_tie,
   output logic signed [15:0] done_ref,
-  output logic               done_saturated,
+  output logic               done_overflow,
   output logic [15:0]        done_time
 );
 
@@ -58,90 +61,167 @@ module decimator_channel (
     token_time <= {token_time[STAGES-2:0], group_time};
   end
 
-  // COMBS
-  // One comb per cycle on a shared subtractor, with the four delays in a small
-  // memory, then one cycle to add the rounding bit. Groups are at least 16
-  // cycles apart, so a group is done long before the next one arrives.
-  localparam logic [2:0] ROUND_STEP = 3'd4;
-  localparam logic [2:0] DONE_STEP = 3'd5;
-
-  logic [31:0] tie_delay [STAGES];
-  logic [31:0] ref_delay [STAGES];
-  logic [32:0] tie_comb;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] ref_comb;                 // bits below the rounding bit are dropped
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]  step;
-  logic        busy, emit, combing;
-  logic [15:0] time_held;
-
-  assign combing = busy && step < ROUND_STEP;
-
-  initial begin
-    for (int k = 0; k < STAGES; k++) begin
-      tie_delay[k] = '0;
-      ref_delay[k] = '0;
-    end
-  end
+  // SECOND-STAGE FLAGS
+  // Groups are at least 16 cycles apart, so one copy taken at the group end
+  // lasts until the group reaches the sequence four cycles later.
+  logic held_cascade, held_first, held_end, held_emit;
 
   always_ff @(posedge clk_proc) begin
-    if (combing) begin
-      tie_delay[step[1:0]] <= tie_comb[31:0];
-      ref_delay[step[1:0]] <= ref_comb;
+    if (rst_proc) begin
+      held_emit <= 1'b0;
+    end else if (group_end) begin
+      held_emit <= second_emit && !kill;
+    end else begin
+      held_emit <= held_emit && !kill;
+    end
+    if (group_end) begin
+      held_cascade <= cascade;
+      held_first <= second_first;
+      held_end <= second_end;
     end
   end
+
+  // SEQUENCE
+  // One adder per word runs the first-stage combs and rounding, then in the
+  // cascade the second-stage integrators, the word A, and at a second-stage
+  // group end its combs and rounding. Every step reads the memory word of its
+  // own number.
+  localparam logic [3:0] ROUND_STEP = 4'd4;
+  localparam logic [3:0] WORD_STEP = 4'd5;
+  localparam logic [3:0] A_STEP = 4'd9;
+  localparam logic [3:0] A_WRITE_STEP = 4'd10;
+  localparam logic [3:0] SECOND_ROUND_STEP = 4'd13;
+  localparam logic [3:0] OUTPUT_STEP = 4'd14;
+
+  logic [3:0]  step, last_step;
+  logic        busy, emit, second_emit_now;
+  logic        run_cascade, run_first, run_end;
+  logic [15:0] time_held;
+
+  assign last_step = !run_cascade ? WORD_STEP : run_end ? OUTPUT_STEP : A_WRITE_STEP;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       busy <= 1'b0;
       step <= '0;
       emit <= 1'b0;
+      second_emit_now <= 1'b0;
     end else begin
       emit <= emit && !kill;
+      second_emit_now <= second_emit_now && !kill;
       if (token_end[STAGES-1]) begin
         busy <= 1'b1;
         step <= '0;
         emit <= token_emit[STAGES-1] && !kill;
+        second_emit_now <= held_emit && !kill;
       end else if (busy) begin
         step <= step + 1'b1;
-        if (step == DONE_STEP) busy <= 1'b0;
+        if (step == last_step) busy <= 1'b0;
       end
     end
 
     if (token_end[STAGES-1]) begin
-      tie_comb <= {1'b0, tie_sum[STAGES-1]};
-      ref_comb <= ref_sum[STAGES-1];
+      run_cascade <= held_cascade;
+      run_first <= held_first;
+      run_end <= held_end;
       time_held <= token_time[STAGES-1];
-    end else if (combing) begin
-      tie_comb <= {1'b0, tie_comb[31:0] - tie_delay[step[1:0]]};
-      ref_comb <= ref_comb - ref_delay[step[1:0]];
-    end else if (busy && step == ROUND_STEP) begin
-      tie_comb <= $signed({tie_comb[31], tie_comb[31:0]}) + (33'sd1 <<< (5'd15 - 5'(tie_shift)));
-      ref_comb <= ref_comb + 32'h8000;
     end
+  end
+
+  // OPERAND
+  // The second operand is the memory word, its complement with a carry in, zero
+  // or a rounding constant, so both stages share one carry chain per word.
+  logic        subtract, rounding, zero;
+  logic [31:0] tie_round, ref_round;
+
+  assign subtract = step < ROUND_STEP || (step > A_STEP && step < SECOND_ROUND_STEP);
+  assign rounding = step == ROUND_STEP || step == SECOND_ROUND_STEP;
+  assign zero = step == A_STEP && run_first;
+  assign tie_round = step == ROUND_STEP ? 32'd1 << (5'd15 - 5'(tie_shift)) : 32'h8000;
+  assign ref_round = 32'h8000;
+
+  // MEMORIES AND ACCUMULATORS
+  // An integrator and A write one cycle after their read, when the accumulator
+  // holds the new sum. A comb writes its input in the cycle of its read. A is
+  // not written at a second-stage group end, because the next group starts it
+  // from zero, and its comb C2 then owns the write port.
+  logic [31:0] tie_memory [16];
+  logic [31:0] ref_memory [16];
+  logic [31:0] tie_accumulator, ref_accumulator;
+  logic [31:0] tie_operand, ref_operand, tie_next, ref_next;
+  logic [3:0]  write_address;
+  logic        write, late_write;
+
+  initial begin
+    for (int k = 0; k < 16; k++) begin
+      tie_memory[k] = '0;
+      ref_memory[k] = '0;
+    end
+  end
+
+  assign late_write = (step > 4'd6 && step < A_WRITE_STEP) || (step == A_WRITE_STEP && !run_end);
+  assign write_address = late_write ? step - 1'b1 : step;
+  assign write = busy && (step < ROUND_STEP || (step > 4'd6 && step < SECOND_ROUND_STEP));
+
+  always_ff @(posedge clk_proc) begin
+    if (write) begin
+      tie_memory[write_address] <= tie_accumulator;
+      ref_memory[write_address] <= ref_accumulator;
+    end
+  end
+
+  always_comb begin
+    tie_operand = rounding ? tie_round : zero ? 32'd0 : tie_memory[step] ^ {32{subtract}};
+    ref_operand = rounding ? ref_round : zero ? 32'd0 : ref_memory[step] ^ {32{subtract}};
+    tie_next = tie_accumulator + tie_operand + 32'(subtract);
+    ref_next = ref_accumulator + ref_operand + 32'(subtract);
   end
 
   // SCALING
-  // The filter gain is 2^16. The reference always fits after the full shift,
-  // the TIE word saturates when tie_shift keeps extra bits.
+  // The first-stage gain is 2^16, the reference always fits after the full
+  // shift and the TIE word saturates when tie_shift keeps extra bits. The
+  // second stage has no shift and cannot saturate.
+  logic               word_step, output_step;
+  logic [1:0]         shift_used;
   logic signed [32:0] tie_scaled;
+  logic signed [15:0] word_tie;
+  logic               word_saturated;
 
-  assign tie_scaled = $signed(tie_comb) >>> (5'd16 - 5'(tie_shift));
-  assign done = busy && step == DONE_STEP;
-  assign done_emit = emit;
-  assign done_time = time_held;
-  assign done_ref = ref_comb[31:16];
+  assign word_step = busy && step == WORD_STEP;
+  assign output_step = busy && step == OUTPUT_STEP;
+  assign shift_used = output_step ? 2'd0 : tie_shift;
+  assign tie_scaled = $signed({tie_accumulator[31], tie_accumulator}) >>> (5'd16 - 5'(shift_used));
 
   always_comb begin
-    done_saturated = 1'b0;
-    done_tie = tie_scaled[15:0];
+    word_saturated = 1'b0;
+    word_tie = tie_scaled[15:0];
     if (!tie_scaled[32] && tie_scaled[31:15] != '0) begin
-      done_saturated = 1'b1;
-      done_tie = 16'sh7FFF;
+      word_saturated = 1'b1;
+      word_tie = 16'sh7FFF;
     end else if (tie_scaled[32] && tie_scaled[31:15] != '1) begin
-      done_saturated = 1'b1;
-      done_tie = -16'sh8000;
+      word_saturated = 1'b1;
+      word_tie = -16'sh8000;
     end
   end
+
+  always_ff @(posedge clk_proc) begin
+    if (token_end[STAGES-1]) begin
+      tie_accumulator <= tie_sum[STAGES-1];
+      ref_accumulator <= ref_sum[STAGES-1];
+    end else if (word_step && run_cascade) begin
+      tie_accumulator <= 32'(word_tie);
+      ref_accumulator <= 32'($signed(ref_accumulator[31:16]));
+    end else if (busy) begin
+      tie_accumulator <= tie_next;
+      ref_accumulator <= ref_next;
+    end
+  end
+
+  // RESULT
+  assign done_valid = (word_step && !run_cascade && emit) || (output_step && second_emit_now);
+  assign done_overflow = word_step && emit && word_saturated;
+  assign done_tie = word_tie;
+  assign done_ref = ref_accumulator[31:16];
+  assign done_time = time_held;
 
 endmodule

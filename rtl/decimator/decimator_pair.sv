@@ -4,7 +4,7 @@ module decimator_pair (
   input  logic                   rst_proc,
 
   // SETTINGS
-  input  logic                   decimated,        // 0 full range (bypass), 1 decimated
+  input  logic [1:0]             range_code,       // 0 full (bypass), 1 the 10 kHz range, 2 the 1 kHz range
   input  logic [1:0]             tie_shift,
   input  logic [15:0]            align_gap,
 
@@ -30,7 +30,6 @@ module decimator_pair (
   output logic [15:0]            seeks
 );
 
-  localparam int DECIMATION = 16;
   localparam logic [2:0] DISCARD_GROUPS = 3'd4;
 
   typedef enum logic [1:0] {
@@ -53,25 +52,28 @@ module decimator_pair (
   end
 
   // STATE
-  logic              active_decimated;
+  logic [1:0]        active_range;
   logic [1:0]        active_shift;
   align_state_t      state;
   logic [1:0]        seen, aligned, mark_pending;
   logic [15:0]       start;
-  logic [1:0][3:0]   position;
-  logic [1:0][2:0]   filled;
+  logic [1:0][7:0]   position;                   // low four bits count the first stage
+  logic [1:0][2:0]   filled;                     // groups of the range done after the start
 
   // NEXT STATE
   align_state_t      state_next;
   logic [1:0]        seen_next, aligned_next, mark_pending_next;
   logic [15:0]       start_next;
-  logic [1:0][3:0]   position_next;
+  logic [1:0][7:0]   position_next;
   logic [1:0][2:0]   filled_next;
-  logic              change, decimated_now, bad, seek_start;
-  logic [1:0]        marker, group_end, group_emit, reached;
+  logic [1:0]        range_now;
+  logic              change, decimated_now, cascade_now, bad, seek_start;
+  logic [1:0]        marker, group_end, group_emit, second_first, second_end, second_emit, reached;
 
-  assign change = {decimated, tie_shift} != {active_decimated, active_shift};
-  assign decimated_now = change ? decimated : active_decimated;
+  assign change = {range_code, tie_shift} != {active_range, active_shift};
+  assign range_now = change ? range_code : active_range;
+  assign decimated_now = range_now != 2'd0;
+  assign cascade_now = range_now[1];
   assign bad = decimated_now && |(in_valid & ~in_ok);
   assign seek_start = change || (bad && state != SEEK);
 
@@ -92,6 +94,9 @@ module decimator_pair (
     filled_next = filled;
     group_end = '0;
     group_emit = '0;
+    second_end = '0;
+    second_emit = '0;
+    for (int c = 0; c < 2; c++) second_first[c] = position[c] < 8'd16;
 
     if (change || bad) begin
       state_next = SEEK;
@@ -111,18 +116,28 @@ module decimator_pair (
         for (int c = 0; c < 2; c++) begin
           if (in_valid[c]) begin
             if (aligned[c]) begin
-              group_end[c] = position[c] == 4'(DECIMATION - 1);
+              group_end[c] = (position[c] & 8'h0F) == 8'h0F;
+              second_end[c] = cascade_now && position[c] == 8'hFF;
               position_next[c] = position[c] + 1'b1;
             end else if (state == ARMED && reached[c]) begin
               aligned_next[c] = 1'b1;
-              position_next[c] = 4'd1;
+              position_next[c] = 8'd1;
               filled_next[c] = '0;
             end
           end
         end
         if (state == ARMED && &aligned_next) state_next = ALIGNED;
+
+        // DISCARD
+        // In the cascade a first-stage word is watched for OVERFLOW from
+        // first-stage group 19 after the start, the first that enters an output.
         for (int c = 0; c < 2; c++) begin
-          if (group_end[c]) begin
+          if (cascade_now) begin
+            group_emit[c] = group_end[c] && state_next == ALIGNED
+                            && (filled[c] > 3'd1 || (filled[c] == 3'd1 && position[c] >= 8'd48));
+            second_emit[c] = second_end[c] && filled[c] == DISCARD_GROUPS && state_next == ALIGNED;
+            if (second_end[c] && filled[c] != DISCARD_GROUPS) filled_next[c] = filled[c] + 1'b1;
+          end else if (group_end[c]) begin
             group_emit[c] = filled[c] == DISCARD_GROUPS && state_next == ALIGNED;
             if (filled[c] != DISCARD_GROUPS) filled_next[c] = filled[c] + 1'b1;
           end
@@ -133,7 +148,7 @@ module decimator_pair (
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
-      active_decimated <= 1'b0;
+      active_range <= '0;
       active_shift <= '0;
       state <= SEEK;
       seen <= '0;
@@ -142,7 +157,7 @@ module decimator_pair (
       filled <= '0;
       seeks <= '0;
     end else begin
-      active_decimated <= decimated;
+      active_range <= range_code;
       active_shift <= tie_shift;
       state <= state_next;
       seen <= seen_next;
@@ -156,27 +171,30 @@ module decimator_pair (
   end
 
   // CHANNEL DATAPATHS
-  logic [1:0]       done, done_emit, done_saturated;
+  logic [1:0]       done_valid, done_overflow;
   logic [1:0][15:0] done_tie, done_ref, done_time;
 
   for (genvar c = 0; c < 2; c++) begin : channel
     decimator_channel datapath (
       .clk_proc,
       .rst_proc,
-      .in_valid       (in_valid[c]),
-      .in_tie         (in_tie[c]),
-      .in_ref         (in_ref[c]),
-      .group_end      (group_end[c]),
-      .group_emit     (group_emit[c]),
-      .group_time     (in_time[c]),
-      .kill           (seek_start),
-      .tie_shift      (active_shift),
-      .done           (done[c]),
-      .done_emit      (done_emit[c]),
-      .done_tie       (done_tie[c]),
-      .done_ref       (done_ref[c]),
-      .done_saturated (done_saturated[c]),
-      .done_time      (done_time[c])
+      .in_valid      (in_valid[c]),
+      .in_tie        (in_tie[c]),
+      .in_ref        (in_ref[c]),
+      .group_end     (group_end[c]),
+      .group_emit    (group_emit[c]),
+      .group_time    (in_time[c]),
+      .cascade       (cascade_now),
+      .second_first  (second_first[c]),
+      .second_end    (second_end[c]),
+      .second_emit   (second_emit[c]),
+      .kill          (seek_start),
+      .tie_shift     (active_shift),
+      .done_valid    (done_valid[c]),
+      .done_tie      (done_tie[c]),
+      .done_ref      (done_ref[c]),
+      .done_overflow (done_overflow[c]),
+      .done_time     (done_time[c])
     );
   end
 
@@ -193,10 +211,9 @@ module decimator_pair (
     end else begin
       setting_changed <= change;
       for (int c = 0; c < 2; c++) begin
-        d_valid[c] <= marker[c] || (!decimated_now && in_valid[c])
-                      || (done[c] && done_emit[c] && !seek_start);
+        d_valid[c] <= marker[c] || (!decimated_now && in_valid[c]) || (done_valid[c] && !seek_start);
         d_ok[c] <= !marker[c] && (decimated_now || in_ok[c]);
-        tie_overflow[c] <= done[c] && done_emit[c] && !seek_start && done_saturated[c];
+        tie_overflow[c] <= done_overflow[c] && !seek_start;
       end
     end
     for (int c = 0; c < 2; c++) begin

@@ -12,7 +12,7 @@ module decimator_regs (
   output logic [31:0]          reg_rdata,
 
   // SETTINGS TO BOTH LANES
-  output logic                 decimated,
+  output logic [1:0]           range_code,         // 3 is passed on as 2
   output logic [1:0]           tie_shift,
   output logic [15:0]          align_gap,
 
@@ -23,8 +23,9 @@ module decimator_regs (
   input  logic [1:0][15:0]     lane_seeks
 );
 
-  localparam logic [31:0] FORM = 32'h0040_0410;   // 64 inputs discarded, order 4, decimation 16
+  localparam logic [31:0] FORM = 32'h0240_0410;   // 2 stages, 64 inputs discarded, order 4, decimation 16
 
+  logic [1:0] range_field;
   logic [3:0] overflow;
   logic       write;
 
@@ -32,13 +33,13 @@ module decimator_regs (
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
-      decimated <= 1'b0;
+      range_field <= '0;
       tie_shift <= '0;
       align_gap <= 16'd64;
       overflow <= '0;
     end else begin
       if (write && reg_addr == 6'h00) begin
-        decimated <= reg_wdata[0];
+        range_field <= reg_wdata[1:0];
         tie_shift <= reg_wdata[5:4];
       end
       if (write && reg_addr == 6'h01) align_gap <= reg_wdata[15:0];
@@ -46,12 +47,14 @@ module decimator_regs (
     end
   end
 
+  assign range_code = {range_field[1], range_field[0] && !range_field[1]};
+
   // READ
   always_ff @(posedge clk_proc) begin
     reg_rdata <= '0;
     if (reg_sel && !reg_we) begin
       case (reg_addr)
-        6'h00: reg_rdata <= {26'd0, tie_shift, 3'd0, decimated};
+        6'h00: reg_rdata <= {26'd0, tie_shift, 2'd0, range_field};
         6'h01: reg_rdata <= {16'd0, align_gap};
         6'h02: reg_rdata <= {24'd0, lane_running, lane_align_state};
         6'h03: reg_rdata <= {28'd0, overflow};

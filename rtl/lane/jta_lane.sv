@@ -26,7 +26,7 @@ module jta_lane #(
   input  logic signed [15:0]        history_value,
 
   // RANGE SETTINGS AND STATUS
-  input  logic                      decimated,
+  input  logic [1:0]                range_code,
   input  logic [1:0]                tie_shift,
   input  logic [15:0]               align_gap,
   output logic [1:0]                align_state,
@@ -291,7 +291,7 @@ module jta_lane #(
   decimator_pair range_select (
     .clk_proc,
     .rst_proc,
-    .decimated,
+    .range_code,
     .tie_shift,
     .align_gap,
     .z_valid(ref_valid),
@@ -351,7 +351,7 @@ module jta_lane #(
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
     .clk_proc,
     .rst_proc,
-    .range({1'b0, decimated}),
+    .range(range_code),
     .rec_valid(tie_valid),
     .rec_ideal(ideal_time),
     .arm(monitor_arm),

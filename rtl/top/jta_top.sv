@@ -357,7 +357,7 @@ module jta_top #(
   logic [1:0][1:0][39:0] capture_ideal;
   logic [1:0] frame_arm;
   logic [1:0][15:0] frame_start;
-  logic range_decimated;
+  logic [1:0] range_code;
   logic [1:0] range_shift;
   logic [15:0] range_gap;
   logic [1:0][1:0] range_state, range_running, range_overflow;
@@ -407,7 +407,7 @@ module jta_top #(
       .history_valid(history_valid[lane]),
       .history_first(history_first[lane]),
       .history_value(history_value[lane]),
-      .decimated(range_decimated),
+      .range_code,
       .tie_shift(range_shift),
       .align_gap(range_gap),
       .align_state(range_state[lane]),
@@ -584,7 +584,7 @@ module jta_top #(
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata[12]),
-    .decimated(range_decimated),
+    .range_code,
     .tie_shift(range_shift),
     .align_gap(range_gap),
     .lane_align_state(range_state),
