@@ -19,7 +19,7 @@ class ChainSettings:
     stimulus: dict = dataclasses.field(default_factory=dict)
     lane: dict = dataclasses.field(default_factory=dict)
     avg_frames: int = 1
-    decimated: bool = False
+    decimated: int = 0              # range: 0 full, 1 the 10 kHz range, 2 the 1 kHz range
     tie_shift: int = 2
 
 
@@ -212,7 +212,8 @@ def run_lane(channel_a, channel_b, settings, first_index=0, restarts=()):
         streams.append(stream)
     if settings.decimated:
         from jta import decimator
-        streams = decimator.DecimatorPair(decimated=1, tie_shift=settings.tie_shift).run_streams(streams, restarts)
+        streams = decimator.DecimatorPair(decimated=settings.decimated, tie_shift=settings.tie_shift).run_streams(
+            streams, restarts)
     merged = lane_model.merge(streams, restarts=restarts)
     framer = lane_model.LaneFramer(settings.fft_log2n, **settings.lane)
     frames, keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"],
