@@ -465,16 +465,23 @@ Out-of-context results
      - 913
      - 658
    * - lane_monitor (N = 4096)
-     - 189.4 MHz
-     - 460
-     - 382
+     - 173.3 MHz
+     - 461
+     - 388
 
 The framer figures come from ``flow/ooc.sh lane_framer OUT 107 $(find rtl -name '*.sv' | sort)`` (seed 1,
-commit ee9fd4e) and the monitor figures from ``flow/ooc.sh lane_monitor build/sweep2/ooc_monitor 107
-rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). Fmax is the routed figure. Logic cells are nextpnr's
-TRELLIS_COMB count. The monitor's window counter grew by four bits for the decimated range, which cost 15
-logic cells and 10 flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF). Neither unit
-uses EBR or multipliers.
+commit ee9fd4e). The framer is unchanged by the 1 kHz range, and the same command gave the same figures at
+commit 03694ae. The monitor figures come from ``flow/ooc.sh lane_monitor OUT 107 $(find rtl -name '*.sv' |
+sort)`` (seed 1, commit 03694ae). Fmax is the routed figure. Logic cells are nextpnr's TRELLIS_COMB count.
+Neither unit uses EBR or multipliers.
+
+The monitor's window counter grew by four bits for the decimated range, which cost 15 logic cells and 10
+flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF, commit 4ab63f8). For the 1 kHz range
+it grew by three more bits and the range input by one, while the difference lost its 41st bit. The same command
+on the files of commit bf5bbe2 gave 194.1 MHz, 453 cells and 382 FF. The monitor thus grew by 8 LUT4, 8 LUT
+sites or 1.9 %, and 6 flip-flops. Its worst path at 173.3 MHz runs from the start register through the start
+comparison into the window count (5.8 ns, 3.5 ns of it routing), as it did at commit bf5bbe2 into the span
+registers (5.2 ns).
 
 Start path
 ~~~~~~~~~~

@@ -244,23 +244,18 @@ We therefore widen the integral path by 8 bits.
   act as the nearest end)
 - ki_shift has a 6-bit field in LOOP_WIDE, LOOP_MIDDLE and LOOP_NARROW (interface document)
 
-The 8 new bits of the integral term are kept only for ki_shift of 32 and more (bit 5 of the field). Below
-that, the term's low 8 bits are cleared, so the term is exactly 2^8 times the Q4.44 term of today, and the full
-and 10 kHz ranges and the middle gear give the records of today bit for bit. The gains of those ranges never
-needed the finer step, and the existing testbenches and model results stay valid.
-
 The step is then 2^(ki_shift − 52) samples, 0.024 ps at 34 and 0.095 ps at 36, and the truncation offset
 2^-53 / K_i is 0.012 and 0.048 ps. The step, the range check, the records and LOOP_PERIOD take the same top bits
 of the period as before (Q4.32 and Q4.20), so the model changes only in the integral path and in the seed load,
 which writes the seed period into the top bits.
 
-For a ki_shift of 31 or less the low 8 bits of the integral term are cleared, which makes it
-(e_f >>> (ki_shift − 12)) << 8. The period then stays a whole number of Q4.44 LSBs, and the full and the 10 kHz range run bit for bit
-as they did with the Q4.44 period. Without the clear every ki_shift above 20 would change the low bits of the
-period and, through their carries, the step, so the records of those ranges would no longer match the runs and
-tests made with the Q4.44 period. A ki_shift of 31 is the largest that the 5-bit field could hold, so every
-setting that a host could write before keeps its loop. The middle gear runs the gains of the 10 kHz range and
-therefore the Q4.44 arithmetic. The narrow gear of the 1 kHz range starts from its period with the low 8 bits
+The 8 new bits of the integral term are kept only for a ki_shift of 32 and more (bit 5 of the field). Below
+that the low 8 bits are cleared, so the term is (e_f >>> (ki_shift − 12)) << 8, exactly 2^8 times the Q4.44
+term, and the period stays a whole number of Q4.44 LSBs. The full and the 10 kHz range and the middle gear
+therefore give the records of the Q4.44 loop bit for bit, and the existing testbenches and model results stay
+valid. Without the clear every ki_shift above 20 would change the low bits of the period and, through their
+carries, the step. A ki_shift of 31 is the largest that the 5-bit field could hold, so every setting that a host
+could write before keeps its loop. The narrow gear of the 1 kHz range starts from a period with the low 8 bits
 clear and fills them from its first integral term on.
 
 The phase register stays Q16.32. The proportional term resolves 2^-15 samples at kp_shift = 17, and the period
@@ -410,6 +405,10 @@ The four loops then add about 505 LUT sites, 6.3 % of the 8,072 of the Resources
 and integral term is one of the two paths that close in one cycle, and its carry chain grows by four CCU2C.
 The middle gear adds no carry chain, and its shift select is registered from the next state like the other
 two.
+
+Out of context the loop grew by 143 LUT4 and 4 CCU2C, 151 LUT sites (7.5 %), and by 63 flip-flops
+(`Size and timing`_). That is 25 LUT sites above the estimate and 50 below the tenth of 201 that a unit may
+grow. For the four loops it comes to about 604 LUT sites, 7.5 % of the 8,072 against the limit of 807.
 
 Period limits
 -------------
@@ -565,16 +564,39 @@ cycle timing unchanged.
      - 146.3 MHz
      - 148.9 MHz
      - 152.3 MHz
+   * - before the 1 kHz range (commit bf5bbe2)
+     - 1,298
+     - 356
+     - 2,010
+     - 1,306
+     - 132.1 MHz
+     - 147.4 MHz
+     - 142.9 MHz
+   * - middle gear and Q4.52 period (commit 03694ae)
+     - 1,441
+     - 360
+     - 2,161
+     - 1,369
+     - 142.6 MHz
+     - 139.8 MHz
+     - 120.2 MHz
 
 Seed 1 is from ``flow/ooc.sh recovery_loop OUT 107 rtl/common/jta_pkg.sv rtl/channel/recovery_loop.sv`` (the
 first two rows at 140 MHz), and seeds 2 and 3 are placed from the same netlist by nextpnr-ecp5 with
-``--seed``. No version uses a block RAM, a distributed RAM or a multiplier. The worst path of the last row at
-seed 1 runs from seed_spacing through the seed range comparison and the step decision into a copy of
-advance (6.8 ns, 4.4 ns of it routing).
+``--seed``. The last two rows take seed 1 from ``flow/ooc.sh recovery_loop OUT 107 $(find rtl -name '*.sv' |
+sort)`` on the files of each commit. No version uses a block RAM, a distributed RAM or a multiplier. The worst
+path of the b7d04ac row at seed 1 runs from seed_spacing through the seed range comparison and the step
+decision into a copy of advance (6.8 ns, 4.4 ns of it routing).
 
-The loop stays 14 LUT over its share. The two variable shifters of stage 3 take 371 LUT4 (a synthesis with
-fixed shifts had that many fewer) and the register read-back 211. The two multipliers of the budget could take
-over one shifter only as a 36-bit product through both of them followed by an adder, all in stage 3. We did
-not build it. A multiplier alone takes 6.4 ns from register to register in the accumulator, so the adder
-would leave little of the 9.3 ns cycle, and another stage would add an edge to the loop delay and change the
-model.
+In the last row the worst path at seed 1 runs from lock_left through the test for the end of the middle gear and
+the ki_shift select into ki_offset (7.0 ns, 5.1 ns of it routing). At seed 3 it runs from valid4 through the
+period select and the range comparison into a copy of advance (8.3 ns, 6.5 ns of it routing), which the change
+did not alter. Every seed meets 107 MHz, seed 3 by 12 %. The full device has not been placed and routed with this
+loop.
+
+The narrowed arithmetic left the loop 14 LUT over its share, and the 1 kHz range leaves it 161 over. At commit
+b7d04ac the two variable shifters of stage 3 took 371 LUT4 (a synthesis with fixed shifts had that many fewer)
+and the register read-back 211. The two multipliers of the budget could take over one shifter only as a 36-bit
+product through both of them followed by an adder, all in stage 3. We did not build it. A multiplier alone takes
+6.4 ns from register to register in the accumulator, so the adder would leave little of the 9.3 ns cycle, and
+another stage would add an edge to the loop delay and change the model.
