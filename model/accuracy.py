@@ -387,14 +387,19 @@ def low_range_offsets():
 
 
 def low_range_cases():
-    """Both ends of the band first at every rate, so that a run cut short by JTA_DEADLINE has covered them."""
-    cases = []
+    """Both ends of the band first at every rate, so that a run cut short by JTA_DEADLINE has covered them. Each
+    slow rate is paired with a fast one, which keeps two processes within the memory that a record of 50 M
+    samples at 20 MHz takes (about 20 GB)."""
+    labels = dict((label, nominal) for nominal, label in EDGE_RATES)
+    pairs = (("20", "40"), ("25", "33.33"), ("30", "31.25"))
     offsets = low_range_offsets()
+    cases = []
     for offset in (offsets[0], offsets[-1], *offsets[1:-1]):
-        for nominal, label in EDGE_RATES:
-            for edge_rate, kind in ((nominal, "locked"), (nominal * (1 + UNLOCKED_PPM * 1e-6), "unlocked")):
-                cases.append(Case(f"{label} {kind}", edge_rate, offset, frames=LOW_FRAMES, decimated=LOW_RANGE,
-                                  table=True))
+        for pair in pairs:
+            for kind, ppm in (("locked", 0.0), ("unlocked", UNLOCKED_PPM)):
+                for label in pair:
+                    cases.append(Case(f"{label} {kind}", labels[label] * (1 + ppm * 1e-6), offset, frames=LOW_FRAMES,
+                                      decimated=LOW_RANGE, table=True))
     return cases
 
 
