@@ -312,11 +312,13 @@ this range (2^20 edges at 20 MHz and 2^21 at 40 MHz).
 Model runs
 ~~~~~~~~~~
 
-We ran the acquisition and the relock on a copy of the loop model with the middle gear and the Q4.52 integral
-path added. That copy is not committed, and the model tests of the verification section repeat these cases
-once the model has both. Every case has 205 ps of jitter and 3 ps rms of timing noise per edge. The relock
-cases run two loops, the output jitter being the input jitter half a sample later, and drop the output tone
-for 5 ms. D is taken over a monitor window of 256 (N − 1) + 1 edges that starts at the relock or later.
+The first runs of the acquisition and the relock were made on an uncommitted copy of the loop model with the
+middle gear and the Q4.52 integral path added. The committed model has both since commit c8577dd, and
+``tests/test_low_range.py`` repeats the cases (last column, commit c2d7c75). Every case has 205 ps of jitter and
+3 ps rms of timing noise per edge. The relock cases run two loops and drop the output tone for 5 ms. On the
+copy the output jitter was the input jitter half a sample later, and the committed tests apply the retimer of
+the scenario model (4 MHz, 0.8 dB of peaking, 3.2 ns). D is taken over monitor windows of 256 (N − 1) + 1 edges
+from the relock on.
 
 .. list-table::
    :header-rows: 1
@@ -324,20 +326,31 @@ for 5 ms. D is taken over a monitor window of 256 (N − 1) + 1 edges that start
    * - Case
      - 20 MHz
      - 40 MHz
+     - Committed model, both rates
    * - Acquisition, 10 kHz at ten phases, 1 kHz at four phases
      - valid at edge 1,118,275, no slip
      - valid at edge 2,232,387, no slip
+     - the same, with 1 and 10 kHz at four phases
    * - Acquisition, 100 kHz at three phases, random mode (SHAPE 0x5A) with four seeds
      - not run
      - valid at edge 2,232,387, no slip
+     - the same at 40 MHz, 100 kHz at two phases
    * - Output tone lost for 5 ms, valid again after the tone returns
      - 55.9 ms, no slip
      - 55.8 ms, no slip
+     - 55.91 and 55.81 ms, no slip
    * - Largest abs(D) after the relock, jitter at 1, 3 and 10 kHz
      - 5,021, 183 and 383 LSB
      - 5,277, 797 and 1,055 LSB
+     - 7,167, 512 and 314 LSB at 20 MHz, 2,782, 1,972 and 740 LSB at 40 MHz
 
-The 5,277 LSB at 1 kHz agrees with the estimate above and leaves a factor of 4.5 to the limit.
+The largest value, 7,167 LSB at 1 kHz and 20 MHz, stays below the estimate of about 8,200 LSB above and leaves a
+factor of 3.3 to the limit.
+
+Without the middle gear the committed model repeats the failure of the review. We ran the edges of
+test_acquire_under_full_scale_jitter (phase 0) with middle_edges = 0 on the model of commit c8577dd. Under 10 kHz
+jitter the first valid record came at 83.0 ms after 7 slips at 20 MHz, and at 40 MHz the loop slipped 510 times
+and had not locked after 223 ms. Under 1 kHz jitter both rates locked after 52.5 to 52.6 ms without a slip.
 
 Hold-in and lock time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +398,11 @@ middle_edges from the next acquisition. On the model copy of `Model runs`_ at 40
 from kp_shift 13 and from 10 to 17 and back, each with the stimulus moved at the same edge between 1 kHz and
 10 or 100 kHz (205 ps), gave no slip and kept both loops locked. The loop error stayed below 0.09 sample, and
 the drift D of the lane over a window that starts at the change stayed below 1,650 LSB. Both channels of a
-lane change within 12 cycles of each other and see the same jitter, so their transients cancel in D.
+lane change within 12 cycles of each other and see the same jitter, so their transients cancel in D. The
+committed model repeats the two changes in test_gain_change_while_locked (retimer of the scenario model, the
+gains written at the same edge on both loops). Both loops kept their lock without a slip, and D over the three
+windows after the change and the two after the return stayed within 22 LSB from kp_shift 13 and within 1,052
+LSB from kp_shift 10 (commit c2d7c75).
 
 Size
 ~~~~
