@@ -39,7 +39,7 @@ Word   Name         Access Reset       Contents
 0x0394 RESULT_1_S   R      -           word 1 of lane 1
 0x0398 LOOP_TABLE_0 RW     0x0F001A0C  loop words of the full range: [13:0] LOOP_NARROW, [20:16] m with
                                        LOOP_MIDDLE_EDGES = 2^m or 0 for m = 0, [28:24] c with
-                                       LOOP_LOCK_COUNT = 2^c, values of c above 23 act as 23
+                                       LOOP_LOCK_COUNT = 2^c, values of m or c above 23 act as 23
 0x0399 LOOP_TABLE_1 RW     0x0F001A0C  loop words of the 10 kHz range, as LOOP_TABLE_0
 0x039A LOOP_TABLE_2 RW     0x0F001A0C  loop words of the 1 kHz range, as LOOP_TABLE_0
 ====== ============ ====== =========== ====================================================================

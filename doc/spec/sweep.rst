@@ -86,9 +86,11 @@ each enabled lane                                   37, plus the transfer reques
 last record to the next FREQUENCY write             6, plus the loop words at a change of range
 =================================================== ============================================================
 
-The range scan and the loop words belong to the 1 kHz range, which is specified and not built, and
-``sweep.PointTiming`` does not include them yet. A point of the 1 kHz range takes the same lane steps as the
-other ranges, because its bin is another shift of the same product and its image flag keeps its four stages.
+The range scan and the loop words belong to the 1 kHz range, which is not built in the sweep unit.
+``sweep.PointTiming`` adds the loop words whenever the sequencer writes them, and the range scan only when it is
+asked to (range_scan), because the present RTL starts a sweep without the scan. A point of the 1 kHz range
+takes the same lane steps as the other ranges, because its bin is another shift of the same product and its
+image flag keeps its four stages.
 
 The lane wait ends in the cycle after the one in which the last enabled lane shows its fresh result, or when
 the timer runs out. The sequencer takes the loop period of both lanes in that last cycle.
@@ -345,8 +347,10 @@ The 1 kHz range (decimator section) is specified and not built. The sequencer ha
 range, with M = 256 N.
 
 - An offset entry carries the range in SETTING bits [17:16] (0 full, 1 the 10 kHz range, 2 the 1 kHz range,
-  3 acts as 2), and the sequencer writes it into range CONTROL bits [1:0]. In random mode CONTROL bit 6 selects
-  the 1 kHz range together with bit 3. The record status carries the range in bits [26:25] (interface document).
+  3 acts as 2), and the sequencer writes it into range CONTROL bits [1:0] as it is stored. In random mode
+  CONTROL bit 6 selects the 1 kHz range together with bit 3. The record status carries the range in force in
+  bits [26:25] (interface document), so an entry of 3 sets bit 26 alone. The loop words and the scan for a mixed
+  start also compare ranges in force, so 2 and 3 count as one range.
 - The bin b takes the product shifted by 32 − log2 N, four bits less than in the decimated range. b stays below
   2^38 for any offset word and edge rate in range, inside its 40 bits.
 - The image flag works on E = M · 2^16 = 2^36 at N = 4096 and on 50 MHz as D = 5 · period · M / 2^8 < 2^39, so
