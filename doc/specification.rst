@@ -338,13 +338,12 @@ open, and each item is also in the known-issues list of the README.
   ``runs/closing-runs``), and so did seed 1 of the run before it (commit 12c5461). None of the other seeds met
   every clock in the last three rounds; the best misses are given in the run record.
 - Logic above the plan (see Device use and Resources).
-- The second decimating stage for offsets down to 1 kHz is specified and not built. The decimator, recovery,
-  lane, stimulus, sweep, spectral and resources sections give what each unit needs, and none of it has been
-  synthesized or added to the model. Its review found five faults, which the specification now fixes (design
-  review, L1 to L5). Open questions of that range are the TIE noise floor, which the image's arithmetic sets for
-  white TIE below 3.5 ps rms per edge (decimator section), the middle gear and lock count, which rest on runs of
-  an uncommitted copy of the loop model (recovery section), and the 41-bit drift subtraction of the monitor,
-  which must become modulo 2^40 (lane section).
+- The second decimating stage for offsets down to 1 kHz is not complete. The decimator, recovery, lane,
+  stimulus, sweep, spectral and resources sections give what each unit needs. The model has every unit of the
+  range and its tests (``tests/test_low_range.py``), and the sweep unit's RTL does not have it yet. Its review
+  found five faults, which the specification now fixes (design review, L1 to L5). Open questions of that range
+  are the TIE noise floor, which the image's arithmetic sets for white TIE below 3.5 ps rms per edge (decimator
+  section), and the accuracy sweep of its points, of which only a part has run (``runs/model-accuracy-1khz.txt``).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because
   part of the noise is shared by the two channels (accuracy section).
 - Several external interface figures are assumed, not taken from data sheets (interface document). The bridge
