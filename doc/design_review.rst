@@ -284,8 +284,8 @@ Review of the 1 kHz range
 
 The specification of the 1 kHz range was reviewed by a reviewer who had no part in it and had the
 requirements, the specification and the change. The reviewer ran the loop and monitor cases on a copy of the
-recovery model. The range is not built, so the tests named below are to be written with its RTL and are
-listed in the verification section. The fixed figures are derived in the recovery, sweep and decimator
+recovery model. The tests named below are listed in the verification section, which says which of them run
+on the model and which are still to be written with the RTL. The fixed figures are derived in the recovery, sweep and decimator
 sections.
 
 .. list-table::
