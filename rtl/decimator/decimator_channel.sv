@@ -209,8 +209,8 @@ module decimator_channel (
       tie_accumulator <= tie_sum[STAGES-1];
       ref_accumulator <= ref_sum[STAGES-1];
     end else if (word_step && run_cascade) begin
-      tie_accumulator <= 32'(word_tie);
-      ref_accumulator <= 32'($signed(ref_accumulator[31:16]));
+      tie_accumulator <= {16'd0, ~word_tie[15], word_tie[14:0]};
+      ref_accumulator <= {16'd0, ~ref_accumulator[31], ref_accumulator[30:16]};
     end else if (busy) begin
       tie_accumulator <= tie_next;
       ref_accumulator <= ref_next;
@@ -220,8 +220,8 @@ module decimator_channel (
   // RESULT
   assign done_valid = (word_step && !run_cascade && emit) || (output_step && second_emit_now);
   assign done_overflow = word_step && emit && word_saturated;
-  assign done_tie = word_tie;
-  assign done_ref = ref_accumulator[31:16];
+  assign done_tie = {word_tie[15] ^ output_step, word_tie[14:0]};
+  assign done_ref = {ref_accumulator[31] ^ output_step, ref_accumulator[30:16]};
   assign done_time = time_held;
 
 endmodule
