@@ -38,5 +38,6 @@ the same there. Its records are available after the seek, the gap and 1,280 reco
 set by a first-stage TIE word that saturates in first-stage group 19 or later after the start, the first group
 that enters an output.
 
-The 1 kHz range is specified and not built. Until it is, FORM reads 0x00400410, bit 1 of CONTROL reads 0 and is
-ignored, so a write of 2 selects the full range and 3 the 10 kHz range.
+CONTROL reads back the range field as written, 3 included. A field of 3 selects the 1 kHz range. A write that
+only changes the field between 2 and 3 marks no record and starts no seek, because the range in force stays
+the same.

@@ -4,8 +4,8 @@ Range select and TIE decimator
 The decimated ranges serve the offsets below 100 kHz. In the 10 kHz range (offsets 10 kHz to 100 kHz) every
 channel passes its TIE word and its reference word through one filter and keeps one record in 16, so the FFT of
 N records spans 16 N edges and the bin width drops to 305 to 610 Hz. The 1 kHz range (offsets 1 kHz to 10 kHz)
-adds a second stage of the same form and keeps one record in 256. It is specified under `Second stage`_ and
-is not built yet. In the full range the records pass unchanged. The range is one setting for the whole image.
+adds a second stage of the same form and keeps one record in 256, described under `Second stage`_. In the
+full range the records pass unchanged. The range is one setting for the whole image.
 Where this section says "the decimated range" without a name, it means the 10 kHz range.
 
 We place one ``decimator_pair`` per lane, between the two edge-grid references and the lane framer, and one
@@ -191,6 +191,8 @@ Latency
      - 2
    * - decimated range, last record of a group to the output record
      - 12
+   * - 1 kHz range, last record of a second-stage group to the output record
+     - 21
    * - record with z_ok low, or first record after a CONTROL change, to its marker
      - 2
    * - CONTROL write strobe to setting_changed
@@ -212,10 +214,10 @@ Ports
      - in
      - 1
      - processing clock and reset
-   * - decimated, tie_shift, align_gap
+   * - range_code, tie_shift, align_gap
      - in
-     - 1, 2, 16
-     - settings from decimator_regs
+     - 2, 2, 16
+     - settings from decimator_regs (range_code 0 full, 1 the 10 kHz range, 2 the 1 kHz range)
    * - z_valid, z_tie, z_ref, z_ok, z_time
      - in
      - [1:0] of 1, 16, 16, 1, 16
@@ -231,7 +233,7 @@ Ports
    * - align_state, running, tie_overflow, seeks
      - out
      - 2, 2, 2, 16
-     - status to decimator_regs (tie_overflow is a pulse per saturated output)
+     - status to decimator_regs (tie_overflow is a pulse per saturated TIE word that counts for OVERFLOW)
 
 ``decimator_regs`` has the register port of the region (reg_sel, reg_we, reg_addr, reg_wdata, reg_rdata), the
 three settings as outputs, and the status of both lanes as inputs indexed by lane (lane_align_state,
@@ -260,9 +262,7 @@ Second stage
 The 1 kHz range serves offsets from 1 kHz to 10 kHz. A second CIC decimator of the same form (order 4,
 decimation 16, differential delay 1) follows the first in the same channel datapath, so one record in 256 is
 kept (D = 256) and a frame of N records spans 256 N edges. At N = 4096 that is 1,048,576 edges, 26.2 ms at
-40 MHz and 52.4 ms at 20 MHz. The sizes of the range are in the overview (Main sizes). This part is specified
-and not built. Until it is, the image serves offsets down to 10 kHz and a range value of 2 selects the full
-range (interface document).
+40 MHz and 52.4 ms at 20 MHz. The sizes of the range are in the overview (Main sizes).
 
 Filter of the second stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +297,14 @@ The second stage runs on the adder and the delay memory that the first stage alr
 adder. Its second operand is formed in one LUT per bit from the memory word, which is passed, inverted with a
 carry in for a subtraction, or replaced by zero or the rounding constant. The rounding step of the first stage
 moves onto the same adder, which removes the rounding adder that each word has today. The accumulator register
-keeps three sources: the last integrator at a group end, the adder, and the first-stage word sign-extended,
-which starts the second stage.
+keeps three sources: the last integrator at a group end, the adder, and the first-stage word, which starts the
+second stage.
+
+The first-stage word enters the second stage in offset binary (bit 15 inverted, bits 31 to 16 zero) instead of
+sign-extended. The upper half of the accumulator then loads zero, which costs no multiplexer input. The offset
+of 2^15 per word adds 2^15 · 2^16 = 2^31 to every second-stage sum, and the sum with its rounding constant stays
+between 0 and 2^32 − 2^15, so it never wraps. Inverting bit 15 of the output word removes the offset exactly,
+because 2^31 is a multiple of 2^16.
 
 The fourth integrator and the first comb of the second stage are merged into one integrate-and-dump word A.
 A adds the new value of the third integrator once per first-stage group, and its operand is zero in the first
@@ -349,6 +355,11 @@ A first-stage group takes steps 0 to 9 and the cycle of the write of A, 11 cycle
 takes steps 0 to 14, 15 cycles. First-stage groups are at least 16 cycles apart, so one cycle is spare at one
 record per cycle. Tones in range deliver at most 0.51 records per cycle, which leaves about 16 more.
 
+The pair marks every first-stage group end with the range in force and three flags of the second stage (first
+group, last group, output kept). The channel holds them from the group end until its sequence starts four
+cycles later, which is safe because groups are at least 16 cycles apart. A running sequence keeps the range of
+its group end, so a range change in mid-sequence ends it at the step where that range ends it (5, 10 or 14).
+
 The RTL must form the operand explicitly, as a + (b XOR sub) + sub. A 32-bit test module written as a select
 between a − b and a + b gave two carry chains (32 CCU2C and 31 LUT4) in yosys 0.69 with ``synth_ecp5
 -nowidelut``, and the explicit form one (16 CCU2C and 32 LUT4).
@@ -371,6 +382,10 @@ Second-stage group g ends with first-stage group 16 g + 15, so its output reads 
 groups 16 g − 45 to 16 g + 15. The first output (g = 4) starts at group 19, and every later output starts
 further on. The sticky OVERFLOW bit is therefore set by a saturated first-stage TIE word of first-stage group 19
 or later after the start. An earlier word enters no output, and every later one enters at least one.
+
+A word counts only while the pair is ALIGNED, as an output does. Its tie_overflow pulse leaves in the cycle in
+which the 10 kHz range would send the word, 12 cycles after the last record of its first-stage group, and a
+seek before then drops the pulse as it drops an output. The second stage never saturates.
 
 Figures of the cascade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,8 +467,12 @@ Settings and ports
 ~~~~~~~~~~~~~~~~~~
 
 CONTROL bits [1:0] hold the range (0 full, 1 the 10 kHz range, 2 the 1 kHz range, 3 acts as 2), and FORM
-gains the number of stages in bits [27:24] (interface document). The range travels as two bits where the
-decimated flag travels today.
+gains the number of stages in bits [27:24] (interface document). The range travels as two bits (range_code)
+where the decimated flag travelled before. The port is not called range, because the top level already has an
+instance of decimator_regs by that name.
+
+decimator_regs passes a range field of 3 on to the lanes as 2, so the pair never sees a change between them
+(interface document).
 
 .. list-table:: Port changes
    :header-rows: 1
@@ -461,9 +480,9 @@ decimated flag travels today.
    * - Unit
      - Today
      - With the second stage
-   * - decimator_pair, decimator_regs
+   * - decimator_pair, decimator_regs, jta_lane
      - decimated, 1 bit
-     - range, 2 bits
+     - range_code, 2 bits
    * - lane_monitor
      - decimated, 1 bit, taken at its arm
      - range, 2 bits, taken at its arm
@@ -509,6 +528,42 @@ has 188 CCU2C and 206 LUT4. A copy without the rounding step has 162 CCU2C, so t
 An add-subtract beside the present rounding adders would add about 110 LUT sites per
 channel (450 in all, 14 %). That is above the tenth allowed, so we specify the shared adder.
 
+The built stage removes the 26 CCU2C as estimated, but needs more LUT4 than the estimate, because the load of
+the first-stage word is a third source of the accumulator, which the estimate left out. The channel alone was
+synthesized with ``read_slang`` and ``synth_ecp5 -nowidelut`` (yosys 0.69).
+
+.. list-table:: decimator_channel synthesized alone
+   :header-rows: 1
+
+   * - Commit
+     - Word load
+     - CCU2C
+     - LUT4
+     - FF
+   * - bf5bbe2
+     - none (first stage only)
+     - 188
+     - 206
+     - 419
+   * - daf5020
+     - sign-extended
+     - 162
+     - 325
+     - 429
+   * - daf5020, load removed
+     - none
+     - 162
+     - 249
+     - 429
+   * - 3f96faf
+     - offset binary
+     - 162
+     - 294
+     - 429
+
+The sign-extended load cost 76 LUT4 per channel, and the offset-binary load costs 45. The measured growth of
+the whole unit is given under Resources and timing below.
+
 Verification of the second stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -546,3 +601,86 @@ The TIE saturation tests the sign and bits 31 to 15 of the scaled word instead o
 limits, which removes two 33-bit compare chains per channel together with the feed slices that nextpnr adds to
 each. Packed alone (``nextpnr-ecp5 --out-of-context --pack-only``), the pair goes from 1,811 TRELLIS_COMB at
 commit 866f098 to 1,718 at 270bb78, and ``flow/ooc.sh`` with seed 1 routes it at 153.6 MHz.
+
+Out-of-context figures of the second stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the pair with the second stage by the same script on every RTL file of the commit
+(``flow/ooc.sh decimator_pair <dir> 107 $(find rtl -name '*.sv' | sort)``, seed 1), against main at bf5bbe2
+with the same command. The frequency is the routed one. LUT sites count one per LUT4, two per CCU2C and six per
+distributed RAM, as in the Resources section.
+
+.. list-table:: decimator_pair out of context
+   :header-rows: 1
+
+   * - Figure
+     - bf5bbe2
+     - daf5020
+     - 3f96faf
+   * - clk_proc, routed
+     - 153.61 MHz
+     - 138.01 MHz
+     - 142.43 MHz
+   * - LUT4
+     - 596
+     - 829
+     - 765
+   * - CCU2C
+     - 406
+     - 364
+     - 364
+   * - FF
+     - 1,098
+     - 1,127
+     - 1,127
+   * - TRELLIS_DPR16X4
+     - 32
+     - 32
+     - 32
+   * - EBR, MULT18X18D
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - LUT sites
+     - 1,600
+     - 1,749 (+9.3 %)
+     - 1,685 (+5.3 %)
+
+The unit figure comes from the synthesis of ``flow/synth_hier.sh`` on each commit's ``rtl`` tree, counted by
+``flow/resources.py``. It holds both pairs and ``decimator_regs``.
+
+.. list-table:: Decimator unit, hierarchical synthesis
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - TRELLIS_DPR16X4
+     - FF
+     - LUT sites
+     - Growth
+   * - bf5bbe2
+     - 1,298
+     - 816
+     - 64
+     - 2,251
+     - 3,314
+     -
+   * - daf5020
+     - 1,791
+     - 728
+     - 64
+     - 2,310
+     - 3,631
+     - 9.6 %
+   * - 3f96faf
+     - 1,699
+     - 728
+     - 64
+     - 2,310
+     - 3,539
+     - 6.8 %
+
+The unit stays within the tenth allowed (331 LUT sites) with no EBR or multiplier, 15 LUT sites above the
+estimate of 210. Seeds 2 and 3 were not run for the second stage, and the routed path at 3f96faf runs from
+the step count of channel 1 to its TIE accumulator.

@@ -204,6 +204,10 @@ module decimator_channel (
     end
   end
 
+  // The second stage takes the first-stage word in offset binary, so the upper
+  // half of the accumulator loads zero and needs no third source. The offset
+  // adds 2^31 to every second-stage sum, which flipping bit 15 of the output
+  // removes, and the sums stay below 2^32.
   always_ff @(posedge clk_proc) begin
     if (token_end[STAGES-1]) begin
       tie_accumulator <= tie_sum[STAGES-1];
