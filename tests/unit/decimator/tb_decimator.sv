@@ -6,7 +6,7 @@ module tb_decimator;
   logic reg_sel = 1'b0, reg_we = 1'b0;
   logic [5:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0, reg_rdata;
-  logic decimated;
+  logic [1:0] range_code;
   logic [1:0] tie_shift;
   logic [15:0] align_gap;
   logic [1:0] z_valid = '0, z_ok = '0;
@@ -17,13 +17,13 @@ module tb_decimator;
   logic [15:0] seeks;
 
   decimator_regs registers (
-    .clk_proc(clk), .rst_proc, .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata, .decimated, .tie_shift,
+    .clk_proc(clk), .rst_proc, .reg_sel, .reg_we, .reg_addr, .reg_wdata, .reg_rdata, .range_code, .tie_shift,
     .align_gap, .lane_align_state({2'b00, align_state}), .lane_running({2'b00, running}),
     .lane_tie_overflow({2'b00, tie_overflow}), .lane_seeks({16'd0, seeks})
   );
 
   decimator_pair dut (
-    .clk_proc(clk), .rst_proc, .decimated, .tie_shift, .align_gap, .z_valid, .z_tie, .z_ref, .z_ok, .z_time,
+    .clk_proc(clk), .rst_proc, .range_code, .tie_shift, .align_gap, .z_valid, .z_tie, .z_ref, .z_ok, .z_time,
     .d_valid, .d_tie, .d_ref, .d_ok, .d_time, .setting_changed, .align_state, .running, .tie_overflow, .seeks
   );
 

@@ -1,3 +1,4 @@
+import os
 import pathlib
 import shutil
 import subprocess
@@ -13,7 +14,7 @@ from jta import decimator  # noqa: E402
 
 RTL = ROOT / "rtl" / "decimator"
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "decimator"
+BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "decimator")
 SOURCES = [RTL / "decimator_channel.sv", RTL / "decimator_pair.sv", RTL / "decimator_regs.sv"]
 
 
@@ -113,7 +114,7 @@ def parse(rows):
 
 def compare(cycles, inputs, writes=(), reads=(), resets=(), name="case"):
     expected, overflows, changes, read_data, pair = decimator.run_with_registers(cycles, inputs, writes, reads,
-                                                                                resets)
+                                                                                resets, stages=2)
     rows = simulate(name, cycles, inputs, writes, reads, resets)
     actual, actual_overflows, actual_changes, actual_reads = parse(rows)
 

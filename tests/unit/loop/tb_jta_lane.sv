@@ -22,7 +22,7 @@ module tb_jta_lane;
   logic [1:0]          z_ok, chan_ok, align_state, range_running, tie_overflow;
   logic [1:0][39:0]    z_ideal;
   logic [15:0]         seeks;
-  logic                decimated = 1'b0;
+  logic [1:0]          range_code = 2'd0;
   logic                frame_arm, acc_restart;
   logic [15:0]         frame_start;
   logic [23:0]         in_period;
@@ -31,7 +31,7 @@ module tb_jta_lane;
     .clk_proc, .rst_proc, .smp_valid, .smp_a0, .smp_a1, .smp_b0, .smp_b1, .smp_index, .smp_epoch, .adc_up,
     .stim_changed(1'b0), .stim_phase(35'd0), .stim_step(35'd0), .stim_mode(2'd0), .restart_all(1'b0),
     .history_valid(1'b0), .history_first(1'b0), .history_value(16'd0),
-    .decimated, .tie_shift(2'd0), .align_gap(16'd64), .align_state, .range_running, .tie_overflow, .seeks,
+    .range_code, .tie_shift(2'd0), .align_gap(16'd64), .align_state, .range_running, .tie_overflow, .seeks,
     .reg_sel_channel, .reg_sel_lane, .reg_we, .reg_addr, .reg_wdata, .reg_rdata,
     .xfer_rd_en(1'b0), .xfer_rd_bin('0), .xfer_rd_valid, .xfer_rd_cross_re, .xfer_rd_cross_im, .xfer_rd_power,
     .xfer_rd_seq, .host_rd_en(2'b00), .host_rd_bin('0), .host_rd_valid, .host_rd_cross_re, .host_rd_cross_im,
@@ -105,7 +105,7 @@ module tb_jta_lane;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 40000;
     if (!$value$plusargs("loss_start=%d", loss_start)) loss_start = 0;
     if (!$value$plusargs("loss_stop=%d", loss_stop)) loss_stop = 0;
-    if ($test$plusargs("decimated")) decimated = 1'b1;
+    if ($test$plusargs("decimated")) range_code = 2'd1;
     smp_valid = 1'b0;
     smp_epoch = 1'b0;
     adc_up = 1'b0;

@@ -47,7 +47,8 @@ module tb_lane;
   logic [1:0][15:0] fft_in_re, fft_in_im;
   logic        keep_valid, keep, acc_restart;
   logic [7:0]  keep_tag;
-  logic        reg_sel, reg_we, decimated;
+  logic        reg_sel, reg_we;
+  logic [1:0]  range_code;
   logic [5:0]  reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
 
@@ -61,7 +62,7 @@ module tb_lane;
   );
 
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
-    .clk_proc, .rst_proc, .rec_valid, .rec_ideal, .decimated,
+    .clk_proc, .rst_proc, .rec_valid, .rec_ideal, .range(range_code),
     .arm(monitor_arm), .disarm(monitor_disarm), .arm_start(monitor_start), .limit(monitor_limit),
     .result_valid(monitor_valid), .result_flag(monitor_flag), .result_difference(monitor_difference)
   );
@@ -127,7 +128,7 @@ module tb_lane;
     if (!$value$plusargs("gap=%h", gap)) gap = 128;
     if (!$value$plusargs("gap_abort=%h", gap_abort)) gap_abort = 1280;
     if (!$value$plusargs("limit=%h", limit)) limit = 24000;
-    if (!$value$plusargs("decimated=%d", decimated)) decimated = 1'b0;
+    if (!$value$plusargs("range=%d", range_code)) range_code = 2'd0;
     stimulus = $fopen(stimulus_path, "r");
     output_file = $fopen(output_path, "w");
     if (stimulus == 0) $fatal(1, "cannot open %s", stimulus_path);

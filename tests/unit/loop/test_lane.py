@@ -79,13 +79,13 @@ def schedule(streams, restarts):
     return "\n".join(" ".join(f"{value:x}" for value in row) for row in rows) + "\n"
 
 
-def simulate(image, name, streams, restarts, gap_abort, decimated=False):
+def simulate(image, name, streams, restarts, gap_abort, range_code=0):
     stimulus = BUILD / f"lane_{name}.stim"
     output = BUILD / f"lane_{name}.out"
     stimulus.write_text(schedule(streams, restarts))
     result = subprocess.run([tool("vvp"), "-n", str(image), f"+stimulus={stimulus}", f"+output={output}",
                              f"+gap={GAP:x}", f"+gap_abort={gap_abort:x}", f"+limit={LIMIT:x}",
-                             f"+decimated={int(decimated)}"],
+                             f"+range={int(range_code)}"],
                             capture_output=True, text=True, timeout=300)
     assert result.returncode == 0 and "DONE" in result.stdout, result.stdout + result.stderr
     frames = [[], []]
@@ -120,18 +120,18 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
-def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, decimated=False):
+def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0):
     # Records without the framed flag reach the monitor only, as loop records between decimated samples do.
     framed = [remove(stream, stream["framed"] == 0) if "framed" in stream else stream for stream in streams]
     merged = lane.merge(framed, restarts=restarts)
     monitor = [{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams]
     framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT,
-                             decimated=decimated)
+                             decimated=range_code)
     expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
                                                  merged["z_ref"], merged["z_ok"], merged["z_time"],
                                                  merged["ideal_time"], monitor=monitor)
     assert not framer.monitor_late, f"monitor result after the framer's last record in pairs {framer.monitor_late}"
-    frames, keeps, registers, bins, errors, early = simulate(image, name, streams, restarts, gap_abort, decimated)
+    frames, keeps, registers, bins, errors, early = simulate(image, name, streams, restarts, gap_abort, range_code)
     status = registers["STATUS"]
     for channel in range(2):
         actual = np.array(frames[channel], dtype=np.int64).reshape(-1, 4)
@@ -285,7 +285,7 @@ def test_monitor_decimated_unlock(image):
     period = 5.0
     streams = [decimated_records(count, period, 0.0, 21), decimated_records(count, period, 2.3, 22)]
     framed = np.nonzero(streams[1]["framed"])[0]
-    steady, _ = compare(image, "decimated_steady", streams, decimated=True)
+    steady, _ = compare(image, "decimated_steady", streams, range_code=1)
     assert [pair["reason"] for pair in steady.pairs[:3]] == ["kept"] * 3
 
     merged = lane.merge([remove(stream, stream["framed"] == 0) for stream in streams])
@@ -294,7 +294,7 @@ def test_monitor_decimated_unlock(image):
     drift = (np.arange(count) - step).clip(0) * round(5e-6 * period * 2 ** 24)
     streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
     streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
-    framer, keeps = compare(image, "decimated_unlock", streams, decimated=True)
+    framer, keeps = compare(image, "decimated_unlock", streams, range_code=1)
     reasons = [pair["reason"] for pair in framer.pairs[:3]]
     print(f"pairs {reasons}, D of the third pair {framer.pairs[2]['difference']}")
     assert reasons == ["kept", "kept", "flagged"]
