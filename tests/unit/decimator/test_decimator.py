@@ -315,3 +315,224 @@ def test_documented_figures():
     assert round(droop[(40e6, 100e3)], 3) == -0.091
     assert round(decimator.alias_rejection(20e6, 100e3), 1) == 84.7
     assert round(decimator.folded_noise(20e6, 100e3), 1) == -80.6
+
+
+# 1 KHZ RANGE AGAINST RTL
+
+LOW_CONTROL = decimator.LOW_RANGE | 2 << 4
+
+
+def emitted(outputs, channel, after=0, latency=decimator.LOW_RANGE_LATENCY):
+    """Cycles in which the last record of each emitted group reached the pair, after a given cycle."""
+    return [record[0] - latency for record in outputs[channel] if record[3] == 1 and record[0] - latency > after]
+
+
+def model_outputs(cycles, inputs, writes, resets=()):
+    outputs, _, _, _, pair = decimator.run_with_registers(cycles, inputs, writes, (), resets, stages=2)
+    return outputs, pair
+
+
+def register_reads(rng, cycles, writes, resets=(), every=97):
+    busy = {cycle for cycle, _, _ in writes} | set(resets)
+    return [(cycle, int(rng.integers(0, 8))) for cycle in range(7, cycles - 5, every) if cycle not in busy]
+
+
+def killed_within(pair, seek, latency=decimator.LOW_RANGE_LATENCY):
+    """Whether a seek in this cycle dropped a group whose sequence had started."""
+    return any(when == seek and 0 < due - when < latency for when, _, due in pair.killed)
+
+
+@pytest.mark.parametrize("period, cycles", [(2.0, 10000), (4.0, 18000), (8.0, 34000)],
+                         ids=["one-per-cycle", "half", "quarter"])
+def test_low_range_matches_model(period, cycles):
+    rng = np.random.default_rng(int(period * 100))
+    loss = cycles // 2
+    inputs = [channel_records(rng, cycles, period, 7.0, 5000),
+              channel_records(rng, cycles, period, 9.5, 5000, [(loss, loss + 8)])]
+    writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
+    reads = register_reads(rng, cycles, writes)
+    expected, overflows, changes, _ = compare(cycles, inputs, writes, reads, name=f"low_{period:g}")
+
+    # outputs before and after the loss, one per 256 records
+    spacing = int(256 * period) & 0xFFFF
+    for c in range(2):
+        groups = [record for record in expected[c] if record[3] == 1]
+        before = [record for record in groups if record[0] < loss]
+        after = [record for record in groups if record[0] > loss]
+        assert len(before) >= 8 and len(after) >= 3, (c, len(before), len(after))
+        for part in (before, after):
+            assert all((later[4] - earlier[4]) & 0xFFFF == spacing for earlier, later in zip(part, part[1:]))
+    assert not overflows and len(changes) == 1
+
+
+def test_low_range_changes_mid_sequence():
+    # Range changes land inside the sequence of a group that would be sent: 2 to 3 (no change in force), 2 to 1,
+    # 1 to 2 and 2 to 0. One record per cycle, so first-stage groups end exactly 16 cycles apart.
+    rng = np.random.default_rng(31)
+    horizon = 16000
+    inputs = [channel_records(rng, horizon, 2.0, 7.0, 5000), channel_records(rng, horizon, 2.0, 9.0, 5000)]
+
+    writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
+    outputs, _ = model_outputs(2200, inputs, writes)
+    kept_through = emitted(outputs, 0)[1]
+    same_range = kept_through + 10
+    writes.append((same_range, decimator.REG_CONTROL, LOW_CONTROL | 1))
+
+    outputs, _ = model_outputs(same_range + 800, inputs, writes)
+    to_middle = emitted(outputs, 0, same_range + 100)[0] + 14
+    writes.append((to_middle, decimator.REG_CONTROL, 0x21))
+
+    outputs, _ = model_outputs(to_middle + 600, inputs, writes)
+    to_low = emitted(outputs, 0, to_middle, decimator.DECIMATED_LATENCY)[1] + 8
+    writes.append((to_low, decimator.REG_CONTROL, LOW_CONTROL))
+
+    outputs, _ = model_outputs(to_low + 2000, inputs, writes)
+    to_full = emitted(outputs, 0, to_low)[1] + 18
+    writes.append((to_full, decimator.REG_CONTROL, 0x20))
+    writes.append((to_full + 300, decimator.REG_CONTROL, LOW_CONTROL))
+
+    cycles = to_full + 2000
+    reads = register_reads(rng, cycles, writes, every=89) + [(same_range + 1, decimator.REG_CONTROL)]
+    expected, _, changes, pair = compare(cycles, inputs, writes, sorted(reads), name="low_changes")
+
+    for c in range(2):
+        assert kept_through + decimator.LOW_RANGE_LATENCY in [record[0] for record in expected[c] if record[3]]
+    assert len(changes) == 5
+    for write in (to_middle, to_low, to_full):
+        assert killed_within(pair, write + 1), write
+    assert [record for record in expected[0] if record[3] == 1 and record[0] > to_full + 300]
+
+
+def seek_start_record(inputs, channel, after, start):
+    cycles = sorted(cycle for cycle in inputs[channel] if cycle > after)
+    first = next(cycle for cycle in cycles if decimator.after_start(inputs[channel][cycle][3], start))
+    return sorted(inputs[channel]).index(first)
+
+
+def saturate_group(inputs, channel, start_index, group):
+    # four full-scale words at the centre of the group's window saturate its word at s = 3 and no other
+    cycles = sorted(inputs[channel])
+    centre = start_index + 16 * group + 15 - (decimator.TAPS - 1) // 2
+    for index in range(centre - 2, centre + 2):
+        _, ref, ok, time = inputs[channel][cycles[index]]
+        inputs[channel][cycles[index]] = (32767, ref, ok, time)
+
+
+def saturated_groups(inputs, channel, start_index, shift=3):
+    ties = [inputs[channel][cycle][0] for cycle in sorted(inputs[channel])]
+    _, saturated, _ = decimator.first_stage_words(ties[start_index:], shift)
+    return np.flatnonzero(saturated).tolist()
+
+
+def test_overflow_first_output_window():
+    # A saturated first-stage word of group 18 after the start enters no output and leaves OVERFLOW clear, and one
+    # of group 19 sets it. Each channel gets one of them, then the other after a loss and a new start.
+    rng = np.random.default_rng(41)
+    cycles = 5200
+    inputs = [channel_records(rng, cycles, 2.0, 7.0, 0), channel_records(rng, cycles, 2.0, 9.0, 0)]
+    writes = [(10, decimator.REG_CONTROL, 0x32)]
+    _, pair = model_outputs(600, inputs, writes)
+    starts = [seek_start_record(inputs, c, 10, pair.start) for c in range(2)]
+    for channel, group in ((0, 18), (1, 19)):
+        saturate_group(inputs, channel, starts[channel], group)
+        assert saturated_groups(inputs, channel, starts[channel]) == [group]
+
+    loss = sorted(inputs[0])[starts[0] + 16 * 30]
+    first_read = loss - 40
+    inputs[0][loss] = inputs[0][loss][:2] + (False, inputs[0][loss][3])
+    writes.append((first_read + 2, decimator.REG_OVERFLOW, 0x3))
+    _, pair = model_outputs(loss + 600, inputs, writes)
+    restarts = [seek_start_record(inputs, c, loss, pair.start) for c in range(2)]
+    for channel, group in ((0, 19), (1, 18)):
+        saturate_group(inputs, channel, restarts[channel], group)
+        assert saturated_groups(inputs, channel, restarts[channel])[-1] == group
+
+    second_read = sorted(inputs[0])[restarts[0] + 16 * 30]
+    reads = [(first_read, decimator.REG_OVERFLOW), (first_read + 4, decimator.REG_OVERFLOW),
+             (second_read, decimator.REG_OVERFLOW), (second_read + 1, decimator.REG_STATUS)]
+    compare(cycles, inputs, writes, reads, name="low_overflow")
+    _, _, _, read_data, _ = decimator.run_with_registers(cycles, inputs, writes, reads, stages=2)
+    assert [value for _, value in read_data[:3]] == [0x2, 0x0, 0x1]
+
+
+def test_low_range_reset_with_access_after():
+    # rst_proc for two cycles inside the sequence of a group that would be sent, with a CONTROL write in the first
+    # cycle after it, and later inside a first-stage sequence with a read there. One half record per cycle.
+    rng = np.random.default_rng(51)
+    horizon = 14000
+    inputs = [channel_records(rng, horizon, 4.0, 7.0, 5000), channel_records(rng, horizon, 4.0, 9.5, 5000)]
+    writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
+    outputs, _ = model_outputs(4000, inputs, writes)
+    first_reset = emitted(outputs, 0)[1] + 12
+    resets = [first_reset, first_reset + 1]
+    writes.append((first_reset + 2, decimator.REG_CONTROL, LOW_CONTROL))
+
+    _, pair = model_outputs(first_reset + 600, inputs, writes, resets)
+    start = seek_start_record(inputs, 0, first_reset + 2, pair.start)
+    second_reset = sorted(inputs[0])[start + 16 * 100 + 15] + 8
+    resets += [second_reset, second_reset + 1]
+    writes.append((second_reset + 40, decimator.REG_CONTROL, LOW_CONTROL))
+
+    cycles = second_reset + 3800
+    reads = register_reads(rng, cycles, writes, resets) + [(second_reset + 2, decimator.REG_CONTROL)]
+    expected, _, changes, _ = compare(cycles, inputs, writes, sorted(reads), resets, name="low_reset")
+    _, _, _, read_data, _ = decimator.run_with_registers(cycles, inputs, writes, sorted(reads), resets, stages=2)
+    assert dict(read_data)[second_reset + 3] == 0
+    for c in range(2):
+        late = [record for record in expected[c] if record[3] == 1 and record[0] > second_reset]
+        assert len(late) >= 2
+        assert any(record[3] == 1 and first_reset < record[0] < second_reset for record in expected[c])
+
+
+def test_low_range_seek_at_every_step():
+    # Losses on each channel and shift changes, each placed at a later step of the group that would be sent next,
+    # from the cycle its last record arrives to the cycle it would leave.
+    rng = np.random.default_rng(61)
+    kinds = ("loss_a", "loss_b", "control")
+    steps = range(0, decimator.LOW_RANGE_LATENCY + 1)
+    base = 600
+    probe = 4000
+
+    # cycles from an event of each kind to the first group sent after it
+    clean = [channel_records(rng, probe, 2.0, 7.0, 2000), channel_records(rng, probe, 2.0, 9.0, 2000)]
+    lead = {}
+    for kind in kinds:
+        inputs = [dict(records) for records in clean]
+        writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
+        if kind == "control":
+            writes.append((base, decimator.REG_CONTROL, LOW_CONTROL | 1 << 4))
+        else:
+            channel = kinds.index(kind)
+            inputs[channel][base] = inputs[channel][base][:2] + (False, inputs[channel][base][3])
+        outputs, _ = model_outputs(probe, inputs, writes)
+        lead[kind] = emitted(outputs, 0, base)[0] - base
+
+    events = []
+    cycle = base
+    shift = 2
+    for step in steps:
+        for kind in kinds:
+            events.append((cycle, kind))
+            # the next event falls this many cycles after the last record of the next group to be sent
+            cycle += lead[kind] + step
+    cycles = cycle + 400
+
+    losses = [[], []]
+    writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
+    for when, kind in events:
+        if kind == "control":
+            shift ^= 1
+            writes.append((when, decimator.REG_CONTROL, decimator.LOW_RANGE | shift << 4))
+        else:
+            losses[kinds.index(kind)].append((when, when + 1))
+    inputs = [channel_records(rng, cycles, 2.0, 7.0, 2000, losses[0]),
+              channel_records(rng, cycles, 2.0, 9.0, 2000, losses[1])]
+    reads = register_reads(rng, cycles, writes, every=101)
+    _, _, _, pair = compare(cycles, inputs, writes, reads, name="low_seeks")
+
+    distances = {kind: set() for kind in kinds}
+    for when, kind in events:
+        seek = when + 1
+        distances[kind] |= {due - seek for at, _, due in pair.killed if at == seek}
+    for kind in kinds:
+        assert set(range(1, decimator.LOW_RANGE_LATENCY - 1)) <= distances[kind], (kind, sorted(distances[kind]))
