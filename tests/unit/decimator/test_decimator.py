@@ -12,7 +12,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from jta import decimator  # noqa: E402
 
-RTL = ROOT / "rtl" / "decimator"
+# JTA_RTL names another tree of the design, for a run against a copy
+RTL = pathlib.Path(os.environ.get("JTA_RTL", ROOT)) / "rtl" / "decimator"
 HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build" / os.environ.get("JTA_BUILD", "decimator")
 SOURCES = [RTL / "decimator_channel.sv", RTL / "decimator_pair.sv", RTL / "decimator_regs.sv"]
