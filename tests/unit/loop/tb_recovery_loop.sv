@@ -19,7 +19,9 @@ module tb_recovery_loop;
   recovery_loop dut (.*);
 
   integer stimulus, records, status, fields;
-  logic [31:0] valid_in, tone_in, write_in, address_in, data_in, time_in;
+  logic [31:0] valid_in, tone_in, access_in, address_in, data_in, time_in;
+  logic        read_pending;
+  logic [5:0]  read_address;
   string stimulus_path, records_path;
 
   always @(posedge clk_proc) begin
@@ -53,20 +55,27 @@ module tb_recovery_loop;
     #1 rst_proc = 1'b0;
 
     // SCHEDULE
+    // access 1 writes and 2 reads, and a read is logged at the next line
+    read_pending = 1'b0;
+    read_address = '0;
     while (!$feof(stimulus)) begin
-      fields = $fscanf(stimulus, "%h %h %h %h %h %h\n", valid_in, tone_in, write_in, address_in, data_in, time_in);
+      fields = $fscanf(stimulus, "%h %h %h %h %h %h\n", valid_in, tone_in, access_in, address_in, data_in, time_in);
       if (fields == 6) begin
         @(negedge clk_proc);
+        if (read_pending) $display("READ %h %h", read_address, reg_rdata);
+        read_pending = access_in[1];
+        read_address = address_in[5:0];
         edge_valid = valid_in[0];
         tone_ok = tone_in[0];
-        reg_sel = write_in[0];
-        reg_we = write_in[0];
+        reg_sel = access_in[0] || access_in[1];
+        reg_we = access_in[0];
         reg_addr = address_in[5:0];
         reg_wdata = data_in;
         edge_time = time_in;
       end
     end
     @(negedge clk_proc);
+    if (read_pending) $display("READ %h %h", read_address, reg_rdata);
     edge_valid = 1'b0;
     reg_sel = 1'b0;
     reg_we = 1'b0;
