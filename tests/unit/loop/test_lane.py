@@ -6,7 +6,7 @@ import subprocess
 import numpy as np
 import pytest
 
-from jta import lane
+from jta import decimator, lane
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -18,6 +18,7 @@ GAP_ABORT = 4 * SIZE + 256
 LIMIT = 24000
 LEAD = 10                       # loop records reach the monitor this many cycles before the framer
 TIE_BOUND = 1024                # raw TIE words from -TIE_BOUND to TIE_BOUND - 1 pass the FFT unclipped
+SHORT_LOG2N = 5
 
 
 def tool(name):
@@ -26,18 +27,28 @@ def tool(name):
     return path
 
 
-@pytest.fixture(scope="module")
-def image():
+def build_image(fft_log2n):
     BUILD.mkdir(parents=True, exist_ok=True)
-    target = BUILD / "tb_lane.vvp"
+    target = BUILD / f"tb_lane_{fft_log2n}.vvp"
     engine = sorted((ROOT / "rtl" / "fft").glob("*.sv"))
     assert engine, "no FFT engine sources"
     framer = os.environ.get("JTA_FRAMER_RTL", ROOT / "rtl" / "lane" / "lane_framer.sv")
     monitor = os.environ.get("JTA_MONITOR_RTL", ROOT / "rtl" / "lane" / "lane_monitor.sv")
-    subprocess.run([tool("iverilog"), "-g2012", "-o", str(target), str(ROOT / "rtl" / "common" / "jta_pkg.sv"),
-                    str(HERE / "tb_lane.sv"), str(framer), str(monitor)]
+    subprocess.run([tool("iverilog"), "-g2012", f"-Ptb_lane.FFT_LOG2N={fft_log2n}", "-o", str(target),
+                    str(ROOT / "rtl" / "common" / "jta_pkg.sv"), str(HERE / "tb_lane.sv"), str(framer), str(monitor)]
                    + [str(path) for path in engine], check=True)
     return target
+
+
+@pytest.fixture(scope="module")
+def image():
+    return build_image(FFT_LOG2N)
+
+
+@pytest.fixture(scope="module")
+def short_image():
+    # The 1 kHz range runs with N = 32, so that a frame of 256 (N - 1) + 1 loop records stays short.
+    return build_image(SHORT_LOG2N)
 
 
 def channel_records(count, period, delay, seed, first_cycle=10):
@@ -120,12 +131,12 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
-def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0):
+def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0, fft_log2n=FFT_LOG2N):
     # Records without the framed flag reach the monitor only, as loop records between decimated samples do.
     framed = [remove(stream, stream["framed"] == 0) if "framed" in stream else stream for stream in streams]
     merged = lane.merge(framed, restarts=restarts)
     monitor = [{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams]
-    framer = lane.LaneFramer(fft_log2n=FFT_LOG2N, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT,
+    framer = lane.LaneFramer(fft_log2n=fft_log2n, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT,
                              decimated=range_code)
     expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
                                                  merged["z_ref"], merged["z_ok"], merged["z_time"],
@@ -159,8 +170,9 @@ def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0
     # Every whole frame, padded ones included, leaves the FFT engine, after the keep decision of its pair.
     assert errors == [0, 0], f"frame_error pulses {errors}"
     for channel in range(2):
-        whole = len(expected_frames[channel]["fft_in_tag"]) // SIZE
-        assert bins[channel] == expected_frames[channel]["fft_in_tag"][:whole * SIZE:SIZE].tolist(), channel
+        size = 1 << fft_log2n
+        whole = len(expected_frames[channel]["fft_in_tag"]) // size
+        assert bins[channel] == expected_frames[channel]["fft_in_tag"][:whole * size:size].tolist(), channel
     assert not early, f"bins ahead of their keep decision {early}"
     return framer, keeps
 
@@ -345,3 +357,90 @@ def test_tie_range_flagged(image):
     print(f"pairs {reasons}")
     assert "kept" not in reasons
     assert framer.counters["flagged"] >= 2 and framer.counters["out_of_range"] >= 2
+
+
+# 1 KHZ RANGE
+
+def stepped_records(count, step, delay, seed, extra=0):
+    """Loop records whose ideal time advances by exactly step LSB, plus extra LSB spread evenly over each
+    256 (N - 1) records of the short frame, with every 256th record also a framer sample."""
+    rng = np.random.default_rng(seed)
+    window = lane.monitor_window(1 << SHORT_LOG2N, decimator.LOW_RANGE) - 1
+    index = np.arange(count)
+    ideal = (int((40.0 + delay) * 2 ** 24) + index * step + index * extra // window) & ((1 << 40) - 1)
+    time = (int((40.0 + delay) * 2 ** 24) + index * step + index * extra // window) / 2 ** 24
+    cycle = 10 + np.floor(time / 2).astype(np.int64) + rng.integers(0, 2, count)
+    for position in range(1, count):
+        cycle[position] = max(cycle[position], cycle[position - 1] + 1)
+    return {
+        "time": time,
+        "cycle": cycle,
+        "z_tie": rng.integers(-TIE_BOUND, TIE_BOUND, count),
+        "z_ref": rng.integers(-32768, 32768, count),
+        "z_ok": np.ones(count, dtype=np.int64),
+        "ideal_time": ideal,
+        "z_time": ideal >> 24,
+        "framed": (index % 256 == 255).astype(np.int64),
+    }
+
+
+def low_range_framer(streams, range_code):
+    merged = lane.merge([remove(stream, stream["framed"] == 0) for stream in streams])
+    framer = lane.LaneFramer(fft_log2n=SHORT_LOG2N, gap=GAP, monitor_limit=LIMIT, decimated=range_code)
+    framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
+               merged["z_time"], merged["ideal_time"],
+               monitor=[{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams])
+    return framer, merged
+
+
+def test_monitor_low_range_spans_across_2_39(short_image):
+    # Each span of the 1 kHz range covers 2^15 samples and a few LSB, so the input span stays just below 2^39 LSB
+    # and the output span, 1,500 LSB longer, passes it. D is 1,500 LSB and the pair is kept. A difference of the
+    # two spans read as signed 40-bit numbers gives about -2^40 and flags the pair.
+    window = lane.monitor_window(1 << SHORT_LOG2N, decimator.LOW_RANGE)
+    step = (1 << 39) // (window - 1)
+    count = 256 * (1 << SHORT_LOG2N) + 800
+    streams = [stepped_records(count, step, 0.0, 71), stepped_records(count, step, 1.3, 72, extra=1500)]
+    framer, keeps = compare(short_image, "low_wrap", streams, range_code=decimator.LOW_RANGE,
+                            fft_log2n=SHORT_LOG2N)
+    pair = framer.pairs[0]
+    spans = [(int(stream["ideal_time"][first + window - 1]) - int(stream["ideal_time"][first])) & ((1 << 40) - 1)
+             for stream, first in zip(streams, monitor_firsts(streams, pair))]
+    print(f"spans {spans}, D {pair['difference']}")
+    assert spans[0] < 1 << 39 <= spans[1]
+    assert pair["reason"] == "kept" and abs(pair["difference"] - 1500) <= 1
+
+
+def monitor_firsts(streams, pair):
+    """First loop record of each channel's window for a pair, as the monitor finds it."""
+    firsts = []
+    for stream in streams:
+        begin = int(np.searchsorted(stream["cycle"] - LEAD, pair["arm_cycle"] + lane.MONITOR_ARM_DELAY))
+        after = ((stream["z_time"][begin:] - pair["start"]) & 0xFFFF) < 0x8000
+        firsts.append(begin + int(np.argmax(after)))
+    return firsts
+
+
+def test_monitor_low_range_unlock(short_image):
+    # Range 3 acts as 2. The output clock drifts 5 ppm from three quarters into the second frame, and only a
+    # window of 256 (N - 1) + 1 loop records reaches the step.
+    size = 1 << SHORT_LOG2N
+    count = 2 * 256 * size + 1600
+    period = 2.0
+    streams = [channel_records(count, period, 0.0, 73), channel_records(count, period, 0.6, 74)]
+    for stream in streams:
+        stream["framed"] = (np.arange(count) % 256 == 255).astype(np.int64)
+    steady, merged = low_range_framer(streams, 3)
+    framed = np.nonzero(streams[1]["framed"])[0]
+    step = int(framed[merged["record"][steady.pairs[1]["first"][1]]]) + 3 * size // 4 * 256
+    drift = (np.arange(count) - step).clip(0) * round(5e-6 * period * 2 ** 24)
+    streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
+    streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
+
+    framer, keeps = compare(short_image, "low_unlock", streams, range_code=3, fft_log2n=SHORT_LOG2N)
+    reasons = [pair["reason"] for pair in framer.pairs[:2]]
+    print(f"pairs {reasons}, D {[pair['difference'] for pair in framer.pairs[:2]]}")
+    assert reasons == ["kept", "flagged"]
+    for other in (0, decimator.MIDDLE_RANGE):
+        shorter, _ = low_range_framer(streams, other)
+        assert shorter.pairs[1]["reason"] == "kept"
