@@ -1,10 +1,9 @@
 // Lane framer and monitor testbench: replays loop records of both channels and writes frames and decisions.
 `timescale 1ns / 1ps
 module tb_lane #(
-  parameter int FFT_LOG2N = 8
+  parameter int FFT_LOG2N = 8,
+  parameter int LEAD = 10        // loop records reach the monitor this many cycles before the framer, as in jta_lane
 );
-
-  localparam int LEAD = 10;      // loop records reach the monitor this many cycles before the framer, as in jta_lane
 
   logic clk_proc = 1'b0;
   logic rst_proc = 1'b1;

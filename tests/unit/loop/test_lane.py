@@ -19,6 +19,7 @@ LIMIT = 24000
 LEAD = 10                       # loop records reach the monitor this many cycles before the framer
 TIE_BOUND = 1024                # raw TIE words from -TIE_BOUND to TIE_BOUND - 1 pass the FFT unclipped
 SHORT_LOG2N = 5
+SHORT_LEAD = 29                 # reference latency and both decimating stages
 
 
 def tool(name):
@@ -27,14 +28,15 @@ def tool(name):
     return path
 
 
-def build_image(fft_log2n):
+def build_image(fft_log2n, lead):
     BUILD.mkdir(parents=True, exist_ok=True)
-    target = BUILD / f"tb_lane_{fft_log2n}.vvp"
+    target = BUILD / f"tb_lane_{fft_log2n}_{lead}.vvp"
     engine = sorted((ROOT / "rtl" / "fft").glob("*.sv"))
     assert engine, "no FFT engine sources"
     framer = os.environ.get("JTA_FRAMER_RTL", ROOT / "rtl" / "lane" / "lane_framer.sv")
     monitor = os.environ.get("JTA_MONITOR_RTL", ROOT / "rtl" / "lane" / "lane_monitor.sv")
-    subprocess.run([tool("iverilog"), "-g2012", f"-Ptb_lane.FFT_LOG2N={fft_log2n}", "-o", str(target),
+    subprocess.run([tool("iverilog"), "-g2012", f"-Ptb_lane.FFT_LOG2N={fft_log2n}", f"-Ptb_lane.LEAD={lead}",
+                    "-o", str(target),
                     str(ROOT / "rtl" / "common" / "jta_pkg.sv"), str(HERE / "tb_lane.sv"), str(framer), str(monitor)]
                    + [str(path) for path in engine], check=True)
     return target
@@ -42,13 +44,14 @@ def build_image(fft_log2n):
 
 @pytest.fixture(scope="module")
 def image():
-    return build_image(FFT_LOG2N)
+    return build_image(FFT_LOG2N, LEAD)
 
 
 @pytest.fixture(scope="module")
 def short_image():
-    # The 1 kHz range runs with N = 32, so that a frame of 256 (N - 1) + 1 loop records stays short.
-    return build_image(SHORT_LOG2N)
+    # The 1 kHz range runs with N = 32, so that a frame of 256 (N - 1) + 1 loop records stays short, and with
+    # the lead of the loop records in that range.
+    return build_image(SHORT_LOG2N, SHORT_LEAD)
 
 
 def channel_records(count, period, delay, seed, first_cycle=10):
@@ -131,11 +134,12 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
-def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0, fft_log2n=FFT_LOG2N):
+def compare(image, name, streams, restarts=(), gap_abort=GAP_ABORT, range_code=0, fft_log2n=FFT_LOG2N,
+            lead=LEAD):
     # Records without the framed flag reach the monitor only, as loop records between decimated samples do.
     framed = [remove(stream, stream["framed"] == 0) if "framed" in stream else stream for stream in streams]
     merged = lane.merge(framed, restarts=restarts)
-    monitor = [{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams]
+    monitor = [{"cycle": stream["cycle"] - lead, "ideal_time": stream["ideal_time"]} for stream in streams]
     framer = lane.LaneFramer(fft_log2n=fft_log2n, gap=GAP, gap_abort=gap_abort, monitor_limit=LIMIT,
                              decimated=range_code)
     expected_frames, expected_keeps = framer.run(merged["cycle"], merged["source"], merged["z_tie"],
@@ -389,7 +393,8 @@ def low_range_framer(streams, range_code):
     framer = lane.LaneFramer(fft_log2n=SHORT_LOG2N, gap=GAP, monitor_limit=LIMIT, decimated=range_code)
     framer.run(merged["cycle"], merged["source"], merged["z_tie"], merged["z_ref"], merged["z_ok"],
                merged["z_time"], merged["ideal_time"],
-               monitor=[{"cycle": stream["cycle"] - LEAD, "ideal_time": stream["ideal_time"]} for stream in streams])
+               monitor=[{"cycle": stream["cycle"] - SHORT_LEAD, "ideal_time": stream["ideal_time"]}
+                        for stream in streams])
     return framer, merged
 
 
@@ -402,7 +407,7 @@ def test_monitor_low_range_spans_across_2_39(short_image):
     count = 256 * (1 << SHORT_LOG2N) + 800
     streams = [stepped_records(count, step, 0.0, 71), stepped_records(count, step, 1.3, 72, extra=1500)]
     framer, keeps = compare(short_image, "low_wrap", streams, range_code=decimator.LOW_RANGE,
-                            fft_log2n=SHORT_LOG2N)
+                            fft_log2n=SHORT_LOG2N, lead=SHORT_LEAD)
     pair = framer.pairs[0]
     spans = [(int(stream["ideal_time"][first + window - 1]) - int(stream["ideal_time"][first])) & ((1 << 40) - 1)
              for stream, first in zip(streams, monitor_firsts(streams, pair))]
@@ -415,7 +420,7 @@ def monitor_firsts(streams, pair):
     """First loop record of each channel's window for a pair, as the monitor finds it."""
     firsts = []
     for stream in streams:
-        begin = int(np.searchsorted(stream["cycle"] - LEAD, pair["arm_cycle"] + lane.MONITOR_ARM_DELAY))
+        begin = int(np.searchsorted(stream["cycle"] - SHORT_LEAD, pair["arm_cycle"] + lane.MONITOR_ARM_DELAY))
         after = ((stream["z_time"][begin:] - pair["start"]) & 0xFFFF) < 0x8000
         firsts.append(begin + int(np.argmax(after)))
     return firsts
@@ -437,7 +442,8 @@ def test_monitor_low_range_unlock(short_image):
     streams[1]["ideal_time"] = (streams[1]["ideal_time"] - drift) & ((1 << 40) - 1)
     streams[1]["z_time"] = streams[1]["ideal_time"] >> 24
 
-    framer, keeps = compare(short_image, "low_unlock", streams, range_code=3, fft_log2n=SHORT_LOG2N)
+    framer, keeps = compare(short_image, "low_unlock", streams, range_code=3, fft_log2n=SHORT_LOG2N,
+                            lead=SHORT_LEAD)
     reasons = [pair["reason"] for pair in framer.pairs[:2]]
     print(f"pairs {reasons}, D {[pair['difference'] for pair in framer.pairs[:2]]}")
     assert reasons == ["kept", "flagged"]
