@@ -352,9 +352,9 @@ def test_low_range_matches_model(period, cycles):
               channel_records(rng, cycles, period, 9.5, 5000, [(loss, loss + 8)])]
     writes = [(10, decimator.REG_CONTROL, LOW_CONTROL)]
     reads = register_reads(rng, cycles, writes)
-    expected, overflows, changes, _ = compare(cycles, inputs, writes, reads, name=f"low_{period:g}")
+    expected, overflows, changes, pair = compare(cycles, inputs, writes, reads, name=f"low_{period:g}")
 
-    # outputs before and after the loss, one per 256 records
+    # outputs before and after the loss, one per 256 records, and the first after the new start 1,280 records on
     spacing = int(256 * period) & 0xFFFF
     for c in range(2):
         groups = [record for record in expected[c] if record[3] == 1]
@@ -363,6 +363,8 @@ def test_low_range_matches_model(period, cycles):
         assert len(before) >= 8 and len(after) >= 3, (c, len(before), len(after))
         for part in (before, after):
             assert all((later[4] - earlier[4]) & 0xFFFF == spacing for earlier, later in zip(part, part[1:]))
+        last = sorted(inputs[c])[seek_start_record(inputs, c, loss, pair.start) + 1279]
+        assert after[0][0] == last + decimator.LOW_RANGE_LATENCY and after[0][4] == inputs[c][last][3]
     assert not overflows and len(changes) == 1
 
 
