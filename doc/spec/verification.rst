@@ -352,6 +352,100 @@ a finding of its review (design review, L1 to L5). The loop figures are those of
        σ / 16 per word within 0.5 dB, and equals the FFT rounding at 3.5 ps rms per edge.
      - L5
 
+Unit testbenches of the 1 kHz range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbenches compare the RTL with the model record for record in the 1 kHz range, as they do in the other
+ranges. The decimator cases run one lane with the register region and read random registers of the region all
+through the run. The loop testbench also reads registers while its schedule runs, and each LOOP_STATUS read is
+checked against the model's state after the same edge. The lane cases build the lane testbench with N = 32
+(FFT_LOG2N = 5), so that a frame spans 7,937 loop records, and with the loop records 29 cycles ahead of the framer
+records, as in jta_lane in this range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 6 24
+
+   * - Test
+     - What it checks
+     - Finding
+     - Planted fault that fails it
+   * - ``test_low_range_matches_model`` (decimator unit), one, one half and one quarter record per cycle
+     - CONTROL 0x22 and a loss on channel B in mid-run. The outputs come one per 256 records before and after the
+       loss, and the first output after the new start is record 1,280 of each channel, 21 cycles after it.
+     -
+     - rounding constant of the second stage 2^14
+   * - ``test_low_range_changes_mid_sequence`` (decimator unit)
+     - one record per cycle, so first-stage groups end 16 cycles apart. CONTROL changes 2 to 3, 2 to 1, 1 to 2 and
+       2 to 0, each inside the sequence of a group that would be sent. The change 2 to 3 starts no seek, the group
+       is sent and CONTROL reads back 0x23.
+     -
+     - a range field of 3 passed on to the pair as 3
+   * - ``test_overflow_first_output_window`` (decimator unit)
+     - at s = 3 a saturated first-stage word in group 18 on channel A and in group 19 on channel B, and the reverse
+       after a loss and a new start. OVERFLOW reads 0x2, then 0 after its clear, then 0x1.
+     - L4
+     - OVERFLOW counted from first-stage group 18
+   * - ``test_low_range_reset_with_access_after`` (decimator unit)
+     - one half record per cycle. rst_proc for two cycles inside the sequence of a group that would be sent, with a
+       CONTROL write in the first cycle after it, and again inside a first-stage sequence, with a read of CONTROL
+       (0) in the first cycle after it.
+     -
+     - register writes dropped in the first cycle after a reset
+   * - ``test_low_range_seek_at_every_step`` (decimator unit)
+     - 66 seeks at one record per cycle. Losses on channel A, losses on channel B and shift changes each fall 0 to
+       21 cycles after the last record of the next group to be sent, so a seek meets every step of its sequence.
+     -
+     - a seek between a group end and the start of its sequence leaves the output of the group in place
+   * - ``test_middle_gear_matches_model`` (loop unit)
+     - LOOP_MIDDLE_EDGES of 1,000, written to 600 during the wide gear (600 middle edges) and to 1,500 during the
+       middle gear (1,500 edges from the next acquisition on). LOOP_STATUS is read in each gear and has bit 6 and
+       state 3 in the middle gear. LOOP_MIDDLE and LOOP_MIDDLE_EDGES read back.
+     - L1
+     - the middle gear run on the narrow kp_shift
+   * - ``test_middle_gear_skipped`` (loop unit)
+     - LOOP_MIDDLE_EDGES written to 0 during the wide gear. The records equal those of a loop without a middle gear,
+       and LOOP_STATUS bit 6 stays clear.
+     - L1
+     - a middle gear of one edge when LOOP_MIDDLE_EDGES is 0
+   * - ``test_fine_integral_matches_model`` (loop unit), ki_shift 33, 36, 40 and 44
+     - narrow kp_shift 9 on a tone whose period drifts by 0.004 samples over 12,000 edges, so that the integral path
+       moves on every edge. A ki_shift of 44 gives the records of 40.
+     -
+     - the 8 low bits of the integral term cleared at every ki_shift, and for 44 the clamp at 40 removed
+   * - ``test_gain_change_while_locked`` (loop unit)
+     - while locked, the loop words of the 1 kHz range (LOOP_NARROW 0x2209, LOOP_MIDDLE_EDGES 2,048,
+       LOOP_LOCK_COUNT 4,096) and later those of the test gains. chan_ok stays high with no slip and one
+       acquisition, and LOOP_NARROW reads back with its 6-bit ki_shift.
+     - L2
+     - a LOOP_NARROW write restarts the loop
+   * - ``test_monitor_low_range_spans_across_2_39`` (lane unit)
+     - range 2, a pair with an input span of 2^39 − 512 LSB and an output span of 2^39 + 988 LSB. D is 1,500 LSB
+       and the pair is kept.
+     -
+     - the 41-bit difference of two signed spans, as the monitor had it before this range
+   * - ``test_monitor_low_range_unlock`` (lane unit)
+     - range 3, two pairs, with a 5 ppm drift of the output from three quarters into the second frame. The first
+       pair is kept and the second flagged. The model keeps the second pair with the window of the full or the
+       10 kHz range.
+     -
+     - range 3 given the window of the full range
+
+Each fault was planted in a copy of the RTL, and the case was run on that copy with ``JTA_RTL`` set to its tree
+(decimator and loop) or ``JTA_MONITOR_RTL`` set to the monitor file. Every case failed on its fault, in each of
+its parameters. With the RTL of commit 63d1925 every case passes, and none of them found a difference between the
+RTL and the model.
+
+The 16 new cases took 109 s in one run of ``python3 -m pytest -n 2 --dist loadfile tests/unit/decimator
+tests/unit/loop`` at commit 63d1925 on a shared machine, counted from the call times that pytest reports. The seek
+case takes 34.2 s of that, because every seek needs 1,280 records before the next group is sent. The three rates
+take 4.2, 6.4 and 10.0 s and the two lane cases 14.8 and 11.5 s, and every other case less than 4 s.
+
+The whole lane (``tests/unit/loop/test_jta_lane.py``) has not been run in the 1 kHz range, because one pair of
+frames at N = 256 needs 65,536 edges per channel through the timestamper, the loop and the references. No
+top-level case runs this range yet, so the decimator, the loop and the monitor of this range have not run together
+in RTL.
+
 Accuracy sweep
 --------------
 
