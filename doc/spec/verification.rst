@@ -308,8 +308,14 @@ analytic hold, filter and modulator response, ten-bit samples, tone loss, lock l
 Tests of the 1 kHz range
 ------------------------
 
-The 1 kHz range is specified and not built. Its tests are written with its RTL and its model, and each covers
-a finding of its review (design review, L1 to L5). The loop figures are those of the recovery section.
+Each test of the 1 kHz range covers a finding of its review (design review, L1 to L5). The model tests are in
+``tests/test_low_range.py`` and run in CI in about 100 s on one process (commit c2d7c75). There,
+test_middle_gear_matches_model, test_loop_words_at_range_change and test_mixed_range_start_refused check the
+model alone. The comparisons with the RTL are the unit testbenches below, and those of the sweep unit are still to
+be written with its RTL. The loop figures are those of the recovery section. Each model test was seen to fail on a copy of the model with the fault it covers planted
+(middle gear skipped, OVERFLOW counted from first-stage group 4, the drift on 41 bits, loop words written at the
+first point only, a mixed start taken, the second-stage rounding constant halved, the shift applied in both
+stages, a loop restarted by a gain write).
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +354,21 @@ a finding of its review (design review, L1 to L5). The loop figures are those of
      - a saturated first-stage word in group 18 leaves OVERFLOW clear, and one in group 19 sets it
      - L4
    * - ``test_low_range_noise_density`` (decimator model)
-     - white TIE through the bit-exact cascade at s = 2. The in-band density of the decimated words is that of
-       σ / 16 per word within 0.5 dB, and equals the FFT rounding at 3.5 ps rms per edge.
+     - white TIE of 3.5 ps rms per edge through the bit-exact cascade at s = 2. The density of the decimated
+       words over 1 to 10 kHz is that of σ / 16 per word under the droop of the cascade within 0.5 dB (+0.43 dB
+       at 20 MHz and +0.37 dB at 40 MHz, commit c2d7c75), and σ / 16 equals the FFT rounding at this σ. The
+       rounding of the second stage is not independent of noise this small and is not added.
      - L5
+   * - ``test_pair_matches_cascade``, ``test_first_output_after_1280_records``, ``test_cascade_matches_taps``
+       (decimator model)
+     - the pair model in the 1 kHz range word for word against the cascade of both stages, the first output
+       1,280 records after the start on both channels with the latency of 21 cycles, and the cascade against
+       its 1,021 taps
+     - 
+   * - ``test_monitor_difference_modulo_2_40`` (lane model)
+     - spans of a pair on either side of 2^39, so that a 41-bit difference would read about −2^40. D must be
+       the 3,840 LSB of the drift and every pair kept.
+     - 
 
 Unit testbenches of the 1 kHz range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,8 +468,10 @@ Accuracy sweep
 --------------
 
 ``make model-accuracy`` runs ``model/accuracy.py`` outside CI at N = 4096, one case a process, over the
-sequencer's offset table in both ranges, the image cases, random mode and the noise floor. Its method, its
-statistics and its figures are in the accuracy section, and its output goes to ``runs/model-accuracy.txt``.
+sequencer's offset table in all three ranges, the image cases, random mode and the noise floor. Its method, its
+statistics and its figures are in the accuracy section, and its output goes to ``runs/model-accuracy.txt``. The
+points of the 1 kHz range (section low) take about 6 hours on two processes (accuracy section), and their first
+run is in ``runs/model-accuracy-1khz.txt``.
 
 Results
 -------
