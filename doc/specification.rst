@@ -55,7 +55,8 @@ The detection times below are for the reset values of the registers. P is the lo
        aborts and pads that channel's frame and decides the pair with keep low. A capture of the lane ends with
        cause 2 or 3. The loop acquires again without the host once tone_ok is back.
      - Timestamper STATUS bit 2, LOOP_STATUS chan_ok low and lock lost (sticky), PAIRS_LOST, LANE_FLAGS
-       tone_ok. The channel is valid again after 36,931 edges (0.92 ms at 40 MHz, 1.85 ms at 20 MHz).
+       tone_ok. The channel is valid again after 36,931 edges (0.92 ms at 40 MHz, 1.85 ms at 20 MHz), and
+       after about 56 ms with the loop settings of the 1 kHz range (recovery section).
    * - Tone amplitude below AMPLITUDE_MIN while it still crosses
      - The peak decays with a time constant of 256 words. From a tone of 450 codes to the reset threshold of
        64 codes that takes 256 ln(450/64) = 500 words (6.2 us).
@@ -68,7 +69,8 @@ The detection times below are for the reset values of the registers. P is the lo
    * - Retimer loses lock and its output tone runs on at another frequency
      - The lane monitor measures the drift D of the output ideal clock against the input one over each pair
        and flags abs(D) above MONITOR_LIMIT (24,000 LSB, 8.9 ps). The floor at 40 MHz is 0.087 ppm for an
-       offset over a whole frame and 0.28 ppm for a step at mid-frame.
+       offset over a whole frame and 0.28 ppm for a step at mid-frame. The figures of the 1 kHz range are in
+       the lane section.
      - The pair is dropped in the frame in which the step happens, and every later pair while the offset
        lasts. A step near the end of a frame moves D too little and is caught in the next frame. No restart
        is needed.
@@ -279,7 +281,7 @@ Latencies
    * - Loop record to reference record
      - 8 cycles
    * - Decimator
-     - 2 cycles in the full range, 12 cycles from the last record of a group
+     - 2 cycles in the full range, 12 cycles from the last record of a group, 21 in the 1 kHz range
    * - Last sample of a frame to its last bin
      - T = 9,275 cycles (115.9 us), at most 9,435 cycles (117.9 us) with the input FIFO
    * - Bin to accumulator write
@@ -333,7 +335,12 @@ Every unit above is built, wired into ``jta_top`` and run by the top-level testb
 open, and each item is also in the known-issues list of the README.
 
 - Logic above the plan (see Device use and Resources).
-- The second decimating stage for offsets down to 1 kHz is not built (decimator section).
+- The second decimating stage for offsets down to 1 kHz is not complete. The decimator, recovery, lane,
+  stimulus, sweep, spectral and resources sections give what each unit needs. The model has every unit of the
+  range and its tests (``tests/test_low_range.py``), and the sweep unit's RTL does not have it yet. Its review
+  found five faults, which the specification now fixes (design review, L1 to L5). Open questions of that range
+  are the TIE noise floor, which the image's arithmetic sets for white TIE below 3.5 ps rms per edge (decimator
+  section), and the accuracy sweep of its points, of which only a part has run (``runs/model-accuracy-1khz.txt``).
 - The clk_proc margin of the committed seed is 3.6 % in the release run of commit bf5bbe2 (83.00 MHz), with
   lane 1's decimator setting path as its worst path (``runs/release-1.0``).
 - Random mode does not reach 0.1 dB and 1 degree in every bin within a practical number of frames, because

@@ -273,8 +273,9 @@ would without the registers. A register access of the host takes two clk_proc cy
 BUS_STAGES = 0. The order of commands and the status of every response do not change.
 
 bus_active is the OR of all strobes of the bus (reg_sel, offset_sel and mask_sel), taken from one flop at the
-bridge, ahead of the top-level registers. The sweep unit writes the stimulus, range and lane regions through
-its own port only in a cycle in which bus_active is low. The top then ORs its selects into reg_sel and
+bridge, ahead of the top-level registers. The sweep unit writes the stimulus, range and lane regions, and the
+channel regions for the loop words of the 1 kHz range (not built), through its own port only in a cycle in which
+bus_active is low. The top then ORs its selects into reg_sel and
 replaces reg_we, reg_addr and reg_wdata for that cycle, in front of the outgoing register, so a sweep write
 reaches its unit one cycle later, as a bus write does. A bus read is not disturbed by such a write, because
 the unit has registered its read data in the cycle in which its strobe arrived, before any later write can
@@ -283,3 +284,5 @@ arrive.
 While a sweep runs, the top drops host writes to the stimulus, range and lane regions (6, 7, 8 and 12) before
 the merge, and the sweep unit records each one in its STATUS bit 4 (sweep registers, Writes during a sweep).
 The bridge answers such a write with status 0, because the bus itself took it. Reads of those regions pass.
+In a sweep with CONTROL bit 7 set, host writes to the loop words that the sequencer writes (LOOP_NARROW,
+LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of every channel) are dropped in the same way (1 kHz range, not built).

@@ -45,9 +45,9 @@ every two-wide port is channel A and index 1 channel B.
      - in
      - tie_valid and ideal_time of both loops (stream 3)
    * - lane_monitor
-     - decimated
+     - range
      - in
-     - range setting, taken at each arm
+     - range setting (0 full, 1 the 10 kHz range, 2 and 3 the 1 kHz range), taken at each arm
    * - lane_monitor
      - result_valid, result_flag, result_difference
      - out
@@ -186,19 +186,19 @@ index S and at the record W − 1 later on each channel, with
 
    W = 1 + R (N - 1)
 
-records, R = 1 in the full range and R = 16 in the decimated range. In the full range these are the first and
-the last of the N edges that the framer takes. A decimated sample stands for the 16 edges of its group, so the
-window then runs over the 16 (N − 1) + 1 edges from the first to the last sample of the frame, the whole frame
-time. The monitor forms
+records, R = 1 in the full range, R = 16 in the 10 kHz range and R = 256 in the 1 kHz range. In the full range
+these are the first and the last of the N edges that the framer takes. A decimated sample stands for the R edges
+of its group, so the window then runs over the R (N − 1) + 1 edges from the first to the last sample of the
+frame, the whole frame time. The monitor forms
 
 .. math::
 
    D = (t_{B,last} - t_{B,first}) - (t_{A,last} - t_{A,first})
 
-in units of 2^-24 sample. The pair is flagged when abs(D) exceeds monitor_limit. Both ideal clocks follow the
-applied jitter through the same loop, so the jitter cancels in D except for the small part that the retimer
-itself changes, and that part is low-passed by the loop. A frequency offset x of the output adds up over the
-whole frame.
+in units of 2^-24 sample, modulo 2^40 and read as signed. The pair is flagged when abs(D) exceeds monitor_limit.
+Both ideal clocks follow the applied jitter through the same loop, so the jitter cancels in D except for the
+small part that the retimer itself changes, and that part is low-passed by the loop. A frequency offset x of the
+output adds up over the whole frame.
 
 The monitor reads the loop records, which run ahead of the framer records by the reference latency and the
 range select (10 cycles in the full range). It takes its start index from a copy of S, one cycle after S
@@ -315,6 +315,70 @@ into a frame is flagged in that frame.
 A window of N loop records, as the monitor had before, ends in the first sixteenth of a decimated frame, so it
 misses such a step until the next frame.
 
+Monitor and framer in the 1 kHz range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 kHz range (decimator section) needs the monitor and the framer as they are, with the window of R = 256.
+
+- W = 256 (N − 1) + 1 = 1,048,321 loop records at N = 4096, 26.2 ms at 40 MHz and 52.4 ms at 20 MHz. The window
+  count grows from 17 to 20 bits and the range input from 1 to 2 bits. The framer's first sample comes up to
+  255 edges after the monitor's first edge.
+- The loop records lead the framer records by the reference latency and the two stages, 8 + 21 = 29 cycles
+  (58 samples). The monitor is armed in the fourth cycle after the framer's arm, so its records are 33 cycles
+  (66 samples) ahead of the base, inside the gap of 128 samples. The framer registers the monitor result on
+  entry as it does the records, so the result still comes at least 24 cycles before the framer's decision.
+- Each span t_last − t_first covers W P samples, 4.2 M to 8.5 M, far beyond the 2^16 samples of the ideal time.
+  The spans of both channels wrap alike, so D must be their difference modulo 2^40 read as signed, which is
+  exact while abs(D) stays below 2^15 samples. A 5 ppm offset over a whole frame at 20 MHz gives 42 samples.
+- The framer counts records and samples, and none of its counts depends on D. Its sample and padding counts keep
+  their FFT_LOG2N bits, because a frame holds N records whatever their spacing, so the framer RTL is unchanged. A
+  decimated record follows the one before by 256 P samples, at most 2,064, well inside the 2^15 samples of the
+  start comparison. gap and gap_abort keep their values. An abort costs the frame in progress and about gap_abort
+  (16,640 samples, 104 us) before the next start, which is little against a frame.
+
+The monitor used to subtract the two wrapped spans on 41 bits, each read as signed. When the spans of a pair
+fell on either side of 2^39 LSB, D came out near 2^40 and the pair was flagged with MONITOR_D saturated. In the 10 kHz range, and at
+20 MHz near the upper period limit in the full range, this happened with a probability of about abs(D) / 2^40
+per pair (D in LSB). The subtraction is now made on 40 bits in every range. A pair whose D lies within
+plus or minus 2^39 LSB gives the same result as before, so the change removes only the false flags.
+
+With the loop of the 1 kHz range (ω_n = 152.6 rad/s at both rates, recovery section) a frequency step x at a
+time t before the frame's last sample gives
+
+.. math::
+
+   D = x f_s t \left(1 - e^{-\omega_n t}\right)
+
+samples, with f_s = 160 MHz. The same formula gives 3.47 M and 9.51 M LSB for the 5 ppm step three quarters
+into a frame of the 10 kHz range, against the 3,469,190 and 9,495,168 that the model measured.
+
+.. list-table:: 1 kHz range, default limit of 24,000 LSB
+   :header-rows: 1
+
+   * - f_e
+     - Floor, offset over the frame
+     - 5 ppm step flagged in its frame if at least this long before its end
+     - D of a 5 ppm step three quarters into the frame
+   * - 40 MHz
+     - 0.00034 ppm
+     - 108.7 us (0.41 % of the frame)
+     - 55.6 M LSB (3.31 samples)
+   * - 20 MHz
+     - 0.00017 ppm
+     - 108.7 us (0.21 % of the frame)
+     - 152.1 M LSB (9.07 samples)
+
+A 5 ppm unlock is therefore flagged in the frame in which it happens unless it falls in the last 109 us of that
+frame. Then the next frame flags it, which ends at most one frame and 109 us after the unlock. The same holds
+in the 10 kHz range with 27.5 us. MONITOR_D saturates at 2^31 LSB (128 samples), far above these values.
+
+The floor is 256 times lower than in the full range, and the limit of 8.9 ps now applies to a drift over 26
+to 52 ms. The middle gear and the lock count of the recovery section bound the drift of a locked retimer in the
+first pair after a relock at about 8,200 LSB, and runs on a copy of the loop model gave at most 5,277 LSB
+(recovery section, Model runs). test_monitor_model has not been run in this range with the retimer of the
+scenario model. If it shows locked pairs near the limit, MONITOR_LIMIT is raised for this range, which lifts
+the 109 us in proportion to its square root.
+
 Verification
 ------------
 
@@ -401,16 +465,23 @@ Out-of-context results
      - 913
      - 658
    * - lane_monitor (N = 4096)
-     - 189.4 MHz
-     - 460
-     - 382
+     - 173.3 MHz
+     - 461
+     - 388
 
 The framer figures come from ``flow/ooc.sh lane_framer OUT 107 $(find rtl -name '*.sv' | sort)`` (seed 1,
-commit ee9fd4e) and the monitor figures from ``flow/ooc.sh lane_monitor build/sweep2/ooc_monitor 107
-rtl/lane/lane_monitor.sv`` (seed 1, commit 4ab63f8). Fmax is the routed figure. Logic cells are nextpnr's
-TRELLIS_COMB count. The monitor's window counter grew by four bits for the decimated range, which cost 15
-logic cells and 10 flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF). Neither unit
-uses EBR or multipliers.
+commit ee9fd4e). The framer is unchanged by the 1 kHz range, and the same command gave the same figures at
+commit 03694ae. The monitor figures come from ``flow/ooc.sh lane_monitor OUT 107 $(find rtl -name '*.sv' |
+sort)`` (seed 1, commit 03694ae). Fmax is the routed figure. Logic cells are nextpnr's TRELLIS_COMB count.
+Neither unit uses EBR or multipliers.
+
+The monitor's window counter grew by four bits for the decimated range, which cost 15 logic cells and 10
+flip-flops against the full-range monitor (231.1 MHz, 445 cells, 372 FF, commit 4ab63f8). For the 1 kHz range
+it grew by three more bits and the range input by one, while the difference lost its 41st bit. The same command
+on the files of commit bf5bbe2 gave 194.1 MHz, 453 cells and 382 FF. The monitor thus grew by 8 LUT4, 8 LUT
+sites or 1.9 %, and 6 flip-flops. Its worst path at 173.3 MHz runs from the start register through the start
+comparison into the window count (5.8 ns, 3.5 ns of it routing), as it did at commit bf5bbe2 into the span
+registers (5.2 ns).
 
 Start path
 ~~~~~~~~~~

@@ -24,6 +24,8 @@ A sweep starts with a write of COMMAND bit 0 and runs the points 0 to POINT_COUN
 takes these steps:
 
 #. Read the offset entry (frequency word F, amplitude A, range r).
+#. With CONTROL bit 7 set, at the first point and whenever r differs from the range of the point before, write
+   the loop words of range r to the four channels (`Sweeps in the 1 kHz range`_).
 #. Write the stimulus FREQUENCY (F), AMPLITUDE (A) and CONTROL (1, sinusoidal), then the range CONTROL
    ({TIE shift, r} from the sweep CONTROL register). The stimulus restarts and raises stim_changed.
 #. Wait SETTLE cycles.
@@ -32,7 +34,7 @@ takes these steps:
 #. When every enabled lane has its result, or when the point timer reaches TIMEOUT, compute the mask limits
    at F and then the record of lane 0 and of lane 1.
 
-The lane restart in step 4 makes the average start after the settling time. The stimulus change of step 2
+The lane restart in step 5 makes the average start after the settling time. The stimulus change of step 3
 already restarts the lanes, but its first pairs may start while the modulator still settles.
 
 Lane wait
@@ -55,7 +57,8 @@ point. Lanes not enabled in CONTROL are not waited for and are reported disabled
 TIMEOUT must cover the lane restart, the gap after a restart (LANE_GAP_ABORT), AVERAGE frames and the FFT
 latency, about AVERAGE + 2 frames of N edges. At N = 4096 and a 20 MHz tone a frame takes 204.8 us (16,384
 cycles), so 16 frames need about 0.3 M cycles. The reset value of 2^20 cycles (13.1 ms) covers 64 frames at
-20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there.
+20 MHz. In the decimated range a frame holds 16 N edges, so the host must raise TIMEOUT sixteenfold there,
+and 256-fold in the 1 kHz range (see `Sweeps in the 1 kHz range`_).
 
 Timing of a point
 ~~~~~~~~~~~~~~~~~
@@ -68,7 +71,10 @@ table strobe that meets a sequencer write or table read delays it by its own cyc
 =================================================== ============================================================
 Step                                                Cycles
 =================================================== ============================================================
-STATUS bit 0 rising to the first FREQUENCY write    6
+STATUS bit 0 rising to the first FREQUENCY write    6, plus the range scan or the loop words below
+range scan, CONTROL bit 7 clear                     POINT_COUNT + 1, once after the start
+loop words, CONTROL bit 7 set                       24 (12 writes of 2 cycles), before the FREQUENCY write of
+                                                    the first point and of each point that changes the range
 FREQUENCY write to the lane restart write (r)       8 + SETTLE
 lane wait                                           from r to its last cycle, at most r + 1 + TIMEOUT
 mask scan                                           3 per breakpoint read, up to the first offset above F
@@ -77,8 +83,14 @@ limits                                              2 per limit word read, 86 pe
 each disabled lane                                  3
 each enabled lane                                   37, plus the transfer request (146 to 204) and 1 when
                                                     the lane asks lane_transfer
-last record to the next FREQUENCY write             6
+last record to the next FREQUENCY write             6, plus the loop words at a change of range
 =================================================== ============================================================
+
+The range scan and the loop words belong to the 1 kHz range, which is not built in the sweep unit.
+``sweep.PointTiming`` adds the loop words whenever the sequencer writes them, and the range scan only when it is
+asked to (range_scan), because the present RTL starts a sweep without the scan. A point of the 1 kHz range
+takes the same lane steps as the other ranges, because its bin is another shift of the same product and its
+image flag keeps its four stages.
 
 The lane wait ends in the cycle after the one in which the last enabled lane shows its fresh result, or when
 the timer runs out. The sequencer takes the loop period of both lanes in that last cycle.
@@ -88,7 +100,8 @@ Bin of an offset
 
 The offset is f = F · 50 MHz / 2^32 and the edge rate of the lane is f_e = 160 MHz / P, with P the loop
 period of the lane's input channel (period, Q4.20 samples, sampled in the last cycle of the lane wait). The bin
-index is f · M / f_e with M = N in the full range and M = 16 N in the decimated range. The sequencer keeps the
+index is f · M / f_e with M = N in the full range, M = 16 N in the decimated range and M = 256 N in the 1 kHz
+range. The sequencer keeps the
 offset in bins with 16 fraction bits,
 
 .. math::
@@ -216,10 +229,11 @@ Settings and tables during a sweep
 ----------------------------------
 
 While a sweep runs (STATUS bit 0 high, from the start command on), every write to the settings (CONTROL,
-POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE) and to both tables is refused. So is every host
-write to the stimulus, range and lane regions, which the sweep programs itself. A refused write changes
-nothing and sets STATUS bit 4, which stays set until the next start. COMMAND (for a stop) and RESULT_POINT (to
-read records during the sweep) are always taken, and reads are never refused.
+POINT_COUNT, MASK_COUNT, SETTLE, TIMEOUT, AVERAGE, BIN_RANGE, the loop table) and to both tables is refused. So
+is every host write to the stimulus, range and lane regions, which the sweep programs itself, and with CONTROL
+bit 7 set every host write to the loop words of the channels that the sequencer writes (`Sweeps in the 1 kHz
+range`_). A refused write changes nothing and sets STATUS bit 4, which stays set until the next start. COMMAND
+(for a stop) and RESULT_POINT (to read records during the sweep) are always taken, and reads are never refused.
 
 We refuse rather than double-buffer for these reasons.
 
@@ -305,7 +319,8 @@ adds one and halves the result before it is used.
 - For a limit, X = \|ΔL\| · t < 2^48 and the divider runs 57 steps.
 - For F_k, X = k · 2^(52 − log2 N) with d = 5 · period. It runs 57 steps in the decimated range and 61 in the
   full range, where the four extra steps shift in zeros and multiply X by 16. A quotient bit that leaves the
-  34-bit quotient register marks F_k as 2^32 or more.
+  34-bit quotient register marks F_k as 2^32 or more. The 1 kHz range stops after 53 steps, which divides by 16
+  exactly, because the quotient of the first steps is the floor of the shortened dividend.
 
 A sinusoidal point takes 3 cycles per breakpoint scanned, about 170 cycles for the two limits, and per lane
 about 45 cycles besides the transfer request (146 to 204 cycles in lane_transfer). From the state sequence, a
@@ -324,6 +339,68 @@ gave 93 MHz, which the registered rounding step removed.
 The tables and the result memory are block RAMs with one write and one read port. The bus writes the
 tables, and its table reads and the sequencer share the read port, the bus first. The sequencer writes the
 results and the bus reads them through the window.
+
+Sweeps in the 1 kHz range
+-------------------------
+
+The 1 kHz range (decimator section) is specified and not built. The sequencer handles it like the decimated
+range, with M = 256 N.
+
+- An offset entry carries the range in SETTING bits [17:16] (0 full, 1 the 10 kHz range, 2 the 1 kHz range,
+  3 acts as 2), and the sequencer writes it into range CONTROL bits [1:0] as it is stored. In random mode
+  CONTROL bit 6 selects the 1 kHz range together with bit 3. The record status carries the range in force in
+  bits [26:25] (interface document), so an entry of 3 sets bit 26 alone. The loop words and the scan for a mixed
+  start also compare ranges in force, so 2 and 3 count as one range.
+- The bin b takes the product shifted by 32 − log2 N, four bits less than in the decimated range. b stays below
+  2^38 for any offset word and edge rate in range, inside its 40 bits.
+- The image flag works on E = M · 2^16 = 2^36 at N = 4096 and on 50 MHz as D = 5 · period · M / 2^8 < 2^39, so
+  its sum, fold and difference grow by 4 bits. The edge mask gains a third value.
+- F_k stops the divider after 53 steps (see Arithmetic).
+- The loops need the narrow gains, middle gear and lock count of the range in use. One set for a whole sweep
+  fails. With the gains of the 1 kHz range, a 1 ppm step at mid-frame of a full-range frame is flagged only
+  three frames later, and an acquisition under a 100 kHz stimulus did not lock within 750 ms (design review,
+  L2). The sequencer therefore writes the loop words of each range from LOOP_TABLE_r, at the first point and at
+  every change of range, to LOOP_NARROW, LOOP_MIDDLE_EDGES and LOOP_LOCK_COUNT of the four channels. These are
+  12 bus writes, before the stimulus writes of the point. The loops are not restarted, and they keep their
+  lock through the change (recovery section, Gains changed while locked).
+- The writes are enabled by CONTROL bit 7, so a host that sets the loops itself keeps doing so. With bit 7 clear,
+  a sinusoidal start whose points mix the 1 kHz range with another range is refused with STATUS bit 5. The
+  sequencer finds such a mix by reading the range of every point of the sweep after the start, one entry a
+  cycle. The scan takes POINT_COUNT + 1 cycles (at most 257) before the first point, because the range of the
+  last entry arrives one cycle after its read.
+- With bit 7 set, the loop words that the sequencer writes belong to the sweep as the stimulus, range and lane
+  registers do, and host writes to them are refused while it runs (`Settings and tables during a sweep`_). The
+  top forms loop_write, a host write strobe of a channel region at offset 0x22, 0x25 or 0x2E ahead of the bus
+  register. The unit returns loop_refused = busy AND CONTROL bit 7 AND loop_write in the same cycle, sets
+  STATUS bit 4, and the top removes the strobe as it does for target_refused. With bit 7 clear the host owns
+  these words during a sweep, as before.
+- The table holds one word per range. Its middle-gear length and lock count are powers of two, as every value
+  of the loop register tables is, so each takes a 5-bit exponent.
+
+A frame takes 2^22 cycles at 20 MHz (52.4 ms) and 2^21 at 40 MHz. A point restarts the lane, waits about
+gap_abort, AVERAGE frames and one FFT latency. A change of range never waits for an acquisition, because the
+loops stay locked. With AVERAGE = 4 that is about 6 frame times, 0.31 s at 20 MHz, and 256 such points take
+about 80 s. TIMEOUT must then cover (AVERAGE + 2) · 2^22 cycles at 20 MHz. Its reset value of 2^20
+covers a quarter of one frame, and its 32 bits hold up to 1,022 frames at 20 MHz and 2,046 at 40 MHz.
+
+SETTLE keeps its meaning for the front end. A stimulus change also starts a transient of each recovery loop at
+its natural frequency, 24 Hz in this range, which decays with τ = 6.55 ms. It lies at bin 0.6 to 1.3, far below
+the lowest offset (bin 26 to 52), and is common to both channels of a lane. We do not add settling time for it.
+
+We expect sweep_unit to grow by about 260 LUT sites and 85 flip-flops, 5.5 % of the 4,722 of the transfer,
+sweep and mask, with no EBR or multiplier added:
+
+- a third shift of the product for b and of 5 · period for D, 40 and 39 bits wide, about 80 LUT4
+- 4 more bits in the image sum, fold, difference, compare and their registers, about 35 LUT sites
+- the range field, CONTROL bit 6, the status field and the divider step count, about 15 LUT4
+- the loop table of three 24-bit words, its read multiplexer and the selection of a word by range, about
+  50 LUT4
+- one 5-bit decoder to 24 bits shared by the two exponents and the selection of the written value, about 50 LUT4
+- the 12-write sequence (channel and word counts, address, wr_channel), the range scan, STATUS bit 5 and
+  loop_refused, about 30 LUT4
+
+The random-mode hold lasts 2.6 to 4.2 ms against a frame of 26 to 52 ms, so a scan drops at most one frame
+that would complete an average.
 
 Reset
 -----
@@ -386,7 +463,12 @@ test_random_mode_model                random mode in the model, F_k against the 
 ===================================== ============================================================
 
 All 12 cases passed at commit 80f6e50 (``python3 -m pytest tests/unit/sweep``, 33 s), and all 13 pass with
-test_target_writes_and_step_counts on the commit that added it. Planted faults in copies of
+test_target_writes_and_step_counts on the commit that added it. The 1 kHz range adds two cases, to be written
+with its RTL. test_loop_words_at_range_change runs points in the order full, 1 kHz, 1 kHz, 10 kHz and 1 kHz
+with CONTROL bit 7 set, and checks the 12 loop writes at each change of range, none at the repeated point, no
+loop restart, and a host write to a loop word during the sweep refused with STATUS bit 4.
+test_mixed_range_start_refused starts the same table with bit 7 clear and expects STATUS bit 5, done and no
+write, and a table of one range that starts. Planted faults in copies of
 the RTL were each caught (``SWEEP_RTL=<copy> python3 -m pytest tests/unit/sweep``, the image faults in copies
 of commit 39e20da and the others of the newer ones in copies of commit 2d409e2):
 

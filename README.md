@@ -63,7 +63,8 @@ Open (each is also in the known-issues list):
 - Random mode misses 0.1 dB in some bins after 256 frames, so `make model-accuracy` exits with its five listed
   misses.
 - Logic is above the plan (Resources).
-- The 1 kHz range (a second decimating stage) is not part of release 1.0.
+- The 1 kHz range (a second decimating stage) is not part of release 1.0; after it, part of the range is built
+  on main (known issues).
 - Some external interface figures are assumed, among them the bridge clock's network delay.
 
 ## Known issues
@@ -72,7 +73,7 @@ Open (each is also in the known-issues list):
 |---|---|---|
 | Random-mode accuracy | listed miss | 5 to 319 of 1,014 bins outside 0.1 dB after 256 frames, 17 after 1,024, so `make model-accuracy` exits non-zero (release run); about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels. At 31.25 MHz unlocked the TIE floor rose from 4.93 to 9.66 ps rms when the harmonics through the ninth were set to their limits, and random mode there to 0.128 dB rms with one bin at 1.57 dB, not traced to one order. `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
 | Logic above the plan | missed target | 56,715 LUT sites flat (58,767 with the hierarchy kept) against 56,300; 58,139 logic cells (70 %) packed (release run). Over their lines: timestampers 8,841 against 8,000, recovery and TIE 8,048 against 8,000, stimulus and references 4,318 against 3,500 (10 EBR, 16 multipliers against 6 and 8), accumulators 5,346 against 5,000 (24 multipliers against 20), transfer, sweep and mask 4,696 against 3,000 (the sweep unit alone about 13 % over); the lane framers and monitors (2,832) have no budget line |
-| 1 kHz range | not in this release | the second decimating stage for offsets down to 1 kHz is not part of release 1.0 |
+| 1 kHz range | not built in full, not in release 1.0 | after release 1.0 the range is specified and reviewed (design review, L1 to L5), modelled (`tests/test_low_range.py`), and the decimator's second stage, the recovery loop's middle gear and wider integral path and the lane monitor's window (with its difference modulo 2^40) are in the RTL with unit testbenches against the model; the sweep's loop table and range field, the stimulus, the top-level cases, the full-length run, the resource comparison and closure are not done, and the model's accuracy sweep of the range has run in part |
 | clk_proc margin | weakness | the committed seed reaches 83.00 MHz, 3.6 % above the target; its worst path is lane 1's decimator, whose range setting comes from the central range register into the lane's change compare without a register of its own in the lane (12.05 ns, 10.57 ns of it routing) |
 | Merged copies | weakness | synthesis merges identical registers of the two halves; `flow/synth.sh` keeps the decimator setting copies and the stimulus copies' setting registers apart, other merges across the halves have not been surveyed |
 | External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document. The bridge PLL's phase (clk_usb on CLKOS, four VCO periods after CLKOP) rests on an assumed global network delay of 1.5 to 3.5 ns, which neither nextpnr nor the device database gives, and leaves 0.15 ns of input setup and 0.46 ns of input hold margin; an explicit global buffer with the feedback taken after it was tried outside the flow only. The SDRAM read budget takes an assumed 0.3 ns of skew between two clock networks |
