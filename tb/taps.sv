@@ -415,7 +415,7 @@ endmodule
 module decimator_tap (
   input logic clk_proc,
   input logic rst_proc,
-  input logic decimated,
+  input logic [1:0] range_code,
   input logic [1:0] tie_shift,
   input logic [15:0] align_gap,
   input logic [1:0] z_valid,
@@ -431,6 +431,8 @@ module decimator_tap (
   logic last_reset = 0;
   logic [18:0] settings, last_settings = '1;
 
+  logic decimated;
+  assign decimated = |range_code;
   assign settings = {decimated, tie_shift, align_gap};
   initial begin
     #0 out.open($sformatf("%m"));
