@@ -392,7 +392,7 @@ def image_report():
 
 
 def shaping_report(count=400000):
-    for name, shape in (("full range", 0x01), ("decimated range", 0x36)):
+    for name, shape in (("full range", 0x01), ("decimated range", 0x36), ("1 kHz range", 0x5A)):
         values = random_sequence(7, shape, count).astype(float)
         shift = shape & 15
         corner = -math.log(1 - 2.0 ** -shift) * DAC_RATE / (2 * math.pi)
