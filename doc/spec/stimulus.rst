@@ -130,8 +130,8 @@ the range and g so that w stays below full scale. The values below keep w near 8
 For the 1 kHz range we chose k = 10 over k = 9 (0x49, 15.6 kHz, 6,849 LSB). Below the DAC rate the two
 sections give a density in proportion to 4^g / (1 + (f / f_c)^2)^2, which for 0x5A is higher over the whole
 range, by 5.9 dB at 1 kHz, 5.1 dB at 3 kHz and 0.5 dB at 10 kHz, although the top of the range lies above its
-corner. The rms and full-scale figures of both settings come from ``stimulus.random_sequence(7, SHAPE,
-400000)`` at commit fff7eb4, the seed and count of the command above, which prints neither. The filter needs
+corner. The command above prints the figures of 0x5A since commit 85c4dc0. Those of 0x49 come from
+``stimulus.random_sequence(7, 0x49, 400000)`` at commit fff7eb4, the seed and count of that command. The filter needs
 no change for this setting, because SHAPE already holds k up to 15.
 
 We kept this filter in the RTL. A cheaper filter would change the stimulus spectrum that the model and the
