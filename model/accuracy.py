@@ -388,8 +388,7 @@ def low_range_offsets():
 
 def low_range_cases():
     """Both ends of the band first at every rate, so that a run cut short by JTA_DEADLINE has covered them. Each
-    slow rate is paired with a fast one, which keeps two processes within the memory that a record of 50 M
-    samples at 20 MHz takes (about 20 GB)."""
+    slow rate is paired with a fast one, so that two records of 20 MHz (about 14 GB each) never run together."""
     labels = dict((label, nominal) for nominal, label in EDGE_RATES)
     pairs = (("20", "40"), ("25", "33.33"), ("30", "31.25"))
     offsets = low_range_offsets()

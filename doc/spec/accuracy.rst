@@ -192,6 +192,49 @@ times its edge rate, and the front-end filter holds that image well inside the l
 With the front-end filter the image cases read within 0.014 dB and 0.15 degree at 20, 25 and 40 MHz. Without it
 they miss as they should, by -0.88 dB at 40 MHz, 5 MHz and +5.02 degrees at 25 MHz, 3 MHz.
 
+1 kHz range
+~~~~~~~~~~~
+
+The table's offsets below 10 kHz (1, 1.78, 3.16 and 5.62 kHz) run in the 1 kHz range (D = 256) with the loop
+settings of that range (middle gear and lock count included) and 2 frames a point, which ``make model-accuracy``
+runs as its section low. A point takes a record of 31 to 52 M samples. At 40 MHz it ran alone in 11 minutes and
+11.7 GB, and at 20 MHz it took about 20 minutes in the run below, whose workers stayed within 13.9 GB. That run
+measured 11 points in 6,239 s on two processes, so the 48 points need about 7.5 hours. The cases are ordered so that the
+1 kHz points of every rate run first, and ``JTA_DEADLINE`` stops the start of further cases and lists them as not
+run.
+
+The first run (``runs/model-accuracy-1khz.txt``, model of commit 5c856a4, ``JTA_JOBS=2``, JTA_DEADLINE at
+05:50 UTC) measured the 1 kHz point of every tone except the unlocked 31.25 MHz one, 11 of the 48 points, all
+within the limits. The machine was shared with a place and route and another accuracy run.
+
+.. list-table:: 1 kHz range, offset 1 kHz
+   :header-rows: 1
+
+   * - Tone
+     - Gain error
+     - Phase error
+   * - 20 MHz, locked and unlocked
+     - -0.0100 and -0.0010 dB
+     - +0.003 and -0.000 degree
+   * - 25 MHz, locked and unlocked
+     - +0.0034 and +0.0004 dB
+     - +0.007 and -0.003 degree
+   * - 30 MHz, locked and unlocked
+     - -0.0032 and -0.0002 dB
+     - -0.003 and +0.002 degree
+   * - 31.25 MHz, locked
+     - +0.0011 dB
+     - +0.000 degree
+   * - 33.33 MHz, locked and unlocked
+     - +0.0011 and -0.0000 dB
+     - -0.003 and +0.004 degree
+   * - 40 MHz, locked and unlocked
+     - +0.0061 and -0.0000 dB
+     - +0.005 and -0.000 degree
+
+The largest σ of these points is 0.0009 dB and 0.006 degree. The points at 1.78, 3.16 and 5.62 kHz, the unlocked
+31.25 MHz tone at 1 kHz, and every other section of the script were not run in this run.
+
 Harmonic phases
 ~~~~~~~~~~~~~~~
 

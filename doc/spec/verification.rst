@@ -470,7 +470,7 @@ Accuracy sweep
 ``make model-accuracy`` runs ``model/accuracy.py`` outside CI at N = 4096, one case a process, over the
 sequencer's offset table in all three ranges, the image cases, random mode and the noise floor. Its method, its
 statistics and its figures are in the accuracy section, and its output goes to ``runs/model-accuracy.txt``. The
-points of the 1 kHz range (section low) take about 6 hours on two processes (accuracy section), and their first
+points of the 1 kHz range (section low) take about 7.5 hours on two processes (accuracy section), and their first
 run is in ``runs/model-accuracy-1khz.txt``.
 
 Results

@@ -68,7 +68,8 @@ Open (each is also in the known-issues list):
 - Logic is above the plan: 57,983 logic cells (69 %) against 56,300 LUT (67 %), with several units over their
   lines (Resources section of the specification, commit 19c2ef4).
 - Random mode misses 0.1 dB in some bins after 256 frames (`runs/model-accuracy.txt`).
-- The second decimating stage for offsets down to 1 kHz is not built.
+- The second decimating stage for offsets down to 1 kHz is not complete, and its accuracy sweep has run for 11 of
+  its 48 points (`runs/model-accuracy-1khz.txt`).
 - Some external interface figures are assumed, and the bridge PLL's phase is open.
 
 ## Known issues
@@ -81,7 +82,7 @@ Open (each is also in the known-issues list):
 | Random-mode accuracy | listed miss | 7 to 311 of 1,014 bins outside 0.1 dB after 256 frames, 20 after 1,024; about 1,000 frames are needed for 3 sigma within 0.1 dB, and part of the noise is shared by the two channels (`runs/model-accuracy.txt`, model of 5d4e3c3). `random_retimer_offset` in `tests/test_model.py` stays a listed miss |
 | Locked 40 MHz tones | weakness | read +0.046 to +0.055 dB, within the limit, because the third harmonic folds onto the tone at four samples per period; the interface asks the front end for the third and fifth harmonics together below -71 dBc at 40 MHz, while the accuracy sweep runs at -60 dBc. The folding of the seventh and ninth harmonics of a locked 20 MHz tone has no stated limit yet, and the scenario's default harmonics (-50 and -55 dBc) are above the interface's limits |
 | Locked tones, other figures | weakness | a noise-free locked 40 MHz tone reads -0.139 dB at 9.6 MHz (quantization not dithered); locked tones read +0.09 to +0.34 degree at f_e/4, not traced; the accuracy sweep used one scenario seed |
-| Second decimating stage for offsets down to 1 kHz | not built | specified in the decimator, recovery, lane and sweep sections with the fixes of its review (design review, L1 to L5). Its middle gear and lock count rest on runs of an uncommitted copy of the loop model, and no unit of it is synthesized |
+| Second decimating stage for offsets down to 1 kHz | not complete | specified in the decimator, recovery, lane and sweep sections with the fixes of its review (design review, L1 to L5). The model has every unit of it, with its tests in `tests/test_low_range.py`; the sweep unit's RTL does not have it yet. The accuracy sweep of its points takes about 7.5 hours on two processes, and its first run measured only the 1 kHz point of 11 of the 12 tones, all within 0.1 dB and 1 degree (`runs/model-accuracy-1khz.txt`, model of commit 5c856a4) |
 | External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document; the USB PLL phase (about four VCO periods) needs the global network delay, which nextpnr does not give |
 | Lane framer after repeated aborts | weakness | an abort or restart pads a whole frame even when the frame took no sample, so repeated aborts stack up padding and the lane can lose many frames (up to about 192 frames, 20 ms, for a 3N backlog at 40 MHz and N = 4096) instead of about one; seen as 20 collisions in `sweep_missing_tone` |
 | PAIRS_LOST | weakness | counts both aborted pairs and pairs dropped for a TIE word outside the FFT's range; LANE_STATUS bit 7 only says a range drop happened, and its clear through LANE_CONTROL[2] has no test |
