@@ -14,6 +14,8 @@ with the tests that cover them in `doc/design_review.rst`.
 
 Release 1.0 is commit bf5bbe2. Every figure in this section comes from one `make release` run on a clean
 checkout of that commit with `build/` empty (`runs/release-1.0`), unless it names another run.
+The commits after the release add part of the 1 kHz range (known issues); no figure of this section was made
+again for them, and CI covers them.
 
 Met:
 - Timing at full size: `make pnr` placed and routed seeds 1 to 4 side by side with the real pins and I/O cells
@@ -79,7 +81,7 @@ Open (each is also in the known-issues list):
 | External interface figures | partly assumed | ADC, DAC, SDRAM and FT601 figures are marked assumed in the interface document. The bridge PLL's phase (clk_usb on CLKOS, four VCO periods after CLKOP) rests on an assumed global network delay of 1.5 to 3.5 ns, which neither nextpnr nor the device database gives, and leaves 0.15 ns of input setup and 0.46 ns of input hold margin; an explicit global buffer with the feedback taken after it was tried outside the flow only. The SDRAM read budget takes an assumed 0.3 ns of skew between two clock networks |
 | Tone purity limits | weakness | the 20 MHz worst-phase search may miss the peak of some orders; sampling 16 edge fractions instead of 4 found up to 5 % more fold, which would make the -67 dBc limit of the third harmonic at 20 MHz about 3 dB loose; the -60 dBc cap at 25 to 33.33 MHz is a choice; orders above the ninth and the locked rates 22.86, 26.67 and 32 MHz are not in the table |
 | Locked tones, other figures | weakness | a noise-free locked 40 MHz tone reads -0.139 dB at 9.6 MHz (quantization not dithered); the accuracy sweep uses one draw of harmonic phases |
-| Lane monitor wrap | weakness | the monitor subtracts two wrapped spans on 41 bits, so a pair whose spans fall on either side of a wrap is flagged and MONITOR_D saturates; the chance is about abs(D)/2^40 per pair; found by reading the RTL and shown by a scratch unit run, not by a top-level case |
+| Lane monitor wrap | weakness | the monitor subtracts two wrapped spans on 41 bits, so a pair whose spans fall on either side of a wrap is flagged and MONITOR_D saturates; the chance is about abs(D)/2^40 per pair; found by reading the RTL; release 1.0 has it, and the RTL after it takes the difference modulo 2^40 (unit case `test_monitor_low_range_spans_across_2_39`) |
 | Decimator TIE shift | weakness | the FFT's 11-bit TIE range (now set once in `jta_pkg`) needs the decimator's TIE shift at 2 or less near full-scale jitter; no top-level case produces an out-of-range TIE word, so PAIRS_RANGE is tested in the unit testbench only |
 | Carry-chain rewrite | weakness | the proof compares against yosys's own CCU2C model, not the silicon or nextpnr's packing |
 | Netlist smoke test | release only | about 30 minutes, so it runs under `make netlist`, not in CI; only `locked_40m` at N = 256, and the four-state case does not run on the netlist; a register whose asynchronous reset is asserted at time zero keeps a random value in simulation until its first clock edge, and any such register acting on another domain before its clock starts would differ from the device |
