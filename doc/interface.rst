@@ -292,7 +292,8 @@ Raw TIE word
 
 The raw TIE word is 16 bits signed with an LSB of 2^-12 sample period (1.53 ps) and a range of plus or minus
 8 sample periods. It saturates, and a saturation sets a sticky flag (LANE_FLAGS). Positive TIE means a late
-edge. In the decimated range the LSB is 2^-(12 + s) sample, with s the TIE shift of the range region.
+edge. A capture record keeps this word at 2^-12 sample in every range. The decimated words that the FFT takes
+in the decimated range have an LSB of 2^-(12 + s) sample, with s the TIE shift of the range region.
 
 SDRAM record and capture header
 -------------------------------
@@ -338,9 +339,9 @@ power     abs(X) squared, never negative
 ========= ======================================================
 
 Each frame adds its product rounded by the shift s = SCALING, so a word times 2^(s + 4) is the sum of the
-products. X and J are scaled so that a TIE tone of amplitude a raw TIE LSB centred on bin k gives abs(X[k]) = a,
-and the reference uses the full-scale stimulus waveform without the amplitude register. The power word of such
-a tone is therefore about M a^2 / 2^(s + 4).
+products. X and J are scaled so that a TIE tone of amplitude a raw TIE LSB centred on bin k gives
+abs(X[k]) = 64 a, and the reference uses the full-scale stimulus waveform without the amplitude register. The
+power word of such a tone is therefore about M (64 a)^2 / 2^(s + 4).
 
 Transfer and sweep results
 --------------------------
@@ -396,9 +397,10 @@ statement that the order is free. The last column names what settles the outcome
        of the lane before the first and after the second read and repeats both when it changed.
      - follows from the rules above, not tested
    * - Host spectrum reads of a lane without pause against the lane's next result
-     - Every completing frame decided while a hold is up is dropped. The hold falls only for a few cycles
-       between two reads, so back-to-back reads can hold off the next result for as long as they continue, and
-       a sweep point can then end with the timeout flag.
+     - Every completing frame decided while a hold is up is dropped. The hold falls once the last bin of a read
+       has left the accumulator. Back-to-back reads hold off the next result only while the chip takes the
+       words as they come, and a sweep point can then end with the timeout flag. When the chip takes words
+       slowly, the hold is down while the tail of each read drains and the lane can swap then.
      - follows from the RTL rules, not tested
    * - Sweep write against a host register write
      - Never in the same cycle. The top merges the sweep's writes and the bridge's strobes into one set of bus
@@ -406,12 +408,13 @@ statement that the order is free. The last column names what settles the outcome
        write only in a cycle in which bus_active is low, and bus_active is high exactly in the cycle in which a
        bridge strobe enters the merge. Both writers pass the same register and reach the units one cycle after
        the merge, in the order in which they were merged. Both writes land and the later one wins, and which one
-       is later is free. A host write to the stimulus, range or lane registers during a sweep is not refused, so
-       it can be overwritten at the next point. A unit registers the data of a host read before a sweep write
-       merged in a later cycle reaches it.
-     - RTL (reg_bus, sweep_unit, jta_top), sweep harness with bus_active in 30 % of cycles and no bus stage. The
-       top-level sweep cases pass the sweep's writes through the stage but make no host write to the
-       stimulus, range or lane regions during a sweep. Not model-checked.
+       is later is free. A host write to the stimulus, range or lane registers during a sweep is refused and
+       sets STATUS bit 4 (sweep registers, Writes during a sweep), so only writes to other registers meet the
+       sweep's writes. A unit registers the data of a host read before a sweep write merged in a later cycle
+       reaches it.
+     - RTL (reg_bus, sweep_unit, jta_top), sweep harness with bus_active in 30 % of cycles and no bus stage,
+       top-level case sweep_host_writes (host writes to the stimulus, range and lane regions during a sweep,
+       refused). Not model-checked.
    * - Host table access against the sequencer's table read
      - A host table read and the sequencer share the read port, and the host read goes first. While a sweep
        runs (STATUS bit 0 high) every host write to the offset or mask table is refused, changes nothing and

@@ -89,7 +89,7 @@ The detection times below are for the reset values of the registers. P is the lo
    * - FCO window mismatch after alignment, or training not finished in 4,096 cycles (51 us)
      - The aligner clears aligned, or the monitor times out in TRAIN.
      - Retrain of that ADC.
-     - ADC STATUS bit 4 (frame error), RETRAINS.
+     - RETRAINS (STATUS bit 4 only until the retrain starts).
    * - Sample clock copy lost
      - The sample PLL loses lock. In clk_usb the bridge sees the lock through a synchronizer, or the clk_proc
        heartbeat missing for 64 clk_usb cycles (0.64 us).
@@ -227,7 +227,8 @@ Buffers
      - Need
    * - Capture FIFO, per ADC
      - 16 words of 40 bits, reading starts at 8
-     - plus or minus 8 words (100 ns) of DCO phase wander. The test drives 4 ns peak to peak.
+     - DCO phase wander of about 94 ns (7.5 words) later and 58 ns (4.6 words) earlier. The test drives 4 ns
+       peak to peak.
    * - DAC FIFO
      - 16 words of 16 bits
      - rates matched exactly

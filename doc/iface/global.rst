@@ -20,7 +20,8 @@ Word   Name      Access Contents
 
 A soft reset bit holds its domain in reset for as long as it is 1. The host writes 1 and then 0. Setting the
 proc bit refuses every later clk_proc access with status 1 until the bit is cleared and the domain has come back.
-Every event counter is 8 bits wide and stops at 255. A write of any value to EVENTS0 or EVENTS1 (W0) clears all
+The clk_proc losses count each time clk_proc stops counting as up, from a lost lock, a stopped heartbeat or any
+reset, soft resets included. Every event counter is 8 bits wide and stops at 255. A write of any value to EVENTS0 or EVENTS1 (W0) clears all
 counters of that word. The counters and both writable registers are cleared by a reset of clk_usb.
 
 ===== ============ ==================================================================

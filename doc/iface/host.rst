@@ -75,7 +75,8 @@ Opcode Command          Header bits [23:0]                       Argument word
 ====== ================ ======================================== ====================
 
 Header bits [31:28] hold the opcode and [27:24] the tag, which the host chooses and the bridge echoes. The
-bridge does not interpret the tag, so a host can reuse it.
+bridge does not interpret the tag, so a host can reuse it. A register command with header bits [23:16] not zero
+is answered with status 2 and has no effect.
 
 An SDRAM read returns count words from the start word address upward, wrapping from 0xFFFFFF to 0. Word k of
 a capture record is at word address k (capture registers). A read has at most 32,768 words, because a larger
@@ -177,8 +178,9 @@ Spectrum reads and accumulator swaps
 
 Before it reads, the bridge raises spectrum_hold of the lane of the source and waits for spectrum_hold_ack of
 the accumulator to be read. That accumulator does not swap its buffers until the hold falls, so every word of
-one spectrum read belongs to one result. The hold falls after the last bin, when the read is cut short, and on
-rst_proc. While it is high, both accumulators of the lane drop any frame that would complete an average, so a
+one spectrum read belongs to one result. The hold falls once the last bin has left the accumulator, when the
+read is cut short, and on rst_proc. Up to 16 words in the spectrum FIFO and 32 in the response buffer can still
+wait for the chip then, so a swap can come before the trailer when the chip takes words slowly. While it is high, both accumulators of the lane drop any frame that would complete an average, so a
 spectrum read delays the next result of that lane by one frame (counted in DROPPED_FRAMES).
 
 The acknowledge comes once a result exists and any completing frame already on its way has been swapped in.

@@ -37,7 +37,9 @@ Offset Name               Access Contents
 The counters of decided pairs (PAIRS_KEPT, PAIRS_LOST, PAIRS_RANGE, PAIRS_FLAGGED and PAIRS_RESTARTED) add
 up to PAIRS_ARMED, or one less while a pair is undecided. A write of LANE_CONTROL with bit 2 set clears all
 six counters and LANE_STATUS bits 6 and 7 in the next cycle. The write must keep bit 0 set to leave framing
-enabled.
+enabled. With bit 0 clear the framer arms no new pair, and a pair in progress runs to its decision. When framing
+is enabled again without bit 1, the next pair keeps the old ready times and can start up to 2^15 samples
+(205 us) late. Bit 1 set with bit 0 starts afresh.
 
 A completed pair is dropped and counted in PAIRS_RANGE when a TIE word that either of its frames took lies
 outside -1024 to 1023, the words that the FFT engine passes unclipped, and LANE_STATUS bit 7 is then set until

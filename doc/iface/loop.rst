@@ -25,14 +25,14 @@ Offset Name              Access Contents
                                 [3] chan_ok, [4] out of range, [5] tone_ok, [6] middle gear, [8] out of range
                                 seen (sticky), [9] lock lost (sticky)
 0x29   LOOP_SLIPS        R      [15:0] edges with a slip correction, wrapping
-0x2A   LOOP_ACQUISITIONS R      [15:0] completed seeds, wrapping
+0x2A   LOOP_ACQUISITIONS R      [15:0] seeds that passed the period check, wrapping
 0x2B   LOOP_PERIOD       R      [23:0] current period, Q4.20 samples
 0x2C   LOOP_TIE          R      [31:0] TIE of the last record, Q8.16 sign-extended
 0x2D   LOOP_MIDDLE       RW     [4:0] kp_shift, [13:8] ki_shift of the middle gear. Reset 0x1A0C.
 0x2E   LOOP_MIDDLE_EDGES RW     [23:0] edges in the middle gear, 0 for none. Reset 0.
 ====== ================= ====== =================================================================================
 
-A ki_shift below 12 acts as 12, and one above 40 as 40. A ki_shift of 31 or less keeps the integral path at
+A ki_shift below 12 acts as 12, and one above 40 as 40. A LOOP_WIDE_EDGES or LOOP_LOCK_COUNT of 0 acts as 1. A ki_shift of 31 or less keeps the integral path at
 the Q4.44 resolution that the 5-bit field had, bit for bit (recovery specification, Loop). LOOP_WIDE_EDGES is
 loaded into a down-counter when the wide gear starts, so a value written during the wide gear applies from the
 next acquisition. LOOP_MIDDLE_EDGES is loaded into the lock counter when the wide gear ends, so a value written

@@ -43,6 +43,7 @@ The transfer region is word 0x0340.
 Offset Name             Access Contents
 ====== ================ ====== ==============================================================================
 0x00   REQUEST          RW     [15:0] bin (1 to N/4, taken modulo N/4), [16] lane. A write starts a request.
+                               A read returns [16] the lane and [15:0] the bin modulo N/4.
 0x01   STATUS           R      [0] busy, [1] magnitude and phase valid, [2] power ratio valid, [3] the two
                                channels did not agree on a result within 1024 reads, [4] a channel had no
                                result. Bits [4:1] describe the last completed request.
@@ -59,6 +60,8 @@ busy is kept and started when the current request ends. A second write before th
 A reset ends a request without a result and clears all transfer registers.
 
 The sweep sequencer can request without the register bus. A register request waiting to start has priority.
+Sweep requests update the transfer registers as well, so a host request made while a sweep runs can read a
+sweep result.
 
 =============================== ===== ==========================================================================
 Signal                          Dir   Meaning

@@ -173,7 +173,8 @@ Word    Name      Contents
 +2      LOWER     [15:0] lower limit, signed, 1/256 dB
 ======= ========= ==============================================================================
 
-Writes to the tables while a sweep runs are refused (STATUS bit 4).
+Each word listed in the two tables stores and reads back all 32 bits, and the sequencer ignores the bits
+outside its fields. Writes to the tables while a sweep runs are refused (STATUS bit 4).
 
 Sweep write port
 ----------------

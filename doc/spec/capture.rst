@@ -47,8 +47,10 @@ retrain and never to a silent slip.
 
 **Reader.** The reader waits until both FIFO sides are ready and the level has reached 8 words, then reads
 one word every clk_proc cycle. Each word leaves as one stream transfer with smp_index counting up by 2 from 0
-and smp_epoch set on the first. The ADC and clk_proc run at one frequency, so the level stays near 8 and the
-FIFO absorbs about ±8 words (±100 ns) of DCO phase wander. An empty FIFO while streaming stops the reader and
+and smp_epoch set on the first. The ADC and clk_proc run at one frequency, so the level stays near 8. Each side
+sees the other's pointer through its synchronizer, so reading starts with more than 8 words in the FIFO. A DCO
+that moves later empties it after about 94 ns (7.5 words), and one that moves earlier fills it after about 58 ns
+(4.6 words). An empty FIFO while streaming stops the reader and
 is reported as a fault. adc_up is high exactly while the reader streams.
 
 Training and monitoring
