@@ -41,7 +41,9 @@ and starts driving again no sooner than two cycles after it rises, so the bus ne
 With one I/O register each way, the bridge learns whether a word moved three cycles after it decided to move
 it. It therefore keeps reading into a 16-word command buffer only while at least 5 words are free, and it keeps
 the response words that it has put on the bus until they are known to have been taken. A word refused by a
-high usb_txe_n is sent again, and so are the words that followed it.
+high usb_txe_n is sent again, and so are the words that followed it. A word follows one whose outcome is still
+open only when usb_txe_n was low three cycles before the word meets the chip. Otherwise it goes alone, so words
+move even when the chip opens usb_txe_n for a single cycle at a time.
 
 We assume the chip timing below. The figures are not taken from its data sheet and must be checked against
 the board part.
@@ -56,8 +58,9 @@ usb_oe_n low to usb_data driven by the chip              1 cycle
 usb_txe_n high, once risen                               3 cycles min
 ======================================================== ===========
 
-The last line matters because two more words are already on their way when a refused word is seen. If the
-chip took one of them after refusing the word before it, the host would see words out of order.
+The last line keeps the words in order. Two more words can be on their way when a refused word is seen, and
+each of them was sent only after usb_txe_n was seen low three cycles before its own edge. The flag therefore rose
+at most two cycles before that edge and still refuses the word.
 
 Commands
 --------

@@ -321,8 +321,9 @@ the FIFO closed until that clock returns. Words written before a reset are never
 
 ``sync_pulse`` carries a pulse by toggling a flop. Neither side clears its toggle on reset, because clearing
 it would look like a toggle and deliver a pulse that was never sent. A source reset refuses new pulses
-(src_busy is high) and a destination reset drops the pulses that arrive during it. src_busy is high from a
-pulse until the destination has taken it, and a pulse given while busy is ignored. ``sync_level`` is two flops
+(src_busy is high). A destination reset holds back the acknowledge, so a pulse sent during it keeps src_busy high
+and is delivered after the release. src_busy is high from a pulse until the destination has taken it, and a pulse
+given while busy is ignored. ``sync_level`` is two flops
 with a reset value, and ``reset_sync`` asserts at once and releases after two clock edges.
 
 Simulation models

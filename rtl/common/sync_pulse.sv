@@ -11,9 +11,10 @@ module sync_pulse (
 );
 
   // Neither side clears its toggle on reset. Clearing it would look like a
-  // toggle to the other side and deliver a pulse that was never sent, so the
-  // resets only refuse new pulses and drop those that arrive during them.
-  // The power-up values stand in for a reset on these flops.
+  // toggle to the other side and deliver a pulse that was never sent. A
+  // source reset refuses new pulses. A destination reset holds back the
+  // acknowledge, so the source stays busy and its pulse is delivered after
+  // the release. The power-up values stand in for a reset on these flops.
   /* verilator lint_off PROCASSINIT */
   logic toggle = 1'b0;
   logic [1:0] ack_sync = '0;
@@ -32,7 +33,7 @@ module sync_pulse (
   // DESTINATION SIDE
   always_ff @(posedge dst_clk) begin
     toggle_sync <= {toggle_sync[0], toggle};
-    seen <= toggle_sync[1];
+    if (!dst_rst) seen <= toggle_sync[1];
   end
 
   assign dst_pulse = !dst_rst && (toggle_sync[1] != seen);

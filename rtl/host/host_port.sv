@@ -92,7 +92,13 @@ module host_port
   assign want_write = send_point != response_write && !usb_txe_n;
   assign want_read = !usb_rxf_n && command_level <= 5'(READ_LIMIT);
   assign read_more = want_read && !want_write;
-  assign send = mode == WRITE && !usb_txe_n && !word_refused && send_point != response_write;
+
+  // A word may follow one whose fate is still open only if usb_txe_n was low three cycles before its own edge.
+  // The flag then rose at most two cycles ahead of it, so with the chip's three-cycle minimum it is still high
+  // and refuses the later word too. Any other word goes alone, which keeps words moving when the chip opens
+  // its flag for a cycle or two at a time.
+  assign send = mode == WRITE && !word_refused && send_point != response_write
+                && (!usb_txe_n || write_history[1:0] == '0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
