@@ -14,7 +14,7 @@ else
   # drives both halves of the floorplan and pulls the other lane's logic across the device.
   yosys -l "$out/synth.log" -q -p "
     read_verilog -lib -specify $(yosys-config --datdir)/lattice/cells_sim_ecp5.v; read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v --top jta_top -G FFT_LOG2N=$log2n $sources
-    setattr -set keep 1 c:*range_select.active_* c:*gen_stimulus*_setting* c:*gen_stimulus*seed_first* c:*gen_stimulus*.control
+    setattr -set keep 1 c:*range_select.active_* c:*lane_unit.lane_range* c:*lane_unit.lane_shift* c:*lane_unit.lane_gap* c:*gen_stimulus*_setting* c:*gen_stimulus*seed_first* c:*gen_stimulus*.control
     synth_ecp5 -top jta_top -nowidelut -json $out/jta_top.json
     tee -q -o $out/utilization.txt stat"
   touch "$out/done"

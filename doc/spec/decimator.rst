@@ -195,8 +195,8 @@ Latency
      - 21
    * - record with z_ok low, or first record after a CONTROL change, to its marker
      - 2
-   * - CONTROL write strobe to setting_changed
-     - 2
+   * - CONTROL write strobe to setting_changed, through the lane's copy of the settings
+     - 3
 
 The filter delays both words alike, so its delay does not show in the cross-spectrum.
 
@@ -217,7 +217,8 @@ Ports
    * - range_code, tie_shift, align_gap
      - in
      - 2, 2, 16
-     - settings from decimator_regs (range_code 0 full, 1 the 10 kHz range, 2 the 1 kHz range)
+     - settings from decimator_regs, through a copy register in each lane (range_code 0 full, 1 the 10 kHz
+       range, 2 the 1 kHz range)
    * - z_valid, z_tie, z_ref, z_ok, z_time
      - in
      - [1:0] of 1, 16, 16, 1, 16

@@ -287,13 +287,26 @@ module jta_lane #(
   assign z_tie = ref_tie;
   assign z_ok = ref_ok;
 
+  // RANGE SETTINGS
+  // The range region sits between the two lanes. Each lane takes its own copy one cycle late, so the
+  // decimator's setting logic starts from a flip-flop beside the lane. The copy has no reset because the
+  // range region is in reset for longer than one cycle.
+  logic [1:0]  lane_range, lane_shift;
+  logic [15:0] lane_gap;
+
+  always_ff @(posedge clk_proc) begin
+    lane_range <= range_code;
+    lane_shift <= tie_shift;
+    lane_gap <= align_gap;
+  end
+
   // RANGE SELECT
   decimator_pair range_select (
     .clk_proc,
     .rst_proc,
-    .range_code,
-    .tie_shift,
-    .align_gap,
+    .range_code(lane_range),
+    .tie_shift(lane_shift),
+    .align_gap(lane_gap),
     .z_valid(ref_valid),
     .z_tie(ref_tie),
     .z_ref(ref_ref),
@@ -351,7 +364,7 @@ module jta_lane #(
   lane_monitor #(.FFT_LOG2N(FFT_LOG2N)) monitor (
     .clk_proc,
     .rst_proc,
-    .range(range_code),
+    .range(lane_range),
     .rec_valid(tie_valid),
     .rec_ideal(ideal_time),
     .arm(monitor_arm),
