@@ -74,7 +74,9 @@ smp_index, smp_epoch, adc_up
 stim_changed, stim_phase, stim_step, stim_mode  in    generator of this half, for the reference anchors
 restart_all                                     in    restart from the top (clk_dac reset, PLL relock)
 reg_sel_channel[1:0], reg_sel_lane, reg_we,     in    register port, one strobe per channel region and
-reg_addr, reg_wdata                                   one for the lane region
+reg_addr, reg_wdata                                   one for the lane region, and reg_we, reg_addr and
+                                                      reg_wdata [2:0], a copy for channel A, channel B and
+                                                      the lane region
 reg_rdata                                       out   read data, one cycle after the strobe
 xfer_rd_en, xfer_rd_bin                         in    transfer read of both accumulators at once
 xfer_rd_valid, xfer_rd_cross_re, _cross_im,     out   per accumulator, index 0 input, 1 output

@@ -37,9 +37,9 @@ module jta_lane #(
   // REGISTERS
   input  logic [1:0]                reg_sel_channel, // channel regions, index 0 = A
   input  logic                      reg_sel_lane,
-  input  logic                      reg_we,
-  input  logic [5:0]                reg_addr,
-  input  logic [31:0]               reg_wdata,
+  input  logic [2:0]                reg_we,          // own copy per group: channel A, channel B, lane
+  input  logic [2:0][5:0]           reg_addr,
+  input  logic [2:0][31:0]          reg_wdata,
   output logic [31:0]               reg_rdata,
 
   // TRANSFER READ PORT, BOTH ACCUMULATORS AT ONCE
@@ -116,6 +116,15 @@ module jta_lane #(
   logic [4:0]             result_shift [2];
   logic [1:0]             queue_overflow;
 
+  // REGISTER FIELDS OF THE LANE REGION
+  logic        lane_we;
+  logic [5:0]  lane_addr;
+  logic [31:0] lane_wdata;
+
+  assign lane_we = reg_we[2];
+  assign lane_addr = reg_addr[2];
+  assign lane_wdata = reg_wdata[2];
+
   // ANCHOR AND RESTART
   logic [31:0] index_last, index_now;
   logic        anchor, adc_was_up, restart_event, sticky_clear;
@@ -152,10 +161,10 @@ module jta_lane #(
       .smp_index,
       .smp_epoch,
       .period(loop_period[c]),
-      .reg_sel(reg_sel_channel[c] && !reg_addr[5]),
-      .reg_we,
-      .reg_addr,
-      .reg_wdata,
+      .reg_sel(reg_sel_channel[c] && !reg_addr[c][5]),
+      .reg_we(reg_we[c]),
+      .reg_addr(reg_addr[c]),
+      .reg_wdata(reg_wdata[c]),
       .reg_rdata(timestamper_rdata[c]),
       .edge_valid(edge_valid[c]),
       .edge_time(edge_time[c]),
@@ -173,10 +182,10 @@ module jta_lane #(
       .ideal_time(ideal_time[c]),
       .chan_ok(chan_ok[c]),
       .period(loop_period[c]),
-      .reg_sel(reg_sel_channel[c] && reg_addr[5]),
-      .reg_we,
-      .reg_addr,
-      .reg_wdata,
+      .reg_sel(reg_sel_channel[c] && reg_addr[c][5]),
+      .reg_we(reg_we[c]),
+      .reg_addr(reg_addr[c]),
+      .reg_wdata(reg_wdata[c]),
       .reg_rdata(loop_rdata[c])
     );
 
@@ -354,10 +363,10 @@ module jta_lane #(
     .keep_tag,
     .keep,
     .acc_restart(framer_restart),
-    .reg_sel(reg_sel_lane && reg_addr[5:4] == 2'b00),
-    .reg_we,
-    .reg_addr,
-    .reg_wdata,
+    .reg_sel(reg_sel_lane && lane_addr[5:4] == 2'b00),
+    .reg_we(lane_we),
+    .reg_addr(lane_addr),
+    .reg_wdata(lane_wdata),
     .reg_rdata(framer_rdata)
   );
 
@@ -386,9 +395,9 @@ module jta_lane #(
     .clk_proc,
     .rst_proc,
     .reg_sel(reg_sel_lane),
-    .reg_we,
-    .reg_addr,
-    .reg_wdata,
+    .reg_we(lane_we),
+    .reg_addr(lane_addr),
+    .reg_wdata(lane_wdata),
     .reg_rdata(accumulator_rdata),
     .framer_restart,
     .acc_restart,
@@ -409,14 +418,14 @@ module jta_lane #(
   logic [31:0] local_rdata;
   logic        local_sel;
 
-  assign local_sel = reg_sel_lane && reg_addr[5:4] == 2'b01;
+  assign local_sel = reg_sel_lane && lane_addr[5:4] == 2'b01;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       sticky_clear <= 1'b0;
       frame_error_seen <= '0;
     end else begin
-      sticky_clear <= local_sel && reg_we && reg_addr == 6'h13 && reg_wdata[0];
+      sticky_clear <= local_sel && lane_we && lane_addr == 6'h13 && lane_wdata[0];
       if (sticky_clear) frame_error_seen <= '0;
       else frame_error_seen <= frame_error_seen | frame_error;
     end
@@ -424,8 +433,8 @@ module jta_lane #(
 
   always_ff @(posedge clk_proc) begin
     local_rdata <= '0;
-    if (local_sel && !reg_we) begin
-      case (reg_addr)
+    if (local_sel && !lane_we) begin
+      case (lane_addr)
         6'h10: local_rdata <= epoch_phase[31:0];
         6'h11: local_rdata <= {29'd0, epoch_phase[34:32]};
         6'h12: local_rdata <= {21'd0, adc_up, tone_ok, 2'd0, frame_error_seen, tie_saturated, ref_ready};

@@ -145,15 +145,20 @@ module jta_top #(
   // REGISTER BUS STAGES
   // The bus spans the device, so it is registered once on its way to the units and once
   // on the way back, and the host bridge waits BUS_STAGES cycles longer for an answer.
-  // Each lane has its own copy of the write fields, loaded only when it is addressed.
+  // Each lane has its own copies of the write fields, one for each channel region and one for the
+  // lane region, each loaded only when its region is addressed. The placer can then put every copy
+  // beside the units that decode it.
   localparam int BUS_STAGES = 2;
   logic [12:0] reg_sel;
   logic reg_we;
   logic [5:0] reg_addr;
   logic [31:0] reg_wdata;
-  logic [1:0] lane_we;
-  logic [1:0][5:0] lane_addr;
-  logic [1:0][31:0] lane_wdata;
+  logic [5:0] lane_we;          // index 3 * lane + group
+  logic [5:0][5:0] lane_addr;
+  logic [5:0][31:0] lane_wdata;
+  logic [5:0] lane_group_sel;
+
+  assign lane_group_sel = {merged_sel[7], merged_sel[5:4], merged_sel[6], merged_sel[3:2]};
   logic offset_sel, mask_sel, bus_active;
   logic bus_offset_sel, bus_mask_sel;
   logic [9:0] table_addr, bus_table_addr;
@@ -170,8 +175,8 @@ module jta_top #(
     end else begin
       reg_sel <= merged_sel;
       reg_we <= merged_we;
-      for (int lane = 0; lane < 2; lane++)
-        if (merged_sel[2 + 2 * lane] || merged_sel[3 + 2 * lane] || merged_sel[6 + lane]) lane_we[lane] <= merged_we;
+      for (int copy = 0; copy < 6; copy++)
+        if (lane_group_sel[copy]) lane_we[copy] <= merged_we;
       offset_sel <= bus_offset_sel;
       mask_sel <= bus_mask_sel;
     end
@@ -180,10 +185,10 @@ module jta_top #(
     reg_addr <= merged_addr;
     reg_wdata <= merged_wdata;
     table_addr <= bus_table_addr;
-    for (int lane = 0; lane < 2; lane++)
-      if (merged_sel[2 + 2 * lane] || merged_sel[3 + 2 * lane] || merged_sel[6 + lane]) begin
-        lane_addr[lane] <= merged_addr;
-        lane_wdata[lane] <= merged_wdata;
+    for (int copy = 0; copy < 6; copy++)
+      if (lane_group_sel[copy]) begin
+        lane_addr[copy] <= merged_addr;
+        lane_wdata[copy] <= merged_wdata;
       end
     bus_rdata <= reg_rdata;
     bus_table_rdata <= table_rdata;
@@ -416,9 +421,9 @@ module jta_top #(
       .seeks(range_seeks[lane]),
       .reg_sel_channel(reg_sel[2 + 2 * lane +: 2]),
       .reg_sel_lane(reg_sel[6 + lane]),
-      .reg_we(lane_we[lane]),
-      .reg_addr(lane_addr[lane]),
-      .reg_wdata(lane_wdata[lane]),
+      .reg_we(lane_we[3 * lane +: 3]),
+      .reg_addr(lane_addr[3 * lane +: 3]),
+      .reg_wdata(lane_wdata[3 * lane +: 3]),
       .reg_rdata(lane_rdata[lane]),
       .xfer_rd_en(xfer_rd_en[lane]),
       .xfer_rd_bin(xfer_rd_bin),
