@@ -177,6 +177,7 @@ module edge_reference
   // increment, at bit 17 of the phase accumulator. The phase is exact again
   // once pending is back to zero.
   logic signed [15:0] pending;
+  logic               pending_zero;        // pending == 0, kept in a flop of its own
   logic               lost, anchored;
   logic signed [15:0] pending_drained;
   logic signed [16:0] pending_next;
@@ -184,7 +185,7 @@ module edge_reference
   logic [31:0]        chunk;
   logic [31:0]        increment_products, increment_high;
 
-  assign drain = !s1_token && pending != '0;
+  assign drain = !s1_token && !pending_zero;
   assign drain_down = pending[15];
   assign pending_drained = s1_token ? '0 : pending + (drain ? {{15{!drain_down}}, 1'b1} : '0);
   assign pending_next = 17'(pending_drained) + 17'(s1_delta_high);
@@ -205,12 +206,14 @@ module edge_reference
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
       pending <= '0;
+      pending_zero <= 1'b1;
       lost <= 1'b0;
       anchored <= 1'b0;
       s2_valid <= 1'b0;
       s2_token <= 1'b0;
     end else begin
       pending <= pending_next[15:0];
+      pending_zero <= pending_next[15:0] == '0;
       lost <= (lost && !s1_token) || (pending_next[16] != pending_next[15]);
       anchored <= anchored || s1_token;
       s2_valid <= s1_valid;
@@ -247,7 +250,7 @@ module edge_reference
     end else begin
       accumulator <= (s2_token ? {s2_token_phase, 14'd0} : accumulator) + s2_increment;
       s3_valid <= s2_valid;
-      s2_ready <= anchored && !lost && pending == '0;
+      s2_ready <= anchored && !lost && pending_zero;
       s3_ready <= s2_ready;
       ref_ready <= s3_ready;
     end
