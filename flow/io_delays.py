@@ -1,7 +1,9 @@
+import argparse
 import collections
 import re
 import sys
 
+import io_budgets
 import routed_timing
 
 
@@ -118,15 +120,28 @@ def pll_rows(design):
     return rows, faults
 
 
+def lpf_ports(path):
+    with open(path) as handle:
+        return set(re.findall(r'^\s*LOCATE\s+COMP\s+"([^"]+)"', handle.read(), re.M | re.I))
+
+
 def main():
+    parser = argparse.ArgumentParser(add_help=False, allow_abbrev=False)
+    parser.add_argument("--terms", default=io_budgets.DOCUMENT)
+    parser.add_argument("--all-interfaces", action="store_true")
+    parser.add_argument("--tables-only", action="store_true")
+    options, sys.argv[1:] = parser.parse_known_args()
     args = routed_timing.parse_arguments()
     rows = []
     with routed_timing.reported_errors():
+        terms = None if options.tables_only else io_budgets.read_terms(options.terms)
+        pins = lpf_ports(args.lpf) if args.lpf else set()
         design = routed_timing.open_design(args)
         for pad, cell in sorted(design.cells.items()):
             if cell["type"] != "TRELLIS_IO":
                 continue
             name = port_of(design, pad)
+            pins.add(name)
             if design.connected(pad, "O"):
                 for (register, register_port), delay in input_paths(design, pad).items():
                     clock = capture_clock(design, register, register_port)
@@ -171,9 +186,27 @@ def main():
                 after[0], after[1]))
     if args.nominal:
         routed_timing.fail("nominal delays: no I/O figure")
-    for fault in faults:
+
+    # PER BUDGET
+    failing = list(faults)
+    if terms is not None:
+        with routed_timing.reported_errors():
+            margins, missed = io_budgets.evaluate(design, rows, plls, pins, terms, options.all_interfaces)
+        print()
+        print("%-30s %-18s %8s  %-16s %s" % ("budget", "margin", "ns", "worst pin", "routed terms, ns"))
+        for margin in margins:
+            print("%-30s %-18s %8.3f  %-16s %s" % (margin.budget, margin.name, margin.value, margin.pin, margin.terms))
+            if margin.value < 0:
+                failing.append("%s: %s margin %.3f ns at %s" % (margin.budget, margin.name, margin.value, margin.pin))
+        for budget, reason in missed:
+            print("%-30s %-18s %8s  %-16s %s" % (budget, "not computed", "-", "-", reason))
+            failing.append("%s: not computed, %s" % (budget, reason))
+        print("%d margins, %d below zero, %d budgets not computed" % (
+            len(margins), len([m for m in margins if m.value < 0]), len(missed)))
+    sys.stdout.flush()
+    for fault in failing:
         print("error: " + fault, file=sys.stderr)
-    if faults:
+    if failing:
         sys.exit(1)
 
 

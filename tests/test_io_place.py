@@ -301,8 +301,8 @@ def place_and_route(netlist, script, **environment):
 
 
 def read_delays(stem):
-    result = shell("python3 flow/io_delays.py %s.routed.json --report %s.report.json --lpf %sio_place_top.lpf"
-                   % (stem, stem, CASES))
+    result = shell("python3 flow/io_delays.py %s.routed.json --report %s.report.json --lpf %sio_place_top.lpf "
+                   "--tables-only" % (stem, stem, CASES))
     assert result.returncode == 0, result.stdout + result.stderr
     rows = [line.split() for line in result.stdout.splitlines() if re.match(r"sdram_dq\[\d+\] +in ", line)]
     assert len(rows) == 6, result.stdout

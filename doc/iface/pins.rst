@@ -89,133 +89,179 @@ Other pins
 Timing budgets
 --------------
 
-nextpnr does not time the paths between pins and registers, so each interface has a budget here. A figure
-marked assumed is not taken from a data sheet of a chosen part and must be replaced when the parts are fixed. A
-figure marked routed comes from the closing run, printed by
+nextpnr does not time the paths between pins and registers, so each external interface has a budget here.
+``flow/io_delays.py`` computes the margins of every budget on a routed seed, and ``flow/pnr_all.sh`` runs it on
+every seed of ``make pnr`` as
 
 ``python3 flow/io_delays.py build/pnr/SEED/routed.json --report build/pnr/SEED/report.json --lpf
-constraints/jta.lpf``
+constraints/jta.lpf --all-interfaces``
 
-for every pin: the path from the pad to the first register pin or from the last register's clock pin to the pad
-(clock-to-out included), and the arrival of that register's clock from its PLL output or clock pin. It also
-prints each PLL output against the PLL's input buffer. nextpnr gives the global and edge clock networks
-themselves no delay, so that arrival ends at the clock buffer. The Trellis timing database has no entry for them
-either, so the network's own insertion delay is a device figure that the budgets must assume. Each budget ends
-with the margin left for the routed terms, and the figures of the first routed design follow at the end. The I/O
-registers have no device figures in nextpnr (it uses 0.5 ns clock-to-out, 0.1 ns setup and 0 hold). The
-database does hold them (IOLOGIC modes IREG and OREG, PIO LVCMOS33, speed grade 8), and the bridge budget takes
-them from there, while the other budgets still assume their clock-to-pad and pad setup and hold.
+The fixed and assumed terms are read from the tables of this section, one figure or range per row with its
+symbol. Rows marked routed are not read. Their figures are those of the closing run and serve the derivations
+below. The routed terms come from the seed itself:
+
+- the path from the pad to the first register pin, and from the last register's clock pin to the pad with
+  nextpnr's clock-to-out,
+- the arrival of each register's clock from its PLL output or clock pin,
+- each PLL's input route, feedback route and output phase (CPHASE and FPHASE against the fed-back output).
+
+Every routed term is taken at the end of its range that gives the smaller margin. The script prints a table
+per pin, per bus and per PLL output, and then one row per margin with the worst pin and the routed terms used.
+It exits 1, and ``flow/pnr_all.sh`` counts the seed as missed, when
+
+- any margin is below zero,
+- a budget cannot be computed for an interface that the design or the LPF names: a pin without its register
+  path, a register on another clock or outside the cell that the budget assumes, a forwarded clock not leaving
+  an I/O register, or a clock that does not come from the PLL that the budget assumes,
+- with ``--all-interfaces``, an interface of this section has no pin in the design,
+- the fed-back output of a PLL carries a phase.
+
+It exits 2 when it cannot read the netlist, the report, the LPF or these tables, or meets a PLL feedback that it
+does not model. ``--terms`` reads the tables from another copy of this document, and ``--tables-only`` prints
+the pin, bus and PLL tables without the budgets.
+
+A figure marked assumed is not taken from a data sheet of a chosen part and must be replaced when the parts are
+fixed. A figure marked database comes from the Trellis timing database for speed grade 8. nextpnr gives the
+global and edge clock networks no delay, and the database has no entry for them either, so a routed clock
+arrival ends at the clock buffer and the network's own insertion delay is assumed where a budget needs it.
+nextpnr's I/O registers have 0.5 ns clock-to-out, 0.1 ns setup and 0 hold. The bridge budget takes the
+database's IOLOGIC figures instead, while the other budgets assume their clock-to-pad and pad setup and hold.
 
 ADC inputs
 ~~~~~~~~~~
 
-Each lane carries one bit per 3.125 ns (320 Mb/s) and is taken by an IDDRX2F on both edges of the 160 MHz edge
+Each lane carries one bit per t_bit (320 Mb/s) and is taken by an IDDRX2F on both edges of the 160 MHz edge
 clock. The ADC puts the DCO edges in the middle of the data eye at its pins, and the DELAYF of each lane adds
-n taps of 25 ps (DELAY_Dk, DELAY_FCO, 0 to 127) to the data before the IDDRX2F.
+n taps of t_tap (DELAY_Dk, DELAY_FCO, 0 to n_tap) to the data before the IDDRX2F.
 
-=============================================================== ============ ==========
-Term                                                            ns           Source
-=============================================================== ============ ==========
-bit period                                                      3.125        design
-ADC data-to-DCO skew, plus or minus 0.25                        0.50         assumed
-board skew between a pair and the DCO pair, plus or minus 0.1   0.20         assumed
-IDDRX2F setup plus hold window, 0.32 + 0.32                     0.64         assumed
-drift of the eye between two trainings, plus or minus 0.1       0.20         assumed
-tap step                                                        0.025        assumed
-left for the sampling offset, plus or minus 0.78                1.56
-edge clock arrival at the IDDRX2F from the DCO pad, c                        routed
-data arrival at the IDDRX2F from its pad, d                                  routed
-=============================================================== ============ ==========
+=============================================================== ======== ============== ==========
+Term                                                            Symbol   Value, ns      Source
+=============================================================== ======== ============== ==========
+bit period                                                      t_bit    3.125          design
+ADC data-to-DCO skew, full range                                s_adc    0.50           assumed
+board skew between a pair and the DCO pair, full range          s_board  0.20           assumed
+IDDRX2F setup plus hold window                                  w_iddr   0.64           assumed
+drift of the eye between two trainings, full range              s_drift  0.20           assumed
+tap step                                                        t_tap    0.025          assumed
+largest tap setting, in taps                                    n_tap    127            design
+edge clock arrival at the IDDRX2F from the DCO pad              c                       routed
+data arrival at the IDDRX2F from its pad                        d                       routed
+=============================================================== ======== ============== ==========
 
-The sampling point of a lane sits c - d - 0.025 n off the middle of its eye. The registered taps must bring
-that offset within plus or minus 0.78 ns for every data lane and for FCO. A lane whose data arrives later than
-the clock (c < d - 0.78) cannot be brought back, because the taps only delay the data, and a tap setting that
-moves one lane by a whole bit against FCO breaks the word alignment. The reset taps are 0, so with
-c - d above 0.78 ns the host must set the taps before the first training.
+The sampling point of a lane sits c - d - n t_tap off the middle of its eye, and the registered taps must bring
+it within L of the middle for every data lane and for FCO, where
+
+.. math::
+
+   L = (t_{bit} - s_{adc} - s_{board} - w_{iddr} - s_{drift} - t_{tap}) / 2 = 0.78 \text{ ns}
+
+The taps only delay the data, so a lane can be corrected only when c - d lies between -L and L + n_tap t_tap
+(3.955 ns). The check prints both sides over every lane of both ADCs:
+
+- offset, data late: c_min - d_max + L
+- offset, tap reach: L + n_tap t_tap - (c_max - d_min)
+
+c ends at the edge clock buffer and leaves out the edge clock network, whose delay can only make c - d larger. The reset taps are 0, so with c - d above L the host must set the taps before the first training. A tap
+setting that moves one lane by a whole bit against FCO breaks the word alignment.
 
 DAC outputs
 ~~~~~~~~~~~
 
 The data leave their I/O registers at a rising edge of clk_dac, and dac_clk is clk_dac inverted by an ODDRX1F,
-so the DAC latches each word half a period (10 ns) after it is launched.
+so the DAC latches each word half a period of clk_dac (T/2, 10 ns) after it is launched. The check takes T from
+the design's clock.
 
-=============================================================== ============ ==========
-Term                                                            ns           Source
-=============================================================== ============ ==========
-half period of clk_dac                                          10.0         design
-skew among the clock-to-pad delays of one bank                  1.0          assumed
-board skew between the data and dac_clk                         0.2          assumed
-DAC setup                                                       2.0          assumed
-DAC hold                                                        1.5          assumed
-setup margin                                                    6.8
-hold margin                                                     7.3
-clk_dac arrival at the data registers and at the ODDRX1F                     routed
-=============================================================== ============ ==========
+=============================================================== ======== ============== ==========
+Term                                                            Symbol   Value, ns      Source
+=============================================================== ======== ============== ==========
+skew among the output buffers of one bank                       s_pin    1.0            assumed
+board skew between the data and dac_clk                         s_board  0.2            assumed
+DAC setup                                                       t_su     2.0            assumed
+DAC hold                                                        t_h      1.5            assumed
+clk_dac arrival at a data register or at the ODDRX1F            c                       routed
+register clock pin to pad, for the data and for dac_clk         r                       routed
+=============================================================== ======== ============== ==========
 
-The difference of the two clk_dac arrivals comes off the setup margin when the clock register sees clk_dac
-first, and off the hold margin otherwise.
+Each dac_d pin leaves at c + r and dac_clk at c_o + r_o, the terms of its ODDRX1F. The margins are
+
+.. math::
+
+   \text{setup margin} = T/2 - s_{pin} - s_{board} - t_{su} - \max(0,\ c + r - c_o - r_o)
+
+   \text{hold margin} = T/2 - s_{pin} - s_{board} - t_h - \max(0,\ c_o + r_o - c - r)
+
+over every data pin, which is 6.8 and 7.3 ns when every pin leaves with dac_clk. s_pin covers the output
+buffers only, so the routed spread of the clock arrivals and register-to-pad paths comes off in full, the data
+leaving late off the setup side and early off the hold side. dac_sleep is static and not in the budget.
 
 SDRAM commands and write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every command, address and write data pin is registered in its I/O cell at a rising edge of clk_sdram, and
-sdram_clk is forwarded inverted through an ODDRX1F, so the device clock rises 5 ns after the word leaves. The
-device and I/O figures are those of the SDRAM capture section of the specification (all assumed).
+Every command, address, DQM and write data pin is registered in its I/O cell at a rising edge of clk_sdram, and
+sdram_clk is forwarded inverted through an ODDRX1F, so the device clock rises T/2 (5 ns) after the word leaves.
+The device and I/O figures are those of the SDRAM capture section of the specification.
 
-=============================================================== ============ ==========
-Term                                                            ns           Source
-=============================================================== ============ ==========
-half period of clk_sdram                                        5.0          design
-skew between any two output pins                                1.0          assumed
-tIS, tIH at the device                                          1.5, 0.8     assumed
-setup margin                                                    2.5
-hold margin                                                     3.2
-clk_sdram arrival at the pin registers and at the ODDRX1F                    routed
-=============================================================== ============ ==========
+=============================================================== ======== ============== ==========
+Term                                                            Symbol   Value, ns      Source
+=============================================================== ======== ============== ==========
+skew between the output buffers of any two pins                 s_pin    1.0            assumed
+tIS at the device                                               t_is     1.5            assumed
+tIH at the device                                               t_ih     0.8            assumed
+clk_sdram arrival at a pin register or at the ODDRX1F           c                       routed
+register clock pin to pad, for the pins and for sdram_clk       r                       routed
+=============================================================== ======== ============== ==========
 
-As for the DAC, the difference of the clock arrivals comes off one of the two margins.
+The margins are those of the DAC with s_pin, t_is and t_ih and no board term, 2.5 and 3.2 ns when every pin
+leaves with sdram_clk, less the same routed differences over sdram_cke, sdram_csn, sdram_rasn, sdram_casn,
+sdram_wen, sdram_ba, sdram_a, sdram_dqm and the write path of sdram_dq.
 
 SDRAM read data
 ~~~~~~~~~~~~~~~
 
-An I/O cell has one clock, so the read data register sits in the fabric beside the pads on clk_sdram_rd, which
-is 270 degrees (7.5 ns) after clk_sdram. For a READ launched at a clk_sdram edge T, the word is valid at the
-FPGA pads from T + 35.4 ns to T + 40.2 ns (the SDRAM capture section of the specification, with the slowest and
-fastest forwarded clock, tAC, tOH and the board traces, all assumed). The register takes it at T + 37.5 ns.
+An I/O cell has one clock, so the read data register sits in the fabric beside the pads on clk_sdram_rd
+(CLKOS3 of the sample PLL), which is phi after clk_sdram (CLKOS2). For a READ launched at a clk_sdram edge, the
+word is valid at the FPGA pads from t_first to t_last after that edge (the SDRAM capture section of the
+specification, with the slowest and fastest forwarded clock, tAC, tOH and the board traces). The register takes
+it at t_cap = n_read T + phi.
 
-=============================================================== ============ ==========
-Term                                                            ns           Source
-=============================================================== ============ ==========
-capture edge after the word's latest start of validity          2.1          design and assumed
-word's earliest end of validity after the capture edge          2.7          design and assumed
-fabric flip-flop setup, hold                                    0, 0.232     database
-clk_sdram arrival at the ODDRX1F of sdram_clk, c_clk                         routed
-clk_sdram_rd arrival at the read register, c_rd                              routed
-pad to read register, d_min to d_max                                         routed
-=============================================================== ============ ==========
+=============================================================== ======== ============== ==========
+Term                                                            Symbol   Value, ns      Source
+=============================================================== ======== ============== ==========
+word valid at the pads after the READ edge, from                t_first  35.4           assumed
+word valid at the pads after the READ edge, until               t_last   40.2           assumed
+clk_sdram periods before the capturing edge of clk_sdram_rd     n_read   3              design
+fabric flip-flop setup                                          t_su     0              database
+fabric flip-flop hold                                           t_h      0.232          database
+skew between the leaves of two global networks, either way      s_net    0.3            assumed
+phase of clk_sdram_rd after clk_sdram, phi                                              PLL
+clk_sdram arrival at the ODDRX1F of sdram_clk                   c_clk                   routed
+clk_sdram_rd arrival at a read register                         c_rd                    routed
+pad to read register                                            d                       routed
+=============================================================== ======== ============== ==========
 
 .. math::
 
-   \text{setup margin} = 2.1 + c_{rd} - c_{clk} - d_{max}
+   \text{setup margin} = t_{cap} - t_{first} - t_{su} - s_{net} + c_{rd} - c_{clk} - d_{max}
 
-   \text{hold margin} = 2.7 - 0.232 + c_{clk} + d_{min} - c_{rd}
+   \text{hold margin} = t_{last} - t_{cap} - t_h - s_{net} + c_{clk} + d_{min} - c_{rd}
 
-With the routed terms open the setup side has 2.1 ns and the hold side 2.47 ns. The routing from the pads to
-the fabric register comes out of the setup side. If the closing run leaves less than 0 there, CLKOS3 must move
-later by one or two VCO periods (1.25 ns each, CLKOS3_CPHASE 14 or 15), which moves the same time from the hold
-side to the setup side. The next hop, from the read register to the falling-edge flop of clk_sdram, is a
-transfer inside one PLL that ``flow/crossings.py`` checks with both clock networks.
+over all 32 sdram_dq pins. phi is 7.5 ns (six VCO periods), so t_cap is 37.5 ns, and with the routed terms
+open the setup side has 1.8 ns and the hold side 2.168 ns. The routing from the pads to the fabric registers
+comes out of the setup side, so ``flow/pad_registers.py`` binds each read register beside its pad. If a seed
+leaves less than 0 there, CLKOS3 must move later by one or two VCO periods (1.25 ns each, CLKOS3_CPHASE 14 or
+15), which moves the same time from the hold side to the setup side, and the check follows the phase. The check
+fails when the read clock and clk_sdram do not come from one PLL. The next hop, from the read register to the
+falling-edge flop of clk_sdram, is a transfer inside one PLL that ``flow/crossings.py`` checks.
 
-c_clk and c_rd as printed end at the global buffers, so each leaves out the insertion delay of its own global
-network. That delay cancels, because the margins use only c_rd - c_clk and the two networks are alike from the
-PLL to the top rows. In the closing run both clocks leave the sample PLL for buffers at one site (LDCC0 and
-LDCC7 at X3/Y46) and take the same stages from there: the feed to the centre (HPFE), a quadrant clock, row
-HPRX at Y22, a tap and a branch. The ODDRX1F of sdram_clk (X69/Y0) hangs on the tap at X78, the read registers
-(row Y2) on the taps at X13 and X58. The PLL's feedback plays no part here, because both clocks come from one
-VCO and the window is referred to the forwarded clock, not to the PLL input. What does not cancel is the skew
-between the two leaves, for which neither nextpnr nor the database has a figure. It is taken as up to 0.3 ns
-either way (assumed, to be replaced by the device figure from the ECP5 and ECP5-5G Family Data Sheet, DC and
-Switching Characteristics), and it comes off both margins.
+c_clk and c_rd end at the global buffers, so each leaves out the insertion delay of its own global network.
+That delay cancels, because the margins use only c_rd - c_clk and the two networks are alike from the PLL to the
+top rows. On the closing run both clocks leave the sample PLL for buffers at one site (LDCC0 and LDCC7 at
+X3/Y46) and take the same stages from there: the feed to the centre (HPFE), a quadrant clock, row HPRX at Y22, a
+tap and a branch. The ODDRX1F of sdram_clk (X69/Y0) hangs on the tap at X78, the read registers (row Y2) on the
+taps at X13 and X58. The PLL's feedback plays no part here, because both clocks come from one VCO and the window
+is referred to the forwarded clock, not to the PLL input. What does not cancel is the skew between the two
+leaves, s_net, for which neither nextpnr nor the database has a figure. It is to be replaced by the device
+figure from the ECP5 and ECP5-5G Family Data Sheet, DC and Switching Characteristics.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~
@@ -227,39 +273,41 @@ says, so a phase on CLKOP would move the VCO and leave clk_usb where it was.
 
 The feedback does not pass through the global network. nextpnr leaves CLKFB on the net ahead of the global buffer
 that it inserts and routes it through fabric wires beside the PLL. In the closing run that route is JCLKOP_PLL,
-JF0, V02S0001, V00B0000, JCLK0 (X125/Y5), JCLKFB3 and CLKFB, with 0.586 to 0.696 ns of routed delay. clk_usb
-itself goes through TDCC0 (X67/Y0), the vertical feed to the quadrant clocks, row HPRX at Y22 and the taps at
-X78, X96 and X114 to the I/O registers on the top and right edges. The PLL thus aligns CLKOP at the PLL with
-usb_clk at the PLL, and the registers see the whole insertion delay n of the network.
+JF0, V02S0001, V00B0000, JCLK0 (X125/Y5), JCLKFB3 and CLKFB. clk_usb itself goes through TDCC0 (X67/Y0), the
+vertical feed to the quadrant clocks, row HPRX at Y22 and the taps at X78, X96 and X114 to the I/O registers on
+the top and right edges. The PLL thus aligns CLKOP at the PLL with usb_clk at the PLL, and the registers see the
+whole insertion delay n of the network.
 
 Neither tool gives n. The Trellis timing files have no entry for the clock buffers, spines, taps or branches
 (``interconnect.json`` holds fabric pip classes only, ``cells.json`` no clock cells), nextpnr gives every pip of
 the network a flat 0.05 ns, and its router reports 0 for every sink of a global net. The same flat 0.05 ns a pip
-makes up r_i, r_b and five of the seven pips of r_f below, so those three figures are nominal. n is assumed from
-1.5 to 3.5 ns and must be replaced by the device figure (ECP5 and ECP5-5G Family Data Sheet, DC and Switching
-Characteristics) or a measurement on the board. The PLL's static phase error and jitter e are assumed as well,
-to be replaced from the sysCLOCK PLL Timing section of the same data sheet.
+makes up r_i, r_b and five of the seven pips of r_f below, so those three figures are nominal. n is assumed and
+must be replaced by the device figure (ECP5 and ECP5-5G Family Data Sheet, DC and Switching Characteristics) or
+a measurement on the board. The PLL's static phase error and jitter e are assumed as well, to be replaced from
+the sysCLOCK PLL Timing section of the same data sheet.
 
-Take the chip's clock edges at its pin at 0, 10 and 20 ns.
+Take the chip's clock edges at its pin at 0, T and 2T (T = 10 ns).
 
-=============================================================== ============== ==========
-Term                                                            ns             Source
-=============================================================== ============== ==========
-usb_clk to data and flags valid at the chip, min and max        1.0 to 7.0     assumed
-chip setup and hold of data and strobes                         1.0, 0.0       assumed
-board trace, each way, b                                        0.5            assumed
-LVCMOS33 pad to input buffer output, p                          0.921 to 0.970 database
-input buffer to the PLL's CLKI, r_i                             0.250          routed
-CLKOP to CLKFB, r_f                                             0.586 to 0.696 routed
-PLL static phase error and jitter, e, plus or minus 0.3         0.6            assumed
-PLL output to the global buffer, r_b                            0.150          routed
-global network insertion delay, n                               1.5 to 3.5     assumed
-input buffer to the I/O register                                0.050          routed
-I/O register setup, hold (IREG)                                 0.317, 0.258   database
-I/O register clock to its output (OREG)                         1.018          database
-I/O register output to the output buffer                        0.100          routed
-LVCMOS33 output buffer to pad                                   1.819 to 2.193 database
-=============================================================== ============== ==========
+=============================================================== ======== ============== ==========
+Term                                                            Symbol   Value, ns      Source
+=============================================================== ======== ============== ==========
+usb_clk to data and flags valid at the chip, min and max        t_co     1.0 to 7.0     assumed
+chip setup of data and strobes                                  t_su     1.0            assumed
+chip hold of data and strobes                                   t_h      0.0            assumed
+board trace, each way                                           b        0.5            assumed
+LVCMOS33 pad to input buffer output                             p        0.921 to 0.970 database
+input buffer to the PLL's CLKI                                  r_i      0.250          routed
+CLKOP to CLKFB                                                  r_f      0.586 to 0.696 routed
+PLL static phase error and jitter                               e        -0.3 to 0.3    assumed
+PLL output to the global buffer                                 r_b      0.150          routed
+global network insertion delay                                  n        1.5 to 3.5     assumed
+input buffer to the I/O register                                r_in     0.050          routed
+I/O register setup (IREG)                                       t_su_in  0.317          database
+I/O register hold (IREG)                                        t_h_in   0.258          database
+I/O register clock to its output (OREG)                         t_co_out 1.018          database
+I/O register output to the output buffer                        r_out    0.100          routed
+LVCMOS33 output buffer to pad                                   o        1.819 to 2.193 database
+=============================================================== ======== ============== ==========
 
 The loop holds CLKFB on CLKI, so CLKOP leaves the PLL r_f before the input edge reaches CLKI, and the registers
 clock at
@@ -268,10 +316,26 @@ clock at
 
    t_c = b + p + r_i - r_f + 1.667\,k + e + r_b + n = 1.125 \text{ to } 1.284 + 1.667\,k + e + n
 
-A word from the chip is at the pads from 7.5 to 11.5 ns and at the register from 8.520 to 12.471 ns, so with the
-register's setup and hold the input side needs t_c between 8.837 and 12.213 ns. A word from the image leaves the
-pad 2.937 to 3.311 ns after t_c and reaches the chip 3.437 to 3.811 ns after it, which meets the chip's edge at
-20 ns for t_c between 6.563 and 15.189 ns. The input side therefore sets the window, 3.376 ns wide.
+The check takes 1.667 k as the phase of the clk_usb output against CLKOP from the PLL's CPHASE and FPHASE, and
+r_b as the clock arrival at the bridge registers. The margins are
+
+.. math::
+
+   \text{input setup} = t_{c,min} - (t_{co,max} + b + p_{max} + r_{in,max} + t_{su,in})
+
+   \text{input hold} = T + t_{co,min} + b + p_{min} + r_{in,min} - t_{h,in} - t_{c,max}
+
+   \text{output setup} = 2T - t_{su} - (t_{c,max} + t_{co,out} + r_{out,max} + o_{max} + b)
+
+   \text{output hold} = t_{c,min} + t_{co,out} + r_{out,min} + o_{min} + b - T - t_h
+
+with t_c,min at the low ends of e and n and t_c,max at their high ends. The inputs are the data and byte enable
+pins, usb_txe_n and usb_rxf_n. The outputs are the data and byte enable pins, usb_wr_n, usb_rd_n, usb_oe_n,
+usb_siwu_n and usb_reset_n. On the routed terms of the table, a word from the chip is at the pads from 7.5 to
+11.5 ns and at the register from 8.520 to 12.471 ns, so the input side needs t_c between 8.837 and 12.213 ns. A
+word from the image leaves the pad 2.937 to 3.311 ns after t_c and reaches the chip 3.437 to 3.811 ns after it,
+which meets the chip's edge at 20 ns for t_c between 6.563 and 15.189 ns. The input side therefore sets the
+window, 3.376 ns wide.
 
 k can be 0 to 5 (CLKOS_CPHASE 5 to 10), and CLKOS_FPHASE adds steps of 0.208 ns. Each k holds both sides for
 a range of n:
@@ -285,7 +349,7 @@ k   n, ns
 5   -0.32 to 2.30
 === ===============
 
-Only k = 4 covers the assumed 1.5 to 3.5 ns, and it leaves these margins at the worst n:
+Only k = 4 covers the assumed range of n, and on the routed terms of the table it leaves these margins:
 
 ===================== ====== ======
 Margin                ns     at n
@@ -300,66 +364,8 @@ The input margins are thin because the chip's own window is 4.0 ns wide and n is
 device figure for n is known, k and CLKOS_FPHASE should centre t_c at 10.525 ns. The figures of the chip are not
 from its data sheet, so the window may still move.
 
-Figures of the first routed design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The seed-1 run of ``flow/pnr.sh`` without a floorplan on the design of commit 6f1f94d (run directory
-``07c843b452717638``, which missed timing on clk_proc and clk_sdram) gives these figures with
-``flow/io_delays.py``. It is not the closing run.
-
-================= ===================================================== ========================================
-Interface         Routed figures, ns                                    Effect
-================= ===================================================== ========================================
-ADC inputs        d 0.050 on every lane, c 0.250 to the edge clock      c - d = 0.20, inside 0.78 with the reset
-                  buffer                                                taps, before the edge clock network
-DAC outputs       0.600 from every register to its pad, clk_dac 0.150   no routed skew, margins 6.8 and 7.3 stand
-                  at each
-SDRAM commands    0.600 from every register to its pad, clk_sdram 0.150 no routed skew, margins 2.5 and 3.2 stand
-                  at each
-SDRAM read data   d 1.718 to 5.476, c_rd 0.150, c_clk 0.150             setup margin -3.38, hold margin 4.19:
-                                                                        fails
-USB bridge        0.050 into and 0.600 out of the I/O registers,        t_c needs the global network's delay,
-                  clk_usb 0.150; output enable 1.2 to 3.3 through a     which nextpnr does not give, so k is
-                  fabric inverter                                       still open
-================= ===================================================== ========================================
-
-The SDRAM read data fail by 3.4 ns. The 32 read registers were placed up to 5.5 ns of routing from their pads,
-and the spread among them (3.8 ns) leaves too little of the 4.8 ns window for any CLKOS3 phase, so they must be
-placed beside their pads. The enable of the bridge's data pins is not registered in the I/O cell, but the bus
-turns round with a cycle to spare on each side, so 3.3 ns is inside it.
-
-Figures of the closing run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the closing run (design of commit fea639e, ``make pnr`` seed 1, run directory ``3232a0288bb3f6e7``,
-``runs/closing-runs``) ``flow/pad_registers.py`` had bound each SDRAM read register beside its pad. On that
-netlist ``flow/io_delays.py`` (with the PLL rows) gives d from 0.623 to 0.976 ns (0.775 ns at most on 31 of
-the 32 pins, 0.976 ns on sdram_dq[22]) with c_rd and c_clk at 0.150 ns. The read window then
-has 2.1 - 0.976 = 1.12 ns of setup margin and 2.7 - 0.232 + 0.623 = 3.09 ns of hold margin, or 0.82 and 2.79 ns
-with the assumed 0.3 ns of skew between the two global networks. The device and board figures are still assumed.
-
-The bridge pins keep 0.050 ns into and 0.600 ns out of their I/O registers. The enable of the data pins leaves
-a fabric register and reaches the pad cells 2.16 to 4.44 ns after its clock pin, so with the output buffer's
-2.113 to 2.542 ns (database) the bus drives within 7.0 ns of t_c, inside the cycle that the turn-round leaves.
-The other interfaces keep the figures of the first routed design, because every other synchronous pin is
-registered in its I/O cell.
-
-The PLL rows of the same run give the feedback terms of the bridge budget. That design still had clk_usb on
-CLKOP, so the phase of k = 4 was checked on a copy of the bridge PLL with five registers on bridge pins, placed
-and routed alone (nextpnr seed 1, usb_clk on A24). nextpnr routes the feedback over the same seven pips with the
-same delay and takes clk_usb from CLKOS through a top clock buffer (TDCC5), 6.667 ns after CLKOP. A full run of
-the design of commit 1443426 with this PLL setting (seed 1, ``runs/bridge-clock-phase.md``) gives the same PLL
-rows and the same bridge and read data figures. It missed clk_proc in the stimulus generator and is not a
-closing run.
-
-================= ====== ======== ======== ============== ================
-PLL               Output Clock    Feedback CLKFB route ns After input
-                                                          buffer ns
-================= ====== ======== ======== ============== ================
-sample PLL        CLKOP  clk_proc fabric   0.628 to 0.718 -0.468 to -0.378
-bridge PLL, run   CLKOP  clk_usb  fabric   0.586 to 0.696 -0.446 to -0.336
-bridge PLL, k = 4 CLKOS  clk_usb  fabric   0.586 to 0.696 6.221 to 6.331
-================= ====== ======== ======== ============== ================
+The enable of the data and byte enable pins leaves a fabric register and is not in the budget, and neither is
+the enable of sdram_dq. The bridge bus turns round with a cycle to spare on each side.
 
 Check
 -----
