@@ -23,11 +23,16 @@ for seed in $seeds; do
     continue
   fi
   python3 flow/timing_summary.py "$run/report.json" "$run/pnr.log" || met[$seed]=0
-  for check in hold crossings io_delays; do
+  for check in hold crossings; do
     python3 flow/$check.py "$run/routed.json" --report "$run/report.json" --lpf constraints/jta.lpf \
       > "$run/$check.txt" 2>&1 || met[$seed]=0
     tail -12 "$run/$check.txt"
   done
+
+  # every budget of the interface document, so a seed without one of the interfaces fails too
+  python3 flow/io_delays.py "$run/routed.json" --report "$run/report.json" --lpf constraints/jta.lpf \
+    --all-interfaces > "$run/io_delays.txt" 2>&1 || met[$seed]=0
+  awk '/^budget /{table=1} table || /^error: /' "$run/io_delays.txt"
 done
 
 others=0
