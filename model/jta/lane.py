@@ -38,6 +38,7 @@ DECIMATION = 16
 START_DELAY = 4                # framer arm to the first record compared with the start index
 MONITOR_ARM_DELAY = 6          # framer arm to the first loop record the monitor compares
 MONITOR_LATENCY = 5            # last loop record of the window to the monitor result
+RESTART_HOLD = 128             # cycles after a restart in which no channel becomes ready
 
 
 def decimation_of(decimated):
@@ -146,13 +147,16 @@ class LaneFramer:
         self.counters = dict(armed=0, kept=0, lost=0, out_of_range=0, flagged=0, restarted=0)
         self.collisions = 0
         state = dict(decided=True, aborted=False, tag=0, start=0, restart_pending=False, order=0, arm_cycle=0,
-                     outside=False)
+                     outside=False, hold_end=None)
 
         def decide(keep, reason, difference=None):
+            # only a pair whose frames both ran to their end carries acc_restart
+            complete = reason in ("kept", "flagged", "out_of_range")
             self.keeps["keep_tag"].append(state["tag_armed"] & 0xFF)
             self.keeps["keep"].append(keep)
-            self.keeps["acc_restart"].append(1 if state["restart_pending"] else 0)
-            state["restart_pending"] = False
+            self.keeps["acc_restart"].append(1 if complete and state["restart_pending"] else 0)
+            if complete:
+                state["restart_pending"] = False
             state["decided"] = True
             self.counters[reason] += 1
             self.pairs.append(dict(tag=state["tag_armed"] & 0xFF, start=state["start"], arm_cycle=state["arm_cycle"],
@@ -192,6 +196,7 @@ class LaneFramer:
                     channel.done = True
                 state["aborted"] = True
                 state["restart_pending"] = True
+                state["hold_end"] = now + RESTART_HOLD
                 continue
 
             # RECORDS
@@ -200,7 +205,7 @@ class LaneFramer:
                 ok = z_ok[item] != 0
                 time = int(z_time[item]) & 0xFFFF
                 if channel.state == UNREADY:
-                    if ok:
+                    if ok and (state["hold_end"] is None or now > state["hold_end"]):
                         state["order"] += 1
                         channel.state = READY
                         channel.ready_time = time

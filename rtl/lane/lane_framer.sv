@@ -48,6 +48,7 @@ module lane_framer
   localparam int SIZE = 1 << FFT_LOG2N;
   localparam logic [FFT_LOG2N-1:0] BEFORE_LAST = FFT_LOG2N'(SIZE - 2);
   localparam int GAP_ABORT_MINIMUM = 4 * SIZE + 256;
+  localparam logic [7:0] HOLD = 8'd128;
 
   // The start comparison is modular on 16 bits, so the gap after an abort must stay below 2^15.
   if (GAP_ABORT_MINIMUM >= 1 << 15) begin : check_size
@@ -96,11 +97,13 @@ module lane_framer
   // INPUT STAGE
   // Records, restarts and the monitor result are registered on entry, and the start comparison is made on the
   // way in. The comparison then runs between flip-flops, and everything below works one cycle behind the ports.
-  logic [1:0]       in_valid, in_ok, in_reached;
+  logic [1:0]       in_valid, in_ok, in_ok_after_hold, in_reached;
   logic [1:0][15:0] in_tie, in_ref, in_time;
   logic             restart, result_valid, result_flag;
   logic             start_valid;
   logic [15:0]      start;
+  logic [7:0]       hold_count;
+  logic             hold_next;
 
   always_ff @(posedge clk_proc) begin
     if (rst_proc) begin
@@ -113,11 +116,24 @@ module lane_framer
       result_valid <= monitor_valid;
     end
     in_ok <= z_ok;
+    in_ok_after_hold <= z_ok & ~{2{hold_next}};
     in_tie <= z_tie;
     in_ref <= z_ref;
     in_time <= z_time;
     result_flag <= monitor_flag;
     for (int c = 0; c < 2; c++) in_reached[c] <= start_valid && z_time[c] - start < 16'h8000;
+  end
+
+  // RESTART HOLD
+  // A record that arrives within HOLD cycles of a restart makes no channel ready, because records from before
+  // the restart are still on their way from the capture stream with z_ok high. hold_next is the hold as it
+  // stands in the next cycle, so the input stage can register z_ok with the hold applied.
+  assign hold_next = restart || hold_count > 8'd1;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst_proc) hold_count <= '0;
+    else if (restart) hold_count <= HOLD;
+    else if (hold_count != '0) hold_count <= hold_count - 1'b1;
   end
 
   // STATE
@@ -137,7 +153,7 @@ module lane_framer
   logic [1:0][15:0]            ready_time_next;
   logic [1:0]                  done_next, became_ready, abort, take, collision, reached;
   logic                        last_ready_next, decided_next, aborted_next, restart_pending_next;
-  logic                        arm, decide, decide_keep;
+  logic                        arm, decide, decide_keep, decide_complete;
   logic [1:0]                  decide_reason;  // 0 kept or flagged, 1 lost, 2 restarted
   logic signed [15:0]          distance;
   logic [15:0]                 base, base_held;
@@ -159,6 +175,7 @@ module lane_framer
     restart_pending_next = restart_pending;
     decide = 1'b0;
     decide_keep = 1'b0;
+    decide_complete = 1'b0;
     decide_reason = 2'd0;
 
     if (restart) begin
@@ -180,7 +197,7 @@ module lane_framer
         if (in_valid[c]) begin
           case (state[c])
             UNREADY: begin
-              if (in_ok[c]) begin
+              if (in_ok_after_hold[c]) begin
                 state_next[c] = READY;
                 ready_time_next[c] = in_time[c];
                 became_ready[c] = 1'b1;
@@ -233,9 +250,13 @@ module lane_framer
       end else if (!decided && &done_next && result_valid) begin
         decide = 1'b1;
         decide_keep = !result_flag;
+        decide_complete = 1'b1;
         decided_next = 1'b1;
       end
-      if (decide) restart_pending_next = 1'b0;
+
+      // Only a pair whose frames both ran to their end carries acc_restart. An aborted pair can be decided
+      // while frames from before the restart are still in the FFT.
+      if (decide_complete) restart_pending_next = 1'b0;
     end
   end
 
@@ -249,7 +270,7 @@ module lane_framer
     for (int c = 0; c < 2; c++) begin
       finishing[c] = state[c] == RUNNING && in_valid[c] && in_ok[c] && at_last[c];
       case (state[c])
-        UNREADY: ready_next[c] = in_valid[c] && in_ok[c];
+        UNREADY: ready_next[c] = in_valid[c] && in_ok_after_hold[c];
         READY: ready_next[c] = !in_valid[c] || in_ok[c];
         RUNNING: ready_next[c] = finishing[c];
         default: ready_next[c] = 1'b0;
@@ -375,7 +396,7 @@ module lane_framer
       keep_valid <= decide;
       keep_tag <= pair_tag;
       keep <= decide_keep && !range_pair;
-      acc_restart <= decide && restart_pending;
+      acc_restart <= decide_complete && restart_pending;
     end
   end
 
