@@ -105,9 +105,12 @@ The detection times below are for the reset values of the registers. P is the lo
    * - Lane restart (ADC epoch or fall of adc_up, stimulus change, range change, restart_all, LANE_CONTROL
        bit 1)
      - In clk_proc, in the cycle of the event.
-     - The pair in progress is dropped. acc_restart goes out with the next keep decision, and the new average
-       starts with the first pair armed after the event. No frame that straddles the event is accumulated.
-     - RESULT_SEQ does not change until the new average swaps. PAIRS_RESTARTED, OPEN_FRAMES.
+     - The pair in progress is dropped, and during the restart hold no channel becomes ready, so records from
+       before the event arm no pair. acc_restart goes out with the decision of the first pair after the event
+       whose two frames both complete, and the new average starts with that pair. No frame that straddles the
+       event is accumulated, and no swap of an earlier average follows acc_restart.
+     - RESULT_SEQ changes next when the new average swaps, or before acc_restart when frames from before the
+       event complete an earlier average. PAIRS_RESTARTED, OPEN_FRAMES.
    * - Accumulator restart (a write of AVG_FRAMES or RESTART)
      - In the cycle after the strobe.
      - The next kept frame opens a new average. Frames planned before the write finish their average, which

@@ -16,8 +16,9 @@ Offset Name               Access Contents
 0x03   MONITOR_LIMIT      RW     [31:0] limit of abs(D), LSB 2^-24 sample. Reset 24000.
 0x07   PAIRS_RANGE        R      [31:0] pairs dropped for a TIE word beyond the range of the FFT engine
 0x08   LANE_STATUS        R      [1:0] channel A state, [3:2] channel B state (0 not ready, 1 ready, 2 armed,
-                                 3 running), [4] pair undecided, [5] restart pending, [6] collision seen,
-                                 [7] pair dropped for its TIE range seen, [15:8] tag of the next pair
+                                 3 running), [4] pair undecided, [5] restart pending, from a restart until
+                                 the decision that carries acc_restart, [6] collision seen, [7] pair dropped
+                                 for its TIE range seen, [15:8] tag of the next pair
 0x09   PAIRS_ARMED        R      [31:0] pairs armed
 0x0A   PAIRS_KEPT         R      [31:0] pairs kept
 0x0B   PAIRS_LOST         R      [31:0] pairs dropped because a record had z_ok low or a start collided with
@@ -58,9 +59,13 @@ Stream to the accumulators
 
 Exactly one keep decision (keep_valid, keep_tag, keep) is issued per armed pair, to both accumulators of the
 lane, before the first bin of that pair leaves either FFT engine. acc_restart is asserted in the cycle of the
-keep decision of the first pair armed after a restart, and the accumulators start a new accumulation with that
-pair whatever the decision. A restart comes from an ADC epoch of this lane (smp_epoch), the fall of adc_up,
-stim_changed, restart_all from the top (a clk_dac reset or a PLL relock) and LANE_CONTROL bit 1.
+keep decision of the first completed pair after a restart, a pair whose two frames both ran to their end and
+which is then kept, flagged or dropped for its TIE range. The accumulators start a new accumulation with that
+pair whatever the decision. A pair that aborts or that a further restart drops does not carry acc_restart.
+Records that reach the framer during the restart hold (lane specification, Restart hold) make no channel
+ready, so no pair is armed on records from before the restart. A restart comes from an ADC epoch of this lane
+(smp_epoch), the fall of adc_up, stim_changed, restart_all from the top (a clk_dac reset or a PLL relock), a
+change of the range setting and LANE_CONTROL bit 1.
 
 Ports of jta_lane
 -----------------

@@ -62,8 +62,9 @@ records, the restart input and the monitor result on entry and compares z_time w
 steps below take place one cycle after a record reaches its ports.
 
 #. Each channel waits until it is ready. A channel is ready after it finished its frame of the previous pair
-   normally, or, after an abort, a restart or reset, as soon as it delivers a record with z_ok high. A ready
-   channel that delivers a record with z_ok low is no longer ready.
+   normally, or, after an abort, a restart or reset, as soon as it delivers a record with z_ok high. After a
+   restart that record must come after the restart hold (`Restart hold`_). A ready channel that delivers a
+   record with z_ok low is no longer ready.
 #. When both channels are ready, the pair is armed with its tag. The start index S is formed in the two
    cycles after the arm. Records that reach the ports from the fourth cycle after the arm on are compared with
    it, and earlier ones are not.
@@ -143,11 +144,82 @@ frames of a pair end within the channel skew of each other, so the decision arri
 A restart input (an ADC epoch of this lane, a capture FIFO fault or ADC reset, a stimulus change, a clk_dac or
 clk_proc reset, a PLL relock, or the host restart bit) drops the pair in progress. If it was not decided, keep
 low is issued for it at once, running frames are padded, waiting frames are dropped, and both channels must be
-ready again.
-acc_restart is issued with the next keep decision, which is that of the first pair armed after the change, and
-the accumulators start a new accumulation with that pair. The frames of pairs decided before the change have
-left the FFT by then, so no frame straddling the change is accumulated. Records that arrive in the cycle of a
-restart are dropped.
+ready again. Records that arrive in the cycle of a restart are dropped.
+
+acc_restart is issued with the decision of the first completed pair after the restart, and the accumulators
+start a new accumulation with that pair. A completed pair is one whose two frames both ran to their N-th
+sample, so it is kept, flagged by the monitor or dropped for its TIE range. A pair that aborts, even after it
+took samples, and a pair that a further restart drops never carry acc_restart. LANE_STATUS bit 5 stays set
+from the restart until that decision.
+
+The rule makes sure that the frames of every pair decided before the restart have left the FFT and swapped
+when acc_restart is issued, which the sweep relies on. With the restart in cycle r at the framer ports:
+
+* The last frame decided before the restart has its last sample in the engine by r + 2. Its last bin leaves
+  at most T + 2F = 9,435 cycles later at N = 4096 and 647 cycles later at N = 256 (FFT specification, Elastic
+  ranks and self-flush), and its swap follows by 6 cycles. That is r + 9,443 at N = 4096 and r + 655 at
+  N = 256.
+* The channels become ready at records from r + HOLD + 1 on, and S lies at least gap_abort samples after both
+  ready times. The last sample of a frame lies another N - 1 loop periods later, each at least period_min
+  (3.9375 samples by default). A record reaches the framer a fixed latency after the capture word of its edge
+  (`Restart hold`_), and words bring two samples a cycle. The arrival cycles of two records of a channel
+  therefore differ by at least half their z_time difference, less the TIE E of each in samples and three
+  cycles for rounding and the spread of the latency.
+* A completed pair is therefore decided no earlier than
+
+  .. math::
+
+     r + HOLD + 1 + \frac{gap\_abort + 3.9375 (N - 1)}{2} - E - 3
+
+  which is r + 16,500 at N = 4096 and r + 1,260 at N = 256 for E = 8 samples, the largest TIE that the FFT
+  engine takes. A pair dropped for its TIE range can have E up to 256 samples, the limit of the raw word,
+  which still gives r + 16,252 and r + 1,012. The margin over the swap is at least 6,809 cycles at N = 4096
+  and 357 at N = 256. Decimated frames are 16 or 256 times longer.
+* A pair that takes its first sample and then aborts can be decided as early as
+  r + HOLD + 1 + gap_abort / 2 - E - 3, which is r + 8,438 at N = 4096, before the swap. A further restart
+  can drop a pair at any time. Neither may carry acc_restart.
+
+Restart hold
+~~~~~~~~~~~~
+
+For HOLD = 128 cycles after a restart no channel becomes ready. A record that reaches the framer ports in
+cycles r + 1 to r + 128 leaves an unready channel unready whatever its z_ok, and a restart during the hold
+starts it again. Every channel is unready after a restart anyway, so the hold only delays the next arm, and
+the records of the hold are taken by nothing else.
+
+The records in flight when a restart arrives were formed before it, under the old anchor, epoch or range, and
+many carry z_ok high. Without the hold a channel became ready on them and the pair was armed at once. After a
+stimulus change the edge reference marks the first records after the anchor invalid while its phase chunks
+are pending, so those records aborted the pair. Every stimulus write then cost a lost pair and a second
+gap_abort on both lanes, and the same happened on records from before the fall of adc_up. The restart reaches
+the framer in the cycle of its event, and a record reaches it this many cycles after the capture word that
+holds the sample of its edge:
+
+.. list-table:: Record latency from the capture stream to the framer ports
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - capture word to edge_valid (timestamper)
+     - 32 to 33
+   * - edge_valid to tie_valid (recovery loop)
+     - 4
+   * - edge reference
+     - 8
+   * - range select, full, 10 kHz and 1 kHz range
+     - 2, 12 and 21
+   * - total
+     - 46 to 47, 56 to 57 and 65 to 66
+
+The framer's input register delays restarts and records alike. The taps of the top-level cases
+sweep_image_flag, reset_adc0 and tone_dropouts (full range) and decimated_frame (10 kHz range) gave the first
+two stages directly, and 46 to 47 cycles from word to framer in the full range. In the 10 kHz range they gave
+55 to 59 cycles, because the edge sample is then estimated from z_time and a decimated TIE word. The latest
+record with z_ok high from a word before a restart reached the framer 46 cycles after the restart in the full
+range and 53 in the 10 kHz range. No top-level case runs the 1 kHz range, so its figure rests on the decimator
+latency. HOLD = 128 leaves 62 cycles above the longest path and fits an 8-bit count. It delays the next start
+by up to 256 samples, which is small against gap_abort. The model applies the same hold to the records it
+processes, counted from the cycle of the restart (``RESTART_HOLD``).
 
 TIE range
 ---------
@@ -449,6 +521,12 @@ at commit ee9fd4e.
 All 11 cases pass (``python3 -m pytest tests/unit/loop/test_lane.py``, 150 s, commit ee9fd4e). In the abort
 case the padding ends 136 and 134 cycles before the first sample of the next pair. A framer that pads at one
 sample per cycle failed that case at commit 5ca210f with one frame_error pulse on each engine.
+
+With the restart hold and the completed-pair rule for acc_restart (commit 719c1bd) the cases pass unchanged.
+The framer of commit 7ca847e, which has no hold, fails the restart case against the present model with 1,997
+samples on channel A instead of 1,933. A copy of the present framer in which every decision clears
+restart_pending and carries acc_restart passes all cases, because no case decides an aborted or restarted pair
+between a restart and the next completed pair. The unit cases therefore do not check the acc_restart rule.
 
 Out-of-context results
 ----------------------

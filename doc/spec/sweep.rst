@@ -42,11 +42,12 @@ Lane wait
 
 The sequencer listens to acc_restart of a lane from the fourth cycle after the restart write, so a keep
 decision of a pair armed before the restart is never taken. Eight cycles after each acc_restart it samples
-result_seq of both accumulators of the lane as the base. The lane guarantees that pairs decided before a
-restart have left the FFT when acc_restart is issued, and their last swap follows the last bin by six cycles,
-so the sample after eight cycles already includes it. The new average cannot swap that early because its
-first frame alone takes N/4 bins. Every later acc_restart during the point (a retrain or a dropped tone)
-samples a new base.
+result_seq of both accumulators of the lane as the base. The lane issues acc_restart only with the first pair
+after the restart whose two frames both completed, by which time every pair decided before the restart has
+left the FFT and swapped (lane specification, Keep decisions and restart). The new average cannot swap within eight
+cycles because its first frame alone takes N/4 bins. When SETTLE is small, the restart of the stimulus change
+can reach the lane after the restart write, and acc_restart then follows the later of the two. Every later
+acc_restart during the point (a retrain or a dropped tone) samples a new base.
 
 The lane has its result when both result_seq values differ from their bases. When AVERAGE is not 0, both
 result_frames must equal it, or the lane is reported with the frames flag and invalid. A lane that has no
