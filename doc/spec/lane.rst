@@ -211,15 +211,17 @@ holds the sample of its edge:
    * - total
      - 46 to 47, 56 to 57 and 65 to 66
 
-The framer's input register delays restarts and records alike. The taps of the top-level cases
-sweep_image_flag, reset_adc0 and tone_dropouts (full range) and decimated_frame (10 kHz range) gave the first
-two stages directly, and 46 to 47 cycles from word to framer in the full range. In the 10 kHz range they gave
-55 to 59 cycles, because the edge sample is then estimated from z_time and a decimated TIE word. The latest
-record with z_ok high from a word before a restart reached the framer 46 cycles after the restart in the full
-range and 53 in the 10 kHz range. No top-level case runs the 1 kHz range, so its figure rests on the decimator
-latency. HOLD = 128 leaves 62 cycles above the longest path and fits an 8-bit count. It delays the next start
-by up to 256 samples, which is small against gap_abort. The model applies the same hold to the records it
-processes, counted from the cycle of the restart (``RESTART_HOLD``).
+The framer's input register delays restarts and records alike. The first two stages were measured on the taps of
+the top-level cases sweep_image_flag, reset_adc0, tone_dropouts and decimated_frame, and the last two are the
+latencies of the reference and decimator models. Over the 27 top-level cases of the test suite that deliver
+records, the taps gave 45 to 48 cycles from word to framer in the full range (25 cases) and 55 to 59 in the 10
+kHz range (decimated_frame and monitor_late_unlock). Those figures find the word from z_time and the TIE word,
+which places it to within one cycle, and less closely for a decimated TIE word. The latest record with z_ok high
+from a word before a restart reached the framer 46 cycles after the restart in the full range and 53 in the 10
+kHz range. No top-level case runs the 1 kHz range, so its figure rests on the decimator latency. HOLD = 128
+leaves 62 cycles above the longest path and fits an 8-bit count. It delays the next start by up to 256 samples,
+which is small against gap_abort. The model applies the same hold to the records it processes, counted from the
+cycle of the restart (``RESTART_HOLD``).
 
 TIE range
 ---------
