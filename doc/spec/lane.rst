@@ -541,17 +541,19 @@ Out-of-context results
      - Logic cells
      - FF
    * - lane_framer (N = 4096)
-     - 188.4 MHz
-     - 913
-     - 658
+     - 171.9 MHz
+     - 927
+     - 668
    * - lane_monitor (N = 4096)
      - 173.3 MHz
      - 461
      - 388
 
 The framer figures come from ``flow/ooc.sh lane_framer OUT 107 $(find rtl -name '*.sv' | sort)`` (seed 1,
-commit ee9fd4e). The framer is unchanged by the 1 kHz range, and the same command gave the same figures at
-commit 03694ae. The monitor figures come from ``flow/ooc.sh lane_monitor OUT 107 $(find rtl -name '*.sv' |
+commit 3cc8970). Before the restart hold the same command gave 188.4 MHz, 913 cells and 658 FF (commits
+ee9fd4e and 03694ae). The hold adds 10 flip-flops and 14 cells. The worst path (5.82 ns, 4.52 ns of it
+routing) runs from the padding count through the collision test to the enable of PAIRS_LOST and does not pass
+the hold, and seeds 2 and 3 of commit ee9fd4e already spread from 188.4 down to 171.5 MHz. The monitor figures come from ``flow/ooc.sh lane_monitor OUT 107 $(find rtl -name '*.sv' |
 sort)`` (seed 1, commit 03694ae). Fmax is the routed figure. Logic cells are nextpnr's TRELLIS_COMB count.
 Neither unit uses EBR or multipliers.
 
