@@ -11,7 +11,7 @@ not committed.
 
 ## Flow and sign-off cases
 
-The four folders below are not written by the generator and are not checked by `tests/test_cases.py`. Their
+The folders below are not written by the generator and are not checked by `tests/test_cases.py`. Their
 files are written by hand, and each test synthesizes, places or reads them itself.
 
 | Folder | Files | Used by |
@@ -23,6 +23,7 @@ files are written by hand, and each test synthesizes, places or reads them itsel
 | | `glue_packed.json` | `tests/test_signoff.py`, `flow/resources.py --glue` |
 | `carry_feeds` | `carry_feeds.sv` | `tests/test_carry_cells.py`, `flow/feed_cells.py` and `flow/carry_ends.py` with an equivalence check |
 | `io_place` | `io_place_top.sv`, `io_place_top.lpf` | `tests/test_io_place.py`, `flow/io_place.py` against the stock placement, and `flow/io_delays.py` |
+| `io_budgets` | `io_budgets_top.sv`, `io_budgets_top.lpf` | `tests/test_io_budgets.py`, the budgets of `flow/io_delays.py` on a few pins of every external interface, clean and with three planted faults (PLANT) |
 | `sync_place` | `sync_top.sv`, `clocks.py`, `far_region.py` | `tests/test_sync_place.py`, `flow/sync_place.py` with the first stages pulled into a far region, checked by `flow/crossings.py` |
 
 The JSON netlists in `signoff` hold a few cells each and were typed for these tests, not taken from a synthesis run.
