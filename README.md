@@ -89,6 +89,7 @@ Open (each is also in the known-issues list):
 | Crossing rules | weakness | a held field is recognised by structure (its receiver depends on a level synchronizer's second stage), which does not prove that the sender holds it; the ADC's static controls are accepted by the name of their source register |
 | Synchronizer placement | weakness | on seed 1 of the closing netlist the capture FIFO pointer from clk_sdram to clk_proc passed its stage bound by 0.15 ns with both stages in one tile; moving a reset chain's constant-input first stage has not been retried; the placement test uses the annealing placer |
 | Block RAM placement | weakness | `flow/ram_place.py` relies on the lane and unit instance names and this device's RAM rows, and stops with an error if the names change |
+| I/O budget clock edge | listed miss | `flow/io_delays.py` does not look at the edge that launches or takes a budget's data, nor whether DAC and SDRAM command data leave an I/O register. A dac_d pin launched from a falling-edge fabric flop, and SDRAM read registers on the falling edge of clk_sdram_rd, both pass with positive margins although the DAC then latches at the launch edge and the read word is taken 2.9 ns before it is valid. `test_falling_edge_dac_register_fails` and `test_falling_edge_read_register_fails` in `tests/test_io_budgets.py` fail until the check refuses them |
 | SDRAM read registers | weakness | `flow/pad_registers.py` binds them beside their pads before placement; its "no site" error has not been seen, and a pad that drives a register and logic passes |
 | Units not timed out of context | not done | `adc_capture` (DELAYF cells), `sdram_capture` and `dac_output` (registers in I/O cells) do not pack out of context, so their parts are timed instead and the units only in the full design |
 | SDRAM controller | weakness | a read returns 7 cycles after its decision (one more than before the issue stage); the capture release waits for the output enable, which the unit tests cannot show because the grant always falls 4 to 5 cycles after the last pop; the longest write gap of 16 cycles is not traced; the worst clk_sdram path starts at the `to_sdram` synchronizer, placed far from the controller |
