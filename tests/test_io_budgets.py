@@ -378,7 +378,7 @@ def test_margin_near_zero(designs, tmp_path, budget, margin, target):
 
 # BAD DESIGNS
 def test_early_read_clock_fails(designs):
-    # CLKOS3 two VCO periods early takes the word 2.5 ns before the window opens
+    # CLKOS3 two VCO periods early takes the word at 35.0 ns, before it is valid at 35.4 ns
     result = check(designs[1], "--all-interfaces")
     assert result.returncode == 1, result.stdout[-2000:] + result.stderr
     value, _, terms = margins(result.stdout)[("SDRAM read data", "setup")]
