@@ -355,6 +355,7 @@ def cases():
                       note="short four-state run for unknown outputs"))
     table += capture_cases()
     table += sweep_cases()
+    table += restart_cases()
     table.append(Case("decimated_frame", decimated=True, offset_bin=5, duration_us=330, stalls=True,
                       note="decimated range at 48.8 kHz, two frames of 16 N edges per result"))
     # The second frame of lane 1 spans RTL samples 23569 to 39953 (decimated_frame, which has the same
@@ -445,6 +446,78 @@ def sweep_cases():
              tone_losses=[(1, 16e-6, 1.0)], empty=(0, 1), sweep=writes, events=writes_events,
              note="stimulus, range and lane writes of the host during a sweep are refused, and taken after it"),
     ]
+
+
+# LANE RESTART CASES
+
+SETTLE_OFFSETS_HZ = (1.25e6, 7.5e6)      # bins 8 and 48 of a 40 MHz lane
+SETTLE_POINTS = 4
+
+
+def settle_sweep(settle, timeout, points, start_us):
+    word = stimulus.frequency_word
+    offsets = [(word(SETTLE_OFFSETS_HZ[point % 2]), 0x8000, False) for point in range(points)]
+    return dict(offsets=offsets, mask=[], lanes=0x3, tie_shift=2, average=1, settle=settle, timeout=timeout,
+                start_us=start_us, setup_lead_us=10.0)
+
+
+def single_frame_results(config):
+    """AVG_FRAMES 1 on both lanes before the sweep, so that every kept pair swaps."""
+    setup_us = config["start_us"] - config["setup_lead_us"]
+    return [(setup_us, "write", (LANE_BASE + 0x40 * lane + ACCUMULATOR_AVERAGE, 1)) for lane in range(2)]
+
+
+LANE_COUNTERS = (0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D)   # PAIRS_RANGE, LANE_STATUS, PAIRS_ARMED .. RESTARTED
+
+
+def counter_reads(time_us):
+    return [(time_us, "read", (LANE_BASE + 0x40 * lane + register,)) for lane in range(2)
+            for register in LANE_COUNTERS]
+
+
+def restart_cases():
+    """A sweep at SETTLE 0 whose records are judged against the retimer, a sweep whose TIMEOUT ends before any
+    new average can swap, and single stimulus and lane restarts with the lane counters read around each."""
+    settle = dict(settle_sweep(0, 0x00100000, SETTLE_POINTS, 70.0), read_us=200.0, lane_timed=True,
+                  change_limit_us=SETTLE_CHANGE_LIMIT_US)
+
+    # No record of the short sweep may be valid, so its samples keep the tone of the case.
+    short = settle_sweep(0, SHORT_TIMEOUT, SHORT_POINTS, 70.0)
+    point_us = (SHORT_TIMEOUT + 200) / PROC_MHZ
+    short["read_us"] = round(short["start_us"] + SHORT_POINTS * point_us + SWEEP_READ_MARGIN_US, 1)
+
+    # The rewrites restart the generator at phase 0 and the samples keep the old phase. The framer's decisions
+    # do not depend on the reference phase.
+    base = Case("stimulus_write_restart", duration_us=210.0)
+    frequency = stimulus_settings(base)["frequency"]
+    stimulus_writes = [(72.0, "write", (STIMULUS_BASE + stimulus.REG_FREQUENCY, frequency)),
+                       (92.0, "write", (STIMULUS_BASE + stimulus.REG_CONTROL, stimulus.MODE_SINE))]
+    lane_writes = [(112.0, "write", (LANE_BASE + 0x40 * lane, 0x3)) for lane in range(2)]
+    restarts = (counter_reads(70.0) + stimulus_writes[:1] + counter_reads(90.0) + stimulus_writes[1:]
+                + counter_reads(110.0) + lane_writes + counter_reads(130.0) + counter_reads(170.0))
+    return [
+        Case("sweep_settle_zero", duration_us=settle["read_us"] + 70.0, monitor_limit=SWEEP_MONITOR_LIMIT,
+             sweep=settle, events=sweep_events(settle) + single_frame_results(settle),
+             note="1.25 and 7.5 MHz in turn at SETTLE 0, each record against the retimer at its own offset"),
+        Case("sweep_short_timeout", duration_us=short["read_us"] + 70.0, monitor_limit=SWEEP_MONITOR_LIMIT,
+             sweep=short, events=sweep_events(short) + single_frame_results(short),
+             note="TIMEOUT shorter than any new average, so every record times out"),
+        dataclasses.replace(base, monitor_limit=SWEEP_MONITOR_LIMIT, events=restarts,
+                            dco_losses=[(1, 136e-6, 140e-6)],
+                            note="FREQUENCY and CONTROL rewritten with their values, LANE_CONTROL restarts and "
+                                 "an ADC1 data clock hold, lane counters read around each"),
+    ]
+
+
+# A sample change up to 5 us off its FREQUENCY write stays outside every frame of a correct record, which starts
+# gap_abort / 2 - 128 cycles (6.4 us) after the lane restart and ends 2 N + N / 4 cycles (7.2 us) before the
+# swap that ends the lane wait.
+SETTLE_CHANGE_LIMIT_US = 5.0
+
+# A pair kept late in one point of the short sweep is still in the FFT at the next change, and 1,400 cycles stay
+# below the 1,590 that a new average needs at N = 256 (fresh_average_cycles in the checker).
+SHORT_TIMEOUT = 1400
+SHORT_POINTS = 4
 
 
 def host_write_targets():

@@ -1075,7 +1075,7 @@ TARGET_RESETS = {0x0203: lane.LaneFramer().monitor_limit, 0x0243: lane.LaneFrame
 def check_sweep_changes(report, config, writes):
     """The samples carry each point's new stimulus from the case's change time, so the sequencer's
     FREQUENCY write must fall within half of SETTLE of it, or the point is measured on a tone that
-    the image does not know."""
+    the image does not know. A case at a short SETTLE gives its own limit."""
     changes = config.get("changes_us")
     if not changes:
         return
@@ -1083,7 +1083,7 @@ def check_sweep_changes(report, config, writes):
     if len(frequency_writes) != len(changes):
         report.fail(f"sweep: {len(frequency_writes)} FREQUENCY writes, {len(changes)} stimulus changes in the samples")
         return
-    limit_us = config["settle"] / 2 / 80.0
+    limit_us = config.get("change_limit_us", config["settle"] / 2 / 80.0)
     offsets = []
     for point, (line, change_us) in enumerate(zip(frequency_writes, changes)):
         if len(line) < 7:
