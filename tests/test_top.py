@@ -4,6 +4,7 @@ import pathlib
 import subprocess
 import time
 
+import numpy as np
 import pytest
 
 import gen_cases
@@ -24,6 +25,8 @@ CI_CASES = [
     "capture_tone_loss", "decimated_frame", "monitor_late_unlock", "sweep_missing_tone", "sweep_image_flag",
     "sweep_random", "tone_dropouts", "sweep_host_writes",
 ]
+RESTART_CASES = ["sweep_settle_zero", "sweep_short_timeout", "stimulus_write_restart"]
+CI_CASES += RESTART_CASES
 LONG_CASES = ["locked_40m_long", "full_image_4096"]
 
 
@@ -124,3 +127,22 @@ def test_capture_full_length(workers):
     seconds = time.time() - started
     (out / "summary.txt").write_text(json.dumps(dict(report, wall_seconds=round(seconds)), indent=1) + "\n")
     assert not problems, "\n".join(problems)
+
+
+@pytest.mark.parametrize("name", RESTART_CASES + [name for name in CI_CASES
+                                                  if name.startswith("sweep_") and name not in RESTART_CASES])
+def test_lane_restart(name, ci_runs):
+    """Records and lane counters against rules that the RTL's own acc_restart cannot bend."""
+    problems = check.check_restart_case(CASES / name, ci_runs[name]["dump"])
+    assert not problems, "\n".join(problems[:40])
+
+
+def test_single_frame_tolerance():
+    """The tolerance of sweep_settle_zero is at least twice the worst single-frame error of the model chain on
+    its scenario, over four noise seeds and both changes of offset."""
+    case = json.loads((CASES / "sweep_settle_zero" / "case.json").read_text())
+    errors = np.concatenate([check.single_frame_errors(case, seed) for seed in range(1, 5)])
+    worst = np.abs(errors).max(axis=0)
+    assert len(errors) >= 200, f"only {len(errors)} model results"
+    assert all(worst <= np.array(check.SINGLE_FRAME_TOLERANCE) / 2), \
+        f"model worst {worst[0]:.3f} dB {worst[1]:.2f} degrees against {check.SINGLE_FRAME_TOLERANCE}"

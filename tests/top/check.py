@@ -1369,3 +1369,314 @@ def check_capture_prefix(directory, registers):
             report.fail(f"capture register {register}: {value:#x}, model {want[register]:#x}")
     (pathlib.Path(directory) / "check.txt").write_text("\n".join(report.notes + report.problems) + "\n")
     return report.problems
+
+
+# LANE RESTARTS
+
+SINGLE_FRAME_TOLERANCE = (0.5, 3.0)   # dB and degrees, a result of one frame of N = 256
+SHORTEST_PERIOD = 3.9375              # samples, the shortest loop period of a tone in range
+SCATTER_CYCLES = 128                  # the 256 samples of gap_abort for TIE scatter and channel skew
+LANE_COUNTERS = {0x07: "PAIRS_RANGE", 0x08: "LANE_STATUS", 0x09: "PAIRS_ARMED", 0x0A: "PAIRS_KEPT",
+                 0x0B: "PAIRS_LOST", 0x0C: "PAIRS_FLAGGED", 0x0D: "PAIRS_RESTARTED"}
+COLLISION = 1 << 6
+LANE_BASE = 0x0200
+
+
+def single_frame_errors(case, seed, change_us=80.0, length_us=200.0):
+    """Errors in dB and degrees of every single-frame result of the model chain after a change from one offset of
+    a sweep case to the other, on both lanes of the case's scenario with another noise seed. At 80 us the change
+    falls on a whole number of cycles of 1.25 and 7.5 MHz, so the new tone has the phase of the chain's one
+    anchor."""
+    offsets = [entry[0] for entry in case["sweep"]["offsets"][:2]]
+    count = int(length_us * 1e-6 * scenario.SAMPLE_RATE)
+    start = int(case["stimulus_start_us"] * 1e-6 * scenario.DAC_RATE)
+    first = int(change_us * 1e-6 * scenario.DAC_RATE)
+    restart = int(change_us * PROC_MHZ) - chain.CAPTURE_LATENCY
+    errors = []
+    for before, after in (offsets, offsets[::-1]):
+        settings = [{"mode": stimulus.MODE_SINE, "amplitude": 0x8000, "frequency": word, "phase": 0}
+                    for word in (before, after)]
+        codes = np.concatenate([np.full(start, 8192, dtype=np.int64), scenario.dac_codes_for(settings[0], count)])
+        codes[first:] = scenario.dac_codes_for(settings[1], count)[:len(codes) - first]
+        record = scenario.generate(scenario.Scenario(edge_rate=tuple(case["edge_rate"]), samples=count, seed=seed),
+                                   codes)
+        frequency = after * stimulus.DAC_RATE / (1 << 32)
+        bin_index = int(round(frequency * (1 << case["fft_log2n"]) / min(case["edge_rate"])))
+        response = scenario.Retimer().response(frequency)
+        gain, phase = 20 * np.log10(abs(response)), np.degrees(np.angle(response))
+        chain_settings = chain.ChainSettings(fft_log2n=case["fft_log2n"], recovery=dict(case["loop"]),
+                                             stimulus=settings[1], lane=dict(gap=case["framer"]["gap"]))
+        for lane_index in range(2):
+            result = chain.run_lane(record.samples[2 * lane_index], record.samples[2 * lane_index + 1],
+                                    chain_settings, restarts=[restart])
+            armed = [index for index, pair in enumerate(result.pairs) if pair["arm_cycle"] >= restart]
+            earlier = sum(1 for pair in result.pairs[:armed[0]] if pair["keep"]) if armed else len(result.sums[0])
+            for (cross_in, power_in, _, _), (cross_out, power_out, _, _) in list(zip(*result.sums))[earlier:]:
+                s_in, s_out = cross_in[bin_index - 1], cross_out[bin_index - 1]
+                magnitude, angle = transfer.transfer_point((int(s_in.real), int(s_in.imag)),
+                                                           (int(s_out.real), int(s_out.imag)),
+                                                           int(power_in[bin_index - 1]),
+                                                           int(power_out[bin_index - 1]))[:2]
+                errors.append((magnitude / 256 - gain, (angle * 360 / 65536 - phase + 180) % 360 - 180))
+    return np.array(errors)
+
+
+def fresh_average_cycles(log2n, gap_abort):
+    """Fewest cycles from a lane restart write to the swap of an average begun after it. The first pair armed
+    after the restart starts gap_abort / 2 cycles later, less the scatter allowance, its frame spans N records of
+    the shortest period, and its first bins leave the FFT 2 N cycles after the last sample, N / 4 bins before
+    the swap."""
+    size = 1 << log2n
+    return gap_abort // 2 - SCATTER_CYCLES + int((size - 1) * SHORTEST_PERIOD / 2) + 2 * size + size // 4
+
+
+def sweep_point_spans(report, case, dump):
+    """(first cycle, lane restart write, end) of every point of the sweep, from the sweep tap."""
+    taps = dump.units("sweep")
+    if not taps:
+        report.fail("sweep: no tap")
+        return None
+    tap = taps[0]
+    released = tap.segments()[0][0]
+    busy = [line for line in tap.get("B") if line[0] >= released]
+    stop = next((cycle for cycle, level in busy[1:] if level == 0), None)
+    if not busy or busy[0][1] != 1 or stop is None:
+        report.fail("sweep: did not start and finish")
+        return None
+    writes = [line for line in tap.get("W") if busy[0][0] <= line[0] <= stop]
+    lane_writes = [line[0] for line in writes if line[3]]
+    if case["sweep"].get("random"):
+        firsts = lane_writes[:1]
+    else:
+        firsts = [line[0] for line in writes if line[1] and line[4] == 1]
+    spans = []
+    for first, end in zip(firsts, firsts[1:] + [stop + 1]):
+        restart = next((cycle for cycle in lane_writes if first <= cycle < end), None)
+        if restart is None:
+            report.fail(f"sweep: no lane restart write after the point starting at cycle {first}")
+            return None
+        spans.append((first, restart, end))
+    return spans
+
+
+def check_fresh_requests(report, case, dump):
+    """No transfer request of a point comes before a new average can have swapped after its lane restart, so no
+    record can hold frames from before it. The sweep checker takes its results from the acc_restart that the
+    RTL issues, and would accept such a record."""
+    spans = sweep_point_spans(report, case, dump)
+    if spans is None:
+        return
+    least = fresh_average_cycles(case["fft_log2n"], case["framer"]["gap_abort"])
+    requests = dump.units("sweep")[0].get("Q")
+    earliest = None
+    for point, (first, restart, end) in enumerate(spans):
+        for cycle, lane_index, bin_index in (line for line in requests if first <= line[0] < end):
+            earliest = cycle - restart if earliest is None else min(earliest, cycle - restart)
+            if cycle - restart < least:
+                report.fail(f"{case['name']}: point {point} lane {lane_index} requests bin {bin_index} "
+                            f"{cycle - restart} cycles after its lane restart, before any new average "
+                            f"({least} cycles)")
+    report.note(f"{case['name']}: {len(spans)} points, first request {earliest} cycles after its lane restart, "
+                f"a new average needs {least}")
+
+
+def sweep_window(case, dump):
+    """Record words read through the result window, by point and word."""
+    window, point = {}, None
+    for (words, opcode, tag, status), response in pair_commands(case, dump):
+        address = words[0] & 0xFFFF
+        if opcode == host.REGISTER_WRITE and address == 0x0390:
+            point = words[1] & 0xFF
+        elif (opcode == host.REGISTER_READ and 0x0391 <= address <= 0x0394 and point is not None
+              and response is not None and response["data"]):
+            window[(point, address - 0x0391)] = response["data"][0]
+    return window
+
+
+def lane_records(report, case, dump):
+    """(point, lane, magnitude word, status) of every record, each of which must have been read."""
+    window = sweep_window(case, dump)
+    records = []
+    for point in range(len(case["sweep"]["offsets"])):
+        for lane_index in range(2):
+            words = [window.get((point, 2 * lane_index + half)) for half in range(2)]
+            if None in words:
+                report.fail(f"{case['name']}: record of point {point} lane {lane_index} not read")
+                continue
+            records.append((point, lane_index, words[0], words[1] >> 16))
+    return records
+
+
+def check_settle_records(report, case, dump):
+    """Every record against the retimer of the samples at its own point's offset."""
+    offsets = case["sweep"]["offsets"]
+    misses = 0
+    records = lane_records(report, case, dump)
+    for point, lane_index, word, status in records:
+        frequency = offsets[point][0] * stimulus.DAC_RATE / (1 << 32)
+        response = scenario.Retimer().response(frequency)
+        gain, phase = 20 * np.log10(abs(response)), np.degrees(np.angle(response))
+        got_gain, got_phase = signed16(word) / 256, signed16(word >> 16) * 360 / 65536
+        error_phase = (got_phase - phase + 180) % 360 - 180
+        if not status & sweep.VALID:
+            problem = f"status {status:#x}, not valid"
+        elif abs(got_gain - gain) > SINGLE_FRAME_TOLERANCE[0] or abs(error_phase) > SINGLE_FRAME_TOLERANCE[1]:
+            problem = f"H {got_gain:+.3f} dB {got_phase:+.2f} degrees"
+        else:
+            report.note(f"{case['name']}: point {point} lane {lane_index} H {got_gain:+.3f} dB {got_phase:+.2f} "
+                        f"degrees at {frequency / 1e6:.3f} MHz")
+            continue
+        misses += 1
+        report.fail(f"{case['name']}: point {point} lane {lane_index} at {frequency / 1e6:.3f} MHz {problem}, "
+                    f"retimer {gain:+.3f} dB {phase:+.2f} degrees")
+    if misses:
+        report.fail(f"{case['name']}: {misses} of {len(records)} records wrong")
+
+
+def check_timeout_records(report, case, dump):
+    """A TIMEOUT below the fewest cycles to a new average leaves every record of every lane timed out."""
+    least = fresh_average_cycles(case["fft_log2n"], case["framer"]["gap_abort"])
+    if case["sweep"]["timeout"] >= least:
+        report.fail(f"{case['name']}: TIMEOUT {case['sweep']['timeout']} allows a new average ({least} cycles)")
+    misses = 0
+    records = lane_records(report, case, dump)
+    for point, lane_index, word, status in records:
+        if status & (sweep.TIMEOUT | sweep.VALID) != sweep.TIMEOUT:
+            misses += 1
+            report.fail(f"{case['name']}: point {point} lane {lane_index} status {status:#x} H "
+                        f"{signed16(word) / 256:+.3f} dB, not timed out")
+    if misses:
+        report.fail(f"{case['name']}: {misses} of {len(records)} records not timed out")
+
+
+def counter_snapshots(case, dump):
+    """Lane counter reads grouped by the time of their command, with the restarts that the script makes
+    between two groups per lane. A stimulus write restarts both lanes, LANE_CONTROL bit 1 its lane, and an
+    ADC data clock hold (stop and return) the lane of that ADC once, because no pair may be armed on the
+    records that drain after adc_up falls."""
+    reads = {}
+    restarts = []
+    held = set()
+    events = list(case["events"])
+    for adc, start, stop in case["dco_losses"]:
+        events += [(start * 1e6, "dco", (adc, False)), (stop * 1e6, "dco", (adc, True))]
+    for time_us, method, arguments in sorted(events, key=lambda event: event[0]):
+        address = arguments[0] if arguments else 0
+        if method == "read" and (address & ~0x40) - LANE_BASE in LANE_COUNTERS:
+            reads.setdefault(time_us, []).append(address)
+        elif method == "write" and STIMULUS_BASE <= address <= STIMULUS_BASE + 5:
+            restarts.append((time_us, (0, 1), "stimulus write"))
+        elif method == "write" and address & ~0x40 == LANE_BASE and arguments[1] & 2:
+            restarts.append((time_us, ((address >> 6) & 1,), "lane restart"))
+        elif method == "dco" and not arguments[1]:
+            held.add(arguments[0])
+        elif method == "dco" and arguments[0] in held:
+            held.discard(arguments[0])
+            restarts.append((time_us, (arguments[0],), "ADC hold"))
+    values = {}
+    commands = iter(pair_commands(case, dump))
+    for time_us in sorted(reads):
+        values[time_us] = {}
+        for address in reads[time_us]:
+            for (words, opcode, tag, status), response in commands:
+                if opcode == host.REGISTER_READ and words[0] & 0xFFFF == address:
+                    break
+            else:
+                return None
+            values[time_us][address] = response["data"][0] if response and response["data"] else None
+    return values, restarts
+
+
+def check_restart_counters(report, case, dump):
+    """Lane counters across each restart: PAIRS_RESTARTED up by one per restart, no pair lost, out of range or
+    colliding, and the pair counts adding up to PAIRS_ARMED (less one while a pair is undecided)."""
+    found = counter_snapshots(case, dump)
+    if found is None:
+        report.fail(f"{case['name']}: a counter read has no response")
+        return
+    values, restarts = found
+    times = sorted(values)
+    for before, after in zip(times, times[1:]):
+        causes = [restart for restart in restarts if before < restart[0] < after]
+        for lane_index in range(2):
+            base = LANE_BASE + 0x40 * lane_index
+            old, new = values[before], values[after]
+            if any(old.get(base + register) is None or new.get(base + register) is None for register in LANE_COUNTERS):
+                report.fail(f"{case['name']}: lane {lane_index} counters not read at {before} and {after} us")
+                continue
+            change = {name: new[base + register] - old[base + register] for register, name in LANE_COUNTERS.items()}
+            expected = sum(1 for restart in causes if lane_index in restart[1])
+            label = f"{case['name']}: lane {lane_index} from {before} to {after} us ({', '.join(c[2] for c in causes)})"
+            if change["PAIRS_RESTARTED"] != expected:
+                report.fail(f"{label}: PAIRS_RESTARTED {change['PAIRS_RESTARTED']:+d}, expected {expected:+d}")
+            for name in ("PAIRS_LOST", "PAIRS_RANGE"):
+                if change[name]:
+                    report.fail(f"{label}: {name} {change[name]:+d}, expected +0")
+            if new[base + 0x08] & COLLISION:
+                report.fail(f"{label}: LANE_STATUS {new[base + 0x08]:#x} shows a collision")
+            decided = sum(new[base + register] for register in (0x07, 0x0A, 0x0B, 0x0C, 0x0D))
+            if new[base + 0x09] - decided not in (0, 1):
+                report.fail(f"{label}: {new[base + 0x09]} pairs armed, {decided} decided")
+            report.note(f"{label}: " + ", ".join(f"{name} {value:+d}" for name, value in change.items()
+                                                 if name != "LANE_STATUS"))
+
+
+def check_first_pair_after_restart(report, case, dump):
+    """After each stimulus write or lane restart, the first pair armed after it (the decision with acc_restart)
+    is kept and starts its frames within gap_abort / 2 cycles and the scatter allowance of the framer's restart."""
+    _, restarts = counter_snapshots(case, dump) or (None, [])
+    bound = case["framer"]["gap_abort"] // 2 + SCATTER_CYCLES
+    framers = dump.units("framer")
+    for time_us, lanes, cause in restarts:
+        if cause == "ADC hold":
+            continue
+        for lane_index in lanes:
+            tap = framers[lane_index]
+            cycle = int(time_us * PROC_MHZ)
+            restart = next((line[0] for line in tap.get("R") if cycle <= line[0] < cycle + 2 * PROC_MHZ), None)
+            label = f"{case['name']}: lane {lane_index} {cause} at {time_us} us"
+            if restart is None:
+                report.fail(f"{label}: no framer restart within 2 us")
+                continue
+            decision = next((line for line in tap.get("K") if line[0] > restart and line[3]), None)
+            if decision is None:
+                report.fail(f"{label}: no pair armed after the restart at cycle {restart} was decided")
+                continue
+            if not decision[2]:
+                report.fail(f"{label}: pair {decision[1]}, the first armed after the restart at cycle {restart}, "
+                            f"dropped at cycle {decision[0]}")
+            starts = [line[0] for line in tap.get("F") if line[0] > restart and line[2] and line[3] == decision[1]]
+            kept = next((line for line in tap.get("K") if line[0] > restart and line[2]), None)
+            first_kept = [line[0] for line in tap.get("F") if kept and line[0] > restart and line[2]
+                          and line[3] == kept[1]]
+            if len(first_kept) != 2:
+                report.fail(f"{label}: no kept pair with two frames after the restart at cycle {restart}")
+                continue
+            delay = max(first_kept) - restart
+            report.note(f"{label}: restart at cycle {restart}, pair {decision[1]} first armed "
+                        f"(starts {[start - restart for start in starts]}), first kept pair {kept[1]} starts "
+                        f"{delay} cycles after it")
+            if delay > bound:
+                report.fail(f"{label}: first kept pair {kept[1]} starts {delay} cycles after the restart, "
+                            f"more than {bound}")
+
+
+PROC_MHZ = 80
+
+
+def check_restart_case(case_dir, dump_dir):
+    """The lane restart expectations of one case, written to restart.txt beside the dump."""
+    case = json.loads((pathlib.Path(case_dir) / "case.json").read_text())
+    dump = Dump(dump_dir)
+    report = Report()
+    if case.get("sweep"):
+        check_fresh_requests(report, case, dump)
+    if case["name"] == "sweep_settle_zero":
+        check_settle_records(report, case, dump)
+    elif case["name"] == "sweep_short_timeout":
+        check_timeout_records(report, case, dump)
+    elif case["name"] == "stimulus_write_restart":
+        check_restart_counters(report, case, dump)
+        check_first_pair_after_restart(report, case, dump)
+    (pathlib.Path(dump_dir) / "restart.txt").write_text("\n".join(report.notes + report.problems) + "\n")
+    return report.problems
