@@ -293,6 +293,12 @@ module tb_host_bridge;
   int rx_gap_percent = 10;
   int tx_stall_percent = 10;
   int txe_hold = 0;
+  int window_low = 0;             // periodic windows of usb_txe_n, 0 for none
+  int window_high = 0;
+  logic window_random = 0;        // windows of 1 to 3 low and 3 to 6 high cycles
+  logic window_start = 0;
+  int window_left = 0;
+  int txe_high_run = 3;
 
   always @(posedge clk_usb) begin
     if (!pin_rd_n && !pin_rxf_n) begin
@@ -312,7 +318,26 @@ module tb_host_bridge;
     if (pin_data_oe && !pin_oe_n) fail("both sides drive usb_data");
 
     // usb_txe_n stays high for at least three cycles once it rises
-    if (txe_hold > 0) begin
+    txe_high_run <= pin_txe_n ? txe_high_run + 1 : 0;
+    if (!pin_txe_n && txe_high_run > 0 && txe_high_run < 3)
+      fail($sformatf("usb_txe_n high for %0d cycles", txe_high_run));
+
+    // A window pattern begins with its high run, so that a high run of the
+    // random stalls before it is never cut short.
+    if (window_start) begin
+      window_start <= 0;
+      pin_txe_n <= 1'b1;
+      window_left <= window_random ? $urandom_range(3, 6) : window_high;
+    end else if (window_low > 0 || window_random) begin
+      if (window_left > 1) window_left <= window_left - 1;
+      else if (pin_txe_n) begin
+        pin_txe_n <= 1'b0;
+        window_left <= window_random ? $urandom_range(1, 3) : window_low;
+      end else begin
+        pin_txe_n <= 1'b1;
+        window_left <= window_random ? $urandom_range(3, 6) : window_high;
+      end
+    end else if (txe_hold > 0) begin
       txe_hold <= txe_hold - 1;
       pin_txe_n <= 1'b1;
     end else if ($urandom_range(99) < tx_stall_percent) begin
@@ -423,6 +448,8 @@ module tb_host_bridge;
     int value;
     int code;
     int deadline;
+    int start_count;
+    int cycles;
 
     if (!$value$plusargs("script=%s", script_path)) $fatal(1, "no +script");
     if (!$value$plusargs("out=%s", output_path)) $fatal(1, "no +out");
@@ -453,6 +480,18 @@ module tb_host_bridge;
           deadline--;
         end
         if (deadline == 0) fail($sformatf("waited in vain for %0d words, have %0d", value, received));
+      end
+      else if (operation == "wait_words_within") begin
+        code = $fscanf(file, "%d %d", value, deadline);
+        start_count = received;
+        cycles = 0;
+        while (received < value && cycles < deadline) begin
+          @(posedge clk_usb);
+          cycles++;
+        end
+        $fdisplay(out_file, "T %0d words in %0d cycles", received - start_count, cycles);
+        if (received < value)
+          fail($sformatf("%0d of %0d words within %0d cycles", received, value, deadline));
       end
       else if (operation == "wait_usb") begin
         code = $fscanf(file, "%d", value);
@@ -534,6 +573,18 @@ module tb_host_bridge;
       else if (operation == "reset_on_answer") reset_on_answer = 1;
       else if (operation == "stalls") begin
         code = $fscanf(file, "%d %d", rx_gap_percent, tx_stall_percent);
+        if (window_low > 0 || window_random) txe_hold = 3;
+        window_low = 0;
+        window_random = 0;
+      end
+      else if (operation == "txe_windows") begin
+        code = $fscanf(file, "%d %d", window_low, window_high);
+        window_random = 0;
+        window_start = 1;
+      end
+      else if (operation == "txe_windows_random") begin
+        window_random = 1;
+        window_start = 1;
       end
       else if (operation == "mark") begin
         code = $fscanf(file, "%s", text);

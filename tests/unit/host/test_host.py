@@ -177,8 +177,10 @@ class Session:
     def model_commands(self, words, status_word=STATUS_UP):
         """Commands whose responses the protocol model predicts exactly."""
         self.send(words)
-        for response in self.model.execute(words, spectrum=spectrum, sdram=sdram, status_word=status_word):
+        responses = self.model.execute(words, spectrum=spectrum, sdram=sdram, status_word=status_word)
+        for response in responses:
             self.expected.append(lambda got, want=response: self._same(got, want))
+        return responses
 
     @staticmethod
     def _same(got, want):
@@ -631,3 +633,65 @@ def test_spectrum_word_is_top_of_field():
     assert host.spectrum_field(-largest) == (-largest >> 4) & 0xFFFFFFFF
     assert host.spectrum_field(-1) == 0xFFFFFFFF
     assert host.spectrum_field(15) == 0
+
+
+# RESPONSE WORDS THROUGH NARROW USB_TXE_N WINDOWS
+# The bound runs in clk_usb cycles from the last command word queued to the last response word taken. The
+# 20 reads take 263 cycles with usb_txe_n held low, so the commands get 400, and every response word gets
+# four periods of the pattern on top. One word per window would use 160 of the 640 cycles of the 1 low and
+# 3 high pattern.
+WINDOW_READS = [0, 1, 2, 4, 0x0045, 0x0083, 0x0101, 0x014A, 0x0190, 0x01C7, 0x0211, 0x025F, 0x0305, 0x0350,
+                0x039E, 0x0462, 0x1003, 0x13F0, 0x2004, 0x20FE]
+COMMAND_CYCLES = 400
+PERIODS_PER_WORD = 4
+
+
+def window_script(windows, period):
+    s = Session()
+    s.line("wait_words 1")
+    s.send(host.sync())
+    s.line("wait_sdram_ready")
+    s.line("settle")
+    s.line(windows)
+
+    words = []
+    for address in WINDOW_READS:
+        if address >= 0x40:
+            s.model.registers[address] = pattern(address)
+        words += host.register_read(s.next_tag(), address)
+    responses = s.model_commands(words)
+    response_words = sum(len(response.words) for response in responses)
+    bound = COMMAND_CYCLES + PERIODS_PER_WORD * period * response_words
+    s.line(f"wait_words_within {1 + response_words} {bound}")
+
+    s.line("stalls 10 10")
+    s.line("wait_usb 200")
+    return s
+
+
+def run_windows(name, windows, period, seed):
+    session = window_script(windows, period)
+    lines = run_benches([(name, seed, session.lines)], 1)[name]
+    print(*(line for line in lines if line.startswith(("T ", "C "))), sep="\n")
+    sessions = split_sessions(lines)
+    assert len(sessions) == 1, f"{len(sessions)} bridge sessions"
+    check_session(host.decode_responses(sessions[0]), session.sessions[0], complete=True)
+
+
+# The chip timing bounds only the high time of usb_txe_n, so a window of one low cycle is legal.
+@pytest.mark.parametrize("low, high", [(3, 3), (2, 3), (1, 3)])
+def test_txe_short_windows(low, high):
+    run_windows(f"windows_{low}_{high}", f"txe_windows {low} {high}", low + high, 3)
+
+
+# bound on the longest period, 3 low and 6 high cycles
+@pytest.mark.parametrize("seed", [3, 4])
+def test_txe_random_windows(seed):
+    run_windows(f"windows_random_{seed}", "txe_windows_random", 3 + 6, seed)
+
+
+# References for the bound: usb_txe_n held low, and windows of 4 low cycles.
+@pytest.mark.parametrize("low, high", [(0, 0), (4, 3)])
+def test_txe_wide_windows(low, high):
+    windows = f"txe_windows {low} {high}" if low else "stalls 10 0"
+    run_windows(f"windows_{low}_{high}", windows, max(low + high, 1), 3)
