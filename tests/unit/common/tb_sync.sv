@@ -11,8 +11,16 @@ module tb_sync;
 
   logic src_clk = 0, dst_clk = 0;
   logic src_run = 1;
-  always #6.25 if (src_run) src_clk = ~src_clk;
-  always #10.1 dst_clk = ~dst_clk;
+  real src_half = 6.25, dst_half = 10.1;
+
+  initial begin
+    void'($value$plusargs("src_half=%f", src_half));
+    void'($value$plusargs("dst_half=%f", dst_half));
+    fork
+      forever #(src_half) if (src_run) src_clk = ~src_clk;
+      forever #(dst_half) dst_clk = ~dst_clk;
+    join
+  end
 
   // RESET SYNCHRONIZER
   logic rst_in = 0;
@@ -36,13 +44,31 @@ module tb_sync;
 
   sync_pulse pulse (.*);
 
+  // The paced pulses last one cycle and come 2 to 6 cycles apart. A held
+  // pulse stays high until the source takes it.
+  logic paced = 0;
+  logic held = 0;
+  int pause = 0;
+  logic taken;
+
   always @(posedge src_clk) begin
-    if (src_pulse && !src_busy) sent++;
-    #1 src_pulse = send_enable && ($urandom_range(3) == 0);
+    taken = src_pulse && !src_busy;
+    if (taken) sent++;
+    if (paced) begin
+      #1 src_pulse = pause == 0;
+      pause = pause == 0 ? $urandom_range(1, 5) : pause - 1;
+    end else begin
+      if (taken) held = 0;
+      #1 src_pulse = held || (send_enable && ($urandom_range(3) == 0));
+    end
   end
 
   always @(posedge dst_clk)
-    if (dst_pulse) received++;
+    if (dst_pulse) begin
+      received++;
+      if (dst_rst) fail("pulse delivered during the destination reset");
+      if (received > sent) fail($sformatf("%0d pulses delivered, %0d taken", received, sent));
+    end
 
   task automatic quiesce();
     send_enable = 0;
@@ -50,9 +76,60 @@ module tb_sync;
     repeat (10) @(posedge dst_clk);
   endtask
 
+  // DESTINATION RESETS WITH PULSES OFFERED
+  task automatic destination_resets();
+    int sent_before, received_before, sent_in_reset, wait_cycles;
+
+    #50 src_rst = 0;
+    dst_rst = 0;
+    repeat (10) @(posedge dst_clk);
+
+    for (int index = 0; index < 10; index++) begin
+      sent_before = sent;
+      received_before = received;
+      @(posedge dst_clk) #1 dst_rst = 1;
+      paced = 1;
+      repeat ($urandom_range(20, 40)) @(posedge dst_clk);
+      paced = 0;
+      repeat (2) @(posedge src_clk);
+      #0.5 sent_in_reset = sent - sent_before;
+
+      // access in the first source cycle after the release
+      @(posedge dst_clk) #1 dst_rst = 0;
+      held = 1;
+      src_pulse = 1;
+      wait_cycles = 0;
+      while (held && wait_cycles < 50) begin
+        @(posedge src_clk) #0.5;
+        wait_cycles++;
+      end
+      if (held) fail($sformatf("reset %0d: pulse after the release not taken in 50 cycles", index));
+      held = 0;
+      repeat (20) @(posedge dst_clk);
+
+      $display("reset %0d: %0d pulses taken during the reset, %0d after it in cycle %0d, %0d delivered",
+               index, sent_in_reset, sent - sent_before - sent_in_reset, wait_cycles, received - received_before);
+      if (received - received_before != sent - sent_before)
+        fail($sformatf("reset %0d: %0d pulses taken, %0d delivered", index, sent - sent_before,
+                       received - received_before));
+    end
+  endtask
+
+  task automatic finish();
+    $display("pulses sent %0d, received %0d, errors %0d", sent, received, errors);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  endtask
+
   initial begin
     int backlog;
     int start_count;
+
+    if ($test$plusargs("destination_resets")) begin
+      destination_resets();
+      finish();
+    end
 
     // reset asserted with the clock stopped, released on the second edge
     @(posedge src_clk) #1 src_run = 0;
@@ -110,11 +187,7 @@ module tb_sync;
     @(posedge src_clk) #1 src_pulse = 0;
     repeat (10) @(posedge dst_clk);
     if (received != start_count + 1) fail("pulse after source reset lost");
-
-    $display("pulses sent %0d, received %0d, errors %0d", sent, received, errors);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL");
-    $finish;
+    finish();
   end
 
 endmodule

@@ -42,6 +42,14 @@ def test_synchronizers():
     run_icarus("sync", "tb_sync.sv", ["sync_pulse.sv", "sync_level.sv", "reset_sync.sv"])
 
 
+@pytest.mark.parametrize("halves", [("6.25", "10.1"), ("4.1", "9.7"), ("9.7", "4.1")])
+def test_pulse_across_destination_reset(halves):
+    src_half, dst_half = halves
+    run_icarus(f"sync_dst_reset_{src_half}_{dst_half}", "tb_sync.sv",
+               ["sync_pulse.sv", "sync_level.sv", "reset_sync.sv"],
+               ["+destination_resets", f"+src_half={src_half}", f"+dst_half={dst_half}"])
+
+
 def test_dac_output():
     sources = ["rtl/top/jta_clocks.sv", "rtl/top/dac_output.sv", "rtl/common/async_fifo.sv",
                "rtl/common/reset_sync.sv", "rtl/common/sync_level.sv"]
