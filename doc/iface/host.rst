@@ -42,8 +42,8 @@ With one I/O register each way, the bridge learns whether a word moved three cyc
 it. It therefore keeps reading into a 16-word command buffer only while at least 5 words are free, and it keeps
 the response words that it has put on the bus until they are known to have been taken. A word refused by a
 high usb_txe_n is sent again, and so are the words that followed it. A word follows one whose outcome is still
-open only when usb_txe_n was low three cycles before the word meets the chip. Otherwise it goes alone, so words
-move even when the chip opens usb_txe_n for a single cycle at a time.
+open only when usb_txe_n was low three cycles before the word meets the chip. Any other word goes alone, in a
+cycle picked by a 16-bit LFSR, so the lone words do not lock onto a periodic pattern of the flag.
 
 We assume the chip timing below. The figures are not taken from its data sheet and must be checked against
 the board part.

@@ -95,10 +95,17 @@ module host_port
 
   // A word may follow one whose fate is still open only if usb_txe_n was low three cycles before its own edge.
   // The flag then rose at most two cycles ahead of it, so with the chip's three-cycle minimum it is still high
-  // and refuses the later word too. Any other word goes alone, which keeps words moving when the chip opens
-  // its flag for a cycle or two at a time.
+  // and refuses the later word too. Any other word goes alone, in a cycle picked by an LFSR. A fixed rule for
+  // the lone word locks onto the phase of a chip that opens its flag for a cycle or two at a time, and then
+  // every word is refused.
+  logic [15:0] backoff;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) backoff <= 16'hACE1;
+    else backoff <= {backoff[0] ^ backoff[2] ^ backoff[3] ^ backoff[5], backoff[15:1]};
+
   assign send = mode == WRITE && !word_refused && send_point != response_write
-                && (!usb_txe_n || write_history[1:0] == '0);
+                && (write_history[1:0] != '0 ? !usb_txe_n : backoff[0]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
