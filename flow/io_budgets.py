@@ -117,7 +117,7 @@ def read_terms(path=DOCUMENT):
 
 
 # ROUTED TERMS
-Path = collections.namedtuple("Path", "pin register kind root delay clock")
+Path = collections.namedtuple("Path", "pin register kind root edge delay clock")
 
 
 def span(pair):
@@ -146,6 +146,15 @@ def one_root(found, what):
     return roots[0]
 
 
+def rising(found, what):
+    """Every budget but the ADC's launches and takes its words at rising edges."""
+    for rows in found.values():
+        for path in rows:
+            if path.edge != "posedge":
+                raise BudgetError("%s %s is clocked on the %s of %s, the budget has the rising edge" % (
+                    what, path.register, "falling edge" if path.edge == "negedge" else path.edge, path.root))
+
+
 def forwarded(paths, pins):
     """The output path of the forwarded clock pin, from an I/O register."""
     name = pins["clock"]
@@ -154,6 +163,7 @@ def forwarded(paths, pins):
     found = paths_of(paths, [name], "out")[name]
     if len(found) != 1 or found[0].kind not in IO_LOGIC:
         raise BudgetError("forwarded clock %s does not leave a single I/O register" % name)
+    rising({name: found}, "forwarded clock register")
     return found[0]
 
 
@@ -189,6 +199,11 @@ def forwarded_outputs(budget, terms, design, paths, pins, setup, hold):
     found = paths_of(paths, pins["out"], "out")
     clock = forwarded(paths, pins)
     root = one_root(found, budget + " data")
+    for pin, rows in sorted(found.items()):
+        for path in rows:
+            if path.kind not in IO_LOGIC:
+                raise BudgetError("%s is not registered in its I/O cell (%s)" % (pin, path.register))
+    rising(found, budget + " data register")
     if root != clock.root:
         raise BudgetError("%s data on %s, forwarded clock on %s" % (budget, root, clock.root))
     half = design.period(root) / 2
@@ -222,6 +237,7 @@ def sdram_read(terms, design, paths, pins):
         for path in rows:
             if path.kind != "TRELLIS_FF":
                 raise BudgetError("%s reaches %s, not a fabric flip-flop" % (path.pin, path.register))
+    rising(found, "read register")
     read_pll, _ = pll_source(design, root)
     clock_pll, _ = pll_source(design, clock.root)
     if read_pll != clock_pll:
@@ -249,6 +265,7 @@ def usb_bridge(terms, design, paths, pins, plls):
     for path in every:
         if path.kind not in IO_LOGIC:
             raise BudgetError("%s is not registered in its I/O cell (%s)" % (path.pin, path.register))
+    rising({"": every}, "bridge register")
 
     # PLL
     cell, port = pll_source(design, root)
@@ -302,8 +319,8 @@ def usb_bridge(terms, design, paths, pins, plls):
 def evaluate(design, rows, plls, pins, terms, every_budget=False):
     """Margins of every budget whose pins the design or its LPF names, and the budgets that cannot be computed."""
     paths = collections.defaultdict(list)
-    for name, direction, register, root, _, delay, clock in rows:
-        paths[direction].append(Path(name, register, design.cells[register]["type"], root, delay, clock))
+    for name, direction, register, root, edge, delay, clock in rows:
+        paths[direction].append(Path(name, register, design.cells[register]["type"], root, edge, delay, clock))
     pll_terms = {(name, port): (input_route, feedback_route, shift)
                  for name, port, _, input_route, feedback_route, shift, _ in plls}
     margins, failures = [], []

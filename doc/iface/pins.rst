@@ -111,8 +111,9 @@ It exits 1, and ``flow/pnr_all.sh`` counts the seed as missed, when
 
 - any margin is below zero,
 - a budget cannot be computed for an interface that the design or the LPF names: a pin without its register
-  path, a register on another clock or outside the cell that the budget assumes, a forwarded clock not leaving
-  an I/O register, or a clock that does not come from the PLL that the budget assumes,
+  path, a register on another clock, on a falling edge (the ADC's gearing aside) or outside the cell that the
+  budget assumes, a forwarded clock not leaving an I/O register, or a clock that does not come from the PLL
+  that the budget assumes,
 - with ``--all-interfaces``, an interface of this section has no pin in the design,
 - the fed-back output of a PLL carries a phase.
 
