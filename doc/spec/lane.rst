@@ -188,10 +188,9 @@ starts it again. Every channel is unready after a restart anyway, so the hold on
 the records of the hold are taken by nothing else.
 
 The records in flight when a restart arrives were formed before it, under the old anchor, epoch or range, and
-many carry z_ok high. Without the hold a channel became ready on them and the pair was armed at once. After a
-stimulus change the edge reference marks the first records after the anchor invalid while its phase chunks
-are pending, so those records aborted the pair. Every stimulus write then cost a lost pair and a second
-gap_abort on both lanes, and the same happened on records from before the fall of adc_up. The restart reaches
+many carry z_ok high. A pair armed on them would be aborted by the first records after a stimulus change,
+which the edge reference marks invalid while its phase chunks are pending, and the lane would count a lost pair
+and wait a second gap_abort. Records from before the fall of adc_up are held off in the same way. The restart reaches
 the framer in the cycle of its event, and a record reaches it this many cycles after the capture word that
 holds the sample of its edge:
 

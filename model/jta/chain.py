@@ -242,8 +242,8 @@ SWAP_DELAY = 6                       # last bin to the swap of the accumulator
 
 def fresh_result(result, restart, average, fft_log2n):
     """Cycle, in the framer time of run_lane, at which the accumulators of a lane swap to the first result
-    begun after a restart, or None. The first pair armed after the restart starts the result, and it holds
-    the next average kept pairs. A pair is taken as decided when the next one is armed."""
+    begun after a restart, or None. The first pair armed after the restart that carries acc_restart (the
+    first completed one) starts the result, and it holds the next average kept pairs. A pair is taken as decided when the next one is armed."""
     pairs = result.pairs
     restarted = [index for index, pair in enumerate(pairs)
                  if pair["arm_cycle"] >= restart and result.keeps["acc_restart"][index]]

@@ -1623,9 +1623,10 @@ def check_restart_counters(report, case, dump):
 
 def check_first_pair_after_restart(report, case, dump):
     """After each stimulus write or lane restart, the first pair armed after it (the decision with acc_restart)
-    is kept and starts its frames within gap_abort / 2 cycles and the scatter allowance of the framer's restart."""
+    is kept and starts its frames within the restart hold, gap_abort / 2 cycles and the scatter allowance of the
+    framer's restart."""
     _, restarts = counter_snapshots(case, dump) or (None, [])
-    bound = case["framer"]["gap_abort"] // 2 + SCATTER_CYCLES
+    bound = lane.RESTART_HOLD + case["framer"]["gap_abort"] // 2 + SCATTER_CYCLES
     framers = dump.units("framer")
     for time_us, lanes, cause in restarts:
         if cause == "ADC hold":
