@@ -72,6 +72,22 @@ Bad inputs, with the old script and the new one:
 The delays were lengthened in copies of seed 1's `routed.json.delays.json`, passed with `--delays`.
 `tests/test_signoff.py`, `tests/test_io_place.py` and `tests/test_docs.py` pass (32 passed).
 
+## Clock edges
+
+The tests written from the document against the check (`tests/test_io_budgets.py`, a small design with a few
+pins of each interface on the image's PLL, edge clock and I/O cells, routed in about 6 s per variant) found that
+the check looked only at the clock net. Two planted variants passed with exit 0:
+
+| Variant | Before | After (f58a3aa) |
+|---|---|---|
+| dac_d[1] launched from a falling-edge fabric flop, so the DAC latches as it changes | exit 0, DAC setup 3.588, hold 7.300 | exit 1, the register named as on a falling edge and outside its I/O cell |
+| SDRAM read registers on the falling edge of clk_sdram_rd, the word taken at 32.5 ns against 35.4 ns | exit 0, read setup 1.026 | exit 1, the register named as on a falling edge |
+
+Every budget now fails a register on a falling edge, and the DAC and SDRAM command budgets a data pin that does
+not leave an I/O register. On seed 1 of 7ca847e the check still gives 12 margins and no error. The tests also
+put every margin 10 ps above and below zero on hand-made routed terms (exit 0 and 1), and a broken or missing
+term table exits 2.
+
 ## Not checked
 
 - The output enables of the bridge data pins and of sdram_dq are in no budget. The bridge enable leaves a
