@@ -279,6 +279,69 @@ came out of it, each with a failing case. The table gives the fix and the test o
      - Every figure of the release comes from ``make release`` on one clean checkout of one commit.
      - the release run record in ``runs/``
 
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again against the interface and the specification. Five faults came out of it, each with
+a failing case, and the layout of the fixes found a sixth. The fixes were laid out once, in one sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A sweep at SETTLE 0 to 8 recorded the previous point's result. The stimulus restart landed after the
+       sweep's lane restart, the pair armed in between was decided before it took a sample, and acc_restart went
+       out with that decision while the previous point's frames were still in the FFT. Alternating 1.25 and
+       7.5 MHz points gave 38 of 80 records wrong, and a TIMEOUT of 40 cycles recorded a result.
+     - serious
+     - Only the decision of a completed pair (kept, flagged or dropped for its TIE range) carries acc_restart.
+       The lane specification derives the margin over the last swap of the old frames.
+     - top cases ``sweep_settle_zero`` and ``sweep_short_timeout``
+   * - D2
+     - Every stimulus write cost a lost pair and a second gap_abort on both lanes. The framer armed a pair on
+       records still in flight from before the anchor, and the edge reference's first records after it, marked
+       invalid while its chunks were pending, aborted the pair. An ADC hold counted two restarts.
+     - minor
+     - For 128 cycles after a restart no channel becomes ready, which covers the record latency from the
+       capture stream to the framer (at most 66 cycles).
+     - top case ``stimulus_write_restart``
+   * - D3
+     - With usb_txe_n low for three cycles or less at a time, no response word moved, because the write strobe
+       followed the registered flag by three cycles. The read strobe had the same cause with usb_rxf_n.
+     - serious
+     - A word behind one whose outcome is open needs usb_txe_n low three cycles before its edge, and any other
+       word goes alone in a cycle picked by an LFSR. A read burst holds usb_rd_n low whatever usb_rxf_n does.
+     - bridge unit cases with periodic and random windows of usb_txe_n and usb_rxf_n
+   * - D4
+     - sync_pulse acknowledged pulses during a destination reset and dropped them, so the source took pulses
+       that never arrived. The image does not use it.
+     - minor
+     - The destination holds its acknowledge in reset, and the pulse arrives after the release.
+     - ``test_synchronizers`` with destination resets on three clock pairs
+   * - D5
+     - The I/O delay check of ``make pnr`` could not fail on a budget: it computed no margin, so a read register
+       far from its pad or a longer PLL feedback route passed.
+     - serious
+     - ``flow/io_budgets.py`` computes every budget's margins from the routed terms and the document's tables
+       and fails a seed on a negative margin, on a register on a falling edge or outside its I/O cell, or on a
+       budget that it cannot compute.
+     - ``tests/test_io_budgets.py`` (every margin 10 ps either side of zero, planted designs) and every seed
+       of the sign-off run
+   * - D6
+     - The commits after release 1.0 missed clk_proc on the committed seed (76.12 MHz): range setting and
+       register bus fields from registers near the centre, and the edge reference's zero test of its chunk
+       count.
+     - serious
+     - Each lane registers its own copy of the range settings and of the bus write fields of each region, and
+       the reference keeps its zero test in a flop.
+     - ``runs/clk-proc-closure`` and the sign-off run
+
 Review of the 1 kHz range
 -------------------------
 
