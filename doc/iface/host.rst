@@ -40,7 +40,9 @@ and starts driving again no sooner than two cycles after it rises, so the bus ne
 
 With one I/O register each way, the bridge learns whether a word moved three cycles after it decided to move
 it. It therefore keeps reading into a 16-word command buffer only while at least 5 words are free, and it keeps
-the response words that it has put on the bus until they are known to have been taken. A word refused by a
+the response words that it has put on the bus until they are known to have been taken. A read burst starts when
+the bridge sees usb_rxf_n low and then holds usb_rd_n low whatever the flag does, until a response waits or the
+buffer is that full, so words move however briefly the chip holds usb_rxf_n low. A word refused by a
 high usb_txe_n is sent again, and so are the words that followed it. A word follows one whose outcome is still
 open only when usb_txe_n was low three cycles before the word meets the chip. Any other word goes alone, in a
 cycle picked by a 16-bit LFSR, so the lone words do not lock onto a periodic pattern of the flag.

@@ -90,8 +90,11 @@ module host_port
   logic read_more;
 
   assign want_write = send_point != response_write && !usb_txe_n;
+  // A read burst starts on a low usb_rxf_n and then holds usb_rd_n low whatever the flag does, until a
+  // response waits or the buffer is nearly full. Ending it on the registered flag would put the strobe three
+  // cycles behind a chip that opens the flag for a few cycles at a time, out of phase with it.
   assign want_read = !usb_rxf_n && command_level <= 5'(READ_LIMIT);
-  assign read_more = want_read && !want_write;
+  assign read_more = command_level <= 5'(READ_LIMIT) && !want_write;
 
   // A word may follow one whose fate is still open only if usb_txe_n was low three cycles before its own edge.
   // The flag then rose at most two cycles ahead of it, so with the chip's three-cycle minimum it is still high
