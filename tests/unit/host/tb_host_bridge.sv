@@ -299,13 +299,45 @@ module tb_host_bridge;
   logic window_start = 0;
   int window_left = 0;
   int txe_high_run = 3;
+  int rxf_low = 0;                // periodic windows of usb_rxf_n, 0 for none
+  int rxf_high = 0;
+  logic rxf_random = 0;           // windows of 1 to 3 low and 3 to 6 high cycles
+  logic rxf_start = 0;
+  logic rxf_open = 0;
+  int rxf_left = 0;
+  logic rxf_pattern;
+
+  assign rxf_pattern = rxf_low > 0 || rxf_random;
+
+  // timer of the read window cases
+  int cycle_count = 0;
+  int timer_start = 0;
+  int queue_empty_cycle = 0;      // last command word taken
+
+  always @(posedge clk_usb) cycle_count <= cycle_count + 1;
 
   always @(posedge clk_usb) begin
     if (!pin_rd_n && !pin_rxf_n) begin
       if (pin_oe_n) fail("word read while usb_oe_n is high");
       void'(rx_queue.pop_front());
+      if (rx_queue.size() == 0) queue_empty_cycle <= cycle_count;
     end
-    pin_rxf_n <= rx_queue.size() == 0 || $urandom_range(99) < rx_gap_percent;
+
+    // The usb_rxf_n pattern runs whether or not a word is held, and like the
+    // usb_txe_n pattern it begins with a high run.
+    if (rxf_start) begin
+      rxf_start = 0;
+      rxf_open = 0;
+      rxf_left = rxf_random ? $urandom_range(3, 6) : rxf_high;
+    end else if (rxf_pattern) begin
+      if (rxf_left > 1) rxf_left--;
+      else begin
+        rxf_open = !rxf_open;
+        if (rxf_open) rxf_left = rxf_random ? $urandom_range(1, 3) : rxf_low;
+        else rxf_left = rxf_random ? $urandom_range(3, 6) : rxf_high;
+      end
+    end
+    pin_rxf_n <= rx_queue.size() == 0 || (rxf_pattern ? !rxf_open : $urandom_range(99) < rx_gap_percent);
     pin_rx_data <= rx_queue.size() != 0 ? rx_queue[0] : 32'hxxxx_xxxx;
 
     if (!pin_wr_n && pin_txe_n) refused_words <= refused_words + 1;
@@ -576,6 +608,8 @@ module tb_host_bridge;
         if (window_low > 0 || window_random) txe_hold = 3;
         window_low = 0;
         window_random = 0;
+        rxf_low = 0;
+        rxf_random = 0;
       end
       else if (operation == "txe_windows") begin
         code = $fscanf(file, "%d %d", window_low, window_high);
@@ -585,6 +619,28 @@ module tb_host_bridge;
       else if (operation == "txe_windows_random") begin
         window_random = 1;
         window_start = 1;
+      end
+      else if (operation == "rxf_windows") begin
+        code = $fscanf(file, "%d %d", rxf_low, rxf_high);
+        rxf_random = 0;
+        rxf_start = 1;
+      end
+      else if (operation == "rxf_windows_random") begin
+        rxf_random = 1;
+        rxf_start = 1;
+      end
+      else if (operation == "timer_start") timer_start = cycle_count;
+      else if (operation == "wait_words_timed") begin
+        code = $fscanf(file, "%d %d", value, deadline);
+        while (received < value && cycle_count - timer_start < deadline) @(posedge clk_usb);
+        if (rx_queue.size() == 0)
+          $fdisplay(out_file, "T %0d words at %0d cycles, last command word taken at %0d", received,
+                    cycle_count - timer_start, queue_empty_cycle - timer_start);
+        else
+          $fdisplay(out_file, "T %0d words at %0d cycles, %0d command words not taken", received,
+                    cycle_count - timer_start, rx_queue.size());
+        if (received < value)
+          fail($sformatf("%0d of %0d words within %0d cycles of the timer", received, value, deadline));
       end
       else if (operation == "mark") begin
         code = $fscanf(file, "%s", text);
