@@ -646,6 +646,17 @@ COMMAND_CYCLES = 400
 PERIODS_PER_WORD = 4
 
 
+def window_reads(s):
+    """Queue the reads and return the number of command words and of response words."""
+    words = []
+    for address in WINDOW_READS:
+        if address >= 0x40:
+            s.model.registers[address] = pattern(address)
+        words += host.register_read(s.next_tag(), address)
+    responses = s.model_commands(words)
+    return len(words), sum(len(response.words) for response in responses)
+
+
 def window_script(windows, period):
     s = Session()
     s.line("wait_words 1")
@@ -654,13 +665,7 @@ def window_script(windows, period):
     s.line("settle")
     s.line(windows)
 
-    words = []
-    for address in WINDOW_READS:
-        if address >= 0x40:
-            s.model.registers[address] = pattern(address)
-        words += host.register_read(s.next_tag(), address)
-    responses = s.model_commands(words)
-    response_words = sum(len(response.words) for response in responses)
+    _, response_words = window_reads(s)
     bound = COMMAND_CYCLES + PERIODS_PER_WORD * period * response_words
     s.line(f"wait_words_within {1 + response_words} {bound}")
 
@@ -669,8 +674,8 @@ def window_script(windows, period):
     return s
 
 
-def run_windows(name, windows, period, seed):
-    session = window_script(windows, period)
+def run_windows(name, windows, period, seed, script=window_script):
+    session = script(windows, period)
     lines = run_benches([(name, seed, session.lines)], 1)[name]
     print(*(line for line in lines if line.startswith(("T ", "C "))), sep="\n")
     sessions = split_sessions(lines)
@@ -695,3 +700,49 @@ def test_txe_random_windows(seed):
 def test_txe_wide_windows(low, high):
     windows = f"txe_windows {low} {high}" if low else "stalls 10 0"
     run_windows(f"windows_{low}_{high}", windows, max(low + high, 1), 3)
+
+
+# COMMAND WORDS THROUGH NARROW USB_RXF_N WINDOWS
+# The bound runs in clk_usb cycles from the first command word queued to the last response word taken, with
+# usb_txe_n held low. The 20 reads take about 270 cycles with usb_rxf_n low whenever a word is held, so they get
+# 300. Every command word gets four periods of the pattern on top: one to wait for a window, and three to turn the
+# bus, write the response and turn back, which the handshake puts at about 11 cycles.
+READ_WINDOW_CYCLES = 300
+READ_WINDOW_PERIODS = 4
+
+
+def read_window_script(windows, period):
+    s = Session()
+    s.line("wait_words 1")
+    s.send(host.sync())
+    s.line("wait_sdram_ready")
+    s.line("stalls 0 0")
+    s.line("settle")
+    if windows:
+        s.line(windows)
+    s.line("wait_usb 20")
+
+    s.line("timer_start")
+    command_words, response_words = window_reads(s)
+    bound = READ_WINDOW_CYCLES + READ_WINDOW_PERIODS * period * command_words
+    s.line(f"wait_words_timed {1 + response_words} {bound}")
+
+    s.line("stalls 10 10")
+    s.line("wait_usb 200")
+    return s
+
+
+@pytest.mark.parametrize("low, high", [(3, 3), (2, 3), (1, 3)])
+def test_rxf_short_windows(low, high):
+    run_windows(f"read_windows_{low}_{high}", f"rxf_windows {low} {high}", low + high, 3, read_window_script)
+
+
+# bound on the longest period, 3 low and 6 high cycles
+@pytest.mark.parametrize("seed", [3, 4])
+def test_rxf_random_windows(seed):
+    run_windows(f"read_windows_random_{seed}", "rxf_windows_random", 3 + 6, seed, read_window_script)
+
+
+# reference for the bound
+def test_rxf_held_low():
+    run_windows("read_windows_held", None, 1, 3, read_window_script)
