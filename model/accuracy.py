@@ -1,7 +1,7 @@
 import dataclasses
 import datetime
 import math
-import multiprocessing
+import concurrent.futures
 import os
 import pathlib
 import subprocess
@@ -530,6 +530,8 @@ def model_commit():
 
 def main():
     workers = int(os.environ.get("JTA_JOBS", "6"))
+    # A point of the 1 kHz range holds about 12 GB, so that section runs on fewer processes.
+    low_workers = min(workers, int(os.environ.get("JTA_LOW_JOBS", "3")))
     floor_seconds = float(os.environ.get("JTA_FLOOR_SECONDS", "1.0"))
     sections = os.environ.get("JTA_SECTIONS", "sweep,low,worst,image,random,floor").split(",")
     output = pathlib.Path(os.environ.get("JTA_OUTPUT", ROOT / "runs" / "model-accuracy.txt"))
@@ -572,7 +574,9 @@ def main():
               ("worst", "locked 20 and 40 MHz tones, harmonic phases at their worst", worst_cases),
               ("image", "DAC image folding", image_cases),
               ("random", "random mode", random_cases))
-    with multiprocessing.Pool(workers) as pool:
+    # A worker that dies (out of memory, say) breaks the executor and stops the run with an error.
+    with concurrent.futures.ProcessPoolExecutor(workers) as pool, \
+            concurrent.futures.ProcessPoolExecutor(low_workers) as low_pool:
         for key, title, make in groups:
             if key not in sections:
                 report("")
@@ -587,7 +591,7 @@ def main():
                     for channel, name in enumerate(("input", "output")):
                         report(f"    {label} MHz {name:6s} harmonics " + " ".join(f"{value:.4f}" for value in
                                                                            phases[channel]))
-            for result in pool.imap(run_case, make()):
+            for result in (low_pool if key == "low" else pool).map(run_case, make()):
                 text, miss = describe(result)
                 expected_miss = result["case"].front_end == "none"
                 if expected_miss and miss:
@@ -609,7 +613,7 @@ def main():
                 power = np.zeros(SIZE // 4)
                 direct = np.zeros(SIZE // 4)
                 count = blocks = 0
-                for part, part_count, part_direct, part_blocks in pool.imap_unordered(floor_chunk, jobs):
+                for part, part_count, part_direct, part_blocks in pool.map(floor_chunk, jobs):
                     power += part
                     direct += part_direct
                     count += part_count
