@@ -371,10 +371,10 @@ the enable of sdram_dq. The bridge bus turns round with a cycle to spare on each
 Figures of the routed seeds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make pnr`` on commit 7ca847e (seeds 1 to 4, overlap floorplan) gives these margins. Every figure but the read
-setup margin is the same on all four seeds, because every other synchronous pin is registered in its I/O cell and
-every clock arrival ends at a global or edge clock buffer 0.150 or 0.250 ns from its source. The record is in
-``runs/io-budgets.md``.
+The sign-off run of commit 977f6e2 (seeds 1 to 4, overlap floorplan) gives these margins. Every figure but the
+read setup margin is the same on all four seeds, because every other synchronous pin is registered in its I/O cell
+and every clock arrival ends at a global or edge clock buffer 0.150 or 0.250 ns from its source. The record is in
+``runs/signoff-977f6e2``.
 
 ============================== ================== ===================================== ==============================
 Budget                         Margin             ns                                    Routed terms, ns
@@ -383,18 +383,18 @@ ADC inputs                     offset, data late  0.980                         
 ADC inputs                     offset, tap reach  3.755                                 c 0.250, d 0.050
 DAC outputs                    setup, hold        6.800, 7.300                          c 0.150, r 0.600 on every pin
 SDRAM commands and write data  setup, hold        2.500, 3.200                          c 0.150, r 0.600 on every pin
-SDRAM read data                setup              0.823, 0.824, 1.022, 0.824            d_max 0.977, 0.976, 0.778,
-                                                                                        0.976
+SDRAM read data                setup              0.824, 1.022, 0.824, 1.022            d_max 0.976, 0.778, 0.976,
+                                                                                        0.778
 SDRAM read data                hold               2.791                                 d_min 0.623
 USB FIFO bridge                input setup, hold  0.155, 0.462                          r_i 0.250, r_f 0.586 to 0.696,
                                                                                         r_b 0.150, r_in 0.050
 USB FIFO bridge                output setup, hold 3.438, 2.429                          r_out 0.100
 ============================== ================== ===================================== ==============================
 
-The PLL rows are those of the closing run on every seed: the sample PLL's feedback takes 0.628 to 0.718 ns and
-the bridge PLL's 0.586 to 0.696 ns, both inputs 0.250 ns, and clk_sdram_rd and clk_usb sit 7.500 and 6.667 ns
-after their fed-back outputs. The enable of the bridge data pins reaches the pad cells 1.758 to 6.753 ns after
-its clock pin (6.753 ns on seed 1), which with the output buffer leaves the bus driven up to 9.3 ns after t_c.
+The sample PLL's feedback takes 0.628 to 0.718 ns and the bridge PLL's 0.586 to 0.696 ns, both inputs 0.250 ns,
+and clk_sdram_rd and clk_usb sit 7.500 and 6.667 ns after their fed-back outputs. The enable of the bridge data
+pins reaches the pad cells 2.112 to 6.333 ns after its clock pin over the four seeds (5.178 ns at most on
+seed 1), which with the output buffer leaves the bus driven up to about 8.5 ns after t_c on seed 4.
 
 Check
 -----
